@@ -1,0 +1,421 @@
+Mezdra-PSRX interface
+=====================
+
+The receiver takes the frequency-domain resource elements (REs) of one 10 MHz
+sidelink carrier from two antennas, decodes the PSSCH transport block that an
+allocation descriptor describes, and returns the decoded code blocks on the
+fabric. Soft values of every code block leave the block during reception and
+come back from the modem's HARQ memory for decoding. This note gives what is
+seen at the ports and registers. Sizes and the unit structure are in the plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - core_clk
+     - in
+     - 900 MHz. Clocks every unit but the ports.
+   * - fe_clk
+     - in
+     - 122.88 MHz, asynchronous. Clocks the front-end port.
+   * - fab_clk
+     - in
+     - 533 MHz, asynchronous. Clocks the three AXI4-Stream ports.
+   * - cfg_clk_out
+     - out
+     - core_clk divided by two (450 MHz). Clocks the AXI4-Lite port. The
+       master uses this clock, and every AXI4-Lite signal of the block is
+       timed against it.
+   * - scan_clk
+     - in
+     - 100 MHz, shift mode only.
+   * - core_rst_n, fe_rst_n, fab_rst_n, cfg_rst_n
+     - in
+     - Active-low resets, asserted and released at any time. Each is
+       synchronized into its own domain.
+   * - scan_mode, scan_en
+     - in
+     - Held at 0 in functional operation.
+   * - scan_in[15:0], scan_out[15:0]
+     - in, out
+     - Scan chains. scan_out is 0 in functional operation.
+
+A reset must be held for at least four cycles of its own clock. core_rst_n
+must be held for at least 64 core_clk cycles.
+
+Front-end port
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - fe_re_valid
+     - in
+     - One RE in this fe_clk cycle.
+   * - fe_re_data[47:0]
+     - in
+     - Antenna 0 I in [11:0] and Q in [23:12], antenna 1 I in [35:24] and
+       Q in [47:36], each two's complement.
+   * - fe_re_symbol
+     - in
+     - Qualified by fe_re_valid. Marks the first RE of an SC-FDMA symbol.
+   * - fe_re_subframe
+     - in
+     - Qualified by fe_re_valid. Marks the first RE of symbol 0 of a subframe,
+       together with fe_re_symbol.
+
+The port has no ready. Each symbol carries the 600 subcarriers of the carrier
+in ascending order, and a subframe has 14 symbols. REs may be spaced by idle
+cycles. Symbol strobes must be at least 1,100 fe_clk cycles apart (the air
+interface gives about 8,770). A subframe strobe takes the descriptor at the
+head of the queue. With an empty queue, or with CONTROL.enable at 0, the
+subframe is skipped and SKIP_COUNT counts it.
+
+Symbols 2, 5, 8 and 11 carry the DMRS, and symbol 13 is the guard and is
+ignored. The nine data symbols 0, 1, 3, 4, 6, 7, 9, 10 and 12 are processed
+in that order. Data symbols 0 to 4 use the estimates of DMRS symbols 2 and 5,
+symbols 6 and 7 those of 5 and 8, and symbols 9 to 12 those of 8 and 11, by
+linear interpolation and extrapolation in time.
+
+A symbol with other than 600 REs, or a subframe with other than 14 symbols,
+ends the subframe with an error (TB_STATUS error cause 1). REs that arrive
+after fe_rst_n is released and before the first subframe strobe are dropped
+and counted in DROP_COUNT.
+
+Soft-bit output port (fab_so)
+-----------------------------
+
+A 128-bit AXI4-Stream master on fab_clk: fab_so_tvalid, fab_so_tready,
+fab_so_tdata[127:0], fab_so_tkeep[15:0], fab_so_tlast and fab_so_tuser[15:0].
+
+Each lane of eight bits, lane j in tdata[8j+7:8j], holds one descrambled soft
+value, a two's complement log-likelihood ratio log(P(b=0)/P(b=1)) in
+[-127, 127]. Lane 0 carries the earliest value. Only a packet's last beat may
+have tkeep below all ones, and its kept lanes are the lowest ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tuser bits
+     - Field
+   * - [7:0]
+     - Descriptor tag
+   * - [9:8]
+     - Code block
+   * - [10]
+     - Transmission: 0 for a first transmission, 1 for a blind
+       retransmission (the descriptor's combine bit)
+   * - [14:11]
+     - Data symbol, 0 to 8 in processing order
+   * - [15]
+     - Error: the packet was cut short by a reset
+
+Every processed subframe sends all its soft values. A packet holds the values
+of one code block within one data symbol, so each data symbol gives one packet
+for each code block that has values in it, in code block order. Within a
+packet the values come in ascending subcarrier order of the despread symbol,
+and the Qm values of one modulation symbol in bit order. The codeword is
+channel-deinterleaved by position only: the value of modulation symbol k of
+data symbol s is bit b of vector k * 9 + s of the codeword, and code block c
+holds the vectors from (E_0 + ... + E_(c-1)) / Qm onwards.
+
+Soft-bit input port (fab_si)
+----------------------------
+
+A 128-bit AXI4-Stream slave on fab_clk, with the same signals and lanes. The
+HARQ memory returns the values that the block sent, for one transmission and
+one code block per packet, in the order that they were sent, ending with
+tlast. Beats may keep the partial beats of the output stream: a beat's kept
+lanes are the lowest ones, and beats with no kept lane are allowed. tuser
+[10:8] names the transmission and code block, and [7:0] the tag. Bits [15:11]
+are ignored.
+
+For each decoded subframe the block expects the following packets, in order,
+and holds fab_si_tready low while it cannot take the next value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descriptor
+     - Expected packets (transmission, code block)
+   * - decode = 1, combine = 0
+     - (0, 1) ... (0, C-1)
+   * - decode = 1, combine = 1
+     - (0, 0), then (0, 1), (1, 1) ... (0, C-1), (1, C-1)
+   * - decode = 0
+     - none
+
+The packet (0, 0) of a combined subframe may arrive from the subframe strobe
+on. Code block 0 is decoded only when the last data symbol has been demapped
+and the last value of (0, 0) has been taken, so a late packet delays decoding
+and is never lost. Packets for code block 1 are taken once the last data
+symbol has been read out of the IDFT memories and the staging memories have
+been cleared (256 core_clk cycles). Packets for code block c + 1 are taken
+once code block c has been copied out of staging, which happens when both
+code block c - 1 has been decoded and the last value of code block c has been
+taken. The block meets the decoding deadline when the HARQ memory starts each
+packet within 9,600 core_clk cycles of tready rising for it.
+
+A packet whose tag or (transmission, code block) is not the expected one ends
+the transport block with an error (TB_STATUS error cause 2); its values and
+the rest of the block's expected packets are taken and discarded. So is a
+packet with more or fewer kept values than the block sent for it.
+
+Decoded-block output port (fab_db)
+----------------------------------
+
+A 64-bit AXI4-Stream master on fab_clk: fab_db_tvalid, fab_db_tready,
+fab_db_tdata[63:0], fab_db_tkeep[7:0], fab_db_tlast and fab_db_tuser[15:0].
+
+Each decoded code block is one packet of (K - L) / 8 bytes, where L is 24 when
+the transport block has several code blocks and 0 when it has one. The
+packets of a transport block, in code block order, give its TBS information
+bits followed by its 24 CRC24A bits. Byte j of a packet is in lane j mod 8 of
+beat j / 8 (lane i in tdata[8i+7:8i]), and holds the packet's bits 8j to
+8j + 7 with bit 8j in its most significant place. Only the last beat may have
+tkeep below all ones, with the lowest lanes kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tuser bits
+     - Field
+   * - [7:0]
+     - Descriptor tag
+   * - [9:8]
+     - Code block
+   * - [10]
+     - Code block CRC24B passed (last beat; with one code block, the CRC24A
+       result)
+   * - [11]
+     - Transport block CRC24A passed (last beat of the last code block)
+   * - [12]
+     - Last code block of the transport block
+   * - [13]
+     - Error: the transport block was aborted and the packet may be short
+
+Decoding always runs eight iterations.
+
+Configuration port
+------------------
+
+An AXI4-Lite slave with 32-bit data and a 12-bit address on cfg_clk_out:
+cfg_axi_awvalid, cfg_axi_awready, cfg_axi_awaddr[11:0], cfg_axi_wvalid,
+cfg_axi_wready, cfg_axi_wdata[31:0], cfg_axi_wstrb[3:0], cfg_axi_bvalid,
+cfg_axi_bready, cfg_axi_bresp[1:0], cfg_axi_arvalid, cfg_axi_arready,
+cfg_axi_araddr[11:0], cfg_axi_rvalid, cfg_axi_rready, cfg_axi_rdata[31:0],
+cfg_axi_rresp[1:0], and the level interrupt cfg_irq.
+
+The slave takes one write and one read at a time, and answers OKAY. The write
+address and data may come in either order. A read and a write in the same
+cycle are both taken; a read of the register being written returns the old
+value. Byte strobes apply to every writable register. Unmapped addresses read
+as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Description
+   * - 0x000
+     - ID
+     - RO
+     - 0x50535258
+   * - 0x004
+     - CONTROL
+     - RW
+     - [0] enable: subframe strobes take descriptors
+   * - 0x008
+     - STATUS
+     - RO
+     - [2:0] descriptors queued (0 to 4), [4] reception busy, [5] decoding
+       busy
+   * - 0x00C
+     - IRQ_STATUS
+     - RW1C
+     - [0] transport block done, [1] descriptor refused, [2] overrun,
+       [3] transport block error, [4] RE dropped, [5] subframe skipped
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - Same bits; cfg_irq is high while any enabled status bit is set
+   * - 0x014
+     - DROP_COUNT
+     - RO
+     - [15:0] REs dropped, saturating
+   * - 0x018
+     - SKIP_COUNT
+     - RO
+     - [15:0] subframes skipped, saturating
+   * - 0x01C
+     - TB_STATUS
+     - RO
+     - Last finished transport block: [7:0] tag, [8] CRC24A passed,
+       [11:9] CRC24B passed for code blocks 0 to 2, [12] error,
+       [15:13] error cause, [31:16] transport blocks finished (wrapping)
+   * - 0x020
+     - REFUSE_CAUSE
+     - RO
+     - [3:0] cause of the last refused descriptor
+   * - 0x040 to 0x05C
+     - DESC0 to DESC7
+     - RW
+     - The descriptor being written
+   * - 0x060
+     - DESC_PUSH
+     - WO
+     - A write queues DESC0 to DESC7, or refuses them
+
+Descriptor
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word and bits
+     - Field
+     - Description
+   * - DESC0 [7:0]
+     - tag
+     - Returned in every stream's tuser and in TB_STATUS
+   * - DESC0 [13:8]
+     - first_prb
+     - First PRB of the allocation, 0 to 49
+   * - DESC0 [19:14]
+     - prb_count
+     - N_PRB, 3 to 50, a product of powers of 2, 3 and 5
+   * - DESC0 [20]
+     - qam16
+     - 0 for QPSK, 1 for 16QAM
+   * - DESC0 [22:21]
+     - rv
+     - Redundancy version of this transmission
+   * - DESC0 [24:23]
+     - rv_first
+     - Redundancy version of the first transmission (combine = 1)
+   * - DESC0 [25]
+     - combine
+     - This is a blind retransmission, combined with the first
+   * - DESC0 [26]
+     - decode
+     - Decode this subframe; at 0 only the soft values are sent
+   * - DESC1 [30:0]
+     - c_init
+     - Scrambling sequence initialization
+   * - DESC2 [12:0]
+     - k
+     - Code block size K, a QPP interleaver size up to 6144
+   * - DESC2 [14:13]
+     - code_blocks
+     - C, 1 to 3
+   * - DESC2 [29:15]
+     - e
+     - Rate-matched length E of the first C - gamma code blocks; the others
+       have E + Qm
+   * - DESC3 [14:0]
+     - tbs
+     - Transport block size A in bits
+   * - DESC3 [16:15]
+     - gamma
+     - Number of code blocks with E + Qm
+   * - DESC4 [9:0]
+     - zc_length
+     - N_ZC, the largest prime below 12 N_PRB
+   * - DESC4 [13:10]
+     - cyclic_shift
+     - DMRS cyclic shift n_cs, 0 to 11
+   * - DESC4 [14]
+     - occ
+     - DMRS orthogonal cover: 0 for (1, 1, 1, 1), 1 for (1, -1, 1, -1)
+   * - DESC5 [9:0], [19:10], [29:20], DESC6 [9:0]
+     - q0 to q3
+     - Zadoff-Chu root q of DMRS symbols 2, 5, 8 and 11
+   * - DESC7
+     - reserved
+     - Written as 0
+
+The DMRS of symbol d is w(d) exp(j 2 pi n_cs n / 12) x_q(n mod N_ZC) for
+n = 0 to 12 N_PRB - 1 on the allocation's subcarriers, with
+x_q(m) = exp(-j pi q m (m + 1) / N_ZC).
+
+A push is refused, and REFUSE_CAUSE set, when the queue holds four
+descriptors (cause 1) or when the descriptor breaks a limit (cause 2 for the
+allocation, cause 3 for the code blocks: C above 3, K above 6144 or not a QPP
+size, C K other than A + 24 + 24 C for C above 1 or A + 24 for C = 1, or
+rate-matched lengths that do not add up to 108 N_PRB Qm).
+
+Error causes in TB_STATUS: 1 malformed subframe, 2 unexpected soft-bit input
+packet, 3 overrun, 4 reset of another domain.
+
+Order where requests meet
+-------------------------
+
+- Code block 0 of a combined subframe gets values from the demapper and from
+  the soft-bit input during reception. Each position sums its values with
+  saturation at 6 bits, in the order in which they arrive, and that order is
+  free. Two arrival orders can give different LLRs once a sum saturates, so
+  the decoded bits, not the LLRs, are checked.
+- Code block 0 values of a new subframe, from either source, wait until the
+  previous transport block's last code block has been decoded and its LLR
+  memories cleared.
+- A descriptor push and a subframe strobe in the same cycle: the strobe takes
+  the queue's head as it was before the push.
+- A register write and an interrupt event on the same IRQ_STATUS bit in the
+  same cycle: the event wins and the bit stays set.
+- A subframe whose data symbols would overwrite a symbol still pending in the
+  RE buffer, or whose DMRS would overwrite staging in use, is dropped with
+  overrun (IRQ_STATUS bit 2, error cause 3); the transport block in decoding
+  continues.
+
+Resets
+------
+
+Each reset acts on its own domain. A port closes before the logic behind it
+enters reset, and opens only after every domain that it joins is out of reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+     - Port closing
+     - Port opening
+   * - fe_rst_n
+     - Front-end side of the ingress FIFO. The subframe in reception ends
+       with error cause 4; a transport block in decoding continues.
+     - REs are ignored from the first fe_clk edge that samples the reset low
+       plus 2
+     - Within 16 fe_clk cycles of release; REs before the first subframe
+       strobe are dropped and counted
+   * - fab_rst_n
+     - Fabric side of all three FIFOs. The transport block in reception or
+       decoding ends with error cause 4; soft values and decoded data in
+       flight are lost.
+     - tready and tvalid low within 3 fab_clk cycles
+     - Within 32 fab_clk cycles of release
+   * - cfg_rst_n
+     - The AXI4-Lite slave, CONTROL, IRQ_ENABLE, IRQ_STATUS, the descriptor
+       words and the queue. Work already taken continues.
+     - awready, wready and arready low within 3 cfg_clk cycles
+     - Within 8 cfg_clk cycles of release
+   * - core_rst_n
+     - Everything in core_clk, and the cfg domain. The fabric and front-end
+       sides close their ports. A beat that fab_so or fab_db offers is held
+       until taken, and its packet then ends with tlast and the error bit.
+       The AXI4-Lite slave stops taking accesses, answers those already taken
+       within 16 cfg_clk cycles (later answers are dropped), and its domain
+       is reset; cfg_clk_out then stops low.
+     - AXI4-Lite within 3 cfg_clk cycles; streams within 3 fab_clk cycles
+       of the synchronized request
+     - cfg_clk_out restarts after release, the cfg domain stays in reset for
+       8 cfg_clk cycles, and every port opens within 32 cycles of its clock
