@@ -77,11 +77,12 @@ Reception context, from the ingress to every reception unit
 
 Equalized samples, from the equalizer to the IDFT
   ``eq_valid``, ``eq_ready``, ``eq_data[31:0]`` (Q in [31:16], I in [15:0]),
-  ``eq_first``, ``eq_last``, with ``eq_points[9:0]`` (12 N_PRB),
-  ``eq_symbol[3:0]`` (data symbol 0 to 8) and ``eq_gain[15:0]`` held from
-  ``eq_first`` to ``eq_last``. A constellation point of unit power has a
-  magnitude of 4096. ``eq_gain`` is the symbol's mean MMSE gain
-  mu = mean(|h|^2 / (|h|^2 + sigma^2)) with 65535 for 1.
+  ``eq_first``, ``eq_last``, with ``eq_points[9:0]`` (12 N_PRB) and
+  ``eq_symbol[3:0]`` (data symbol 0 to 8) held from ``eq_first`` to
+  ``eq_last``, and ``eq_gain[15:0]`` valid in the ``eq_last`` beat. A
+  constellation point of unit power has a magnitude of 4096. ``eq_gain`` is
+  the symbol's mean MMSE gain mu = mean(|h|^2 / (|h|^2 + sigma^2)) with 65535
+  for 1.
 
 Despread samples, from the IDFT to the demapper
   ``td_valid``, ``td_ready``, ``td_data[31:0]``, ``td_first``, ``td_last``,
@@ -154,3 +155,13 @@ registers that is idle for long periods. A unit that uses it takes
 
 ``psrx_sync`` (clk, d, q) is a two-flop synchronizer, and
 ``psrx_async_fifo`` the asynchronous FIFO with its reset handshake.
+
+Unit tops
+---------
+
+The top ``psrx`` instantiates one module for each unit: ``psrx_clock_reset``,
+``psrx_config``, ``psrx_fe_port``, ``psrx_frontend`` (ingress, channel
+estimator, CE memory, equalizer), ``psrx_idft``, ``psrx_backend``
+(demapper, descrambler, dematcher, scheduler), ``psrx_turbo_decoder``,
+``psrx_softbit_out``, ``psrx_softbit_in`` and ``psrx_decoded_out``. Each unit
+top's ports are the streams and signals of this note, named as here.
