@@ -1,0 +1,203 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each row below gives the failing case that was
+shown, its severity, the fix that the plan and the specification now carry,
+and the bench run, check or record that covers it. The second table holds
+the cases of a later review of the same plan. Where a covering test is not
+passing yet, the row says so and the test stays listed as open in
+tb/pending.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - high
+     - A core reset alone while the soft-bit output FIFO holds words moves
+       the core pointer from Gray 00101 to 00000 in one edge, and the fabric
+       side then reads 30 stale words. A short core reset lets the core read
+       stale ingress entries before the front-end side knows of it.
+     - Every asynchronous FIFO resets by request and acknowledge. A side
+       that enters reset closes its port and freezes its pointer, both
+       pointers clear only when each side has seen the other in reset, and
+       the ports reopen after both are released.
+     - Bench runs reset_core, reset_fab, reset_fe and reset_pulse; the FIFO
+       unit bench; the crossings check on the netlist.
+   * - DR-02
+     - high
+     - A cfg_clk divider without reset stays unknown in a four-state
+       simulation, so every AXI4-Lite output is unknown. Reset by cfg_rst_n
+       it stops its own clock, and released in the wrong order the slave
+       starts unknown.
+     - The divider is reset by the core reset sequencer, cfg_clk_out stops
+       during a core reset, and the cfg domain is held in reset while either
+       reset is asserted and for 8 cfg_clk cycles after the clock restarts.
+     - Four-state reset simulation; bench run reset_order (both release
+       orders) and reset_core (core reset in mid-transaction).
+   * - DR-03
+     - high
+     - Utilization read as cells over the area left by the macros gives a
+       core of about 216 x 173 um for 7,000 um2 of cells, a placeable
+       density of 71 to 84% after halos, and under 8 um of height beside the
+       166.6 um tall macros.
+     - Utilization counts cells, taps and macros over the core, as the
+       floorplan tool and the sign-off command count it. The core is near
+       268 x 215 um, macros sit on edges and back to back, and the floorplan
+       check also reports the density left after macros and halos.
+     - Floorplan check in CI on every placed run.
+   * - DR-04
+     - medium
+     - An outline sized on the netlist before scan insertion reads above 56%
+       after 12,500 flops are swapped to scan flops (about 911 um2 more).
+     - The outline is sized on the synthesized area plus 0.0729 um2 a flop,
+       and the floorplan check reads the same figure.
+     - Floorplan check in CI.
+   * - DR-05
+     - medium
+     - In shift, scan_clk reaches every register through four trees. A
+       300 ps core tree against a 120 ps front-end tree gives about 180 ps
+       of scan_clk skew and shift hold misses between trees.
+     - The functional trees are balanced to one insertion target, so that
+       scan_clk meets the skew and insertion targets across all registers.
+       Chains that change tree get hold buffers or a lockup latch.
+     - Clock report in shift; scan shift simulation on the routed netlist;
+       shift hold in sign-off. Open until the clock trees are built.
+   * - DR-06
+     - medium
+     - At the last data symbol the HARQ memory can return the first
+       transmission's code block 1 within tens of cycles, into an IDFT
+       memory that still holds symbol 12. Staging also adds onto old
+       estimates and samples.
+     - Staging is handed over only after the last symbol has been read out
+       of the IDFT memories, and cleared before the soft-bit input opens.
+       The staging copy clears each row after reading it.
+     - Bench run harq_early (HARQ memory answering at once); back-end unit
+       bench.
+   * - DR-07
+     - medium
+     - Staging cannot be spread evenly over three macros of different
+       widths, a 50 PRB code block gets 14,400 values on a retransmission,
+       and the in-place IDFT on a single-port memory makes the last symbol's
+       step about 3,700 cycles.
+     - The A image is in the CE memory and the B image in the IDFT
+       memories. The budget is restated at about 84,000 cycles, with the
+       HARQ return latency that it allows.
+     - Bench run workload, FIGURE decode_cycles.
+   * - DR-08
+     - medium
+     - A blind retransmission with a late HARQ memory: the last 1,000
+       values of the first transmission's code block 0 arrive after code
+       block 0 has started, when A and B are read every cycle.
+     - Code block 0 starts only after the last symbol's values and the last
+       value of the first transmission's code block 0 packet. The
+       specification gives this deadline.
+     - Bench run harq_late.
+   * - DR-09
+     - medium
+     - On the front-end port, which has no ready, an RE with the subframe
+       strobe in the first cycle after reset release is dropped while the
+       ingress is still in reset, and the subframe is lost without notice.
+     - The specification gives each port's closing and opening latency. REs
+       before the first subframe strobe after release are dropped and
+       counted, and handshakes close before the logic behind them enters
+       reset.
+     - Bench run reset_fe (first-cycle subframe strobe, DROP_COUNT).
+   * - DR-10
+     - medium
+     - A transport block with one code block has no CRC24B, so checking one
+       fails every such block.
+     - CRC24B only with several code blocks; CRC24A over the transport block
+       always.
+     - Bench run qpsk_single.
+   * - DR-11
+     - not taken
+     - The window length W is chosen to approach an instance count, which
+       was read as adding logic to reach a size.
+     - No change. W is planned at 16 and accepted from 12 to 24 once trial
+       synthesis gives the area, and every W in that range is a complete
+       decoder, so the choice is sizing, not padding.
+     - Trial synthesis and placement record in runs/.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-12
+     - high
+     - 16QAM on 50 PRBs with 8,760 bits gives two code blocks of K = 4,416.
+       Code block 0 decodes in about 18,600 cycles, while code block 1
+       needs about 21,600 cycles of scatter plus the HARQ latency. A copy of
+       staging at the end of code block 0 would decode code block 1 without
+       its last values.
+     - The staging copy starts only when the current code block has ended
+       and the last value of the next code block's last packet is in
+       staging. The soft-bit input stalls until the copy ends.
+     - Bench run two_cb with a slow HARQ memory; back-end unit bench.
+   * - DR-13
+     - high
+     - A three-block subframe directly followed by a retransmission: the
+       new subframe's code block 0 values would be scattered into A and B
+       while code block 2 of the previous one still decodes from them.
+     - A and B have one owner at a time. Code block 0 values of a new
+       subframe, from the demapper or the soft-bit input, wait until the
+       previous transport block's last code block has been decoded and A
+       and B have been cleared.
+     - Bench run back_to_back.
+   * - DR-14
+     - high
+     - The core reset stops cfg_clk, so a cfg domain with synchronous
+       resets is never reset by it, and a frozen awready with awvalid high
+       completes a handshake at the first edge after restart while the
+       slave clears. The write is lost and the master hangs.
+     - On a core reset the sequencer closes the AXI4-Lite port, answers the
+       accesses already taken, resets the cfg domain while cfg_clk still
+       runs, and only then stops the divider. After restart the cfg domain
+       stays in reset for 8 cfg_clk cycles.
+     - Bench run reset_core; four-state reset simulation.
+   * - DR-15
+     - high
+     - A fabric reset alone loses the tlast beat of code block 0 in the
+       soft-bit input FIFO, and decoding then waits for ever. A core reset
+       alone while fab_so offers a beat would withdraw tvalid and leave the
+       packet without tlast.
+     - A reset of either side aborts the transport block in the core and
+       reports it. A beat already offered is held until taken, and the
+       packet then ends with tlast and the error bit.
+     - Bench runs reset_fab and reset_core.
+   * - DR-16
+     - medium
+     - Scatter is a read-modify-write, so its target must start at zero.
+       Staging handed over for code block 1 still holds estimates and
+       samples, and A and B still hold the previous transport block when
+       code block 0 of the next one arrives.
+     - Staging is cleared at hand-over (256 cycles) before the soft-bit
+       input opens, and A and B are cleared after each transport block
+       before any new code block 0 value is taken.
+     - Bench runs back_to_back and workload (two subframes); back-end unit
+       bench.
+   * - DR-17
+     - low
+     - During reception, code block 0 takes values from the demapper and
+       from the soft-bit input in an order that depends on the fabric's
+       timing, and saturating sums depend on that order.
+     - The specification states that the order is free. The bench checks
+       decoded bits, CRC flags and packet sizes rather than LLRs.
+     - Bench runs workload and harq_early.
