@@ -1,0 +1,355 @@
+// Maps a circular-buffer column and offset to an LLR row and field, with the QPP row of parity 2.
+module psrx_dematcher_map (
+  input  logic clk,
+  input  logic rst,
+  input  logic enable,                 // pipeline advance
+
+  input  logic [12:0] size,
+  input  logic [10:0] modulus,
+  input  logic [12:0] modulus_2,
+  input  logic [12:0] modulus_3,
+  input  logic [3:0] modulus_bits,
+  input  logic [12:0] reciprocal,
+  input  logic [10:0] g1,
+  input  logic [10:0] g2,
+  input  logic [4:0] dummies,
+
+  input  logic in_valid,
+  input  logic in_region,
+  input  logic [4:0] in_column,
+  input  logic [8:0] in_offset,
+  input  logic [5:0] in_value,
+  input  logic in_staging,             // target the staging images, else LLR A and B
+  input  logic in_tail_set,
+
+  // tail values, two stages after the input
+  output logic tail_valid,
+  output logic [3:0] tail_index,       // 4 stream + bit - K
+  output logic [5:0] tail_value,
+  output logic tail_set,
+
+  // row updates
+  output logic out_valid,
+  output logic out_b,                  // memory B, else A
+  output logic out_staging,
+  output logic [10:0] out_address,     // LLR row, CE row or IDFT row (bit 8 picks the macro)
+  output logic [5:0] out_field,        // 6-bit field of the row
+  output logic [5:0] out_value,
+
+  output logic busy
+);
+
+  // STAGE 1: ROW OF THE SUB-BLOCK MATRIX
+  logic [4:0] permuted;
+  logic null_first;
+  logic null_second;
+  logic [8:0] index;
+  logic s1_valid;
+  logic [7:0] s1_row;
+  logic [1:0] s1_stream;
+  logic [4:0] s1_permuted;
+  logic [5:0] s1_value;
+  logic [1:0] s1_side;
+
+  assign permuted = {in_column[0], in_column[1], in_column[2], in_column[3], in_column[4]};
+  assign null_first = permuted < dummies;
+  assign null_second = {1'b0, permuted} + 6'd1 < {1'b0, dummies};
+  assign index = in_offset + {8'd0, null_first} + {8'd0, null_second && in_region};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else if (enable) begin
+      s1_valid <= in_valid;
+    end
+    if (enable) begin
+      s1_row <= in_region ? index[8:1] : index[7:0];
+      s1_stream <= in_region ? {index[0], !index[0]} : 2'd0;
+      s1_permuted <= permuted;
+      s1_value <= in_value;
+      s1_side <= {in_staging, in_tail_set};
+    end
+  end
+
+  // STAGE 2: BIT INDEX IN ITS STREAM
+  logic s2_valid;
+  logic [13:0] s2_bit;
+  logic [1:0] s2_stream;
+  logic [5:0] s2_value;
+  logic [1:0] s2_side;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else if (enable) begin
+      s2_valid <= s1_valid;
+    end
+    if (enable) begin
+      s2_bit <= {1'b0, s1_row, s1_permuted} + {13'd0, s1_stream == 2'd2} - {9'd0, dummies};
+      s2_stream <= s1_stream;
+      s2_value <= s1_value;
+      s2_side <= s1_side;
+    end
+  end
+
+  // STAGE 3: QUARTER OF THE CODE BLOCK
+  logic s3_valid;
+  logic [13:0] s3_bit;
+  logic [3:0] s3_above;                // bit >= K, 3M, 2M, M
+  logic [1:0] s3_stream;
+  logic [5:0] s3_value;
+  logic [1:0] s3_side;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+    end else if (enable) begin
+      s3_valid <= s2_valid;
+    end
+    if (enable) begin
+      s3_bit <= s2_bit;
+      s3_above <= {s2_bit >= {1'b0, size}, s2_bit >= {1'b0, modulus_3}, s2_bit >= {1'b0, modulus_2},
+                   s2_bit >= {3'd0, modulus}};
+      s3_stream <= s2_stream;
+      s3_value <= s2_value;
+      s3_side <= s2_side;
+    end
+  end
+
+  // STAGE 4: POSITION WITHIN THE QUARTER, TAILS LEAVE
+  logic s4_valid;
+  logic [10:0] s4_time;
+  logic [1:0] s4_quarter;
+  logic [1:0] s4_stream;
+  logic [5:0] s4_value;
+  logic [1:0] s4_side;
+  logic [13:0] offset;
+
+  always_comb begin
+    if (s3_above[2]) begin
+      offset = {1'b0, modulus_3};
+    end else if (s3_above[1]) begin
+      offset = {1'b0, modulus_2};
+    end else if (s3_above[0]) begin
+      offset = {3'd0, modulus};
+    end else begin
+      offset = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else if (enable) begin
+      s4_valid <= s3_valid && !s3_above[3];
+      tail_valid <= s3_valid && s3_above[3];
+    end
+    if (enable) begin
+      s4_time <= 11'(s3_bit - offset);
+      s4_quarter <= {s3_above[2] || s3_above[1], s3_above[2] || (s3_above[0] && !s3_above[1])};
+      s4_stream <= s3_stream;
+      s4_value <= s3_value;
+      s4_side <= s3_side;
+      tail_index <= {s3_stream, 2'(s3_bit - {1'b0, size})};
+      tail_value <= s3_value;
+      tail_set <= s3_side[0];
+    end
+  end
+
+  // QPP ROW
+  // Parity 2 of interleaved time t goes to row (t (f1 + f2 t)) mod M. The other streams pass
+  // the same two products with factors 0 and 1, so their row t comes out in step.
+  localparam int SIDE_1 = 1 + 1 + 1 + 2 + 6 + 1 + 11;
+
+  logic [SIDE_1-1:0] side_1_out;
+  logic [10:0] first_product;
+  logic m1_valid;
+  logic m1_parity_2;
+  logic m1_b;
+  logic [1:0] m1_quarter;
+  logic [5:0] m1_value;
+  logic m1_staging;
+  logic [10:0] m1_time;
+
+  psrx_dematcher_modmul #(
+    .SIDE_WIDTH(SIDE_1)
+  ) u_first (
+    .clk(clk),
+    .enable(enable),
+    .modulus(modulus),
+    .modulus_bits(modulus_bits),
+    .reciprocal(reciprocal),
+    .a((s4_stream == 2'd2) ? g2 : 11'd0),
+    .b(s4_time),
+    .side_in({s4_valid, (s4_stream == 2'd2), (s4_stream == 2'd2) ? s4_quarter[1] : (s4_stream == 2'd1),
+              s4_quarter, s4_value, s4_side[1], s4_time}),
+    .product(first_product),
+    .side_out(side_1_out)
+  );
+
+  assign {m1_valid, m1_parity_2, m1_b, m1_quarter, m1_value, m1_staging, m1_time} = side_1_out;
+
+  // FACTOR FOR THE SECOND PRODUCT
+  logic a_valid;
+  logic a_parity_2;
+  logic a_b;
+  logic [1:0] a_field;
+  logic [5:0] a_value;
+  logic a_staging;
+  logic [10:0] a_time;
+  logic [10:0] a_factor;
+  logic [11:0] factor_sum;
+
+  assign factor_sum = {1'b0, first_product} + {1'b0, g1};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_valid <= 1'b0;
+    end else if (enable) begin
+      a_valid <= m1_valid;
+    end
+    if (enable) begin
+      if (!m1_parity_2) begin
+        a_factor <= 11'd1;
+      end else if (factor_sum >= {1'b0, modulus}) begin
+        a_factor <= 11'(factor_sum - {1'b0, modulus});
+      end else begin
+        a_factor <= factor_sum[10:0];
+      end
+      a_parity_2 <= m1_parity_2;
+      a_b <= m1_b;
+      a_field <= m1_quarter;
+      a_value <= m1_value;
+      a_staging <= m1_staging;
+      a_time <= m1_time;
+    end
+  end
+
+  localparam int SIDE_2 = 1 + 1 + 1 + 2 + 6 + 1;
+
+  logic [SIDE_2-1:0] side_2_out;
+  logic [10:0] row;
+  logic r_valid;
+  logic r_parity_2;
+  logic r_b;
+  logic [1:0] r_quarter;
+  logic [5:0] r_value;
+  logic r_staging;
+
+  psrx_dematcher_modmul #(
+    .SIDE_WIDTH(SIDE_2)
+  ) u_second (
+    .clk(clk),
+    .enable(enable),
+    .modulus(modulus),
+    .modulus_bits(modulus_bits),
+    .reciprocal(reciprocal),
+    .a(a_factor),
+    .b(a_time),
+    .side_in({a_valid, a_parity_2, a_b, a_field, a_value, a_staging}),
+    .product(row),
+    .side_out(side_2_out)
+  );
+
+  assign {r_valid, r_parity_2, r_b, r_quarter, r_value, r_staging} = side_2_out;
+
+  // STAGING ADDRESS
+  // A staging rows hold seven A rows and B staging rows three B rows: row / 7 = (row 2341) >> 14
+  // and row / 3 = (row 683) >> 11, exact for rows below 1540.
+  logic t1_valid;
+  logic t1_b;
+  logic t1_staging;
+  logic [2:0] t1_field;
+  logic [5:0] t1_value;
+  logic [10:0] t1_row;
+  logic [24:0] t1_product;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t1_valid <= 1'b0;
+    end else if (enable) begin
+      t1_valid <= r_valid;
+    end
+    if (enable) begin
+      t1_b <= r_b;
+      t1_staging <= r_staging;
+      t1_field <= r_parity_2 ? {2'b10, r_quarter[0]} : {1'b0, r_quarter};
+      t1_value <= r_value;
+      t1_row <= row;
+      if (r_b) begin
+        t1_product <= {14'd0, row} * 25'd683;
+      end else begin
+        t1_product <= {14'd0, row} * 25'd2341;
+      end
+    end
+  end
+
+  logic t2_valid;
+  logic t2_b;
+  logic t2_staging;
+  logic [2:0] t2_field;
+  logic [5:0] t2_value;
+  logic [10:0] t2_row;
+  logic [8:0] t2_group;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t2_valid <= 1'b0;
+    end else if (enable) begin
+      t2_valid <= t1_valid;
+    end
+    if (enable) begin
+      t2_b <= t1_b;
+      t2_staging <= t1_staging;
+      t2_field <= t1_field;
+      t2_value <= t1_value;
+      t2_row <= t1_row;
+      t2_group <= t1_b ? 9'(t1_product >> 11) : 9'(t1_product >> 14);
+    end
+  end
+
+  logic [2:0] member;
+
+  assign member = t2_b ? 3'(t2_row - 11'(3 * t2_group)) : 3'(t2_row - 11'(7 * t2_group));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else if (enable) begin
+      out_valid <= t2_valid;
+    end
+    if (enable) begin
+      out_b <= t2_b;
+      out_staging <= t2_staging;
+      out_value <= t2_value;
+      if (t2_staging) begin
+        out_address <= {2'b00, t2_group};
+        out_field <= 6'({member, 2'b00} + {member, 1'b0}) + {3'd0, t2_field};
+      end else begin
+        out_address <= t2_row;
+        out_field <= {3'd0, t2_field};
+      end
+    end
+  end
+
+  // DRAIN TRACKING
+  localparam int DEPTH = 4 + 9 + 1 + 9 + 3;
+
+  logic [4:0] idle_cycles;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_cycles <= 5'(DEPTH);
+    end else if (enable) begin
+      if (in_valid) begin
+        idle_cycles <= '0;
+      end else if (idle_cycles != 5'(DEPTH)) begin
+        idle_cycles <= idle_cycles + 5'd1;
+      end
+    end
+  end
+
+  assign busy = (idle_cycles != 5'(DEPTH)) || out_valid || tail_valid;
+
+endmodule

@@ -1,0 +1,170 @@
+// Soft-bit input unpacker: checks each packet against the expected one and numbers its values.
+module psrx_scheduler_harq (
+  input  logic clk,
+  input  logic rst,
+
+  input  logic si_valid,
+  output logic si_ready,
+  input  logic [127:0] si_data,
+  input  logic [15:0] si_keep,
+  input  logic si_last,
+  input  logic [15:0] si_user,
+
+  // expected packet, held while open is high
+  input  logic open,
+  input  logic [7:0] expect_tag,
+  input  logic expect_tx,
+  input  logic [1:0] expect_cb,
+  input  logic expect_discard,         // take the packet and drop its values
+  input  logic [14:0] vector_start,    // first codeword vector of the code block
+  input  logic [14:0] vectors,         // vectors of the code block
+  input  logic qam16,
+
+  output logic value_valid,
+  input  logic value_ready,
+  output logic [7:0] value,
+  output logic [14:0] value_e,
+
+  output logic packet_done,            // pulse when the last value has been taken
+  output logic packet_error            // pulse with packet_done: wrong packet or length
+);
+
+  // PACKET START
+  // The residue of the code block's first vector modulo 9 gives, for data symbol s, the first
+  // vector offset (s - residue) mod 9; it is found bit-serially before the first beat is taken.
+  typedef enum logic [1:0] {CLOSED, RESIDUE, TAKE, DRAIN} state_t;
+
+  state_t state;
+  logic [14:0] residue;
+  logic [3:0] residue_step;
+  logic [127:0] lanes;
+  logic [15:0] kept;
+  logic beat_last;
+  logic beat_valid;
+  logic in_packet;
+  logic bad;
+  logic [3:0] symbol;
+  logic [14:0] offset;
+  logic [1:0] bit_index;
+  logic [14:0] taken;
+  logic [16:0] values_total;
+  logic skipping;
+  logic [14:0] first_offset;
+  logic advance;
+  logic [3:0] next_symbol;
+  logic [14:0] next_first;
+
+  assign values_total = qam16 ? {vectors, 2'b00} : {1'b0, vectors, 1'b0};
+
+  function automatic logic [14:0] first_of(input logic [3:0] s, input logic [3:0] r);
+    first_of = (s >= r) ? 15'(s - r) : 15'(s + 4'd9 - r);
+  endfunction
+
+  assign first_offset = first_of(symbol, residue[3:0]);
+  assign skipping = in_packet && (offset >= vectors) && (symbol < 4'd9);
+  assign si_ready = (state == TAKE) && !beat_valid;
+  assign advance = beat_valid && kept[0] && !skipping && (value_ready || bad || expect_discard);
+  assign value_valid = beat_valid && kept[0] && !skipping && !bad && !expect_discard;
+  assign value = lanes[7:0];
+  assign value_e = qam16 ? {offset[12:0], bit_index} : {offset[13:0], bit_index[0]};
+  assign next_symbol = symbol + 4'd1;
+  assign next_first = first_of(next_symbol, residue[3:0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= CLOSED;
+      beat_valid <= 1'b0;
+      packet_done <= 1'b0;
+      packet_error <= 1'b0;
+    end else begin
+      packet_done <= 1'b0;
+      packet_error <= 1'b0;
+      case (state)
+        CLOSED: begin
+          if (open) begin
+            state <= RESIDUE;
+          end
+        end
+        RESIDUE: begin
+          if (residue_step == 4'd0) begin
+            state <= TAKE;
+          end
+        end
+        TAKE: begin
+          if (si_valid && si_ready) begin
+            beat_valid <= 1'b1;
+          end else if (beat_valid && (kept == 16'd0 || (advance && kept[15:1] == 15'd0))) begin
+            beat_valid <= 1'b0;
+            if (beat_last) begin
+              state <= CLOSED;
+              packet_done <= 1'b1;
+              packet_error <= bad || (advance ? ({2'b00, taken} + 17'd1) : {2'b00, taken}) != values_total;
+            end
+          end
+        end
+        default: state <= CLOSED;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (state)
+      CLOSED: begin
+        residue <= vector_start;
+        residue_step <= 4'd10;
+        in_packet <= 1'b0;
+        bad <= 1'b0;
+        symbol <= '0;
+        offset <= '0;
+        bit_index <= '0;
+        taken <= '0;
+      end
+      RESIDUE: begin
+        if (residue >= (15'd9 << residue_step)) begin
+          residue <= residue - (15'd9 << residue_step);
+        end
+        residue_step <= residue_step - 4'd1;
+      end
+      default: begin
+      end
+    endcase
+
+    // first beat checks the user field
+    if (si_valid && si_ready) begin
+      lanes <= si_data;
+      kept <= si_keep;
+      beat_last <= si_last;
+      if (!in_packet) begin
+        in_packet <= 1'b1;
+        bad <= (si_user[7:0] != expect_tag) || (si_user[9:8] != expect_cb) || (si_user[10] != expect_tx);
+        offset <= first_offset;
+      end
+    end else if (skipping) begin
+      symbol <= next_symbol;
+      offset <= next_first;
+    end
+
+    // one value a cycle
+    if (advance) begin
+      lanes <= {8'd0, lanes[127:8]};
+      kept <= {1'b0, kept[15:1]};
+      taken <= taken + 15'd1;
+      if ({2'b00, taken} >= values_total) begin
+        bad <= 1'b1;
+      end
+      if ((qam16 && bit_index != 2'd3) || (!qam16 && bit_index != 2'd1)) begin
+        bit_index <= bit_index + 2'd1;
+      end else begin
+        bit_index <= '0;
+        if (offset + 15'd9 < vectors) begin
+          offset <= offset + 15'd9;
+        end else begin
+          symbol <= next_symbol;
+          offset <= next_first;
+        end
+      end
+    end
+  end
+
+
+endmodule
