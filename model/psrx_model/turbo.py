@@ -108,3 +108,200 @@ def turbo_encode(bits):
     d1 += [z_tail[0], x_tail[2], z2_tail[0], x2_tail[2]]
     d2 += [x_tail[1], z_tail[2], x2_tail[1], z2_tail[2]]
     return d0, d1, d2
+
+
+# FIXED-POINT DECODER
+# Bit-exact with psrx_turbo_decoder: four SISOs on quarters of M = K / 4 steps,
+# sliding windows with the partial window first, a backward training recursion
+# over the next window, state metrics handed across quarter boundaries from the
+# previous half-iteration of the same constituent, and 12-bit wrap-around metrics.
+# The model keeps exact integers; the hardware holds the same values modulo 4096,
+# which gives the same decisions while every compared difference stays below 2048.
+
+METRIC_BITS = 12
+ALPHA_START = -256
+EXTRINSIC_LIMIT = 255
+
+
+def _trellis():
+    forward = []
+    for state in range(8):
+        r0, r1, r2 = state >> 2, (state >> 1) & 1, state & 1
+        for u in (0, 1):
+            w = u ^ r1 ^ r2
+            p = w ^ r0 ^ r2
+            forward.append((state, (w << 2) | (r0 << 1) | r1, u, p))
+    return forward
+
+
+TRELLIS = _trellis()
+
+
+def _gamma(u, p, lsa, lp):
+    return (lsa if u == 0 else 0) + (lp if p == 0 else 0)
+
+
+def _check(values):
+    if max(values) - min(values) >= 1 << (METRIC_BITS - 1):
+        raise OverflowError("metric difference beyond the modulo range")
+
+
+def _alpha_step(alpha, lsa, lp):
+    out = [None] * 8
+    for s, n, u, p in TRELLIS:
+        value = alpha[s] + _gamma(u, p, lsa, lp)
+        if out[n] is None:
+            out[n] = value
+        else:
+            _check([out[n], value])
+            out[n] = max(out[n], value)
+    return out
+
+
+def _beta_step(beta, lsa, lp):
+    out = [None] * 8
+    for s, n, u, p in TRELLIS:
+        value = beta[n] + _gamma(u, p, lsa, lp)
+        if out[s] is None:
+            out[s] = value
+        else:
+            _check([out[s], value])
+            out[s] = max(out[s], value)
+    return out
+
+
+def _extrinsic(alpha, beta, lp):
+    best = [None, None]
+    terms = []
+    for s, n, u, p in TRELLIS:
+        value = alpha[s] + beta[n] + (lp if p == 0 else 0)
+        terms.append(value)
+        best[u] = value if best[u] is None else max(best[u], value)
+    _check(terms)
+    return best[0] - best[1]
+
+
+def tail_beta(x, z):
+    """State metrics at step K of one constituent from its three tail steps."""
+    beta = []
+    for state in range(8):
+        r0, r1, r2 = state >> 2, (state >> 1) & 1, state & 1
+        steps = ((r1 ^ r2, r0 ^ r2), (r0 ^ r1, r1), (r0, r0))
+        beta.append(sum(_gamma(u, p, x[i], z[i]) for i, (u, p) in enumerate(steps)))
+    return beta
+
+
+def _quarter(lsa, lp, window, alpha_start, beta_train, beta_end, decide):
+    """One SISO pass. beta_train starts the training over the last window,
+    beta_end the backward pass over it."""
+    m = len(lsa)
+    windows = -(-m // window)
+    offset = windows * window - m
+
+    alpha = [alpha_start]
+    for t in range(m):
+        alpha.append(_alpha_step(alpha[t], lsa[t], lp[t]))
+
+    extrinsic = [0] * m
+    beta_start = None
+    for j in range(windows):
+        end = (j + 1) * window - offset
+        if j == windows - 1:
+            beta = beta_end
+        else:
+            beta = beta_train if j + 1 == windows - 1 else [0] * 8
+            for t in range(end + window - 1, end - 1, -1):
+                beta = _beta_step(beta, lsa[t], lp[t])
+        for t in range(end - 1, max(0, j * window - offset) - 1, -1):
+            extrinsic[t] = _extrinsic(alpha[t], beta, lp[t])
+            beta = _beta_step(beta, lsa[t], lp[t])
+        if j == 0:
+            beta_start = beta
+    if decide:
+        out = [1 if lsa[t] + extrinsic[t] < 0 else 0 for t in range(m)]
+    else:
+        out = []
+        for value in extrinsic:
+            value -= value >> 2
+            out.append(max(-EXTRINSIC_LIMIT, min(EXTRINSIC_LIMIT, value)))
+    return out, alpha[m], beta_start
+
+
+def _quarter_beta_start(lsa, lp, window, beta_train, beta_end):
+    m = len(lsa)
+    windows = -(-m // window)
+    offset = windows * window - m
+    end = window - offset
+    if windows == 1:
+        beta = beta_end
+    else:
+        beta = beta_train if windows == 2 else [0] * 8
+        for t in range(end + window - 1, end - 1, -1):
+            beta = _beta_step(beta, lsa[t], lp[t])
+    for t in range(end - 1, -1, -1):
+        beta = _beta_step(beta, lsa[t], lp[t])
+    return beta
+
+
+def turbo_decode(k, systematic, parity1, parity2, tail, window=16, iterations=8):
+    """Decode one code block of 6-bit LLRs (positive for a 0).
+
+    systematic and parity1 are in natural order, parity2 in interleaved order,
+    and tail holds the twelve tail LLRs d0, d1, d2 at positions K to K + 3.
+    Returns the K hard decisions.
+    """
+    m = k // 4
+    windows = -(-m // window)
+    length = m - (windows - 1) * window
+    pi = qpp_permutation(k)
+    d0, d1, d2 = tail[0:4], tail[4:8], tail[8:12]
+    end_beta = (tail_beta((d0[0], d2[0], d1[1]), (d1[0], d0[1], d2[1])),
+                tail_beta((d0[2], d2[2], d1[3]), (d1[2], d0[3], d2[3])))
+    uniform = [0] * 8
+    first_alpha = [0] + [ALPHA_START] * 7
+    handed_alpha = [[uniform] * 3, [uniform] * 3]
+    handed_beta = [[uniform] * 3, [uniform] * 3]
+
+    # A quarter's start metrics are handed to its left neighbour at read step
+    # 2 W + L - 1. A use at a later step sees the value of the same half.
+    captured = 2 * window + length - 1
+    fresh_train = (windows - 1) * window - 1 > captured
+    fresh_end = (windows + 1) * window - 1 > captured
+
+    apriori = [0] * k
+    for half in range(2 * iterations):
+        interleaved = half % 2 == 0
+        constituent = 1 if interleaved else 0
+        last = half == 2 * iterations - 1
+        inputs = []
+        for s in range(4):
+            positions = [s * m + t for t in range(m)]
+            natural = [pi[i] for i in positions] if interleaved else positions
+            lsa = [systematic[n] + apriori[n] for n in natural]
+            lp = [parity2[i] for i in positions] if interleaved else [parity1[i] for i in positions]
+            inputs.append((natural, lsa, lp))
+
+        old_beta = handed_beta[constituent] + [end_beta[constituent]]
+        new_beta = [None] * 3
+        for s in range(1, 4):
+            _, lsa, lp = inputs[s]
+            new_beta[s - 1] = _quarter_beta_start(lsa, lp, window, old_beta[s], old_beta[s])
+        new_apriori = [0] * k
+        new_alpha = [None] * 3
+        for s in range(4):
+            natural, lsa, lp = inputs[s]
+            alpha_start = first_alpha if s == 0 else handed_alpha[constituent][s - 1]
+            if s == 3:
+                train = end = end_beta[constituent]
+            else:
+                train = new_beta[s] if fresh_train else old_beta[s]
+                end = new_beta[s] if fresh_end else old_beta[s]
+            out, alpha_out, _ = _quarter(lsa, lp, window, alpha_start, train, end, last)
+            if s < 3:
+                new_alpha[s] = alpha_out
+            for t, n in enumerate(natural):
+                new_apriori[n] = out[t]
+        handed_alpha[constituent] = new_alpha
+        handed_beta[constituent] = new_beta
+        apriori = new_apriori
+    return apriori
