@@ -1,0 +1,178 @@
+// Radix-2 max-log-MAP SISO on one quarter of a code block, in sliding windows.
+module psrx_siso #(
+  parameter int WINDOW = psrx_pkg::SISO_WINDOW,
+  parameter int METRIC_WIDTH = 12,
+  localparam int INDEX_WIDTH = $clog2(WINDOW),
+  localparam int STATE_WIDTH = 8 * METRIC_WIDTH
+) (
+  input  logic clk,
+  input  logic scan_en,
+
+  // crossbar registers
+  input  logic signed [5:0] systematic,
+  input  logic signed [8:0] apriori,
+  input  logic signed [5:0] parity,
+
+  // window buffer step, in the arrival cycle
+  input  logic [INDEX_WIDTH-1:0] arrival_step,
+  input  logic arrival_bank,
+
+  // recursion controls, in the step cycle
+  input  logic [INDEX_WIDTH-1:0] alpha_index,
+  input  logic alpha_load,
+  input  logic dummy_load,
+  input  logic dummy_boundary,
+  input  logic beta_load,
+  input  logic beta_boundary,
+
+  input  logic [STATE_WIDTH-1:0] alpha_start,
+  input  logic [STATE_WIDTH-1:0] beta_end,
+  output logic [STATE_WIDTH-1:0] alpha_next,
+  output logic [STATE_WIDTH-1:0] beta_next,
+
+  output logic signed [8:0] extrinsic,
+  output logic decision
+);
+
+  // ARRIVAL
+  logic signed [9:0] arrival_systematic;   // channel plus a-priori
+  logic signed [5:0] arrival_parity;
+
+  always_ff @(posedge clk) begin
+    arrival_systematic <= 10'(systematic) + 10'(apriori);
+    arrival_parity <= parity;
+  end
+
+  // WINDOW BUFFER
+  // Two banks of one window each. A window arrives in reverse step order and
+  // the backward pass reads the window two slots older at the same index in
+  // the same cycle, so each entry is read just before it is overwritten.
+  logic [15:0] window_buffer [2][WINDOW];
+  logic [INDEX_WIDTH-1:0] arrival_index;
+
+  assign arrival_index = INDEX_WIDTH'(WINDOW - 1) - arrival_step;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    for (genvar entry = 0; entry < WINDOW; entry++) begin : g_entry
+      logic entry_clk;
+      logic [15:0] value;
+
+      psrx_clock_gate u_gate (
+        .clk(clk),
+        .enable(arrival_bank == 1'(bank) && arrival_index == INDEX_WIDTH'(entry)),
+        .scan_en(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= {arrival_systematic, arrival_parity};
+      end
+
+      assign window_buffer[bank][entry] = value;
+    end
+  end
+
+  // BRANCH METRICS
+  logic [15:0] forward_entry;
+  logic [15:0] backward_entry;
+  logic signed [10:0] dummy_00;
+  logic signed [9:0] dummy_01;
+  logic signed [5:0] dummy_10;
+  logic signed [10:0] alpha_00;
+  logic signed [9:0] alpha_01;
+  logic signed [5:0] alpha_10;
+  logic signed [10:0] beta_00;
+  logic signed [9:0] beta_01;
+  logic signed [5:0] beta_10;
+
+  assign forward_entry = window_buffer[~arrival_bank][arrival_step];
+  assign backward_entry = window_buffer[arrival_bank][arrival_index];
+
+  always_ff @(posedge clk) begin
+    dummy_00 <= 11'(arrival_systematic) + 11'(arrival_parity);
+    dummy_01 <= arrival_systematic;
+    dummy_10 <= arrival_parity;
+    alpha_00 <= 11'($signed(forward_entry[15:6])) + 11'($signed(forward_entry[5:0]));
+    alpha_01 <= forward_entry[15:6];
+    alpha_10 <= forward_entry[5:0];
+    beta_00 <= 11'($signed(backward_entry[15:6])) + 11'($signed(backward_entry[5:0]));
+    beta_01 <= backward_entry[15:6];
+    beta_10 <= backward_entry[5:0];
+  end
+
+  // RECURSIONS
+  logic [STATE_WIDTH-1:0] alpha;
+  logic [STATE_WIDTH-1:0] dummy;
+  logic [STATE_WIDTH-1:0] beta;
+  logic [STATE_WIDTH-1:0] dummy_next;
+
+  psrx_siso_acs #(.BACKWARD(1'b0), .METRIC_WIDTH(METRIC_WIDTH)) u_alpha (
+    .metric(alpha),
+    .gamma_00(alpha_00),
+    .gamma_01(alpha_01),
+    .gamma_10(alpha_10),
+    .metric_next(alpha_next)
+  );
+
+  psrx_siso_acs #(.BACKWARD(1'b1), .METRIC_WIDTH(METRIC_WIDTH)) u_dummy (
+    .metric(dummy),
+    .gamma_00(dummy_00),
+    .gamma_01(dummy_01),
+    .gamma_10(dummy_10),
+    .metric_next(dummy_next)
+  );
+
+  psrx_siso_acs #(.BACKWARD(1'b1), .METRIC_WIDTH(METRIC_WIDTH)) u_beta (
+    .metric(beta),
+    .gamma_00(beta_00),
+    .gamma_01(beta_01),
+    .gamma_10(beta_10),
+    .metric_next(beta_next)
+  );
+
+  // A load replaces the step result, so a new window starts without a gap.
+  always_ff @(posedge clk) begin
+    alpha <= alpha_load ? alpha_start : alpha_next;
+    dummy <= dummy_load ? (dummy_boundary ? beta_end : '0) : dummy_next;
+    if (beta_load) begin
+      beta <= beta_boundary ? beta_end : dummy_next;
+    end else begin
+      beta <= beta_next;
+    end
+  end
+
+  // ALPHA BUFFER
+  // Slots alternate the index direction, so the backward pass reads each
+  // entry in the cycle that the forward pass overwrites it.
+  logic [STATE_WIDTH-1:0] alpha_buffer [WINDOW];
+
+  for (genvar entry = 0; entry < WINDOW; entry++) begin : g_alpha_entry
+    logic entry_clk;
+    logic [STATE_WIDTH-1:0] value;
+
+    psrx_clock_gate u_gate (
+      .clk(clk),
+      .enable(alpha_index == INDEX_WIDTH'(entry)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= alpha;
+    end
+
+    assign alpha_buffer[entry] = value;
+  end
+
+  // EXTRINSIC
+  psrx_siso_llr #(.METRIC_WIDTH(METRIC_WIDTH)) u_llr (
+    .clk(clk),
+    .alpha(alpha_buffer[alpha_index]),
+    .beta(beta),
+    .parity(beta_10),
+    .systematic(beta_01),
+    .extrinsic(extrinsic),
+    .decision(decision)
+  );
+
+endmodule
