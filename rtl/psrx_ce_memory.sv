@@ -1,0 +1,81 @@
+// CE memory: estimator writes, equalizer reads, and the staging client while it owns the macro.
+module psrx_ce_memory (
+  input  logic clk,
+  input  logic rst,
+
+  // ESTIMATOR, ALWAYS SERVED
+  input  logic estimate_write,
+  input  logic [7:0] estimate_address,
+  input  logic [239:0] estimate_data,
+
+  // EQUALIZER, REFUSED WHILE THE ESTIMATOR WRITES
+  input  logic read_request,
+  input  logic [7:0] read_address,
+  output logic read_grant,
+  output logic [239:0] read_data,      // the cycle after a grant
+
+  // STAGING CLIENT
+  input  logic staging_own,
+  input  logic ce_st_en,
+  input  logic ce_st_we,
+  input  logic [7:0] ce_st_addr,
+  input  logic [255:0] ce_st_wdata,
+  output logic [255:0] ce_st_rdata
+);
+
+  // STAGING REQUEST
+  logic own;
+  logic staging_enable;
+  logic staging_write;
+  logic [7:0] staging_address;
+  logic [255:0] staging_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      own <= 1'b0;
+      staging_enable <= 1'b0;
+    end else begin
+      own <= staging_own;
+      staging_enable <= ce_st_en && staging_own;
+    end
+    staging_write <= ce_st_we;
+    staging_address <= ce_st_addr;
+    staging_data <= ce_st_wdata;
+  end
+
+  // MACRO PORT
+  logic enable;
+  logic write;
+  logic [7:0] address;
+  logic [255:0] write_data;
+  logic [255:0] macro_data;
+
+  assign read_grant = read_request && !estimate_write && !own;
+
+  always_comb begin
+    if (own) begin
+      enable = staging_enable;
+      write = staging_write;
+      address = staging_address;
+      write_data = staging_data;
+    end else begin
+      enable = estimate_write || read_grant;
+      write = estimate_write;
+      address = estimate_write ? estimate_address : read_address;
+      write_data = {16'd0, estimate_data};
+    end
+  end
+
+  psrx_sram_256x256 u_macro (
+    .clk(clk),
+    .enable(enable),
+    .write(write),
+    .address(address),
+    .write_data(write_data),
+    .read_data(macro_data)
+  );
+
+  assign ce_st_rdata = macro_data;
+  assign read_data = macro_data[239:0];
+
+endmodule
