@@ -1,0 +1,279 @@
+// SC-FDMA despreading: unitary mixed-radix inverse DFT on two ping-pong 256x128 macros.
+module psrx_idft (
+  input  logic clk,
+  input  logic rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic scan_en,                // unused, the unit gates no clock
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // EQUALIZED SAMPLES
+  input  logic eq_valid,
+  output logic eq_ready,
+  input  logic [31:0] eq_data,
+  input  logic eq_first,
+  input  logic eq_last,
+  input  logic [9:0] eq_points,
+  input  logic [3:0] eq_symbol,
+  input  logic [15:0] eq_gain,
+
+  // DESPREAD SAMPLES
+  output logic td_valid,
+  input  logic td_ready,
+  output logic [31:0] td_data,
+  output logic td_first,
+  output logic td_last,
+  output logic [9:0] td_points,
+  output logic [3:0] td_symbol,
+  output logic [15:0] td_gain,
+
+  output logic idft_idle,
+
+  // STAGING
+  input  logic staging_own,
+  input  logic idft_st0_en,
+  input  logic idft_st0_we,
+  input  logic [7:0] idft_st0_addr,
+  input  logic [127:0] idft_st0_wdata,
+  output logic [127:0] idft_st0_rdata,
+  input  logic idft_st1_en,
+  input  logic idft_st1_we,
+  input  logic [7:0] idft_st1_addr,
+  input  logic [127:0] idft_st1_wdata,
+  output logic [127:0] idft_st1_rdata
+);
+
+  // MACRO STATES
+  // A symbol moves through its macro as fill, full, transform, ready, readout.
+  typedef enum logic [2:0] {
+    EMPTY,
+    FILLING,
+    FULL,
+    TRANSFORM,
+    READY,
+    READOUT
+  } holding_t;
+
+  holding_t [1:0] holding;
+  logic [1:0][9:0] held_points;
+  logic [1:0][3:0] held_symbol;
+  logic [1:0][15:0] held_gain;
+  logic fill_select;
+  logic transform_select;
+  logic read_select;
+  logic [1:0] read_data_select;        // read_select two cycles late, for data in flight
+
+  // FILL
+  // Four samples make a row, written with the fourth.
+  logic beat;
+  logic [7:0] fill_row;
+  logic [1:0] fill_lane;
+  logic [2:0][31:0] fill_hold;
+  logic fill_write;
+
+  assign eq_ready = !staging_own && (holding[fill_select] == EMPTY || holding[fill_select] == FILLING);
+  assign beat = eq_valid && eq_ready;
+  assign fill_write = beat && (eq_first ? 1'b0 : fill_lane == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (beat) begin
+      fill_hold[eq_first ? 2'd0 : fill_lane] <= eq_data;
+    end
+    if (rst) begin
+      fill_row <= '0;
+      fill_lane <= '0;
+    end else if (beat) begin
+      if (eq_first) begin
+        fill_row <= '0;
+        fill_lane <= 2'd1;
+      end else begin
+        fill_lane <= fill_lane + 2'd1;
+        if (fill_lane == 2'd3) begin
+          fill_row <= fill_row + 8'd1;
+        end
+      end
+    end
+  end
+
+  // TRANSFORM
+  logic engine_start;
+  logic engine_busy;
+  logic engine_done;
+  logic engine_en;
+  logic engine_we;
+  logic [7:0] engine_addr;
+  logic [127:0] engine_wdata;
+  logic [1:0][127:0] macro_rdata;
+
+  assign engine_start = !engine_busy && holding[transform_select] == FULL;
+
+  psrx_idft_engine u_engine (
+    .clk(clk),
+    .rst(rst),
+    .start(engine_start),
+    .points(held_points[transform_select]),
+    .busy(engine_busy),
+    .done(engine_done),
+    .mem_en(engine_en),
+    .mem_we(engine_we),
+    .mem_addr(engine_addr),
+    .mem_wdata(engine_wdata),
+    .mem_rdata(macro_rdata[transform_select])
+  );
+
+  // READOUT
+  logic readout_start;
+  logic readout_busy;
+  logic reads_done;
+  logic readout_en;
+  logic [7:0] readout_addr;
+
+  assign readout_start = !readout_busy && holding[read_select] == READY;
+
+  psrx_idft_readout u_readout (
+    .clk(clk),
+    .rst(rst),
+    .start(readout_start),
+    .points(held_points[read_select]),
+    .symbol(held_symbol[read_select]),
+    .gain(held_gain[read_select]),
+    .busy(readout_busy),
+    .reads_done(reads_done),
+    .mem_en(readout_en),
+    .mem_addr(readout_addr),
+    .mem_rdata(macro_rdata[read_data_select[1]]),
+    .td_valid(td_valid),
+    .td_ready(td_ready),
+    .td_data(td_data),
+    .td_first(td_first),
+    .td_last(td_last),
+    .td_points(td_points),
+    .td_symbol(td_symbol),
+    .td_gain(td_gain)
+  );
+
+  // STATE UPDATES
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      holding <= {EMPTY, EMPTY};
+      fill_select <= 1'b0;
+      transform_select <= 1'b0;
+      read_select <= 1'b0;
+      read_data_select <= '0;
+    end else begin
+      read_data_select <= {read_data_select[0], read_select};
+      if (beat && eq_first) begin
+        holding[fill_select] <= FILLING;
+        held_points[fill_select] <= eq_points;
+        held_symbol[fill_select] <= eq_symbol;
+      end
+      if (beat && eq_last) begin
+        holding[fill_select] <= FULL;
+        held_gain[fill_select] <= eq_gain;
+        fill_select <= !fill_select;
+      end
+      if (engine_start) begin
+        holding[transform_select] <= TRANSFORM;
+      end
+      if (engine_done) begin
+        holding[transform_select] <= READY;
+        transform_select <= !transform_select;
+      end
+      if (readout_start) begin
+        holding[read_select] <= READOUT;
+      end
+      if (reads_done) begin
+        holding[read_select] <= EMPTY;
+        read_select <= !read_select;
+      end
+    end
+  end
+
+  assign idft_idle = holding[0] == EMPTY && holding[1] == EMPTY && !readout_busy;
+
+  // MACRO PORTS
+  // Every request is registered once before its macro; read data comes from the macro two cycles after the request.
+  logic [1:0] request_en;
+  logic [1:0] request_we;
+  logic [1:0][7:0] request_addr;
+  logic [1:0][127:0] request_wdata;
+
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+
+    logic next_en;
+    logic next_we;
+    logic [7:0] next_addr;
+    logic [127:0] next_wdata;
+    logic staging_en;
+    logic staging_we;
+    logic [7:0] staging_addr;
+    logic [127:0] staging_wdata;
+
+    if (m == 0) begin : g_client0
+      assign staging_en = idft_st0_en;
+      assign staging_we = idft_st0_we;
+      assign staging_addr = idft_st0_addr;
+      assign staging_wdata = idft_st0_wdata;
+    end else begin : g_client1
+      assign staging_en = idft_st1_en;
+      assign staging_we = idft_st1_we;
+      assign staging_addr = idft_st1_addr;
+      assign staging_wdata = idft_st1_wdata;
+    end
+
+    always_comb begin
+      next_en = 1'b0;
+      next_we = 1'b0;
+      next_addr = fill_row;
+      next_wdata = {eq_data, fill_hold[2], fill_hold[1], fill_hold[0]};
+      if (staging_own) begin
+        next_en = staging_en;
+        next_we = staging_we;
+        next_addr = staging_addr;
+        next_wdata = staging_wdata;
+      end else if (holding[m] == FILLING && fill_select == 1'(m)) begin
+        next_en = fill_write;
+        next_we = 1'b1;
+      end else if (holding[m] == TRANSFORM && transform_select == 1'(m)) begin
+        next_en = engine_en;
+        next_we = engine_we;
+        next_addr = engine_addr;
+        next_wdata = engine_wdata;
+      end else if (holding[m] == READOUT && read_select == 1'(m)) begin
+        next_en = readout_en;
+        next_addr = readout_addr;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        request_en[m] <= 1'b0;
+      end else begin
+        request_en[m] <= next_en;
+      end
+      request_we[m] <= next_we;
+      request_addr[m] <= next_addr;
+      request_wdata[m] <= next_wdata;
+    end
+
+    psrx_sram_256x128 u_sram (
+      .clk(clk),
+      .enable(request_en[m]),
+      .write(request_we[m]),
+      .address(request_addr[m]),
+      .write_data(request_wdata[m]),
+      .read_data(macro_rdata[m])
+    );
+
+  end
+
+  assign idft_st0_rdata = macro_rdata[0];
+  assign idft_st1_rdata = macro_rdata[1];
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(staging_own && !idft_idle)) else $error("idft: staging taken while a symbol is held");
+    end
+  end
+
+endmodule

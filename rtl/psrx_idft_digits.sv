@@ -1,0 +1,62 @@
+// Row address of the natural index n in the digit-reversed row order that the row passes leave.
+module psrx_idft_digits (
+  input  logic clk,
+  input  logic rst,
+  input  logic clear,                  // back to n = 0
+  input  logic step,                   // n + 1
+  input  logic [3:0][2:0] radices,
+  input  logic [3:0][7:0] strides,
+  input  logic [7:0] rows,
+  output logic [7:0] address
+);
+
+  // Digit t of n counts in radix radices[t] and weighs strides[t] in the address.
+  logic [3:0][2:0] digit;
+  logic [3:0] full;
+
+  for (genvar t = 0; t < 4; t++) begin : g_full
+    assign full[t] = (digit[t] == radices[t] - 3'd1);
+  end
+
+  // CARRY
+  // The first digit that is not full steps, and the full ones below it clear:
+  // the address gains strides[t] and loses the weight of the cleared digits,
+  // rows - strides[t - 1], where strides[-1] is rows.
+  logic [7:0] gain;
+  logic [3:0][2:0] digit_next;
+
+  always_comb begin
+    gain = '0;
+    digit_next = digit;
+    if (!full[0]) begin
+      digit_next[0] = digit[0] + 3'd1;
+      gain = strides[0];
+    end else if (!full[1]) begin
+      digit_next[0] = '0;
+      digit_next[1] = digit[1] + 3'd1;
+      gain = strides[1] + strides[0] - rows;
+    end else if (!full[2]) begin
+      digit_next[1:0] = '0;
+      digit_next[2] = digit[2] + 3'd1;
+      gain = strides[2] + strides[1] - rows;
+    end else if (!full[3]) begin
+      digit_next[2:0] = '0;
+      digit_next[3] = digit[3] + 3'd1;
+      gain = strides[3] + strides[2] - rows;
+    end else begin
+      digit_next = '0;
+      gain = -address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      digit <= '0;
+      address <= '0;
+    end else if (step) begin
+      digit <= digit_next;
+      address <= address + gain;
+    end
+  end
+
+endmodule
