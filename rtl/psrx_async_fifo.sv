@@ -55,7 +55,7 @@ module psrx_async_fifo #(
     .state(write_state),
     .open(write_open),
     .clear(write_clear),
-    .abort(write_abort)
+    .peer_abort(write_abort)
   );
 
   psrx_sync #(
@@ -100,7 +100,7 @@ module psrx_async_fifo #(
     .state(read_state),
     .open(read_open),
     .clear(read_clear),
-    .abort(read_abort)
+    .peer_abort(read_abort)
   );
 
   psrx_sync #(

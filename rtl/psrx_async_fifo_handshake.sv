@@ -6,7 +6,7 @@ module psrx_async_fifo_handshake (
   output logic [2:0] state,        // to the other side
   output logic open,               // the port may transfer
   output logic clear,              // hold the pointer at zero
-  output logic abort               // pulse: the other side entered reset while this one ran
+  output logic peer_abort          // pulse: the other side entered reset while this one ran
 );
 
   // The phase steps forward only, in a Gray cycle that the other side reads
@@ -89,7 +89,7 @@ module psrx_async_fifo_handshake (
   assign clear = (phase == CLEAR);
 
   always_ff @(posedge clk) begin
-    abort <= (phase == RUN) & ~request & peer[0];
+    peer_abort <= (phase == RUN) & ~request & peer[0];
   end
 
 endmodule

@@ -24,6 +24,7 @@ module psrx_clock_reset (
   output logic core_rst,
   output logic cfg_rst,
   output logic cfg_close,          // cfg_clk: the AXI4-Lite port takes no new access
+  output logic cfg_core_rst,       // cfg_clk: the part of cfg_rst that the core reset causes
   output logic fe_rst,
   output logic fab_rst
 );
@@ -123,8 +124,7 @@ module psrx_clock_reset (
 
   always_ff @(posedge core_clock) begin
     divider_hold <= assert_sequence[STOP_CYCLES-1];
-    cfg_reset_core <= cfg_request
-                    | assert_sequence[DRAIN_CYCLES-1]
+    cfg_reset_core <= assert_sequence[DRAIN_CYCLES-1]
                     | (~core_request & ~release_sequence[RESTART_CYCLES-1]);
   end
 
@@ -149,8 +149,9 @@ module psrx_clock_reset (
   // CFG DOMAIN RESET
   // The port closes one cfg_clk cycle before the domain enters reset.
   always_ff @(posedge cfg_clock) begin
-    cfg_close <= core_request | cfg_reset_core;
-    cfg_rst <= cfg_reset_core & cfg_close;
+    cfg_close <= core_request | cfg_request | cfg_reset_core;
+    cfg_rst <= (cfg_request | cfg_reset_core) & cfg_close;
+    cfg_core_rst <= cfg_reset_core & cfg_close;
   end
 
 endmodule

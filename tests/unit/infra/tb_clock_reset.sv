@@ -26,6 +26,7 @@ module tb_clock_reset;
   logic core_rst;
   logic cfg_rst;
   logic cfg_close;
+  logic cfg_core_rst;
   logic fe_rst;
   logic fab_rst;
 
@@ -44,7 +45,7 @@ module tb_clock_reset;
   endtask
 
   function automatic bit controls_known();
-    return !$isunknown({core_rst, cfg_rst, cfg_close, fe_rst, fab_rst, cfg_clk_out});
+    return !$isunknown({core_rst, cfg_rst, cfg_close, cfg_core_rst, fe_rst, fab_rst, cfg_clk_out});
   endfunction
 
   // CFG_CLK EDGE COUNT
