@@ -143,12 +143,31 @@ module psrx_siso #(
 
   // ALPHA BUFFER
   // Slots alternate the index direction, so the backward pass reads each
-  // entry in the cycle that the forward pass overwrites it.
-  logic [STATE_WIDTH-1:0] alpha_buffer [WINDOW];
+  // entry in the cycle that the forward pass overwrites it. Entries hold the
+  // metrics of states 1 to 7 less that of state 0: within a step they differ
+  // by at most 960, so 11 bits are exact, and the common offset drops out of
+  // the extrinsic value.
+  localparam int DIFFERENCE_WIDTH = METRIC_WIDTH - 1;
+  localparam int ENTRY_WIDTH = 7 * DIFFERENCE_WIDTH;
+
+  logic [ENTRY_WIDTH-1:0] alpha_entry;
+  logic [ENTRY_WIDTH-1:0] alpha_buffer [WINDOW];
+  logic [ENTRY_WIDTH-1:0] alpha_read;
+  logic [STATE_WIDTH-1:0] alpha_step;
+
+  for (genvar state = 1; state < 8; state++) begin : g_difference
+    assign alpha_entry[(state-1)*DIFFERENCE_WIDTH +: DIFFERENCE_WIDTH] =
+        alpha[state*METRIC_WIDTH +: DIFFERENCE_WIDTH] - alpha[DIFFERENCE_WIDTH-1:0];
+    assign alpha_step[state*METRIC_WIDTH +: METRIC_WIDTH] =
+        METRIC_WIDTH'($signed(alpha_read[(state-1)*DIFFERENCE_WIDTH +: DIFFERENCE_WIDTH]));
+  end
+
+  assign alpha_step[METRIC_WIDTH-1:0] = '0;
+  assign alpha_read = alpha_buffer[alpha_index];
 
   for (genvar entry = 0; entry < WINDOW; entry++) begin : g_alpha_entry
     logic entry_clk;
-    logic [STATE_WIDTH-1:0] value;
+    logic [ENTRY_WIDTH-1:0] value;
 
     psrx_clock_gate u_gate (
       .clk(clk),
@@ -158,7 +177,7 @@ module psrx_siso #(
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= alpha;
+      value <= alpha_entry;
     end
 
     assign alpha_buffer[entry] = value;
@@ -167,7 +186,7 @@ module psrx_siso #(
   // EXTRINSIC
   psrx_siso_llr #(.METRIC_WIDTH(METRIC_WIDTH)) u_llr (
     .clk(clk),
-    .alpha(alpha_buffer[alpha_index]),
+    .alpha(alpha_step),
     .beta(beta),
     .parity(beta_10),
     .systematic(beta_01),

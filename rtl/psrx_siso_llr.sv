@@ -23,8 +23,9 @@ module psrx_siso_llr #(
     larger = difference[METRIC_WIDTH-1] ? b : a;
   endfunction
 
-  // BRANCH TERMS
+  // BRANCH TERMS AND FIRST MAXIMUM LEVEL
   logic [METRIC_WIDTH-1:0] term [2][8];
+  logic [METRIC_WIDTH-1:0] quarter_best [2][4];
   logic signed [9:0] systematic_1;
 
   for (genvar state = 0; state < 8; state++) begin : g_term
@@ -36,61 +37,46 @@ module psrx_siso_llr #(
       localparam int NEXT = (W << 2) | (R0 << 1) | R1;
       localparam int P = W ^ R0 ^ R2;
 
-      logic [METRIC_WIDTH-1:0] sum;
-
       if (P == 0) begin : g_parity
-        assign sum = alpha[state*METRIC_WIDTH +: METRIC_WIDTH]
-                   + beta[NEXT*METRIC_WIDTH +: METRIC_WIDTH]
-                   + METRIC_WIDTH'(parity);
+        assign term[u][state] = alpha[state*METRIC_WIDTH +: METRIC_WIDTH]
+                              + beta[NEXT*METRIC_WIDTH +: METRIC_WIDTH]
+                              + METRIC_WIDTH'(parity);
       end else begin : g_plain
-        assign sum = alpha[state*METRIC_WIDTH +: METRIC_WIDTH]
-                   + beta[NEXT*METRIC_WIDTH +: METRIC_WIDTH];
-      end
-
-      always_ff @(posedge clk) begin
-        term[u][state] <= sum;
+        assign term[u][state] = alpha[state*METRIC_WIDTH +: METRIC_WIDTH]
+                              + beta[NEXT*METRIC_WIDTH +: METRIC_WIDTH];
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int u = 0; u < 2; u++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        quarter_best[u][pair] <= larger(term[u][2*pair], term[u][2*pair+1]);
+      end
+    end
     systematic_1 <= systematic;
   end
 
-  // TWO MAXIMUM LEVELS
-  logic [METRIC_WIDTH-1:0] partial [2][2];
+  // TWO MORE LEVELS
+  logic [METRIC_WIDTH-1:0] best [2];
   logic signed [9:0] systematic_2;
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 2; u++) begin
-      for (int half = 0; half < 2; half++) begin
-        partial[u][half] <= larger(larger(term[u][4*half], term[u][4*half+1]),
-                                   larger(term[u][4*half+2], term[u][4*half+3]));
-      end
+      best[u] <= larger(larger(quarter_best[u][0], quarter_best[u][1]),
+                        larger(quarter_best[u][2], quarter_best[u][3]));
     end
     systematic_2 <= systematic_1;
   end
 
-  // LAST LEVEL AND DIFFERENCE
-  logic [METRIC_WIDTH-1:0] best_0;
-  logic [METRIC_WIDTH-1:0] best_1;
+  // DIFFERENCE, SCALING, SATURATION AND DECISION
   logic signed [METRIC_WIDTH-1:0] difference;
-  logic signed [9:0] systematic_3;
-
-  assign best_0 = larger(partial[0][0], partial[0][1]);
-  assign best_1 = larger(partial[1][0], partial[1][1]);
-
-  always_ff @(posedge clk) begin
-    difference <= best_0 - best_1;
-    systematic_3 <= systematic_2;
-  end
-
-  // SCALING, SATURATION AND DECISION
   logic signed [METRIC_WIDTH:0] scaled;
   logic signed [METRIC_WIDTH:0] posterior;
 
+  assign difference = best[0] - best[1];
   assign scaled = (METRIC_WIDTH+1)'(difference) - (METRIC_WIDTH+1)'(difference >>> 2);
-  assign posterior = (METRIC_WIDTH+1)'(difference) + (METRIC_WIDTH+1)'(systematic_3);
+  assign posterior = (METRIC_WIDTH+1)'(difference) + (METRIC_WIDTH+1)'(systematic_2);
 
   always_ff @(posedge clk) begin
     if (scaled > EXTRINSIC_LIMIT) begin

@@ -47,7 +47,7 @@ module psrx_turbo_decoder #(
 );
 
   localparam int HALVES = 2 * psrx_pkg::ITERATIONS;
-  localparam int WRITE_DELAY = 2 * WINDOW + 9;   // read address to extrinsic write address
+  localparam int WRITE_DELAY = 2 * WINDOW + 8;   // read address to extrinsic write address
   localparam logic [METRIC_WIDTH-1:0] UNLIKELY = METRIC_WIDTH'(-256);
 
   // COMMAND
