@@ -1,0 +1,1123 @@
+module psrx_tb;
+  import psrx_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam realtime FE_PERIOD = 8.138;
+  localparam realtime FAB_PERIOD = 1.876;
+  localparam realtime SCAN_PERIOD = 10.0;
+  localparam realtime DRIVE_DELAY = 0.1;
+
+  // CLOCKS AND RESETS
+  logic core_clk = 0;
+  logic fe_clk = 0;
+  logic fab_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic fe_rst_n = 0;
+  logic fab_rst_n = 0;
+  logic cfg_rst_n = 0;
+  realtime core_period = 1.111;
+  string test_name = "workload";
+
+  // DUT PORTS
+  logic cfg_clk_out;
+  logic [15:0] scan_out;
+  logic fe_re_valid;
+  logic [47:0] fe_re_data;
+  logic fe_re_symbol;
+  logic fe_re_subframe;
+  logic fab_so_tvalid;
+  logic fab_so_tready;
+  logic [127:0] fab_so_tdata;
+  logic [15:0] fab_so_tkeep;
+  logic fab_so_tlast;
+  logic [15:0] fab_so_tuser;
+  logic fab_si_tvalid;
+  logic fab_si_tready;
+  logic [127:0] fab_si_tdata;
+  logic [15:0] fab_si_tkeep;
+  logic fab_si_tlast;
+  logic [15:0] fab_si_tuser;
+  logic fab_db_tvalid;
+  logic fab_db_tready;
+  logic [63:0] fab_db_tdata;
+  logic [7:0] fab_db_tkeep;
+  logic fab_db_tlast;
+  logic [15:0] fab_db_tuser;
+  logic cfg_axi_awvalid;
+  logic cfg_axi_awready;
+  logic [11:0] cfg_axi_awaddr;
+  logic cfg_axi_wvalid;
+  logic cfg_axi_wready;
+  logic [31:0] cfg_axi_wdata;
+  logic [3:0] cfg_axi_wstrb;
+  logic cfg_axi_bvalid;
+  logic cfg_axi_bready;
+  logic [1:0] cfg_axi_bresp;
+  logic cfg_axi_arvalid;
+  logic cfg_axi_arready;
+  logic [11:0] cfg_axi_araddr;
+  logic cfg_axi_rvalid;
+  logic cfg_axi_rready;
+  logic [31:0] cfg_axi_rdata;
+  logic [1:0] cfg_axi_rresp;
+  logic cfg_irq;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // The fabric and front-end clocks start at odd phases to the core clock.
+  initial begin
+    #(2.9);
+    forever begin
+      #(FE_PERIOD / 2.0);
+      fe_clk = ~fe_clk;
+    end
+  end
+
+  initial begin
+    #(0.37);
+    forever begin
+      #(FAB_PERIOD / 2.0);
+      fab_clk = ~fab_clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // DESIGN
+  psrx dut (
+    .core_clk(core_clk),
+    .fe_clk(fe_clk),
+    .fab_clk(fab_clk),
+    .cfg_clk_out(cfg_clk_out),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .fe_rst_n(fe_rst_n),
+    .fab_rst_n(fab_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out),
+    .fe_re_valid(fe_re_valid),
+    .fe_re_data(fe_re_data),
+    .fe_re_symbol(fe_re_symbol),
+    .fe_re_subframe(fe_re_subframe),
+    .fab_so_tvalid(fab_so_tvalid),
+    .fab_so_tready(fab_so_tready),
+    .fab_so_tdata(fab_so_tdata),
+    .fab_so_tkeep(fab_so_tkeep),
+    .fab_so_tlast(fab_so_tlast),
+    .fab_so_tuser(fab_so_tuser),
+    .fab_si_tvalid(fab_si_tvalid),
+    .fab_si_tready(fab_si_tready),
+    .fab_si_tdata(fab_si_tdata),
+    .fab_si_tkeep(fab_si_tkeep),
+    .fab_si_tlast(fab_si_tlast),
+    .fab_si_tuser(fab_si_tuser),
+    .fab_db_tvalid(fab_db_tvalid),
+    .fab_db_tready(fab_db_tready),
+    .fab_db_tdata(fab_db_tdata),
+    .fab_db_tkeep(fab_db_tkeep),
+    .fab_db_tlast(fab_db_tlast),
+    .fab_db_tuser(fab_db_tuser),
+    .cfg_axi_awvalid(cfg_axi_awvalid),
+    .cfg_axi_awready(cfg_axi_awready),
+    .cfg_axi_awaddr(cfg_axi_awaddr),
+    .cfg_axi_wvalid(cfg_axi_wvalid),
+    .cfg_axi_wready(cfg_axi_wready),
+    .cfg_axi_wdata(cfg_axi_wdata),
+    .cfg_axi_wstrb(cfg_axi_wstrb),
+    .cfg_axi_bvalid(cfg_axi_bvalid),
+    .cfg_axi_bready(cfg_axi_bready),
+    .cfg_axi_bresp(cfg_axi_bresp),
+    .cfg_axi_arvalid(cfg_axi_arvalid),
+    .cfg_axi_arready(cfg_axi_arready),
+    .cfg_axi_araddr(cfg_axi_araddr),
+    .cfg_axi_rvalid(cfg_axi_rvalid),
+    .cfg_axi_rready(cfg_axi_rready),
+    .cfg_axi_rdata(cfg_axi_rdata),
+    .cfg_axi_rresp(cfg_axi_rresp),
+    .cfg_irq(cfg_irq)
+  );
+
+  // MODELS AROUND THE DESIGN
+  psrx_tb_axi u_axi (
+    .cfg_clk(cfg_clk_out),
+    .awaddr(cfg_axi_awaddr),
+    .awvalid(cfg_axi_awvalid),
+    .awready(cfg_axi_awready),
+    .wdata(cfg_axi_wdata),
+    .wstrb(cfg_axi_wstrb),
+    .wvalid(cfg_axi_wvalid),
+    .wready(cfg_axi_wready),
+    .bvalid(cfg_axi_bvalid),
+    .bready(cfg_axi_bready),
+    .bresp(cfg_axi_bresp),
+    .araddr(cfg_axi_araddr),
+    .arvalid(cfg_axi_arvalid),
+    .arready(cfg_axi_arready),
+    .rvalid(cfg_axi_rvalid),
+    .rready(cfg_axi_rready),
+    .rdata(cfg_axi_rdata),
+    .rresp(cfg_axi_rresp)
+  );
+
+  psrx_tb_frontend u_frontend (
+    .fe_clk(fe_clk),
+    .fe_re_valid(fe_re_valid),
+    .fe_re_data(fe_re_data),
+    .fe_re_symbol(fe_re_symbol),
+    .fe_re_subframe(fe_re_subframe)
+  );
+
+  psrx_tb_harq u_harq (
+    .fab_clk(fab_clk),
+    .so_tvalid(fab_so_tvalid),
+    .so_tready(fab_so_tready),
+    .so_tdata(fab_so_tdata),
+    .so_tkeep(fab_so_tkeep),
+    .so_tlast(fab_so_tlast),
+    .so_tuser(fab_so_tuser),
+    .si_tvalid(fab_si_tvalid),
+    .si_tready(fab_si_tready),
+    .si_tdata(fab_si_tdata),
+    .si_tkeep(fab_si_tkeep),
+    .si_tlast(fab_si_tlast),
+    .si_tuser(fab_si_tuser)
+  );
+
+  psrx_tb_decoded u_decoded (
+    .fab_clk(fab_clk),
+    .db_tvalid(fab_db_tvalid),
+    .db_tready(fab_db_tready),
+    .db_tdata(fab_db_tdata),
+    .db_tkeep(fab_db_tkeep),
+    .db_tlast(fab_db_tlast),
+    .db_tuser(fab_db_tuser)
+  );
+
+  // SCAN OUTPUT
+  always @(negedge core_clk) begin
+    if (judging && scan_out !== 16'h0000) begin
+      fail($sformatf("scan_out is 0x%04h in functional operation", scan_out));
+    end
+  end
+
+  // WAITS
+  task automatic wait_ns(realtime duration);
+    #(duration);
+  endtask
+
+  task automatic wait_cfg_cycles(int count);
+    repeat (count) @(posedge cfg_clk_out);
+  endtask
+
+  task automatic wait_fe_cycles(int count);
+    repeat (count) @(posedge fe_clk);
+  endtask
+
+  task automatic wait_fab_cycles(int count);
+    repeat (count) @(posedge fab_clk);
+  endtask
+
+  task automatic wait_core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    u_axi.write(address, data);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    u_axi.read(address, data);
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    check((data & mask) === (value & mask),
+          $sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                    what, address, data, value, mask));
+  endtask
+
+  task automatic configure();
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_write(REG_IRQ_STATUS, 32'h3F);
+    reg_write(REG_IRQ_ENABLE, 32'h3F);
+    reg_write(REG_CONTROL, 32'h1);
+    reg_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL after enable");
+  endtask
+
+  // Pushes a descriptor and checks that it is queued or refused as the case says.
+  task automatic push(int subframe);
+    logic [31:0] status;
+    int cause;
+    cause = info(subframe, INFO_REFUSE);
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_REFUSED);
+    for (int w = 0; w < 8; w++) begin
+      reg_write(REG_DESC0 + 12'(4 * w), desc_words[subframe * 8 + w]);
+    end
+    reg_write(REG_DESC_PUSH, 32'h1);
+    wait_cfg_cycles(16);
+    reg_read(REG_IRQ_STATUS, status);
+    if (cause == 0) begin
+      check(!status[IRQ_REFUSED], $sformatf("descriptor of tag %0d refused, cause expected 0", tag_of(subframe)));
+      return;
+    end
+    check(status[IRQ_REFUSED], $sformatf("descriptor of tag %0d accepted, expected refusal cause %0d",
+                                         tag_of(subframe), cause));
+    reg_expect(REG_REFUSE_CAUSE, 32'hF, 32'(cause), "REFUSE_CAUSE");
+    check(cfg_irq === 1'b1, "cfg_irq low with a refused descriptor and its enable set");
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_REFUSED);
+    reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_REFUSED, 32'h0, "IRQ_STATUS after clearing the refusal");
+  endtask
+
+  function automatic int queued_count(logic [31:0] status);
+    return int'(status[2:0]);
+  endfunction
+
+  // TRANSPORT BLOCK RESULTS
+  task automatic wait_decoded(int a, realtime limit);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (!decoded_done[a] && !decoded_aborted[a] && $realtime < deadline) begin
+      #(100.0);
+    end
+    check(decoded_done[a] || (announced_abortable[a] && decoded_aborted[a]),
+          $sformatf("transport block of tag %0d (subframe %0d) not decoded in %0.1f us",
+                    tag_of(announced_subframe[a]), a, limit / 1000.0));
+  endtask
+
+  task automatic expect_tb_status(int subframe, bit error, int cause, string what);
+    logic [31:0] value;
+    int flags;
+    flags = info(subframe, INFO_CRC);
+    reg_read(REG_TB_STATUS, value);
+    check(int'(value[7:0]) == tag_of(subframe), $sformatf("%s: TB_STATUS tag %0d, expected %0d", what,
+                                                         value[7:0], tag_of(subframe)));
+    check(value[12] == error, $sformatf("%s: TB_STATUS error %0d, expected %0d", what, value[12], error));
+    if (error) begin
+      check(int'(value[15:13]) == cause, $sformatf("%s: TB_STATUS cause %0d, expected %0d", what,
+                                                  value[15:13], cause));
+      return;
+    end
+    check(value[8] == flags[3], $sformatf("%s: TB_STATUS CRC24A %0d, expected %0d", what, value[8], flags[3]));
+    if (code_blocks_of(subframe) > 1) begin
+      for (int c = 0; c < code_blocks_of(subframe); c++) begin
+        check(value[9 + c] == flags[c], $sformatf("%s: TB_STATUS CRC24B of code block %0d is %0d, expected %0d",
+                                                 what, c, value[9 + c], flags[c]));
+      end
+    end
+  endtask
+
+  task automatic tb_count(output int count);
+    logic [31:0] value;
+    reg_read(REG_TB_STATUS, value);
+    count = int'(value[31:16]);
+  endtask
+
+  // Waits for TB_STATUS to count another finished transport block.
+  task automatic wait_tb_count(int count, realtime limit, string what);
+    realtime deadline;
+    int now;
+    deadline = $realtime + limit;
+    tb_count(now);
+    while (now < count && $realtime < deadline) begin
+      #(500.0);
+      tb_count(now);
+    end
+    check(now >= count, $sformatf("%s: TB_STATUS counts %0d finished transport blocks, expected %0d",
+                                  what, now, count));
+  endtask
+
+  task automatic expect_irq(int bit_index, bit value, string what);
+    logic [31:0] status;
+    reg_read(REG_IRQ_STATUS, status);
+    check(status[bit_index] == value, $sformatf("%s: IRQ_STATUS bit %0d is %0d, expected %0d", what, bit_index,
+                                                status[bit_index], value));
+  endtask
+
+  task automatic clear_irq();
+    reg_write(REG_IRQ_STATUS, 32'h3F);
+  endtask
+
+  // Runs a case as it stands: every descriptor pushed ahead of its subframe.
+  task automatic run_case(int first, int count, realtime decode_limit);
+    int a [$];
+    int done_before;
+    int pushed;
+    logic [31:0] status;
+    pushed = 0;
+    tb_count(done_before);
+    fork
+      begin
+        for (int i = 0; i < count; i++) begin
+          reg_read(REG_STATUS, status);
+          while (queued_count(status) >= 3) begin
+            wait_ns(2000.0);
+            reg_read(REG_STATUS, status);
+          end
+          push(first + i);
+          pushed++;
+        end
+      end
+      begin
+        for (int i = 0; i < count; i++) begin
+          while (!(pushed > i)) begin
+            @(posedge fe_clk);
+          end
+          a.push_back(announced);
+          u_frontend.send_subframe(first + i);
+        end
+      end
+    join
+    foreach (a[i]) begin
+      if (info(first + i, INFO_DECODE) != 0) begin
+        wait_decoded(a[i], decode_limit);
+      end
+    end
+    check_last_tb(first, count, done_before);
+  endtask
+
+  // First of the named cases that is present.
+  function automatic int load_any(string names [$]);
+    foreach (names[i]) begin
+      if (file_exists({"tests/cases/", names[i], "/info.hex"})) begin
+        return load_case(names[i]);
+      end
+    end
+    fail($sformatf("none of the cases %p is in tests/cases", names));
+    return -1;
+  endfunction
+
+  // TB_STATUS holds the last decoded transport block once all have ended.
+  task automatic check_last_tb(int first, int count, int done_before);
+    int last;
+    int decoded;
+    last = -1;
+    decoded = 0;
+    for (int i = 0; i < count; i++) begin
+      if (info(first + i, INFO_DECODE) != 0) begin
+        last = first + i;
+        decoded++;
+      end
+    end
+    if (last < 0) begin
+      return;
+    end
+    wait_tb_count(done_before + decoded, 20000.0, "after the case");
+    expect_tb_status(last, 0, 0, "last transport block");
+    expect_irq(IRQ_TB_DONE, 1, "after decoding");
+    expect_irq(IRQ_TB_ERROR, 0, "after decoding");
+    expect_irq(IRQ_OVERRUN, 0, "after decoding");
+    check(cfg_irq === 1'b1, "cfg_irq low with transport block done pending");
+    clear_irq();
+    reg_expect(REG_IRQ_STATUS, 32'h3F, 32'h0, "IRQ_STATUS after clearing");
+    wait_cfg_cycles(4);
+    check(cfg_irq === 1'b0, "cfg_irq still high after IRQ_STATUS was cleared");
+  endtask
+
+  // RESETS
+  // Each reset is asserted just after a rising edge of its own clock; closing flags are raised
+  // once the closing latency of the interface specification has passed.
+  task automatic initial_reset();
+    core_rst_n = 0;
+    fe_rst_n = 0;
+    fab_rst_n = 0;
+    cfg_rst_n = 0;
+    fab_in_reset = 1;
+    wait_core_cycles(100);
+    #(DRIVE_DELAY);
+    core_rst_n = 1;
+    fe_rst_n = 1;
+    fab_rst_n = 1;
+    cfg_rst_n = 1;
+    wait_fab_cycles(40);
+    fab_in_reset = 0;
+    wait_cfg_cycles(40);
+    judging = 1;
+  endtask
+
+  task automatic pulse_fe(int cycles);
+    @(posedge fe_clk);
+    #(DRIVE_DELAY);
+    fe_rst_n = 0;
+    wait_fe_cycles(cycles);
+    #(DRIVE_DELAY);
+    fe_rst_n = 1;
+  endtask
+
+  task automatic assert_fab();
+    @(posedge fab_clk);
+    #(DRIVE_DELAY);
+    fab_rst_n = 0;
+    fab_in_reset = 1;
+    wait_fab_cycles(4);
+    fab_closed = 1;
+  endtask
+
+  task automatic release_fab();
+    @(posedge fab_clk);
+    #(DRIVE_DELAY);
+    fab_closed = 0;
+    fab_rst_n = 1;
+    wait_fab_cycles(2);
+    fab_in_reset = 0;
+  endtask
+
+  task automatic assert_cfg();
+    @(posedge cfg_clk_out);
+    #(DRIVE_DELAY);
+    cfg_rst_n = 0;
+    wait_cfg_cycles(4);
+    cfg_closed = 1;
+  endtask
+
+  task automatic release_cfg();
+    @(posedge cfg_clk_out);
+    #(DRIVE_DELAY);
+    cfg_closed = 0;
+    cfg_rst_n = 1;
+  endtask
+
+  // The synchronized core reset reaches the fabric side through two more flops.
+  task automatic assert_core();
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    core_rst_n = 0;
+    wait_core_cycles(3);
+    fork
+      begin
+        wait_ns(2.0 * 2 * core_period * 3);
+        cfg_closed = 1;
+      end
+      begin
+        wait_fab_cycles(6);
+        core_closed = 1;
+      end
+    join
+  endtask
+
+  task automatic release_core();
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    cfg_closed = 0;
+    core_closed = 0;
+    core_rst_n = 1;
+  endtask
+
+  // Checks that an access issued while the port was closed is taken within the opening latency.
+  task automatic expect_write_opening(realtime release_time, realtime limit, logic [11:0] address,
+                                      logic [31:0] data, string what);
+    fork
+      reg_write(address, data);
+    join_none
+    while (!(u_axi.writes_answered == u_axi.writes_requested)) begin
+      @(posedge fe_clk);
+    end
+    check(u_axi.last_address_time > release_time,
+          $sformatf("%s: write address taken before the release", what));
+    check(u_axi.last_address_time <= release_time + limit,
+          $sformatf("%s: write address taken %0.2f ns after release, limit %0.2f ns", what,
+                    u_axi.last_address_time - release_time, limit));
+    reg_expect(address, 32'hFFFF_FFFF, data, {what, ", readback"});
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    int first;
+    int a;
+    int cycles;
+    first = load_case("workload");
+    if (first < 0) begin
+      return;
+    end
+    configure();
+    run_case(first, subframes_in_case(first), 400000.0);
+    a = announced - 1;
+    while (a > 0 && info(announced_subframe[a], INFO_DECODE) == 0) begin
+      a--;
+    end
+    if (decoded_done[a] && announced_last_data_sent[a]) begin
+      cycles = int'((decoded_last_time[a] - announced_last_data_time[a]) / core_period + 0.5);
+      $display("FIGURE decode_cycles %0d", cycles);
+    end else begin
+      fail("decode_cycles not measured: the last transport block was not decoded");
+    end
+  endtask
+
+  task automatic run_simple(string names [$], realtime limit);
+    int first;
+    first = load_any(names);
+    if (first < 0) begin
+      return;
+    end
+    configure();
+    run_case(first, subframes_in_case(first), limit);
+  endtask
+
+  task automatic run_two_cb();
+    si_valid_percent = 40;
+    harq_delay_ns = 6000.0;
+    db_ready_percent = 60;
+    so_ready_percent = 80;
+    u_axi.random_order = 1;
+    run_simple({"two_cb"}, 400000.0);
+  endtask
+
+  task automatic run_harq_early();
+    si_valid_percent = 100;
+    si_replay_beats = 1;
+    so_ready_percent = 70;
+    db_ready_percent = 40;
+    fe_idle_percent = 20;
+    run_simple({"harq_early", "two_cb"}, 400000.0);
+  endtask
+
+  task automatic run_harq_late();
+    si_valid_percent = 30;
+    harq_delay_ns = 5000.0;
+    harq_late_first = 1;
+    so_ready_percent = 90;
+    db_ready_percent = 70;
+    run_simple({"harq_late", "two_cb"}, 400000.0);
+  endtask
+
+  // Descriptors over the limits are refused with their cause, a full queue with cause 1, and
+  // subframe strobes then find nothing to decode.
+  task automatic run_over_limit();
+    int first;
+    int count;
+    int valid;
+    int accepted [$];
+    logic [31:0] status;
+    first = load_case("over_limit");
+    valid = load_case("qpsk_single");
+    if (first < 0 || valid < 0) begin
+      return;
+    end
+    count = subframes_in_case(first);
+    configure();
+    reg_write(REG_IRQ_STATUS, 32'h3F);
+
+    // Refusals
+    for (int i = 0; i < count; i++) begin
+      if (info(first + i, INFO_REFUSE) == 0) begin
+        accepted.push_back(first + i);
+        continue;
+      end
+      push(first + i);
+      reg_expect(REG_STATUS, 32'h7, 32'h0, "queue after a refused descriptor");
+    end
+
+    // Strobe with an empty queue
+    reg_expect(REG_SKIP_COUNT, 32'hFFFF, 32'h0, "SKIP_COUNT before the strobe");
+    u_frontend.send_subframe(valid, .symbols(1), .taken(0));
+    wait_cfg_cycles(64);
+    reg_expect(REG_SKIP_COUNT, 32'hFFFF, 32'h1, "SKIP_COUNT after a strobe with an empty queue");
+    expect_irq(IRQ_SKIPPED, 1, "strobe with an empty queue");
+    expect_irq(IRQ_TB_DONE, 0, "strobe with an empty queue");
+    clear_irq();
+
+    // Full queue
+    reg_write(REG_CONTROL, 32'h0);
+    for (int i = 0; i < 4; i++) begin
+      push(accepted.size() > 0 ? accepted[i % accepted.size()] : valid);
+    end
+    reg_expect(REG_STATUS, 32'h7, 32'h4, "queue after four pushes");
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_REFUSED);
+    for (int w = 0; w < 8; w++) begin
+      reg_write(REG_DESC0 + 12'(4 * w), desc_words[valid * 8 + w]);
+    end
+    reg_write(REG_DESC_PUSH, 32'h1);
+    wait_cfg_cycles(16);
+    expect_irq(IRQ_REFUSED, 1, "push to a full queue");
+    reg_expect(REG_REFUSE_CAUSE, 32'hF, 32'h1, "REFUSE_CAUSE of a full queue");
+    reg_expect(REG_STATUS, 32'h7, 32'h4, "queue after a refused fifth push");
+    clear_irq();
+
+    // Strobe with the block disabled
+    u_frontend.send_subframe(valid, .symbols(1), .taken(0));
+    wait_cfg_cycles(64);
+    reg_expect(REG_SKIP_COUNT, 32'hFFFF, 32'h2, "SKIP_COUNT after a strobe with CONTROL.enable at 0");
+    reg_expect(REG_STATUS, 32'h7, 32'h4, "queue after a skipped subframe");
+    wait_ns(20000.0);
+    check(u_harq.packets_seen == 0, "fab_so sent values although nothing was decoded");
+    check(decoded_blocks == 0, "fab_db sent blocks although nothing was decoded");
+  endtask
+
+  task automatic run_qpsk_single();
+    int first;
+    int a;
+    first = load_case("qpsk_single");
+    if (first < 0) begin
+      return;
+    end
+    check(code_blocks_of(first) == 1, "qpsk_single has more than one code block");
+    configure();
+    db_ready_percent = 50;
+    run_case(first, 1, 200000.0);
+  endtask
+
+  // Front-end reset while one transport block decodes and the next is received; then a
+  // subframe strobe in the first fe_clk cycle after release.
+  task automatic run_reset_fe();
+    int decoding;
+    int single;
+    int a_decoding;
+    int a_cut;
+    int a_first;
+    int count;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    int dropped;
+    decoding = load_case("back_to_back");
+    single = load_case("qpsk_single");
+    if (decoding < 0 || single < 0) begin
+      return;
+    end
+    configure();
+    push(decoding);
+    push(single);
+    push(single);
+    tb_count(count);
+
+    a_decoding = announced;
+    u_frontend.send_subframe(decoding);
+    a_cut = announced;
+    fork
+      u_frontend.send_subframe(single, .must_abort(1));
+      begin
+        while (!(announced > a_cut)) begin
+          @(posedge fe_clk);
+        end
+        wait_fe_cycles(300);
+        check(!decoded_done[a_decoding], "reset_fe: the first transport block ended before the reset");
+        u_frontend.stop_request = 1;
+        @(posedge fe_clk);
+        #(DRIVE_DELAY);
+        fe_rst_n = 0;
+      end
+    join
+    u_frontend.stop_request = 0;
+    u_harq.cancel_through = a_cut;
+
+    // Subframe in reception ends with cause 4
+    wait_tb_count(count + 1, 20000.0, "reset_fe");
+    expect_tb_status(single, 1, 4, "reset_fe, subframe in reception");
+    expect_irq(IRQ_TB_ERROR, 1, "reset_fe");
+    wait_fe_cycles(20);
+    reg_read(REG_DROP_COUNT, drops_before);
+
+    // First cycle after release
+    @(posedge fe_clk);
+    #(DRIVE_DELAY);
+    fe_rst_n = 1;
+    a_first = announced;
+    u_frontend.send_subframe(single, .abortable(1), .aligned(1));
+    reg_read(REG_DROP_COUNT, drops_after);
+    dropped = int'(drops_after[15:0]) - int'(drops_before[15:0]);
+    if (dropped == 0) begin
+      note("reset_fe: the strobe in the first cycle after release was taken");
+      wait_decoded(a_first, 200000.0);
+      check(decoded_done[a_first], "reset_fe: subframe taken after release not decoded");
+    end else begin
+      note($sformatf("reset_fe: %0d REs dropped after release", dropped));
+      check(dropped >= RES_PER_SUBFRAME - 16 && dropped <= RES_PER_SUBFRAME,
+            $sformatf("reset_fe: %0d REs counted as dropped, expected all but at most 16 of %0d",
+                      dropped, RES_PER_SUBFRAME));
+      expect_irq(IRQ_DROPPED, 1, "reset_fe, REs dropped");
+      decoded_aborted[a_first] = 1;
+      a_first = announced;
+      u_frontend.send_subframe(single);
+      wait_decoded(a_first, 200000.0);
+    end
+    wait_decoded(a_decoding, 200000.0);
+  endtask
+
+  // Fabric reset while code block 1 returns on fab_si and code block 0 decodes.
+  task automatic run_reset_fab();
+    int decoding;
+    int single;
+    int a_cut;
+    int a_next;
+    int count;
+    decoding = load_case("back_to_back");
+    single = load_case("qpsk_single");
+    if (decoding < 0 || single < 0) begin
+      return;
+    end
+    si_valid_percent = 20;
+    configure();
+    push(decoding);
+    tb_count(count);
+    a_cut = announced;
+    u_frontend.send_subframe(decoding, .must_abort(1));
+    while (!(u_harq.return_active && u_harq.current_position > 64)) begin
+      @(posedge fe_clk);
+    end
+    assert_fab();
+    u_harq.cancel_through = a_cut;
+    wait_fab_cycles(60);
+    release_fab();
+    si_valid_percent = 100;
+
+    wait_tb_count(count + 1, 20000.0, "reset_fab");
+    expect_tb_status(decoding, 1, 4, "reset_fab, transport block in decoding");
+    expect_irq(IRQ_TB_ERROR, 1, "reset_fab");
+    clear_irq();
+
+    push(single);
+    a_next = announced;
+    u_frontend.send_subframe(single);
+    wait_decoded(a_next, 200000.0);
+    wait_tb_count(count + 2, 20000.0, "after reset_fab");
+    expect_tb_status(single, 0, 0, "after reset_fab");
+  endtask
+
+  // Configuration reset during reception, which goes on; then a core reset with an access
+  // taken before it and one left waiting across it.
+  task automatic run_reset_core();
+    int single;
+    int a_kept;
+    int a_cut;
+    int a_next;
+    realtime released;
+    logic [31:0] value;
+    single = load_case("qpsk_single");
+    if (single < 0) begin
+      return;
+    end
+    configure();
+
+    // Configuration reset alone
+    push(single);
+    push(single);
+    a_kept = announced;
+    fork
+      u_frontend.send_subframe(single);
+      begin
+        while (!(announced > a_kept)) begin
+          @(posedge fe_clk);
+        end
+        while (!(u_frontend.current_symbol == 4)) begin
+          @(posedge fe_clk);
+        end
+        assert_cfg();
+        fork
+          reg_read(REG_CONTROL, value);
+        join_none
+        wait_cfg_cycles(12);
+        check(!u_axi.read_taken || !u_axi.read_active, "reset_cfg: read taken while the port is closed");
+        release_cfg();
+        released = $realtime;
+        while (!(u_axi.reads_answered == u_axi.reads_requested)) begin
+          @(posedge fe_clk);
+        end
+        check(u_axi.last_read_address_time > released
+              && u_axi.last_read_address_time <= released + 9 * 2 * core_period,
+              $sformatf("reset_cfg: read taken %0.2f ns after release, limit 8 cfg_clk cycles",
+                        u_axi.last_read_address_time - released));
+        check(value[0] === 1'b0, "reset_cfg: CONTROL.enable survived the configuration reset");
+        reg_expect(REG_IRQ_ENABLE, 32'h3F, 32'h0, "IRQ_ENABLE after the configuration reset");
+        reg_expect(REG_STATUS, 32'h7, 32'h0, "queue after the configuration reset");
+        check(cfg_irq === 1'b0, "cfg_irq high after the configuration reset");
+        reg_write(REG_IRQ_ENABLE, 32'h3F);
+        reg_write(REG_CONTROL, 32'h1);
+      end
+    join
+    wait_decoded(a_kept, 200000.0);
+
+    // Core reset
+    push(single);
+    a_cut = announced;
+    fork
+      u_frontend.send_subframe(single, .must_abort(1));
+      begin
+        while (!(announced > a_cut)) begin
+          @(posedge fe_clk);
+        end
+        while (!(u_frontend.current_symbol == 4)) begin
+          @(posedge fe_clk);
+        end
+        fork
+          reg_read(REG_ID, value);
+        join_none
+        while (!(u_axi.read_taken || !u_axi.read_active)) begin
+          @(posedge fe_clk);
+        end
+        assert_core();
+        u_harq.cancel_through = a_cut;
+        fork
+          reg_write(REG_IRQ_ENABLE, 32'h15);
+        join_none
+        wait_ns(200 * core_period);
+        check(u_axi.reads_answered == u_axi.reads_requested,
+              "reset_core: read taken before the reset not answered");
+        if (u_axi.reads_answered != u_axi.reads_requested) begin
+          u_axi.abandon(0, 1);
+        end else begin
+          check(value === ID_VALUE, "reset_core: read answered across the reset returns a wrong ID");
+        end
+        release_core();
+        released = $realtime;
+        while (!(u_axi.writes_answered == u_axi.writes_requested)) begin
+          @(posedge fe_clk);
+        end
+        check(u_axi.last_address_time > released
+              && u_axi.last_address_time <= released + 33 * 2 * core_period,
+              $sformatf("reset_core: waiting write taken %0.2f ns after release, limit 32 cfg_clk cycles",
+                        u_axi.last_address_time - released));
+        reg_expect(REG_IRQ_ENABLE, 32'h3F, 32'h15, "reset_core: write left waiting across the reset");
+        reg_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL after the core reset");
+        reg_expect(REG_STATUS, 32'h7, 32'h0, "queue after the core reset");
+        configure();
+      end
+    join
+
+    // Next subframe decodes
+    push(single);
+    a_next = announced;
+    u_frontend.send_subframe(single);
+    wait_decoded(a_next, 200000.0);
+    expect_tb_status(single, 0, 0, "after reset_core");
+  endtask
+
+  // Every reset at its shortest legal length in mid-traffic.
+  task automatic run_reset_pulse();
+    int single;
+    int a_core;
+    int a_ports;
+    int a_kept;
+    int count;
+    single = load_case("qpsk_single");
+    if (single < 0) begin
+      return;
+    end
+    configure();
+
+    // Core reset of 64 cycles
+    push(single);
+    a_core = announced;
+    fork
+      u_frontend.send_subframe(single, .must_abort(1));
+      begin
+        while (!(announced > a_core)) begin
+          @(posedge fe_clk);
+        end
+        while (!(u_frontend.current_symbol == 4)) begin
+          @(posedge fe_clk);
+        end
+        @(posedge core_clk);
+        #(DRIVE_DELAY);
+        core_rst_n = 0;
+        u_harq.cancel_through = a_core;
+        wait_core_cycles(64);
+        #(DRIVE_DELAY);
+        core_rst_n = 1;
+        configure();
+      end
+    join
+
+    // Front-end and fabric resets of four cycles
+    push(single);
+    tb_count(count);
+    a_ports = announced;
+    fork
+      u_frontend.send_subframe(single, .must_abort(1));
+      begin
+        while (!(announced > a_ports)) begin
+          @(posedge fe_clk);
+        end
+        while (!(u_frontend.current_symbol == 4)) begin
+          @(posedge fe_clk);
+        end
+        pulse_fe(4);
+        u_harq.cancel_through = a_ports;
+        while (!(u_frontend.current_symbol == 8)) begin
+          @(posedge fe_clk);
+        end
+        @(posedge fab_clk);
+        #(DRIVE_DELAY);
+        fab_rst_n = 0;
+        fab_in_reset = 1;
+        wait_fab_cycles(4);
+        #(DRIVE_DELAY);
+        fab_rst_n = 1;
+        wait_fab_cycles(2);
+        fab_in_reset = 0;
+      end
+    join
+    wait_tb_count(count + 1, 20000.0, "reset_pulse");
+    expect_tb_status(single, 1, 4, "reset_pulse, front-end reset");
+    clear_irq();
+
+    // Configuration reset of four cycles, then a clean subframe
+    push(single);
+    a_kept = announced;
+    fork
+      u_frontend.send_subframe(single);
+      begin
+        while (!(announced > a_kept)) begin
+          @(posedge fe_clk);
+        end
+        while (!(u_frontend.current_symbol == 4)) begin
+          @(posedge fe_clk);
+        end
+        @(posedge cfg_clk_out);
+        #(DRIVE_DELAY);
+        cfg_rst_n = 0;
+        wait_cfg_cycles(4);
+        #(DRIVE_DELAY);
+        cfg_rst_n = 1;
+        reg_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL after a short configuration reset");
+        configure();
+      end
+    join
+    wait_decoded(a_kept, 200000.0);
+    expect_tb_status(single, 0, 0, "after reset_pulse");
+  endtask
+
+  // Both release orders of the core and configuration resets, with an access waiting from the
+  // first cycle.
+  task automatic run_reset_order();
+    int single;
+    int a_next;
+    realtime released;
+    logic [31:0] value;
+    single = load_case("qpsk_single");
+    if (single < 0) begin
+      return;
+    end
+    configure();
+
+    // Core released first
+    assert_cfg();
+    assert_core();
+    wait_core_cycles(100);
+    release_core();
+    cfg_closed = 1;
+    fork
+      reg_read(REG_ID, value);
+    join_none
+    wait_ns(40 * 2 * core_period);
+    check(u_axi.reads_answered < u_axi.reads_requested && !u_axi.read_taken,
+          "reset_order: read taken while cfg_rst_n is still low");
+    release_cfg();
+    released = $realtime;
+    while (!(u_axi.reads_answered == u_axi.reads_requested)) begin
+      @(posedge fe_clk);
+    end
+    check(u_axi.last_read_address_time <= released + 9 * 2 * core_period,
+          $sformatf("reset_order: read taken %0.2f ns after the configuration release, limit 8 cfg_clk cycles",
+                    u_axi.last_read_address_time - released));
+    check(value === ID_VALUE, "reset_order: ID read after core-first release");
+    configure();
+
+    // Configuration released first
+    assert_core();
+    @(posedge core_clk);
+    cfg_rst_n = 0;
+    wait_core_cycles(100);
+    #(DRIVE_DELAY);
+    cfg_rst_n = 1;
+    wait_core_cycles(30);
+    fork
+      reg_read(REG_ID, value);
+    join_none
+    release_core();
+    released = $realtime;
+    while (!(u_axi.reads_answered == u_axi.reads_requested)) begin
+      @(posedge fe_clk);
+    end
+    check(u_axi.last_read_address_time <= released + 33 * 2 * core_period,
+          $sformatf("reset_order: read taken %0.2f ns after the core release, limit 32 cfg_clk cycles",
+                    u_axi.last_read_address_time - released));
+    check(value === ID_VALUE, "reset_order: ID read after configuration-first release");
+    configure();
+
+    // The block still decodes
+    push(single);
+    a_next = announced;
+    u_frontend.send_subframe(single);
+    wait_decoded(a_next, 200000.0);
+    expect_tb_status(single, 0, 0, "after reset_order");
+  endtask
+
+  // END OF RUN
+  // Every announced subframe that no reset touched must have sent all its soft values, and
+  // the HARQ memory must have returned everything that was asked for.
+  task automatic final_checks();
+    for (int a = 0; a < announced; a++) begin
+      int sub;
+      sub = announced_subframe[a];
+      if (announced_abortable[a]) begin
+        continue;
+      end
+      for (int c = 0; c < code_blocks_of(sub); c++) begin
+        check(softbits_done[a][c], $sformatf("tag %0d code block %0d: not every fab_so packet arrived",
+                                             tag_of(sub), c));
+      end
+      if (info(sub, INFO_DECODE) != 0) begin
+        check(decoded_done[a], $sformatf("tag %0d: transport block not decoded", tag_of(sub)));
+      end
+    end
+    check(u_harq.returns.size() == 0 && !u_harq.return_active, "HARQ returns left untaken at the end");
+  endtask
+
+  function automatic void finish_run();
+    note($sformatf("%0d checks, %0d errors", checks, errors));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    note($sformatf("test %s, core_clk period %0.3f ns", test_name, core_period));
+    initial_reset();
+    case (test_name)
+      "workload": run_workload();
+      "qpsk_single": run_qpsk_single();
+      "two_cb": run_two_cb();
+      "back_to_back": run_simple({"back_to_back"}, 400000.0);
+      "harq_early": run_harq_early();
+      "harq_late": run_harq_late();
+      "over_limit": run_over_limit();
+      "reset_fe": run_reset_fe();
+      "reset_fab": run_reset_fab();
+      "reset_core": run_reset_core();
+      "reset_pulse": run_reset_pulse();
+      "reset_order": run_reset_order();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    final_checks();
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #(1500000.0);
+    fail("watchdog: the run did not end within 1.5 ms of simulated time");
+    finish_run();
+  end
+
+endmodule

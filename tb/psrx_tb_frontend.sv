@@ -1,0 +1,129 @@
+module psrx_tb_frontend
+  import psrx_tb_pkg::*;
+(
+  input  logic fe_clk,
+  output logic fe_re_valid,
+  output logic [47:0] fe_re_data,
+  output logic fe_re_symbol,
+  output logic fe_re_subframe
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam realtime DRIVE_DELAY = 0.1;
+  localparam int SYMBOL_CYCLES = 1100;
+  localparam int IDLE_MARGIN = 20;
+
+  bit stop_request = 0;
+  bit sending = 0;
+  int res_driven = 0;
+  int current_symbol = -1;
+
+  initial begin
+    fe_re_valid = 0;
+    fe_re_data = '0;
+    fe_re_symbol = 0;
+    fe_re_subframe = 0;
+  end
+
+  function automatic void drive_idle();
+    fe_re_valid = 0;
+    fe_re_data = '0;
+    fe_re_symbol = 0;
+    fe_re_subframe = 0;
+  endfunction
+
+  function automatic int announce(int subframe, bit abortable, bit must_abort);
+    int a;
+    a = announced;
+    if (a >= MAX_ANNOUNCED) begin
+      fail("too many subframes announced for the bench tables");
+      return a;
+    end
+    announced_subframe[a] = subframe;
+    announced_abortable[a] = abortable || must_abort;
+    announced_must_abort[a] = must_abort;
+    announced_strobe_time[a] = $realtime;
+    announced_last_data_sent[a] = 0;
+    for (int c = 0; c < 3; c++) begin
+      softbits_done[a][c] = 0;
+    end
+    softbits_cut[a] = 0;
+    decoded_done[a] = 0;
+    decoded_aborted[a] = 0;
+    announced = a + 1;
+    return a;
+  endfunction
+
+  // Sends one subframe. With aligned set the caller stands just after a rising edge, and the
+  // strobe is sampled by the next one.
+  task automatic send_subframe(input int subframe, input bit abortable = 0, input bit must_abort = 0,
+                               input bit aligned = 0, input int symbols = 14,
+                               input bit taken = 1);
+    int base;
+    int a;
+    int used;
+    int budget;
+    a = -1;
+    base = subframe * RES_PER_SUBFRAME;
+    if (!subframe_has_res[subframe]) begin
+      fail($sformatf("subframe %0d of case %s has no REs", subframe, subframe_case[subframe]));
+      return;
+    end
+    if (!aligned) begin
+      @(posedge fe_clk);
+      #(DRIVE_DELAY);
+    end
+    sending = 1;
+    for (int s = 0; s < symbols; s++) begin
+      current_symbol = s;
+      used = 0;
+      budget = SYMBOL_CYCLES - RES_PER_SYMBOL - IDLE_MARGIN;
+      for (int n = 0; n < RES_PER_SYMBOL; n++) begin
+        while (n > 0 && budget > 0 && fe_idle_percent > 0 && $urandom_range(99) < fe_idle_percent) begin
+          drive_idle();
+          budget--;
+          used++;
+          @(posedge fe_clk);
+          #(DRIVE_DELAY);
+        end
+        if (stop_request) begin
+          drive_idle();
+          sending = 0;
+          current_symbol = -1;
+          return;
+        end
+        fe_re_valid = 1;
+        fe_re_data = re_words[base + s * RES_PER_SYMBOL + n];
+        fe_re_symbol = (n == 0);
+        fe_re_subframe = (n == 0 && s == 0);
+        if (n == 0 && s == 0 && taken) begin
+          a = announce(subframe, abortable, must_abort);
+        end
+        res_driven++;
+        @(posedge fe_clk);
+        if (s == 12 && n == RES_PER_SYMBOL - 1 && a >= 0) begin
+          announced_last_data_time[a] = $realtime;
+          announced_last_data_sent[a] = 1;
+        end
+        #(DRIVE_DELAY);
+        used++;
+      end
+      drive_idle();
+      while (used < SYMBOL_CYCLES) begin
+        if (stop_request) begin
+          sending = 0;
+          current_symbol = -1;
+          return;
+        end
+        @(posedge fe_clk);
+        #(DRIVE_DELAY);
+        used++;
+      end
+    end
+    sending = 0;
+    current_symbol = -1;
+  endtask
+
+endmodule
