@@ -256,7 +256,7 @@ module psrx_chest (
   end
 
   // STAGE 3 AND 4: DIVISION BY THE WINDOW LENGTH
-  // One fifth is 3 x 0x1111 / 2^16 and one third 5 x 0x1111 / 2^16.
+  // One fifth is 3 x 0x111 / 2^12 and one third 5 x 0x111 / 2^12.
   logic emit_3;
   logic edge_3;
   logic last_3;
@@ -282,13 +282,12 @@ module psrx_chest (
   logic signed [13:0] smooth_4 [4];
   logic signed [13:0] centre_4 [4];
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [33:0] product_3 [4];
+  logic signed [29:0] product_3 [4];
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      product_3[c] = 34'(scaled_3[c]) + (34'(scaled_3[c]) <<< 4) + (34'(scaled_3[c]) <<< 8) + (34'(scaled_3[c]) <<< 12)
-                     + 34'sd32768;
+      product_3[c] = 30'(scaled_3[c]) + (30'(scaled_3[c]) <<< 4) + (30'(scaled_3[c]) <<< 8) + 30'sd2048;
     end
   end
 
@@ -300,7 +299,7 @@ module psrx_chest (
     end
     last_4 <= last_3;
     for (int c = 0; c < 4; c++) begin
-      smooth_4[c] <= edge_3 ? centre_3[c] : product_3[c][29:16];
+      smooth_4[c] <= edge_3 ? centre_3[c] : product_3[c][25:12];
       centre_4[c] <= centre_3[c];
     end
   end
@@ -346,6 +345,7 @@ module psrx_chest (
   end
 
   // CE MEMORY ROWS
+  // The fifth estimate and the four held ones go to the memory directly.
   logic [47:0] row [4];
   logic [2:0] row_position;
   logic [6:0] row_index;
@@ -357,12 +357,11 @@ module psrx_chest (
     end
   end
 
+  assign ce_write = emit_5 && (row_position == 3'd4 || last_5) && !flush_subframe;
+  assign ce_data = row_data;
+  assign ce_address = index_held[0] ? 8'd120 + {1'b0, row_index} : {1'b0, row_index};
+
   always_ff @(posedge clk) begin
-    if (rst || flush_subframe) begin
-      ce_write <= 1'b0;
-    end else begin
-      ce_write <= emit_5 && (row_position == 3'd4 || last_5);
-    end
     if (dmrs_start) begin
       row_position <= '0;
       row_index <= '0;
@@ -378,10 +377,6 @@ module psrx_chest (
           row[j] <= estimate_5;
         end
       end
-    end
-    if (emit_5) begin
-      ce_data <= row_data;
-      ce_address <= index_held[0] ? 8'd120 + {1'b0, row_index} : {1'b0, row_index};
     end
   end
 

@@ -337,13 +337,12 @@ module psrx_ingress (
   end
 
   // RE BUFFER ROWS
-  // Five REs a row, 120 rows a slot, slots 0 and 1 in macro 0 and 2 and 3 in macro 1.
+  // Five REs a row, 120 rows a slot, slots 0 and 1 in macro 0 and 2 and 3 in
+  // macro 1. The fifth RE and the four held ones go to the macro directly.
   logic [47:0] row [4];
   logic [2:0] row_position;
   logic [6:0] row_index;
   logic write_valid;
-  logic [1:0] write_slot;
-  logic [6:0] write_row;
   logic [239:0] write_data;
   logic data_begins;
 
@@ -355,12 +354,15 @@ module psrx_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || subframe_flush) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= keep_3 && data_3 && (row_position == 3'd4 || last_3);
+  assign write_valid = keep_3 && data_3 && (row_position == 3'd4 || last_3) && !subframe_flush;
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      write_data[48 * j +: 48] = (j == 4 || 3'(j) == row_position) ? data_3_re : row[j];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (data_begins) begin
       row_position <= '0;
       row_index <= '0;
@@ -377,13 +379,6 @@ module psrx_ingress (
         end
       end
     end
-    if (keep_3 && data_3) begin
-      for (int j = 0; j < 5; j++) begin
-        write_data[48 * j +: 48] <= (j == 4 || 3'(j) == row_position) ? data_3_re : row[j];
-      end
-      write_slot <= slot_3;
-      write_row <= row_index;
-    end
   end
 
   // SLOT STATE
@@ -399,8 +394,6 @@ module psrx_ingress (
     fill_slot_index <= slot_3;
   end
 
-  // A slot is marked full in the cycle of its last write, so a read in that
-  // cycle is refused by the write and the next read sees the data.
   always_ff @(posedge clk) begin
     if (rst || subframe_flush || subframe_start) begin
       slot_full <= '0;
@@ -423,7 +416,7 @@ module psrx_ingress (
   logic [255:0] macro_data [2];         // 240 bits used
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign write_address = write_slot[0] ? 8'd120 + {1'b0, write_row} : {1'b0, write_row};
+  assign write_address = slot_3[0] ? 8'd120 + {1'b0, row_index} : {1'b0, row_index};
   assign read_address = read_slot[0] ? 8'd120 + {1'b0, read_row} : {1'b0, read_row};
   assign read_grant = read_request && !write_valid;
 
@@ -431,7 +424,7 @@ module psrx_ingress (
     logic write_here;
     logic read_here;
 
-    assign write_here = write_valid && write_slot[1] == 1'(m);
+    assign write_here = write_valid && slot_3[1] == 1'(m);
     assign read_here = read_grant && read_slot[1] == 1'(m);
 
     psrx_sram_256x256 u_buffer (

@@ -6,8 +6,7 @@ import math
 import pathlib
 import sys
 
-EVM_LIMIT_DB = -25.0
-GAIN_LIMIT = 60000
+GAIN_TOLERANCE = 0.02
 
 
 def signed16(value):
@@ -77,7 +76,7 @@ def main():
         if [p["symbol"] for p in packets] != list(range(9)):
             failures.append(f"{name}: packet symbols {[p['symbol'] for p in packets]}")
         worst = -math.inf
-        for packet, sent in zip(packets, record["symbols"]):
+        for packet, sent, gain in zip(packets, record["symbols"], record["gains"]):
             reference = [complex(re, im) for re, im in sent]
             if len(packet["samples"]) != record["points"] or packet["points"] != record["points"]:
                 failures.append(f"{name}: symbol {packet['symbol']} has {len(packet['samples'])} samples, "
@@ -87,10 +86,10 @@ def main():
             power = sum(abs(s) ** 2 for s in reference)
             evm = 10 * math.log10(max(error / power, 1e-12))
             worst = max(worst, evm)
-            if evm > EVM_LIMIT_DB:
+            if evm > record["evm_limit"]:
                 failures.append(f"{name}: symbol {packet['symbol']} EVM {evm:.1f} dB")
-            if packet["gain"] < GAIN_LIMIT:
-                failures.append(f"{name}: symbol {packet['symbol']} gain {packet['gain']}")
+            if abs(packet["gain"] / 65535 - gain) > GAIN_TOLERANCE:
+                failures.append(f"{name}: symbol {packet['symbol']} gain {packet['gain']}, expected {gain * 65535:.0f}")
         gains = [p.get("gain") for p in packets]
         print(f"{name}: {len(packets)} symbols of {record['points']} points, worst EVM {worst:.1f} dB, "
               f"gains {min(gains) if gains else None} to {max(gains) if gains else None}")

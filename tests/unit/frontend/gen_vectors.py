@@ -113,6 +113,8 @@ def subframe(stream, rng, scenario, descriptors, expected):
             sent = constellation(rng, points, d["qam16"])
             grid[low:low + points] = sent
             record["symbols"].append([[float(v.real), float(v.imag)] for v in sent])
+            power = sum(abs(t[low:low + points]) ** 2 for t in taps)
+            record.setdefault("gains", []).append(float(np.mean(power / (power + 2 * noise ** 2))))
         length = CARRIER - (1 if scenario.get("short_symbol") == symbol else 0)
         start = stream.cycle
         for k in range(length):
@@ -134,6 +136,7 @@ def subframe(stream, rng, scenario, descriptors, expected):
         while stream.cycle < start + period:
             stream.add(base | (STAGING if scenario.get("staging_symbol") == symbol + 0.5 else 0))
     record["expect"] = scenario["expect"]
+    record["evm_limit"] = scenario.get("evm_limit", -25.0)
     expected.append(record)
 
 
@@ -165,6 +168,8 @@ def main():
          "descriptor": descriptor(7, 47, 3, 0, 11, 1, (1, 30, 15, 22)), "expect": "good"},
         {"name": "selective_16qam_48prb", "channel": "selective", "period": 3500, "gap": 1,
          "descriptor": descriptor(8, 1, 48, 1, 7, 0, (101, 5, 333, 571)), "expect": "good"},
+        {"name": "selective_qpsk_12prb_snr12", "channel": "selective", "period": 2500, "gap": 2, "snr_db": 12,
+         "evm_limit": -10.0, "descriptor": descriptor(9, 30, 12, 0, 3, 1, (7, 44, 90, 131)), "expect": "good"},
     ]
 
     stream = Stream()
