@@ -1,0 +1,44 @@
+#!/bin/bash
+# Proves the placed, stitched netlist equal to the RTL in functional mode
+# (scan_en held low, scan outputs left out of both sides).
+set -euo pipefail
+
+libdir=$PLATFORM_DIR/lib/NLDM
+libs=$(ls $libdir/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_{LVT,RVT,SLVT}_SS_nldm_2*.lib.gz $libdir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib)
+
+# The checker refuses paths through links and inputs in its working folder.
+mkdir -p "$EQUIV_DIR"
+work=$(realpath "$EQUIV_DIR")
+rm -rf "$work/in" "$work/report.json" "$work/equiv.log"
+mkdir -p "$work/in"
+
+gatesyn ref --top "$TOP" $(for lib in $libs; do echo --lib $lib; done) \
+  $(for macro in $MACRO_NAMES; do echo --blackbox $macro; done) \
+  --remove-port scan_out -o "$work/in/ref.v" $RTL_FILES tb/models/fakeram7_256x256.sv \
+  tb/models/fakeram_256x128.sv tb/models/fakeram7_2048x39.sv > "$work/ref.log" 2>&1
+
+python3 - "$NETLIST" "$work/in/net.v" <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+head, body = text.split(";", 1)
+head = re.sub(r",\s*scan_out\b", "", head)
+body = re.sub(r"\boutput\s+(\[15:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", body, count=1)
+open(sys.argv[2], "w").write(head + ";" + body)
+PYTHON
+
+cp -r "$BUILD_DIR/synth/stages" "$work/in/stages"
+
+liberty=$(for lib in $libs; do printf "'%s', " "$lib"; done)
+sed -e "s|@TOP@|$TOP|g" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@BUDGET@|${EQUIV_BUDGET:-1200}|" \
+  -e "s|@THREADS@|$THREADS|" tools/equiv.yaml > "$work/job.yaml"
+
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+tail -5 run.log
+if [ $status -ne 0 ]; then
+  echo "EQUIVALENCE FAIL (exit $status): see $work/run.log"
+  exit 1
+fi
+echo "EQUIVALENCE PASS"
