@@ -109,6 +109,7 @@ module psrx_ingress (
   endfunction
 
   // FRAMING
+  psrx_pkg::descriptor_t head;
   logic [3:0] symbol;
   logic [9:0] re_count;
   logic strobe_subframe;
@@ -119,6 +120,7 @@ module psrx_ingress (
   logic [1:0] next_slot;
   logic dmrs_overrun;
 
+  assign head = psrx_pkg::unpack_descriptor(desc_data);
   assign strobe_subframe = in_valid && in_symbol && in_subframe;
   assign strobe_symbol = in_valid && in_symbol && !in_subframe;
   assign plain_re = in_valid && !in_symbol;
@@ -258,14 +260,12 @@ module psrx_ingress (
 
   // ALLOCATION
   // Bounds are taken with the descriptor, so they hold for the strobe RE itself.
-  psrx_pkg::descriptor_t head;
   logic [9:0] head_low;
   logic [9:0] head_points;
   logic [9:0] allocation_low;
   logic [9:0] allocation_high;
   logic [9:0] allocation_last;
 
-  assign head = psrx_pkg::unpack_descriptor(desc_data);
   assign head_low = {head.first_prb, 3'd0} + {1'b0, head.first_prb, 2'd0};
   assign head_points = {head.prb_count, 3'd0} + {1'b0, head.prb_count, 2'd0};
   assign points = {rx_desc.prb_count, 3'd0} + {1'b0, rx_desc.prb_count, 2'd0};
