@@ -18,7 +18,7 @@ module psrx_siso #(
   input  logic arrival_bank,
 
   // recursion controls, in the step cycle
-  input  logic [INDEX_WIDTH-1:0] alpha_index,
+  input  logic [INDEX_WIDTH-1:0] alpha_index,     // in the arrival cycle
   input  logic alpha_load,
   input  logic dummy_load,
   input  logic dummy_boundary,
@@ -163,7 +163,23 @@ module psrx_siso #(
   end
 
   assign alpha_step[METRIC_WIDTH-1:0] = '0;
-  assign alpha_read = alpha_buffer[alpha_index];
+
+  // The entry select is decoded a cycle ahead, because its fan-out sits in
+  // front of the extrinsic adders.
+  logic [WINDOW-1:0] alpha_select;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < WINDOW; entry++) begin
+      alpha_select[entry] <= alpha_index == INDEX_WIDTH'(entry);
+    end
+  end
+
+  always_comb begin
+    alpha_read = '0;
+    for (int entry = 0; entry < WINDOW; entry++) begin
+      alpha_read = alpha_read | (alpha_buffer[entry] & {ENTRY_WIDTH{alpha_select[entry]}});
+    end
+  end
 
   for (genvar entry = 0; entry < WINDOW; entry++) begin : g_alpha_entry
     logic entry_clk;
@@ -171,7 +187,7 @@ module psrx_siso #(
 
     psrx_clock_gate u_gate (
       .clk(clk),
-      .enable(alpha_index == INDEX_WIDTH'(entry)),
+      .enable(alpha_select[entry]),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );

@@ -372,7 +372,7 @@ module psrx_turbo_decoder #(
 
   logic [INDEX_WIDTH-1:0] alpha_index;
 
-  assign alpha_index = control[5].bank ? INDEX_WIDTH'(LAST_STEP) - control[5].step : control[5].step;
+  assign alpha_index = control[4].bank ? INDEX_WIDTH'(LAST_STEP) - control[4].step : control[4].step;
 
   // MEMORY REQUESTS
   logic a_enable;
