@@ -15,7 +15,7 @@ test: $(BUILD)/obj/Vpsrx_turbo_decoder_tb $(BUILD)/cases.txt
 
 $(BUILD)/cases.txt: make_cases.py $(ROOT)/model/psrx_model/turbo.py
 	mkdir -p $(BUILD)
-	python3 make_cases.py $@
+	python3 make_cases.py --window $(WINDOW) $@
 
 $(BUILD)/obj/Vpsrx_turbo_decoder_tb: psrx_turbo_decoder_tb.sv $(RTL) $(MODELS)
 	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \

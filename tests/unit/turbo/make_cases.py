@@ -53,7 +53,7 @@ def rows(k, systematic, parity1, parity2):
     return row_a, row_b
 
 
-def transport_block(name, k, blocks, snr_db, rng, tag, abort=0, ready=0, corrupt=None):
+def transport_block(name, k, blocks, snr_db, rng, tag, window, abort=0, ready=0):
     """Code blocks of one transport block, each as a dict for the case file."""
     several = blocks > 1
     payload = blocks * (k - 24) - 24 if several else k - 24
@@ -68,9 +68,8 @@ def transport_block(name, k, blocks, snr_db, rng, tag, abort=0, ready=0, corrupt
         else:
             block = message
         d0, d1, d2 = turbo_encode(block)
-        snr = corrupt if c == (blocks - 1 if corrupt is not None else -1) else snr_db
-        l0, l1, l2 = (channel(d, snr, rng) for d in (d0, d1, d2))
-        decoded = turbo_decode(k, l0[:k], l1[:k], l2[:k], l0[k:] + l1[k:] + l2[k:])
+        l0, l1, l2 = (channel(d, snr_db, rng) for d in (d0, d1, d2))
+        decoded = turbo_decode(k, l0[:k], l1[:k], l2[:k], l0[k:] + l1[k:] + l2[k:], window)
         packet = decoded[:k - 24] if several else decoded
         tb_bits += packet
         cb_ok = crc24(decoded, CRC24B if several else CRC24A) == [0] * 24
@@ -115,21 +114,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("output")
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--window", type=int, default=16)
     args = parser.parse_args()
     rng = random.Random(args.seed)
+    w = args.window
 
     # abort: 0 none, N > 1 a pulse N cycles after dec_start, 1 after the first beat
     # ready: 0 always ready, 1 random
     cases = [
-        ("k40_clean", transport_block("k40_clean", 40, 1, None, rng, 0x11)),
-        ("k1056_noisy", transport_block("k1056_noisy", 1056, 1, -3.0, rng, 0x22, ready=1)),
-        ("k6144_noisy", transport_block("k6144_noisy", 6144, 1, -3.5, rng, 0x33)),
-        ("tb3_k1056", transport_block("tb3_k1056", 1056, 3, -2.5, rng, 0x44, ready=1)),
-        ("crc_fail", transport_block("crc_fail", 1056, 1, -7.0, rng, 0x55)),
-        ("abort_decoding", transport_block("abort_decoding", 1056, 1, 1.0, rng, 0x66, abort=3000)),
-        ("after_abort", transport_block("after_abort", 40, 1, None, rng, 0x77)),
-        ("abort_output", transport_block("abort_output", 2048, 1, 1.0, rng, 0x88, abort=1, ready=1)),
-        ("k512_clean", transport_block("k512_clean", 512, 1, None, rng, 0x99)),
+        ("k40_clean", transport_block("k40_clean", 40, 1, None, rng, 0x11, w)),
+        ("k1056_noisy", transport_block("k1056_noisy", 1056, 1, -3.0, rng, 0x22, w, ready=1)),
+        ("k6144_noisy", transport_block("k6144_noisy", 6144, 1, -3.5, rng, 0x33, w)),
+        ("tb3_k1056", transport_block("tb3_k1056", 1056, 3, -2.5, rng, 0x44, w, ready=1)),
+        ("crc_fail", transport_block("crc_fail", 1056, 1, -7.0, rng, 0x55, w)),
+        ("abort_decoding", transport_block("abort_decoding", 1056, 1, 1.0, rng, 0x66, w, abort=3000)),
+        ("after_abort", transport_block("after_abort", 40, 1, None, rng, 0x77, w)),
+        ("abort_output", transport_block("abort_output", 2048, 1, 1.0, rng, 0x88, w, abort=1, ready=1)),
+        ("k512_clean", transport_block("k512_clean", 512, 1, None, rng, 0x99, w)),
+        ("k2112_noisy", transport_block("k2112_noisy", 2112, 1, -3.0, rng, 0xAA, w)),
     ]
     write(args.output, cases)
 
