@@ -25,14 +25,12 @@ module psrx_chest (
   // SUBFRAME CONSTANTS
   logic [9:0] points_plus_1;
   logic [9:0] points_plus_2;
-  logic [14:0] noise_divisor;
   logic [1:0] index_held;
 
   always_ff @(posedge clk) begin
     if (start) begin
       points_plus_1 <= points + 10'd1;
       points_plus_2 <= points + 10'd2;
-      noise_divisor <= {points, 5'd0};
     end
     if (dmrs_start) begin
       index_held <= dmrs_index;
@@ -446,7 +444,7 @@ module psrx_chest (
     end else if (noise_product_valid) begin
       divider_start = 1'b1;
       divider_dividend = noise_product[35:4];
-      divider_divisor = noise_divisor;
+      divider_divisor = {points, 5'd0};
     end
   end
 

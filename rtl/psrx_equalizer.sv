@@ -40,6 +40,15 @@ module psrx_equalizer (
 
   localparam int DEPTH = 8;
 
+  // A descriptor taken and dropped at a strobe replaces the context while the
+  // last symbol of the previous subframe can still be in work, so the point
+  // count is held from the start.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      eq_points <= points;
+    end
+  end
+
   typedef enum logic [2:0] {
     IDLE,
     WAIT,
@@ -165,7 +174,7 @@ module psrx_equalizer (
   always_ff @(posedge clk) begin
     if (state == WAIT && symbol_ready) begin
       row <= '0;
-      remaining <= points;
+      remaining <= eq_points;
       symbol_weight_first <= weight_first;
       symbol_weight_second <= weight_second;
       symbol_slot_first <= dmrs_first[0];
@@ -213,6 +222,23 @@ module psrx_equalizer (
   end
 
   // STAGE 0: ONE SUBCARRIER
+  logic [47:0] received_selected;
+  logic [47:0] first_selected;
+  logic [47:0] second_selected;
+
+  always_comb begin
+    received_selected = re_row[47:0];
+    first_selected = first_row[47:0];
+    second_selected = second_row[47:0];
+    for (int j = 1; j < 5; j++) begin
+      if (position == 3'(j)) begin
+        received_selected = re_row[48 * j +: 48];
+        first_selected = first_row[48 * j +: 48];
+        second_selected = second_row[48 * j +: 48];
+      end
+    end
+  end
+
   logic valid_0;
   logic last_0;
   logic [47:0] received_0;
@@ -226,9 +252,9 @@ module psrx_equalizer (
       valid_0 <= emit;
     end
     last_0 <= emit_last;
-    received_0 <= re_row[48 * position +: 48];
-    first_0 <= first_row[48 * position +: 48];
-    second_0 <= second_row[48 * position +: 48];
+    received_0 <= received_selected;
+    first_0 <= first_selected;
+    second_0 <= second_selected;
   end
 
   // STAGE 1: INTERPOLATION
@@ -550,7 +576,7 @@ module psrx_equalizer (
     .rst(rst),
     .start(gain_start),
     .dividend(gain_total),
-    .divisor(points),
+    .divisor(eq_points),
     .done(gain_done),
     .quotient(gain_quotient)
   );
@@ -611,9 +637,6 @@ module psrx_equalizer (
   always_ff @(posedge clk) begin
     if (gain_done && gain_dividing) begin
       eq_gain <= gain_quotient[15:0];
-    end
-    if (start) begin
-      eq_points <= points;
     end
   end
 
