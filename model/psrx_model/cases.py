@@ -44,20 +44,24 @@ CASES = [
          seed=102, prb_count=10, first_prb=13, qam16=0, tbs=1384, snr_db=10.0,
          subframes=[Subframe(0, rv=0)]),
     Case("two_cb", "50 PRBs, 16QAM, two code blocks of 4416, RV 0 then a combined RV 2",
-         seed=103, prb_count=50, first_prb=0, qam16=1, tbs=8760, snr_db=10.0,
+         seed=103, prb_count=50, first_prb=0, qam16=1, tbs=8760, snr_db=6.0,
          subframes=[Subframe(0, rv=0, decode=0), Subframe(0, rv=2, combine=1)]),
     Case("back_to_back", "25 PRBs, 16QAM, two code blocks of 3136 decoded, then at once "
          "its combined RV 3 retransmission decoded", seed=104, prb_count=25, first_prb=20, qam16=1,
          tbs=6200, snr_db=16.0,
          subframes=[Subframe(0, rv=0), Subframe(0, rv=3, combine=1)]),
     Case("small", "3 PRBs at the top of the carrier, QPSK, one code block of 352",
-         seed=105, prb_count=3, first_prb=47, qam16=0, tbs=328, snr_db=10.0,
+         seed=105, prb_count=3, first_prb=47, qam16=0, tbs=328, snr_db=8.0,
          subframes=[Subframe(0, rv=0)]),
 ]
 
 
 def over_limit_descriptors():
-    """Descriptors that a push must refuse, and one that it takes."""
+    """Descriptors that a push must refuse, and one that it takes.
+
+    Each refused one breaks exactly one limit, because the order in which the
+    block checks the limits is not specified.
+    """
     good = descriptor.build(tag=0x60, first_prb=0, prb_count=50, qam16=1, tbs=18336, rv=0,
                             c_init=0x1234, groups=[0, 7, 14, 21], cyclic_shift=0, occ=0)
     large_k = descriptor.build(tag=0x61, first_prb=0, prb_count=50, qam16=1, tbs=18336, rv=0,
@@ -73,6 +77,8 @@ def over_limit_descriptors():
     odd_prbs = descriptor.build(tag=0x64, first_prb=0, prb_count=10, qam16=0, tbs=1384, rv=0,
                                 c_init=0x1234, groups=[1, 2, 3, 4], cyclic_shift=0, occ=0)
     odd_prbs.prb_count = 7
+    odd_prbs.e = 108 * 7 * 2
+    odd_prbs.zc_length = 83
     beyond_carrier = descriptor.build(tag=0x65, first_prb=45, prb_count=10, qam16=0, tbs=1384,
                                       rv=0, c_init=0x1234, groups=[1, 2, 3, 4], cyclic_shift=0, occ=0)
     return [large_k, no_blocks, short_e, odd_prbs, beyond_carrier, good]
