@@ -437,7 +437,14 @@ module psrx_idft_engine (
   logic [7:0] write_address;
   logic write_trigger;
 
-  assign write_trigger = group_starts[write_offset - 5'd2];
+  always_comb begin
+    case (write_offset)
+      5'd20: write_trigger = group_starts[18];
+      5'd21: write_trigger = group_starts[19];
+      5'd26: write_trigger = group_starts[24];
+      default: write_trigger = group_starts[25];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     row_pass_done <= 1'b0;
@@ -547,7 +554,13 @@ module psrx_idft_engine (
     mem_en = 1'b0;
     mem_we = 1'b0;
     mem_addr = read_address;
-    mem_wdata = out_rows[write_row];
+    case (write_row)
+      3'd0: mem_wdata = out_rows[0];
+      3'd1: mem_wdata = out_rows[1];
+      3'd2: mem_wdata = out_rows[2];
+      3'd3: mem_wdata = out_rows[3];
+      default: mem_wdata = out_rows[4];
+    endcase
     if (mode == LANE_PASS) begin
       mem_addr = lane_write ? lane_write_address : lane_read_address;
       mem_wdata = butterfly_out[3:0];
