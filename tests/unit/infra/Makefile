@@ -1,0 +1,57 @@
+include $(abspath ../../../tools/tools.mk)
+
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/infra
+VERILATOR_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY
+FIFO_RTL := $(addprefix $(ROOT)/rtl/, psrx_sync.sv psrx_async_fifo_handshake.sv psrx_async_fifo.sv)
+
+# Clock pairs: core against fab, fe against core, and unrelated periods.
+FIFO_RUNS := 1111:1876 1876:1111 8138:1111 1111:8138 2903:3697 1000:1001
+
+.PHONY: test fifo clock_reset config four_state lint clean
+
+test: fifo clock_reset config four_state
+
+fifo: $(BUILD)/fifo4/Vtb_async_fifo $(BUILD)/fifo8/Vtb_async_fifo
+	@for run in $(FIFO_RUNS); do \
+	  $(BUILD)/fifo4/Vtb_async_fifo +seed=$${run%%:*} +write_ps=$${run%%:*} +read_ps=$${run##*:} | grep -E '^(PASS|FAIL)' || exit 1; \
+	done | tee $(BUILD)/fifo.log
+	$(BUILD)/fifo8/Vtb_async_fifo +seed=8 +write_ps=8138 +read_ps=1111 | grep -E '^(PASS|FAIL)' | tee -a $(BUILD)/fifo.log
+	@! grep -q FAIL $(BUILD)/fifo.log
+
+$(BUILD)/fifo%/Vtb_async_fifo: tb_async_fifo.sv $(FIFO_RTL)
+	verilator $(VERILATOR_FLAGS) -GDEPTH=$* --top-module tb_async_fifo -Mdir $(@D) $(FIFO_RTL) tb_async_fifo.sv
+
+clock_reset: $(BUILD)/clock_reset/Vtb_clock_reset
+	$< | tee $(BUILD)/clock_reset.log
+	@grep -q '^PASS' $(BUILD)/clock_reset.log
+
+$(BUILD)/clock_reset/Vtb_clock_reset: clock_reset.f tb_clock_reset.sv
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module tb_clock_reset -Mdir $(@D) -f tests/unit/infra/clock_reset.f
+
+config: $(BUILD)/config/Vtb_config
+	$< | tee $(BUILD)/config.log
+	@grep -q '^PASS' $(BUILD)/config.log
+
+$(BUILD)/config/Vtb_config: config.f tb_config.sv
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module tb_config -Mdir $(@D) -f tests/unit/infra/config.f
+
+# Four-state runs from power-up, every register unknown.
+four_state:
+	mkdir -p $(BUILD)
+	cd $(ROOT) && $(SIM_TOOL) sim -f tests/unit/infra/clock_reset.f --top tb_clock_reset | tee $(BUILD)/four_state.log
+	cd $(ROOT) && $(SIM_TOOL) sim -f tests/unit/infra/config.f --top tb_config | tee -a $(BUILD)/four_state.log
+	@test $$(grep -c '^PASS' $(BUILD)/four_state.log) -eq 2
+
+lint:
+	cd $(ROOT) && for top in psrx_clock_reset psrx_fe_port psrx_softbit_out psrx_softbit_in psrx_decoded_out psrx_config; do \
+	  verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $$top rtl/psrx_pkg.sv rtl/psrx_sync.sv rtl/psrx_reset_sync.sv \
+	    rtl/psrx_clock_buffer.sv rtl/psrx_clock_mux.sv rtl/psrx_clock_reset.sv rtl/psrx_async_fifo_handshake.sv \
+	    rtl/psrx_async_fifo.sv rtl/psrx_stream_out.sv rtl/psrx_stream_register.sv rtl/psrx_fe_port.sv \
+	    rtl/psrx_softbit_out.sv rtl/psrx_softbit_in.sv rtl/psrx_decoded_out.sv rtl/psrx_axil_slave.sv \
+	    rtl/psrx_desc_queue.sv rtl/psrx_desc_check.sv rtl/psrx_config.sv \
+	    tb/models/BUFx4_ASAP7_75t_L.sv tb/models/INVx1_ASAP7_75t_L.sv tb/models/AO22x2_ASAP7_75t_L.sv || exit 1; \
+	done
+
+clean:
+	rm -rf $(BUILD)
