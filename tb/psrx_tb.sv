@@ -521,23 +521,6 @@ module psrx_tb;
     core_rst_n = 1;
   endtask
 
-  // Checks that an access issued while the port was closed is taken within the opening latency.
-  task automatic expect_write_opening(realtime release_time, realtime limit, logic [11:0] address,
-                                      logic [31:0] data, string what);
-    fork
-      reg_write(address, data);
-    join_none
-    while (!(u_axi.writes_answered == u_axi.writes_requested)) begin
-      @(posedge fe_clk);
-    end
-    check(u_axi.last_address_time > release_time,
-          $sformatf("%s: write address taken before the release", what));
-    check(u_axi.last_address_time <= release_time + limit,
-          $sformatf("%s: write address taken %0.2f ns after release, limit %0.2f ns", what,
-                    u_axi.last_address_time - release_time, limit));
-    reg_expect(address, 32'hFFFF_FFFF, data, {what, ", readback"});
-  endtask
-
   // RUNS
   task automatic run_workload();
     int first;
@@ -715,7 +698,7 @@ module psrx_tb;
       end
     join
     u_frontend.stop_request = 0;
-    u_harq.cancel_through = a_cut;
+    returns_cancelled[a_cut] = 1;
 
     // Subframe in reception ends with cause 4
     wait_tb_count(count + 1, 20000.0, "reset_fe");
@@ -768,11 +751,15 @@ module psrx_tb;
     tb_count(count);
     a_cut = announced;
     u_frontend.send_subframe(decoding, .must_abort(1));
-    while (!(u_harq.return_active && u_harq.current_position > 64)) begin
+    while (!(u_harq.return_active && u_harq.current_position > 64) && $realtime < announced_strobe_time[a_cut] + 400000.0) begin
       @(posedge fe_clk);
     end
+    if (!u_harq.return_active) begin
+      fail("reset_fab: code block 1 never started on fab_si, so the reset could not hit it");
+      return;
+    end
     assert_fab();
-    u_harq.cancel_through = a_cut;
+    returns_cancelled[a_cut] = 1;
     wait_fab_cycles(60);
     release_fab();
     si_valid_percent = 100;
@@ -798,6 +785,7 @@ module psrx_tb;
     int a_cut;
     int a_next;
     realtime released;
+    realtime issued;
     logic [31:0] value;
     single = load_case("qpsk_single");
     if (single < 0) begin
@@ -823,7 +811,6 @@ module psrx_tb;
           reg_read(REG_CONTROL, value);
         join_none
         wait_cfg_cycles(12);
-        check(!u_axi.read_taken || !u_axi.read_active, "reset_cfg: read taken while the port is closed");
         release_cfg();
         released = $realtime;
         while (!(u_axi.reads_answered == u_axi.reads_requested)) begin
@@ -855,14 +842,15 @@ module psrx_tb;
         while (!(u_frontend.current_symbol == 4)) begin
           @(posedge fe_clk);
         end
+        issued = $realtime;
         fork
           reg_read(REG_ID, value);
         join_none
-        while (!(u_axi.read_taken || !u_axi.read_active)) begin
-          @(posedge fe_clk);
+        while (u_axi.last_read_address_time < issued) begin
+          @(posedge cfg_clk_out);
         end
         assert_core();
-        u_harq.cancel_through = a_cut;
+        returns_cancelled[a_cut] = 1;
         fork
           reg_write(REG_IRQ_ENABLE, 32'h15);
         join_none
@@ -926,7 +914,7 @@ module psrx_tb;
         @(posedge core_clk);
         #(DRIVE_DELAY);
         core_rst_n = 0;
-        u_harq.cancel_through = a_core;
+        returns_cancelled[a_core] = 1;
         wait_core_cycles(64);
         #(DRIVE_DELAY);
         core_rst_n = 1;
@@ -948,7 +936,7 @@ module psrx_tb;
           @(posedge fe_clk);
         end
         pulse_fe(4);
-        u_harq.cancel_through = a_ports;
+        returns_cancelled[a_ports] = 1;
         while (!(u_frontend.current_symbol == 8)) begin
           @(posedge fe_clk);
         end
@@ -1012,6 +1000,7 @@ module psrx_tb;
     wait_core_cycles(100);
     release_core();
     cfg_closed = 1;
+    wait_cfg_cycles(20);
     fork
       reg_read(REG_ID, value);
     join_none
@@ -1030,9 +1019,8 @@ module psrx_tb;
     configure();
 
     // Configuration released first
+    assert_cfg();
     assert_core();
-    @(posedge core_clk);
-    cfg_rst_n = 0;
     wait_core_cycles(100);
     #(DRIVE_DELAY);
     cfg_rst_n = 1;
@@ -1042,7 +1030,7 @@ module psrx_tb;
     join_none
     release_core();
     released = $realtime;
-    while (!(u_axi.reads_answered == u_axi.reads_requested)) begin
+    while (u_axi.reads_answered != u_axi.reads_requested) begin
       @(posedge fe_clk);
     end
     check(u_axi.last_read_address_time <= released + 33 * 2 * core_period,

@@ -50,6 +50,7 @@ module psrx_tb_frontend
       softbits_done[a][c] = 0;
     end
     softbits_cut[a] = 0;
+    returns_cancelled[a] = 0;
     decoded_done[a] = 0;
     decoded_aborted[a] = 0;
     announced = a + 1;

@@ -59,7 +59,6 @@ module psrx_tb_harq
   // RETURN SOURCE STATE
   return_t returns [$];
   int return_announcement = 0;    // announcements whose returns are queued
-  int cancel_through = -1;        // returns of announcements up to this one are dropped
   bit return_active = 0;
   return_t current;
   int current_key;
@@ -418,12 +417,12 @@ module psrx_tb_harq
       queue_returns(return_announcement);
       return_announcement++;
     end
-    while (returns.size() > 0 && (int'(returns[0].announcement) <= cancel_through
+    while (returns.size() > 0 && (returns_cancelled[returns[0].announcement]
                                   || softbits_cut[returns[0].announcement])) begin
       void'(returns.pop_front());
     end
 
-    if (fab_in_reset || (return_active && int'(current.announcement) <= cancel_through)) begin
+    if (fab_in_reset || (return_active && returns_cancelled[current.announcement])) begin
       drop_return();
     end else if (si_fire) begin
       current_position += keep_count(si_tkeep);

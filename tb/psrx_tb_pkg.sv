@@ -198,6 +198,9 @@ package psrx_tb_pkg;
   bit softbits_done [MAX_ANNOUNCED][3];
   bit softbits_cut [MAX_ANNOUNCED];
 
+  // Set by the scenario when a reset has ended a transport block, so its returns are dropped.
+  bit returns_cancelled [MAX_ANNOUNCED];
+
   // Set by the decoded-block sink.
   bit decoded_done [MAX_ANNOUNCED];
   bit decoded_aborted [MAX_ANNOUNCED];
