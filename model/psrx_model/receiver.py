@@ -98,7 +98,7 @@ def code_block_values(values, descriptor):
 def combine(transmissions, k, fixed):
     """Channel LLRs of d0, d1, d2 from (values, rv) pairs, in the order given.
 
-    In the fixed-point pass every 8-bit soft value is rounded to 6 bits and
+    In the fixed-point pass every 8-bit soft value v becomes (v + 2) >> 2 and
     each addition saturates at 6 bits, as the LLR memories hold them.
     """
     total = np.zeros(3 * (k + 4))
@@ -107,7 +107,7 @@ def combine(transmissions, k, fixed):
         if not fixed:
             np.add.at(total, positions, values)
             continue
-        narrow = np.clip(np.round(values / 4), -LLR_LIMIT, LLR_LIMIT)
+        narrow = np.clip(np.floor((values + 2) / 4), -LLR_LIMIT, LLR_LIMIT)
         for position, value in zip(positions, narrow):
             total[position] = min(max(total[position] + value, -LLR_LIMIT), LLR_LIMIT)
     return total.reshape(3, k + 4)
