@@ -7,7 +7,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from psrx_model import cases, coding  # noqa: E402
+from psrx_model import cases, coding, descriptor, receiver  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 RECORD_LENGTH = 48
@@ -90,6 +90,55 @@ def write_over_limit(folder):
     return [d.refuse_cause() for d in descriptors]
 
 
+# CHECK FROM THE FILES
+def read_hex(path):
+    words = []
+    for line in open(path):
+        line = line.split("//")[0]
+        words += [int(token, 16) for token in line.split()]
+    return words
+
+
+def verify(folder):
+    """Decode a written case from its files alone, as the testbench sees them."""
+    info = read_hex(folder / "info.hex")
+    desc_words = read_hex(folder / "desc.hex")
+    count = info[0]
+    records = [info[4 + RECORD_LENGTH * i:4 + RECORD_LENGTH * (i + 1)] for i in range(count)]
+    descriptors = [descriptor.Descriptor.from_words(desc_words[8 * i:8 * i + 8]) for i in range(count)]
+    problems = [f"subframe {i}: refuse cause {d.refuse_cause()}, record says {r[5]}"
+                for i, (d, r) in enumerate(zip(descriptors, records)) if d.refuse_cause() != r[5]]
+    if not (folder / "re.hex").exists():
+        return problems
+
+    res = np.array(read_hex(folder / "re.hex"), dtype=np.uint64).reshape(count, -1)
+    expected = np.array(read_hex(folder / "expect.hex"), dtype=np.uint8)
+    harq = {}
+    for number, (desc, words, rec) in enumerate(zip(descriptors, res, records)):
+        packets = coding.packet_sizes(desc.lengths, desc.qm, desc.prb_count)
+        if rec[6:9] != desc.lengths + [0] * (3 - desc.code_blocks) or \
+                rec[16:43] != [int(v) for v in np.pad(packets, ((0, 0), (0, 3 - desc.code_blocks))).reshape(-1)]:
+            problems.append(f"subframe {number}: packet sizes differ from the descriptor")
+        _, quantized, _ = receiver.soft_values(words, desc, cases.SOFT_SCALE)
+        for c, values in enumerate(receiver.code_block_values(quantized, desc)):
+            harq[(desc.tag, desc.combine, c)] = (values, desc.rv)
+        if not desc.decode:
+            continue
+        per_block = []
+        for c in range(desc.code_blocks):
+            first, rv = harq[(desc.tag, 0, c)]
+            sent = [(first, desc.rv_first if desc.combine else rv)]
+            if desc.combine:
+                sent.append(harq[(desc.tag, 1, c)])
+            per_block.append(sent)
+        data, block_ok, transport_ok = receiver.decode(desc, per_block, fixed=True)
+        flags = sum(int(ok) << c for c, ok in enumerate(block_ok)) | (int(transport_ok) << 3)
+        want = expected[rec[13]:rec[13] + len(data)]
+        if flags != rec[12] or not np.array_equal(data, want):
+            problems.append(f"subframe {number}: decoded data or CRC flags differ from the record")
+    return problems
+
+
 # DECODING MARGIN
 def margin(case):
     """Lowest SNR, in steps below the case's own, at which both passes still decode."""
@@ -110,7 +159,18 @@ def main():
     parser.add_argument("--only", action="append", help="build only this case")
     parser.add_argument("--margin", action="store_true",
                         help="also find the lowest SNR at which each case decodes")
+    parser.add_argument("--verify", action="store_true",
+                        help="decode the cases already written from their files, and build nothing")
     arguments = parser.parse_args()
+
+    if arguments.verify:
+        names = arguments.only or [case.name for case in cases.CASES] + ["over_limit"]
+        failures = 0
+        for name in names:
+            problems = verify(arguments.out / name)
+            failures += len(problems)
+            print(f"{name:14s} {'ok' if not problems else '; '.join(problems)}", flush=True)
+        sys.exit(1 if failures else 0)
 
     for case in cases.CASES:
         if arguments.only and case.name not in arguments.only:

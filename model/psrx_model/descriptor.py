@@ -61,6 +61,13 @@ class Descriptor:
             packed |= value << lsb
         return [(packed >> (32 * i)) & 0xFFFFFFFF for i in range(8)]
 
+    @classmethod
+    def from_words(cls, words):
+        packed = sum(int(w) << (32 * i) for i, w in enumerate(words))
+        fields = {name: (packed >> lsb) & ((1 << width) - 1) for name, (lsb, width) in LAYOUT.items()}
+        roots = [fields.pop(f"q{d}") for d in range(4)]
+        return cls(q=roots, **fields)
+
     def refuse_cause(self):
         """REFUSE_CAUSE that a push of this descriptor gives, 0 when it is taken."""
         if not _smooth(self.prb_count) or not 3 <= self.prb_count <= 50 \
