@@ -1,4 +1,4 @@
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 import numpy as np
 
@@ -33,7 +33,6 @@ class Case:
     doppler_hz: float = 400.0
     delays_ns: tuple = DEFAULT_DELAYS_NS
     powers_db: tuple = DEFAULT_POWERS_DB
-    descriptors: list = field(default_factory=list)
 
 
 CASES = [
@@ -62,26 +61,27 @@ def over_limit_descriptors():
     Each refused one breaks exactly one limit, because the order in which the
     block checks the limits is not specified.
     """
-    good = descriptor.build(tag=0x60, first_prb=0, prb_count=50, qam16=1, tbs=18336, rv=0,
-                            c_init=0x1234, groups=[0, 7, 14, 21], cyclic_shift=0, occ=0)
-    large_k = descriptor.build(tag=0x61, first_prb=0, prb_count=50, qam16=1, tbs=18336, rv=0,
-                               c_init=0x1234, groups=[0, 7, 14, 21], cyclic_shift=0, occ=0)
+    def workload_sized(tag):
+        return descriptor.build(tag=tag, first_prb=0, prb_count=50, qam16=1, tbs=18336, rv=0,
+                                c_init=0x1234, groups=[0, 7, 14, 21], cyclic_shift=0, occ=0)
+
+    def single_block(tag, first_prb=0):
+        return descriptor.build(tag=tag, first_prb=first_prb, prb_count=10, qam16=0, tbs=1384, rv=0,
+                                c_init=0x1234, groups=[1, 2, 3, 4], cyclic_shift=0, occ=0)
+
+    large_k = workload_sized(0x61)
     large_k.k = 6208
     large_k.tbs = 3 * 6208 - 24 - 3 * 24
-    no_blocks = descriptor.build(tag=0x62, first_prb=0, prb_count=10, qam16=0, tbs=1384, rv=0,
-                                 c_init=0x1234, groups=[1, 2, 3, 4], cyclic_shift=0, occ=0)
+    no_blocks = single_block(0x62)
     no_blocks.code_blocks = 0
-    short_e = descriptor.build(tag=0x63, first_prb=0, prb_count=10, qam16=0, tbs=1384, rv=0,
-                               c_init=0x1234, groups=[1, 2, 3, 4], cyclic_shift=0, occ=0)
+    short_e = single_block(0x63)
     short_e.e -= 2
-    odd_prbs = descriptor.build(tag=0x64, first_prb=0, prb_count=10, qam16=0, tbs=1384, rv=0,
-                                c_init=0x1234, groups=[1, 2, 3, 4], cyclic_shift=0, occ=0)
+    odd_prbs = single_block(0x64)
     odd_prbs.prb_count = 7
     odd_prbs.e = 108 * 7 * 2
     odd_prbs.zc_length = 83
-    beyond_carrier = descriptor.build(tag=0x65, first_prb=45, prb_count=10, qam16=0, tbs=1384,
-                                      rv=0, c_init=0x1234, groups=[1, 2, 3, 4], cyclic_shift=0, occ=0)
-    return [large_k, no_blocks, short_e, odd_prbs, beyond_carrier, good]
+    beyond_carrier = single_block(0x65, first_prb=45)
+    return [large_k, no_blocks, short_e, odd_prbs, beyond_carrier, workload_sized(0x60)]
 
 
 def subframe_descriptors(case, rng):
