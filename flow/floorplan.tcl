@@ -1,0 +1,239 @@
+source [file dirname [info script]]/common.tcl
+
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+read_constraints func
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set site_width 0.054
+set row_height 0.27
+
+# AREA OF THE SCAN NETLIST
+# Cells as the floorplan counts them (LEF size), plus the growth of the SDFH
+# swap that follows, so that the outline holds 56% after scan.
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[string match DFFHQN* [$master getName]]} {
+    incr flops
+  }
+}
+set scan_area [expr {$cell_area + $flops * $scan_swap_growth}]
+puts "FLOORPLAN cells [format %.1f $cell_area] um2, flops $flops, scan netlist [format %.1f $scan_area] um2, macros [format %.1f $macro_area] um2"
+
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+
+proc snap_down {value grid} {
+  expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+# OUTLINE
+# The core is solved for a die of 1.25:1 around it. Taps are not known before
+# the rows exist, so the first pass measures them and the second sizes for them.
+proc make_outline {used_area} {
+  global core_utilization die_aspect core_margin site_width row_height
+  set core_area [expr {$used_area / $core_utilization}]
+  set m $core_margin
+  set height [expr {(-0.5 * $m + sqrt(0.25 * $m * $m + 5.0 * $core_area)) / 2.5}]
+  set rows [expr {round($height / $row_height)}]
+  set core_height [expr {$rows * $row_height}]
+  set core_width [snap [expr {$core_area / $core_height}] $site_width]
+  set die_width [expr {$core_width + 2 * $m}]
+  set die_height [expr {$core_height + 2 * $m}]
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+  return [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+}
+
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro $master $pattern: [llength $found] instances match"
+  }
+  return [lindex $found 0]
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDefUnits]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# MACROS
+# Columns west to east: RE buffers on the west edge around the front-end pins,
+# CE memory on the north edge, the IDFT pair on the north and south edges, then
+# LLR A and extrinsic X facing the first SISO channel, extrinsic Y and LLR B
+# facing the second, X and Y back to back, and the fabric strip on the east edge.
+proc place_macros {core} {
+  global macro_slots fabric_strip macro_halo_pin row_height site_width
+  lassign $core core_lx core_ly core_ux core_uy
+  foreach {slot master pattern orientation} $macro_slots {
+    set inst($slot) [find_macro $master $pattern]
+    set orient($slot) $orientation
+    lassign [macro_size $inst($slot)] width($slot) height($slot)
+  }
+
+  set columns {
+    {re_buffer0 re_buffer1} {ce_memory} {idft0 idft1} {llr_a} {extrinsic_x extrinsic_y} {llr_b}
+  }
+  set gap_weights {1.0 1.0 1.0 1.5 1.5}
+  set used $fabric_strip
+  foreach column $columns {
+    foreach slot $column {
+      if {$slot ne "re_buffer1" && $slot ne "idft1"} {
+        set used [expr {$used + $width($slot)}]
+      }
+    }
+  }
+  set free [expr {$core_ux - $core_lx - $used}]
+  set unit [expr {$free / [tcl::mathop::+ {*}$gap_weights]}]
+  if {$unit < 2 * $macro_halo_pin + 4.0} {
+    error "macros do not fit: [format %.1f $free] um left for channels"
+  }
+
+  set x $core_lx
+  set gaps [concat $gap_weights 0]
+  foreach column $columns weight $gaps {
+    set column_width 0.0
+    foreach slot $column {
+      set column_width [expr {max($column_width, $width($slot))}]
+    }
+    set slot_x($column) $x
+    switch $column {
+      {re_buffer0 re_buffer1} - {idft0 idft1} {
+        lassign $column north south
+        set location($north) [list $x [snap_down [expr {$core_uy - $height($north)}] $row_height]]
+        set location($south) [list $x $core_ly]
+      }
+      {ce_memory} {
+        set location(ce_memory) [list $x [snap_down [expr {$core_uy - $height(ce_memory)}] $row_height]]
+      }
+      {extrinsic_x extrinsic_y} {
+        set y [expr {$core_ly + [snap [expr {($core_uy - $core_ly - $height(extrinsic_x)) / 2}] $row_height]}]
+        set location(extrinsic_x) [list $x $y]
+        set back_x [expr {ceil(($x + $width(extrinsic_x)) / $site_width - 1e-6) * $site_width}]
+        set location(extrinsic_y) [list $back_x $y]
+        set column_width [expr {$back_x - $x + $width(extrinsic_y)}]
+      }
+      default {
+        set slot [lindex $column 0]
+        set y [expr {$core_ly + [snap [expr {($core_uy - $core_ly - $height($slot)) / 2}] $row_height]}]
+        set location($slot) [list $x $y]
+      }
+    }
+    set x [snap [expr {$x + $column_width + $weight * $unit}] $site_width]
+  }
+
+  foreach {slot master pattern orientation} $macro_slots {
+    place_macro -macro_name [$inst($slot) getName] -location $location($slot) -orientation $orient($slot) -exact
+    $inst($slot) setPlacementStatus FIRM
+    puts "MACRO $slot [$inst($slot) getName] $location($slot) $orient($slot)"
+  }
+  return [list [lindex $location(re_buffer1) 1] $height(re_buffer1) [lindex $location(re_buffer0) 1]]
+}
+
+# HALOS
+# The rows stop a thin halo short of every macro edge (tapcell's halo), and
+# the end caps sit at the row ends there. On the pin edge a placement
+# blockage widens the keep-out from behind the end cap, for the pin wires and
+# the hold buffers that the pins will need.
+proc block_halos {} {
+  global macro_halo_pin macro_halo_back macro_halo_end tap_master site_width
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set cap_width [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
+  set inner [expr {round(($macro_halo_back + $cap_width + $site_width) * $dbu)}]
+  set outer [expr {round($macro_halo_pin * $dbu)}]
+  set end [expr {round($macro_halo_end * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      odb::dbBlockage_create $block [expr {[$box xMin] - $outer}] [expr {[$box yMin] - $end}] \
+        [expr {[$box xMin] - $inner}] [expr {[$box yMax] + $end}]
+    } else {
+      odb::dbBlockage_create $block [expr {[$box xMax] + $inner}] [expr {[$box yMin] - $end}] \
+        [expr {[$box xMax] + $outer}] [expr {[$box yMax] + $end}]
+    }
+  }
+}
+
+proc insert_taps {} {
+  global tap_master tap_distance tap_reach macro_halo_back macro_halo_end
+  tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo_back -halo_width_y $macro_halo_end -row_min_width $tap_reach
+}
+
+proc tap_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  return $area
+}
+
+# FIRST PASS: MEASURE TAPS
+set core [make_outline [expr {$scan_area + $macro_area}]]
+place_macros $core
+insert_taps
+set taps_first [tap_area]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
+# SECOND PASS
+set core [make_outline [expr {$scan_area + $macro_area + $taps_first}]]
+source $platform/openRoad/make_tracks.tcl
+lassign [place_macros $core] south_buffer_y south_buffer_height north_buffer_y
+block_halos
+insert_taps
+set taps [tap_area]
+lassign $core core_lx core_ly core_ux core_uy
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+puts "FLOORPLAN core [format %.2f [expr {$core_ux - $core_lx}]] x [format %.2f [expr {$core_uy - $core_ly}]] um, taps [format %.1f $taps] um2 (first pass [format %.1f $taps_first])"
+puts "FLOORPLAN utilization [format %.2f [expr {100.0 * ($scan_area + $macro_area + $taps) / $core_area}]] % of the core after the scan swap"
+
+# PINS
+# Front-end pins go between the two RE buffers, which close the west edge on M4
+# above and below them.
+set west_low [expr {$south_buffer_y + $south_buffer_height + $macro_halo_end + 1.0}]
+set west_high [expr {$north_buffer_y - $macro_halo_end - 1.0}]
+set west_ports [get_ports {fe_re_* fe_rst_n}]
+set east_ports [get_ports {fab_so_* fab_si_* fab_db_* fab_rst_n}]
+set south_ports [get_ports {cfg_axi_* cfg_irq cfg_rst_n core_clk fe_clk fab_clk scan_clk cfg_clk_out core_rst_n scan_*}]
+set_io_pin_constraint -pin_names $west_ports -region left:[format %.2f $west_low]-[format %.2f $west_high]
+set_io_pin_constraint -pin_names $east_ports -region right:*
+set_io_pin_constraint -pin_names $south_ports -region bottom:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -min_distance $pin_spacing_tracks -min_distance_in_tracks -exclude top:*
+
+save_stage 2_floorplan

@@ -1,0 +1,271 @@
+source [file dirname [info script]]/common.tcl
+load_stage 5_place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_of {inst pin} {
+  [$inst findITerm $pin] getNet
+}
+
+# CLOCK TREES
+# A flop's tree is the net where its clock leaves the last mux, port or
+# divider; buffers, inverters and clock gates belong to the tree below.
+proc clock_root {net} {
+  global root_of
+  if {[info exists root_of($net)]} {
+    return $root_of($net)
+  }
+  set root $net
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set root [clock_root [net_of $inst CLK]]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set root [clock_root [net_of $inst A]]
+    }
+  }
+  set root_of($net) $root
+  return $root
+}
+
+# FLOPS AND THEIR LINKS
+# A flop whose output goes only to another flop's D (a synchronizer, a delay
+# line) keeps that flop right behind it in the chain, so no chain ends on a
+# first stage and the stage's output gains no load from elsewhere.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+foreach flop $flops {
+  set loads {}
+  set output [net_of $flop QN]
+  if {$output ne "NULL" && [llength [$output getBTerms]] == 0} {
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  if {[llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  set next [$load getInst]
+  if {$next eq $flop || [[$load getMTerm] getName] ne "D" || ![string match SDFH* [[$next getMaster] getName]]} continue
+  if {[info exists follows($next)]} continue
+  set leads($flop) $next
+  set follows($next) $flop
+}
+
+set groups {}
+foreach flop $flops {
+  if {[info exists follows($flop)]} continue
+  set group [list $flop]
+  set seen($flop) 1
+  set current $flop
+  while {[info exists leads($current)] && ![info exists seen($leads($current))]} {
+    set current $leads($current)
+    set seen($current) 1
+    lappend group $current
+  }
+  lappend groups $group
+}
+foreach flop $flops {
+  if {![info exists seen($flop)]} {
+    lappend groups [list $flop]
+  }
+}
+
+proc location {inst} {
+  $inst getLocation
+}
+
+# CHAINS BY LOCATION
+# The die is cut into vertical stripes of equal flop count, one a chain. Each
+# chain runs up the west half of its stripe and down the east half, so it
+# starts and ends near the scan ports on the south edge.
+set flop_count [llength $flops]
+set chain_count [expr {min($scan_chains, $flop_count)}]
+set by_x [lsort -integer -command {apply {{a b} {
+  expr {[lindex [[lindex $a 0] getLocation] 0] - [lindex [[lindex $b 0] getLocation] 0]}
+}}} $groups]
+
+set stripes {}
+set stripe {}
+set stripe_size 0
+set placed 0
+foreach group $by_x {
+  lappend stripe $group
+  incr stripe_size [llength $group]
+  incr placed [llength $group]
+  set due [expr {round(double($flop_count) * ([llength $stripes] + 1) / $chain_count)}]
+  if {$placed >= $due && [llength $stripes] < $chain_count - 1} {
+    lappend stripes $stripe
+    set stripe {}
+    set stripe_size 0
+  }
+}
+lappend stripes $stripe
+
+proc by_y {ascending groups} {
+  set order [expr {$ascending ? "-increasing" : "-decreasing"}]
+  lsort $order -integer -command {apply {{a b} {
+    expr {[lindex [[lindex $a 0] getLocation] 1] - [lindex [[lindex $b 0] getLocation] 1]}
+  }}} $groups
+}
+
+set chains {}
+foreach stripe $stripes {
+  set xs [lsort -integer [lmap group $stripe { lindex [[lindex $group 0] getLocation] 0 }]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set west {}
+  set east {}
+  foreach group $stripe {
+    if {[lindex [[lindex $group 0] getLocation] 0] < $middle} {
+      lappend west $group
+    } else {
+      lappend east $group
+    }
+  }
+  set chain {}
+  foreach group [concat [by_y 1 $west] [by_y 0 $east]] {
+    lappend chain {*}$group
+  }
+  lappend chains $chain
+}
+
+# STITCH
+# Where a chain passes from one clock tree to another, a latch that is open
+# while the launching clock is low holds the bit for half a shift cycle.
+set latch_master [$db findMaster $lockup_latch]
+set scan_en [$block findNet scan_en]
+set lockups 0
+set report [open $build/scan_chains.txt w]
+
+proc scan_port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan port $name is missing"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+set index 0
+foreach chain $chains {
+  set source [scan_port_net "scan_in\[$index\]"]
+  set previous ""
+  set chain_lockups 0
+  foreach flop $chain {
+    if {$previous ne ""} {
+      set source [net_of $previous QN]
+      set from_tree [clock_root [net_of $previous CLK]]
+      set to_tree [clock_root [net_of $flop CLK]]
+      if {$from_tree ne $to_tree} {
+        set latch [odb::dbInst_create $block $latch_master "scan_lockup_${index}_$chain_lockups"]
+        set latch_out [odb::dbNet_create $block "scan_lockup_${index}_${chain_lockups}_q"]
+        [$latch findITerm CLK] connect [net_of $previous CLK]
+        [$latch findITerm D] connect $source
+        [$latch findITerm Q] connect $latch_out
+        $latch setLocation {*}[$previous getLocation]
+        $latch setPlacementStatus PLACED
+        set source $latch_out
+        incr chain_lockups
+      }
+    }
+    [$flop findITerm SI] connect $source
+    set previous $flop
+  }
+
+  # The RTL ties scan_out low through a port buffer; the buffer now takes the
+  # chain's last flop instead.
+  set out_net [scan_port_net "scan_out\[$index\]"]
+  set driver [driver_of $out_net]
+  set last_net [net_of $previous QN]
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    $input disconnect
+    $input connect $last_net
+  } else {
+    if {$driver ne "NULL"} {
+      $driver disconnect
+    }
+    set bterm [$block findBTerm "scan_out\[$index\]"]
+    $bterm disconnect
+    $bterm connect $last_net
+  }
+  puts $report "chain $index length [llength $chain] lockups $chain_lockups"
+  puts $report "  [join [lmap flop $chain { $flop getName }] "\n  "]"
+  puts "SCAN chain $index: [llength $chain] flops, $chain_lockups lockup latches"
+  incr lockups $chain_lockups
+  incr index
+}
+close $report
+
+# Tie cells whose loads all went to the stitch.
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    break
+  }
+}
+
+set lengths [lmap chain $chains { llength $chain }]
+puts "SCAN $flop_count flops in [llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $lockups lockup latches"
+
+# BUFFERING
+# scan_en and the long stitch nets get their trees from the design repair.
+read_constraints func
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+# Global placement leaves cells over macros and halos; legal rows give the
+# floorplan check and the early sign-off a placement that holds the keep-outs.
+detailed_placement
+check_placement
+
+# SUPPLIES
+global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "$open_supplies supply pins are unconnected"
+}
+
+save_stage 6_scan_stitch
+write_verilog $build/6_scan_stitch.v

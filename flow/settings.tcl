@@ -1,0 +1,59 @@
+# FLOORPLAN
+set core_utilization 0.56
+set die_aspect 1.25                     ;# width over height
+set core_margin 2.16
+set scan_swap_growth 0.0729             ;# SDFHx1 over DFFHQNx1, um2 a flop
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_reach 14                        ;# shorter row pieces beside a macro get no tap
+set macro_halo_pin 3.0
+set macro_halo_back 1.0
+set macro_halo_end 1.0
+
+# Slots west to east. Each row: slot, master, instance pattern, orientation.
+# Pins sit on the west edge of every macro, so MY turns them east.
+set macro_slots {
+  re_buffer0    fakeram7_256x256 *g_buffer*0*.u_buffer.*  MY
+  re_buffer1    fakeram7_256x256 *g_buffer*1*.u_buffer.*  MY
+  ce_memory     fakeram7_256x256 *u_ce_memory.*           MY
+  idft0         fakeram_256x128  *g_macro*0*.u_sram.*     MY
+  idft1         fakeram_256x128  *g_macro*1*.u_sram.*     MY
+  llr_a         fakeram7_2048x39 *u_llr_a.*               MY
+  extrinsic_x   fakeram7_2048x39 *u_extrinsic_x.*         R0
+  extrinsic_y   fakeram7_2048x39 *u_extrinsic_y.*         MY
+  llr_b         fakeram7_2048x39 *u_llr_b.*               R0
+}
+set fabric_strip 16.0                   ;# east of LLR B, for the fabric ports' logic
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_spacing_tracks 2
+
+# ROUTING LAYERS
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set power_layers {M8 M9}
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
+set m8_strap {width 1.6 spacing 1.0 pitch 20.0 offset 5.0}
+set m9_strap {width 1.6 spacing 1.0 pitch 20.0 offset 5.0}
+set bump_pitch 40.0
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
+
+# SCAN
+set scan_chains 16
+set scan_swap_pairs {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set lockup_latch DLLx1_ASAP7_75t_L
