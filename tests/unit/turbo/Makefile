@@ -18,6 +18,7 @@ $(BUILD)/cases.txt: make_cases.py $(ROOT)/model/psrx_model/turbo.py
 	python3 make_cases.py --window $(WINDOW) $@
 
 $(BUILD)/obj/Vpsrx_turbo_decoder_tb: psrx_turbo_decoder_tb.sv $(RTL) $(MODELS)
+	mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
 		-GWINDOW=$(WINDOW) --top-module psrx_turbo_decoder_tb -Mdir $(BUILD)/obj \
 		$(MODELS) $(RTL) psrx_turbo_decoder_tb.sv

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the turbo decoder unit cases: LLR rows, command and expected packet of each code block."""
 
 import argparse
 import math
@@ -120,12 +119,12 @@ def main():
     w = args.window
 
     # abort: 0 none, N > 1 a pulse N cycles after dec_start, 1 after the first beat
-    # ready: 0 always ready, 1 random
+    # ready: 0 always ready, 1 three cycles in four, 2 one cycle in 64
     cases = [
         ("k40_clean", transport_block("k40_clean", 40, 1, None, rng, 0x11, w)),
         ("k1056_noisy", transport_block("k1056_noisy", 1056, 1, -3.0, rng, 0x22, w, ready=1)),
         ("k6144_noisy", transport_block("k6144_noisy", 6144, 1, -3.5, rng, 0x33, w)),
-        ("tb3_k1056", transport_block("tb3_k1056", 1056, 3, -2.5, rng, 0x44, w, ready=1)),
+        ("tb3_k1056", transport_block("tb3_k1056", 1056, 3, -2.5, rng, 0x44, w, ready=2)),
         ("crc_fail", transport_block("crc_fail", 1056, 1, -7.0, rng, 0x55, w)),
         ("abort_decoding", transport_block("abort_decoding", 1056, 1, 1.0, rng, 0x66, w, abort=3000)),
         ("after_abort", transport_block("after_abort", 40, 1, None, rng, 0x77, w)),

@@ -63,6 +63,20 @@ module psrx_turbo_decoder_tb #(
   logic [35:0] row_b [];
   logic [7:0] expected [];
 
+  typedef struct {
+    string name;
+    int cb;
+    int last_cb;
+    int tag;
+    int cb_ok;
+    int tb_ok;
+    int byte_count;
+    logic [7:0] data [];
+  } packet_t;
+
+  packet_t queue [$];
+  packet_t flags [$];
+
   task automatic fail(input string message);
     $display("FAIL %s cb %0d: %s", name, cb, message);
     failures++;
@@ -126,70 +140,87 @@ module psrx_turbo_decoder_tb #(
   endtask
 
   // OUTPUT CHECK
+  // Packets are checked in the order of their dec_start against the front
+  // of the queue, so a code block may start before the previous one is out.
   int received;
   int beats;
   bit packet_done;
   bit error_seen;
   bit first_beat_seen;
   bit done_seen;
-  bit done_cb_ok;
-  bit done_tb_ok;
   longint start_cycle;
   longint cycle = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (ready_mode == 1) begin
-      db_ready <= ($urandom % 4) != 0;
-    end else begin
-      db_ready <= 1'b1;
-    end
+    case (ready_mode)
+      1: db_ready <= ($urandom % 4) != 0;
+      2: db_ready <= ($urandom % 64) == 0;
+      default: db_ready <= 1'b1;
+    endcase
     if (dec_done) begin
       done_seen <= 1'b1;
-      done_cb_ok <= dec_cb_crc_ok;
-      done_tb_ok <= dec_tb_crc_ok;
+      if (flags.size() == 0) begin
+        fail("dec_done without a packet");
+      end else begin
+        if (dec_cb_crc_ok != 1'(flags[0].cb_ok) || dec_tb_crc_ok != 1'(flags[0].tb_ok)) begin
+          fail($sformatf("dec_done flags of %s cb %0d", flags[0].name, flags[0].cb));
+        end
+        void'(flags.pop_front());
+      end
     end
     if (db_valid && db_ready) begin
-      first_beat_seen <= 1'b1;
-      beats <= beats + 1;
-      if (db_user[7:0] != 8'(tag) || db_user[9:8] != 2'(cb) || db_user[12] != 1'(last_cb)) begin
-        fail($sformatf("tuser %h", db_user));
-      end
-      if (db_user[13]) begin
-        error_seen <= 1'b1;
-        if (!db_last) begin
-          fail("error bit before the last beat");
-        end
+      if (queue.size() == 0) begin
+        fail("beat without a packet");
       end else begin
-        for (int lane = 0; lane < 8; lane++) begin
-          if (db_keep[lane]) begin
-            if (received + lane >= byte_count) begin
-              fail("packet too long");
-            end else if (db_data[8*lane +: 8] != expected[received + lane]) begin
-              fail($sformatf("byte %0d is %h, expected %h", received + lane,
-                             db_data[8*lane +: 8], expected[received + lane]));
+        automatic packet_t p = queue[0];
+        first_beat_seen <= 1'b1;
+        beats <= beats + 1;
+        if (db_user[7:0] != 8'(p.tag) || db_user[9:8] != 2'(p.cb) || db_user[12] != 1'(p.last_cb)) begin
+          fail($sformatf("tuser %h", db_user));
+        end
+        if (db_user[13]) begin
+          error_seen <= 1'b1;
+          if (!db_last) begin
+            fail("error bit before the last beat");
+          end
+        end else begin
+          for (int lane = 0; lane < 8; lane++) begin
+            if (db_keep[lane]) begin
+              if (received + lane >= p.byte_count) begin
+                fail("packet too long");
+              end else if (db_data[8*lane +: 8] != p.data[received + lane]) begin
+                fail($sformatf("%s cb %0d byte %0d is %h, expected %h", p.name, p.cb, received + lane,
+                               db_data[8*lane +: 8], p.data[received + lane]));
+              end
             end
+          end
+          if (!db_last && db_keep != 8'hFF) begin
+            fail("partial beat before the last");
           end
         end
         received <= received + $countones(db_keep);
-        if (!db_last && db_keep != 8'hFF) begin
-          fail("partial beat before the last");
-        end
-      end
-      if (db_last) begin
-        packet_done <= 1'b1;
-        if (!db_user[13]) begin
-          if (received + $countones(db_keep) != byte_count) begin
-            fail($sformatf("packet of %0d bytes, expected %0d", received + $countones(db_keep),
-                           byte_count));
+        if (db_last) begin
+          packet_done <= 1'b1;
+          received <= 0;
+          void'(queue.pop_front());
+          if (db_user[13]) begin
+            void'(flags.pop_back());
+          end else begin
+            if (received + $countones(db_keep) != p.byte_count) begin
+              fail($sformatf("packet of %0d bytes, expected %0d", received + $countones(db_keep),
+                             p.byte_count));
+            end
+            if (db_user[10] != 1'(p.cb_ok) || db_user[11] != 1'(p.tb_ok)) begin
+              fail($sformatf("CRC flags %b%b, expected %b%b", db_user[11], db_user[10],
+                             1'(p.tb_ok), 1'(p.cb_ok)));
+            end
+            $display("packet %s cb %0d: %0d bytes, crc %0d%0d, %0d cycles from dec_start", p.name,
+                     p.cb, p.byte_count, p.cb_ok, p.tb_ok, cycle - start_cycle);
           end
-          if (db_user[10] != 1'(cb_ok) || db_user[11] != 1'(tb_ok)) begin
-            fail($sformatf("CRC flags %b%b, expected %b%b", db_user[11], db_user[10], 1'(tb_ok),
-                           1'(cb_ok)));
-          end
+        end else if (db_user[10] || db_user[11]) begin
+          fail("CRC flags before the last beat");
         end
-      end else if (db_user[10] || db_user[11]) begin
-        fail("CRC flags before the last beat");
       end
     end
   end
@@ -209,14 +240,21 @@ module psrx_turbo_decoder_tb #(
     rst = 1'b0;
 
     while (read_block()) begin
+      automatic packet_t p;
       blocks++;
       load_rows();
-      received = 0;
-      beats = 0;
+      p.name = name;
+      p.cb = cb;
+      p.last_cb = last_cb;
+      p.tag = tag;
+      p.cb_ok = cb_ok;
+      p.tb_ok = tb_ok;
+      p.byte_count = byte_count;
+      p.data = expected;
       packet_done = 1'b0;
       error_seen = 1'b0;
       first_beat_seen = 1'b0;
-      done_seen = 1'b0;
+      beats = 0;
       @(negedge clk);
       dec_start = 1'b1;
       dec_k = 13'(k);
@@ -227,6 +265,8 @@ module psrx_turbo_decoder_tb #(
       dec_tag = 8'(tag);
       dec_tail = tail;
       start_cycle = cycle;
+      queue.push_back(p);
+      flags.push_back(p);
       @(negedge clk);
       dec_start = 1'b0;
       if (!llr_busy) begin
@@ -242,6 +282,8 @@ module psrx_turbo_decoder_tb #(
         if (dec_busy || llr_busy || first_beat_seen) begin
           fail("decoder still busy after dec_abort");
         end
+        void'(queue.pop_back());
+        void'(flags.pop_back());
         $display("abort %s cb %0d after %0d cycles", name, cb, abort_mode);
         continue;
       end
@@ -254,7 +296,7 @@ module psrx_turbo_decoder_tb #(
         dec_abort = 1'b0;
         fork
           wait (packet_done);
-          repeat (2000) @(negedge clk);
+          repeat (20000) @(negedge clk);
         join_any
         disable fork;
         if (!packet_done || !error_seen) begin
@@ -268,21 +310,21 @@ module psrx_turbo_decoder_tb #(
         continue;
       end
 
+      // The next code block of a transport block starts as soon as A and B are free.
+      if (!last_cb) begin
+        wait (!llr_busy);
+        continue;
+      end
+
       fork
-        wait (packet_done && done_seen && !dec_busy);
-        repeat (200000) @(negedge clk);
+        wait (queue.size() == 0 && flags.size() == 0 && !dec_busy);
+        repeat (400000) @(negedge clk);
       join_any
       disable fork;
-      if (!packet_done) begin
-        fail("no packet");
-      end else if (!done_seen) begin
-        fail("no dec_done");
-      end else begin
-        if (done_cb_ok != 1'(cb_ok) || done_tb_ok != 1'(tb_ok)) begin
-          fail("dec_done flags");
-        end
-        $display("block %s cb %0d K %0d: %0d bytes, crc %0d%0d, %0d cycles", name, cb, k,
-                 received, cb_ok, tb_ok, cycle - start_cycle);
+      if (queue.size() != 0 || flags.size() != 0) begin
+        fail("packets missing");
+        queue.delete();
+        flags.delete();
       end
     end
 
