@@ -81,7 +81,9 @@ module psrx_scheduler_harq (
       packet_error <= 1'b0;
       case (state)
         CLOSED: begin
-          if (open) begin
+          // The scheduler's open lags packet_done by a cycle, so it is ignored in that cycle to
+          // avoid taking the next packet against the finished one's expectation.
+          if (open && !packet_done) begin
             state <= RESIDUE;
           end
         end

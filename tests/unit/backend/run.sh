@@ -1,14 +1,39 @@
 #!/bin/sh
+# Usage: run.sh [CASE ...]; with no case, every case runs.
 set -e
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/backend}
-mkdir -p "$BUILD/run"
-python3 "$HERE/vectors.py" stimulus "$BUILD/run"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_backend \
+CASES=${*:-"qam16_2cb qam16_3cb qpsk_3cb"}
+mkdir -p "$BUILD"
+
+verilator --binary --timing -j 2 -Wall -Wno-fatal --top-module tb_backend \
   -Mdir "$BUILD/obj" -o tb_backend \
-  "$ROOT/rtl/psrx_pkg.sv" "$ROOT"/rtl/psrx_gold.sv "$ROOT"/rtl/psrx_demapper.sv \
+  "$ROOT/rtl/psrx_pkg.sv" "$ROOT/rtl/psrx_gold.sv" "$ROOT/rtl/psrx_demapper.sv" \
   "$ROOT"/rtl/psrx_dematcher*.sv "$ROOT"/rtl/psrx_scheduler*.sv "$ROOT/rtl/psrx_qpp_table.sv" \
-  "$ROOT/rtl/psrx_backend.sv" "$HERE/tb_backend.sv" > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; echo FAIL build; exit 1; }
-"$BUILD/obj/tb_backend" +folder="$BUILD/run" > "$BUILD/sim.log" 2>&1
-python3 "$HERE/vectors.py" check "$BUILD/run"
+  "$ROOT/rtl/psrx_backend.sv" "$HERE/tb_backend.sv" > "$BUILD/build.log" 2>&1 || {
+  tail -30 "$BUILD/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+passed=0
+failed=0
+for name in $CASES; do
+  folder="$BUILD/$name"
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  python3 "$HERE/vectors.py" stimulus "$name" "$folder"
+  scenario=formats
+  [ "$name" = aborts ] && scenario=aborts
+  if "$BUILD/obj/tb_backend" +folder="$folder" +scenario=$scenario > "$folder/sim.log" 2>&1 \
+     && python3 "$HERE/vectors.py" check "$name" "$folder" > "$folder/check.log" 2>&1; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  grep -E "FAIL|FIGURE|errors" "$folder/check.log" || true
+  tail -1 "$folder/check.log"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

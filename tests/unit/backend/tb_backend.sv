@@ -1,12 +1,21 @@
 // Unit testbench of psrx_backend with behavioural memories and a turbo decoder stand-in.
 module tb_backend;
 
-  localparam int K = 512;
-  localparam int M = K / 4;
-  localparam int POINTS = 36;
-  localparam int QM = 4;
-  localparam int E = 648;
   localparam logic [7:0] TAG = 8'h5A;
+  localparam int OUT_CYCLES = 200;
+
+  // CASE
+  int prbs;
+  int points;
+  int qm;
+  int k;
+  int m;
+  int cbs;
+  int e;
+  int rv;
+  int rv_first;
+  int decode_cycles;
+  string scenario;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -93,7 +102,7 @@ module tb_backend;
   psrx_backend dut (
     .clk(clk), .rst(rst), .rx_start(rx_start), .rx_desc(rx_desc), .rx_abort(rx_abort),
     .rx_abort_cause(rx_abort_cause), .td_valid(td_valid), .td_ready(td_ready), .td_data(td_data),
-    .td_first(td_first), .td_last(td_last), .td_points(10'(POINTS)), .td_symbol(td_symbol),
+    .td_first(td_first), .td_last(td_last), .td_points(10'(points)), .td_symbol(td_symbol),
     .td_gain(td_gain), .idft_idle(idft_idle), .sb_valid(sb_valid), .sb_ready(sb_ready),
     .sb_llr(sb_llr), .sb_qam16(sb_qam16), .sb_symbol(sb_symbol), .sb_cb(sb_cb), .sb_e(sb_e),
     .sb_first(sb_first), .sb_last(sb_last), .sb_tag(sb_tag), .sb_tx(sb_tx), .sb_end(sb_end),
@@ -114,7 +123,8 @@ module tb_backend;
   );
 
   // MEMORIES
-  // Requests are registered once, as in the owners, so read data comes two cycles later.
+  // Requests are registered once, as in the owners, so read data comes two cycles later. Read
+  // data is X in the cycles after the one it is valid in, as the macro model gives no hold.
   logic [38:0] mem_a [2048];
   logic [38:0] mem_b [2048];
   logic [255:0] mem_ce [256];
@@ -130,6 +140,11 @@ module tb_backend;
     req_ce <= '{ce_en, ce_we, {3'd0, ce_addr}, ce_wdata};
     req_i0 <= '{i0_en, i0_we, {3'd0, i0_addr}, {128'd0, i0_wdata}};
     req_i1 <= '{i1_en, i1_we, {3'd0, i1_addr}, {128'd0, i1_wdata}};
+    a_rdata <= 'x;
+    b_rdata <= 'x;
+    ce_rdata <= 'x;
+    i0_rdata <= 'x;
+    i1_rdata <= 'x;
     if (req_a.en) begin if (req_a.we) mem_a[req_a.addr] <= req_a.data[38:0]; else a_rdata <= mem_a[req_a.addr]; end
     if (req_b.en) begin if (req_b.we) mem_b[req_b.addr] <= req_b.data[38:0]; else b_rdata <= mem_b[req_b.addr]; end
     if (req_ce.en) begin if (req_ce.we) mem_ce[req_ce.addr[7:0]] <= req_ce.data; else ce_rdata <= mem_ce[req_ce.addr[7:0]]; end
@@ -137,25 +152,32 @@ module tb_backend;
     if (req_i1.en) begin if (req_i1.we) mem_i1[req_i1.addr[7:0]] <= req_i1.data[127:0]; else i1_rdata <= mem_i1[req_i1.addr[7:0]]; end
   end
 
+  // Staging and the IDFT share the macros, so a staging access while the IDFT holds them is a fault.
+  logic staging_fault = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!staging_own && (ce_en || i0_en || i1_en)) staging_fault <= 1'b1;
+  end
+
   // BOOKKEEPING
   string folder;
   int bench_file;
   int sb_file;
-  int errors = 0;
   longint cycle = 0;
-  longint last_00_taken = -1;
-  longint last_11_taken = -1;
-  longint dec_start_cycle [3];
-  longint llr_fall_cycle = -1;
-  longint first_copy_write = -1;
-  longint idle_rise = -1;
-  longint own_rise = -1;
-  int starts = 0;
-  int tb_done_count = 0;
-  logic [15:0] statuses [4];
-
   int td_accepted = 0;
   int si_accepted = 0;
+  int starts = 0;
+  int tb_done_count = 0;
+  logic [15:0] statuses [8];
+  logic record_images = 1'b0;
+  longint idle_rise = -1;
+  longint own_rise = -1;
+  longint first_01_beat = -1;
+  longint dec_start_cycle [3];
+  longint llr_fall_cycle [3];
+  longint copy_first_write [3];
+  longint packet_end [2][3];
+  longint ready_rise [3];
+  longint scatter_done [3];
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -165,59 +187,88 @@ module tb_backend;
 
   task automatic report(input string name, input bit ok);
     $fdisplay(bench_file, "%s %s", ok ? "PASS" : "FAIL", name);
-    if (!ok) errors++;
   endtask
 
-  task automatic dump_ab(input string name);
-    int f;
-    f = $fopen({folder, "/", name}, "w");
-    for (int r = 0; r < M; r++) begin
-      $fdisplay(f, "0 %0d %010h", r, mem_a[r]);
-      $fdisplay(f, "1 %0d %010h", r, mem_b[r]);
+  task automatic clear_records();
+    idle_rise = -1;
+    own_rise = -1;
+    first_01_beat = -1;
+    for (int c = 0; c < 3; c++) begin
+      dec_start_cycle[c] = -1;
+      llr_fall_cycle[c] = -1;
+      copy_first_write[c] = -1;
+      packet_end[0][c] = -1;
+      packet_end[1][c] = -1;
+      ready_rise[c] = -1;
+      scatter_done[c] = -1;
     end
-    $fclose(f);
   endtask
 
-  // SOFT VALUES OUT
+  // SOFT VALUES OUT AND TIMING RECORDS
+  logic [1:0] current_cb;
+  logic current_tx;
+  logic scatter_pending = 1'b0;
+  logic [1:0] scatter_cb;
+
   always_ff @(posedge clk) begin
     if (sb_valid && sb_ready && sb_file != 0) begin
       $fdisplay(sb_file, "%08h %0d %0d %0d", sb_llr, sb_symbol, sb_cb, sb_e);
     end
     if (staging_own && own_rise < 0) own_rise <= cycle;
-    if (idft_idle && idle_rise < 0) idle_rise <= cycle;
-    if (a_en && a_we && starts == 1 && dut.u_dematcher.copying && first_copy_write < 0) first_copy_write <= cycle;
+    if (dut.u_dematcher.copying && a_en && a_we && copy_first_write[starts] < 0) copy_first_write[starts] <= cycle;
+    if (si_ready && current_tx == 1'b0 && current_cb != 0 && ready_rise[current_cb] < 0) ready_rise[current_cb] <= cycle;
+    if (si_valid && si_ready) begin
+      if (si_user[10:8] == 3'b001 && first_01_beat < 0) first_01_beat <= cycle;
+      if (si_last) begin
+        packet_end[si_user[10]][si_user[9:8]] <= cycle;
+        if (si_user[10] || si_user[9:8] == 2'd0) begin
+          scatter_pending <= 1'b1;
+          scatter_cb <= si_user[9:8];
+        end
+      end
+    end else if (scatter_pending && !dut.u_dematcher.busy && !dut.u_harq.beat_valid) begin
+      scatter_pending <= 1'b0;
+      scatter_done[scatter_cb] <= cycle;
+    end
   end
+
+  task automatic dump_image(input int cb);
+    int f;
+    f = $fopen($sformatf("%s/ab_cb%0d.txt", folder, cb), "w");
+    for (int r = 0; r < m; r++) begin
+      $fdisplay(f, "0 %0d %010h", r, mem_a[r]);
+      $fdisplay(f, "1 %0d %010h", r, mem_b[r]);
+    end
+    $fclose(f);
+    f = $fopen($sformatf("%s/tail_cb%0d.txt", folder, cb), "w");
+    $fdisplay(f, "%018h", dec_tail);
+    $fclose(f);
+  endtask
 
   // DECODER STAND-IN
   int llr_count;
   int out_count;
-  int f;
   always_ff @(posedge clk) begin
     dec_done <= 1'b0;
-    if (rst) begin
+    if (rst || dec_abort) begin
       llr_busy <= 1'b0;
       dec_busy <= 1'b0;
       llr_count <= 0;
       out_count <= 0;
     end else begin
       if (dec_start) begin
-        dec_start_cycle[starts] <= cycle;
+        dec_start_cycle[dec_cb] <= cycle;
         starts <= starts + 1;
         llr_busy <= 1'b1;
         dec_busy <= 1'b1;
-        llr_count <= 3000;
-        if (dec_tag == TAG && starts < 2) begin
-          dump_ab($sformatf("ab_cb%0d.txt", dec_cb));
-          f = $fopen($sformatf("%s/tail_cb%0d.txt", folder, dec_cb), "w");
-          $fdisplay(f, "%018h", dec_tail);
-          $fclose(f);
-        end
+        llr_count <= decode_cycles;
+        if (record_images) dump_image(dec_cb);
       end else if (llr_count > 0) begin
         llr_count <= llr_count - 1;
         if (llr_count == 1) begin
           llr_busy <= 1'b0;
-          llr_fall_cycle <= cycle;
-          out_count <= 200;
+          llr_fall_cycle[dec_cb] <= cycle;
+          out_count <= OUT_CYCLES;
         end
       end else if (out_count > 0) begin
         out_count <= out_count - 1;
@@ -239,21 +290,21 @@ module tb_backend;
   end
 
   // STIMULUS TASKS
-  task automatic send_symbols();
+  task automatic send_symbols(input int symbols);
     int td_file;
     int gain;
     int i;
     int q;
     int target;
     td_file = $fopen({folder, "/td.txt"}, "r");
-    for (int s = 0; s < 9; s++) begin
+    for (int s = 0; s < symbols; s++) begin
       void'($fscanf(td_file, "%d", gain));
-      for (int n = 0; n < POINTS; n++) begin
+      for (int n = 0; n < points; n++) begin
         void'($fscanf(td_file, "%h %h", i, q));
         td_valid <= 1'b1;
         td_data <= {q[15:0], i[15:0]};
         td_first <= (n == 0);
-        td_last <= (n == POINTS - 1);
+        td_last <= (n == points - 1);
         td_symbol <= 4'(s);
         td_gain <= 16'(gain);
         target = td_accepted + 1;
@@ -265,15 +316,19 @@ module tb_backend;
     $fclose(td_file);
   endtask
 
-  task automatic send_packet(input int tx, input int cb, input logic [7:0] tag, input string name, output longint done_at);
+  // Sends beats first to first + count - 1 of a packet, or all from first on when count is negative.
+  task automatic send_packet(input int tx, input int cb, input logic [7:0] tag, input int first, input int count);
     int values [$];
     int v;
     int hf;
     int target;
-    hf = $fopen({folder, "/", name}, "r");
+    hf = $fopen($sformatf("%s/harq_%0d%0d.txt", folder, tx, cb), "r");
     while ($fscanf(hf, "%h", v) == 1) values.push_back(v);
     $fclose(hf);
-    for (int start = 0; start < values.size(); start += 16) begin
+    current_tx <= 1'(tx);
+    current_cb <= 2'(cb);
+    for (int start = 16 * first; start < values.size(); start += 16) begin
+      if (count >= 0 && start >= 16 * (first + count)) break;
       si_valid <= 1'b1;
       si_user <= {5'd0, 1'(tx), 2'(cb), tag};
       si_last <= (start + 16 >= values.size());
@@ -285,34 +340,204 @@ module tb_backend;
       wait (si_accepted == target);
     end
     si_valid <= 1'b0;
-    done_at = cycle;
   endtask
 
   function automatic psrx_pkg::descriptor_t make_descriptor(input logic [7:0] tag);
     psrx_pkg::descriptor_t d;
     d = '0;
     d.tag = tag;
-    d.prb_count = 6'd3;
-    d.qam16 = 1'b1;
-    d.rv = 2'd2;
-    d.rv_first = 2'd0;
+    d.prb_count = 6'(prbs);
+    d.qam16 = (qm == 4);
+    d.rv = 2'(rv);
+    d.rv_first = 2'(rv_first);
     d.combine = 1'b1;
     d.decode = 1'b1;
     d.c_init = 31'h1234567;
-    d.k = 13'(K);
-    d.code_blocks = 2'd2;
-    d.e = 15'(E);
+    d.k = 13'(k);
+    d.code_blocks = 2'(cbs);
+    d.e = 15'(e);
     d.gamma = 2'd0;
     return d;
   endfunction
 
-  // SEQUENCE
-  longint t;
-  logic all_zero;
-  initial begin
-    if (!$value$plusargs("folder=%s", folder)) folder = ".";
-    bench_file = $fopen({folder, "/bench.txt"}, "w");
+  task automatic start_subframe(input logic [7:0] tag);
+    rx_desc <= make_descriptor(tag);
+    rx_start <= 1'b1;
+    @(posedge clk);
+    rx_start <= 1'b0;
+    idft_idle <= 1'b0;
+    repeat (500) @(posedge clk);
+  endtask
+
+  task automatic check_ab_clear(input string name);
+    logic all_zero;
+    all_zero = 1'b1;
+    for (int r = 0; r < 2048; r++) begin
+      if (mem_a[r] != 0 || mem_b[r] != 0) all_zero = 1'b0;
+    end
+    report(name, all_zero);
+  endtask
+
+  task automatic wait_done(input int count, input int limit);
+    for (int i = 0; i < limit && tb_done_count < count; i++) @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  // The last data symbol is read out when the bench raises idft_idle.
+  task automatic release_idft();
+    idft_idle <= 1'b1;
+    idle_rise = cycle + 1;
+  endtask
+
+  // A complete combined transport block, packet (0,0) after the last symbol.
+  task automatic full_block(input logic [7:0] tag, input bit checks);
+    int done_before;
+    int starts_before;
+    done_before = tb_done_count;
+    starts_before = starts;
+    clear_records();
+    start_subframe(tag);
+    send_symbols(9);
+    repeat (300) @(posedge clk);
+    if (checks) report("code block 0 waits for the packet (0,0)", starts == starts_before);
+    send_packet(0, 0, tag, 0, -1);
+    repeat (400) @(posedge clk);
+    if (checks) begin
+      report("code block 0 starts after the last value of (0,0)",
+             starts == starts_before + 1 && dec_start_cycle[0] > packet_end[0][0]);
+      report("staging stays with the IDFT while it holds a symbol", !staging_own);
+    end
+    release_idft();
+    for (int c = 1; c < cbs; c++) begin
+      send_packet(0, c, tag, 0, -1);
+      send_packet(1, c, tag, 0, -1);
+    end
+    wait_done(done_before + 1, 20 * decode_cycles + 100000);
+    if (checks) begin
+      report("staging taken after the last symbol was read out", own_rise >= idle_rise && idle_rise > 0);
+      report("code block 1 packets taken after 256 cycles of staging clear", first_01_beat >= own_rise + 256);
+      for (int c = 1; c < cbs; c++) begin
+        report($sformatf("copy of code block %0d waits for code block %0d and its last packet", c, c - 1),
+               copy_first_write[c] > llr_fall_cycle[c - 1] && copy_first_write[c] > packet_end[1][c]
+               && llr_fall_cycle[c - 1] > 0);
+      end
+      report("every code block decoded", starts == starts_before + cbs);
+      report("transport block status",
+             tb_done_count == done_before + 1
+             && statuses[done_before] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, tag});
+      report("staging returned after the last code block", !staging_own);
+      check_ab_clear("A and B cleared after the transport block");
+    end
+  endtask
+
+  // THROUGHPUT FIGURES
+  // The HARQ memory may start the packets of a code block late by as much as the decoding of the
+  // code block before it leaves after their scatter.
+  task automatic report_figures();
+    longint scatter;
+    longint margin;
+    for (int c = 1; c < cbs; c++) begin
+      scatter = scatter_done[c] - ready_rise[c];
+      margin = llr_fall_cycle[c - 1] - scatter_done[c];
+      $fdisplay(bench_file, "FIGURE scatter_cycles_cb%0d %0d", c, scatter);
+      $fdisplay(bench_file, "FIGURE harq_latency_margin_cb%0d %0d", c, margin);
+      report($sformatf("code block %0d scatter leaves 9600 cycles of HARQ latency", c), margin >= 9600);
+    end
+  endtask
+
+  // SCENARIOS
+  task automatic run_formats();
+    record_images = 1'b1;
+    full_block(TAG, 1'b1);
+    record_images = 1'b0;
+    $fclose(sb_file);
+    sb_file = 0;
+    report("no staging access while the IDFT holds the macros", !staging_fault);
+    if (decode_cycles > 20000) report_figures();
+
+    // packet with a wrong tag
+    start_subframe(8'h33);
+    send_packet(0, 0, 8'h34, 0, -1);
+    send_symbols(9);
+    wait_done(2, 4000);
+    report("unexpected packet ends the block with cause 2",
+           tb_done_count == 2 && statuses[1] == {3'd2, 1'b1, 3'b000, 1'b0, 8'h33});
+    report("no decoding of the failed block", starts == cbs);
+    check_ab_clear("A and B cleared after the failed block");
+  endtask
+
+  task automatic pulse(ref logic signal);
+    signal <= 1'b1;
+    @(posedge clk);
+    signal <= 1'b0;
+  endtask
+
+  task automatic run_aborts();
+    int starts_before;
+
+    // malformed subframe in mid-reception, with half of (0,0) taken
+    clear_records();
+    start_subframe(8'h41);
+    send_packet(0, 0, 8'h41, 0, 20);
+    send_symbols(5);
+    rx_abort_cause <= 3'd1;
+    pulse(rx_abort);
+    send_packet(0, 0, 8'h41, 20, -1);
+    wait_done(1, 5000);
+    report("rx_abort ends the block with its cause", tb_done_count == 1 && statuses[0] == {3'd1, 1'b1, 3'b000, 1'b0, 8'h41});
+    check_ab_clear("A and B cleared after rx_abort");
+
+    // front-end reset in mid-reception, before (0,0)
+    start_subframe(8'h42);
+    send_symbols(3);
+    pulse(fe_abort);
+    wait_done(2, 5000);
+    report("fe_abort ends the block with cause 4", tb_done_count == 2 && statuses[1] == {3'd4, 1'b1, 3'b000, 1'b0, 8'h42});
+    check_ab_clear("A and B cleared after fe_abort");
+    report("no decoding after reception aborts", starts == 0);
+
+    // fabric reset while code block 0 decodes and code block 1 is in staging
+    start_subframe(8'h43);
+    send_symbols(9);
+    send_packet(0, 0, 8'h43, 0, -1);
+    release_idft();
+    send_packet(0, 1, 8'h43, 0, 12);
+    repeat (20) @(posedge clk);
+    pulse(fab_abort);
+    repeat (5) @(posedge clk);
+    report("fab_abort stops the decoder", !dec_busy);
+    wait_done(3, 10000);
+    report("fab_abort ends the block with cause 4", tb_done_count == 3 && statuses[2] == {3'd4, 1'b1, 3'b000, 1'b0, 8'h43});
+    report("staging returned after fab_abort", !staging_own);
+    check_ab_clear("A and B cleared after fab_abort");
+
+    // a whole block after the aborts
+    starts_before = starts;
+    record_images = 1'b1;
     sb_file = $fopen({folder, "/sb.txt"}, "w");
+    full_block(TAG, 1'b0);
+    record_images = 1'b0;
+    $fclose(sb_file);
+    sb_file = 0;
+    report("block after the aborts decoded",
+           starts == starts_before + cbs && tb_done_count == 4 && statuses[3] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, TAG});
+    check_ab_clear("A and B cleared after the last block");
+    report("no staging access while the IDFT holds the macros", !staging_fault);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    int case_file;
+    if (!$value$plusargs("folder=%s", folder)) folder = ".";
+    if (!$value$plusargs("scenario=%s", scenario)) scenario = "formats";
+    case_file = $fopen({folder, "/case.txt"}, "r");
+    void'($fscanf(case_file, "%d %d %d %d %d %d %d %d", prbs, qm, k, cbs, e, rv, rv_first, decode_cycles));
+    $fclose(case_file);
+    points = 12 * prbs;
+    m = k / 4;
+    bench_file = $fopen({folder, "/bench.txt"}, "w");
+    sb_file = 0;
+    if (scenario != "aborts") sb_file = $fopen({folder, "/sb.txt"}, "w");
     rx_start = 1'b0;
     rx_desc = '0;
     rx_abort = 1'b0;
@@ -332,69 +557,25 @@ module tb_backend;
     si_user = '0;
     fab_abort = 1'b0;
     fe_abort = 1'b0;
+    current_cb = '0;
+    current_tx = 1'b0;
     repeat (10) @(posedge clk);
     rst <= 1'b0;
     repeat (2200) @(posedge clk);
 
-    // transport block 1: combined, packet (0,0) after the last symbol
-    rx_desc <= make_descriptor(TAG);
-    rx_start <= 1'b1;
-    @(posedge clk);
-    rx_start <= 1'b0;
-    idft_idle <= 1'b0;
-    repeat (500) @(posedge clk);
-    send_symbols();
-    repeat (300) @(posedge clk);
-    report("code block 0 waits for the packet (0,0)", starts == 0);
-    send_packet(0, 0, TAG, "harq_00.txt", last_00_taken);
-    repeat (400) @(posedge clk);
-    report("code block 0 starts after the last value of (0,0)", starts == 1 && dec_start_cycle[0] > last_00_taken);
-    report("staging stays with the IDFT while it holds a symbol", !staging_own);
-    idft_idle <= 1'b1;
-    send_packet(0, 1, TAG, "harq_01.txt", t);
-    report("staging handed over after the IDFT went idle", own_rise > idle_rise && idle_rise > 0);
-    send_packet(1, 1, TAG, "harq_11.txt", last_11_taken);
-    wait (starts == 2);
-    report("copy waits for code block 0 and the last packet of code block 1",
-           first_copy_write > llr_fall_cycle && first_copy_write > last_11_taken && llr_fall_cycle > 0);
-    wait (tb_done_count == 1);
-    @(posedge clk);
-    report("transport block status", statuses[0] == {3'd0, 1'b0, 3'b011, 1'b1, TAG});
-    report("staging returned after the last code block", !staging_own);
-    all_zero = 1'b1;
-    for (int r = 0; r < 2048; r++) begin
-      if (mem_a[r] != 0 || mem_b[r] != 0) all_zero = 1'b0;
+    if (scenario == "aborts") begin
+      run_aborts();
+    end else begin
+      run_formats();
     end
-    report("A and B cleared after the transport block", all_zero);
-    $fclose(sb_file);
-    sb_file = 0;
-
-    // transport block 2: packet with a wrong tag
-    rx_desc <= make_descriptor(8'h33);
-    rx_start <= 1'b1;
-    @(posedge clk);
-    rx_start <= 1'b0;
-    idft_idle <= 1'b0;
-    repeat (500) @(posedge clk);
-    send_packet(0, 0, 8'h34, "harq_00.txt", t);
-    send_symbols();
-    repeat (4000) @(posedge clk);
-    report("unexpected packet ends the block with cause 2",
-           tb_done_count == 2 && statuses[1] == {3'd2, 1'b1, 3'b000, 1'b0, 8'h33});
-    report("no decoding of the failed block", starts == 2);
-
     $fclose(bench_file);
     $finish;
   end
 
   initial begin
-    #400000;
-    $fdisplay(bench_file, "FAIL timeout: reception %0d configured %0d clearing %0d state %0d walker busy %0d %0d map %0d a %0d b %0d beat %0d open %0d",
-              dut.u_scheduler.rx_busy, dut.u_scheduler.rx_configured, dut.u_scheduler.ab_clearing,
-              dut.u_scheduler.state, dut.u_dematcher.walk_busy[0], dut.u_dematcher.walk_busy[1],
-              dut.u_dematcher.map_busy, dut.u_dematcher.a_busy, dut.u_dematcher.b_busy,
-              dut.u_dematcher.beat_left, dut.u_scheduler.open);
-    $fdisplay(bench_file, "demapper state %0d valid %b count %0d stall %0d td_valid %0d first %0d sym %0d taken %0d %0d", dut.u_demapper.setup_state, dut.u_demapper.stage_valid, dut.u_demapper.count, dut.u_demapper.stall, td_valid, td_first, td_symbol, dut.u_demapper.taken_out, dut.u_demapper.taken_dm);
+    #20000000;
+    $fdisplay(bench_file, "FAIL timeout in state %0d, reception busy %0d, open %0d, dematcher busy %0d",
+              dut.u_scheduler.state, dut.u_scheduler.rx_busy, dut.u_scheduler.open, dut.u_dematcher.busy);
     $fclose(bench_file);
     $finish;
   end

@@ -10,53 +10,71 @@ sys.path.insert(0, str(ROOT / "model"))
 from psrx_model.coding import rate_match_positions  # noqa: E402
 from psrx_model.turbo import qpp_permutation  # noqa: E402
 
-PRBS = 3
-POINTS = 12 * PRBS
-QM = 4
-K = 512
-C = 2
-E = 108 * PRBS * QM // C
-RV = 2
-RV_FIRST = 0
 TAG = 0x5A
 C_INIT = 0x1234567
-SEED = 7
+
+# CASES
+# decode is the decoder stand-in's llr_busy time a code block; 25,500 is eight iterations at K 6144.
+CASES = {
+    "qam16_2cb": {"prbs": 3, "qm": 4, "k": 512, "cbs": 2, "rv": 2, "rv_first": 0, "decode": 3000, "seed": 7},
+    "qam16_3cb": {"prbs": 3, "qm": 4, "k": 512, "cbs": 3, "rv": 2, "rv_first": 0, "decode": 3000, "seed": 11},
+    "qpsk_3cb": {"prbs": 3, "qm": 2, "k": 1056, "cbs": 3, "rv": 1, "rv_first": 3, "decode": 3000, "seed": 13},
+    "worst": {"prbs": 50, "qm": 4, "k": 6144, "cbs": 3, "rv": 2, "rv_first": 0, "decode": 25500, "seed": 17},
+    "aborts": {"prbs": 3, "qm": 4, "k": 512, "cbs": 3, "rv": 2, "rv_first": 0, "decode": 3000, "seed": 19},
+}
+
+
+class Case:
+    def __init__(self, name):
+        p = CASES[name]
+        self.name = name
+        self.prbs = p["prbs"]
+        self.points = 12 * p["prbs"]
+        self.qm = p["qm"]
+        self.k = p["k"]
+        self.cbs = p["cbs"]
+        self.e = 108 * p["prbs"] * p["qm"] // p["cbs"]
+        self.rv = p["rv"]
+        self.rv_first = p["rv_first"]
+        self.decode = p["decode"]
+        self.seed = p["seed"]
+
+    def harq_order(self, cb):
+        """Rate-matched index of every value of a packet, in sending order."""
+        vectors = self.e // self.qm
+        start = cb * vectors
+        order = []
+        for s in range(9):
+            v = start + (s - start) % 9
+            while v < start + vectors:
+                order += [(v - start) * self.qm + b for b in range(self.qm)]
+                v += 9
+        return order
 
 
 # STIMULUS
-def descriptor():
-    return {"tag": TAG, "prbs": PRBS, "qam16": int(QM == 4), "rv": RV, "rv_first": RV_FIRST,
-            "combine": 1, "decode": 1, "c_init": C_INIT, "k": K, "code_blocks": C, "e": E, "gamma": 0}
-
-
-def harq_order(cb):
-    """Rate-matched index of every value of a packet, in sending order."""
-    vectors = E // QM
-    start = cb * vectors
-    order = []
-    for s in range(9):
-        v = start + (s - start) % 9
-        while v < start + vectors:
-            order += [(v - start) * QM + b for b in range(QM)]
-            v += 9
-    return order
-
-
-def write_stimulus(folder):
-    rng = random.Random(SEED)
+def write_stimulus(case, folder):
+    rng = random.Random(case.seed)
+    with open(folder / "case.txt", "w") as f:
+        f.write(f"{case.prbs} {case.qm} {case.k} {case.cbs} {case.e} {case.rv} {case.rv_first} {case.decode}\n")
+    levels = (-3, -1, 1, 3) if case.qm == 4 else (-1, 1)
+    amplitude = 4096 / math.sqrt(10) if case.qm == 4 else 4096 / math.sqrt(2)
     with open(folder / "td.txt", "w") as f:
-        for s in range(9):
+        for _ in range(9):
             gain = rng.randrange(20000, 64000)
             f.write(f"{gain}\n")
-            for _ in range(POINTS):
-                level = gain / 65535 * 4096 / math.sqrt(10)
-                i = round(rng.choice((-3, -1, 1, 3)) * level + rng.gauss(0, 300))
-                q = round(rng.choice((-3, -1, 1, 3)) * level + rng.gauss(0, 300))
+            for _ in range(case.points):
+                level = gain / 65535 * amplitude
+                i = round(rng.choice(levels) * level + rng.gauss(0, 300))
+                q = round(rng.choice(levels) * level + rng.gauss(0, 300))
                 f.write(f"{i & 0xffff:04x} {q & 0xffff:04x}\n")
-    for tx, cb in ((0, 0), (0, 1), (1, 1)):
-        with open(folder / f"harq_{tx}{cb}.txt", "w") as f:
-            for _ in harq_order(cb):
-                f.write(f"{rng.randrange(-40, 41) & 0xff:02x}\n")
+    for cb in range(case.cbs):
+        for tx in (0, 1):
+            if cb == 0 and tx == 1:
+                continue
+            with open(folder / f"harq_{tx}{cb}.txt", "w") as f:
+                for _ in case.harq_order(cb):
+                    f.write(f"{rng.randrange(-40, 41) & 0xff:02x}\n")
 
 
 # GOLD SEQUENCE, DIRECT
@@ -71,9 +89,13 @@ def gold(c_init, length):
 
 
 # DEMAPPER LEVELS
-def max_log(i, q, gain):
-    """Four times the max-log LLRs of the 16QAM bits, positive for a 0."""
+def max_log(i, q, gain, qm):
+    """Four times the max-log LLRs, positive for a 0."""
     mu = gain / 65535
+    if qm == 2:
+        a = 4096 / math.sqrt(2)
+        scale = 16 * a / (4096 ** 2) / (1 - mu)
+        return [z * scale for z in (i, q)]
     a1 = 4096 / math.sqrt(10)
     scale = 16 * a1 / (4096 ** 2) / (1 - mu)
     out = []
@@ -129,11 +151,17 @@ def read_rows(path):
 
 
 def compare_image(name, image, tails, rows_path, tail_path, m):
+    if not rows_path.exists():
+        print(f"{name}: no image was written")
+        return 1
     rows = read_rows(rows_path)
     errors = 0
     for memory in (0, 1):
         for row in range(m):
             data = rows[(memory, row)]
+            if data >> 36:
+                errors += 1
+                print(f"{name}: memory {'AB'[memory]} row {row}: bits above 35 set")
             for field in range(6):
                 got = (data >> (6 * field)) & 63
                 got = got - 64 if got >= 32 else got
@@ -152,10 +180,14 @@ def compare_image(name, image, tails, rows_path, tail_path, m):
     return errors
 
 
-def check(folder):
-    failures = 0
+def harq_values(case, folder, tx, cb):
+    values = [signed8(int(x, 16)) for x in open(folder / f"harq_{tx}{cb}.txt")]
+    by_e = dict(zip(case.harq_order(cb), values))
+    return [narrow(by_e[e]) for e in range(len(values))]
 
-    # soft values and their tags
+
+def check_demapper(case, folder):
+    """Levels, signs and tags of the soft values; returns the failures and code block 0's values."""
     beats = [line.split() for line in open(folder / "sb.txt")]
     td = [line.split() for line in open(folder / "td.txt")]
     samples = []
@@ -163,28 +195,30 @@ def check(folder):
     for s in range(9):
         gain = int(td[index][0])
         index += 1
-        for _ in range(POINTS):
+        for _ in range(case.points):
             i, q = (int(x, 16) for x in td[index])
             index += 1
             samples.append((s, i - 65536 if i >= 32768 else i, q - 65536 if q >= 32768 else q, gain))
-    sequence = gold(C_INIT, len(samples) * QM)
+    sequence = gold(C_INIT, len(samples) * case.qm)
     level_errors = 0
     sign_errors = 0
     tag_errors = 0
-    vectors = E // QM
+    vectors = case.e // case.qm
     cb0_values = {}
     for n, (beat, (s, i, q, gain)) in enumerate(zip(beats, samples)):
         llr = int(beat[0], 16)
         symbol, cb, e = int(beat[1]), int(beat[2]), int(beat[3])
-        k = n % POINTS
+        k = n % case.points
         v = k * 9 + s
-        want_cb = min(v // vectors, C - 1)
-        if symbol != s or cb != want_cb or e != (v - want_cb * vectors) * QM:
+        want_cb = min(v // vectors, case.cbs - 1)
+        if symbol != s or cb != want_cb or e != (v - want_cb * vectors) * case.qm:
             tag_errors += 1
-        reference = max_log(i, q, gain)
-        for b in range(QM):
+        if case.qm == 2 and (llr >> 16) != 0:
+            tag_errors += 1
+        reference = max_log(i, q, gain, case.qm)
+        for b in range(case.qm):
             got = signed8((llr >> (8 * b)) & 0xff)
-            want = reference[b] * (-1 if sequence[n * QM + b] else 1)
+            want = reference[b] * (-1 if sequence[n * case.qm + b] else 1)
             clipped = max(-127.0, min(127.0, want))
             if abs(got - clipped) > 1.5 + 0.02 * abs(clipped):
                 level_errors += 1
@@ -194,49 +228,66 @@ def check(folder):
                 sign_errors += 1
             if cb == 0:
                 cb0_values[e + b] = got
+    failures = 0
     if len(beats) != len(samples):
         print(f"demapper: {len(beats)} beats, expected {len(samples)}")
         failures += 1
     for name, count in (("levels", level_errors), ("signs", sign_errors), ("tags", tag_errors)):
         print(f"demapper {name}: {count} errors")
         failures += count
+    return failures, cb0_values
 
-    # code block 0: this transmission from the demapper, the first from the soft-bit input
-    m = K // 4
-    image = {}
-    tails = [0] * 12
-    order = sorted(cb0_values)
-    harq_values = [signed8(int(x, 16)) for x in open(folder / "harq_00.txt")]
-    place(K, image, tails, rate_match_positions(K, len(harq_values), RV_FIRST),
-          [narrow(x) for x in [harq_values[harq_order(0).index(e)] for e in range(len(harq_values))]])
-    place(K, image, tails, rate_match_positions(K, E, RV), [narrow(cb0_values[e]) for e in order])
-    errors = compare_image("code block 0", image, tails, folder / "ab_cb0.txt", folder / "tail_cb0.txt", m)
-    print(f"code block 0 image: {errors} errors")
-    failures += errors
 
-    # code block 1 through staging
-    image = {}
-    tails = [0] * 12
-    for tx, rv in ((0, RV_FIRST), (1, RV)):
-        values = [signed8(int(x, 16)) for x in open(folder / f"harq_{tx}1.txt")]
-        by_e = dict(zip(harq_order(1), values))
-        place(K, image, tails, rate_match_positions(K, len(values), rv), [narrow(by_e[e]) for e in range(len(values))])
-    errors = compare_image("code block 1", image, tails, folder / "ab_cb1.txt", folder / "tail_cb1.txt", m)
-    print(f"code block 1 image: {errors} errors")
-    failures += errors
+def check_images(case, folder, cb0_values):
+    failures = 0
+    m = case.k // 4
+    for cb in range(case.cbs):
+        image = {}
+        tails = [0] * 12
+        if cb == 0:
+            sources = ((case.rv_first, harq_values(case, folder, 0, 0)),
+                       (case.rv, [narrow(cb0_values[e]) for e in sorted(cb0_values)]))
+        else:
+            sources = ((case.rv_first, harq_values(case, folder, 0, cb)), (case.rv, harq_values(case, folder, 1, cb)))
+        for rv, values in sources:
+            place(case.k, image, tails, rate_match_positions(case.k, len(values), rv), values)
+        errors = compare_image(f"code block {cb}", image, tails, folder / f"ab_cb{cb}.txt",
+                               folder / f"tail_cb{cb}.txt", m)
+        print(f"code block {cb} image: {errors} errors")
+        failures += errors
+    return failures
+
+
+def check(case, folder):
+    failures = 0
+    if case.name != "aborts":
+        demapper_failures, cb0_values = check_demapper(case, folder)
+        failures += demapper_failures
+    else:
+        cb0_values = {}
+        for line in open(folder / "sb.txt"):
+            llr, _, cb, e = line.split()
+            if int(cb) == 0:
+                for b in range(case.qm):
+                    cb0_values[int(e) + b] = signed8((int(llr, 16) >> (8 * b)) & 0xff)
+    failures += check_images(case, folder, cb0_values)
     return failures
 
 
 if __name__ == "__main__":
-    target = pathlib.Path(sys.argv[2])
-    if sys.argv[1] == "stimulus":
-        write_stimulus(target)
+    command, name, target = sys.argv[1], sys.argv[2], pathlib.Path(sys.argv[3])
+    case = Case(name)
+    if command == "stimulus":
+        write_stimulus(case, target)
     else:
         bench = [line.strip() for line in open(target / "bench.txt")]
-        failures = check(target)
+        failures = check(case, target)
         for line in bench:
             print(line)
             if line.startswith("FAIL"):
                 failures += 1
-        print("PASS" if failures == 0 else f"FAIL {failures}")
+        if not any(line.startswith("PASS") for line in bench):
+            print("FAIL the testbench reported nothing")
+            failures += 1
+        print(f"{name}: " + ("PASS" if failures == 0 else f"FAIL {failures}"))
         sys.exit(1 if failures else 0)
