@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 load_stage 5_place
+read_constraints func
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -88,13 +89,22 @@ foreach flop $flops {
   }
 }
 
-proc location {inst} {
-  $inst getLocation
+proc clock_rank {flop} {
+  global scan_clock_order
+  set pin [get_pins -of_objects [get_cells [$flop getName]] -filter "name == CLK"]
+  set names [lmap clock [get_property $pin clocks] { get_name $clock }]
+  set ranks [lmap name $names { lsearch $scan_clock_order $name }]
+  set ranks [lsearch -all -inline -not $ranks -1]
+  if {$ranks eq ""} {
+    return [llength $scan_clock_order]
+  }
+  return [tcl::mathfunc::min {*}$ranks]
 }
 
 # CHAINS BY LOCATION
-# The die is cut into vertical stripes of equal flop count, one a chain. Each
-# chain runs up the west half of its stripe and down the east half, so it
+# The die is cut into vertical stripes of equal flop count, one a chain. In
+# each stripe the chain takes the domains in their order, and within a domain
+# runs up the west half of the stripe and down the east half, so that it
 # starts and ends near the scan ports on the south edge.
 set flop_count [llength $flops]
 set chain_count [expr {min($scan_chains, $flop_count)}]
@@ -126,22 +136,29 @@ proc by_y {ascending groups} {
   }}} $groups
 }
 
+foreach group $groups {
+  set rank_of([lindex $group 0]) [clock_rank [lindex $group 0]]
+}
+
 set chains {}
 foreach stripe $stripes {
   set xs [lsort -integer [lmap group $stripe { lindex [[lindex $group 0] getLocation] 0 }]]
   set middle [lindex $xs [expr {[llength $xs] / 2}]]
-  set west {}
-  set east {}
-  foreach group $stripe {
-    if {[lindex [[lindex $group 0] getLocation] 0] < $middle} {
-      lappend west $group
-    } else {
-      lappend east $group
-    }
-  }
   set chain {}
-  foreach group [concat [by_y 1 $west] [by_y 0 $east]] {
-    lappend chain {*}$group
+  for {set rank 0} {$rank <= [llength $scan_clock_order]} {incr rank} {
+    set west {}
+    set east {}
+    foreach group $stripe {
+      if {$rank_of([lindex $group 0]) != $rank} continue
+      if {[lindex [[lindex $group 0] getLocation] 0] < $middle} {
+        lappend west $group
+      } else {
+        lappend east $group
+      }
+    }
+    foreach group [concat [by_y 1 $west] [by_y 0 $east]] {
+      lappend chain {*}$group
+    }
   }
   lappend chains $chain
 }
@@ -240,7 +257,6 @@ puts "SCAN $flop_count flops in [llength $chains] chains of [tcl::mathfunc::min 
 
 # BUFFERING
 # scan_en and the long stitch nets get their trees from the design repair.
-read_constraints func
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 repair_design

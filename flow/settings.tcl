@@ -57,3 +57,7 @@ set scan_swap_pairs {
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 set lockup_latch DLLx1_ASAP7_75t_L
+# A chain visits the domains in this order. Each step (fe to cfg, cfg to core,
+# core to fab) is a crossing that the functional constraints bound, so the
+# shift path through it stays timed in functional mode too.
+set scan_clock_order {fe_clk cfg_clk core_clk fab_clk}
