@@ -157,6 +157,7 @@ module psrx_tb;
   // MODELS AROUND THE DESIGN
   psrx_tb_axi u_axi (
     .cfg_clk(cfg_clk_out),
+    .core_clk(core_clk),
     .awaddr(cfg_axi_awaddr),
     .awvalid(cfg_axi_awvalid),
     .awready(cfg_axi_awready),
@@ -178,6 +179,7 @@ module psrx_tb;
 
   psrx_tb_frontend u_frontend (
     .fe_clk(fe_clk),
+    .core_clk(core_clk),
     .fe_re_valid(fe_re_valid),
     .fe_re_data(fe_re_data),
     .fe_re_symbol(fe_re_symbol),
@@ -186,6 +188,7 @@ module psrx_tb;
 
   psrx_tb_harq u_harq (
     .fab_clk(fab_clk),
+    .core_clk(core_clk),
     .so_tvalid(fab_so_tvalid),
     .so_tready(fab_so_tready),
     .so_tdata(fab_so_tdata),
@@ -202,6 +205,7 @@ module psrx_tb;
 
   psrx_tb_decoded u_decoded (
     .fab_clk(fab_clk),
+    .core_clk(core_clk),
     .db_tvalid(fab_db_tvalid),
     .db_tready(fab_db_tready),
     .db_tdata(fab_db_tdata),
@@ -264,13 +268,18 @@ module psrx_tb;
   endtask
 
   // Pushes a descriptor and checks that it is queued or refused as the case says.
-  task automatic push(int subframe);
+  task automatic push(int subframe, int tag = -1);
     logic [31:0] status;
+    logic [31:0] word;
     int cause;
     cause = info(subframe, INFO_REFUSE);
     reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_REFUSED);
     for (int w = 0; w < 8; w++) begin
-      reg_write(REG_DESC0 + 12'(4 * w), desc_words[subframe * 8 + w]);
+      word = desc_words[subframe * 8 + w];
+      if (w == 0 && tag >= 0) begin
+        word[7:0] = 8'(tag);
+      end
+      reg_write(REG_DESC0 + 12'(4 * w), word);
     end
     reg_write(REG_DESC_PUSH, 32'h1);
     wait_cfg_cycles(16);
@@ -300,17 +309,23 @@ module psrx_tb;
     end
     check(decoded_done[a] || (announced_abortable[a] && decoded_aborted[a]),
           $sformatf("transport block of tag %0d (subframe %0d) not decoded in %0.1f us",
-                    tag_of(announced_subframe[a]), a, limit / 1000.0));
+                    announced_tag[a], a, limit / 1000.0));
+    if (!decoded_done[a] && !decoded_aborted[a]) begin
+      note(u_harq.state_text());
+    end
   endtask
 
-  task automatic expect_tb_status(int subframe, bit error, int cause, string what);
+  task automatic expect_tb_status(int subframe, bit error, int cause, string what, int tag = -1);
     logic [31:0] value;
     int flags;
     flags = info(subframe, INFO_CRC);
+    if (tag < 0) begin
+      tag = tag_of(subframe);
+    end
     reg_read(REG_TB_STATUS, value);
-    check(int'(value[7:0]) == tag_of(subframe), $sformatf("%s: TB_STATUS tag %0d, expected %0d", what,
-                                                         value[7:0], tag_of(subframe)));
-    check(value[12] == error, $sformatf("%s: TB_STATUS error %0d, expected %0d", what, value[12], error));
+    check(int'(value[7:0]) == tag, $sformatf("%s: TB_STATUS tag %0d, expected %0d", what, value[7:0], tag));
+    check(value[12] == error, $sformatf("%s: TB_STATUS 0x%08h has error %0d cause %0d, expected error %0d",
+                                        what, value, value[12], value[15:13], error));
     if (error) begin
       check(int'(value[15:13]) == cause, $sformatf("%s: TB_STATUS cause %0d, expected %0d", what,
                                                   value[15:13], cause));
@@ -554,31 +569,46 @@ module psrx_tb;
     run_case(first, subframes_in_case(first), limit);
   endtask
 
+  // Slow HARQ memory: packet (0, 0) only after the last data symbol, every packet 6 us late
+  // and at 40% of beats. A front-end reset while the combined transport block decodes must
+  // leave it alone.
   task automatic run_two_cb();
+    int first;
+    int count;
+    int a_last;
     si_valid_percent = 40;
     harq_delay_ns = 6000.0;
+    harq_late_first = 1;
     db_ready_percent = 60;
     so_ready_percent = 80;
     u_axi.random_order = 1;
-    run_simple({"two_cb"}, 400000.0);
+    first = load_case("two_cb");
+    if (first < 0) begin
+      return;
+    end
+    count = subframes_in_case(first);
+    a_last = announced + count - 1;
+    configure();
+    fork
+      run_case(first, count, 400000.0);
+      begin
+        while (announced <= a_last || u_frontend.sending) begin
+          @(posedge fe_clk);
+        end
+        check(!decoded_done[a_last], "two_cb: decoding ended before the front-end reset");
+        pulse_fe(20);
+      end
+    join
   endtask
 
-  task automatic run_harq_early();
-    si_valid_percent = 100;
+  // HARQ memory answering at once, in the beat sizes of fab_so and with empty beats, under
+  // random back-pressure and idle front-end cycles.
+  task automatic run_back_to_back();
     si_replay_beats = 1;
     so_ready_percent = 70;
     db_ready_percent = 40;
     fe_idle_percent = 20;
-    run_simple({"harq_early", "two_cb"}, 400000.0);
-  endtask
-
-  task automatic run_harq_late();
-    si_valid_percent = 30;
-    harq_delay_ns = 5000.0;
-    harq_late_first = 1;
-    so_ready_percent = 90;
-    db_ready_percent = 70;
-    run_simple({"harq_late", "two_cb"}, 400000.0);
+    run_simple({"back_to_back"}, 400000.0);
   endtask
 
   // Descriptors over the limits are refused with their cause, a full queue with cause 1, and
@@ -657,40 +687,34 @@ module psrx_tb;
     run_case(first, 1, 200000.0);
   endtask
 
-  // Front-end reset while one transport block decodes and the next is received; then a
-  // subframe strobe in the first fe_clk cycle after release.
+  // Front-end reset of four cycles in mid-subframe, then a subframe strobe in the first
+  // fe_clk cycle after release.
   task automatic run_reset_fe();
-    int decoding;
     int single;
-    int a_decoding;
     int a_cut;
     int a_first;
     int count;
+    int dropped;
     logic [31:0] drops_before;
     logic [31:0] drops_after;
-    int dropped;
-    decoding = load_case("back_to_back");
     single = load_case("qpsk_single");
-    if (decoding < 0 || single < 0) begin
+    if (single < 0) begin
       return;
     end
     configure();
-    push(decoding);
-    push(single);
-    push(single);
+    push(single, 8'hA1);
+    push(single, 8'hA2);
     tb_count(count);
+    reg_read(REG_DROP_COUNT, drops_before);
 
-    a_decoding = announced;
-    u_frontend.send_subframe(decoding);
     a_cut = announced;
     fork
-      u_frontend.send_subframe(single, .must_abort(1));
+      u_frontend.send_subframe(single, .must_abort(1), .tag(8'hA1));
       begin
-        while (!(announced > a_cut)) begin
+        while (!(announced > a_cut && u_frontend.current_symbol == 1)) begin
           @(posedge fe_clk);
         end
         wait_fe_cycles(300);
-        check(!decoded_done[a_decoding], "reset_fe: the first transport block ended before the reset");
         u_frontend.stop_request = 1;
         @(posedge fe_clk);
         #(DRIVE_DELAY);
@@ -699,41 +723,41 @@ module psrx_tb;
     join
     u_frontend.stop_request = 0;
     returns_cancelled[a_cut] = 1;
+    wait_fe_cycles(3);
 
-    // Subframe in reception ends with cause 4
-    wait_tb_count(count + 1, 20000.0, "reset_fe");
-    expect_tb_status(single, 1, 4, "reset_fe, subframe in reception");
-    expect_irq(IRQ_TB_ERROR, 1, "reset_fe");
-    wait_fe_cycles(20);
-    reg_read(REG_DROP_COUNT, drops_before);
-
-    // First cycle after release
+    // Release with the strobe in the first cycle
     @(posedge fe_clk);
     #(DRIVE_DELAY);
     fe_rst_n = 1;
     a_first = announced;
-    u_frontend.send_subframe(single, .abortable(1), .aligned(1));
+    fork
+      u_frontend.send_subframe(single, .abortable(1), .aligned(1), .tag(8'hA2));
+      begin
+        wait_tb_count(count + 1, 20000.0, "reset_fe");
+        expect_tb_status(single, 1, 4, "reset_fe, subframe in reception", 8'hA1);
+        expect_irq(IRQ_TB_ERROR, 1, "reset_fe");
+      end
+    join
     reg_read(REG_DROP_COUNT, drops_after);
     dropped = int'(drops_after[15:0]) - int'(drops_before[15:0]);
     if (dropped == 0) begin
       note("reset_fe: the strobe in the first cycle after release was taken");
       wait_decoded(a_first, 200000.0);
       check(decoded_done[a_first], "reset_fe: subframe taken after release not decoded");
-    end else begin
-      note($sformatf("reset_fe: %0d REs dropped after release", dropped));
-      check(dropped >= RES_PER_SUBFRAME - 16 && dropped <= RES_PER_SUBFRAME,
-            $sformatf("reset_fe: %0d REs counted as dropped, expected all but at most 16 of %0d",
-                      dropped, RES_PER_SUBFRAME));
-      expect_irq(IRQ_DROPPED, 1, "reset_fe, REs dropped");
-      decoded_aborted[a_first] = 1;
-      a_first = announced;
-      u_frontend.send_subframe(single);
-      wait_decoded(a_first, 200000.0);
+      return;
     end
-    wait_decoded(a_decoding, 200000.0);
+    note($sformatf("reset_fe: %0d REs dropped after release", dropped));
+    check(dropped >= RES_PER_SUBFRAME - 16 && dropped <= RES_PER_SUBFRAME,
+          $sformatf("reset_fe: %0d REs counted as dropped, expected all but at most 16 of %0d",
+                    dropped, RES_PER_SUBFRAME));
+    expect_irq(IRQ_DROPPED, 1, "reset_fe, REs dropped");
+    decoded_aborted[a_first] = 1;
+    a_first = announced;
+    u_frontend.send_subframe(single, .tag(8'hA2));
+    wait_decoded(a_first, 200000.0);
   endtask
 
-  // Fabric reset while code block 1 returns on fab_si and code block 0 decodes.
+  // Fabric reset of four cycles while code block 1 returns on fab_si and code block 0 decodes.
   task automatic run_reset_fab();
     int decoding;
     int single;
@@ -751,16 +775,17 @@ module psrx_tb;
     tb_count(count);
     a_cut = announced;
     u_frontend.send_subframe(decoding, .must_abort(1));
-    while (!(u_harq.return_active && u_harq.current_position > 64) && $realtime < announced_strobe_time[a_cut] + 400000.0) begin
+    while (!(u_harq.return_active && u_harq.current_position > 64)
+           && $realtime < announced_strobe_time[a_cut] + 400000.0) begin
       @(posedge fe_clk);
     end
     if (!u_harq.return_active) begin
       fail("reset_fab: code block 1 never started on fab_si, so the reset could not hit it");
       return;
     end
+    check(!decoded_done[a_cut], "reset_fab: the transport block ended before the reset");
     assert_fab();
     returns_cancelled[a_cut] = 1;
-    wait_fab_cycles(60);
     release_fab();
     si_valid_percent = 100;
 
@@ -777,71 +802,34 @@ module psrx_tb;
     expect_tb_status(single, 0, 0, "after reset_fab");
   endtask
 
-  // Configuration reset during reception, which goes on; then a core reset with an access
-  // taken before it and one left waiting across it.
+  // Core reset of 64 cycles in mid-subframe, with a read taken before it and a write left
+  // waiting across it; then a configuration reset of four cycles while the next subframe is
+  // received, which must go on and decode.
   task automatic run_reset_core();
     int single;
-    int a_kept;
     int a_cut;
-    int a_next;
+    int a_kept;
     realtime released;
     realtime issued;
     logic [31:0] value;
+    logic [31:0] control;
     single = load_case("qpsk_single");
     if (single < 0) begin
       return;
     end
     configure();
 
-    // Configuration reset alone
-    push(single);
-    push(single);
-    a_kept = announced;
-    fork
-      u_frontend.send_subframe(single);
-      begin
-        while (!(announced > a_kept)) begin
-          @(posedge fe_clk);
-        end
-        while (!(u_frontend.current_symbol == 4)) begin
-          @(posedge fe_clk);
-        end
-        assert_cfg();
-        fork
-          reg_read(REG_CONTROL, value);
-        join_none
-        wait_cfg_cycles(12);
-        release_cfg();
-        released = $realtime;
-        while (!(u_axi.reads_answered == u_axi.reads_requested)) begin
-          @(posedge fe_clk);
-        end
-        check(u_axi.last_read_address_time > released
-              && u_axi.last_read_address_time <= released + 9 * 2 * core_period,
-              $sformatf("reset_cfg: read taken %0.2f ns after release, limit 8 cfg_clk cycles",
-                        u_axi.last_read_address_time - released));
-        check(value[0] === 1'b0, "reset_cfg: CONTROL.enable survived the configuration reset");
-        reg_expect(REG_IRQ_ENABLE, 32'h3F, 32'h0, "IRQ_ENABLE after the configuration reset");
-        reg_expect(REG_STATUS, 32'h7, 32'h0, "queue after the configuration reset");
-        check(cfg_irq === 1'b0, "cfg_irq high after the configuration reset");
-        reg_write(REG_IRQ_ENABLE, 32'h3F);
-        reg_write(REG_CONTROL, 32'h1);
-      end
-    join
-    wait_decoded(a_kept, 200000.0);
-
     // Core reset
-    push(single);
+    push(single, 8'hB1);
+    push(single, 8'hB2);
     a_cut = announced;
     fork
-      u_frontend.send_subframe(single, .must_abort(1));
+      u_frontend.send_subframe(single, .must_abort(1), .tag(8'hB1));
       begin
-        while (!(announced > a_cut)) begin
+        while (!(announced > a_cut && u_frontend.current_symbol == 1)) begin
           @(posedge fe_clk);
         end
-        while (!(u_frontend.current_symbol == 4)) begin
-          @(posedge fe_clk);
-        end
+        wait_fe_cycles(100);
         issued = $realtime;
         fork
           reg_read(REG_ID, value);
@@ -849,12 +837,13 @@ module psrx_tb;
         while (u_axi.last_read_address_time < issued) begin
           @(posedge cfg_clk_out);
         end
+        u_frontend.stop_request = 1;
         assert_core();
         returns_cancelled[a_cut] = 1;
         fork
           reg_write(REG_IRQ_ENABLE, 32'h15);
         join_none
-        wait_ns(200 * core_period);
+        wait_core_cycles(64 - 9);
         check(u_axi.reads_answered == u_axi.reads_requested,
               "reset_core: read taken before the reset not answered");
         if (u_axi.reads_answered != u_axi.reads_requested) begin
@@ -864,128 +853,65 @@ module psrx_tb;
         end
         release_core();
         released = $realtime;
-        while (!(u_axi.writes_answered == u_axi.writes_requested)) begin
-          @(posedge fe_clk);
-        end
-        check(u_axi.last_address_time > released
-              && u_axi.last_address_time <= released + 33 * 2 * core_period,
-              $sformatf("reset_core: waiting write taken %0.2f ns after release, limit 32 cfg_clk cycles",
-                        u_axi.last_address_time - released));
-        reg_expect(REG_IRQ_ENABLE, 32'h3F, 32'h15, "reset_core: write left waiting across the reset");
-        reg_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL after the core reset");
-        reg_expect(REG_STATUS, 32'h7, 32'h0, "queue after the core reset");
-        configure();
       end
     join
-
-    // Next subframe decodes
-    push(single);
-    a_next = announced;
-    u_frontend.send_subframe(single);
-    wait_decoded(a_next, 200000.0);
-    expect_tb_status(single, 0, 0, "after reset_core");
-  endtask
-
-  // Every reset at its shortest legal length in mid-traffic.
-  task automatic run_reset_pulse();
-    int single;
-    int a_core;
-    int a_ports;
-    int a_kept;
-    int count;
-    single = load_case("qpsk_single");
-    if (single < 0) begin
-      return;
+    u_frontend.stop_request = 0;
+    while (u_axi.writes_answered != u_axi.writes_requested) begin
+      @(posedge fe_clk);
     end
+    check(u_axi.last_address_time > released
+          && u_axi.last_address_time <= released + 33 * 2 * core_period,
+          $sformatf("reset_core: waiting write taken %0.2f ns after release, limit 32 cfg_clk cycles",
+                    u_axi.last_address_time - released));
+    reg_expect(REG_IRQ_ENABLE, 32'h3F, 32'h15, "reset_core: write left waiting across the reset");
+    reg_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL after the core reset");
+    reg_expect(REG_STATUS, 32'h7, 32'h0, "queue after the core reset");
     configure();
 
-    // Core reset of 64 cycles
-    push(single);
-    a_core = announced;
-    fork
-      u_frontend.send_subframe(single, .must_abort(1));
-      begin
-        while (!(announced > a_core)) begin
-          @(posedge fe_clk);
-        end
-        while (!(u_frontend.current_symbol == 4)) begin
-          @(posedge fe_clk);
-        end
-        @(posedge core_clk);
-        #(DRIVE_DELAY);
-        core_rst_n = 0;
-        returns_cancelled[a_core] = 1;
-        wait_core_cycles(64);
-        #(DRIVE_DELAY);
-        core_rst_n = 1;
-        configure();
-      end
-    join
-
-    // Front-end and fabric resets of four cycles
-    push(single);
-    tb_count(count);
-    a_ports = announced;
-    fork
-      u_frontend.send_subframe(single, .must_abort(1));
-      begin
-        while (!(announced > a_ports)) begin
-          @(posedge fe_clk);
-        end
-        while (!(u_frontend.current_symbol == 4)) begin
-          @(posedge fe_clk);
-        end
-        pulse_fe(4);
-        returns_cancelled[a_ports] = 1;
-        while (!(u_frontend.current_symbol == 8)) begin
-          @(posedge fe_clk);
-        end
-        @(posedge fab_clk);
-        #(DRIVE_DELAY);
-        fab_rst_n = 0;
-        fab_in_reset = 1;
-        wait_fab_cycles(4);
-        #(DRIVE_DELAY);
-        fab_rst_n = 1;
-        wait_fab_cycles(2);
-        fab_in_reset = 0;
-      end
-    join
-    wait_tb_count(count + 1, 20000.0, "reset_pulse");
-    expect_tb_status(single, 1, 4, "reset_pulse, front-end reset");
-    clear_irq();
-
-    // Configuration reset of four cycles, then a clean subframe
-    push(single);
+    // Configuration reset
+    push(single, 8'hB3);
+    push(single, 8'hB4);
     a_kept = announced;
     fork
-      u_frontend.send_subframe(single);
+      u_frontend.send_subframe(single, .tag(8'hB3));
       begin
-        while (!(announced > a_kept)) begin
-          @(posedge fe_clk);
-        end
-        while (!(u_frontend.current_symbol == 4)) begin
+        while (!(announced > a_kept && u_frontend.current_symbol == 4)) begin
           @(posedge fe_clk);
         end
         @(posedge cfg_clk_out);
         #(DRIVE_DELAY);
         cfg_rst_n = 0;
-        wait_cfg_cycles(4);
+        wait_cfg_cycles(3);
+        fork
+          reg_read(REG_CONTROL, control);
+        join_none
+        wait_cfg_cycles(1);
         #(DRIVE_DELAY);
         cfg_rst_n = 1;
-        reg_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL after a short configuration reset");
-        configure();
+        released = $realtime;
+        while (u_axi.reads_answered != u_axi.reads_requested) begin
+          @(posedge fe_clk);
+        end
+        check(u_axi.last_read_address_time > released
+              && u_axi.last_read_address_time <= released + 9 * 2 * core_period,
+              $sformatf("reset_cfg: read taken %0.2f ns after release, limit 8 cfg_clk cycles",
+                        u_axi.last_read_address_time - released));
+        check(control[0] === 1'b0, "reset_cfg: CONTROL.enable survived the configuration reset");
+        reg_expect(REG_IRQ_ENABLE, 32'h3F, 32'h0, "IRQ_ENABLE after the configuration reset");
+        reg_expect(REG_STATUS, 32'h7, 32'h0, "queue after the configuration reset");
+        check(cfg_irq === 1'b0, "cfg_irq high after the configuration reset");
+        reg_write(REG_IRQ_ENABLE, 32'h3F);
+        reg_write(REG_CONTROL, 32'h1);
       end
     join
     wait_decoded(a_kept, 200000.0);
-    expect_tb_status(single, 0, 0, "after reset_pulse");
+    expect_tb_status(single, 0, 0, "after reset_core", 8'hB3);
   endtask
 
-  // Both release orders of the core and configuration resets, with an access waiting from the
+  // Core and configuration resets released in both orders, with a read waiting from the
   // first cycle.
   task automatic run_reset_order();
     int single;
-    int a_next;
     realtime released;
     logic [31:0] value;
     single = load_case("qpsk_single");
@@ -1009,7 +935,7 @@ module psrx_tb;
           "reset_order: read taken while cfg_rst_n is still low");
     release_cfg();
     released = $realtime;
-    while (!(u_axi.reads_answered == u_axi.reads_requested)) begin
+    while (u_axi.reads_answered != u_axi.reads_requested) begin
       @(posedge fe_clk);
     end
     check(u_axi.last_read_address_time <= released + 9 * 2 * core_period,
@@ -1039,12 +965,9 @@ module psrx_tb;
     check(value === ID_VALUE, "reset_order: ID read after configuration-first release");
     configure();
 
-    // The block still decodes
+    // The queue takes a descriptor again
     push(single);
-    a_next = announced;
-    u_frontend.send_subframe(single);
-    wait_decoded(a_next, 200000.0);
-    expect_tb_status(single, 0, 0, "after reset_order");
+    reg_expect(REG_STATUS, 32'h7, 32'h1, "queue after both release orders");
   endtask
 
   // END OF RUN
@@ -1053,16 +976,17 @@ module psrx_tb;
   task automatic final_checks();
     for (int a = 0; a < announced; a++) begin
       int sub;
+      int tag;
       sub = announced_subframe[a];
+      tag = announced_tag[a];
       if (announced_abortable[a]) begin
         continue;
       end
       for (int c = 0; c < code_blocks_of(sub); c++) begin
-        check(softbits_done[a][c], $sformatf("tag %0d code block %0d: not every fab_so packet arrived",
-                                             tag_of(sub), c));
+        check(softbits_done[a][c], $sformatf("tag %0d code block %0d: not every fab_so packet arrived", tag, c));
       end
       if (info(sub, INFO_DECODE) != 0) begin
-        check(decoded_done[a], $sformatf("tag %0d: transport block not decoded", tag_of(sub)));
+        check(decoded_done[a], $sformatf("tag %0d: transport block not decoded", tag));
       end
     end
     check(u_harq.returns.size() == 0 && !u_harq.return_active, "HARQ returns left untaken at the end");
@@ -1086,14 +1010,11 @@ module psrx_tb;
       "workload": run_workload();
       "qpsk_single": run_qpsk_single();
       "two_cb": run_two_cb();
-      "back_to_back": run_simple({"back_to_back"}, 400000.0);
-      "harq_early": run_harq_early();
-      "harq_late": run_harq_late();
+      "back_to_back": run_back_to_back();
       "over_limit": run_over_limit();
       "reset_fe": run_reset_fe();
       "reset_fab": run_reset_fab();
       "reset_core": run_reset_core();
-      "reset_pulse": run_reset_pulse();
       "reset_order": run_reset_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -2,6 +2,7 @@ module psrx_tb_axi
   import psrx_tb_pkg::*;
 (
   input  logic cfg_clk,
+  input  logic core_clk,
   output logic [11:0] awaddr,
   output logic awvalid,
   input  logic awready,
@@ -24,7 +25,6 @@ module psrx_tb_axi
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime DRIVE_DELAY = 0.1;
   localparam int TIMEOUT_CYCLES = 400;
 
   // REQUEST QUEUES
@@ -149,8 +149,9 @@ module psrx_tb_axi
       fail("read data without a read address");
     end
 
+    // The falling core_clk edge in the middle of the cfg_clk cycle serves as drive point.
     @(posedge cfg_clk);
-    #(DRIVE_DELAY);
+    @(negedge core_clk);
     writes_before = writes_answered;
     reads_before = reads_answered;
 

@@ -2,6 +2,7 @@ module psrx_tb_decoded
   import psrx_tb_pkg::*;
 (
   input  logic fab_clk,
+  input  logic core_clk,
   input  logic db_tvalid,
   output logic db_tready,
   input  logic [63:0] db_tdata,
@@ -13,7 +14,6 @@ module psrx_tb_decoded
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime DRIVE_DELAY = 0.1;
   localparam int REPORTED_MISMATCHES = 4;
 
   int sink_announcement = 0;
@@ -38,6 +38,16 @@ module psrx_tb_decoded
   initial begin
     db_tready = 0;
   end
+
+  // Same drive point as the HARQ memory model.
+  task automatic drive_point();
+    realtime edge_time;
+    edge_time = $realtime;
+    @(core_clk);
+    if ($realtime == edge_time) begin
+      @(core_clk);
+    end
+  endtask
 
   function automatic bit decodes(int a);
     return info(announced_subframe[a], INFO_DECODE) != 0;
@@ -67,12 +77,15 @@ module psrx_tb_decoded
 
     a = sink_announcement;
     while (a < announced) begin
+      if (announced_must_abort[a] && !announced_last_data_sent[a]) begin
+        decoded_aborted[a] = 1;
+      end
       if (!decodes(a) || decoded_done[a] || decoded_aborted[a]) begin
         a++;
         next_code_block = 0;
         continue;
       end
-      if (code_block == next_code_block && tag == tag_of(announced_subframe[a])) begin
+      if (code_block == next_code_block && tag == announced_tag[a]) begin
         break;
       end
       if (!announced_abortable[a]) begin
@@ -87,9 +100,9 @@ module psrx_tb_decoded
       fail($sformatf("fab_db packet of tag %0d, code block %0d with no transport block expected", tag, code_block));
       return;
     end
-    if (code_block != next_code_block || tag != tag_of(announced_subframe[a])) begin
+    if (code_block != next_code_block || tag != announced_tag[a]) begin
       fail($sformatf("fab_db packet of tag %0d, code block %0d, expected tag %0d, code block %0d",
-                     tag, code_block, tag_of(announced_subframe[a]), next_code_block));
+                     tag, code_block, announced_tag[a], next_code_block));
       return;
     end
     packet_skip = 0;
@@ -145,7 +158,7 @@ module psrx_tb_decoded
           packet_mismatches++;
           if (packet_mismatches <= REPORTED_MISMATCHES) begin
             fail($sformatf("tag %0d code block %0d byte %0d is 0x%02h, expected 0x%02h",
-                           tag_of(sub), packet_code_block, packet_bytes + j, data[8 * j +: 8],
+                           announced_tag[a], packet_code_block, packet_bytes + j, data[8 * j +: 8],
                            expect_bytes[expect_position + packet_bytes + j]));
           end
         end
@@ -158,28 +171,28 @@ module psrx_tb_decoded
     end
     packet_open = 0;
     if (packet_mismatches > REPORTED_MISMATCHES) begin
-      fail($sformatf("tag %0d code block %0d has %0d wrong bytes in all", tag_of(sub), packet_code_block,
+      fail($sformatf("tag %0d code block %0d has %0d wrong bytes in all", announced_tag[a], packet_code_block,
                      packet_mismatches));
     end
     if (packet_error) begin
       check(announced_abortable[a], $sformatf("tag %0d code block %0d ends with the error bit, but no reset was applied",
-                                              tag_of(sub), packet_code_block));
+                                              announced_tag[a], packet_code_block));
       decoded_aborted[a] = 1;
       sink_announcement = a + 1;
       next_code_block = 0;
       return;
     end
     check(packet_bytes == expected_bytes,
-          $sformatf("tag %0d code block %0d packet holds %0d bytes, expected %0d", tag_of(sub), packet_code_block,
+          $sformatf("tag %0d code block %0d packet holds %0d bytes, expected %0d", announced_tag[a], packet_code_block,
                     packet_bytes, expected_bytes));
     check(user[10] == flags[packet_code_block],
-          $sformatf("tag %0d code block %0d CRC flag %0d, expected %0d", tag_of(sub), packet_code_block, user[10],
+          $sformatf("tag %0d code block %0d CRC flag %0d, expected %0d", announced_tag[a], packet_code_block, user[10],
                     flags[packet_code_block]));
     if (packet_code_block == last_block) begin
-      check(user[11] == flags[3], $sformatf("tag %0d transport block CRC flag %0d, expected %0d", tag_of(sub),
+      check(user[11] == flags[3], $sformatf("tag %0d transport block CRC flag %0d, expected %0d", announced_tag[a],
                                             user[11], flags[3]));
       check(!announced_must_abort[a],
-            $sformatf("tag %0d decoded although a reset cut its reception", tag_of(sub)));
+            $sformatf("tag %0d decoded although a reset cut its reception", announced_tag[a]));
       decoded_done[a] = 1;
       decoded_blocks++;
       sink_announcement = a + 1;
@@ -248,7 +261,7 @@ module psrx_tb_decoded
     if (finished) begin
       decoded_last_time[sink_announcement - 1] = $realtime;
     end
-    #(DRIVE_DELAY);
+    drive_point();
     db_tready = judging && ($urandom_range(99) < db_ready_percent);
   end
 

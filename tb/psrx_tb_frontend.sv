@@ -2,6 +2,7 @@ module psrx_tb_frontend
   import psrx_tb_pkg::*;
 (
   input  logic fe_clk,
+  input  logic core_clk,
   output logic fe_re_valid,
   output logic [47:0] fe_re_data,
   output logic fe_re_symbol,
@@ -11,7 +12,6 @@ module psrx_tb_frontend
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime DRIVE_DELAY = 0.1;
   localparam int SYMBOL_CYCLES = 1100;
   localparam int IDLE_MARGIN = 20;
 
@@ -27,6 +27,22 @@ module psrx_tb_frontend
     fe_re_subframe = 0;
   end
 
+  // Inputs change at the first core_clk edge after the rising edge, an event that the
+  // simulator has anyway, to avoid an extra time step every cycle.
+  task automatic drive_point();
+    realtime edge_time;
+    edge_time = $realtime;
+    @(core_clk);
+    if ($realtime == edge_time) begin
+      @(core_clk);
+    end
+  endtask
+
+  task automatic next_cycle();
+    @(posedge fe_clk);
+    drive_point();
+  endtask
+
   function automatic void drive_idle();
     fe_re_valid = 0;
     fe_re_data = '0;
@@ -34,7 +50,7 @@ module psrx_tb_frontend
     fe_re_subframe = 0;
   endfunction
 
-  function automatic int announce(int subframe, bit abortable, bit must_abort);
+  function automatic int announce(int subframe, bit abortable, bit must_abort, int tag);
     int a;
     a = announced;
     if (a >= MAX_ANNOUNCED) begin
@@ -42,6 +58,7 @@ module psrx_tb_frontend
       return a;
     end
     announced_subframe[a] = subframe;
+    announced_tag[a] = (tag >= 0) ? tag : tag_of(subframe);
     announced_abortable[a] = abortable || must_abort;
     announced_must_abort[a] = must_abort;
     announced_strobe_time[a] = $realtime;
@@ -61,7 +78,7 @@ module psrx_tb_frontend
   // strobe is sampled by the next one.
   task automatic send_subframe(input int subframe, input bit abortable = 0, input bit must_abort = 0,
                                input bit aligned = 0, input int symbols = 14,
-                               input bit taken = 1);
+                               input bit taken = 1, input int tag = -1);
     int base;
     int a;
     int used;
@@ -73,8 +90,7 @@ module psrx_tb_frontend
       return;
     end
     if (!aligned) begin
-      @(posedge fe_clk);
-      #(DRIVE_DELAY);
+      next_cycle();
     end
     sending = 1;
     for (int s = 0; s < symbols; s++) begin
@@ -86,8 +102,7 @@ module psrx_tb_frontend
           drive_idle();
           budget--;
           used++;
-          @(posedge fe_clk);
-          #(DRIVE_DELAY);
+          next_cycle();
         end
         if (stop_request) begin
           drive_idle();
@@ -100,7 +115,7 @@ module psrx_tb_frontend
         fe_re_symbol = (n == 0);
         fe_re_subframe = (n == 0 && s == 0);
         if (n == 0 && s == 0 && taken) begin
-          a = announce(subframe, abortable, must_abort);
+          a = announce(subframe, abortable, must_abort, tag);
         end
         res_driven++;
         @(posedge fe_clk);
@@ -108,7 +123,7 @@ module psrx_tb_frontend
           announced_last_data_time[a] = $realtime;
           announced_last_data_sent[a] = 1;
         end
-        #(DRIVE_DELAY);
+        drive_point();
         used++;
       end
       drive_idle();
@@ -118,8 +133,7 @@ module psrx_tb_frontend
           current_symbol = -1;
           return;
         end
-        @(posedge fe_clk);
-        #(DRIVE_DELAY);
+        next_cycle();
         used++;
       end
     end

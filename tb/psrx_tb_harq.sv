@@ -2,6 +2,7 @@ module psrx_tb_harq
   import psrx_tb_pkg::*;
 (
   input  logic fab_clk,
+  input  logic core_clk,
   input  logic so_tvalid,
   output logic so_tready,
   input  logic [127:0] so_tdata,
@@ -19,7 +20,6 @@ module psrx_tb_harq
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime DRIVE_DELAY = 0.1;
   localparam int POSITION_STRIDE = 65536;
   localparam int BEAT_STRIDE = 4096;
 
@@ -76,6 +76,31 @@ module psrx_tb_harq
     si_tlast = 0;
     si_tuser = '0;
   end
+
+  // Inputs change at the next core_clk edge after the rising edge, which is an event the
+  // simulator has anyway, instead of at an extra time step.
+  task automatic drive_point();
+    realtime edge_time;
+    edge_time = $realtime;
+    @(core_clk);
+    if ($realtime == edge_time) begin
+      @(core_clk);
+    end
+  endtask
+
+  function automatic string state_text();
+    string text;
+    text = $sformatf("HARQ memory: %0d packets returned, %0d waiting", returns_sent, returns.size());
+    if (return_active) begin
+      text = {text, $sformatf(", transmission %0d code block %0d at value %0d of %0d, tready %0d",
+                              current.transmission, current.code_block, current_position,
+                              harq_length[current_key], si_tready)};
+    end else if (returns.size() > 0) begin
+      text = {text, $sformatf(", next transmission %0d code block %0d %s", returns[0].transmission,
+                              returns[0].code_block, return_available(returns[0]) ? "available" : "not available")};
+    end
+    return text;
+  endfunction
 
   // EXPECTED PACKET LIST
   // Packet index i stands for data symbol i / 3 and code block i % 3.
@@ -151,7 +176,7 @@ module psrx_tb_harq
         from = 0;
         continue;
       end
-      index = find_packet(a, from, symbol, code_block);
+      index = (tag == announced_tag[a]) ? find_packet(a, from, symbol, code_block) : -1;
       if (index >= 0 || !announced_abortable[a]) begin
         break;
       end
@@ -168,8 +193,8 @@ module psrx_tb_harq
       softbits_cut[a] = 1;
     end
     monitor_announcement = a;
-    check(tag == tag_of(announced_subframe[a]),
-          $sformatf("fab_so tag %0d, expected %0d", tag, tag_of(announced_subframe[a])));
+    check(tag == announced_tag[a],
+          $sformatf("fab_so tag %0d, expected %0d", tag, announced_tag[a]));
     check(transmission == info(announced_subframe[a], INFO_COMBINE),
           $sformatf("fab_so transmission bit %0d, expected %0d", transmission,
                     info(announced_subframe[a], INFO_COMBINE)));
@@ -179,7 +204,7 @@ module psrx_tb_harq
     packet_symbol = symbol;
     packet_code_block = code_block;
     packet_expected = packet_values(announced_subframe[a], symbol, code_block);
-    packet_key = harq_key(tag_of(announced_subframe[a]), info(announced_subframe[a], INFO_COMBINE), code_block);
+    packet_key = harq_key(announced_tag[a], info(announced_subframe[a], INFO_COMBINE), code_block);
     monitor_index = index + 1;
     if (symbol == first_symbol_of(announced_subframe[a], code_block)) begin
       harq_length[packet_key] = 0;
@@ -298,7 +323,7 @@ module psrx_tb_harq
     int key;
     a = int'(item.announcement);
     sub = announced_subframe[a];
-    key = harq_key(tag_of(sub), int'(item.transmission), int'(item.code_block));
+    key = harq_key(announced_tag[a], int'(item.transmission), int'(item.code_block));
     if (int'(item.transmission) == info(sub, INFO_COMBINE)) begin
       return softbits_done[a][item.code_block];
     end
@@ -310,7 +335,7 @@ module psrx_tb_harq
 
   function automatic int return_length(return_t item);
     int key;
-    key = harq_key(tag_of(announced_subframe[item.announcement]), int'(item.transmission), int'(item.code_block));
+    key = harq_key(announced_tag[item.announcement], int'(item.transmission), int'(item.code_block));
     return harq_length.exists(key) ? harq_length[key] : 0;
   endfunction
 
@@ -338,7 +363,7 @@ module psrx_tb_harq
       si_tkeep[j] = 1;
     end
     si_tlast = (current_position + n >= harq_length[current_key]) && !empty;
-    si_tuser = {5'($urandom), current.transmission, current.code_block, 8'(tag_of(sub))};
+    si_tuser = {5'($urandom), current.transmission, current.code_block, 8'(announced_tag[current.announcement])};
     si_tvalid = 1;
   endfunction
 
@@ -408,7 +433,7 @@ module psrx_tb_harq
     end
 
     @(posedge fab_clk);
-    #(DRIVE_DELAY);
+    drive_point();
 
     so_tready = judging && ($urandom_range(99) < so_ready_percent);
 
@@ -442,7 +467,7 @@ module psrx_tb_harq
       end
       if ($realtime >= available_since + harq_delay_ns) begin
         current = returns.pop_front();
-        current_key = harq_key(tag_of(announced_subframe[current.announcement]),
+        current_key = harq_key(announced_tag[current.announcement],
                                int'(current.transmission), int'(current.code_block));
         current_position = 0;
         current_beat = 0;
@@ -450,7 +475,7 @@ module psrx_tb_harq
         available_seen = 0;
         if (return_length(current) == 0) begin
           fail($sformatf("HARQ memory holds no values for tag %0d, transmission %0d, code block %0d",
-                         tag_of(announced_subframe[current.announcement]), current.transmission,
+                         announced_tag[current.announcement], current.transmission,
                          current.code_block));
           return_active = 0;
         end

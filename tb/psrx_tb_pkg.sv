@@ -188,6 +188,7 @@ package psrx_tb_pkg;
   // announcements in order.
   int announced = 0;
   int announced_subframe [MAX_ANNOUNCED];
+  int announced_tag [MAX_ANNOUNCED];         // the pushed tag, which a run may change from the case's
   bit announced_abortable [MAX_ANNOUNCED];    // a reset may cut it short
   bit announced_must_abort [MAX_ANNOUNCED];   // a reset cuts it short in reception
   realtime announced_strobe_time [MAX_ANNOUNCED];
