@@ -1,18 +1,26 @@
-// CE memory: estimator writes, equalizer reads, and the staging client while it owns the macro.
+// CE memory: DMRS rows from the ingress, estimator and equalizer accesses, and the staging client while it owns the macro.
 module psrx_ce_memory (
   input  logic clk,
   input  logic rst,
 
-  // ESTIMATOR, ALWAYS SERVED
-  input  logic estimate_write,
-  input  logic [7:0] estimate_address,
-  input  logic [239:0] estimate_data,
+  // INGRESS DMRS ROWS, ALWAYS SERVED
+  input  logic dmrs_write,
+  input  logic [7:0] dmrs_address,
+  input  logic [239:0] dmrs_data,
 
-  // EQUALIZER, REFUSED WHILE THE ESTIMATOR WRITES
+  // ESTIMATOR, REFUSED WHILE THE INGRESS WRITES
+  input  logic estimator_request,
+  input  logic estimator_write,
+  input  logic [7:0] estimator_address,
+  input  logic [239:0] estimator_data,
+  output logic estimator_grant,
+
+  // EQUALIZER, READS ONLY, LAST IN LINE
   input  logic read_request,
   input  logic [7:0] read_address,
   output logic read_grant,
-  output logic [239:0] read_data,      // the cycle after a grant
+
+  output logic [239:0] read_data,      // the cycle after a granted read
 
   // STAGING CLIENT
   input  logic staging_own,
@@ -50,7 +58,8 @@ module psrx_ce_memory (
   logic [255:0] write_data;
   logic [255:0] macro_data;
 
-  assign read_grant = read_request && !estimate_write && !own;
+  assign estimator_grant = estimator_request && !dmrs_write && !own;
+  assign read_grant = read_request && !estimator_request && !dmrs_write && !own;
 
   always_comb begin
     if (own) begin
@@ -58,11 +67,16 @@ module psrx_ce_memory (
       write = staging_write;
       address = staging_address;
       write_data = staging_data;
+    end else if (dmrs_write) begin
+      enable = 1'b1;
+      write = 1'b1;
+      address = dmrs_address;
+      write_data = {16'd0, dmrs_data};
     end else begin
-      enable = estimate_write || read_grant;
-      write = estimate_write;
-      address = estimate_write ? estimate_address : read_address;
-      write_data = {16'd0, estimate_data};
+      enable = estimator_request || read_request;
+      write = estimator_request && estimator_write;
+      address = estimator_request ? estimator_address : read_address;
+      write_data = {16'd0, estimator_data};
     end
   end
 

@@ -1,55 +1,78 @@
-// Channel estimator: least-squares estimate on each DMRS symbol, frequency smoothing, noise estimate and CE memory writes.
+// Channel estimator: least squares on the DMRS rows in the CE memory, frequency smoothing in place and the noise estimate.
 module psrx_chest (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic start,                  // subframe taken
-  input  logic flush_subframe,        // subframe dropped
+  input  logic flush_subframe,         // subframe dropped
   input  logic [9:0] zc_length,
   input  logic [3:0] cyclic_shift,
   input  logic occ,
   input  logic [39:0] roots,           // q3, q2, q1, q0
   input  logic [9:0] points,           // allocated subcarriers, 12 N_PRB
+
+  // DMRS ROWS FROM THE INGRESS
   input  logic dmrs_start,
   input  logic [1:0] dmrs_index,
-  input  logic dmrs_valid,
-  input  logic [47:0] dmrs_data,
-  input  logic dmrs_last,
+  input  logic [6:0] dmrs_rows,
+  input  logic dmrs_complete,
+
+  // CE MEMORY PORT
+  output logic ce_request,
   output logic ce_write,
   output logic [7:0] ce_address,
   output logic [239:0] ce_data,
+  input  logic ce_grant,
+  input  logic [239:0] ce_read_data,
+
+  output logic busy,
   output logic [3:0] estimate_ready,
   output logic [26:0] noise_0,         // 9/16 of the noise variance, CE slot 0
   output logic [26:0] noise_1
 );
 
   // SUBFRAME CONSTANTS
-  logic [9:0] points_plus_1;
-  logic [9:0] points_plus_2;
+  logic [9:0] points_less_1;
+  logic [9:0] points_less_2;
+  logic [6:0] row_total;               // rows a symbol, 5 subcarriers each
   logic [1:0] index_held;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      points_plus_1 <= points + 10'd1;
-      points_plus_2 <= points + 10'd2;
+      points_less_1 <= points - 10'd1;
+      points_less_2 <= points - 10'd2;
     end
     if (dmrs_start) begin
       index_held <= dmrs_index;
     end
   end
 
+  // Rows of 5 subcarriers: (N + 4) / 5 as (N + 4) x 205 / 1024, exact up to 600
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [18:0] row_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign row_product = ({9'd0, points} + 19'd4) * 19'd205;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      row_total <= row_product[16:10];
+    end
+  end
+
   // DIVIDER
-  // One divider serves the Zadoff-Chu reciprocal at the subframe start and the
-  // noise normalization after each DMRS symbol; they are symbols apart.
+  // One divider serves q / N_ZC at each DMRS start and the noise
+  // normalization at the end of each pass; they never overlap.
   logic divider_start;
-  logic [31:0] divider_dividend;
+  logic [37:0] divider_dividend;
   logic [14:0] divider_divisor;
   logic divider_done;
-  logic [31:0] quotient;
-  logic noise_division;
-  logic [21:0] reciprocal;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [37:0] quotient;                // 28 bits of q / N_ZC, 32 of the noise
+  /* verilator lint_on UNUSEDSIGNAL */
 
   psrx_divider #(
-    .DIVIDEND_WIDTH(32),
+    .DIVIDEND_WIDTH(38),
     .DIVISOR_WIDTH(15)
   ) u_divider (
     .clk(clk),
@@ -61,157 +84,311 @@ module psrx_chest (
     .quotient(quotient)
   );
 
-  // ZADOFF-CHU SEQUENCE
-  logic [9:0] root;
-  logic zc_valid;
-  logic [15:0] zc_real;
-  logic [15:0] zc_imag;
+  // PASS CONTROL
+  typedef enum logic [2:0] {
+    IDLE,
+    ROOT,
+    RUN,
+    DRAIN,
+    NOISE_SCALE,
+    NOISE
+  } state_t;
 
-  assign root = roots[10 * dmrs_index +: 10];
+  state_t state;
+  logic [9:0] subcarrier;              // step in the pass
+  logic [6:0] read_row;
+  logic [2:0] read_position;
+  logic [2:0] timer;
+  logic [2:0] step_length;
+  logic dummy;                         // past the allocation: zeros, no read
+  logic row_available;
+  logic read_wanted;
+  logic read_granted;
+  logic pass_steps_done;
+  logic write_pending;
+  logic [6:0] write_row;
+  logic [2:0] drain_count;
+  logic [29:0] noise_sum;
+  logic [9:0] last_step;
+
+  assign last_step = 10'({row_total, 2'b00} + {3'd0, row_total} + 10'd1);
+  assign dummy = subcarrier >= points;
+  assign row_available = dmrs_complete || dmrs_rows > read_row;
+  assign read_wanted = state == RUN && timer == 3'd0 && !pass_steps_done && !dummy && row_available;
+  assign read_granted = read_wanted && ce_grant && !write_pending;
+  // The step after the one that completes a CE row is three cycles longer, so
+  // the row write finds a gap in the estimate stream even behind two DMRS
+  // row writes of the ingress.
+  assign step_length = (read_position == 3'd1 && read_row != 7'd0) ? 3'd6 : 3'd3;
+
+  logic step_go;
+
+  assign step_go = state == RUN && timer == 3'd0 && !pass_steps_done && (read_granted || dummy);
+
+  always_ff @(posedge clk) begin
+    if (rst || flush_subframe || start) begin
+      state <= IDLE;
+      estimate_ready <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (dmrs_start) begin
+            state <= ROOT;
+          end
+        end
+        ROOT: begin
+          if (divider_done) begin
+            state <= RUN;
+          end
+        end
+        RUN: begin
+          if (pass_steps_done && !write_pending && write_row == row_total) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (drain_count == 3'd7) begin
+            state <= NOISE_SCALE;
+          end
+        end
+        NOISE_SCALE: begin
+          state <= NOISE;
+        end
+        NOISE: begin
+          if (divider_done) begin
+            state <= IDLE;
+            estimate_ready[index_held] <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign busy = state != IDLE;
+
+  always_ff @(posedge clk) begin
+    if (state == ROOT) begin
+      subcarrier <= '0;
+      read_row <= '0;
+      read_position <= '0;
+      timer <= '0;
+      pass_steps_done <= 1'b0;
+      drain_count <= '0;
+    end else begin
+      if (step_go) begin
+        timer <= 3'd1;
+      end else if (timer != 3'd0) begin
+        timer <= (timer == step_length) ? 3'd0 : timer + 3'd1;
+      end
+      if (timer != 3'd0 && timer == step_length) begin
+        subcarrier <= subcarrier + 10'd1;
+        pass_steps_done <= subcarrier == last_step;
+        if (read_position == 3'd4) begin
+          read_position <= '0;
+          read_row <= read_row + 7'd1;
+        end else begin
+          read_position <= read_position + 3'd1;
+        end
+      end
+      if (state == DRAIN) begin
+        drain_count <= drain_count + 3'd1;
+      end
+    end
+  end
+
+  // ZADOFF-CHU REFERENCE
+  // The reference of a subcarrier is presented two cycles after its read,
+  // and the sequence moves on in the cycle after.
+  logic signed [8:0] ref_cos;
+  logic signed [8:0] ref_sin;
 
   psrx_zc_gen u_zc_gen (
     .clk(clk),
-    .rst(rst),
-    .start(dmrs_start),
-    .root(root),
+    .start(state == ROOT && divider_done),
+    .root_turns(quotient[27:0]),
     .zc_length(zc_length),
     .cyclic_shift(cyclic_shift),
-    .negate(occ & dmrs_index[0]),
-    .reciprocal(reciprocal),
-    .step(dmrs_valid),
-    .out_valid(zc_valid),
-    .out_real(zc_real),
-    .out_imag(zc_imag)
+    .negate(occ & index_held[0]),
+    .advance(timer == 3'd3),
+    .fetch_sin(timer == 3'd1),
+    .load(timer == 3'd2),
+    .ref_cos(ref_cos),
+    .ref_sin(ref_sin)
   );
 
-  // RECEIVED DMRS DELAY
-  // Seven stages, the generator's latency from its step.
-  localparam int DELAY = 7;
-
-  logic [47:0] delay_data [DELAY];
-  logic [DELAY-1:0] delay_valid;
-  logic [DELAY-1:0] delay_last;
+  // RECEIVED SUBCARRIER
+  logic fetched;
+  logic fetched_dummy;
+  logic [2:0] fetched_position;
+  logic [47:0] received;
+  logic received_clk;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
-      delay_valid <= '0;
+      fetched <= 1'b0;
     end else begin
-      delay_valid <= {delay_valid[DELAY-2:0], dmrs_valid};
+      fetched <= step_go;
     end
+    fetched_dummy <= dummy;
+    fetched_position <= read_position;
   end
+
+  psrx_clock_gate u_received_gate (
+    .clk(clk),
+    .enable(fetched),
+    .scan_en(scan_en),
+    .gated_clk(received_clk)
+  );
+
+  always_ff @(posedge received_clk) begin
+    received <= fetched_dummy ? 48'd0 : ce_read_data[48 * fetched_position +: 48];
+  end
+
+  // LEAST SQUARES, ONE COMPONENT A CYCLE
+  // Antenna 0 I and Q, then antenna 1; I = yr c + yi s and Q = yi c - yr s
+  // for the reference c + js.
+  logic [1:0] component;
+  logic [1:0] burst;                    // components left after this one
+  logic burst_active;
 
   always_ff @(posedge clk) begin
-    delay_data[0] <= dmrs_data;
-    delay_last[0] <= dmrs_last;
-    for (int i = 1; i < DELAY; i++) begin
-      delay_data[i] <= delay_data[i-1];
-      delay_last[i] <= delay_last[i-1];
+    if (rst || flush_subframe) begin
+      burst_active <= 1'b0;
+      component <= '0;
+      burst <= '0;
+    end else if (fetched) begin
+      burst_active <= 1'b1;
+      component <= '0;
+      burst <= 2'd3;
+    end else if (burst_active) begin
+      component <= component + 2'd1;
+      burst <= burst - 2'd1;
+      burst_active <= burst != 2'd0;
     end
   end
 
-  // LEAST SQUARES
-  // The DMRS value keeps 10 bits (256 for 1); the estimate keeps one fraction bit.
-  logic signed [9:0] reference_real;
-  logic signed [9:0] reference_imag;
-  logic signed [13:0] ls [4];           // antenna 0 I, Q, antenna 1 I, Q
-  logic [1:0] ls_valid_pipe;
-  logic [1:0] ls_last_pipe;
+  logic select_valid;
+  logic select_imag;
+  logic signed [11:0] operand_cos;
+  logic signed [11:0] operand_sin;
+  logic [11:0] part_real;
+  logic [11:0] part_imag;
+
+  assign part_real = component[1] ? received[35:24] : received[11:0];
+  assign part_imag = component[1] ? received[47:36] : received[23:12];
+
+  always_ff @(posedge clk) begin
+    if (rst || flush_subframe) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= burst_active;
+    end
+    select_imag <= component[0];
+    operand_cos <= component[0] ? part_imag : part_real;
+    operand_sin <= component[0] ? part_real : part_imag;
+  end
+
+  logic product_valid;
+  logic product_imag;
+  logic signed [20:0] product_cos;
+  logic signed [20:0] product_sin;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush_subframe) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= select_valid;
+    end
+    product_imag <= select_imag;
+    product_cos <= operand_cos * ref_cos;
+    product_sin <= operand_sin * ref_sin;
+  end
+
   logic ls_valid;
-  logic ls_last;
+  logic signed [13:0] ls;               // twice the channel, one fraction bit
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [21:0] ls_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign reference_real = 10'($signed(zc_real) >>> 6);
-  assign reference_imag = 10'($signed(zc_imag) >>> 6);
-
-  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_ls
-    psrx_complex_multiply #(
-      .A_WIDTH(12),
-      .B_WIDTH(10),
-      .SHIFT(7),
-      .OUT_WIDTH(14)
-    ) u_multiply (
-      .clk(clk),
-      .a_real(delay_data[DELAY-1][24 * antenna +: 12]),
-      .a_imag(delay_data[DELAY-1][24 * antenna + 12 +: 12]),
-      .b_real(reference_real),
-      .b_imag(reference_imag),
-      .out_real(ls[2 * antenna]),
-      .out_imag(ls[2 * antenna + 1])
-    );
-  end
+  assign ls_sum = (product_imag ? 22'(product_cos) - 22'(product_sin) : 22'(product_cos) + 22'(product_sin)) + 22'sd32;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
-      ls_valid_pipe <= '0;
+      ls_valid <= 1'b0;
     end else begin
-      ls_valid_pipe <= {ls_valid_pipe[0], zc_valid && delay_valid[DELAY-1]};
+      ls_valid <= product_valid;
     end
-    ls_last_pipe <= {ls_last_pipe[0], delay_last[DELAY-1]};
+    ls <= ls_sum[19:6];
   end
-
-  assign ls_valid = ls_valid_pipe[1];
-  assign ls_last = ls_last_pipe[1];
 
   // SMOOTHING WINDOW
-  // Five subcarriers around the centre, three or one at the allocation edges so
-  // that the window stays centred.
-  logic signed [13:0] window [5][4];
-  logic [10:0] fill;
-  logic [1:0] flush;
-  logic window_shift;
-  logic [10:0] fill_next;
+  // Five subcarriers of four components; the centre of the estimate is tap 8.
+  // Three or one subcarrier at the allocation edges, so that the window stays
+  // centred.
+  logic signed [13:0] window [20];
+  logic window_clk;
+  logic [3:0] fill;
+  logic [1:0] estimate_component;
+  logic [9:0] estimate_index;
 
-  assign window_shift = ls_valid || (flush != 2'd0);
-  assign fill_next = fill + 11'd1;
+  psrx_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(ls_valid),
+    .scan_en(scan_en),
+    .gated_clk(window_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (rst || flush_subframe || dmrs_start) begin
-      fill <= '0;
-      flush <= '0;
-    end else if (window_shift) begin
-      fill <= fill_next;
-      if (ls_valid && ls_last) begin
-        flush <= 2'd2;
-      end else if (flush != 2'd0) begin
-        flush <= flush - 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (window_shift) begin
-      for (int c = 0; c < 4; c++) begin
-        window[0][c] <= ls[c];
-        for (int i = 1; i < 5; i++) begin
-          window[i][c] <= window[i-1][c];
-        end
-      end
+  always_ff @(posedge window_clk) begin
+    window[0] <= ls;
+    for (int i = 1; i < 20; i++) begin
+      window[i] <= window[i-1];
     end
   end
 
   logic emit_0;
   logic edge_0;                         // window of one
   logic near_edge_0;                    // window of three
-  logic last_0;
+  logic real_0;                         // inside the allocation
+
+  always_ff @(posedge clk) begin
+    if (state == ROOT) begin
+      fill <= '0;
+      estimate_component <= '0;
+      estimate_index <= '0;
+    end else if (ls_valid) begin
+      if (fill != 4'd8) begin
+        fill <= fill + 4'd1;
+      end else begin
+        estimate_component <= estimate_component + 2'd1;
+        if (estimate_component == 2'd3) begin
+          estimate_index <= estimate_index + 10'd1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
       emit_0 <= 1'b0;
     end else begin
-      emit_0 <= window_shift && (fill_next >= 11'd3);
+      emit_0 <= ls_valid && fill == 4'd8;
     end
-    edge_0 <= (fill_next == 11'd3) || (fill_next == {1'b0, points_plus_2});
-    near_edge_0 <= (fill_next == 11'd4) || (fill_next == {1'b0, points_plus_1});
-    last_0 <= (fill_next == {1'b0, points_plus_2});
+    edge_0 <= estimate_index == 10'd0 || estimate_index == points_less_1;
+    near_edge_0 <= estimate_index == 10'd1 || estimate_index == points_less_2;
+    real_0 <= estimate_index < points;
   end
 
   // STAGE 1: PAIR SUMS
   logic emit_1;
   logic edge_1;
   logic near_edge_1;
-  logic last_1;
-  logic signed [14:0] outer_1 [4];
-  logic signed [14:0] inner_1 [4];
-  logic signed [13:0] centre_1 [4];
+  logic real_1;
+  logic signed [14:0] outer_1;
+  logic signed [14:0] inner_1;
+  logic signed [13:0] centre_1;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
@@ -221,21 +398,19 @@ module psrx_chest (
     end
     edge_1 <= edge_0;
     near_edge_1 <= near_edge_0;
-    last_1 <= last_0;
-    for (int c = 0; c < 4; c++) begin
-      outer_1[c] <= 15'(window[0][c]) + 15'(window[4][c]);
-      inner_1[c] <= 15'(window[1][c]) + 15'(window[3][c]);
-      centre_1[c] <= window[2][c];
-    end
+    real_1 <= real_0;
+    outer_1 <= 15'(window[0]) + 15'(window[16]);
+    inner_1 <= 15'(window[4]) + 15'(window[12]);
+    centre_1 <= window[8];
   end
 
   // STAGE 2: WINDOW SUM
   logic emit_2;
   logic edge_2;
   logic near_edge_2;
-  logic last_2;
-  logic signed [16:0] sum_2 [4];
-  logic signed [13:0] centre_2 [4];
+  logic real_2;
+  logic signed [16:0] sum_2;
+  logic signed [13:0] centre_2;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
@@ -245,21 +420,18 @@ module psrx_chest (
     end
     edge_2 <= edge_1;
     near_edge_2 <= near_edge_1;
-    last_2 <= last_1;
-    for (int c = 0; c < 4; c++) begin
-      sum_2[c] <= ((edge_1 || near_edge_1) ? 17'sd0 : 17'(outer_1[c])) + (edge_1 ? 17'sd0 : 17'(inner_1[c]))
-                  + 17'(centre_1[c]);
-      centre_2[c] <= centre_1[c];
-    end
+    real_2 <= real_1;
+    sum_2 <= ((edge_1 || near_edge_1) ? 17'sd0 : 17'(outer_1)) + (edge_1 ? 17'sd0 : 17'(inner_1)) + 17'(centre_1);
+    centre_2 <= centre_1;
   end
 
   // STAGE 3 AND 4: DIVISION BY THE WINDOW LENGTH
   // One fifth is 3 x 0x111 / 2^12 and one third 5 x 0x111 / 2^12.
   logic emit_3;
   logic edge_3;
-  logic last_3;
-  logic signed [19:0] scaled_3 [4];
-  logic signed [13:0] centre_3 [4];
+  logic real_3;
+  logic signed [19:0] scaled_3;
+  logic signed [13:0] centre_3;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
@@ -268,26 +440,20 @@ module psrx_chest (
       emit_3 <= emit_2;
     end
     edge_3 <= edge_2;
-    last_3 <= last_2;
-    for (int c = 0; c < 4; c++) begin
-      scaled_3[c] <= near_edge_2 ? 20'(sum_2[c]) + (20'(sum_2[c]) <<< 2) : 20'(sum_2[c]) + (20'(sum_2[c]) <<< 1);
-      centre_3[c] <= centre_2[c];
-    end
+    real_3 <= real_2;
+    scaled_3 <= near_edge_2 ? 20'(sum_2) + (20'(sum_2) <<< 2) : 20'(sum_2) + (20'(sum_2) <<< 1);
+    centre_3 <= centre_2;
   end
 
   logic emit_4;
-  logic last_4;
-  logic signed [13:0] smooth_4 [4];
-  logic signed [13:0] centre_4 [4];
+  logic real_4;
+  logic signed [13:0] smooth_4;
+  logic signed [13:0] centre_4;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [29:0] product_3 [4];
+  logic signed [29:0] product_3;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      product_3[c] = 30'(scaled_3[c]) + (30'(scaled_3[c]) <<< 4) + (30'(scaled_3[c]) <<< 8) + 30'sd2048;
-    end
-  end
+  assign product_3 = 30'(scaled_3) + (30'(scaled_3) <<< 4) + (30'(scaled_3) <<< 8) + 30'sd2048;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
@@ -295,27 +461,21 @@ module psrx_chest (
     end else begin
       emit_4 <= emit_3;
     end
-    last_4 <= last_3;
-    for (int c = 0; c < 4; c++) begin
-      smooth_4[c] <= edge_3 ? centre_3[c] : product_3[c][25:12];
-      centre_4[c] <= centre_3[c];
-    end
+    real_4 <= real_3;
+    smooth_4 <= edge_3 ? centre_3 : product_3[25:12];
+    centre_4 <= centre_3;
   end
 
   // STAGE 5: ESTIMATE AND DEVIATION
   logic emit_5;
-  logic last_5;
-  logic [47:0] estimate_5;
-  logic signed [9:0] deviation_5 [4];
-  logic signed [14:0] deviation [4];
-  logic signed [14:0] rounded [4];
+  logic real_5;
+  logic [11:0] estimate_5;
+  logic signed [9:0] deviation_5;
+  logic signed [14:0] deviation;
+  logic signed [14:0] rounded;
 
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      deviation[c] = 15'(centre_4[c]) - 15'(smooth_4[c]);
-      rounded[c] = (15'(smooth_4[c]) + 15'sd1) >>> 1;
-    end
-  end
+  assign deviation = 15'(centre_4) - 15'(smooth_4);
+  assign rounded = (15'(smooth_4) + 15'sd1) >>> 1;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
@@ -323,161 +483,122 @@ module psrx_chest (
     end else begin
       emit_5 <= emit_4;
     end
-    last_5 <= last_4;
-    for (int c = 0; c < 4; c++) begin
-      if (rounded[c] > 15'sd2047) begin
-        estimate_5[12 * c +: 12] <= 12'h7ff;
-      end else if (rounded[c] < -15'sd2048) begin
-        estimate_5[12 * c +: 12] <= 12'h800;
-      end else begin
-        estimate_5[12 * c +: 12] <= rounded[c][11:0];
-      end
-      if (deviation[c] > 15'sd511) begin
-        deviation_5[c] <= 10'sd511;
-      end else if (deviation[c] < -15'sd511) begin
-        deviation_5[c] <= -10'sd511;
-      end else begin
-        deviation_5[c] <= deviation[c][9:0];
-      end
+    real_5 <= real_4;
+    if (rounded > 15'sd2047) begin
+      estimate_5 <= 12'h7ff;
+    end else if (rounded < -15'sd2048) begin
+      estimate_5 <= 12'h800;
+    end else begin
+      estimate_5 <= rounded[11:0];
+    end
+    if (deviation > 15'sd511) begin
+      deviation_5 <= 10'sd511;
+    end else if (deviation < -15'sd511) begin
+      deviation_5 <= -10'sd511;
+    end else begin
+      deviation_5 <= deviation[9:0];
     end
   end
 
-  // CE MEMORY ROWS
-  // The fifth estimate and the four held ones go to the memory directly.
-  logic [47:0] row [4];
-  logic [2:0] row_position;
-  logic [6:0] row_index;
-  logic [239:0] row_data;
+  // CE ROW OF ESTIMATES
+  // Twenty components shift in from the top, so the first lands in bits
+  // [11:0] as the row layout wants.
+  logic [11:0] row [20];
+  logic row_clk;
+  logic [4:0] row_fill;
+
+  psrx_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(emit_5),
+    .scan_en(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row[19] <= estimate_5;
+    for (int i = 0; i < 19; i++) begin
+      row[i] <= row[i+1];
+    end
+  end
 
   always_comb begin
-    for (int j = 0; j < 5; j++) begin
-      row_data[48 * j +: 48] = (j == 4 || 3'(j) == row_position) ? estimate_5 : row[j];
+    for (int i = 0; i < 20; i++) begin
+      ce_data[12 * i +: 12] = row[i];
     end
   end
-
-  assign ce_write = emit_5 && (row_position == 3'd4 || last_5) && !flush_subframe;
-  assign ce_data = row_data;
-  assign ce_address = index_held[0] ? 8'd120 + {1'b0, row_index} : {1'b0, row_index};
 
   always_ff @(posedge clk) begin
-    if (dmrs_start) begin
-      row_position <= '0;
-      row_index <= '0;
-    end else if (emit_5) begin
-      if (row_position == 3'd4) begin
-        row_position <= '0;
-        row_index <= row_index + 7'd1;
-      end else begin
-        row_position <= row_position + 3'd1;
+    if (rst || flush_subframe || state == ROOT) begin
+      row_fill <= '0;
+      write_pending <= 1'b0;
+      write_row <= '0;
+    end else begin
+      if (emit_5) begin
+        row_fill <= (row_fill == 5'd19) ? 5'd0 : row_fill + 5'd1;
       end
-      for (int j = 0; j < 4; j++) begin
-        if (3'(j) == row_position) begin
-          row[j] <= estimate_5;
-        end
+      if (emit_5 && row_fill == 5'd19) begin
+        write_pending <= 1'b1;
+      end else if (write_pending && ce_grant) begin
+        write_pending <= 1'b0;
+        write_row <= write_row + 7'd1;
       end
     end
   end
+
+  assign ce_request = write_pending || read_wanted;
+  assign ce_write = write_pending;
+  assign ce_address = {1'b0, write_pending ? write_row : read_row} + (index_held[0] ? 8'd120 : 8'd0);
 
   // NOISE SUM
   logic emit_6;
-  logic last_6;
-  logic [17:0] square_6 [4];
-  logic emit_7;
-  logic last_7;
-  logic [19:0] square_sum_7;
-  logic [29:0] noise_sum;
-  logic noise_sum_done;
+  logic [17:0] square_6;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
       emit_6 <= 1'b0;
-      emit_7 <= 1'b0;
     end else begin
-      emit_6 <= emit_5;
-      emit_7 <= emit_6;
+      emit_6 <= emit_5 && real_5;
     end
-    last_6 <= last_5;
-    last_7 <= last_6;
-    for (int c = 0; c < 4; c++) begin
-      square_6[c] <= 18'($unsigned(20'(deviation_5[c]) * 20'(deviation_5[c])));
-    end
-    square_sum_7 <= 20'(square_6[0]) + 20'(square_6[1]) + 20'(square_6[2]) + 20'(square_6[3]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || flush_subframe) begin
-      noise_sum_done <= 1'b0;
-    end else begin
-      noise_sum_done <= emit_7 && last_7;
-    end
-    if (dmrs_start) begin
-      noise_sum <= '0;
-    end else if (emit_7) begin
-      noise_sum <= noise_sum + 30'(square_sum_7);
-    end
+    square_6 <= 18'($unsigned(20'(deviation_5) * 20'(deviation_5)));
   end
 
   // NOISE NORMALIZATION
   // Noise of the equalizer's scaled estimates, 9/16 sigma^2, from the sum of
-  // squared deviations: sum x 45 / 16 / (32 N).
-  /* verilator lint_off UNUSEDSIGNAL */
+  // squared deviations: sum x 45 / 16 / (32 N). The factor 45 is applied in
+  // place as 9 and then 5, once the pass has ended.
+  always_ff @(posedge clk) begin
+    if (state == ROOT) begin
+      noise_sum <= '0;
+    end else if (emit_6) begin
+      noise_sum <= noise_sum + 30'(square_6);
+    end
+  end
+
   logic [35:0] noise_product;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic noise_product_valid;
 
   always_ff @(posedge clk) begin
-    if (rst || flush_subframe) begin
-      noise_product_valid <= 1'b0;
-    end else begin
-      noise_product_valid <= noise_sum_done;
+    if (state == DRAIN && drain_count == 3'd5) begin
+      noise_product <= {6'd0, noise_sum} + {3'd0, noise_sum, 3'd0};
+    end else if (state == DRAIN && drain_count == 3'd6) begin
+      noise_product <= noise_product + {noise_product[33:0], 2'd0};
     end
-    noise_product <= ({6'd0, noise_sum} <<< 5) + ({6'd0, noise_sum} <<< 3) + ({6'd0, noise_sum} <<< 2)
-                     + {6'd0, noise_sum};
   end
 
   always_comb begin
     divider_start = 1'b0;
-    divider_dividend = 32'd1 << 26;
+    divider_dividend = {roots[10 * dmrs_index +: 10], 28'd0};
     divider_divisor = {5'd0, zc_length};
-    if (start) begin
+    if (state == IDLE && dmrs_start) begin
       divider_start = 1'b1;
-    end else if (noise_product_valid) begin
+    end else if (state == NOISE_SCALE) begin
       divider_start = 1'b1;
-      divider_dividend = noise_product[35:4];
+      divider_dividend = {6'd0, noise_product[35:4]};
       divider_divisor = {points, 5'd0};
     end
   end
 
-  logic reciprocal_division;
-
   always_ff @(posedge clk) begin
-    if (rst) begin
-      reciprocal_division <= 1'b0;
-    end else if (start) begin
-      reciprocal_division <= 1'b1;
-    end else if (divider_done) begin
-      reciprocal_division <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || start || flush_subframe) begin
-      noise_division <= 1'b0;
-      estimate_ready <= '0;
-    end else begin
-      if (noise_product_valid) begin
-        noise_division <= 1'b1;
-      end else if (divider_done) begin
-        noise_division <= 1'b0;
-      end
-      if (divider_done && noise_division) begin
-        estimate_ready[index_held] <= 1'b1;
-      end
-    end
-    if (divider_done && reciprocal_division) begin
-      reciprocal <= quotient[21:0];
-    end
-    if (divider_done && noise_division) begin
+    if (state == NOISE && divider_done) begin
       if (index_held[0]) begin
         noise_1 <= (quotient[31:27] != 5'd0) ? '1 : quotient[26:0];
       end else begin

@@ -1,7 +1,8 @@
-// Two-antenna MMSE equalizer with linear interpolation in time between DMRS estimates.
+// Two-antenna MMSE equalizer with linear interpolation in time between DMRS estimates, one RE every two cycles.
 module psrx_equalizer (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic start,
   input  logic flush_subframe,
   input  logic [9:0] points,
@@ -49,87 +50,80 @@ module psrx_equalizer (
     end
   end
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     WAIT,
     FETCH_FIRST,
-    FETCH_SECOND,
-    CAPTURE,
-    SERIAL
+    FETCH_SECOND
   } state_t;
 
   // SYMBOL SCHEDULE
-  // Data symbol k uses DMRS a and a + 1 with weights summing to 3, so the
-  // interpolated estimate is three times the channel.
+  // Data symbol k uses DMRS a and a + 1 with weights w1 + w2 = 3, formed as
+  // 3 e1 + w2 (e2 - e1), so the interpolated estimate is three times the
+  // channel. w2 is -2, -1, 1, 2 or 4: a shift and a sign.
   state_t state;
   logic [3:0] order;
   logic [1:0] dmrs_first;
-  logic signed [3:0] weight_first;
-  logic signed [3:0] weight_second;
+  logic [1:0] dmrs_second;
+  logic [1:0] weight_shift;
+  logic weight_negative;
 
   assign dmrs_first = (order < 4'd4) ? 2'd0 : (order < 4'd6) ? 2'd1 : 2'd2;
+  assign dmrs_second = dmrs_first + 2'd1;
 
   always_comb begin
     case (order)
-      4'd0: begin weight_first = 4'sd5; weight_second = -4'sd2; end
-      4'd1: begin weight_first = 4'sd4; weight_second = -4'sd1; end
-      4'd8: begin weight_first = -4'sd1; weight_second = 4'sd4; end
-      default: begin
-        weight_first = order[0] ? 4'sd1 : 4'sd2;
-        weight_second = order[0] ? 4'sd2 : 4'sd1;
-      end
+      4'd0: begin weight_shift = 2'd1; weight_negative = 1'b1; end
+      4'd1: begin weight_shift = 2'd0; weight_negative = 1'b1; end
+      4'd8: begin weight_shift = 2'd2; weight_negative = 1'b0; end
+      default: begin weight_shift = order[0] ? 2'd1 : 2'd0; weight_negative = 1'b0; end
     endcase
   end
 
   logic symbol_ready;
-  logic [1:0] dmrs_second;
+  logic pipe_empty;
 
-  assign dmrs_second = dmrs_first + 2'd1;
-  assign symbol_ready = estimate_ready[dmrs_first] && estimate_ready[dmrs_second] && slot_full[order[1:0]];
+  assign symbol_ready = estimate_ready[dmrs_first] && estimate_ready[dmrs_second] && slot_full[order[1:0]]
+                        && pipe_empty;
 
-  // ROW FETCH
-  // A row of each memory holds five subcarriers. The RE row and the first
-  // estimate row are read together, the second estimate row in the next grant.
+  // RE FETCH
+  // Each RE reads the first estimate row, then the second estimate row
+  // together with the RE buffer row; a refused read is repeated.
   logic [6:0] row;
+  logic [2:0] position;
   logic [9:0] remaining;
-  logic [2:0] row_count;
   logic [3:0] reserved;                 // FIFO entries taken or promised
   logic credit;
-  logic capture_first;
-  logic capture_second;
-  logic [2:0] position;
-  logic signed [3:0] symbol_weight_first;
-  logic signed [3:0] symbol_weight_second;
-  logic symbol_slot_first;
-  logic symbol_slot_second;
+  logic first_granted;
+  logic second_granted;
+  logic symbol_done;
+  logic [1:0] held_shift;
+  logic held_negative;
+  logic slot_first;
+  logic slot_second;
+  logic [26:0] noise;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [27:0] noise_pending;           // sum of both slots, halved where used
+  logic [27:0] noise_sum;               // halved where used
   /* verilator lint_on UNUSEDSIGNAL */
-  logic emit;
-  logic emit_last;
   logic fifo_read;
 
-  assign row_count = (remaining > 10'd5) ? 3'd5 : remaining[2:0];
-  assign credit = ({1'b0, reserved} + {2'b00, row_count}) <= 5'(DEPTH);
-  assign re_read_request = (state == FETCH_FIRST) && credit;
+  assign credit = reserved < 4'(DEPTH);
+  assign ce_read_request = (state == FETCH_FIRST && credit) || state == FETCH_SECOND;
+  assign ce_read_address = {1'b0, row} + (((state == FETCH_FIRST) ? slot_first : slot_second) ? 8'd120 : 8'd0);
+  assign re_read_request = state == FETCH_SECOND;
   assign re_read_slot = order[1:0];
   assign re_read_row = row;
-  assign ce_read_request = (state == FETCH_FIRST && credit) || state == FETCH_SECOND;
-  assign ce_read_address = ((state == FETCH_FIRST) ? symbol_slot_first : symbol_slot_second) ? 8'd120 + {1'b0, row}
-                           : {1'b0, row};
-  assign emit = (state == SERIAL);
-  assign emit_last = emit && position == row_count - 3'd1 && remaining <= 10'd5;
+  assign first_granted = state == FETCH_FIRST && credit && ce_read_grant;
+  assign second_granted = state == FETCH_SECOND && ce_read_grant && re_read_grant;
+  assign symbol_done = remaining == 10'd1;
+  assign noise_sum = {1'b0, noise_0} + {1'b0, noise_1};
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe || start) begin
       state <= start ? WAIT : IDLE;
       order <= '0;
-      capture_first <= 1'b0;
-      capture_second <= 1'b0;
       slot_release <= 1'b0;
     end else begin
-      capture_first <= 1'b0;
-      capture_second <= 1'b0;
       slot_release <= 1'b0;
       case (state)
         WAIT: begin
@@ -140,23 +134,13 @@ module psrx_equalizer (
           end
         end
         FETCH_FIRST: begin
-          if (credit && re_read_grant && ce_read_grant) begin
+          if (first_granted) begin
             state <= FETCH_SECOND;
-            capture_first <= 1'b1;
           end
         end
         FETCH_SECOND: begin
-          if (ce_read_grant) begin
-            state <= CAPTURE;
-            capture_second <= 1'b1;
-          end
-        end
-        CAPTURE: begin
-          state <= SERIAL;
-        end
-        SERIAL: begin
-          if (position == row_count - 3'd1) begin
-            if (remaining <= 10'd5) begin
+          if (second_granted) begin
+            if (symbol_done) begin
               state <= WAIT;
               order <= order + 4'd1;
               slot_release <= 1'b1;
@@ -171,24 +155,26 @@ module psrx_equalizer (
     end
   end
 
+  // Symbol settings change only once the previous symbol has left the
+  // stages that use them.
   always_ff @(posedge clk) begin
-    if (state == WAIT && symbol_ready) begin
+    if (state == WAIT && pipe_empty) begin
       row <= '0;
-      remaining <= eq_points;
-      symbol_weight_first <= weight_first;
-      symbol_weight_second <= weight_second;
-      symbol_slot_first <= dmrs_first[0];
-      symbol_slot_second <= dmrs_second[0];
-      noise_pending <= ({1'b0, noise_0} + {1'b0, noise_1});
-    end
-    if (state == SERIAL && position == row_count - 3'd1) begin
-      row <= row + 7'd1;
-      remaining <= remaining - {7'd0, row_count};
-    end
-    if (state == CAPTURE) begin
       position <= '0;
-    end else if (emit) begin
-      position <= position + 3'd1;
+      remaining <= eq_points;
+      held_shift <= weight_shift;
+      held_negative <= weight_negative;
+      slot_first <= dmrs_first[0];
+      slot_second <= dmrs_second[0];
+      noise <= noise_sum[27:1];
+    end else if (second_granted) begin
+      remaining <= remaining - 10'd1;
+      if (position == 3'd4) begin
+        position <= '0;
+        row <= row + 7'd1;
+      end else begin
+        position <= position + 3'd1;
+      end
     end
     slot_release_index <= order[1:0];
   end
@@ -199,275 +185,312 @@ module psrx_equalizer (
     if (rst || flush_subframe || start) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + ((state == FETCH_FIRST && credit && re_read_grant && ce_read_grant) ? {1'b0, row_count} : 4'd0)
-                  - {3'd0, fifo_read};
+      reserved <= reserved + {3'd0, first_granted} - {3'd0, fifo_read};
     end
   end
 
   assign busy = (state != IDLE) || (reserved != 4'd0);
 
-  // ROW REGISTERS
-  logic [239:0] re_row;
-  logic [239:0] first_row;
-  logic [239:0] second_row;
-
-  always_ff @(posedge clk) begin
-    if (capture_first) begin
-      re_row <= re_read_data;
-      first_row <= ce_read_data;
-    end
-    if (capture_second) begin
-      second_row <= ce_read_data;
-    end
-  end
-
-  // STAGE 0: ONE SUBCARRIER
+  // CAPTURE
+  logic first_valid;
+  logic second_valid;
+  logic second_last;
+  logic [2:0] fetch_position;
+  logic [47:0] first_estimate;
+  logic [23:0] second_estimate;         // antenna 0; antenna 1 is held a cycle
+  logic [23:0] received;
+  logic [47:0] estimate_selected;
   logic [47:0] received_selected;
-  logic [47:0] first_selected;
-  logic [47:0] second_selected;
-
-  always_comb begin
-    received_selected = re_row[47:0];
-    first_selected = first_row[47:0];
-    second_selected = second_row[47:0];
-    for (int j = 1; j < 5; j++) begin
-      if (position == 3'(j)) begin
-        received_selected = re_row[48 * j +: 48];
-        first_selected = first_row[48 * j +: 48];
-        second_selected = second_row[48 * j +: 48];
-      end
-    end
-  end
-
-  logic valid_0;
-  logic last_0;
-  logic [47:0] received_0;
-  logic [47:0] first_0;
-  logic [47:0] second_0;
+  logic [23:0] held_received;
+  logic [23:0] held_estimate;
+  logic first_clk;
+  logic held_clk;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
-      valid_0 <= 1'b0;
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
     end else begin
-      valid_0 <= emit;
+      first_valid <= first_granted;
+      second_valid <= second_granted;
     end
-    last_0 <= emit_last;
-    received_0 <= received_selected;
-    first_0 <= first_selected;
-    second_0 <= second_selected;
+    second_last <= symbol_done;
+    fetch_position <= position;
   end
 
-  // STAGE 1: INTERPOLATION
-  // Three times the estimate, then a quarter of it (3/4 h) keeps 13 bits.
+  assign estimate_selected = ce_read_data[48 * fetch_position +: 48];
+  assign received_selected = re_read_data[48 * fetch_position +: 48];
+
+  psrx_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(first_valid),
+    .scan_en(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_estimate <= estimate_selected;
+  end
+
+  psrx_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(second_valid),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_received <= received_selected[47:24];
+    held_estimate <= estimate_selected[47:24];
+  end
+
+  assign second_estimate = estimate_selected[23:0];
+  assign received = received_selected[23:0];
+
+  // STAGE 1: ONE ANTENNA A CYCLE
   logic valid_1;
+  logic lane_1;                         // antenna
   logic last_1;
-  logic [47:0] received_1;
-  logic signed [14:0] interpolated [4];
+  logic [23:0] received_1;
+  logic [23:0] first_1;
+  logic [23:0] second_1;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
       valid_1 <= 1'b0;
     end else begin
-      valid_1 <= valid_0;
+      valid_1 <= second_valid || (valid_1 && !lane_1);
     end
-    last_1 <= last_0;
-    received_1 <= received_0;
-    for (int c = 0; c < 4; c++) begin
-      interpolated[c] <= 15'($signed(first_0[12 * c +: 12])) * 15'(symbol_weight_first)
-                         + 15'($signed(second_0[12 * c +: 12])) * 15'(symbol_weight_second);
+    lane_1 <= !second_valid;
+    if (second_valid) begin
+      last_1 <= second_last;
     end
+    received_1 <= second_valid ? received[23:0] : held_received;
+    first_1 <= second_valid ? first_estimate[23:0] : first_estimate[47:24];
+    second_1 <= second_valid ? second_estimate[23:0] : held_estimate;
   end
 
-  logic signed [12:0] channel [4];      // 3/4 h: antenna 0 I, Q, antenna 1 I, Q
+  // STAGE 2: INTERPOLATION
+  // 3/4 of the channel, saturated to 12 bits.
+  logic valid_2;
+  logic lane_2;
+  logic last_2;
+  logic [23:0] received_2;
+  logic signed [11:0] channel_2 [2];    // I, Q
 
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      channel[c] = interpolated[c][14:2];
+  function automatic logic signed [11:0] interpolate(input logic [11:0] first, input logic [11:0] second,
+                                                       input logic [1:0] shift, input logic negative);
+    logic signed [12:0] difference;
+    logic signed [16:0] weighted;
+    logic signed [16:0] total;
+    logic signed [14:0] quarter;
+    difference = $signed({second[11], second}) - $signed({first[11], first});
+    weighted = 17'(difference) <<< shift;
+    total = 17'($signed(first)) + (17'($signed(first)) <<< 1) + (negative ? -weighted : weighted);
+    quarter = 15'(total >>> 2);
+    if (quarter > 15'sd2047) begin
+      return 12'sd2047;
+    end else if (quarter < -15'sd2048) begin
+      return -12'sd2048;
     end
-  end
-
-  // STAGE 2 AND 3: MATCHED FILTER AND POWER
-  logic signed [25:0] matched [4];
-  logic [1:0] valid_23;
-  logic [1:0] last_23;
-  logic [24:0] square [4];
-  logic [26:0] power_3;
-
-  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_matched
-    psrx_complex_multiply #(
-      .A_WIDTH(12),
-      .B_WIDTH(13),
-      .SHIFT(0),
-      .OUT_WIDTH(26)
-    ) u_multiply (
-      .clk(clk),
-      .a_real(received_1[24 * antenna +: 12]),
-      .a_imag(received_1[24 * antenna + 12 +: 12]),
-      .b_real(channel[2 * antenna]),
-      .b_imag(channel[2 * antenna + 1]),
-      .out_real(matched[2 * antenna]),
-      .out_imag(matched[2 * antenna + 1])
-    );
-  end
+    return quarter[11:0];
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
-      valid_23 <= '0;
+      valid_2 <= 1'b0;
     end else begin
-      valid_23 <= {valid_23[0], valid_1};
+      valid_2 <= valid_1;
     end
-    last_23 <= {last_23[0], last_1};
-    for (int c = 0; c < 4; c++) begin
-      square[c] <= 25'($unsigned(26'(channel[c]) * 26'(channel[c])));
+    lane_2 <= lane_1;
+    last_2 <= last_1;
+    received_2 <= received_1;
+    for (int c = 0; c < 2; c++) begin
+      channel_2[c] <= interpolate(first_1[12 * c +: 12], second_1[12 * c +: 12], held_shift, held_negative);
     end
-    power_3 <= 27'(square[0]) + 27'(square[1]) + 27'(square[2]) + 27'(square[3]);
   end
 
-  // STAGE 4: NUMERATOR AND DENOMINATOR
-  // The noise of a symbol takes effect when its first sample gets here.
+  // STAGE 3: PRE-ADDITIONS
+  // y conj(h) with three products: k1 = hr (yr + yi), k2 = yi (hi - hr),
+  // k3 = yr (hr + hi); I = k1 + k2 and Q = k1 - k3.
+  logic valid_3;
+  logic lane_3;
+  logic last_3;
+  logic signed [11:0] received_real_3;
+  logic signed [11:0] received_imag_3;
+  logic signed [11:0] channel_real_3;
+  logic signed [11:0] channel_imag_3;
+  logic signed [12:0] received_sum_3;
+  logic signed [12:0] channel_difference_3;
+  logic signed [12:0] channel_sum_3;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush_subframe) begin
+      valid_3 <= 1'b0;
+    end else begin
+      valid_3 <= valid_2;
+    end
+    lane_3 <= lane_2;
+    last_3 <= last_2;
+    received_real_3 <= received_2[11:0];
+    received_imag_3 <= received_2[23:12];
+    channel_real_3 <= channel_2[0];
+    channel_imag_3 <= channel_2[1];
+    received_sum_3 <= 13'($signed(received_2[11:0])) + 13'($signed(received_2[23:12]));
+    channel_difference_3 <= 13'(channel_2[1]) - 13'(channel_2[0]);
+    channel_sum_3 <= 13'(channel_2[0]) + 13'(channel_2[1]);
+  end
+
+  // STAGE 4: PRODUCTS
   logic valid_4;
+  logic lane_4;
   logic last_4;
-  logic first_in_4;
-  logic signed [26:0] numerator_4 [2];
-  logic [27:0] denominator_4;
-  logic [26:0] power_4;
-  logic [26:0] noise;
+  logic signed [24:0] k1_4;
+  logic signed [24:0] k2_4;
+  logic signed [24:0] k3_4;
+  logic [22:0] square_real_4;
+  logic [22:0] square_imag_4;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
       valid_4 <= 1'b0;
-      first_in_4 <= 1'b1;
     end else begin
-      valid_4 <= valid_23[1];
-      if (valid_23[1]) begin
-        first_in_4 <= last_23[1];
-      end
+      valid_4 <= valid_3;
     end
-    last_4 <= last_23[1];
-    numerator_4[0] <= 27'(matched[0]) + 27'(matched[2]);
-    numerator_4[1] <= 27'(matched[1]) + 27'(matched[3]);
-    denominator_4 <= {1'b0, power_3} + {1'b0, (valid_23[1] && first_in_4) ? noise_pending[27:1] : noise};
-    power_4 <= power_3;
-    if (valid_23[1] && first_in_4) begin
-      noise <= noise_pending[27:1];
-    end
+    lane_4 <= lane_3;
+    last_4 <= last_3;
+    k1_4 <= channel_real_3 * received_sum_3;
+    k2_4 <= received_imag_3 * channel_difference_3;
+    k3_4 <= received_real_3 * channel_sum_3;
+    square_real_4 <= 23'($unsigned(24'(channel_real_3) * 24'(channel_real_3)));
+    square_imag_4 <= 23'($unsigned(24'(channel_imag_3) * 24'(channel_imag_3)));
   end
 
-  // STAGE 5: LEADING ONE
-  logic valid_5;
+  // STAGE 5: SUM OVER THE ANTENNAS
+  logic complete_5;
   logic last_5;
   logic signed [26:0] numerator_5 [2];
-  logic [27:0] denominator_5;
-  logic [26:0] power_5;
-  logic [4:0] shift_5;
+  logic [24:0] power_5;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush_subframe) begin
+      complete_5 <= 1'b0;
+    end else begin
+      complete_5 <= valid_4 && lane_4;
+    end
+    last_5 <= last_4;
+    numerator_5[0] <= (lane_4 ? numerator_5[0] : 27'sd0) + 27'(k1_4) + 27'(k2_4);
+    numerator_5[1] <= (lane_4 ? numerator_5[1] : 27'sd0) + 27'(k1_4) - 27'(k3_4);
+    power_5 <= (lane_4 ? power_5 : 25'd0) + 25'(square_real_4) + 25'(square_imag_4);
+  end
+
+  assign pipe_empty = !(first_valid || second_valid || valid_1 || valid_2 || valid_3 || valid_4 || complete_5);
+
+  // STAGE 6: DENOMINATOR AND LEADING ONE
+  logic [27:0] denominator;
   logic [4:0] leading;
+
+  assign denominator = {3'd0, power_5} + {1'b0, noise};
 
   always_comb begin
     leading = '0;
     for (int i = 0; i < 28; i++) begin
-      if (denominator_4[i]) begin
+      if (denominator[i]) begin
         leading = 5'(i);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || flush_subframe) begin
-      valid_5 <= 1'b0;
-    end else begin
-      valid_5 <= valid_4;
-    end
-    last_5 <= last_4;
-    numerator_5 <= numerator_4;
-    denominator_5 <= denominator_4;
-    power_5 <= power_4;
-    shift_5 <= (leading > 5'd9) ? leading - 5'd9 : 5'd0;
-  end
-
-  // STAGE 6: NORMALIZATION
-  // The denominator keeps a 10-bit mantissa from 512 to 1023; the numerator
-  // moves by the same shift and saturates, which bounds the output near 8.
-  logic valid_6;
+  logic fresh_6;
   logic last_6;
-  logic signed [14:0] numerator_6 [2];
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0] denominator_6;            // bit 9 is always set
-  logic [9:0] power_6;
-  logic [27:0] denominator_shifted;     // below 1024 unless the denominator is small
-  logic [26:0] power_shifted;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [26:0] numerator_shifted [2];
+  logic signed [26:0] numerator_6 [2];
+  logic [27:0] denominator_6;
+  logic [24:0] power_6;
+  logic [4:0] shift_6;
+  logic stage_6_clk;
 
-  always_comb begin
-    denominator_shifted = denominator_5 >> shift_5;
-    power_shifted = power_5 >> shift_5;
-    for (int i = 0; i < 2; i++) begin
-      numerator_shifted[i] = numerator_5[i] >>> shift_5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || flush_subframe) begin
-      valid_6 <= 1'b0;
-    end else begin
-      valid_6 <= valid_5;
-    end
-    last_6 <= last_5;
-    denominator_6 <= denominator_shifted[9] ? denominator_shifted[9:0] : 10'd512;
-    power_6 <= denominator_shifted[9] ? power_shifted[9:0] : '0;
-    for (int i = 0; i < 2; i++) begin
-      if (numerator_shifted[i] > 27'sd16383) begin
-        numerator_6[i] <= 15'sd16383;
-      end else if (numerator_shifted[i] < -27'sd16384) begin
-        numerator_6[i] <= -15'sd16384;
-      end else begin
-        numerator_6[i] <= numerator_shifted[i][14:0];
-      end
-    end
-  end
-
-  // STAGE 7 AND 8: RECIPROCAL
-  logic [10:0] table_value;
-  logic [5:0] table_slope;
-
-  psrx_equalizer_recip_rom u_recip_rom (
-    .index(denominator_6[8:4]),
-    .value(table_value),
-    .slope(table_slope)
+  psrx_clock_gate u_stage_6_gate (
+    .clk(clk),
+    .enable(complete_5),
+    .scan_en(scan_en),
+    .gated_clk(stage_6_clk)
   );
 
+  always_ff @(posedge stage_6_clk) begin
+    last_6 <= last_5;
+    numerator_6 <= numerator_5;
+    denominator_6 <= denominator;
+    power_6 <= power_5;
+    shift_6 <= (leading > 5'd9) ? leading - 5'd9 : 5'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush_subframe) begin
+      fresh_6 <= 1'b0;
+    end else begin
+      fresh_6 <= complete_5;
+    end
+  end
+
+  // STAGE 7: NORMALIZATION
+  // The denominator keeps a 10-bit mantissa from 512 to 1023; the numerator
+  // moves by the same shift and saturates, which bounds the output near 8.
+  // I passes in the first cycle and Q in the second through one shifter.
   logic valid_7;
+  logic quadrature_7;
   logic last_7;
-  logic [10:0] value_7;
-  logic [5:0] slope_7;
-  logic [3:0] fraction_7;
-  logic signed [14:0] numerator_7 [2];
+  logic signed [14:0] numerator_7;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0] denominator_7;            // bit 9 is always set
   logic [9:0] power_7;
+  logic [27:0] denominator_shifted;     // below 1024 unless the denominator is small
+  logic [24:0] power_shifted;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [26:0] numerator_shifted;
+
+  assign denominator_shifted = denominator_6 >> shift_6;
+  assign power_shifted = power_6 >> shift_6;
+  assign numerator_shifted = (fresh_6 ? numerator_6[0] : numerator_6[1]) >>> shift_6;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
       valid_7 <= 1'b0;
     end else begin
-      valid_7 <= valid_6;
+      valid_7 <= fresh_6 || (valid_7 && !quadrature_7);
     end
+    quadrature_7 <= !fresh_6;
     last_7 <= last_6;
-    value_7 <= table_value;
-    slope_7 <= table_slope;
-    fraction_7 <= denominator_6[3:0];
-    numerator_7 <= numerator_6;
-    power_7 <= power_6;
+    if (fresh_6) begin
+      denominator_7 <= denominator_shifted[9] ? denominator_shifted[9:0] : 10'd512;
+      power_7 <= denominator_shifted[9] ? power_shifted[9:0] : '0;
+    end
+    if (numerator_shifted > 27'sd16383) begin
+      numerator_7 <= 15'sd16383;
+    end else if (numerator_shifted < -27'sd16384) begin
+      numerator_7 <= -15'sd16384;
+    end else begin
+      numerator_7 <= numerator_shifted[14:0];
+    end
   end
 
-  logic valid_8;
-  logic last_8;
-  logic [10:0] reciprocal_8;            // 2^19 / mantissa
-  logic signed [14:0] numerator_8 [2];
-  logic [9:0] power_8;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0] slope_product;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // STAGE 8 AND 9: RECIPROCAL
+  logic [10:0] table_value;
+  logic [5:0] table_slope;
 
-  assign slope_product = {4'd0, slope_7} * {6'd0, fraction_7} + 10'd8;
+  psrx_equalizer_recip_rom u_recip_rom (
+    .index(denominator_7[8:4]),
+    .value(table_value),
+    .slope(table_slope)
+  );
+
+  logic valid_8;
+  logic quadrature_8;
+  logic last_8;
+  logic [10:0] value_8;
+  logic [5:0] slope_8;
+  logic [3:0] fraction_8;
+  logic signed [14:0] numerator_8;
+  logic [9:0] power_8;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
@@ -475,22 +498,29 @@ module psrx_equalizer (
     end else begin
       valid_8 <= valid_7;
     end
+    quadrature_8 <= quadrature_7;
     last_8 <= last_7;
-    reciprocal_8 <= value_7 - {5'd0, slope_product[9:4]};
+    value_8 <= table_value;
+    slope_8 <= table_slope;
+    fraction_8 <= denominator_7[3:0];
     numerator_8 <= numerator_7;
     power_8 <= power_7;
   end
 
-  // STAGE 9 AND 10: SCALING
-  // x = 3072 num / den = 3 num_s R >> 9 for a unit constellation of 4096, and
-  // the gain is power_s R >> 3 for 65536.
   logic valid_9;
+  logic quadrature_9;
   logic last_9;
-  logic signed [26:0] sample_9 [2];
-  logic [20:0] gain_9;
-  logic [11:0] reciprocal_3;
+  logic [10:0] reciprocal_9;            // 2^19 / mantissa
+  logic [11:0] reciprocal_3_9;
+  logic signed [14:0] numerator_9;
+  logic [9:0] power_9;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0] slope_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [10:0] reciprocal;
 
-  assign reciprocal_3 = {1'b0, reciprocal_8} + {reciprocal_8, 1'b0};
+  assign slope_product = {4'd0, slope_8} * {6'd0, fraction_8} + 10'd8;
+  assign reciprocal = value_8 - {5'd0, slope_product[9:4]};
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
@@ -498,26 +528,22 @@ module psrx_equalizer (
     end else begin
       valid_9 <= valid_8;
     end
+    quadrature_9 <= quadrature_8;
     last_9 <= last_8;
-    for (int i = 0; i < 2; i++) begin
-      sample_9[i] <= 27'(numerator_8[i]) * $signed({15'd0, reciprocal_3});
-    end
-    gain_9 <= {11'd0, power_8} * {10'd0, reciprocal_8};
+    reciprocal_9 <= reciprocal;
+    reciprocal_3_9 <= {1'b0, reciprocal} + {reciprocal, 1'b0};
+    numerator_9 <= numerator_8;
+    power_9 <= power_8;
   end
 
+  // STAGE 10 AND 11: SCALING
+  // x = 3072 num / den = 3 num_s R >> 9 for a unit constellation of 4096, and
+  // the gain is power_s R >> 3 for 65536.
   logic valid_10;
+  logic quadrature_10;
   logic last_10;
-  logic [15:0] sample_10 [2];
-  logic [15:0] gain_10;
-  logic signed [26:0] sample_rounded [2];
-  logic [20:0] gain_rounded;
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      sample_rounded[i] = (sample_9[i] + 27'sd256) >>> 9;
-    end
-    gain_rounded = (gain_9 + 21'd4) >> 3;
-  end
+  logic signed [26:0] sample_10;
+  logic [20:0] gain_10;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
@@ -525,18 +551,53 @@ module psrx_equalizer (
     end else begin
       valid_10 <= valid_9;
     end
+    quadrature_10 <= quadrature_9;
     last_10 <= last_9;
-    for (int i = 0; i < 2; i++) begin
-      if (sample_rounded[i] > 27'sd32767) begin
-        sample_10[i] <= 16'h7fff;
-      end else if (sample_rounded[i] < -27'sd32768) begin
-        sample_10[i] <= 16'h8000;
-      end else begin
-        sample_10[i] <= sample_rounded[i][15:0];
-      end
-    end
-    gain_10 <= (gain_rounded[20:16] != 5'd0) ? 16'hffff : gain_rounded[15:0];
+    sample_10 <= 27'(numerator_9) * $signed({15'd0, reciprocal_3_9});
+    gain_10 <= {11'd0, power_9} * {10'd0, reciprocal_9};
   end
+
+  logic valid_11;
+  logic quadrature_11;
+  logic last_11;
+  logic [15:0] sample_11;
+  logic [15:0] gain_11;
+  logic signed [26:0] sample_rounded;
+  logic [20:0] gain_rounded;
+
+  assign sample_rounded = (sample_10 + 27'sd256) >>> 9;
+  assign gain_rounded = (gain_10 + 21'd4) >> 3;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush_subframe) begin
+      valid_11 <= 1'b0;
+    end else begin
+      valid_11 <= valid_10;
+    end
+    quadrature_11 <= quadrature_10;
+    last_11 <= last_10;
+    if (sample_rounded > 27'sd32767) begin
+      sample_11 <= 16'h7fff;
+    end else if (sample_rounded < -27'sd32768) begin
+      sample_11 <= 16'h8000;
+    end else begin
+      sample_11 <= sample_rounded[15:0];
+    end
+    if (!quadrature_10) begin
+      gain_11 <= (gain_rounded[20:16] != 5'd0) ? 16'hffff : gain_rounded[15:0];
+    end
+  end
+
+  logic [15:0] sample_real;
+  logic sample_write;
+
+  always_ff @(posedge clk) begin
+    if (valid_11 && !quadrature_11) begin
+      sample_real <= sample_11;
+    end
+  end
+
+  assign sample_write = valid_11 && quadrature_11;
 
   // SYMBOL GAIN
   logic [25:0] gain_sum;
@@ -547,24 +608,23 @@ module psrx_equalizer (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [25:0] gain_quotient;           // a mean of 16-bit gains
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [25:0] gain_total;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe || start) begin
       gain_sum <= '0;
       gain_start <= 1'b0;
     end else begin
-      gain_start <= valid_10 && last_10;
-      if (valid_10) begin
-        gain_sum <= last_10 ? '0 : gain_sum + {10'd0, gain_10};
+      gain_start <= sample_write && last_11;
+      if (sample_write) begin
+        gain_sum <= last_11 ? '0 : gain_sum + {10'd0, gain_11};
       end
     end
   end
 
-  logic [25:0] gain_total;
-
   always_ff @(posedge clk) begin
-    if (valid_10 && last_10) begin
-      gain_total <= gain_sum + {10'd0, gain_10};
+    if (sample_write && last_11) begin
+      gain_total <= gain_sum + {10'd0, gain_11};
     end
   end
 
@@ -588,17 +648,29 @@ module psrx_equalizer (
   logic [3:0] fifo_count;
   logic head_last;
 
+  for (genvar e = 0; e < DEPTH; e++) begin : g_fifo
+    logic entry_clk;
+    logic [32:0] value;
+
+    psrx_clock_gate u_gate (
+      .clk(clk),
+      .enable(sample_write && write_pointer == 3'(e)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {last_11, sample_11, sample_real};
+    end
+
+    assign fifo[e] = value;
+  end
+
   assign head_last = fifo[read_pointer][32];
   assign eq_valid = (fifo_count != 4'd0) && !(head_last && !gain_ready);
   assign eq_data = fifo[read_pointer][31:0];
   assign eq_last = head_last;
   assign fifo_read = eq_valid && eq_ready;
-
-  always_ff @(posedge clk) begin
-    if (valid_10) begin
-      fifo[write_pointer] <= {last_10, sample_10[1], sample_10[0]};
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe || start) begin
@@ -610,7 +682,7 @@ module psrx_equalizer (
       eq_first <= 1'b1;
       eq_symbol <= '0;
     end else begin
-      if (valid_10) begin
+      if (sample_write) begin
         write_pointer <= write_pointer + 3'd1;
       end
       if (fifo_read) begin
@@ -620,7 +692,7 @@ module psrx_equalizer (
           eq_symbol <= eq_symbol + 4'd1;
         end
       end
-      fifo_count <= fifo_count + {3'd0, valid_10} - {3'd0, fifo_read};
+      fifo_count <= fifo_count + {3'd0, sample_write} - {3'd0, fifo_read};
       if (gain_start) begin
         gain_dividing <= 1'b1;
       end else if (gain_done) begin

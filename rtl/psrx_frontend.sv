@@ -53,9 +53,11 @@ module psrx_frontend (
   logic [9:0] points;
   logic dmrs_start;
   logic [1:0] dmrs_index;
-  logic dmrs_valid;
-  logic [47:0] dmrs_data;
-  logic dmrs_last;
+  logic [6:0] dmrs_rows;
+  logic dmrs_complete;
+  logic dmrs_write;
+  logic [7:0] dmrs_address;
+  logic [239:0] row_data;
   logic [3:0] slot_full;
   logic slot_release;
   logic [1:0] slot_release_index;
@@ -66,9 +68,12 @@ module psrx_frontend (
   logic [239:0] re_read_data;
   logic equalizer_busy;
   logic [3:0] symbols_read;
-  logic estimate_write;
-  logic [7:0] estimate_address;
-  logic [239:0] estimate_data;
+  logic estimator_busy;
+  logic estimator_request;
+  logic estimator_write;
+  logic [7:0] estimator_address;
+  logic [239:0] estimator_data;
+  logic estimator_grant;
   logic [3:0] estimate_ready;
   logic [26:0] noise_0;
   logic [26:0] noise_1;
@@ -77,13 +82,10 @@ module psrx_frontend (
   logic ce_read_grant;
   logic [239:0] ce_read_data;
 
-  // The unit has no clock gate; scan_en is taken for the unit contract only.
-  logic unused_scan_en;
-  assign unused_scan_en = scan_en;
-
   psrx_ingress u_ingress (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .re_valid(re_valid),
     .re_data(re_data),
     .re_symbol(re_symbol),
@@ -106,9 +108,12 @@ module psrx_frontend (
     .points(points),
     .dmrs_start(dmrs_start),
     .dmrs_index(dmrs_index),
-    .dmrs_valid(dmrs_valid),
-    .dmrs_data(dmrs_data),
-    .dmrs_last(dmrs_last),
+    .dmrs_rows(dmrs_rows),
+    .dmrs_complete(dmrs_complete),
+    .dmrs_write(dmrs_write),
+    .dmrs_address(dmrs_address),
+    .row_data(row_data),
+    .estimator_busy(estimator_busy),
     .slot_full(slot_full),
     .slot_release(slot_release),
     .slot_release_index(slot_release_index),
@@ -124,6 +129,7 @@ module psrx_frontend (
   psrx_chest u_chest (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .start(subframe_start),
     .flush_subframe(subframe_flush),
     .zc_length(rx_desc.zc_length),
@@ -133,12 +139,15 @@ module psrx_frontend (
     .points(points),
     .dmrs_start(dmrs_start),
     .dmrs_index(dmrs_index),
-    .dmrs_valid(dmrs_valid),
-    .dmrs_data(dmrs_data),
-    .dmrs_last(dmrs_last),
-    .ce_write(estimate_write),
-    .ce_address(estimate_address),
-    .ce_data(estimate_data),
+    .dmrs_rows(dmrs_rows),
+    .dmrs_complete(dmrs_complete),
+    .ce_request(estimator_request),
+    .ce_write(estimator_write),
+    .ce_address(estimator_address),
+    .ce_data(estimator_data),
+    .ce_grant(estimator_grant),
+    .ce_read_data(ce_read_data),
+    .busy(estimator_busy),
     .estimate_ready(estimate_ready),
     .noise_0(noise_0),
     .noise_1(noise_1)
@@ -147,9 +156,14 @@ module psrx_frontend (
   psrx_ce_memory u_ce_memory (
     .clk(clk),
     .rst(rst),
-    .estimate_write(estimate_write),
-    .estimate_address(estimate_address),
-    .estimate_data(estimate_data),
+    .dmrs_write(dmrs_write),
+    .dmrs_address(dmrs_address),
+    .dmrs_data(row_data),
+    .estimator_request(estimator_request),
+    .estimator_write(estimator_write),
+    .estimator_address(estimator_address),
+    .estimator_data(estimator_data),
+    .estimator_grant(estimator_grant),
     .read_request(ce_read_request),
     .read_address(ce_read_address),
     .read_grant(ce_read_grant),
@@ -165,6 +179,7 @@ module psrx_frontend (
   psrx_equalizer u_equalizer (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .start(subframe_start),
     .flush_subframe(subframe_flush),
     .points(points),
@@ -195,6 +210,6 @@ module psrx_frontend (
     .eq_gain(eq_gain)
   );
 
-  assign rx_busy = receiving || equalizer_busy;
+  assign rx_busy = receiving || equalizer_busy || estimator_busy;
 
 endmodule

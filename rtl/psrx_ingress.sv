@@ -1,7 +1,8 @@
-// Core side of the RE ingress: subframe framing, descriptor take, allocation filter and RE buffer.
+// Core side of the RE ingress: subframe framing, descriptor take, allocation filter and row writes.
 module psrx_ingress (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // FRONT-END RE STREAM
   input  logic re_valid,
@@ -31,12 +32,15 @@ module psrx_ingress (
   output logic subframe_flush,         // accepted subframe dropped
   output logic [9:0] points,
 
-  // TO THE ESTIMATOR
+  // DMRS ROWS INTO THE CE MEMORY
   output logic dmrs_start,
   output logic [1:0] dmrs_index,
-  output logic dmrs_valid,
-  output logic [47:0] dmrs_data,
-  output logic dmrs_last,
+  output logic [6:0] dmrs_rows,        // rows written in the current DMRS symbol
+  output logic dmrs_complete,
+  output logic dmrs_write,
+  output logic [7:0] dmrs_address,
+  output logic [239:0] row_data,       // shared by DMRS and RE buffer writes
+  input  logic estimator_busy,
 
   // RE BUFFER READ SIDE
   output logic [3:0] slot_full,
@@ -119,6 +123,7 @@ module psrx_ingress (
   logic take;
   logic [1:0] next_slot;
   logic dmrs_overrun;
+  logic staging_overrun;
 
   assign head = psrx_pkg::unpack_descriptor(desc_data);
   assign strobe_subframe = in_valid && in_symbol && in_subframe;
@@ -127,9 +132,13 @@ module psrx_ingress (
   assign next_symbol = symbol + 4'd1;
   assign take = cfg_enable && desc_valid;
   assign next_slot = data_order(next_symbol)[1:0];
-  assign dmrs_overrun = staging_own
+  assign dmrs_overrun = staging_own || estimator_busy
                         || (next_symbol == 4'd8 && equalizer_count < 4'd4)
                         || (next_symbol == 4'd11 && equalizer_count < 4'd6);
+
+  // The CE memory holds this subframe's DMRS rows and estimates while the
+  // estimator works on them, so staging may not take it then.
+  assign staging_overrun = staging_own && (estimator_busy || (in_valid && is_dmrs(symbol)));
 
   logic abort_event;
   logic [2:0] abort_cause;
@@ -172,6 +181,9 @@ module psrx_ingress (
       end else begin
         skip_event = 1'b1;
       end
+    end else if (receiving && staging_overrun && !strobe_symbol) begin
+      abort_event = 1'b1;
+      abort_cause = CAUSE_OVERRUN;
     end else if (strobe_symbol && receiving) begin
       if (re_count != 10'd600) begin
         abort_event = 1'b1;
@@ -188,9 +200,6 @@ module psrx_ingress (
     end else if (plain_re && receiving) begin
       if (re_count == 10'd600) begin
         abort_event = 1'b1;
-      end else if (is_dmrs(symbol) && staging_own) begin
-        abort_event = 1'b1;
-        abort_cause = CAUSE_OVERRUN;
       end else begin
         pass = 1'b1;
       end
@@ -278,7 +287,10 @@ module psrx_ingress (
     end
   end
 
-  // STAGE 2: ALLOCATION TEST
+  // STAGE 2: ALLOCATION TEST AND ROW WRITE
+  // A flush one cycle after the abort finds the first RE of the next
+  // subframe here, so it cancels nothing; the writes of a dropped subframe
+  // land in slots that the flush has freed.
   logic pass_2;
   logic [9:0] index_2;
   logic [3:0] symbol_2;
@@ -295,89 +307,95 @@ module psrx_ingress (
     data_2 <= in_data;
   end
 
-  logic keep_3;
-  logic last_3;
-  logic dmrs_3;
-  logic data_3;
-  logic [1:0] slot_3;
-  logic [47:0] data_3_re;
-
-  // A flush cancels the actions of stage 3 but not the RE behind it, which can
-  // be the first of the next subframe.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      keep_3 <= 1'b0;
-    end else begin
-      keep_3 <= pass_2 && index_2 >= allocation_low && index_2 < allocation_high;
-    end
-    last_3 <= index_2 == allocation_last;
-    dmrs_3 <= is_dmrs(symbol_2);
-    data_3 <= is_data(symbol_2);
-    slot_3 <= data_order(symbol_2)[1:0];
-    data_3_re <= data_2;
-  end
-
-  // DMRS TO THE ESTIMATOR
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      dmrs_start <= 1'b0;
-    end else begin
-      dmrs_start <= symbol_begins && is_dmrs(pass_symbol);
-    end
-    if (symbol_begins) begin
-      dmrs_index <= dmrs_number(pass_symbol);
-    end
-    if (rst || subframe_flush) begin
-      dmrs_valid <= 1'b0;
-    end else begin
-      dmrs_valid <= keep_3 && dmrs_3;
-    end
-    dmrs_data <= data_3_re;
-    dmrs_last <= last_3;
-  end
-
-  // RE BUFFER ROWS
-  // Five REs a row, 120 rows a slot, slots 0 and 1 in macro 0 and 2 and 3 in
-  // macro 1. The fifth RE and the four held ones go to the macro directly.
-  logic [47:0] row [4];
+  logic keep_2;
+  logic first_2;
+  logic last_2;
+  logic dmrs_2;
+  logic data_2_kind;
+  logic [1:0] slot_2;
   logic [2:0] row_position;
   logic [6:0] row_index;
-  logic write_valid;
-  logic [239:0] write_data;
-  logic data_begins;
+  logic [2:0] position_2;
+  logic [6:0] row_2;
+  logic row_write;
+
+  assign keep_2 = pass_2 && index_2 >= allocation_low && index_2 < allocation_high;
+  assign first_2 = index_2 == allocation_low;
+  assign last_2 = index_2 == allocation_last;
+  assign dmrs_2 = is_dmrs(symbol_2);
+  assign data_2_kind = is_data(symbol_2);
+  assign slot_2 = data_order(symbol_2)[1:0];
+  assign position_2 = first_2 ? 3'd0 : row_position;
+  assign row_2 = first_2 ? 7'd0 : row_index;
+  assign row_write = keep_2 && (position_2 == 3'd4 || last_2);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      data_begins <= 1'b0;
-    end else begin
-      data_begins <= symbol_begins && is_data(pass_symbol);
+    if (keep_2) begin
+      if (position_2 == 3'd4) begin
+        row_position <= '0;
+        row_index <= row_2 + 7'd1;
+      end else begin
+        row_position <= position_2 + 3'd1;
+        row_index <= row_2;
+      end
     end
   end
 
-  assign write_valid = keep_3 && data_3 && (row_position == 3'd4 || last_3) && !subframe_flush;
+  // ROW REGISTERS
+  // Four held REs, each group on its own clock gate; the fifth goes to the
+  // macro straight from stage 2.
+  logic [47:0] row [4];
+
+  for (genvar j = 0; j < 4; j++) begin : g_row
+    logic row_clk;
+    logic [47:0] value;
+
+    psrx_clock_gate u_gate (
+      .clk(clk),
+      .enable(keep_2 && position_2 == 3'(j)),
+      .scan_en(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      value <= data_2;
+    end
+
+    assign row[j] = value;
+  end
 
   always_comb begin
     for (int j = 0; j < 5; j++) begin
-      write_data[48 * j +: 48] = (j == 4 || 3'(j) == row_position) ? data_3_re : row[j];
+      row_data[48 * j +: 48] = (j == 4 || 3'(j) == position_2) ? data_2 : row[j];
     end
   end
 
+  // DMRS ROWS
+  logic dmrs_slot;
+
+  assign dmrs_slot = dmrs_index[0];
+  assign dmrs_write = row_write && dmrs_2;
+  assign dmrs_address = dmrs_slot ? 8'd120 + {1'b0, row_2} : {1'b0, row_2};
+
   always_ff @(posedge clk) begin
-    if (data_begins) begin
-      row_position <= '0;
-      row_index <= '0;
-    end else if (keep_3 && data_3 && !subframe_flush) begin
-      if (row_position == 3'd4) begin
-        row_position <= '0;
-        row_index <= row_index + 7'd1;
-      end else begin
-        row_position <= row_position + 3'd1;
-      end
-      for (int j = 0; j < 4; j++) begin
-        if (3'(j) == row_position) begin
-          row[j] <= data_3_re;
+    if (rst || subframe_flush) begin
+      dmrs_start <= 1'b0;
+      dmrs_complete <= 1'b0;
+      dmrs_rows <= '0;
+    end else begin
+      dmrs_start <= symbol_begins && is_dmrs(pass_symbol);
+      if (dmrs_start) begin
+        dmrs_complete <= 1'b0;
+        dmrs_rows <= '0;
+      end else if (dmrs_write) begin
+        dmrs_rows <= row_2 + 7'd1;
+        if (last_2) begin
+          dmrs_complete <= 1'b1;
         end
       end
+    end
+    if (symbol_begins) begin
+      dmrs_index <= dmrs_number(pass_symbol);
     end
   end
 
@@ -389,9 +407,9 @@ module psrx_ingress (
     if (rst || subframe_flush) begin
       fill_slot <= 1'b0;
     end else begin
-      fill_slot <= keep_3 && data_3 && last_3;
+      fill_slot <= keep_2 && data_2_kind && last_2;
     end
-    fill_slot_index <= slot_3;
+    fill_slot_index <= slot_2;
   end
 
   always_ff @(posedge clk) begin
@@ -409,6 +427,8 @@ module psrx_ingress (
   end
 
   // RE BUFFER MACROS
+  // Slots 0 and 1 in macro 0, 2 and 3 in macro 1, 120 rows each.
+  logic buffer_write;
   logic [7:0] write_address;
   logic [7:0] read_address;
   logic read_macro;
@@ -416,15 +436,16 @@ module psrx_ingress (
   logic [255:0] macro_data [2];         // 240 bits used
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign write_address = slot_3[0] ? 8'd120 + {1'b0, row_index} : {1'b0, row_index};
+  assign buffer_write = row_write && data_2_kind;
+  assign write_address = slot_2[0] ? 8'd120 + {1'b0, row_2} : {1'b0, row_2};
   assign read_address = read_slot[0] ? 8'd120 + {1'b0, read_row} : {1'b0, read_row};
-  assign read_grant = read_request && !write_valid;
+  assign read_grant = read_request && !buffer_write;
 
   for (genvar m = 0; m < 2; m++) begin : g_buffer
     logic write_here;
     logic read_here;
 
-    assign write_here = write_valid && slot_3[1] == 1'(m);
+    assign write_here = buffer_write && slot_2[1] == 1'(m);
     assign read_here = read_grant && read_slot[1] == 1'(m);
 
     psrx_sram_256x256 u_buffer (
@@ -432,7 +453,7 @@ module psrx_ingress (
       .enable(write_here || read_here),
       .write(write_here),
       .address(write_here ? write_address : read_address),
-      .write_data({16'd0, write_data}),
+      .write_data({16'd0, row_data}),
       .read_data(macro_data[m])
     );
   end

@@ -1,158 +1,112 @@
-// Zadoff-Chu DMRS generator with cyclic shift and orthogonal cover, one value a step.
+// Zadoff-Chu DMRS reference with cyclic shift and orthogonal cover, one value for every advance.
 module psrx_zc_gen (
   input  logic clk,
-  input  logic rst,
-  input  logic start,                 // before the first step of a DMRS symbol
-  input  logic [9:0] root,            // q of this DMRS symbol
+  input  logic start,                 // first value of a DMRS symbol
+  input  logic [27:0] root_turns,     // q / N_ZC in 2^-28 turns
   input  logic [9:0] zc_length,
   input  logic [3:0] cyclic_shift,
   input  logic negate,                // orthogonal cover of -1
-  input  logic [21:0] reciprocal,     // floor(2^26 / zc_length)
-  input  logic step,
-  output logic out_valid,             // seven cycles after its step
-  output logic [15:0] out_real,
-  output logic [15:0] out_imag
+  input  logic advance,               // move to the next subcarrier
+  input  logic fetch_sin,             // look up the sine of the current subcarrier
+  input  logic load,                  // look up the cosine and present both
+  output logic signed [8:0] ref_cos,  // 128 for 1
+  output logic signed [8:0] ref_sin
 );
 
   // SEQUENCE STATE
-  // The Zadoff-Chu phase is q m (m + 1) / 2 modulo N_ZC. It advances by an
-  // increment that itself advances by q, both kept below N_ZC.
-  logic [9:0] phase_index;
-  logic [9:0] increment;
+  // The phase q m (m + 1) / (2 N_ZC) is kept in turns. It advances by an
+  // increment that itself advances by q / N_ZC, so the integer wraps modulo
+  // N_ZC become wraps of the fraction and need no compare. The rounding of
+  // q / N_ZC adds up to 600^2 / 2 ulp by the end of a symbol, below 2^-10 turn.
+  logic [27:0] turns;
+  logic [27:0] increment;
   logic [9:0] position;
   logic [3:0] shift_index;
-  logic [9:0] root_held;
   logic [3:0] shift_held;
   logic negate_held;
 
-  logic [10:0] phase_sum;
-  logic [10:0] phase_wrapped;
-  logic [10:0] increment_sum;
-  logic [10:0] increment_wrapped;
   logic [4:0] shift_sum;
-  logic last_position;
 
-  assign phase_sum = {1'b0, phase_index} + {1'b0, increment};
-  assign phase_wrapped = phase_sum - {1'b0, zc_length};
-  assign increment_sum = {1'b0, increment} + {1'b0, root_held};
-  assign increment_wrapped = increment_sum - {1'b0, zc_length};
   assign shift_sum = {1'b0, shift_index} + {1'b0, shift_held};
-  assign last_position = (position == zc_length - 10'd1);
 
   always_ff @(posedge clk) begin
     if (start) begin
-      phase_index <= '0;
-      increment <= root;
+      turns <= '0;
+      increment <= root_turns;
       position <= '0;
       shift_index <= '0;
-      root_held <= root;
       shift_held <= cyclic_shift;
       negate_held <= negate;
-    end else if (step) begin
-      if (last_position) begin
-        phase_index <= '0;
-        increment <= root_held;
+    end else if (advance) begin
+      if (position == zc_length - 10'd1) begin
+        turns <= '0;
+        increment <= root_turns;
         position <= '0;
       end else begin
-        phase_index <= phase_wrapped[10] ? phase_sum[9:0] : phase_wrapped[9:0];
-        increment <= increment_wrapped[10] ? increment_sum[9:0] : increment_wrapped[9:0];
+        turns <= turns + increment;
+        increment <= increment + root_turns;
         position <= position + 10'd1;
       end
       shift_index <= (shift_sum >= 5'd12) ? 4'(shift_sum - 5'd12) : shift_sum[3:0];
     end
   end
 
-  // STAGE 1: CAPTURE
-  logic valid_1;
-  logic [9:0] phase_index_1;
-  logic [3:0] shift_index_1;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_1 <= 1'b0;
-    end else begin
-      valid_1 <= step;
-    end
-    phase_index_1 <= phase_index;
-    shift_index_1 <= shift_index;
-  end
-
-  // STAGE 2 AND 3: PHASE IN TURNS
-  logic valid_2;
-  logic [20:0] product_low;
-  logic [14:0] product_high;             // only the bits below one turn
-  logic [3:0] shift_index_2;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_2 <= 1'b0;
-    end else begin
-      valid_2 <= valid_1;
-    end
-    product_low <= {11'd0, phase_index_1} * {10'd0, reciprocal[10:0]};
-    product_high <= {5'd0, phase_index_1} * {4'd0, reciprocal[21:11]};
-    shift_index_2 <= shift_index_1;
-  end
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [25:0] product;                 // modulo one turn, low bits only round
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic valid_3;
-  logic [15:0] zc_turns;
-  logic [3:0] shift_index_3;
-
-  assign product = {5'd0, product_low} + {product_high, 11'd0} + 26'd512;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_3 <= 1'b0;
-    end else begin
-      valid_3 <= valid_2;
-    end
-    zc_turns <= product[25:10];
-    shift_index_3 <= shift_index_2;
-  end
-
-  // STAGE 4: TOTAL PHASE
-  logic [15:0] shift_turns;
+  // TOTAL PHASE
+  // Cyclic shift n_cs n / 12 turn in 1024ths, less the sequence phase, plus
+  // half a turn for the cover; rounded to 512 steps a turn.
+  logic [9:0] shift_turns;
 
   always_comb begin
-    case (shift_index_3)
-      4'd0: shift_turns = 16'd0;
-      4'd1: shift_turns = 16'd5461;
-      4'd2: shift_turns = 16'd10923;
-      4'd3: shift_turns = 16'd16384;
-      4'd4: shift_turns = 16'd21845;
-      4'd5: shift_turns = 16'd27307;
-      4'd6: shift_turns = 16'd32768;
-      4'd7: shift_turns = 16'd38229;
-      4'd8: shift_turns = 16'd43691;
-      4'd9: shift_turns = 16'd49152;
-      4'd10: shift_turns = 16'd54613;
-      default: shift_turns = 16'd60075;
+    case (shift_index)
+      4'd0: shift_turns = 10'd0;
+      4'd1: shift_turns = 10'd85;
+      4'd2: shift_turns = 10'd171;
+      4'd3: shift_turns = 10'd256;
+      4'd4: shift_turns = 10'd341;
+      4'd5: shift_turns = 10'd427;
+      4'd6: shift_turns = 10'd512;
+      4'd7: shift_turns = 10'd597;
+      4'd8: shift_turns = 10'd683;
+      4'd9: shift_turns = 10'd768;
+      4'd10: shift_turns = 10'd853;
+      default: shift_turns = 10'd939;
     endcase
   end
 
-  logic valid_4;
-  logic [15:0] phase;
+  logic [9:0] phase_fine;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0] phase_rounded;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [8:0] phase;
+
+  assign phase_fine = shift_turns - turns[27:18] + {negate_held, 9'd0};
+  assign phase_rounded = phase_fine + 10'd1;
+  assign phase = phase_rounded[9:1] + (load ? 9'd128 : 9'd0);
+
+  // QUARTER-WAVE TABLE
+  // The cosine is the sine a quarter turn on; one table serves both in turn.
+  logic [7:0] table_index;
+  logic [7:0] magnitude;
+  logic signed [8:0] value;
+
+  assign table_index = phase[7] ? 8'd128 - {1'b0, phase[6:0]} : {1'b0, phase[6:0]};
+  assign value = phase[8] ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
+
+  psrx_zc_rom u_rom (
+    .index(table_index),
+    .value(magnitude)
+  );
+
+  logic signed [8:0] next_sin;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_4 <= 1'b0;
-    end else begin
-      valid_4 <= valid_3;
+    if (fetch_sin) begin
+      next_sin <= value;
     end
-    phase <= shift_turns - zc_turns + {negate_held, 15'd0};
+    if (load) begin
+      ref_cos <= value;
+      ref_sin <= next_sin;
+    end
   end
-
-  // STAGE 5 TO 7: COSINE AND SINE
-  psrx_sincos u_sincos (
-    .clk(clk),
-    .in_valid(valid_4),
-    .phase(phase),
-    .out_valid(out_valid),
-    .cos(out_real),
-    .sin(out_imag)
-  );
 
 endmodule

@@ -152,9 +152,9 @@ def main():
                 "q": [r % length or 1 for r in roots]}
 
     scenarios = [
-        {"name": "flat_qpsk_50prb", "channel": "flat", "period": 8000, "gap": 6,
+        {"name": "flat_qpsk_50prb", "channel": "flat", "period": 8100, "gap": 6,
          "descriptor": descriptor(1, 0, 50, 0, 0, 0, (17, 211, 402, 589)), "expect": "good"},
-        {"name": "selective_16qam_25prb", "channel": "selective", "period": 3000, "gap": 2, "random_ready": True,
+        {"name": "selective_16qam_25prb", "channel": "selective", "period": 8100, "gap": 2, "random_ready": True,
          "descriptor": descriptor(2, 10, 25, 1, 5, 1, (3, 150, 77, 290)), "expect": "good"},
         {"name": "skipped", "channel": "flat", "period": 1500, "gap": 0, "queued": False,
          "descriptor": descriptor(3, 0, 50, 0, 0, 0, (1, 2, 3, 4)), "expect": "skipped"},
@@ -164,11 +164,11 @@ def main():
          "descriptor": descriptor(5, 5, 20, 0, 2, 0, (5, 9, 13, 17)), "expect": "abort4"},
         {"name": "staging_overrun", "channel": "flat", "period": 2000, "gap": 1, "staging_symbol": 4.5,
          "descriptor": descriptor(6, 5, 20, 0, 2, 0, (5, 9, 13, 17)), "expect": "abort3"},
-        {"name": "selective_qpsk_3prb_edge", "channel": "selective", "period": 2500, "gap": 4, "random_ready": True,
+        {"name": "selective_qpsk_3prb_edge", "channel": "selective", "period": 8100, "gap": 4, "random_ready": True,
          "descriptor": descriptor(7, 47, 3, 0, 11, 1, (1, 30, 15, 22)), "expect": "good"},
-        {"name": "selective_16qam_48prb", "channel": "selective", "period": 3500, "gap": 1,
+        {"name": "selective_16qam_48prb", "channel": "selective", "period": 8100, "gap": 1,
          "descriptor": descriptor(8, 1, 48, 1, 7, 0, (101, 5, 333, 571)), "expect": "good"},
-        {"name": "selective_qpsk_12prb_snr12", "channel": "selective", "period": 2500, "gap": 2, "snr_db": 12,
+        {"name": "selective_qpsk_12prb_snr12", "channel": "selective", "period": 8100, "gap": 2, "snr_db": 12,
          "evm_limit": -10.0, "descriptor": descriptor(9, 30, 12, 0, 3, 1, (7, 44, 90, 131)), "expect": "good"},
     ]
 

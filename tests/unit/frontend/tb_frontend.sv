@@ -1,7 +1,7 @@
 // Unit bench of psrx_frontend: plays a generated stimulus and logs what comes out.
 module tb_frontend;
 
-  localparam int MAX_CYCLES = 600000;
+  localparam int MAX_CYCLES = 2000000;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
