@@ -13,7 +13,6 @@
     "rtl/psrx_clock_gate.sv",
     "rtl/psrx_clock_mux.sv",
     "rtl/psrx_clock_reset.sv",
-    "rtl/psrx_complex_multiply.sv",
     "rtl/psrx_config.sv",
     "rtl/psrx_crc24.sv",
     "rtl/psrx_decoded_out.sv",
@@ -60,7 +59,8 @@
     "rtl/psrx_sync.sv",
     "rtl/psrx_turbo_decoder.sv",
     "rtl/psrx_turbo_readout.sv",
-    "rtl/psrx_zc_gen.sv"
+    "rtl/psrx_zc_gen.sv",
+    "rtl/psrx_zc_rom.sv"
   ],
   "inc": [],
   "clocks": [
