@@ -62,7 +62,7 @@ def main():
             if first:
                 if current is not None:
                     failures.append(f"{name}: packet {current['symbol']} without last")
-                current = {"symbol": symbol, "points": points, "samples": []}
+                current = {"symbol": symbol, "points": points, "samples": [], "begin": int(e[1])}
             if current is None:
                 failures.append(f"{name}: beat outside a packet")
                 continue
@@ -71,6 +71,7 @@ def main():
             current["samples"].append(complex(signed16(data & 0xffff), signed16(data >> 16)) / 4096.0)
             if last:
                 current["gain"] = gain
+                current["span"] = int(e[1]) - current["begin"] + 1
                 packets.append(current)
                 current = None
         if [p["symbol"] for p in packets] != list(range(9)):
@@ -91,8 +92,16 @@ def main():
             if abs(packet["gain"] / 65535 - gain) > GAIN_TOLERANCE:
                 failures.append(f"{name}: symbol {packet['symbol']} gain {packet['gain']}, expected {gain * 65535:.0f}")
         gains = [p.get("gain") for p in packets]
+        spans = [p["span"] for p in packets]
         print(f"{name}: {len(packets)} symbols of {record['points']} points, worst EVM {worst:.1f} dB, "
-              f"gains {min(gains) if gains else None} to {max(gains) if gains else None}")
+              f"gains {min(gains) if gains else None} to {max(gains) if gains else None}, "
+              f"longest symbol {max(spans) if spans else None} cycles")
+
+    staging = [e for e in events if e[0] == "T"]
+    if len(staging) != 1 or int(staging[0][2]) != 8 or int(staging[0][3]) != 0:
+        failures.append(f"staging port: expected 8 reads without error, got {staging}")
+    else:
+        print(f"staging port: {staging[0][2]} reads, {staging[0][3]} errors")
 
     for failure in failures:
         print("  " + failure)

@@ -131,7 +131,12 @@ def subframe(stream, rng, scenario, descriptors, expected):
             stream.add(control, word)
             if scenario.get("abort_symbol") == symbol and k == 300:
                 stream.add(base | ABORT)
-            for _ in range(int(rng.integers(0, scenario.get("gap", 3) + 1))):
+            if "re_spacing" in scenario:
+                spacing = scenario["re_spacing"]
+                idle = int((k + 1) * spacing) - int(k * spacing) - 1
+            else:
+                idle = int(rng.integers(0, scenario.get("gap", 3) + 1))
+            for _ in range(idle):
                 stream.add(base)
         while stream.cycle < start + period:
             stream.add(base | (STAGING if scenario.get("staging_symbol") == symbol + 0.5 else 0))
@@ -170,6 +175,15 @@ def main():
          "descriptor": descriptor(8, 1, 48, 1, 7, 0, (101, 5, 333, 571)), "expect": "good"},
         {"name": "selective_qpsk_12prb_snr12", "channel": "selective", "period": 8100, "gap": 2, "snr_db": 12,
          "evm_limit": -10.0, "descriptor": descriptor(9, 30, 12, 0, 3, 1, (7, 44, 90, 131)), "expect": "good"},
+        # REs at the fe_clk rate and symbol strobes at the smallest legal spacing
+        {"name": "fe_rate_50prb_min_spacing", "channel": "selective", "period": 8057, "re_spacing": 7.3242,
+         "descriptor": descriptor(10, 0, 50, 1, 4, 1, (29, 388, 17, 560)), "expect": "good"},
+        # Front-end reset while the estimator works on DMRS symbol 5
+        {"name": "dmrs_reset", "channel": "flat", "period": 8100, "gap": 2, "abort_symbol": 5,
+         "descriptor": descriptor(11, 2, 45, 0, 9, 0, (12, 34, 56, 78)), "expect": "abort4"},
+        # Every RE of the subframe back to back
+        {"name": "burst_50prb", "channel": "selective", "period": 8100, "gap": 0,
+         "descriptor": descriptor(12, 0, 50, 0, 6, 0, (101, 202, 303, 404)), "expect": "good"},
     ]
 
     stream = Stream()

@@ -27,6 +27,10 @@ module tb_frontend;
   logic [255:0] desc_data = '0;
   logic desc_pop;
   logic staging_own = 1'b0;
+  logic ce_st_en = 1'b0;
+  logic ce_st_we = 1'b0;
+  logic [7:0] ce_st_addr = '0;
+  logic [255:0] ce_st_wdata = '0;
   logic eq_ready = 1'b0;
   logic random_ready = 1'b0;
 
@@ -72,10 +76,10 @@ module tb_frontend;
     .eq_symbol(eq_symbol),
     .eq_gain(eq_gain),
     .staging_own(staging_own),
-    .ce_st_en(1'b0),
-    .ce_st_we(1'b0),
-    .ce_st_addr(8'd0),
-    .ce_st_wdata('0),
+    .ce_st_en(ce_st_en),
+    .ce_st_we(ce_st_we),
+    .ce_st_addr(ce_st_addr),
+    .ce_st_wdata(ce_st_wdata),
     .ce_st_rdata(ce_st_rdata),
     .ev_overrun(ev_overrun),
     .ev_skipped(ev_skipped),
@@ -107,10 +111,69 @@ module tb_frontend;
     rst = 1'b0;
   end
 
+  // STAGING PORT
+  // Rows are written while staging_own is 1, a write while it is 0 must be
+  // ignored, and back-to-back reads must return each row exactly two cycles
+  // after its request.
+  logic [255:0] pattern [8];
+  logic [255:0] expected [$];
+  int staging_checks = 0;
+  int staging_errors = 0;
+
+  function automatic logic [255:0] random_row();
+    logic [255:0] value;
+    for (int w = 0; w < 8; w++) begin
+      value[32 * w +: 32] = $urandom;
+    end
+    return value;
+  endfunction
+
+  task automatic staging_test();
+    ce_st_en = 1'b0;
+    staging_own = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      pattern[i] = random_row();
+      @(negedge clk);
+      ce_st_en = 1'b1;
+      ce_st_we = 1'b1;
+      ce_st_addr = 8'(29 * i + 3);
+      ce_st_wdata = pattern[i];
+    end
+    @(negedge clk);
+    staging_own = 1'b0;
+    ce_st_addr = 8'd3;
+    ce_st_wdata = ~pattern[0];
+    @(negedge clk);
+    staging_own = 1'b1;
+    ce_st_en = 1'b0;
+    ce_st_we = 1'b0;
+    for (int i = 0; i < 8 + 2; i++) begin
+      @(negedge clk);
+      if (expected.size() == 2) begin
+        staging_checks++;
+        if (ce_st_rdata !== expected.pop_front()) begin
+          staging_errors++;
+        end
+      end
+      if (i < 8) begin
+        ce_st_en = 1'b1;
+        ce_st_addr = 8'(29 * i + 3);
+        expected.push_back(pattern[i]);
+      end else begin
+        ce_st_en = 1'b0;
+        expected.push_back('x);
+      end
+    end
+    @(negedge clk);
+    staging_own = 1'b0;
+    $fwrite(log_file, "T %0d %0d %0d\n", cycle, staging_checks, staging_errors);
+  endtask
+
   // DRIVE
   always @(negedge clk) begin
     if (!rst) begin
       if (cycle >= cycle_count) begin
+        staging_test();
         $fclose(log_file);
         $display("stimulus done after %0d cycles", cycle);
         $finish;
