@@ -751,7 +751,7 @@ module psrx_tb;
           $sformatf("reset_fe: %0d REs counted as dropped, expected all but at most 16 of %0d",
                     dropped, RES_PER_SUBFRAME));
     expect_irq(IRQ_DROPPED, 1, "reset_fe, REs dropped");
-    decoded_aborted[a_first] = 1;
+    announced_dropped[a_first] = 1;
     a_first = announced;
     u_frontend.send_subframe(single, .tag(8'hA2));
     wait_decoded(a_first, 200000.0);
@@ -979,7 +979,7 @@ module psrx_tb;
       int tag;
       sub = announced_subframe[a];
       tag = announced_tag[a];
-      if (announced_abortable[a]) begin
+      if (announced_abortable[a] || announced_dropped[a]) begin
         continue;
       end
       for (int c = 0; c < code_blocks_of(sub); c++) begin

@@ -77,7 +77,7 @@ module psrx_tb_decoded
 
     a = sink_announcement;
     while (a < announced) begin
-      if (announced_must_abort[a] && !announced_last_data_sent[a]) begin
+      if (announced_dropped[a] || (announced_must_abort[a] && !announced_last_data_sent[a])) begin
         decoded_aborted[a] = 1;
       end
       if (!decodes(a) || decoded_done[a] || decoded_aborted[a]) begin

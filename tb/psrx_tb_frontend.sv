@@ -61,6 +61,7 @@ module psrx_tb_frontend
     announced_tag[a] = (tag >= 0) ? tag : tag_of(subframe);
     announced_abortable[a] = abortable || must_abort;
     announced_must_abort[a] = must_abort;
+    announced_dropped[a] = 0;
     announced_strobe_time[a] = $realtime;
     announced_last_data_sent[a] = 0;
     for (int c = 0; c < 3; c++) begin

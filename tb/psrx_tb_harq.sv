@@ -42,6 +42,7 @@ module psrx_tb_harq
   int packet_expected;
   bit packet_error;
   logic [15:0] packet_user;
+  logic [15:0] packet_last_keep;
   int packets_seen = 0;
   int beats_after_close = 0;
 
@@ -171,7 +172,7 @@ module psrx_tb_harq
     a = monitor_announcement;
     from = monitor_index;
     while (a < announced) begin
-      if (!more_packets(a, from)) begin
+      if (announced_dropped[a] || !more_packets(a, from)) begin
         a++;
         from = 0;
         continue;
@@ -240,6 +241,7 @@ module psrx_tb_harq
     if (user[15]) begin
       packet_error = 1;
     end
+    packet_last_keep = keep;
 
     if (!packet_skip) begin
       length = harq_length.exists(packet_key) ? harq_length[packet_key] : 0;
@@ -271,8 +273,8 @@ module psrx_tb_harq
         return;
       end
       check(packet_count == packet_expected,
-            $sformatf("fab_so packet of symbol %0d code block %0d holds %0d values, expected %0d",
-                      packet_symbol, packet_code_block, packet_count, packet_expected));
+            $sformatf("fab_so packet of symbol %0d code block %0d holds %0d values, expected %0d (last tkeep 0x%04h)",
+                      packet_symbol, packet_code_block, packet_count, packet_expected, packet_last_keep));
       if (packet_symbol == last_symbol_of(announced_subframe[a], packet_code_block)) begin
         softbits_done[a][packet_code_block] = 1;
       end
