@@ -2,6 +2,7 @@
 module psrx_ce_memory (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // INGRESS DMRS ROWS, ALWAYS SERVED
   input  logic dmrs_write,
@@ -12,7 +13,8 @@ module psrx_ce_memory (
   input  logic estimator_request,
   input  logic estimator_write,
   input  logic [7:0] estimator_address,
-  input  logic [239:0] estimator_data,
+  input  logic estimate_shift,
+  input  logic [11:0] estimate_value,
   output logic estimator_grant,
 
   // EQUALIZER, READS ONLY, LAST IN LINE
@@ -36,7 +38,6 @@ module psrx_ce_memory (
   logic staging_enable;
   logic staging_write;
   logic [7:0] staging_address;
-  logic [255:0] staging_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -48,7 +49,25 @@ module psrx_ce_memory (
     end
     staging_write <= ce_st_we;
     staging_address <= ce_st_addr;
-    staging_data <= ce_st_wdata;
+  end
+
+  // ROW REGISTER
+  // Staging write data and the estimator's row of twenty components share
+  // one register: staging owns the macro only while no estimate pass runs,
+  // since the ingress drops the subframe otherwise. Estimates shift in from
+  // the top, so the first lands in bits [11:0] as the row layout wants.
+  logic [255:0] row;
+  logic row_clk;
+
+  psrx_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(staging_own || estimate_shift),
+    .scan_en(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row <= staging_own ? ce_st_wdata : {16'd0, estimate_value, row[239:12]};
   end
 
   // MACRO PORT
@@ -66,7 +85,7 @@ module psrx_ce_memory (
       enable = staging_enable;
       write = staging_write;
       address = staging_address;
-      write_data = staging_data;
+      write_data = row;
     end else if (dmrs_write) begin
       enable = 1'b1;
       write = 1'b1;
@@ -76,7 +95,7 @@ module psrx_ce_memory (
       enable = estimator_request || read_request;
       write = estimator_request && estimator_write;
       address = estimator_request ? estimator_address : read_address;
-      write_data = {16'd0, estimator_data};
+      write_data = {16'd0, row[239:0]};
     end
   end
 

@@ -21,7 +21,8 @@ module psrx_chest (
   output logic ce_request,
   output logic ce_write,
   output logic [7:0] ce_address,
-  output logic [239:0] ce_data,
+  output logic estimate_shift,         // into the row register of the CE memory
+  output logic [11:0] estimate_value,
   input  logic ce_grant,
   input  logic [239:0] ce_read_data,
 
@@ -98,8 +99,8 @@ module psrx_chest (
   logic [9:0] subcarrier;              // step in the pass
   logic [6:0] read_row;
   logic [2:0] read_position;
-  logic [2:0] timer;
-  logic [2:0] step_length;
+  logic [3:0] timer;
+  logic [3:0] step_length;
   logic dummy;                         // past the allocation: zeros, no read
   logic row_available;
   logic read_wanted;
@@ -114,16 +115,16 @@ module psrx_chest (
   assign last_step = 10'({row_total, 2'b00} + {3'd0, row_total} + 10'd1);
   assign dummy = subcarrier >= points;
   assign row_available = dmrs_complete || dmrs_rows > read_row;
-  assign read_wanted = state == RUN && timer == 3'd0 && !pass_steps_done && !dummy && row_available;
+  assign read_wanted = state == RUN && timer == 4'd0 && !pass_steps_done && !dummy && row_available;
   assign read_granted = read_wanted && ce_grant && !write_pending;
-  // The step after the one that completes a CE row is three cycles longer, so
-  // the row write finds a gap in the estimate stream even behind two DMRS
-  // row writes of the ingress.
-  assign step_length = (read_position == 3'd1 && read_row != 7'd0) ? 3'd6 : 3'd3;
+  // A subcarrier takes eight cycles, two a component. The step after the one
+  // that completes a CE row is three cycles longer, so the row write finds a
+  // gap in the estimate stream even behind two DMRS row writes of the ingress.
+  assign step_length = (read_position == 3'd1 && read_row != 7'd0) ? 4'd10 : 4'd7;
 
   logic step_go;
 
-  assign step_go = state == RUN && timer == 3'd0 && !pass_steps_done && (read_granted || dummy);
+  assign step_go = state == RUN && timer == 4'd0 && !pass_steps_done && (read_granted || dummy);
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe || start) begin
@@ -179,11 +180,11 @@ module psrx_chest (
       drain_count <= '0;
     end else begin
       if (step_go) begin
-        timer <= 3'd1;
-      end else if (timer != 3'd0) begin
-        timer <= (timer == step_length) ? 3'd0 : timer + 3'd1;
+        timer <= 4'd1;
+      end else if (timer != 4'd0) begin
+        timer <= (timer == step_length) ? 4'd0 : timer + 4'd1;
       end
-      if (timer != 3'd0 && timer == step_length) begin
+      if (timer != 4'd0 && timer == step_length) begin
         subcarrier <= subcarrier + 10'd1;
         pass_steps_done <= subcarrier == last_step;
         if (read_position == 3'd4) begin
@@ -207,14 +208,15 @@ module psrx_chest (
 
   psrx_zc_gen u_zc_gen (
     .clk(clk),
+    .scan_en(scan_en),
     .start(state == ROOT && divider_done),
     .root_turns(quotient[27:0]),
     .zc_length(zc_length),
     .cyclic_shift(cyclic_shift),
     .negate(occ & index_held[0]),
-    .advance(timer == 3'd3),
-    .fetch_sin(timer == 3'd1),
-    .load(timer == 3'd2),
+    .advance(timer == 4'd3),
+    .fetch_sin(timer == 4'd1),
+    .load(timer == 4'd2),
     .ref_cos(ref_cos),
     .ref_sin(ref_sin)
   );
@@ -247,38 +249,34 @@ module psrx_chest (
     received <= fetched_dummy ? 48'd0 : ce_read_data[48 * fetched_position +: 48];
   end
 
-  // LEAST SQUARES, ONE COMPONENT A CYCLE
+  // LEAST SQUARES, ONE PRODUCT A CYCLE
   // Antenna 0 I and Q, then antenna 1; I = yr c + yi s and Q = yi c - yr s
-  // for the reference c + js.
-  logic [1:0] component;
-  logic [1:0] burst;                    // components left after this one
+  // for the reference c + js, the cosine product first.
+  logic [2:0] half;                     // component and product within the burst
   logic burst_active;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
       burst_active <= 1'b0;
-      component <= '0;
-      burst <= '0;
+      half <= '0;
     end else if (fetched) begin
       burst_active <= 1'b1;
-      component <= '0;
-      burst <= 2'd3;
+      half <= '0;
     end else if (burst_active) begin
-      component <= component + 2'd1;
-      burst <= burst - 2'd1;
-      burst_active <= burst != 2'd0;
+      half <= half + 3'd1;
+      burst_active <= half != 3'd7;
     end
   end
 
   logic select_valid;
+  logic select_second;
   logic select_imag;
-  logic signed [11:0] operand_cos;
-  logic signed [11:0] operand_sin;
+  logic signed [11:0] operand;
   logic [11:0] part_real;
   logic [11:0] part_imag;
 
-  assign part_real = component[1] ? received[35:24] : received[11:0];
-  assign part_imag = component[1] ? received[47:36] : received[23:12];
+  assign part_real = half[2] ? received[35:24] : received[11:0];
+  assign part_imag = half[2] ? received[47:36] : received[23:12];
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
@@ -286,15 +284,18 @@ module psrx_chest (
     end else begin
       select_valid <= burst_active;
     end
-    select_imag <= component[0];
-    operand_cos <= component[0] ? part_imag : part_real;
-    operand_sin <= component[0] ? part_real : part_imag;
+    select_second <= half[0];
+    select_imag <= half[1];
+    operand <= (half[1] ^ half[0]) ? part_imag : part_real;
   end
 
   logic product_valid;
+  logic product_second;
   logic product_imag;
-  logic signed [20:0] product_cos;
-  logic signed [20:0] product_sin;
+  logic signed [20:0] product;
+  logic signed [8:0] coefficient;
+
+  assign coefficient = select_second ? ref_sin : ref_cos;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
@@ -302,24 +303,28 @@ module psrx_chest (
     end else begin
       product_valid <= select_valid;
     end
+    product_second <= select_second;
     product_imag <= select_imag;
-    product_cos <= operand_cos * ref_cos;
-    product_sin <= operand_sin * ref_sin;
+    product <= operand * coefficient;
   end
 
   logic ls_valid;
   logic signed [13:0] ls;               // twice the channel, one fraction bit
+  logic signed [20:0] product_first;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [21:0] ls_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign ls_sum = (product_imag ? 22'(product_cos) - 22'(product_sin) : 22'(product_cos) + 22'(product_sin)) + 22'sd32;
+  assign ls_sum = (product_imag ? 22'(product_first) - 22'(product) : 22'(product_first) + 22'(product)) + 22'sd32;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
       ls_valid <= 1'b0;
     end else begin
-      ls_valid <= product_valid;
+      ls_valid <= product_valid && product_second;
+    end
+    if (!product_second) begin
+      product_first <= product;
     end
     ls <= ls_sum[19:6];
   end
@@ -501,31 +506,11 @@ module psrx_chest (
   end
 
   // CE ROW OF ESTIMATES
-  // Twenty components shift in from the top, so the first lands in bits
-  // [11:0] as the row layout wants.
-  logic [11:0] row [20];
-  logic row_clk;
+  // The row register sits in the CE memory; twenty components fill a row.
   logic [4:0] row_fill;
 
-  psrx_clock_gate u_row_gate (
-    .clk(clk),
-    .enable(emit_5),
-    .scan_en(scan_en),
-    .gated_clk(row_clk)
-  );
-
-  always_ff @(posedge row_clk) begin
-    row[19] <= estimate_5;
-    for (int i = 0; i < 19; i++) begin
-      row[i] <= row[i+1];
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 20; i++) begin
-      ce_data[12 * i +: 12] = row[i];
-    end
-  end
+  assign estimate_shift = emit_5;
+  assign estimate_value = estimate_5;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe || state == ROOT) begin
@@ -597,14 +582,32 @@ module psrx_chest (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == NOISE && divider_done) begin
-      if (index_held[0]) begin
-        noise_1 <= (quotient[31:27] != 5'd0) ? '1 : quotient[26:0];
-      end else begin
-        noise_0 <= (quotient[31:27] != 5'd0) ? '1 : quotient[26:0];
-      end
-    end
+  logic [26:0] noise_new;
+  logic noise_0_clk;
+  logic noise_1_clk;
+
+  assign noise_new = (quotient[31:27] != 5'd0) ? '1 : quotient[26:0];
+
+  psrx_clock_gate u_noise_0_gate (
+    .clk(clk),
+    .enable(state == NOISE && divider_done && !index_held[0]),
+    .scan_en(scan_en),
+    .gated_clk(noise_0_clk)
+  );
+
+  psrx_clock_gate u_noise_1_gate (
+    .clk(clk),
+    .enable(state == NOISE && divider_done && index_held[0]),
+    .scan_en(scan_en),
+    .gated_clk(noise_1_clk)
+  );
+
+  always_ff @(posedge noise_0_clk) begin
+    noise_0 <= noise_new;
+  end
+
+  always_ff @(posedge noise_1_clk) begin
+    noise_1 <= noise_new;
   end
 
 endmodule

@@ -543,7 +543,15 @@ module psrx_equalizer (
   logic quadrature_10;
   logic last_10;
   logic signed [26:0] sample_10;
-  logic [20:0] gain_10;
+  logic [16:0] gain_10;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0] power_rounded;           // up to 256 x 4
+  logic [10:0] reciprocal_rounded;      // up to 128 x 8
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The gain only feeds a mean over the symbol, so operands of 9 and 8 bits do.
+  assign power_rounded = {1'b0, power_9} + 11'd2;
+  assign reciprocal_rounded = reciprocal_9 + 11'd4;
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
@@ -554,7 +562,7 @@ module psrx_equalizer (
     quadrature_10 <= quadrature_9;
     last_10 <= last_9;
     sample_10 <= 27'(numerator_9) * $signed({15'd0, reciprocal_3_9});
-    gain_10 <= {11'd0, power_9} * {10'd0, reciprocal_9};
+    gain_10 <= {8'd0, power_rounded[10:2]} * {9'd0, reciprocal_rounded[10:3]};
   end
 
   logic valid_11;
@@ -563,10 +571,10 @@ module psrx_equalizer (
   logic [15:0] sample_11;
   logic [15:0] gain_11;
   logic signed [26:0] sample_rounded;
-  logic [20:0] gain_rounded;
+  logic [18:0] gain_rounded;
 
   assign sample_rounded = (sample_10 + 27'sd256) >>> 9;
-  assign gain_rounded = (gain_10 + 21'd4) >> 3;
+  assign gain_rounded = {gain_10, 2'd0};
 
   always_ff @(posedge clk) begin
     if (rst || flush_subframe) begin
@@ -584,7 +592,7 @@ module psrx_equalizer (
       sample_11 <= sample_rounded[15:0];
     end
     if (!quadrature_10) begin
-      gain_11 <= (gain_rounded[20:16] != 5'd0) ? 16'hffff : gain_rounded[15:0];
+      gain_11 <= (gain_rounded[18:16] != 3'd0) ? 16'hffff : gain_rounded[15:0];
     end
   end
 
@@ -610,21 +618,14 @@ module psrx_equalizer (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [25:0] gain_total;
 
+  assign gain_total = gain_sum + {10'd0, gain_11};
+  assign gain_start = sample_write && last_11 && !flush_subframe && !start;
+
   always_ff @(posedge clk) begin
     if (rst || flush_subframe || start) begin
       gain_sum <= '0;
-      gain_start <= 1'b0;
-    end else begin
-      gain_start <= sample_write && last_11;
-      if (sample_write) begin
-        gain_sum <= last_11 ? '0 : gain_sum + {10'd0, gain_11};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sample_write && last_11) begin
-      gain_total <= gain_sum + {10'd0, gain_11};
+    end else if (sample_write) begin
+      gain_sum <= last_11 ? '0 : gain_total;
     end
   end
 

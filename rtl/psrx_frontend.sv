@@ -72,7 +72,8 @@ module psrx_frontend (
   logic estimator_request;
   logic estimator_write;
   logic [7:0] estimator_address;
-  logic [239:0] estimator_data;
+  logic estimate_shift;
+  logic [11:0] estimate_value;
   logic estimator_grant;
   logic [3:0] estimate_ready;
   logic [26:0] noise_0;
@@ -144,7 +145,8 @@ module psrx_frontend (
     .ce_request(estimator_request),
     .ce_write(estimator_write),
     .ce_address(estimator_address),
-    .ce_data(estimator_data),
+    .estimate_shift(estimate_shift),
+    .estimate_value(estimate_value),
     .ce_grant(estimator_grant),
     .ce_read_data(ce_read_data),
     .busy(estimator_busy),
@@ -156,13 +158,15 @@ module psrx_frontend (
   psrx_ce_memory u_ce_memory (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .dmrs_write(dmrs_write),
     .dmrs_address(dmrs_address),
     .dmrs_data(row_data),
     .estimator_request(estimator_request),
     .estimator_write(estimator_write),
     .estimator_address(estimator_address),
-    .estimator_data(estimator_data),
+    .estimate_shift(estimate_shift),
+    .estimate_value(estimate_value),
     .estimator_grant(estimator_grant),
     .read_request(ce_read_request),
     .read_address(ce_read_address),
