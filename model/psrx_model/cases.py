@@ -47,7 +47,7 @@ CASES = [
          subframes=[Subframe(0, rv=0, decode=0), Subframe(0, rv=2, combine=1)]),
     Case("back_to_back", "25 PRBs, 16QAM, two code blocks of 3136 decoded, then at once "
          "its combined RV 3 retransmission decoded", seed=104, prb_count=25, first_prb=20, qam16=1,
-         tbs=6200, snr_db=16.0,
+         tbs=6200, snr_db=17.0,
          subframes=[Subframe(0, rv=0), Subframe(0, rv=3, combine=1)]),
     Case("small", "3 PRBs at the top of the carrier, QPSK, one code block of 352",
          seed=105, prb_count=3, first_prb=47, qam16=0, tbs=328, snr_db=8.0,

@@ -1,12 +1,14 @@
 import math
+import sys
 
 import numpy as np
 
-from . import coding, crc, decoder, phy, transmitter
+from . import coding, crc, decoder, phy, transmitter, turbo
 
 SMOOTHING_HALF_WIDTH = 3
 SOFT_LIMIT = 127
 LLR_LIMIT = 31
+SISO_WINDOW = 16
 
 
 def unpack_res(words):
@@ -122,7 +124,10 @@ def decode(descriptor, code_block_llrs, fixed=False, iterations=decoder.ITERATIO
     k = descriptor.k
     c = descriptor.code_blocks
     streams = np.stack([combine(code_block_llrs[r], k, fixed) for r in range(c)])
-    hard = decoder.turbo_decode(streams, iterations)
+    if fixed:
+        hard = np.array([fixed_point_decode(block, k, iterations) for block in streams.astype(np.int64)])
+    else:
+        hard = decoder.turbo_decode(streams, iterations)
     if c == 1:
         block_ok = [crc.check(hard[0], crc.CRC24A)]
         payload = hard[0]
@@ -133,7 +138,14 @@ def decode(descriptor, code_block_llrs, fixed=False, iterations=decoder.ITERATIO
     return np.packbits(payload), block_ok, transport_ok
 
 
-def post_equalizer_snr(words, descriptor):
-    received = unpack_res(words)
-    _, variance, _ = equalize(received, descriptor)
-    return 10 * math.log10(1 / np.mean(variance))
+def fixed_point_decode(streams, k, iterations):
+    """The decoder of the block, bit-exact, on 6-bit channel LLRs (3, K + 4)."""
+    tail = [int(v) for v in streams[:, k:].reshape(-1)]
+    try:
+        hard = turbo.turbo_decode(k, [int(v) for v in streams[0, :k]], [int(v) for v in streams[1, :k]],
+                                  [int(v) for v in streams[2, :k]], tail, SISO_WINDOW, iterations)
+    except OverflowError as error:
+        print(f"fixed-point decoder, K = {k}: {error}", file=sys.stderr)
+        return np.ones(k, dtype=np.uint8)
+    return np.array(hard, dtype=np.uint8)
+
