@@ -112,8 +112,8 @@
     "files": [
       "tb/models/ICGx1_ASAP7_75t_L.sv",
       "tb/psrx_tb_pkg.sv",
-      "tb/psrx_tb_frontend.sv",
       "tb/psrx_tb_axi.sv",
+      "tb/psrx_tb_frontend.sv",
       "tb/psrx_tb_harq.sv",
       "tb/psrx_tb_decoded.sv",
       "tb/psrx_tb.sv"
@@ -124,8 +124,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=qpsk_single",
+      "+test=two_cb",
+      "+test=back_to_back",
+      "+test=over_limit",
+      "+test=reset_fe",
+      "+test=reset_fab",
+      "+test=reset_core",
+      "+test=reset_order"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/psrx_model",

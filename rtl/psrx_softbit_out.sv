@@ -54,9 +54,14 @@ module psrx_softbit_out (
   assign take = sb_valid & sb_ready & write_open & (~dropping | sb_first);
   assign closes = sb_last | (5'(fill) + lanes == 5'd16);
 
+  // A beat that closed leaves its lanes in pack, so a new beat starts clear.
+  logic fresh;
+
+  assign fresh = sb_first | dropping | (fill == 4'd0);
+
   always_comb begin
-    merged = (sb_first | dropping) ? '0 : pack;
-    merged_keep = (sb_first | dropping) ? '0 : pack_keep;
+    merged = fresh ? '0 : pack;
+    merged_keep = fresh ? '0 : pack_keep;
     for (int lane = 0; lane < 4; lane++) begin
       if (lane < 32'(lanes)) begin
         merged[(32'(fill) + lane) * 8 +: 8] = sb_llr[lane * 8 +: 8];
