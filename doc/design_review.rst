@@ -31,8 +31,9 @@ First review
        that enters reset closes its port and freezes its pointer, both
        pointers clear only when each side has seen the other in reset, and
        the ports reopen after both are released.
-     - Bench runs reset_core, reset_fab, reset_fe and reset_pulse; the FIFO
-       unit bench; the crossings check on the netlist.
+     - Bench runs reset_core, reset_fab and reset_fe, each with resets of the
+       minimum length; the FIFO unit bench; the crossings check on the
+       netlist.
    * - DR-02
      - high
      - A cfg_clk divider without reset stays unknown in a four-state
@@ -81,7 +82,7 @@ First review
      - Staging is handed over only after the last symbol has been read out
        of the IDFT memories, and cleared before the soft-bit input opens.
        The staging copy clears each row after reading it.
-     - Bench run harq_early (HARQ memory answering at once); back-end unit
+     - Bench run back_to_back (HARQ memory answering at once); back-end unit
        bench.
    * - DR-07
      - medium
@@ -101,7 +102,7 @@ First review
      - Code block 0 starts only after the last symbol's values and the last
        value of the first transmission's code block 0 packet. The
        specification gives this deadline.
-     - Bench run harq_late.
+     - Bench run two_cb (packet (0, 0) after the last data symbol).
    * - DR-09
      - medium
      - On the front-end port, which has no ready, an RE with the subframe
@@ -200,4 +201,4 @@ Second review
        timing, and saturating sums depend on that order.
      - The specification states that the order is free. The bench checks
        decoded bits, CRC flags and packet sizes rather than LLRs.
-     - Bench runs workload and harq_early.
+     - Bench runs workload and back_to_back.
