@@ -262,9 +262,20 @@ module psrx_ingress (
     end else if (late_overrun_now) begin
       rx_abort_cause <= CAUSE_OVERRUN;
     end
-    if (take_event) begin
-      rx_desc <= head;
-    end
+  end
+
+  // The descriptor and its bounds load only at a take, on a clock gate of their own.
+  logic take_clk;
+
+  psrx_clock_gate u_take_gate (
+    .clk(clk),
+    .enable(take_event),
+    .scan_en(scan_en),
+    .gated_clk(take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    rx_desc <= head;
   end
 
   // ALLOCATION
@@ -279,12 +290,10 @@ module psrx_ingress (
   assign head_points = {head.prb_count, 3'd0} + {1'b0, head.prb_count, 2'd0};
   assign points = {rx_desc.prb_count, 3'd0} + {1'b0, rx_desc.prb_count, 2'd0};
 
-  always_ff @(posedge clk) begin
-    if (take_event) begin
-      allocation_low <= head_low;
-      allocation_high <= head_low + head_points;
-      allocation_last <= head_low + head_points - 10'd1;
-    end
+  always_ff @(posedge take_clk) begin
+    allocation_low <= head_low;
+    allocation_high <= head_low + head_points;
+    allocation_last <= head_low + head_points - 10'd1;
   end
 
   // STAGE 2: ALLOCATION TEST AND ROW WRITE

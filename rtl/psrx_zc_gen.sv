@@ -1,6 +1,7 @@
 // Zadoff-Chu DMRS reference with cyclic shift and orthogonal cover, one value for every advance.
 module psrx_zc_gen (
   input  logic clk,
+  input  logic scan_en,
   input  logic start,                 // first value of a DMRS symbol
   input  logic [27:0] root_turns,     // q / N_ZC in 2^-28 turns
   input  logic [9:0] zc_length,
@@ -29,7 +30,16 @@ module psrx_zc_gen (
 
   assign shift_sum = {1'b0, shift_index} + {1'b0, shift_held};
 
-  always_ff @(posedge clk) begin
+  logic state_clk;
+
+  psrx_clock_gate u_state_gate (
+    .clk(clk),
+    .enable(start || advance),
+    .scan_en(scan_en),
+    .gated_clk(state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (start) begin
       turns <= '0;
       increment <= root_turns;
@@ -37,7 +47,7 @@ module psrx_zc_gen (
       shift_index <= '0;
       shift_held <= cyclic_shift;
       negate_held <= negate;
-    end else if (advance) begin
+    end else begin
       if (position == zc_length - 10'd1) begin
         turns <= '0;
         increment <= root_turns;
