@@ -2,9 +2,7 @@
 module psrx_idft (
   input  logic clk,
   input  logic rst,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic scan_en,                // unused, the unit gates no clock
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic scan_en,
 
   // EQUALIZED SAMPLES
   input  logic eq_valid,
@@ -43,14 +41,12 @@ module psrx_idft (
 );
 
   // MACRO STATES
-  // A symbol moves through its macro as fill, full, transform, ready, readout.
-  typedef enum logic [2:0] {
+  // A symbol moves through its macro as fill, full, then transform and readout.
+  typedef enum logic [1:0] {
     EMPTY,
     FILLING,
     FULL,
-    TRANSFORM,
-    READY,
-    READOUT
+    BUSY
   } holding_t;
 
   holding_t [1:0] holding;
@@ -58,26 +54,20 @@ module psrx_idft (
   logic [1:0][3:0] held_symbol;
   logic [1:0][15:0] held_gain;
   logic fill_select;
-  logic transform_select;
-  logic read_select;
-  logic [1:0] read_data_select;        // read_select two cycles late, for data in flight
+  logic engine_select;
 
   // FILL
   // Four samples make a row, written with the fourth.
   logic beat;
   logic [7:0] fill_row;
   logic [1:0] fill_lane;
-  logic [2:0][31:0] fill_hold;
   logic fill_write;
 
   assign eq_ready = !staging_own && (holding[fill_select] == EMPTY || holding[fill_select] == FILLING);
   assign beat = eq_valid && eq_ready;
-  assign fill_write = beat && (eq_first ? 1'b0 : fill_lane == 2'd3);
+  assign fill_write = beat && !eq_first && (fill_lane == 2'd3);
 
   always_ff @(posedge clk) begin
-    if (beat) begin
-      fill_hold[eq_first ? 2'd0 : fill_lane] <= eq_data;
-    end
     if (rst) begin
       fill_row <= '0;
       fill_lane <= '0;
@@ -94,53 +84,35 @@ module psrx_idft (
     end
   end
 
-  // TRANSFORM
+  // TRANSFORM AND READOUT
   logic engine_start;
   logic engine_busy;
   logic engine_done;
   logic engine_en;
   logic engine_we;
   logic [7:0] engine_addr;
-  logic [127:0] engine_wdata;
+  logic engine_shift;
+  logic [31:0] engine_sample;
   logic [1:0][127:0] macro_rdata;
 
-  assign engine_start = !engine_busy && holding[transform_select] == FULL;
+  assign engine_start = !engine_busy && holding[engine_select] == FULL;
 
   psrx_idft_engine u_engine (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .start(engine_start),
-    .points(held_points[transform_select]),
+    .points(held_points[engine_select]),
+    .symbol(held_symbol[engine_select]),
+    .gain(held_gain[engine_select]),
     .busy(engine_busy),
     .done(engine_done),
     .mem_en(engine_en),
     .mem_we(engine_we),
     .mem_addr(engine_addr),
-    .mem_wdata(engine_wdata),
-    .mem_rdata(macro_rdata[transform_select])
-  );
-
-  // READOUT
-  logic readout_start;
-  logic readout_busy;
-  logic reads_done;
-  logic readout_en;
-  logic [7:0] readout_addr;
-
-  assign readout_start = !readout_busy && holding[read_select] == READY;
-
-  psrx_idft_readout u_readout (
-    .clk(clk),
-    .rst(rst),
-    .start(readout_start),
-    .points(held_points[read_select]),
-    .symbol(held_symbol[read_select]),
-    .gain(held_gain[read_select]),
-    .busy(readout_busy),
-    .reads_done(reads_done),
-    .mem_en(readout_en),
-    .mem_addr(readout_addr),
-    .mem_rdata(macro_rdata[read_data_select[1]]),
+    .mem_shift(engine_shift),
+    .mem_sample(engine_sample),
+    .mem_rdata(macro_rdata[engine_select]),
     .td_valid(td_valid),
     .td_ready(td_ready),
     .td_data(td_data),
@@ -156,11 +128,8 @@ module psrx_idft (
     if (rst) begin
       holding <= {EMPTY, EMPTY};
       fill_select <= 1'b0;
-      transform_select <= 1'b0;
-      read_select <= 1'b0;
-      read_data_select <= '0;
+      engine_select <= 1'b0;
     end else begin
-      read_data_select <= {read_data_select[0], read_select};
       if (beat && eq_first) begin
         holding[fill_select] <= FILLING;
         held_points[fill_select] <= eq_points;
@@ -172,26 +141,22 @@ module psrx_idft (
         fill_select <= !fill_select;
       end
       if (engine_start) begin
-        holding[transform_select] <= TRANSFORM;
+        holding[engine_select] <= BUSY;
       end
       if (engine_done) begin
-        holding[transform_select] <= READY;
-        transform_select <= !transform_select;
-      end
-      if (readout_start) begin
-        holding[read_select] <= READOUT;
-      end
-      if (reads_done) begin
-        holding[read_select] <= EMPTY;
-        read_select <= !read_select;
+        holding[engine_select] <= EMPTY;
+        engine_select <= !engine_select;
       end
     end
   end
 
-  assign idft_idle = holding[0] == EMPTY && holding[1] == EMPTY && !readout_busy;
+  assign idft_idle = (holding[0] == EMPTY) && (holding[1] == EMPTY);
 
   // MACRO PORTS
-  // Every request is registered once before its macro; read data comes from the macro two cycles after the request.
+  // Every request is registered once before its macro, and read data comes
+  // from the macro two cycles after the request. The write data register
+  // doubles as the row being assembled: fill and engine shift samples in at
+  // the top, and the write goes out with the fourth.
   logic [1:0] request_en;
   logic [1:0] request_we;
   logic [1:0][7:0] request_addr;
@@ -199,10 +164,7 @@ module psrx_idft (
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
 
-    logic next_en;
-    logic next_we;
-    logic [7:0] next_addr;
-    logic [127:0] next_wdata;
+    logic engine_owns;
     logic staging_en;
     logic staging_we;
     logic [7:0] staging_addr;
@@ -220,39 +182,35 @@ module psrx_idft (
       assign staging_wdata = idft_st1_wdata;
     end
 
-    always_comb begin
-      next_en = 1'b0;
-      next_we = 1'b0;
-      next_addr = fill_row;
-      next_wdata = {eq_data, fill_hold[2], fill_hold[1], fill_hold[0]};
-      if (staging_own) begin
-        next_en = staging_en;
-        next_we = staging_we;
-        next_addr = staging_addr;
-        next_wdata = staging_wdata;
-      end else if (holding[m] == FILLING && fill_select == 1'(m)) begin
-        next_en = fill_write;
-        next_we = 1'b1;
-      end else if (holding[m] == TRANSFORM && transform_select == 1'(m)) begin
-        next_en = engine_en;
-        next_we = engine_we;
-        next_addr = engine_addr;
-        next_wdata = engine_wdata;
-      end else if (holding[m] == READOUT && read_select == 1'(m)) begin
-        next_en = readout_en;
-        next_addr = readout_addr;
-      end
-    end
+    assign engine_owns = engine_busy && (engine_select == 1'(m));
 
     always_ff @(posedge clk) begin
       if (rst) begin
         request_en[m] <= 1'b0;
+      end else if (staging_own) begin
+        request_en[m] <= staging_en;
+      end else if (engine_owns) begin
+        request_en[m] <= engine_en;
       end else begin
-        request_en[m] <= next_en;
+        request_en[m] <= fill_write && (fill_select == 1'(m));
       end
-      request_we[m] <= next_we;
-      request_addr[m] <= next_addr;
-      request_wdata[m] <= next_wdata;
+      if (staging_own) begin
+        request_we[m] <= staging_we;
+        request_addr[m] <= staging_addr;
+        request_wdata[m] <= staging_wdata;
+      end else if (engine_owns) begin
+        request_we[m] <= engine_we;
+        request_addr[m] <= engine_addr;
+        if (engine_shift) begin
+          request_wdata[m] <= {engine_sample, request_wdata[m][127:32]};
+        end
+      end else begin
+        request_we[m] <= 1'b1;
+        request_addr[m] <= fill_row;
+        if (beat && fill_select == 1'(m)) begin
+          request_wdata[m] <= {eq_data, request_wdata[m][127:32]};
+        end
+      end
     end
 
     psrx_sram_256x128 u_sram (

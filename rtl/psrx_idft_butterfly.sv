@@ -1,204 +1,496 @@
-// Radix 2, 3, 4 and 5 inverse DFT butterfly for one lane, six register stages, output halved.
+// Serial radix 2, 3, 4 and 5 butterfly over four interleaved lanes, one sample a cycle, and the readout lane sum.
 module psrx_idft_butterfly (
   input  logic clk,
-  input  logic [2:0] radix,
-  input  logic [4:0][31:0] x,          // Q in [31:16], I in [15:0]
-  output logic [4:0][31:0] y
+  input  logic transform,              // butterfly phase, else readout lane sum
+  input  logic [1:0] code,             // radix 2, 3, 4, 5, a cycle ahead of x
+  input  logic [2:0] phase,
+  input  logic [31:0] x,               // lane sample, Q in [31:16], I in [15:0]
+  input  logic [3:0][31:0] row,        // readout row
+  input  logic [1:0] quarter,          // readout output n / rows
+  output logic [1:0][16:0] y           // I in [0], Q in [1], one cycle after x
 );
 
-  // Q14 constants of the radix-5 and radix-3 factorizations
-  localparam logic signed [15:0] C_Q5 = 16'sd9159;    // (cos 72 - cos 144) / 2
-  localparam logic signed [15:0] C_M5 = 16'sd9630;    // sin 144
-  localparam logic signed [15:0] C_E1 = 16'sd25212;   // sin 72 + sin 144
-  localparam logic signed [15:0] C_E2 = -16'sd5952;   // sin 144 - sin 72
-  localparam logic signed [15:0] C_M3 = -16'sd14189;  // -sin 120
+  localparam int W = 18;
 
-  logic [2:0] radix_1;
-  logic [2:0] radix_2;
-  logic [2:0] radix_3;
-  logic [2:0] radix_4;
-  logic [2:0] radix_5;
+  // Q11 constants
+  localparam logic [10:0] K_Q5 = 11'd1145;   // (cos 72 - cos 144) / 2
+  localparam logic [10:0] K_S72 = 11'd1948;  // sin 72
+  localparam logic [10:0] K_S144 = 11'd1204; // sin 144
+  localparam logic [10:0] K_S120 = 11'd1774; // sin 120
 
-  always_ff @(posedge clk) begin
-    radix_1 <= radix;
-    radix_2 <= radix_1;
-    radix_3 <= radix_2;
-    radix_4 <= radix_3;
-    radix_5 <= radix_4;
+  // SLOTS
+  // Each slot holds one value per lane in a four-stage ring, read at stage 3.
+  // Adders write stage 0; the constant multiplier writes stage 2, two cycles
+  // after it read the head, so a lane always sees its own value.
+  localparam int SA = 0;
+  localparam int SC = 1;
+  localparam int SM = 2;
+  localparam int SQ = 3;
+  localparam int SB1 = 4;
+  localparam int SB2 = 5;
+
+  logic [5:0][3:0][1:0][W-1:0] slot;
+  logic [5:0][1:0][W-1:0] head;
+  logic [5:0][1:0][W-1:0] head_next;
+
+  for (genvar k = 0; k < 6; k++) begin : g_head
+    assign head[k] = slot[k][3];
   end
 
-  // Component c is 0 for I and 1 for Q.
-  for (genvar c = 0; c < 2; c++) begin : g_part
+  // CONTROL
+  // Decoded a cycle ahead from the radix and phase, and registered.
+  typedef struct packed {
+    logic transform;
+    logic [1:0] v_select;              // x, C + x, M + x
+    logic d_select;                    // C - x, M - x
+    logic [1:0] g_select;              // A, M, C, zero
+    logic [1:0] q_sign;                // none, + Q, - Q
+    logic [1:0] h_select;              // none, B1, B2, M
+    logic [1:0] e_select;              // G, SUM, G + H, G - H
+    logic half;
+    logic [1:0] a_select;              // keep, V, SUM, DIFF
+    logic [1:0] c_select;              // keep, DIFF, V, D
+    logic [2:0] m_select;              // keep, (G - H) / 2, V, D, x - A / 2^s
+    logic m_shift;                     // A / 4 rather than A / 2
+    logic q_write;                     // Q = DIFF / 2
+    logic op_select;                   // DIFF, C
+    logic [1:0] k_select;              // K_Q5, K_S72, K_S144, K_S120
+    logic [1:0] target;                // none, B1, B2, Q
+    logic accumulate;
+    logic negate;
+  } control_t;
 
-    logic signed [15:0] x0, x1, x2, x3, x4;
-    assign x0 = x[0][16*c +: 16];
-    assign x1 = x[1][16*c +: 16];
-    assign x2 = x[2][16*c +: 16];
-    assign x3 = x[3][16*c +: 16];
-    assign x4 = x[4][16*c +: 16];
+  control_t decode;
+  control_t control;
 
-    // INPUT REGISTER
-    logic signed [15:0] xr0, xr1, xr2, xr3, xr4;
-    always_ff @(posedge clk) begin
-      xr0 <= x0;
-      xr1 <= x1;
-      xr2 <= x2;
-      xr3 <= x3;
-      xr4 <= x4;
-    end
-
-    // FIRST SUMS
-    logic signed [16:0] t0, t1, t2, t3, t4;
-    always_ff @(posedge clk) begin
-      case (radix_1)
-        3'd5: begin
-          t0 <= 17'(xr0);
-          t1 <= 17'(xr1) + 17'(xr4);
-          t2 <= 17'(xr2) + 17'(xr3);
-          t3 <= 17'(xr1) - 17'(xr4);
-          t4 <= 17'(xr2) - 17'(xr3);
-        end
-        3'd3: begin
-          t0 <= 17'(xr0);
-          t1 <= 17'(xr1) + 17'(xr2);
-          t2 <= '0;
-          t3 <= 17'(xr1) - 17'(xr2);
-          t4 <= '0;
-        end
-        3'd4: begin
-          t0 <= 17'(xr0) + 17'(xr2);
-          t1 <= 17'(xr1) + 17'(xr3);
-          t2 <= 17'(xr0) - 17'(xr2);
-          t3 <= 17'(xr1) - 17'(xr3);
-          t4 <= '0;
-        end
-        default: begin
-          t0 <= 17'(xr0) + 17'(xr1);
-          t1 <= '0;
-          t2 <= 17'(xr0) - 17'(xr1);
-          t3 <= '0;
-          t4 <= '0;
-        end
-      endcase
-    end
-
-    // SECOND SUMS
-    logic signed [17:0] u0, u1, u2, u3, u4, u5;
-    always_ff @(posedge clk) begin
-      if (radix_2 == 3'd5 || radix_2 == 3'd3) begin
-        u0 <= 18'(t0);
-        u1 <= 18'(t1) + 18'(t2);
-        u2 <= 18'(t1) - 18'(t2);
-        u3 <= 18'(t3) - 18'(t4);
-        u4 <= 18'(t3);
-        u5 <= 18'(t4);
-      end else begin
-        u0 <= 18'(t0) + 18'(t1);
-        u1 <= 18'(t0) - 18'(t1);
-        u2 <= 18'(t2);
-        u3 <= 18'(t3);
-        u4 <= '0;
-        u5 <= '0;
-      end
-    end
-
-    // CONSTANT PRODUCTS
-    // From here on values carry two fraction bits.
-    logic signed [21:0] v0, v1, v2, v3, v4, v5;
-    logic signed [15:0] c_m;
-    assign c_m = (radix_3 == 3'd3) ? C_M3 : C_M5;
-
-    logic signed [33:0] p_q, p_m, p_e1, p_e2;
-    assign p_q = u2 * C_Q5;
-    assign p_m = u3 * c_m;
-    assign p_e1 = u4 * C_E1;
-    assign p_e2 = u5 * C_E2;
-
-    always_ff @(posedge clk) begin
-      case (radix_3)
-        3'd5: begin
-          v0 <= (22'(u0) + 22'(u1)) <<< 2;
-          v1 <= (22'(u0) <<< 2) - 22'(u1);
-          v2 <= 22'(p_q >>> 12);
-          v3 <= 22'(p_m >>> 12);
-          v4 <= 22'(p_e1 >>> 12);
-          v5 <= 22'(p_e2 >>> 12);
-        end
-        3'd3: begin
-          v0 <= (22'(u0) + 22'(u1)) <<< 2;
-          v1 <= (22'(u0) <<< 2) - (22'(u1) <<< 1);
-          v2 <= '0;
-          v3 <= 22'(p_m >>> 12);
-          v4 <= '0;
-          v5 <= '0;
-        end
-        default: begin
-          v0 <= 22'(u0) <<< 2;
-          v1 <= 22'(u2) <<< 2;
-          v2 <= '0;
-          v3 <= -(22'(u3) <<< 2);
-          v4 <= '0;
-          v5 <= 22'(u1) <<< 2;
-        end
-      endcase
-    end
-
-    // PAIR TERMS
-    logic signed [21:0] w0, a1, a2, b1, b2, w5;
-    always_ff @(posedge clk) begin
-      w0 <= v0;
-      a1 <= v1 + v2;
-      a2 <= v1 - v2;
-      b1 <= v4 - v3;
-      b2 <= v3 + v5;
-      w5 <= v5;
-    end
-
-  end
-
-  // OUTPUTS
-  // y = A + jB takes I = A_i - B_q and Q = A_q + B_i, then halves with rounding.
-  function automatic logic [15:0] halve(input logic signed [22:0] value);
-    logic signed [22:0] rounded;
-    rounded = (value + 23'sd4) >>> 3;
-    if (rounded > 23'sd32767) begin
-      return 16'h7fff;
-    end
-    if (rounded < -23'sd32768) begin
-      return 16'h8000;
-    end
-    return rounded[15:0];
-  endfunction
-
-  logic signed [22:0] plus1_i, plus1_q, minus1_i, minus1_q;
-  logic signed [22:0] plus2_i, plus2_q, minus2_i, minus2_q;
-  assign plus1_i = 23'(g_part[0].a1) - 23'(g_part[1].b1);
-  assign plus1_q = 23'(g_part[1].a1) + 23'(g_part[0].b1);
-  assign minus1_i = 23'(g_part[0].a1) + 23'(g_part[1].b1);
-  assign minus1_q = 23'(g_part[1].a1) - 23'(g_part[0].b1);
-  assign plus2_i = 23'(g_part[0].a2) - 23'(g_part[1].b2);
-  assign plus2_q = 23'(g_part[1].a2) + 23'(g_part[0].b2);
-  assign minus2_i = 23'(g_part[0].a2) + 23'(g_part[1].b2);
-  assign minus2_q = 23'(g_part[1].a2) - 23'(g_part[0].b2);
+  logic [1:0] v_select;
+  logic d_select;
+  logic [1:0] g_select;
+  logic [1:0] q_sign;
+  logic [1:0] h_select;
+  logic [1:0] e_select;
+  logic half;
+  logic [1:0] a_select;
+  logic [1:0] c_select;
+  logic [2:0] m_select;
+  logic m_shift;
+  logic q_write;
+  logic op_select;
+  logic [1:0] k_select;
+  logic [1:0] target;
+  logic accumulate;
+  logic negate;
 
   always_ff @(posedge clk) begin
-    y[0] <= {halve(23'(g_part[1].w0)), halve(23'(g_part[0].w0))};
-    y[1] <= {halve(plus1_q), halve(plus1_i)};
-    y[4] <= {halve(minus1_q), halve(minus1_i)};
-    case (radix_5)
-      3'd3: begin
-        y[2] <= {halve(minus1_q), halve(minus1_i)};
-        y[3] <= {halve(minus2_q), halve(minus2_i)};
+    control <= decode;
+  end
+
+  assign v_select = control.v_select;
+  assign d_select = control.d_select;
+  assign g_select = control.g_select;
+  assign q_sign = control.q_sign;
+  assign h_select = control.h_select;
+  assign e_select = control.e_select;
+  assign half = control.half;
+  assign a_select = control.a_select;
+  assign c_select = control.c_select;
+  assign m_select = control.m_select;
+  assign m_shift = control.m_shift;
+  assign q_write = control.q_write;
+  assign op_select = control.op_select;
+  assign k_select = control.k_select;
+  assign target = control.target;
+  assign accumulate = control.accumulate;
+  assign negate = control.negate;
+
+  always_comb begin
+    decode.transform = transform;
+    decode.v_select = 2'd0;
+    decode.d_select = 1'b0;
+    decode.g_select = 2'd0;
+    decode.q_sign = 2'd0;
+    decode.h_select = 2'd0;
+    decode.e_select = 2'd0;
+    decode.half = 1'b0;
+    decode.a_select = 2'd0;
+    decode.c_select = 2'd0;
+    decode.m_select = 3'd0;
+    decode.m_shift = 1'b0;
+    decode.q_write = 1'b0;
+    decode.op_select = 1'b0;
+    decode.k_select = 2'd0;
+    decode.target = 2'd0;
+    decode.accumulate = 1'b0;
+    decode.negate = 1'b0;
+    case ({code, phase})
+      // radix 2: read x0, x1; emit y1 of the previous group, then y0
+      {2'd0, 3'd0}: begin
+        decode.a_select = 2'd1;
       end
-      3'd5: begin
-        y[2] <= {halve(plus2_q), halve(plus2_i)};
-        y[3] <= {halve(minus2_q), halve(minus2_i)};
+      {2'd0, 3'd1}: begin
+        decode.e_select = 2'd1;
+        decode.a_select = 2'd3;
+      end
+      // radix 3: read x1, x2, x0; emit y1 and y2 of the previous group, then y0
+      {2'd1, 3'd0}: begin
+        decode.g_select = 2'd1;
+        decode.h_select = 2'd1;
+        decode.e_select = 2'd2;
+        decode.half = 1'b1;
+        decode.a_select = 2'd1;
+      end
+      {2'd1, 3'd1}: begin
+        decode.g_select = 2'd1;
+        decode.h_select = 2'd1;
+        decode.e_select = 2'd3;
+        decode.half = 1'b1;
+        decode.a_select = 2'd2;
+        decode.k_select = 2'd3;
+        decode.target = 2'd1;
+      end
+      {2'd1, 3'd2}: begin
+        decode.e_select = 2'd1;
+        decode.half = 1'b1;
+        decode.m_select = 3'd4;
+      end
+      // radix 4: read x0, x2, x1, x3; emit y2, y1, y3 of the previous group, then y0
+      {2'd2, 3'd0}: begin
+        decode.g_select = 2'd3;
+        decode.q_sign = 2'd1;
+        decode.a_select = 2'd1;
+      end
+      {2'd2, 3'd1}: begin
+        decode.g_select = 2'd2;
+        decode.h_select = 2'd3;
+        decode.e_select = 2'd2;
+        decode.half = 1'b1;
+        decode.m_select = 3'd1;
+        decode.a_select = 2'd2;
+        decode.c_select = 2'd1;
+      end
+      {2'd2, 3'd2}: begin
+        decode.g_select = 2'd1;
+        decode.m_select = 3'd2;
+      end
+      {2'd2, 3'd3}: begin
+        decode.v_select = 2'd2;
+        decode.d_select = 1'b1;
+        decode.e_select = 2'd1;
+        decode.half = 1'b1;
+        decode.q_write = 1'b1;
+        decode.m_select = 3'd3;
+      end
+      // radix 5: read x1, x4, x2, x3, x0; emit y1, y4, y2, y3 of the previous group, then y0
+      {2'd3, 3'd0}: begin
+        decode.g_select = 2'd1;
+        decode.q_sign = 2'd1;
+        decode.h_select = 2'd1;
+        decode.e_select = 2'd2;
+        decode.half = 1'b1;
+        decode.a_select = 2'd1;
+        decode.op_select = 1'b1;
+        decode.k_select = 2'd1;
+        decode.target = 2'd2;
+        decode.accumulate = 1'b1;
+        decode.negate = 1'b1;
+      end
+      {2'd3, 3'd1}: begin
+        decode.g_select = 2'd1;
+        decode.q_sign = 2'd1;
+        decode.h_select = 2'd1;
+        decode.e_select = 2'd3;
+        decode.half = 1'b1;
+        decode.a_select = 2'd2;
+        decode.c_select = 2'd1;
+        decode.k_select = 2'd1;
+        decode.target = 2'd1;
+      end
+      {2'd3, 3'd2}: begin
+        decode.g_select = 2'd1;
+        decode.q_sign = 2'd2;
+        decode.h_select = 2'd2;
+        decode.e_select = 2'd2;
+        decode.half = 1'b1;
+        decode.m_select = 3'd1;
+        decode.c_select = 2'd2;
+        decode.op_select = 1'b1;
+        decode.k_select = 2'd2;
+        decode.target = 2'd2;
+      end
+      {2'd3, 3'd3}: begin
+        decode.v_select = 2'd1;
+        decode.g_select = 2'd1;
+        decode.a_select = 2'd2;
+        decode.c_select = 2'd3;
+        decode.k_select = 2'd0;
+        decode.target = 2'd3;
+      end
+      {2'd3, 3'd4}: begin
+        decode.e_select = 2'd1;
+        decode.half = 1'b1;
+        decode.m_select = 3'd4;
+        decode.m_shift = 1'b1;
+        decode.op_select = 1'b1;
+        decode.k_select = 2'd2;
+        decode.target = 2'd1;
+        decode.accumulate = 1'b1;
       end
       default: begin
-        y[2] <= {halve(23'(g_part[1].w5)), halve(23'(g_part[0].w5))};
-        y[3] <= {halve(minus1_q), halve(minus1_i)};
       end
     endcase
+  end
+
+  // SUMS
+  logic [1:0][W:0] v;
+  logic [1:0][W:0] d;
+  logic [1:0][W+1:0] sum;
+  logic [1:0][W+1:0] diff;
+  logic [1:0][W+1:0] g;
+  logic [1:0][W-1:0] h;
+  logic [1:0][W+2:0] out_plus;
+  logic [1:0][W+2:0] out_minus;
+  logic [1:0][W:0] m_new;
+  logic [1:0][W+2:0] emit;
+
+  for (genvar c = 0; c < 2; c++) begin : g_part
+
+    logic signed [W:0] xc;
+    logic signed [W-1:0] a_head;
+    logic signed [W-1:0] c_head;
+    logic signed [W-1:0] m_head;
+    logic signed [W-1:0] q_head;
+    logic signed [W:0] v_base;
+    logic signed [W:0] d_base;
+    logic signed [W+1:0] g_base;
+    logic signed [W+1:0] q_term;
+
+    assign xc = (W+1)'($signed(x[16*c +: 16]));
+    assign a_head = head[SA][c];
+    assign c_head = head[SC][c];
+    assign m_head = head[SM][c];
+    assign q_head = head[SQ][c];
+
+    always_comb begin
+      case (v_select)
+        2'd1: v_base = (W+1)'(c_head);
+        2'd2: v_base = (W+1)'(m_head);
+        default: v_base = '0;
+      endcase
+      d_base = d_select ? (W+1)'(m_head) : (W+1)'(c_head);
+      case (g_select)
+        2'd0: g_base = (W+2)'(a_head);
+        2'd1: g_base = (W+2)'(m_head);
+        2'd2: g_base = (W+2)'(c_head);
+        default: g_base = '0;
+      endcase
+      case (q_sign)
+        2'd1: q_term = (W+2)'(q_head);
+        2'd2: q_term = -(W+2)'(q_head);
+        default: q_term = '0;
+      endcase
+    end
+
+    assign v[c] = v_base + xc;
+    assign d[c] = d_base - xc;
+    assign sum[c] = (W+2)'(a_head) + (W+2)'($signed(v[c]));
+    assign diff[c] = (W+2)'(a_head) - (W+2)'($signed(v[c]));
+    assign g[c] = g_base + q_term;
+    assign m_new[c] = xc - (m_shift ? (W+1)'(a_head >>> 2) : (W+1)'(a_head >>> 1));
+
+  end
+
+  // Rotation by +i: H = i h.
+  logic [1:0][W-1:0] h_value;
+
+  always_comb begin
+    case (h_select)
+      2'd1: h_value = head[SB1];
+      2'd2: h_value = head[SB2];
+      2'd3: h_value = head[SM];
+      default: h_value = '0;
+    endcase
+  end
+
+  assign h[0] = -h_value[1];
+  assign h[1] = h_value[0];
+
+  for (genvar c = 0; c < 2; c++) begin : g_out
+    assign out_plus[c] = (W+3)'($signed(g[c])) + (W+3)'($signed(h[c]));
+    assign out_minus[c] = (W+3)'($signed(g[c])) - (W+3)'($signed(h[c]));
+    always_comb begin
+      case (e_select)
+        2'd0: emit[c] = (W+3)'($signed(g[c]));
+        2'd1: emit[c] = (W+3)'($signed(sum[c]));
+        2'd2: emit[c] = out_plus[c];
+        default: emit[c] = out_minus[c];
+      endcase
+    end
+  end
+
+  // SLOT WRITES
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      head_next[k] = head[k];
+    end
+    for (int c = 0; c < 2; c++) begin
+      case (a_select)
+        2'd1: head_next[SA][c] = W'(v[c]);
+        2'd2: head_next[SA][c] = W'(sum[c]);
+        2'd3: head_next[SA][c] = W'(diff[c]);
+        default: begin
+        end
+      endcase
+      case (c_select)
+        2'd1: head_next[SC][c] = W'(diff[c]);
+        2'd2: head_next[SC][c] = W'(v[c]);
+        2'd3: head_next[SC][c] = W'(d[c]);
+        default: begin
+        end
+      endcase
+      case (m_select)
+        3'd1: head_next[SM][c] = W'($signed(out_minus[c]) >>> 1);
+        3'd2: head_next[SM][c] = W'(v[c]);
+        3'd3: head_next[SM][c] = W'(d[c]);
+        3'd4: head_next[SM][c] = W'(m_new[c]);
+        default: begin
+        end
+      endcase
+      if (q_write) begin
+        head_next[SQ][c] = W'($signed(diff[c]) >>> 1);
+      end
+    end
+  end
+
+  // CONSTANT MULTIPLIER
+  // Operand register, then the product, then the write into stage 2 of its slot.
+  logic [1:0][W-1:0] operand;
+  logic [10:0] constant;
+  logic [1:0] target_1;
+  logic accumulate_1;
+  logic negate_1;
+  logic [1:0][W-1:0] product;
+  logic [1:0] target_2;
+  logic accumulate_2;
+  logic negate_2;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      operand[c] <= op_select ? head[SC][c] : W'(diff[c]);
+    end
+    case (k_select)
+      2'd0: constant <= K_Q5;
+      2'd1: constant <= K_S72;
+      2'd2: constant <= K_S144;
+      default: constant <= K_S120;
+    endcase
+    target_1 <= target;
+    accumulate_1 <= accumulate;
+    negate_1 <= negate;
+  end
+
+  logic [1:0][W+11:0] full_product;
+
+  for (genvar c = 0; c < 2; c++) begin : g_product
+    assign full_product[c] = $signed(operand[c]) * $signed({1'b0, constant});
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      product[c] <= full_product[c][W+10:11];
+    end
+    target_2 <= target_1;
+    accumulate_2 <= accumulate_1;
+    negate_2 <= negate_1;
+  end
+
+  logic [1:0][W-1:0] stage_1_value;
+  logic [1:0][W-1:0] multiplied;
+
+  always_comb begin
+    case (target_2)
+      2'd1: stage_1_value = slot[SB1][1];
+      2'd2: stage_1_value = slot[SB2][1];
+      default: stage_1_value = slot[SQ][1];
+    endcase
+    for (int c = 0; c < 2; c++) begin
+      multiplied[c] = (accumulate_2 ? stage_1_value[c] : '0) + (negate_2 ? -product[c] : product[c]);
+    end
+  end
+
+  // RINGS
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 6; k++) begin
+      slot[k][0] <= head_next[k];
+      slot[k][1] <= slot[k][0];
+      slot[k][3] <= slot[k][2];
+    end
+    for (int k = 0; k < 3; k++) begin
+      slot[k][2] <= slot[k][1];
+    end
+    slot[SQ][2] <= (target_2 == 2'd3) ? multiplied : slot[SQ][1];
+    slot[SB1][2] <= (target_2 == 2'd1) ? multiplied : slot[SB1][1];
+    slot[SB2][2] <= (target_2 == 2'd2) ? multiplied : slot[SB2][1];
+  end
+
+  // READOUT LANE SUM
+  // Output n_b + rows * q of the row is the radix-4 sum of its lanes with i^(q l).
+  logic [1:0][16:0] even;
+  logic [1:0][16:0] odd;
+  logic [1:0][17:0] lane_sum;
+
+  for (genvar c = 0; c < 2; c++) begin : g_lanes
+    logic signed [16:0] l0;
+    logic signed [16:0] l1;
+    logic signed [16:0] l2;
+    logic signed [16:0] l3;
+    assign l0 = 17'($signed(row[0][16*c +: 16]));
+    assign l1 = 17'($signed(row[1][16*c +: 16]));
+    assign l2 = 17'($signed(row[2][16*c +: 16]));
+    assign l3 = 17'($signed(row[3][16*c +: 16]));
+    assign even[c] = quarter[0] ? l0 - l2 : l0 + l2;
+    assign odd[c] = quarter[0] ? l1 - l3 : l1 + l3;
+  end
+
+  always_comb begin
+    case (quarter)
+      2'd0: begin
+        lane_sum[0] = 18'($signed(even[0])) + 18'($signed(odd[0]));
+        lane_sum[1] = 18'($signed(even[1])) + 18'($signed(odd[1]));
+      end
+      2'd1: begin
+        lane_sum[0] = 18'($signed(even[0])) - 18'($signed(odd[1]));
+        lane_sum[1] = 18'($signed(even[1])) + 18'($signed(odd[0]));
+      end
+      2'd2: begin
+        lane_sum[0] = 18'($signed(even[0])) - 18'($signed(odd[0]));
+        lane_sum[1] = 18'($signed(even[1])) - 18'($signed(odd[1]));
+      end
+      default: begin
+        lane_sum[0] = 18'($signed(even[0])) + 18'($signed(odd[1]));
+        lane_sum[1] = 18'($signed(even[1])) - 18'($signed(odd[0]));
+      end
+    endcase
+  end
+
+  // OUTPUT
+  function automatic logic [16:0] clip(input logic signed [W+2:0] value);
+    if (value > (W+3)'(65535)) begin
+      return 17'h0ffff;
+    end
+    if (value < -(W+3)'(65536)) begin
+      return 17'h10000;
+    end
+    return value[16:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (control.transform) begin
+        y[c] <= clip(half ? $signed(emit[c]) >>> 1 : $signed(emit[c]));
+      end else begin
+        y[c] <= lane_sum[c][17:1];
+      end
+    end
   end
 
 endmodule

@@ -1,62 +1,26 @@
-// Complex product of a sample and a Q14 twiddle, six register stages, rounded and saturated.
+// Complex product of a sample and a Q8 twiddle, rounded and saturated to 16 bits, two register stages.
 module psrx_idft_cmult (
   input  logic clk,
-  input  logic [31:0] a,               // Q in [31:16], I in [15:0]
-  input  logic [15:0] cos_w,
-  input  logic [15:0] sin_w,
-  output logic [31:0] p
+  input  logic [1:0][16:0] a,          // I in [0], Q in [1]
+  input  logic signed [9:0] cos_w,     // Q8
+  input  logic signed [9:0] sin_w,
+  output logic [31:0] p                // Q in [31:16], I in [15:0]
 );
 
-  // INPUT REGISTERS
-  logic signed [15:0] a_i, a_q, w_c, w_s;
-  always_ff @(posedge clk) begin
-    a_i <= a[15:0];
-    a_q <= a[31:16];
-    w_c <= cos_w;
-    w_s <= sin_w;
-  end
+  logic signed [16:0] a_i;
+  logic signed [16:0] a_q;
+  assign a_i = a[0];
+  assign a_q = a[1];
 
-  // PARTIAL PRODUCTS
-  // Each twiddle is split into a signed upper byte and an unsigned lower byte to halve the multiplier depth.
-  logic signed [23:0] ic_hi, qs_hi, is_hi, qc_hi;
-  logic signed [24:0] ic_lo, qs_lo, is_lo, qc_lo;
-  logic signed [8:0] c_lo, s_lo;
-  assign c_lo = {1'b0, w_c[7:0]};
-  assign s_lo = {1'b0, w_s[7:0]};
+  // PRODUCTS
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [27:0] sum_i;
+  logic signed [27:0] sum_q;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    ic_hi <= a_i * $signed(w_c[15:8]);
-    qs_hi <= a_q * $signed(w_s[15:8]);
-    is_hi <= a_i * $signed(w_s[15:8]);
-    qc_hi <= a_q * $signed(w_c[15:8]);
-    ic_lo <= a_i * c_lo;
-    qs_lo <= a_q * s_lo;
-    is_lo <= a_i * s_lo;
-    qc_lo <= a_q * c_lo;
-  end
-
-  // PART SUMS
-  logic signed [24:0] re_hi, im_hi;
-  logic signed [25:0] re_lo, im_lo;
-  always_ff @(posedge clk) begin
-    re_hi <= 25'(ic_hi) - 25'(qs_hi);
-    im_hi <= 25'(is_hi) + 25'(qc_hi);
-    re_lo <= 26'(ic_lo) - 26'(qs_lo);
-    im_lo <= 26'(is_lo) + 26'(qc_lo);
-  end
-
-  // FULL SUMS
-  logic signed [33:0] re_full, im_full;
-  always_ff @(posedge clk) begin
-    re_full <= (34'(re_hi) <<< 8) + 34'(re_lo);
-    im_full <= (34'(im_hi) <<< 8) + 34'(im_lo);
-  end
-
-  // ROUNDING
-  logic signed [19:0] re_round, im_round;
-  always_ff @(posedge clk) begin
-    re_round <= 20'((re_full + 34'sd8192) >>> 14);
-    im_round <= 20'((im_full + 34'sd8192) >>> 14);
+    sum_i <= 28'(a_i * cos_w) - 28'(a_q * sin_w) + 28'sd128;
+    sum_q <= 28'(a_i * sin_w) + 28'(a_q * cos_w) + 28'sd128;
   end
 
   // SATURATION
@@ -71,7 +35,7 @@ module psrx_idft_cmult (
   endfunction
 
   always_ff @(posedge clk) begin
-    p <= {clip(im_round), clip(re_round)};
+    p <= {clip(sum_q[27:8]), clip(sum_i[27:8])};
   end
 
 endmodule

@@ -1,18 +1,14 @@
-// Row address of the natural index n in the digit-reversed row order that the row passes leave.
+// Next row address in the digit-reversed order that the row passes leave.
 module psrx_idft_digits (
-  input  logic clk,
-  input  logic rst,
-  input  logic clear,                  // back to n = 0
-  input  logic step,                   // n + 1
   input  logic [3:0][2:0] radices,
   input  logic [3:0][7:0] strides,
   input  logic [7:0] rows,
-  output logic [7:0] address
+  input  logic [3:0][2:0] digit,       // natural index n, digit t in radix radices[t]
+  input  logic [7:0] address,          // row of n
+  output logic [3:0] full,             // digit t at its largest value
+  output logic [3:0][2:0] digit_next,
+  output logic [7:0] address_next
 );
-
-  // Digit t of n counts in radix radices[t] and weighs strides[t] in the address.
-  logic [3:0][2:0] digit;
-  logic [3:0] full;
 
   for (genvar t = 0; t < 4; t++) begin : g_full
     assign full[t] = (digit[t] == radices[t] - 3'd1);
@@ -23,7 +19,6 @@ module psrx_idft_digits (
   // the address gains strides[t] and loses the weight of the cleared digits,
   // rows - strides[t - 1], where strides[-1] is rows.
   logic [7:0] gain;
-  logic [3:0][2:0] digit_next;
 
   always_comb begin
     gain = '0;
@@ -49,14 +44,6 @@ module psrx_idft_digits (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      digit <= '0;
-      address <= '0;
-    end else if (step) begin
-      digit <= digit_next;
-      address <= address + gain;
-    end
-  end
+  assign address_next = address + gain;
 
 endmodule

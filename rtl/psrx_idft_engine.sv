@@ -1,586 +1,569 @@
-// In-place transform of one symbol held in a 256x128 macro: row passes, then the lane pass.
+// In-place row passes of one symbol held in a 256x128 macro, then its natural-order readout.
 module psrx_idft_engine (
   input  logic clk,
   input  logic rst,
-  input  logic start,                  // one cycle, with points valid
+  input  logic scan_en,
+  input  logic start,                  // one cycle, with the symbol's fields valid
   input  logic [9:0] points,
+  input  logic [3:0] symbol,
+  input  logic [15:0] gain,
   output logic busy,
-  output logic done,                   // one cycle, after the last write
+  output logic done,                   // one cycle, with the last output beat
   output logic mem_en,
   output logic mem_we,
   output logic [7:0] mem_addr,
-  output logic [127:0] mem_wdata,
-  input  logic [127:0] mem_rdata       // two cycles after the read request
+  output logic mem_shift,              // shift mem_sample into the write row
+  output logic [31:0] mem_sample,
+  input  logic [127:0] mem_rdata,      // two cycles after the read request
+  output logic td_valid,
+  input  logic td_ready,
+  output logic [31:0] td_data,
+  output logic td_first,
+  output logic td_last,
+  output logic [9:0] td_points,
+  output logic [3:0] td_symbol,
+  output logic [15:0] td_gain
 );
 
-  // PLAN
-  logic [3:0][2:0] plan_radices;
-  logic [3:0][7:0] plan_strides;
-  logic [7:0] plan_rows;
-  logic [24:0] plan_inverse;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0] plan_scale;              // applied at readout
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic plan_supported;
-
-  psrx_idft_plan u_plan (
-    .points(points),
-    .radices(plan_radices),
-    .strides(plan_strides),
-    .rows(plan_rows),
-    .inverse(plan_inverse),
-    .scale(plan_scale),
-    .supported(plan_supported)
-  );
-
-  logic [3:0][2:0] radices;
-  logic [3:0][7:0] strides;
-  logic [7:0] rows;
-  logic [24:0] inverse;
-
+  // SYMBOL
   always_ff @(posedge clk) begin
     if (start) begin
-      radices <= plan_radices;
-      strides <= plan_strides;
-      rows <= plan_rows;
-      inverse <= plan_inverse;
+      td_points <= points;
+      td_symbol <= symbol;
+      td_gain <= gain;
     end
   end
 
-  // PASS SEQUENCE
-  typedef enum logic [1:0] {
+  logic [3:0][1:0] codes;
+  logic [1:0] last_pass;
+  logic [3:0][2:0] radices;
+  logic [3:0][7:0] strides;
+  logic [7:0] rows;
+  logic [20:0] inverse;
+  logic [9:0] readout_gain;
+  logic supported;
+
+  // The plan follows the held size, and the new one in the start cycle.
+  psrx_idft_plan u_plan (
+    .points(start ? points : td_points),
+    .codes(codes),
+    .last_pass(last_pass),
+    .radices(radices),
+    .strides(strides),
+    .rows(rows),
+    .inverse(inverse),
+    .gain(readout_gain),
+    .supported(supported)
+  );
+
+  // SEQUENCE
+  // Times here are those of the read request. A phase is four cycles, one
+  // lane each; the read of its row goes out in the first, the butterfly
+  // takes lane l three cycles later, and the write of the row emitted in
+  // phase f goes out in the third cycle of phase f + 2.
+  typedef enum logic [2:0] {
     IDLE,
-    ROW_PASS,
-    LANE_PASS
+    PASS,
+    FLUSH,
+    DRAIN,
+    READOUT
   } mode_t;
 
   mode_t mode;
   logic [1:0] pass;
-  logic pass_start;                    // first cycle of a pass
-  logic row_pass_done;
-  logic lane_pass_done;
+  logic [1:0] code;
   logic last_row_pass;
-  logic lane_read;
+  logic [7:0] stride;
+  logic [7:0] stride_3;
+  logic [7:0] jump;                    // (radix - 1) stride, to the next block
+  logic [21:0] step;                   // 1 / block length, in 2^-22 turns
+  logic [2:0] phase;
+  logic [1:0] lane;
+  logic [2:0] radix_top;               // radix - 1
+  logic phase_end;
+  logic group_end;
 
-  assign last_row_pass = (pass == 2'd3) || (radices[pass + 2'd1] == 3'd1);
+  // GROUPS
+  logic [7:0] base;
+  logic [7:0] base_previous;
+  logic [7:0] offset;                  // group within its block
+  logic [21:0] angle;                  // twiddle phase of the group for output 1
+  logic [21:0] angle_previous;
+  logic first_group;
+
+  // DIGIT-REVERSED ORDER
+  logic [3:0][2:0] digit;
+  logic [7:0] digit_address;
+  logic [3:0] digit_full;
+  logic [3:0][2:0] digit_next;
+  logic [7:0] digit_address_next;
+  logic last_block;
+
+  psrx_idft_digits u_digits (
+    .radices(radices),
+    .strides(strides),
+    .rows(rows),
+    .digit(digit),
+    .address(digit_address),
+    .full(digit_full),
+    .digit_next(digit_next),
+    .address_next(digit_address_next)
+  );
+
+  // The last row pass takes its blocks in natural order of the top digit.
+  assign last_block = &(digit_full | (4'b0001 << last_pass));
+
+  assign radix_top = 3'd1 + 3'(code);
+  assign phase_end = (lane == 2'd3);
+  assign group_end = phase_end && (phase == radix_top);
+
+  function automatic logic [7:0] times_stride(input logic [2:0] j, input logic [7:0] s, input logic [7:0] s3);
+    case (j)
+      3'd1: return s;
+      3'd2: return s << 1;
+      3'd3: return s3;
+      3'd4: return s << 2;
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [21:0] times_radix(input logic [21:0] value, input logic [1:0] c);
+    case (c)
+      2'd0: return value << 1;
+      2'd1: return (value << 1) + value;
+      2'd2: return value << 2;
+      default: return (value << 2) + value;
+    endcase
+  endfunction
+
+  // Row read in each phase, and output row emitted in each phase.
+  logic [2:0] read_j;
+  logic [2:0] emit_k;
+  logic emit_current;
+
+  always_comb begin
+    read_j = 3'd0;
+    emit_k = 3'd0;
+    case ({code, phase})
+      {2'd0, 3'd0}: begin
+        emit_k = 3'd1;
+      end
+      {2'd0, 3'd1}: begin
+        read_j = 3'd1;
+      end
+      {2'd1, 3'd0}: begin
+        read_j = 3'd1;
+        emit_k = 3'd1;
+      end
+      {2'd1, 3'd1}: begin
+        read_j = 3'd2;
+        emit_k = 3'd2;
+      end
+      {2'd2, 3'd0}: begin
+        emit_k = 3'd2;
+      end
+      {2'd2, 3'd1}: begin
+        read_j = 3'd2;
+        emit_k = 3'd1;
+      end
+      {2'd2, 3'd2}: begin
+        read_j = 3'd1;
+        emit_k = 3'd3;
+      end
+      {2'd2, 3'd3}: begin
+        read_j = 3'd3;
+      end
+      {2'd3, 3'd0}: begin
+        read_j = 3'd1;
+        emit_k = 3'd1;
+      end
+      {2'd3, 3'd1}: begin
+        read_j = 3'd4;
+        emit_k = 3'd4;
+      end
+      {2'd3, 3'd2}: begin
+        read_j = 3'd2;
+        emit_k = 3'd2;
+      end
+      {2'd3, 3'd3}: begin
+        read_j = 3'd3;
+        emit_k = 3'd3;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign emit_current = (phase == radix_top) && (mode == PASS);
+
+  // READOUT STATE
+  logic reading;
+  logic [1:0] quarter;
+  logic advance;                       // the datapath moves on
+  logic issue;
+  logic [1:0] in_flight;               // read requested one and two cycles ago
+  logic [1:0][21:0] snapshot;          // quarter, digits and row of those reads
+  logic [1:0][3:0] flight_flags;       // quarter, first, last
+  logic read_first;
+  logic read_last;
+
+  assign advance = !(td_valid && !td_ready);
+  assign issue = (mode == READOUT) && reading && advance;
+  assign read_first = (quarter == 2'd0) && (digit == '0);
+  assign read_last = (quarter == 2'd3) && (&digit_full);
+
+  // PASS CONTROL
+  logic pass_start;
+  logic [1:0] pass_next;
+
+  assign pass_next = (mode == IDLE) ? 2'd0 : pass + 2'd1;
+  assign pass_start = (mode == IDLE && start) || (mode == DRAIN && group_end && pass != last_pass);
 
   always_ff @(posedge clk) begin
-    pass_start <= 1'b0;
     done <= 1'b0;
     if (rst) begin
       mode <= IDLE;
-      pass <= '0;
+      reading <= 1'b0;
+      in_flight <= '0;
     end else begin
-      case (mode)
-        IDLE: begin
-          if (start) begin
-            pass <= '0;
-            pass_start <= 1'b1;
-            mode <= (plan_radices[0] == 3'd1) ? LANE_PASS : ROW_PASS;
-          end
-        end
-        ROW_PASS: begin
-          if (row_pass_done) begin
-            pass_start <= 1'b1;
-            if (last_row_pass) begin
-              mode <= LANE_PASS;
-            end else begin
-              pass <= pass + 2'd1;
+      in_flight <= {in_flight[0], issue};
+      flight_flags <= {flight_flags[0], {quarter, read_first, read_last}};
+      snapshot <= {snapshot[0], {quarter, digit, digit_address}};
+
+      if (pass_start) begin
+        mode <= PASS;
+        pass <= pass_next;
+        code <= codes[pass_next];
+        last_row_pass <= (pass_next == last_pass);
+        stride <= strides[pass_next];
+        stride_3 <= (strides[pass_next] << 1) + strides[pass_next];
+        jump <= times_stride(3'd1 + 3'(codes[pass_next]), strides[pass_next], (strides[pass_next] << 1) + strides[pass_next]);
+        step <= (mode == IDLE) ? 22'(inverse) : times_radix(step, code);
+        phase <= '0;
+        lane <= '0;
+        base <= '0;
+        offset <= '0;
+        angle <= '0;
+        first_group <= 1'b1;
+        digit <= '0;
+        digit_address <= '0;
+      end else begin
+        case (mode)
+          PASS: begin
+            lane <= lane + 2'd1;
+            if (phase_end) begin
+              phase <= phase + 3'd1;
+            end
+            if (group_end) begin
+              phase <= '0;
+              first_group <= 1'b0;
+              base_previous <= base;
+              angle_previous <= angle;
+              if (last_row_pass) begin
+                digit <= digit_next;
+                digit_address <= digit_address_next;
+                base <= digit_address_next;
+                angle <= angle + 22'(inverse >> 2);
+                if (last_block) begin
+                  mode <= FLUSH;
+                end
+              end else if (offset == stride - 8'd1) begin
+                offset <= '0;
+                angle <= '0;
+                base <= base + 8'd1 + jump;
+                if (base + 8'd1 + jump == rows) begin
+                  mode <= FLUSH;
+                end
+              end else begin
+                offset <= offset + 8'd1;
+                angle <= angle + step;
+                base <= base + 8'd1;
+              end
             end
           end
-        end
-        default: begin
-          if (lane_pass_done) begin
-            mode <= IDLE;
-            done <= 1'b1;
+          FLUSH: begin
+            lane <= lane + 2'd1;
+            if (phase_end) begin
+              phase <= phase + 3'd1;
+              if (phase == radix_top - 3'd1) begin
+                mode <= DRAIN;
+                phase <= 3'(code);
+              end
+            end
           end
-        end
-      endcase
+          DRAIN: begin
+            // Two phases, counted up to the group end of the radix.
+            lane <= lane + 2'd1;
+            if (phase_end) begin
+              phase <= phase + 3'd1;
+            end
+            if (group_end) begin
+              mode <= READOUT;
+              reading <= 1'b1;
+              quarter <= '0;
+              digit <= '0;
+              digit_address <= '0;
+            end
+          end
+          READOUT: begin
+            if (issue) begin
+              digit <= digit_next;
+              digit_address <= digit_address_next;
+              if (&digit_full) begin
+                quarter <= quarter + 2'd1;
+                if (quarter == 2'd3) begin
+                  reading <= 1'b0;
+                end
+              end
+            end
+            // A read that lands while the datapath holds is lost, and so is the
+            // one behind it: both go out again from the older one's state.
+            if (!advance) begin
+              in_flight <= '0;
+              if (in_flight[1] || in_flight[0]) begin
+                reading <= 1'b1;
+                {quarter, digit, digit_address} <= in_flight[1] ? snapshot[1] : snapshot[0];
+              end
+            end
+            if (td_valid && td_ready && td_last) begin
+              mode <= IDLE;
+              done <= 1'b1;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
     end
   end
 
   assign busy = (mode != IDLE);
 
-  // PASS PARAMETERS
-  // Slot length and write offset follow from the butterfly and twiddle latencies
-  // (13 cycles from a column to its twiddled row in the output buffer): they are
-  // the shortest that keep the reads, the writes and the output buffer apart.
-  logic [2:0] radix;
-  logic wide;                          // two cycles a lane, radix 4 and 5
-  logic [3:0] slot_length;
-  logic [4:0] write_offset;
-  logic [7:0] stride;
-  logic [7:0] block;
-  logic [27:0] delta;
+  // MEMORY REQUESTS
+  logic [1:0] write_valid;
+  logic [1:0][7:0] write_address;
+  logic emit_valid;
+  logic [7:0] emit_address;
+
+  assign emit_valid = (mode == PASS) ? (emit_current || !first_group) : (mode == FLUSH);
+  assign emit_address = (emit_current ? base : base_previous) + times_stride(emit_current ? 3'd0 : emit_k, stride, stride_3);
 
   always_ff @(posedge clk) begin
-    if (pass_start && mode == ROW_PASS) begin
-      radix <= radices[pass];
-      wide <= (radices[pass] >= 3'd4);
-      stride <= strides[pass];
-      block <= (pass == 2'd0) ? rows : strides[pass - 2'd1];
-      case (radices[pass])
-        3'd2: begin
-          slot_length <= 4'd6;
-          write_offset <= 5'd20;
-        end
-        3'd3: begin
-          slot_length <= 4'd6;
-          write_offset <= 5'd21;
-        end
-        3'd4: begin
-          slot_length <= 4'd10;
-          write_offset <= 5'd26;
-        end
-        default: begin
-          slot_length <= 4'd11;
-          write_offset <= 5'd27;
-        end
-      endcase
-      if (pass == 2'd0) begin
-        delta <= 28'(inverse) <<< 2;
-      end else begin
-        delta <= delta * 28'(radices[pass - 2'd1]);
-      end
-    end
-  end
-
-  // ROW PASS READS
-  // Group g reads rows first + j * stride, j < radix, in the first cycles of its slot.
-  logic reading;
-  logic [3:0] tau;
-  logic [7:0] read_first;              // first row of the group
-  logic [7:0] read_base;               // first row of the block
-  logic [7:0] read_offset;             // position in the block
-  logic [7:0] read_address;
-  logic read_request;
-  logic last_group;
-
-  assign read_request = reading && (tau < 4'(radix));
-  assign last_group = (read_offset == stride - 8'd1) && (read_base + block == rows);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reading <= 1'b0;
-      tau <= '0;
-    end else if (pass_start && mode == ROW_PASS) begin
-      reading <= 1'b1;
-      tau <= '0;
-      read_first <= '0;
-      read_base <= '0;
-      read_offset <= '0;
-      read_address <= '0;
-    end else if (reading) begin
-      if (read_request) begin
-        read_address <= read_address + stride;
-      end
-      if (tau == slot_length - 4'd1) begin
-        tau <= '0;
-        if (last_group) begin
-          reading <= 1'b0;
-        end else if (read_offset == stride - 8'd1) begin
-          read_offset <= '0;
-          read_base <= read_base + block;
-          read_first <= read_base + block;
-          read_address <= read_base + block;
-        end else begin
-          read_offset <= read_offset + 8'd1;
-          read_first <= read_first + 8'd1;
-          read_address <= read_first + 8'd1;
-        end
-      end else begin
-        tau <= tau + 4'd1;
-      end
-    end
-  end
-
-  // COLLECTED ROWS
-  // Read data lands two cycles after its request, in the slot of its row.
-  logic [1:0] fetch_valid;
-  logic [1:0][2:0] fetch_row;
-  logic [4:0][127:0] collect;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fetch_valid <= '0;
-    end else begin
-      fetch_valid <= {fetch_valid[0], read_request || lane_read};
-    end
-    fetch_row <= {fetch_row[0], (mode == LANE_PASS) ? 3'd0 : tau[2:0]};
-    if (fetch_valid[1]) begin
-      collect[fetch_row[1]] <= mem_rdata;
-    end
-  end
-
-  // LANE SEQUENCE
-  // Lanes of the group start when its last row arrives, one every cycle (radix 2
-  // and 3) or every two cycles (radix 4 and 5). Each stage below sees the lane
-  // step delayed by its latency from the column.
-  localparam int SEQ_DEPTH = 13;
-  logic lane_active;
-  logic [2:0] lane_step;
-  logic [SEQ_DEPTH-1:0] seq_valid;
-  logic [SEQ_DEPTH-1:0][2:0] seq_step;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lane_active <= 1'b0;
-      lane_step <= '0;
-      seq_valid <= '0;
-    end else begin
-      if (reading && tau == 4'(radix)) begin
-        lane_active <= 1'b1;
-        lane_step <= '0;
-      end else if (lane_active) begin
-        lane_step <= lane_step + 3'd1;
-        if (lane_step == (wide ? 3'd7 : 3'd3)) begin
-          lane_active <= 1'b0;
-        end
-      end
-      seq_valid <= {seq_valid[SEQ_DEPTH-2:0], lane_active};
-    end
-    seq_step <= {seq_step[SEQ_DEPTH-2:0], lane_step};
-  end
-
-  function automatic logic [1:0] lane_of(input logic [2:0] step, input logic two_cycles);
-    return two_cycles ? step[2:1] : step[1:0];
-  endfunction
-
-  function automatic logic half_of(input logic step_low, input logic two_cycles);
-    return two_cycles && step_low;
-  endfunction
-
-  // BUTTERFLY INPUT
-  // The last row of a radix 2 or 4 group is taken straight from the macro for lane 0.
-  logic [4:0][31:0] column;
-  logic [4:0][31:0] butterfly_out;
-  logic [2:0] butterfly_radix;
-  logic [1:0][31:0] lane_hold;
-  logic [1:0][31:0] twiddled;
-  logic [1:0] lane_lane;
-
-  assign lane_lane = lane_of(lane_step, wide);
-
-  always_comb begin
-    for (int j = 0; j < 5; j++) begin
-      column[j] = collect[j][32*lane_lane +: 32];
-    end
-    if (lane_active && lane_step == 3'd0) begin
-      column[radix - 3'd1] = mem_rdata[31:0];
-    end
-    butterfly_radix = radix;
-    if (mode == LANE_PASS) begin
-      column[0] = lane_hold[0];
-      column[1] = lane_hold[1];
-      column[2] = twiddled[0];
-      column[3] = twiddled[1];
-      column[4] = '0;
-      butterfly_radix = 3'd4;
-    end
-  end
-
-  psrx_idft_butterfly u_butterfly (
-    .clk(clk),
-    .radix(butterfly_radix),
-    .x(column),
-    .y(butterfly_out)
-  );
-
-  // PHASES
-  // Twiddle k of a row pass group at block position p is p * k * delta, in 2^-28 turns.
-  logic [27:0] group_phase;
-  logic [7:0] phase_offset;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [27:0] phase_a;                // the generator takes the upper 16 bits
-  logic [27:0] phase_b;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [27:0] lane_phase;
-  logic [2:0] lane_pipe;               // lane pass read delayed 1 to 3 cycles, bit i for i + 1
-
-  logic seq_phase_valid;
-  logic [2:0] seq_phase_step;
-  logic seq_phase_half;
-  assign seq_phase_valid = seq_valid[3];
-  assign seq_phase_step = seq_step[3];
-  assign seq_phase_half = half_of(seq_phase_step[0], wide);
-
-  always_comb begin
-    if (mode == LANE_PASS) begin
-      if (lane_pipe[0]) begin
-        phase_a = '0;
-        phase_b = lane_phase;
-      end else begin
-        phase_a = lane_phase <<< 1;
-        phase_b = (lane_phase <<< 1) + lane_phase;
-      end
-    end else if (seq_phase_half) begin
-      phase_a = (group_phase <<< 1) + group_phase;
-      phase_b = group_phase <<< 2;
-    end else begin
-      phase_a = group_phase;
-      phase_b = group_phase <<< 1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pass_start) begin
-      group_phase <= '0;
-      phase_offset <= '0;
-    end else if (seq_phase_valid && seq_phase_step == (wide ? 3'd7 : 3'd3)) begin
-      if (phase_offset == stride - 8'd1) begin
-        phase_offset <= '0;
-        group_phase <= '0;
-      end else begin
-        phase_offset <= phase_offset + 8'd1;
-        group_phase <= group_phase + delta;
-      end
-    end
-  end
-
-  // TWIDDLES
-  logic [15:0] cos_a, sin_a, cos_b, sin_b;
-  logic unused_valid_a, unused_valid_b;
-
-  psrx_sincos u_sincos_a (
-    .clk(clk),
-    .in_valid(1'b1),
-    .phase(phase_a[27:12]),
-    .out_valid(unused_valid_a),
-    .cos(cos_a),
-    .sin(sin_a)
-  );
-
-  psrx_sincos u_sincos_b (
-    .clk(clk),
-    .in_valid(1'b1),
-    .phase(phase_b[27:12]),
-    .out_valid(unused_valid_b),
-    .cos(cos_b),
-    .sin(sin_b)
-  );
-
-  // SERIALIZER
-  // A row pass sends outputs 2h + 1 and 2h + 2 of each lane; the lane pass sends lanes 0 and 1, then 2 and 3.
-  logic seq_out_half;
-  logic [1:0][31:0] serial;
-  assign seq_out_half = half_of(seq_step[5][0], wide);
-
-  always_ff @(posedge clk) begin
-    if (mode == LANE_PASS) begin
-      if (lane_pipe[2]) begin
-        serial[0] <= collect[0][31:0];
-        serial[1] <= collect[0][63:32];
-      end else begin
-        serial[0] <= collect[0][95:64];
-        serial[1] <= collect[0][127:96];
-      end
-    end else if (seq_out_half) begin
-      serial[0] <= butterfly_out[3];
-      serial[1] <= butterfly_out[4];
-    end else begin
-      serial[0] <= butterfly_out[1];
-      serial[1] <= butterfly_out[2];
-    end
-  end
-
-  psrx_idft_cmult u_cmult_a (
-    .clk(clk),
-    .a(serial[0]),
-    .cos_w(cos_a),
-    .sin_w(sin_a),
-    .p(twiddled[0])
-  );
-
-  psrx_idft_cmult u_cmult_b (
-    .clk(clk),
-    .a(serial[1]),
-    .cos_w(cos_b),
-    .sin_w(sin_b),
-    .p(twiddled[1])
-  );
-
-  // OUTPUT BUFFER
-  // Output 0 skips the twiddle, so it waits as long as the others take.
-  localparam int ZERO_DELAY = 7;
-  logic [ZERO_DELAY-1:0][31:0] zero_pipe;
-  logic [4:0][3:0][31:0] out_rows;
-  logic store_valid;
-  logic [1:0] store_lane;
-  logic store_half;
-
-  assign store_valid = seq_valid[SEQ_DEPTH-1];
-  assign store_lane = lane_of(seq_step[SEQ_DEPTH-1], wide);
-  assign store_half = half_of(seq_step[SEQ_DEPTH-1][0], wide);
-
-  always_ff @(posedge clk) begin
-    zero_pipe <= {zero_pipe[ZERO_DELAY-2:0], butterfly_out[0]};
-    if (store_valid && mode == ROW_PASS) begin
-      if (store_half) begin
-        out_rows[3][store_lane] <= twiddled[0];
-        out_rows[4][store_lane] <= twiddled[1];
-      end else begin
-        out_rows[0][store_lane] <= zero_pipe[ZERO_DELAY-1];
-        out_rows[1][store_lane] <= twiddled[0];
-        out_rows[2][store_lane] <= twiddled[1];
-      end
-    end
-  end
-
-  // ROW PASS WRITES
-  localparam int START_DEPTH = 26;
-  logic [START_DEPTH-1:0] group_starts;
-  logic writing;
-  logic [2:0] write_row;
-  logic [7:0] write_first;
-  logic [7:0] write_base;
-  logic [7:0] write_offset_in_block;
-  logic [7:0] write_address;
-  logic write_trigger;
-
-  always_comb begin
-    case (write_offset)
-      5'd20: write_trigger = group_starts[18];
-      5'd21: write_trigger = group_starts[19];
-      5'd26: write_trigger = group_starts[24];
-      default: write_trigger = group_starts[25];
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    row_pass_done <= 1'b0;
     if (rst || pass_start) begin
-      group_starts <= '0;
-      writing <= 1'b0;
-      write_first <= '0;
-      write_base <= '0;
-      write_offset_in_block <= '0;
-      write_address <= '0;
-    end else begin
-      group_starts <= {group_starts[START_DEPTH-2:0], reading && tau == 4'd0};
-      if (write_trigger && mode == ROW_PASS) begin
-        writing <= 1'b1;
-        write_row <= '0;
-      end else if (writing) begin
-        write_row <= write_row + 3'd1;
-        write_address <= write_address + stride;
-        if (write_row == radix - 3'd1) begin
-          writing <= 1'b0;
-          if (write_offset_in_block == stride - 8'd1) begin
-            write_offset_in_block <= '0;
-            write_base <= write_base + block;
-            write_first <= write_base + block;
-            write_address <= write_base + block;
-            row_pass_done <= (write_base + block == rows);
-          end else begin
-            write_offset_in_block <= write_offset_in_block + 8'd1;
-            write_first <= write_first + 8'd1;
-            write_address <= write_first + 8'd1;
-          end
-        end
-      end
+      write_valid <= '0;
+    end else if (lane == 2'd2) begin
+      write_valid <= {write_valid[0], emit_valid};
+      write_address <= {write_address[0], emit_address};
     end
   end
 
-  // LANE PASS
-  // Row n_b is read at an even cycle, its lanes are twiddled by n_b * k / points
-  // turns, and the radix-4 result is written 17 cycles later, at an odd cycle.
-  logic lane_toggle;
-  logic [7:0] lane_reads;
-  logic [7:0] lane_writes;
-  logic [16:0] lane_delay;             // bit i: read i + 1 cycles ago
-  logic [7:0] lane_read_address;
-  logic [7:0] lane_write_address;
-  logic lane_write;
-
-  assign lane_read = (mode == LANE_PASS) && !pass_start && !lane_toggle && (lane_reads != rows);
-  assign lane_pipe = lane_delay[2:0];
-  assign lane_write = lane_delay[16];
-
-  always_ff @(posedge clk) begin
-    lane_pass_done <= 1'b0;
-    if (rst) begin
-      lane_delay <= '0;
-      lane_toggle <= 1'b0;
-    end else begin
-      lane_delay <= {lane_delay[15:0], lane_read};
-      if (pass_start) begin
-        lane_toggle <= 1'b0;
-        lane_reads <= '0;
-        lane_writes <= '0;
-        lane_phase <= '0;
-      end else if (mode == LANE_PASS) begin
-        lane_toggle <= !lane_toggle;
-        if (lane_read) begin
-          lane_reads <= lane_reads + 8'd1;
-        end
-        if (lane_pipe[1]) begin
-          lane_phase <= lane_phase + 28'(inverse);
-        end
-        if (lane_write) begin
-          lane_writes <= lane_writes + 8'd1;
-          lane_pass_done <= (lane_writes + 8'd1 == rows);
-        end
-      end
-    end
-    if (lane_delay[9]) begin
-      lane_hold <= twiddled;
-    end
-  end
-
-  psrx_idft_digits u_read_digits (
-    .clk(clk),
-    .rst(rst),
-    .clear(pass_start),
-    .step(lane_read),
-    .radices(radices),
-    .strides(strides),
-    .rows(rows),
-    .address(lane_read_address)
-  );
-
-  psrx_idft_digits u_write_digits (
-    .clk(clk),
-    .rst(rst),
-    .clear(pass_start),
-    .step(lane_write),
-    .radices(radices),
-    .strides(strides),
-    .rows(rows),
-    .address(lane_write_address)
-  );
-
-  // MEMORY REQUEST
   always_comb begin
     mem_en = 1'b0;
     mem_we = 1'b0;
-    mem_addr = read_address;
-    case (write_row)
-      3'd0: mem_wdata = out_rows[0];
-      3'd1: mem_wdata = out_rows[1];
-      3'd2: mem_wdata = out_rows[2];
-      3'd3: mem_wdata = out_rows[3];
-      default: mem_wdata = out_rows[4];
-    endcase
-    if (mode == LANE_PASS) begin
-      mem_addr = lane_write ? lane_write_address : lane_read_address;
-      mem_wdata = butterfly_out[3:0];
-      mem_en = lane_read || lane_write;
-      mem_we = lane_write;
-    end else if (mode == ROW_PASS) begin
-      mem_en = read_request || writing;
-      mem_we = writing;
-      if (writing) begin
-        mem_addr = write_address;
-      end
+    mem_addr = base + times_stride(read_j, stride, stride_3);
+    if (mode == READOUT) begin
+      mem_en = issue;
+      mem_addr = digit_address;
+    end else if (mode == PASS && lane == 2'd0) begin
+      mem_en = 1'b1;
+    end else if (lane == 2'd2 && write_valid[1]) begin
+      mem_en = 1'b1;
+      mem_we = 1'b1;
+      mem_addr = write_address[1];
     end
   end
+
+  assign mem_shift = (mode == PASS || mode == FLUSH || mode == DRAIN);
+
+  // TWIDDLE PHASE
+  // Output k of a group in a row pass turns by k times the group angle; lane l
+  // of output row n_b in the last pass by l n_b / points, where n_b is the
+  // block's top digit term k / (4 radix) plus the block angle.
+  logic [21:0] group_angle;
+  logic [21:0] lane_part;
+  logic [21:0] twiddle_base;
+  logic [2:0] twiddle_multiple;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [21:0] twiddle_angle;          // the generator takes the upper 16 bits
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] twiddle_phase;
+
+  assign group_angle = emit_current ? angle : angle_previous;
+
+  always_comb begin
+    case ({code, emit_current ? 3'd0 : emit_k})
+      {2'd0, 3'd1}: lane_part = 22'd524288;
+      {2'd1, 3'd1}: lane_part = 22'd349525;
+      {2'd1, 3'd2}: lane_part = 22'd699051;
+      {2'd2, 3'd1}: lane_part = 22'd262144;
+      {2'd2, 3'd2}: lane_part = 22'd524288;
+      {2'd2, 3'd3}: lane_part = 22'd786432;
+      {2'd3, 3'd1}: lane_part = 22'd209715;
+      {2'd3, 3'd2}: lane_part = 22'd419430;
+      {2'd3, 3'd3}: lane_part = 22'd629146;
+      {2'd3, 3'd4}: lane_part = 22'd838861;
+      default: lane_part = '0;
+    endcase
+  end
+
+  assign twiddle_base = last_row_pass ? group_angle + lane_part : group_angle;
+  assign twiddle_multiple = last_row_pass ? 3'(lane) : (emit_current ? 3'd0 : emit_k);
+
+  always_comb begin
+    case (twiddle_multiple)
+      3'd1: twiddle_angle = twiddle_base;
+      3'd2: twiddle_angle = twiddle_base << 1;
+      3'd3: twiddle_angle = (twiddle_base << 1) + twiddle_base;
+      3'd4: twiddle_angle = twiddle_base << 2;
+      default: twiddle_angle = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    twiddle_phase <= twiddle_angle[21:6];
+  end
+
+  // DATAPATH CLOCK
+  // The datapath stops while idle, and in the readout while the output beat waits.
+  logic datapath_clk;
+
+  psrx_clock_gate u_gate (
+    .clk(clk),
+    .enable(rst || (busy && advance)),
+    .scan_en(scan_en),
+    .gated_clk(datapath_clk)
+  );
+
+  // DATAPATH TIMING
+  // The butterfly decodes its control two cycles behind the sequence and
+  // uses it in the third; the twiddle multiplier is five behind.
+  logic [1:0][1:0] code_delay;
+  logic [1:0][2:0] phase_delay;
+  logic [3:0] transform_delay;
+
+  always_ff @(posedge clk) begin
+    code_delay <= {code_delay[0], code};
+    phase_delay <= {phase_delay[0], phase};
+    transform_delay <= {transform_delay[2:0], mode != READOUT};
+  end
+
+  // ROW REGISTER
+  // Lanes leave one a cycle through lane 0; the readout takes the whole row.
+  logic [3:0][31:0] row;
+
+  logic [1:0] pass_read;                // row pass read one and two cycles ago
+
+  always_ff @(posedge clk) begin
+    pass_read <= {pass_read[0], mode == PASS && lane == 2'd0};
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    row[3] <= mem_rdata[127:96];
+    for (int l = 0; l < 3; l++) begin
+      row[l] <= (in_flight[1] || pass_read[1]) ? mem_rdata[32*l +: 32] : row[l + 1];
+    end
+  end
+
+  // READOUT VALIDS
+  logic row_valid;
+  logic [3:0] row_flags;
+  logic y_valid;
+  logic [1:0] y_flags;
+  logic delay_valid;
+  logic [1:0] delay_flags;
+  logic product_valid;
+  logic [1:0] product_flags;
+
+  always_ff @(posedge datapath_clk) begin
+    if (rst) begin
+      row_valid <= 1'b0;
+      y_valid <= 1'b0;
+      delay_valid <= 1'b0;
+      product_valid <= 1'b0;
+      td_valid <= 1'b0;
+    end else begin
+      row_valid <= in_flight[1] && mode == READOUT;
+      y_valid <= row_valid;
+      delay_valid <= y_valid;
+      product_valid <= delay_valid;
+      td_valid <= product_valid;
+    end
+    row_flags <= flight_flags[1];
+    y_flags <= row_flags[1:0];
+    delay_flags <= y_flags;
+    product_flags <= delay_flags;
+    {td_first, td_last} <= product_flags;
+  end
+
+  // BUTTERFLY
+  logic [1:0][16:0] butterfly_y;
+
+  psrx_idft_butterfly u_butterfly (
+    .clk(datapath_clk),
+    .transform(transform_delay[1]),
+    .code(code_delay[1]),
+    .phase(phase_delay[1]),
+    .x(row[0]),
+    .row(row),
+    .quarter(row_flags[3:2]),
+    .y(butterfly_y)
+  );
+
+  // TWIDDLES
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] cos_w;                  // rounded to 10 bits
+  logic [15:0] sin_w;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic unused_valid;
+
+  psrx_sincos u_sincos (
+    .clk(datapath_clk),
+    .in_valid(1'b1),
+    .phase(twiddle_phase),
+    .out_valid(unused_valid),
+    .cos(cos_w),
+    .sin(sin_w)
+  );
+
+  // The twiddle is rounded to Q8 in its own register stage, and the sample
+  // waits one cycle beside it.
+  logic signed [9:0] multiplier_cos;
+  logic signed [9:0] multiplier_sin;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0] cos_rounded;
+  logic [10:0] sin_rounded;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][16:0] multiplier_a;
+
+  assign cos_rounded = cos_w[15:5] + 11'd1;
+  assign sin_rounded = sin_w[15:5] + 11'd1;
+
+  always_ff @(posedge datapath_clk) begin
+    if (transform_delay[3]) begin
+      multiplier_cos <= cos_rounded[10:1];
+      multiplier_sin <= sin_rounded[10:1];
+    end else begin
+      multiplier_cos <= readout_gain;
+      multiplier_sin <= '0;
+    end
+    multiplier_a <= butterfly_y;
+  end
+
+  psrx_idft_cmult u_cmult (
+    .clk(datapath_clk),
+    .a(multiplier_a),
+    .cos_w(multiplier_cos),
+    .sin_w(multiplier_sin),
+    .p(td_data)
+  );
+
+  assign mem_sample = td_data;
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(read_request && writing)) else $error("idft engine: read and write in one cycle");
-      assert (!(lane_read && lane_write)) else $error("idft engine: lane pass read and write in one cycle");
-      assert (!start || plan_supported) else $error("idft engine: unsupported size");
+      assert (!start || supported) else $error("idft engine: unsupported size");
+      assert (!(start && busy)) else $error("idft engine: start while busy");
     end
   end
 
