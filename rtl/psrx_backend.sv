@@ -168,6 +168,8 @@ module psrx_backend (
   logic expect_tail_set;
   logic packet_done;
   logic packet_error;
+  logic harq_cancel;
+  logic harq_busy;
 
   psrx_scheduler u_scheduler (
     .clk(clk),
@@ -208,6 +210,8 @@ module psrx_backend (
     .expect_tail_set(expect_tail_set),
     .packet_done(packet_done),
     .packet_error(packet_error),
+    .harq_cancel(harq_cancel),
+    .harq_busy(harq_busy),
     .staging_own(staging_own),
     .llr_busy(llr_busy),
     .dec_start(dec_start),
@@ -256,7 +260,10 @@ module psrx_backend (
     .value(hv_value),
     .value_e(hv_e),
     .packet_done(packet_done),
-    .packet_error(packet_error)
+    .packet_error(packet_error),
+    .cancel(harq_cancel),
+    .flush(fab_abort),
+    .busy(harq_busy)
   );
 
   // DEMATCHER

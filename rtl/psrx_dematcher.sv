@@ -233,16 +233,15 @@ module psrx_dematcher (
   logic [5:0] tail_value;
   logic tail_set;
   logic map_valid;
-  logic map_b;
+  logic [1:0] map_engine;
   logic map_staging;
   logic [10:0] map_address;
   logic [5:0] map_field;
   logic [5:0] map_value;
   logic map_busy;
-  logic a_almost_full;
-  logic b_almost_full;
+  logic [2:0] almost_full;
 
-  assign enable = !a_almost_full && !b_almost_full;
+  assign enable = (almost_full == 3'b000);
 
   psrx_dematcher_map u_map (
     .clk(clk),
@@ -269,7 +268,7 @@ module psrx_dematcher (
     .tail_value(tail_value),
     .tail_set(tail_set),
     .out_valid(map_valid),
-    .out_b(map_b),
+    .out_engine(map_engine),
     .out_staging(map_staging),
     .out_address(map_address),
     .out_field(map_field),
@@ -308,101 +307,354 @@ module psrx_dematcher (
   end
 
   // ENGINES
+  // Engine 0 serves LLR A or the CE memory, engine 1 LLR B or IDFT 1, engine 2 IDFT 0.
+  localparam int ENGINES = 3;
+
   logic forget;
-  logic a_request;
-  logic a_write;
-  logic a_staging;
-  logic [10:0] a_address;
-  logic [255:0] a_data;
-  logic a_return_staging;
-  logic [10:0] a_return_address;
-  logic a_busy;
-  logic b_request;
-  logic b_write;
-  logic b_staging;
-  logic [10:0] b_address;
-  logic [127:0] b_data;
-  logic b_return_staging;
-  logic [10:0] b_return_address;
-  logic b_busy;
+  logic engine_request [ENGINES];
+  logic engine_write [ENGINES];
+  logic engine_staging [ENGINES];
+  logic [10:0] engine_address [ENGINES];
+  logic [255:0] engine_data [ENGINES];
+  logic engine_return_staging [ENGINES];
+  logic [10:0] engine_return_address [ENGINES];
+  logic engine_busy [ENGINES];
+  logic [127:0] engine_1_data;
+  logic [127:0] engine_2_data;
 
   psrx_dematcher_rmw #(
     .DATA_WIDTH(256),
     .FIELDS(42)
-  ) u_engine_a (
+  ) u_engine_0 (
     .clk(clk),
     .rst(rst),
     .forget(forget),
-    .in_valid(map_valid && enable && !map_b),
+    .in_valid(map_valid && enable && map_engine == 2'd0),
     .in_staging(map_staging),
     .in_address(map_address),
     .in_field(map_field),
     .in_value(map_value),
-    .almost_full(a_almost_full),
-    .request(a_request),
-    .request_write(a_write),
-    .request_staging(a_staging),
-    .request_address(a_address),
-    .request_data(a_data),
-    .return_staging(a_return_staging),
-    .return_address(a_return_address),
-    .read_data(a_return_staging ? ce_st_rdata : {217'd0, llr_a_rdata}),
-    .busy(a_busy)
+    .almost_full(almost_full[0]),
+    .request(engine_request[0]),
+    .request_write(engine_write[0]),
+    .request_staging(engine_staging[0]),
+    .request_address(engine_address[0]),
+    .request_data(engine_data[0]),
+    .return_staging(engine_return_staging[0]),
+    .return_address(engine_return_address[0]),
+    .read_data(engine_return_staging[0] ? ce_st_rdata : {217'd0, llr_a_rdata}),
+    .busy(engine_busy[0])
   );
 
   psrx_dematcher_rmw #(
     .DATA_WIDTH(128),
     .FIELDS(18)
-  ) u_engine_b (
+  ) u_engine_1 (
     .clk(clk),
     .rst(rst),
     .forget(forget),
-    .in_valid(map_valid && enable && map_b),
+    .in_valid(map_valid && enable && map_engine == 2'd1),
     .in_staging(map_staging),
     .in_address(map_address),
     .in_field(map_field),
     .in_value(map_value),
-    .almost_full(b_almost_full),
-    .request(b_request),
-    .request_write(b_write),
-    .request_staging(b_staging),
-    .request_address(b_address),
-    .request_data(b_data),
-    .return_staging(b_return_staging),
-    .return_address(b_return_address),
-    .read_data(!b_return_staging ? {89'd0, llr_b_rdata} : b_return_address[8] ? idft_st1_rdata : idft_st0_rdata),
-    .busy(b_busy)
+    .almost_full(almost_full[1]),
+    .request(engine_request[1]),
+    .request_write(engine_write[1]),
+    .request_staging(engine_staging[1]),
+    .request_address(engine_address[1]),
+    .request_data(engine_1_data),
+    .return_staging(engine_return_staging[1]),
+    .return_address(engine_return_address[1]),
+    .read_data(engine_return_staging[1] ? idft_st1_rdata : {89'd0, llr_b_rdata}),
+    .busy(engine_busy[1])
   );
 
-  // COPY PASS
-  // A row r comes from CE row r / 7 and B row r from IDFT row r / 3. Each staging row is read
-  // two cycles before its first use and written back to zero in a slot after its last use.
-  logic copying;
-  logic [1:0] copy_prime;
-  logic [10:0] copy_row;
-  logic [2:0] sub_a;
-  logic [1:0] sub_b;
-  logic [7:0] group_a;
-  logic [8:0] group_b;
-  logic [255:0] buffer_a;
-  logic [127:0] buffer_b;
-  logic [255:0] data_a;
-  logic [127:0] data_b;
-  logic last_row;
-  logic read_next_a;
-  logic read_next_b;
-  logic zero_a;
-  logic zero_b;
-  logic copy_write;
+  psrx_dematcher_rmw #(
+    .DATA_WIDTH(128),
+    .FIELDS(18)
+  ) u_engine_2 (
+    .clk(clk),
+    .rst(rst),
+    .forget(forget),
+    .in_valid(map_valid && enable && map_engine == 2'd2),
+    .in_staging(1'b1),
+    .in_address(map_address),
+    .in_field(map_field),
+    .in_value(map_value),
+    .almost_full(almost_full[2]),
+    .request(engine_request[2]),
+    .request_write(engine_write[2]),
+    .request_staging(engine_staging[2]),
+    .request_address(engine_address[2]),
+    .request_data(engine_2_data),
+    .return_staging(engine_return_staging[2]),
+    .return_address(engine_return_address[2]),
+    .read_data(idft_st0_rdata),
+    .busy(engine_busy[2])
+  );
 
-  assign last_row = (copy_row == modulus - 11'd1);
-  assign data_a = (sub_a == 3'd0) ? ce_st_rdata : buffer_a;
-  assign data_b = (sub_b == 2'd0) ? (group_b[8] ? idft_st1_rdata : idft_st0_rdata) : buffer_b;
-  assign copy_write = copying && (copy_prime == 2'd0);
-  assign read_next_a = copy_write && (sub_a == 3'd5) && ({group_a + 8'd1, 3'b000} - {3'b000, group_a + 8'd1} < modulus);
-  assign read_next_b = copy_write && (sub_b == 2'd1) && ({group_b + 9'd1, 1'b0} + {2'b00, group_b + 9'd1} < modulus);
-  assign zero_a = copy_write && ((sub_a == 3'd6) || last_row);
-  assign zero_b = copy_write && ((sub_b == 2'd2) || last_row);
+  assign engine_data[1] = {128'd0, engine_1_data};
+  assign engine_data[2] = {128'd0, engine_2_data};
+
+  // COPY PASS
+  // Row x of A and B is read from staging two cycles before it is written to LLR A and B. Rows
+  // with bit 5 clear ("low") take A from the CE memory and B from IDFT 1, the others take A from
+  // IDFT 0 and B from the CE memory, at index {x[10:6], x[4:0]} of their kind. Each staging row
+  // is read at the first use of its group, held in a buffer, and written back to zero after the
+  // last. The CE memory sees at most one read a cycle because a row is low or high, and its zero
+  // writes wait in two pending slots for a cycle without a read.
+  logic copying;
+  logic leading;                       // the lead stage has rows left
+  logic [10:0] lead_row;
+  logic lead_high;
+  logic [2:0] low_slot7;
+  logic [6:0] low_group7;
+  logic [1:0] low_slot3;
+  logic [7:0] low_group3;
+  logic [2:0] high_slot7;
+  logic [6:0] high_group7;
+  logic [1:0] high_slot3;
+  logic [7:0] high_group3;
+  logic lead_ce_read;
+  logic lead_idft_read;
+  logic [7:0] lead_ce_address;
+  logic [7:0] lead_idft_address;
+
+  assign lead_high = lead_row[5];
+  assign lead_ce_read = leading && (lead_high ? (high_slot7 == 3'd0) : (low_slot7 == 3'd0));
+  assign lead_idft_read = leading && (lead_high ? (high_slot3 == 2'd0) : (low_slot3 == 2'd0));
+  assign lead_ce_address = lead_high ? 8'(high_group7) + 8'd110 : 8'(low_group7);
+  assign lead_idft_address = lead_high ? high_group3 : low_group3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      leading <= 1'b0;
+    end else if (copy_start) begin
+      leading <= 1'b1;
+    end else if (leading && lead_row == modulus - 11'd1) begin
+      leading <= 1'b0;
+    end
+    if (copy_start) begin
+      lead_row <= '0;
+      low_slot7 <= '0;
+      low_group7 <= '0;
+      low_slot3 <= '0;
+      low_group3 <= '0;
+      high_slot7 <= '0;
+      high_group7 <= '0;
+      high_slot3 <= '0;
+      high_group3 <= '0;
+    end else if (leading) begin
+      lead_row <= lead_row + 11'd1;
+      if (lead_high) begin
+        high_slot7 <= (high_slot7 == 3'd6) ? 3'd0 : high_slot7 + 3'd1;
+        high_group7 <= (high_slot7 == 3'd6) ? high_group7 + 7'd1 : high_group7;
+        high_slot3 <= (high_slot3 == 2'd2) ? 2'd0 : high_slot3 + 2'd1;
+        high_group3 <= (high_slot3 == 2'd2) ? high_group3 + 8'd1 : high_group3;
+      end else begin
+        low_slot7 <= (low_slot7 == 3'd6) ? 3'd0 : low_slot7 + 3'd1;
+        low_group7 <= (low_slot7 == 3'd6) ? low_group7 + 7'd1 : low_group7;
+        low_slot3 <= (low_slot3 == 2'd2) ? 2'd0 : low_slot3 + 2'd1;
+        low_group3 <= (low_slot3 == 2'd2) ? low_group3 + 8'd1 : low_group3;
+      end
+    end
+  end
+
+  // use stage, two cycles behind
+  typedef struct packed {
+    logic valid;
+    logic last;
+    logic high;
+    logic [10:0] row;
+    logic [2:0] slot7;
+    logic [1:0] slot3;
+    logic ce_read;
+    logic idft_read;
+    logic [7:0] ce_address;
+    logic [7:0] idft_address;
+  } copy_step_t;
+
+  copy_step_t lead_step;
+  copy_step_t middle_step;
+  copy_step_t use_step;
+
+  always_comb begin
+    lead_step.valid = leading;
+    lead_step.last = (lead_row == modulus - 11'd1);
+    lead_step.high = lead_high;
+    lead_step.row = lead_row;
+    lead_step.slot7 = lead_high ? high_slot7 : low_slot7;
+    lead_step.slot3 = lead_high ? high_slot3 : low_slot3;
+    lead_step.ce_read = lead_ce_read;
+    lead_step.idft_read = lead_idft_read;
+    lead_step.ce_address = lead_ce_address;
+    lead_step.idft_address = lead_idft_address;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      middle_step <= '0;
+      use_step <= '0;
+    end else begin
+      middle_step <= lead_step;
+      use_step <= middle_step;
+    end
+  end
+
+  logic [255:0] ce_low_buffer;         // A of low rows
+  logic [255:0] ce_high_buffer;        // B of high rows
+  logic [127:0] idft_0_buffer;         // A of high rows
+  logic [127:0] idft_1_buffer;         // B of low rows
+  logic [7:0] ce_low_row;
+  logic [7:0] ce_high_row;
+  logic [7:0] idft_0_row;
+  logic [7:0] idft_1_row;
+  logic ce_low_open;
+  logic ce_high_open;
+  logic idft_0_open;
+  logic idft_1_open;
+  logic [255:0] ce_words;
+  logic [127:0] idft_words;
+  logic [35:0] ce_field;
+  logic [35:0] idft_field;
+
+  always_comb begin
+    if (use_step.ce_read) begin
+      ce_words = ce_st_rdata;
+    end else begin
+      ce_words = use_step.high ? ce_high_buffer : ce_low_buffer;
+    end
+    if (use_step.idft_read) begin
+      idft_words = use_step.high ? idft_st0_rdata : idft_st1_rdata;
+    end else begin
+      idft_words = use_step.high ? idft_0_buffer : idft_1_buffer;
+    end
+    ce_field = '0;
+    for (int j = 0; j < 7; j++) begin
+      if (use_step.slot7 == 3'(j)) begin
+        ce_field = ce_words[36*j +: 36];
+      end
+    end
+    idft_field = '0;
+    for (int j = 0; j < 3; j++) begin
+      if (use_step.slot3 == 2'(j)) begin
+        idft_field = idft_words[36*j +: 36];
+      end
+    end
+  end
+
+  // zero writes
+  logic idft_0_zero;
+  logic idft_1_zero;
+  logic [7:0] idft_0_zero_row;
+  logic [7:0] idft_1_zero_row;
+  logic ce_low_done;
+  logic ce_high_done;
+  logic [1:0] ce_pending;              // low, high
+  logic [7:0] ce_pending_row [2];
+  logic ce_zero;
+  logic ce_zero_high;
+
+  assign ce_low_done = use_step.valid && !use_step.high && (use_step.slot7 == 3'd6);
+  assign ce_high_done = use_step.valid && use_step.high && (use_step.slot7 == 3'd6);
+  assign ce_zero = copying && !lead_ce_read && (ce_pending != 2'b00);
+  assign ce_zero_high = !ce_pending[0];
+
+  always_comb begin
+    idft_0_zero = 1'b0;
+    idft_1_zero = 1'b0;
+    idft_0_zero_row = idft_0_row;
+    idft_1_zero_row = idft_1_row;
+    if (use_step.valid && use_step.high && use_step.slot3 == 2'd2) begin
+      idft_0_zero = 1'b1;
+      idft_0_zero_row = use_step.idft_read ? use_step.idft_address : idft_0_row;
+    end else if (use_step.valid && use_step.last && (idft_0_open || (use_step.high && use_step.idft_read))) begin
+      idft_0_zero = 1'b1;
+      idft_0_zero_row = (use_step.high && use_step.idft_read) ? use_step.idft_address : idft_0_row;
+    end
+    if (use_step.valid && !use_step.high && use_step.slot3 == 2'd2) begin
+      idft_1_zero = 1'b1;
+      idft_1_zero_row = use_step.idft_read ? use_step.idft_address : idft_1_row;
+    end else if (use_step.valid && use_step.last && (idft_1_open || (!use_step.high && use_step.idft_read))) begin
+      idft_1_zero = 1'b1;
+      idft_1_zero_row = (!use_step.high && use_step.idft_read) ? use_step.idft_address : idft_1_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || copy_start) begin
+      ce_low_open <= 1'b0;
+      ce_high_open <= 1'b0;
+      idft_0_open <= 1'b0;
+      idft_1_open <= 1'b0;
+      ce_pending <= '0;
+    end else begin
+      if (use_step.valid && use_step.ce_read) begin
+        if (use_step.high) begin
+          ce_high_open <= 1'b1;
+        end else begin
+          ce_low_open <= 1'b1;
+        end
+      end
+      if (use_step.valid && use_step.idft_read) begin
+        if (use_step.high) begin
+          idft_0_open <= 1'b1;
+        end else begin
+          idft_1_open <= 1'b1;
+        end
+      end
+      if (idft_0_zero) begin
+        idft_0_open <= 1'b0;
+      end
+      if (idft_1_zero) begin
+        idft_1_open <= 1'b0;
+      end
+
+      // a group is handed to the pending slots after its last use, or at the end of the pass
+      if (ce_zero) begin
+        ce_pending[ce_zero_high] <= 1'b0;
+      end
+      if (ce_low_done || (use_step.valid && use_step.last && (ce_low_open || (!use_step.high && use_step.ce_read)))) begin
+        ce_pending[0] <= 1'b1;
+        ce_low_open <= 1'b0;
+      end
+      if (ce_high_done || (use_step.valid && use_step.last && (ce_high_open || (use_step.high && use_step.ce_read)))) begin
+        ce_pending[1] <= 1'b1;
+        ce_high_open <= 1'b0;
+      end
+    end
+    if (ce_low_done || (use_step.valid && use_step.last && !use_step.high && use_step.ce_read)) begin
+      ce_pending_row[0] <= use_step.ce_read ? use_step.ce_address : ce_low_row;
+    end else if (use_step.valid && use_step.last && ce_low_open) begin
+      ce_pending_row[0] <= ce_low_row;
+    end
+    if (ce_high_done || (use_step.valid && use_step.last && use_step.high && use_step.ce_read)) begin
+      ce_pending_row[1] <= use_step.ce_read ? use_step.ce_address : ce_high_row;
+    end else if (use_step.valid && use_step.last && ce_high_open) begin
+      ce_pending_row[1] <= ce_high_row;
+    end
+
+    // buffers
+    if (use_step.valid && use_step.ce_read) begin
+      if (use_step.high) begin
+        ce_high_buffer <= ce_st_rdata;
+        ce_high_row <= use_step.ce_address;
+      end else begin
+        ce_low_buffer <= ce_st_rdata;
+        ce_low_row <= use_step.ce_address;
+      end
+    end
+    if (use_step.valid && use_step.idft_read) begin
+      if (use_step.high) begin
+        idft_0_buffer <= idft_st0_rdata;
+        idft_0_row <= use_step.idft_address;
+      end else begin
+        idft_1_buffer <= idft_st1_rdata;
+        idft_1_row <= use_step.idft_address;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -412,32 +664,10 @@ module psrx_dematcher (
       copy_done <= 1'b0;
       if (copy_start) begin
         copying <= 1'b1;
-      end else if (copy_write && last_row) begin
+      end else if (copying && !leading && !middle_step.valid && !use_step.valid && ce_pending == 2'b00) begin
         copying <= 1'b0;
         copy_done <= 1'b1;
       end
-    end
-    if (copy_start) begin
-      copy_prime <= 2'd2;
-      copy_row <= '0;
-      sub_a <= '0;
-      sub_b <= '0;
-      group_a <= '0;
-      group_b <= '0;
-    end else if (copying && copy_prime != 2'd0) begin
-      copy_prime <= copy_prime - 2'd1;
-    end else if (copy_write) begin
-      copy_row <= copy_row + 11'd1;
-      sub_a <= (sub_a == 3'd6) ? 3'd0 : sub_a + 3'd1;
-      group_a <= (sub_a == 3'd6) ? group_a + 8'd1 : group_a;
-      sub_b <= (sub_b == 2'd2) ? 2'd0 : sub_b + 2'd1;
-      group_b <= (sub_b == 2'd2) ? group_b + 9'd1 : group_b;
-    end
-    if (copy_write && sub_a == 3'd0) begin
-      buffer_a <= ce_st_rdata;
-    end
-    if (copy_write && sub_b == 2'd0) begin
-      buffer_b <= group_b[8] ? idft_st1_rdata : idft_st0_rdata;
     end
   end
 
@@ -478,47 +708,47 @@ module psrx_dematcher (
 
   // MEMORY REQUESTS
   always_comb begin
-    llr_a_en = a_request && !a_staging;
-    llr_a_we = a_write;
-    llr_a_addr = a_address;
-    llr_a_wdata = a_data[38:0];
-    llr_b_en = b_request && !b_staging;
-    llr_b_we = b_write;
-    llr_b_addr = b_address;
-    llr_b_wdata = b_data[38:0];
-    ce_st_en = a_request && a_staging;
-    ce_st_we = a_write;
-    ce_st_addr = a_address[7:0];
-    ce_st_wdata = a_data;
-    idft_st0_en = b_request && b_staging && !b_address[8];
-    idft_st0_we = b_write;
-    idft_st0_addr = b_address[7:0];
-    idft_st0_wdata = b_data;
-    idft_st1_en = b_request && b_staging && b_address[8];
-    idft_st1_we = b_write;
-    idft_st1_addr = b_address[7:0];
-    idft_st1_wdata = b_data;
+    llr_a_en = engine_request[0] && !engine_staging[0];
+    llr_a_we = engine_write[0];
+    llr_a_addr = engine_address[0];
+    llr_a_wdata = engine_data[0][38:0];
+    llr_b_en = engine_request[1] && !engine_staging[1];
+    llr_b_we = engine_write[1];
+    llr_b_addr = engine_address[1];
+    llr_b_wdata = engine_data[1][38:0];
+    ce_st_en = engine_request[0] && engine_staging[0];
+    ce_st_we = engine_write[0];
+    ce_st_addr = engine_address[0][7:0];
+    ce_st_wdata = engine_data[0];
+    idft_st0_en = engine_request[2];
+    idft_st0_we = engine_write[2];
+    idft_st0_addr = engine_address[2][7:0];
+    idft_st0_wdata = engine_data[2][127:0];
+    idft_st1_en = engine_request[1] && engine_staging[1];
+    idft_st1_we = engine_write[1];
+    idft_st1_addr = engine_address[1][7:0];
+    idft_st1_wdata = engine_data[1][127:0];
 
     if (copying) begin
-      llr_a_en = copy_write;
+      llr_a_en = use_step.valid;
       llr_a_we = 1'b1;
-      llr_a_addr = copy_row;
-      llr_a_wdata = {3'd0, data_a[36*sub_a +: 36]};
-      llr_b_en = copy_write;
+      llr_a_addr = use_step.row;
+      llr_a_wdata = {3'd0, use_step.high ? idft_field : ce_field};
+      llr_b_en = use_step.valid;
       llr_b_we = 1'b1;
-      llr_b_addr = copy_row;
-      llr_b_wdata = {3'd0, data_b[36*sub_b +: 36]};
-      ce_st_en = (copy_prime == 2'd2) || read_next_a || zero_a;
-      ce_st_we = zero_a;
-      ce_st_addr = read_next_a ? group_a + 8'd1 : (copy_prime == 2'd2) ? 8'd0 : group_a;
+      llr_b_addr = use_step.row;
+      llr_b_wdata = {3'd0, use_step.high ? ce_field : idft_field};
+      ce_st_en = lead_ce_read || ce_zero;
+      ce_st_we = !lead_ce_read;
+      ce_st_addr = lead_ce_read ? lead_ce_address : ce_pending_row[ce_zero_high];
       ce_st_wdata = '0;
-      idft_st0_en = ((copy_prime == 2'd2) || ((read_next_b || zero_b) && !(read_next_b ? (group_b + 9'd1) >= 9'd256 : group_b[8])));
-      idft_st1_en = (read_next_b || zero_b) && (read_next_b ? (group_b + 9'd1) >= 9'd256 : group_b[8]);
-      idft_st0_we = zero_b;
-      idft_st1_we = zero_b;
-      idft_st0_addr = read_next_b ? 8'(group_b + 9'd1) : (copy_prime == 2'd2) ? 8'd0 : group_b[7:0];
-      idft_st1_addr = read_next_b ? 8'(group_b + 9'd1) : group_b[7:0];
+      idft_st0_en = (lead_idft_read && lead_high) || idft_0_zero;
+      idft_st0_we = !(lead_idft_read && lead_high);
+      idft_st0_addr = (lead_idft_read && lead_high) ? lead_idft_address : idft_0_zero_row;
       idft_st0_wdata = '0;
+      idft_st1_en = (lead_idft_read && !lead_high) || idft_1_zero;
+      idft_st1_we = !(lead_idft_read && !lead_high);
+      idft_st1_addr = (lead_idft_read && !lead_high) ? lead_idft_address : idft_1_zero_row;
       idft_st1_wdata = '0;
     end
 
@@ -549,7 +779,7 @@ module psrx_dematcher (
     end
   end
 
-  assign busy = (beat_left != 0) || walk_busy[0] || walk_busy[1] || map_busy || a_busy || b_busy
+  assign busy = (beat_left != 0) || walk_busy[0] || walk_busy[1] || map_busy || engine_busy[0] || engine_busy[1] || engine_busy[2]
                 || copying || clearing_ab || clearing_staging;
 
 endmodule

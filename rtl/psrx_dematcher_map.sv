@@ -30,9 +30,9 @@ module psrx_dematcher_map (
 
   // row updates
   output logic out_valid,
-  output logic out_b,                  // memory B, else A
+  output logic [1:0] out_engine,       // 0 LLR A or CE, 1 LLR B or IDFT 1, 2 IDFT 0
   output logic out_staging,
-  output logic [10:0] out_address,     // LLR row, CE row or IDFT row (bit 8 picks the macro)
+  output logic [10:0] out_address,     // LLR row, CE row or IDFT row
   output logic [5:0] out_field,        // 6-bit field of the row
   output logic [5:0] out_value,
 
@@ -255,15 +255,26 @@ module psrx_dematcher_map (
   assign {r_valid, r_parity_2, r_b, r_quarter, r_value, r_staging} = side_2_out;
 
   // STAGING ADDRESS
-  // A staging rows hold seven A rows and B staging rows three B rows: row / 7 = (row 2341) >> 14
-  // and row / 3 = (row 683) >> 11, exact for rows below 1540.
+  // Rows with bit 5 clear go to the CE memory for A and to IDFT 1 for B, the others to IDFT 0 for
+  // A and the CE memory for B, so that both images and both transmissions spread over the three
+  // macros. A column of the sub-block matrix steps rows by 32 and so alternates between them. The
+  // index {row[10:6], row[4:0]} is below 768; index / 7 = (index 2341) >> 14 and index / 3 =
+  // (index 683) >> 11 are exact there.
+  logic [9:0] r_index;
+  logic r_wide;
+
+  assign r_index = {row[10:6], row[4:0]};
+  assign r_wide = r_b ? row[5] : !row[5];
+
   logic t1_valid;
   logic t1_b;
   logic t1_staging;
+  logic t1_wide;
   logic [2:0] t1_field;
   logic [5:0] t1_value;
   logic [10:0] t1_row;
-  logic [24:0] t1_product;
+  logic [9:0] t1_index;
+  logic [21:0] t1_product;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -274,13 +285,15 @@ module psrx_dematcher_map (
     if (enable) begin
       t1_b <= r_b;
       t1_staging <= r_staging;
+      t1_wide <= r_wide;
       t1_field <= r_parity_2 ? {2'b10, r_quarter[0]} : {1'b0, r_quarter};
       t1_value <= r_value;
       t1_row <= row;
-      if (r_b) begin
-        t1_product <= {14'd0, row} * 25'd683;
+      t1_index <= r_index;
+      if (r_wide) begin
+        t1_product <= {12'd0, r_index} * 22'd2341;
       end else begin
-        t1_product <= {14'd0, row} * 25'd2341;
+        t1_product <= {12'd0, r_index} * 22'd683;
       end
     end
   end
@@ -288,10 +301,12 @@ module psrx_dematcher_map (
   logic t2_valid;
   logic t2_b;
   logic t2_staging;
+  logic t2_wide;
   logic [2:0] t2_field;
   logic [5:0] t2_value;
   logic [10:0] t2_row;
-  logic [8:0] t2_group;
+  logic [9:0] t2_index;
+  logic [7:0] t2_group;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -302,16 +317,20 @@ module psrx_dematcher_map (
     if (enable) begin
       t2_b <= t1_b;
       t2_staging <= t1_staging;
+      t2_wide <= t1_wide;
       t2_field <= t1_field;
       t2_value <= t1_value;
       t2_row <= t1_row;
-      t2_group <= t1_b ? 9'(t1_product >> 11) : 9'(t1_product >> 14);
+      t2_index <= t1_index;
+      t2_group <= t1_wide ? 8'(t1_product >> 14) : 8'(t1_product >> 11);
     end
   end
 
   logic [2:0] member;
+  logic [5:0] member_base;
 
-  assign member = t2_b ? 3'(t2_row - 11'(3 * t2_group)) : 3'(t2_row - 11'(7 * t2_group));
+  assign member = t2_wide ? 3'(t2_index - 10'(7 * t2_group)) : 3'(t2_index - 10'(3 * t2_group));
+  assign member_base = {member, 2'b00} + {1'b0, member, 1'b0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -320,15 +339,16 @@ module psrx_dematcher_map (
       out_valid <= t2_valid;
     end
     if (enable) begin
-      out_b <= t2_b;
       out_staging <= t2_staging;
       out_value <= t2_value;
-      if (t2_staging) begin
-        out_address <= {2'b00, t2_group};
-        out_field <= 6'({member, 2'b00} + {member, 1'b0}) + {3'd0, t2_field};
-      end else begin
+      if (!t2_staging) begin
+        out_engine <= {1'b0, t2_b};
         out_address <= t2_row;
         out_field <= {3'd0, t2_field};
+      end else begin
+        out_engine <= t2_wide ? 2'd0 : t2_b ? 2'd1 : 2'd2;
+        out_address <= (t2_wide && t2_b) ? 11'(t2_group) + 11'd110 : 11'(t2_group);
+        out_field <= member_base + {3'd0, t2_field};
       end
     end
   end

@@ -43,6 +43,8 @@ module psrx_scheduler (
   output logic expect_tail_set,
   input  logic packet_done,
   input  logic packet_error,
+  output logic harq_cancel,            // the reception that the soft-bit input serves is dropped
+  input  logic harq_busy,
 
   output logic staging_own,
 
@@ -188,6 +190,8 @@ module psrx_scheduler (
     end
   end
 
+  assign harq_cancel = (rx_abort || fe_abort) && rx_busy && !rx_error && !dec_active;
+
   assign config_start = rx_busy && !rx_configured && !rx_config_pending && ab_free && !dematcher_busy;
   assign config_k = rx.k;
   assign dm_enable = rx_busy && !rx_error && !rx_symbols_done && ab_free && rx_configured;
@@ -294,7 +298,7 @@ module psrx_scheduler (
           end
         end
         D_WAIT_COPY: begin
-          if (!dematcher_busy && llr_free) begin
+          if (!dematcher_busy && !harq_busy && llr_free) begin
             copy_start <= 1'b1;
             state <= D_COPY;
           end
@@ -334,7 +338,7 @@ module psrx_scheduler (
           end
         end
         D_DISCARD: begin
-          if (discard_left == 3'd0) begin
+          if (discard_left == 3'd0 && !dematcher_busy) begin
             staging_own <= 1'b0;
             state <= D_WAIT_LLR;
           end else if (packet_done) begin

@@ -26,7 +26,11 @@ module psrx_scheduler_harq (
   output logic [14:0] value_e,
 
   output logic packet_done,            // pulse when the last value has been taken
-  output logic packet_error            // pulse with packet_done: wrong packet or length
+  output logic packet_error,           // pulse with packet_done: wrong packet or length
+
+  input  logic cancel,                 // the expected packet is dropped
+  input  logic flush,                  // the fabric side has been reset
+  output logic busy
 );
 
   // PACKET START
@@ -43,6 +47,8 @@ module psrx_scheduler_harq (
   logic beat_valid;
   logic in_packet;
   logic bad;
+  logic dropping;                      // a cancelled packet runs out
+  logic length_bad;
   logic [3:0] symbol;
   logic [14:0] offset;
   logic [1:0] bit_index;
@@ -51,6 +57,9 @@ module psrx_scheduler_harq (
   logic skipping;
   logic [14:0] first_offset;
   logic advance;
+  logic keep_value;
+  logic last_lane_moves;
+  logic beat_ends;
   logic [3:0] next_symbol;
   logic [14:0] next_first;
 
@@ -60,52 +69,102 @@ module psrx_scheduler_harq (
     first_of = (s >= r) ? 15'(s - r) : 15'(s + 4'd9 - r);
   endfunction
 
+  // OUTPUT QUEUE
+  // Two entries, so that the last lane of a beat always has room and the next beat is taken in the
+  // same cycle, from registered state alone.
+  logic [22:0] queue [2];
+  logic [1:0] queue_count;
+  logic queue_pop;
+  logic queue_room;
+
+  assign queue_room = (queue_count != 2'd2);
+  assign queue_pop = value_valid && value_ready;
+  assign value_valid = (queue_count != 2'd0);
+  assign value = queue[0][22:15];
+  assign value_e = queue[0][14:0];
+
   assign first_offset = first_of(symbol, residue[3:0]);
   assign skipping = in_packet && (offset >= vectors) && (symbol < 4'd9);
-  assign si_ready = (state == TAKE) && !beat_valid;
-  assign advance = beat_valid && kept[0] && !skipping && (value_ready || bad || expect_discard);
-  assign value_valid = beat_valid && kept[0] && !skipping && !bad && !expect_discard;
-  assign value = lanes[7:0];
-  assign value_e = qam16 ? {offset[12:0], bit_index} : {offset[13:0], bit_index[0]};
+  assign keep_value = !bad && !expect_discard && !dropping;
+  assign advance = beat_valid && kept[0] && !skipping && (queue_room || !keep_value);
+  assign last_lane_moves = beat_valid && (kept[15:1] == 15'd0) && (!kept[0] || advance);
+  assign beat_ends = beat_valid && (kept == 16'd0 || (advance && kept[15:1] == 15'd0));
+  assign si_ready = (state == TAKE) && (!beat_valid || (!beat_last && last_lane_moves));
   assign next_symbol = symbol + 4'd1;
   assign next_first = first_of(next_symbol, residue[3:0]);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || flush || cancel) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + {1'b0, advance && keep_value} - {1'b0, queue_pop};
+    end
+    if (queue_pop) begin
+      queue[0] <= queue[1];
+    end
+    if (advance && keep_value) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
+        queue[0] <= {lanes[7:0], qam16 ? {offset[12:0], bit_index} : {offset[13:0], bit_index[0]}};
+      end else begin
+        queue[1] <= {lanes[7:0], qam16 ? {offset[12:0], bit_index} : {offset[13:0], bit_index[0]}};
+      end
+    end
+  end
+
+  // PACKET
+  // The last beat waits for the queue to drain before packet_done, so a finished packet has left
+  // the unpacker.
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
       state <= CLOSED;
       beat_valid <= 1'b0;
+      dropping <= 1'b0;
       packet_done <= 1'b0;
       packet_error <= 1'b0;
     end else begin
       packet_done <= 1'b0;
       packet_error <= 1'b0;
-      case (state)
-        CLOSED: begin
-          // The scheduler's open lags packet_done by a cycle, so it is ignored in that cycle to
-          // avoid taking the next packet against the finished one's expectation.
-          if (open && !packet_done) begin
-            state <= RESIDUE;
-          end
+      if (cancel && (state == RESIDUE || (state == TAKE && !in_packet))) begin
+        state <= CLOSED;
+      end else begin
+        if (cancel) begin
+          dropping <= 1'b1;
         end
-        RESIDUE: begin
-          if (residue_step == 4'd0) begin
-            state <= TAKE;
-          end
-        end
-        TAKE: begin
-          if (si_valid && si_ready) begin
-            beat_valid <= 1'b1;
-          end else if (beat_valid && (kept == 16'd0 || (advance && kept[15:1] == 15'd0))) begin
-            beat_valid <= 1'b0;
-            if (beat_last) begin
-              state <= CLOSED;
-              packet_done <= 1'b1;
-              packet_error <= bad || (advance ? ({2'b00, taken} + 17'd1) : {2'b00, taken}) != values_total;
+        case (state)
+          CLOSED: begin
+            // The scheduler's open lags packet_done by a cycle, so it is ignored in that cycle to
+            // avoid taking the next packet against the finished one's expectation.
+            dropping <= 1'b0;
+            if (open && !packet_done) begin
+              state <= RESIDUE;
             end
           end
-        end
-        default: state <= CLOSED;
-      endcase
+          RESIDUE: begin
+            if (residue_step == 4'd0) begin
+              state <= TAKE;
+            end
+          end
+          TAKE: begin
+            if (si_valid && si_ready) begin
+              beat_valid <= 1'b1;
+            end else if (beat_ends) begin
+              beat_valid <= 1'b0;
+              if (beat_last) begin
+                state <= DRAIN;
+                length_bad <= bad || (advance ? ({2'b00, taken} + 17'd1) : {2'b00, taken}) != values_total;
+              end
+            end
+          end
+          DRAIN: begin
+            if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
+              state <= CLOSED;
+              packet_done <= !dropping && !cancel;
+              packet_error <= length_bad && !dropping && !cancel;
+            end
+          end
+          default: state <= CLOSED;
+        endcase
+      end
     end
   end
 
@@ -131,21 +190,6 @@ module psrx_scheduler_harq (
       end
     endcase
 
-    // first beat checks the user field
-    if (si_valid && si_ready) begin
-      lanes <= si_data;
-      kept <= si_keep;
-      beat_last <= si_last;
-      if (!in_packet) begin
-        in_packet <= 1'b1;
-        bad <= (si_user[7:0] != expect_tag) || (si_user[9:8] != expect_cb) || (si_user[10] != expect_tx);
-        offset <= first_offset;
-      end
-    end else if (skipping) begin
-      symbol <= next_symbol;
-      offset <= next_first;
-    end
-
     // one value a cycle
     if (advance) begin
       lanes <= {8'd0, lanes[127:8]};
@@ -166,7 +210,23 @@ module psrx_scheduler_harq (
         end
       end
     end
+
+    // first beat checks the user field
+    if (si_valid && si_ready) begin
+      lanes <= si_data;
+      kept <= si_keep;
+      beat_last <= si_last;
+      if (!in_packet) begin
+        in_packet <= 1'b1;
+        bad <= (si_user[7:0] != expect_tag) || (si_user[9:8] != expect_cb) || (si_user[10] != expect_tx);
+        offset <= first_offset;
+      end
+    end else if (skipping) begin
+      symbol <= next_symbol;
+      offset <= next_first;
+    end
   end
 
+  assign busy = (state != CLOSED) || (queue_count != 2'd0);
 
 endmodule

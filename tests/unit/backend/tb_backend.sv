@@ -187,6 +187,8 @@ module tb_backend;
 
   task automatic report(input string name, input bit ok);
     $fdisplay(bench_file, "%s %s", ok ? "PASS" : "FAIL", name);
+    if (!ok) $fdisplay(bench_file, "  at cycle %0d, %0d events, last status %04h, %0d starts", cycle, tb_done_count,
+                       tb_done_count > 0 ? statuses[tb_done_count - 1] : 16'h0, starts);
   endtask
 
   task automatic clear_records();
@@ -226,7 +228,7 @@ module tb_backend;
           scatter_cb <= si_user[9:8];
         end
       end
-    end else if (scatter_pending && !dut.u_dematcher.busy && !dut.u_harq.beat_valid) begin
+    end else if (scatter_pending && !dut.u_dematcher.busy && !dut.u_harq.busy) begin
       scatter_pending <= 1'b0;
       scatter_done[scatter_cb] <= cycle;
     end
@@ -371,6 +373,8 @@ module tb_backend;
 
   task automatic check_ab_clear(input string name);
     logic all_zero;
+    // the clear runs for 2048 cycles after the transport block's event
+    repeat (2100) @(posedge clk);
     all_zero = 1'b1;
     for (int r = 0; r < 2048; r++) begin
       if (mem_a[r] != 0 || mem_b[r] != 0) all_zero = 1'b0;
@@ -398,6 +402,8 @@ module tb_backend;
     clear_records();
     start_subframe(tag);
     send_symbols(9);
+    // the throughput case reads the last symbol out at once, as the IDFT does
+    if (decode_cycles > 20000) release_idft();
     repeat (300) @(posedge clk);
     if (checks) report("code block 0 waits for the packet (0,0)", starts == starts_before);
     send_packet(0, 0, tag, 0, -1);
@@ -405,9 +411,9 @@ module tb_backend;
     if (checks) begin
       report("code block 0 starts after the last value of (0,0)",
              starts == starts_before + 1 && dec_start_cycle[0] > packet_end[0][0]);
-      report("staging stays with the IDFT while it holds a symbol", !staging_own);
+      if (decode_cycles <= 20000) report("staging stays with the IDFT while it holds a symbol", !staging_own);
     end
-    release_idft();
+    if (decode_cycles <= 20000) release_idft();
     for (int c = 1; c < cbs; c++) begin
       send_packet(0, c, tag, 0, -1);
       send_packet(1, c, tag, 0, -1);
@@ -466,12 +472,6 @@ module tb_backend;
     check_ab_clear("A and B cleared after the failed block");
   endtask
 
-  task automatic pulse(ref logic signal);
-    signal <= 1'b1;
-    @(posedge clk);
-    signal <= 1'b0;
-  endtask
-
   task automatic run_aborts();
     int starts_before;
 
@@ -481,7 +481,9 @@ module tb_backend;
     send_packet(0, 0, 8'h41, 0, 20);
     send_symbols(5);
     rx_abort_cause <= 3'd1;
-    pulse(rx_abort);
+    rx_abort <= 1'b1;
+    @(posedge clk);
+    rx_abort <= 1'b0;
     send_packet(0, 0, 8'h41, 20, -1);
     wait_done(1, 5000);
     report("rx_abort ends the block with its cause", tb_done_count == 1 && statuses[0] == {3'd1, 1'b1, 3'b000, 1'b0, 8'h41});
@@ -490,7 +492,9 @@ module tb_backend;
     // front-end reset in mid-reception, before (0,0)
     start_subframe(8'h42);
     send_symbols(3);
-    pulse(fe_abort);
+    fe_abort <= 1'b1;
+    @(posedge clk);
+    fe_abort <= 1'b0;
     wait_done(2, 5000);
     report("fe_abort ends the block with cause 4", tb_done_count == 2 && statuses[1] == {3'd4, 1'b1, 3'b000, 1'b0, 8'h42});
     check_ab_clear("A and B cleared after fe_abort");
@@ -503,7 +507,9 @@ module tb_backend;
     release_idft();
     send_packet(0, 1, 8'h43, 0, 12);
     repeat (20) @(posedge clk);
-    pulse(fab_abort);
+    fab_abort <= 1'b1;
+    @(posedge clk);
+    fab_abort <= 1'b0;
     repeat (5) @(posedge clk);
     report("fab_abort stops the decoder", !dec_busy);
     wait_done(3, 10000);
