@@ -57,9 +57,13 @@ and parity 2 of SISO 2 and 3. Parity 2 of interleaved time s M + t (SISO s,
 step t) is stored in row pi(t) mod M, where pi is the QPP interleaver. Bits
 [38:36] are 0. LLRs are 6-bit two's complement, positive for a 0.
 
-The staging images use the same rows: CE memory row i holds A rows 7i to
-7i + 6 in bits [36 j + 35 : 36 j] for j = 0 to 6, and IDFT memory n row i
-holds B rows 3 (256 n + i) to 3 (256 n + i) + 2 in bits [36 j + 35 : 36 j].
+The staging images use the same rows, split by bit 5 of the row number r so
+that the scatter of either transmission spreads over the three macros. With
+n = {r[10:6], r[4:0]} (below 768), A row r is in slot n mod 7 of CE memory
+row n / 7 when r[5] is 0, and in slot n mod 3 of IDFT memory 0 row n / 3
+when it is 1. B row r is in slot n mod 7 of CE memory row 110 + n / 7 when
+r[5] is 1, and in slot n mod 3 of IDFT memory 1 row n / 3 when it is 0.
+Slot j holds bits [36 j + 35 : 36 j].
 
 Streams
 -------
