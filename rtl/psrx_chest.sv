@@ -245,8 +245,19 @@ module psrx_chest (
     .gated_clk(received_clk)
   );
 
+  logic [47:0] received_selected;
+
+  always_comb begin
+    received_selected = ce_read_data[47:0];
+    for (int j = 1; j < 5; j++) begin
+      if (fetched_position == 3'(j)) begin
+        received_selected = ce_read_data[48 * j +: 48];
+      end
+    end
+  end
+
   always_ff @(posedge received_clk) begin
-    received <= fetched_dummy ? 48'd0 : ce_read_data[48 * fetched_position +: 48];
+    received <= fetched_dummy ? 48'd0 : received_selected;
   end
 
   // LEAST SQUARES, ONE PRODUCT A CYCLE

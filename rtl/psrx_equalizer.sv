@@ -218,8 +218,16 @@ module psrx_equalizer (
     fetch_position <= position;
   end
 
-  assign estimate_selected = ce_read_data[48 * fetch_position +: 48];
-  assign received_selected = re_read_data[48 * fetch_position +: 48];
+  always_comb begin
+    estimate_selected = ce_read_data[47:0];
+    received_selected = re_read_data[47:0];
+    for (int j = 1; j < 5; j++) begin
+      if (fetch_position == 3'(j)) begin
+        estimate_selected = ce_read_data[48 * j +: 48];
+        received_selected = re_read_data[48 * j +: 48];
+      end
+    end
+  end
 
   psrx_clock_gate u_first_gate (
     .clk(clk),
