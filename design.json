@@ -37,7 +37,6 @@
     "rtl/psrx_idft_digits.sv",
     "rtl/psrx_idft_engine.sv",
     "rtl/psrx_idft_plan.sv",
-    "rtl/psrx_idft_readout.sv",
     "rtl/psrx_ingress.sv",
     "rtl/psrx_qpp_address.sv",
     "rtl/psrx_qpp_table.sv",
