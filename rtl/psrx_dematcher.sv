@@ -399,13 +399,11 @@ module psrx_dematcher (
 
   // COPY PASS
   // Row x of A and B is read from staging two cycles before it is written to LLR A and B. Rows
-  // with bit 5 clear ("low") take A from the CE memory and B from IDFT 1, the others take A from
-  // IDFT 0 and B from the CE memory, at index {x[10:6], x[4:0]} of their kind. Each staging row
-  // is read at the first use of its group, held in a buffer, and written back to zero after the
-  // last. The CE memory sees at most one read a cycle because a row is low or high, and its zero
-  // writes wait in two pending slots for a cycle without a read.
+  // with bit 5 clear take A from the CE memory and B from IDFT 1, the others A from IDFT 0 and B
+  // from the CE memory, at index {x[10:6], x[4:0]} of their kind, so each macro sees one read a
+  // cycle. Staging is cleared by the 256-row pass afterwards.
   logic copying;
-  logic leading;                       // the lead stage has rows left
+  logic leading;
   logic [10:0] lead_row;
   logic lead_high;
   logic [2:0] low_slot7;
@@ -416,14 +414,10 @@ module psrx_dematcher (
   logic [6:0] high_group7;
   logic [1:0] high_slot3;
   logic [7:0] high_group3;
-  logic lead_ce_read;
-  logic lead_idft_read;
   logic [7:0] lead_ce_address;
   logic [7:0] lead_idft_address;
 
   assign lead_high = lead_row[5];
-  assign lead_ce_read = leading && (lead_high ? (high_slot7 == 3'd0) : (low_slot7 == 3'd0));
-  assign lead_idft_read = leading && (lead_high ? (high_slot3 == 2'd0) : (low_slot3 == 2'd0));
   assign lead_ce_address = lead_high ? 8'(high_group7) + 8'd110 : 8'(low_group7);
   assign lead_idft_address = lead_high ? high_group3 : low_group3;
 
@@ -464,194 +458,43 @@ module psrx_dematcher (
   // use stage, two cycles behind
   typedef struct packed {
     logic valid;
-    logic last;
     logic high;
     logic [10:0] row;
     logic [2:0] slot7;
     logic [1:0] slot3;
-    logic ce_read;
-    logic idft_read;
-    logic [7:0] ce_address;
-    logic [7:0] idft_address;
   } copy_step_t;
 
-  copy_step_t lead_step;
   copy_step_t middle_step;
   copy_step_t use_step;
-
-  always_comb begin
-    lead_step.valid = leading;
-    lead_step.last = (lead_row == modulus - 11'd1);
-    lead_step.high = lead_high;
-    lead_step.row = lead_row;
-    lead_step.slot7 = lead_high ? high_slot7 : low_slot7;
-    lead_step.slot3 = lead_high ? high_slot3 : low_slot3;
-    lead_step.ce_read = lead_ce_read;
-    lead_step.idft_read = lead_idft_read;
-    lead_step.ce_address = lead_ce_address;
-    lead_step.idft_address = lead_idft_address;
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       middle_step <= '0;
       use_step <= '0;
     end else begin
-      middle_step <= lead_step;
+      middle_step <= '{leading, lead_high, lead_row, lead_high ? high_slot7 : low_slot7,
+                       lead_high ? high_slot3 : low_slot3};
       use_step <= middle_step;
     end
   end
 
-  logic [255:0] ce_low_buffer;         // A of low rows
-  logic [255:0] ce_high_buffer;        // B of high rows
-  logic [127:0] idft_0_buffer;         // A of high rows
-  logic [127:0] idft_1_buffer;         // B of low rows
-  logic [7:0] ce_low_row;
-  logic [7:0] ce_high_row;
-  logic [7:0] idft_0_row;
-  logic [7:0] idft_1_row;
-  logic ce_low_open;
-  logic ce_high_open;
-  logic idft_0_open;
-  logic idft_1_open;
-  logic [255:0] ce_words;
   logic [127:0] idft_words;
   logic [35:0] ce_field;
   logic [35:0] idft_field;
 
+  assign idft_words = use_step.high ? idft_st0_rdata : idft_st1_rdata;
+
   always_comb begin
-    if (use_step.ce_read) begin
-      ce_words = ce_st_rdata;
-    end else begin
-      ce_words = use_step.high ? ce_high_buffer : ce_low_buffer;
-    end
-    if (use_step.idft_read) begin
-      idft_words = use_step.high ? idft_st0_rdata : idft_st1_rdata;
-    end else begin
-      idft_words = use_step.high ? idft_0_buffer : idft_1_buffer;
-    end
-    ce_field = '0;
-    for (int j = 0; j < 7; j++) begin
+    ce_field = ce_st_rdata[35:0];
+    for (int j = 1; j < 7; j++) begin
       if (use_step.slot7 == 3'(j)) begin
-        ce_field = ce_words[36*j +: 36];
+        ce_field = ce_st_rdata[36*j +: 36];
       end
     end
-    idft_field = '0;
-    for (int j = 0; j < 3; j++) begin
+    idft_field = idft_words[35:0];
+    for (int j = 1; j < 3; j++) begin
       if (use_step.slot3 == 2'(j)) begin
         idft_field = idft_words[36*j +: 36];
-      end
-    end
-  end
-
-  // zero writes
-  logic idft_0_zero;
-  logic idft_1_zero;
-  logic [7:0] idft_0_zero_row;
-  logic [7:0] idft_1_zero_row;
-  logic ce_low_done;
-  logic ce_high_done;
-  logic [1:0] ce_pending;              // low, high
-  logic [7:0] ce_pending_row [2];
-  logic ce_zero;
-  logic ce_zero_high;
-
-  assign ce_low_done = use_step.valid && !use_step.high && (use_step.slot7 == 3'd6);
-  assign ce_high_done = use_step.valid && use_step.high && (use_step.slot7 == 3'd6);
-  assign ce_zero = copying && !lead_ce_read && (ce_pending != 2'b00);
-  assign ce_zero_high = !ce_pending[0];
-
-  always_comb begin
-    idft_0_zero = 1'b0;
-    idft_1_zero = 1'b0;
-    idft_0_zero_row = idft_0_row;
-    idft_1_zero_row = idft_1_row;
-    if (use_step.valid && use_step.high && use_step.slot3 == 2'd2) begin
-      idft_0_zero = 1'b1;
-      idft_0_zero_row = use_step.idft_read ? use_step.idft_address : idft_0_row;
-    end else if (use_step.valid && use_step.last && (idft_0_open || (use_step.high && use_step.idft_read))) begin
-      idft_0_zero = 1'b1;
-      idft_0_zero_row = (use_step.high && use_step.idft_read) ? use_step.idft_address : idft_0_row;
-    end
-    if (use_step.valid && !use_step.high && use_step.slot3 == 2'd2) begin
-      idft_1_zero = 1'b1;
-      idft_1_zero_row = use_step.idft_read ? use_step.idft_address : idft_1_row;
-    end else if (use_step.valid && use_step.last && (idft_1_open || (!use_step.high && use_step.idft_read))) begin
-      idft_1_zero = 1'b1;
-      idft_1_zero_row = (!use_step.high && use_step.idft_read) ? use_step.idft_address : idft_1_row;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || copy_start) begin
-      ce_low_open <= 1'b0;
-      ce_high_open <= 1'b0;
-      idft_0_open <= 1'b0;
-      idft_1_open <= 1'b0;
-      ce_pending <= '0;
-    end else begin
-      if (use_step.valid && use_step.ce_read) begin
-        if (use_step.high) begin
-          ce_high_open <= 1'b1;
-        end else begin
-          ce_low_open <= 1'b1;
-        end
-      end
-      if (use_step.valid && use_step.idft_read) begin
-        if (use_step.high) begin
-          idft_0_open <= 1'b1;
-        end else begin
-          idft_1_open <= 1'b1;
-        end
-      end
-      if (idft_0_zero) begin
-        idft_0_open <= 1'b0;
-      end
-      if (idft_1_zero) begin
-        idft_1_open <= 1'b0;
-      end
-
-      // a group is handed to the pending slots after its last use, or at the end of the pass
-      if (ce_zero) begin
-        ce_pending[ce_zero_high] <= 1'b0;
-      end
-      if (ce_low_done || (use_step.valid && use_step.last && (ce_low_open || (!use_step.high && use_step.ce_read)))) begin
-        ce_pending[0] <= 1'b1;
-        ce_low_open <= 1'b0;
-      end
-      if (ce_high_done || (use_step.valid && use_step.last && (ce_high_open || (use_step.high && use_step.ce_read)))) begin
-        ce_pending[1] <= 1'b1;
-        ce_high_open <= 1'b0;
-      end
-    end
-    if (ce_low_done || (use_step.valid && use_step.last && !use_step.high && use_step.ce_read)) begin
-      ce_pending_row[0] <= use_step.ce_read ? use_step.ce_address : ce_low_row;
-    end else if (use_step.valid && use_step.last && ce_low_open) begin
-      ce_pending_row[0] <= ce_low_row;
-    end
-    if (ce_high_done || (use_step.valid && use_step.last && use_step.high && use_step.ce_read)) begin
-      ce_pending_row[1] <= use_step.ce_read ? use_step.ce_address : ce_high_row;
-    end else if (use_step.valid && use_step.last && ce_high_open) begin
-      ce_pending_row[1] <= ce_high_row;
-    end
-
-    // buffers
-    if (use_step.valid && use_step.ce_read) begin
-      if (use_step.high) begin
-        ce_high_buffer <= ce_st_rdata;
-        ce_high_row <= use_step.ce_address;
-      end else begin
-        ce_low_buffer <= ce_st_rdata;
-        ce_low_row <= use_step.ce_address;
-      end
-    end
-    if (use_step.valid && use_step.idft_read) begin
-      if (use_step.high) begin
-        idft_0_buffer <= idft_st0_rdata;
-        idft_0_row <= use_step.idft_address;
-      end else begin
-        idft_1_buffer <= idft_st1_rdata;
-        idft_1_row <= use_step.idft_address;
       end
     end
   end
@@ -664,7 +507,7 @@ module psrx_dematcher (
       copy_done <= 1'b0;
       if (copy_start) begin
         copying <= 1'b1;
-      end else if (copying && !leading && !middle_step.valid && !use_step.valid && ce_pending == 2'b00) begin
+      end else if (copying && !leading && !middle_step.valid && !use_step.valid) begin
         copying <= 1'b0;
         copy_done <= 1'b1;
       end
@@ -738,18 +581,15 @@ module psrx_dematcher (
       llr_b_we = 1'b1;
       llr_b_addr = use_step.row;
       llr_b_wdata = {3'd0, use_step.high ? ce_field : idft_field};
-      ce_st_en = lead_ce_read || ce_zero;
-      ce_st_we = !lead_ce_read;
-      ce_st_addr = lead_ce_read ? lead_ce_address : ce_pending_row[ce_zero_high];
-      ce_st_wdata = '0;
-      idft_st0_en = (lead_idft_read && lead_high) || idft_0_zero;
-      idft_st0_we = !(lead_idft_read && lead_high);
-      idft_st0_addr = (lead_idft_read && lead_high) ? lead_idft_address : idft_0_zero_row;
-      idft_st0_wdata = '0;
-      idft_st1_en = (lead_idft_read && !lead_high) || idft_1_zero;
-      idft_st1_we = !(lead_idft_read && !lead_high);
-      idft_st1_addr = (lead_idft_read && !lead_high) ? lead_idft_address : idft_1_zero_row;
-      idft_st1_wdata = '0;
+      ce_st_en = leading;
+      ce_st_we = 1'b0;
+      ce_st_addr = lead_ce_address;
+      idft_st0_en = leading && lead_high;
+      idft_st0_we = 1'b0;
+      idft_st0_addr = lead_idft_address;
+      idft_st1_en = leading && !lead_high;
+      idft_st1_we = 1'b0;
+      idft_st1_addr = lead_idft_address;
     end
 
     if (clearing_ab) begin

@@ -276,7 +276,7 @@ module psrx_scheduler (
           end
         end
         D_CLEAR_STAGING: begin
-          if (clear_staging_done) begin
+          if (staging_clean && !clear_staging_start) begin
             packets_left <= dc.combine ? 2'd2 : 2'd1;
             state <= D_SCATTER;
           end
@@ -305,11 +305,12 @@ module psrx_scheduler (
         end
         D_COPY: begin
           if (copy_done) begin
+            clear_staging_start <= (scatter_cb != last_cb);
             state <= D_WAIT_START;
           end
         end
         D_WAIT_START: begin
-          if (!dec_busy && start_recent == 2'd0 && !dec_start) begin
+          if (llr_free && !dec_start) begin
             dec_start <= 1'b1;
             dec_cb <= scatter_cb;
             if (scatter_cb == last_cb) begin
@@ -317,8 +318,7 @@ module psrx_scheduler (
               state <= D_WAIT_LLR;
             end else begin
               scatter_cb <= scatter_cb + 2'd1;
-              packets_left <= dc.combine ? 2'd2 : 2'd1;
-              state <= D_SCATTER;
+              state <= D_CLEAR_STAGING;
             end
           end
         end
@@ -361,6 +361,17 @@ module psrx_scheduler (
         crc_b[done_count] <= dec_cb_crc_ok;
         crc_a <= dec_tb_crc_ok;
       end
+    end
+  end
+
+  // STAGING CLEAR
+  logic staging_clean;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_staging_start) begin
+      staging_clean <= 1'b0;
+    end else if (clear_staging_done) begin
+      staging_clean <= 1'b1;
     end
   end
 

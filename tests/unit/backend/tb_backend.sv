@@ -248,39 +248,43 @@ module tb_backend;
   endtask
 
   // DECODER STAND-IN
+  // A code block holds A and B for decode_cycles, then sends its packet for OUT_CYCLES while the
+  // next one may start.
   int llr_count;
   int out_count;
+  logic [1:0] llr_cb;
+
   always_ff @(posedge clk) begin
     dec_done <= 1'b0;
     if (rst || dec_abort) begin
       llr_busy <= 1'b0;
-      dec_busy <= 1'b0;
       llr_count <= 0;
       out_count <= 0;
     end else begin
       if (dec_start) begin
+        if (llr_busy) $fdisplay(bench_file, "FAIL dec_start while A and B are in use");
         dec_start_cycle[dec_cb] <= cycle;
         starts <= starts + 1;
         llr_busy <= 1'b1;
-        dec_busy <= 1'b1;
         llr_count <= decode_cycles;
+        llr_cb <= dec_cb;
         if (record_images) dump_image(dec_cb);
       end else if (llr_count > 0) begin
         llr_count <= llr_count - 1;
         if (llr_count == 1) begin
           llr_busy <= 1'b0;
-          llr_fall_cycle[dec_cb] <= cycle;
+          llr_fall_cycle[llr_cb] <= cycle;
           out_count <= OUT_CYCLES;
         end
-      end else if (out_count > 0) begin
+      end
+      if (out_count > 0 && !(llr_count == 1)) begin
         out_count <= out_count - 1;
-        if (out_count == 1) begin
-          dec_busy <= 1'b0;
-          dec_done <= 1'b1;
-        end
+        if (out_count == 1) dec_done <= 1'b1;
       end
     end
   end
+
+  assign dec_busy = llr_busy || (out_count != 0);
   assign dec_cb_crc_ok = 1'b1;
   assign dec_tb_crc_ok = 1'b1;
 
