@@ -103,7 +103,6 @@ module psrx_backend (
   logic [31:0] dm_llr;
   logic dm_qam16;
   logic [14:0] dm_e;
-  logic dm_end;
   logic end_taken;
 
   psrx_demapper u_demapper (
@@ -135,7 +134,6 @@ module psrx_backend (
     .dm_llr(dm_llr),
     .dm_qam16(dm_qam16),
     .dm_e(dm_e),
-    .dm_end(dm_end),
     .end_taken(end_taken)
   );
 

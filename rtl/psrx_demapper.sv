@@ -33,15 +33,12 @@ module psrx_demapper (
   output logic [31:0] dm_llr,
   output logic dm_qam16,
   output logic [14:0] dm_e,
-  output logic dm_end,
 
   output logic end_taken       // the subframe's last beat has left
 );
 
-  localparam int STAGES = 8;
-
-  // Quotient numerators for a 10-bit scale mantissa: 16 a 65536 2^18 / 2^24 for QPSK and
-  // 16 a1 65536 2^19 / 2^24 for 16QAM, a = 4096/sqrt(2), a1 = 4096/sqrt(10).
+  // Numerators of the scale quotient: 16 a 65536 2^18 / 2^24 for QPSK and 16 a1 65536 2^19 / 2^24
+  // for 16QAM, a = 4096/sqrt(2), a1 = 4096/sqrt(10). Both are below 2^26.
   localparam logic [25:0] NUMERATOR_QPSK = 26'd47453133;
   localparam logic [25:0] NUMERATOR_QAM16 = 26'd42443372;
   localparam logic [4:0] SHIFT_QPSK = 5'd18;
@@ -83,27 +80,31 @@ module psrx_demapper (
   );
 
   // PER-SYMBOL SCALE
-  // The factor 1/(1 - mu) is found once a symbol by normalizing d = 65536 - gain and dividing
-  // a constant by it bit-serially, so td_ready stays low for about 30 cycles at each symbol start.
-  typedef enum logic [2:0] {WAIT_SYMBOL, NORMALIZE, DIVIDE, RUN} setup_state_t;
+  // The factor 1/(1 - mu) is a 10-bit quotient of a constant by d = 65536 - gain, normalized so
+  // that bit 16 is set, found by restoring division one bit a cycle. td_ready stays low for
+  // about 30 cycles at each symbol start.
+  typedef enum logic [1:0] {WAIT_SYMBOL, NORMALIZE, DIVIDE, RUN} setup_state_t;
 
   setup_state_t setup_state;
   logic [16:0] divisor;
   logic [4:0] leading_zeros;
-  logic [26:0] remainder;
+  logic [16:0] remainder;
+  logic [9:0] numerator_low;
+  logic [17:0] trial;
   logic [9:0] quotient;
   logic [3:0] quotient_bit;
   logic [9:0] scale;
-  logic [4:0] right_shift;
+  logic [4:0] shift;                   // right shift to half an LSB
   logic [27:0] threshold_high;
   logic [16:0] threshold_low;
   logic [15:0] threshold;
   logic [15:0] gain_latched;
   logic pipe_busy;
-  logic [STAGES-1:0] stage_valid;
   logic stall;
+  logic [25:0] numerator;
 
-  assign pipe_busy = |stage_valid[STAGES-2:0];
+  assign numerator = qam16 ? NUMERATOR_QAM16 : NUMERATOR_QPSK;
+  assign trial = {remainder, numerator_low[9]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -144,7 +145,8 @@ module psrx_demapper (
         gain_latched <= td_gain;
         divisor <= 17'h10000 - {1'b0, td_gain};
         leading_zeros <= '0;
-        remainder <= {1'b0, qam16 ? NUMERATOR_QAM16 : NUMERATOR_QPSK};
+        remainder <= {1'b0, numerator[25:10]};
+        numerator_low <= numerator[9:0];
         quotient_bit <= 4'd9;
       end
       NORMALIZE: begin
@@ -154,12 +156,14 @@ module psrx_demapper (
         end
       end
       DIVIDE: begin
-        if (remainder >= ({10'd0, divisor} << quotient_bit)) begin
-          remainder <= remainder - ({10'd0, divisor} << quotient_bit);
+        if (trial >= {1'b0, divisor}) begin
+          remainder <= 17'(trial - {1'b0, divisor});
           quotient[quotient_bit] <= 1'b1;
         end else begin
+          remainder <= trial[16:0];
           quotient[quotient_bit] <= 1'b0;
         end
+        numerator_low <= {numerator_low[8:0], 1'b0};
         quotient_bit <= quotient_bit - 4'd1;
       end
       default: begin
@@ -176,16 +180,41 @@ module psrx_demapper (
 
   always_ff @(posedge clk) begin
     if (setup_state == DIVIDE && quotient_bit == 4'd0) begin
-      scale <= {quotient[9:1], (remainder >= {10'd0, divisor})};
-      right_shift <= (qam16 ? SHIFT_QAM16 : SHIFT_QPSK) - leading_zeros;
+      scale <= {quotient[9:1], trial >= {1'b0, divisor}};
+      shift <= (qam16 ? SHIFT_QAM16 : SHIFT_QPSK) - leading_zeros - 5'd1;
     end
   end
 
-  // PIPELINE CONTROL
-  assign accept = td_valid && td_ready;
-  assign td_ready = (setup_state == RUN) && !stall;
+  // FRONT PIPELINE
+  // One modulation symbol a stage; stage 3 holds it while the back pipeline takes its Qm values
+  // one a cycle through the shared multiplier.
+  logic [2:0] front_valid;
+  logic front_hold;
+  logic front_go;
+  logic [1:0] value_index;
+  logic last_value;
 
-  // STAGE 1: INPUT AND TAGS
+  assign last_value = qam16 ? (value_index == 2'd3) : (value_index == 2'd1);
+  assign front_hold = front_valid[2] && !last_value;
+  assign front_go = !stall && !front_hold;
+  assign accept = td_valid && td_ready;
+  assign td_ready = (setup_state == RUN) && front_go;
+
+  always_ff @(posedge clk) begin
+    if (rst || rx_start) begin
+      front_valid <= '0;
+      value_index <= '0;
+    end else if (!stall) begin
+      if (front_go) begin
+        front_valid <= {front_valid[1:0], accept};
+      end
+      if (front_valid[2]) begin
+        value_index <= last_value ? 2'd0 : value_index + 2'd1;
+      end
+    end
+  end
+
+  // stage 1: input and tags
   logic signed [15:0] s1_i;
   logic signed [15:0] s1_q;
   logic [3:0] s1_scramble;
@@ -199,7 +228,7 @@ module psrx_demapper (
     if (accept) begin
       next_vector <= (td_first ? {11'd0, td_symbol} : next_vector) + 15'd9;
     end
-    if (!stall) begin
+    if (front_go) begin
       s1_i <= td_data[15:0];
       s1_q <= td_data[31:16];
       s1_scramble <= gold_bits;
@@ -210,11 +239,10 @@ module psrx_demapper (
     end
   end
 
-  // STAGE 2: MAGNITUDES AND CODE BLOCK
+  // stage 2: magnitudes and code block
   logic [15:0] s2_abs_i;
   logic [15:0] s2_abs_q;
-  logic signed [15:0] s2_i;
-  logic signed [15:0] s2_q;
+  logic [1:0] s2_sign;
   logic [3:0] s2_scramble;
   logic [3:0] s2_symbol;
   logic s2_first;
@@ -224,11 +252,10 @@ module psrx_demapper (
   logic s2_cross;
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (front_go) begin
       s2_abs_i <= s1_i[15] ? 16'(-s1_i) : s1_i;
       s2_abs_q <= s1_q[15] ? 16'(-s1_q) : s1_q;
-      s2_i <= s1_i;
-      s2_q <= s1_q;
+      s2_sign <= {s1_q[15], s1_i[15]};
       s2_scramble <= s1_scramble;
       s2_symbol <= s1_symbol;
       s2_first <= s1_first;
@@ -247,11 +274,9 @@ module psrx_demapper (
     end
   end
 
-  // STAGE 3: DISTANCES TO THE 16QAM DECISION LEVEL
+  // stage 3: distances to the 16QAM decision level
   logic signed [16:0] s3_above_i;
   logic signed [16:0] s3_above_q;
-  logic signed [16:0] s3_below_i;
-  logic signed [16:0] s3_below_q;
   logic [15:0] s3_abs_i;
   logic [15:0] s3_abs_q;
   logic [1:0] s3_sign;
@@ -264,17 +289,15 @@ module psrx_demapper (
   logic [1:0] previous_cb;
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (front_go) begin
       s3_above_i <= $signed({1'b0, s2_abs_i}) - $signed({1'b0, threshold});
       s3_above_q <= $signed({1'b0, s2_abs_q}) - $signed({1'b0, threshold});
-      s3_below_i <= $signed({1'b0, threshold}) - $signed({1'b0, s2_abs_i});
-      s3_below_q <= $signed({1'b0, threshold}) - $signed({1'b0, s2_abs_q});
       s3_abs_i <= s2_abs_i;
       s3_abs_q <= s2_abs_q;
-      s3_sign <= {s2_q[15], s2_i[15]};
+      s3_sign <= s2_sign;
       s3_scramble <= s2_scramble;
       s3_symbol <= s2_symbol;
-      s3_first <= s2_first || (stage_valid[1] && s2_cb != previous_cb);
+      s3_first <= s2_first || (front_valid[1] && s2_cb != previous_cb);
       s3_last <= s2_last || s2_cross;
       s3_cb <= s2_cb;
       case (s2_cb)
@@ -282,131 +305,124 @@ module psrx_demapper (
         2'd2: s3_e <= qam16 ? (s2_vector - boundary_2) << 2 : (s2_vector - boundary_2) << 1;
         default: s3_e <= qam16 ? s2_vector << 2 : s2_vector << 1;
       endcase
-      if (stage_valid[1]) begin
+      if (front_valid[1]) begin
         previous_cb <= s2_cb;
       end
     end
   end
 
-  // STAGE 4: METRIC MAGNITUDES AND SIGNS
-  // Values 0 and 1 are the I and Q sign bits, 2 and 3 the 16QAM magnitude bits.
-  logic [16:0] s4_metric [4];
-  logic [3:0] s4_negative;
-  logic [3:0] s4_symbol;
-  logic s4_first;
-  logic s4_last;
-  logic [1:0] s4_cb;
-  logic [14:0] s4_e;
-
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      s4_metric[0] <= {1'b0, s3_abs_i} + ((qam16 && !s3_above_i[16]) ? 17'(s3_above_i) : 17'd0);
-      s4_metric[1] <= {1'b0, s3_abs_q} + ((qam16 && !s3_above_q[16]) ? 17'(s3_above_q) : 17'd0);
-      s4_metric[2] <= s3_above_i[16] ? 17'(s3_below_i) : 17'(s3_above_i);
-      s4_metric[3] <= s3_above_q[16] ? 17'(s3_below_q) : 17'(s3_above_q);
-      s4_negative[0] <= s3_sign[0] ^ s3_scramble[0];
-      s4_negative[1] <= s3_sign[1] ^ s3_scramble[1];
-      s4_negative[2] <= !s3_above_i[16] ^ s3_scramble[2];
-      s4_negative[3] <= !s3_above_q[16] ^ s3_scramble[3];
-      s4_symbol <= s3_symbol;
-      s4_first <= s3_first;
-      s4_last <= s3_last;
-      s4_cb <= s3_cb;
-      s4_e <= s3_e;
-    end
-  end
-
-  // STAGES 5 AND 6: SCALE
-  logic [21:0] s5_low [4];
-  logic [21:0] s5_high [4];
-  logic [26:0] s6_product [4];
-  logic [3:0] s5_negative;
-  logic [3:0] s6_negative;
-  logic [3:0] s5_symbol;
-  logic [3:0] s6_symbol;
-  logic [4:0] s5_tags;
-  logic [4:0] s6_tags;
-  logic [14:0] s5_e;
-  logic [14:0] s6_e;
-
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      for (int b = 0; b < 4; b++) begin
-        s5_low[b] <= s4_metric[b] * scale[4:0];
-        s5_high[b] <= s4_metric[b] * scale[9:5];
-        s6_product[b] <= {5'd0, s5_low[b]} + {s5_high[b], 5'd0};
-      end
-      s5_negative <= s4_negative;
-      s6_negative <= s5_negative;
-      s5_symbol <= s4_symbol;
-      s6_symbol <= s5_symbol;
-      s5_tags <= {s4_first, s4_last, s4_cb, 1'b0};
-      s6_tags <= s5_tags;
-      s5_e <= s4_e;
-      s6_e <= s5_e;
-    end
-  end
-
-  // STAGE 7: SHIFT TO ONE HALF LSB AND CLIP
-  logic [8:0] s7_half [4];
-  logic [3:0] s7_negative;
-  logic [3:0] s7_symbol;
-  logic [4:0] s7_tags;
-  logic [14:0] s7_e;
-  logic [26:0] shifted [4];
+  // BACK PIPELINE
+  // Values 0 and 1 are the I and Q sign bits, 2 and 3 the 16QAM magnitude bits. The metric of
+  // value 0 is |i| + max(0, |i| - t), that of value 2 is | |i| - t |; one adder serves all four.
+  logic [16:0] add_a;
+  logic [16:0] add_b;
+  logic add_carry;
+  logic selected_negative;
+  logic [15:0] selected_abs;
+  logic signed [16:0] selected_above;
+  logic selected_sign;
+  logic selected_scramble;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      shifted[b] = s6_product[b] >> (right_shift - 5'd1);
+    selected_abs = value_index[0] ? s3_abs_q : s3_abs_i;
+    selected_above = value_index[0] ? s3_above_q : s3_above_i;
+    selected_sign = value_index[0] ? s3_sign[1] : s3_sign[0];
+    selected_scramble = s3_scramble[value_index];
+    if (!value_index[1]) begin
+      add_a = {1'b0, selected_abs};
+      add_b = (qam16 && !selected_above[16]) ? selected_above : 17'd0;
+      add_carry = 1'b0;
+      selected_negative = selected_sign ^ selected_scramble;
+    end else begin
+      add_a = '0;
+      add_b = selected_above ^ {17{selected_above[16]}};
+      add_carry = selected_above[16];
+      selected_negative = !selected_above[16] ^ selected_scramble;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      for (int b = 0; b < 4; b++) begin
-        s7_half[b] <= (shifted[b] > 27'd255) ? 9'd255 : shifted[b][8:0];
-      end
-      s7_negative <= s6_negative;
-      s7_symbol <= s6_symbol;
-      s7_tags <= s6_tags;
-      s7_e <= s6_e;
-    end
-  end
+  typedef struct packed {
+    logic [3:0] symbol;
+    logic first;
+    logic last;
+    logic [1:0] cb;
+    logic [14:0] e;
+  } tags_t;
 
-  // STAGE 8: ROUND, SATURATE AND DESCRAMBLE
-  logic [31:0] s8_llr;
-  logic [3:0] s8_symbol;
-  logic [4:0] s8_tags;
-  logic [14:0] s8_e;
-  logic [7:0] rounded [4];
+  logic [3:0] back_valid;              // stages 4 to 7
+  logic [3:0] back_last;
+  logic [1:0] back_index [4:7];
+  logic [4:7] back_negative;
+  tags_t back_tags [4:7];
+  logic [16:0] s4_metric;
+  logic [21:0] s5_low;
+  logic [21:0] s5_high;
+  logic [26:0] s6_product;
+  logic [8:0] s7_half;
+  logic [26:0] shifted;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      rounded[b] = (s7_half[b] >= 9'd253) ? 8'd127 : 8'((s7_half[b] + 9'd1) >> 1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      for (int b = 0; b < 4; b++) begin
-        s8_llr[8*b +: 8] <= s7_negative[b] ? 8'(-rounded[b]) : rounded[b];
-      end
-      if (!qam16) begin
-        s8_llr[31:16] <= '0;
-      end
-      s8_symbol <= s7_symbol;
-      s8_tags <= s7_tags;
-      s8_e <= s7_e;
-    end
-  end
+  assign shifted = s6_product >> shift;
 
   always_ff @(posedge clk) begin
     if (rst || rx_start) begin
-      stage_valid <= '0;
+      back_valid <= '0;
     end else if (!stall) begin
-      stage_valid <= {stage_valid[STAGES-2:0], accept};
+      back_valid <= {back_valid[2:0], front_valid[2]};
+    end
+    if (!stall) begin
+      back_last <= {back_last[2:0], last_value};
+      back_index[4] <= value_index;
+      back_negative[4] <= selected_negative;
+      back_tags[4] <= '{s3_symbol, s3_first, s3_last, s3_cb, s3_e};
+      for (int k = 5; k <= 7; k++) begin
+        back_index[k] <= back_index[k - 1];
+        back_negative[k] <= back_negative[k - 1];
+        back_tags[k] <= back_tags[k - 1];
+      end
+
+      // stage 4: metric
+      s4_metric <= add_a + add_b + {16'd0, add_carry};
+
+      // stages 5 and 6: scale
+      s5_low <= s4_metric * scale[4:0];
+      s5_high <= s4_metric * scale[9:5];
+      s6_product <= {5'd0, s5_low} + {s5_high, 5'd0};
+
+      // stage 7: shift to one half LSB and clip
+      s7_half <= (shifted > 27'd255) ? 9'd255 : shifted[8:0];
     end
   end
+
+  // stage 8: round, saturate, descramble and collect the beat
+  logic [7:0] rounded;
+  logic [7:0] signed_value;
+  logic [31:0] beat_llr;
+  logic beat_valid;
+  tags_t beat_tags;
+
+  assign rounded = (s7_half >= 9'd253) ? 8'd127 : 8'((s7_half + 9'd1) >> 1);
+  assign signed_value = back_negative[7] ? 8'(-rounded) : rounded;
+
+  always_ff @(posedge clk) begin
+    if (rst || rx_start) begin
+      beat_valid <= 1'b0;
+    end else if (!stall) begin
+      beat_valid <= back_valid[3] && back_last[3];
+    end
+    if (!stall && back_valid[3]) begin
+      for (int b = 0; b < 4; b++) begin
+        if (back_index[7] == 2'(b)) begin
+          beat_llr[8*b +: 8] <= signed_value;
+        end
+      end
+      if (back_index[7] == 2'd0) begin
+        beat_llr[31:16] <= '0;
+      end
+      beat_tags <= back_tags[7];
+    end
+  end
+
+  assign pipe_busy = (front_valid != 3'd0) || (back_valid != 4'd0);
 
   // OUTPUT QUEUE
   // Two entries; the pipeline stops one cycle after the second fills, so the stall is a flop.
@@ -432,19 +448,19 @@ module psrx_demapper (
   logic decode;
   beat_t incoming;
 
-  assign incoming.llr = s8_llr;
-  assign incoming.symbol = s8_symbol;
-  assign incoming.cb = s8_tags[2:1];
-  assign incoming.e = s8_e;
-  assign incoming.first = s8_tags[4];
-  assign incoming.last = s8_tags[3];
-  assign incoming.last_symbol = (s8_symbol == 4'(psrx_pkg::DATA_SYMBOLS - 1)) && s8_tags[3];
+  assign incoming.llr = beat_llr;
+  assign incoming.symbol = beat_tags.symbol;
+  assign incoming.cb = beat_tags.cb;
+  assign incoming.e = beat_tags.e;
+  assign incoming.first = beat_tags.first;
+  assign incoming.last = beat_tags.last;
+  assign incoming.last_symbol = (beat_tags.symbol == 4'(psrx_pkg::DATA_SYMBOLS - 1)) && beat_tags.last;
 
   always_ff @(posedge clk) begin
     decode <= rx_desc.decode;
   end
 
-  assign push = stage_valid[STAGES-1] && !stall;
+  assign push = beat_valid && !stall;
   assign to_dm = decode && (queue[0].cb == 2'd0);
   assign sb_valid = (count != 0) && !taken_out;
   assign dm_valid = (count != 0) && to_dm && !taken_dm;
@@ -497,7 +513,6 @@ module psrx_demapper (
   assign dm_llr = queue[0].llr;
   assign dm_qam16 = qam16;
   assign dm_e = queue[0].e;
-  assign dm_end = queue[0].last_symbol;
 
   assign end_taken = pop && queue[0].last_symbol;
 

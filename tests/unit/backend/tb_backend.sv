@@ -178,6 +178,8 @@ module tb_backend;
   longint packet_end [2][3];
   longint ready_rise [3];
   longint scatter_done [3];
+  longint last_symbol_start = -1;
+  longint last_symbol_end = -1;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -217,6 +219,8 @@ module tb_backend;
       $fdisplay(sb_file, "%08h %0d %0d %0d", sb_llr, sb_symbol, sb_cb, sb_e);
     end
     if (staging_own && own_rise < 0) own_rise <= cycle;
+    if (td_valid && td_ready && td_first && td_symbol == 4'd8) last_symbol_start <= cycle;
+    if (dut.end_taken) last_symbol_end <= cycle;
     if (dut.u_dematcher.copying && a_en && a_we && copy_first_write[starts] < 0) copy_first_write[starts] <= cycle;
     if (si_ready && current_tx == 1'b0 && current_cb != 0 && ready_rise[current_cb] < 0) ready_rise[current_cb] <= cycle;
     if (si_valid && si_ready) begin
@@ -446,6 +450,7 @@ module tb_backend;
   task automatic report_figures();
     longint scatter;
     longint margin;
+    $fdisplay(bench_file, "FIGURE demap_cycles_last_symbol %0d", last_symbol_end - last_symbol_start);
     for (int c = 1; c < cbs; c++) begin
       scatter = scatter_done[c] - ready_rise[c];
       margin = llr_fall_cycle[c - 1] - scatter_done[c];
