@@ -2,7 +2,9 @@
 module psrx_idft (
   input  logic clk,
   input  logic rst,
-  input  logic scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic scan_en,                // no clock gate, see the engine
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // EQUALIZED SAMPLES
   input  logic eq_valid,
@@ -100,7 +102,6 @@ module psrx_idft (
   psrx_idft_engine u_engine (
     .clk(clk),
     .rst(rst),
-    .scan_en(scan_en),
     .start(engine_start),
     .points(held_points[engine_select]),
     .symbol(held_symbol[engine_select]),

@@ -4,6 +4,7 @@ module psrx_idft_cmult (
   input  logic [1:0][16:0] a,          // I in [0], Q in [1]
   input  logic signed [9:0] cos_w,     // Q8
   input  logic signed [9:0] sin_w,
+  input  logic hold,                   // keep p
   output logic [31:0] p                // Q in [31:16], I in [15:0]
 );
 
@@ -35,7 +36,9 @@ module psrx_idft_cmult (
   endfunction
 
   always_ff @(posedge clk) begin
-    p <= {clip(sum_q[27:8]), clip(sum_i[27:8])};
+    if (!hold) begin
+      p <= {clip(sum_q[27:8]), clip(sum_i[27:8])};
+    end
   end
 
 endmodule

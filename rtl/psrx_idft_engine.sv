@@ -2,7 +2,6 @@
 module psrx_idft_engine (
   input  logic clk,
   input  logic rst,
-  input  logic scan_en,
   input  logic start,                  // one cycle, with the symbol's fields valid
   input  logic [9:0] points,
   input  logic [3:0] symbol,
@@ -197,20 +196,40 @@ module psrx_idft_engine (
   assign emit_current = (phase == radix_top) && (mode == PASS);
 
   // READOUT STATE
+  // A beat that meets a held output is dropped, with every read behind it,
+  // and the reads go out again from the sample after the held one. That
+  // sample's place in the digit-reversed order is kept beside the output.
   logic reading;
   logic [1:0] quarter;
-  logic advance;                       // the datapath moves on
+  logic stall;
   logic issue;
   logic [1:0] in_flight;               // read requested one and two cycles ago
-  logic [1:0][21:0] snapshot;          // quarter, digits and row of those reads
   logic [1:0][3:0] flight_flags;       // quarter, first, last
   logic read_first;
   logic read_last;
+  logic [1:0] next_quarter;
+  logic [3:0][2:0] next_digit;
+  logic [7:0] next_address;
+  logic [3:0] next_full;
+  logic [3:0][2:0] next_digit_next;
+  logic [7:0] next_address_next;
+  logic load_beat;
 
-  assign advance = !(td_valid && !td_ready);
-  assign issue = (mode == READOUT) && reading && advance;
+  assign stall = td_valid && !td_ready;
+  assign issue = (mode == READOUT) && reading && !stall;
   assign read_first = (quarter == 2'd0) && (digit == '0);
   assign read_last = (quarter == 2'd3) && (&digit_full);
+
+  psrx_idft_digits u_next_digits (
+    .radices(radices),
+    .strides(strides),
+    .rows(rows),
+    .digit(next_digit),
+    .address(next_address),
+    .full(next_full),
+    .digit_next(next_digit_next),
+    .address_next(next_address_next)
+  );
 
   // PASS CONTROL
   logic pass_start;
@@ -228,7 +247,6 @@ module psrx_idft_engine (
     end else begin
       in_flight <= {in_flight[0], issue};
       flight_flags <= {flight_flags[0], {quarter, read_first, read_last}};
-      snapshot <= {snapshot[0], {quarter, digit, digit_address}};
 
       if (pass_start) begin
         mode <= PASS;
@@ -303,6 +321,9 @@ module psrx_idft_engine (
               quarter <= '0;
               digit <= '0;
               digit_address <= '0;
+              next_quarter <= '0;
+              next_digit <= '0;
+              next_address <= '0;
             end
           end
           READOUT: begin
@@ -316,14 +337,19 @@ module psrx_idft_engine (
                 end
               end
             end
-            // A read that lands while the datapath holds is lost, and so is the
-            // one behind it: both go out again from the older one's state.
-            if (!advance) begin
-              in_flight <= '0;
-              if (in_flight[1] || in_flight[0]) begin
-                reading <= 1'b1;
-                {quarter, digit, digit_address} <= in_flight[1] ? snapshot[1] : snapshot[0];
+            if (load_beat) begin
+              next_digit <= next_digit_next;
+              next_address <= next_address_next;
+              if (&next_full) begin
+                next_quarter <= next_quarter + 2'd1;
               end
+            end
+            if (stall) begin
+              in_flight <= '0;
+              reading <= !td_last;
+              quarter <= next_quarter;
+              digit <= next_digit;
+              digit_address <= next_address;
             end
             if (td_valid && td_ready && td_last) begin
               mode <= IDLE;
@@ -423,17 +449,6 @@ module psrx_idft_engine (
     twiddle_phase <= twiddle_angle[21:6];
   end
 
-  // DATAPATH CLOCK
-  // The datapath stops while idle, and in the readout while the output beat waits.
-  logic datapath_clk;
-
-  psrx_clock_gate u_gate (
-    .clk(clk),
-    .enable(rst || (busy && advance)),
-    .scan_en(scan_en),
-    .gated_clk(datapath_clk)
-  );
-
   // DATAPATH TIMING
   // The butterfly decodes its control two cycles behind the sequence and
   // uses it in the third; the twiddle multiplier is five behind.
@@ -457,7 +472,7 @@ module psrx_idft_engine (
     pass_read <= {pass_read[0], mode == PASS && lane == 2'd0};
   end
 
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge clk) begin
     row[3] <= mem_rdata[127:96];
     for (int l = 0; l < 3; l++) begin
       row[l] <= (in_flight[1] || pass_read[1]) ? mem_rdata[32*l +: 32] : row[l + 1];
@@ -474,32 +489,42 @@ module psrx_idft_engine (
   logic product_valid;
   logic [1:0] product_flags;
 
-  always_ff @(posedge datapath_clk) begin
-    if (rst) begin
+  assign load_beat = product_valid && !stall;
+
+  always_ff @(posedge clk) begin
+    if (rst || stall) begin
       row_valid <= 1'b0;
       y_valid <= 1'b0;
       delay_valid <= 1'b0;
       product_valid <= 1'b0;
-      td_valid <= 1'b0;
     end else begin
       row_valid <= in_flight[1] && mode == READOUT;
       y_valid <= row_valid;
       delay_valid <= y_valid;
       product_valid <= delay_valid;
-      td_valid <= product_valid;
     end
     row_flags <= flight_flags[1];
     y_flags <= row_flags[1:0];
     delay_flags <= y_flags;
     product_flags <= delay_flags;
-    {td_first, td_last} <= product_flags;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      td_valid <= 1'b0;
+    end else if (!stall) begin
+      td_valid <= product_valid;
+    end
+    if (!stall) begin
+      {td_first, td_last} <= product_flags;
+    end
   end
 
   // BUTTERFLY
   logic [1:0][16:0] butterfly_y;
 
   psrx_idft_butterfly u_butterfly (
-    .clk(datapath_clk),
+    .clk(clk),
     .transform(transform_delay[1]),
     .code(code_delay[1]),
     .phase(phase_delay[1]),
@@ -517,7 +542,7 @@ module psrx_idft_engine (
   logic unused_valid;
 
   psrx_sincos u_sincos (
-    .clk(datapath_clk),
+    .clk(clk),
     .in_valid(1'b1),
     .phase(twiddle_phase),
     .out_valid(unused_valid),
@@ -538,7 +563,7 @@ module psrx_idft_engine (
   assign cos_rounded = cos_w[15:5] + 11'd1;
   assign sin_rounded = sin_w[15:5] + 11'd1;
 
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge clk) begin
     if (transform_delay[3]) begin
       multiplier_cos <= cos_rounded[10:1];
       multiplier_sin <= sin_rounded[10:1];
@@ -550,10 +575,11 @@ module psrx_idft_engine (
   end
 
   psrx_idft_cmult u_cmult (
-    .clk(datapath_clk),
+    .clk(clk),
     .a(multiplier_a),
     .cos_w(multiplier_cos),
     .sin_w(multiplier_sin),
+    .hold(stall),
     .p(td_data)
   );
 
