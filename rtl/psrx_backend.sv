@@ -15,7 +15,9 @@ module psrx_backend (
   input  logic [31:0] td_data,
   input  logic td_first,
   input  logic td_last,
-  input  logic [9:0] td_points,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [9:0] td_points,        // symbols end with td_last
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0] td_symbol,
   input  logic [15:0] td_gain,
   input  logic idft_idle,
@@ -265,15 +267,12 @@ module psrx_backend (
   );
 
   // DEMATCHER
-  logic [10:0] modulus;
-
   psrx_dematcher u_dematcher (
     .clk(clk),
     .rst(rst),
     .config_start(config_start),
     .config_k(config_k),
     .config_ready(config_ready),
-    .modulus(modulus),
     .dm_valid(dm_valid),
     .dm_ready(dm_ready),
     .dm_llr(dm_llr),

@@ -4,7 +4,9 @@ module psrx_demapper (
   input  logic rst,
 
   input  logic rx_start,
-  input  psrx_pkg::descriptor_t rx_desc,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  psrx_pkg::descriptor_t rx_desc,         // fields of the equalizer and decoder pass by
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic td_valid,
   output logic td_ready,
@@ -91,12 +93,12 @@ module psrx_demapper (
   logic [16:0] remainder;
   logic [9:0] numerator_low;
   logic [17:0] trial;
-  logic [9:0] quotient;
+  logic [8:0] quotient;
   logic [3:0] quotient_bit;
   logic [9:0] scale;
   logic [4:0] shift;                   // right shift to half an LSB
   logic [27:0] threshold_high;
-  logic [16:0] threshold_low;
+  logic [20:0] threshold_low;
   logic [15:0] threshold;
   logic [15:0] gain_latched;
   logic pipe_busy;
@@ -158,11 +160,10 @@ module psrx_demapper (
       DIVIDE: begin
         if (trial >= {1'b0, divisor}) begin
           remainder <= 17'(trial - {1'b0, divisor});
-          quotient[quotient_bit] <= 1'b1;
         end else begin
           remainder <= trial[16:0];
-          quotient[quotient_bit] <= 1'b0;
         end
+        quotient <= {quotient[7:0], trial >= {1'b0, divisor}};
         numerator_low <= {numerator_low[8:0], 1'b0};
         quotient_bit <= quotient_bit - 4'd1;
       end
@@ -174,13 +175,13 @@ module psrx_demapper (
   // 2 mu a1 = gain * 2591 / 65536, in three registered steps during the division
   always_ff @(posedge clk) begin
     threshold_high <= {1'b0, gain_latched, 11'd0} + {3'b000, gain_latched, 9'd0};
-    threshold_low <= {gain_latched, 5'd0} - {1'b0, gain_latched};
-    threshold <= 16'((threshold_high + {11'd0, threshold_low}) >> 16);
+    threshold_low <= {gain_latched, 5'd0} - {5'd0, gain_latched};
+    threshold <= 16'((threshold_high + {7'd0, threshold_low}) >> 16);
   end
 
   always_ff @(posedge clk) begin
     if (setup_state == DIVIDE && quotient_bit == 4'd0) begin
-      scale <= {quotient[9:1], trial >= {1'b0, divisor}};
+      scale <= {quotient, trial >= {1'b0, divisor}};
       shift <= (qam16 ? SHIFT_QAM16 : SHIFT_QPSK) - leading_zeros - 5'd1;
     end
   end
@@ -349,11 +350,12 @@ module psrx_demapper (
     logic [14:0] e;
   } tags_t;
 
-  logic [3:0] back_valid;              // stages 4 to 7
+  // index k of the arrays below belongs to stage 4 + k
+  logic [3:0] back_valid;
   logic [3:0] back_last;
-  logic [1:0] back_index [4:7];
-  logic [4:7] back_negative;
-  tags_t back_tags [4:7];
+  logic [1:0] back_index [4];
+  logic [3:0] back_negative;
+  tags_t back_tags [4];
   logic [16:0] s4_metric;
   logic [21:0] s5_low;
   logic [21:0] s5_high;
@@ -371,10 +373,10 @@ module psrx_demapper (
     end
     if (!stall) begin
       back_last <= {back_last[2:0], last_value};
-      back_index[4] <= value_index;
-      back_negative[4] <= selected_negative;
-      back_tags[4] <= '{s3_symbol, s3_first, s3_last, s3_cb, s3_e};
-      for (int k = 5; k <= 7; k++) begin
+      back_index[0] <= value_index;
+      back_negative[0] <= selected_negative;
+      back_tags[0] <= '{s3_symbol, s3_first, s3_last, s3_cb, s3_e};
+      for (int k = 1; k < 4; k++) begin
         back_index[k] <= back_index[k - 1];
         back_negative[k] <= back_negative[k - 1];
         back_tags[k] <= back_tags[k - 1];
@@ -401,7 +403,7 @@ module psrx_demapper (
   tags_t beat_tags;
 
   assign rounded = (s7_half >= 9'd253) ? 8'd127 : 8'((s7_half + 9'd1) >> 1);
-  assign signed_value = back_negative[7] ? 8'(-rounded) : rounded;
+  assign signed_value = back_negative[3] ? 8'(-rounded) : rounded;
 
   always_ff @(posedge clk) begin
     if (rst || rx_start) begin
@@ -411,14 +413,14 @@ module psrx_demapper (
     end
     if (!stall && back_valid[3]) begin
       for (int b = 0; b < 4; b++) begin
-        if (back_index[7] == 2'(b)) begin
+        if (back_index[3] == 2'(b)) begin
           beat_llr[8*b +: 8] <= signed_value;
         end
       end
-      if (back_index[7] == 2'd0) begin
+      if (back_index[3] == 2'd0) begin
         beat_llr[31:16] <= '0;
       end
-      beat_tags <= back_tags[7];
+      beat_tags <= back_tags[3];
     end
   end
 

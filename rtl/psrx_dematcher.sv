@@ -7,7 +7,6 @@ module psrx_dematcher (
   input  logic config_start,
   input  logic [12:0] config_k,
   output logic config_ready,
-  output logic [10:0] modulus,
 
   // demapper values of code block 0
   input  logic dm_valid,
@@ -70,6 +69,7 @@ module psrx_dematcher (
 
   // CONSTANTS OF THE CODE BLOCK SIZE
   logic [12:0] size;
+  logic [10:0] modulus;
   logic [12:0] modulus_2;
   logic [12:0] modulus_3;
   logic [3:0] modulus_bits;
@@ -278,9 +278,21 @@ module psrx_dematcher (
 
   // TAIL REGISTERS
   logic [5:0] tails [2][12];
+  logic [5:0] tail_old;
   logic signed [6:0] tail_sum;
+  logic [5:0] tail_saturated;
 
-  assign tail_sum = 7'($signed(tails[tail_set][tail_index])) + 7'($signed(tail_value));
+  always_comb begin
+    tail_old = '0;
+    for (int i = 0; i < 12; i++) begin
+      if (tail_index == 4'(i)) begin
+        tail_old = tails[tail_set][i];
+      end
+    end
+  end
+
+  assign tail_sum = 7'($signed(tail_old)) + 7'($signed(tail_value));
+  assign tail_saturated = (tail_sum > 7'sd31) ? 6'd31 : (tail_sum < -7'sd31) ? 6'h21 : tail_sum[5:0];
 
   always_ff @(posedge clk) begin
     for (int set = 0; set < 2; set++) begin
@@ -289,12 +301,10 @@ module psrx_dematcher (
           tails[set][i] <= '0;
         end
       end else if (tail_valid && enable && tail_set == 1'(set)) begin
-        if (tail_sum > 7'sd31) begin
-          tails[set][tail_index] <= 6'd31;
-        end else if (tail_sum < -7'sd31) begin
-          tails[set][tail_index] <= 6'h21;
-        end else begin
-          tails[set][tail_index] <= tail_sum[5:0];
+        for (int i = 0; i < 12; i++) begin
+          if (tail_index == 4'(i)) begin
+            tails[set][i] <= tail_saturated;
+          end
         end
       end
     end
@@ -317,7 +327,6 @@ module psrx_dematcher (
   logic [10:0] engine_address [ENGINES];
   logic [255:0] engine_data [ENGINES];
   logic engine_return_staging [ENGINES];
-  logic [10:0] engine_return_address [ENGINES];
   logic engine_busy [ENGINES];
   logic [127:0] engine_1_data;
   logic [127:0] engine_2_data;
@@ -341,7 +350,6 @@ module psrx_dematcher (
     .request_address(engine_address[0]),
     .request_data(engine_data[0]),
     .return_staging(engine_return_staging[0]),
-    .return_address(engine_return_address[0]),
     .read_data(engine_return_staging[0] ? ce_st_rdata : {217'd0, llr_a_rdata}),
     .busy(engine_busy[0])
   );
@@ -365,7 +373,6 @@ module psrx_dematcher (
     .request_address(engine_address[1]),
     .request_data(engine_1_data),
     .return_staging(engine_return_staging[1]),
-    .return_address(engine_return_address[1]),
     .read_data(engine_return_staging[1] ? idft_st1_rdata : {89'd0, llr_b_rdata}),
     .busy(engine_busy[1])
   );
@@ -389,7 +396,6 @@ module psrx_dematcher (
     .request_address(engine_address[2]),
     .request_data(engine_2_data),
     .return_staging(engine_return_staging[2]),
-    .return_address(engine_return_address[2]),
     .read_data(idft_st0_rdata),
     .busy(engine_busy[2])
   );

@@ -122,7 +122,7 @@ module psrx_dematcher_map (
   logic [1:0] s4_quarter;
   logic [1:0] s4_stream;
   logic [5:0] s4_value;
-  logic [1:0] s4_side;
+  logic s4_staging;
   logic [13:0] offset;
 
   always_comb begin
@@ -150,7 +150,7 @@ module psrx_dematcher_map (
       s4_quarter <= {s3_above[2] || s3_above[1], s3_above[2] || (s3_above[0] && !s3_above[1])};
       s4_stream <= s3_stream;
       s4_value <= s3_value;
-      s4_side <= s3_side;
+      s4_staging <= s3_side[1];
       tail_index <= {s3_stream, 2'(s3_bit - {1'b0, size})};
       tail_value <= s3_value;
       tail_set <= s3_side[0];
@@ -183,7 +183,7 @@ module psrx_dematcher_map (
     .a((s4_stream == 2'd2) ? g2 : 11'd0),
     .b(s4_time),
     .side_in({s4_valid, (s4_stream == 2'd2), (s4_stream == 2'd2) ? s4_quarter[1] : (s4_stream == 2'd1),
-              s4_quarter, s4_value, s4_side[1], s4_time}),
+              s4_quarter, s4_value, s4_staging, s4_time}),
     .product(first_product),
     .side_out(side_1_out)
   );

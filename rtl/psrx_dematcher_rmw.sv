@@ -21,7 +21,6 @@ module psrx_dematcher_rmw #(
   output logic [10:0] request_address,
   output logic [DATA_WIDTH-1:0] request_data,
   output logic return_staging,         // target of the read data arriving now
-  output logic [10:0] return_address,
   input  logic [DATA_WIDTH-1:0] read_data,
 
   output logic busy
@@ -144,7 +143,6 @@ module psrx_dematcher_rmw #(
   assign request_address = merge_valid ? merging.address : queue[head].address;
   assign request_data = merged;
   assign return_staging = in_flight[1].staging;
-  assign return_address = in_flight[1].address;
 
   assign busy = (count != 0) || (read_valid != 0) || merge_valid;
 

@@ -4,7 +4,9 @@ module psrx_scheduler (
   input  logic rst,
 
   input  logic rx_start,
-  input  psrx_pkg::descriptor_t rx_desc,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  psrx_pkg::descriptor_t rx_desc,         // the allocation and DMRS fields pass by
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic rx_abort,
   input  logic [2:0] rx_abort_cause,
   input  logic fab_abort,
@@ -84,14 +86,12 @@ module psrx_scheduler (
   localparam logic [2:0] CAUSE_PACKET = 3'd2;
   localparam logic [2:0] CAUSE_RESET = 3'd4;
 
-  function automatic context_t take(input psrx_pkg::descriptor_t d);
-    take = '{d.tag, d.qam16, d.rv, d.rv_first, d.combine, d.k, d.code_blocks, d.e, d.gamma};
-  endfunction
-
-  function automatic logic [14:0] vector_count(input context_t c, input logic [1:0] cb);
+  function automatic logic [14:0] vector_count(input logic qam16, input logic [14:1] e,
+                                                input logic [1:0] code_blocks, input logic [1:0] gamma,
+                                                input logic [1:0] cb);
     logic [14:0] base_count;
-    base_count = c.qam16 ? {2'b00, c.e[14:2]} : {1'b0, c.e[14:1]};
-    vector_count = base_count + {14'd0, ({1'b0, cb} >= {1'b0, c.code_blocks} - {1'b0, c.gamma})};
+    base_count = qam16 ? {2'b00, e[14:2]} : {1'b0, e};
+    vector_count = base_count + {14'd0, ({1'b0, cb} >= {1'b0, code_blocks} - {1'b0, gamma})};
   endfunction
 
   // RECEPTION CONTEXT
@@ -131,6 +131,7 @@ module psrx_scheduler (
   logic llr_free;
   logic ab_free;
   logic dec_finish;
+  logic staging_clean;                 // the last clear pass has ended
 
   assign dec_active = (state != D_IDLE);
   assign ab_free = !dec_active && !ab_clearing;
@@ -153,7 +154,8 @@ module psrx_scheduler (
     end else begin
       ev_overrun <= rx_start && rx_desc.decode && rx_busy;
       if (rx_start && rx_desc.decode && !rx_busy) begin
-        rx <= take(rx_desc);
+        rx <= '{rx_desc.tag, rx_desc.qam16, rx_desc.rv, rx_desc.rv_first, rx_desc.combine, rx_desc.k,
+                rx_desc.code_blocks, rx_desc.e, rx_desc.gamma};
         rx_busy <= 1'b1;
         rx_symbols_done <= 1'b0;
         rx_harq_done <= !rx_desc.combine;
@@ -365,8 +367,6 @@ module psrx_scheduler (
   end
 
   // STAGING CLEAR
-  logic staging_clean;
-
   always_ff @(posedge clk) begin
     if (rst || clear_staging_start) begin
       staging_clean <= 1'b0;
@@ -378,6 +378,12 @@ module psrx_scheduler (
   assign dec_finish = (state == D_WAIT_DONE) && (dec_error || done_count == dc.code_blocks);
 
   // SOFT-BIT INPUT EXPECTATION
+  logic [14:0] dc_vectors_0;
+  logic [14:0] dc_vectors_1;
+
+  assign dc_vectors_0 = vector_count(dc.qam16, dc.e[14:1], dc.code_blocks, dc.gamma, 2'd0);
+  assign dc_vectors_1 = vector_count(dc.qam16, dc.e[14:1], dc.code_blocks, dc.gamma, 2'd1);
+
   // Registered, so the unpacker sees a new expectation a cycle after the state that makes it.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -392,8 +398,8 @@ module psrx_scheduler (
       expect_tx <= dc.combine && (packets_left == 2'd1);
       expect_rv <= (dc.combine && packets_left == 2'd2) ? dc.rv_first : dc.rv;
       expect_discard <= (state == D_DISCARD);
-      vector_start <= (scatter_cb == 2'd2) ? vector_count(dc, 2'd0) + vector_count(dc, 2'd1) : vector_count(dc, 2'd0);
-      vectors <= vector_count(dc, scatter_cb);
+      vector_start <= (scatter_cb == 2'd2) ? dc_vectors_0 + dc_vectors_1 : dc_vectors_0;
+      vectors <= vector_count(dc.qam16, dc.e[14:1], dc.code_blocks, dc.gamma, scatter_cb);
       expect_qam16 <= dc.qam16;
       expect_staging <= 1'b1;
       expect_tail_set <= scatter_cb[0];
@@ -404,7 +410,7 @@ module psrx_scheduler (
       expect_rv <= rx.rv_first;
       expect_discard <= rx_error;
       vector_start <= '0;
-      vectors <= vector_count(rx, 2'd0);
+      vectors <= vector_count(rx.qam16, rx.e[14:1], rx.code_blocks, rx.gamma, 2'd0);
       expect_qam16 <= rx.qam16;
       expect_staging <= 1'b0;
       expect_tail_set <= 1'b0;

@@ -8,7 +8,9 @@ module psrx_scheduler_harq (
   input  logic [127:0] si_data,
   input  logic [15:0] si_keep,
   input  logic si_last,
-  input  logic [15:0] si_user,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0] si_user,         // the data symbol field is not checked
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // expected packet, held while open is high
   input  logic open,
@@ -66,7 +68,7 @@ module psrx_scheduler_harq (
   assign values_total = qam16 ? {vectors, 2'b00} : {1'b0, vectors, 1'b0};
 
   function automatic logic [14:0] first_of(input logic [3:0] s, input logic [3:0] r);
-    first_of = (s >= r) ? 15'(s - r) : 15'(s + 4'd9 - r);
+    first_of = (s >= r) ? {11'd0, s - r} : {10'd0, {1'b0, s} + 5'd9 - {1'b0, r}};
   endfunction
 
   // OUTPUT QUEUE
