@@ -7,16 +7,16 @@ module psrx_idft_butterfly (
   input  logic [31:0] x,               // lane sample, Q in [31:16], I in [15:0]
   input  logic [3:0][31:0] row,        // readout row
   input  logic [1:0] quarter,          // readout output n / rows
-  output logic [1:0][15:0] y           // I in [0], Q in [1], one cycle after x
+  output logic [1:0][16:0] y           // I in [0], Q in [1], one cycle after x
 );
 
   localparam int W = 18;
 
-  // Q9 constants
-  localparam logic [8:0] K_Q5 = 9'd286;      // (cos 72 - cos 144) / 2
-  localparam logic [8:0] K_S72 = 9'd487;     // sin 72
-  localparam logic [8:0] K_S144 = 9'd301;    // sin 144
-  localparam logic [8:0] K_S120 = 9'd443;    // sin 120
+  // Q11 constants
+  localparam logic [10:0] K_Q5 = 11'd1145;   // (cos 72 - cos 144) / 2
+  localparam logic [10:0] K_S72 = 11'd1948;  // sin 72
+  localparam logic [10:0] K_S144 = 11'd1204; // sin 144
+  localparam logic [10:0] K_S120 = 11'd1774; // sin 120
 
   // SLOTS
   // Each slot holds one value per lane in a four-stage ring, read at stage 3.
@@ -283,14 +283,18 @@ module psrx_idft_butterfly (
         2'd2: g_base = (W+2)'(c_head);
         default: g_base = '0;
       endcase
-      q_term = (q_sign == 2'd0) ? '0 : (W+2)'(q_head);
+      case (q_sign)
+        2'd1: q_term = (W+2)'(q_head);
+        2'd2: q_term = -(W+2)'(q_head);
+        default: q_term = '0;
+      endcase
     end
 
     assign v[c] = v_base + xc;
     assign d[c] = d_base - xc;
     assign sum[c] = (W+2)'(a_head) + (W+2)'($signed(v[c]));
     assign diff[c] = (W+2)'(a_head) - (W+2)'($signed(v[c]));
-    assign g[c] = (q_sign == 2'd2) ? g_base - q_term : g_base + q_term;
+    assign g[c] = g_base + q_term;
     assign m_new[c] = xc - (m_shift ? (W+1)'(a_head >>> 2) : (W+1)'(a_head >>> 1));
 
   end
@@ -307,16 +311,12 @@ module psrx_idft_butterfly (
     endcase
   end
 
-  // The sign of the rotation goes into the output adders.
-  assign h[0] = h_value[1];
+  assign h[0] = -h_value[1];
   assign h[1] = h_value[0];
 
-  assign out_plus[0] = (W+3)'($signed(g[0])) - (W+3)'($signed(h[0]));
-  assign out_minus[0] = (W+3)'($signed(g[0])) + (W+3)'($signed(h[0]));
-  assign out_plus[1] = (W+3)'($signed(g[1])) + (W+3)'($signed(h[1]));
-  assign out_minus[1] = (W+3)'($signed(g[1])) - (W+3)'($signed(h[1]));
-
   for (genvar c = 0; c < 2; c++) begin : g_out
+    assign out_plus[c] = (W+3)'($signed(g[c])) + (W+3)'($signed(h[c]));
+    assign out_minus[c] = (W+3)'($signed(g[c])) - (W+3)'($signed(h[c]));
     always_comb begin
       case (e_select)
         2'd0: emit[c] = (W+3)'($signed(g[c]));
@@ -364,7 +364,7 @@ module psrx_idft_butterfly (
   // CONSTANT MULTIPLIER
   // Operand register, then the product, then the write into stage 2 of its slot.
   logic [1:0][W-1:0] operand;
-  logic [8:0] constant;
+  logic [10:0] constant;
   logic [1:0] target_1;
   logic accumulate_1;
   logic negate_1;
@@ -388,9 +388,7 @@ module psrx_idft_butterfly (
     negate_1 <= negate;
   end
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0][W+9:0] full_product;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][W+11:0] full_product;
 
   for (genvar c = 0; c < 2; c++) begin : g_product
     assign full_product[c] = $signed(operand[c]) * $signed({1'b0, constant});
@@ -398,7 +396,7 @@ module psrx_idft_butterfly (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      product[c] <= full_product[c][W+8:9];
+      product[c] <= full_product[c][W+10:11];
     end
     target_2 <= target_1;
     accumulate_2 <= accumulate_1;
@@ -415,7 +413,7 @@ module psrx_idft_butterfly (
       default: stage_1_value = slot[SQ][1];
     endcase
     for (int c = 0; c < 2; c++) begin
-      multiplied[c] = negate_2 ? stage_1_value[c] - product[c] : (accumulate_2 ? stage_1_value[c] : '0) + product[c];
+      multiplied[c] = (accumulate_2 ? stage_1_value[c] : '0) + (negate_2 ? -product[c] : product[c]);
     end
   end
 
@@ -475,14 +473,14 @@ module psrx_idft_butterfly (
   end
 
   // OUTPUT
-  function automatic logic [15:0] clip(input logic signed [W+2:0] value);
-    if (value > (W+3)'(32767)) begin
-      return 16'h7fff;
+  function automatic logic [16:0] clip(input logic signed [W+2:0] value);
+    if (value > (W+3)'(65535)) begin
+      return 17'h0ffff;
     end
-    if (value < -(W+3)'(32768)) begin
-      return 16'h8000;
+    if (value < -(W+3)'(65536)) begin
+      return 17'h10000;
     end
-    return value[15:0];
+    return value[16:0];
   endfunction
 
   always_ff @(posedge clk) begin
@@ -490,7 +488,7 @@ module psrx_idft_butterfly (
       if (control.transform) begin
         y[c] <= clip(half ? $signed(emit[c]) >>> 1 : $signed(emit[c]));
       end else begin
-        y[c] <= clip((W+3)'($signed(lane_sum[c][17:1])));
+        y[c] <= lane_sum[c][17:1];
       end
     end
   end

@@ -39,7 +39,7 @@ module psrx_idft_engine (
   logic [3:0][7:0] strides;
   logic [7:0] rows;
   logic [20:0] inverse;
-  logic [10:0] readout_gain;
+  logic [9:0] readout_gain;
   logic supported;
 
   // The plan follows the held size, and the new one in the start cycle.
@@ -59,7 +59,7 @@ module psrx_idft_engine (
   // Times here are those of the read request. A phase is four cycles, one
   // lane each; the read of its row goes out in the first, the butterfly
   // takes lane l three cycles later, and the write of the row emitted in
-  // phase f goes out in the second cycle of phase f + 2.
+  // phase f goes out in the third cycle of phase f + 2.
   typedef enum logic [2:0] {
     IDLE,
     PASS,
@@ -392,7 +392,7 @@ module psrx_idft_engine (
       mem_addr = digit_address;
     end else if (mode == PASS && lane == 2'd0) begin
       mem_en = 1'b1;
-    end else if (lane == 2'd1 && write_valid[1]) begin
+    end else if (lane == 2'd2 && write_valid[1]) begin
       mem_en = 1'b1;
       mem_we = 1'b1;
       mem_addr = write_address[1];
@@ -451,7 +451,7 @@ module psrx_idft_engine (
 
   // DATAPATH TIMING
   // The butterfly decodes its control two cycles behind the sequence and
-  // uses it in the third; the twiddle multiplier is four behind.
+  // uses it in the third; the twiddle multiplier is five behind.
   logic [1:0][1:0] code_delay;
   logic [1:0][2:0] phase_delay;
   logic [3:0] transform_delay;
@@ -484,6 +484,8 @@ module psrx_idft_engine (
   logic [3:0] row_flags;
   logic y_valid;
   logic [1:0] y_flags;
+  logic delay_valid;
+  logic [1:0] delay_flags;
   logic product_valid;
   logic [1:0] product_flags;
 
@@ -493,15 +495,18 @@ module psrx_idft_engine (
     if (rst || stall) begin
       row_valid <= 1'b0;
       y_valid <= 1'b0;
+      delay_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
       row_valid <= in_flight[1] && mode == READOUT;
       y_valid <= row_valid;
-      product_valid <= y_valid;
+      delay_valid <= y_valid;
+      product_valid <= delay_valid;
     end
     row_flags <= flight_flags[1];
     y_flags <= row_flags[1:0];
-    product_flags <= y_flags;
+    delay_flags <= y_flags;
+    product_flags <= delay_flags;
   end
 
   always_ff @(posedge clk) begin
@@ -516,7 +521,7 @@ module psrx_idft_engine (
   end
 
   // BUTTERFLY
-  logic [1:0][15:0] butterfly_y;
+  logic [1:0][16:0] butterfly_y;
 
   psrx_idft_butterfly u_butterfly (
     .clk(clk),
@@ -531,7 +536,7 @@ module psrx_idft_engine (
 
   // TWIDDLES
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0] cos_w;                  // cut to 11 bits
+  logic [15:0] cos_w;                  // rounded to 10 bits
   logic [15:0] sin_w;
   /* verilator lint_on UNUSEDSIGNAL */
   logic unused_valid;
@@ -545,24 +550,33 @@ module psrx_idft_engine (
     .sin(sin_w)
   );
 
-  // The twiddle is cut to Q9; its small bias costs about 1 dB of SQNR and saves
-  // a register stage and the rounding adders.
-  logic signed [10:0] multiplier_cos;
-  logic signed [10:0] multiplier_sin;
+  // The twiddle is rounded to Q8 in its own register stage, and the sample
+  // waits one cycle beside it.
+  logic signed [9:0] multiplier_cos;
+  logic signed [9:0] multiplier_sin;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0] cos_rounded;
+  logic [10:0] sin_rounded;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][16:0] multiplier_a;
 
-  always_comb begin
+  assign cos_rounded = cos_w[15:5] + 11'd1;
+  assign sin_rounded = sin_w[15:5] + 11'd1;
+
+  always_ff @(posedge clk) begin
     if (transform_delay[3]) begin
-      multiplier_cos = cos_w[15:5];
-      multiplier_sin = sin_w[15:5];
+      multiplier_cos <= cos_rounded[10:1];
+      multiplier_sin <= sin_rounded[10:1];
     end else begin
-      multiplier_cos = readout_gain;
-      multiplier_sin = '0;
+      multiplier_cos <= readout_gain;
+      multiplier_sin <= '0;
     end
+    multiplier_a <= butterfly_y;
   end
 
   psrx_idft_cmult u_cmult (
     .clk(clk),
-    .a(butterfly_y),
+    .a(multiplier_a),
     .cos_w(multiplier_cos),
     .sin_w(multiplier_sin),
     .hold(stall),

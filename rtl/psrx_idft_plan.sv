@@ -7,7 +7,7 @@ module psrx_idft_plan (
   output logic [3:0][7:0] strides,     // row stride of each pass
   output logic [7:0] rows,
   output logic [20:0] inverse,         // 2^22 / rows
-  output logic [10:0] gain,            // 2^(h + 10) / sqrt(points), h passes of radix 3 to 5
+  output logic [9:0] gain,             // 2^(h + 9) / sqrt(points), h passes of radix 3 to 5
   output logic supported
 );
 
@@ -21,145 +21,145 @@ module psrx_idft_plan (
         codes = {2'd0, 2'd0, 2'd0, 2'd1};
         passes = 2'd0;
         inverse = 21'd1398101;
-        gain = 11'd591;
+        gain = 10'd296;
       end
       10'd24: begin  // 2 x 3
         codes = {2'd0, 2'd0, 2'd1, 2'd0};
         passes = 2'd1;
         inverse = 21'd699051;
-        gain = 11'd418;
+        gain = 10'd209;
       end
       10'd36: begin  // 3 x 3
         codes = {2'd0, 2'd0, 2'd1, 2'd1};
         passes = 2'd1;
         inverse = 21'd466034;
-        gain = 11'd683;
+        gain = 10'd341;
       end
       10'd48: begin  // 4 x 3
         codes = {2'd0, 2'd0, 2'd1, 2'd2};
         passes = 2'd1;
         inverse = 21'd349525;
-        gain = 11'd591;
+        gain = 10'd296;
       end
       10'd60: begin  // 3 x 5
         codes = {2'd0, 2'd0, 2'd3, 2'd1};
         passes = 2'd1;
         inverse = 21'd279620;
-        gain = 11'd529;
+        gain = 10'd264;
       end
       10'd72: begin  // 2 x 3 x 3
         codes = {2'd0, 2'd1, 2'd1, 2'd0};
         passes = 2'd2;
         inverse = 21'd233017;
-        gain = 11'd483;
+        gain = 10'd241;
       end
       10'd96: begin  // 4 x 2 x 3
         codes = {2'd0, 2'd1, 2'd0, 2'd2};
         passes = 2'd2;
         inverse = 21'd174763;
-        gain = 11'd418;
+        gain = 10'd209;
       end
       10'd108: begin  // 3 x 3 x 3
         codes = {2'd0, 2'd1, 2'd1, 2'd1};
         passes = 2'd2;
         inverse = 21'd155345;
-        gain = 11'd788;
+        gain = 10'd394;
       end
       10'd120: begin  // 2 x 3 x 5
         codes = {2'd0, 2'd3, 2'd1, 2'd0};
         passes = 2'd2;
         inverse = 21'd139810;
-        gain = 11'd374;
+        gain = 10'd187;
       end
       10'd144: begin  // 4 x 3 x 3
         codes = {2'd0, 2'd1, 2'd1, 2'd2};
         passes = 2'd2;
         inverse = 21'd116508;
-        gain = 11'd683;
+        gain = 10'd341;
       end
       10'd180: begin  // 3 x 3 x 5
         codes = {2'd0, 2'd3, 2'd1, 2'd1};
         passes = 2'd2;
         inverse = 21'd93207;
-        gain = 11'd611;
+        gain = 10'd305;
       end
       10'd192: begin  // 4 x 4 x 3
         codes = {2'd0, 2'd1, 2'd2, 2'd2};
         passes = 2'd2;
         inverse = 21'd87381;
-        gain = 11'd591;
+        gain = 10'd296;
       end
       10'd216: begin  // 2 x 3 x 3 x 3
         codes = {2'd1, 2'd1, 2'd1, 2'd0};
         passes = 2'd3;
         inverse = 21'd77672;
-        gain = 11'd557;
+        gain = 10'd279;
       end
       10'd240: begin  // 4 x 3 x 5
         codes = {2'd0, 2'd3, 2'd1, 2'd2};
         passes = 2'd2;
         inverse = 21'd69905;
-        gain = 11'd529;
+        gain = 10'd264;
       end
       10'd288: begin  // 4 x 2 x 3 x 3
         codes = {2'd1, 2'd1, 2'd0, 2'd2};
         passes = 2'd3;
         inverse = 21'd58254;
-        gain = 11'd483;
+        gain = 10'd241;
       end
       10'd300: begin  // 3 x 5 x 5
         codes = {2'd0, 2'd3, 2'd3, 2'd1};
         passes = 2'd2;
         inverse = 21'd55924;
-        gain = 11'd473;
+        gain = 10'd236;
       end
       10'd324: begin  // 3 x 3 x 3 x 3
         codes = {2'd1, 2'd1, 2'd1, 2'd1};
         passes = 2'd3;
         inverse = 21'd51782;
-        gain = 11'd910;
+        gain = 10'd455;
       end
       10'd360: begin  // 2 x 3 x 3 x 5
         codes = {2'd3, 2'd1, 2'd1, 2'd0};
         passes = 2'd3;
         inverse = 21'd46603;
-        gain = 11'd432;
+        gain = 10'd216;
       end
       10'd384: begin  // 4 x 4 x 2 x 3
         codes = {2'd1, 2'd0, 2'd2, 2'd2};
         passes = 2'd3;
         inverse = 21'd43691;
-        gain = 11'd418;
+        gain = 10'd209;
       end
       10'd432: begin  // 4 x 3 x 3 x 3
         codes = {2'd1, 2'd1, 2'd1, 2'd2};
         passes = 2'd3;
         inverse = 21'd38836;
-        gain = 11'd788;
+        gain = 10'd394;
       end
       10'd480: begin  // 4 x 2 x 3 x 5
         codes = {2'd3, 2'd1, 2'd0, 2'd2};
         passes = 2'd3;
         inverse = 21'd34953;
-        gain = 11'd374;
+        gain = 10'd187;
       end
       10'd540: begin  // 3 x 3 x 3 x 5
         codes = {2'd3, 2'd1, 2'd1, 2'd1};
         passes = 2'd3;
         inverse = 21'd31069;
-        gain = 11'd705;
+        gain = 10'd353;
       end
       10'd576: begin  // 4 x 4 x 3 x 3
         codes = {2'd1, 2'd1, 2'd2, 2'd2};
         passes = 2'd3;
         inverse = 21'd29127;
-        gain = 11'd683;
+        gain = 10'd341;
       end
       10'd600: begin  // 2 x 3 x 5 x 5
         codes = {2'd3, 2'd3, 2'd1, 2'd0};
         passes = 2'd3;
         inverse = 21'd27962;
-        gain = 11'd334;
+        gain = 10'd167;
       end
       default: begin
         codes = '0;
