@@ -10,13 +10,14 @@ RTL_FILES ?= $(shell python3 scripts/design_files.py design.json)
 SDC_FUNC ?= constraints/psrx_func.sdc
 SDC_SHIFT ?= constraints/psrx_shift.sdc
 MACRO_NAMES := fakeram7_256x256 fakeram_256x128 fakeram7_2048x39
+RESET_PORTS ?= $(shell python3 scripts/design_files.py design.json resets)
 SIGNOFF_CONFIG ?= signoff/psrx.toml
 SIGNOFF_VARS ?=
 
 B := $(BUILD_DIR)
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
-export PLATFORM_DIR THREADS TOP MACRO_NAMES SDC_FUNC SDC_SHIFT
+export PLATFORM_DIR THREADS TOP MACRO_NAMES SDC_FUNC SDC_SHIFT RESET_PORTS
 export BUILD_DIR := $(B)
 
 .PHONY: all synth floorplan scan_swap pdn place scan_stitch timing flow equiv early check_floorplan \
@@ -41,7 +42,7 @@ define check_log
 endef
 
 # SYNTHESIS
-$(B)/1_synth.stamp: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(B)/1_synth.stamp: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/settings.tcl tools/tools.mk FORCE
 	$(call stamp,$(TOP) $(RTL_FILES))
 
 $(B)/1_synth.v: $(B)/1_synth.stamp
@@ -108,15 +109,15 @@ $(B)/7_timing.stamp: $(B)/6_scan_stitch.odb flow/timing_report.tcl $(FLOW_COMMON
 	$(call stamp,)
 
 $(B)/7_timing.rpt: $(B)/7_timing.stamp
-	for mode in func shift; do \
+	mkdir -p runs/timing
+	status=0; for mode in func shift; do \
 	  REPORT_MODE=$$mode REPORT=$(B)/7_timing_$$mode.rpt \
-	    $(PNR_RUN) -log $(B)/7_timing_$$mode.log flow/timing_report.tcl > /dev/null || exit 1; \
-	done
+	    $(PNR_RUN) -log $(B)/7_timing_$$mode.log flow/timing_report.tcl > /dev/null || status=1; \
+	  cp $(B)/7_timing_$$mode.rpt runs/timing/$(DESIGN)_place_$$mode.rpt || status=1; \
+	done; exit $$status
 	$(call check_log,$(B)/7_timing_func.log,$(PNR_LOG_FAILURES)|$(SDC_LOG_FAILURES))
 	$(call check_log,$(B)/7_timing_shift.log,$(PNR_LOG_FAILURES)|$(SDC_LOG_FAILURES))
 	cat $(B)/7_timing_func.rpt $(B)/7_timing_shift.rpt > $@
-	mkdir -p runs/timing
-	cp $@ runs/timing/$(DESIGN)_place.rpt
 
 timing: $(B)/7_timing.rpt
 

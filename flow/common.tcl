@@ -21,6 +21,8 @@ foreach macro $::env(MACRO_NAMES) {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
+set_dont_use $dont_use_cells
+
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def

@@ -1,3 +1,10 @@
+# CELLS
+# Barred in synthesis and in every repair: the kit's weakest sizes, which
+# crowd the pins, and flops without a scan twin. Synthesis also leaves scan
+# flops, clock gates and latches to the RTL and the scan steps.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN*}
+set synth_dont_use_cells [concat $dont_use_cells {SDF* ICG* DHL* DLL*}]
+
 # FLOORPLAN
 set core_utilization 0.56
 set die_aspect 1.25                     ;# width over height

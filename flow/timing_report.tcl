@@ -14,17 +14,41 @@ estimate_parasitics -placement
 
 # UNCONSTRAINED ENDPOINTS
 # A forwarded clock's output port is listed as an endpoint without a check;
-# it is timed as a clock, so it is taken off the list.
+# it is timed as a clock, so it is taken off the list. So are the first
+# stages behind the asynchronous reset inputs, which carry no clock and are
+# bounded by set_max_delay alone.
+proc from_resets_only {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0
+  }
+  set starts [get_fanin -to $pin -startpoints_only]
+  if {$starts eq ""} {
+    return 0
+  }
+  foreach start $starts {
+    if {[get_name $start] ni $::env(RESET_PORTS)} {
+      return 0
+    }
+  }
+  return 1
+}
+
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set check_text [sta::redirect_string_end]
 set setup_faults {}
 set forwarded {}
+set reset_stages {}
 foreach line [split $check_text \n] {
   set name [string trim $line]
   set port [get_ports -quiet $name]
   if {$port ne "" && [sta::is_clock_src [sta::get_port_pin $port]]} {
     lappend forwarded $name
+    continue
+  }
+  if {$name ne "" && [from_resets_only $name]} {
+    lappend reset_stages $name
     continue
   }
   if {$name ne "" && ![regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $name]} {
@@ -46,6 +70,9 @@ puts $channel [format "worst_hold_ns %.4f" [expr {$worst_hold * 1e9}]]
 puts $channel "check_setup: [expr {$setup_faults eq "" ? "clean" : "faults"}]"
 if {$forwarded ne ""} {
   puts $channel "forwarded clocks: $forwarded"
+}
+if {$reset_stages ne ""} {
+  puts $channel "reset synchronizer stages bounded by set_max_delay only: [llength $reset_stages]"
 }
 if {$setup_faults ne ""} {
   puts $channel $setup_faults
