@@ -1,6 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set libdir $platform/lib/NLDM
 set out $::env(SYNTH_OUT)
+source flow/settings.tcl
 
 # LIBRARIES
 # LVT comes first, so it sets the units and gives every flop (RVT and SLVT
@@ -26,9 +27,9 @@ foreach macro $::env(MACRO_NAMES) {
 flow_source $platform/setRC.tcl
 
 # CELL CHOICE
-# Flops without a scan twin are barred, so that the scan swap after the
-# floorplan finds an SDFH for every register.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+# The flow's list bars flops without a scan twin, so that the scan swap after
+# the floorplan finds an SDFH for every register.
+set_dont_use $synth_dont_use_cells
 set_thread_count $::env(THREADS)
 
 # REGISTERS
