@@ -1,4 +1,4 @@
-include = "signoff/psrx.limits.toml"
+include = ["signoff/psrx.limits.toml", "signoff/psrx.power.toml"]
 design = "design.json"
 
 [vars]
