@@ -27,7 +27,12 @@ body = re.sub(r"\boutput\s+(\[15:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", bod
 open(sys.argv[2], "w").write(head + ";" + body)
 PYTHON
 
+# The synthesis stages name the macros without defining them; the ladder of
+# hints is read only with their boxes beside each stage.
 cp -r "$BUILD_DIR/synth/stages" "$work/in/stages"
+for stage in "$work"/in/stages/*.v; do
+  cat "$work/in/ref.v.boxes" >> "$stage"
+done
 
 liberty=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 sed -e "s|@TOP@|$TOP|g" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@BUDGET@|${EQUIV_BUDGET:-1200}|" \
