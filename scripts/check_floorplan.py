@@ -12,13 +12,35 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
 class Failures:
-    def __init__(self):
+    """Failed items; those that signoff/pending lists as check_floorplan.ITEM stay open."""
+
+    def __init__(self, pending):
         self.items = []
+        self.open = []
+        self.pending = pending
 
     def check(self, ok, key, text):
-        print(f"{'PASS' if ok else 'FAIL'} {key}: {text}")
-        if not ok:
+        row = "check_floorplan." + key.replace(":", ".").replace("\\", "")
+        if ok:
+            print(f"PASS {key}: {text}")
+        elif row in self.pending:
+            print(f"OPEN {key}: {text} (pending: {self.pending[row]})")
+            self.open.append(key)
+        else:
+            print(f"FAIL {key}: {text}")
             self.items.append(key)
+
+
+def read_pending(path):
+    rows = {}
+    try:
+        for line in open(path):
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#"):
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    except FileNotFoundError:
+        pass
+    return rows
 
 
 def read_settings(path):
@@ -136,9 +158,10 @@ def main():
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--macros", required=True)
     parser.add_argument("--tolerance", type=float, default=0.5, help="utilization, in percent")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    failures = Failures()
+    failures = Failures(read_pending(args.pending))
     settings = read_settings(args.settings)
     sizes, kinds = read_lef_sizes(args.lef_dir)
     macro_masters = set(args.macros.split())
@@ -346,7 +369,8 @@ def main():
                        f"lengths {min(lengths)} to {max(lengths)}, mean {mean:.1f}")
     failures.check(not bad_ends, "chain_ends", f"{len(bad_ends)} chains end on a flop that only feeds another flop {bad_ends[:3]}")
 
-    print(f"CHECK_FLOORPLAN {'PASS' if not failures.items else 'FAIL'}: {len(failures.items)} failed {failures.items[:8]}")
+    verdict = "FAIL" if failures.items else "OPEN" if failures.open else "PASS"
+    print(f"CHECK_FLOORPLAN {verdict}: {len(failures.items)} failed {failures.items[:8]}, {len(failures.open)} open")
     return 1 if failures.items else 0
 
 
