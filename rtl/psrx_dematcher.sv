@@ -154,6 +154,7 @@ module psrx_dematcher (
   logic [1:0] walk_side [2];
   logic walk_busy [2];
   logic enable;
+  logic map_ready;                     // the map takes a value
   logic grant;                         // 1 for the soft-bit input walker
 
   psrx_dematcher_walker #(
@@ -219,13 +220,13 @@ module psrx_dematcher (
   always_ff @(posedge clk) begin
     if (rst) begin
       last_grant <= 1'b0;
-    end else if (enable && (walk_valid[0] || walk_valid[1])) begin
+    end else if (map_ready && (walk_valid[0] || walk_valid[1])) begin
       last_grant <= grant;
     end
   end
 
-  assign walk_ready[0] = enable && !grant;
-  assign walk_ready[1] = enable && grant;
+  assign walk_ready[0] = map_ready && !grant;
+  assign walk_ready[1] = map_ready && grant;
 
   // ROW MAPPING
   logic tail_valid;
@@ -257,6 +258,7 @@ module psrx_dematcher (
     .g2(g2),
     .dummies(dummies),
     .in_valid(walk_valid[grant]),
+    .in_ready(map_ready),
     .in_region(walk_region[grant]),
     .in_column(walk_column[grant]),
     .in_offset(walk_offset[grant]),

@@ -23,8 +23,8 @@ module psrx_dematcher_config (
   logic [8:0] f1_latched;
   logic [9:0] f2_latched;
   logic [4:0] step;
-  logic [22:0] dividend;
-  logic [23:0] divisor_shifted;
+  logic [11:0] remainder;
+  logic [12:0] doubled;
 
   psrx_qpp_table u_table (
     .k(size),
@@ -45,10 +45,11 @@ module psrx_dematcher_config (
     end
   endfunction
 
-  assign divisor_shifted = {13'd0, modulus} << step;
+  assign doubled = {remainder, 1'b0};
 
   // STEPS
-  // 31: table, M multiples, rows; 30: dummies, residues; 29: dividend; 12 to 0: reciprocal bits
+  // 31: table, M multiples, rows; 30: dummies, residues; 29: remainder 1; then 2n steps of the
+  // restoring division 4^n / M, one quotient bit each, the leading ones zero
   always_ff @(posedge clk) begin
     if (rst) begin
       step <= '0;
@@ -60,7 +61,7 @@ module psrx_dematcher_config (
       case (step)
         5'd31: step <= 5'd30;
         5'd30: step <= 5'd29;
-        5'd29: step <= 5'd12;
+        5'd29: step <= 5'({modulus_bits, 1'b0} - 5'd1);
         5'd0: ready <= 1'b1;
         default: step <= step - 5'd1;
       endcase
@@ -93,15 +94,17 @@ module psrx_dematcher_config (
         g2 <= reduce({3'd0, f2_latched}, modulus, modulus_2, modulus_3);
       end
       5'd29: begin
-        dividend <= 23'd1 << {modulus_bits, 1'b0};
+        remainder <= 12'd1;
         reciprocal <= '0;
       end
       default: begin
-        if (step <= 5'd12 && !ready) begin
-          if ({1'b0, dividend} >= divisor_shifted) begin
-            dividend <= dividend - divisor_shifted[22:0];
-            reciprocal[step[3:0]] <= 1'b1;
+        if (!ready) begin
+          if (doubled >= {2'b00, modulus}) begin
+            remainder <= 12'(doubled - {2'b00, modulus});
+          end else begin
+            remainder <= doubled[11:0];
           end
+          reciprocal <= {reciprocal[11:0], doubled >= {2'b00, modulus}};
         end
       end
     endcase

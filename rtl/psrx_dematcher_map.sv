@@ -15,6 +15,7 @@ module psrx_dematcher_map (
   input  logic [4:0] dummies,
 
   input  logic in_valid,
+  output logic in_ready,
   input  logic in_region,
   input  logic [4:0] in_column,
   input  logic [8:0] in_offset,
@@ -22,7 +23,7 @@ module psrx_dematcher_map (
   input  logic in_staging,             // target the staging images, else LLR A and B
   input  logic in_tail_set,
 
-  // tail values, two stages after the input
+  // tail values, four stages after the input, valid for one cycle
   output logic tail_valid,
   output logic [3:0] tail_index,       // 4 stream + bit - K
   output logic [5:0] tail_value,
@@ -40,6 +41,13 @@ module psrx_dematcher_map (
 );
 
   // STAGE 1: ROW OF THE SUB-BLOCK MATRIX
+  // Stages 1 to 4 advance with front_enable, which also holds the input; the rest with enable.
+  logic front_enable;
+  logic tail_pending;
+
+  assign in_ready = front_enable;
+  assign tail_valid = tail_pending && front_enable;
+
   logic [4:0] permuted;
   logic null_first;
   logic null_second;
@@ -59,10 +67,10 @@ module psrx_dematcher_map (
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
-    end else if (enable) begin
+    end else if (front_enable) begin
       s1_valid <= in_valid;
     end
-    if (enable) begin
+    if (front_enable) begin
       s1_row <= in_region ? index[8:1] : index[7:0];
       s1_stream <= in_region ? {index[0], !index[0]} : 2'd0;
       s1_permuted <= permuted;
@@ -81,10 +89,10 @@ module psrx_dematcher_map (
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
-    end else if (enable) begin
+    end else if (front_enable) begin
       s2_valid <= s1_valid;
     end
-    if (enable) begin
+    if (front_enable) begin
       s2_bit <= {1'b0, s1_row, s1_permuted} + {13'd0, s1_stream == 2'd2} - {9'd0, dummies};
       s2_stream <= s1_stream;
       s2_value <= s1_value;
@@ -103,10 +111,10 @@ module psrx_dematcher_map (
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_valid <= 1'b0;
-    end else if (enable) begin
+    end else if (front_enable) begin
       s3_valid <= s2_valid;
     end
-    if (enable) begin
+    if (front_enable) begin
       s3_bit <= s2_bit;
       s3_above <= {s2_bit >= {1'b0, size}, s2_bit >= {1'b0, modulus_3}, s2_bit >= {1'b0, modulus_2},
                    s2_bit >= {3'd0, modulus}};
@@ -140,12 +148,12 @@ module psrx_dematcher_map (
   always_ff @(posedge clk) begin
     if (rst) begin
       s4_valid <= 1'b0;
-      tail_valid <= 1'b0;
-    end else if (enable) begin
+      tail_pending <= 1'b0;
+    end else if (front_enable) begin
       s4_valid <= s3_valid && !s3_above[3];
-      tail_valid <= s3_valid && s3_above[3];
+      tail_pending <= s3_valid && s3_above[3];
     end
-    if (enable) begin
+    if (front_enable) begin
       s4_time <= 11'(s3_bit - offset);
       s4_quarter <= {s3_above[2] || s3_above[1], s3_above[2] || (s3_above[0] && !s3_above[1])};
       s4_stream <= s3_stream;
@@ -158,101 +166,91 @@ module psrx_dematcher_map (
   end
 
   // QPP ROW
-  // Parity 2 of interleaved time t goes to row (t (f1 + f2 t)) mod M. The other streams pass
-  // the same two products with factors 0 and 1, so their row t comes out in step.
-  localparam int SIDE_1 = 1 + 1 + 1 + 2 + 6 + 1 + 11;
+  // Parity 2 of interleaved time t goes to row (t (g1 + g2 t)) mod M, found by two passes through
+  // one modular multiplier: g2 t as the value leaves stage 4, and t (g1 + g2 t) eleven stages
+  // later. Parity 2 values come two cycles apart in the interlaced region, and the odd distance
+  // keeps their passes apart. When two passes meet anyway, the second wins and the input waits.
+  // Other values take their row t past the multiplier.
+  localparam int PASS = 11;
+  localparam int LATENCY = 9;
+  localparam int LAST = PASS + LATENCY;
 
-  logic [SIDE_1-1:0] side_1_out;
-  logic [10:0] first_product;
-  logic m1_valid;
-  logic m1_parity_2;
-  logic m1_b;
-  logic [1:0] m1_quarter;
-  logic [5:0] m1_value;
-  logic m1_staging;
-  logic [10:0] m1_time;
+  typedef struct packed {
+    logic valid;
+    logic b;                           // memory B, else A
+    logic [2:0] field;                 // 4 and 5 for parity 2
+    logic [5:0] value;
+    logic staging;
+    logic [10:0] t;
+  } qpp_entry_t;
 
-  psrx_dematcher_modmul #(
-    .SIDE_WIDTH(SIDE_1)
-  ) u_first (
+  qpp_entry_t line [1:LAST];
+  qpp_entry_t entry;
+  logic [10:0] factor [PASS-1:PASS];
+  logic [10:0] product;
+  logic [11:0] factor_sum;
+  logic first_pass;
+  logic second_pass;
+  logic conflict;
+
+  assign entry.valid = s4_valid;
+  assign entry.b = (s4_stream == 2'd2) ? s4_quarter[1] : (s4_stream == 2'd1);
+  assign entry.field = (s4_stream == 2'd2) ? {2'b10, s4_quarter[0]} : {1'b0, s4_quarter};
+  assign entry.value = s4_value;
+  assign entry.staging = s4_staging;
+  assign entry.t = s4_time;
+
+  assign first_pass = s4_valid && (s4_stream == 2'd2);
+  assign second_pass = line[PASS].valid && line[PASS].field[2];
+  assign conflict = first_pass && second_pass;
+  assign front_enable = enable && !conflict;
+  assign factor_sum = {1'b0, product} + {1'b0, g1};
+
+  psrx_dematcher_modmul u_modmul (
     .clk(clk),
     .enable(enable),
     .modulus(modulus),
     .modulus_bits(modulus_bits),
     .reciprocal(reciprocal),
-    .a((s4_stream == 2'd2) ? g2 : 11'd0),
-    .b(s4_time),
-    .side_in({s4_valid, (s4_stream == 2'd2), (s4_stream == 2'd2) ? s4_quarter[1] : (s4_stream == 2'd1),
-              s4_quarter, s4_value, s4_staging, s4_time}),
-    .product(first_product),
-    .side_out(side_1_out)
+    .a(second_pass ? factor[PASS] : g2),
+    .b(second_pass ? line[PASS].t : s4_time),
+    .product(product)
   );
-
-  assign {m1_valid, m1_parity_2, m1_b, m1_quarter, m1_value, m1_staging, m1_time} = side_1_out;
-
-  // FACTOR FOR THE SECOND PRODUCT
-  logic a_valid;
-  logic a_parity_2;
-  logic a_b;
-  logic [1:0] a_field;
-  logic [5:0] a_value;
-  logic a_staging;
-  logic [10:0] a_time;
-  logic [10:0] a_factor;
-  logic [11:0] factor_sum;
-
-  assign factor_sum = {1'b0, first_product} + {1'b0, g1};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      a_valid <= 1'b0;
+      for (int k = 1; k <= LAST; k++) begin
+        line[k].valid <= 1'b0;
+      end
     end else if (enable) begin
-      a_valid <= m1_valid;
+      line[1] <= conflict ? '0 : entry;
+      for (int k = 2; k <= LAST; k++) begin
+        line[k] <= line[k - 1];
+      end
     end
     if (enable) begin
-      if (!m1_parity_2) begin
-        a_factor <= 11'd1;
-      end else if (factor_sum >= {1'b0, modulus}) begin
-        a_factor <= 11'(factor_sum - {1'b0, modulus});
+      if (factor_sum >= {1'b0, modulus}) begin
+        factor[PASS-1] <= 11'(factor_sum - {1'b0, modulus});
       end else begin
-        a_factor <= factor_sum[10:0];
+        factor[PASS-1] <= factor_sum[10:0];
       end
-      a_parity_2 <= m1_parity_2;
-      a_b <= m1_b;
-      a_field <= m1_quarter;
-      a_value <= m1_value;
-      a_staging <= m1_staging;
-      a_time <= m1_time;
+      factor[PASS] <= factor[PASS-1];
     end
   end
 
-  localparam int SIDE_2 = 1 + 1 + 1 + 2 + 6 + 1;
-
-  logic [SIDE_2-1:0] side_2_out;
   logic [10:0] row;
   logic r_valid;
-  logic r_parity_2;
   logic r_b;
-  logic [1:0] r_quarter;
+  logic [2:0] r_field;
   logic [5:0] r_value;
   logic r_staging;
 
-  psrx_dematcher_modmul #(
-    .SIDE_WIDTH(SIDE_2)
-  ) u_second (
-    .clk(clk),
-    .enable(enable),
-    .modulus(modulus),
-    .modulus_bits(modulus_bits),
-    .reciprocal(reciprocal),
-    .a(a_factor),
-    .b(a_time),
-    .side_in({a_valid, a_parity_2, a_b, a_field, a_value, a_staging}),
-    .product(row),
-    .side_out(side_2_out)
-  );
-
-  assign {r_valid, r_parity_2, r_b, r_quarter, r_value, r_staging} = side_2_out;
+  assign row = line[LAST].field[2] ? product : line[LAST].t;
+  assign r_valid = line[LAST].valid;
+  assign r_b = line[LAST].b;
+  assign r_field = line[LAST].field;
+  assign r_value = line[LAST].value;
+  assign r_staging = line[LAST].staging;
 
   // STAGING ADDRESS
   // Rows with bit 5 clear go to the CE memory for A and to IDFT 1 for B, the others to IDFT 0 for
@@ -286,7 +284,7 @@ module psrx_dematcher_map (
       t1_b <= r_b;
       t1_staging <= r_staging;
       t1_wide <= r_wide;
-      t1_field <= r_parity_2 ? {2'b10, r_quarter[0]} : {1'b0, r_quarter};
+      t1_field <= r_field;
       t1_value <= r_value;
       t1_row <= row;
       t1_index <= r_index;
@@ -354,22 +352,16 @@ module psrx_dematcher_map (
   end
 
   // DRAIN TRACKING
-  localparam int DEPTH = 4 + 9 + 1 + 9 + 3;
+  logic line_busy;
 
-  logic [4:0] idle_cycles;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      idle_cycles <= 5'(DEPTH);
-    end else if (enable) begin
-      if (in_valid) begin
-        idle_cycles <= '0;
-      end else if (idle_cycles != 5'(DEPTH)) begin
-        idle_cycles <= idle_cycles + 5'd1;
-      end
+  always_comb begin
+    line_busy = 1'b0;
+    for (int k = 1; k <= LAST; k++) begin
+      line_busy = line_busy || line[k].valid;
     end
   end
 
-  assign busy = (idle_cycles != 5'(DEPTH)) || out_valid || tail_valid;
+  assign busy = s1_valid || s2_valid || s3_valid || s4_valid || tail_pending || line_busy || t1_valid
+                || t2_valid || out_valid;
 
 endmodule

@@ -1,7 +1,5 @@
 // Pipelined modular product (a b) mod M for a, b < M by Barrett reduction, nine stages.
-module psrx_dematcher_modmul #(
-  parameter int SIDE_WIDTH = 1
-) (
+module psrx_dematcher_modmul (
   input  logic clk,
   input  logic enable,
   input  logic [10:0] modulus,           // M, from 10 to 1536
@@ -9,14 +7,9 @@ module psrx_dematcher_modmul #(
   input  logic [12:0] reciprocal,        // floor(4^n / M)
   input  logic [10:0] a,
   input  logic [10:0] b,
-  input  logic [SIDE_WIDTH-1:0] side_in,
-  output logic [10:0] product,
-  output logic [SIDE_WIDTH-1:0] side_out
+  output logic [10:0] product
 );
 
-  localparam int STAGES = 9;
-
-  logic [SIDE_WIDTH-1:0] side [STAGES];
   logic [21:0] x2;
   logic [12:0] x_low [3:7];
   logic [16:0] low_1;
@@ -36,11 +29,6 @@ module psrx_dematcher_modmul #(
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      side[0] <= side_in;
-      for (int i = 1; i < STAGES; i++) begin
-        side[i] <= side[i - 1];
-      end
-
       // product a b
       low_1 <= a * b[5:0];
       high_1 <= a * b[10:6];
@@ -73,6 +61,5 @@ module psrx_dematcher_modmul #(
   end
 
   assign product = r9;
-  assign side_out = side[STAGES-1];
 
 endmodule

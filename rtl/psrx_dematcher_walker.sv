@@ -97,7 +97,10 @@ module psrx_dematcher_walker #(
   logic [8:0] length;
   logic [2:0] divide_step;
   logic [14:0] remainder;
-  logic [22:0] divisor_shifted;
+  logic [7:0] dividend_low;            // index bits still to enter the remainder
+  logic [15:0] trial;
+  logic trial_fits;
+  logic [14:0] trial_remainder;
   logic next_region;
   logic [4:0] next_column;
   logic [5:0] current_value;
@@ -114,7 +117,10 @@ module psrx_dematcher_walker #(
   assign output_free = !out_valid || out_ready;
   assign emit = (state == RESOLVE) && fits && output_free;
   assign take_staged = staged_valid && ((state == IDLE) || (emit && !staged_seek));
-  assign divisor_shifted = {8'd0, buffer_values} << divide_step;
+  // e mod 3 (K + 4) by restoring division, one quotient bit a cycle; the quotient is below 256
+  assign trial = {remainder, dividend_low[7]};
+  assign trial_fits = trial >= {1'b0, buffer_values};
+  assign trial_remainder = trial_fits ? 15'(trial - {1'b0, buffer_values}) : trial[14:0];
 
   always_comb begin
     case (staged_rv)
@@ -166,7 +172,8 @@ module psrx_dematcher_walker #(
     if (take_staged) begin
       current_value <= staged_value;
       current_side <= staged_side;
-      remainder <= staged_e;
+      remainder <= {8'd0, staged_e[14:8]};
+      dividend_low <= staged_e[7:0];
       divide_step <= 3'd7;
     end
     case (state)
@@ -176,15 +183,14 @@ module psrx_dematcher_walker #(
         end
       end
       DIVIDE: begin
-        if ({8'd0, remainder} >= divisor_shifted) begin
-          remainder <= remainder - divisor_shifted[14:0];
-        end
+        remainder <= trial_remainder;
+        dividend_low <= {dividend_low[6:0], 1'b0};
         divide_step <= divide_step - 3'd1;
         if (divide_step == 3'd0) begin
           region <= start_region;
           column <= start_column;
           length <= column_length(start_region, start_column, rows, dummies);
-          position <= ({8'd0, remainder} >= divisor_shifted) ? remainder - divisor_shifted[14:0] : remainder;
+          position <= trial_remainder;
         end
       end
       RESOLVE: begin
