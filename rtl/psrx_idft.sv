@@ -51,10 +51,12 @@ module psrx_idft (
     BUSY
   } holding_t;
 
+  // One set of symbol fields is enough: the engine keeps its own copy from
+  // its start, and only the other macro can be filling or full.
   holding_t [1:0] holding;
-  logic [1:0][9:0] held_points;
-  logic [1:0][3:0] held_symbol;
-  logic [1:0][15:0] held_gain;
+  logic [9:0] held_points;
+  logic [3:0] held_symbol;
+  logic [15:0] held_gain;
   logic fill_select;
   logic engine_select;
 
@@ -103,9 +105,9 @@ module psrx_idft (
     .clk(clk),
     .rst(rst),
     .start(engine_start),
-    .points(held_points[engine_select]),
-    .symbol(held_symbol[engine_select]),
-    .gain(held_gain[engine_select]),
+    .points(held_points),
+    .symbol(held_symbol),
+    .gain(held_gain),
     .busy(engine_busy),
     .done(engine_done),
     .mem_en(engine_en),
@@ -133,12 +135,12 @@ module psrx_idft (
     end else begin
       if (beat && eq_first) begin
         holding[fill_select] <= FILLING;
-        held_points[fill_select] <= eq_points;
-        held_symbol[fill_select] <= eq_symbol;
+        held_points <= eq_points;
+        held_symbol <= eq_symbol;
       end
       if (beat && eq_last) begin
         holding[fill_select] <= FULL;
-        held_gain[fill_select] <= eq_gain;
+        held_gain <= eq_gain;
         fill_select <= !fill_select;
       end
       if (engine_start) begin

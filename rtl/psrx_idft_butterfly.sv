@@ -5,18 +5,18 @@ module psrx_idft_butterfly (
   input  logic [1:0] code,             // radix 2, 3, 4, 5, a cycle ahead of x
   input  logic [2:0] phase,
   input  logic [31:0] x,               // lane sample, Q in [31:16], I in [15:0]
-  input  logic [3:0][31:0] row,        // readout row
+  input  logic [1:0][31:0] pairs,      // readout row as halved pair sums
   input  logic [1:0] quarter,          // readout output n / rows
-  output logic [1:0][16:0] y           // I in [0], Q in [1], one cycle after x
+  output logic [1:0][15:0] y           // I in [0], Q in [1], one cycle after x
 );
 
   localparam int W = 18;
 
-  // Q11 constants
-  localparam logic [10:0] K_Q5 = 11'd1145;   // (cos 72 - cos 144) / 2
-  localparam logic [10:0] K_S72 = 11'd1948;  // sin 72
-  localparam logic [10:0] K_S144 = 11'd1204; // sin 144
-  localparam logic [10:0] K_S120 = 11'd1774; // sin 120
+  // Q9 constants
+  localparam logic [8:0] K_Q5 = 9'd286;      // (cos 72 - cos 144) / 2
+  localparam logic [8:0] K_S72 = 9'd487;     // sin 72
+  localparam logic [8:0] K_S144 = 9'd301;    // sin 144
+  localparam logic [8:0] K_S120 = 9'd443;    // sin 120
 
   // SLOTS
   // Each slot holds one value per lane in a four-stage ring, read at stage 3.
@@ -283,18 +283,14 @@ module psrx_idft_butterfly (
         2'd2: g_base = (W+2)'(c_head);
         default: g_base = '0;
       endcase
-      case (q_sign)
-        2'd1: q_term = (W+2)'(q_head);
-        2'd2: q_term = -(W+2)'(q_head);
-        default: q_term = '0;
-      endcase
+      q_term = (q_sign == 2'd0) ? '0 : (W+2)'(q_head);
     end
 
     assign v[c] = v_base + xc;
     assign d[c] = d_base - xc;
     assign sum[c] = (W+2)'(a_head) + (W+2)'($signed(v[c]));
     assign diff[c] = (W+2)'(a_head) - (W+2)'($signed(v[c]));
-    assign g[c] = g_base + q_term;
+    assign g[c] = (q_sign == 2'd2) ? g_base - q_term : g_base + q_term;
     assign m_new[c] = xc - (m_shift ? (W+1)'(a_head >>> 2) : (W+1)'(a_head >>> 1));
 
   end
@@ -311,12 +307,16 @@ module psrx_idft_butterfly (
     endcase
   end
 
-  assign h[0] = -h_value[1];
+  // The sign of the rotation goes into the output adders.
+  assign h[0] = h_value[1];
   assign h[1] = h_value[0];
 
+  assign out_plus[0] = (W+3)'($signed(g[0])) - (W+3)'($signed(h[0]));
+  assign out_minus[0] = (W+3)'($signed(g[0])) + (W+3)'($signed(h[0]));
+  assign out_plus[1] = (W+3)'($signed(g[1])) + (W+3)'($signed(h[1]));
+  assign out_minus[1] = (W+3)'($signed(g[1])) - (W+3)'($signed(h[1]));
+
   for (genvar c = 0; c < 2; c++) begin : g_out
-    assign out_plus[c] = (W+3)'($signed(g[c])) + (W+3)'($signed(h[c]));
-    assign out_minus[c] = (W+3)'($signed(g[c])) - (W+3)'($signed(h[c]));
     always_comb begin
       case (e_select)
         2'd0: emit[c] = (W+3)'($signed(g[c]));
@@ -364,7 +364,7 @@ module psrx_idft_butterfly (
   // CONSTANT MULTIPLIER
   // Operand register, then the product, then the write into stage 2 of its slot.
   logic [1:0][W-1:0] operand;
-  logic [10:0] constant;
+  logic [8:0] constant;
   logic [1:0] target_1;
   logic accumulate_1;
   logic negate_1;
@@ -388,7 +388,9 @@ module psrx_idft_butterfly (
     negate_1 <= negate;
   end
 
-  logic [1:0][W+11:0] full_product;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][W+9:0] full_product;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar c = 0; c < 2; c++) begin : g_product
     assign full_product[c] = $signed(operand[c]) * $signed({1'b0, constant});
@@ -396,7 +398,7 @@ module psrx_idft_butterfly (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      product[c] <= full_product[c][W+10:11];
+      product[c] <= full_product[c][W+8:9];
     end
     target_2 <= target_1;
     accumulate_2 <= accumulate_1;
@@ -413,7 +415,7 @@ module psrx_idft_butterfly (
       default: stage_1_value = slot[SQ][1];
     endcase
     for (int c = 0; c < 2; c++) begin
-      multiplied[c] = (accumulate_2 ? stage_1_value[c] : '0) + (negate_2 ? -product[c] : product[c]);
+      multiplied[c] = negate_2 ? stage_1_value[c] - product[c] : (accumulate_2 ? stage_1_value[c] : '0) + product[c];
     end
   end
 
@@ -433,54 +435,48 @@ module psrx_idft_butterfly (
   end
 
   // READOUT LANE SUM
-  // Output n_b + rows * q of the row is the radix-4 sum of its lanes with i^(q l).
-  logic [1:0][16:0] even;
-  logic [1:0][16:0] odd;
-  logic [1:0][17:0] lane_sum;
-
-  for (genvar c = 0; c < 2; c++) begin : g_lanes
-    logic signed [16:0] l0;
-    logic signed [16:0] l1;
-    logic signed [16:0] l2;
-    logic signed [16:0] l3;
-    assign l0 = 17'($signed(row[0][16*c +: 16]));
-    assign l1 = 17'($signed(row[1][16*c +: 16]));
-    assign l2 = 17'($signed(row[2][16*c +: 16]));
-    assign l3 = 17'($signed(row[3][16*c +: 16]));
-    assign even[c] = quarter[0] ? l0 - l2 : l0 + l2;
-    assign odd[c] = quarter[0] ? l1 - l3 : l1 + l3;
-  end
+  // Output n_b + rows * q of the row is the radix-4 sum of its lanes with
+  // i^(q l), here the pair sums E and F combined as E + i^q F.
+  logic [1:0][16:0] lane_sum;
 
   always_comb begin
+    logic signed [16:0] e_i;
+    logic signed [16:0] e_q;
+    logic signed [16:0] f_i;
+    logic signed [16:0] f_q;
+    e_i = 17'($signed(pairs[0][15:0]));
+    e_q = 17'($signed(pairs[0][31:16]));
+    f_i = 17'($signed(pairs[1][15:0]));
+    f_q = 17'($signed(pairs[1][31:16]));
     case (quarter)
       2'd0: begin
-        lane_sum[0] = 18'($signed(even[0])) + 18'($signed(odd[0]));
-        lane_sum[1] = 18'($signed(even[1])) + 18'($signed(odd[1]));
+        lane_sum[0] = e_i + f_i;
+        lane_sum[1] = e_q + f_q;
       end
       2'd1: begin
-        lane_sum[0] = 18'($signed(even[0])) - 18'($signed(odd[1]));
-        lane_sum[1] = 18'($signed(even[1])) + 18'($signed(odd[0]));
+        lane_sum[0] = e_i - f_q;
+        lane_sum[1] = e_q + f_i;
       end
       2'd2: begin
-        lane_sum[0] = 18'($signed(even[0])) - 18'($signed(odd[0]));
-        lane_sum[1] = 18'($signed(even[1])) - 18'($signed(odd[1]));
+        lane_sum[0] = e_i - f_i;
+        lane_sum[1] = e_q - f_q;
       end
       default: begin
-        lane_sum[0] = 18'($signed(even[0])) + 18'($signed(odd[1]));
-        lane_sum[1] = 18'($signed(even[1])) - 18'($signed(odd[0]));
+        lane_sum[0] = e_i + f_q;
+        lane_sum[1] = e_q - f_i;
       end
     endcase
   end
 
   // OUTPUT
-  function automatic logic [16:0] clip(input logic signed [W+2:0] value);
-    if (value > (W+3)'(65535)) begin
-      return 17'h0ffff;
+  function automatic logic [15:0] clip(input logic signed [W+2:0] value);
+    if (value > (W+3)'(32767)) begin
+      return 16'h7fff;
     end
-    if (value < -(W+3)'(65536)) begin
-      return 17'h10000;
+    if (value < -(W+3)'(32768)) begin
+      return 16'h8000;
     end
-    return value[16:0];
+    return value[15:0];
   endfunction
 
   always_ff @(posedge clk) begin
@@ -488,7 +484,7 @@ module psrx_idft_butterfly (
       if (control.transform) begin
         y[c] <= clip(half ? $signed(emit[c]) >>> 1 : $signed(emit[c]));
       end else begin
-        y[c] <= lane_sum[c][17:1];
+        y[c] <= clip((W+3)'($signed(lane_sum[c])));
       end
     end
   end

@@ -1,21 +1,21 @@
 // Complex product of a sample and a Q8 twiddle, rounded and saturated to 16 bits, two register stages.
 module psrx_idft_cmult (
   input  logic clk,
-  input  logic [1:0][16:0] a,          // I in [0], Q in [1]
+  input  logic [1:0][15:0] a,          // I in [0], Q in [1]
   input  logic signed [9:0] cos_w,     // Q8
   input  logic signed [9:0] sin_w,
   input  logic hold,                   // keep p
   output logic [31:0] p                // Q in [31:16], I in [15:0]
 );
 
-  logic signed [16:0] a_i;
-  logic signed [16:0] a_q;
+  logic signed [15:0] a_i;
+  logic signed [15:0] a_q;
   assign a_i = a[0];
   assign a_q = a[1];
 
   // PRODUCTS
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [27:0] sum_i;
+  logic signed [27:0] sum_i;           // 16 x 10 bits and a sign
   logic signed [27:0] sum_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -25,11 +25,11 @@ module psrx_idft_cmult (
   end
 
   // SATURATION
-  function automatic logic [15:0] clip(input logic signed [19:0] value);
-    if (value > 20'sd32767) begin
+  function automatic logic [15:0] clip(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
       return 16'h7fff;
     end
-    if (value < -20'sd32768) begin
+    if (value < -19'sd32768) begin
       return 16'h8000;
     end
     return value[15:0];
@@ -37,7 +37,7 @@ module psrx_idft_cmult (
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      p <= {clip(sum_q[27:8]), clip(sum_i[27:8])};
+      p <= {clip(sum_q[26:8]), clip(sum_i[26:8])};
     end
   end
 

@@ -37,6 +37,7 @@ module psrx_idft_engine (
   logic [1:0] last_pass;
   logic [3:0][2:0] radices;
   logic [3:0][7:0] strides;
+  logic [2:0][7:0] carries;
   logic [7:0] rows;
   logic [20:0] inverse;
   logic [9:0] readout_gain;
@@ -49,6 +50,7 @@ module psrx_idft_engine (
     .last_pass(last_pass),
     .radices(radices),
     .strides(strides),
+    .carries(carries),
     .rows(rows),
     .inverse(inverse),
     .gain(readout_gain),
@@ -100,8 +102,8 @@ module psrx_idft_engine (
 
   psrx_idft_digits u_digits (
     .radices(radices),
-    .strides(strides),
-    .rows(rows),
+    .stride(strides[0]),
+    .carries(carries),
     .digit(digit),
     .address(digit_address),
     .full(digit_full),
@@ -222,8 +224,8 @@ module psrx_idft_engine (
 
   psrx_idft_digits u_next_digits (
     .radices(radices),
-    .strides(strides),
-    .rows(rows),
+    .stride(strides[0]),
+    .carries(carries),
     .digit(next_digit),
     .address(next_address),
     .full(next_full),
@@ -463,19 +465,45 @@ module psrx_idft_engine (
   end
 
   // ROW REGISTER
-  // Lanes leave one a cycle through lane 0; the readout takes the whole row.
+  // Lanes leave one a cycle through lane 0. A readout row arrives as the
+  // halved pair sums of its radix-4 lane sum, lanes 0 and 2 in lane 0 and
+  // lanes 1 and 3 in lane 1, so only one adder is left behind the register.
   logic [3:0][31:0] row;
-
-  logic [1:0] pass_read;                // row pass read one and two cycles ago
+  logic [1:0] pass_read;               // row pass read one and two cycles ago
+  logic [1:0][31:0] pair;
+  logic pair_minus;
 
   always_ff @(posedge clk) begin
     pass_read <= {pass_read[0], mode == PASS && lane == 2'd0};
   end
 
+  assign pair_minus = flight_flags[1][2];
+
+  for (genvar l = 0; l < 2; l++) begin : g_pair
+    for (genvar c = 0; c < 2; c++) begin : g_part
+      logic signed [15:0] near;
+      logic signed [15:0] far;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [16:0] total;       // halved, the lowest bit goes
+      /* verilator lint_on UNUSEDSIGNAL */
+      assign near = mem_rdata[32*l + 16*c +: 16];
+      assign far = mem_rdata[32*(l + 2) + 16*c +: 16];
+      assign total = pair_minus ? 17'(near) - 17'(far) : 17'(near) + 17'(far);
+      assign pair[l][16*c +: 16] = total[16:1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     row[3] <= mem_rdata[127:96];
-    for (int l = 0; l < 3; l++) begin
-      row[l] <= (in_flight[1] || pass_read[1]) ? mem_rdata[32*l +: 32] : row[l + 1];
+    row[2] <= pass_read[1] ? mem_rdata[95:64] : row[3];
+    for (int l = 0; l < 2; l++) begin
+      if (in_flight[1]) begin
+        row[l] <= pair[l];
+      end else if (pass_read[1]) begin
+        row[l] <= mem_rdata[32*l +: 32];
+      end else begin
+        row[l] <= row[l + 1];
+      end
     end
   end
 
@@ -521,7 +549,7 @@ module psrx_idft_engine (
   end
 
   // BUTTERFLY
-  logic [1:0][16:0] butterfly_y;
+  logic [1:0][15:0] butterfly_y;
 
   psrx_idft_butterfly u_butterfly (
     .clk(clk),
@@ -529,7 +557,7 @@ module psrx_idft_engine (
     .code(code_delay[1]),
     .phase(phase_delay[1]),
     .x(row[0]),
-    .row(row),
+    .pairs(row[1:0]),
     .quarter(row_flags[3:2]),
     .y(butterfly_y)
   );
@@ -558,7 +586,7 @@ module psrx_idft_engine (
   logic [10:0] cos_rounded;
   logic [10:0] sin_rounded;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0][16:0] multiplier_a;
+  logic [1:0][15:0] multiplier_a;
 
   assign cos_rounded = cos_w[15:5] + 11'd1;
   assign sin_rounded = sin_w[15:5] + 11'd1;

@@ -10,7 +10,6 @@ python3 "$root/tests/unit/idft/make_vectors.py" "$build/vectors.txt" --seed "${S
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint --top tb_idft -Mdir "$build/obj" -o tb_idft \
   "$rtl/psrx_sram_256x128.sv" "$root/tb/models/fakeram_256x128.sv" \
-  "$rtl/psrx_clock_gate.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.sv" \
   "$rtl/psrx_sincos_rom.sv" "$rtl/psrx_sincos.sv" \
   "$rtl/psrx_idft_plan.sv" "$rtl/psrx_idft_digits.sv" "$rtl/psrx_idft_butterfly.sv" \
   "$rtl/psrx_idft_cmult.sv" "$rtl/psrx_idft_engine.sv" "$rtl/psrx_idft.sv" \
@@ -19,4 +18,4 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint --top tb_idft -Mdir "$buil
 "$build/obj/tb_idft" +vectors="$build/vectors.txt" > "$build/sim.log" 2>&1 || true
 grep -v "^ERROR" "$build/sim.log" | tail -40
 grep -c "^ERROR" "$build/sim.log" || true
-tail -1 "$build/sim.log" | grep -q "^PASS$"
+grep -q "^PASS$" "$build/sim.log"

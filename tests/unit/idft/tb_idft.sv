@@ -142,6 +142,7 @@ module tb_idft;
   real worst_gain [int];
   longint latency [int];
   bit ready_random = 0;
+  bit measure = 1;                     // latency of symbols sent alone
 
   always @(posedge clk) begin
     if (ready_random) td_ready <= ($urandom_range(9) < 7);
@@ -180,7 +181,7 @@ module tb_idft;
           scale = correlation / signal_power;
           if (!worst_sqnr.exists(points[s]) || sqnr < worst_sqnr[points[s]]) worst_sqnr[points[s]] = sqnr;
           if (!worst_gain.exists(points[s]) || (scale - 1.0) ** 2 > (worst_gain[points[s]] - 1.0) ** 2) worst_gain[points[s]] = scale;
-          if (!stream_mode) latency[points[s]] = cycle - last_in[s];
+          if (measure) latency[points[s]] = cycle - last_in[s];
           if (sqnr < 40.0 || scale < 0.98 || scale > 1.02) begin
             $display("ERROR symbol %0d size %0d: SQNR %.1f dB scale %.4f", s, points[s], sqnr, scale);
             errors++;
@@ -290,6 +291,7 @@ module tb_idft;
       @(posedge clk);
     end
 
+    measure = 0;
     stream_mode = 1;
     ready_random = 1;
     for (int s = alone; s < symbols; s++) send(s);
