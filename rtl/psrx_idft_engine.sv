@@ -77,7 +77,7 @@ module psrx_idft_engine (
   logic [7:0] stride;
   logic [7:0] stride_3;
   logic [7:0] jump;                    // (radix - 1) stride, to the next block
-  logic [21:0] step;                   // 1 / block length, in 2^-22 turns
+  logic [21:0] step;                   // 1 / block length, in 2^-22 turns, or 1 / points
   logic [2:0] phase;
   logic [1:0] lane;
   logic [2:0] radix_top;               // radix - 1
@@ -258,7 +258,12 @@ module psrx_idft_engine (
         stride <= strides[pass_next];
         stride_3 <= (strides[pass_next] << 1) + strides[pass_next];
         jump <= times_stride(3'd1 + 3'(codes[pass_next]), strides[pass_next], (strides[pass_next] << 1) + strides[pass_next]);
-        step <= (mode == IDLE) ? 22'(inverse) : times_radix(step, code);
+        // The last pass steps its block angle by 1 / points instead.
+        if (pass_next == last_pass) begin
+          step <= 22'(inverse >> 2);
+        end else begin
+          step <= (mode == IDLE) ? 22'(inverse) : times_radix(step, code);
+        end
         phase <= '0;
         lane <= '0;
         base <= '0;
@@ -283,7 +288,7 @@ module psrx_idft_engine (
                 digit <= digit_next;
                 digit_address <= digit_address_next;
                 base <= digit_address_next;
-                angle <= angle + 22'(inverse >> 2);
+                angle <= angle + step;
                 if (last_block) begin
                   mode <= FLUSH;
                 end
