@@ -250,6 +250,7 @@ module psrx_demapper (
   logic s2_last;
   logic [14:0] s2_vector;
   logic [1:0] s2_cb;
+  logic [14:0] s2_base;                // first vector of the code block
   logic s2_cross;
 
   always_ff @(posedge clk) begin
@@ -264,12 +265,15 @@ module psrx_demapper (
       s2_vector <= s1_vector;
       if (code_blocks == 2'd3 && s1_vector >= boundary_2) begin
         s2_cb <= 2'd2;
+        s2_base <= boundary_2;
         s2_cross <= 1'b0;
       end else if (code_blocks >= 2'd2 && s1_vector >= boundary_1) begin
         s2_cb <= 2'd1;
+        s2_base <= boundary_1;
         s2_cross <= (code_blocks == 2'd3) && (s1_vector + 15'd9 >= boundary_2);
       end else begin
         s2_cb <= 2'd0;
+        s2_base <= '0;
         s2_cross <= (code_blocks >= 2'd2) && (s1_vector + 15'd9 >= boundary_1);
       end
     end
@@ -301,11 +305,7 @@ module psrx_demapper (
       s3_first <= s2_first || (front_valid[1] && s2_cb != previous_cb);
       s3_last <= s2_last || s2_cross;
       s3_cb <= s2_cb;
-      case (s2_cb)
-        2'd1: s3_e <= qam16 ? (s2_vector - boundary_1) << 2 : (s2_vector - boundary_1) << 1;
-        2'd2: s3_e <= qam16 ? (s2_vector - boundary_2) << 2 : (s2_vector - boundary_2) << 1;
-        default: s3_e <= qam16 ? s2_vector << 2 : s2_vector << 1;
-      endcase
+      s3_e <= qam16 ? (s2_vector - s2_base) << 2 : (s2_vector - s2_base) << 1;
       if (front_valid[1]) begin
         previous_cb <= s2_cb;
       end
@@ -357,8 +357,9 @@ module psrx_demapper (
   logic [3:0] back_negative;
   tags_t back_tags [4];
   logic [16:0] s4_metric;
-  logic [21:0] s5_low;
-  logic [21:0] s5_high;
+  logic [20:0] s5_low;
+  logic [19:0] s5_middle;
+  logic [19:0] s5_high;
   logic [26:0] s6_product;
   logic [8:0] s7_half;
   logic [26:0] shifted;
@@ -386,9 +387,10 @@ module psrx_demapper (
       s4_metric <= add_a + add_b + {16'd0, add_carry};
 
       // stages 5 and 6: scale
-      s5_low <= s4_metric * scale[4:0];
-      s5_high <= s4_metric * scale[9:5];
-      s6_product <= {5'd0, s5_low} + {s5_high, 5'd0};
+      s5_low <= s4_metric * scale[3:0];
+      s5_middle <= s4_metric * scale[6:4];
+      s5_high <= s4_metric * scale[9:7];
+      s6_product <= {6'd0, s5_low} + {3'd0, s5_middle, 4'd0} + {s5_high, 7'd0};
 
       // stage 7: shift to one half LSB and clip
       s7_half <= (shifted > 27'd255) ? 9'd255 : shifted[8:0];

@@ -206,14 +206,35 @@ module psrx_dematcher_map (
   assign front_enable = enable && !conflict;
   assign factor_sum = {1'b0, product} + {1'b0, g1};
 
+  // The operands are chosen a cycle ahead, from the entries that will be in place, so that no
+  // multiplexer sits in front of the multiplier.
+  logic [10:0] operand_a;
+  logic [10:0] operand_b;
+  logic second_pass_next;
+
+  assign second_pass_next = line[PASS-1].valid && line[PASS-1].field[2];
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      operand_a <= second_pass_next ? factor[PASS-1] : g2;
+      if (second_pass_next) begin
+        operand_b <= line[PASS-1].t;
+      end else if (front_enable) begin
+        operand_b <= 11'(s3_bit - offset);
+      end else begin
+        operand_b <= s4_time;
+      end
+    end
+  end
+
   psrx_dematcher_modmul u_modmul (
     .clk(clk),
     .enable(enable),
     .modulus(modulus),
     .modulus_bits(modulus_bits),
     .reciprocal(reciprocal),
-    .a(second_pass ? factor[PASS] : g2),
-    .b(second_pass ? line[PASS].t : s4_time),
+    .a(operand_a),
+    .b(operand_b),
     .product(product)
   );
 
@@ -272,7 +293,6 @@ module psrx_dematcher_map (
   logic [5:0] t1_value;
   logic [10:0] t1_row;
   logic [9:0] t1_index;
-  logic [21:0] t1_product;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -288,11 +308,6 @@ module psrx_dematcher_map (
       t1_value <= r_value;
       t1_row <= row;
       t1_index <= r_index;
-      if (r_wide) begin
-        t1_product <= {12'd0, r_index} * 22'd2341;
-      end else begin
-        t1_product <= {12'd0, r_index} * 22'd683;
-      end
     end
   end
 
@@ -304,7 +319,7 @@ module psrx_dematcher_map (
   logic [5:0] t2_value;
   logic [10:0] t2_row;
   logic [9:0] t2_index;
-  logic [7:0] t2_group;
+  logic [21:0] t2_product;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -320,33 +335,65 @@ module psrx_dematcher_map (
       t2_value <= t1_value;
       t2_row <= t1_row;
       t2_index <= t1_index;
-      t2_group <= t1_wide ? 8'(t1_product >> 14) : 8'(t1_product >> 11);
+      if (t1_wide) begin
+        t2_product <= {12'd0, t1_index} * 22'd2341;
+      end else begin
+        t2_product <= {12'd0, t1_index} * 22'd683;
+      end
+    end
+  end
+
+  logic t3_valid;
+  logic t3_b;
+  logic t3_staging;
+  logic t3_wide;
+  logic [2:0] t3_field;
+  logic [5:0] t3_value;
+  logic [10:0] t3_row;
+  logic [9:0] t3_index;
+  logic [7:0] t3_group;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t3_valid <= 1'b0;
+    end else if (enable) begin
+      t3_valid <= t2_valid;
+    end
+    if (enable) begin
+      t3_b <= t2_b;
+      t3_staging <= t2_staging;
+      t3_wide <= t2_wide;
+      t3_field <= t2_field;
+      t3_value <= t2_value;
+      t3_row <= t2_row;
+      t3_index <= t2_index;
+      t3_group <= t2_wide ? 8'(t2_product >> 14) : 8'(t2_product >> 11);
     end
   end
 
   logic [2:0] member;
   logic [5:0] member_base;
 
-  assign member = t2_wide ? 3'(t2_index - 10'(7 * t2_group)) : 3'(t2_index - 10'(3 * t2_group));
+  assign member = t3_wide ? 3'(t3_index - 10'(7 * t3_group)) : 3'(t3_index - 10'(3 * t3_group));
   assign member_base = {member, 2'b00} + {1'b0, member, 1'b0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
     end else if (enable) begin
-      out_valid <= t2_valid;
+      out_valid <= t3_valid;
     end
     if (enable) begin
-      out_staging <= t2_staging;
-      out_value <= t2_value;
-      if (!t2_staging) begin
-        out_engine <= {1'b0, t2_b};
-        out_address <= t2_row;
-        out_field <= {3'd0, t2_field};
+      out_staging <= t3_staging;
+      out_value <= t3_value;
+      if (!t3_staging) begin
+        out_engine <= {1'b0, t3_b};
+        out_address <= t3_row;
+        out_field <= {3'd0, t3_field};
       end else begin
-        out_engine <= t2_wide ? 2'd0 : t2_b ? 2'd1 : 2'd2;
-        out_address <= (t2_wide && t2_b) ? 11'(t2_group) + 11'd110 : 11'(t2_group);
-        out_field <= member_base + {3'd0, t2_field};
+        out_engine <= t3_wide ? 2'd0 : t3_b ? 2'd1 : 2'd2;
+        out_address <= (t3_wide && t3_b) ? 11'(t3_group) + 11'd110 : 11'(t3_group);
+        out_field <= member_base + {3'd0, t3_field};
       end
     end
   end
@@ -362,6 +409,6 @@ module psrx_dematcher_map (
   end
 
   assign busy = s1_valid || s2_valid || s3_valid || s4_valid || tail_pending || line_busy || t1_valid
-                || t2_valid || out_valid;
+                || t2_valid || t3_valid || out_valid;
 
 endmodule

@@ -84,6 +84,7 @@ module psrx_scheduler (
   } context_t;
 
   localparam logic [2:0] CAUSE_PACKET = 3'd2;
+  localparam logic [2:0] CAUSE_OVERRUN = 3'd3;
   localparam logic [2:0] CAUSE_RESET = 3'd4;
 
   function automatic logic [14:0] vector_count(input logic qam16, input logic [14:1] e,
@@ -426,19 +427,26 @@ module psrx_scheduler (
   assign tail_select = dec_active ? dec_cb[0] : 1'b0;
 
   // EVENTS
-  // A finished reception and a finished decode in one cycle: the reception's event waits a cycle.
+  // A finished reception, or a subframe dropped for overrun, waits behind a finished decode.
   logic rx_event_pending;
   logic [15:0] rx_event_status;
+  logic overrun_pending;
+  logic [7:0] overrun_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ev_tb_done <= 1'b0;
       rx_event_pending <= 1'b0;
+      overrun_pending <= 1'b0;
     end else begin
       ev_tb_done <= 1'b0;
       if (rx_finish) begin
         rx_event_pending <= 1'b1;
         rx_event_status <= {rx_cause, 1'b1, 3'b000, 1'b0, rx.tag};
+      end
+      if (rx_start && rx_desc.decode && rx_busy) begin
+        overrun_pending <= 1'b1;
+        overrun_tag <= rx_desc.tag;
       end
       if (dec_finish) begin
         ev_tb_done <= 1'b1;
@@ -447,6 +455,10 @@ module psrx_scheduler (
         ev_tb_done <= 1'b1;
         ev_tb_status <= rx_event_status;
         rx_event_pending <= 1'b0;
+      end else if (overrun_pending) begin
+        ev_tb_done <= 1'b1;
+        ev_tb_status <= {CAUSE_OVERRUN, 1'b1, 3'b000, 1'b0, overrun_tag};
+        overrun_pending <= 1'b0;
       end
     end
   end

@@ -169,6 +169,7 @@ module tb_backend;
   int tb_done_count = 0;
   logic [15:0] statuses [8];
   logic record_images = 1'b0;
+  logic overrun_seen = 1'b0;
   longint idle_rise = -1;
   longint own_rise = -1;
   longint first_01_beat = -1;
@@ -293,6 +294,7 @@ module tb_backend;
   assign dec_tb_crc_ok = 1'b1;
 
   always_ff @(posedge clk) begin
+    if (ev_overrun) overrun_seen <= 1'b1;
     if (ev_tb_done) begin
       statuses[tb_done_count] <= ev_tb_status;
       tb_done_count <= tb_done_count + 1;
@@ -526,6 +528,31 @@ module tb_backend;
     report("staging returned after fab_abort", !staging_own);
     check_ab_clear("A and B cleared after fab_abort");
 
+    // a subframe that starts while the reception before it waits for its packet (0,0)
+    clear_records();
+    start_subframe(8'h44);
+    send_symbols(9);
+    release_idft();
+    repeat (200) @(posedge clk);
+    overrun_seen = 1'b0;
+    rx_desc <= make_descriptor(8'h45);
+    rx_start <= 1'b1;
+    @(posedge clk);
+    rx_start <= 1'b0;
+    wait_done(4, 100);
+    report("overrun drops the new subframe with cause 3",
+           overrun_seen && tb_done_count == 4 && statuses[3] == {3'd3, 1'b1, 3'b000, 1'b0, 8'h45});
+    starts_before = starts;
+    send_packet(0, 0, 8'h44, 0, -1);
+    for (int c = 1; c < cbs; c++) begin
+      send_packet(0, c, 8'h44, 0, -1);
+      send_packet(1, c, 8'h44, 0, -1);
+    end
+    wait_done(5, 20 * decode_cycles + 100000);
+    report("the reception before the overrun goes on",
+           starts == starts_before + cbs && tb_done_count == 5 && statuses[4] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, 8'h44});
+    check_ab_clear("A and B cleared after the overrun case");
+
     // a whole block after the aborts
     starts_before = starts;
     record_images = 1'b1;
@@ -535,7 +562,7 @@ module tb_backend;
     $fclose(sb_file);
     sb_file = 0;
     report("block after the aborts decoded",
-           starts == starts_before + cbs && tb_done_count == 4 && statuses[3] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, TAG});
+           starts == starts_before + cbs && tb_done_count == 6 && statuses[5] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, TAG});
     check_ab_clear("A and B cleared after the last block");
     report("no staging access while the IDFT holds the macros", !staging_fault);
   endtask
