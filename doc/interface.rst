@@ -161,8 +161,14 @@ symbol has been read out of the IDFT memories and the staging memories have
 been cleared (256 core_clk cycles). Packets for code block c + 1 are taken
 once code block c has been copied out of staging, which happens when both
 code block c - 1 has been decoded and the last value of code block c has been
-taken. The block meets the decoding deadline when the HARQ memory starts each
-packet within 9,600 core_clk cycles of tready rising for it.
+taken, and staging has been cleared again (256 core_clk cycles). The block
+meets the decoding deadline when the HARQ memory starts the first packet of
+each code block within 9,600 core_clk cycles of tready rising for it and sends
+the code block's second packet straight after the first.
+
+When the subframe in reception is dropped, a packet (0, 0) of it that has
+begun is taken to its end and its values are discarded, and one that has not
+begun is no longer expected.
 
 A packet whose tag or (transmission, code block) is not the expected one ends
 the transport block with an error (TB_STATUS error cause 2); its values and
