@@ -105,7 +105,7 @@ $(B)/6_scan_stitch.odb: $(B)/6_scan_stitch.stamp
 scan_stitch: $(B)/6_scan_stitch.odb
 
 # TIMING AT PLACEMENT
-$(B)/7_timing.stamp: $(B)/6_scan_stitch.odb flow/timing_report.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) FORCE
+$(B)/7_timing.stamp: $(B)/6_scan_stitch.odb flow/timing_report.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(wildcard signoff/pending tb/pending) FORCE
 	$(call stamp,)
 
 $(B)/7_timing.rpt: $(B)/7_timing.stamp

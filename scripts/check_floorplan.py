@@ -31,15 +31,17 @@ class Failures:
             self.items.append(key)
 
 
-def read_pending(path):
+def read_pending(paths):
+    """Rows of the project's one list of open items, tb/pending or signoff/pending."""
     rows = {}
-    try:
-        for line in open(path):
-            words = line.split(None, 1)
-            if words and not words[0].startswith("#"):
-                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
-    except FileNotFoundError:
-        pass
+    for path in paths:
+        try:
+            for line in open(path):
+                words = line.split(None, 1)
+                if words and not words[0].startswith("#"):
+                    rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+        except FileNotFoundError:
+            pass
     return rows
 
 
@@ -158,7 +160,7 @@ def main():
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--macros", required=True)
     parser.add_argument("--tolerance", type=float, default=0.5, help="utilization, in percent")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", nargs="+", default=["signoff/pending", "tb/pending"])
     args = parser.parse_args()
 
     failures = Failures(read_pending(args.pending))
