@@ -21,7 +21,9 @@ module psrx_idft_butterfly (
   // SLOTS
   // Each slot holds one value per lane in a four-stage ring, read at stage 3.
   // Adders write stage 0; the constant multiplier writes stage 2, two cycles
-  // after it read the head, so a lane always sees its own value.
+  // after it read the head, so a lane always sees its own value. Stages 1
+  // and 3 hold the value inverted, so that each copy takes the flop's
+  // inverted output and needs no inverter.
   localparam int SA = 0;
   localparam int SC = 1;
   localparam int SM = 2;
@@ -34,7 +36,7 @@ module psrx_idft_butterfly (
   logic [5:0][1:0][W-1:0] head_next;
 
   for (genvar k = 0; k < 6; k++) begin : g_head
-    assign head[k] = slot[k][3];
+    assign head[k] = ~slot[k][3];
   end
 
   // CONTROL
@@ -410,9 +412,9 @@ module psrx_idft_butterfly (
 
   always_comb begin
     case (target_2)
-      2'd1: stage_1_value = slot[SB1][1];
-      2'd2: stage_1_value = slot[SB2][1];
-      default: stage_1_value = slot[SQ][1];
+      2'd1: stage_1_value = ~slot[SB1][1];
+      2'd2: stage_1_value = ~slot[SB2][1];
+      default: stage_1_value = ~slot[SQ][1];
     endcase
     for (int c = 0; c < 2; c++) begin
       multiplied[c] = negate_2 ? stage_1_value[c] - product[c] : (accumulate_2 ? stage_1_value[c] : '0) + product[c];
@@ -423,15 +425,15 @@ module psrx_idft_butterfly (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 6; k++) begin
       slot[k][0] <= head_next[k];
-      slot[k][1] <= slot[k][0];
-      slot[k][3] <= slot[k][2];
+      slot[k][1] <= ~slot[k][0];
+      slot[k][3] <= ~slot[k][2];
     end
     for (int k = 0; k < 3; k++) begin
-      slot[k][2] <= slot[k][1];
+      slot[k][2] <= ~slot[k][1];
     end
-    slot[SQ][2] <= (target_2 == 2'd3) ? multiplied : slot[SQ][1];
-    slot[SB1][2] <= (target_2 == 2'd1) ? multiplied : slot[SB1][1];
-    slot[SB2][2] <= (target_2 == 2'd2) ? multiplied : slot[SB2][1];
+    slot[SQ][2] <= (target_2 == 2'd3) ? multiplied : ~slot[SQ][1];
+    slot[SB1][2] <= (target_2 == 2'd1) ? multiplied : ~slot[SB1][1];
+    slot[SB2][2] <= (target_2 == 2'd2) ? multiplied : ~slot[SB2][1];
   end
 
   // READOUT LANE SUM

@@ -584,14 +584,15 @@ module psrx_idft_engine (
   );
 
   // The twiddle is rounded to Q8 in its own register stage, and the sample
-  // waits one cycle beside it.
+  // waits one cycle beside it, held inverted: the flops give their inverted
+  // output for free, so a plain copy would cost an inverter a bit.
   logic signed [9:0] multiplier_cos;
   logic signed [9:0] multiplier_sin;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [10:0] cos_rounded;
   logic [10:0] sin_rounded;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0][15:0] multiplier_a;
+  logic [1:0][15:0] multiplier_a_inverted;
 
   assign cos_rounded = cos_w[15:5] + 11'd1;
   assign sin_rounded = sin_w[15:5] + 11'd1;
@@ -604,12 +605,12 @@ module psrx_idft_engine (
       multiplier_cos <= readout_gain;
       multiplier_sin <= '0;
     end
-    multiplier_a <= butterfly_y;
+    multiplier_a_inverted <= ~butterfly_y;
   end
 
   psrx_idft_cmult u_cmult (
     .clk(clk),
-    .a(multiplier_a),
+    .a(~multiplier_a_inverted),
     .cos_w(multiplier_cos),
     .sin_w(multiplier_sin),
     .hold(stall),
