@@ -48,19 +48,20 @@ module psrx_demapper (
 
   // CODE BLOCK BOUNDARIES
   logic [14:0] vectors_small;
-  logic [14:0] vectors_0;
-  logic [14:0] vectors_1;
+  logic gamma_0;                       // code block 0 has E + Qm
+  logic gamma_1;
   logic [14:0] boundary_1;
   logic [14:0] boundary_2;
   logic [1:0] code_blocks;
   logic qam16;
 
+  assign vectors_small = rx_desc.qam16 ? {2'b00, rx_desc.e[14:2]} : {1'b0, rx_desc.e[14:1]};
+  assign gamma_0 = (rx_desc.gamma == rx_desc.code_blocks);
+  assign gamma_1 = (rx_desc.gamma >= rx_desc.code_blocks - 2'd1);
+
   always_ff @(posedge clk) begin
-    vectors_small <= rx_desc.qam16 ? {2'b00, rx_desc.e[14:2]} : {1'b0, rx_desc.e[14:1]};
-    vectors_0 <= vectors_small + {14'd0, (rx_desc.gamma == rx_desc.code_blocks)};
-    vectors_1 <= vectors_small + {14'd0, (rx_desc.gamma >= rx_desc.code_blocks - 2'd1)};
-    boundary_1 <= vectors_0;
-    boundary_2 <= vectors_0 + vectors_1;
+    boundary_1 <= vectors_small + {14'd0, gamma_0};
+    boundary_2 <= {vectors_small[13:0], 1'b0} + {13'd0, {1'b0, gamma_0} + {1'b0, gamma_1}};
     code_blocks <= rx_desc.code_blocks;
     qam16 <= rx_desc.qam16;
   end

@@ -332,6 +332,7 @@ module psrx_dematcher (
   logic engine_busy [ENGINES];
   logic [127:0] engine_1_data;
   logic [127:0] engine_2_data;
+  logic [7:0] engine_2_address;
 
   psrx_dematcher_rmw #(
     .DATA_WIDTH(256),
@@ -381,27 +382,29 @@ module psrx_dematcher (
 
   psrx_dematcher_rmw #(
     .DATA_WIDTH(128),
-    .FIELDS(18)
+    .FIELDS(18),
+    .ADDRESS_WIDTH(8)
   ) u_engine_2 (
     .clk(clk),
     .rst(rst),
     .forget(forget),
     .in_valid(map_valid && enable && map_engine == 2'd2),
     .in_staging(1'b1),
-    .in_address(map_address),
+    .in_address(map_address[7:0]),
     .in_field(map_field),
     .in_value(map_value),
     .almost_full(almost_full[2]),
     .request(engine_request[2]),
     .request_write(engine_write[2]),
     .request_staging(engine_staging[2]),
-    .request_address(engine_address[2]),
+    .request_address(engine_2_address),
     .request_data(engine_2_data),
     .return_staging(engine_return_staging[2]),
     .read_data(idft_st0_rdata),
     .busy(engine_busy[2])
   );
 
+  assign engine_address[2] = {3'd0, engine_2_address};
   assign engine_data[1] = {128'd0, engine_1_data};
   assign engine_data[2] = {128'd0, engine_2_data};
 

@@ -1,7 +1,8 @@
 // Read-modify-write engine that adds 6-bit values into fields of single-port memory rows.
 module psrx_dematcher_rmw #(
   parameter int DATA_WIDTH = 256,
-  parameter int FIELDS = 42
+  parameter int FIELDS = 42,
+  parameter int ADDRESS_WIDTH = 11
 ) (
   input  logic clk,
   input  logic rst,
@@ -9,7 +10,7 @@ module psrx_dematcher_rmw #(
 
   input  logic in_valid,
   input  logic in_staging,
-  input  logic [10:0] in_address,
+  input  logic [ADDRESS_WIDTH-1:0] in_address,
   input  logic [5:0] in_field,
   input  logic [5:0] in_value,
   output logic almost_full,            // at most one more entry may come
@@ -18,7 +19,7 @@ module psrx_dematcher_rmw #(
   output logic request,
   output logic request_write,
   output logic request_staging,
-  output logic [10:0] request_address,
+  output logic [ADDRESS_WIDTH-1:0] request_address,
   output logic [DATA_WIDTH-1:0] request_data,
   output logic return_staging,         // target of the read data arriving now
   input  logic [DATA_WIDTH-1:0] read_data,
@@ -29,7 +30,7 @@ module psrx_dematcher_rmw #(
   // QUEUE
   typedef struct packed {
     logic staging;
-    logic [10:0] address;
+    logic [ADDRESS_WIDTH-1:0] address;
     logic [5:0] field;
     logic [5:0] value;
   } entry_t;
