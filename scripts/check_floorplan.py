@@ -372,6 +372,31 @@ def main():
     failures.check(not bad_ends, "chain_ends", f"{len(bad_ends)} chains end on a flop that only feeds another flop {bad_ends[:3]}")
 
     verdict = "FAIL" if failures.items else "OPEN" if failures.open else "PASS"
+    # SCAN ENABLE
+    # The repair builds scan_en's tree from buffers and inverter pairs; every
+    # SE pin must see scan_en itself, not its complement.
+    enable_pins = set()
+    inverted_pins = set()
+    seen = set()
+    frontier = [(port_net.get("scan_en"), 0)]
+    while frontier:
+        net, parity = frontier.pop()
+        if net is None or (net, parity) in seen:
+            continue
+        seen.add((net, parity))
+        for inst, pin in loads[net]:
+            master = components[inst][0]
+            if pin == "SE":
+                (inverted_pins if parity else enable_pins).add(inst)
+            elif pin == "A" and re.match(r"(BUF|HB)", master):
+                frontier.append((driver_net.get(inst), parity))
+            elif pin == "A" and master.startswith("INV"):
+                frontier.append((driver_net.get(inst), 1 - parity))
+    wanted = {n for n, c in components.items() if c[0].startswith(("SDFH", "ICG"))}
+    failures.check(enable_pins == wanted and not inverted_pins, "scan_enable",
+                   f"{len(enable_pins & wanted)} of {len(wanted)} scan flops and clock gates take SE from scan_en, "
+                   f"{len(inverted_pins)} its complement")
+
     print(f"CHECK_FLOORPLAN {verdict}: {len(failures.items)} failed {failures.items[:8]}, {len(failures.open)} open")
     return 1 if failures.items else 0
 
