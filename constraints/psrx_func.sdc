@@ -78,10 +78,14 @@ set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # SCAN PORTS
-# The chains carry no functional data and the scan flops select their
-# functional input, so the scan ports are not timed in this mode.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains carry no functional data, but the ports keep a budget against
+# core_clk so that every endpoint stays timed; a chain head or tail in
+# another domain falls under the crossing bounds below.
+set scan_outside [at_mean_arrival core_clk]
+set_input_delay {*}$scan_outside -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
 # FRONT END TO CORE
 # Gray pointers and reset handshakes through two-flop synchronizers, and FIFO
