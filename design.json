@@ -124,13 +124,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=qpsk_single",
       "+test=two_cb",
       "+test=back_to_back",
+      "+test=resets",
       "+test=over_limit",
-      "+test=reset_fe",
-      "+test=reset_fab",
-      "+test=reset_core",
       "+test=reset_order"
     ],
     "timescale": "1ns/1ps"

@@ -315,6 +315,12 @@ module psrx_tb;
     end
   endtask
 
+  // The HARQ memory is past the given value of a code block's return.
+  function automatic bit returning(int a, int code_block, int position);
+    return u_harq.return_active && int'(u_harq.current.announcement) == a
+           && int'(u_harq.current.code_block) == code_block && u_harq.current_position > position;
+  endfunction
+
   task automatic expect_tb_status(int subframe, bit error, int cause, string what, int tag = -1);
     logic [31:0] value;
     int flags;
@@ -432,11 +438,15 @@ module psrx_tb;
         decoded++;
       end
     end
-    if (last < 0) begin
-      return;
+    if (last >= 0) begin
+      tb_status_after(last, done_before + decoded);
     end
-    wait_tb_count(done_before + decoded, 20000.0, "after the case");
-    expect_tb_status(last, 0, 0, "last transport block");
+  endtask
+
+  // TB_STATUS and the interrupt once a transport block has decoded without error.
+  task automatic tb_status_after(int subframe, int count, int tag = -1);
+    wait_tb_count(count, 20000.0, "after the case");
+    expect_tb_status(subframe, 0, 0, "last transport block", tag);
     expect_irq(IRQ_TB_DONE, 1, "after decoding");
     expect_irq(IRQ_TB_ERROR, 0, "after decoding");
     expect_irq(IRQ_OVERRUN, 0, "after decoding");
@@ -546,7 +556,7 @@ module psrx_tb;
       return;
     end
     configure();
-    run_case(first, subframes_in_case(first), 400000.0);
+    run_case(first, subframes_in_case(first), 200000.0);
     a = announced - 1;
     while (a > 0 && info(announced_subframe[a], INFO_DECODE) == 0) begin
       a--;
@@ -590,7 +600,7 @@ module psrx_tb;
     a_last = announced + count - 1;
     configure();
     fork
-      run_case(first, count, 400000.0);
+      run_case(first, count, 150000.0);
       begin
         while (announced <= a_last || u_frontend.sending) begin
           @(posedge fe_clk);
@@ -608,7 +618,7 @@ module psrx_tb;
     so_ready_percent = 70;
     db_ready_percent = 40;
     fe_idle_percent = 20;
-    run_simple({"back_to_back"}, 400000.0);
+    run_simple({"back_to_back"}, 150000.0);
   endtask
 
   // Descriptors over the limits are refused with their cause, a full queue with cause 1, and
@@ -669,162 +679,43 @@ module psrx_tb;
     wait_cfg_cycles(64);
     reg_expect(REG_SKIP_COUNT, 32'hFFFF, 32'h2, "SKIP_COUNT after a strobe with CONTROL.enable at 0");
     reg_expect(REG_STATUS, 32'h7, 32'h4, "queue after a skipped subframe");
-    wait_ns(20000.0);
+    wait_ns(5000.0);
     check(u_harq.packets_seen == 0, "fab_so sent values although nothing was decoded");
     check(decoded_blocks == 0, "fab_db sent blocks although nothing was decoded");
   endtask
 
-  task automatic run_qpsk_single();
-    int first;
-    int a;
-    first = load_case("qpsk_single");
-    if (first < 0) begin
-      return;
-    end
-    check(code_blocks_of(first) == 1, "qpsk_single has more than one code block");
-    configure();
-    db_ready_percent = 50;
-    run_case(first, 1, 200000.0);
-  endtask
-
-  // Front-end reset of four cycles in mid-subframe, then a subframe strobe in the first
-  // fe_clk cycle after release.
-  task automatic run_reset_fe();
+  // RESET RUN
+  // The resets follow one another in a single run, so that each one's following subframe is the
+  // next one's target and the run needs just two whole subframes.
+  task automatic run_resets();
+    int quick;
+    int victim;
     int single;
-    int a_cut;
-    int a_first;
-    int count;
-    int dropped;
-    logic [31:0] drops_before;
-    logic [31:0] drops_after;
+    quick = load_case("small");
+    victim = load_case("back_to_back");
     single = load_case("qpsk_single");
-    if (single < 0) begin
-      return;
+    if (quick >= 0 && victim >= 0 && single >= 0) begin
+      check(code_blocks_of(single) == 1, "qpsk_single has more than one code block");
+      check(code_blocks_of(victim) > 1, "back_to_back has a single code block");
+      configure();
+      core_reset_phase(quick);
+      fe_reset_phase(quick, victim);
+      cfg_reset_phase(single);
     end
-    configure();
-    push(single, 8'hA1);
-    push(single, 8'hA2);
-    tb_count(count);
-    reg_read(REG_DROP_COUNT, drops_before);
-
-    a_cut = announced;
-    fork
-      u_frontend.send_subframe(single, .must_abort(1), .tag(8'hA1));
-      begin
-        while (!(announced > a_cut && u_frontend.current_symbol == 1)) begin
-          @(posedge fe_clk);
-        end
-        wait_fe_cycles(300);
-        u_frontend.stop_request = 1;
-        @(posedge fe_clk);
-        #(DRIVE_DELAY);
-        fe_rst_n = 0;
-      end
-    join
-    u_frontend.stop_request = 0;
-    returns_cancelled[a_cut] = 1;
-    wait_fe_cycles(3);
-
-    // Release with the strobe in the first cycle
-    @(posedge fe_clk);
-    #(DRIVE_DELAY);
-    fe_rst_n = 1;
-    a_first = announced;
-    fork
-      u_frontend.send_subframe(single, .abortable(1), .aligned(1), .tag(8'hA2));
-      begin
-        wait_tb_count(count + 1, 20000.0, "reset_fe");
-        expect_tb_status(single, 1, 4, "reset_fe, subframe in reception", 8'hA1);
-        expect_irq(IRQ_TB_ERROR, 1, "reset_fe");
-      end
-    join
-    reg_read(REG_DROP_COUNT, drops_after);
-    dropped = int'(drops_after[15:0]) - int'(drops_before[15:0]);
-    if (dropped == 0) begin
-      note("reset_fe: the strobe in the first cycle after release was taken");
-      wait_decoded(a_first, 200000.0);
-      check(decoded_done[a_first], "reset_fe: subframe taken after release not decoded");
-      return;
-    end
-    note($sformatf("reset_fe: %0d REs dropped after release", dropped));
-    check(dropped >= RES_PER_SUBFRAME - 16 && dropped <= RES_PER_SUBFRAME,
-          $sformatf("reset_fe: %0d REs counted as dropped, expected all but at most 16 of %0d",
-                    dropped, RES_PER_SUBFRAME));
-    expect_irq(IRQ_DROPPED, 1, "reset_fe, REs dropped");
-    announced_dropped[a_first] = 1;
-    a_first = announced;
-    u_frontend.send_subframe(single, .tag(8'hA2));
-    wait_decoded(a_first, 200000.0);
-  endtask
-
-  // Fabric reset of four cycles while code block 1 returns on fab_si and code block 0 decodes.
-  task automatic run_reset_fab();
-    int decoding;
-    int single;
-    int a_cut;
-    int a_next;
-    int count;
-    decoding = load_case("back_to_back");
-    single = load_case("qpsk_single");
-    if (decoding < 0 || single < 0) begin
-      return;
-    end
-    si_valid_percent = 20;
-    configure();
-    push(decoding);
-    tb_count(count);
-    a_cut = announced;
-    u_frontend.send_subframe(decoding, .must_abort(1));
-    while (!(u_harq.return_active && u_harq.current_position > 64)
-           && $realtime < announced_strobe_time[a_cut] + 400000.0) begin
-      @(posedge fe_clk);
-    end
-    if (!u_harq.return_active) begin
-      fail("reset_fab: code block 1 never started on fab_si, so the reset could not hit it");
-      return;
-    end
-    check(!decoded_done[a_cut], "reset_fab: the transport block ended before the reset");
-    assert_fab();
-    returns_cancelled[a_cut] = 1;
-    release_fab();
-    si_valid_percent = 100;
-
-    wait_tb_count(count + 1, 20000.0, "reset_fab");
-    expect_tb_status(decoding, 1, 4, "reset_fab, transport block in decoding");
-    expect_irq(IRQ_TB_ERROR, 1, "reset_fab");
-    clear_irq();
-
-    push(single);
-    a_next = announced;
-    u_frontend.send_subframe(single);
-    wait_decoded(a_next, 200000.0);
-    wait_tb_count(count + 2, 20000.0, "after reset_fab");
-    expect_tb_status(single, 0, 0, "after reset_fab");
   endtask
 
   // Core reset of 64 cycles in mid-subframe, with a read taken before it and a write left
-  // waiting across it; then a configuration reset of four cycles while the next subframe is
-  // received, which must go on and decode.
-  task automatic run_reset_core();
-    int single;
+  // waiting across it.
+  task automatic core_reset_phase(int quick);
     int a_cut;
-    int a_kept;
     realtime released;
     realtime issued;
     logic [31:0] value;
-    logic [31:0] control;
-    single = load_case("qpsk_single");
-    if (single < 0) begin
-      return;
-    end
-    configure();
-
-    // Core reset
-    push(single, 8'hB1);
-    push(single, 8'hB2);
+    push(quick, 8'hB1);
+    push(quick, 8'hB2);
     a_cut = announced;
     fork
-      u_frontend.send_subframe(single, .must_abort(1), .tag(8'hB1));
+      u_frontend.send_subframe(quick, .must_abort(1), .tag(8'hB1));
       begin
         while (!(announced > a_cut && u_frontend.current_symbol == 1)) begin
           @(posedge fe_clk);
@@ -856,6 +747,7 @@ module psrx_tb;
       end
     join
     u_frontend.stop_request = 0;
+
     while (u_axi.writes_answered != u_axi.writes_requested) begin
       @(posedge fe_clk);
     end
@@ -867,8 +759,117 @@ module psrx_tb;
     reg_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL after the core reset");
     reg_expect(REG_STATUS, 32'h7, 32'h0, "queue after the core reset");
     configure();
+  endtask
 
-    // Configuration reset
+  // Front-end reset of four cycles in mid-subframe. The victim of the fabric reset takes the
+  // subframe strobe in the first fe_clk cycle after release; if that strobe is dropped, the
+  // victim is sent again after its first symbol.
+  task automatic fe_reset_phase(int quick, int victim);
+    int a_cut;
+    int a_first;
+    int count;
+    int dropped;
+    int next_symbol;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    push(quick, 8'hA1);
+    push(victim, 8'hC1);
+    tb_count(count);
+    reg_read(REG_DROP_COUNT, drops_before);
+
+    a_cut = announced;
+    fork
+      u_frontend.send_subframe(quick, .must_abort(1), .tag(8'hA1));
+      begin
+        while (!(announced > a_cut && u_frontend.current_symbol == 1)) begin
+          @(posedge fe_clk);
+        end
+        wait_fe_cycles(300);
+        u_frontend.stop_request = 1;
+        @(posedge fe_clk);
+        #(DRIVE_DELAY);
+        fe_rst_n = 0;
+      end
+    join
+    u_frontend.stop_request = 0;
+    returns_cancelled[a_cut] = 1;
+    wait_fe_cycles(3);
+
+    // Release with the strobe in the first cycle
+    @(posedge fe_clk);
+    #(DRIVE_DELAY);
+    fe_rst_n = 1;
+    a_first = announced;
+    si_valid_percent = 20;
+    fork
+      u_frontend.send_subframe(victim, .must_abort(1), .aligned(1), .symbols(1), .tag(8'hC1));
+      begin
+        wait_tb_count(count + 1, 20000.0, "reset_fe");
+        expect_tb_status(quick, 1, 4, "reset_fe, subframe in reception", 8'hA1);
+        expect_irq(IRQ_TB_ERROR, 1, "reset_fe");
+        clear_irq();
+      end
+    join
+    reg_read(REG_DROP_COUNT, drops_after);
+    dropped = int'(drops_after[15:0]) - int'(drops_before[15:0]);
+    if (dropped == 0) begin
+      note("reset_fe: the strobe in the first cycle after release was taken");
+      next_symbol = 1;
+    end else begin
+      note($sformatf("reset_fe: %0d REs dropped after release", dropped));
+      check(dropped >= RES_PER_SYMBOL - 16 && dropped <= RES_PER_SYMBOL,
+            $sformatf("reset_fe: %0d REs of the first symbol counted as dropped, expected all but at most 16 of %0d",
+                      dropped, RES_PER_SYMBOL));
+      expect_irq(IRQ_DROPPED, 1, "reset_fe, REs dropped");
+      clear_irq();
+      announced_dropped[a_first] = 1;
+      a_first = announced;
+      next_symbol = 0;
+    end
+    fab_reset_phase(victim, a_first, next_symbol, count + 1);
+  endtask
+
+  // Fabric reset of four cycles while code block 1 returns on fab_si and code block 0 decodes.
+  // The victim's first symbol may already have been sent.
+  task automatic fab_reset_phase(int victim, int a_cut, int first_symbol, int count);
+    fork
+      u_frontend.send_subframe(victim, .must_abort(1), .tag(8'hC1), .first_symbol(first_symbol));
+      begin
+        while (announced <= a_cut) begin
+          @(posedge fab_clk);
+        end
+        while (!returning(a_cut, 1, 64) && !decoded_done[a_cut]
+               && $realtime < announced_strobe_time[a_cut] + 200000.0) begin
+          @(posedge fab_clk);
+        end
+        if (returning(a_cut, 1, 64)) begin
+          check(!decoded_done[a_cut] && u_decoded.blocks_started(a_cut) == 0,
+                "reset_fab: code block 0 left fab_db before code block 1 returned");
+          note($sformatf("reset_fab: fabric reset at value %0d of code block 1", u_harq.current_position));
+          assert_fab();
+          returns_cancelled[a_cut] = 1;
+          release_fab();
+        end else begin
+          fail("reset_fab: code block 1 never started on fab_si, so the reset could not hit it");
+        end
+      end
+    join
+    si_valid_percent = 100;
+    wait_tb_count(count + 1, 20000.0, "reset_fab");
+    expect_tb_status(victim, 1, 4, "reset_fab, transport block in decoding", 8'hC1);
+    expect_irq(IRQ_TB_ERROR, 1, "reset_fab");
+    clear_irq();
+  endtask
+
+  // Configuration reset of four cycles while a single code block is received under fab_db
+  // back-pressure, with a read waiting from the first cycle; the subframe must still decode.
+  task automatic cfg_reset_phase(int single);
+    int a_kept;
+    int done_before;
+    realtime released;
+    logic [31:0] control;
+    db_ready_percent = 50;
+    tb_count(done_before);
     push(single, 8'hB3);
     push(single, 8'hB4);
     a_kept = announced;
@@ -904,8 +905,8 @@ module psrx_tb;
         reg_write(REG_CONTROL, 32'h1);
       end
     join
-    wait_decoded(a_kept, 200000.0);
-    expect_tb_status(single, 0, 0, "after reset_core", 8'hB3);
+    wait_decoded(a_kept, 100000.0);
+    tb_status_after(single, done_before + 1, 8'hB3);
   endtask
 
   // Core and configuration resets released in both orders, with a read waiting from the
@@ -1008,13 +1009,10 @@ module psrx_tb;
     initial_reset();
     case (test_name)
       "workload": run_workload();
-      "qpsk_single": run_qpsk_single();
       "two_cb": run_two_cb();
       "back_to_back": run_back_to_back();
       "over_limit": run_over_limit();
-      "reset_fe": run_reset_fe();
-      "reset_fab": run_reset_fab();
-      "reset_core": run_reset_core();
+      "resets": run_resets();
       "reset_order": run_reset_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -28,6 +28,7 @@ module psrx_tb_decoded
   logic [15:0] packet_user;
   int expect_position;
   int beats_after_close = 0;
+  int packets_started [MAX_ANNOUNCED];
 
   bit pending = 0;
   logic [63:0] pending_data;
@@ -37,6 +38,9 @@ module psrx_tb_decoded
 
   initial begin
     db_tready = 0;
+    foreach (packets_started[i]) begin
+      packets_started[i] = 0;
+    end
   end
 
   // Same drive point as the HARQ memory model.
@@ -48,6 +52,10 @@ module psrx_tb_decoded
       @(core_clk);
     end
   endtask
+
+  function automatic int blocks_started(int a);
+    return packets_started[a];
+  endfunction
 
   function automatic bit decodes(int a);
     return info(announced_subframe[a], INFO_DECODE) != 0;
@@ -106,6 +114,7 @@ module psrx_tb_decoded
       return;
     end
     packet_skip = 0;
+    packets_started[a]++;
     packet_announcement = a;
     packet_code_block = code_block;
     expect_position = block_offset(announced_subframe[a], code_block);
@@ -192,7 +201,7 @@ module psrx_tb_decoded
       check(user[11] == flags[3], $sformatf("tag %0d transport block CRC flag %0d, expected %0d", announced_tag[a],
                                             user[11], flags[3]));
       check(!announced_must_abort[a],
-            $sformatf("tag %0d decoded although a reset cut its reception", announced_tag[a]));
+            $sformatf("tag %0d decoded although a reset cut it short", announced_tag[a]));
       decoded_done[a] = 1;
       decoded_blocks++;
       sink_announcement = a + 1;

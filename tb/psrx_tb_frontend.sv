@@ -13,12 +13,14 @@ module psrx_tb_frontend
   timeprecision 1ps;
 
   localparam int SYMBOL_CYCLES = 1100;
+  localparam realtime FE_PERIOD = 8.138;
   localparam int IDLE_MARGIN = 20;
 
   bit stop_request = 0;
   bit sending = 0;
   int res_driven = 0;
   int current_symbol = -1;
+  realtime last_strobe_time = -1.0e9;
 
   initial begin
     fe_re_valid = 0;
@@ -75,16 +77,17 @@ module psrx_tb_frontend
     return a;
   endfunction
 
-  // Sends one subframe. With aligned set the caller stands just after a rising edge, and the
-  // strobe is sampled by the next one.
+  // Sends symbols first_symbol to symbols - 1 of a subframe; only symbol 0 carries the subframe
+  // strobe, so a later first_symbol goes on with the last announced subframe. With aligned set the
+  // caller stands just after a rising edge, and the strobe is sampled by the next one.
   task automatic send_subframe(input int subframe, input bit abortable = 0, input bit must_abort = 0,
                                input bit aligned = 0, input int symbols = 14,
-                               input bit taken = 1, input int tag = -1);
+                               input bit taken = 1, input int tag = -1, input int first_symbol = 0);
     int base;
     int a;
     int used;
     int budget;
-    a = -1;
+    a = (first_symbol > 0 && taken) ? announced - 1 : -1;
     base = subframe * RES_PER_SUBFRAME;
     if (!subframe_has_res[subframe]) begin
       fail($sformatf("subframe %0d of case %s has no REs", subframe, subframe_case[subframe]));
@@ -92,9 +95,12 @@ module psrx_tb_frontend
     end
     if (!aligned) begin
       next_cycle();
+      while ($realtime < last_strobe_time + (SYMBOL_CYCLES - 0.5) * FE_PERIOD) begin
+        next_cycle();
+      end
     end
     sending = 1;
-    for (int s = 0; s < symbols; s++) begin
+    for (int s = first_symbol; s < symbols; s++) begin
       current_symbol = s;
       used = 0;
       budget = SYMBOL_CYCLES - RES_PER_SYMBOL - IDLE_MARGIN;
@@ -114,6 +120,9 @@ module psrx_tb_frontend
         fe_re_valid = 1;
         fe_re_data = re_words[base + s * RES_PER_SYMBOL + n];
         fe_re_symbol = (n == 0);
+        if (n == 0) begin
+          last_strobe_time = $realtime;
+        end
         fe_re_subframe = (n == 0 && s == 0);
         if (n == 0 && s == 0 && taken) begin
           a = announce(subframe, abortable, must_abort, tag);

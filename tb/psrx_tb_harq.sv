@@ -445,7 +445,8 @@ module psrx_tb_harq
       return_announcement++;
     end
     while (returns.size() > 0 && (returns_cancelled[returns[0].announcement]
-                                  || softbits_cut[returns[0].announcement])) begin
+                                  || softbits_cut[returns[0].announcement]
+                                  || announced_dropped[returns[0].announcement])) begin
       void'(returns.pop_front());
     end
 

@@ -190,7 +190,7 @@ package psrx_tb_pkg;
   int announced_subframe [MAX_ANNOUNCED];
   int announced_tag [MAX_ANNOUNCED];         // the pushed tag, which a run may change from the case's
   bit announced_abortable [MAX_ANNOUNCED];    // a reset may cut it short
-  bit announced_must_abort [MAX_ANNOUNCED];   // a reset cuts it short in reception
+  bit announced_must_abort [MAX_ANNOUNCED];   // a reset cuts it short
   bit announced_dropped [MAX_ANNOUNCED];      // its strobe was not taken, so it sends nothing
   realtime announced_strobe_time [MAX_ANNOUNCED];
   realtime announced_last_data_time [MAX_ANNOUNCED];
