@@ -31,9 +31,8 @@ First review
        that enters reset closes its port and freezes its pointer, both
        pointers clear only when each side has seen the other in reset, and
        the ports reopen after both are released.
-     - Bench runs reset_core, reset_fab and reset_fe, each with resets of the
-       minimum length; the FIFO unit bench; the crossings check on the
-       netlist.
+     - Bench run resets, with each reset of the minimum length; the FIFO
+       unit bench; the crossings check on the netlist.
    * - DR-02
      - high
      - A cfg_clk divider without reset stays unknown in a four-state
@@ -43,8 +42,8 @@ First review
      - The divider is reset by the core reset sequencer, cfg_clk_out stops
        during a core reset, and the cfg domain is held in reset while either
        reset is asserted and for 8 cfg_clk cycles after the clock restarts.
-     - Four-state reset simulation; bench run reset_order (both release
-       orders) and reset_core (core reset in mid-transaction).
+     - Four-state reset simulation; bench runs reset_order (both release
+       orders) and resets (core reset in mid-transaction).
    * - DR-03
      - high
      - Utilization read as cells over the area left by the macros gives a
@@ -112,14 +111,14 @@ First review
        before the first subframe strobe after release are dropped and
        counted, and handshakes close before the logic behind them enters
        reset.
-     - Bench run reset_fe (first-cycle subframe strobe, DROP_COUNT).
+     - Bench run resets (first-cycle subframe strobe, DROP_COUNT).
    * - DR-10
      - medium
      - A transport block with one code block has no CRC24B, so checking one
        fails every such block.
      - CRC24B only with several code blocks; CRC24A over the transport block
        always.
-     - Bench run qpsk_single.
+     - Bench run resets (qpsk_single case).
    * - DR-11
      - not taken
      - The window length W is chosen to approach an instance count, which
@@ -172,7 +171,7 @@ Second review
        accesses already taken, resets the cfg domain while cfg_clk still
        runs, and only then stops the divider. After restart the cfg domain
        stays in reset for 8 cfg_clk cycles.
-     - Bench run reset_core; four-state reset simulation.
+     - Bench run resets; four-state reset simulation.
    * - DR-15
      - high
      - A fabric reset alone loses the tlast beat of code block 0 in the
@@ -182,7 +181,7 @@ Second review
      - A reset of either side aborts the transport block in the core and
        reports it. A beat already offered is held until taken, and the
        packet then ends with tlast and the error bit.
-     - Bench runs reset_fab and reset_core.
+     - Bench run resets.
    * - DR-16
      - medium
      - Scatter is a read-modify-write, so its target must start at zero.
