@@ -113,6 +113,16 @@ module psrx_dematcher_walker #(
 
   assign next_region = (column == 5'd31) ? !region : region;
   assign next_column = column + 5'd1;
+
+  // A value taken behind the one leaving is moved on by its delta, and into the next column at
+  // once when it passes the end of this one, which saves the crossing cycle in most cases.
+  logic [14:0] advanced;
+  logic [15:0] advanced_over;          // advanced - length, negative when it still fits
+  logic cross_ahead;
+
+  assign advanced = position + {9'd0, staged_delta};
+  assign advanced_over = {1'b0, position} + {10'd0, staged_delta} - {7'd0, length};
+  assign cross_ahead = !advanced_over[15];
   assign fits = position < {6'd0, length};
   assign output_free = !out_valid || out_ready;
   assign emit = (state == RESOLVE) && fits && output_free;
@@ -179,7 +189,14 @@ module psrx_dematcher_walker #(
     case (state)
       IDLE: begin
         if (take_staged && !staged_seek) begin
-          position <= position + {9'd0, staged_delta};
+          if (cross_ahead) begin
+            position <= advanced_over[14:0];
+            region <= next_region;
+            column <= next_column;
+            length <= column_length(next_region, next_column, rows, dummies);
+          end else begin
+            position <= advanced;
+          end
         end
       end
       DIVIDE: begin
@@ -200,7 +217,14 @@ module psrx_dematcher_walker #(
           column <= next_column;
           length <= column_length(next_region, next_column, rows, dummies);
         end else if (take_staged) begin
-          position <= position + {9'd0, staged_delta};
+          if (cross_ahead) begin
+            position <= advanced_over[14:0];
+            region <= next_region;
+            column <= next_column;
+            length <= column_length(next_region, next_column, rows, dummies);
+          end else begin
+            position <= advanced;
+          end
         end
       end
       default: begin

@@ -20,6 +20,7 @@ CASES = {
     "qam16_3cb": {"prbs": 3, "qm": 4, "k": 512, "cbs": 3, "rv": 2, "rv_first": 0, "decode": 3000, "seed": 11},
     "qpsk_3cb": {"prbs": 3, "qm": 2, "k": 1056, "cbs": 3, "rv": 1, "rv_first": 3, "decode": 3000, "seed": 13},
     "worst": {"prbs": 50, "qm": 4, "k": 6144, "cbs": 3, "rv": 2, "rv_first": 0, "decode": 25500, "seed": 17},
+    "worst_rv13": {"prbs": 50, "qm": 4, "k": 6144, "cbs": 3, "rv": 3, "rv_first": 1, "decode": 25500, "seed": 23},
     "aborts": {"prbs": 3, "qm": 4, "k": 512, "cbs": 3, "rv": 2, "rv_first": 0, "decode": 3000, "seed": 19},
 }
 
