@@ -98,10 +98,7 @@ module psrx_demapper (
   logic [3:0] quotient_bit;
   logic [9:0] scale;
   logic [4:0] shift;                   // right shift to half an LSB
-  logic [27:0] threshold_high;
-  logic [20:0] threshold_low;
   logic [15:0] threshold;
-  logic [15:0] gain_latched;
   logic pipe_busy;
   logic stall;
   logic [25:0] numerator;
@@ -145,7 +142,8 @@ module psrx_demapper (
   always_ff @(posedge clk) begin
     case (setup_state)
       WAIT_SYMBOL: begin
-        gain_latched <= td_gain;
+        // 2 mu a1 = gain 2591 / 65536, taken as gain 81 / 2048, which is at most 1 LSB high
+        threshold <= 16'((({7'd0, td_gain} << 6) + ({7'd0, td_gain} << 4) + {7'd0, td_gain}) >> 11);
         divisor <= 17'h10000 - {1'b0, td_gain};
         leading_zeros <= '0;
         remainder <= {1'b0, numerator[25:10]};
@@ -171,13 +169,6 @@ module psrx_demapper (
       default: begin
       end
     endcase
-  end
-
-  // 2 mu a1 = gain * 2591 / 65536, in three registered steps during the division
-  always_ff @(posedge clk) begin
-    threshold_high <= {1'b0, gain_latched, 11'd0} + {3'b000, gain_latched, 9'd0};
-    threshold_low <= {gain_latched, 5'd0} - {5'd0, gain_latched};
-    threshold <= 16'((threshold_high + {7'd0, threshold_low}) >> 16);
   end
 
   always_ff @(posedge clk) begin
@@ -356,7 +347,6 @@ module psrx_demapper (
   logic [3:0] back_last;
   logic [1:0] back_index [4];
   logic [3:0] back_negative;
-  tags_t back_tags [4];
   logic [16:0] s4_metric;
   logic [20:0] s5_low;
   logic [19:0] s5_middle;
@@ -377,11 +367,9 @@ module psrx_demapper (
       back_last <= {back_last[2:0], last_value};
       back_index[0] <= value_index;
       back_negative[0] <= selected_negative;
-      back_tags[0] <= '{s3_symbol, s3_first, s3_last, s3_cb, s3_e};
       for (int k = 1; k < 4; k++) begin
         back_index[k] <= back_index[k - 1];
         back_negative[k] <= back_negative[k - 1];
-        back_tags[k] <= back_tags[k - 1];
       end
 
       // stage 4: metric
@@ -395,6 +383,34 @@ module psrx_demapper (
 
       // stage 7: shift to one half LSB and clip
       s7_half <= (shifted > 27'd255) ? 9'd255 : shifted[8:0];
+    end
+  end
+
+  // The tags of a modulation symbol wait in two entries from the cycle its last value enters
+  // stage 4 until its beat is complete, which is at most two symbols at QPSK.
+  tags_t tag_queue [2];
+  logic [1:0] tag_count;
+  logic tag_push;
+  logic tag_pop;
+
+  assign tag_push = !stall && front_valid[2] && last_value;
+  assign tag_pop = !stall && back_valid[3] && back_last[3];
+
+  always_ff @(posedge clk) begin
+    if (rst || rx_start) begin
+      tag_count <= '0;
+    end else begin
+      tag_count <= tag_count + {1'b0, tag_push} - {1'b0, tag_pop};
+    end
+    if (tag_pop) begin
+      tag_queue[0] <= tag_queue[1];
+    end
+    if (tag_push) begin
+      if (tag_count == 2'd0 || (tag_count == 2'd1 && tag_pop)) begin
+        tag_queue[0] <= '{s3_symbol, s3_first, s3_last, s3_cb, s3_e};
+      end else begin
+        tag_queue[1] <= '{s3_symbol, s3_first, s3_last, s3_cb, s3_e};
+      end
     end
   end
 
@@ -423,7 +439,9 @@ module psrx_demapper (
       if (back_index[3] == 2'd0) begin
         beat_llr[31:16] <= '0;
       end
-      beat_tags <= back_tags[3];
+    end
+    if (tag_pop) begin
+      beat_tags <= tag_queue[0];
     end
   end
 
