@@ -77,12 +77,13 @@ proc macro_size {inst} {
 }
 
 # MACROS
-# Columns west to east: RE buffers on the west edge around the front-end pins,
-# CE memory on the north edge, the IDFT pair on the north and south edges, then
-# LLR A and extrinsic X facing the first SISO channel, extrinsic Y and LLR B
-# facing the second, X and Y back to back, and the fabric strip on the east edge.
+# The columns of the settings go west to east with the channels between them
+# in the given weights. A column of two R0 and MY macros stands back to back
+# on their pinless edges; two other macros stack on the north and south edges,
+# which leaves a passage between them; a lone macro sits on the north edge, or
+# in the middle of the height if it is taller than half the core.
 proc place_macros {core} {
-  global macro_slots fabric_strip macro_halo_pin row_height site_width
+  global macro_slots macro_columns macro_gaps fabric_strip macro_halo_pin row_height site_width
   lassign $core core_lx core_ly core_ux core_uy
   foreach {slot master pattern orientation} $macro_slots {
     set inst($slot) [find_macro $master $pattern]
@@ -90,55 +91,44 @@ proc place_macros {core} {
     lassign [macro_size $inst($slot)] width($slot) height($slot)
   }
 
-  set columns {
-    {re_buffer0 re_buffer1} {ce_memory} {idft0 idft1} {llr_a} {extrinsic_x extrinsic_y} {llr_b}
-  }
-  set gap_weights {1.0 1.0 1.0 1.5 1.5}
   set used $fabric_strip
-  foreach column $columns {
+  foreach column $macro_columns {
+    set back_to_back($column) [expr {[llength $column] == 2 && $orient([lindex $column 0]) eq "R0" && $orient([lindex $column 1]) eq "MY"}]
+    set column_width($column) 0.0
     foreach slot $column {
-      if {$slot ne "re_buffer1" && $slot ne "idft1"} {
-        set used [expr {$used + $width($slot)}]
+      if {$back_to_back($column)} {
+        set column_width($column) [expr {$column_width($column) + $width($slot)}]
+      } else {
+        set column_width($column) [expr {max($column_width($column), $width($slot))}]
       }
     }
+    set used [expr {$used + $column_width($column)}]
   }
   set free [expr {$core_ux - $core_lx - $used}]
-  set unit [expr {$free / [tcl::mathop::+ {*}$gap_weights]}]
+  set unit [expr {$free / [tcl::mathop::+ {*}$macro_gaps]}]
   if {$unit < 2 * $macro_halo_pin + 4.0} {
     error "macros do not fit: [format %.1f $free] um left for channels"
   }
 
   set x $core_lx
-  set gaps [concat $gap_weights 0]
-  foreach column $columns weight $gaps {
-    set column_width 0.0
-    foreach slot $column {
-      set column_width [expr {max($column_width, $width($slot))}]
+  foreach column $macro_columns weight [concat $macro_gaps 0] {
+    set first [lindex $column 0]
+    set middle [expr {$core_ly + [snap [expr {($core_uy - $core_ly - $height($first)) / 2}] $row_height]}]
+    set north [snap_down [expr {$core_uy - $height($first)}] $row_height]
+    if {[llength $column] == 1} {
+      set location($first) [list $x [expr {$height($first) > ($core_uy - $core_ly) / 2 ? $middle : $north}]]
+    } elseif {$back_to_back($column)} {
+      set second [lindex $column 1]
+      set back_x [expr {ceil(($x + $width($first)) / $site_width - 1e-6) * $site_width}]
+      set location($first) [list $x $middle]
+      set location($second) [list $back_x $middle]
+      set column_width($column) [expr {$back_x - $x + $width($second)}]
+    } else {
+      set second [lindex $column 1]
+      set location($first) [list $x $north]
+      set location($second) [list $x $core_ly]
     }
-    set slot_x($column) $x
-    switch $column {
-      {re_buffer0 re_buffer1} - {idft0 idft1} {
-        lassign $column north south
-        set location($north) [list $x [snap_down [expr {$core_uy - $height($north)}] $row_height]]
-        set location($south) [list $x $core_ly]
-      }
-      {ce_memory} {
-        set location(ce_memory) [list $x [snap_down [expr {$core_uy - $height(ce_memory)}] $row_height]]
-      }
-      {extrinsic_x extrinsic_y} {
-        set y [expr {$core_ly + [snap [expr {($core_uy - $core_ly - $height(extrinsic_x)) / 2}] $row_height]}]
-        set location(extrinsic_x) [list $x $y]
-        set back_x [expr {ceil(($x + $width(extrinsic_x)) / $site_width - 1e-6) * $site_width}]
-        set location(extrinsic_y) [list $back_x $y]
-        set column_width [expr {$back_x - $x + $width(extrinsic_y)}]
-      }
-      default {
-        set slot [lindex $column 0]
-        set y [expr {$core_ly + [snap [expr {($core_uy - $core_ly - $height($slot)) / 2}] $row_height]}]
-        set location($slot) [list $x $y]
-      }
-    }
-    set x [snap [expr {$x + $column_width + $weight * $unit}] $site_width]
+    set x [snap [expr {$x + $column_width($column) + $weight * $unit}] $site_width]
   }
 
   foreach {slot master pattern orientation} $macro_slots {

@@ -17,8 +17,8 @@ set macro_halo_pin 3.0
 set macro_halo_back 1.0
 set macro_halo_end 1.0
 
-# Slots west to east. Each row: slot, master, instance pattern, orientation.
-# Pins sit on the west edge of every macro, so MY turns them east.
+# Macro slots. Each row: slot, master, instance pattern, orientation. Pins
+# sit on the west edge of every macro, so MY turns them east.
 set macro_slots {
   re_buffer0    fakeram7_256x256 *g_buffer*0*.u_buffer.*  MY
   re_buffer1    fakeram7_256x256 *g_buffer*1*.u_buffer.*  MY
@@ -30,6 +30,9 @@ set macro_slots {
   extrinsic_y   fakeram7_2048x39 *u_extrinsic_y.*         MY
   llr_b         fakeram7_2048x39 *u_llr_b.*               R0
 }
+# Columns west to east, and the weights of the channels between them.
+set macro_columns {{re_buffer0 re_buffer1} ce_memory {idft0 idft1} llr_a {extrinsic_x extrinsic_y} llr_b}
+set macro_gaps {1.0 1.0 1.0 1.5 1.5}
 set fabric_strip 16.0                   ;# east of LLR B, for the fabric ports' logic
 
 # PINS
