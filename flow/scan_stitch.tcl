@@ -51,21 +51,48 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
-foreach flop $flops {
+
+# The single load of a net, or NULL.
+proc only_load {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return NULL
+  }
   set loads {}
-  set output [net_of $flop QN]
-  if {$output ne "NULL" && [llength [$output getBTerms]] == 0} {
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
-  if {[llength $loads] != 1} continue
-  set load [lindex $loads 0]
+  if {[llength $loads] != 1} {
+    return NULL
+  }
+  return [lindex $loads 0]
+}
+
+# The next flop's D, through at most two single-load inverters or buffers:
+# a DFFHQN holds its value inverted, so synthesis puts an inverter between
+# the two stages of a synchronizer.
+proc next_stage {flop} {
+  set load [only_load [net_of $flop QN]]
+  for {set depth 0} {$depth < 2 && $load ne "NULL"} {incr depth} {
+    set inst [$load getInst]
+    if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} break
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set load [only_load [$output getNet]]
+  }
+  if {$load eq "NULL" || [[$load getMTerm] getName] ne "D"} {
+    return NULL
+  }
   set next [$load getInst]
-  if {$next eq $flop || [[$load getMTerm] getName] ne "D" || ![string match SDFH* [[$next getMaster] getName]]} continue
-  if {[info exists follows($next)]} continue
+  if {$next eq $flop || ![string match SDFH* [[$next getMaster] getName]]} {
+    return NULL
+  }
+  return $next
+}
+
+foreach flop $flops {
+  set next [next_stage $flop]
+  if {$next eq "NULL" || [info exists follows($next)]} continue
   set leads($flop) $next
   set follows($next) $flop
 }
@@ -211,22 +238,24 @@ foreach chain $chains {
     set previous $flop
   }
 
-  # The RTL ties scan_out low through a port buffer; the buffer now takes the
-  # chain's last flop instead.
+  # The RTL ties scan_out low through a port buffer. The buffer goes, and the
+  # port joins the chain's last flop; the repair below buffers the wire once
+  # the port has moved under the chain's end.
   set out_net [scan_port_net "scan_out\[$index\]"]
   set driver [driver_of $out_net]
-  set last_net [net_of $previous QN]
-  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    set input [[$driver getInst] findITerm A]
-    $input disconnect
-    $input connect $last_net
-  } else {
-    if {$driver ne "NULL"} {
+  if {$driver ne "NULL"} {
+    set driver_inst [$driver getInst]
+    if {[regexp {^BUF} [[$driver_inst getMaster] getName]]} {
+      odb::dbInst_destroy $driver_inst
+    } else {
       $driver disconnect
     }
-    set bterm [$block findBTerm "scan_out\[$index\]"]
-    $bterm disconnect
-    $bterm connect $last_net
+  }
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  $bterm disconnect
+  $bterm connect [net_of $previous QN]
+  if {[llength [$out_net getITerms]] == 0} {
+    odb::dbNet_destroy $out_net
   }
   puts $report "chain $index length [llength $chain] lockups $chain_lockups"
   puts $report "  [join [lmap flop $chain { $flop getName }] "\n  "]"
@@ -235,6 +264,18 @@ foreach chain $chains {
   incr index
 }
 close $report
+
+# SCAN PORTS
+# Each chain's scan_in and scan_out move along the south edge to below its
+# first and last flop, which the chain keeps near that edge.
+set index 0
+foreach chain $chains {
+  set head_x [expr {[lindex [[lindex $chain 0] getLocation] 0] / double([$block getDefUnits])}]
+  set tail_x [expr {[lindex [[lindex $chain end] getLocation] 0] / double([$block getDefUnits])}]
+  place_pin -pin_name "scan_in\[$index\]" -layer $pin_layer_vertical -location [list $head_x 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$index\]" -layer $pin_layer_vertical -location [list $tail_x 0] -force_to_die_boundary
+  incr index
+}
 
 # Tie cells whose loads all went to the stitch.
 foreach inst [$block getInsts] {
