@@ -146,6 +146,34 @@ def next_scan_loads(net, loads, components, drivers):
     return found
 
 
+def to_scan_out(inst, loads, components, drivers, scan_out_nets):
+    """True where a buffer chain from this cell ends at a scan_out port."""
+    for _ in range(16):
+        net = drivers.get(inst)
+        if net in scan_out_nets:
+            return True
+        if net is None or not re.match(r"(BUF|HB)", components[inst][0]) or len(loads[net]) != 1:
+            return False
+        inst = loads[net][0][0]
+    return False
+
+
+def feeds_one_flop(net, loads, components, drivers, flops, scan_out_nets):
+    """True where a net reaches one flop's D alone, through up to two inverters or buffers."""
+    for _ in range(3):
+        functional = [(i, p) for i, p in loads[net]
+                      if p != "SI" and not to_scan_out(i, loads, components, drivers, scan_out_nets)]
+        if len(functional) != 1:
+            return False
+        inst, pin = functional[0]
+        if pin == "D" and inst in flops:
+            return True
+        if pin != "A" or not re.match(r"(INV|BUF)", components[inst][0]) or inst not in drivers:
+            return False
+        net = drivers[inst]
+    return False
+
+
 def macro_box(component, sizes):
     master, x, y, orient = component
     width, height = sizes[master]
@@ -327,6 +355,7 @@ def main():
                 loads[net].append((inst, pin))
     port_net = {pin: net for net, (pins, _) in layout["nets"].items() for inst, pin in pins if inst == "PIN"}
     flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
+    scan_out_nets = {net for pin, net in port_net.items() if pin.replace("\\", "").startswith("scan_out")}
     chained = set()
     lengths = []
     bad_ends = []
@@ -357,9 +386,7 @@ def main():
             continue
         chain_count += 1
         lengths.append(length)
-        out_loads = [(i, p) for i, p in loads[driver_net[last]] if p == "D" and i in flops]
-        others = [(i, p) for i, p in loads[driver_net[last]] if p not in ("SI", "D")]
-        if len(out_loads) == 1 and not others:
+        if feeds_one_flop(driver_net[last], loads, components, driver_net, flops, scan_out_nets):
             bad_ends.append(last)
     limit = int(settings["scan_chains"])
     failures.check(0 < chain_count <= limit, "chain_count", f"{chain_count} chains, at most {limit}")
