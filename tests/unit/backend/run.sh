@@ -4,7 +4,7 @@ set -e
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/backend}
-CASES=${*:-"qam16_2cb qam16_3cb qpsk_3cb worst worst_rv13 aborts"}
+CASES=${*:-"qam16_2cb qam16_3cb qpsk_3cb qpsk_k40 worst worst_rv13 aborts"}
 mkdir -p "$BUILD"
 
 verilator --binary --timing -j 2 -Wall -Wno-fatal --top-module tb_backend \

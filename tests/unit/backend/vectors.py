@@ -21,6 +21,7 @@ CASES = {
     "qpsk_3cb": {"prbs": 3, "qm": 2, "k": 1056, "cbs": 3, "rv": 1, "rv_first": 3, "decode": 3000, "seed": 13},
     "worst": {"prbs": 50, "qm": 4, "k": 6144, "cbs": 3, "rv": 2, "rv_first": 0, "decode": 25500, "seed": 17},
     "worst_rv13": {"prbs": 50, "qm": 4, "k": 6144, "cbs": 3, "rv": 3, "rv_first": 1, "decode": 25500, "seed": 23},
+    "qpsk_k40": {"prbs": 3, "qm": 2, "k": 40, "cbs": 2, "rv": 1, "rv_first": 2, "decode": 3000, "seed": 29},
     "aborts": {"prbs": 3, "qm": 4, "k": 512, "cbs": 3, "rv": 2, "rv_first": 0, "decode": 3000, "seed": 19},
 }
 
@@ -182,9 +183,9 @@ def compare_image(name, image, tails, rows_path, tail_path, m):
 
 
 def harq_values(case, folder, tx, cb):
+    """(e, value) of a packet in sending order, which is the order of the sums."""
     values = [signed8(int(x, 16)) for x in open(folder / f"harq_{tx}{cb}.txt")]
-    by_e = dict(zip(case.harq_order(cb), values))
-    return [narrow(by_e[e]) for e in range(len(values))]
+    return [(e, narrow(v)) for e, v in zip(case.harq_order(cb), values)]
 
 
 def check_demapper(case, folder):
@@ -245,13 +246,15 @@ def check_images(case, folder, cb0_values):
     for cb in range(case.cbs):
         image = {}
         tails = [0] * 12
+        # the bench sends (0,0) after the last symbol, so code block 0 sums this transmission first
         if cb == 0:
-            sources = ((case.rv_first, harq_values(case, folder, 0, 0)),
-                       (case.rv, [narrow(cb0_values[e]) for e in sorted(cb0_values)]))
+            sources = ((case.rv, [(e, narrow(v)) for e, v in cb0_values.items()]),
+                       (case.rv_first, harq_values(case, folder, 0, 0)))
         else:
             sources = ((case.rv_first, harq_values(case, folder, 0, cb)), (case.rv, harq_values(case, folder, 1, cb)))
-        for rv, values in sources:
-            place(case.k, image, tails, rate_match_positions(case.k, len(values), rv), values)
+        for rv, pairs in sources:
+            positions = rate_match_positions(case.k, len(pairs), rv)
+            place(case.k, image, tails, [positions[e] for e, _ in pairs], [v for _, v in pairs])
         errors = compare_image(f"code block {cb}", image, tails, folder / f"ab_cb{cb}.txt",
                                folder / f"tail_cb{cb}.txt", m)
         print(f"code block {cb} image: {errors} errors")
