@@ -35,7 +35,8 @@ for stage in "$work"/in/stages/*.v; do
 done
 
 liberty=$(for lib in $libs; do printf "'%s', " "$lib"; done)
-sed -e "s|@TOP@|$TOP|g" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@BUDGET@|${EQUIV_BUDGET:-1200}|" \
+resets=$(for port in $RESET_PORTS; do printf "%s: 0, " "$port"; done)
+sed -e "s|@TOP@|$TOP|g" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@RESETS@|${resets%, }|" -e "s|@BUDGET@|${EQUIV_BUDGET:-1200}|" \
   -e "s|@THREADS@|$THREADS|" tools/equiv.yaml > "$work/job.yaml"
 
 cd "$work"
