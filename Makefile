@@ -11,13 +11,14 @@ SDC_FUNC ?= constraints/psrx_func.sdc
 SDC_SHIFT ?= constraints/psrx_shift.sdc
 MACRO_NAMES := fakeram7_256x256 fakeram_256x128 fakeram7_2048x39
 RESET_PORTS ?= $(shell python3 scripts/design_files.py design.json resets)
+EQUIV_BUDGET ?= 2400
 SIGNOFF_CONFIG ?= signoff/psrx.toml
 SIGNOFF_VARS ?=
 
 B := $(BUILD_DIR)
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
-export PLATFORM_DIR THREADS TOP MACRO_NAMES SDC_FUNC SDC_SHIFT RESET_PORTS
+export PLATFORM_DIR THREADS TOP MACRO_NAMES SDC_FUNC SDC_SHIFT RESET_PORTS EQUIV_BUDGET
 export BUILD_DIR := $(B)
 
 .PHONY: all synth floorplan scan_swap pdn place scan_stitch timing flow equiv early check_floorplan \
@@ -169,3 +170,5 @@ ci: signoff_bench flow equiv early check_floorplan check_floorplan_selftest
 
 clean:
 	rm -rf $(B)
+
+include scripts/checks.mk
