@@ -1,3 +1,6 @@
 run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 flowtrial,temporary top,stitched placement,-0.720,-24.57,-0.012,0.098,not routed,3796,22405 cells; flow proven end to end; trial logic misses core_clk by design
 psrx_first_place,aa5d4ac,stitched placement,-0.016,-0.028,-0.010,0.099,not routed,22579,127477 cells; func check_setup fails on 16 scan_in and 16 scan_out ports; shift clean
+psrx_scan_ports_moved,aa5d4ac + constraints 4c772d4,stitched placement,-0.106,-0.231,-0.013,0.099,not routed,22577,scan ports timed in func and moved under the chain ends; one chain ends on a synchronizer's first stage
+psrx_scan_stages,aa5d4ac + constraints 4c772d4,stitched placement,-0.125,-0.300,-0.013,0.099,not routed,22577,synchronizer stages kept together through the inverter; scan_out port buffers drive long wires
+psrx_scan_ports_after,aa5d4ac + constraints 4c772d4,stitched placement,-0.029,-0.079,-0.013,0.099,not routed,22577,scan_out port buffers removed; worst paths still at the scan ports
