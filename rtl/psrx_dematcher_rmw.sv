@@ -107,8 +107,9 @@ module psrx_dematcher_rmw #(
   end
 
   // MERGE
-  // The read of the next value reaches the macro before the write of this one, so a repeat of
-  // the same row takes the merged row from the register.
+  // row holds the data read for merging, and merged is what was written for it. The read of the
+  // next value reaches the macro before the write of this one, so a repeat of the same row takes
+  // merged instead of the read data, and the field just written from the sum itself.
   assign bypass = row_current && (merging.staging == in_flight[1].staging) && (merging.address == in_flight[1].address);
   assign source = bypass ? row : read_data;
   assign sum = 7'(old_value) + 7'($signed(merging.value));
@@ -125,15 +126,16 @@ module psrx_dematcher_rmw #(
 
   always_ff @(posedge clk) begin
     if (read_valid[1]) begin
-      row <= source;
+      row <= bypass ? merged : read_data;
       old_value <= '0;
       for (int f = 0; f < FIELDS; f++) begin
         if (in_flight[1].field == 6'(f)) begin
           old_value <= source[6*f +: 6];
         end
       end
-    end else if (merge_valid) begin
-      row <= merged;
+      if (bypass && in_flight[1].field == merging.field) begin
+        old_value <= saturated;
+      end
     end
   end
 

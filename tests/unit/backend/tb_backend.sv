@@ -15,6 +15,7 @@ module tb_backend;
   int rv;
   int rv_first;
   int decode_cycles;
+  int early;                           // packet (0,0) comes during the symbols
   string scenario;
 
   logic clk = 1'b0;
@@ -411,12 +412,22 @@ module tb_backend;
     starts_before = starts;
     clear_records();
     start_subframe(tag);
-    send_symbols(9);
+    if (early != 0) begin
+      fork
+        send_symbols(9);
+        begin
+          repeat (700) @(posedge clk);
+          send_packet(0, 0, tag, 0, -1);
+        end
+      join
+    end else begin
+      send_symbols(9);
+    end
     // the throughput case reads the last symbol out at once, as the IDFT does
     if (decode_cycles > 20000) release_idft();
     repeat (300) @(posedge clk);
-    if (checks) report("code block 0 waits for the packet (0,0)", starts == starts_before);
-    send_packet(0, 0, tag, 0, -1);
+    if (checks && early == 0) report("code block 0 waits for the packet (0,0)", starts == starts_before);
+    if (early == 0) send_packet(0, 0, tag, 0, -1);
     repeat (400) @(posedge clk);
     if (checks) begin
       report("code block 0 starts after the last value of (0,0)",
@@ -573,7 +584,7 @@ module tb_backend;
     if (!$value$plusargs("folder=%s", folder)) folder = ".";
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "formats";
     case_file = $fopen({folder, "/case.txt"}, "r");
-    void'($fscanf(case_file, "%d %d %d %d %d %d %d %d", prbs, qm, k, cbs, e, rv, rv_first, decode_cycles));
+    void'($fscanf(case_file, "%d %d %d %d %d %d %d %d %d", prbs, qm, k, cbs, e, rv, rv_first, decode_cycles, early));
     $fclose(case_file);
     points = 12 * prbs;
     m = k / 4;
