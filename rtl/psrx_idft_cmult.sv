@@ -4,7 +4,8 @@ module psrx_idft_cmult (
   input  logic [1:0][15:0] a,          // I in [0], Q in [1]
   input  logic signed [9:0] cos_w,     // Q8
   input  logic signed [9:0] sin_w,
-  input  logic hold,                   // keep p
+  input  logic sum_load,
+  input  logic p_load,
   output logic [31:0] p                // Q in [31:16], I in [15:0]
 );
 
@@ -20,8 +21,10 @@ module psrx_idft_cmult (
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    sum_i <= 28'(a_i * cos_w) - 28'(a_q * sin_w) + 28'sd128;
-    sum_q <= 28'(a_i * sin_w) + 28'(a_q * cos_w) + 28'sd128;
+    if (sum_load) begin
+      sum_i <= 28'(a_i * cos_w) - 28'(a_q * sin_w) + 28'sd128;
+      sum_q <= 28'(a_i * sin_w) + 28'(a_q * cos_w) + 28'sd128;
+    end
   end
 
   // SATURATION
@@ -36,7 +39,7 @@ module psrx_idft_cmult (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!hold) begin
+    if (p_load) begin
       p <= {clip(sum_q[26:8]), clip(sum_i[26:8])};
     end
   end

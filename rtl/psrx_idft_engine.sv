@@ -198,9 +198,14 @@ module psrx_idft_engine (
   assign emit_current = (phase == radix_top) && (mode == PASS);
 
   // READOUT STATE
-  // A beat that meets a held output is dropped, with every read behind it,
-  // and the reads go out again from the sample after the held one. That
-  // sample's place in the digit-reversed order is kept beside the output.
+  // The last three stages before the output (delayed sample, product,
+  // output) hold and fill their gaps under back-pressure. The stages in
+  // front of them cannot hold, because read data comes only once: when the
+  // beat at the butterfly output finds the held stages full, it is dropped
+  // with every read behind it, and the reads go out again from the sample
+  // after the last one taken. That sample's place in the digit-reversed
+  // order is kept beside the held stages. A reader at half rate or faster
+  // is then never left without a beat.
   logic reading;
   logic [1:0] quarter;
   logic stall;
@@ -215,10 +220,12 @@ module psrx_idft_engine (
   logic [3:0] next_full;
   logic [3:0][2:0] next_digit_next;
   logic [7:0] next_address_next;
-  logic load_beat;
+  logic taken;                         // a beat enters the held stages
+  logic taken_last;                    // the last one has
+  logic drop;
 
   assign stall = td_valid && !td_ready;
-  assign issue = (mode == READOUT) && reading && !stall;
+  assign issue = (mode == READOUT) && reading && !drop;
   assign read_first = (quarter == 2'd0) && (digit == '0);
   assign read_last = (quarter == 2'd3) && (&digit_full);
 
@@ -331,6 +338,7 @@ module psrx_idft_engine (
               next_quarter <= '0;
               next_digit <= '0;
               next_address <= '0;
+              taken_last <= 1'b0;
             end
           end
           READOUT: begin
@@ -344,16 +352,19 @@ module psrx_idft_engine (
                 end
               end
             end
-            if (load_beat) begin
+            if (taken) begin
               next_digit <= next_digit_next;
               next_address <= next_address_next;
               if (&next_full) begin
                 next_quarter <= next_quarter + 2'd1;
               end
+              if (y_flags[0]) begin
+                taken_last <= 1'b1;
+              end
             end
-            if (stall) begin
+            if (drop) begin
               in_flight <= '0;
-              reading <= !td_last;
+              reading <= !taken_last;
               quarter <= next_quarter;
               digit <= next_digit;
               digit_address <= next_address;
@@ -522,33 +533,51 @@ module psrx_idft_engine (
   logic product_valid;
   logic [1:0] product_flags;
 
-  assign load_beat = product_valid && !stall;
+  logic output_load;
+  logic product_load;
+  logic delay_load;
+
+  assign output_load = !stall;
+  assign product_load = !product_valid || output_load;
+  assign delay_load = !delay_valid || product_load;
+  assign taken = y_valid && delay_load;
+  assign drop = y_valid && !delay_load;
 
   always_ff @(posedge clk) begin
-    if (rst || stall) begin
+    if (rst || drop) begin
       row_valid <= 1'b0;
       y_valid <= 1'b0;
-      delay_valid <= 1'b0;
-      product_valid <= 1'b0;
     end else begin
       row_valid <= in_flight[1] && mode == READOUT;
       y_valid <= row_valid;
-      delay_valid <= y_valid;
-      product_valid <= delay_valid;
     end
     row_flags <= flight_flags[1];
     y_flags <= row_flags[1:0];
-    delay_flags <= y_flags;
-    product_flags <= delay_flags;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      delay_valid <= 1'b0;
+      product_valid <= 1'b0;
       td_valid <= 1'b0;
-    end else if (!stall) begin
-      td_valid <= product_valid;
+    end else begin
+      if (delay_load) begin
+        delay_valid <= y_valid;
+      end
+      if (product_load) begin
+        product_valid <= delay_valid;
+      end
+      if (output_load) begin
+        td_valid <= product_valid;
+      end
     end
-    if (!stall) begin
+    if (delay_load) begin
+      delay_flags <= y_flags;
+    end
+    if (product_load) begin
+      product_flags <= delay_flags;
+    end
+    if (output_load) begin
       {td_first, td_last} <= product_flags;
     end
   end
@@ -605,7 +634,9 @@ module psrx_idft_engine (
       multiplier_cos <= readout_gain;
       multiplier_sin <= '0;
     end
-    multiplier_a_inverted <= ~butterfly_y;
+    if (delay_load) begin
+      multiplier_a_inverted <= ~butterfly_y;
+    end
   end
 
   psrx_idft_cmult u_cmult (
@@ -613,7 +644,8 @@ module psrx_idft_engine (
     .a(~multiplier_a_inverted),
     .cos_w(multiplier_cos),
     .sin_w(multiplier_sin),
-    .hold(stall),
+    .sum_load(product_load),
+    .p_load(output_load),
     .p(td_data)
   );
 

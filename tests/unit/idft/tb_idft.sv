@@ -144,8 +144,14 @@ module tb_idft;
   bit ready_random = 0;
   bit measure = 1;                     // latency of symbols sent alone
 
+  // Under back-pressure the reader takes four beats in ten at random and,
+  // as the demapper does, waits 30 cycles after each first beat.
+  int reader_setup = 0;
+
   always @(posedge clk) begin
-    if (ready_random) td_ready <= ($urandom_range(9) < 7);
+    if (td_valid && td_ready && td_first) reader_setup <= 30;
+    else if (reader_setup > 0) reader_setup <= reader_setup - 1;
+    if (ready_random) td_ready <= (reader_setup == 0) && ($urandom_range(9) < 4);
     else td_ready <= 1'b1;
   end
 
