@@ -3,7 +3,7 @@ module psrx_idft (
   input  logic clk,
   input  logic rst,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic scan_en,                // no clock gate, see the engine
+  input  logic scan_en,                // unused, the unit has no clock gate
   /* verilator lint_on UNUSEDSIGNAL */
 
   // EQUALIZED SAMPLES

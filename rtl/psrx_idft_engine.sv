@@ -469,7 +469,10 @@ module psrx_idft_engine (
 
   // DATAPATH TIMING
   // The butterfly decodes its control two cycles behind the sequence and
-  // uses it in the third; the twiddle multiplier is five behind.
+  // uses it in the third; the twiddle multiplier is five behind. The
+  // datapath is not clock-gated while idle: Verilator lets a register behind
+  // a gate sample the new value of a register on the plain clock, so every
+  // path into a gated datapath would simulate one cycle early.
   logic [1:0][1:0] code_delay;
   logic [1:0][2:0] phase_delay;
   logic [3:0] transform_delay;
