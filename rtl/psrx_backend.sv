@@ -92,7 +92,9 @@ module psrx_backend (
 
   // events
   input  logic fab_abort,
-  input  logic fe_abort,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic fe_abort,               // the ingress turns it into rx_abort while REs arrive
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic ev_tb_done,
   output logic [15:0] ev_tb_status,
   output logic ev_overrun,
@@ -179,7 +181,6 @@ module psrx_backend (
     .rx_abort(rx_abort),
     .rx_abort_cause(rx_abort_cause),
     .fab_abort(fab_abort),
-    .fe_abort(fe_abort),
     .end_taken(end_taken),
     .idft_idle(idft_idle),
     .config_start(config_start),

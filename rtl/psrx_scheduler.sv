@@ -10,7 +10,6 @@ module psrx_scheduler (
   input  logic rx_abort,
   input  logic [2:0] rx_abort_cause,
   input  logic fab_abort,
-  input  logic fe_abort,
   input  logic end_taken,
   input  logic idft_idle,
 
@@ -180,7 +179,9 @@ module psrx_scheduler (
           rx_config_pending <= 1'b0;
           rx_configured <= 1'b1;
         end
-        if (rx_busy && !rx_error && (rx_abort || fe_abort || fab_abort)) begin
+        // A front-end reset reaches the reception as rx_abort from the ingress, and only while
+        // the subframe's REs still arrive; after that the transport block goes on.
+        if (rx_busy && !rx_error && (rx_abort || fab_abort)) begin
           rx_error <= 1'b1;
           rx_cause <= rx_abort ? rx_abort_cause : CAUSE_RESET;
           rx_symbols_done <= 1'b1;
@@ -193,7 +194,7 @@ module psrx_scheduler (
     end
   end
 
-  assign harq_cancel = (rx_abort || fe_abort) && rx_busy && !rx_error && !dec_active;
+  assign harq_cancel = rx_abort && rx_busy && !rx_error && !dec_active;
 
   assign config_start = rx_busy && !rx_configured && !rx_config_pending && ab_free && !dematcher_busy;
   assign config_k = rx.k;

@@ -511,16 +511,36 @@ module tb_backend;
     report("rx_abort ends the block with its cause", tb_done_count == 1 && statuses[0] == {3'd1, 1'b1, 3'b000, 1'b0, 8'h41});
     check_ab_clear("A and B cleared after rx_abort");
 
-    // front-end reset in mid-reception, before (0,0)
+    // front-end reset in mid-reception, which the ingress passes on as rx_abort with cause 4
     start_subframe(8'h42);
     send_symbols(3);
+    rx_abort_cause <= 3'd4;
+    rx_abort <= 1'b1;
+    @(posedge clk);
+    rx_abort <= 1'b0;
+    wait_done(2, 5000);
+    report("a front-end reset in reception ends the block with cause 4",
+           tb_done_count == 2 && statuses[1] == {3'd4, 1'b1, 3'b000, 1'b0, 8'h42});
+    check_ab_clear("A and B cleared after the front-end reset");
+    report("no decoding after reception aborts", starts == 0);
+
+    // front-end reset after the last symbol, while the block waits for (0,0)
+    start_subframe(8'h46);
+    send_symbols(9);
+    release_idft();
     fe_abort <= 1'b1;
     @(posedge clk);
     fe_abort <= 1'b0;
-    wait_done(2, 5000);
-    report("fe_abort ends the block with cause 4", tb_done_count == 2 && statuses[1] == {3'd4, 1'b1, 3'b000, 1'b0, 8'h42});
-    check_ab_clear("A and B cleared after fe_abort");
-    report("no decoding after reception aborts", starts == 0);
+    starts_before = starts;
+    send_packet(0, 0, 8'h46, 0, -1);
+    for (int c = 1; c < cbs; c++) begin
+      send_packet(0, c, 8'h46, 0, -1);
+      send_packet(1, c, 8'h46, 0, -1);
+    end
+    wait_done(3, 20 * decode_cycles + 100000);
+    report("fe_abort after the last symbol leaves the block to decode",
+           starts == starts_before + cbs && tb_done_count == 3 && statuses[2] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, 8'h46});
+    check_ab_clear("A and B cleared after the block");
 
     // fabric reset while code block 0 decodes and code block 1 is in staging
     start_subframe(8'h43);
@@ -534,8 +554,8 @@ module tb_backend;
     fab_abort <= 1'b0;
     repeat (5) @(posedge clk);
     report("fab_abort stops the decoder", !dec_busy);
-    wait_done(3, 10000);
-    report("fab_abort ends the block with cause 4", tb_done_count == 3 && statuses[2] == {3'd4, 1'b1, 3'b000, 1'b0, 8'h43});
+    wait_done(4, 10000);
+    report("fab_abort ends the block with cause 4", tb_done_count == 4 && statuses[3] == {3'd4, 1'b1, 3'b000, 1'b0, 8'h43});
     report("staging returned after fab_abort", !staging_own);
     check_ab_clear("A and B cleared after fab_abort");
 
@@ -550,18 +570,18 @@ module tb_backend;
     rx_start <= 1'b1;
     @(posedge clk);
     rx_start <= 1'b0;
-    wait_done(4, 100);
+    wait_done(5, 100);
     report("overrun drops the new subframe with cause 3",
-           overrun_seen && tb_done_count == 4 && statuses[3] == {3'd3, 1'b1, 3'b000, 1'b0, 8'h45});
+           overrun_seen && tb_done_count == 5 && statuses[4] == {3'd3, 1'b1, 3'b000, 1'b0, 8'h45});
     starts_before = starts;
     send_packet(0, 0, 8'h44, 0, -1);
     for (int c = 1; c < cbs; c++) begin
       send_packet(0, c, 8'h44, 0, -1);
       send_packet(1, c, 8'h44, 0, -1);
     end
-    wait_done(5, 20 * decode_cycles + 100000);
+    wait_done(6, 20 * decode_cycles + 100000);
     report("the reception before the overrun goes on",
-           starts == starts_before + cbs && tb_done_count == 5 && statuses[4] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, 8'h44});
+           starts == starts_before + cbs && tb_done_count == 6 && statuses[5] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, 8'h44});
     check_ab_clear("A and B cleared after the overrun case");
 
     // a whole block after the aborts
@@ -573,7 +593,7 @@ module tb_backend;
     $fclose(sb_file);
     sb_file = 0;
     report("block after the aborts decoded",
-           starts == starts_before + cbs && tb_done_count == 6 && statuses[5] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, TAG});
+           starts == starts_before + cbs && tb_done_count == 7 && statuses[6] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, TAG});
     check_ab_clear("A and B cleared after the last block");
     report("no staging access while the IDFT holds the macros", !staging_fault);
   endtask
