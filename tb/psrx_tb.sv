@@ -243,8 +243,8 @@ module psrx_tb;
   endtask
 
   // REGISTER ACCESS
-  task automatic reg_write(logic [11:0] address, logic [31:0] data);
-    u_axi.write(address, data);
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes = 4'hF);
+    u_axi.write(address, data, strobes);
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] data);
@@ -618,11 +618,89 @@ module psrx_tb;
     so_ready_percent = 70;
     db_ready_percent = 40;
     fe_idle_percent = 20;
-    run_simple({"back_to_back"}, 150000.0);
+    fork
+      run_simple({"back_to_back"}, 150000.0);
+      begin
+        while (!(announced == 2 && u_frontend.current_symbol == 1)) begin
+          @(posedge fe_clk);
+        end
+        reg_expect(REG_STATUS, 32'h30, 32'h30, "STATUS while the first transport block decodes and the second is received");
+      end
+    join
+    reg_expect(REG_STATUS, 32'h3F, 32'h0, "STATUS after both transport blocks");
   endtask
 
   // Descriptors over the limits are refused with their cause, a full queue with cause 1, and
   // subframe strobes then find nothing to decode.
+  // Byte strobes, read-back, unmapped addresses, RW1C and the interrupt mask, before any
+  // descriptor is queued.
+  task automatic register_map(int refused);
+    logic [31:0] masks [7];
+    logic [31:0] value;
+    logic [11:0] unmapped [5];
+    masks = '{32'h07FF_FFFF, 32'h7FFF_FFFF, 32'h3FFF_FFFF, 32'h0001_FFFF, 32'h0000_7FFF,
+              32'h3FFF_FFFF, 32'h0000_03FF};
+    unmapped = '{12'h024, 12'h03C, 12'h064, 12'h800, 12'hFFC};
+
+    // Read-only and unmapped
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'hFFFF_FFFF, 32'h0, "unmapped address");
+    end
+
+    // Descriptor words
+    for (int w = 0; w < 7; w++) begin
+      reg_write(REG_DESC0 + 12'(4 * w), 32'hFFFF_FFFF);
+    end
+    for (int w = 0; w < 7; w++) begin
+      reg_expect(REG_DESC0 + 12'(4 * w), 32'hFFFF_FFFF, masks[w], $sformatf("DESC%0d after all ones", w));
+      reg_write(REG_DESC0 + 12'(4 * w), 32'h0, 4'b0101);
+    end
+    for (int w = 0; w < 7; w++) begin
+      reg_expect(REG_DESC0 + 12'(4 * w), 32'hFFFF_FFFF, masks[w] & 32'hFF00_FF00,
+                 $sformatf("DESC%0d after clearing bytes 0 and 2", w));
+      reg_write(REG_DESC0 + 12'(4 * w), 32'h5A5A_5A5A >> w);
+      reg_expect(REG_DESC0 + 12'(4 * w), 32'hFFFF_FFFF, masks[w] & (32'h5A5A_5A5A >> w),
+                 $sformatf("DESC%0d after a pattern", w));
+    end
+
+    // CONTROL and IRQ_ENABLE under strobes
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF, 4'b1110);
+    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL after a write without byte 0");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF, 4'b0001);
+    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL after a write of byte 0");
+    reg_write(REG_CONTROL, 32'h0);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'b1110);
+    reg_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after a write without byte 0");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3F, "IRQ_ENABLE after all ones");
+
+    // IRQ_STATUS is written one to clear, and only its enabled bits raise cfg_irq
+    reg_write(REG_IRQ_ENABLE, 32'h3F ^ (32'h1 << IRQ_REFUSED));
+    reg_write(REG_IRQ_STATUS, 32'h3F);
+    for (int w = 0; w < 8; w++) begin
+      reg_write(REG_DESC0 + 12'(4 * w), desc_words[refused * 8 + w]);
+    end
+    reg_write(REG_DESC_PUSH, 32'h1);
+    wait_cfg_cycles(16);
+    reg_expect(REG_IRQ_STATUS, 32'h3F, 32'h1 << IRQ_REFUSED, "IRQ_STATUS after a refused push");
+    check(cfg_irq === 1'b0, "cfg_irq high for a status bit whose enable is clear");
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_REFUSED);
+    wait_cfg_cycles(4);
+    check(cfg_irq === 1'b1, "cfg_irq low with the refusal bit set and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h3F ^ (32'h1 << IRQ_REFUSED));
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF, 4'b1110);
+    reg_expect(REG_IRQ_STATUS, 32'h3F, 32'h1 << IRQ_REFUSED, "IRQ_STATUS after writes that miss the bit");
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_REFUSED, 4'b0001);
+    reg_expect(REG_IRQ_STATUS, 32'h3F, 32'h0, "IRQ_STATUS after its one was written");
+    wait_cfg_cycles(4);
+    check(cfg_irq === 1'b0, "cfg_irq high after the refusal bit was cleared");
+    reg_expect(REG_STATUS, 32'h3F, 32'h0, "STATUS with nothing queued or running");
+    reg_expect(REG_TB_STATUS, 32'hFFFF_0000, 32'h0, "TB_STATUS count before any transport block");
+  endtask
+
   task automatic run_over_limit();
     int first;
     int count;
@@ -635,6 +713,7 @@ module psrx_tb;
       return;
     end
     count = subframes_in_case(first);
+    register_map(first);
     configure();
     reg_write(REG_IRQ_STATUS, 32'h3F);
 
