@@ -6,13 +6,19 @@ CHECKS := build/checks
 CHECK_DB ?= $(shell ls -v $(B)/[0-9]*_*.odb 2>/dev/null | tail -1)
 CHECK_DEF ?= $(CHECK_DB:.odb=.def)
 CHECK_SPEF ?= $(wildcard $(CHECK_DB:.odb=.spef))
+CHECK_NETLIST ?= $(shell ls -v $(B)/[0-9]*_*.v 2>/dev/null | grep -v 1_synth | tail -1)
 HOLD_BUFFER_LIST ?= $(B)/hold_buffers.txt
+SCAN_CHAINS ?= $(B)/scan_chains.txt
+PLACED_DB := $(B)/5_place.odb
+CHECK_CORNERS := SS TT FF
 
-.PHONY: checks hold_report hold_report_selftest checks_selftest
+.PHONY: checks checks_selftest hold_report hold_report_selftest clock_report clock_report_selftest \
+	vt_report vt_report_selftest reset_sim reset_sim_rtl reset_sim_netlist reset_sim_selftest \
+	scan_shift scan_shift_selftest
 
-checks: hold_report
+checks: hold_report clock_report vt_report reset_sim scan_shift
 
-checks_selftest: hold_report_selftest
+checks_selftest: hold_report_selftest clock_report_selftest vt_report_selftest reset_sim_selftest scan_shift_selftest
 
 # HOLD
 hold_report:
@@ -36,3 +42,136 @@ hold_report_selftest:
 	! python3 scripts/hold_report.py --out $(CHECKS)/faults/hold --summary $(CHECKS)/faults/hold/cut.txt > /dev/null
 	grep -q "^FAIL cannot read .*func_SS.rpt: no end_of_figures" $(CHECKS)/faults/hold/cut.txt
 	@echo "hold_report fails on both bad inputs, as it must"
+
+# CLOCK TREES
+# One session a mode and corner; every report is written before the verdict.
+define clock_sessions
+	mkdir -p $(2)
+	status=0; for mode in func shift; do for corner in $(CHECK_CORNERS); do \
+	  test -f "$(1)" || { echo "FAIL clock: database $(1) is missing" > $(2)/$${mode}_$${corner}.rpt; status=1; continue; }; \
+	  CORNER=$$corner MODE=$$mode DATABASE=$(1) SPEF="$(3)" REPORT=$(2)/$${mode}_$${corner}.rpt \
+	    $(PNR_RUN) -log $(2)/$${mode}_$${corner}.log scripts/clock_report.tcl > /dev/null || status=1; \
+	  grep -q "^CLOCK PASS" $(2)/$${mode}_$${corner}.rpt || status=1; \
+	done; done; \
+	cat $(2)/*.rpt > $(2).txt; \
+	if [ $$status = 0 ]; then echo "CLOCK PASS" >> $(2).txt; else echo "CLOCK FAIL" >> $(2).txt; fi; \
+	grep -E "^(FAIL|CLOCK)" $(2).txt | sort | uniq -c; exit $$status
+endef
+
+clock_report:
+	$(call clock_sessions,$(CHECK_DB),$(CHECKS)/clock,$(CHECK_SPEF))
+
+# Fails on the placed database, which has no tree, and on a missing one.
+clock_report_selftest:
+	! $(MAKE) --no-print-directory CHECK_DB=$(PLACED_DB) CHECK_SPEF= CHECKS=$(CHECKS)/faults clock_report > /dev/null
+	grep -q "^FAIL no clock tree in the database" $(CHECKS)/faults/clock.txt
+	! $(MAKE) --no-print-directory CHECK_DB=$(CHECKS)/faults/no_such.odb CHECK_SPEF= CHECKS=$(CHECKS)/faults clock_report > /dev/null
+	grep -q "^FAIL clock: database .* is missing" $(CHECKS)/faults/clock.txt
+	@echo "clock_report fails on both bad inputs, as it must"
+
+# THRESHOLD VOLTAGES
+vt_report:
+	mkdir -p $(CHECKS)
+	python3 scripts/vt_report.py --def $(CHECK_DEF) --macros "$(MACRO_NAMES)" --summary $(CHECKS)/vt_report.txt
+
+# Fails once on the layout with every RVT cell turned SLVT, and once on a
+# layout cut off inside its components.
+vt_report_selftest:
+	mkdir -p $(CHECKS)/faults/vt
+	sed -E 's/^(\s*- \S+ \S+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' $(CHECK_DEF) > $(CHECKS)/faults/vt/slvt.def
+	! python3 scripts/vt_report.py --def $(CHECKS)/faults/vt/slvt.def --macros "$(MACRO_NAMES)" \
+	  --summary $(CHECKS)/faults/vt/slvt.txt > /dev/null
+	grep -q "^FAIL SLVT takes" $(CHECKS)/faults/vt/slvt.txt
+	awk '/^END COMPONENTS/ { exit } { print }' $(CHECK_DEF) > $(CHECKS)/faults/vt/cut.def
+	! python3 scripts/vt_report.py --def $(CHECKS)/faults/vt/cut.def --macros "$(MACRO_NAMES)" \
+	  --summary $(CHECKS)/faults/vt/cut.txt > $(CHECKS)/faults/vt/cut.log
+	grep -q "^FAIL vt: cannot read .*no complete COMPONENTS section" $(CHECKS)/faults/vt/cut.log
+	@echo "vt_report fails on both bad inputs, as it must"
+
+# GATE MODELS
+# The kit models one threshold voltage; the others are the same cells under
+# their own names. The copies live in the build folder.
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MODELS := $(CHECKS)/models
+
+$(MODELS)/models.f: $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) $(CELL_MODELS)/empty.v
+	mkdir -p $(@D)
+	rm -f $@
+	for file in $^; do \
+	  name=$$(basename $$file .v); \
+	  for vt in R L SL; do \
+	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(@D)/$${name}_$$vt.v; \
+	    echo $(@D)/$${name}_$$vt.v >> $@; \
+	  done; \
+	done
+
+MACRO_MODELS := $(wildcard tb/models/fakeram*.sv)
+
+# RESET
+# Four states from power-up on the RTL and on the synthesized netlist.
+RESET_BENCH := scripts/reset_sim/reset_tb.sv
+
+reset_sim: reset_sim_rtl reset_sim_netlist
+
+reset_sim_rtl:
+	mkdir -p $(CHECKS)/reset
+	$(SIM_TOOL) sim --threads 2 $(RTL_FILES) tb/models/*.sv $(RESET_BENCH) --top reset_tb > $(CHECKS)/reset/rtl.log 2>&1; \
+	  status=$$?; grep -E "unknown|edges|PASS|FAIL" $(CHECKS)/reset/rtl.log; \
+	  grep -q "^PASS reset" $(CHECKS)/reset/rtl.log && [ $$status = 0 ]
+
+reset_sim_netlist: $(MODELS)/models.f
+	mkdir -p $(CHECKS)/reset
+	test -f $(B)/1_synth.v || { echo "FAIL reset: no synthesized netlist $(B)/1_synth.v"; exit 1; }
+	$(SIM_TOOL) sim --threads 2 -nospecify -f $(MODELS)/models.f $(MACRO_MODELS) $(B)/1_synth.v $(RESET_BENCH) \
+	  --top reset_tb > $(CHECKS)/reset/netlist.log 2>&1; \
+	  status=$$?; grep -E "unknown|edges|PASS|FAIL" $(CHECKS)/reset/netlist.log; \
+	  grep -q "^PASS reset" $(CHECKS)/reset/netlist.log && [ $$status = 0 ]
+
+# Fails on the RTL with the cfg_clk divider left without its hold, which
+# leaves the divided clock unknown from power-up.
+reset_sim_selftest:
+	mkdir -p $(CHECKS)/faults/reset
+	sed 's/divider_hold <= assert_sequence\[STOP_CYCLES-1\];/divider_hold <= 0;/' rtl/psrx_clock_reset.sv \
+	  > $(CHECKS)/faults/reset/psrx_clock_reset.sv
+	grep -q "divider_hold <= 0;" $(CHECKS)/faults/reset/psrx_clock_reset.sv
+	! $(SIM_TOOL) sim --threads 2 $(filter-out rtl/psrx_clock_reset.sv,$(RTL_FILES)) $(CHECKS)/faults/reset/psrx_clock_reset.sv \
+	  tb/models/*.sv $(RESET_BENCH) --top reset_tb > $(CHECKS)/faults/reset/run.log 2>&1
+	grep -q "^cfg_clk_out unknown in" $(CHECKS)/faults/reset/run.log
+	@echo "reset_sim fails on the bad input, as it must"
+
+# SCAN SHIFT
+SCAN_BENCH := scripts/scan_shift/scan_tb.sv
+
+define scan_run
+	test -f $(1) || { echo "FAIL scan: no netlist $(1)"; exit 1; }
+	test -f $(2) || { echo "FAIL scan: no chain list $(2)"; exit 1; }
+	awk '/^chain/ { printf "%x\n", $$4 }' $(2) > $(3).lengths
+	test $$(wc -l < $(3).lengths) = 16 || { echo "FAIL scan: $(2) does not list 16 chains"; exit 1; }
+	$(SIM_TOOL) sim --threads 2 -nospecify -f $(MODELS)/models.f $(MACRO_MODELS) $(1) $(SCAN_BENCH) \
+	  --top scan_tb +lengths=$(3).lengths > $(3).log 2>&1; \
+	  status=$$?; grep -E "^(chain|PASS|FAIL|ERROR)" $(3).log; \
+	  grep -q "^PASS scan" $(3).log && [ $$status = 0 ]
+endef
+
+scan_shift: $(MODELS)/models.f
+	mkdir -p $(CHECKS)/scan
+	$(call scan_run,$(CHECK_NETLIST),$(SCAN_CHAINS),$(CHECKS)/scan/shift)
+
+# Fails once on a netlist whose first stitched flop takes a constant, and
+# once on a chain list that makes chain 5 one flop longer than it is.
+scan_shift_selftest: $(MODELS)/models.f
+	mkdir -p $(CHECKS)/faults/scan
+	awk '!done && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1\047b0)"); done = 1 } { print }' \
+	  $(CHECK_NETLIST) > $(CHECKS)/faults/scan/broken.v
+	! $(MAKE) --no-print-directory -s scan_run_fault NETLIST=$(CHECKS)/faults/scan/broken.v \
+	  CHAINS=$(SCAN_CHAINS) OUT=$(CHECKS)/faults/scan/broken > /dev/null
+	grep -q "FAIL scan: .* bits wrong" $(CHECKS)/faults/scan/broken.log
+	awk '/^chain 5 / { $$4 = $$4 + 1 } { print }' $(SCAN_CHAINS) > $(CHECKS)/faults/scan/longer.txt
+	! $(MAKE) --no-print-directory -s scan_run_fault NETLIST=$(CHECK_NETLIST) \
+	  CHAINS=$(CHECKS)/faults/scan/longer.txt OUT=$(CHECKS)/faults/scan/longer > /dev/null
+	grep -q "^chain 5, cycle" $(CHECKS)/faults/scan/longer.log
+	@echo "scan_shift fails on both bad inputs, as it must"
+
+.PHONY: scan_run_fault
+scan_run_fault:
+	$(call scan_run,$(NETLIST),$(CHAINS),$(OUT))
