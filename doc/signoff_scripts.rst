@@ -53,10 +53,11 @@ placement estimate, and the report says which. Without a tree the clocks
 stay ideal and the report says so too.
 
 Hold buffers are the cells that the flow lists in
-``build/psrx/hold_buffers.txt``, one instance name a line. Without that list they are the cells that the hold
-repair names ``hold<N>``. Their area is divided by the standard-cell area as
-the floorplan counts it: every instance but macros, fill and decap, with
-taps included. A listed name that the database lacks fails the run.
+``build/psrx/hold_buffers.txt``, one instance name a line. Without that list
+they are the cells that the hold repair names ``hold<N>``. Their area is
+divided by the standard-cell area as the floorplan counts it: every instance
+but macros, fill and decap, with taps included. A listed name that the
+database lacks fails the run.
 
 The selftest calls every fifth standard cell of the layout a hold buffer,
 which the report fails at about 20%, and cuts one session's report short,
