@@ -2,7 +2,7 @@
 module psrx_idft_butterfly (
   input  logic clk,
   input  logic transform,              // butterfly phase, else readout lane sum
-  input  logic [1:0] code,             // radix 2, 3, 4, 5, a cycle ahead of x
+  input  logic [1:0] code,             // radix 2, 3, 4, 5, two cycles ahead of x
   input  logic [2:0] phase,
   input  logic [31:0] x,               // lane sample, Q in [31:16], I in [15:0]
   input  logic [1:0][31:0] pairs,      // readout row as halved pair sums
@@ -45,8 +45,6 @@ module psrx_idft_butterfly (
     logic transform;
     logic [1:0] v_select;              // x, C + x, M + x
     logic d_select;                    // C - x, M - x
-    logic [1:0] g_select;              // A, M, C, zero
-    logic [1:0] q_sign;                // none, + Q, - Q
     logic [1:0] h_select;              // none, B1, B2, M
     logic [1:0] e_select;              // G, SUM, G + H, G - H
     logic half;
@@ -67,8 +65,6 @@ module psrx_idft_butterfly (
 
   logic [1:0] v_select;
   logic d_select;
-  logic [1:0] g_select;
-  logic [1:0] q_sign;
   logic [1:0] h_select;
   logic [1:0] e_select;
   logic half;
@@ -83,14 +79,47 @@ module psrx_idft_butterfly (
   logic accumulate;
   logic negate;
 
+  // The sum G below is formed a cycle early from stage 2 of the rings, which
+  // holds what the heads show next, so its two fields are decoded twice.
+  logic transform_1;
+  logic [1:0] code_1;
+  logic [2:0] phase_1;
+  logic [1:0] g_select_early;          // A, M, C, zero
+  logic [1:0] q_sign_early;            // none, + Q, - Q
+
   always_ff @(posedge clk) begin
+    transform_1 <= transform;
+    code_1 <= code;
+    phase_1 <= phase;
     control <= decode;
+  end
+
+  always_ff @(posedge clk) begin
+    g_select_early <= 2'd0;
+    q_sign_early <= 2'd0;
+    case ({code, phase})
+      {2'd0, 3'd0}: g_select_early <= 2'd0;
+      {2'd1, 3'd0}, {2'd1, 3'd1}, {2'd2, 3'd2}, {2'd3, 3'd3}: g_select_early <= 2'd1;
+      {2'd2, 3'd0}: begin
+        g_select_early <= 2'd3;
+        q_sign_early <= 2'd1;
+      end
+      {2'd2, 3'd1}: g_select_early <= 2'd2;
+      {2'd3, 3'd0}, {2'd3, 3'd1}: begin
+        g_select_early <= 2'd1;
+        q_sign_early <= 2'd1;
+      end
+      {2'd3, 3'd2}: begin
+        g_select_early <= 2'd1;
+        q_sign_early <= 2'd2;
+      end
+      default: begin
+      end
+    endcase
   end
 
   assign v_select = control.v_select;
   assign d_select = control.d_select;
-  assign g_select = control.g_select;
-  assign q_sign = control.q_sign;
   assign h_select = control.h_select;
   assign e_select = control.e_select;
   assign half = control.half;
@@ -106,11 +135,9 @@ module psrx_idft_butterfly (
   assign negate = control.negate;
 
   always_comb begin
-    decode.transform = transform;
+    decode.transform = transform_1;
     decode.v_select = 2'd0;
     decode.d_select = 1'b0;
-    decode.g_select = 2'd0;
-    decode.q_sign = 2'd0;
     decode.h_select = 2'd0;
     decode.e_select = 2'd0;
     decode.half = 1'b0;
@@ -124,7 +151,7 @@ module psrx_idft_butterfly (
     decode.target = 2'd0;
     decode.accumulate = 1'b0;
     decode.negate = 1'b0;
-    case ({code, phase})
+    case ({code_1, phase_1})
       // radix 2: read x0, x1; emit y1 of the previous group, then y0
       {2'd0, 3'd0}: begin
         decode.a_select = 2'd1;
@@ -135,14 +162,12 @@ module psrx_idft_butterfly (
       end
       // radix 3: read x1, x2, x0; emit y1 and y2 of the previous group, then y0
       {2'd1, 3'd0}: begin
-        decode.g_select = 2'd1;
         decode.h_select = 2'd1;
         decode.e_select = 2'd2;
         decode.half = 1'b1;
         decode.a_select = 2'd1;
       end
       {2'd1, 3'd1}: begin
-        decode.g_select = 2'd1;
         decode.h_select = 2'd1;
         decode.e_select = 2'd3;
         decode.half = 1'b1;
@@ -157,12 +182,9 @@ module psrx_idft_butterfly (
       end
       // radix 4: read x0, x2, x1, x3; emit y2, y1, y3 of the previous group, then y0
       {2'd2, 3'd0}: begin
-        decode.g_select = 2'd3;
-        decode.q_sign = 2'd1;
         decode.a_select = 2'd1;
       end
       {2'd2, 3'd1}: begin
-        decode.g_select = 2'd2;
         decode.h_select = 2'd3;
         decode.e_select = 2'd2;
         decode.half = 1'b1;
@@ -171,7 +193,6 @@ module psrx_idft_butterfly (
         decode.c_select = 2'd1;
       end
       {2'd2, 3'd2}: begin
-        decode.g_select = 2'd1;
         decode.m_select = 3'd2;
       end
       {2'd2, 3'd3}: begin
@@ -184,8 +205,6 @@ module psrx_idft_butterfly (
       end
       // radix 5: read x1, x4, x2, x3, x0; emit y1, y4, y2, y3 of the previous group, then y0
       {2'd3, 3'd0}: begin
-        decode.g_select = 2'd1;
-        decode.q_sign = 2'd1;
         decode.h_select = 2'd1;
         decode.e_select = 2'd2;
         decode.half = 1'b1;
@@ -197,8 +216,6 @@ module psrx_idft_butterfly (
         decode.negate = 1'b1;
       end
       {2'd3, 3'd1}: begin
-        decode.g_select = 2'd1;
-        decode.q_sign = 2'd1;
         decode.h_select = 2'd1;
         decode.e_select = 2'd3;
         decode.half = 1'b1;
@@ -208,8 +225,6 @@ module psrx_idft_butterfly (
         decode.target = 2'd1;
       end
       {2'd3, 3'd2}: begin
-        decode.g_select = 2'd1;
-        decode.q_sign = 2'd2;
         decode.h_select = 2'd2;
         decode.e_select = 2'd2;
         decode.half = 1'b1;
@@ -221,7 +236,6 @@ module psrx_idft_butterfly (
       end
       {2'd3, 3'd3}: begin
         decode.v_select = 2'd1;
-        decode.g_select = 2'd1;
         decode.a_select = 2'd2;
         decode.c_select = 2'd3;
         decode.k_select = 2'd0;
@@ -260,17 +274,16 @@ module psrx_idft_butterfly (
     logic signed [W-1:0] a_head;
     logic signed [W-1:0] c_head;
     logic signed [W-1:0] m_head;
-    logic signed [W-1:0] q_head;
     logic signed [W:0] v_base;
     logic signed [W:0] d_base;
     logic signed [W+1:0] g_base;
     logic signed [W+1:0] q_term;
+    logic signed [W+1:0] g_early;
 
     assign xc = (W+1)'($signed(x[16*c +: 16]));
     assign a_head = head[SA][c];
     assign c_head = head[SC][c];
     assign m_head = head[SM][c];
-    assign q_head = head[SQ][c];
 
     always_comb begin
       case (v_select)
@@ -279,20 +292,25 @@ module psrx_idft_butterfly (
         default: v_base = '0;
       endcase
       d_base = d_select ? (W+1)'(m_head) : (W+1)'(c_head);
-      case (g_select)
-        2'd0: g_base = (W+2)'(a_head);
-        2'd1: g_base = (W+2)'(m_head);
-        2'd2: g_base = (W+2)'(c_head);
+      case (g_select_early)
+        2'd0: g_base = (W+2)'($signed(slot[SA][2][c]));
+        2'd1: g_base = (W+2)'($signed(slot[SM][2][c]));
+        2'd2: g_base = (W+2)'($signed(slot[SC][2][c]));
         default: g_base = '0;
       endcase
-      q_term = (q_sign == 2'd0) ? '0 : (W+2)'(q_head);
+      q_term = (q_sign_early == 2'd0) ? '0 : (W+2)'($signed(slot[SQ][2][c]));
+    end
+
+    assign g_early = (q_sign_early == 2'd2) ? g_base - q_term : g_base + q_term;
+
+    always_ff @(posedge clk) begin
+      g[c] <= g_early;
     end
 
     assign v[c] = v_base + xc;
     assign d[c] = d_base - xc;
     assign sum[c] = (W+2)'(a_head) + (W+2)'($signed(v[c]));
     assign diff[c] = (W+2)'(a_head) - (W+2)'($signed(v[c]));
-    assign g[c] = (q_sign == 2'd2) ? g_base - q_term : g_base + q_term;
     assign m_new[c] = xc - (m_shift ? (W+1)'(a_head >>> 2) : (W+1)'(a_head >>> 1));
 
   end

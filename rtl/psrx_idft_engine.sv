@@ -220,6 +220,14 @@ module psrx_idft_engine (
   logic [3:0] next_full;
   logic [3:0][2:0] next_digit_next;
   logic [7:0] next_address_next;
+  logic row_valid;
+  logic [3:0] row_flags;
+  logic y_valid;
+  logic [1:0] y_flags;
+  logic delay_valid;
+  logic [1:0] delay_flags;
+  logic product_valid;
+  logic [1:0] product_flags;
   logic taken;                         // a beat enters the held stages
   logic taken_last;                    // the last one has
   logic drop;
@@ -468,18 +476,18 @@ module psrx_idft_engine (
   end
 
   // DATAPATH TIMING
-  // The butterfly decodes its control two cycles behind the sequence and
-  // uses it in the third; the twiddle multiplier is five behind. The
+  // The butterfly takes its control one cycle behind the sequence and uses
+  // it in the third; the twiddle multiplier is five behind. The
   // datapath is not clock-gated while idle: Verilator lets a register behind
   // a gate sample the new value of a register on the plain clock, so every
   // path into a gated datapath would simulate one cycle early.
-  logic [1:0][1:0] code_delay;
-  logic [1:0][2:0] phase_delay;
+  logic [1:0] code_delay;
+  logic [2:0] phase_delay;
   logic [3:0] transform_delay;
 
   always_ff @(posedge clk) begin
-    code_delay <= {code_delay[0], code};
-    phase_delay <= {phase_delay[0], phase};
+    code_delay <= code;
+    phase_delay <= phase;
     transform_delay <= {transform_delay[2:0], mode != READOUT};
   end
 
@@ -527,14 +535,6 @@ module psrx_idft_engine (
   end
 
   // READOUT VALIDS
-  logic row_valid;
-  logic [3:0] row_flags;
-  logic y_valid;
-  logic [1:0] y_flags;
-  logic delay_valid;
-  logic [1:0] delay_flags;
-  logic product_valid;
-  logic [1:0] product_flags;
 
   logic output_load;
   logic product_load;
@@ -590,9 +590,9 @@ module psrx_idft_engine (
 
   psrx_idft_butterfly u_butterfly (
     .clk(clk),
-    .transform(transform_delay[1]),
-    .code(code_delay[1]),
-    .phase(phase_delay[1]),
+    .transform(transform_delay[0]),
+    .code(code_delay),
+    .phase(phase_delay),
     .x(row[0]),
     .pairs(row[1:0]),
     .quarter(row_flags[3:2]),
