@@ -44,7 +44,7 @@ proc clock_root {net} {
 # FLOPS AND THEIR LINKS
 # A flop whose output goes only to another flop's D (a synchronizer, a delay
 # line) keeps that flop right behind it in the chain, so no chain ends on a
-# first stage and the stage's output gains no load from elsewhere.
+# first stage and a first stage feeds nothing but its own second stage.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -110,6 +110,8 @@ foreach flop $flops {
   }
   lappend groups $group
 }
+
+# Flops on a closed ring of such links.
 foreach flop $flops {
   if {![info exists seen($flop)]} {
     lappend groups [list $flop]
@@ -141,17 +143,14 @@ set by_x [lsort -integer -command {apply {{a b} {
 
 set stripes {}
 set stripe {}
-set stripe_size 0
 set placed 0
 foreach group $by_x {
   lappend stripe $group
-  incr stripe_size [llength $group]
   incr placed [llength $group]
   set due [expr {round(double($flop_count) * ([llength $stripes] + 1) / $chain_count)}]
   if {$placed >= $due && [llength $stripes] < $chain_count - 1} {
     lappend stripes $stripe
     set stripe {}
-    set stripe_size 0
   }
 }
 lappend stripes $stripe
@@ -194,7 +193,6 @@ foreach stripe $stripes {
 # Where a chain passes from one clock tree to another, a latch that is open
 # while the launching clock is low holds the bit for half a shift cycle.
 set latch_master [$db findMaster $lockup_latch]
-set scan_en [$block findNet scan_en]
 set lockups 0
 set report [open $build/scan_chains.txt w]
 
