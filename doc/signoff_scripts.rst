@@ -7,8 +7,9 @@ are measured by none of its checks, and the project's own scripts cover them:
 hold at the typical corner and the hold buffers' area, clock skew and
 insertion, the SLVT share, a four-state reset simulation and a scan shift
 through every chain. Each script reads the flow's checkpoints in
-``build/psrx`` and writes to ``build/checks``. ``make checks`` runs them all,
-and ``make checks_selftest`` feeds each one a bad input that it must fail on.
+``build/psrx`` and writes to ``build/checks``. ``make -k checks`` runs them
+all, and ``make checks_selftest`` feeds each one a bad input that it must
+fail on.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +139,9 @@ length later. Chain lengths come from ``build/psrx/scan_chains.txt``. The
 inversions are taken from that list, not measured: the SDFH cells have only
 QN, and the stitch passes QN to the next SI, so a chain inverts once per
 flop and an odd chain returns the complement. Lockup latches and buffers do
-not invert. Any unknown bit after the chain's length also fails.
+not invert. Any unknown bit after the chain's length also fails. The cells
+run without timing, so the run shows the chains' order, length and polarity,
+and shift hold is left to the sign-off's timing in shift mode.
 
 The selftest ties the first stitched SI in a copy of the netlist to 0, and
 gives chain 5 one flop too many in a copy of the chain list. Both fail.
