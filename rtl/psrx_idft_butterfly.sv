@@ -6,7 +6,7 @@ module psrx_idft_butterfly (
   input  logic [2:0] phase,
   input  logic [31:0] x,               // lane sample, Q in [31:16], I in [15:0]
   input  logic [1:0][31:0] pairs,      // readout row as halved pair sums
-  input  logic [1:0] quarter,          // readout output n / rows
+  input  logic [1:0] pair_carry,       // completes a complement in pairs[1], Q in [1]
   output logic [1:0][15:0] y           // I in [0], Q in [1], one cycle after x
 );
 
@@ -456,36 +456,11 @@ module psrx_idft_butterfly (
 
   // READOUT LANE SUM
   // Output n_b + rows * q of the row is the radix-4 sum of its lanes with
-  // i^(q l), here the pair sums E and F combined as E + i^q F.
+  // i^(q l), here E + i^q F with i^q F formed at the row register.
   logic [1:0][16:0] lane_sum;
 
-  always_comb begin
-    logic signed [16:0] e_i;
-    logic signed [16:0] e_q;
-    logic signed [16:0] f_i;
-    logic signed [16:0] f_q;
-    e_i = 17'($signed(pairs[0][15:0]));
-    e_q = 17'($signed(pairs[0][31:16]));
-    f_i = 17'($signed(pairs[1][15:0]));
-    f_q = 17'($signed(pairs[1][31:16]));
-    case (quarter)
-      2'd0: begin
-        lane_sum[0] = e_i + f_i;
-        lane_sum[1] = e_q + f_q;
-      end
-      2'd1: begin
-        lane_sum[0] = e_i - f_q;
-        lane_sum[1] = e_q + f_i;
-      end
-      2'd2: begin
-        lane_sum[0] = e_i - f_i;
-        lane_sum[1] = e_q - f_q;
-      end
-      default: begin
-        lane_sum[0] = e_i + f_q;
-        lane_sum[1] = e_q - f_i;
-      end
-    endcase
+  for (genvar c = 0; c < 2; c++) begin : g_lanes
+    assign lane_sum[c] = 17'($signed(pairs[0][16*c +: 16])) + 17'($signed(pairs[1][16*c +: 16])) + 17'(pair_carry[c]);
   end
 
   // OUTPUT

@@ -493,18 +493,23 @@ module psrx_idft_engine (
 
   // ROW REGISTER
   // Lanes leave one a cycle through lane 0. A readout row arrives as the
-  // halved pair sums of its radix-4 lane sum, lanes 0 and 2 in lane 0 and
-  // lanes 1 and 3 in lane 1, so only one adder is left behind the register.
+  // halved pair sums of its radix-4 lane sum, E of lanes 0 and 2 in lane 0
+  // and F of lanes 1 and 3 in lane 1, with F already turned by i^q and its
+  // negated parts held as complements; the butterfly adds the missing ones
+  // as carries, so one plain adder is left behind the register.
   logic [3:0][31:0] row;
   logic [1:0] pass_read;               // row pass read one and two cycles ago
   logic [1:0][31:0] pair;
+  logic [31:0] turned;
+  logic [1:0] quarter_load;
   logic pair_minus;
 
   always_ff @(posedge clk) begin
     pass_read <= {pass_read[0], mode == PASS && lane == 2'd0};
   end
 
-  assign pair_minus = flight_flags[1][2];
+  assign quarter_load = flight_flags[1][3:2];
+  assign pair_minus = quarter_load[0];
 
   for (genvar l = 0; l < 2; l++) begin : g_pair
     for (genvar c = 0; c < 2; c++) begin : g_part
@@ -520,12 +525,22 @@ module psrx_idft_engine (
     end
   end
 
+  always_comb begin
+    turned = quarter_load[0] ? {pair[1][15:0], pair[1][31:16]} : pair[1];
+    if (quarter_load[0] ^ quarter_load[1]) begin
+      turned[15:0] = ~turned[15:0];
+    end
+    if (quarter_load[1]) begin
+      turned[31:16] = ~turned[31:16];
+    end
+  end
+
   always_ff @(posedge clk) begin
     row[3] <= mem_rdata[127:96];
     row[2] <= pass_read[1] ? mem_rdata[95:64] : row[3];
     for (int l = 0; l < 2; l++) begin
       if (in_flight[1]) begin
-        row[l] <= pair[l];
+        row[l] <= (l == 1) ? turned : pair[l];
       end else if (pass_read[1]) begin
         row[l] <= mem_rdata[32*l +: 32];
       end else begin
@@ -595,7 +610,7 @@ module psrx_idft_engine (
     .phase(phase_delay),
     .x(row[0]),
     .pairs(row[1:0]),
-    .quarter(row_flags[3:2]),
+    .pair_carry({row_flags[3], row_flags[3] ^ row_flags[2]}),
     .y(butterfly_y)
   );
 
