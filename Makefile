@@ -166,7 +166,10 @@ check_floorplan_selftest: $(B)/6_scan_stitch.odb
 signoff_bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-ci: signoff_bench flow equiv early check_floorplan check_floorplan_selftest
+# The bench comes first and alone; the layout checks then share the machine,
+# since the equivalence proof and the early sign-off each take most of the run.
+ci: signoff_bench
+	$(MAKE) -j3 timing equiv early check_floorplan check_floorplan_selftest
 
 clean:
 	rm -rf $(B)
