@@ -18,8 +18,9 @@ package psrx_pkg;
   localparam int ITERATIONS = 8;
 
   // SISO WINDOW LENGTH
-  // Set once after the first synthesis; every value from 12 to 24 is a complete decoder.
-  localparam int SISO_WINDOW = 16;
+  // Every value from 12 to 24 is a complete decoder. The first synthesis gave
+  // 127,477 cells at 16, far above the planned 50,000, so the smallest is used.
+  localparam int SISO_WINDOW = 12;
 
   // DESCRIPTOR
   // Eight 32-bit words, written through the configuration port and queued.
