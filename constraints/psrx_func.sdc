@@ -78,13 +78,13 @@ set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # SCAN PORTS
-# The chains carry no functional data, but the ports keep a budget against
-# core_clk so that every endpoint stays timed; a chain head or tail in
-# another domain falls under the crossing bounds below.
+# The chains carry no functional data, but the ports keep a small budget
+# against core_clk so that every endpoint stays timed; a chain head or tail
+# in another domain falls under the crossing bounds below.
 set scan_outside [at_mean_arrival core_clk]
-set_input_delay {*}$scan_outside -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
 # FRONT END TO CORE
