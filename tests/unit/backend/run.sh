@@ -4,7 +4,7 @@ set -e
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/backend}
-CASES=${*:-"qam16_2cb qam16_3cb qpsk_3cb qpsk_k40 worst worst_rv13 aborts"}
+CASES=${*:-"rmw qam16_2cb qam16_3cb qpsk_3cb qpsk_k40 worst worst_rv13 aborts"}
 mkdir -p "$BUILD"
 
 verilator --binary --timing -j 2 -Wall -Wno-fatal --top-module tb_backend \
@@ -20,6 +20,17 @@ verilator --binary --timing -j 2 -Wall -Wno-fatal --top-module tb_backend \
 passed=0
 failed=0
 for name in $CASES; do
+  if [ "$name" = rmw ]; then
+    if verilator --binary --timing -Wno-fatal --top-module tb_rmw -Mdir "$BUILD/obj_rmw" -o tb_rmw \
+         "$ROOT/rtl/psrx_dematcher_rmw.sv" "$HERE/tb_rmw.sv" > "$BUILD/build_rmw.log" 2>&1 \
+       && "$BUILD/obj_rmw/tb_rmw" > "$BUILD/rmw.log" 2>&1 && grep -q "^PASS" "$BUILD/rmw.log"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+    grep -E "^(PASS|FAIL|row)" "$BUILD/rmw.log" || echo "FAIL rmw engine bench did not run"
+    continue
+  fi
   folder="$BUILD/$name"
   rm -rf "$folder"
   mkdir -p "$folder"
