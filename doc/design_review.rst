@@ -91,7 +91,8 @@ First review
        step about 3,700 cycles.
      - The A image is in the CE memory and the B image in the IDFT
        memories. The budget is restated at about 84,000 cycles, with the
-       HARQ return latency that it allows.
+       HARQ return latency that it allows. The images were later split over
+       all three macros by row bit 5 (see below).
      - Bench run workload, FIGURE decode_cycles.
    * - DR-08
      - medium
@@ -127,6 +128,19 @@ First review
        synthesis gives the area, and every W in that range is a complete
        decoder, so the choice is sizing, not padding.
      - Trial synthesis and placement record in runs/.
+
+Changes since review
+--------------------
+
+The staging layout changed after both reviews. With the A image in the CE
+memory alone, the first transmission's values, which fall mostly on A, went
+through one macro at one read-modify-write every two cycles, and a worst-case
+code block took about 24,600 cycles to scatter, leaving under 1,000 of the
+9,600 cycles that the interface gives the HARQ memory. Both images are now
+split over the three staging macros by row bit 5, with one scatter engine
+each, and the scatter takes about 15,000 cycles. This change has not had a
+review of its own yet; the back end's unit bench and the bench runs
+workload, two_cb and back_to_back cover it.
 
 Second review
 -------------

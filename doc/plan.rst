@@ -81,13 +81,13 @@ Every macro is single-port and sits behind a wrapper.
      - RE buffer, four pending data symbols
      - 5 REs of 48 bits a row, 120 rows a symbol, 480 rows
    * - fakeram7_256x256, 1
-     - CE memory: estimates of two DMRS symbols; staging of LLR A
-     - 5 subcarriers x 2 antennas x 24 bits a row, 240 rows; 7 A rows of
-       36 bits a row, 220 rows
+     - CE memory: estimates of two DMRS symbols; staging
+     - 5 subcarriers x 2 antennas x 24 bits a row, 240 rows; 7 LLR rows of
+       36 bits a row
    * - fakeram_256x128, 2
-     - IDFT ping-pong; staging of LLR B
-     - 4 samples of 2 x 16 bits a row, 150 rows; 3 B rows of 36 bits a row,
-       512 rows
+     - IDFT ping-pong; staging
+     - 4 samples of 2 x 16 bits a row, 150 rows; 3 LLR rows of 36 bits a
+       row
    * - fakeram7_2048x39, 4
      - LLR A and B, extrinsic X and Y
      - 36 of 39 bits a row, M = K/4 rows (at most 1,536)
@@ -104,7 +104,10 @@ leave on the soft-bit output and come back from the HARQ memory:
    transmission's code block 0 packet are in A and B. When the last symbol
    has left the IDFT memories, staging (the CE memory and both IDFT
    memories) is cleared and handed to the dematcher, and code block 1 is
-   scattered into it from the soft-bit input.
+   scattered into it from the soft-bit input. Both images, A and B, are
+   split over the three staging macros by bit 5 of the row number, with one
+   scatter engine for each macro, because the first transmission's values
+   fall mostly on A and the second's on B, and one packet follows the other.
 3. When code block c has ended and code block c + 1 is complete in staging,
    staging is copied into A and B in one pass, one row pair a cycle, and
    each staging row is cleared after it is read. Code block c + 2 is then
@@ -142,11 +145,12 @@ fabric port.
    * - Total
      - about 84,000
 
-A code block at 50 PRBs gets 7,200 values a transmission. With RV 0 and 2
-the A image takes about 7,970 of the 14,400, at one read-modify-write every
-two cycles in the CE memory, which is about 15,900 cycles against 25,500 of
-decoding. The remaining 9,600 cycles are the HARQ memory's allowed return
-latency.
+A code block at 50 PRBs gets 7,200 values a transmission. At one
+read-modify-write every two cycles in each staging macro, the three engines
+scatter a worst-case code block (RV 0 and 2, or RV 1 and 3) in about 15,000
+cycles against 25,500 of decoding, measured in the back end's unit bench.
+That leaves about 10,100 cycles, of which the interface allows the HARQ
+memory 9,600 for its return latency.
 
 The SISO window length W sets most of the size. It is planned at 16 and
 may be set from 12 to 24 after the first synthesis so that the placed
