@@ -61,16 +61,25 @@ module psrx_stream_out #(
     end
   end
 
+  // tlast is reset with tvalid, since a port sees it as a control.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tlast <= 1'b0;
+    end else if (load && terminate) begin
+      tlast <= 1'b1;
+    end else if (load && in_valid && !ending && !peer_abort) begin
+      tlast <= in_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load && terminate) begin
       tdata <= '0;
       tkeep <= '0;
-      tlast <= 1'b1;
       tuser[ERROR_BIT] <= 1'b1;
     end else if (load && in_valid && !ending && !peer_abort) begin
       tdata <= in_data;
       tkeep <= in_keep;
-      tlast <= in_last;
       tuser <= in_user;
     end
   end

@@ -117,7 +117,7 @@ module tb_async_fifo #(
 
   always @(posedge read_clk) begin
     if (read_rst && read_valid) begin
-      fail($sformatf("read port valid in read reset state %b seen %b open %b", dut.read_state, dut.u_read_handshake.seen, read_open));
+      fail($sformatf("read port valid in read reset, state %b open %b", dut.read_state, read_open));
     end
     if (read_abort) begin
       read_aborts++;
@@ -148,8 +148,8 @@ module tb_async_fifo #(
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
   end
-  always @(posedge write_clk) if ($time > trace_from && $time < trace_to) $display("%0t W rst %b st %b seen %b pend %b open %b wptr %0d take %b data %0d", $time, write_rst, dut.write_state, dut.u_write_handshake.seen, dut.u_write_handshake.pending, write_open, dut.write_binary, write_valid && write_ready, write_data);
-  always @(posedge read_clk) if ($time > trace_from && $time < trace_to) $display("%0t R rst %b st %b seen %b pend %b open %b rptr %0d take %b data %0d", $time, read_rst, dut.read_state, dut.u_read_handshake.seen, dut.u_read_handshake.pending,read_open, dut.read_binary, read_valid && read_ready, read_data);
+  always @(posedge write_clk) if ($time > trace_from && $time < trace_to) $display("%0t W rst %b state %b peer %b open %b wptr %0d take %b data %0d", $time, write_rst, dut.write_state, dut.read_state, write_open, dut.write_binary, write_valid && write_ready, write_data);
+  always @(posedge read_clk) if ($time > trace_from && $time < trace_to) $display("%0t R rst %b state %b peer %b open %b rptr %0d take %b data %0d", $time, read_rst, dut.read_state, dut.write_state, read_open, dut.read_binary, read_valid && read_ready, read_data);
 
   // RESETS
   task automatic pulse(input int side, input int cycles);
