@@ -378,7 +378,8 @@ module psrx_tb;
   endtask
 
   // Runs a case as it stands: every descriptor pushed ahead of its subframe.
-  task automatic run_case(int first, int count, realtime decode_limit);
+  // Transport blocks that other steps of the run end in the meantime go in extra_finished.
+  task automatic run_case(int first, int count, realtime decode_limit, int extra_finished = 0);
     int a [$];
     int done_before;
     int pushed;
@@ -412,19 +413,8 @@ module psrx_tb;
         wait_decoded(a[i], decode_limit);
       end
     end
-    check_last_tb(first, count, done_before);
+    check_last_tb(first, count, done_before + extra_finished);
   endtask
-
-  // First of the named cases that is present.
-  function automatic int load_any(string names [$]);
-    foreach (names[i]) begin
-      if (file_exists({"tests/cases/", names[i], "/info.hex"})) begin
-        return load_case(names[i]);
-      end
-    end
-    fail($sformatf("none of the cases %p is in tests/cases", names));
-    return -1;
-  endfunction
 
   // TB_STATUS holds the last decoded transport block once all have ended.
   task automatic check_last_tb(int first, int count, int done_before);
@@ -569,22 +559,15 @@ module psrx_tb;
     end
   endtask
 
-  task automatic run_simple(string names [$], realtime limit);
-    int first;
-    first = load_any(names);
-    if (first < 0) begin
-      return;
-    end
-    configure();
-    run_case(first, subframes_in_case(first), limit);
-  endtask
-
   // Slow HARQ memory: packet (0, 0) only after the last data symbol, every packet 6 us late
   // and at 40% of beats. A front-end reset while the combined transport block decodes must
-  // leave it alone.
+  // leave it alone, and a small subframe sent next must be dropped with overrun when its DMRS
+  // reaches staging that code block 1 still holds.
   task automatic run_two_cb();
     int first;
+    int quick;
     int count;
+    int done_before;
     int a_last;
     si_valid_percent = 40;
     harq_delay_ns = 6000.0;
@@ -593,41 +576,66 @@ module psrx_tb;
     so_ready_percent = 80;
     u_axi.random_order = 1;
     first = load_case("two_cb");
-    if (first < 0) begin
-      return;
-    end
-    count = subframes_in_case(first);
-    a_last = announced + count - 1;
-    configure();
-    fork
-      run_case(first, count, 150000.0);
-      begin
-        while (announced <= a_last || u_frontend.sending) begin
-          @(posedge fe_clk);
+    quick = load_case("small");
+    if (first >= 0 && quick >= 0) begin
+      count = subframes_in_case(first);
+      a_last = announced + count - 1;
+      configure();
+      tb_count(done_before);
+      fork
+        run_case(first, count, 150000.0, 1);
+        begin
+          while (announced <= a_last || u_frontend.sending) begin
+            @(posedge fe_clk);
+          end
+          check(!decoded_done[a_last], "two_cb: decoding ended before the front-end reset");
+          pulse_fe(20);
+          push(quick, 8'hE3);
+          u_frontend.send_subframe(quick, .must_abort(1), .symbols(3), .tag(8'hE3));
+          wait_tb_count(done_before + 1, 20000.0, "overrun");
+          check(!decoded_done[a_last], "two_cb: decoding ended before the overrun was seen");
+          expect_tb_status(quick, 1, 3, "subframe over staging in use", 8'hE3);
+          expect_irq(IRQ_OVERRUN, 1, "subframe over staging in use");
+          clear_irq();
         end
-        check(!decoded_done[a_last], "two_cb: decoding ended before the front-end reset");
-        pulse_fe(20);
-      end
-    join
+      join
+    end
   endtask
 
   // HARQ memory answering at once, in the beat sizes of fab_so and with empty beats, under
   // random back-pressure and idle front-end cycles.
   task automatic run_back_to_back();
+    int first;
+    int quick;
+    int done_before;
     si_replay_beats = 1;
     so_ready_percent = 70;
     db_ready_percent = 40;
     fe_idle_percent = 20;
-    fork
-      run_simple({"back_to_back"}, 150000.0);
-      begin
-        while (!(announced == 2 && u_frontend.current_symbol == 1)) begin
-          @(posedge fe_clk);
+    first = load_case("back_to_back");
+    quick = load_case("small");
+    if (first >= 0 && quick >= 0) begin
+      configure();
+      fork
+        run_case(first, 2, 150000.0);
+        begin
+          while (!(announced == 2 && u_frontend.current_symbol == 1)) begin
+            @(posedge fe_clk);
+          end
+          reg_expect(REG_STATUS, 32'h30, 32'h30,
+                     "STATUS while the first transport block decodes and the second is received");
         end
-        reg_expect(REG_STATUS, 32'h30, 32'h30, "STATUS while the first transport block decodes and the second is received");
-      end
-    join
-    reg_expect(REG_STATUS, 32'h3F, 32'h0, "STATUS after both transport blocks");
+      join
+      reg_expect(REG_STATUS, 32'h3F, 32'h0, "STATUS after both transport blocks");
+
+      // Malformed subframe
+      tb_count(done_before);
+      push(quick, 8'hE1);
+      u_frontend.send_subframe(quick, .must_abort(1), .symbols(2), .tag(8'hE1), .long_symbol(0));
+      wait_tb_count(done_before + 1, 20000.0, "malformed subframe");
+      expect_tb_status(quick, 1, 1, "subframe with 601 REs in symbol 0", 8'hE1);
+      expect_irq(IRQ_TB_ERROR, 1, "malformed subframe");
+    end
   endtask
 
   // Descriptors over the limits are refused with their cause, a full queue with cause 1, and

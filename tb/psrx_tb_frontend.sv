@@ -82,11 +82,13 @@ module psrx_tb_frontend
   // caller stands just after a rising edge, and the strobe is sampled by the next one.
   task automatic send_subframe(input int subframe, input bit abortable = 0, input bit must_abort = 0,
                                input bit aligned = 0, input int symbols = 14,
-                               input bit taken = 1, input int tag = -1, input int first_symbol = 0);
+                               input bit taken = 1, input int tag = -1, input int first_symbol = 0,
+                               input int long_symbol = -1);
     int base;
     int a;
     int used;
     int budget;
+    int length;
     a = (first_symbol > 0 && taken) ? announced - 1 : -1;
     base = subframe * RES_PER_SUBFRAME;
     if (!subframe_has_res[subframe]) begin
@@ -104,7 +106,8 @@ module psrx_tb_frontend
       current_symbol = s;
       used = 0;
       budget = SYMBOL_CYCLES - RES_PER_SYMBOL - IDLE_MARGIN;
-      for (int n = 0; n < RES_PER_SYMBOL; n++) begin
+      length = (s == long_symbol) ? RES_PER_SYMBOL + 1 : RES_PER_SYMBOL;
+      for (int n = 0; n < length; n++) begin
         while (n > 0 && budget > 0 && fe_idle_percent > 0 && $urandom_range(99) < fe_idle_percent) begin
           drive_idle();
           budget--;
@@ -129,7 +132,7 @@ module psrx_tb_frontend
         end
         res_driven++;
         @(posedge fe_clk);
-        if (s == 12 && n == RES_PER_SYMBOL - 1 && a >= 0) begin
+        if (s == 12 && n == length - 1 && a >= 0) begin
           announced_last_data_time[a] = $realtime;
           announced_last_data_sent[a] = 1;
         end
