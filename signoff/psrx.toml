@@ -19,6 +19,16 @@ sdc = ["$sdc_func"]
 name = "shift"
 sdc = ["$sdc_shift"]
 
+# SCAN PORT BUDGETS
+# The chains carry no functional data, but once stitched the scan ports lead
+# to and from flops in functional mode too. The functional constraints give
+# them 500 ps against core_clk, which the locked limits leave unset.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"
