@@ -1,8 +1,9 @@
 // Asynchronous FIFO with Gray pointers and a reset handshake between its two sides.
 module psrx_async_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4,                  // a power of two, at least 2
-  localparam int ADDRESS_WIDTH = $clog2(DEPTH)
+  parameter int DEPTH = 4,                  // a power of two; 1 makes a toggle mailbox
+  localparam int ADDRESS_WIDTH = $clog2(DEPTH),
+  localparam int INDEX_WIDTH = (DEPTH > 1) ? ADDRESS_WIDTH : 1
 ) (
   // WRITE SIDE
   input  logic write_clk,
@@ -10,6 +11,7 @@ module psrx_async_fifo #(
   input  logic write_valid,
   output logic write_ready,
   input  logic [WIDTH-1:0] write_data,
+  input  logic [WIDTH-1:0] write_bits,      // bits of write_data stored in the entry being filled
   output logic write_open,                  // handshake done, other side running
   output logic [ADDRESS_WIDTH:0] write_free,
   output logic write_abort,                 // pulse: read side entered reset
@@ -48,7 +50,9 @@ module psrx_async_fifo #(
   logic [WIDTH-1:0] memory [DEPTH];
 
   // WRITE SIDE
-  psrx_async_fifo_handshake u_write_handshake (
+  psrx_async_fifo_handshake #(
+    .LEAD(1'b1)
+  ) u_write_handshake (
     .clk(write_clk),
     .rst(write_rst),
     .peer_state(read_state),
@@ -86,14 +90,31 @@ module psrx_async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_take) begin
-      memory[write_binary[ADDRESS_WIDTH-1:0]] <= write_data;
+  // The entry at the write pointer can be filled over several cycles before
+  // write_valid hands it over. The read side never sees it until then.
+  logic [INDEX_WIDTH-1:0] write_index;
+  logic [INDEX_WIDTH-1:0] read_index;
+
+  if (DEPTH > 1) begin : g_index
+    assign write_index = write_binary[ADDRESS_WIDTH-1:0];
+    assign read_index = read_binary[ADDRESS_WIDTH-1:0];
+  end else begin : g_single
+    assign write_index = 1'b0;
+    assign read_index = 1'b0;
+  end
+
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+    always_ff @(posedge write_clk) begin
+      if (write_ready && write_bits[bit_index]) begin
+        memory[write_index][bit_index] <= write_data[bit_index];
+      end
     end
   end
 
   // READ SIDE
-  psrx_async_fifo_handshake u_read_handshake (
+  psrx_async_fifo_handshake #(
+    .LEAD(1'b0)
+  ) u_read_handshake (
     .clk(read_clk),
     .rst(read_rst),
     .peer_state(write_state),
@@ -114,7 +135,7 @@ module psrx_async_fifo #(
   logic [ADDRESS_WIDTH:0] read_next;
 
   assign read_valid = read_open & (read_gray != write_gray_seen);
-  assign read_data = memory[read_binary[ADDRESS_WIDTH-1:0]];
+  assign read_data = memory[read_index];
   assign read_next = read_binary + 1'b1;
 
   always_ff @(posedge read_clk) begin

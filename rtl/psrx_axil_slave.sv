@@ -7,7 +7,8 @@ module psrx_axil_slave (
   // AXI4-LITE
   input  logic awvalid,
   output logic awready,
-  input  logic [11:0] awaddr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0] awaddr,       // [1:0] unused, word registers
   input  logic wvalid,
   output logic wready,
   input  logic [31:0] wdata,
@@ -18,6 +19,7 @@ module psrx_axil_slave (
   input  logic arvalid,
   output logic arready,
   input  logic [11:0] araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic rvalid,
   input  logic rready,
   output logic [31:0] rdata,
@@ -25,84 +27,79 @@ module psrx_axil_slave (
 
   // REGISTER ACCESS
   output logic write_enable,
-  output logic [11:0] write_address,
+  output logic [11:2] write_address,
   output logic [31:0] write_data,
   output logic [3:0] write_strobe,
   input  logic write_busy,          // hold the answer, for a descriptor push
-  output logic [11:0] read_address,
-  input  logic [31:0] read_data     // in the cycle after the address is taken
+  output logic [11:2] read_address,
+  input  logic [31:0] read_data     // in the cycle that the address is taken
 );
 
   assign bresp = 2'b00;
   assign rresp = 2'b00;
 
   // WRITE
-  // Address and data may arrive in either order. Once the port closes, only
-  // the missing half of a write already begun is still taken.
+  // The address is taken first and held, and the data is written in the
+  // cycle that it is taken, straight from the port. Once the port closes,
+  // only the data of a write whose address was taken is still accepted.
   logic address_held;
-  logic data_held;
+  logic address_take;
   logic answer_wait;
+  logic address_next;
+  logic answer_next;
+  logic bvalid_next;
+
+  assign address_take = awvalid & awready;
+  assign write_enable = wvalid & wready;
+  assign write_data = wdata;
+  assign write_strobe = wstrb;
+  assign address_next = (address_held | address_take) & ~write_enable;
+  assign answer_next = (answer_wait & write_busy) | write_enable;
+  assign bvalid_next = (bvalid & ~bready) | (answer_wait & ~write_busy);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       address_held <= 1'b0;
-      data_held <= 1'b0;
-      awready <= 1'b0;
-      wready <= 1'b0;
-      write_enable <= 1'b0;
       answer_wait <= 1'b0;
       bvalid <= 1'b0;
+      awready <= 1'b0;
+      wready <= 1'b0;
     end else begin
-      write_enable <= 1'b0;
-      if (awvalid && awready) begin
-        address_held <= 1'b1;
-        write_address <= awaddr;
-      end
-      if (wvalid && wready) begin
-        data_held <= 1'b1;
-        write_data <= wdata;
-        write_strobe <= wstrb;
-      end
-      if (address_held && data_held && !answer_wait && !bvalid) begin
-        write_enable <= 1'b1;
-        answer_wait <= 1'b1;
-        address_held <= 1'b0;
-        data_held <= 1'b0;
-      end
-      if (answer_wait && !write_enable && !write_busy) begin
-        answer_wait <= 1'b0;
-        bvalid <= 1'b1;
-      end
-      if (bvalid && bready) begin
-        bvalid <= 1'b0;
-      end
-      awready <= ~(address_held | (awvalid & awready)) & ~answer_wait & ~bvalid
-               & (~close | data_held | (wvalid & wready));
-      wready <= ~(data_held | (wvalid & wready)) & ~answer_wait & ~bvalid
-              & (~close | address_held | (awvalid & awready));
+      address_held <= address_next;
+      answer_wait <= answer_next;
+      bvalid <= bvalid_next;
+      awready <= ~address_next & ~answer_next & ~bvalid_next & ~close;
+      wready <= address_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (address_take) begin
+      write_address <= awaddr[11:2];
     end
   end
 
   // READ
-  logic read_enable;
+  // The register is read in the cycle that the address is taken.
+  assign read_address = araddr[11:2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       arready <= 1'b0;
-      read_enable <= 1'b0;
       rvalid <= 1'b0;
     end else begin
-      read_enable <= arvalid & arready;
       if (arvalid && arready) begin
-        read_address <= araddr;
-      end
-      if (read_enable) begin
         rvalid <= 1'b1;
-        rdata <= read_data;
-      end else if (rvalid && rready) begin
+      end else if (rready) begin
         rvalid <= 1'b0;
       end
-      arready <= ~close & ~(arvalid & arready) & ~read_enable & ~(rvalid & ~rready);
+      arready <= ~close & ~(arvalid & arready) & ~(rvalid & ~rready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arvalid && arready) begin
+      rdata <= read_data;
     end
   end
 

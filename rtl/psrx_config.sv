@@ -46,13 +46,22 @@ module psrx_config (
   input  logic ev_dropped
 );
 
-  localparam int DESC_BITS = 202;   // the descriptor ends at q3, bit 201
-
   // Fields of each descriptor word that hold a value; the rest reads as 0.
   localparam logic [255:0] DESC_MASK = {
     32'h0000_0000, 32'h0000_03ff, 32'h3fff_ffff, 32'h0000_7fff,
     32'h0001_ffff, 32'h3fff_ffff, 32'h7fff_ffff, 32'h07ff_ffff
   };
+  localparam int DESC_BITS = $countones(DESC_MASK);
+
+  // Place of a descriptor bit among the stored ones.
+  function automatic int stored_index(input int bit_index);
+    int count;
+    count = 0;
+    for (int i = 0; i < bit_index; i++) begin
+      count += int'(DESC_MASK[i]);
+    end
+    return count;
+  endfunction
 
   // CORE EVENTS
   // cfg_clk is core_clk divided by two, so a core signal held for two core
@@ -133,10 +142,8 @@ module psrx_config (
 
   // AXI4-LITE SLAVE
   logic write_enable;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [11:0] write_address;       // [1:0] unused, word registers
-  logic [11:0] read_address;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:2] write_address;
+  logic [11:2] read_address;
   logic [31:0] write_data;
   logic [3:0] write_strobe;
   logic write_busy;
@@ -190,31 +197,37 @@ module psrx_config (
   assign write_push = write_enable & (write_address[11:2] == 10'h018);
 
   // DESCRIPTOR WORDS
+  // Only the bits under the mask are registers, here and in the queue.
+  logic [DESC_BITS-1:0] desc_stored;
   logic [255:0] desc_words;
+  logic [DESC_BITS-1:0] head;
 
   for (genvar bit_index = 0; bit_index < 256; bit_index++) begin : g_desc_bit
     if (DESC_MASK[bit_index]) begin : g_stored
       always_ff @(posedge cfg_clk) begin
         if (write_enable && write_address[11:5] == 7'h02 && write_address[4:2] == 3'(bit_index / 32)
             && write_strobe[(bit_index % 32) / 8]) begin
-          desc_words[bit_index] <= write_data[bit_index % 32];
+          desc_stored[stored_index(bit_index)] <= write_data[bit_index % 32];
         end
       end
+
+      assign desc_words[bit_index] = desc_stored[stored_index(bit_index)];
+      assign desc_data[bit_index] = head[stored_index(bit_index)];
     end else begin : g_empty
       assign desc_words[bit_index] = 1'b0;
+      assign desc_data[bit_index] = 1'b0;
     end
   end
 
   // PUSH
-  // A push waits three cfg_clk cycles so that the checks see the last word
-  // written, and its write answer waits with it.
+  // A push acts one cfg_clk cycle after its write, when the registered
+  // checks have seen the words, and its write answer waits for it.
   logic [3:0] cause;
-  logic [2:0] push_delay;
+  logic push_delay;
   logic push_now;
   logic refused;
   logic [2:0] queue_count;
   logic head_valid;
-  logic [DESC_BITS-1:0] head;
 
   psrx_desc_check u_check (
     .clk(cfg_clk),
@@ -224,15 +237,15 @@ module psrx_config (
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
-      push_delay <= '0;
+      push_delay <= 1'b0;
     end else begin
-      push_delay <= {push_delay[1:0], write_push};
+      push_delay <= write_push;
     end
   end
 
-  assign write_busy = |push_delay;
-  assign push_now = push_delay[2] & (queue_count != 3'd4) & (cause == 4'd0);
-  assign refused = push_delay[2] & ~push_now;
+  assign write_busy = push_delay;
+  assign push_now = push_delay & (queue_count != 3'd4) & (cause == 4'd0);
+  assign refused = push_delay & ~push_now;
 
   psrx_desc_queue #(
     .WIDTH(DESC_BITS)
@@ -240,7 +253,7 @@ module psrx_config (
     .clk(cfg_clk),
     .rst(cfg_rst),
     .push(push_now),
-    .push_data(desc_words[DESC_BITS-1:0]),
+    .push_data(desc_stored),
     .pop(pop_event),
     .head(head),
     .head_valid(head_valid),
@@ -250,7 +263,6 @@ module psrx_config (
   // The head stays hidden for three core cycles after a pop, until the pop
   // has reached the queue and its new head is back.
   assign desc_valid = head_valid & ~(|pop_hold);
-  assign desc_data = {{(256 - DESC_BITS){1'b0}}, head};
 
   // CONTROL AND INTERRUPT
   // An event on an IRQ_STATUS bit wins over a write of 1 in the same cycle.

@@ -30,28 +30,50 @@ module psrx_decoded_out (
   // CORE SIDE
   // While the fabric side is in reset the decoder's beats are taken and
   // dropped, so that it can finish the block and end it with the error bit.
+  // A packet that lost a beat, or was open when the port closed, is dropped
+  // to its end, so the fabric never sees the tail of a packet.
   logic write_ready;
   logic write_open;
+  logic write_valid;
+  logic take;
+  logic in_packet;                      // a packet has begun on the core side
+  logic lost;
   logic read_valid;
   logic read_ready;
   logic [ENTRY_WIDTH-1:0] read_data;
   logic read_abort;
 
-  assign db_ready = ~rst & (write_ready | ~write_open);
+  assign db_ready = ~rst & (write_ready | ~write_open | lost);
+  assign take = db_valid & db_ready;
+  assign write_valid = db_valid & ~lost;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_packet <= 1'b0;
+      lost <= 1'b0;
+    end else if (take) begin
+      in_packet <= ~db_last;
+      lost <= ~db_last & (lost | ~write_open);
+    end else if (!write_open && in_packet) begin
+      lost <= 1'b1;
+    end
+  end
 
   // FIFO
-  // Four entries: the decoder sends a block in bursts, and the fabric, at
-  // 533 MHz, is the slower side, so more storage would only fill.
+  // Two entries: the decoder sends a block in bursts faster than the fabric
+  // takes it, and two entries give a beat about every two fab_clk cycles,
+  // one pointer round trip for two beats.
   /* verilator lint_off PINCONNECTEMPTY */
   psrx_async_fifo #(
     .WIDTH(ENTRY_WIDTH),
-    .DEPTH(4)
+    .DEPTH(2)
   ) u_fifo (
     .write_clk(clk),
     .write_rst(rst),
-    .write_valid(db_valid),
+    .write_valid(write_valid),
     .write_ready(write_ready),
     .write_data({db_user[13:0], db_last, db_keep, db_data}),
+    .write_bits({ENTRY_WIDTH{write_valid}}),
     .write_open(write_open),
     .write_free(),
     .write_abort(fab_abort),

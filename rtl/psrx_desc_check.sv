@@ -1,4 +1,4 @@
-// Limit checks of a descriptor, in two register stages.
+// Limit checks of a descriptor, registered once.
 module psrx_desc_check
   import psrx_pkg::*;
 (
@@ -12,7 +12,7 @@ module psrx_desc_check
   /* verilator lint_on UNUSEDSIGNAL */
   assign d = unpack_descriptor(words);
 
-  // STAGE 1
+  // ALLOCATION
   // N_PRB is one of the 22 products of powers of 2, 3 and 5 from 3 to 50.
   logic prb_count_valid;
 
@@ -46,17 +46,18 @@ module psrx_desc_check
 
   assign qm = d.qam16 ? 3'd4 : 3'd2;
   assign prb_end = d.first_prb + d.prb_count;
+  assign allocation_ok = prb_count_valid & (prb_end <= 6'd50) & (d.first_prb <= 6'd49);
 
-  always_ff @(posedge clk) begin
-    allocation_ok <= prb_count_valid & (prb_end <= 6'd50) & (d.first_prb <= 6'd49);
-    blocks_ok <= (d.code_blocks != 2'd0) & k_valid & (d.gamma < d.code_blocks);
-    total_k <= 16'(d.k) * 16'(d.code_blocks);
-    total_a <= 16'(d.tbs) + 16'd24 + ((d.code_blocks > 2'd1) ? 16'd24 * 16'(d.code_blocks) : 16'd0);
-    total_e <= 18'(d.e) * 18'(d.code_blocks) + 18'(d.gamma) * 18'(qm);
-    capacity <= 16'd108 * 16'(d.prb_count) * 16'(qm);
-  end
+  // CODE BLOCKS
+  assign blocks_ok = (d.code_blocks != 2'd0) & k_valid & (d.gamma < d.code_blocks);
+  assign total_k = 16'(d.k) * 16'(d.code_blocks);
+  assign total_a = 16'(d.tbs) + 16'd24 + ((d.code_blocks > 2'd1) ? 16'd24 * 16'(d.code_blocks) : 16'd0);
+  assign total_e = 18'(d.e) * 18'(d.code_blocks) + 18'(d.gamma) * 18'(qm);
+  assign capacity = 16'd108 * 16'(d.prb_count) * 16'(qm);
 
-  // STAGE 2
+  // CAUSE
+  // The words are stable for two cycles before the push reads the cause,
+  // and one cfg_clk cycle holds the whole check.
   always_ff @(posedge clk) begin
     if (!allocation_ok) begin
       cause <= 4'd2;

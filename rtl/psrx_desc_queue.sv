@@ -1,6 +1,6 @@
-// Descriptor queue of four entries, with the head always in the first.
+// Descriptor queue of four entries in a ring, with the head read through a multiplexer.
 module psrx_desc_queue #(
-  parameter int WIDTH = 202
+  parameter int WIDTH = 160
 ) (
   input  logic clk,
   input  logic rst,
@@ -12,33 +12,35 @@ module psrx_desc_queue #(
   output logic [2:0] count
 );
 
+  // Entries are written in place and never move, so each bit holds or loads.
   logic [WIDTH-1:0] entry [4];
-  logic [2:0] count_next;
+  logic [1:0] first;
+  logic [1:0] last;
   logic do_pop;
 
   // A pop and a push in one cycle: the pop takes the old head.
   assign do_pop = pop & (count != 3'd0);
-  assign count_next = count - 3'(do_pop) + 3'(push);
+  assign last = first + count[1:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
+      first <= '0;
     end else begin
-      count <= count_next;
+      count <= count - 3'(do_pop) + 3'(push);
+      first <= first + 2'(do_pop);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (push && 3'(i) == count - 3'(do_pop)) begin
+      if (push && last == 2'(i)) begin
         entry[i] <= push_data;
-      end else if (do_pop && i < 3) begin
-        entry[i] <= entry[i+1];
       end
     end
   end
 
-  assign head = entry[0];
+  assign head = entry[first];
   assign head_valid = (count != 3'd0);
 
 endmodule

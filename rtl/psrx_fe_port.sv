@@ -1,4 +1,4 @@
-// Front-end RE port: input registers, subframe alignment and the ingress FIFO from fe_clk to core_clk.
+// Front-end RE port: subframe alignment and the ingress FIFO from fe_clk to core_clk.
 module psrx_fe_port (
   // FRONT END
   input  logic fe_clk,
@@ -20,36 +20,21 @@ module psrx_fe_port (
   output logic fe_abort
 );
 
-  // INPUT REGISTERS
-  logic valid_in;
-  logic [47:0] data_in;
-  logic symbol_in;
-  logic subframe_in;
-  logic fe_rst_late;
-
-  always_ff @(posedge fe_clk) begin
-    valid_in <= fe_re_valid & ~fe_rst;
-    data_in <= fe_re_data;
-    symbol_in <= fe_re_symbol;
-    subframe_in <= fe_re_subframe;
-    fe_rst_late <= fe_rst;
-  end
-
   // ALIGNMENT
-  // After the port opens, REs are written only from a subframe strobe on.
-  // The FIFO side takes the reset one cycle late so that it closes for the
-  // same RE that the input register sampled two edges after the reset.
+  // The port writes straight into the FIFO, which the reset closes two edges
+  // after the first edge that samples fe_rst_n low. After the port opens, REs
+  // are written only from a subframe strobe on.
   logic write_valid;
   logic write_ready;
   logic write_open;
   logic aligned;
   logic strobe;
 
-  assign strobe = subframe_in & symbol_in;
-  assign write_valid = valid_in & (aligned | strobe);
+  assign strobe = fe_re_subframe & fe_re_symbol;
+  assign write_valid = fe_re_valid & (aligned | strobe);
 
   always_ff @(posedge fe_clk) begin
-    if (fe_rst_late || !write_open) begin
+    if (fe_rst || !write_open) begin
       aligned <= 1'b0;
     end else if (write_valid && write_ready && strobe) begin
       aligned <= 1'b1;
@@ -57,58 +42,44 @@ module psrx_fe_port (
   end
 
   always_ff @(posedge fe_clk) begin
-    ev_dropped <= valid_in & ~fe_rst_late & ~(write_valid & write_ready);
+    ev_dropped <= fe_re_valid & ~fe_rst & ~(write_valid & write_ready);
   end
 
   // INGRESS FIFO
-  // Eight entries: the front end has no ready, and a write waits about three
-  // fe_clk cycles for the read pointer to return.
-  logic read_valid;
+  // Four entries: the front end has no ready, one RE can come every fe_clk
+  // cycle, and a written entry is seen free again two to three fe_clk cycles
+  // later.
   logic [49:0] read_data;
-  logic read_abort;
 
   /* verilator lint_off PINCONNECTEMPTY */
   psrx_async_fifo #(
     .WIDTH(50),
-    .DEPTH(8)
+    .DEPTH(4)
   ) u_fifo (
     .write_clk(fe_clk),
-    .write_rst(fe_rst_late),
+    .write_rst(fe_rst),
     .write_valid(write_valid),
     .write_ready(write_ready),
-    .write_data({subframe_in, symbol_in, data_in}),
+    .write_data({fe_re_subframe, fe_re_symbol, fe_re_data}),
+    .write_bits({50{write_valid}}),
     .write_open(write_open),
     .write_free(),
     .write_abort(),
     .read_clk(clk),
     .read_rst(rst),
-    .read_valid(read_valid),
+    .read_valid(re_valid),
     .read_ready(1'b1),
     .read_data(read_data),
     .read_open(),
-    .read_abort(read_abort)
+    .read_abort(re_abort)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   // CORE SIDE
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      re_valid <= 1'b0;
-      re_abort <= 1'b0;
-    end else begin
-      re_valid <= read_valid;
-      re_abort <= read_abort;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      re_data <= read_data[47:0];
-      re_symbol <= read_data[48];
-      re_subframe <= read_data[49];
-    end
-  end
-
+  // The ingress registers the stream as it comes.
+  assign re_data = read_data[47:0];
+  assign re_symbol = read_data[48];
+  assign re_subframe = read_data[49];
   assign fe_abort = re_abort;
 
 endmodule

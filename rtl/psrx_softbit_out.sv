@@ -26,102 +26,81 @@ module psrx_softbit_out (
   output logic [15:0] fab_so_tuser
 );
 
-  localparam int ENTRY_WIDTH = 128 + 16 + 1 + 15;
+  localparam int ENTRY_WIDTH = 128 + 4 + 1 + 15;   // lanes, kept count - 1, last, user
 
   // PACKING
-  // A beat closes when its 16 lanes are full or its packet ends. While the
-  // fabric side is in reset the stream is taken and dropped, and packing
-  // restarts at the next packet.
+  // Lanes go straight into the FIFO entry at the write pointer, which is
+  // handed over when its 16 lanes are full or its packet ends. A packet
+  // starts at lane 0 and a modulation symbol's Qm lanes are aligned to Qm,
+  // so lane j takes value j mod Qm. The user, last and count fields are
+  // written with every beat, so the closing beat leaves the right ones.
+  // While the fabric side is in reset the stream is taken and dropped, and
+  // packing restarts at the next packet.
+  logic write_valid;
   logic write_ready;
   logic write_open;
-  logic beat_valid;
-  logic [127:0] beat_data;
-  logic [15:0] beat_keep;
-  logic beat_last;
-  logic [14:0] beat_user;
-  logic [127:0] pack;
-  logic [15:0] pack_keep;
   logic [3:0] fill;                  // next free lane
+  logic [3:0] base;
+  logic [4:0] filled;
   logic dropping;
   logic take;
   logic closes;
-  logic [127:0] merged;
-  logic [15:0] merged_keep;
-  logic [4:0] lanes;
+  logic [127:0] lane_values;
+  logic [127:0] lane_bits;
 
-  assign lanes = sb_qam16 ? 5'd4 : 5'd2;
-  assign sb_ready = ~rst & (~write_open | dropping | ~beat_valid | write_ready);
+  assign sb_ready = ~rst & (~write_open | dropping | write_ready);
   assign take = sb_valid & sb_ready & write_open & (~dropping | sb_first);
-  assign closes = sb_last | (5'(fill) + lanes == 5'd16);
+  assign base = (sb_first | dropping) ? 4'd0 : fill;
+  assign filled = 5'(base) + (sb_qam16 ? 5'd4 : 5'd2);
+  assign closes = sb_last | filled[4];
+  assign write_valid = take & closes;
 
-  // A beat that closed leaves its lanes in pack, so a new beat starts clear.
-  logic fresh;
-
-  assign fresh = sb_first | dropping | (fill == 4'd0);
-
-  always_comb begin
-    merged = fresh ? '0 : pack;
-    merged_keep = fresh ? '0 : pack_keep;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (lane < 32'(lanes)) begin
-        merged[(32'(fill) + lane) * 8 +: 8] = sb_llr[lane * 8 +: 8];
-        merged_keep[32'(fill) + lane] = 1'b1;
-      end
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+    if (lane % 4 < 2) begin : g_shared
+      assign lane_values[lane * 8 +: 8] = sb_llr[(lane % 2) * 8 +: 8];
+    end else begin : g_qam16
+      assign lane_values[lane * 8 +: 8] = sb_qam16 ? sb_llr[(lane % 4) * 8 +: 8] : sb_llr[(lane % 2) * 8 +: 8];
     end
+
+    assign lane_bits[lane * 8 +: 8] = {8{take & (5'(lane) >= 5'(base)) & (5'(lane) < filled)}};
   end
 
   always_ff @(posedge clk) begin
     if (rst || !write_open) begin
       dropping <= 1'b1;
       fill <= '0;
-      beat_valid <= 1'b0;
     end else begin
       if (sb_valid && sb_ready && sb_first) begin
         dropping <= 1'b0;
       end
-      if (beat_valid && write_ready) begin
-        beat_valid <= 1'b0;
-      end
       if (take) begin
-        fill <= closes ? 4'd0 : fill + 4'(lanes);
-        if (closes) begin
-          beat_valid <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      pack <= merged;
-      pack_keep <= merged_keep;
-      if (closes) begin
-        beat_data <= merged;
-        beat_keep <= merged_keep;
-        beat_last <= sb_last;
-        beat_user <= {sb_symbol, sb_tx, sb_cb, sb_tag};
+        fill <= closes ? 4'd0 : filled[3:0];
       end
     end
   end
 
   // FIFO
-  // Four entries cover the pointer round trip at one beat every four core
-  // cycles, the most that 16QAM gives.
+  // Two entries, one of them filling. At 16QAM a beat fills in four core
+  // cycles, shorter than an entry takes to come back free (about three core
+  // and three fab_clk cycles), so a 16QAM symbol leaves at about three
+  // quarters of the demapper's peak rate.
   logic read_valid;
   logic read_ready;
   logic [ENTRY_WIDTH-1:0] read_data;
   logic read_abort;
+  logic [15:0] read_keep;
 
   /* verilator lint_off PINCONNECTEMPTY */
   psrx_async_fifo #(
     .WIDTH(ENTRY_WIDTH),
-    .DEPTH(4)
+    .DEPTH(2)
   ) u_fifo (
     .write_clk(clk),
     .write_rst(rst),
-    .write_valid(beat_valid),
+    .write_valid(write_valid),
     .write_ready(write_ready),
-    .write_data({beat_user, beat_last, beat_keep, beat_data}),
+    .write_data({sb_symbol, sb_tx, sb_cb, sb_tag, sb_last, 4'(filled - 5'd1), lane_values}),
+    .write_bits({{20{take}}, lane_bits}),
     .write_open(write_open),
     .write_free(),
     .write_abort(fab_abort),
@@ -135,6 +114,12 @@ module psrx_softbit_out (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  assign read_keep[0] = 1'b1;
+
+  for (genvar lane = 1; lane < 16; lane++) begin : g_keep
+    assign read_keep[lane] = (4'(lane) <= read_data[131:128]);
+  end
+
   // PORT
   psrx_stream_out #(
     .DATA_WIDTH(128),
@@ -147,9 +132,9 @@ module psrx_softbit_out (
     .in_valid(read_valid),
     .in_ready(read_ready),
     .in_data(read_data[127:0]),
-    .in_keep(read_data[143:128]),
-    .in_last(read_data[144]),
-    .in_user({1'b0, read_data[159:145]}),
+    .in_keep(read_keep),
+    .in_last(read_data[132]),
+    .in_user({1'b0, read_data[147:133]}),
     .peer_abort(read_abort),
     .tvalid(fab_so_tvalid),
     .tready(fab_so_tready),

@@ -30,21 +30,26 @@ module psrx_stream_out #(
   logic packet_open;   // the beats loaded so far end inside a packet
   logic ending;        // an abort waits for the held beat to be taken
   logic terminate;
+  logic take;
 
   assign load = ~tvalid | tready;
   assign terminate = (ending | peer_abort) & packet_open;
   assign in_ready = load & ~ending & ~peer_abort;
+  assign take = load & in_valid & ~ending & ~peer_abort;
 
-  // The beat on offer stays until taken, then a beat with no kept lane,
-  // tlast and the error bit ends its packet.
+  // CONTROL
+  // The beat on offer stays until taken. An abort then sends a beat with no
+  // kept lane, tlast and the error bit, which ends the open packet.
   always_ff @(posedge clk) begin
     if (rst) begin
       tvalid <= 1'b0;
+      tlast <= 1'b0;
       packet_open <= 1'b0;
       ending <= 1'b0;
     end else if (load) begin
       if (terminate) begin
         tvalid <= 1'b1;
+        tlast <= 1'b1;
         packet_open <= 1'b0;
         ending <= 1'b0;
       end else if (ending | peer_abort) begin
@@ -53,6 +58,7 @@ module psrx_stream_out #(
       end else begin
         tvalid <= in_valid;
         if (in_valid) begin
+          tlast <= in_last;
           packet_open <= ~in_last;
         end
       end
@@ -61,23 +67,14 @@ module psrx_stream_out #(
     end
   end
 
-  // tlast is reset with tvalid, since a port sees it as a control.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tlast <= 1'b0;
-    end else if (load && terminate) begin
-      tlast <= 1'b1;
-    end else if (load && in_valid && !ending && !peer_abort) begin
-      tlast <= in_last;
-    end
-  end
-
+  // BEAT
+  // The ending beat keeps the data and user fields of the beat before it, so
+  // the packet's tuser stays the same to its end.
   always_ff @(posedge clk) begin
     if (load && terminate) begin
-      tdata <= '0;
       tkeep <= '0;
       tuser[ERROR_BIT] <= 1'b1;
-    end else if (load && in_valid && !ending && !peer_abort) begin
+    end else if (take) begin
       tdata <= in_data;
       tkeep <= in_keep;
       tuser <= in_user;

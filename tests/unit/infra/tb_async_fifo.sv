@@ -21,6 +21,7 @@ module tb_async_fifo #(
   logic write_valid = 0;
   logic write_ready;
   logic [31:0] write_data = 0;
+  logic [31:0] write_bits;
   logic write_open;
   logic [$clog2(DEPTH):0] write_free;
   logic write_abort;
@@ -29,6 +30,8 @@ module tb_async_fifo #(
   logic [31:0] read_data;
   logic read_open;
   logic read_abort;
+
+  assign write_bits = {32{write_valid}};
 
   psrx_async_fifo #(
     .WIDTH(32),
