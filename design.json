@@ -54,7 +54,6 @@
     "rtl/psrx_sram_256x128.sv",
     "rtl/psrx_sram_256x256.sv",
     "rtl/psrx_stream_out.sv",
-    "rtl/psrx_stream_register.sv",
     "rtl/psrx_sync.sv",
     "rtl/psrx_turbo_decoder.sv",
     "rtl/psrx_turbo_readout.sv",
