@@ -22,12 +22,12 @@ sdc = ["$sdc_shift"]
 # SCAN PORT BUDGETS
 # The chains carry no functional data, but once stitched the scan ports lead
 # to and from flops in functional mode too. The functional constraints give
-# them 500 ps against core_clk, which the locked limits leave unset.
+# them 100 ps against core_clk, which the locked limits leave unset.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # MACROS
 [[macro]]
