@@ -134,7 +134,7 @@ $(B)/equiv.stamp: $(B)/6_scan_stitch.odb $(RTL_FILES) tools/equiv.sh tools/equiv
 	$(call stamp,$(TOP) $(RTL_FILES))
 
 $(B)/equiv.ok: $(B)/equiv.stamp
-	EQUIV_DIR=$(B)/equiv NETLIST=$(B)/6_scan_stitch.v RTL_FILES="$(RTL_FILES)" $(EQUIV_RUN)
+	EQUIV_DIR=$(B)/equiv SYNTH_NETLIST=$(B)/1_synth.v NETLIST=$(B)/6_scan_stitch.v RTL_FILES="$(RTL_FILES)" $(EQUIV_RUN)
 	touch $@
 
 equiv: $(B)/equiv.ok
@@ -175,3 +175,4 @@ clean:
 	rm -rf $(B)
 
 include scripts/checks.mk
+include flow/backend.mk
