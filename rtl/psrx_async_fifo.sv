@@ -103,11 +103,9 @@ module psrx_async_fifo #(
     assign read_index = 1'b0;
   end
 
-  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
-    always_ff @(posedge write_clk) begin
-      if (write_ready && write_bits[bit_index]) begin
-        memory[write_index][bit_index] <= write_data[bit_index];
-      end
+  always_ff @(posedge write_clk) begin
+    if (write_ready) begin
+      memory[write_index] <= (memory[write_index] & ~write_bits) | (write_data & write_bits);
     end
   end
 
