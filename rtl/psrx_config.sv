@@ -204,15 +204,17 @@ module psrx_config (
 
   for (genvar bit_index = 0; bit_index < 256; bit_index++) begin : g_desc_bit
     if (DESC_MASK[bit_index]) begin : g_stored
+      localparam int INDEX = stored_index(bit_index);
+
       always_ff @(posedge cfg_clk) begin
         if (write_enable && write_address[11:5] == 7'h02 && write_address[4:2] == 3'(bit_index / 32)
             && write_strobe[(bit_index % 32) / 8]) begin
-          desc_stored[stored_index(bit_index)] <= write_data[bit_index % 32];
+          desc_stored[INDEX] <= write_data[bit_index % 32];
         end
       end
 
-      assign desc_words[bit_index] = desc_stored[stored_index(bit_index)];
-      assign desc_data[bit_index] = head[stored_index(bit_index)];
+      assign desc_words[bit_index] = desc_stored[INDEX];
+      assign desc_data[bit_index] = head[INDEX];
     end else begin : g_empty
       assign desc_words[bit_index] = 1'b0;
       assign desc_data[bit_index] = 1'b0;

@@ -30,6 +30,7 @@ clock_reset: $(BUILD)/clock_reset/Vtb_clock_reset
 	@grep -q '^PASS' $(BUILD)/clock_reset.log
 
 $(BUILD)/clock_reset/Vtb_clock_reset: clock_reset.f tb_clock_reset.sv
+	mkdir -p $(@D)
 	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module tb_clock_reset -Mdir $(@D) -f tests/unit/infra/clock_reset.f
 
 config: $(BUILD)/config/Vtb_config
@@ -37,6 +38,7 @@ config: $(BUILD)/config/Vtb_config
 	@grep -q '^PASS' $(BUILD)/config.log
 
 $(BUILD)/config/Vtb_config: config.f tb_config.sv
+	mkdir -p $(@D)
 	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module tb_config -Mdir $(@D) -f tests/unit/infra/config.f
 
 # PORT UNITS
