@@ -19,6 +19,7 @@ module psrx_tb;
   logic fab_rst_n = 0;
   logic cfg_rst_n = 0;
   realtime core_period = 1.111;
+  realtime core_asserted = 0.0;
   string test_name = "workload";
 
   // DUT PORTS
@@ -515,6 +516,7 @@ module psrx_tb;
     @(posedge core_clk);
     #(DRIVE_DELAY);
     core_rst_n = 0;
+    core_asserted = $realtime;
     wait_core_cycles(3);
     fork
       begin
@@ -798,6 +800,19 @@ module psrx_tb;
     realtime released;
     realtime issued;
     logic [31:0] value;
+
+    // Two core resets inside one fabric reset, so that the core side of each stream FIFO is
+    // reset again after it has come out ready while the fabric side still waits
+    assert_fab();
+    repeat (2) begin
+      assert_core();
+      wait_core_cycles(64);
+      release_core();
+      wait_core_cycles(100);
+    end
+    release_fab();
+    configure();
+
     push(quick, 8'hB1);
     push(quick, 8'hB2);
     a_cut = announced;
@@ -821,7 +836,13 @@ module psrx_tb;
         fork
           reg_write(REG_IRQ_ENABLE, 32'h15);
         join_none
-        wait_core_cycles(64 - 9);
+
+        // A fabric reset inside the core reset puts both sides of every stream FIFO in reset
+        assert_fab();
+        release_fab();
+        while ($realtime < core_asserted + 63.0 * core_period) begin
+          @(posedge core_clk);
+        end
         check(u_axi.reads_answered == u_axi.reads_requested,
               "reset_core: read taken before the reset not answered");
         if (u_axi.reads_answered != u_axi.reads_requested) begin
