@@ -1,7 +1,7 @@
 // Radix-2 max-log-MAP SISO on one quarter of a code block, in sliding windows.
 module psrx_siso #(
   parameter int WINDOW = psrx_pkg::SISO_WINDOW,
-  parameter int METRIC_WIDTH = 12,
+  parameter int METRIC_WIDTH = 11,
   localparam int INDEX_WIDTH = $clog2(WINDOW),
   localparam int STATE_WIDTH = 8 * METRIC_WIDTH
 ) (
@@ -35,11 +35,22 @@ module psrx_siso #(
 );
 
   // ARRIVAL
-  logic signed [9:0] arrival_systematic;   // channel plus a-priori
+  // Channel plus a-priori is clipped to +-127, which bounds the spread of
+  // the state metrics to 3 x (127 + 31) and lets 11-bit metrics wrap safely.
+  logic signed [9:0] combined;
+  logic signed [7:0] arrival_systematic;
   logic signed [5:0] arrival_parity;
 
+  assign combined = 10'(systematic) + 10'(apriori);
+
   always_ff @(posedge clk) begin
-    arrival_systematic <= 10'(systematic) + 10'(apriori);
+    if (combined > 10'sd127) begin
+      arrival_systematic <= 8'sd127;
+    end else if (combined < -10'sd127) begin
+      arrival_systematic <= -8'sd127;
+    end else begin
+      arrival_systematic <= 8'(combined);
+    end
     arrival_parity <= parity;
   end
 
@@ -47,7 +58,7 @@ module psrx_siso #(
   // Two banks of one window each. A window arrives in reverse step order and
   // the backward pass reads the window two slots older at the same index in
   // the same cycle, so each entry is read just before it is overwritten.
-  logic [15:0] window_buffer [2][WINDOW];
+  logic [13:0] window_buffer [2][WINDOW];
   logic [INDEX_WIDTH-1:0] arrival_index;
 
   assign arrival_index = INDEX_WIDTH'(WINDOW - 1) - arrival_step;
@@ -55,7 +66,7 @@ module psrx_siso #(
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar entry = 0; entry < WINDOW; entry++) begin : g_entry
       logic entry_clk;
-      logic [15:0] value;
+      logic [13:0] value;
 
       psrx_clock_gate u_gate (
         .clk(clk),
@@ -73,30 +84,30 @@ module psrx_siso #(
   end
 
   // BRANCH METRICS
-  logic [15:0] forward_entry;
-  logic [15:0] backward_entry;
-  logic signed [10:0] dummy_00;
-  logic signed [9:0] dummy_01;
+  logic [13:0] forward_entry;
+  logic [13:0] backward_entry;
+  logic signed [8:0] dummy_00;
+  logic signed [7:0] dummy_01;
   logic signed [5:0] dummy_10;
-  logic signed [10:0] alpha_00;
-  logic signed [9:0] alpha_01;
+  logic signed [8:0] alpha_00;
+  logic signed [7:0] alpha_01;
   logic signed [5:0] alpha_10;
-  logic signed [10:0] beta_00;
-  logic signed [9:0] beta_01;
+  logic signed [8:0] beta_00;
+  logic signed [7:0] beta_01;
   logic signed [5:0] beta_10;
 
   assign forward_entry = window_buffer[~arrival_bank][arrival_step];
   assign backward_entry = window_buffer[arrival_bank][arrival_index];
 
   always_ff @(posedge clk) begin
-    dummy_00 <= 11'(arrival_systematic) + 11'(arrival_parity);
+    dummy_00 <= 9'(arrival_systematic) + 9'(arrival_parity);
     dummy_01 <= arrival_systematic;
     dummy_10 <= arrival_parity;
-    alpha_00 <= 11'($signed(forward_entry[15:6])) + 11'($signed(forward_entry[5:0]));
-    alpha_01 <= forward_entry[15:6];
+    alpha_00 <= 9'($signed(forward_entry[13:6])) + 9'($signed(forward_entry[5:0]));
+    alpha_01 <= forward_entry[13:6];
     alpha_10 <= forward_entry[5:0];
-    beta_00 <= 11'($signed(backward_entry[15:6])) + 11'($signed(backward_entry[5:0]));
-    beta_01 <= backward_entry[15:6];
+    beta_00 <= 9'($signed(backward_entry[13:6])) + 9'($signed(backward_entry[5:0]));
+    beta_01 <= backward_entry[13:6];
     beta_10 <= backward_entry[5:0];
   end
 
@@ -145,7 +156,7 @@ module psrx_siso #(
   // Slots alternate the index direction, so the backward pass reads each
   // entry in the cycle that the forward pass overwrites it. Entries hold the
   // metrics of states 1 to 7 less that of state 0: within a step they differ
-  // by at most 960, so 11 bits are exact, and the common offset drops out of
+  // by at most 474, so 10 bits are exact, and the common offset drops out of
   // the extrinsic value.
   localparam int DIFFERENCE_WIDTH = METRIC_WIDTH - 1;
   localparam int ENTRY_WIDTH = 7 * DIFFERENCE_WIDTH;

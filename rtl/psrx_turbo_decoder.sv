@@ -2,7 +2,7 @@
 module psrx_turbo_decoder #(
   parameter int WINDOW = psrx_pkg::SISO_WINDOW,
   localparam int INDEX_WIDTH = $clog2(WINDOW),
-  localparam int METRIC_WIDTH = 12,
+  localparam int METRIC_WIDTH = 11,
   localparam int STATE_WIDTH = 8 * METRIC_WIDTH
 ) (
   input  logic clk,

@@ -114,13 +114,15 @@ def turbo_encode(bits):
 # Bit-exact with psrx_turbo_decoder: four SISOs on quarters of M = K / 4 steps,
 # sliding windows with the partial window first, a backward training recursion
 # over the next window, state metrics handed across quarter boundaries from the
-# previous half-iteration of the same constituent, and 12-bit wrap-around metrics.
-# The model keeps exact integers; the hardware holds the same values modulo 4096,
-# which gives the same decisions while every compared difference stays below 2048.
+# previous half-iteration of the same constituent, and 11-bit wrap-around metrics.
+# The model keeps exact integers; the hardware holds the same values modulo 2048,
+# which gives the same decisions while every compared difference stays below 1024.
+# Systematic plus a-priori is clipped to +-127 for that.
 
-METRIC_BITS = 12
+METRIC_BITS = 11
 ALPHA_START = -256
 EXTRINSIC_LIMIT = 255
+LSA_LIMIT = 127
 
 
 def _trellis():
@@ -277,7 +279,7 @@ def turbo_decode(k, systematic, parity1, parity2, tail, window=16, iterations=8)
         for s in range(4):
             positions = [s * m + t for t in range(m)]
             natural = [pi[i] for i in positions] if interleaved else positions
-            lsa = [systematic[n] + apriori[n] for n in natural]
+            lsa = [max(-LSA_LIMIT, min(LSA_LIMIT, systematic[n] + apriori[n])) for n in natural]
             lp = [parity2[i] for i in positions] if interleaved else [parity1[i] for i in positions]
             inputs.append((natural, lsa, lp))
 
