@@ -112,7 +112,6 @@ module psrx_backend (
   psrx_demapper u_demapper (
     .clk(clk),
     .rst(rst),
-    .rx_start(rx_start),
     .rx_desc(rx_desc),
     .td_valid(td_valid),
     .td_ready(td_ready),

@@ -3,7 +3,6 @@ module psrx_demapper (
   input  logic clk,
   input  logic rst,
 
-  input  logic rx_start,
   /* verilator lint_off UNUSEDSIGNAL */
   input  psrx_pkg::descriptor_t rx_desc,         // fields of the equalizer and decoder pass by
   /* verilator lint_on UNUSEDSIGNAL */
@@ -46,7 +45,10 @@ module psrx_demapper (
   localparam logic [4:0] SHIFT_QPSK = 5'd18;
   localparam logic [4:0] SHIFT_QAM16 = 5'd19;
 
-  // CODE BLOCK BOUNDARIES
+  // SUBFRAME CONTEXT
+  // The fields load when data symbol 0 of a subframe reaches an empty demapper, not at rx_start:
+  // the next subframe's strobe can come while the last symbol of the one before is still here.
+  logic context_load;
   logic [14:0] vectors_small;
   logic gamma_0;                       // code block 0 has E + Qm
   logic gamma_1;
@@ -59,11 +61,20 @@ module psrx_demapper (
   assign gamma_0 = (rx_desc.gamma == rx_desc.code_blocks);
   assign gamma_1 = (rx_desc.gamma >= rx_desc.code_blocks - 2'd1);
 
+  logic decode;
+  logic [7:0] tag;
+  logic combine;
+
   always_ff @(posedge clk) begin
-    boundary_1 <= vectors_small + {14'd0, gamma_0};
-    boundary_2 <= {vectors_small[13:0], 1'b0} + {13'd0, {1'b0, gamma_0} + {1'b0, gamma_1}};
-    code_blocks <= rx_desc.code_blocks;
-    qam16 <= rx_desc.qam16;
+    if (context_load) begin
+      boundary_1 <= vectors_small + {14'd0, gamma_0};
+      boundary_2 <= {vectors_small[13:0], 1'b0} + {13'd0, {1'b0, gamma_0} + {1'b0, gamma_1}};
+      code_blocks <= rx_desc.code_blocks;
+      qam16 <= rx_desc.qam16;
+      decode <= rx_desc.decode;
+      tag <= rx_desc.tag;
+      combine <= rx_desc.combine;
+    end
   end
 
   // SCRAMBLING SEQUENCE
@@ -74,7 +85,7 @@ module psrx_demapper (
   psrx_gold u_gold (
     .clk(clk),
     .rst(rst),
-    .load(rx_start),
+    .load(context_load),
     .c_init(rx_desc.c_init),
     .advance(accept),
     .qam16(qam16),
@@ -85,8 +96,8 @@ module psrx_demapper (
   // PER-SYMBOL SCALE
   // The factor 1/(1 - mu) is a 10-bit quotient of a constant by d = 65536 - gain, normalized so
   // that bit 16 is set, found by restoring division one bit a cycle. td_ready stays low for
-  // about 30 cycles at each symbol start.
-  typedef enum logic [1:0] {WAIT_SYMBOL, NORMALIZE, DIVIDE, RUN} setup_state_t;
+  // about 30 cycles at each symbol start, and 400 more at data symbol 0 for the Gold warm-up.
+  typedef enum logic [2:0] {WAIT_SYMBOL, WARM_UP, NORMALIZE, DIVIDE, RUN} setup_state_t;
 
   setup_state_t setup_state;
   logic [16:0] divisor;
@@ -101,6 +112,7 @@ module psrx_demapper (
   logic [15:0] threshold;
   logic pipe_busy;
   logic stall;
+  logic queue_empty;
   logic [25:0] numerator;
 
   assign numerator = qam16 ? NUMERATOR_QAM16 : NUMERATOR_QPSK;
@@ -112,7 +124,14 @@ module psrx_demapper (
     end else begin
       case (setup_state)
         WAIT_SYMBOL: begin
-          if (td_valid && td_first && !pipe_busy && gold_ready) begin
+          if (context_load) begin
+            setup_state <= WARM_UP;
+          end else if (td_valid && td_first && !pipe_busy && td_symbol != 4'd0) begin
+            setup_state <= NORMALIZE;
+          end
+        end
+        WARM_UP: begin
+          if (gold_ready) begin
             setup_state <= NORMALIZE;
           end
         end
@@ -133,15 +152,15 @@ module psrx_demapper (
         end
         default: setup_state <= WAIT_SYMBOL;
       endcase
-      if (rx_start) begin
-        setup_state <= WAIT_SYMBOL;
-      end
     end
   end
 
+  assign context_load = (setup_state == WAIT_SYMBOL) && td_valid && td_first && td_symbol == 4'd0
+                        && !pipe_busy && queue_empty;
+
   always_ff @(posedge clk) begin
     case (setup_state)
-      WAIT_SYMBOL: begin
+      WAIT_SYMBOL, WARM_UP: begin
         // 2 mu a1 = gain 2591 / 65536, taken as gain 81 / 2048, which is at most 1 LSB high
         threshold <= 16'((({7'd0, td_gain} << 6) + ({7'd0, td_gain} << 4) + {7'd0, td_gain}) >> 11);
         divisor <= 17'h10000 - {1'b0, td_gain};
@@ -194,7 +213,7 @@ module psrx_demapper (
   assign td_ready = (setup_state == RUN) && front_go;
 
   always_ff @(posedge clk) begin
-    if (rst || rx_start) begin
+    if (rst) begin
       front_valid <= '0;
       value_index <= '0;
     end else if (!stall) begin
@@ -358,7 +377,7 @@ module psrx_demapper (
   assign shifted = s6_product >> shift;
 
   always_ff @(posedge clk) begin
-    if (rst || rx_start) begin
+    if (rst) begin
       back_valid <= '0;
     end else if (!stall) begin
       back_valid <= {back_valid[2:0], front_valid[2]};
@@ -397,7 +416,7 @@ module psrx_demapper (
   assign tag_pop = !stall && back_valid[3] && back_last[3];
 
   always_ff @(posedge clk) begin
-    if (rst || rx_start) begin
+    if (rst) begin
       tag_count <= '0;
     end else begin
       tag_count <= tag_count + {1'b0, tag_push} - {1'b0, tag_pop};
@@ -425,7 +444,7 @@ module psrx_demapper (
   assign signed_value = back_negative[3] ? 8'(-rounded) : rounded;
 
   always_ff @(posedge clk) begin
-    if (rst || rx_start) begin
+    if (rst) begin
       beat_valid <= 1'b0;
     end else if (!stall) begin
       beat_valid <= back_valid[3] && back_last[3];
@@ -468,7 +487,6 @@ module psrx_demapper (
   logic to_dm;
   logic fire_out;
   logic fire_dm;
-  logic decode;
   beat_t incoming;
 
   assign incoming.llr = beat_llr;
@@ -479,16 +497,13 @@ module psrx_demapper (
   assign incoming.last = beat_tags.last;
   assign incoming.last_symbol = (beat_tags.symbol == 4'(psrx_pkg::DATA_SYMBOLS - 1)) && beat_tags.last;
 
-  always_ff @(posedge clk) begin
-    decode <= rx_desc.decode;
-  end
-
   assign push = beat_valid && !stall;
   assign to_dm = decode && (queue[0].cb == 2'd0);
   assign sb_valid = (count != 0) && !taken_out;
   assign dm_valid = (count != 0) && to_dm && !taken_dm;
   assign fire_out = sb_valid && sb_ready;
   assign fire_dm = dm_valid && dm_ready;
+  assign queue_empty = (count == 0);
   assign pop = (count != 0) && (taken_out || fire_out) && (!to_dm || taken_dm || fire_dm);
 
   always_ff @(posedge clk) begin
@@ -530,8 +545,8 @@ module psrx_demapper (
   assign sb_first = queue[0].first;
   assign sb_last = queue[0].last;
   assign sb_end = queue[0].last_symbol;
-  assign sb_tag = rx_desc.tag;
-  assign sb_tx = rx_desc.combine;
+  assign sb_tag = tag;
+  assign sb_tx = combine;
 
   assign dm_llr = queue[0].llr;
   assign dm_qam16 = qam16;

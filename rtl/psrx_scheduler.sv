@@ -97,6 +97,7 @@ module psrx_scheduler (
   // RECEPTION CONTEXT
   context_t rx;
   logic rx_busy;
+  logic rx_current;                    // the subframe in reception at the ingress is this one
   logic rx_symbols_done;
   logic rx_harq_done;
   logic rx_configured;
@@ -144,6 +145,7 @@ module psrx_scheduler (
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_busy <= 1'b0;
+      rx_current <= 1'b0;
       rx_symbols_done <= 1'b0;
       rx_harq_done <= 1'b0;
       rx_configured <= 1'b0;
@@ -153,6 +155,9 @@ module psrx_scheduler (
       ev_overrun <= 1'b0;
     end else begin
       ev_overrun <= rx_start && rx_desc.decode && rx_busy;
+      if (rx_start) begin
+        rx_current <= rx_desc.decode && !rx_busy;
+      end
       if (rx_start && rx_desc.decode && !rx_busy) begin
         rx <= '{rx_desc.tag, rx_desc.qam16, rx_desc.rv, rx_desc.rv_first, rx_desc.combine, rx_desc.k,
                 rx_desc.code_blocks, rx_desc.e, rx_desc.gamma};
@@ -180,10 +185,11 @@ module psrx_scheduler (
           rx_configured <= 1'b1;
         end
         // A front-end reset reaches the reception as rx_abort from the ingress, and only while
-        // the subframe's REs still arrive; after that the transport block goes on.
-        if (rx_busy && !rx_error && (rx_abort || fab_abort)) begin
+        // the subframe's REs still arrive; after that the transport block goes on. An abort of a
+        // later subframe that was refused here, or not decoded, leaves this reception alone.
+        if (rx_busy && !rx_error && ((rx_abort && rx_current) || fab_abort)) begin
           rx_error <= 1'b1;
-          rx_cause <= rx_abort ? rx_abort_cause : CAUSE_RESET;
+          rx_cause <= (rx_abort && rx_current) ? rx_abort_cause : CAUSE_RESET;
           rx_symbols_done <= 1'b1;
           rx_harq_done <= 1'b1;
         end
@@ -194,7 +200,7 @@ module psrx_scheduler (
     end
   end
 
-  assign harq_cancel = rx_abort && rx_busy && !rx_error && !dec_active;
+  assign harq_cancel = rx_abort && rx_current && rx_busy && !rx_error && !dec_active;
 
   assign config_start = rx_busy && !rx_configured && !rx_config_pending && ab_free && !dematcher_busy;
   assign config_k = rx.k;

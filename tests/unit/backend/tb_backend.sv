@@ -16,6 +16,7 @@ module tb_backend;
   int rv_first;
   int decode_cycles;
   int early;                           // packet (0,0) comes during the symbols
+  int strobe;                          // the next subframe starts during the last symbol
   string scenario;
 
   logic clk = 1'b0;
@@ -168,7 +169,7 @@ module tb_backend;
   int si_accepted = 0;
   int starts = 0;
   int tb_done_count = 0;
-  logic [15:0] statuses [8];
+  logic [15:0] statuses [16];
   logic record_images = 1'b0;
   logic overrun_seen = 1'b0;
   longint idle_rise = -1;
@@ -373,6 +374,43 @@ module tb_backend;
     return d;
   endfunction
 
+  // The strobe of a subframe in the next slot while the last symbol is held in the demapper by the
+  // soft-bit output. The subframe is refused, since the reception before it has not ended, and
+  // the ingress then drops it with overrun, as it does when the equalizer is still busy.
+  logic [7:0] strobe_tag;
+  int strobe_beats = 0;
+  int stray_beats = 0;
+
+  always_ff @(posedge clk) begin
+    if (sb_valid && sb_ready && strobe != 0) begin
+      if (sb_tag == strobe_tag && sb_qam16 == (qm == 4)) strobe_beats <= strobe_beats + 1;
+      else stray_beats <= stray_beats + 1;
+    end
+  end
+
+  task automatic strobe_during_last_symbol(input logic [7:0] tag);
+    psrx_pkg::descriptor_t d;
+    wait (td_valid && td_ready && td_first && td_symbol == 4'd8);
+    repeat (points / 2) @(posedge clk);
+    sb_ready <= 1'b0;
+    repeat (40) @(posedge clk);
+    d = make_descriptor(tag);
+    d.qam16 = !d.qam16;
+    d.code_blocks = 2'd1;
+    d.c_init = 31'h0BADCAFE;
+    rx_desc <= d;
+    rx_start <= 1'b1;
+    @(posedge clk);
+    rx_start <= 1'b0;
+    @(posedge clk);
+    rx_abort_cause <= 3'd3;
+    rx_abort <= 1'b1;
+    @(posedge clk);
+    rx_abort <= 1'b0;
+    repeat (40) @(posedge clk);
+    sb_ready <= 1'b1;
+  endtask
+
   task automatic start_subframe(input logic [7:0] tag);
     rx_desc <= make_descriptor(tag);
     rx_start <= 1'b1;
@@ -412,6 +450,7 @@ module tb_backend;
     starts_before = starts;
     clear_records();
     start_subframe(tag);
+    strobe_tag = tag;
     if (early != 0) begin
       fork
         send_symbols(9);
@@ -419,6 +458,11 @@ module tb_backend;
           repeat (700) @(posedge clk);
           send_packet(0, 0, tag, 0, -1);
         end
+      join
+    end else if (strobe != 0 && checks) begin
+      fork
+        send_symbols(9);
+        strobe_during_last_symbol(tag + 8'd1);
       join
     end else begin
       send_symbols(9);
@@ -439,7 +483,16 @@ module tb_backend;
       send_packet(0, c, tag, 0, -1);
       send_packet(1, c, tag, 0, -1);
     end
-    wait_done(done_before + 1, 20 * decode_cycles + 100000);
+    if (strobe != 0 && checks) begin
+      wait_done(done_before + 2, 20 * decode_cycles + 100000);
+      report("a subframe in the next slot is dropped with overrun",
+             tb_done_count == done_before + 2 && statuses[done_before] == {3'd3, 1'b1, 3'b000, 1'b0, tag + 8'd1});
+      report("every soft value of the block leaves with its own tag and format",
+             strobe_beats == 9 * points && stray_beats == 0);
+      done_before = done_before + 1;
+    end else begin
+      wait_done(done_before + 1, 20 * decode_cycles + 100000);
+    end
     if (checks) begin
       report("staging taken after the last symbol was read out", own_rise >= idle_rise && idle_rise > 0);
       report("code block 1 packets taken after 256 cycles of staging clear", first_01_beat >= own_rise + 256);
@@ -475,6 +528,7 @@ module tb_backend;
 
   // SCENARIOS
   task automatic run_formats();
+    int done_before;
     record_images = 1'b1;
     full_block(TAG, 1'b1);
     record_images = 1'b0;
@@ -484,12 +538,13 @@ module tb_backend;
     if (decode_cycles > 20000) report_figures();
 
     // packet with a wrong tag
+    done_before = tb_done_count;
     start_subframe(8'h33);
     send_packet(0, 0, 8'h34, 0, -1);
     send_symbols(9);
-    wait_done(2, 4000);
+    wait_done(done_before + 1, 4000);
     report("unexpected packet ends the block with cause 2",
-           tb_done_count == 2 && statuses[1] == {3'd2, 1'b1, 3'b000, 1'b0, 8'h33});
+           tb_done_count == done_before + 1 && statuses[done_before] == {3'd2, 1'b1, 3'b000, 1'b0, 8'h33});
     report("no decoding of the failed block", starts == cbs);
     check_ab_clear("A and B cleared after the failed block");
   endtask
@@ -604,7 +659,8 @@ module tb_backend;
     if (!$value$plusargs("folder=%s", folder)) folder = ".";
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "formats";
     case_file = $fopen({folder, "/case.txt"}, "r");
-    void'($fscanf(case_file, "%d %d %d %d %d %d %d %d %d", prbs, qm, k, cbs, e, rv, rv_first, decode_cycles, early));
+    void'($fscanf(case_file, "%d %d %d %d %d %d %d %d %d %d", prbs, qm, k, cbs, e, rv, rv_first, decode_cycles, early,
+                  strobe));
     $fclose(case_file);
     points = 12 * prbs;
     m = k / 4;

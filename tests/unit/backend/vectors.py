@@ -16,12 +16,15 @@ C_INIT = 0x1234567
 # CASES
 # decode is the decoder stand-in's llr_busy time a code block; 25,500 is eight iterations at K 6144.
 # With early, packet (0,0) comes while the symbols are demapped; its sums then depend on the order
-# of arrival only where a position is repeated, which no early case has.
+# of arrival only where a position is repeated, which no early case has. With strobe, the next
+# subframe starts while the last symbol is still in the demapper, and is refused and aborted.
 CASES = {
-    "qam16_2cb": {"prbs": 3, "qm": 4, "k": 512, "cbs": 2, "rv": 2, "rv_first": 0, "decode": 3000, "seed": 7},
+    "qam16_2cb": {"prbs": 3, "qm": 4, "k": 512, "cbs": 2, "rv": 2, "rv_first": 0, "decode": 3000, "seed": 7,
+                  "strobe": 1},
     "qam16_3cb": {"prbs": 3, "qm": 4, "k": 512, "cbs": 3, "rv": 2, "rv_first": 0, "decode": 3000, "seed": 11,
                   "early": 1},
-    "qpsk_3cb": {"prbs": 3, "qm": 2, "k": 1056, "cbs": 3, "rv": 1, "rv_first": 3, "decode": 3000, "seed": 13},
+    "qpsk_3cb": {"prbs": 3, "qm": 2, "k": 1056, "cbs": 3, "rv": 1, "rv_first": 3, "decode": 3000, "seed": 13,
+                 "strobe": 1},
     "worst": {"prbs": 50, "qm": 4, "k": 6144, "cbs": 3, "rv": 2, "rv_first": 0, "decode": 25500, "seed": 17},
     "worst_rv13": {"prbs": 50, "qm": 4, "k": 6144, "cbs": 3, "rv": 3, "rv_first": 1, "decode": 25500, "seed": 23},
     "qpsk_k40": {"prbs": 3, "qm": 2, "k": 40, "cbs": 2, "rv": 1, "rv_first": 2, "decode": 3000, "seed": 29},
@@ -44,6 +47,7 @@ class Case:
         self.decode = p["decode"]
         self.seed = p["seed"]
         self.early = p.get("early", 0)
+        self.strobe = p.get("strobe", 0)
 
     def harq_order(self, cb):
         """Rate-matched index of every value of a packet, in sending order."""
@@ -63,7 +67,7 @@ def write_stimulus(case, folder):
     rng = random.Random(case.seed)
     with open(folder / "case.txt", "w") as f:
         f.write(f"{case.prbs} {case.qm} {case.k} {case.cbs} {case.e} {case.rv} {case.rv_first} {case.decode} "
-                f"{case.early}\n")
+                f"{case.early} {case.strobe}\n")
     levels = (-3, -1, 1, 3) if case.qm == 4 else (-1, 1)
     amplitude = 4096 / math.sqrt(10) if case.qm == 4 else 4096 / math.sqrt(2)
     with open(folder / "td.txt", "w") as f:
