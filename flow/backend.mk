@@ -1,0 +1,85 @@
+# BACKEND STAGES
+# Clock tree to GDS and the hand-off views. Each stage writes its checkpoint
+# beside the front stages' and reruns only when its stamp changes.
+
+BACKEND_COMMON := flow/corners.tcl flow/settings.tcl
+SIGNOFF_OUT ?= build/signoff_full
+SIGNOFF_CORES ?= 4
+VIEW_CORNERS := SS TT FF
+PYTHON_EXE ?= python3
+
+.PHONY: cts route fill final gds views signoff backend
+
+# CLOCK TREE
+$(B)/7_cts.stamp: $(B)/6_scan_stitch.odb flow/cts.tcl $(BACKEND_COMMON) $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call stamp,)
+
+$(B)/7_cts.odb: $(B)/7_cts.stamp
+	$(PNR_RUN) flow/cts.tcl > $(B)/7_cts.log 2>&1
+	$(call check_log,$(B)/7_cts.log,$(PNR_LOG_FAILURES))
+
+cts: $(B)/7_cts.odb
+
+# ROUTING
+$(B)/8_route.stamp: $(B)/7_cts.odb flow/route.tcl $(BACKEND_COMMON) $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call stamp,)
+
+$(B)/8_route.odb: $(B)/8_route.stamp
+	$(PNR_RUN) flow/route.tcl > $(B)/8_route.log 2>&1
+	$(call check_log,$(B)/8_route.log,$(PNR_LOG_FAILURES))
+
+route: $(B)/8_route.odb
+
+# FILL
+$(B)/9_fill.stamp: $(B)/8_route.odb flow/fill.tcl $(BACKEND_COMMON) FORCE
+	$(call stamp,)
+
+$(B)/9_fill.odb: $(B)/9_fill.stamp
+	$(PNR_RUN) flow/fill.tcl > $(B)/9_fill.log 2>&1
+	$(call check_log,$(B)/9_fill.log,$(PNR_LOG_FAILURES))
+
+fill: $(B)/9_fill.odb
+
+# FINAL DATABASE, NETLIST AND PARASITICS
+$(B)/9_final.stamp: $(B)/9_fill.odb flow/final.tcl $(BACKEND_COMMON) $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call stamp,)
+
+$(B)/9_final.odb: $(B)/9_final.stamp
+	$(PNR_RUN) flow/final.tcl > $(B)/9_final.log 2>&1
+	$(call check_log,$(B)/9_final.log,$(PNR_LOG_FAILURES))
+	cat $(B)/9_final_timing.rpt
+
+final: $(B)/9_final.odb
+
+# GDS
+$(B)/9_final.gds: $(B)/9_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(B)/9_final.def --out $@ --top $(TOP) --macros "$(MACRO_NAMES)"
+
+gds: $(B)/9_final.gds
+
+# HAND-OFF VIEWS
+# One session a corner, so that no view takes another corner's delays.
+$(B)/views.stamp: $(B)/9_final.odb flow/views.tcl $(SDC_FUNC) FORCE
+	$(call stamp,)
+
+$(B)/views/psrx.lef: $(B)/views.stamp
+	mkdir -p $(B)/views
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(B)/views/$$corner.log 2>&1 || exit 1; \
+	done
+	$(call check_log,$(B)/views/SS.log,$(PNR_LOG_FAILURES))
+	$(call check_log,$(B)/views/TT.log,$(PNR_LOG_FAILURES))
+	$(call check_log,$(B)/views/FF.log,$(PNR_LOG_FAILURES))
+
+views: $(B)/views/psrx.lef
+
+backend: $(B)/9_final.gds
+
+# FULL SIGN-OFF
+# Every stage to GDS, then every check in both modes and all corners, then
+# the project's own scripts. The last two run even when the first fails.
+signoff: $(B)/9_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status

@@ -1,0 +1,277 @@
+source [file dirname [info script]]/corners.tcl
+load_stage 6_scan_stitch
+read_constraints func
+
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# MACROS ON THE M4 TRACKS
+# The SRAM pins are 24 nm squares on M4, and the router reaches them only on
+# a track. The floorplan places the macros exactly, so each moves up or down
+# by under half a track pitch until its pins lie on the M4 grid. The V4 cuts
+# of the macro grid stay inside the 96 nm supply rails.
+set m4_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin_box [[lindex [lmap iterm [$inst getITerms] {
+    expr {[[$iterm getMTerm] getSigType] eq "SIGNAL" ? $iterm : [continue]}
+  }] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set offset [expr {($pin_y - $track_origin) % $track_step}]
+  set shift [expr {$offset > $track_step / 2 ? $track_step - $offset : -$offset}]
+  if {$shift != 0} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $shift}]
+    $inst setPlacementStatus FIRM
+    puts "MACRO [$inst getName] moved [expr {$shift / double([$block getDefUnits]) * 1000}] nm onto the M4 tracks"
+  }
+}
+
+# CLOCK MULTIPLEXERS
+# The tree builder would move each scan multiplexer to the middle of its
+# domain, which leaves scan_clk as one long net to four corners of the die
+# (900 ps of insertion in shift). Held at the clock ports, the four take
+# scan_clk on a short net and every tree starts from the same place in both
+# modes.
+set clock_muxes {}
+foreach domain {core cfg fe fab} {
+  foreach part {u_mux u_select} {
+    [$block findInst u_clock_reset.u_${domain}_mux.$part] setPlacementStatus FIRM
+  }
+  lappend clock_muxes $domain [$block findInst u_clock_reset.u_${domain}_mux.u_mux]
+}
+
+# SRAM CLOCKS
+# The builder would give the SRAMs a tree of their own, clocked well ahead of
+# the registers. They come off the net here and go onto a register leaf below.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# TREES
+set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $tree_buffers -max_skew 40 -max_slew 55
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Nets of a tree below a root net, through buffers only: clock gates and the
+# divider start trees of their own.
+proc tree_nets {root} {
+  set nets [list $root]
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Leaf nets: tree nets that reach a register clock pin.
+proc leaf_nets {root} {
+  set leaves {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+          && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Each SRAM hangs on the core leaf whose buffer stands nearest to its pin.
+set core_root [[[dict get $clock_muxes core] findITerm Y] getNet]
+set core_leaves [leaf_nets $core_root]
+foreach {iterm net} $sram_clocks {
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $core_leaves {
+    lassign [[net_driver $leaf] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "SRAM %s clock on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] \
+    [expr {$best_distance / double([$block getDefUnits])}]]
+}
+estimate_parasitics -placement
+
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} continue
+    set total [expr {$total + ($late + $early) / 2.0}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+proc domain_registers {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+set domains {core core_clk cfg cfg_clk fe fe_clk fab fab_clk}
+foreach {domain clock} $domains {
+  set registers($domain) [domain_registers $clock]
+}
+
+# FORWARDED CLOCK
+# The builder hangs cfg_clk_out's port buffer on some cfg leaf. It moves to
+# the leaf whose registers' mean arrival lies nearest the domain's mean.
+proc leaf_mean {leaf} {
+  set total 0.0
+  set count 0
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set pin [get_pins [$inst getName]/CLK]
+    set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    incr count
+  }
+  expr {$count ? $total / $count : ""}
+}
+
+set port_input [[$block findInst u_clock_reset.u_cfg_out_buffer.u_buffer] findITerm A]
+set cfg_root [[[dict get $clock_muxes cfg] findITerm Y] getNet]
+set cfg_mean [mean_arrival $registers(cfg)]
+set best [$port_input getNet]
+set best_error [expr {abs([leaf_mean $best] - $cfg_mean)}]
+puts [format "FORWARDED cfg_clk_out on %s, %.1f ps off the mean of %.1f ps" [$best getName] $best_error $cfg_mean]
+foreach leaf [leaf_nets $cfg_root] {
+  set mean [leaf_mean $leaf]
+  if {$mean eq ""} continue
+  if {abs($mean - $cfg_mean) < $best_error} {
+    set best $leaf
+    set best_error [expr {abs($mean - $cfg_mean)}]
+  }
+}
+$port_input disconnect
+$port_input connect $best
+puts [format "FORWARDED cfg_clk_out on %s, %.1f ps off the mean" [$best getName] $best_error]
+
+# SHIFT BALANCE
+# scan_clk reaches every register through the four multiplexers, so in shift
+# the four trees are one. The cfg tree starts behind the divider in
+# functional mode and is about 200 ps shorter than the core tree, and the fe
+# and fab trees are smaller. Delay buffers on scan_clk ahead of each
+# multiplexer's scan input bring their registers to the core registers' mean
+# arrival in shift, and leave the functional clocks as built.
+#
+# With scan_en held at 1 the timer passes no edge through the clock gates and
+# leaves their registers untimed, so this session frees scan_en in shift:
+# both the scan and the functional inputs of every flop are then timed.
+use_mode shift
+unset_case_analysis [get_ports scan_en]
+
+set delay_cell BUFx4f_ASAP7_75t_L
+set stage_delay 15.0
+foreach {domain clock} [lrange $domains 2 end] {
+  set mux [$block findInst u_clock_reset.u_${domain}_mux.u_mux]
+  lassign [$mux getLocation] x y
+  set location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits]) + 1.0}]]
+  for {set round 0} {$round < 3} {incr round} {
+    set gap [expr {[mean_arrival $registers(core)] - [mean_arrival $registers($domain)]}]
+    set stages [expr {int(floor($gap / $stage_delay))}]
+    puts [format "SHIFT %s %.1f ps ahead of the core registers, %d delay buffers" $domain $gap $stages]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins u_clock_reset.u_${domain}_mux.u_mux/B1] \
+        -location $location -buffer_name ${domain}_scan_delay -net_name ${domain}_scan_delay
+    }
+    if {$stages <= 0} break
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
+use_mode func
+
+# TIMING REPAIR
+# The port budgets follow the tree, so the constraints are read again now
+# that it stands. Hold is repaired at both corners with a small margin; the
+# SRAM views themselves ask 50 ps of hold at every input.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+
+# The divider's output is the source of cfg_clk, and repair leaves nets of
+# the clock network alone. A buffer takes the scan chain's link off that net
+# so that its hold, from the early divider clock, can be repaired.
+set divider [$block findInst {u_clock_reset.divider$_DFF_P_}]
+foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [[$iterm getInst] getName]/SI] \
+      -buffer_name divider_scan -net_name divider_scan
+  }
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 5
+
+# SHIFT MODE
+# Shift paths run from flop to flop across the trees; their hold is repaired
+# in a pass of its own under the shift constraints, again with scan_en free.
+use_mode shift
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5
+
+set hold_list [open $build/hold_buffers.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    puts $hold_list [$inst getName]
+  }
+}
+close $hold_list
+
+detailed_placement
+check_placement
+global_connect
+
+save_stage 7_cts

@@ -1,0 +1,44 @@
+source [file dirname [info script]]/corners.tcl
+load_stage 7_cts
+set ::clock_tree_built 1
+read_constraints func
+
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# GLOBAL ROUTE
+global_route -guide_file $build/8_route.guide -congestion_report_file $build/8_route_congestion.rpt
+estimate_parasitics -global_routing
+
+# REPAIR ON ROUTES
+# Cells that repair adds or moves are routed again at the end of the
+# incremental session.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+use_mode shift
+repair_timing -hold -hold_margin 5
+use_mode func
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so the check counts
+# nothing; it stays in so that a platform with rules is repaired here.
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+}
+
+write_db $build/8_1_global_route.odb
+
+# DETAILED ROUTE
+# The SRAM pins are 24 nm squares, and the floorplan leaves some macros off
+# the M4 track grid. Off-track wiring lets the router move tracks onto them.
+detailed_route -output_drc $build/8_route_drc.rpt -verbose 1 -spread_off_track
+check_antennas -report_file $build/8_route_antenna.rpt
+
+save_stage 8_route
