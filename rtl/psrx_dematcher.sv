@@ -322,7 +322,6 @@ module psrx_dematcher (
   // Engine 0 serves LLR A or the CE memory, engine 1 LLR B or IDFT 1, engine 2 IDFT 0.
   localparam int ENGINES = 3;
 
-  logic forget;
   logic engine_request [ENGINES];
   logic engine_write [ENGINES];
   logic engine_staging [ENGINES];
@@ -340,7 +339,6 @@ module psrx_dematcher (
   ) u_engine_0 (
     .clk(clk),
     .rst(rst),
-    .forget(forget),
     .in_valid(map_valid && enable && map_engine == 2'd0),
     .in_staging(map_staging),
     .in_address(map_address),
@@ -363,7 +361,6 @@ module psrx_dematcher (
   ) u_engine_1 (
     .clk(clk),
     .rst(rst),
-    .forget(forget),
     .in_valid(map_valid && enable && map_engine == 2'd1),
     .in_staging(map_staging),
     .in_address(map_address),
@@ -387,7 +384,6 @@ module psrx_dematcher (
   ) u_engine_2 (
     .clk(clk),
     .rst(rst),
-    .forget(forget),
     .in_valid(map_valid && enable && map_engine == 2'd2),
     .in_staging(1'b1),
     .in_address(map_address[7:0]),
@@ -557,8 +553,6 @@ module psrx_dematcher (
       end
     end
   end
-
-  assign forget = copying || clearing_ab || clearing_staging;
 
   // MEMORY REQUESTS
   always_comb begin

@@ -6,7 +6,6 @@ module psrx_dematcher_rmw #(
 ) (
   input  logic clk,
   input  logic rst,
-  input  logic forget,                 // another writer has touched the memories
 
   input  logic in_valid,
   input  logic in_staging,
@@ -64,59 +63,54 @@ module psrx_dematcher_rmw #(
     end
   end
 
-  // SLOTS
-  // Reads go out on odd slots and writes on even ones, so one value moves every two cycles.
-  logic read_slot;
-  logic [1:0] read_valid;
-  entry_t in_flight [2];
-  entry_t merging;
-  logic merge_valid;
-  logic [DATA_WIDTH-1:0] row;
+  // READS IN FLIGHT
+  // The write of a value goes out in the cycle its read data arrives, with the row taken straight
+  // from the macro, so no copy of the row is kept. A read waits while the port writes, and while
+  // the value read a cycle before is for the same row, whose write the macro has not seen yet.
+  entry_t reading;                     // read a cycle ago
+  entry_t merging;                     // read data arrives now
+  logic reading_valid;
+  logic merging_valid;
+  logic same_row;
+
+  assign same_row = reading_valid && (reading.staging == queue[head].staging)
+                    && (reading.address == queue[head].address);
+  assign pop = (count != 0) && !merging_valid && !same_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading_valid <= 1'b0;
+      merging_valid <= 1'b0;
+    end else begin
+      reading_valid <= pop;
+      merging_valid <= reading_valid;
+    end
+    if (pop) begin
+      reading <= queue[head];
+    end
+    merging <= reading;
+  end
+
+  // MERGE
   logic signed [5:0] old_value;
   logic signed [6:0] sum;
   logic [5:0] saturated;
   logic [DATA_WIDTH-1:0] merged;
-  logic bypass;
-  logic row_current;                   // row holds the last data written to merging.address
-  logic [DATA_WIDTH-1:0] source;
 
-  assign pop = read_slot && (count != 0);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_slot <= 1'b0;
-      read_valid <= '0;
-      merge_valid <= 1'b0;
-    end else begin
-      read_slot <= !read_slot;
-      read_valid <= {read_valid[0], pop};
-      merge_valid <= read_valid[1];
-    end
-    if (rst || forget) begin
-      row_current <= 1'b0;
-    end else if (merge_valid) begin
-      row_current <= 1'b1;
-    end
-    if (pop) begin
-      in_flight[0] <= queue[head];
-    end
-    in_flight[1] <= in_flight[0];
-    if (read_valid[1]) begin
-      merging <= in_flight[1];
+  always_comb begin
+    old_value = '0;
+    for (int f = 0; f < FIELDS; f++) begin
+      if (merging.field == 6'(f)) begin
+        old_value = read_data[6*f +: 6];
+      end
     end
   end
 
-  // MERGE
-  // row holds the data read for merging, and merged is what was written for it. The read of the
-  // next value reaches the macro before the write of this one, so a repeat of the same row takes
-  // merged instead of the read data, and the field just written from the sum itself.
-  assign bypass = row_current && (merging.staging == in_flight[1].staging) && (merging.address == in_flight[1].address);
-  assign source = bypass ? row : read_data;
   assign sum = 7'(old_value) + 7'($signed(merging.value));
   assign saturated = (sum > 7'sd31) ? 6'd31 : (sum < -7'sd31) ? 6'h21 : sum[5:0];
 
   always_comb begin
-    merged = row;
+    merged = read_data;
     for (int f = 0; f < FIELDS; f++) begin
       if (merging.field == 6'(f)) begin
         merged[6*f +: 6] = saturated;
@@ -124,29 +118,14 @@ module psrx_dematcher_rmw #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid[1]) begin
-      row <= bypass ? merged : read_data;
-      old_value <= '0;
-      for (int f = 0; f < FIELDS; f++) begin
-        if (in_flight[1].field == 6'(f)) begin
-          old_value <= source[6*f +: 6];
-        end
-      end
-      if (bypass && in_flight[1].field == merging.field) begin
-        old_value <= saturated;
-      end
-    end
-  end
-
   // REQUESTS
-  assign request = pop || merge_valid;
-  assign request_write = merge_valid;
-  assign request_staging = merge_valid ? merging.staging : queue[head].staging;
-  assign request_address = merge_valid ? merging.address : queue[head].address;
+  assign request = pop || merging_valid;
+  assign request_write = merging_valid;
+  assign request_staging = merging_valid ? merging.staging : queue[head].staging;
+  assign request_address = merging_valid ? merging.address : queue[head].address;
   assign request_data = merged;
-  assign return_staging = in_flight[1].staging;
+  assign return_staging = merging.staging;
 
-  assign busy = (count != 0) || (read_valid != 0) || merge_valid;
+  assign busy = (count != 0) || reading_valid || merging_valid;
 
 endmodule

@@ -29,7 +29,6 @@ module tb_rmw;
   ) dut (
     .clk(clk),
     .rst(rst),
-    .forget(1'b0),
     .in_valid(in_valid),
     .in_staging(1'b1),
     .in_address(in_address),
