@@ -43,10 +43,10 @@ module psrx_scheduler_harq (
   state_t state;
   logic [14:0] residue;
   logic [3:0] residue_step;
-  logic [127:0] lanes;
-  logic [15:0] kept;
-  logic beat_last;
-  logic beat_valid;
+  logic [3:0] lane;                    // next lane of the beat at the input, which stays there until taken
+  logic lane_kept;
+  logic lane_is_last;                  // no kept lane above this one
+  logic beat_present;
   logic in_packet;
   logic bad;
   logic dropping;                      // a cancelled packet runs out
@@ -60,7 +60,6 @@ module psrx_scheduler_harq (
   logic [14:0] first_offset;
   logic advance;
   logic keep_value;
-  logic last_lane_moves;
   logic beat_ends;
   logic [3:0] next_symbol;
   logic [14:0] next_first;
@@ -88,10 +87,12 @@ module psrx_scheduler_harq (
   assign first_offset = first_of(symbol, residue[3:0]);
   assign skipping = in_packet && (offset >= vectors) && (symbol < 4'd9);
   assign keep_value = !bad && !expect_discard && !dropping;
-  assign advance = beat_valid && kept[0] && !skipping && (queue_room || !keep_value);
-  assign last_lane_moves = beat_valid && (kept[15:1] == 15'd0) && (!kept[0] || advance);
-  assign beat_ends = beat_valid && (kept == 16'd0 || (advance && kept[15:1] == 15'd0));
-  assign si_ready = (state == TAKE) && (!beat_valid || (!beat_last && last_lane_moves));
+  assign lane_kept = si_keep[lane];
+  assign lane_is_last = (lane == 4'd15) || !si_keep[lane + 4'd1];
+  assign beat_present = (state == TAKE) && in_packet && si_valid;
+  assign advance = beat_present && lane_kept && !skipping && (queue_room || !keep_value);
+  assign beat_ends = beat_present && (!lane_kept || (advance && lane_is_last));
+  assign si_ready = beat_ends;
   assign next_symbol = symbol + 4'd1;
   assign next_first = first_of(next_symbol, residue[3:0]);
 
@@ -106,9 +107,9 @@ module psrx_scheduler_harq (
     end
     if (advance && keep_value) begin
       if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
-        queue[0] <= {lanes[7:0], qam16 ? {offset[12:0], bit_index} : {offset[13:0], bit_index[0]}};
+        queue[0] <= {si_data[8*lane +: 8], qam16 ? {offset[12:0], bit_index} : {offset[13:0], bit_index[0]}};
       end else begin
-        queue[1] <= {lanes[7:0], qam16 ? {offset[12:0], bit_index} : {offset[13:0], bit_index[0]}};
+        queue[1] <= {si_data[8*lane +: 8], qam16 ? {offset[12:0], bit_index} : {offset[13:0], bit_index[0]}};
       end
     end
   end
@@ -119,7 +120,6 @@ module psrx_scheduler_harq (
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       state <= CLOSED;
-      beat_valid <= 1'b0;
       dropping <= 1'b0;
       packet_done <= 1'b0;
       packet_error <= 1'b0;
@@ -147,14 +147,9 @@ module psrx_scheduler_harq (
             end
           end
           TAKE: begin
-            if (si_valid && si_ready) begin
-              beat_valid <= 1'b1;
-            end else if (beat_ends) begin
-              beat_valid <= 1'b0;
-              if (beat_last) begin
-                state <= DRAIN;
-                length_bad <= bad || (advance ? ({2'b00, taken} + 17'd1) : {2'b00, taken}) != values_total;
-              end
+            if (beat_ends && si_last) begin
+              state <= DRAIN;
+              length_bad <= bad || (advance ? ({2'b00, taken} + 17'd1) : {2'b00, taken}) != values_total;
             end
           end
           DRAIN: begin
@@ -181,6 +176,7 @@ module psrx_scheduler_harq (
         offset <= '0;
         bit_index <= '0;
         taken <= '0;
+        lane <= '0;
       end
       RESIDUE: begin
         if (residue >= (15'd9 << residue_step)) begin
@@ -193,9 +189,12 @@ module psrx_scheduler_harq (
     endcase
 
     // one value a cycle
+    if (beat_ends) begin
+      lane <= '0;
+    end else if (advance) begin
+      lane <= lane + 4'd1;
+    end
     if (advance) begin
-      lanes <= {8'd0, lanes[127:8]};
-      kept <= {1'b0, kept[15:1]};
       taken <= taken + 15'd1;
       if ({2'b00, taken} >= values_total) begin
         bad <= 1'b1;
@@ -213,16 +212,11 @@ module psrx_scheduler_harq (
       end
     end
 
-    // first beat checks the user field
-    if (si_valid && si_ready) begin
-      lanes <= si_data;
-      kept <= si_keep;
-      beat_last <= si_last;
-      if (!in_packet) begin
-        in_packet <= 1'b1;
-        bad <= (si_user[7:0] != expect_tag) || (si_user[9:8] != expect_cb) || (si_user[10] != expect_tx);
-        offset <= first_offset;
-      end
+    // The first beat's user field is checked a cycle before its first lane moves.
+    if (state == TAKE && si_valid && !in_packet) begin
+      in_packet <= 1'b1;
+      bad <= (si_user[7:0] != expect_tag) || (si_user[9:8] != expect_cb) || (si_user[10] != expect_tx);
+      offset <= first_offset;
     end else if (skipping) begin
       symbol <= next_symbol;
       offset <= next_first;
