@@ -279,20 +279,13 @@ module psrx_dematcher_map (
   // macros. A column of the sub-block matrix steps rows by 32 and so alternates between them. The
   // index {row[10:6], row[4:0]} is below 768; index / 7 = (index 2341) >> 14 and index / 3 =
   // (index 683) >> 11 are exact there.
-  logic [9:0] r_index;
-  logic r_wide;
-
-  assign r_index = {row[10:6], row[4:0]};
-  assign r_wide = r_b ? row[5] : !row[5];
 
   logic t1_valid;
   logic t1_b;
   logic t1_staging;
-  logic t1_wide;
   logic [2:0] t1_field;
   logic [5:0] t1_value;
   logic [10:0] t1_row;
-  logic [9:0] t1_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -303,22 +296,24 @@ module psrx_dematcher_map (
     if (enable) begin
       t1_b <= r_b;
       t1_staging <= r_staging;
-      t1_wide <= r_wide;
       t1_field <= r_field;
       t1_value <= r_value;
       t1_row <= row;
-      t1_index <= r_index;
     end
   end
+
+  logic [9:0] t1_index;
+  logic t1_wide;
+
+  assign t1_index = {t1_row[10:6], t1_row[4:0]};
+  assign t1_wide = t1_b ? t1_row[5] : !t1_row[5];
 
   logic t2_valid;
   logic t2_b;
   logic t2_staging;
-  logic t2_wide;
   logic [2:0] t2_field;
   logic [5:0] t2_value;
   logic [10:0] t2_row;
-  logic [9:0] t2_index;
   logic [21:0] t2_product;
 
   always_ff @(posedge clk) begin
@@ -330,11 +325,9 @@ module psrx_dematcher_map (
     if (enable) begin
       t2_b <= t1_b;
       t2_staging <= t1_staging;
-      t2_wide <= t1_wide;
       t2_field <= t1_field;
       t2_value <= t1_value;
       t2_row <= t1_row;
-      t2_index <= t1_index;
       if (t1_wide) begin
         t2_product <= {12'd0, t1_index} * 22'd2341;
       end else begin
@@ -343,14 +336,16 @@ module psrx_dematcher_map (
     end
   end
 
+  logic t2_wide;
+
+  assign t2_wide = t2_b ? t2_row[5] : !t2_row[5];
+
   logic t3_valid;
   logic t3_b;
   logic t3_staging;
-  logic t3_wide;
   logic [2:0] t3_field;
   logic [5:0] t3_value;
   logic [10:0] t3_row;
-  logic [9:0] t3_index;
   logic [7:0] t3_group;
 
   always_ff @(posedge clk) begin
@@ -362,14 +357,18 @@ module psrx_dematcher_map (
     if (enable) begin
       t3_b <= t2_b;
       t3_staging <= t2_staging;
-      t3_wide <= t2_wide;
       t3_field <= t2_field;
       t3_value <= t2_value;
       t3_row <= t2_row;
-      t3_index <= t2_index;
       t3_group <= t2_wide ? 8'(t2_product >> 14) : 8'(t2_product >> 11);
     end
   end
+
+  logic [9:0] t3_index;
+  logic t3_wide;
+
+  assign t3_index = {t3_row[10:6], t3_row[4:0]};
+  assign t3_wide = t3_b ? t3_row[5] : !t3_row[5];
 
   logic [2:0] member;
   logic [5:0] member_base;
