@@ -55,37 +55,52 @@ module psrx_siso #(
   end
 
   // WINDOW BUFFER
-  // Two banks of one window each. A window arrives in reverse step order and
-  // the backward pass reads the window two slots older at the same index in
-  // the same cycle, so each entry is read just before it is overwritten.
-  logic [13:0] window_buffer [2][WINDOW];
-  logic [INDEX_WIDTH-1:0] arrival_index;
+  // Two stages of one window each: arrival to the forward pass, and the
+  // forward pass to the backward one. Every pass reads a stage in the reverse
+  // order of its writes, so the index direction alternates by slot, and each
+  // entry is read in the cycle in which the next window overwrites it.
+  logic [13:0] forward_entry;
+  logic [13:0] backward_entry;
+  logic [13:0] forward_stage [WINDOW];
+  logic [13:0] backward_stage [WINDOW];
+  logic [INDEX_WIDTH-1:0] buffer_index;
+  logic [WINDOW-1:0] buffer_select;
 
-  assign arrival_index = INDEX_WIDTH'(WINDOW - 1) - arrival_step;
+  assign buffer_index = arrival_bank ? arrival_step : INDEX_WIDTH'(WINDOW - 1) - arrival_step;
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    for (genvar entry = 0; entry < WINDOW; entry++) begin : g_entry
-      logic entry_clk;
-      logic [13:0] value;
+  for (genvar entry = 0; entry < WINDOW; entry++) begin : g_entry
+    logic entry_clk;
+    logic [13:0] forward_value;
+    logic [13:0] backward_value;
 
-      psrx_clock_gate u_gate (
-        .clk(clk),
-        .enable(arrival_bank == 1'(bank) && arrival_index == INDEX_WIDTH'(entry)),
-        .scan_en(scan_en),
-        .gated_clk(entry_clk)
-      );
+    assign buffer_select[entry] = buffer_index == INDEX_WIDTH'(entry);
 
-      always_ff @(posedge entry_clk) begin
-        value <= {arrival_systematic, arrival_parity};
-      end
+    psrx_clock_gate u_gate (
+      .clk(clk),
+      .enable(buffer_select[entry]),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
 
-      assign window_buffer[bank][entry] = value;
+    always_ff @(posedge entry_clk) begin
+      forward_value <= {arrival_systematic, arrival_parity};
+      backward_value <= forward_entry;
+    end
+
+    assign forward_stage[entry] = forward_value;
+    assign backward_stage[entry] = backward_value;
+  end
+
+  always_comb begin
+    forward_entry = '0;
+    backward_entry = '0;
+    for (int entry = 0; entry < WINDOW; entry++) begin
+      forward_entry = forward_entry | (forward_stage[entry] & {14{buffer_select[entry]}});
+      backward_entry = backward_entry | (backward_stage[entry] & {14{buffer_select[entry]}});
     end
   end
 
   // BRANCH METRICS
-  logic [13:0] forward_entry;
-  logic [13:0] backward_entry;
   logic signed [8:0] dummy_00;
   logic signed [7:0] dummy_01;
   logic signed [5:0] dummy_10;
@@ -95,9 +110,6 @@ module psrx_siso #(
   logic signed [8:0] beta_00;
   logic signed [7:0] beta_01;
   logic signed [5:0] beta_10;
-
-  assign forward_entry = window_buffer[~arrival_bank][arrival_step];
-  assign backward_entry = window_buffer[arrival_bank][arrival_index];
 
   always_ff @(posedge clk) begin
     dummy_00 <= 9'(arrival_systematic) + 9'(arrival_parity);
