@@ -32,12 +32,10 @@ module psrx_dematcher_walker #(
   logic staged_valid;
   logic staged_seek;
   logic [5:0] staged_delta;
-  logic [14:0] staged_e;
-  logic [1:0] staged_rv;
   logic [5:0] staged_value;
   logic [SIDE_WIDTH-1:0] staged_side;
   logic have_last;
-  logic [14:0] last_e;
+  logic [14:0] last_e;                 // also the index of the staged value
   logic [1:0] last_rv;
   logic [14:0] difference;
   logic take_staged;
@@ -60,8 +58,6 @@ module psrx_dematcher_walker #(
     if (in_valid && in_ready) begin
       staged_seek <= !have_last || (in_rv != last_rv) || (difference == 15'd0) || (difference >= 15'd64);
       staged_delta <= difference[5:0];
-      staged_e <= in_e;
-      staged_rv <= in_rv;
       staged_value <= in_value;
       staged_side <= in_side;
       last_e <= in_e;
@@ -133,7 +129,7 @@ module psrx_dematcher_walker #(
   assign trial_remainder = trial_fits ? 15'(trial - {1'b0, buffer_values}) : trial[14:0];
 
   always_comb begin
-    case (staged_rv)
+    case (last_rv)
       2'd0: begin
         start_region = 1'b0;
         start_column = 5'd2;
@@ -182,8 +178,8 @@ module psrx_dematcher_walker #(
     if (take_staged) begin
       current_value <= staged_value;
       current_side <= staged_side;
-      remainder <= {8'd0, staged_e[14:8]};
-      dividend_low <= staged_e[7:0];
+      remainder <= {8'd0, last_e[14:8]};
+      dividend_low <= last_e[7:0];
       divide_step <= 3'd7;
     end
     case (state)
