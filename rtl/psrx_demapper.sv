@@ -198,16 +198,16 @@ module psrx_demapper (
   end
 
   // FRONT PIPELINE
-  // One modulation symbol a stage; stage 3 holds it while the back pipeline takes its Qm values
+  // One modulation symbol a stage; stage 2 holds it while the back pipeline takes its Qm values
   // one a cycle through the shared multiplier.
-  logic [2:0] front_valid;
+  logic [1:0] front_valid;
   logic front_hold;
   logic front_go;
   logic [1:0] value_index;
   logic last_value;
 
   assign last_value = qam16 ? (value_index == 2'd3) : (value_index == 2'd1);
-  assign front_hold = front_valid[2] && !last_value;
+  assign front_hold = front_valid[1] && !last_value;
   assign front_go = !stall && !front_hold;
   assign accept = td_valid && td_ready;
   assign td_ready = (setup_state == RUN) && front_go;
@@ -218,40 +218,67 @@ module psrx_demapper (
       value_index <= '0;
     end else if (!stall) begin
       if (front_go) begin
-        front_valid <= {front_valid[1:0], accept};
+        front_valid <= {front_valid[0], accept};
       end
-      if (front_valid[2]) begin
+      if (front_valid[1]) begin
         value_index <= last_value ? 2'd0 : value_index + 2'd1;
       end
     end
   end
 
-  // stage 1: input and tags
-  logic signed [15:0] s1_i;
-  logic signed [15:0] s1_q;
+  // stage 1: magnitudes and code block, straight from the input
+  logic signed [15:0] in_i;
+  logic signed [15:0] in_q;
+  logic [14:0] in_vector;
+  logic [14:0] next_vector;
+
+  assign in_i = td_data[15:0];
+  assign in_q = td_data[31:16];
+  assign in_vector = td_first ? {11'd0, td_symbol} : next_vector;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      next_vector <= in_vector + 15'd9;
+    end
+  end
+
+  logic [15:0] s1_abs_i;
+  logic [15:0] s1_abs_q;
+  logic [1:0] s1_sign;
   logic [3:0] s1_scramble;
   logic [3:0] s1_symbol;
   logic s1_first;
   logic s1_last;
   logic [14:0] s1_vector;
-  logic [14:0] next_vector;
+  logic [1:0] s1_cb;
+  logic [14:0] s1_base;                // first vector of the code block
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      next_vector <= (td_first ? {11'd0, td_symbol} : next_vector) + 15'd9;
-    end
     if (front_go) begin
-      s1_i <= td_data[15:0];
-      s1_q <= td_data[31:16];
+      s1_abs_i <= in_i[15] ? 16'(-in_i) : in_i;
+      s1_abs_q <= in_q[15] ? 16'(-in_q) : in_q;
+      s1_sign <= {in_q[15], in_i[15]};
       s1_scramble <= gold_bits;
       s1_symbol <= td_symbol;
       s1_first <= td_first;
       s1_last <= td_last;
-      s1_vector <= td_first ? {11'd0, td_symbol} : next_vector;
+      s1_vector <= in_vector;
+      if (code_blocks == 2'd3 && in_vector >= boundary_2) begin
+        s1_cb <= 2'd2;
+        s1_base <= boundary_2;
+      end else if (code_blocks >= 2'd2 && in_vector >= boundary_1) begin
+        s1_cb <= 2'd1;
+        s1_base <= boundary_1;
+      end else begin
+        s1_cb <= 2'd0;
+        s1_base <= '0;
+      end
     end
   end
 
-  // stage 2: magnitudes and code block
+  // stage 2: distances to the 16QAM decision level
+  logic signed [16:0] s2_above_i;
+  logic signed [16:0] s2_above_q;
   logic [15:0] s2_abs_i;
   logic [15:0] s2_abs_q;
   logic [1:0] s2_sign;
@@ -259,66 +286,31 @@ module psrx_demapper (
   logic [3:0] s2_symbol;
   logic s2_first;
   logic s2_last;
-  logic [14:0] s2_vector;
   logic [1:0] s2_cb;
-  logic [14:0] s2_base;                // first vector of the code block
-  logic s2_cross;
+  logic [14:0] s2_e;
+  logic [1:0] previous_cb;
+  logic [14:0] following_vector;
+  logic crossing;                      // the next vector is in the next code block
+
+  assign following_vector = s1_vector + 15'd9;
+  assign crossing = (s1_cb == 2'd0) ? (code_blocks >= 2'd2) && (following_vector >= boundary_1)
+                    : (s1_cb == 2'd1) && (code_blocks == 2'd3) && (following_vector >= boundary_2);
 
   always_ff @(posedge clk) begin
     if (front_go) begin
-      s2_abs_i <= s1_i[15] ? 16'(-s1_i) : s1_i;
-      s2_abs_q <= s1_q[15] ? 16'(-s1_q) : s1_q;
-      s2_sign <= {s1_q[15], s1_i[15]};
+      s2_above_i <= $signed({1'b0, s1_abs_i}) - $signed({1'b0, threshold});
+      s2_above_q <= $signed({1'b0, s1_abs_q}) - $signed({1'b0, threshold});
+      s2_abs_i <= s1_abs_i;
+      s2_abs_q <= s1_abs_q;
+      s2_sign <= s1_sign;
       s2_scramble <= s1_scramble;
       s2_symbol <= s1_symbol;
-      s2_first <= s1_first;
-      s2_last <= s1_last;
-      s2_vector <= s1_vector;
-      if (code_blocks == 2'd3 && s1_vector >= boundary_2) begin
-        s2_cb <= 2'd2;
-        s2_base <= boundary_2;
-        s2_cross <= 1'b0;
-      end else if (code_blocks >= 2'd2 && s1_vector >= boundary_1) begin
-        s2_cb <= 2'd1;
-        s2_base <= boundary_1;
-        s2_cross <= (code_blocks == 2'd3) && (s1_vector + 15'd9 >= boundary_2);
-      end else begin
-        s2_cb <= 2'd0;
-        s2_base <= '0;
-        s2_cross <= (code_blocks >= 2'd2) && (s1_vector + 15'd9 >= boundary_1);
-      end
-    end
-  end
-
-  // stage 3: distances to the 16QAM decision level
-  logic signed [16:0] s3_above_i;
-  logic signed [16:0] s3_above_q;
-  logic [15:0] s3_abs_i;
-  logic [15:0] s3_abs_q;
-  logic [1:0] s3_sign;
-  logic [3:0] s3_scramble;
-  logic [3:0] s3_symbol;
-  logic s3_first;
-  logic s3_last;
-  logic [1:0] s3_cb;
-  logic [14:0] s3_e;
-  logic [1:0] previous_cb;
-
-  always_ff @(posedge clk) begin
-    if (front_go) begin
-      s3_above_i <= $signed({1'b0, s2_abs_i}) - $signed({1'b0, threshold});
-      s3_above_q <= $signed({1'b0, s2_abs_q}) - $signed({1'b0, threshold});
-      s3_abs_i <= s2_abs_i;
-      s3_abs_q <= s2_abs_q;
-      s3_sign <= s2_sign;
-      s3_scramble <= s2_scramble;
-      s3_symbol <= s2_symbol;
-      s3_first <= s2_first || (front_valid[1] && s2_cb != previous_cb);
-      s3_last <= s2_last || s2_cross;
-      s3_cb <= s2_cb;
-      s3_e <= qam16 ? (s2_vector - s2_base) << 2 : (s2_vector - s2_base) << 1;
-      if (front_valid[1]) begin
-        previous_cb <= s2_cb;
+      s2_first <= s1_first || (front_valid[0] && s1_cb != previous_cb);
+      s2_last <= s1_last || crossing;
+      s2_cb <= s1_cb;
+      s2_e <= qam16 ? (s1_vector - s1_base) << 2 : (s1_vector - s1_base) << 1;
+      if (front_valid[0]) begin
+        previous_cb <= s1_cb;
       end
     end
   end
@@ -336,10 +328,10 @@ module psrx_demapper (
   logic selected_scramble;
 
   always_comb begin
-    selected_abs = value_index[0] ? s3_abs_q : s3_abs_i;
-    selected_above = value_index[0] ? s3_above_q : s3_above_i;
-    selected_sign = value_index[0] ? s3_sign[1] : s3_sign[0];
-    selected_scramble = s3_scramble[value_index];
+    selected_abs = value_index[0] ? s2_abs_q : s2_abs_i;
+    selected_above = value_index[0] ? s2_above_q : s2_above_i;
+    selected_sign = value_index[0] ? s2_sign[1] : s2_sign[0];
+    selected_scramble = s2_scramble[value_index];
     if (!value_index[1]) begin
       add_a = {1'b0, selected_abs};
       add_b = (qam16 && !selected_above[16]) ? selected_above : 17'd0;
@@ -361,26 +353,26 @@ module psrx_demapper (
     logic [14:0] e;
   } tags_t;
 
-  // index k of the arrays below belongs to stage 4 + k
+  // index k of the arrays below belongs to stage 3 + k
   logic [3:0] back_valid;
   logic [3:0] back_last;
   logic [1:0] back_index [4];
   logic [3:0] back_negative;
-  logic [16:0] s4_metric;
-  logic [20:0] s5_low;
-  logic [19:0] s5_middle;
-  logic [19:0] s5_high;
-  logic [26:0] s6_product;
-  logic [8:0] s7_half;
+  logic [16:0] s3_metric;
+  logic [20:0] s4_low;
+  logic [19:0] s4_middle;
+  logic [19:0] s4_high;
+  logic [26:0] s5_product;
+  logic [8:0] s6_half;
   logic [26:0] shifted;
 
-  assign shifted = s6_product >> shift;
+  assign shifted = s5_product >> shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       back_valid <= '0;
     end else if (!stall) begin
-      back_valid <= {back_valid[2:0], front_valid[2]};
+      back_valid <= {back_valid[2:0], front_valid[1]};
     end
     if (!stall) begin
       back_last <= {back_last[2:0], last_value};
@@ -391,28 +383,28 @@ module psrx_demapper (
         back_negative[k] <= back_negative[k - 1];
       end
 
-      // stage 4: metric
-      s4_metric <= add_a + add_b + {16'd0, add_carry};
+      // stage 3: metric
+      s3_metric <= add_a + add_b + {16'd0, add_carry};
 
-      // stages 5 and 6: scale
-      s5_low <= s4_metric * scale[3:0];
-      s5_middle <= s4_metric * scale[6:4];
-      s5_high <= s4_metric * scale[9:7];
-      s6_product <= {6'd0, s5_low} + {3'd0, s5_middle, 4'd0} + {s5_high, 7'd0};
+      // stages 4 and 5: scale
+      s4_low <= s3_metric * scale[3:0];
+      s4_middle <= s3_metric * scale[6:4];
+      s4_high <= s3_metric * scale[9:7];
+      s5_product <= {6'd0, s4_low} + {3'd0, s4_middle, 4'd0} + {s4_high, 7'd0};
 
-      // stage 7: shift to one half LSB and clip
-      s7_half <= (shifted > 27'd255) ? 9'd255 : shifted[8:0];
+      // stage 6: shift to one half LSB and clip
+      s6_half <= (shifted > 27'd255) ? 9'd255 : shifted[8:0];
     end
   end
 
   // The tags of a modulation symbol wait in two entries from the cycle its last value enters
-  // stage 4 until its beat is complete, which is at most two symbols at QPSK.
+  // stage 3 until its beat is complete, which is at most two symbols at QPSK.
   tags_t tag_queue [2];
   logic [1:0] tag_count;
   logic tag_push;
   logic tag_pop;
 
-  assign tag_push = !stall && front_valid[2] && last_value;
+  assign tag_push = !stall && front_valid[1] && last_value;
   assign tag_pop = !stall && back_valid[3] && back_last[3];
 
   always_ff @(posedge clk) begin
@@ -426,21 +418,21 @@ module psrx_demapper (
     end
     if (tag_push) begin
       if (tag_count == 2'd0 || (tag_count == 2'd1 && tag_pop)) begin
-        tag_queue[0] <= '{s3_symbol, s3_first, s3_last, s3_cb, s3_e};
+        tag_queue[0] <= '{s2_symbol, s2_first, s2_last, s2_cb, s2_e};
       end else begin
-        tag_queue[1] <= '{s3_symbol, s3_first, s3_last, s3_cb, s3_e};
+        tag_queue[1] <= '{s2_symbol, s2_first, s2_last, s2_cb, s2_e};
       end
     end
   end
 
-  // stage 8: round, saturate, descramble and collect the beat
+  // stage 7: round, saturate, descramble and collect the beat
   logic [7:0] rounded;
   logic [7:0] signed_value;
   logic [31:0] beat_llr;
   logic beat_valid;
   tags_t beat_tags;
 
-  assign rounded = (s7_half >= 9'd253) ? 8'd127 : 8'((s7_half + 9'd1) >> 1);
+  assign rounded = (s6_half >= 9'd253) ? 8'd127 : 8'((s6_half + 9'd1) >> 1);
   assign signed_value = back_negative[3] ? 8'(-rounded) : rounded;
 
   always_ff @(posedge clk) begin
@@ -464,7 +456,7 @@ module psrx_demapper (
     end
   end
 
-  assign pipe_busy = (front_valid != 3'd0) || (back_valid != 4'd0);
+  assign pipe_busy = (front_valid != 2'd0) || (back_valid != 4'd0);
 
   // OUTPUT QUEUE
   // Two entries; the pipeline stops one cycle after the second fills, so the stall is a flop.
