@@ -21,6 +21,11 @@ unit:
   cycles after the request cycle.
 - The owner serves the client port only while the client holds the
   ownership signal. The owner makes no access of its own then.
+- A client may form a request from read data in the cycle that the data
+  arrives. The dematcher does so for every scatter write and for the copy
+  pass, so the path from a staging or LLR macro's read data through the
+  dematcher to the owner's request register must close in one core_clk
+  cycle.
 
 .. list-table::
    :header-rows: 1
