@@ -2,8 +2,10 @@
 module psrx_siso #(
   parameter int WINDOW = psrx_pkg::SISO_WINDOW,
   parameter int METRIC_WIDTH = 11,
+  parameter int DROPPED = 2,                      // low bits of a stored metric
   localparam int INDEX_WIDTH = $clog2(WINDOW),
-  localparam int STATE_WIDTH = 8 * METRIC_WIDTH
+  localparam int STATE_WIDTH = 8 * METRIC_WIDTH,
+  localparam int STORED_WIDTH = 7 * (METRIC_WIDTH - 1 - DROPPED)
 ) (
   input  logic clk,
   input  logic scan_en,
@@ -27,7 +29,7 @@ module psrx_siso #(
 
   input  logic [STATE_WIDTH-1:0] alpha_start,
   input  logic [STATE_WIDTH-1:0] beta_end,
-  output logic [STATE_WIDTH-1:0] alpha_next,
+  output logic [STORED_WIDTH-1:0] alpha_stored,  // alpha as buffered, a cycle late
   output logic [STATE_WIDTH-1:0] beta_next,
 
   output logic signed [8:0] extrinsic,
@@ -128,6 +130,7 @@ module psrx_siso #(
   logic [STATE_WIDTH-1:0] dummy;
   logic [STATE_WIDTH-1:0] beta;
   logic [STATE_WIDTH-1:0] dummy_next;
+  logic [STATE_WIDTH-1:0] alpha_next;
 
   psrx_siso_acs #(.BACKWARD(1'b0), .METRIC_WIDTH(METRIC_WIDTH)) u_alpha (
     .metric(alpha),
@@ -167,11 +170,13 @@ module psrx_siso #(
   // ALPHA BUFFER
   // Slots alternate the index direction, so the backward pass reads each
   // entry in the cycle that the forward pass overwrites it. Entries hold the
-  // metrics of states 1 to 7 less that of state 0: within a step they differ
-  // by at most 474, so 10 bits are exact, and the common offset drops out of
-  // the extrinsic value.
+  // metrics of states 1 to 7 less that of state 0, which drops out of the
+  // extrinsic value. Within a step they differ by at most 474, so 10 bits
+  // would be exact. The low bits are not kept and read back as the middle of
+  // their range.
   localparam int DIFFERENCE_WIDTH = METRIC_WIDTH - 1;
-  localparam int ENTRY_WIDTH = 7 * DIFFERENCE_WIDTH;
+  localparam int KEPT = DIFFERENCE_WIDTH - DROPPED;
+  localparam int ENTRY_WIDTH = STORED_WIDTH;
 
   logic [ENTRY_WIDTH-1:0] alpha_entry;
   logic [ENTRY_WIDTH-1:0] alpha_buffer [WINDOW];
@@ -179,13 +184,16 @@ module psrx_siso #(
   logic [STATE_WIDTH-1:0] alpha_step;
 
   for (genvar state = 1; state < 8; state++) begin : g_difference
-    assign alpha_entry[(state-1)*DIFFERENCE_WIDTH +: DIFFERENCE_WIDTH] =
-        alpha[state*METRIC_WIDTH +: DIFFERENCE_WIDTH] - alpha[DIFFERENCE_WIDTH-1:0];
+    logic [DIFFERENCE_WIDTH-1:0] difference;
+
+    assign difference = alpha[state*METRIC_WIDTH +: DIFFERENCE_WIDTH] - alpha[DIFFERENCE_WIDTH-1:0];
+    assign alpha_entry[(state-1)*KEPT +: KEPT] = KEPT'(difference >> DROPPED);
     assign alpha_step[state*METRIC_WIDTH +: METRIC_WIDTH] =
-        METRIC_WIDTH'($signed(alpha_read[(state-1)*DIFFERENCE_WIDTH +: DIFFERENCE_WIDTH]));
+        METRIC_WIDTH'($signed({alpha_read[(state-1)*KEPT +: KEPT], DROPPED'(1 << (DROPPED - 1))}));
   end
 
   assign alpha_step[METRIC_WIDTH-1:0] = '0;
+  assign alpha_stored = alpha_entry;
 
   // The entry select is decoded a cycle ahead, because its fan-out sits in
   // front of the extrinsic adders.

@@ -553,30 +553,44 @@ module psrx_turbo_decoder #(
   // QUARTER BOUNDARY METRICS
   // Each SISO starts from the metrics that its neighbour reached at the shared
   // boundary in the previous half-iteration of the same constituent, or from
-  // equal metrics before the first one.
+  // equal metrics before the first one. They are held without their low bits:
+  // alpha as the differences of the alpha buffer, a cycle after the step, and
+  // beta as the top bits of its wrap-around metrics.
+  localparam int DROPPED = 2;
+  localparam int KEPT = METRIC_WIDTH - DROPPED;
+  localparam int DIFFERENCE_KEPT = KEPT - 1;
+  localparam int ALPHA_HELD_WIDTH = 7 * DIFFERENCE_KEPT;
+  localparam int BETA_HELD_WIDTH = 8 * KEPT;
+  localparam logic [DROPPED-1:0] MIDDLE = DROPPED'(1 << (DROPPED - 1));
+
   logic siso_clk;
   logic siso_enable;
   logic [STATE_WIDTH-1:0] alpha_start [4];
   logic [STATE_WIDTH-1:0] beta_end [4];
-  logic [STATE_WIDTH-1:0] alpha_next [4];
+  logic [ALPHA_HELD_WIDTH-1:0] alpha_stored [4];
   logic [STATE_WIDTH-1:0] beta_next [4];
-  logic [STATE_WIDTH-1:0] handed_alpha [2][3];
-  logic [STATE_WIDTH-1:0] handed_beta [2][3];
+  logic [ALPHA_HELD_WIDTH-1:0] handed_alpha [2][3];
+  logic [BETA_HELD_WIDTH-1:0] handed_beta [2][3];
   logic [1:0] handed_alpha_valid;
   logic [1:0] handed_beta_valid;
+  logic alpha_capture;
   logic constituent;
 
   assign constituent = interleaved;
 
+  always_ff @(posedge clk) begin
+    alpha_capture <= control[5].alpha_capture;
+  end
+
   for (genvar c = 0; c < 2; c++) begin : g_constituent
     logic alpha_clk;
     logic beta_clk;
-    logic [STATE_WIDTH-1:0] alpha_held [3];
-    logic [STATE_WIDTH-1:0] beta_held [3];
+    logic [ALPHA_HELD_WIDTH-1:0] alpha_held [3];
+    logic [BETA_HELD_WIDTH-1:0] beta_held [3];
 
     psrx_clock_gate u_alpha_gate (
       .clk(clk),
-      .enable(control[5].alpha_capture && constituent == 1'(c)),
+      .enable(alpha_capture && constituent == 1'(c)),
       .scan_en(scan_en),
       .gated_clk(alpha_clk)
     );
@@ -590,13 +604,15 @@ module psrx_turbo_decoder #(
 
     always_ff @(posedge alpha_clk) begin
       for (int b = 0; b < 3; b++) begin
-        alpha_held[b] <= alpha_next[b];
+        alpha_held[b] <= alpha_stored[b];
       end
     end
 
     always_ff @(posedge beta_clk) begin
       for (int b = 0; b < 3; b++) begin
-        beta_held[b] <= beta_next[b+1];
+        for (int state = 0; state < 8; state++) begin
+          beta_held[b][state*KEPT +: KEPT] <= beta_next[b+1][state*METRIC_WIDTH + DROPPED +: KEPT];
+        end
       end
     end
 
@@ -609,7 +625,7 @@ module psrx_turbo_decoder #(
       handed_alpha_valid <= '0;
       handed_beta_valid <= '0;
     end else begin
-      if (control[5].alpha_capture) begin
+      if (alpha_capture) begin
         handed_alpha_valid[constituent] <= 1'b1;
       end
       if (control[5].beta_capture) begin
@@ -621,10 +637,22 @@ module psrx_turbo_decoder #(
   always_comb begin
     alpha_start[0] = {{7{UNLIKELY}}, METRIC_WIDTH'(0)};
     for (int s = 1; s < 4; s++) begin
-      alpha_start[s] = handed_alpha_valid[constituent] ? handed_alpha[constituent][s-1] : '0;
+      alpha_start[s] = '0;
+      if (handed_alpha_valid[constituent]) begin
+        for (int state = 1; state < 8; state++) begin
+          alpha_start[s][state*METRIC_WIDTH +: METRIC_WIDTH] = METRIC_WIDTH'($signed(
+              {handed_alpha[constituent][s-1][(state-1)*DIFFERENCE_KEPT +: DIFFERENCE_KEPT], MIDDLE}));
+        end
+      end
     end
     for (int s = 0; s < 3; s++) begin
-      beta_end[s] = handed_beta_valid[constituent] ? handed_beta[constituent][s] : '0;
+      beta_end[s] = '0;
+      if (handed_beta_valid[constituent]) begin
+        for (int state = 0; state < 8; state++) begin
+          beta_end[s][state*METRIC_WIDTH +: METRIC_WIDTH] =
+              {handed_beta[constituent][s][state*KEPT +: KEPT], MIDDLE};
+        end
+      end
     end
     beta_end[3] = tail_beta;
   end
@@ -643,7 +671,7 @@ module psrx_turbo_decoder #(
   );
 
   for (genvar s = 0; s < 4; s++) begin : g_siso
-    psrx_siso #(.WINDOW(WINDOW), .METRIC_WIDTH(METRIC_WIDTH)) u_siso (
+    psrx_siso #(.WINDOW(WINDOW), .METRIC_WIDTH(METRIC_WIDTH), .DROPPED(DROPPED)) u_siso (
       .clk(siso_clk),
       .scan_en(scan_en),
       .systematic(cross_systematic[s]),
@@ -659,7 +687,7 @@ module psrx_turbo_decoder #(
       .beta_boundary(control[5].beta_boundary),
       .alpha_start(alpha_start[s]),
       .beta_end(beta_end[s]),
-      .alpha_next(alpha_next[s]),
+      .alpha_stored(alpha_stored[s]),
       .beta_next(beta_next[s]),
       .extrinsic(extrinsic[s]),
       .decision(decision[s])

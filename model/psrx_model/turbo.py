@@ -117,12 +117,14 @@ def turbo_encode(bits):
 # previous half-iteration of the same constituent, and 11-bit wrap-around metrics.
 # The model keeps exact integers; the hardware holds the same values modulo 2048,
 # which gives the same decisions while every compared difference stays below 1024.
-# Systematic plus a-priori is clipped to +-127 for that.
+# Systematic plus a-priori is clipped to +-127 for that. Alpha in the window
+# buffer and the metrics handed across quarter boundaries lose their two low bits.
 
 METRIC_BITS = 11
 ALPHA_START = -256
 EXTRINSIC_LIMIT = 255
 LSA_LIMIT = 127
+STORED_DROP = 2
 
 
 def _trellis():
@@ -183,6 +185,20 @@ def _extrinsic(alpha, beta, lp):
     return best[0] - best[1]
 
 
+def _stored_alpha(alpha):
+    """Alpha as the hardware stores it: differences to state 0 without their
+    STORED_DROP low bits, read back at the middle of the dropped range."""
+    half = 1 << (STORED_DROP - 1)
+    return [0] + [(((a - alpha[0]) >> STORED_DROP) << STORED_DROP) + half for a in alpha[1:]]
+
+
+def _stored_beta(beta):
+    """Beta as the hardware hands it over: without its STORED_DROP low bits,
+    read back at the middle of the dropped range."""
+    half = 1 << (STORED_DROP - 1)
+    return [((b >> STORED_DROP) << STORED_DROP) + half for b in beta]
+
+
 def tail_beta(x, z):
     """State metrics at step K of one constituent from its three tail steps."""
     beta = []
@@ -215,7 +231,7 @@ def _quarter(lsa, lp, window, alpha_start, beta_train, beta_end, decide):
             for t in range(end + window - 1, end - 1, -1):
                 beta = _beta_step(beta, lsa[t], lp[t])
         for t in range(end - 1, max(0, j * window - offset) - 1, -1):
-            extrinsic[t] = _extrinsic(alpha[t], beta, lp[t])
+            extrinsic[t] = _extrinsic(_stored_alpha(alpha[t]), beta, lp[t])
             beta = _beta_step(beta, lsa[t], lp[t])
         if j == 0:
             beta_start = beta
@@ -287,7 +303,7 @@ def turbo_decode(k, systematic, parity1, parity2, tail, window=16, iterations=8)
         new_beta = [None] * 3
         for s in range(1, 4):
             _, lsa, lp = inputs[s]
-            new_beta[s - 1] = _quarter_beta_start(lsa, lp, window, old_beta[s], old_beta[s])
+            new_beta[s - 1] = _stored_beta(_quarter_beta_start(lsa, lp, window, old_beta[s], old_beta[s]))
         new_apriori = [0] * k
         new_alpha = [None] * 3
         for s in range(4):
@@ -300,7 +316,7 @@ def turbo_decode(k, systematic, parity1, parity2, tail, window=16, iterations=8)
                 end = new_beta[s] if fresh_end else old_beta[s]
             out, alpha_out, _ = _quarter(lsa, lp, window, alpha_start, train, end, last)
             if s < 3:
-                new_alpha[s] = alpha_out
+                new_alpha[s] = _stored_alpha(alpha_out)
             for t, n in enumerate(natural):
                 new_apriori[n] = out[t]
         handed_alpha[constituent] = new_alpha
