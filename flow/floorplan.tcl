@@ -171,6 +171,26 @@ proc insert_taps {} {
     -halo_width_x $macro_halo_back -halo_width_y $macro_halo_end -row_min_width $tap_reach
 }
 
+# Taps that the regular grid drops into a pin-side blockage go: the end cap at
+# the row's end beside the macro, 2 um away, serves that stretch of the row.
+proc drop_blocked_taps {} {
+  set block [ord::get_db_block]
+  set dropped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+    set box [$inst getBBox]
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax] && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
+        odb::dbInst_destroy $inst
+        incr dropped
+        break
+      }
+    }
+  }
+  puts "FLOORPLAN $dropped taps under pin-side blockages removed"
+}
+
 proc tap_area {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -187,12 +207,17 @@ proc tap_area {} {
 # FIRST PASS: MEASURE TAPS
 set core [make_outline [expr {$scan_area + $macro_area}]]
 place_macros $core
+block_halos
 insert_taps
+drop_blocked_taps
 set taps_first [tap_area]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
     odb::dbInst_destroy $inst
   }
+}
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -206,6 +231,7 @@ source $platform/openRoad/make_tracks.tcl
 lassign [place_macros $core] south_buffer_y south_buffer_height north_buffer_y
 block_halos
 insert_taps
+drop_blocked_taps
 set taps [tap_area]
 lassign $core core_lx core_ly core_ux core_uy
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
