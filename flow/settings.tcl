@@ -26,14 +26,17 @@ set macro_slots {
   idft0         fakeram_256x128  *g_macro*0*.u_sram.*     MY
   idft1         fakeram_256x128  *g_macro*1*.u_sram.*     MY
   llr_a         fakeram7_2048x39 *u_llr_a.*               MY
-  extrinsic_x   fakeram7_2048x39 *u_extrinsic_x.*         R0
-  extrinsic_y   fakeram7_2048x39 *u_extrinsic_y.*         MY
   llr_b         fakeram7_2048x39 *u_llr_b.*               R0
+  extrinsic_x   fakeram7_2048x39 *u_extrinsic_x.*         MY
+  extrinsic_y   fakeram7_2048x39 *u_extrinsic_y.*         R0
 }
-# Columns west to east, and the weights of the channels between them.
-set macro_columns {{re_buffer0 re_buffer1} ce_memory {idft0 idft1} llr_a {extrinsic_x extrinsic_y} llr_b}
+# Columns west to east, and the weights of the channels between them. The
+# decoder's macros form two facing pairs, the LLR memories around the logic
+# that loads and reads them and the extrinsic memories around the crossbar,
+# with LLR B and extrinsic X back to back.
+set macro_columns {{re_buffer0 re_buffer1} ce_memory {idft0 idft1} llr_a {llr_b extrinsic_x} extrinsic_y}
 set macro_gaps {1.0 1.0 1.0 1.5 1.5}
-set fabric_strip 16.0                   ;# east of LLR B, for the fabric ports' logic
+set fabric_strip 16.0                   ;# east of extrinsic Y, for the fabric ports' logic
 
 # PINS
 set pin_layer_horizontal M4
