@@ -5,3 +5,5 @@ psrx_scan_ports_moved,aa5d4ac + constraints 4c772d4,stitched placement,-0.106,-0
 psrx_scan_stages,aa5d4ac + constraints 4c772d4,stitched placement,-0.125,-0.300,-0.013,0.099,not routed,22577,synchronizer stages kept together through the inverter; scan_out port buffers drive long wires
 psrx_scan_ports_after,aa5d4ac + constraints 4c772d4,stitched placement,-0.029,-0.079,-0.013,0.099,not routed,22577,scan_out port buffers removed; worst paths still at the scan ports
 psrx_ci_dry_run,124fd26,stitched placement,-0.066,-2.024,-0.012,0.099,not routed,17203,93965 cells after the units' area work; fresh clone; flow 1 min 56 s on 4 threads; worst paths at scan_out of fab-domain chain tails
+psrx_pairs_before,ea1e29e,stitched placement,-0.013,-0.088,-0.013,0.099,not routed,13422,76178 cells; extrinsic X fails the floorplan check, Y open
+psrx_pairs_after,ea1e29e,stitched placement,-0.008,-0.028,-0.013,0.099,not routed,13422,LLR and extrinsic facing pairs; floorplan check passes
