@@ -1,7 +1,7 @@
 // Radix-2 max-log-MAP SISO on one quarter of a code block, in sliding windows.
 module psrx_siso #(
   parameter int WINDOW = psrx_pkg::SISO_WINDOW,
-  parameter int METRIC_WIDTH = 11,
+  parameter int METRIC_WIDTH = 10,
   parameter int DROPPED = 2,                      // low bits of a stored metric
   localparam int INDEX_WIDTH = $clog2(WINDOW),
   localparam int STATE_WIDTH = 8 * METRIC_WIDTH,
@@ -37,21 +37,21 @@ module psrx_siso #(
 );
 
   // ARRIVAL
-  // Channel plus a-priori is clipped to +-127, which bounds the spread of
-  // the state metrics to 3 x (127 + 31) and lets 11-bit metrics wrap safely.
+  // Channel plus a-priori is clipped to +-48, which bounds the spread of
+  // the state metrics to 3 x (48 + 31) and lets 10-bit metrics wrap safely.
   logic signed [9:0] combined;
-  logic signed [7:0] arrival_systematic;
+  logic signed [6:0] arrival_systematic;
   logic signed [5:0] arrival_parity;
 
   assign combined = 10'(systematic) + 10'(apriori);
 
   always_ff @(posedge clk) begin
-    if (combined > 10'sd127) begin
-      arrival_systematic <= 8'sd127;
-    end else if (combined < -10'sd127) begin
-      arrival_systematic <= -8'sd127;
+    if (combined > 10'sd48) begin
+      arrival_systematic <= 7'sd48;
+    end else if (combined < -10'sd48) begin
+      arrival_systematic <= -7'sd48;
     end else begin
-      arrival_systematic <= 8'(combined);
+      arrival_systematic <= 7'(combined);
     end
     arrival_parity <= parity;
   end
@@ -61,10 +61,10 @@ module psrx_siso #(
   // forward pass to the backward one. Every pass reads a stage in the reverse
   // order of its writes, so the index direction alternates by slot, and each
   // entry is read in the cycle in which the next window overwrites it.
-  logic [13:0] forward_entry;
-  logic [13:0] backward_entry;
-  logic [13:0] forward_stage [WINDOW];
-  logic [13:0] backward_stage [WINDOW];
+  logic [12:0] forward_entry;
+  logic [12:0] backward_entry;
+  logic [12:0] forward_stage [WINDOW];
+  logic [12:0] backward_stage [WINDOW];
   logic [INDEX_WIDTH-1:0] buffer_index;
   logic [WINDOW-1:0] buffer_select;
 
@@ -72,8 +72,8 @@ module psrx_siso #(
 
   for (genvar entry = 0; entry < WINDOW; entry++) begin : g_entry
     logic entry_clk;
-    logic [13:0] forward_value;
-    logic [13:0] backward_value;
+    logic [12:0] forward_value;
+    logic [12:0] backward_value;
 
     assign buffer_select[entry] = buffer_index == INDEX_WIDTH'(entry);
 
@@ -97,31 +97,31 @@ module psrx_siso #(
     forward_entry = '0;
     backward_entry = '0;
     for (int entry = 0; entry < WINDOW; entry++) begin
-      forward_entry = forward_entry | (forward_stage[entry] & {14{buffer_select[entry]}});
-      backward_entry = backward_entry | (backward_stage[entry] & {14{buffer_select[entry]}});
+      forward_entry = forward_entry | (forward_stage[entry] & {13{buffer_select[entry]}});
+      backward_entry = backward_entry | (backward_stage[entry] & {13{buffer_select[entry]}});
     end
   end
 
   // BRANCH METRICS
-  logic signed [8:0] dummy_00;
-  logic signed [7:0] dummy_01;
+  logic signed [7:0] dummy_00;
+  logic signed [6:0] dummy_01;
   logic signed [5:0] dummy_10;
-  logic signed [8:0] alpha_00;
-  logic signed [7:0] alpha_01;
+  logic signed [7:0] alpha_00;
+  logic signed [6:0] alpha_01;
   logic signed [5:0] alpha_10;
-  logic signed [8:0] beta_00;
-  logic signed [7:0] beta_01;
+  logic signed [7:0] beta_00;
+  logic signed [6:0] beta_01;
   logic signed [5:0] beta_10;
 
   always_ff @(posedge clk) begin
-    dummy_00 <= 9'(arrival_systematic) + 9'(arrival_parity);
+    dummy_00 <= 8'(arrival_systematic) + 8'(arrival_parity);
     dummy_01 <= arrival_systematic;
     dummy_10 <= arrival_parity;
-    alpha_00 <= 9'($signed(forward_entry[13:6])) + 9'($signed(forward_entry[5:0]));
-    alpha_01 <= forward_entry[13:6];
+    alpha_00 <= 8'($signed(forward_entry[12:6])) + 8'($signed(forward_entry[5:0]));
+    alpha_01 <= forward_entry[12:6];
     alpha_10 <= forward_entry[5:0];
-    beta_00 <= 9'($signed(backward_entry[13:6])) + 9'($signed(backward_entry[5:0]));
-    beta_01 <= backward_entry[13:6];
+    beta_00 <= 8'($signed(backward_entry[12:6])) + 8'($signed(backward_entry[5:0]));
+    beta_01 <= backward_entry[12:6];
     beta_10 <= backward_entry[5:0];
   end
 
@@ -171,7 +171,7 @@ module psrx_siso #(
   // Slots alternate the index direction, so the backward pass reads each
   // entry in the cycle that the forward pass overwrites it. Entries hold the
   // metrics of states 1 to 7 less that of state 0, which drops out of the
-  // extrinsic value. Within a step they differ by at most 474, so 10 bits
+  // extrinsic value. Within a step they differ by at most 237, so 9 bits
   // would be exact. The low bits are not kept and read back as the middle of
   // their range.
   localparam int DIFFERENCE_WIDTH = METRIC_WIDTH - 1;

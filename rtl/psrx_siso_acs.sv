@@ -1,11 +1,11 @@
 // One radix-2 trellis step of the LTE constituent code on wrap-around state metrics.
 module psrx_siso_acs #(
   parameter bit BACKWARD = 1'b0,
-  parameter int METRIC_WIDTH = 11
+  parameter int METRIC_WIDTH = 10
 ) (
   input  logic [8*METRIC_WIDTH-1:0] metric,
-  input  logic signed [8:0] gamma_00,     // systematic plus a-priori, plus parity
-  input  logic signed [7:0] gamma_01,     // systematic plus a-priori
+  input  logic signed [7:0] gamma_00,     // systematic plus a-priori, plus parity
+  input  logic signed [6:0] gamma_01,     // systematic plus a-priori
   input  logic signed [5:0] gamma_10,     // parity
   output logic [8*METRIC_WIDTH-1:0] metric_next
 );

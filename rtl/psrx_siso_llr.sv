@@ -1,12 +1,12 @@
 // Extrinsic value and hard decision of one trellis step, from its state metrics.
 module psrx_siso_llr #(
-  parameter int METRIC_WIDTH = 11
+  parameter int METRIC_WIDTH = 10
 ) (
   input  logic clk,
   input  logic [8*METRIC_WIDTH-1:0] alpha,   // before the step
   input  logic [8*METRIC_WIDTH-1:0] beta,    // after the step
   input  logic signed [5:0] parity,
-  input  logic signed [7:0] systematic,      // channel plus a-priori
+  input  logic signed [6:0] systematic,      // channel plus a-priori
   output logic signed [8:0] extrinsic,       // scaled by 3/4
   output logic decision
 );
@@ -14,7 +14,7 @@ module psrx_siso_llr #(
   localparam logic signed [METRIC_WIDTH:0] EXTRINSIC_LIMIT = 255;
 
   // Terms and maxima stay in wrap-around form. The 16 terms of a step lie
-  // within 2 x 474 + 31 of each other, so an 11-bit difference orders them.
+  // within 2 x 237 + 31 of each other, so a 10-bit difference orders them.
 
   function automatic logic [METRIC_WIDTH-1:0] larger(input logic [METRIC_WIDTH-1:0] a,
                                                     input logic [METRIC_WIDTH-1:0] b);
@@ -26,7 +26,7 @@ module psrx_siso_llr #(
   // BRANCH TERMS AND FIRST MAXIMUM LEVEL
   logic [METRIC_WIDTH-1:0] term [2][8];
   logic [METRIC_WIDTH-1:0] quarter_best [2][4];
-  logic signed [7:0] systematic_1;
+  logic signed [6:0] systematic_1;
 
   for (genvar state = 0; state < 8; state++) begin : g_term
     for (genvar u = 0; u < 2; u++) begin : g_input
@@ -59,7 +59,7 @@ module psrx_siso_llr #(
 
   // TWO MORE LEVELS
   logic [METRIC_WIDTH-1:0] best [2];
-  logic signed [7:0] systematic_2;
+  logic signed [6:0] systematic_2;
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 2; u++) begin

@@ -2,7 +2,7 @@
 module psrx_turbo_decoder #(
   parameter int WINDOW = psrx_pkg::SISO_WINDOW,
   localparam int INDEX_WIDTH = $clog2(WINDOW),
-  localparam int METRIC_WIDTH = 11,
+  localparam int METRIC_WIDTH = 10,
   localparam int STATE_WIDTH = 8 * METRIC_WIDTH
 ) (
   input  logic clk,
@@ -48,7 +48,9 @@ module psrx_turbo_decoder #(
 
   localparam int HALVES = 2 * psrx_pkg::ITERATIONS;
   localparam int WRITE_DELAY = 2 * WINDOW + 8;   // read address to extrinsic write address
-  localparam logic [METRIC_WIDTH-1:0] UNLIKELY = METRIC_WIDTH'(-256);
+  // States other than 0 start 64 below it, no further, so that the extrinsic
+  // terms of the first two steps also stay within the modulo range.
+  localparam logic [METRIC_WIDTH-1:0] UNLIKELY = METRIC_WIDTH'(-64);
 
   // COMMAND
   logic pending;

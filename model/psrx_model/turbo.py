@@ -114,16 +114,17 @@ def turbo_encode(bits):
 # Bit-exact with psrx_turbo_decoder: four SISOs on quarters of M = K / 4 steps,
 # sliding windows with the partial window first, a backward training recursion
 # over the next window, state metrics handed across quarter boundaries from the
-# previous half-iteration of the same constituent, and 11-bit wrap-around metrics.
-# The model keeps exact integers; the hardware holds the same values modulo 2048,
-# which gives the same decisions while every compared difference stays below 1024.
-# Systematic plus a-priori is clipped to +-127 for that. Alpha in the window
-# buffer and the metrics handed across quarter boundaries lose their two low bits.
+# previous half-iteration of the same constituent, and 10-bit wrap-around metrics.
+# The model keeps exact integers; the hardware holds the same values modulo 1024,
+# which gives the same decisions while every compared difference stays below 512.
+# Systematic plus a-priori is clipped to +-48 for that, and the start metrics of
+# states other than 0 are only 64 below state 0. Alpha in the alpha buffer and
+# the metrics handed across quarter boundaries lose their two low bits.
 
-METRIC_BITS = 11
-ALPHA_START = -256
+METRIC_BITS = 10
+ALPHA_START = -64
 EXTRINSIC_LIMIT = 255
-LSA_LIMIT = 127
+LSA_LIMIT = 48
 STORED_DROP = 2
 
 
