@@ -32,7 +32,7 @@ The third (commit a54faa5, same RTL) passed every layout target:
      - overflow 0.099
      - 28
    * - Scan stitch, repair, legalization
-     - 16 chains of 1,177 or so, 12 lockup latches
+     - 16 chains of 1,177 to 1,178, 12 lockup latches
      - 9
    * - Timing report, both modes
      - func -0.008 ns, shift +0.523 ns, check_setup clean
