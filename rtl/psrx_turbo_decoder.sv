@@ -543,9 +543,9 @@ module psrx_turbo_decoder #(
     tail_gamma = (u ? '0 : METRIC_WIDTH'(x)) + (p ? '0 : METRIC_WIDTH'(z));
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int s = 0; s < 8; s++) begin
-      tail_beta[s*METRIC_WIDTH +: METRIC_WIDTH] <=
+      tail_beta[s*METRIC_WIDTH +: METRIC_WIDTH] =
           tail_gamma(s[1] ^ s[0], s[2] ^ s[0], tail_systematic[0], tail_parity[0])
         + tail_gamma(s[2] ^ s[1], s[1], tail_systematic[1], tail_parity[1])
         + tail_gamma(s[2], s[2], tail_systematic[2], tail_parity[2]);
