@@ -194,15 +194,17 @@ module psrx_turbo_readout #(
   end
 
   // BEAT ASSEMBLY
-  // Byte j of the packet holds bits 8 j to 8 j + 7, the first in bit 7.
-  logic [63:0] beat;
+  // Chunks are gathered straight into db_data while it is not offered, so a
+  // beat is offered a cycle after its last chunk. Byte j of the packet holds
+  // bits 8 j to 8 j + 7, the first in bit 7.
   logic [2:0] beat_bytes;
   logic [2:0] beat_base;
   logic beat_full;
   logic beat_last;
   logic [3:0] beat_keep_count;
   logic output_free;
-  logic beat_send;
+  logic beat_taken;
+  logic beat_offer;
   logic packet_chunk_end;
   logic [15:0] chunk_bytes;
 
@@ -212,26 +214,24 @@ module psrx_turbo_readout #(
   end
 
   assign output_free = !db_valid || db_ready;
-  assign beat_send = beat_full && output_free && (!beat_last || crc_complete);
-  assign chunk_take = chunk_ready && (packet_chunk_bits == 5'd0 || !beat_full || beat_send);
-  assign beat_base = beat_send ? 3'd0 : beat_bytes;
+  assign beat_taken = db_valid && db_ready;
+  assign beat_offer = beat_full && !db_valid && (!beat_last || crc_complete);
+  assign chunk_take = chunk_ready && (packet_chunk_bits == 5'd0 || !beat_full || beat_taken);
+  assign beat_base = beat_taken ? 3'd0 : beat_bytes;
   assign packet_chunk_end = chunk_position + 13'd16 >= packet_bits;
 
   always_ff @(posedge clk) begin
     if (rst || abort || start) begin
-      beat <= '0;
       beat_bytes <= '0;
       beat_full <= 1'b0;
       beat_last <= 1'b0;
       beat_keep_count <= '0;
     end else if (chunk_take && packet_chunk_bits != 5'd0) begin
-      beat <= (beat_send ? 64'd0 : beat) | (64'(chunk_bytes) << {beat_base, 3'd0});
       beat_bytes <= beat_base + 3'd2;
       beat_keep_count <= 4'(beat_base) + 4'(packet_chunk_bits[4:3]);
       beat_last <= packet_chunk_end;
       beat_full <= beat_base == 3'd6 || packet_chunk_end;
-    end else if (beat_send) begin
-      beat <= '0;
+    end else if (beat_taken) begin
       beat_bytes <= '0;
       beat_full <= 1'b0;
     end
@@ -244,7 +244,7 @@ module psrx_turbo_readout #(
   logic error_pending;
 
   assign busy = started || error_pending || db_valid;
-  assign packet_open_now = db_valid && db_ready ? !db_last : packet_open;
+  assign packet_open_now = beat_taken ? !db_last : packet_open;
 
   always_ff @(posedge clk) begin
     done <= 1'b0;
@@ -263,7 +263,7 @@ module psrx_turbo_readout #(
       if (start) begin
         started <= 1'b1;
       end
-      if (db_valid && db_ready) begin
+      if (beat_taken) begin
         db_valid <= 1'b0;
         packet_open <= !db_last;
         if (db_last) begin
@@ -276,14 +276,13 @@ module psrx_turbo_readout #(
         end
       end
 
-      // A pending beat stays as it is; the error beat follows it unless it
+      // An offered beat stays as it is; the error beat follows it unless it
       // closes the packet.
       if (abort) begin
         error_pending <= db_valid && !db_ready ? !db_last : packet_open_now;
         started <= 1'b0;
-      end else if (beat_send) begin
+      end else if (beat_offer) begin
         db_valid <= 1'b1;
-        db_data <= beat;
         db_keep <= beat_last ? 8'((9'd1 << beat_keep_count) - 9'd1) : 8'hFF;
         db_last <= beat_last;
         db_user <= '0;
@@ -305,6 +304,10 @@ module psrx_turbo_readout #(
         db_user[psrx_pkg::DB_CB_LSB +: 2] <= block;
         db_user[psrx_pkg::DB_LAST_CB_BIT] <= block_last;
         db_user[psrx_pkg::DB_ERROR_BIT] <= 1'b1;
+      end
+
+      if (chunk_take && packet_chunk_bits != 5'd0 && !abort) begin
+        db_data <= (beat_base == 3'd0 ? 64'd0 : db_data) | (64'(chunk_bytes) << {beat_base, 3'd0});
       end
     end
   end
