@@ -47,11 +47,37 @@ proc read_constraints {mode} {
 }
 
 # A session holds one mode at a time. The mode pins go free before the other
-# mode's constraints set them again.
+# mode's constraints set them again. Deleting the clocks leaves the
+# functional bounds on the reset inputs in place; identity multicycles with
+# -reset_path clear them, so that shift checks those inputs as sign-off does.
 proc use_mode {mode} {
   delete_clock [all_clocks]
   foreach port {scan_mode scan_en} {
     catch {unset_case_analysis [get_ports $port]}
   }
   read_constraints $mode
+  if {$mode eq "shift"} {
+    set_multicycle_path 1 -setup -from [all_inputs] -reset_path
+    set_multicycle_path 0 -hold -from [all_inputs] -reset_path
+  }
+}
+
+# Cells that a step adds, such as hold buffers, are listed by name for the
+# project's hold report.
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc list_new_cells {before file} {
+  set channel [open $file a]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      puts $channel [$inst getName]
+    }
+  }
+  close $channel
 }

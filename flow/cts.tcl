@@ -29,6 +29,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Macros that stand back to back keep their whole-area M4 obstructions
+# 28 nm apart, under the 72 nm that wide metal needs. The east one of such a
+# pair moves east by whole M5 pitches into its pin-side halo.
+set wide_spacing [expr {round(0.072 * [$block getDefUnits])}]
+set m5_pitch [[[[ord::get_db] getTech] findLayer M5] getPitch]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach west $macros {
+  foreach east $macros {
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+    if {$gap < 0 || $gap >= $wide_spacing} continue
+    if {[$east_box yMin] >= [$west_box yMax] || [$west_box yMin] >= [$east_box yMax]} continue
+    set shift [expr {int(ceil(double($wide_spacing - $gap) / $m5_pitch)) * $m5_pitch}]
+    lassign [$east getLocation] x y
+    $east setPlacementStatus PLACED
+    $east setLocation [expr {$x + $shift}] $y
+    $east setPlacementStatus FIRM
+    puts "MACRO [$east getName] moved $shift nm east of [$west getName]"
+  }
+}
+
 # CLOCK MULTIPLEXERS
 # The tree builder would move each scan multiplexer to the middle of its
 # domain, which leaves scan_clk as one long net to four corners of the die
@@ -202,6 +224,9 @@ puts [format "FORWARDED cfg_clk_out on %s, %.1f ps off the mean" [$best getName]
 # multiplexer's scan input bring their registers to the core registers' mean
 # arrival in shift, and leave the functional clocks as built.
 #
+# In functional mode these buffers drive a pin that the mode holds off, and
+# repair would take them out, so they are kept with set_dont_touch.
+#
 # With scan_en held at 1 the timer passes no edge through the clock gates and
 # leaves their registers untimed, so this session frees scan_en in shift:
 # both the scan and the functional inputs of every flop are then timed.
@@ -219,8 +244,9 @@ foreach {domain clock} [lrange $domains 2 end] {
     set stages [expr {int(floor($gap / $stage_delay))}]
     puts [format "SHIFT %s %.1f ps ahead of the core registers, %d delay buffers" $domain $gap $stages]
     for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins u_clock_reset.u_${domain}_mux.u_mux/B1] \
-        -location $location -buffer_name ${domain}_scan_delay -net_name ${domain}_scan_delay
+      set delay [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins u_clock_reset.u_${domain}_mux.u_mux/B1] \
+        -location $location -buffer_name ${domain}_scan_delay -net_name ${domain}_scan_delay]
+      set_dont_touch $delay
     }
     if {$stages <= 0} break
     estimate_parasitics -placement
@@ -248,10 +274,7 @@ foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
   }
 }
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
+set before [cell_names]
 repair_timing -hold -hold_margin 5
 
 # SHIFT MODE
@@ -262,13 +285,8 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 5
 
-set hold_list [open $build/hold_buffers.txt w]
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    puts $hold_list [$inst getName]
-  }
-}
-close $hold_list
+file delete $build/hold_buffers.txt
+list_new_cells $before $build/hold_buffers.txt
 
 detailed_placement
 check_placement

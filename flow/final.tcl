@@ -1,7 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 load_stage 9_fill
 set ::clock_tree_built 1
-read_constraints func
 
 # FINAL VIEWS
 # Written before extraction, which drops the router's patches.
@@ -9,6 +8,11 @@ save_stage 9_final
 write_verilog -remove_cells {FILLER* TAPCELL*} $build/9_final.v
 
 # PARASITICS
+# The constraints come before the parasitics, whose loads they would
+# otherwise override. Shift goes first: its constraints hold no exception,
+# while those of the functional mode stay in the session after its clocks
+# are deleted.
+read_constraints shift
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_final.spef
 read_spef $build/9_final.spef
@@ -32,9 +36,10 @@ proc worst_slack {corner delay} {
 
 set report [open $build/9_final_timing.rpt w]
 puts $report [format "%-6s %-5s %10s %10s" mode corner setup_ps hold_ps]
-foreach mode {func shift} {
-  if {$mode ne "func"} {
-    use_mode $mode
+foreach mode {shift func} {
+  if {$mode eq "func"} {
+    use_mode func
+    read_spef $build/9_final.spef
   }
   foreach corner {slow fast} {
     puts $report [format "%-6s %-5s %10s %10s" $mode $corner [worst_slack $corner max] [worst_slack $corner min]]
@@ -46,6 +51,5 @@ foreach mode {func shift} {
 }
 close $report
 
-use_mode func
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $build/9_final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded > $build/9_final_hold.rpt

@@ -16,10 +16,13 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+set before [cell_names]
 repair_timing -hold -hold_margin 5
 use_mode shift
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 use_mode func
+list_new_cells $before $build/hold_buffers.txt
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -36,9 +39,13 @@ if {[check_antennas] > 0} {
 write_db $build/8_1_global_route.odb
 
 # DETAILED ROUTE
-# The SRAM pins are 24 nm squares, and the floorplan leaves some macros off
-# the M4 track grid. Off-track wiring lets the router move tracks onto them.
 detailed_route -output_drc $build/8_route_drc.rpt -verbose 1 -spread_off_track
+
+# A second pass starts from the routed wires and clears the few markers that
+# the first may leave.
+if {[file size $build/8_route_drc.rpt] > 0} {
+  detailed_route -output_drc $build/8_route_drc.rpt -verbose 1 -spread_off_track
+}
 check_antennas -report_file $build/8_route_antenna.rpt
 
 save_stage 8_route
