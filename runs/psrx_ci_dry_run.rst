@@ -42,13 +42,13 @@ The third (commit a54faa5, same RTL) passed every layout target:
      - 51 and 6
    * - Early sign-off
      - PARTIAL, lock, placement, sdc, constrained and exceptions pass
-     - about 500
+     - 435
    * - Floorplan check and its failing inputs
      - pass; fails on both bad inputs
      - 20
 
 The layout targets run side by side after the flow, so the early sign-off
-sets the length: about 12 minutes from a clean build on 4 threads. The bench
+sets the length: 8 min 31 s from a clean build on 4 threads. The bench
 check (``signoff run --only lock,design,bench``, 1.6 minutes) failed in these
 runs on a stale row of the bench's own pending list, which ``make ci`` runs
 first.
