@@ -250,8 +250,9 @@ Power
 -----
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
-rails, M5 and M6 straps (also over the macros, whose supply pins are on M4),
-and an M8 and M9 mesh. For IR analysis the supply is fed at bumps on M9, one
+and M2 rails, M5 and M6 straps (also over the macros, whose supply pins are
+on M4), and an M8 and M9 mesh that joins the M5 straps. M6 and M8 both run
+horizontally, so the mesh drops to M5 rather than to M6. For IR analysis the supply is fed at bumps on M9, one
 per rail every 40 um in each direction, and the macros count 5 mW per
 256x256, 3 mW per 256x128 and 4 mW per 2048x39. The static IR limit of 3% per
 rail belongs to this one level.
