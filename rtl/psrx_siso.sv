@@ -23,7 +23,6 @@ module psrx_siso #(
   input  logic [INDEX_WIDTH-1:0] alpha_index,     // in the arrival cycle
   input  logic alpha_load,
   input  logic dummy_load,
-  input  logic dummy_boundary,
   input  logic beta_load,
   input  logic beta_boundary,
 
@@ -159,7 +158,7 @@ module psrx_siso #(
   // A load replaces the step result, so a new window starts without a gap.
   always_ff @(posedge clk) begin
     alpha <= alpha_load ? alpha_start : alpha_next;
-    dummy <= dummy_load ? (dummy_boundary ? beta_end : '0) : dummy_next;
+    dummy <= dummy_load ? '0 : dummy_next;
     if (beta_load) begin
       beta <= beta_boundary ? beta_end : dummy_next;
     end else begin

@@ -339,35 +339,33 @@ module psrx_turbo_decoder #(
     logic bank;
     logic [INDEX_WIDTH-1:0] step;
     logic alpha_load;
-    logic dummy_load;
-    logic dummy_boundary;
-    logic beta_load;
+    logic window_load;         // training and backward passes
     logic beta_boundary;
     logic alpha_capture;
     logic beta_capture;
   } control_t;
 
-  control_t control [CONTROL_DELAY+1];
+  control_t read_control;
+  control_t control [1:CONTROL_DELAY];
   logic window_end;
 
   assign window_end = read_step == INDEX_WIDTH'(LAST_STEP);
 
   always_comb begin
-    control[0].bank = read_slot[0];
-    control[0].step = read_step;
-    control[0].alpha_load = read_active && (first_last == INDEX_WIDTH'(LAST_STEP)
+    read_control.bank = read_slot[0];
+    read_control.step = read_step;
+    read_control.alpha_load = read_active && (first_last == INDEX_WIDTH'(LAST_STEP)
         ? read_slot == 8'd0 && window_end
         : read_slot == 8'd1 && read_step == INDEX_WIDTH'(LAST_STEP - 1) - first_last);
-    control[0].dummy_load = read_active && window_end;
-    control[0].dummy_boundary = read_slot + 8'd2 == windows;
-    control[0].beta_load = read_active && window_end;
-    control[0].beta_boundary = read_slot == windows;
-    control[0].alpha_capture = read_active && read_slot == windows && window_end;
-    control[0].beta_capture = read_active && read_slot == 8'd2 && read_step == first_last;
+    read_control.window_load = read_active && window_end;
+    read_control.beta_boundary = read_slot == windows;
+    read_control.alpha_capture = read_active && read_slot == windows && window_end;
+    read_control.beta_capture = read_active && read_slot == 8'd2 && read_step == first_last;
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 1; i <= CONTROL_DELAY; i++) begin
+    control[1] <= read_control;
+    for (int i = 2; i <= CONTROL_DELAY; i++) begin
       control[i] <= control[i-1];
     end
   end
@@ -683,9 +681,8 @@ module psrx_turbo_decoder #(
       .arrival_bank(control[4].bank),
       .alpha_index(alpha_index),
       .alpha_load(control[5].alpha_load),
-      .dummy_load(control[5].dummy_load),
-      .dummy_boundary(control[5].dummy_boundary),
-      .beta_load(control[5].beta_load),
+      .dummy_load(control[5].window_load),
+      .beta_load(control[5].window_load),
       .beta_boundary(control[5].beta_boundary),
       .alpha_start(alpha_start[s]),
       .beta_end(beta_end[s]),

@@ -113,8 +113,9 @@ def turbo_encode(bits):
 # FIXED-POINT DECODER
 # Bit-exact with psrx_turbo_decoder: four SISOs on quarters of M = K / 4 steps,
 # sliding windows with the partial window first, a backward training recursion
-# over the next window, state metrics handed across quarter boundaries from the
-# previous half-iteration of the same constituent, and 10-bit wrap-around metrics.
+# over the next window from equal metrics, state metrics handed across quarter
+# boundaries from the previous half-iteration of the same constituent, and
+# 10-bit wrap-around metrics.
 # The model keeps exact integers; the hardware holds the same values modulo 1024,
 # which gives the same decisions while every compared difference stays below 512.
 # Systematic plus a-priori is clipped to +-48 for that, and the start metrics of
@@ -210,9 +211,8 @@ def tail_beta(x, z):
     return beta
 
 
-def _quarter(lsa, lp, window, alpha_start, beta_train, beta_end, decide):
-    """One SISO pass. beta_train starts the training over the last window,
-    beta_end the backward pass over it."""
+def _quarter(lsa, lp, window, alpha_start, beta_end, decide):
+    """One SISO pass. beta_end starts the backward pass over the last window."""
     m = len(lsa)
     windows = -(-m // window)
     offset = windows * window - m
@@ -228,7 +228,7 @@ def _quarter(lsa, lp, window, alpha_start, beta_train, beta_end, decide):
         if j == windows - 1:
             beta = beta_end
         else:
-            beta = beta_train if j + 1 == windows - 1 else [0] * 8
+            beta = [0] * 8
             for t in range(end + window - 1, end - 1, -1):
                 beta = _beta_step(beta, lsa[t], lp[t])
         for t in range(end - 1, max(0, j * window - offset) - 1, -1):
@@ -246,7 +246,7 @@ def _quarter(lsa, lp, window, alpha_start, beta_train, beta_end, decide):
     return out, alpha[m], beta_start
 
 
-def _quarter_beta_start(lsa, lp, window, beta_train, beta_end):
+def _quarter_beta_start(lsa, lp, window, beta_end):
     m = len(lsa)
     windows = -(-m // window)
     offset = windows * window - m
@@ -254,7 +254,7 @@ def _quarter_beta_start(lsa, lp, window, beta_train, beta_end):
     if windows == 1:
         beta = beta_end
     else:
-        beta = beta_train if windows == 2 else [0] * 8
+        beta = [0] * 8
         for t in range(end + window - 1, end - 1, -1):
             beta = _beta_step(beta, lsa[t], lp[t])
     for t in range(end - 1, -1, -1):
@@ -284,7 +284,6 @@ def turbo_decode(k, systematic, parity1, parity2, tail, window=16, iterations=8)
     # A quarter's start metrics are handed to its left neighbour at read step
     # 2 W + L - 1. A use at a later step sees the value of the same half.
     captured = 2 * window + length - 1
-    fresh_train = (windows - 1) * window - 1 > captured
     fresh_end = (windows + 1) * window - 1 > captured
 
     apriori = [0] * k
@@ -304,18 +303,17 @@ def turbo_decode(k, systematic, parity1, parity2, tail, window=16, iterations=8)
         new_beta = [None] * 3
         for s in range(1, 4):
             _, lsa, lp = inputs[s]
-            new_beta[s - 1] = _stored_beta(_quarter_beta_start(lsa, lp, window, old_beta[s], old_beta[s]))
+            new_beta[s - 1] = _stored_beta(_quarter_beta_start(lsa, lp, window, old_beta[s]))
         new_apriori = [0] * k
         new_alpha = [None] * 3
         for s in range(4):
             natural, lsa, lp = inputs[s]
             alpha_start = first_alpha if s == 0 else handed_alpha[constituent][s - 1]
             if s == 3:
-                train = end = end_beta[constituent]
+                end = end_beta[constituent]
             else:
-                train = new_beta[s] if fresh_train else old_beta[s]
                 end = new_beta[s] if fresh_end else old_beta[s]
-            out, alpha_out, _ = _quarter(lsa, lp, window, alpha_start, train, end, last)
+            out, alpha_out, _ = _quarter(lsa, lp, window, alpha_start, end, last)
             if s < 3:
                 new_alpha[s] = _stored_alpha(alpha_out)
             for t, n in enumerate(natural):
