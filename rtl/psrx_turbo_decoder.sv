@@ -694,23 +694,35 @@ module psrx_turbo_decoder #(
   end
 
   // EXTRINSIC AND DECISION WRITES
+  // SISO s shifts its decisions in s cycles late, so its row is complete in
+  // the cycle of its write and no row has to be held.
   logic extrinsic_write;
   logic [10:0] extrinsic_address;
   logic [35:0] extrinsic_row;
   logic [WINDOW-1:0] decision_shift [4];
   logic [WINDOW-1:0] decision_shift_next [4];
-  logic [WINDOW-1:0] decision_hold [4];
+  logic [2:0] decision_late [1:3];
+  logic [2:0] real_late;
+  logic decision_capture;
+  logic decision_select;
+  logic [1:0] decision_select_quarter;
   logic [7:0] decision_window;
-  logic [2:0] decision_pending;
+  logic [1:0] decision_pending;
   logic [1:0] decision_quarter;
   logic decision_write;
   logic [10:0] decision_address;
   logic [WINDOW-1:0] decision_row;
 
+  assign decision_capture = last_half && write_active && write_step == INDEX_WIDTH'(LAST_STEP)
+                         && write_slot < windows;
+  assign decision_select = decision_capture || decision_pending != 2'd0;
+  assign decision_select_quarter = decision_capture ? 2'd0 : decision_quarter;
+
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      decision_shift_next[s] = write_real ? {decision_shift[s][WINDOW-2:0], decision[s]}
-                                          : decision_shift[s];
+    decision_shift_next[0] = write_real ? {decision_shift[0][WINDOW-2:0], decision[0]} : decision_shift[0];
+    for (int s = 1; s < 4; s++) begin
+      decision_shift_next[s] = real_late[s-1] ? {decision_shift[s][WINDOW-2:0], decision_late[s][s-1]}
+                                              : decision_shift[s];
     end
   end
 
@@ -721,28 +733,31 @@ module psrx_turbo_decoder #(
       extrinsic_row[9*f +: 9] <= interleaved ? extrinsic[owner[2'(f) - write_field]] : extrinsic[f];
     end
 
+    real_late <= {real_late[1:0], write_real};
+    for (int s = 1; s < 4; s++) begin
+      decision_late[s] <= {decision_late[s][1:0], decision[s]};
+    end
     for (int s = 0; s < 4; s++) begin
       decision_shift[s] <= decision_shift_next[s];
     end
+
     if (rst || dec_abort) begin
       decision_pending <= '0;
       decision_write <= 1'b0;
     end else begin
-      decision_write <= decision_pending != 3'd0;
-      if (last_half && write_active && write_step == INDEX_WIDTH'(LAST_STEP) && write_slot < windows) begin
-        for (int s = 0; s < 4; s++) begin
-          decision_hold[s] <= decision_shift_next[s];
-        end
+      decision_write <= decision_select;
+      if (decision_capture) begin
         decision_window <= write_slot;
-        decision_pending <= 3'd4;
-        decision_quarter <= '0;
-      end else if (decision_pending != 3'd0) begin
+        decision_pending <= 2'd3;
+        decision_quarter <= 2'd1;
+      end else if (decision_pending != 2'd0) begin
         decision_pending <= decision_pending - 1'b1;
         decision_quarter <= decision_quarter + 1'b1;
       end
     end
-    decision_address <= decision_base[decision_quarter] + 11'(decision_window);
-    decision_row <= decision_hold[decision_quarter];
+    decision_address <= decision_base[decision_select_quarter]
+                      + 11'(decision_capture ? write_slot : decision_window);
+    decision_row <= decision_shift_next[decision_select_quarter];
   end
 
   // READOUT
