@@ -3,9 +3,10 @@ module psrx_siso #(
   parameter int WINDOW = psrx_pkg::SISO_WINDOW,
   parameter int METRIC_WIDTH = 10,
   parameter int DROPPED = 2,                      // low bits of a stored metric
+  parameter int KEPT = 5,                         // bits of a stored alpha difference
   localparam int INDEX_WIDTH = $clog2(WINDOW),
   localparam int STATE_WIDTH = 8 * METRIC_WIDTH,
-  localparam int STORED_WIDTH = 7 * (METRIC_WIDTH - 1 - DROPPED)
+  localparam int STORED_WIDTH = 7 * KEPT
 ) (
   input  logic clk,
   input  logic scan_en,
@@ -172,9 +173,10 @@ module psrx_siso #(
   // metrics of states 1 to 7 less that of state 0, which drops out of the
   // extrinsic value. Within a step they differ by at most 237, so 9 bits
   // would be exact. The low bits are not kept and read back as the middle of
-  // their range.
+  // their range, and the rest saturates at KEPT bits: a state that far from
+  // state 0 was not seen to change a decision.
   localparam int DIFFERENCE_WIDTH = METRIC_WIDTH - 1;
-  localparam int KEPT = DIFFERENCE_WIDTH - DROPPED;
+  localparam int SHIFTED_WIDTH = DIFFERENCE_WIDTH - DROPPED;
   localparam int ENTRY_WIDTH = STORED_WIDTH;
 
   logic [ENTRY_WIDTH-1:0] alpha_entry;
@@ -184,9 +186,15 @@ module psrx_siso #(
 
   for (genvar state = 1; state < 8; state++) begin : g_difference
     logic [DIFFERENCE_WIDTH-1:0] difference;
+    logic [SHIFTED_WIDTH-1:0] shifted;
+    logic sign;
 
     assign difference = alpha[state*METRIC_WIDTH +: DIFFERENCE_WIDTH] - alpha[DIFFERENCE_WIDTH-1:0];
-    assign alpha_entry[(state-1)*KEPT +: KEPT] = KEPT'(difference >> DROPPED);
+    assign shifted = SHIFTED_WIDTH'(difference >> DROPPED);
+    assign sign = shifted[SHIFTED_WIDTH-1];
+    assign alpha_entry[(state-1)*KEPT +: KEPT] = shifted[SHIFTED_WIDTH-1:KEPT-1] == {(SHIFTED_WIDTH-KEPT+1){sign}}
+                                              ? shifted[KEPT-1:0]
+                                              : {sign, {(KEPT-1){!sign}}};
     assign alpha_step[state*METRIC_WIDTH +: METRIC_WIDTH] =
         METRIC_WIDTH'($signed({alpha_read[(state-1)*KEPT +: KEPT], DROPPED'(1 << (DROPPED - 1))}));
   end

@@ -558,7 +558,7 @@ module psrx_turbo_decoder #(
   // beta as the top bits of its wrap-around metrics.
   localparam int DROPPED = 2;
   localparam int KEPT = METRIC_WIDTH - DROPPED;
-  localparam int DIFFERENCE_KEPT = KEPT - 1;
+  localparam int DIFFERENCE_KEPT = 5;
   localparam int ALPHA_HELD_WIDTH = 7 * DIFFERENCE_KEPT;
   localparam int BETA_HELD_WIDTH = 8 * KEPT;
   localparam logic [DROPPED-1:0] MIDDLE = DROPPED'(1 << (DROPPED - 1));
@@ -671,7 +671,8 @@ module psrx_turbo_decoder #(
   );
 
   for (genvar s = 0; s < 4; s++) begin : g_siso
-    psrx_siso #(.WINDOW(WINDOW), .METRIC_WIDTH(METRIC_WIDTH), .DROPPED(DROPPED)) u_siso (
+    psrx_siso #(.WINDOW(WINDOW), .METRIC_WIDTH(METRIC_WIDTH), .DROPPED(DROPPED),
+                .KEPT(DIFFERENCE_KEPT)) u_siso (
       .clk(siso_clk),
       .scan_en(scan_en),
       .systematic(cross_systematic[s]),

@@ -120,13 +120,15 @@ def turbo_encode(bits):
 # which gives the same decisions while every compared difference stays below 512.
 # Systematic plus a-priori is clipped to +-48 for that, and the start metrics of
 # states other than 0 are only 64 below state 0. Alpha in the alpha buffer and
-# the metrics handed across quarter boundaries lose their two low bits.
+# the metrics handed across quarter boundaries lose their two low bits, and the
+# stored alpha differences saturate at 5 bits.
 
 METRIC_BITS = 10
 ALPHA_START = -64
 EXTRINSIC_LIMIT = 255
 LSA_LIMIT = 48
 STORED_DROP = 2
+ALPHA_LIMIT = 15
 
 
 def _trellis():
@@ -189,9 +191,11 @@ def _extrinsic(alpha, beta, lp):
 
 def _stored_alpha(alpha):
     """Alpha as the hardware stores it: differences to state 0 without their
-    STORED_DROP low bits, read back at the middle of the dropped range."""
+    STORED_DROP low bits, saturated at ALPHA_LIMIT and read back at the middle
+    of the dropped range."""
     half = 1 << (STORED_DROP - 1)
-    return [0] + [(((a - alpha[0]) >> STORED_DROP) << STORED_DROP) + half for a in alpha[1:]]
+    kept = [max(-ALPHA_LIMIT - 1, min(ALPHA_LIMIT, (a - alpha[0]) >> STORED_DROP)) for a in alpha[1:]]
+    return [0] + [(q << STORED_DROP) + half for q in kept]
 
 
 def _stored_beta(beta):
