@@ -5,6 +5,7 @@
 BACKEND_COMMON := flow/corners.tcl flow/settings.tcl
 SIGNOFF_OUT ?= build/signoff_full
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 VIEW_CORNERS := SS TT FF
 PYTHON_EXE ?= python3
 
@@ -80,6 +81,6 @@ backend: $(B)/9_final.gds
 # the project's own scripts. The last two run even when the first fails.
 signoff: $(B)/9_final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status

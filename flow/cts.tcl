@@ -51,6 +51,31 @@ foreach west $macros {
   }
 }
 
+# PORTS ON ONE SPOT
+# The stitch can put a chain's scan_out and the next chain's scan_in on the
+# same place of the south edge, which stops global routing (GRT-0080). The
+# later port of such a pair moves east along the edge in steps of two M5
+# pitches until its place is free.
+set taken {}
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  set box [$bterm getBBox]
+  if {[$box yMin] > [[$block getDieArea] yMin]} continue
+  set spot [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set moved 0
+  while {[lsearch -exact $taken $spot] >= 0} {
+    set spot [lreplace $spot 0 0 [expr {[lindex $spot 0] + 2 * $m5_pitch}]]
+    set spot [lreplace $spot 2 2 [expr {[lindex $spot 2] + 2 * $m5_pitch}]]
+    set moved 1
+  }
+  if {$moved} {
+    set x [expr {([lindex $spot 0] + [lindex $spot 2]) / 2.0 / [$block getDefUnits]}]
+    set y [expr {([lindex $spot 1] + [lindex $spot 3]) / 2.0 / [$block getDefUnits]}]
+    place_pin -pin_name [$bterm getName] -layer $pin_layer_vertical -location [list $x $y] -force_to_die_boundary
+    puts "PORT [$bterm getName] moved to [format %.3f $x] um"
+  }
+  lappend taken $spot
+}
+
 # CLOCK MULTIPLEXERS
 # The tree builder would move each scan multiplexer to the middle of its
 # domain, which leaves scan_clk as one long net to four corners of the die
