@@ -12,6 +12,8 @@ from psrx_model import cases, coding, descriptor, receiver  # noqa: E402
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 RECORD_LENGTH = 48
 MARGIN_STEP_DB = 1.0
+SOFT_PER_LINE = 16
+SOFT_SANE_AGREEMENT = 0.8
 
 
 def write_hex(path, title, lines):
@@ -75,6 +77,13 @@ def write_case(case, folder):
         if desc.decode:
             offset += (desc.tbs + 24) // 8
     write_hex(folder / "info.hex", title, lines)
+
+    lines = []
+    for number, (bits, values) in enumerate(zip(result.sent, result.quantized)):
+        words = (bits.astype(np.int64) << 8) | (values & 0xFF)
+        lines.append(f"// subframe {number}")
+        lines += [hex_line(words[i:i + SOFT_PER_LINE], 3) for i in range(0, len(words), SOFT_PER_LINE)]
+    write_hex(folder / "soft.hex", title, lines)
     return result
 
 
@@ -113,6 +122,11 @@ def verify(folder):
 
     res = np.array(read_hex(folder / "re.hex"), dtype=np.uint64).reshape(count, -1)
     expected = np.array(read_hex(folder / "expect.hex"), dtype=np.uint8)
+    soft = np.array(read_hex(folder / "soft.hex"), dtype=np.int64)
+    if len(soft) != sum(sum(d.lengths) for d in descriptors):
+        problems.append(f"soft.hex holds {len(soft)} values, the descriptors {sum(sum(d.lengths) for d in descriptors)}")
+        soft = np.zeros(sum(sum(d.lengths) for d in descriptors), dtype=np.int64)
+    soft_offset = 0
     harq = {}
     for number, (desc, words, rec) in enumerate(zip(descriptors, res, records)):
         packets = coding.packet_sizes(desc.lengths, desc.qm, desc.prb_count)
@@ -120,6 +134,13 @@ def verify(folder):
                 rec[16:43] != [int(v) for v in np.pad(packets, ((0, 0), (0, 3 - desc.code_blocks))).reshape(-1)]:
             problems.append(f"subframe {number}: packet sizes differ from the descriptor")
         _, quantized, _ = receiver.soft_values(words, desc, cases.SOFT_SCALE)
+        written = soft[soft_offset:soft_offset + len(quantized)]
+        soft_offset += len(quantized)
+        model = np.where(written & 0x80, (written & 0xFF) - 256, written & 0xFF)
+        agreement = np.mean((model < 0) == (written >> 8 == 1))
+        if not np.array_equal(model, quantized) or agreement < SOFT_SANE_AGREEMENT:
+            problems.append(f"subframe {number}: soft.hex differs from the receiver "
+                            f"(code bits agree with {agreement:.1%} of the signs)")
         for c, values in enumerate(receiver.code_block_values(quantized, desc)):
             harq[(desc.tag, desc.combine, c)] = (values, desc.rv)
         if not desc.decode:

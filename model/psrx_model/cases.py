@@ -2,7 +2,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from . import channel, descriptor, receiver, transmitter
+from . import channel, coding, descriptor, receiver, transmitter
 
 DEFAULT_DELAYS_NS = (0, 200, 500, 1000)
 DEFAULT_POWERS_DB = (0, -3, -6, -9)
@@ -112,6 +112,8 @@ class Result:
     soft: dict
     reference: list
     clipped: int
+    sent: list
+    quantized: list
 
 
 def run(case, snr_db=None, fixed=True):
@@ -131,6 +133,8 @@ def run(case, snr_db=None, fixed=True):
     soft = {}
     reference = []
     clipped = 0
+    sent_bits = []
+    quantized_values = []
     for number, (subframe, desc) in enumerate(zip(case.subframes, descriptors)):
         block = blocks[subframe.block]
         grid = transmitter.subframe_grid(desc, block)
@@ -141,6 +145,8 @@ def run(case, snr_db=None, fixed=True):
         words.append(subframe_words)
 
         llr, quantized, _ = receiver.soft_values(subframe_words, desc, SOFT_SCALE)
+        sent_bits.append(block.codeword(desc.lengths, desc.rv)[coding.channel_order(len(llr), desc.qm)])
+        quantized_values.append(quantized)
         for c, (values, narrow) in enumerate(zip(receiver.code_block_values(llr, desc),
                                                  receiver.code_block_values(quantized, desc))):
             soft[(desc.tag, desc.combine, c)] = (values, narrow, desc.rv)
@@ -160,4 +166,4 @@ def run(case, snr_db=None, fixed=True):
             data, block_ok, transport_ok = receiver.decode(desc, per_block, fixed=bool(index))
             outcome[label] = (bool(np.array_equal(data, expected[-1])), block_ok, transport_ok)
         reference.append(outcome)
-    return Result(descriptors, words, expected, soft, reference, clipped)
+    return Result(descriptors, words, expected, soft, reference, clipped, sent_bits, quantized_values)
