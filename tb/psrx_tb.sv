@@ -1094,6 +1094,9 @@ module psrx_tb;
       for (int c = 0; c < code_blocks_of(sub); c++) begin
         check(softbits_done[a][c], $sformatf("tag %0d code block %0d: not every fab_so packet arrived", tag, c));
       end
+      if (subframe_has_res[sub]) begin
+        check(soft_judged[a], $sformatf("tag %0d: soft values not judged", tag));
+      end
       if (info(sub, INFO_DECODE) != 0) begin
         check(decoded_done[a], $sformatf("tag %0d: transport block not decoded", tag));
       end

@@ -40,6 +40,7 @@ module psrx_tb_harq
   int packet_key;
   int packet_count;
   int packet_expected;
+  int packet_base;          // position of the packet's first value in the subframe's soft values
   bit packet_error;
   logic [15:0] packet_user;
   logic [15:0] packet_last_keep;
@@ -207,6 +208,12 @@ module psrx_tb_harq
     packet_expected = packet_values(announced_subframe[a], symbol, code_block);
     packet_key = harq_key(announced_tag[a], info(announced_subframe[a], INFO_COMBINE), code_block);
     monitor_index = index + 1;
+    packet_base = 0;
+    for (int i = 0; i < index; i++) begin
+      if (i % 3 < code_blocks_of(announced_subframe[a])) begin
+        packet_base += packet_values(announced_subframe[a], i / 3, i % 3);
+      end
+    end
     if (symbol == first_symbol_of(announced_subframe[a], code_block)) begin
       harq_length[packet_key] = 0;
       beat_count[packet_key] = 0;
@@ -250,6 +257,9 @@ module psrx_tb_harq
           fail("fab_so value -128 is outside [-127, 127]");
         end
         harq_values[packet_key * POSITION_STRIDE + length + j] = data[8 * j +: 8];
+        if (packet_count + j < packet_expected) begin
+          count_soft(a, packet_base + packet_count + j, data[8 * j +: 8]);
+        end
       end
       harq_length[packet_key] = length + n;
       beat_sizes[packet_key * BEAT_STRIDE + beat_count[packet_key]] = n;
@@ -279,10 +289,71 @@ module psrx_tb_harq
         softbits_done[a][packet_code_block] = 1;
       end
       if (!more_packets(a, monitor_index)) begin
+        if (!softbits_cut[a]) begin
+          judge_soft(a);
+        end
         monitor_announcement = a + 1;
         monitor_index = 0;
       end
     end
+  endfunction
+
+  // SOFT VALUES AGAINST THE REFERENCE
+  function automatic void count_soft(int a, int position, logic [7:0] value);
+    logic [11:0] reference;
+    logic signed [7:0] model;
+    logic signed [7:0] rtl;
+    bit code_bit;
+    bit right;
+    bit model_right;
+    reference = soft_words[announced_subframe[a] * MAX_SOFT_VALUES + position];
+    code_bit = reference[8];
+    model = reference[7:0];
+    rtl = value;
+    right = code_bit ? rtl < 0 : rtl > 0;
+    model_right = code_bit ? model < 0 : model > 0;
+    soft_values_seen[a]++;
+    soft_right[a] += int'(right);
+    soft_model_right[a] += int'(model_right);
+    soft_with_model[a] += int'((rtl < 0) == (model < 0) && rtl != 0);
+    if (right) begin
+      soft_right_magnitude[a] += longint'(rtl < 0 ? -rtl : rtl);
+    end
+    if (model_right) begin
+      soft_model_magnitude[a] += longint'(model < 0 ? -model : model);
+    end
+  endfunction
+
+  function automatic void judge_soft(int a);
+    int sub;
+    real right;
+    real model_right;
+    real with_model;
+    real magnitude;
+    real model_magnitude;
+    sub = announced_subframe[a];
+    soft_judged[a] = 1;
+    if (soft_values_seen[a] == 0 || soft_right[a] == 0 || soft_model_right[a] == 0) begin
+      fail($sformatf("tag %0d: no soft value of the right sign to judge", announced_tag[a]));
+      return;
+    end
+    right = 100.0 * soft_right[a] / soft_values_seen[a];
+    model_right = 100.0 * soft_model_right[a] / soft_values_seen[a];
+    with_model = 100.0 * soft_with_model[a] / soft_values_seen[a];
+    magnitude = real'(soft_right_magnitude[a]) / soft_right[a];
+    model_magnitude = real'(soft_model_magnitude[a]) / soft_model_right[a];
+    $display("[%0t] FIGURE soft %s subframe %0d: %0d values, %0.2f%% right (reference %0.2f%%), %0.2f%% with the reference, magnitude %0.2f (reference %0.2f)",
+             $time, subframe_case[sub], sub, soft_values_seen[a], right, model_right, with_model,
+             magnitude, model_magnitude);
+    check(right >= model_right - SOFT_RIGHT_SLACK,
+          $sformatf("tag %0d: %0.2f%% of soft values have the sign of the code bit, reference %0.2f%%",
+                    announced_tag[a], right, model_right));
+    check(with_model >= SOFT_WITH_MODEL_MIN,
+          $sformatf("tag %0d: %0.2f%% of soft values have the sign of the reference LLR, at least %0.1f%% wanted",
+                    announced_tag[a], with_model, SOFT_WITH_MODEL_MIN));
+    check(magnitude >= SOFT_MAGNITUDE_LOW * model_magnitude && magnitude <= SOFT_MAGNITUDE_HIGH * model_magnitude,
+          $sformatf("tag %0d: mean magnitude of right soft values %0.2f against %0.2f of the reference",
+                    announced_tag[a], magnitude, model_magnitude));
   endfunction
 
   // A fabric reset loses the packet in flight.

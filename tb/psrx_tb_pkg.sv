@@ -8,6 +8,7 @@ package psrx_tb_pkg;
   localparam int RECORD_WORDS = 48;
   localparam int MAX_EXPECT_BYTES = 65536;
   localparam int INFO_LOAD_WORDS = 4 + MAX_SUBFRAMES * RECORD_WORDS;
+  localparam int MAX_SOFT_VALUES = 21600;    // 50 PRBs of 16QAM
 
   // INFO RECORD WORDS
   localparam int INFO_TAG = 0;
@@ -72,6 +73,11 @@ package psrx_tb_pkg;
   logic [31:0] desc_words [MAX_SUBFRAMES * 8];
   logic [7:0] expect_bytes [MAX_EXPECT_BYTES];
   logic [31:0] info_load [INFO_LOAD_WORDS];
+
+  // Reference soft values, one word for each fab_so value: bit 8 is the transmitted code bit and
+  // bits [7:0] the reference receiver's LLR.
+  logic [11:0] soft_words [MAX_SUBFRAMES * MAX_SOFT_VALUES];
+  logic [11:0] soft_load [MAX_SUBFRAMES * MAX_SOFT_VALUES];
 
   int subframe_count = 0;
   int expect_count = 0;
@@ -159,6 +165,10 @@ package psrx_tb_pkg;
       $readmemh({folder, "expect.hex"}, expect_bytes, expect_count);
     end
 
+    if (file_exists({folder, "re.hex"}) && !load_soft(folder, first, count)) begin
+      return -1;
+    end
+
     for (int i = 0; i < count; i++) begin
       subframe_case[first + i] = name;
       subframe_has_res[first + i] = file_exists({folder, "re.hex"});
@@ -172,6 +182,42 @@ package psrx_tb_pkg;
     note($sformatf("case %s: %0d subframes from index %0d, %0d expected bytes",
                    name, count, first, expect_total));
     return first;
+  endfunction
+
+  // Unused entries keep 12'hFFF, which no reference word can hold, so a short file shows.
+  function automatic bit load_soft(string folder, int first, int count);
+    int offset;
+    int length;
+    if (!file_exists({folder, "soft.hex"})) begin
+      fail({folder, "soft.hex is missing"});
+      return 0;
+    end
+    foreach (soft_load[i]) begin
+      soft_load[i] = 12'hFFF;
+    end
+    $readmemh({folder, "soft.hex"}, soft_load);
+
+    offset = 0;
+    for (int i = 0; i < count; i++) begin
+      length = 0;
+      for (int c = 0; c < 3; c++) begin
+        length += int'(info_load[4 + RECORD_WORDS * i + INFO_VALUES + c]);
+      end
+      if (length > MAX_SOFT_VALUES || offset + length > MAX_SUBFRAMES * MAX_SOFT_VALUES
+          || soft_load[offset + length - 1] == 12'hFFF) begin
+        fail({folder, $sformatf("soft.hex: subframe %0d does not hold its %0d values", i, length)});
+        return 0;
+      end
+      for (int v = 0; v < length; v++) begin
+        soft_words[(first + i) * MAX_SOFT_VALUES + v] = soft_load[offset + v];
+      end
+      offset += length;
+    end
+    if (soft_load[offset] != 12'hFFF) begin
+      fail({folder, "soft.hex holds more values than the subframes send"});
+      return 0;
+    end
+    return 1;
   endfunction
 
   function automatic int subframes_in_case(int first);
@@ -199,6 +245,21 @@ package psrx_tb_pkg;
   // Set by the soft-bit monitor when a code block's last packet of an announcement has passed.
   bit softbits_done [MAX_ANNOUNCED][3];
   bit softbits_cut [MAX_ANNOUNCED];
+
+  // Soft-value figures of an announcement, judged once all its packets have passed.
+  int soft_values_seen [MAX_ANNOUNCED];
+  int soft_right [MAX_ANNOUNCED];              // sign agrees with the code bit
+  int soft_model_right [MAX_ANNOUNCED];
+  int soft_with_model [MAX_ANNOUNCED];         // sign agrees with the reference LLR
+  longint soft_right_magnitude [MAX_ANNOUNCED];
+  longint soft_model_magnitude [MAX_ANNOUNCED];
+  bit soft_judged [MAX_ANNOUNCED];
+
+  // SOFT-VALUE LIMITS
+  localparam real SOFT_RIGHT_SLACK = 2.0;        // percentage points below the reference
+  localparam real SOFT_WITH_MODEL_MIN = 90.0;    // percent
+  localparam real SOFT_MAGNITUDE_LOW = 0.8;      // of the reference mean
+  localparam real SOFT_MAGNITUDE_HIGH = 1.5;
 
   // Set by the scenario when a reset has ended a transport block, so its returns are dropped.
   bit returns_cancelled [MAX_ANNOUNCED];
