@@ -348,9 +348,9 @@ module psrx_tb_harq
     check(right >= model_right - SOFT_RIGHT_SLACK,
           $sformatf("tag %0d: %0.2f%% of soft values have the sign of the code bit, reference %0.2f%%",
                     announced_tag[a], right, model_right));
-    check(with_model >= SOFT_WITH_MODEL_MIN,
-          $sformatf("tag %0d: %0.2f%% of soft values have the sign of the reference LLR, at least %0.1f%% wanted",
-                    announced_tag[a], with_model, SOFT_WITH_MODEL_MIN));
+    check(with_model >= model_right - SOFT_WITH_MODEL_SLACK,
+          $sformatf("tag %0d: %0.2f%% of soft values have the sign of the reference LLR, the reference %0.2f%% that of the code bit",
+                    announced_tag[a], with_model, model_right));
     check(magnitude >= SOFT_MAGNITUDE_LOW * model_magnitude && magnitude <= SOFT_MAGNITUDE_HIGH * model_magnitude,
           $sformatf("tag %0d: mean magnitude of right soft values %0.2f against %0.2f of the reference",
                     announced_tag[a], magnitude, model_magnitude));
