@@ -266,7 +266,7 @@ foreach {domain clock} [lrange $domains 2 end] {
   set location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits]) + 1.0}]]
   for {set round 0} {$round < 3} {incr round} {
     set gap [expr {[mean_arrival $registers(core)] - [mean_arrival $registers($domain)]}]
-    set stages [expr {int(floor($gap / $stage_delay))}]
+    set stages [expr {int(round($gap / $stage_delay))}]
     puts [format "SHIFT %s %.1f ps ahead of the core registers, %d delay buffers" $domain $gap $stages]
     for {set stage 0} {$stage < $stages} {incr stage} {
       set delay [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins u_clock_reset.u_${domain}_mux.u_mux/B1] \

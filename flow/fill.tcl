@@ -1,6 +1,16 @@
 source [file dirname [info script]]/corners.tcl
 load_stage 8_route
 
+# PLACEMENT BLOCKAGES
+# The blockages on the macros' pin sides hold no cells, and fillers would
+# leave them empty too, which cuts the n-wells of the rows across them off
+# from the taps at the row ends. They have served by now, so they go before
+# the fill.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # FILLER CELLS
 # Plain fillers only: decap cells added after routing can break spacing to
 # the wires above them.
