@@ -157,15 +157,26 @@ module psrx_siso #(
   );
 
   // A load replaces the step result, so a new window starts without a gap.
+  // The metrics are held inverted: the kit's flops have only an inverted
+  // output, and the select in front of them gives the complement for free,
+  // so no inverter is needed on either side of the recursion registers.
+  logic [STATE_WIDTH-1:0] alpha_inverted;
+  logic [STATE_WIDTH-1:0] dummy_inverted;
+  logic [STATE_WIDTH-1:0] beta_inverted;
+
   always_ff @(posedge clk) begin
-    alpha <= alpha_load ? alpha_start : alpha_next;
-    dummy <= dummy_load ? '0 : dummy_next;
+    alpha_inverted <= ~(alpha_load ? alpha_start : alpha_next);
+    dummy_inverted <= ~(dummy_load ? '0 : dummy_next);
     if (beta_load) begin
-      beta <= beta_boundary ? beta_end : dummy_next;
+      beta_inverted <= ~(beta_boundary ? beta_end : dummy_next);
     end else begin
-      beta <= beta_next;
+      beta_inverted <= ~beta_next;
     end
   end
+
+  assign alpha = ~alpha_inverted;
+  assign dummy = ~dummy_inverted;
+  assign beta = ~beta_inverted;
 
   // ALPHA BUFFER
   // Slots alternate the index direction, so the backward pass reads each
