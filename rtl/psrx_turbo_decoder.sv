@@ -554,11 +554,11 @@ module psrx_turbo_decoder #(
   // Each SISO starts from the metrics that its neighbour reached at the shared
   // boundary in the previous half-iteration of the same constituent, or from
   // equal metrics before the first one. They are held without their low bits:
-  // alpha as the differences of the alpha buffer, a cycle after the step, and
-  // beta as the top bits of its wrap-around metrics.
+  // alpha as the saturated differences of the alpha buffer, a cycle after the
+  // step, and beta as the top bits of its wrap-around metrics.
   localparam int DROPPED = 2;
-  localparam int KEPT = METRIC_WIDTH - DROPPED;
-  localparam int DIFFERENCE_KEPT = 5;
+  localparam int KEPT = METRIC_WIDTH - DROPPED;     // beta
+  localparam int DIFFERENCE_KEPT = 5;               // alpha
   localparam int ALPHA_HELD_WIDTH = 7 * DIFFERENCE_KEPT;
   localparam int BETA_HELD_WIDTH = 8 * KEPT;
   localparam logic [DROPPED-1:0] MIDDLE = DROPPED'(1 << (DROPPED - 1));
