@@ -52,6 +52,8 @@ CASES = [
     Case("small", "3 PRBs at the top of the carrier, QPSK, one code block of 352",
          seed=105, prb_count=3, first_prb=47, qam16=0, tbs=328, snr_db=8.0,
          subframes=[Subframe(0, rv=0)]),
+    Case("k768", "6 PRBs, QPSK, one code block of 768", seed=106, prb_count=6, first_prb=30, qam16=0,
+         tbs=744, snr_db=8.0, subframes=[Subframe(0, rv=0)]),
 ]
 
 
