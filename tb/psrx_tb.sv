@@ -609,6 +609,7 @@ module psrx_tb;
   task automatic run_back_to_back();
     int first;
     int quick;
+    int single;
     int done_before;
     si_replay_beats = 1;
     so_ready_percent = 70;
@@ -616,7 +617,8 @@ module psrx_tb;
     fe_idle_percent = 20;
     first = load_case("back_to_back");
     quick = load_case("small");
-    if (first >= 0 && quick >= 0) begin
+    single = load_case("k768");
+    if (first >= 0 && quick >= 0 && single >= 0) begin
       configure();
       fork
         run_case(first, 2, 150000.0);
@@ -637,6 +639,11 @@ module psrx_tb;
       wait_tb_count(done_before + 1, 20000.0, "malformed subframe");
       expect_tb_status(quick, 1, 1, "subframe with 601 REs in symbol 0", 8'hE1);
       expect_irq(IRQ_TB_ERROR, 1, "malformed subframe");
+
+      clear_irq();
+
+      // The only case with K of 768
+      run_case(single, 1, 150000.0);
     end
   endtask
 

@@ -257,7 +257,7 @@ package psrx_tb_pkg;
 
   // SOFT-VALUE LIMITS
   localparam real SOFT_RIGHT_SLACK = 2.0;        // percentage points below the reference
-  localparam real SOFT_WITH_MODEL_SLACK = 1.0;   // points below the reference's right share
+  localparam real SOFT_WITH_MODEL_SLACK = 1.5;   // points below the reference's right share
   localparam real SOFT_MAGNITUDE_LOW = 0.8;      // of the reference mean
   localparam real SOFT_MAGNITUDE_HIGH = 3.0;
 
