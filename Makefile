@@ -163,8 +163,10 @@ check_floorplan_selftest: $(B)/6_scan_stitch.odb
 	@echo "check_floorplan fails on both bad inputs, as it must"
 
 # CI
+# Mutants run with the bench once every run passes; their figure below the bar
+# stands in tb/pending.
 signoff_bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 # The bench comes first and alone; the layout checks then share the machine,
 # since the equivalence proof and the early sign-off each take most of the run.
