@@ -284,6 +284,10 @@ use_mode func
 # The port budgets follow the tree, so the constraints are read again now
 # that it stands. Hold is repaired at both corners with a small margin; the
 # SRAM views themselves ask 50 ps of hold at every input.
+# Sign-off wants a buffer between every switching port and the logic, and
+# the stages before leave ports on bare logic. Clock and constant ports keep
+# none.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10

@@ -12,9 +12,10 @@ estimate_parasitics -global_routing
 
 # REPAIR ON ROUTES
 # Cells that repair adds or moves are routed again at the end of the
-# incremental session.
+# incremental session. Slew and load keep a fifth of their limits in hand,
+# since detailed routing took 11 pins over the slew limit without it.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5
 set before [cell_names]
 repair_timing -hold -hold_margin 5
