@@ -155,9 +155,13 @@ proc net_driver {net} {
   return NULL
 }
 
-# Each SRAM hangs on the core leaf whose buffer stands nearest to its pin.
+# Each SRAM hangs on the core leaf with a register nearest to its pin,
+# through a buffer of its own beside the pin. Straight on a leaf, an SRAM's
+# clock pin and the wire to it took the slew at that leaf's registers to
+# 139 ps at TT.
 set core_root [[[dict get $clock_muxes core] findITerm Y] getNet]
 set core_leaves [leaf_nets $core_root]
+set units [expr {double([$block getDefUnits])}]
 foreach {iterm net} $sram_clocks {
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -165,16 +169,22 @@ foreach {iterm net} $sram_clocks {
   set best ""
   set best_distance 0
   foreach leaf $core_leaves {
-    lassign [[net_driver $leaf] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+    foreach sink [$leaf getITerms] {
+      if {![$sink isInputSignal]} continue
+      lassign [[$sink getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
     }
   }
   $iterm connect $best
-  puts [format "SRAM %s clock on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] \
-    [expr {$best_distance / double([$block getDefUnits])}]]
+  set sram [[$iterm getInst] getName]
+  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins $sram/clk] \
+    -location [list [expr {$pin_x / $units}] [expr {$pin_y / $units}]] -buffer_name sram_clock -net_name sram_clock]
+  set_dont_touch $buffer
+  puts [format "SRAM %s clock on %s, %.1f um from its nearest register" $sram [$best getName] [expr {$best_distance / $units}]]
 }
 estimate_parasitics -placement
 
