@@ -8,7 +8,8 @@ layout = "build/psrx"
 
 [files]
 synth = "$layout/1_synth.v"
-def = "$layout/6_scan_stitch.def"
+def = "$layout/9_final.def"
+gds = "$layout/9_final.gds"
 
 # MODES
 [[mode]]
