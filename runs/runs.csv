@@ -9,3 +9,4 @@ psrx_pairs_before,ea1e29e,stitched placement,-0.013,-0.088,-0.013,0.099,not rout
 psrx_pairs_after,ea1e29e,stitched placement,-0.008,-0.028,-0.013,0.099,not routed,13422,LLR and extrinsic facing pairs; floorplan check passes
 psrx_backend_trial,placement of the first flow build,routed and filled,0.048,0.000,-0.053,0,1,23772,151172 cells; scratch run on the 16:49 placement; shift hold misses at the four reset synchronizers; one M4 spacing marker between the back-to-back extrinsic macros
 psrx_backend_signoff,d8d9a79 with uncommitted SISO edits,routed and filled,0.029,0.000,-0.013,0,0,13912,92282 cells; func SS setup +29 ps and FF hold +5.8 ps; the flow reads -13 ps of shift hold at cfg_clk_out, where sign-off passes; 13026 hold buffers (7.7% of cell area)
+psrx_place_f9a0014,f9a0014,stitched placement,-0.038,-0.099,-0.013,0.099,not routed,12806,73140 cells synthesized and 77442 placed at W 12; fresh clone through .ci/run; meets the 5% rule in func; worst path a fabric-to-core FIFO word through the HARQ unpacker
