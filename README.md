@@ -38,11 +38,11 @@ typical-only view and is an estimate.
 | SLVT share | at most 25% of cells | 5.4% | psrx_place_f9a0014, f9a0014 | met |
 | Equivalence, stitched netlist against RTL | proved | proved | CI, f9a0014 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | CI, f9a0014 | open |
-| Hold at SS, TT and FF, both modes | not negative | routed trial: func SS +18 ps, FF +5.8 ps; shift FF -13 ps | psrx_backend_signoff, d8d9a79 with work-tree edits | open |
-| Hold buffers | at most 10% of cell area | routed trial: 7.7% | psrx_backend_signoff | open |
-| Clock skew and insertion | 80 ps; 350 ps (420 ps cfg_clk), scan_clk included | not measured on a committed tree | | open |
-| Static IR drop | at most 3% per rail | not measured | | open |
-| Full sign-off | SIGNOFF PASS | not run on a committed routed database | | open |
+| Hold at SS, TT and FF, both modes | not negative | routed trial: sign-off slack passed all 36 items (both modes, SS, TT, FF); the flow's own report reads func FF +5.8 ps | psrx_backend_signoff, d8d9a79 with work-tree edits | open until rebuilt from a commit |
+| Hold buffers | at most 10% of cell area | routed trial: 13,026 cells, 7.7% | psrx_backend_signoff | open until rebuilt from a commit |
+| Clock skew and insertion | 80 ps; 350 ps (420 ps cfg_clk), scan_clk included | routed trial at SS: core_clk 372 to 421 ps (misses 350), cfg_clk 394 to 416, fe_clk 264 to 275, fab_clk 212 to 216; skew 5 to 49 ps; scan_clk skew misses at the cfg_clk divider flop | psrx_backend_signoff | open |
+| Static IR drop | at most 3% per rail | not measured (the workload did not run on the final netlist) | psrx_backend_signoff | open |
+| Full sign-off | SIGNOFF PASS | one trial run, unfinished: 14 checks passed (slack, routing, placement, equivalence, parasitics and others); the misses stand in tb/pending | psrx_backend_signoff | open |
 
 ## What is closed and what is open
 
@@ -70,9 +70,19 @@ Open:
   SNR, or change no output in any run.
 - The staging layout changed after the reviews (split over three macros) and
   has had no review of its own.
-- Clock trees, routing, GDS and the full sign-off in both modes (a trial
-  routed database exists, see runs/psrx_backend_first.rst), the project's
-  hold, clock and IR figures on it, coverage, and the RTL freeze.
+- Clock trees, routing, GDS and the full sign-off in both modes. The
+  stages exist (flow/backend.mk, `make signoff`), and a trial routed
+  database from a work tree with uncommitted edits went through part of a
+  full sign-off run (runs/psrx_backend_first.rst); every miss it showed
+  stands in tb/pending with its figure. core_clk insertion misses 350 ps
+  behind the turbo decoder's two levels of clock gates, and the cfg_clk
+  divider flop misses the shift skew.
+- In the stitched netlist scan_out follows each chain's last flop, while the
+  specification and the bench say it is 0 in functional operation, so the
+  gate-level runs fail on that assertion; the stitch or the specification
+  must change.
+- Coverage (88.5% of lines and 86.7% of branches against 90%, commit
+  5ccf872) and the RTL freeze.
 - The worst placed path is a fabric-to-core FIFO word through the HARQ
   unpacker's lane logic under the 1,000 ps crossing bound.
 
