@@ -210,6 +210,8 @@ proc scan_port_net {name} {
   return $net
 }
 
+set gate_master [$db findMaster $scan_out_gate]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 set index 0
 foreach chain $chains {
   set source [scan_port_net "scan_in\[$index\]"]
@@ -237,8 +239,10 @@ foreach chain $chains {
   }
 
   # The RTL ties scan_out low through a port buffer. The buffer goes, and the
-  # port joins the chain's last flop; the repair below buffers the wire once
-  # the port has moved under the chain's end.
+  # port takes the chain's last flop through an AND gate with scan_mode, so
+  # that scan_out stays 0 in functional operation as the interface
+  # specification says (Ports). The repair below buffers the wire once the
+  # port has moved under the chain's end.
   set out_net [scan_port_net "scan_out\[$index\]"]
   set driver [driver_of $out_net]
   if {$driver ne "NULL"} {
@@ -251,7 +255,14 @@ foreach chain $chains {
   }
   set bterm [$block findBTerm "scan_out\[$index\]"]
   $bterm disconnect
-  $bterm connect [net_of $previous QN]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  set gate_out [odb::dbNet_create $block "scan_out_gate_${index}_y"]
+  [$gate findITerm A] connect [net_of $previous QN]
+  [$gate findITerm B] connect $scan_mode_net
+  [$gate findITerm Y] connect $gate_out
+  $gate setLocation {*}[$previous getLocation]
+  $gate setPlacementStatus PLACED
+  $bterm connect $gate_out
   if {[llength [$out_net getITerms]] == 0} {
     odb::dbNet_destroy $out_net
   }

@@ -70,6 +70,7 @@ set scan_swap_pairs {
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 set lockup_latch DLLx1_ASAP7_75t_L
+set scan_out_gate AND2x2_ASAP7_75t_L       ;# scan_out = last flop and scan_mode
 # A chain visits the domains in this order. Each step (fe to cfg, cfg to core,
 # core to fab) is a crossing that the functional constraints bound, so the
 # shift path through it stays timed in functional mode too.
