@@ -127,7 +127,8 @@
       "+test=back_to_back",
       "+test=resets",
       "+test=over_limit",
-      "+test=reset_order"
+      "+test=reset_order",
+      "+test=qpp_sizes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1086,6 +1086,92 @@ module psrx_tb;
     reg_expect(REG_STATUS, 32'h7, 32'h1, "queue after both release orders");
   endtask
 
+  // QPP SIZE SWEEP
+  localparam int QPP_SIZES = 188;
+  localparam int OPENING_RES = 300;
+
+  // K of 40 to 512 in steps of 8, then to 1024 in 16, to 2048 in 32 and to 6144 in 64.
+  function automatic int qpp_size(int index);
+    if (index < 60) begin
+      return 40 + 8 * index;
+    end else if (index < 92) begin
+      return 528 + 16 * (index - 60);
+    end else if (index < 124) begin
+      return 1056 + 32 * (index - 92);
+    end
+    return 2112 + 64 * (index - 124);
+  endfunction
+
+  // Writes the descriptor words that change with K: the tag, K and A = K - 24 of one code block.
+  task automatic write_size(int base, int k, int tag);
+    logic [31:0] word;
+    word = desc_words[base * 8];
+    word[7:0] = 8'(tag);
+    reg_write(REG_DESC0, word);
+    word = desc_words[base * 8 + 2];
+    word[12:0] = 13'(k);
+    reg_write(REG_DESC0 + 12'h8, word);
+    word = desc_words[base * 8 + 3];
+    word[14:0] = 15'(k - 24);
+    reg_write(REG_DESC0 + 12'hC, word);
+  endtask
+
+  // Each QPP size in a descriptor of the small case, whose single code block takes any K with
+  // A = K - 24, is queued and starts a reception that a front-end reset ends with cause 4 in
+  // its first symbol. The reception is cut after 300 REs, because its rate matching setup waits
+  // for the A and B clear that the previous cut reception left. Every eighth size is also sent
+  // one step off the QPP grid and must be refused with cause 3.
+  task automatic run_qpp_sizes();
+    int quick;
+    int count;
+    int k;
+    int off_grid;
+    logic [31:0] drops;
+    logic [31:0] skips;
+    quick = load_case("small");
+    if (quick < 0) begin
+      return;
+    end
+    check(code_blocks_of(quick) == 1, "small has more than one code block");
+    configure();
+    for (int w = 0; w < 8; w++) begin
+      reg_write(REG_DESC0 + 12'(4 * w), desc_words[quick * 8 + w]);
+    end
+    tb_count(count);
+    reg_read(REG_DROP_COUNT, drops);
+    reg_read(REG_SKIP_COUNT, skips);
+
+    for (int i = 0; i < QPP_SIZES; i++) begin
+      k = qpp_size(i);
+      if (i % 8 == 0) begin
+        off_grid = (k < 512) ? k + 4 : k + 8;
+        write_size(quick, off_grid, i);
+        reg_write(REG_DESC_PUSH, 32'h1);
+        wait_cfg_cycles(16);
+        expect_irq(IRQ_REFUSED, 1, $sformatf("K of %0d", off_grid));
+        reg_expect(REG_REFUSE_CAUSE, 32'hF, 32'h3, $sformatf("REFUSE_CAUSE of K %0d", off_grid));
+        clear_irq();
+      end
+      write_size(quick, k, i);
+      reg_write(REG_DESC_PUSH, 32'h1);
+      wait_cfg_cycles(16);
+      reg_expect(REG_STATUS, 32'h7, 32'h1, $sformatf("queue after a push with K of %0d", k));
+      u_frontend.send_opening(quick, OPENING_RES);
+      pulse_fe(4);
+      wait_fe_cycles(20);
+      wait_tb_count(count + i + 1, 5000.0, $sformatf("K of %0d", k));
+      expect_tb_status(quick, 1, 4, $sformatf("reception with K of %0d cut by a front-end reset", k), i);
+      reg_expect(REG_STATUS, 32'h7, 32'h0, $sformatf("queue after the reception with K of %0d", k));
+      expect_irq(IRQ_TB_ERROR, 1, $sformatf("K of %0d", k));
+      clear_irq();
+    end
+
+    reg_expect(REG_DROP_COUNT, 32'hFFFF, drops, "DROP_COUNT after the sweep");
+    reg_expect(REG_SKIP_COUNT, 32'hFFFF, skips, "SKIP_COUNT after the sweep");
+    check(u_harq.packets_seen == 0, "fab_so sent values for receptions cut in their first symbol");
+    check(decoded_blocks == 0, "fab_db sent blocks for receptions cut in their first symbol");
+  endtask
+
   // END OF RUN
   // Every announced subframe that no reset touched must have sent all its soft values, and
   // the HARQ memory must have returned everything that was asked for.
@@ -1132,6 +1218,7 @@ module psrx_tb;
       "over_limit": run_over_limit();
       "resets": run_resets();
       "reset_order": run_reset_order();
+      "qpp_sizes": run_qpp_sizes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks();

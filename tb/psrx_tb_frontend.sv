@@ -154,4 +154,28 @@ module psrx_tb_frontend
     current_symbol = -1;
   endtask
 
+  // Sends the subframe strobe and the first REs of symbol 0, with no announcement, and leaves
+  // the rest of the subframe to a front-end reset.
+  task automatic send_opening(input int subframe, input int count);
+    int base;
+    base = subframe * RES_PER_SUBFRAME;
+    next_cycle();
+    sending = 1;
+    current_symbol = 0;
+    for (int n = 0; n < count; n++) begin
+      fe_re_valid = 1;
+      fe_re_data = re_words[base + n];
+      fe_re_symbol = (n == 0);
+      fe_re_subframe = (n == 0);
+      if (n == 0) begin
+        last_strobe_time = $realtime;
+      end
+      res_driven++;
+      next_cycle();
+    end
+    drive_idle();
+    sending = 0;
+    current_symbol = -1;
+  endtask
+
 endmodule
