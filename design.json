@@ -128,7 +128,9 @@
       "+test=resets",
       "+test=over_limit",
       "+test=reset_order",
-      "+test=qpp_sizes"
+      "+test=qpp_sizes",
+      "+test=input_errors",
+      "+test=stray_packet"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1172,6 +1172,135 @@ module psrx_tb;
     check(decoded_blocks == 0, "fab_db sent blocks for receptions cut in their first symbol");
   endtask
 
+  // INPUT ERRORS
+  // Waits for the stray fab_si packet to be taken to its end.
+  task automatic wait_stray(realtime limit, string what);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while ((u_harq.stray_left > 0 || u_harq.stray_active) && $realtime < deadline) begin
+      @(posedge fab_clk);
+    end
+    check(u_harq.stray_left == 0 && !u_harq.stray_active,
+          $sformatf("%s: fab_si packet not taken to its end within %0.1f us, %0d values left",
+                    what, limit / 1000.0, u_harq.stray_left));
+  endtask
+
+  // Queues the small case's descriptor with a tag of its own, combined or not.
+  task automatic push_small(int quick, int tag, bit combine);
+    logic [31:0] word;
+    word = desc_words[quick * 8];
+    word[7:0] = 8'(tag);
+    word[25] = combine;
+    word[24:23] = word[22:21];
+    reg_write(REG_DESC0, word);
+    for (int w = 1; w < 8; w++) begin
+      reg_write(REG_DESC0 + 12'(4 * w), desc_words[quick * 8 + w]);
+    end
+    reg_write(REG_DESC_PUSH, 32'h1);
+    wait_cfg_cycles(16);
+    reg_expect(REG_STATUS, 32'h7, 32'h1, $sformatf("queue after the push of tag %0d", tag));
+  endtask
+
+  // Ends the reception in its first symbol with a front-end reset and checks its TB_STATUS.
+  task automatic cut_and_expect(int quick, int tag, int cause, int count, string what);
+    pulse_fe(4);
+    wait_fe_cycles(20);
+    wait_tb_count(count, 5000.0, what);
+    expect_tb_status(quick, 1, cause, what, tag);
+    expect_irq(IRQ_TB_ERROR, 1, what);
+    clear_irq();
+    reg_expect(REG_STATUS, 32'h37, 32'h0, {what, ": STATUS afterwards"});
+  endtask
+
+  // A correct packet (0, 0) begun before a front-end reset drops its combined reception must be
+  // taken to its end. Then a fabric reset ends a reception with cause 4, and a symbol 0 of 599
+  // REs ends a subframe with cause 1.
+  task automatic run_input_errors();
+    int quick;
+    int count;
+    int tag;
+    int values;
+    quick = load_case("small");
+    if (quick < 0) begin
+      return;
+    end
+    values = info(quick, INFO_VALUES);
+    configure();
+    tb_count(count);
+
+    // Packet begun before the reception is dropped
+    tag = 8'h68;
+    push_small(quick, tag, 1);
+    si_valid_percent = 4;
+    u_harq.send_stray(8'(tag), 0, 2'd0, values);
+    u_frontend.send_opening(quick, OPENING_RES);
+    while (u_harq.stray_left == values && $realtime < u_frontend.last_strobe_time + 5000.0) begin
+      @(posedge fab_clk);
+    end
+    check(u_harq.stray_left < values, "packet (0, 0) of a combined reception not taken within 5 us");
+    count++;
+    cut_and_expect(quick, tag, 4, count, "combined reception dropped while its packet (0, 0) is taken");
+    wait_stray(20000.0, "packet (0, 0) of a dropped reception");
+    si_valid_percent = 100;
+
+    // Fabric reset during reception
+    tag = 8'h69;
+    push_small(quick, tag, 0);
+    u_frontend.send_opening(quick, OPENING_RES);
+    assert_fab();
+    release_fab();
+    wait_fab_cycles(40);
+    count++;
+    cut_and_expect(quick, tag, 4, count, "reception ended by a fabric reset");
+    wait_ns(3000.0);
+    tb_count(tag);
+    check(tag == count, $sformatf("the front-end reset after a fabric reset counted %0d more transport blocks",
+                                  tag - count));
+
+    // Short symbol
+    tag = 8'h6A;
+    push_small(quick, tag, 0);
+    u_frontend.send_subframe(quick, .must_abort(1), .symbols(2), .tag(tag), .short_symbol(0));
+    count++;
+    wait_tb_count(count, 20000.0, "short symbol");
+    expect_tb_status(quick, 1, 1, "subframe with 599 REs in symbol 0", tag);
+    expect_irq(IRQ_TB_ERROR, 1, "short symbol");
+    clear_irq();
+
+    check(u_harq.packets_seen == 0, "fab_so sent values for receptions cut in their first symbols");
+    check(decoded_blocks == 0, "fab_db sent blocks although nothing was decoded");
+  endtask
+
+  // A combined reception of the small case gets packet (0, 0) under another tag, which must end
+  // its transport block with cause 2 and be taken to its end. A front-end reset then cuts the
+  // subframe in its first symbol, and the next subframe must be taken.
+  task automatic run_stray_packet();
+    int quick;
+    int count;
+    int tag;
+    quick = load_case("small");
+    if (quick < 0) begin
+      return;
+    end
+    configure();
+    tb_count(count);
+    tag = 8'h60;
+    push_small(quick, tag, 1);
+    u_harq.send_stray(8'(tag + 1), 0, 2'd0, info(quick, INFO_VALUES));
+    u_frontend.send_opening(quick, OPENING_RES);
+    wait_stray(5000.0, "packet (0, 0) under another tag");
+    count++;
+    cut_and_expect(quick, tag, 2, count, "packet (0, 0) under another tag, then a front-end reset");
+
+    // The next reception
+    tag = 8'h61;
+    push_small(quick, tag, 0);
+    u_frontend.send_opening(quick, OPENING_RES);
+    count++;
+    cut_and_expect(quick, tag, 4, count, "reception after the one with a stray packet");
+    check(u_harq.packets_seen == 0, "fab_so sent values for receptions cut in their first symbols");
+  endtask
+
   // END OF RUN
   // Every announced subframe that no reset touched must have sent all its soft values, and
   // the HARQ memory must have returned everything that was asked for.
@@ -1219,6 +1348,8 @@ module psrx_tb;
       "resets": run_resets();
       "reset_order": run_reset_order();
       "qpp_sizes": run_qpp_sizes();
+      "input_errors": run_input_errors();
+      "stray_packet": run_stray_packet();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks();

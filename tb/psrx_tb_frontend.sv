@@ -83,7 +83,7 @@ module psrx_tb_frontend
   task automatic send_subframe(input int subframe, input bit abortable = 0, input bit must_abort = 0,
                                input bit aligned = 0, input int symbols = 14,
                                input bit taken = 1, input int tag = -1, input int first_symbol = 0,
-                               input int long_symbol = -1);
+                               input int long_symbol = -1, input int short_symbol = -1);
     int base;
     int a;
     int used;
@@ -106,7 +106,7 @@ module psrx_tb_frontend
       current_symbol = s;
       used = 0;
       budget = SYMBOL_CYCLES - RES_PER_SYMBOL - IDLE_MARGIN;
-      length = (s == long_symbol) ? RES_PER_SYMBOL + 1 : RES_PER_SYMBOL;
+      length = (s == long_symbol) ? RES_PER_SYMBOL + 1 : (s == short_symbol) ? RES_PER_SYMBOL - 1 : RES_PER_SYMBOL;
       for (int n = 0; n < length; n++) begin
         while (n > 0 && budget > 0 && fe_idle_percent > 0 && $urandom_range(99) < fe_idle_percent) begin
           drive_idle();

@@ -70,6 +70,11 @@ module psrx_tb_harq
   bit available_seen = 0;
   int returns_sent = 0;
 
+  // Stray packet that a run sends on fab_si outside the return list
+  int stray_left = 0;
+  bit stray_active = 0;
+  logic [10:0] stray_user;
+
   initial begin
     so_tready = 0;
     si_tvalid = 0;
@@ -440,6 +445,25 @@ module psrx_tb_harq
     si_tvalid = 1;
   endfunction
 
+  // Queues a packet of the given tuser fields and value count, to go out when no return is active.
+  function automatic void send_stray(logic [7:0] tag, bit transmission, logic [1:0] code_block, int values);
+    stray_user = {transmission, code_block, tag};
+    stray_left = values;
+  endfunction
+
+  function automatic void drive_stray_beat();
+    int n;
+    n = (stray_left < 16) ? stray_left : 16;
+    si_tdata = {$urandom, $urandom, $urandom, $urandom};
+    si_tkeep = '0;
+    for (int j = 0; j < n; j++) begin
+      si_tkeep[j] = 1;
+    end
+    si_tlast = (n == stray_left);
+    si_tuser = {5'($urandom), stray_user};
+    si_tvalid = 1;
+  endfunction
+
   function automatic void drop_return();
     si_tvalid = 0;
     si_tlast = 0;
@@ -521,7 +545,18 @@ module psrx_tb_harq
       void'(returns.pop_front());
     end
 
-    if (fab_in_reset || (return_active && returns_cancelled[current.announcement])) begin
+    if (fab_in_reset && stray_active) begin
+      stray_active = 0;
+      stray_left = 0;
+      drop_return();
+    end else if (si_fire && stray_active) begin
+      stray_left -= keep_count(si_tkeep);
+      si_tvalid = 0;
+      if (si_tlast) begin
+        stray_active = 0;
+        si_tlast = 0;
+      end
+    end else if (fab_in_reset || (return_active && returns_cancelled[current.announcement])) begin
       drop_return();
     end else if (si_fire) begin
       current_position += keep_count(si_tkeep);
@@ -534,7 +569,7 @@ module psrx_tb_harq
       end
     end
 
-    if (!fab_in_reset && !return_active && returns.size() > 0 && return_available(returns[0])) begin
+    if (!fab_in_reset && !return_active && !stray_active && returns.size() > 0 && return_available(returns[0])) begin
       if (!available_seen) begin
         available_seen = 1;
         available_since = $realtime;
@@ -556,7 +591,12 @@ module psrx_tb_harq
       end
     end
 
-    if (return_active && !si_tvalid && $urandom_range(99) < si_valid_percent) begin
+    if (!fab_in_reset && !return_active && !stray_active && stray_left > 0) begin
+      stray_active = 1;
+    end
+    if (stray_active && !si_tvalid && $urandom_range(99) < si_valid_percent) begin
+      drive_stray_beat();
+    end else if (return_active && !si_tvalid && $urandom_range(99) < si_valid_percent) begin
       drive_return_beat();
     end
   end
