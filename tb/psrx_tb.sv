@@ -1217,6 +1217,7 @@ module psrx_tb;
   // REs ends a subframe with cause 1.
   task automatic run_input_errors();
     int quick;
+    int single;
     int count;
     int tag;
     int values;
@@ -1269,6 +1270,12 @@ module psrx_tb;
 
     check(u_harq.packets_seen == 0, "fab_so sent values for receptions cut in their first symbols");
     check(decoded_blocks == 0, "fab_db sent blocks although nothing was decoded");
+
+    // The only case of K 120, whose f1 is above 3 K / 4, sent in RV 1
+    single = load_case("k120");
+    if (single >= 0) begin
+      run_case(single, 1, 150000.0);
+    end
   endtask
 
   // A combined reception of the small case gets packet (0, 0) under another tag, which must end
