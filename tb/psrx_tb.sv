@@ -556,6 +556,8 @@ module psrx_tb;
     if (decoded_done[a] && announced_last_data_sent[a]) begin
       cycles = int'((decoded_last_time[a] - announced_last_data_time[a]) / core_period + 0.5);
       $display("FIGURE decode_cycles %0d", cycles);
+      check(cycles <= 100000, $sformatf("decode_cycles %0d, over the 100,000 allowed for the worst-case subframe",
+                                        cycles));
     end else begin
       fail("decode_cycles not measured: the last transport block was not decoded");
     end
@@ -1218,6 +1220,8 @@ module psrx_tb;
   task automatic run_input_errors();
     int quick;
     int single;
+    int a_held;
+    int blocks;
     int count;
     int tag;
     int values;
@@ -1273,9 +1277,40 @@ module psrx_tb;
 
     // The only case of K 120, whose f1 is above 3 K / 4, sent in RV 1
     single = load_case("k120");
-    if (single >= 0) begin
-      run_case(single, 1, 150000.0);
+    if (single < 0) begin
+      return;
     end
+    run_case(single, 1, 150000.0);
+
+    // Fabric reset while its decoded block waits on fab_db, which must end the transport block
+    // with cause 4 and lose the block
+    tb_count(count);
+    blocks = decoded_blocks;
+    db_ready_percent = 0;
+    push(single, 8'h6B);
+    a_held = announced;
+    fork
+      u_frontend.send_subframe(single, .abortable(1), .tag(8'h6B));
+      begin
+        while (!(announced > a_held && fab_db_tvalid === 1'b1)
+               && $realtime < u_frontend.last_strobe_time + 200000.0) begin
+          @(posedge fab_clk);
+        end
+        check(fab_db_tvalid === 1'b1, "k120 with fab_db stalled: no beat offered");
+        wait_fab_cycles(20);
+        assert_fab();
+        returns_cancelled[a_held] = 1;
+        release_fab();
+      end
+    join
+    db_ready_percent = 100;
+    wait_tb_count(count + 1, 20000.0, "k120 with its block lost in a fabric reset");
+    expect_tb_status(single, 1, 4, "k120 with its block lost in a fabric reset", 8'h6B);
+    expect_irq(IRQ_TB_ERROR, 1, "k120 with its block lost in a fabric reset");
+    clear_irq();
+    wait_ns(3000.0);
+    check(u_decoded.blocks_started(a_held) == 0 && decoded_blocks == blocks,
+          "fab_db delivered a block that a fabric reset should have lost");
   endtask
 
   // A combined reception of the small case gets packet (0, 0) under another tag, which must end
