@@ -211,6 +211,13 @@ both are 1, every domain's clock multiplexer selects scan_clk, and scan_clk
 is the only clock. In shift scan_clk reaches every register through the four
 functional trees, so those trees are balanced to one insertion target.
 
+The cfg_clk divider flop has a scan multiplexer of its own. In ``func`` it
+is clocked beside the core_clk port, about 300 ps ahead of the core
+registers, so that the cfg_clk tree behind it stays within its 420 ps
+insertion target. In ``shift`` a delay line on its scan_clk input brings it
+to the mean arrival of the other registers. It is the one port register
+that sign-off allows to stand apart from the mean.
+
 Test
 ----
 

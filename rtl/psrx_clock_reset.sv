@@ -60,6 +60,18 @@ module psrx_clock_reset (
     .clk_out(fab_clock)
   );
 
+  // The divider has a multiplexer of its own, so that the flow can clock it
+  // near the core_clk port in functional operation and with the other
+  // registers in shift.
+  logic divider_clock;
+
+  psrx_clock_mux u_divider_mux (
+    .clk(core_clk),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .clk_out(divider_clock)
+  );
+
   psrx_clock_buffer u_cfg_out_buffer (
     .clk_in(cfg_clock),
     .clk_out(cfg_clk_out)
@@ -133,7 +145,7 @@ module psrx_clock_reset (
   // be defined on, away from the register's own pin.
   logic divider;
 
-  always_ff @(posedge core_clock) begin
+  always_ff @(posedge divider_clock) begin
     if (divider_hold) begin
       divider <= 1'b0;
     end else begin
