@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 VIEW_CORNERS := SS TT FF
 PYTHON_EXE ?= python3
 
-.PHONY: cts route fill final gds views signoff backend
+.PHONY: cts route eco fill final gds views signoff backend
 
 # CLOCK TREE
 $(B)/7_cts.stamp: $(B)/6_scan_stitch.odb flow/cts.tcl $(BACKEND_COMMON) $(SDC_FUNC) $(SDC_SHIFT) FORCE
@@ -31,8 +31,19 @@ $(B)/8_route.odb: $(B)/8_route.stamp
 
 route: $(B)/8_route.odb
 
+# ECO ON THE ROUTED DATABASE
+# The last timing misses, repaired on extracted wires and routed again.
+$(B)/8_eco.stamp: $(B)/8_route.odb flow/eco.tcl $(BACKEND_COMMON) $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call stamp,)
+
+$(B)/8_eco.odb: $(B)/8_eco.stamp
+	$(PNR_RUN) flow/eco.tcl > $(B)/8_eco.log 2>&1
+	$(call check_log,$(B)/8_eco.log,$(PNR_LOG_FAILURES))
+
+eco: $(B)/8_eco.odb
+
 # FILL
-$(B)/9_fill.stamp: $(B)/8_route.odb flow/fill.tcl $(BACKEND_COMMON) FORCE
+$(B)/9_fill.stamp: $(B)/8_eco.odb flow/fill.tcl $(BACKEND_COMMON) FORCE
 	$(call stamp,)
 
 $(B)/9_fill.odb: $(B)/9_fill.stamp

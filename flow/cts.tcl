@@ -83,11 +83,17 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 # scan_clk on a short net and every tree starts from the same place in both
 # modes.
 set clock_muxes {}
-foreach domain {core cfg fe fab} {
+foreach domain {core divider cfg fe fab} {
   foreach part {u_mux u_select} {
     [$block findInst u_clock_reset.u_${domain}_mux.$part] setPlacementStatus FIRM
   }
   lappend clock_muxes $domain [$block findInst u_clock_reset.u_${domain}_mux.u_mux]
+}
+
+# The multiplexer drives the first level of its tree, and the RTL's LVT
+# AO22 took 60 ps there at SS with a 91 ps edge. It takes the SLVT flavour.
+foreach {domain mux} $clock_muxes {
+  $mux swapMaster [[ord::get_db] findMaster $clock_mux_master]
 }
 
 # SRAM CLOCKS
@@ -107,6 +113,27 @@ set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL B
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $tree_buffers -max_skew 40 -max_slew 55
 
 set ::clock_tree_built 1
+
+# ROOT BUFFERS
+# The builder puts a root buffer on each net from a clock port to its
+# multiplexer, which stands beside the port, so the buffer drives one pin
+# and only adds a stage. Those buffers come out.
+set root_buffers {}
+set mux_names [lmap {domain mux} $clock_muxes { $mux getName }]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  if {[llength [[[$inst findITerm A] getNet] getBTerms]] == 0} continue
+  set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
+  }]
+  if {[llength $loads] && [llength [lmap load $loads { expr {$load in $mux_names ? [continue] : $load} }]] == 0} {
+    lappend root_buffers [$inst getName]
+  }
+}
+puts "CLOCK root buffers taken out: $root_buffers"
+if {[llength $root_buffers]} {
+  remove_buffers {*}$root_buffers
+}
 estimate_parasitics -placement
 
 # Nets of a tree below a root net, through buffers only: clock gates and the
@@ -155,10 +182,13 @@ proc net_driver {net} {
   return NULL
 }
 
-# Each SRAM hangs on the core leaf with a register nearest to its pin,
-# through a buffer of its own beside the pin. Straight on a leaf, an SRAM's
-# clock pin and the wire to it took the slew at that leaf's registers to
-# 139 ps at TT.
+# Each SRAM hangs on the core tree near the leaf with a register nearest to
+# its pin, through a buffer of its own beside the pin. Straight on a leaf, an
+# SRAM's clock pin and the wire to it took the slew at that leaf's registers
+# to 139 ps at TT. On the leaf itself, the own buffer made the SRAMs 20 to
+# 30 ps later than the latest register after routing, and 55 ps where the
+# nearest register stood 35 to 75 um away. The buffer therefore takes its
+# clock one tree level above the leaf, or two for a far SRAM.
 set core_root [[[dict get $clock_muxes core] findITerm Y] getNet]
 set core_leaves [leaf_nets $core_root]
 set units [expr {double([$block getDefUnits])}]
@@ -183,8 +213,19 @@ foreach {iterm net} $sram_clocks {
   set sram [[$iterm getInst] getName]
   set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins $sram/clk] \
     -location [list [expr {$pin_x / $units}] [expr {$pin_y / $units}]] -buffer_name sram_clock -net_name sram_clock]
+  set levels [expr {$best_distance / $units > $sram_far_um ? 2 : 1}]
+  set source $best
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [net_driver $source]
+    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} break
+    set source [[$driver findITerm A] getNet]
+  }
+  set buffer_input [[net_driver [$iterm getNet]] findITerm A]
+  $buffer_input disconnect
+  $buffer_input connect $source
   set_dont_touch $buffer
-  puts [format "SRAM %s clock on %s, %.1f um from its nearest register" $sram [$best getName] [expr {$best_distance / $units}]]
+  puts [format "SRAM %s clock on %s, %d levels above %s, %.1f um from its nearest register" \
+    $sram [$source getName] $level [$best getName] [expr {$best_distance / $units}]]
 }
 estimate_parasitics -placement
 
@@ -205,7 +246,7 @@ proc domain_registers {clock} {
   set pins {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    if {![string match SDFH* [get_property $cell ref_name]]} continue
     lappend pins $pin
   }
   return $pins
@@ -215,6 +256,10 @@ set domains {core core_clk cfg cfg_clk fe fe_clk fab fab_clk}
 foreach {domain clock} $domains {
   set registers($domain) [domain_registers $clock]
 }
+set divider_clock [get_pins {u_clock_reset.divider$_DFF_P_/CLK}]
+set registers(divider) [list $divider_clock]
+set registers(core) [lmap pin $registers(core) { expr {$pin eq $divider_clock ? [continue] : $pin} }]
+
 
 # FORWARDED CLOCK
 # The builder hangs cfg_clk_out's port buffer on some cfg leaf. It moves to
@@ -257,7 +302,9 @@ puts [format "FORWARDED cfg_clk_out on %s, %.1f ps off the mean" [$best getName]
 # functional mode and is about 200 ps shorter than the core tree, and the fe
 # and fab trees are smaller. Delay buffers on scan_clk ahead of each
 # multiplexer's scan input bring their registers to the core registers' mean
-# arrival in shift, and leave the functional clocks as built.
+# arrival in shift, and leave the functional clocks as built. The divider
+# flop has a multiplexer of its own and is clocked beside the core_clk port
+# in functional mode; its delay line brings it to the mean in shift too.
 #
 # In functional mode these buffers drive a pin that the mode holds off, and
 # repair would take them out, so they are kept with set_dont_touch.
@@ -270,7 +317,7 @@ unset_case_analysis [get_ports scan_en]
 
 set delay_cell BUFx4f_ASAP7_75t_L
 set stage_delay 15.0
-foreach {domain clock} [lrange $domains 2 end] {
+foreach {domain clock} [concat [lrange $domains 2 end] {divider core_clk}] {
   set mux [$block findInst u_clock_reset.u_${domain}_mux.u_mux]
   lassign [$mux getLocation] x y
   set location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits]) + 1.0}]]

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/corners.tcl
-load_stage 8_route
+load_stage 8_eco
 
 # PLACEMENT BLOCKAGES
 # The blockages on the macros' pin sides hold no cells, and fillers would

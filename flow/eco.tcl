@@ -1,0 +1,66 @@
+source [file dirname [info script]]/corners.tcl
+load_stage 8_route
+set ::clock_tree_built 1
+read_constraints func
+
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# PARASITICS OF THE ROUTED WIRES
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -corner fast -format end -group_path_count 5
+
+# CELLS BEFORE THE ECO
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+# Repair sees the extracted wires. Margins are a little wider than on the
+# global routes, since the ECO's own wires come on top.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+set before [cell_names]
+repair_timing -hold -hold_margin 8
+use_mode shift
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 8
+use_mode func
+list_new_cells $before $build/hold_buffers.txt
+detailed_placement
+
+# WIRES OF CHANGED CELLS
+# Nets of every added, moved or resized cell lose their wires, so that the
+# router connects them again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placed($name)] && [lindex $placed($name) 0] eq [$inst getLocation]
+      && [lindex $placed($name) 1] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO [llength [$block getInsts]] cells, [array size placed] before, [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $build/8_eco_drc.rpt -verbose 1 -spread_off_track
+if {[file size $build/8_eco_drc.rpt] > 0} {
+  detailed_route -output_drc $build/8_eco_drc.rpt -verbose 1 -spread_off_track
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+
+save_stage 8_eco
