@@ -81,3 +81,24 @@ proc list_new_cells {before file} {
   }
   close $channel
 }
+
+# Later repairs can remove a listed cell again, so a list keeps only the
+# cells that the database still holds.
+proc prune_cell_list {file} {
+  set block [ord::get_db_block]
+  set kept {}
+  set dropped 0
+  foreach name [split [string trim [read [set channel [open $file]]]] \n] {
+    if {$name eq ""} continue
+    if {[$block findInst $name] eq "NULL"} {
+      incr dropped
+    } else {
+      lappend kept $name
+    }
+  }
+  close $channel
+  set channel [open $file w]
+  puts -nonewline $channel [join [lmap name $kept { string cat $name \n }] ""]
+  close $channel
+  puts "LIST $file: [llength $kept] cells, $dropped no longer in the database"
+}

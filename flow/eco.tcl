@@ -29,6 +29,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 8
 use_mode func
 list_new_cells $before $build/hold_buffers.txt
+prune_cell_list $build/hold_buffers.txt
 detailed_placement
 
 # WIRES OF CHANGED CELLS
