@@ -187,9 +187,13 @@ module psrx_scheduler (
         // A front-end reset reaches the reception as rx_abort from the ingress, and only while
         // the subframe's REs still arrive; after that the transport block goes on. An abort of a
         // later subframe that was refused here, or not decoded, leaves this reception alone.
-        if (rx_busy && !rx_error && ((rx_abort && rx_current) || fab_abort)) begin
-          rx_error <= 1'b1;
-          rx_cause <= (rx_abort && rx_current) ? rx_abort_cause : CAUSE_RESET;
+        // A reception already in error keeps its first cause, but still stops waiting for
+        // symbols that will not come.
+        if (rx_busy && ((rx_abort && rx_current) || fab_abort)) begin
+          if (!rx_error) begin
+            rx_error <= 1'b1;
+            rx_cause <= (rx_abort && rx_current) ? rx_abort_cause : CAUSE_RESET;
+          end
           rx_symbols_done <= 1'b1;
           rx_harq_done <= 1'b1;
         end
