@@ -41,14 +41,21 @@ proc snap_down {value grid} {
 # OUTLINE
 # The core is solved for a die of 1.25:1 around it. Taps are not known before
 # the rows exist, so the first pass measures them and the second sizes for them.
+#
+# From the RTL freeze on, the core keeps the frozen size whatever the
+# netlist's area.
 proc make_outline {used_area} {
-  global core_utilization die_aspect core_margin site_width row_height
+  global core_utilization die_aspect core_margin site_width row_height frozen_core
   set core_area [expr {$used_area / $core_utilization}]
   set m $core_margin
   set height [expr {(-0.5 * $m + sqrt(0.25 * $m * $m + 5.0 * $core_area)) / 2.5}]
   set rows [expr {round($height / $row_height)}]
   set core_height [expr {$rows * $row_height}]
   set core_width [snap [expr {$core_area / $core_height}] $site_width]
+  if {[llength $frozen_core]} {
+    lassign $frozen_core core_width core_height
+    puts [format "FLOORPLAN frozen core %.3f x %.3f um" $core_width $core_height]
+  }
   set die_width [expr {$core_width + 2 * $m}]
   set die_height [expr {$core_height + 2 * $m}]
   initialize_floorplan -site asap7sc7p5t \

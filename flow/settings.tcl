@@ -9,6 +9,7 @@ set synth_dont_use_cells [concat $dont_use_cells {SDF* ICG* DHL* DLL*}]
 set core_utilization 0.56
 set die_aspect 1.25                     ;# width over height
 set core_margin 2.16
+set frozen_core {288.846 230.04}        ;# core width and height at the RTL freeze, um
 set scan_swap_growth 0.0729             ;# SDFHx1 over DFFHQNx1, um2 a flop
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
