@@ -69,9 +69,11 @@ Clock report
 
 The report runs the same six sessions and measures func's four domains
 (core_clk, cfg_clk, fe_clk and fab_clk) and shift's scan_clk across every
-register. The sinks are the rising-edge flops of each domain. Macros, clock
-gates, lockup latches and the divider register, which drives the cfg_clk
-definition, are left out, as in the sign-off's port budgets. A sink's latency
+register. The sinks are the rising-edge flops of each domain and the SRAMs'
+clock pins, which hang on the register trees. Clock gates, lockup latches
+and, in func, the divider register, which drives the cfg_clk definition and
+is clocked beside the core_clk port on purpose, are left out. In shift the
+divider is a sink like any other register. A sink's latency
 is the mean of its early and late arrival, from the clock's source to the
 flop, so the 5% derates do not count as skew. Skew is the spread of these
 latencies in a domain, and insertion is the largest. cfg_clk is measured from

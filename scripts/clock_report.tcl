@@ -64,10 +64,10 @@ if {$spef ne ""} {
 }
 
 # SINKS
-# Rising-edge flops only. Macros, clock gates and the registers that drive a
-# generated clock are no sinks, as for the sign-off's port budgets. A pin's
-# latency is the mean of its early and late arrival, so that the 5% derates
-# do not count as skew.
+# Rising-edge flops and the SRAMs' clock pins, which hang on the register
+# trees. Clock gates and the registers that drive a generated clock are no
+# sinks. A pin's latency is the mean of its early and late arrival, so that
+# the 5% derates do not count as skew.
 set dividers {}
 foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} continue
@@ -94,7 +94,6 @@ foreach name $domains($mode) {
   set sinks 0
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} continue
     if {[dict exists $dividers [get_full_name $cell]]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
