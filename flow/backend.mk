@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 VIEW_CORNERS := SS TT FF
 PYTHON_EXE ?= python3
 
-.PHONY: cts route eco fill final gds views signoff backend
+.PHONY: cts route eco fill final gds picture views signoff backend
 
 # CLOCK TREE
 $(B)/7_cts.stamp: $(B)/6_scan_stitch.odb flow/cts.tcl $(BACKEND_COMMON) $(SDC_FUNC) $(SDC_SHIFT) FORCE
@@ -68,6 +68,14 @@ $(B)/9_final.gds: $(B)/9_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(B)/9_final.def --out $@ --top $(TOP) --macros "$(MACRO_NAMES)"
 
 gds: $(B)/9_final.gds
+
+# PICTURE
+# The routing metals of the final GDS, for the README (runs/ keeps a copy).
+$(B)/psrx_route.png: $(B)/9_final.gds scripts/gds_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/gds_picture.py --gds $< \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@ --width 1600
+
+picture: $(B)/psrx_route.png
 
 # HAND-OFF VIEWS
 # One session a corner, so that no view takes another corner's delays.
