@@ -55,7 +55,7 @@ CASES = [
     Case("k768", "6 PRBs, QPSK, one code block of 768", seed=106, prb_count=6, first_prb=30, qam16=0,
          tbs=744, snr_db=8.0, subframes=[Subframe(0, rv=0)]),
     Case("k120", "3 PRBs, QPSK, one code block of 120 sent in RV 1", seed=107, prb_count=3, first_prb=10,
-         qam16=0, tbs=96, snr_db=8.0, subframes=[Subframe(0, rv=1)]),
+         qam16=0, tbs=96, snr_db=2.0, subframes=[Subframe(0, rv=1)]),
 ]
 
 
