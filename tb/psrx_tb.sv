@@ -1313,33 +1313,51 @@ module psrx_tb;
           "fab_db delivered a block that a fabric reset should have lost");
   endtask
 
-  // A combined reception of the small case gets packet (0, 0) under another tag, which must end
-  // its transport block with cause 2 and be taken to its end. A front-end reset then cuts the
-  // subframe in its first symbol, and the next subframe must be taken.
+  // Combined receptions of the small case get fab_si packets in place of (0, 0) that must end
+  // the transport block with cause 2 and still be taken to their end: another tag, code block 1,
+  // transmission 1, and 48 values short or 52 values long. A front-end reset then cuts each
+  // subframe in symbol 0, and the next subframe must be taken.
   task automatic run_stray_packet();
+    int tag_offsets [5];
+    bit transmissions [5];
+    int code_blocks [5];
+    int lengths [5];
+    string whats [5];
     int quick;
     int count;
     int tag;
+    int values;
     quick = load_case("small");
     if (quick < 0) begin
       return;
     end
+    values = info(quick, INFO_VALUES);
+    tag_offsets = '{1, 0, 0, 0, 0};
+    transmissions = '{0, 0, 1, 0, 0};
+    code_blocks = '{0, 1, 0, 0, 0};
+    lengths = '{values, values, values, values - 48, values + 52};
+    whats = '{"packet (0, 0) under another tag", "packet of code block 1 in place of (0, 0)",
+              "packet of transmission 1 in place of (0, 0)", "packet (0, 0) 48 values short",
+              "packet (0, 0) 52 values long"};
     configure();
     tb_count(count);
-    tag = 8'h60;
-    push_small(quick, tag, 1);
-    u_harq.send_stray(8'(tag + 1), 0, 2'd0, info(quick, INFO_VALUES));
-    u_frontend.send_opening(quick, OPENING_RES);
-    wait_stray(5000.0, "packet (0, 0) under another tag");
-    count++;
-    cut_and_expect(quick, tag, 2, count, "packet (0, 0) under another tag, then a front-end reset");
+
+    for (int i = 0; i < 5; i++) begin
+      tag = 8'h60 + i;
+      push_small(quick, tag, 1);
+      u_harq.send_stray(8'(tag + tag_offsets[i]), transmissions[i], 2'(code_blocks[i]), lengths[i]);
+      u_frontend.send_opening(quick, OPENING_RES);
+      wait_stray(5000.0, whats[i]);
+      count++;
+      cut_and_expect(quick, tag, 2, count, {whats[i], ", then a front-end reset"});
+    end
 
     // The next reception
-    tag = 8'h61;
+    tag = 8'h65;
     push_small(quick, tag, 0);
     u_frontend.send_opening(quick, OPENING_RES);
     count++;
-    cut_and_expect(quick, tag, 4, count, "reception after the one with a stray packet");
+    cut_and_expect(quick, tag, 4, count, "reception after those with stray packets");
     check(u_harq.packets_seen == 0, "fab_so sent values for receptions cut in their first symbols");
   endtask
 
