@@ -211,6 +211,7 @@ proc scan_port_net {name} {
 }
 
 set gate_master [$db findMaster $scan_out_gate]
+set port_buffer_master [$db findMaster $scan_out_buffer]
 set scan_mode_net [[$block findBTerm scan_mode] getNet]
 set index 0
 foreach chain $chains {
@@ -262,7 +263,17 @@ foreach chain $chains {
   [$gate findITerm Y] connect $gate_out
   $gate setLocation {*}[$previous getLocation]
   $gate setPlacementStatus PLACED
-  $bterm connect $gate_out
+
+  # The port buffer. In functional mode the port is constant, which the
+  # later port buffering skips, so the stitch places it and keeps it.
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+  set buffer_out [odb::dbNet_create $block "scan_out_buffer_${index}_y"]
+  [$buffer findITerm A] connect $gate_out
+  [$buffer findITerm Y] connect $buffer_out
+  $buffer setLocation {*}[$previous getLocation]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $bterm connect $buffer_out
   if {[llength [$out_net getITerms]] == 0} {
     odb::dbNet_destroy $out_net
   }

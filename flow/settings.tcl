@@ -74,6 +74,7 @@ set lockup_latch DLLx1_ASAP7_75t_L
 set clock_mux_master AO22x2_ASAP7_75t_SL
 set sram_far_um 20.0                    ;# an SRAM this far from a register clocks two levels up
 set scan_out_gate AND2x2_ASAP7_75t_L       ;# scan_out = last flop and scan_mode
+set scan_out_buffer BUFx4f_ASAP7_75t_L
 # A chain visits the domains in this order. Each step (fe to cfg, cfg to core,
 # core to fab) is a crossing that the functional constraints bound, so the
 # shift path through it stays timed in functional mode too.
