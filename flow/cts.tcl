@@ -296,6 +296,16 @@ $port_input disconnect
 $port_input connect $best
 puts [format "FORWARDED cfg_clk_out on %s, %.1f ps off the mean" [$best getName] $best_error]
 
+# In shift cfg_clk_out is a data output timed against scan_clk, and its hold
+# needs the 10 ps of hold uncertainty beyond the registers' mean arrival; on
+# the mean leaf it missed by 4 ps at FF. One buffer ahead of the port buffer
+# puts it that much later in both modes, which the AXI4-Lite budgets of
+# 1.11 ns easily absorb.
+set forward_delay [insert_buffer -buffer_cell $forward_delay_cell \
+  -load_pins [get_pins u_clock_reset.u_cfg_out_buffer.u_buffer/A] \
+  -buffer_name cfg_out_delay -net_name cfg_out_delay]
+set_dont_touch $forward_delay
+
 # SHIFT BALANCE
 # scan_clk reaches every register through the four multiplexers, so in shift
 # the four trees are one. The cfg tree starts behind the divider in

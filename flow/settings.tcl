@@ -72,6 +72,7 @@ set scan_swap_pairs {
 }
 set lockup_latch DLLx1_ASAP7_75t_L
 set clock_mux_master AO22x2_ASAP7_75t_SL
+set forward_delay_cell BUFx2_ASAP7_75t_L   ;# ahead of the cfg_clk_out port buffer
 set sram_far_um 20.0                    ;# an SRAM this far from a register clocks two levels up
 set scan_out_gate AND2x2_ASAP7_75t_L       ;# scan_out = last flop and scan_mode
 set scan_out_buffer BUFx4f_ASAP7_75t_L
