@@ -259,8 +259,12 @@ Power
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
 and M2 rails, M5 and M6 straps (also over the macros, whose supply pins are
 on M4), and an M8 and M9 mesh that joins the M5 straps. M6 and M8 both run
-horizontally, so the mesh drops to M5 rather than to M6. For IR analysis the supply is fed at bumps on M9, one
-per rail every 40 um in each direction, and the macros count 5 mW per
+horizontally, so the mesh drops to M5 rather than to M6, through pads on M6
+and M7. Each M8 pair therefore lies in the gap between two M6 pairs, with a
+pitch of four M6 periods (21.6 um), so that no M6 strap of the other net
+blocks those pads. Over the macros the mesh drops to their M5 straps in the
+same way. For IR analysis the supply is fed at bumps on M9, one per rail
+every 40 um in each direction, and the macros count 5 mW per
 256x256, 3 mW per 256x128 and 4 mW per 2048x39. The static IR limit of 3% per
 rail belongs to this one level.
 

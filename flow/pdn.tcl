@@ -33,13 +33,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # M6 and M8 both run across, so the mesh comes down on the M5 straps, through
 # pads on M6 and M7 where no strap is. pdngen's V6 cuts are too close for the
-# deck unless spread.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch
+# deck unless spread, and a full-height array under the 1.6 um M8 strap makes
+# M6 pads taller than the deck's 640 nm, so the stack keeps two rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows $m5_m8_cut_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # MACRO GRID
-# Macro supplies are M4 rails; M5 straps over each macro reach them and the
-# core's M6 straps.
+# Macro supplies are M4 rails; M5 straps over each macro reach them, the
+# core's M6 straps and, through pads, the M8 mesh above.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -53,6 +54,7 @@ dict with m5_strap {
 }
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows $m5_m8_cut_rows
 
 pdngen
 

@@ -53,10 +53,15 @@ set power_layers {M8 M9}
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
-set m8_strap {width 1.6 spacing 1.0 pitch 20.0 offset 5.0}
+# The M8 pair sits in the gap between two M6 pairs and repeats every fourth
+# M6 period, so that no M6 strap of the other net crosses an M8 strap and
+# blocks its stacked vias down to M5. At a pitch of 20 um one M8 strap in
+# five lost every via that way, which took the VSS drop to 7.6%.
+set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 3.092}
 set m9_strap {width 1.6 spacing 1.0 pitch 20.0 offset 5.0}
 set bump_pitch 40.0
 set m6_m7_cut_pitch {0.34 0.08}
+set m5_m8_cut_rows 2
 set m8_m9_cut_pitch 0.114
 
 # PLACEMENT
