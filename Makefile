@@ -166,7 +166,7 @@ check_floorplan_selftest: $(B)/6_scan_stitch.odb
 # Mutants run with the bench once every run passes; their figure below the bar
 # stands in tb/pending.
 signoff_bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # The bench comes first and alone; the layout checks then share the machine,
 # since the equivalence proof and the early sign-off each take most of the run.
