@@ -142,6 +142,16 @@ each, and the scatter takes about 15,000 cycles. This change has not had a
 review of its own yet; the back end's unit bench and the bench runs
 workload, two_cb and back_to_back cover it.
 
+Two changes came from the first routed databases, and neither has had a
+review of its own:
+
+- The cfg_clk divider flop has a scan multiplexer of its own, so that it is
+  clocked beside the core_clk port in functional mode and at the other
+  registers' mean in shift (DR-05). The clock report covers it in both modes.
+- Each scan_out is the chain's last flop gated with scan_mode, so that it is
+  0 in functional operation as the interface note says. The gate is added by
+  the scan stitch, not the RTL, and the gate-level bench runs cover it.
+
 Second review
 -------------
 
