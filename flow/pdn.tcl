@@ -40,7 +40,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # MACRO GRID
 # Macro supplies are M4 rails; M5 straps over each macro reach them, the
-# core's M6 straps and, through pads, the M8 mesh above.
+# core's M6 straps and, through pads, the M8 mesh above. Sign-off draws each
+# macro's current at its centre, and at the core's strap pitch the 0.12 um
+# straps near that point took the IDFT memories 10 mV past the cells around
+# them, so the straps over macros are three times as dense.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -49,7 +52,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -macro -cells [lsort -unique $macro_masters] -name macros -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5} -starts_with POWER
-dict with m5_strap {
+dict with macro_m5_strap {
   add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid macros -layers {M4 M5}

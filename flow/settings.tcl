@@ -52,6 +52,7 @@ set power_layers {M8 M9}
 # POWER GRID
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 1.8 offset 1.5}   ;# three times the core's, see the power grid
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
 # The M8 pair sits in the gap between two M6 pairs and repeats every fourth
 # M6 period, so that no M6 strap of the other net crosses an M8 strap and
