@@ -10,3 +10,6 @@ psrx_pairs_after,ea1e29e,stitched placement,-0.008,-0.028,-0.013,0.099,not route
 psrx_backend_trial,placement of the first flow build,routed and filled,0.048,0.000,-0.053,0,1,23772,151172 cells; scratch run on the 16:49 placement; shift hold misses at the four reset synchronizers; one M4 spacing marker between the back-to-back extrinsic macros
 psrx_backend_signoff,d8d9a79 with uncommitted SISO edits,routed and filled,0.029,0.000,-0.013,0,0,13912,92282 cells; func SS setup +29 ps and FF hold +5.8 ps; the flow reads -13 ps of shift hold at cfg_clk_out, where sign-off passes; 13026 hold buffers (7.7% of cell area)
 psrx_place_f9a0014,f9a0014,stitched placement,-0.038,-0.099,-0.013,0.099,not routed,12806,73140 cells synthesized and 77442 placed at W 12; fresh clone through .ci/run; meets the 5% rule in func; worst path a fabric-to-core FIFO word through the HARQ unpacker
+psrx_route_e12b1c9,e12b1c9,routed and filled,0.044,0.000,0.005,0,0,not measured,first routed database from a commit; flow report func SS +43.6 ps; scan_clk skew 259 ps at the cfg_clk divider; its sign-off run was stopped after the structure and crossings checks
+psrx_signoff_35f39c0,35f39c0,routed and filled,0.045,0.000,0.005,0,M6.W.2 138,13338,full sign-off: 26 checks pass; IR 4.25% VDD and 7.64% VSS; M6.W.2 at the M5-M8 via stacks; clock targets met
+psrx_signoff_e0c7eb4,e0c7eb4,routed and filled,0.098,0.000,0.006,0,0,13366,full sign-off: 27 checks pass; IR 3.14% VDD and 3.47% VSS at the IDFT memories; 85781 placed cells; 6974 hold buffers (4.06%)
