@@ -95,17 +95,23 @@ extracted parasitics, SS unless noted; latency in ps, min to max.
      - 166 to 173
      - 137 to 141
      - 235 to 278 (43); TT 33 ps, FF 29 ps of skew
-   * - psrx_signoff_e0c7eb4 (power grid change, final)
+   * - psrx_signoff_e0c7eb4 (power grid change)
      - 250 to 299 (49)
      - 295 to 302
      - 156 to 163
      - 136 to 140
      - 233 to 297 (64); TT 42 ps, FF 40 ps of skew
+   * - psrx_signoff_49ec1bd (denser straps over the macros, final)
+     - 241 to 290 (49)
+     - 278 to 287
+     - 162 to 168
+     - 137 to 141
+     - 223 to 281 (58); TT 40 ps, FF 37 ps of skew
 
 The two middle rows were built from the work tree between commits 153673b
-and f251c13, and are not kept. The last two rows come from commits 35f39c0
-and e0c7eb4 (``make backend`` and ``make checks`` with four threads); the
-power grid change of e0c7eb4 moved the placement, and with it the trees.
+and f251c13, and are not kept. The last three rows come from commits 35f39c0,
+e0c7eb4 and 49ec1bd (``make backend`` and ``make checks`` with four
+threads); each power grid change moved the placement, and with it the trees.
 The forwarded clock cfg_clk_out got one buffer ahead of its port buffer in
-that commit: in shift the port is a data output timed against scan_clk, and
+commit 35f39c0: in shift the port is a data output timed against scan_clk, and
 on the mean leaf it missed the project's hold report by 3.9 ps at FF.

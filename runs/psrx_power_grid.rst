@@ -61,7 +61,13 @@ Results
      - 24.3 mV (3.47%)
      - 7.8 / 15.0 mV
      - 8.4 / 16.0 mV
-     - see the run's record
+     - none
+   * - psrx_signoff_49ec1bd
+     - 14.5 mV (2.08%)
+     - 15.9 mV (2.27%)
+     - cells at most 14.5 mV
+     - cells at most 15.3 mV
+     - none
 
 After the change every standard cell is within 2.3%, and the worst points
 are the SRAMs. Sign-off draws each macro's current (3 to 5 mW from the
@@ -69,5 +75,6 @@ plan's figures) at the macro's centre, and the IDFT memory at (113.12,
 44.06) um reads 22.0 and 24.3 mV where the cells around it read 12 to 15 mV.
 The nearest core-pitch M5 straps stand 1.3 to 1.5 um from that point, and
 the current runs along one 0.096 um M4 rail and 0.12 um straps to the next
-M6 and M8 crossings. The next commit makes the M5 straps over the macros
-three times as dense (1.8 um pitch).
+M6 and M8 crossings. Commit 49ec1bd makes the M5 straps over the macros
+three times as dense (1.8 um pitch), and the drop at the IDFT memory falls to
+15.9 mV, near that of the cells: both rails pass with 2.08% and 2.27%.

@@ -5,8 +5,8 @@ The run took the whole flow of commit e0c7eb4 (``make backend`` with four
 threads, from synthesis to the GDS) and ran every check of the sign-off
 command on it, in both modes at SS, TT and FF, with eight cores (66 minutes,
 beside other runs on the machine). It decided that everything but the static
-IR drop passes on the frozen RTL and outline. Its figures are in
-runs/signoff.csv.
+IR drop passes on the frozen RTL and outline. Its figures were in
+runs/signoff.csv until run psrx_signoff_49ec1bd replaced them.
 
 Verdict
 -------

@@ -13,3 +13,4 @@ psrx_place_f9a0014,f9a0014,stitched placement,-0.038,-0.099,-0.013,0.099,not rou
 psrx_route_e12b1c9,e12b1c9,routed and filled,0.044,0.000,0.005,0,0,not measured,first routed database from a commit; flow report func SS +43.6 ps; scan_clk skew 259 ps at the cfg_clk divider; its sign-off run was stopped after the structure and crossings checks
 psrx_signoff_35f39c0,35f39c0,routed and filled,0.045,0.000,0.005,0,M6.W.2 138,13338,full sign-off: 26 checks pass; IR 4.25% VDD and 7.64% VSS; M6.W.2 at the M5-M8 via stacks; clock targets met
 psrx_signoff_e0c7eb4,e0c7eb4,routed and filled,0.098,0.000,0.006,0,0,13366,full sign-off: 27 checks pass; IR 3.14% VDD and 3.47% VSS at the IDFT memories; 85781 placed cells; 6974 hold buffers (4.06%)
+psrx_signoff_49ec1bd,49ec1bd,routed and filled,0.063,0.000,0.006,0,0,13327,full sign-off: SIGNOFF PASS with 28 checks; IR 2.08% VDD and 2.27% VSS; 85435 placed cells; 6766 hold buffers (4.06%)
