@@ -8,18 +8,16 @@ and turbo-decodes up to three code blocks of 6,144 bits with eight
 iterations. It is one flat block, `psrx`, in ASAP7 at 900 MHz with nine SRAM
 macros.
 
-The design is **not signed off**. The committed flow carries it from the RTL
-to a routed, filled GDS, and the full sign-off run on that GDS (run
-psrx_signoff_e0c7eb4, commit e0c7eb4) ends SIGNOFF FAIL on one check: 27
-checks pass, and the static IR drop reads 3.14% on VDD and 3.47% on VSS
-against 3%, at the IDFT memories. Commit 49ec1bd makes the M5 straps over the
-macros denser for that drop; its full sign-off run had not finished when
-these figures were written.
+The design is **signed off**: the full sign-off run on the GDS of commit
+49ec1bd (run psrx_signoff_49ec1bd, every check in both modes at SS, TT and
+FF) ends SIGNOFF PASS, with 28 checks passed and none open. The committed
+flow carries the block from the RTL to that GDS (`make backend`), and `make
+signoff` repeats the whole of it from a clean checkout.
 
 ![Routed layout of psrx](runs/psrx_route.png)
 
 *Routing metals M2 (blue) to M7 (magenta) of the final GDS of commit
-e0c7eb4 (run psrx_signoff_e0c7eb4, `make picture`). The front end and its RE and CE
+49ec1bd (run psrx_signoff_49ec1bd, `make picture`). The front end and its RE and CE
 memories are in the west, the IDFT memories in the middle, the turbo
 decoder's four memories in the east; the black areas are the macros.*
 
@@ -38,32 +36,32 @@ review or a failing test, written in [runs/rtl_changes.rst](runs/rtl_changes.rst
 
 ## Targets and results
 
-Figures from the full sign-off run psrx_signoff_e0c7eb4 on the GDS of
-commit e0c7eb4 (`make backend` with four threads; runs/signoff.csv) and from
+Figures from the full sign-off run psrx_signoff_49ec1bd on the GDS of
+commit 49ec1bd (`make backend` with four threads; runs/signoff.csv) and from
 `make checks` on the same database, unless the row says otherwise. Every
 figure through an SRAM rests on its typical-only view and is an estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Decode time of the worst-case subframe | at most 100,000 core cycles | 88,745 | sign-off bench, e0c7eb4 | met |
-| Setup, both modes, SS, TT and FF, 5% OCV | not negative | func +98.3 ps at SS, shift +1,553.8 ps | psrx_signoff_e0c7eb4 | met |
-| Hold, both modes, SS, TT and FF | not negative | sign-off: +5.9 ps at FF in both modes; hold report: func +18.6 / +12.6 / +6.4 ps and shift +18.6 / +9.0 / +6.4 ps at SS / TT / FF | psrx_signoff_e0c7eb4, hold report | met |
-| Hold buffers | at most 10% of cell area | 6,974 cells, 553 um2, 4.06% | hold report, e0c7eb4 | met |
-| Clock skew per domain | at most 80 ps | SS: core_clk 49.1, cfg_clk 6.9, fe_clk 7.3, fab_clk 4.6; scan_clk in shift 63.9 (TT 41.7, FF 39.7) | clock report, e0c7eb4 | met |
-| Clock insertion | at most 350 ps (420 ps cfg_clk), scan_clk included | SS: core_clk 298.9, cfg_clk 301.5, fe_clk 163.0, fab_clk 140.3; scan_clk 296.5 | clock report, e0c7eb4 | met |
-| Static IR drop | at most 3% per rail | VDD 3.14% (22.0 mV), VSS 3.47% (24.3 mV), both at u_idft.g_macro[1]; standard cells at most 15.0 and 16.0 mV (2.1% and 2.3%) | psrx_signoff_e0c7eb4 | missed |
-| Power at the workload, TT | none | 82.2 mW (macros at the plan's figures) | psrx_signoff_e0c7eb4 | measured |
-| DRC, LVS, routing, grid | sign-off | DRC: no rule beyond the stock blocks' (53,290 stock markers on 144 of 720 windows); LVS 7 of 7 | psrx_signoff_e0c7eb4 | met |
-| Coverage | 90% of lines and branches | 94.3% of lines, 96.6% of branches | psrx_signoff_e0c7eb4 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | psrx_signoff_e0c7eb4 | met |
-| Equivalence, final netlist against the synthesized one and the RTL | proved | proved (equiv 6 of 6, rtl 7 of 7) | psrx_signoff_e0c7eb4 | met |
-| Setup at placement, func, SS, 5% OCV | WNS no worse than -56 ps | -2.6 ps | CI on a fresh clone of 355fea4, four threads | met |
-| Utilization at the floorplan | 56% | 56.00%; 34.7% of the area left after macros and halos holds cells | CI on a fresh clone of 355fea4 | met |
-| Outline | 1.25:1 | die 293.166 x 234.360 um (1.251:1), frozen | psrx_signoff_e0c7eb4 | met |
-| Placed instances (taps and fill excluded) | about 50,000 | 85,781 standard cells and 9 macros (72,811 synthesized) | vt report and sign-off size, e0c7eb4 | over the estimate |
-| SLVT share | at most 25% of cells | 7.64% | vt report, e0c7eb4 | met |
-| Four-state reset simulation, RTL and final netlist | no control output unknown | passes | make checks, e0c7eb4 | met |
-| Scan shift through every chain, final netlist, 100 MHz | every pattern back | 16 chains of 1,072 to 1,077 flops, all pass | make checks, e0c7eb4 | met |
+| Decode time of the worst-case subframe | at most 100,000 core cycles | 88,745 | sign-off bench, 49ec1bd | met |
+| Setup, both modes, SS, TT and FF, 5% OCV | not negative | func +62.7 ps at SS (+349.1 TT, +453.2 FF), shift +1,556.0 ps | psrx_signoff_49ec1bd | met |
+| Hold, both modes, SS, TT and FF | not negative | sign-off: +6.4 ps worst (FF, both modes); hold report: func +16.9 / +12.6 / +6.6 ps and shift +18.4 / +13.8 / +6.6 ps at SS / TT / FF | psrx_signoff_49ec1bd, hold report | met |
+| Hold buffers | at most 10% of cell area | 6,766 cells, 552 um2, 4.06% | hold report, 49ec1bd | met |
+| Clock skew per domain | at most 80 ps | SS: core_clk 49.1, cfg_clk 8.4, fe_clk 5.1, fab_clk 3.8; scan_clk in shift 57.5 (TT 40.0, FF 36.5) | clock report, 49ec1bd | met |
+| Clock insertion | at most 350 ps (420 ps cfg_clk), scan_clk included | SS: core_clk 289.9, cfg_clk 286.5, fe_clk 167.5, fab_clk 140.9; scan_clk 280.8 | clock report, 49ec1bd | met |
+| Static IR drop | at most 3% per rail | VDD 2.08% (14.5 mV), VSS 2.27% (15.9 mV) | psrx_signoff_49ec1bd | met |
+| Power at the workload, TT | none | 81.9 mW (macros at the plan's figures) | psrx_signoff_49ec1bd | measured |
+| DRC, LVS, routing, grid | sign-off | DRC: no rule beyond the stock blocks' (55,044 stock markers on 144 of 720 windows); LVS 7 of 7; routing 6 of 6; grid 7 of 7 | psrx_signoff_49ec1bd | met |
+| Coverage | 90% of lines and branches | 94.3% of lines, 96.6% of branches | psrx_signoff_49ec1bd | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | psrx_signoff_49ec1bd | met |
+| Equivalence, final netlist against the synthesized one and the RTL | proved | proved (equiv 6 of 6, rtl 7 of 7) | psrx_signoff_49ec1bd | met |
+| Setup at placement, func, SS, 5% OCV | WNS no worse than -56 ps | -2.3 ps | CI on a fresh clone of 49ec1bd, four threads | met |
+| Utilization at the floorplan | 56% | 56.00%; 34.7% of the area left after macros and halos holds cells | CI on a fresh clone of 49ec1bd | met |
+| Outline | 1.25:1 | die 293.166 x 234.360 um (1.251:1), frozen | psrx_signoff_49ec1bd | met |
+| Placed instances (taps and fill excluded) | about 50,000 | 85,435 standard cells and 9 macros (72,811 synthesized) | vt report and sign-off size, 49ec1bd | over the estimate |
+| SLVT share | at most 25% of cells | 5.86% | vt report, 49ec1bd | met |
+| Four-state reset simulation, RTL and final netlist | no control output unknown | passes | make checks, 49ec1bd | met |
+| Scan shift through every chain, final netlist, 100 MHz | every pattern back | 16 chains of 1,074 to 1,075 flops, all pass | make checks, 49ec1bd | met |
 
 ## What is closed and what is open
 
@@ -80,24 +78,20 @@ Closed:
   power grid, placement, scan stitching by location (16 chains, scan_out
   gated with scan_mode), clock trees, routing, the ECO stage on the routed
   database, fill, the final database, the GDS merge and the hand-off views.
-- The full sign-off run in both modes at SS, TT and FF, with every check but
-  the IR drop passing (run psrx_signoff_e0c7eb4), and the project's own
-  scripts, each seen to fail on a bad input (doc/signoff_scripts.rst).
+- The full sign-off run in both modes at SS, TT and FF (run
+  psrx_signoff_49ec1bd, runs/psrx_signoff_49ec1bd.rst), and the project's
+  own scripts, each seen to fail on a bad input (doc/signoff_scripts.rst).
   Flat timing across a hierarchy does not apply: the block is one flat level.
 - Clock trees within 80 ps of skew and 350 ps (420 ps) of insertion in every
   domain and for scan_clk in shift (runs/psrx_clock_trees.rst).
-- Coverage at 94.3% of lines and 96.6% of branches, with every exclusion
-  reasoned in signoff/psrx.coverage.toml, and coverage in CI.
+- Static IR drop within 3% on both rails (runs/psrx_power_grid.rst).
+- Coverage at 94.3% of lines and 96.6% of branches, with every
+  exclusion reasoned in signoff/psrx.coverage.toml, and coverage in CI.
 - The RTL freeze and its outline (above).
 
 Open:
 
-- Static IR drop: 3.14% on VDD and 3.47% on VSS at the IDFT memories
-  against 3% (runs/psrx_power_grid.rst). Sign-off draws each macro's current
-  at its centre, between core-pitch M5 straps. Commit 49ec1bd makes the M5
-  straps over the macros three times as dense; its full sign-off run had not
-  finished when this README was written, so the miss stands.
-- Size: 85,781 placed standard cells against the planned 50,000. Every unit
+- Size: 85,435 placed standard cells against the planned 50,000. Every unit
   was cut after the first synthesis (127,477 cells), and W is at its
   smallest, so the estimate itself needs revisiting.
 - Mutants: four survivors in all modules and four in control logic (bars
@@ -110,9 +104,11 @@ Open:
 - The staging layout (split over three macros), the divider's own scan
   multiplexer and the scan_out gate came after the reviews and have had no
   review of their own.
-- The worst setup paths are fabric-to-core FIFO words through the HARQ
-  unpacker under the 1,000 ps crossing bound; they meet it.
-- Every timing figure through an SRAM rests on its typical-only view.
+- The IR figures rest on the plan's macro powers, drawn at each macro's
+  centre, and every timing figure through an SRAM on its typical-only view.
+- The hand-off views (`make views`: LEF, Liberty at SS, TT and FF, and the
+  SDC) were built on this database, one session a corner, but no check
+  judges them yet.
 
 ## Documents
 
