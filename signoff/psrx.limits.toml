@@ -81,3 +81,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_decode_cycles"
 max = 100000
+
+# Outline frozen at the RTL freeze: die 293.166 x 234.360 um.
+[[goal]]
+figure = "die_area_um2"
+max = 68707
