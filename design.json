@@ -123,6 +123,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload_fast",
       "+test=two_cb",
       "+test=back_to_back",
       "+test=resets",

@@ -30,6 +30,12 @@ modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
+# POWER
+# Activity from the workload with the HARQ memory answering at once, which
+# packs the decoding of the transport block into the shortest time.
+[power]
+workload = "test=workload_fast"
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"

@@ -539,10 +539,16 @@ module psrx_tb;
   endtask
 
   // RUNS
-  task automatic run_workload();
+  // The slow form has the HARQ memory start the values of each code block's first packet 9,600
+  // core_clk cycles after the block is ready for it, the latest that the interface allows.
+  task automatic run_workload(bit slow);
     int first;
     int a;
     int cycles;
+    string figure;
+    if (slow) begin
+      harq_ready_delay_ns = 9600 * core_period;
+    end
     first = load_case("workload");
     if (first < 0) begin
       return;
@@ -555,7 +561,8 @@ module psrx_tb;
     end
     if (decoded_done[a] && announced_last_data_sent[a]) begin
       cycles = int'((decoded_last_time[a] - announced_last_data_time[a]) / core_period + 0.5);
-      $display("FIGURE decode_cycles %0d", cycles);
+      figure = slow ? "decode_cycles" : "decode_cycles_fast";
+      $display("FIGURE %s %0d", figure, cycles);
       check(cycles <= 100000, $sformatf("decode_cycles %0d, over the 100,000 allowed for the worst-case subframe",
                                         cycles));
     end else begin
@@ -1401,7 +1408,8 @@ module psrx_tb;
     note($sformatf("test %s, core_clk period %0.3f ns", test_name, core_period));
     initial_reset();
     case (test_name)
-      "workload": run_workload();
+      "workload": run_workload(1);
+      "workload_fast": run_workload(0);
       "two_cb": run_two_cb();
       "back_to_back": run_back_to_back();
       "over_limit": run_over_limit();

@@ -70,6 +70,17 @@ module psrx_tb_harq
   bit available_seen = 0;
   int returns_sent = 0;
 
+  // Slowest HARQ memory that the interface allows
+  // The first packet of each code block opens with a beat without values. The port holds one
+  // beat, and the block takes it out only once it is ready for the packet, so tready rising
+  // again marks that moment. The values follow harq_ready_delay_ns later, and the code block's
+  // second packet straight after the first.
+  bit probe_pending = 0;
+  bit probe_in_flight = 0;
+  bit probe_waiting = 0;
+  bit probe_timing = 0;
+  realtime ready_time;
+
   // Stray packet that a run sends on fab_si outside the return list
   int stray_left = 0;
   bit stray_active = 0;
@@ -445,6 +456,16 @@ module psrx_tb_harq
     si_tvalid = 1;
   endfunction
 
+  function automatic void drive_probe_beat();
+    si_tdata = {$urandom, $urandom, $urandom, $urandom};
+    si_tkeep = '0;
+    si_tlast = 0;
+    si_tuser = {5'($urandom), current.transmission, current.code_block, 8'(announced_tag[current.announcement])};
+    si_tvalid = 1;
+    probe_pending = 0;
+    probe_in_flight = 1;
+  endfunction
+
   // Queues a packet of the given tuser fields and value count, to go out when no return is active.
   function automatic void send_stray(logic [7:0] tag, bit transmission, logic [1:0] code_block, int values);
     stray_user = {transmission, code_block, tag};
@@ -470,6 +491,10 @@ module psrx_tb_harq
     si_tkeep = '0;
     return_active = 0;
     available_seen = 0;
+    probe_pending = 0;
+    probe_in_flight = 0;
+    probe_waiting = 0;
+    probe_timing = 0;
   endfunction
 
   // STREAM ENGINE
@@ -511,6 +536,14 @@ module psrx_tb_harq
 
     if (fab_in_reset) begin
       lose_open_packet();
+    end
+
+    if (probe_waiting && !si_tvalid && si_tready && !fab_in_reset) begin
+      probe_waiting = 0;
+      probe_timing = 1;
+      ready_time = $realtime;
+      note($sformatf("HARQ memory: ready for tag %0d code block %0d, values %0.1f ns later",
+                     announced_tag[current.announcement], current.code_block, harq_ready_delay_ns));
     end
 
     if (so_fire && !fab_in_reset) begin
@@ -561,6 +594,10 @@ module psrx_tb_harq
     end else if (si_fire) begin
       current_position += keep_count(si_tkeep);
       current_beat++;
+      if (probe_in_flight) begin
+        probe_in_flight = 0;
+        probe_waiting = 1;
+      end
       if (si_tlast) begin
         returns_sent++;
         drop_return();
@@ -582,6 +619,7 @@ module psrx_tb_harq
         current_beat = 0;
         return_active = 1;
         available_seen = 0;
+        probe_pending = (harq_ready_delay_ns > 0.0) && (current.transmission == 0);
         if (return_length(current) == 0) begin
           fail($sformatf("HARQ memory holds no values for tag %0d, transmission %0d, code block %0d",
                          announced_tag[current.announcement], current.transmission,
@@ -594,9 +632,15 @@ module psrx_tb_harq
     if (!fab_in_reset && !return_active && !stray_active && stray_left > 0) begin
       stray_active = 1;
     end
+    if (probe_timing && $realtime >= ready_time + harq_ready_delay_ns) begin
+      probe_timing = 0;
+    end
     if (stray_active && !si_tvalid && $urandom_range(99) < si_valid_percent) begin
       drive_stray_beat();
-    end else if (return_active && !si_tvalid && $urandom_range(99) < si_valid_percent) begin
+    end else if (return_active && !si_tvalid && probe_pending) begin
+      drive_probe_beat();
+    end else if (return_active && !si_tvalid && !probe_waiting && !probe_timing
+                 && $urandom_range(99) < si_valid_percent) begin
       drive_return_beat();
     end
   end

@@ -286,6 +286,7 @@ package psrx_tb_pkg;
   bit si_replay_beats = 0;          // return the fab_so beats as they were sent
   realtime harq_delay_ns = 0.0;     // wait before each packet
   bit harq_late_first = 0;          // hold packet (0, 0) until the last data symbol has been sent
+  realtime harq_ready_delay_ns = 0.0;  // values of a code block's first packet this long after the block is ready
   int fe_idle_percent = 0;
 
   // Raised once the first reset has acted; nothing is judged before.
