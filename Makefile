@@ -141,7 +141,7 @@ equiv: $(B)/equiv.ok
 
 # SIGN-OFF EARLY, FLOORPLAN CHECK
 early: $(B)/6_scan_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(B)/6_scan_stitch.def
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(B)/6_scan_stitch.def --out $(B)/signoff_early
 
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --scan-def $(B)/3_scan_swap.def \
   --lef-dir $(PLATFORM_DIR)/lef --macros "$(MACRO_NAMES)"
@@ -165,8 +165,10 @@ check_floorplan_selftest: $(B)/6_scan_stitch.odb
 # CI
 # Mutants run with the bench once every run passes; their figure below the bar
 # stands in tb/pending.
+SIGNOFF_BENCH_OUT ?= $(B)/signoff_bench
+
 signoff_bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BENCH_OUT)
 
 # The bench comes first and alone; the layout checks then share the machine,
 # since the equivalence proof and the early sign-off each take most of the run.
@@ -178,3 +180,6 @@ clean:
 
 include scripts/checks.mk
 include flow/backend.mk
+-include flow/handoff.mk
+-include scripts/handoff_checks.mk
+-include tests/unit/unit.mk
