@@ -1,7 +1,7 @@
 RTL changes after the freeze
 ============================
 
-The RTL was frozen at commit c659245 (tag ``rtl-freeze``), with the core
+The RTL was frozen at commit c659245, with the core
 fixed at 288.846 x 230.040 um. Each later change to rtl/ is listed here with
 the report, review finding or failing test that called for it, and the run
 that showed it mended.

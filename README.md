@@ -23,7 +23,7 @@ decoder's four memories in the east; the black areas are the macros.*
 
 ## RTL freeze
 
-The RTL is frozen at commit c659245 (tag `rtl-freeze`). The frozen outline:
+The RTL is frozen at commit c659245. The frozen outline:
 
 | | Width | Height | Area |
 |---|---|---|---|
