@@ -1,0 +1,825 @@
+Mezdra-PSRX integration notes
+=============================
+
+``psrx`` is the PSSCH receiver of the LTE-V2X sidelink modem. It is one flat
+hard block in ASAP7, clocked at 900 MHz (core_clk, 1.111 ns), with nine SRAM
+macros and 85,435 placed standard cells (run psrx_signoff_49ec1bd). The top
+places it whole, connects its pins on the west, east and south edges, and
+feeds its supply from above onto the M9 straps. The ports and registers are
+specified in the interface note (Mezdra-PSRX interface), and the floorplan
+and clocking are derived in the plan (Mezdra-PSRX plan). These notes give
+what chip integration needs beside them.
+
+Every figure below names its source. Most come from run
+psrx_signoff_49ec1bd, the full sign-off run on the GDS of commit 49ec1bd,
+and from the project's scripts and views on the routed database that this
+run judged, which we call the 49ec1bd database. The release run renews them.
+
+Hand-off
+--------
+
+Release commit: (set by the release run)
+
+The hand-off is built from a clean checkout of the release commit::
+
+   make signoff
+   make handoff
+
+``make signoff`` rebuilds the block from the RTL to the GDS and runs the
+sign-off command and the project's own checks on it. ``make handoff`` then
+writes the hand-off folder, ``handoff/`` under the build folder
+(``build/psrx/handoff`` by default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - psrx.odb, psrx.def
+     - The routed and filled database. The DEF serves tools that cannot read
+       the router's database.
+   * - psrx.gds
+     - The merged GDS, with the kit's cell layouts. The SRAMs are present as
+       their LEF pin shapes only.
+   * - psrx.lef
+     - The abstract: outline, 618 signal pins, VDD and VSS on M9, and
+       obstructions on M1 to M9 over the whole outline.
+   * - psrx_SS.lib, psrx_TT.lib, psrx_FF.lib
+     - Timing views of functional mode, each corner written in a run of its
+       own from the functional constraints without set_driving_cell
+   * - psrx.v
+     - The final netlist
+   * - psrx_SS.spef, psrx_TT.spef, psrx_FF.spef
+     - Parasitics. The kit's extraction rules have one RC corner, so the
+       three files hold the same extraction.
+   * - psrx_func.sdc, psrx_shift.sdc
+     - The constraints of each mode as the timer applies them, standing alone
+   * - psrx_hold.rpt, psrx_clock.rpt
+     - The project's hold and clock reports on this database
+   * - MANIFEST.txt
+     - The SHA-256 of every file and the commit they were built from
+
+The timing views are written one corner at a time, so that no view takes
+another corner's delays. The driving cell is left out because the timing
+model would otherwise count it into every arc. The views hold functional
+mode only, and their cell area (37,750 um2) counts cells and macros, not the
+outline, which the LEF gives.
+
+The repository keeps committed copies of psrx.lef and the three Liberty files
+in ``views/``. The sign-off command compares them with the views of each new
+build, which must be equal except for Liberty figures within 1%. Run
+psrx_signoff_49ec1bd came before these copies and compared nothing.
+
+Outline and pins
+----------------
+
+The outline was frozen at the RTL freeze (``frozen_core`` and
+``core_margin`` in flow/settings.tcl). Coordinates below are in um from the
+die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Width
+     - Height
+     - Area
+   * - Die
+     - 293.166 um
+     - 234.360 um
+     - 68,706 um2
+   * - Core
+     - 288.846 um
+     - 230.040 um
+     - 66,446 um2
+
+The core sits 2.16 um inside the die on every side. Pins stand on three edges
+(flow/floorplan.tcl), and the north edge has none. Each signal pin is a
+24 x 84 nm shape at the die edge, on M4 on the west and east edges and on M5
+on the south edge. Pins are at least two tracks apart, which is 0.096 um on
+both layers. The positions below are those of the 49ec1bd database (its DEF
+PINS section).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position along the edge
+   * - West
+     - M4
+     - fe_re_valid, fe_re_data[47:0], fe_re_symbol, fe_re_subframe
+     - y 116.700 to 133.212, between the two RE buffers
+   * - West
+     - M4
+     - fe_rst_n
+     - y 88.188
+   * - East
+     - M4
+     - fab_so_* (163 pins)
+     - y 18.492 to 51.612
+   * - East
+     - M4
+     - fab_si_* (142 of 163 pins)
+     - y 28.956 to 68.700
+   * - East
+     - M4
+     - fab_db_* (91 pins)
+     - y 68.412 to 89.052
+   * - East
+     - M4
+     - fab_rst_n
+     - y 52.956
+   * - South
+     - M5
+     - cfg_axi_* (101 of 106 pins), cfg_irq, cfg_rst_n, cfg_clk_out
+     - x 141.084 to 162.012
+   * - South
+     - M5
+     - fe_clk, scan_en, core_clk, scan_mode, scan_clk, fab_clk
+     - x 165.276 to 165.948, in this order
+   * - South
+     - M5
+     - core_rst_n
+     - x 268.380
+   * - South
+     - M5
+     - scan_in[15:0], scan_out[15:0]
+     - x 3.228 to 287.724, each under its chain's end (see Scan)
+   * - Top
+     - M9
+     - VDD, VSS
+     - straps over the whole block (see Power grid and supply)
+
+The three fabric streams overlap along the east edge. The clock inputs,
+scan_mode and scan_en stand together beside the clock multiplexers, which the
+clock tree step holds there.
+
+Some inputs are read by nothing inside: cfg_axi_awaddr[1:0],
+cfg_axi_araddr[1:0], cfg_axi_wdata[31], fab_si_tdata bits 0, 8 and every
+eighth bit up to 120, and fab_si_tuser[15:11] (signoff/psrx.toml). The pin
+placer put them at the ends of their edges, cfg_axi_araddr[0] at x 0.732
+and the other four cfg_axi bits at x 289.596 to 289.884 on the south edge,
+and the fab_si bits at y 0.732 to 1.116 and 231.612 to 233.628 on the east
+edge. They may be driven like the others. cfg_axi_bresp and cfg_axi_rresp
+are always 0.
+
+Inside the outline
+------------------
+
+The abstract obstructs M1 to M9 over the whole outline, so the top routes
+nothing across the block and reaches it only at its pins and its M9 supply
+straps. Inside, signals are routed on M2 to M7 (M1 only within the cells),
+clocks on M4 to M7, and M8 and M9 carry only the power grid
+(flow/settings.tcl). Sign-off's routing check found no net above M7 (run
+psrx_signoff_49ec1bd).
+
+The macros stand in columns from west to east along the data flow
+(flow/settings.tcl, flow/floorplan.tcl). Every macro has its pins on one
+vertical edge on M4, so only R0 and MY are used, and MY turns the pins east.
+The table gives the final places in the 49ec1bd database, after the clock
+tree step has moved each macro onto the M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Master (width x height)
+     - Lower left corner
+     - Orientation
+   * - RE buffer 0 (u_frontend.u_ingress.g_buffer[0])
+     - fakeram7_256x256 (33.25 x 84.0 um)
+     - 2.160, 147.936
+     - MY
+   * - RE buffer 1 (u_frontend.u_ingress.g_buffer[1])
+     - fakeram7_256x256
+     - 2.160, 2.160
+     - MY
+   * - CE memory (u_frontend.u_ce_memory)
+     - fakeram7_256x256
+     - 53.460, 147.936
+     - MY
+   * - IDFT memory 0 (u_idft.g_macro[0])
+     - fakeram_256x128 (16.72 x 84.0 um)
+     - 104.760, 147.936
+     - MY
+   * - IDFT memory 1 (u_idft.g_macro[1])
+     - fakeram_256x128
+     - 104.760, 2.160
+     - MY
+   * - LLR A (u_turbo_decoder.u_llr_a)
+     - fakeram7_2048x39 (20.33 x 166.6 um)
+     - 139.536, 33.744
+     - MY
+   * - LLR B (u_turbo_decoder.u_llr_b)
+     - fakeram7_2048x39
+     - 186.948, 33.744
+     - R0
+   * - Extrinsic X (u_turbo_decoder.u_extrinsic_x)
+     - fakeram7_2048x39
+     - 207.354, 33.744
+     - MY
+   * - Extrinsic Y (u_turbo_decoder.u_extrinsic_y)
+     - fakeram7_2048x39
+     - 254.718, 33.744
+     - R0
+
+LLR B and extrinsic X stand back to back, and a 16 um strip east of
+extrinsic Y holds the fabric ports' logic. The rows stop 1.0 um short of each
+macro's pinless edge and ends, and a placement blockage kept cells 3.0 um off
+every pin edge for the pin wires and the hold buffers that the pins need
+(``macro_halo_back``, ``macro_halo_end`` and ``macro_halo_pin``). Row pieces
+shorter than 14 um beside a macro get no tap and stay empty. The blockages
+serve placement only and are not in the final DEF. None of this is visible to
+the top.
+
+Power grid and supply
+---------------------
+
+The grid (flow/pdn.tcl, with its sizes in flow/settings.tcl) has M1 and M2
+rails, M5 and M6 straps at a 5.4 um pitch, M5 straps at 1.8 um over the
+macros, whose supply pins are M4 rails, and a mesh of M8 and M9. M8 runs
+across in 1.6 um straps, a pair every 21.6 um, and comes down onto the M5
+straps through pads on M6 and M7. M9 runs upright. The plan (Mezdra-PSRX
+plan, Power) and the record of the power grid (Power grid and static IR drop
+of psrx) give the reasons for this arrangement.
+
+The supply pins are the M9 straps, 15 a rail, each 1.6 um wide and running
+from y 2.151 to 232.209. VDD straps are centred at x = 7.16 + 20 k and VSS
+straps at x = 9.76 + 20 k (k = 0 to 14). There is no ring, and the straps stop
+inside the outline, so the supply must come from above.
+
+The static IR analysis feeds each rail at 48 points on its M9 straps, one
+every 40 um in each direction. VDD is fed at x = 7.16 + 40 i and VSS at
+x = 9.76 + 40 i (i = 0 to 7), both at y = 22.151 + 40 j (j = 0 to 5).
+signoff/psrx.power.toml lists the points, and scripts/bump_sources.py writes
+that file from the power grid (``make bumps``). This is the block's bump
+assumption. The top must feed each rail at least this densely over the
+block, or the drop below does not hold. The analysis takes the points as
+ideal sources, so the bumps, the package and the top's own grid are not in
+it.
+
+Static drop at the workload's power, run psrx_signoff_49ec1bd:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where
+   * - VDD
+     - 14.5 mV (2.08%)
+     - a clock leaf buffer at (137.808, 79.650)
+   * - VSS
+     - 15.9 mV (2.27%)
+     - the centre of IDFT memory 1 at (113.120, 44.064)
+
+The limit of 3% per rail (signoff/psrx.limits.toml) is this level's share
+alone. The top's drop adds to the block's, and the chip's budget must hold
+both.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Mode
+   * - core_clk
+     - port core_clk
+     - 1.111 ns
+     - 30 ps
+     - 10 ps
+     - func
+   * - cfg_clk
+     - core_clk divided by two on the block
+     - 2.222 ns
+     - 67 ps
+     - 10 ps
+     - func
+   * - cfg_clk_out
+     - cfg_clk forwarded on port cfg_clk_out
+     - 2.222 ns
+     - 67 ps
+     - 10 ps
+     - func
+   * - fe_clk
+     - port fe_clk
+     - 8.138 ns
+     - 245 ps
+     - 10 ps
+     - func
+   * - fab_clk
+     - port fab_clk
+     - 1.876 ns
+     - 57 ps
+     - 10 ps
+     - func
+   * - scan_clk
+     - port scan_clk
+     - 10.0 ns
+     - 300 ps
+     - 10 ps
+     - shift
+
+The values are those of constraints/psrx_func.sdc and
+constraints/psrx_shift.sdc. Timing takes 5% early and late derates, and 10%
+on the SRAMs' cell delays. core_clk and cfg_clk are synchronous. fe_clk and
+fab_clk are asynchronous to each other and to core_clk, and every crossing
+between them inside the block is a synchronizer or an asynchronous FIFO,
+bounded to 1.0 ns without clock latency. The top supplies four clock inputs
+and must not relate fe_clk or fab_clk to any other clock.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each clock pin of the block is a sink with the insertion delay below. The
+port budgets count from the mean arrival of each domain's registers, so the
+top must balance every clock such that its own registers at the other end of
+an interface get their edge later than the block's clock pin by that mean.
+
+Each cell gives the earliest and latest register of the domain, from the
+project's clock report on the 49ec1bd database (``make clock_report``, in
+psrx_clock.rpt of the hand-off), and then the mean arrival that sign-off
+counts the port budgets from (clocks check of run psrx_signoff_49ec1bd). The
+two come from different timers, so sign-off's mean of fe_clk can lie just
+above the clock report's latest register. Times are in ps from the edge at
+the clock pin, with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - 240.9 to 289.9, mean 257.8
+     - 188.1 to 228.1, mean 200.2
+     - 159.2 to 195.6, mean 170.1
+   * - cfg_clk, from the core_clk pin
+     - 278.1 to 286.5, mean 284.1
+     - 204.4 to 210.6, mean 208.6
+     - 163.7 to 169.2, mean 167.2
+   * - fe_clk
+     - 162.3 to 167.5, mean 167.6
+     - 127.9 to 133.1, mean 133.1
+     - 109.9 to 115.3, mean 115.2
+   * - fab_clk
+     - 137.1 to 140.9, mean 139.8
+     - 107.7 to 111.1, mean 110.1
+     - 92.2 to 95.6, mean 94.6
+   * - scan_clk, shift
+     - 223.3 to 280.8, mean 241.5
+     - 173.8 to 213.8, mean 186.3
+     - 146.4 to 182.8, mean 157.1
+
+Skew is at most 57.5 ps (scan_clk at SS) against the target of 80 ps, and
+insertion at most 289.9 ps against 350 ps (420 ps for cfg_clk). In the
+clocks check of the same run the registers at the ports lie within 7.1 ps
+of the mean at SS.
+
+The Liberty views give the insertion as the min and max clock tree path of
+each clock pin. For core_clk the minimum, about 65 ps at SS, is the cfg_clk
+divider register, which is clocked beside the port on purpose (Mezdra-PSRX
+plan, Clocks). The top balances to the registers in the table, not to that
+figure.
+
+cfg_clk_out
+~~~~~~~~~~~
+
+cfg_clk_out forwards cfg_clk to the AXI4-Lite master, which must use it as
+its clock. It is a generated clock of cfg_clk on the port, with the same
+period and edges, so it rises on every second rising edge of core_clk. It
+stops low while core_rst_n holds the block in reset and restarts after the
+release (Mezdra-PSRX interface, Resets). Inside, it leaves a leaf of the
+cfg_clk tree that is balanced to the mean arrival of the cfg_clk registers,
+and passes three buffers (a delay buffer, the clock buffer of the RTL and the
+port buffer). The delay buffer keeps shift hold at the port, where
+cfg_clk_out is data against scan_clk (Clock trees of psrx).
+
+The AXI4-Lite budgets count from the mean arrival of the cfg_clk registers,
+and the edge leaves the cfg_clk_out pin later than that, by the three
+buffers and the 10 fF load. We timed the pin and the registers by hand on
+the 49ec1bd database, with the functional constraints and its SPEF, one
+corner at a time. No script of the project repeats this, so the release run
+does not renew it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - cfg_clk_out pin, early to late
+     - Mean of the cfg_clk registers
+   * - SS
+     - 338.6 to 395.7 ps
+     - 283.4 ps
+   * - TT
+     - 248.3 to 289.0 ps
+     - 208.2 ps
+   * - FF
+     - 197.9 to 229.5 ps
+     - 166.9 ps
+
+The master's registers therefore get their edge later than the reference
+of the budgets, by this lag and by the wire and tree from the pin to them.
+On paths into the block that delay comes out of the 1.11 ns input budget,
+and on paths out of the block it comes out of the master's hold margin. The
+top must time the interface with cfg_clk_out's real arrival. In the Liberty
+views cfg_clk_out is a clock output without an arc, and the AXI4-Lite pins
+are timed against core_clk. A top that times with the views defines
+cfg_clk_out itself (core_clk divided by two, on the block's pin) and gives it
+the arrival above, counted from the core_clk pin, or times the interface
+flat.
+
+scan_clk
+~~~~~~~~
+
+scan_clk runs in shift only, at up to 100 MHz. scan_mode at 1 switches every
+domain's clock multiplexer, and the divider's own, to scan_clk, so it reaches
+every register through the four functional trees, which are balanced to one
+insertion target for this reason. The multiplexers are plain AO22 gates
+(rtl/psrx_clock_mux.sv), so scan_mode must change only while the clocks are
+stopped low, to avoid short pulses on the trees.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+     - Mode
+   * - fe_re_valid, fe_re_data[47:0], fe_re_symbol, fe_re_subframe
+     - fe_clk
+     - 3.3 ns, 0
+     -
+     - func
+   * - fab_so_tready, fab_si_tvalid, fab_si_tdata, fab_si_tkeep,
+       fab_si_tlast, fab_si_tuser, fab_db_tready
+     - fab_clk
+     - 845 ps, 0
+     -
+     - func
+   * - fab_so_tvalid, fab_so_tdata, fab_so_tkeep, fab_so_tlast,
+       fab_so_tuser, fab_si_tready, fab_db_tvalid, fab_db_tdata,
+       fab_db_tkeep, fab_db_tlast, fab_db_tuser
+     - fab_clk
+     -
+     - 845 ps, 0
+     - func
+   * - cfg_axi_* inputs
+     - cfg_clk
+     - 1.11 ns, 0
+     -
+     - func
+   * - cfg_axi_* outputs, cfg_irq
+     - cfg_clk
+     -
+     - 1.11 ns, 0
+     - func
+   * - scan_in[15:0], scan_out[15:0]
+     - core_clk
+     - 100 ps, 0
+     - 100 ps, 0
+     - func
+   * - core_rst_n, cfg_rst_n, fe_rst_n, fab_rst_n
+     - none
+     - at most 1.0 ns from the pin to the first synchronizer stage, no
+       hold check
+     -
+     - func
+   * - every port but scan_clk
+     - scan_clk
+     - 3.0 ns, 0
+     - 3.0 ns, 0
+     - shift
+
+The budgets stand in constraints/psrx_func.sdc and constraints/psrx_shift.sdc,
+and the sign-off command holds them to signoff/psrx.limits.toml, the scan
+ports in functional mode to signoff/psrx.toml. Each counts from the mean
+arrival of its domain's registers (see Insertion delay), at every corner. An
+input budget is the part of the period that the outside takes before the pin,
+and an output budget the part left to the outside after it. A minimum of 0
+means that inputs may change right at that edge, and that outputs change no
+earlier than it, so the outside's own hold is met by its own wire. scan_out
+is 0 in functional operation, and its budget only keeps the endpoints timed.
+scan_mode and scan_en are constants in each mode (0 in func, 1 in shift).
+
+Every input is timed as driven by a BUFx4_ASAP7_75t_L, and every output into
+a 10 fF load. A top with weaker drivers or larger loads must time the ports
+with its own. In psrx_SS.lib of the 49ec1bd database every data input
+presents at most 1.53 fF. The exceptions are core_clk (2.8 fF), scan_in (up to
+3.1 fF), scan_clk and scan_en (5.7 fF each), and scan_mode (20.9 fF).
+
+Timing the block at the top
+---------------------------
+
+The top can time the block in two ways:
+
+- With psrx.lef and the Liberty views, for functional mode. The views know
+  neither shift mode nor the cfg_clk_out edge (see cfg_clk_out).
+- Flat, with psrx.v, the SPEF of the corner and psrx_func.sdc or
+  psrx_shift.sdc. Their port delays are given against a register clock pin
+  at the domain's mean arrival (``-reference_pin``), so they apply to this
+  netlist alone. The top replaces them with its own paths.
+
+Worst slack of sign-off, run psrx_signoff_49ec1bd, extracted parasitics and
+5% OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +62.7 ps
+     - +349.1 ps
+     - +453.2 ps
+     - +15.7 ps
+     - +13.8 ps
+     - +6.4 ps
+   * - shift
+     - +1,556.0 ps
+     - +1,611.1 ps
+     - +1,645.3 ps
+     - +17.4 ps
+     - +13.8 ps
+     - +6.4 ps
+
+The project's hold report on the same database (psrx_hold.rpt) reads func
++16.9, +12.6 and +6.6 ps and shift +18.4, +13.8 and +6.6 ps at SS, TT and
+FF, with 6,766 hold buffers (552 um2, 4.06% of the standard-cell area). Hold
+at FF has the least margin, so we advise timing the interface paths flat at
+FF as well as with the views.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Taken in on
+     - Held at least
+     - Acts on
+   * - core_rst_n
+     - core_clk
+     - 64 core_clk cycles
+     - every core_clk register and the cfg domain, with cfg_clk_out held
+       low
+   * - cfg_rst_n
+     - core_clk, then the cfg domain
+     - four cfg_clk cycles
+     - the AXI4-Lite slave, its registers and the descriptor queue
+   * - fe_rst_n
+     - fe_clk
+     - four fe_clk cycles
+     - the front-end side of the ingress FIFO
+   * - fab_rst_n
+     - fab_clk
+     - four fab_clk cycles
+     - the fabric side of the three stream FIFOs
+
+All four are active low, and may be asserted and released at any time and in
+any order. Every reset inside is synchronous. Each input passes a two-flop
+synchronizer (rtl/psrx_clock_reset.sv), and no register has an asynchronous
+reset, so the clocks must run while a reset is held. In shift every flop
+takes its scan input, and the resets have no effect.
+
+At power-up the top starts core_clk, fe_clk and fab_clk, asserts all four
+resets, holds them for at least 64 core_clk cycles (71.1 ns, longer than four
+fe_clk cycles) and releases them in any order. cfg_clk_out restarts after
+core_rst_n is released, the cfg domain stays in reset for 8 cfg_clk cycles
+after that, and every port opens within 32 cycles of its clock. An
+AXI4-Lite access may be started at once, because the slave holds awready,
+wready and arready low until it opens.
+
+A reset of one domain alone acts on that domain, and the port behind it
+closes before the logic enters reset. The interface note (Mezdra-PSRX
+interface, Resets) gives the effect of each reset and the latencies of its
+ports. The bench runs resets and reset_order take each reset alone in
+mid-traffic and release core_rst_n and cfg_rst_n in both orders, and the
+project's four-state reset simulation finds no control output unknown after
+the resets (``make checks`` on commit 49ec1bd).
+
+Scan
+----
+
+Every flop is an SDFH scan flop, stitched by location into 16 chains after
+the first global placement (flow/scan_swap.tcl, flow/scan_stitch.tcl).
+Chains mix domains and visit them in the order fe_clk, cfg_clk, core_clk,
+fab_clk. Where a chain passes from one tree to another, a lockup latch or
+hold buffers keep shift hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - core_clk, fe_clk, fab_clk
+   * - shift
+     - 1
+     - 1
+     - scan_clk alone, at up to 100 MHz
+
+The chains of the 49ec1bd database, from the stitch's chain list and the DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - scan_in at x
+     - scan_out at x
+     - Returns
+   * - 0
+     - 1,075
+     - 1
+     - 3.228
+     - 46.332
+     - complement
+   * - 1
+     - 1,074
+     - 0
+     - 48.540
+     - 60.732
+     - true
+   * - 2
+     - 1,074
+     - 0
+     - 68.844
+     - 77.436
+     - true
+   * - 3
+     - 1,074
+     - 1
+     - 96.972
+     - 92.988
+     - true
+   * - 4
+     - 1,074
+     - 2
+     - 99.756
+     - 124.284
+     - true
+   * - 5
+     - 1,075
+     - 1
+     - 124.380
+     - 129.852
+     - complement
+   * - 6
+     - 1,074
+     - 1
+     - 134.124
+     - 137.388
+     - true
+   * - 7
+     - 1,074
+     - 1
+     - 150.828
+     - 162.444
+     - true
+   * - 8
+     - 1,074
+     - 2
+     - 164.076
+     - 169.308
+     - true
+   * - 9
+     - 1,075
+     - 1
+     - 169.836
+     - 175.692
+     - complement
+   * - 10
+     - 1,074
+     - 0
+     - 179.004
+     - 179.916
+     - true
+   * - 11
+     - 1,074
+     - 0
+     - 186.348
+     - 206.172
+     - true
+   * - 12
+     - 1,074
+     - 0
+     - 216.972
+     - 223.116
+     - true
+   * - 13
+     - 1,075
+     - 0
+     - 234.492
+     - 236.556
+     - complement
+   * - 14
+     - 1,074
+     - 1
+     - 241.788
+     - 275.964
+     - true
+   * - 15
+     - 1,074
+     - 1
+     - 282.540
+     - 287.724
+     - true
+
+The chains hold 17,188 flops and 12 lockup latches. Every scan port is on the
+south edge under its chain's first or last flop. Each SDFH passes QN to the
+next SI, so a chain inverts once per flop. The chains of 1,075 flops return
+the complement of what was shifted in and the others return it unchanged.
+Lockup latches neither invert nor add a cycle. scan_out[i] is the chain's
+last flop ANDed with scan_mode (AND2x2) and then a BUFx4f port buffer, so
+every scan_out is 0 in functional operation.
+
+At the top, scan_in[i] and scan_out[i] go to the chip's test access, either
+to a pin pair each or into longer chains together with other blocks. scan_mode
+and scan_en come from the test controller and are held at 0 in functional
+operation. scan_en is buffered inside the block. In shift every port is timed
+against scan_clk with 3.0 ns of the 10 ns period outside the block in each
+direction, counted from scan_clk's mean arrival inside. A top that joins these
+chains to others must therefore balance scan_clk to that arrival, or put a
+lockup latch at the join.
+
+Shift at 100 MHz has +1,556.0 ps of setup at SS and +6.4 ps of hold at FF (run
+psrx_signoff_49ec1bd). The project's scan shift simulation sends a
+pseudo-random pattern through all 16 chains of the final netlist at 100 MHz,
+without timing, and gets every bit back (``make checks`` on the 49ec1bd
+database).
+
+Power
+-----
+
+At the workload the block takes 81.9 mW in functional mode at TT (run
+psrx_signoff_49ec1bd, runs/signoff.csv). The activity comes from the
+testbench's workload with the HARQ memory answering at once, which packs the
+decoding into the shortest time. Of the total, 37.0 mW are the nine SRAMs at
+the plan's figures (5 mW a 256x256, 3 mW a 256x128 and 4 mW a 2048x39), not
+a measurement. The standard cells take 44.9 mW (37.0 mW internal, 6.5 mW
+switching and 1.3 mW leakage), of which 4.9 mW are in the clock network.
+Glitch power is left out.
+
+What the figures rest on
+------------------------
+
+- The nine SRAMs are the kit's memory models. They have a typical Liberty
+  view only, which timing uses at SS, TT and FF with a 10% derate on their
+  cell delays in place of 5%, so every timing figure through an SRAM is an
+  estimate. They have no drawn layout. psrx.gds holds each as its LEF pin
+  shapes, and DRC and LVS take them as black boxes. Real memories need their
+  own views and a new sign-off run.
+- The IR drop counts the macros at the plan's powers, drawn at each macro's
+  centre, and the feed points as ideal sources. It is static only. Dynamic
+  drop and electromigration were not analysed.
+- The kit has no sign-off DRC deck. The sign-off command ran the platform's
+  deck on 144 of the die's 720 windows of 10 um, a fifth of the die, and
+  found 55,044 markers in the 13 rules that stock blocks break too and none in
+  any other rule (run psrx_signoff_49ec1bd). The other four fifths were not
+  checked.
+- The kit's technology LEF has no antenna rules, so antennas were not
+  checked, and the abstract carries no antenna figures for the top's checks.
+- LVS holds each cell's layout to the kit's and traces the GDS's metal and
+  vias to every pin, supplies included, with no open or short (run
+  psrx_signoff_49ec1bd). No device is extracted, so the comparison is against
+  the kit's cells, not at transistor level.
+- Timing has one RC corner, the only one of the kit's extraction rules. No
+  crosstalk analysis was run. The block is one flat level and has not been
+  timed inside a top.
+- The timing views were built on the 49ec1bd database, but no check of run
+  psrx_signoff_49ec1bd judged them. They hold functional mode only, and
+  cfg_clk_out has no arc in them.
+- The equivalence proof holds scan_en at 0, so shift mode, the chains and the
+  lockup latches are outside it, and glitches on clocks and resets are not
+  looked for. The chains are shown by the shift simulation, without timing.
+- No capture mode is constrained, so capture with scan_mode at 1 and scan_en
+  at 0 is untimed. No test patterns were generated, and there is no fault
+  coverage figure.
+- The divider's own scan multiplexer and the scan_out gate came after the
+  design reviews and have had no review of their own (Design review, Changes
+  since review).
