@@ -62,43 +62,17 @@ proc use_mode {mode} {
   }
 }
 
-# Cells that a step adds, such as hold buffers, are listed by name for the
-# project's hold report.
-proc cell_names {} {
-  set names [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set names [$inst getName] 1
-  }
-  return $names
-}
-
-proc list_new_cells {before file} {
-  set channel [open $file a]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      puts $channel [$inst getName]
-    }
-  }
-  close $channel
-}
-
-# Later repairs can remove a listed cell again, so a list keeps only the
-# cells that the database still holds.
-proc prune_cell_list {file} {
-  set block [ord::get_db_block]
-  set kept {}
-  set dropped 0
-  foreach name [split [string trim [read [set channel [open $file]]]] \n] {
-    if {$name eq ""} continue
-    if {[$block findInst $name] eq "NULL"} {
-      incr dropped
-    } else {
-      lappend kept $name
-    }
-  }
-  close $channel
+# Hold buffers are listed for the project's hold report by the name that
+# repair gives them, since setup repair inserts a few of its own as well.
+proc list_hold_buffers {file} {
   set channel [open $file w]
-  puts -nonewline $channel [join [lmap name $kept { string cat $name \n }] ""]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      puts $channel [$inst getName]
+      incr count
+    }
+  }
   close $channel
-  puts "LIST $file: [llength $kept] cells, $dropped no longer in the database"
+  puts "LIST $file: $count hold buffers"
 }

@@ -370,7 +370,6 @@ foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
   }
 }
 
-set before [cell_names]
 repair_timing -hold -hold_margin 5
 
 # SHIFT MODE
@@ -381,8 +380,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 5
 
-file delete $build/hold_buffers.txt
-list_new_cells $before $build/hold_buffers.txt
+list_hold_buffers $build/hold_buffers.txt
 
 detailed_placement
 check_placement

@@ -35,14 +35,12 @@ proc eco_round {round} {
   # global routes, since the ECO's own wires come on top.
   global_route -start_incremental
   repair_timing -setup -setup_margin 5 -skip_pin_swap
-  set before [cell_names]
   repair_timing -hold -hold_margin 8
   use_mode shift
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 8
   use_mode func
-  list_new_cells $before $::build/hold_buffers.txt
-  prune_cell_list $::build/hold_buffers.txt
+  list_hold_buffers $::build/hold_buffers.txt
   detailed_placement
 
   # WIRES OF CHANGED CELLS

@@ -17,14 +17,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5
-set before [cell_names]
 repair_timing -hold -hold_margin 5
 use_mode shift
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 use_mode func
-list_new_cells $before $build/hold_buffers.txt
-prune_cell_list $build/hold_buffers.txt
+list_hold_buffers $build/hold_buffers.txt
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
