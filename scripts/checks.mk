@@ -24,10 +24,13 @@ checks_selftest: hold_report_selftest clock_report_selftest vt_report_selftest r
 hold_report:
 	mkdir -p $(CHECKS)/hold
 	python3 scripts/hold_report.py --run "$(PNR_RUN)" --database "$(CHECK_DB)" --spef "$(CHECK_SPEF)" \
-	  --hold-list "$(wildcard $(HOLD_BUFFER_LIST))" --out $(CHECKS)/hold --summary $(CHECKS)/hold_report.txt
+	  --hold-list "$(wildcard $(HOLD_BUFFER_LIST))" --out $(CHECKS)/hold --summary $(CHECKS)/hold_report.txt \
+	  --classes $(CHECKS)/hold_classes.txt
 
 # Fails once on a list that calls every standard cell of a fifth of the die
-# a hold buffer, and once on a report cut short.
+# a hold buffer, and on copies of that run's reports: one without its class
+# of SRAM macro pins, one set in which a buffer has lost its line, so that
+# the classes no longer add up to the list, and one report cut short.
 hold_report_selftest:
 	mkdir -p $(CHECKS)/faults/hold
 	awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
@@ -37,11 +40,24 @@ hold_report_selftest:
 	  --hold-list $(CHECKS)/faults/hold/hold_buffers.txt --out $(CHECKS)/faults/hold \
 	  --summary $(CHECKS)/faults/hold/listed.txt > /dev/null
 	grep -q "^FAIL hold buffers take" $(CHECKS)/faults/hold/listed.txt
+	rm -rf $(CHECKS)/faults/hold_classes
+	mkdir -p $(CHECKS)/faults/hold_classes
+	cp $(CHECKS)/faults/hold/*.rpt $(CHECKS)/faults/hold_classes/
+	sed -i '/^class macro /d' $(CHECKS)/faults/hold_classes/shift_TT.rpt
+	! python3 scripts/hold_report.py --out $(CHECKS)/faults/hold_classes \
+	  --summary $(CHECKS)/faults/hold_classes/missing.txt > /dev/null
+	grep -q "^FAIL cannot read .*shift_TT.rpt: lacks class macro" $(CHECKS)/faults/hold_classes/missing.txt
+	cp $(CHECKS)/faults/hold/shift_TT.rpt $(CHECKS)/faults/hold_classes/
+	buffer=$$(awk '/^buffer / { print $$2; exit }' $(CHECKS)/faults/hold_classes/func_SS.rpt); \
+	  test -n "$$buffer" && sed -i "/^buffer $$buffer /d" $(CHECKS)/faults/hold_classes/*.rpt
+	! python3 scripts/hold_report.py --out $(CHECKS)/faults/hold_classes \
+	  --summary $(CHECKS)/faults/hold_classes/short.txt > /dev/null
+	grep -q "^FAIL hold buffers by class add up to [0-9]* cells and .* not [0-9]* and" $(CHECKS)/faults/hold_classes/short.txt
 	head -3 $(CHECKS)/faults/hold/func_SS.rpt > $(CHECKS)/faults/hold/cut.rpt
 	mv $(CHECKS)/faults/hold/cut.rpt $(CHECKS)/faults/hold/func_SS.rpt
 	! python3 scripts/hold_report.py --out $(CHECKS)/faults/hold --summary $(CHECKS)/faults/hold/cut.txt > /dev/null
 	grep -q "^FAIL cannot read .*func_SS.rpt: no end_of_figures" $(CHECKS)/faults/hold/cut.txt
-	@echo "hold_report fails on both bad inputs, as it must"
+	@echo "hold_report fails on all four bad inputs, as it must"
 
 # CLOCK TREES
 # One session a mode and corner; every report is written before the verdict.
@@ -55,19 +71,40 @@ define clock_sessions
 	done; done; \
 	cat $(2)/*.rpt > $(2).txt; \
 	if [ $$status = 0 ]; then echo "CLOCK PASS" >> $(2).txt; else echo "CLOCK FAIL" >> $(2).txt; fi; \
-	grep -E "^(FAIL|CLOCK)" $(2).txt | sort | uniq -c; exit $$status
+	grep -E "^(FAIL|CLOCK|excluded)" $(2).txt | sort | uniq -c; exit $$status
 endef
 
 clock_report:
 	$(call clock_sessions,$(CHECK_DB),$(CHECKS)/clock,$(CHECK_SPEF))
 
-# Fails on the placed database, which has no tree, and on a missing one.
+# Fails on the placed database, which has no tree, and on a missing one. At
+# the FF corner alone, it also fails on a copy of the database whose divider
+# has another name, so that the excluded sink is missing and the generated
+# clocks' source is not listed, and on an exclusion pattern that takes in
+# divider_hold, a data register of core_clk.
 clock_report_selftest:
 	! $(MAKE) --no-print-directory CHECK_DB=$(PLACED_DB) CHECK_SPEF= CHECKS=$(CHECKS)/faults clock_report > /dev/null
 	grep -q "^FAIL no clock tree in the database" $(CHECKS)/faults/clock.txt
 	! $(MAKE) --no-print-directory CHECK_DB=$(CHECKS)/faults/no_such.odb CHECK_SPEF= CHECKS=$(CHECKS)/faults clock_report > /dev/null
 	grep -q "^FAIL clock: database .* is missing" $(CHECKS)/faults/clock.txt
-	@echo "clock_report fails on both bad inputs, as it must"
+	mkdir -p $(CHECKS)/faults/renamed
+	printf '%s\n' 'read_db $(CHECK_DB)' \
+	  'set divider [[ord::get_db_block] findInst {u_clock_reset.divider$$_DFF_P_}]' \
+	  '$$divider rename u_clock_reset.cfg_divider' \
+	  'write_db $(CHECKS)/faults/renamed/renamed.odb' > $(CHECKS)/faults/renamed/rename.tcl
+	$(PNR_RUN) -log $(CHECKS)/faults/renamed/rename.log $(CHECKS)/faults/renamed/rename.tcl > /dev/null
+	! $(MAKE) --no-print-directory CHECK_DB=$(CHECKS)/faults/renamed/renamed.odb CHECK_SPEF= CHECK_CORNERS=FF \
+	  CHECKS=$(CHECKS)/faults/renamed clock_report > /dev/null
+	grep -q "^FAIL excluded sink u_clock_reset.divider\$$_DFF_P_ is not a register of the database" \
+	  $(CHECKS)/faults/renamed/clock.txt
+	grep -q "^FAIL u_clock_reset.cfg_divider is the source of cfg_clk, cfg_clk_out but is not a listed excluded sink" \
+	  $(CHECKS)/faults/renamed/clock.txt
+	rm $(CHECKS)/faults/renamed/renamed.odb
+	! CLOCK_EXCLUDED_SINKS='u_clock_reset.divider*' $(MAKE) --no-print-directory CHECK_CORNERS=FF \
+	  CHECKS=$(CHECKS)/faults/pattern clock_report > /dev/null
+	grep -q "^FAIL u_clock_reset.divider_hold\$$_DFF_P_ would be left out of its domain but is the source of no generated clock" \
+	  $(CHECKS)/faults/pattern/clock.txt
+	@echo "clock_report fails on all four bad inputs, as it must"
 
 # THRESHOLD VOLTAGES
 vt_report:

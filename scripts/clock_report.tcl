@@ -63,23 +63,67 @@ if {$spef ne ""} {
   puts $channel "parasitics placement estimate (no SPEF)"
 }
 
-# SINKS
-# Rising-edge flops and the SRAMs' clock pins, which hang on the register
-# trees. Clock gates and the registers that drive a generated clock are no
-# sinks. A pin's latency is the mean of its early and late arrival, so that
-# the 5% derates do not count as skew.
-set dividers {}
+# GENERATED CLOCK SOURCES
+set generated_by [dict create]
 foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} continue
   foreach source [get_property $clock sources] {
     foreach start [get_fanin -to $source -startpoints_only] {
       if {[get_property $start direction] ne "input" || [get_ports -quiet [get_full_name $start]] ne ""} continue
-      dict set dividers [get_full_name [get_cells -of_objects $start]] 1
+      dict lappend generated_by [get_full_name [get_cells -of_objects $start]] [get_name $clock]
     }
   }
 }
 
+# EXCLUDED SINKS
+# The cfg_clk divider is clocked beside the core_clk port, well ahead of the
+# core registers, and is left out of core_clk's skew and insertion. It is the
+# source of cfg_clk and cfg_clk_out, not a data register of core_clk. The
+# list holds glob patterns of register names. Each must match a register of
+# the database, and in a mode with generated clocks the list must match
+# exactly their sources. In shift there is no generated clock, and the
+# divider counts as a scan_clk sink.
+set excluded_sinks {u_clock_reset.divider$_DFF_P_}
+if {[info exists ::env(CLOCK_EXCLUDED_SINKS)]} {
+  set excluded_sinks $::env(CLOCK_EXCLUDED_SINKS)
+}
+set registers {}
+foreach cell [all_registers -edge_triggered -cells] {
+  lappend registers [get_full_name $cell]
+}
 set faults 0
+set excluded [dict create]
+foreach pattern $excluded_sinks {
+  set matches [lsearch -all -inline -glob $registers $pattern]
+  if {$matches eq ""} {
+    puts $channel "FAIL excluded sink $pattern is not a register of the database"
+    incr faults
+  }
+  foreach name $matches {
+    dict set excluded $name 1
+  }
+}
+if {[dict size $generated_by] > 0} {
+  foreach name [dict keys $excluded] {
+    if {![dict exists $generated_by $name]} {
+      puts $channel "FAIL $name would be left out of its domain but is the source of no generated clock"
+      incr faults
+    }
+  }
+  dict for {name clocks} $generated_by {
+    if {![dict exists $excluded $name]} {
+      puts $channel "FAIL $name is the source of [join [lsort -unique $clocks] {, }] but is not a listed excluded sink"
+      incr faults
+    }
+  }
+}
+
+# SINKS
+# Rising-edge flops and the SRAMs' clock pins, which hang on the register
+# trees. Clock gates and the excluded sinks are left out. A pin's latency is
+# the mean of its early and late arrival, so that the 5% derates do not count
+# as skew.
+set listed_sinks [dict create]
 puts $channel [format "%-10s %6s %10s %10s %10s %8s %8s" clock sinks min_ps max_ps skew_ps skew_max ins_max]
 foreach name $domains($mode) {
   set clock [get_clocks -quiet $name]
@@ -93,8 +137,7 @@ foreach name $domains($mode) {
   set high ""
   set sinks 0
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[dict exists $dividers [get_full_name $cell]]} continue
+    set cell [get_full_name [get_cells -of_objects $pin]]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$early eq "" || $late eq "" || ![string is double $early] || ![string is double $late]} {
@@ -103,6 +146,10 @@ foreach name $domains($mode) {
       continue
     }
     set latency [expr {($early + $late) / 2.0 - $rise}]
+    if {[dict exists $excluded $cell]} {
+      dict set listed_sinks $cell [list $name [get_full_name $pin] $latency]
+      if {[dict size $generated_by] > 0} continue
+    }
     if {$low eq "" || $latency < [lindex $low 0]} {
       set low [list $latency [get_full_name $pin]]
     }
@@ -118,6 +165,7 @@ foreach name $domains($mode) {
   }
   set insertion_max [expr {[info exists insertion_limits($name)] ? $insertion_limits($name) : $insertion_limit}]
   set skew [expr {[lindex $high 0] - [lindex $low 0]}]
+  set range($name) [format "%.1f to %.1f ps" [lindex $low 0] [lindex $high 0]]
   puts $channel [format "%-10s %6d %10.1f %10.1f %10.1f %8.0f %8.0f" $name $sinks [lindex $low 0] [lindex $high 0] $skew $skew_limit $insertion_max]
   puts $channel "  earliest [lindex $low 1]"
   puts $channel "  latest [lindex $high 1]"
@@ -128,6 +176,28 @@ foreach name $domains($mode) {
   if {[lindex $high 0] > $insertion_max} {
     puts $channel [format "FAIL %s: insertion %.1f ps over %.0f ps" $name [lindex $high 0] $insertion_max]
     incr faults
+  }
+}
+
+# EXCLUDED SINK REPORT
+foreach cell [dict keys $excluded] {
+  if {![dict exists $listed_sinks $cell]} {
+    puts $channel "FAIL excluded sink $cell is no sink of any clock in mode $mode"
+    incr faults
+    continue
+  }
+  lassign [dict get $listed_sinks $cell] domain pin latency
+  set where [expr {[info exists range($domain)] ? "sinks $range($domain)" : "no other sinks"}]
+  if {[dict size $generated_by] == 0} {
+    puts $channel [format "excluded %s %s none: no generated clock, so %s counts as a %s sink at %.1f ps (%s)" \
+      $mode $corner $pin $domain $latency $where]
+  } elseif {[dict exists $generated_by $cell]} {
+    set clocks [join [lsort -unique [dict get $generated_by $cell]] " and "]
+    puts $channel [format "excluded %s %s %s %s at %.1f ps (%s): the source of %s, not a data register of %s" \
+      $mode $corner $domain $pin $latency $where $clocks $domain]
+  } else {
+    puts $channel [format "excluded %s %s %s %s at %.1f ps (%s): the source of no generated clock" \
+      $mode $corner $domain $pin $latency $where]
   }
 }
 puts $channel [expr {$faults ? "CLOCK FAIL" : "CLOCK PASS"}]

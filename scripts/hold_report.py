@@ -11,18 +11,82 @@ FIGURES = ["corner", "mode", "database", "clocks", "parasitics", "worst_hold_ns"
            "hold_failing_endpoints", "hold_buffers", "hold_buffer_area_um2", "std_cell_area_um2"]
 HOLD_SHARE_LIMIT = 0.10
 
+# PATH CLASSES
+# Table order. The session script applies its rules in another order, so
+# that the named structures come before the generic clock and port rules.
+CLASSES = {
+    "core_to_cfg": "core_clk to cfg_clk",
+    "cfg_to_core": "cfg_clk to core_clk",
+    "macro": "SRAM macro pins",
+    "scan_tree": "scan steps between trees",
+    "reset_sync": "reset synchronizers",
+    "port": "ports",
+    "rest": "rest",
+}
+
 
 class Unreadable(Exception):
     pass
 
 
+def read_classes(path, lines):
+    classes = {}
+    for number, line in lines:
+        if line == "end_of_classes":
+            break
+        fields = line.split()
+        if len(fields) != 10 or fields[0] != "class" or fields[2:9:2] != ["endpoints", "worst_hold_ns", "start", "end"]:
+            raise Unreadable(f"{path}, line {number}: not a class line: {line}")
+        name = fields[1]
+        if name not in CLASSES or name in classes:
+            raise Unreadable(f"{path}, line {number}: unknown or repeated class {name}")
+        try:
+            count = int(fields[3])
+            worst = None if fields[5] == "-" else float(fields[5])
+        except ValueError as error:
+            raise Unreadable(f"{path}, line {number}: {error}")
+        if (count == 0) != (worst is None):
+            raise Unreadable(f"{path}, line {number}: {count} endpoints with worst slack {fields[5]}")
+        classes[name] = {"endpoints": count, "worst_hold_ns": worst, "start": fields[7], "end": fields[9]}
+    else:
+        raise Unreadable(f"{path}: no end_of_classes line")
+    missing = [name for name in CLASSES if name not in classes]
+    if missing:
+        raise Unreadable(f"{path}: lacks class {', '.join(missing)}")
+    return classes
+
+
+def read_buffers(path, lines):
+    buffers = {}
+    for number, line in lines:
+        if line == "end_of_buffers":
+            break
+        fields = line.split()
+        if len(fields) != 6 or fields[0] != "buffer" or fields[1] in buffers:
+            raise Unreadable(f"{path}, line {number}: not a buffer line, or a repeated one: {line}")
+        served = [] if fields[5] == "-" else fields[5].split(",")
+        if (fields[3] == "-") != (fields[4] == "-") or (fields[3] == "-") != (not served) \
+                or any(name not in CLASSES for name in served + ([fields[3]] if served else [])):
+            raise Unreadable(f"{path}, line {number}: unknown class in {line}")
+        try:
+            area = float(fields[2])
+            slack = None if fields[4] == "-" else float(fields[4])
+        except ValueError as error:
+            raise Unreadable(f"{path}, line {number}: {error}")
+        buffers[fields[1]] = {"area": area, "class": None if slack is None else fields[3],
+                              "slack": slack, "served": set(served)}
+    else:
+        raise Unreadable(f"{path}: no end_of_buffers line")
+    return buffers
+
+
 def read_report(path):
     figures = {}
     try:
-        lines = open(path).read().splitlines()
+        lines = enumerate(open(path).read().splitlines(), start=1)
     except OSError as error:
         raise Unreadable(f"{path}: {error.strerror}")
-    for line in lines:
+    for number, line in lines:
         if line == "end_of_figures":
             break
         key, _, value = line.partition(" ")
@@ -36,11 +100,90 @@ def read_report(path):
         for key in ["worst_hold_ns", "tns_hold_ns", "hold_buffer_area_um2", "std_cell_area_um2"]:
             figures[key] = float(figures[key])
         figures["hold_failing_endpoints"] = int(figures["hold_failing_endpoints"])
+        figures["hold_buffer_count"] = int(figures["hold_buffers"].partition(" ")[0])
     except ValueError as error:
         raise Unreadable(f"{path}: {error}")
     if figures["std_cell_area_um2"] <= 0:
         raise Unreadable(f"{path}: no standard-cell area")
+    figures["classes"] = read_classes(path, lines)
+    figures["buffers"] = read_buffers(path, lines)
     return figures
+
+
+# A buffer goes with its fan-out endpoint of least hold slack over all six
+# sessions. One that reaches no endpoint with a hold check in any session
+# (a buffer on scan_en, which both modes hold constant) is counted as rest.
+def merge_buffers(rows):
+    merged = {}
+    for figures in rows:
+        for name, buffer in figures["buffers"].items():
+            entry = merged.setdefault(name, {"area": buffer["area"], "class": None, "slack": None, "served": set()})
+            entry["served"] |= buffer["served"]
+            if buffer["slack"] is not None and (entry["slack"] is None or buffer["slack"] < entry["slack"]):
+                entry["class"], entry["slack"] = buffer["class"], buffer["slack"]
+    for entry in merged.values():
+        if entry["class"] is None:
+            entry["class"] = "rest"
+    return merged
+
+
+def format_slack(value):
+    return "-" if value is None else f"{1000 * value:+.1f}"
+
+
+def class_tables(rows, merged, cell_area):
+    sessions = [f"{figures['mode']} {figures['corner']}" for figures in rows]
+    head = f"{'class':26}" + "".join(f"{name:>10}" for name in sessions)
+    lines = ["worst hold slack by path class, ps", head]
+    for key, label in CLASSES.items():
+        lines.append(f"{label:26}" + "".join(f"{format_slack(figures['classes'][key]['worst_hold_ns']):>10}"
+                                             for figures in rows))
+    lines.append(f"{'all':26}" + "".join(f"{format_slack(figures['worst_hold_ns']):>10}" for figures in rows))
+    lines += ["", "endpoints by path class", head]
+    for key, label in CLASSES.items():
+        lines.append(f"{label:26}" + "".join(f"{figures['classes'][key]['endpoints']:>10,}" for figures in rows))
+    lines.append(f"{'all':26}" + "".join(f"{sum(c['endpoints'] for c in figures['classes'].values()):>10,}"
+                                         for figures in rows))
+    lines += ["", "hold buffers by path class",
+              f"{'class':26}{'buffers':>10}{'area_um2':>10}{'of_cells':>10}{'shared':>10}"]
+    for key, label in CLASSES.items():
+        members = [entry for entry in merged.values() if entry["class"] == key]
+        area = sum(entry["area"] for entry in members)
+        shared = sum(1 for entry in members if len(entry["served"]) > 1)
+        lines.append(f"{label:26}{len(members):>10,}{area:>10.3f}{100 * area / cell_area:>9.2f}%{shared:>10,}")
+    area = sum(entry["area"] for entry in merged.values())
+    shared = sum(1 for entry in merged.values() if len(entry["served"]) > 1)
+    lines.append(f"{'all':26}{len(merged):>10,}{area:>10.3f}{100 * area / cell_area:>9.2f}%{shared:>10,}")
+    return lines
+
+
+def class_details(rows, merged):
+    lines = ["worst hold path of each class", ""]
+    for key, label in CLASSES.items():
+        lines.append(label)
+        for figures in rows:
+            entry = figures["classes"][key]
+            where = f"{figures['mode']:6}{figures['corner']:4}"
+            if entry["endpoints"] == 0:
+                lines.append(f"  {where} no endpoint")
+            else:
+                lines.append(f"  {where} {format_slack(entry['worst_hold_ns']):>7} ps  {entry['start']} -> {entry['end']}")
+        lines.append("")
+    lines.append("hold buffers whose fan-out reaches several classes, by the classes reached")
+    groups = {}
+    for entry in merged.values():
+        if len(entry["served"]) > 1:
+            key = ", ".join(CLASSES[name] for name in CLASSES if name in entry["served"])
+            groups.setdefault(key, {}).setdefault(entry["class"], 0)
+            groups[key][entry["class"]] += 1
+    for key in sorted(groups):
+        counted = ", ".join(f"{count} under {CLASSES[name]}" for name, count in sorted(groups[key].items()))
+        lines.append(f"  {key}: {counted}")
+    if not groups:
+        lines.append("  none")
+    untimed = sum(1 for entry in merged.values() if not entry["served"])
+    lines.append(f"hold buffers that reach no endpoint with a hold check in any session, counted under rest: {untimed}")
+    return lines
 
 
 def run_sessions(args):
@@ -68,6 +211,7 @@ def main():
     parser.add_argument("--spef", help="parasitics of the database, if extracted")
     parser.add_argument("--hold-list", help="names of the inserted hold buffers, if the flow writes them")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--classes", help="report of the path classes; classes.txt in --out unless given")
     args = parser.parse_args()
 
     if args.run:
@@ -95,7 +239,8 @@ def main():
                 faults.append(f"{path} is for {figures['mode']} at {figures['corner']}")
                 continue
             rows.append(figures)
-            shares.add((figures["hold_buffer_area_um2"], figures["std_cell_area_um2"], figures["hold_buffers"]))
+            shares.add((figures["hold_buffer_area_um2"], figures["std_cell_area_um2"], figures["hold_buffers"],
+                        figures["hold_buffer_count"]))
             if figures["worst_hold_ns"] < 0:
                 faults.append(f"hold misses in {mode} at {corner}: {figures['worst_hold_ns']:.4f} ns, "
                               f"{figures['hold_failing_endpoints']} endpoints")
@@ -113,19 +258,41 @@ def main():
         lines.append("")
     if len(shares) > 1:
         faults.append("the sessions disagree on the cell areas")
+    details = []
     if len(shares) == 1:
-        hold_area, cell_area, count = shares.pop()
+        hold_area, cell_area, count, total = shares.pop()
         share = hold_area / cell_area
         lines.append(f"hold buffers {count}: {hold_area:.3f} um2 of {cell_area:.3f} um2 standard cells, "
                      f"{100 * share:.2f}% (limit {100 * HOLD_SHARE_LIMIT:.0f}%)")
         if share > HOLD_SHARE_LIMIT:
             faults.append(f"hold buffers take {100 * share:.2f}% of standard-cell area")
+
+        # CLASS BREAKDOWN
+        # Only with all six sessions, so that no column is missing.
+        if len(rows) == len(MODES) * len(CORNERS):
+            names = {frozenset(figures["buffers"]) for figures in rows}
+            if len(names) > 1:
+                faults.append("the sessions list different hold buffers")
+            merged = merge_buffers(rows)
+            class_count = sum(sum(1 for entry in merged.values() if entry["class"] == key) for key in CLASSES)
+            class_area = sum(sum(entry["area"] for entry in merged.values() if entry["class"] == key) for key in CLASSES)
+            if class_count != total or abs(class_area - hold_area) > 0.01:
+                faults.append(f"hold buffers by class add up to {class_count} cells and {class_area:.3f} um2, "
+                              f"not {total} and {hold_area:.3f} um2")
+            tables = class_tables(rows, merged, cell_area)
+            lines += [""] + tables + [""]
+            details = tables + [""] + class_details(rows, merged)
+        else:
+            faults.append("no class breakdown without all six sessions")
     for fault in faults:
         lines.append(f"FAIL {fault}")
     lines.append("HOLD FAIL" if faults else "HOLD PASS")
 
     with open(args.summary, "w") as summary:
         summary.write("\n".join(lines) + "\n")
+    with open(args.classes or os.path.join(args.out, "classes.txt"), "w") as report:
+        report.write("\n".join(details + [f"FAIL {fault}" for fault in faults]
+                                + ["HOLD FAIL" if faults else "HOLD PASS"]) + "\n")
     print("\n".join(lines))
     return 1 if faults else 0
 

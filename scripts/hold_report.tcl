@@ -75,6 +75,7 @@ if {$listed} {
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
+set hold_insts {}
 set units [expr {double([$block getDefUnits])}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -85,6 +86,7 @@ foreach inst [$block getInsts] {
   if {$listed ? [dict exists $hold_names $name] : [regexp {^hold[0-9]+$} $name]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
+    lappend hold_insts $inst $area
   }
 }
 if {$listed && $hold_count != [dict size $hold_names]} {
@@ -95,6 +97,153 @@ if {$listed && $hold_count != [dict size $hold_names]} {
 set worst_hold [sta::worst_slack_cmd min]
 set total_hold [sta::total_negative_slack_cmd min]
 set failing [sta::endpoint_violation_count min]
+
+# CLOCK TREES
+# A register's tree is the cell at the root of its clock net, reached back
+# through the tree's buffers, inverters and clock gates: the domain's clock
+# multiplexer, or a port for a net without one.
+proc clock_root {net} {
+  global root_of
+  if {[info exists root_of($net)]} {
+    return $root_of($net)
+  }
+  set root [$net getName]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set root [clock_root [[$inst findITerm CLK] getNet]]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set root [clock_root [[$inst findITerm A] getNet]]
+    } else {
+      set root [$inst getName]
+    }
+  }
+  set root_of($net) $root
+  return $root
+}
+
+proc tree_of {cell} {
+  set inst [sta::sta_to_db_inst $cell]
+  foreach pin {CLK clk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [clock_root [$iterm getNet]]
+    }
+  }
+  return ""
+}
+
+# PATH CLASSES
+# Each endpoint takes the class of its worst hold path in this session, by
+# the first rule that the path meets.
+set class_names {scan_tree macro reset_sync port core_to_cfg cfg_to_core rest}
+set endpoint_path [dict create]
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000000 -endpoint_path_count 1] {
+  set end [get_full_name [get_property $path_end endpoint]]
+  set slack [$path_end slack]
+  if {![dict exists $endpoint_path $end] || $slack < [lindex [dict get $endpoint_path $end] 0]} {
+    dict set endpoint_path $end [list $slack $path_end]
+  }
+}
+
+foreach class $class_names {
+  set class_count($class) 0
+  set class_worst($class) ""
+}
+set endpoint_class [dict create]
+set lowest ""
+set below_zero 0
+dict for {end entry} $endpoint_path {
+  lassign $entry slack path_end
+  set start_pin [get_property $path_end startpoint]
+  set end_pin [get_property $path_end endpoint]
+  set start_cell ""
+  set end_cell ""
+  set start_name ""
+  set end_name ""
+  if {[get_ports -quiet [get_full_name $start_pin]] eq ""} {
+    set start_cell [get_cells -of_objects $start_pin]
+    set start_name [get_full_name $start_cell]
+  }
+  if {[get_ports -quiet $end] eq ""} {
+    set end_cell [get_cells -of_objects $end_pin]
+    set end_name [get_full_name $end_cell]
+  }
+  set start_clock [get_property $path_end startpoint_clock]
+  set end_clock [get_property $path_end endpoint_clock]
+  set start_clock [expr {$start_clock eq "" ? "" : [get_name $start_clock]}]
+  set end_clock [expr {$end_clock eq "" ? "" : [get_name $end_clock]}]
+
+  if {$end_cell ne "" && $start_cell ne ""
+      && (([get_property $end_pin lib_pin_name] eq "SI"
+           && ([string match scan_lockup_* $start_name] || [tree_of $start_cell] ne [tree_of $end_cell]))
+          || [string match scan_lockup_* $end_name])} {
+    set class scan_tree
+  } elseif {($start_cell ne "" && [string match fakeram* [get_property $start_cell ref_name]])
+             || ($end_cell ne "" && [string match fakeram* [get_property $end_cell ref_name]])} {
+    set class macro
+  } elseif {[string match u_clock_reset.u_*_reset_sync.* $start_name]
+             || [string match u_clock_reset.u_*_reset_sync.* $end_name]} {
+    set class reset_sync
+  } elseif {$start_cell eq "" || $end_cell eq ""} {
+    set class port
+  } elseif {$start_clock eq "core_clk" && $end_clock eq "cfg_clk"} {
+    set class core_to_cfg
+  } elseif {$start_clock eq "cfg_clk" && $end_clock eq "core_clk"} {
+    set class cfg_to_core
+  } else {
+    set class rest
+  }
+
+  dict set endpoint_class $end [list $class $slack]
+  incr class_count($class)
+  if {$class_worst($class) eq "" || $slack < [lindex $class_worst($class) 0]} {
+    set class_worst($class) [list $slack [get_full_name $start_pin] $end]
+  }
+  if {$lowest eq "" || $slack < $lowest} {
+    set lowest $slack
+  }
+  if {$slack < 0} {
+    incr below_zero
+  }
+}
+
+# The classes must hold every endpoint that the timer counts.
+if {$lowest eq "" || abs($lowest - $worst_hold) > 1e-15 || $below_zero != $failing} {
+  error "the path classes miss endpoints: worst $lowest against $worst_hold, $below_zero failing against $failing"
+}
+
+# BUFFERS BY CLASS
+# A hold buffer goes with the fan-out endpoint of least hold slack here. The
+# script that merges the sessions picks the least over all of them.
+set buffer_lines {}
+foreach {inst area} $hold_insts {
+  set cell [sta::db_inst_to_sta $inst]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set worst ""
+  set served {}
+  if {$outputs ne ""} {
+    foreach pin [get_fanout -from $outputs -endpoints_only] {
+      set name [get_full_name $pin]
+      if {![dict exists $endpoint_class $name]} continue
+      lassign [dict get $endpoint_class $name] class slack
+      if {$class ni $served} {
+        lappend served $class
+      }
+      if {$worst eq "" || $slack < [lindex $worst 1]} {
+        set worst [list $class $slack]
+      }
+    }
+  }
+  if {$worst eq ""} {
+    lappend buffer_lines [format "buffer %s %.6f - - -" [$inst getName] $area]
+  } else {
+    lappend buffer_lines [format "buffer %s %.6f %s %.4f %s" [$inst getName] $area \
+      [lindex $worst 0] [expr {[lindex $worst 1] * 1e9}] [join [lsort $served] ,]]
+  }
+}
 
 set channel [open $report w]
 puts $channel "corner $corner"
@@ -109,6 +258,20 @@ puts $channel "hold_buffers $hold_count ($hold_source)"
 puts $channel [format "hold_buffer_area_um2 %.3f" $hold_area]
 puts $channel [format "std_cell_area_um2 %.3f" $cell_area]
 puts $channel "end_of_figures"
+foreach class $class_names {
+  if {$class_count($class) == 0} {
+    puts $channel "class $class endpoints 0 worst_hold_ns - start - end -"
+  } else {
+    lassign $class_worst($class) slack start end
+    puts $channel [format "class %s endpoints %d worst_hold_ns %.4f start %s end %s" \
+      $class $class_count($class) [expr {$slack * 1e9}] $start $end]
+  }
+}
+puts $channel "end_of_classes"
+foreach line $buffer_lines {
+  puts $channel $line
+}
+puts $channel "end_of_buffers"
 close $channel
 
 report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 4 >> $report
