@@ -127,6 +127,8 @@ module tb_backend;
   // MEMORIES
   // Requests are registered once, as in the owners, so read data comes two cycles later. Read
   // data is X in the cycles after the one it is valid in, as the macro model gives no hold.
+  // The decoder switches A and B to its own reads while llr_busy is high, so a request from the
+  // back end that reaches them then is dropped.
   logic [38:0] mem_a [2048];
   logic [38:0] mem_b [2048];
   logic [255:0] mem_ce [256];
@@ -147,8 +149,8 @@ module tb_backend;
     ce_rdata <= 'x;
     i0_rdata <= 'x;
     i1_rdata <= 'x;
-    if (req_a.en) begin if (req_a.we) mem_a[req_a.addr] <= req_a.data[38:0]; else a_rdata <= mem_a[req_a.addr]; end
-    if (req_b.en) begin if (req_b.we) mem_b[req_b.addr] <= req_b.data[38:0]; else b_rdata <= mem_b[req_b.addr]; end
+    if (req_a.en && !llr_busy) begin if (req_a.we) mem_a[req_a.addr] <= req_a.data[38:0]; else a_rdata <= mem_a[req_a.addr]; end
+    if (req_b.en && !llr_busy) begin if (req_b.we) mem_b[req_b.addr] <= req_b.data[38:0]; else b_rdata <= mem_b[req_b.addr]; end
     if (req_ce.en) begin if (req_ce.we) mem_ce[req_ce.addr[7:0]] <= req_ce.data; else ce_rdata <= mem_ce[req_ce.addr[7:0]]; end
     if (req_i0.en) begin if (req_i0.we) mem_i0[req_i0.addr[7:0]] <= req_i0.data[127:0]; else i0_rdata <= mem_i0[req_i0.addr[7:0]]; end
     if (req_i1.en) begin if (req_i1.we) mem_i1[req_i1.addr[7:0]] <= req_i1.data[127:0]; else i1_rdata <= mem_i1[req_i1.addr[7:0]]; end
@@ -188,6 +190,17 @@ module tb_backend;
     cycle <= cycle + 1;
     if (td_valid && td_ready) td_accepted <= td_accepted + 1;
     if (si_valid && si_ready) si_accepted <= si_accepted + 1;
+  end
+
+  // A and B requests lost to the decoder
+  int lost_requests = 0;
+  longint first_lost = -1;
+
+  always_ff @(posedge clk) begin
+    if ((req_a.en || req_b.en) && llr_busy) begin
+      lost_requests <= lost_requests + 1;
+      if (first_lost < 0) first_lost <= cycle;
+    end
   end
 
   task automatic report(input string name, input bit ok);
@@ -302,6 +315,52 @@ module tb_backend;
       tb_done_count <= tb_done_count + 1;
     end
   end
+
+  // A AND B AT THE NEXT SCATTER
+  // A decoded transport block's event arms the check, and a clear after it disarms it. The first A
+  // or B request after that belongs to the next reception, and the rows are read a cycle later,
+  // when every earlier write has reached the model.
+  int zero_checks = 0;
+  logic zero_armed = 1'b0;
+  logic zero_due = 1'b0;
+
+  function automatic int nonzero_rows(input bit memory_b);
+    int count = 0;
+    for (int r = 0; r < 2048; r++) begin
+      if ((memory_b ? mem_b[r] : mem_a[r]) !== 39'd0) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic check_zero_rows();
+    int rows_a;
+    int rows_b;
+    rows_a = nonzero_rows(1'b0);
+    rows_b = nonzero_rows(1'b1);
+    report("A and B zero at the first scatter after a decoded block", rows_a + rows_b == 0);
+    if (rows_a + rows_b != 0) $fdisplay(bench_file, "  K %0d, %0d rows of A and %0d rows of B not zero", k, rows_a, rows_b);
+  endtask
+
+  always_ff @(posedge clk) begin
+    zero_due <= 1'b0;
+    if (ev_tb_done && !ev_tb_status[12]) begin
+      zero_armed <= 1'b1;
+    end else if (zero_armed && dut.u_dematcher.clearing_ab) begin
+      zero_armed <= 1'b0;
+    end else if (zero_armed && (a_en || b_en)) begin
+      zero_armed <= 1'b0;
+      zero_due <= 1'b1;
+    end
+    if (zero_due) begin
+      zero_checks <= zero_checks + 1;
+      check_zero_rows();
+    end
+  end
+
+  task automatic report_lost_requests();
+    report("no A or B request while the decoder holds them", lost_requests == 0);
+    if (lost_requests != 0) $fdisplay(bench_file, "  %0d requests lost, the first at cycle %0d", lost_requests, first_lost);
+  endtask
 
   // STIMULUS TASKS
   task automatic send_symbols(input int symbols);
@@ -537,6 +596,20 @@ module tb_backend;
     report("no staging access while the IDFT holds the macros", !staging_fault);
     if (decode_cycles > 20000) report_figures();
 
+    // next reception, cut after its first symbol
+    done_before = tb_done_count;
+    start_subframe(TAG + 8'd2);
+    send_symbols(1);
+    rx_abort_cause <= 3'd1;
+    rx_abort <= 1'b1;
+    @(posedge clk);
+    rx_abort <= 1'b0;
+    wait_done(done_before + 1, 5000);
+    report("a reception cut after its first symbol ends with cause 1",
+           tb_done_count == done_before + 1 && statuses[done_before] == {3'd1, 1'b1, 3'b000, 1'b0, TAG + 8'd2});
+    report("A and B checked at the scatter after the decoded block", zero_checks == 1);
+    check_ab_clear("A and B cleared after the cut reception");
+
     // packet with a wrong tag
     done_before = tb_done_count;
     start_subframe(8'h33);
@@ -547,6 +620,7 @@ module tb_backend;
            tb_done_count == done_before + 1 && statuses[done_before] == {3'd2, 1'b1, 3'b000, 1'b0, 8'h33});
     report("no decoding of the failed block", starts == cbs);
     check_ab_clear("A and B cleared after the failed block");
+    report_lost_requests();
   endtask
 
   task automatic run_aborts();
@@ -651,6 +725,8 @@ module tb_backend;
            starts == starts_before + cbs && tb_done_count == 7 && statuses[6] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, TAG});
     check_ab_clear("A and B cleared after the last block");
     report("no staging access while the IDFT holds the macros", !staging_fault);
+    report("A and B checked at the scatter after both decoded blocks", zero_checks == 2);
+    report_lost_requests();
   endtask
 
   // SEQUENCE
