@@ -136,7 +136,7 @@ module psrx_scheduler (
 
   assign dec_active = (state != D_IDLE);
   assign ab_free = !dec_active && !ab_clearing;
-  assign llr_free = !llr_busy && (start_recent == 2'd0);
+  assign llr_free = !llr_busy && !dec_start && (start_recent == 2'd0);
 
   assign rx_handover = rx_busy && !rx_error && rx_symbols_done && rx_harq_done && rx_configured && ab_free
                        && !dematcher_busy && !dec_busy && (start_recent == 2'd0);

@@ -13,8 +13,19 @@ that showed it mended.
      - Files
      - Reason
      - Run that shows the fix
-
-No change so far.
+   * - (this commit)
+     - rtl/psrx_scheduler.sv
+     - The clear of A and B after a decoded transport block wrote no row at
+       K = 6,144. It was requested one cycle after the last code block's
+       start, before the decoder raised llr_busy, and the decoder then held
+       both macros and dropped the clear's writes, so the next transport
+       block's code block 0 values were added to the old block's values.
+       The back-end unit bench fails on the earlier RTL from commit 0cd6736 on
+       (1,440 rows of A and 1,527 of B not zero, and 815 errors in the
+       code block 0 image of its aborts case). The wait for the decoder now
+       also counts the start strobe of the current cycle.
+     - Back-end unit bench, all eight cases pass; the bench runs
+       workload (decode_cycles 99,302, unchanged) and every other run pass.
 
 Changes just before the freeze
 ------------------------------
