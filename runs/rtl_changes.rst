@@ -13,7 +13,7 @@ that showed it mended.
      - Files
      - Reason
      - Run that shows the fix
-   * - (this commit)
+   * - 60588c4
      - rtl/psrx_scheduler.sv
      - The clear of A and B after a decoded transport block wrote no row at
        K = 6,144. It was requested one cycle after the last code block's
