@@ -138,8 +138,15 @@ lanes are the lowest ones, and beats with no kept lane are allowed. tuser
 [10:8] names the transmission and code block, and [7:0] the tag. Bits [15:11]
 are ignored.
 
-For each decoded subframe the block expects the following packets, in order,
-and holds fab_si_tready low while it cannot take the next value.
+The port holds one beat. fab_si_tready is high whenever that beat is empty,
+so tready alone does not show that the block is ready for the next packet.
+The block takes a packet's first beat out of the port only once it is ready
+for that packet, and later beats as it unpacks them, one value a core_clk
+cycle. tready rising again after a packet's first beat therefore marks the
+moment at which the block was ready for the packet. A full beat takes about
+22 core_clk cycles at the fastest.
+
+For each decoded subframe the block expects the following packets, in order.
 
 .. list-table::
    :header-rows: 1
@@ -161,10 +168,17 @@ symbol has been read out of the IDFT memories and the staging memories have
 been cleared (256 core_clk cycles). Packets for code block c + 1 are taken
 once code block c has been copied out of staging, which happens when both
 code block c - 1 has been decoded and the last value of code block c has been
-taken, and staging has been cleared again (256 core_clk cycles). The block
-meets the decoding deadline when the HARQ memory starts the first packet of
-each code block within 9,600 core_clk cycles of tready rising for it and sends
-the code block's second packet straight after the first.
+taken, and staging has been cleared again (256 core_clk cycles).
+
+The HARQ memory's return latency is bounded as follows. The first packet of
+each code block must deliver its first value within 9,600 core_clk cycles of
+tready rising again after that packet's first beat, and the code block's
+second packet must follow straight after the first. The HARQ memory may send
+a first beat without kept lanes to find that moment. At this bound the
+worst-case subframe decodes in 99,302 core_clk cycles, against 88,745 with
+the HARQ memory answering at once, because the two packets of a code block
+take about 20,000 core_clk cycles at the port and only part of the 9,600
+cycles is hidden behind decoding (Mezdra-PSRX plan, Throughput).
 
 When the subframe in reception is dropped, a packet (0, 0) of it that has
 begun is taken to its end and its values are discarded, and one that has not
@@ -372,8 +386,12 @@ Order where requests meet
   free. Two arrival orders can give different LLRs once a sum saturates, so
   the decoded bits, not the LLRs, are checked.
 - Code block 0 values of a new subframe, from either source, wait until the
-  previous transport block's last code block has been decoded and its LLR
-  memories cleared.
+  previous transport block's last code block has been decoded, and wait
+  while the LLR memories are cleared (2,048 core_clk cycles). They are
+  cleared in the first cycle after a core reset ends, when a reception that
+  has written into them ends with an error, when a transport block's
+  decoding is aborted, and when the decoder has read the last code block of
+  a decoded transport block for the last time.
 - A descriptor push and a subframe strobe in the same cycle: the strobe takes
   the queue's head as it was before the push.
 - A register write and an interrupt event on the same IRQ_STATUS bit in the
@@ -406,7 +424,10 @@ enters reset, and opens only after every domain that it joins is out of reset.
    * - fab_rst_n
      - Fabric side of all three FIFOs. The transport block in reception or
        decoding ends with error cause 4; soft values and decoded data in
-       flight are lost.
+       flight are lost, and code blocks not yet decoded are never decoded.
+       After a transport block cut this way, the LLR memories are cleared
+       (2,048 core_clk cycles) before the next code block 0 value is taken,
+       and one cut in decoding is reported after that clear.
      - tready and tvalid low within 3 fab_clk cycles
      - Within 32 fab_clk cycles of release
    * - cfg_rst_n
@@ -420,7 +441,9 @@ enters reset, and opens only after every domain that it joins is out of reset.
        until taken, and its packet then ends with tlast and the error bit.
        The AXI4-Lite slave stops taking accesses, answers those already taken
        within 16 cfg_clk cycles (later answers are dropped), and its domain
-       is reset; cfg_clk_out then stops low.
+       is reset; cfg_clk_out then stops low. After the release the LLR
+       memories are cleared for 2,048 core_clk cycles before the first
+       code block 0 value is taken.
      - AXI4-Lite within 3 cfg_clk cycles; streams within 3 fab_clk cycles
        of the synchronized request
      - cfg_clk_out restarts after release, the cfg domain stays in reset for

@@ -7,9 +7,9 @@ and equalizes the channel, despreads each SC-FDMA symbol, demaps and
 descrambles the soft bits, dematches them into code blocks and turbo-decodes
 them. The modem's HARQ memory, across the fabric, holds a transport block's
 soft values between reception and decoding. The block is one flat level,
-``psrx``, in ASAP7 at 900 MHz, with nine SRAM macros. The ports and
-registers are specified in the interface note, and the unit boundaries in
-the unit note.
+``psrx``, in ASAP7 at 900 MHz, with nine SRAM macros and 85,435 placed
+standard cells (run psrx_signoff_49ec1bd). The ports and registers are
+specified in the interface note, and the unit boundaries in the unit note.
 
 Data flow
 ---------
@@ -110,9 +110,44 @@ leave on the soft-bit output and come back from the HARQ memory:
    fall mostly on A and the second's on B, and one packet follows the other.
 3. When code block c has ended and code block c + 1 is complete in staging,
    staging is copied into A and B in one pass, one row pair a cycle, and
-   each staging row is cleared after it is read. Code block c + 2 is then
-   scattered while c + 1 decodes. After the last code block, A and B are
-   cleared before the next transport block's code block 0.
+   code block c + 1 starts. Staging is then cleared by a pass of its own,
+   one row of all three macros a cycle (256 cycles), before the soft-bit
+   input takes code block c + 2, which is scattered while c + 1 decodes.
+
+A staging row cannot be cleared as the copy reads it. The copy reads the CE
+macro in every cycle, and a 32-row block of A or B is not a whole number of
+staging rows (7 fields to a CE row, 3 to an IDFT row), so most block
+boundaries fall inside a row that the next block of the same image reads
+again. A clear on the first read would zero values still to be copied.
+
+A and B are cleared by a pass of 2,048 cycles, one row of both macros a
+cycle, because scatter is a read-modify-write and needs zeros. The scheduler
+starts the pass:
+
+- in the first cycle after the core reset ends, since the macros start
+  unknown;
+- when a reception that has written into A or B ends with an error
+  (TB_STATUS causes 1, 2 and 4);
+- when a transport block's decoding is aborted by a fabric reset or an
+  unexpected soft-bit input packet, once the decoder has stopped and the
+  packets still expected have been taken and discarded. The code blocks not
+  yet decoded are never decoded, and the transport block is reported after
+  the pass;
+- once the decoder has read the last code block's values out of A and B
+  for the last time, in the last half-iteration of a decoded transport
+  block. The pass runs while the decoder finishes, and the transport block
+  is reported after it.
+
+Code block 0 values of the next subframe, from the demapper or the soft-bit
+input, wait until the pass has ended.
+
+The decoder holds both macros while it reads them, and drops every other
+access. Before commit 60588c4 the pass after a decoded transport
+block was started in the cycle after the last code block's start, before the
+decoder had raised its hold, so it wrote no row at K = 6,144 and the next
+transport block's code block 0 values were added to the old ones. The back-end
+unit bench now models the decoder's hold and requires every row of A and B to
+be zero at the next transport block's first scatter (runs/rtl_changes.rst).
 
 At most three code blocks of K up to 6,144 are supported. Transport block
 sizes of the LTE tables give no filler bits, and the descriptor check
@@ -127,35 +162,230 @@ eight iterations. The requirement is 100,000 core cycles from the last RE of
 the last data symbol at the front-end port to the last decoded beat at the
 fabric port.
 
+The table gives the plan's estimate at W = 16 and the steps of the built
+design at W = 12, measured on the RTL in the bench run workload_fast, where
+the HARQ memory answers at once, and in the bench run workload, where it
+takes the longest time that the interface allows. The bench reports only the
+totals, so the steps were timed from the scheduler's decode-start, copy and
+clear strobes, traced in the same runs.
+
 .. list-table::
    :header-rows: 1
 
-   * - Step (W = 16)
-     - Core cycles
-   * - Last symbol: equalization, in-place IDFT, demapping, scatter of its
-       code block 0 values
+   * - Step
+     - Planned, W = 16
+     - Built, W = 12
+   * - Last RE of data symbol 12 to the start of code block 0: equalization,
+       in-place IDFT, demapping, scatter of code block 0 values
      - about 3,700
-   * - Three code blocks, 16 half-iterations of 1,536 steps and about 60 of
-       window overhead
-     - about 76,600
+     - 8,826
+   * - Three code blocks, 16 half-iterations of 1,536 steps and the window
+       overhead
+     - about 76,600 (60 a half-iteration)
+     - 76,239 (25,413 each, 52 a half-iteration)
    * - Two staging copies of 1,536 row pairs
      - about 3,200
+     - 3,082 (1,541 each)
    * - Last readout and output
      - about 500
-   * - Total
+     - 591
+   * - Hand-overs between the steps
+     -
+     - 7
+   * - Total, HARQ memory answering at once (workload_fast)
      - about 84,000
+     - 88,745
+   * - Waits for code blocks 1 and 2 from the slowest HARQ memory
+       (workload)
+     -
+     - 6,043 and 4,514
+   * - Total at the slowest HARQ memory (workload)
+     -
+     - 99,302
+
+The first step is longer than planned because the bench sends a symbol every
+1,100 fe_clk cycles, where the air interface takes about 8,770, so data
+symbols 9 and 10 are still in the IDFT when symbol 12 ends. At the air
+interface's spacing only symbol 12 would be left, which was not run. On the
+fabric port the decoded code blocks of workload_fast end at 276.83, 306.78
+and 336.73 us, 29.95 us or about 26,950 core_clk cycles apart, which is one
+code block's decoding and one staging copy.
 
 A code block at 50 PRBs gets 7,200 values a transmission. At one
 read-modify-write every two cycles in each staging macro, the three engines
 scatter a worst-case code block (RV 0 and 2, or RV 1 and 3) in about 15,000
-cycles against 25,500 of decoding, measured in the back end's unit bench.
-That leaves about 10,100 cycles, of which the interface allows the HARQ
-memory 9,600 for its return latency.
+cycles, measured in the back end's unit bench. Against the planned 25,536
+cycles of decoding, less the 256-cycle staging clear, that would leave about
+10,280 cycles, of which the interface allows the HARQ memory 9,600 for its
+return latency.
 
-The SISO window length W sets most of the size. It is planned at 16 and
-may be set from 12 to 24 after the first synthesis so that the placed
-instance count comes nearest 50,000. Every W in that range is a complete
-decoder. The count is reported as a measured figure.
+At the top level the soft-bit input port sets the pace instead. It holds one
+beat, which the core drains one lane a cycle in 16 core_clk cycles, and the
+next beat then waits for the pointer round trip across core_clk and fab_clk. A
+beat takes about 22 core_clk cycles, and a packet of 7,200 values (450 beats)
+about 11.1 us. The two packets of a code block take about 20,000 core_clk
+cycles (19,988 and 19,996 for code blocks 1 and 2 in workload), so only about
+5,000 cycles of the 9,600 are hidden behind decoding. In workload 5,086 cycles
+were hidden for code block 2, and 3,557 for code block 1, whose staging is
+handed over about 1,800 cycles after code block 0 starts, when the last symbol
+has left the IDFT memories. The rest adds to the decode time: 99,302 cycles at
+the slowest HARQ memory that the interface allows, against 88,745 with the
+HARQ memory answering at once. That is still within the 100,000 of the
+requirement, by 698 cycles. This is a known limit of the one-beat port.
+
+Size
+----
+
+The plan took the SISO window length W as the main size setting: planned at
+16, and to be set from 12 to 24 after the first synthesis so that the placed
+instance count would come nearest to the estimated 50,000. The first
+synthesis, at W = 16, gave 127,477 cells, and W moves only about 1,000 cells
+a step, so no W in the range comes near the estimate. W is 12, its smallest
+allowed value, and each unit's area was reduced after that synthesis (run
+psrx_place_f9a0014). Every W in the range is a
+complete decoder. The signed-off design has 72,811 synthesized and 85,435
+placed standard cells, besides the nine macros and 8,915 tap and end cells
+(run psrx_signoff_49ec1bd). The 50,000 was an estimate, and the count stands
+as measured.
+
+The table counts the cells of each top-level instance in the synthesized
+netlist and in the final layout of run psrx_signoff_49ec1bd. Registers, clock
+gates and macros carry their instance in their names. Synthesis numbers its
+combinational cells, so each of those goes to the instance whose registers its
+output reaches, and where it reaches several, to the one among them that also
+feeds it. 62,859 cells are named or have their inputs and outputs inside one
+instance, 9,133 were assigned by that rule, and 819 reach several instances
+both ways and have a row of their own. In the layout an instance keeps the
+synthesized cells that are still there, scan-swapped and resized, and the
+cells that later steps added are counted by kind. The counts were made by a
+short Python script over the synthesized netlist, the final DEF and the kit's
+cell LEF, which is not part of the flow. The plan gave only the total, so the
+last column says where each unit's cells go.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 9 10 55
+
+   * - Instance
+     - Synthesized cells
+     - Registers
+     - Placed cells
+     - Where the cells go
+   * - u_turbo_decoder
+     - 24,666
+     - 6,657
+     - 24,123
+     - Four SISO units (17,255 cells) each run three 8-state recursions of
+       10-bit metrics (alpha, dummy and beta) at one trellis step a cycle,
+       and keep their window buffers in registers: two stages of 12 channel
+       entries of 13 bits and 12 alpha entries of 35 bits, 732 bits a unit.
+       Beside them are the boundary metrics of both constituent codes (594
+       registers), two QPP address generators, the window crossbar and the
+       readout with both CRCs.
+   * - u_backend
+     - 14,656
+     - 3,207
+     - 14,513
+     - The dematcher (9,268 cells) has three scatter engines with their
+       read-modify-write queues, the circular-buffer map with the QPP row of
+       parity 2 as a pipeline (460 register bits) and the tail stores. The
+       demapper (3,539) makes max-log QPSK and 16QAM values with
+       descrambling and a per-symbol scale. The HARQ unpacker and the
+       scheduler take the rest.
+   * - u_frontend
+     - 13,621
+     - 3,064
+     - 13,408
+     - The equalizer (6,353 cells) is an 11-stage MMSE pipeline for two
+       antennas with interpolation, wide products and a reciprocal table.
+       The channel estimator (4,128) has the Zadoff-Chu generator, a
+       20-entry smoothing window in registers and a divider. The ingress
+       and the CE memory client with its 256-bit row register take the
+       rest.
+   * - u_idft
+     - 11,625
+     - 2,057
+     - 11,378
+     - The engine (9,863 cells) is a serial radix 2, 3, 4 and 5 butterfly
+       over four interleaved lanes, with 864 bits of operand slots in
+       registers, a complex multiplier and the twiddle generator. Each
+       macro has a 128-bit write register in front of it.
+   * - u_config
+     - 3,431
+     - 926
+     - 3,393
+     - The descriptor queue holds four descriptors in registers (576
+       bits), beside the 160 bits of descriptor words, the descriptor check
+       and the AXI4-Lite slave.
+   * - u_softbit_out
+     - 1,652
+     - 497
+     - 1,643
+     - Two 148-bit FIFO entries in registers and the 128-bit output beat.
+   * - u_decoded_out
+     - 948
+     - 300
+     - 946
+     - Two 87-bit FIFO entries in registers and the 64-bit output beat.
+   * - u_fe_port
+     - 741
+     - 241
+     - 734
+     - Four 50-bit FIFO entries in registers.
+   * - u_softbit_in
+     - 487
+     - 163
+     - 487
+     - One 156-bit entry in registers.
+   * - u_clock_reset
+     - 165
+     - 76
+     - 162
+     - Reset synchronizers and sequencer, clock multiplexers, divider.
+   * - Between instances
+     - 819
+     -
+     - 769
+     - Logic that reaches several instances both ways.
+   * - Clock trees
+     -
+     -
+     - 626
+     - 582 tree buffers, 9 SRAM clock buffers, 34 scan_clk delay buffers
+       and the cfg_clk_out delay buffer.
+   * - Hold buffers
+     -
+     -
+     - 6,886
+     - 6,766 from the hold passes, which the hold report counts, and 120
+       from the hold step inside setup repair.
+   * - Repair
+     -
+     -
+     - 6,323
+     - 4,430 buffers of placement and later repairs, 1,216 cells of rebuilt
+       logic cones, 566 port buffers, 60 slew buffers, and 51 tie cells
+       that share the loads of synthesized ones.
+   * - Scan stitch
+     -
+     -
+     - 44
+     - 16 scan_out gates, 16 scan_out buffers and 12 lockup latches.
+   * - Total
+     - 72,811
+     - 17,188
+     - 85,435
+     -
+   * - Tap and end cells
+     -
+     -
+     - 8,915
+     - Not counted as placed cells.
+   * - Fill
+     -
+     -
+     - 907,519
+     - Not counted as placed cells.
 
 Clocks
 ------
@@ -202,21 +432,62 @@ Clocks
 core_clk and cfg_clk are synchronous and timed against each other. fe_clk
 and fab_clk are asynchronous to everything, and each crossing is an
 asynchronous FIFO with Gray pointers and two-flop synchronizers, bounded by
-a maximum delay. cfg_clk_out is a leaf of the cfg_clk tree balanced to the
-mean arrival of the cfg_clk registers, so the AXI4-Lite budgets count from
-it.
+a maximum delay. The cfg_clk_out port buffer hangs on the cfg_clk leaf
+whose registers' mean arrival lies nearest the domain's mean, behind one
+more buffer that makes it a little later in both modes. In shift the port is
+a data output timed against scan_clk, and on the mean leaf alone it missed
+hold by 3.9 ps at FF (Clock trees of psrx). The AXI4-Lite budgets count
+from it.
 
 There are two modes. In ``func`` scan_mode and scan_en are 0. In ``shift``
 both are 1, every domain's clock multiplexer selects scan_clk, and scan_clk
 is the only clock. In shift scan_clk reaches every register through the four
-functional trees, so those trees are balanced to one insertion target.
+functional trees, which differ in length. After the trees are built, delay
+buffers (BUFx4f, about 15 ps each) go on scan_clk ahead of the scan input of
+the cfg, fe and fab multiplexers, in up to three rounds, until each domain's
+registers are within half a buffer of the core registers' mean arrival in
+shift. The core multiplexer is the reference and has none. In ``func`` the
+buffers drive an input that the mode holds off, so the functional trees stay
+as built.
 
 The cfg_clk divider flop has a scan multiplexer of its own. In ``func`` it
-is clocked beside the core_clk port, about 300 ps ahead of the core
-registers, so that the cfg_clk tree behind it stays within its 420 ps
-insertion target. In ``shift`` a delay line on its scan_clk input brings it
-to the mean arrival of the other registers. It is the one port register
-that sign-off allows to stand apart from the mean.
+is clocked beside the core_clk port, so that the cfg_clk tree behind it
+stays within its 420 ps insertion target. Its clock arrives about 65 ps
+after the port's edge at SS, against 241 to 290 ps for the core registers
+(routed database of run psrx_signoff_49ec1bd). In ``shift`` a delay line of
+the same buffers on its scan_clk input brings it to the core registers' mean
+arrival. It is the one port register that sign-off allows to stand apart
+from the mean.
+
+The table gives the gaps that the clock tree step found in shift, on
+placement parasitics, and the buffers that it put in, in run
+psrx_signoff_49ec1bd. Each round measures the gap again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Multiplexer
+     - Registers ahead of the core registers' mean
+     - Delay buffers
+   * - cfg
+     - 119.1 ps, then 13.7 ps
+     - 9
+   * - fe
+     - 55.7 ps
+     - 4
+   * - fab
+     - 83.7 ps
+     - 6
+   * - divider
+     - 193.1 ps, then 22.1 and 9.1 ps
+     - 15
+   * - core
+     - reference
+     - none
+
+On the routed database scan_clk reaches the registers in shift from 223.3
+to 280.8 ps at SS, with a skew of 57.5 ps (project clock report, run
+psrx_signoff_49ec1bd).
 
 Test
 ----
@@ -235,10 +506,15 @@ Utilization is the area of standard cells (taps included, fill and decap
 excluded) and macros over the core area. The outline is a rectangle 1.25
 wide to 1 high, sized for 56% at the floorplan with the scan netlist's area,
 which is the synthesized area plus 0.0729 um2 a flop for the scan swap. The
-nine macros take 24,736 um2, so with 7,500 um2 of cells the core is
-(24,736 + 7,500) / 0.56 = 57,564 um2, about 268 x 215 um. A 166.6 um tall
-2048x39 macro then leaves 48 um of height, and a stack of two 84 um macros
-leaves 47 um.
+plan counted on 7,500 um2 of cells and a core of about 268 x 215 um. The
+built netlist has 10,959 um2 of cells with 17,188 flops, 12,212 um2 after the
+scan swap, and 8,915 tap and end cells take 260 um2. With the nine macros'
+24,736 um2 the core is (24,736 + 12,212 + 260) / 0.56 = 66,443 um2. The core
+was frozen with the RTL at 288.846 x 230.040 um (66,446 um2), in a die of
+293.166 x 234.360 um (1.251:1), and the floorplan keeps it whatever the
+netlist's area (frozen_core in the flow settings). The signed-off netlist
+reads 56.00% on it. A 166.6 um tall 2048x39 macro leaves 63.4 um of height,
+and a stack of two 84 um macros leaves 62.0 um.
 
 - Data flows west to east. The RE buffer and the CE memory sit near the west
   edge with the ingress, estimator and equalizer, the IDFT macros in the
@@ -252,6 +528,37 @@ leaves 47 um.
   reach beside a macro are blocked.
 - The front-end port is on the west edge, the fabric ports on the east edge,
   and AXI4-Lite, clocks, resets and scan on the south edge.
+
+The table gives the standard-cell area of run psrx_signoff_49ec1bd at each
+stage, without taps, fill and decap cells, counted as for the table under
+Size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Standard cells
+     - Area (um2)
+   * - Synthesis, as the floorplan reads it
+     - 72,811
+     - 10,959
+   * - Scan swap
+     - 72,811
+     - 12,212
+   * - Global placement, with its repair
+     - 76,981
+     - 12,514
+   * - Scan stitch
+     - 77,178
+     - 12,529
+   * - Final: clock trees, hold fixing, repair on routes and the ECO stage
+     - 85,435
+     - 13,327
+
+After the scan stitch, 12,789 um2 of cells and taps fill 34.7% of the
+36,864 um2 that macros and halos leave, and the placed utilization is 56.5%
+(floorplan check on the stitched placement of the same run). The hold
+buffers of the final database take 562 um2.
 
 Power
 -----
@@ -287,10 +594,13 @@ Targets
      - Project report
    * - Static IR drop at most 3% per rail
      - Sign-off
-   * - Decode within 100,000 core cycles
-     - Sign-off goal on bench_decode_cycles
+   * - Decode within 100,000 core cycles, at the slowest HARQ memory that
+       the interface allows
+     - Sign-off goal on bench_decode_cycles, from the bench run workload
    * - 56% utilization at the floorplan, 1.25:1 outline, pin sides, macro
        orientation, chains, layers
      - Project floorplan check in CI
-   * - About 50,000 placed instances
-     - Project count at placement, which sets W
+   * - Size: about 50,000 placed instances was the estimate; W at 12, its
+       smallest value, gives 85,435 placed standard cells
+     - Sign-off size figures (synthesized and placed cells), and the unit
+       counts under Size
