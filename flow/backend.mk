@@ -96,9 +96,10 @@ views: $(B)/views/psrx.lef
 backend: $(B)/9_final.gds
 
 # FULL SIGN-OFF
-# Every stage to GDS, then every check in both modes and all corners, then
-# the project's own scripts. The last two run even when the first fails.
-signoff: $(B)/9_final.gds
+# Every stage to GDS and the views, then every check in both modes and all
+# corners, then the project's own scripts. The last two run even when the
+# first fails. Sign-off compares the committed views with the built ones.
+signoff: $(B)/9_final.gds $(B)/views/psrx.lef
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \

@@ -1,0 +1,159 @@
+# HAND-OFF TO CHIP INTEGRATION
+# One folder with the routed block, its views, netlist, parasitics,
+# constraints by mode and its hold and clock reports, and a manifest of them.
+
+HANDOFF_DIR ?= $(B)/handoff
+SDC_EXPORT := $(B)/sdc
+HANDOFF_REPORTS := $(B)/handoff_reports
+HANDOFF_SELFTEST := $(B)/handoff_selftest
+HANDOFF_MODES := func shift
+
+.PHONY: handoff handoff_selftest release_views
+
+# CONSTRAINTS BY MODE
+# Written by the timer from the project's constraints on the final database,
+# then read back alone on the final netlist, one corner a session. A check:
+# mode, corner, constraints, figures to match, report prefix.
+define sdc_check
+	rm -f $(5).txt
+	EXPORT_MODE=$(1) EXPORT_STEP=check EXPORT_DIR=$(dir $(5)) CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_FIGURES=$(4) \
+	  CHECK_REPORT=$(5).txt $(PNR_RUN) flow/export_sdc.tcl > $(5).log 2>&1 \
+	  || echo "FAIL $(3) at $(2): the session stopped, see $(5).log" >> $(5).txt
+	awk '/^SDC READ BEGIN/ { inside = 1; next } /^SDC READ END/ { inside = 0 } \
+	  inside && /WARNING|ERROR|not found/ { print "FAIL read: " $$0 }' $(5).log >> $(5).txt
+	cat $(5).txt
+	! grep -q "^FAIL" $(5).txt && grep -q "^SDC PASS" $(5).txt
+endef
+
+$(B)/sdc.stamp: $(B)/9_final.odb $(B)/9_final.spef $(B)/9_final.v flow/export_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call stamp,)
+
+$(foreach mode,$(HANDOFF_MODES),$(SDC_EXPORT)/psrx_$(mode).sdc) &: $(B)/sdc.stamp
+	mkdir -p $(SDC_EXPORT)
+	for mode in $(HANDOFF_MODES); do \
+	  EXPORT_MODE=$$mode EXPORT_STEP=export EXPORT_DIR=$(SDC_EXPORT) \
+	    $(PNR_RUN) flow/export_sdc.tcl > $(SDC_EXPORT)/export_$$mode.log 2>&1 || exit 1; \
+	done
+	$(call check_log,$(SDC_EXPORT)/export_func.log,$(PNR_LOG_FAILURES)|$(SDC_LOG_FAILURES))
+	$(call check_log,$(SDC_EXPORT)/export_shift.log,$(PNR_LOG_FAILURES)|$(SDC_LOG_FAILURES))
+	$(call sdc_check,func,SS,$(SDC_EXPORT)/psrx_func.sdc,$(SDC_EXPORT)/psrx_func.figures,$(SDC_EXPORT)/check_func_SS)
+	$(call sdc_check,func,TT,$(SDC_EXPORT)/psrx_func.sdc,$(SDC_EXPORT)/psrx_func.figures,$(SDC_EXPORT)/check_func_TT)
+	$(call sdc_check,func,FF,$(SDC_EXPORT)/psrx_func.sdc,$(SDC_EXPORT)/psrx_func.figures,$(SDC_EXPORT)/check_func_FF)
+	$(call sdc_check,shift,SS,$(SDC_EXPORT)/psrx_shift.sdc,$(SDC_EXPORT)/psrx_shift.figures,$(SDC_EXPORT)/check_shift_SS)
+	$(call sdc_check,shift,TT,$(SDC_EXPORT)/psrx_shift.sdc,$(SDC_EXPORT)/psrx_shift.figures,$(SDC_EXPORT)/check_shift_TT)
+	$(call sdc_check,shift,FF,$(SDC_EXPORT)/psrx_shift.sdc,$(SDC_EXPORT)/psrx_shift.figures,$(SDC_EXPORT)/check_shift_FF)
+
+# HOLD AND CLOCK REPORTS
+# The project's own reports, run on the final database into a folder of the
+# hand-off's, and again whenever the database or the report scripts change.
+$(B)/handoff_reports.stamp: $(B)/9_final.odb $(B)/9_final.spef $(HOLD_BUFFER_LIST) scripts/checks.mk \
+  scripts/hold_report.py scripts/hold_report.tcl scripts/clock_report.tcl FORCE
+	$(call stamp,)
+
+# The clock tree, routing and ECO stages write the list of hold buffers.
+$(HOLD_BUFFER_LIST): $(B)/9_final.odb
+
+$(HANDOFF_REPORTS)/hold_report.txt $(HANDOFF_REPORTS)/clock.txt &: $(B)/handoff_reports.stamp
+	$(MAKE) --no-print-directory CHECKS=$(HANDOFF_REPORTS) CHECK_DB=$(B)/9_final.odb CHECK_SPEF=$(B)/9_final.spef \
+	  hold_report clock_report
+
+# FILES
+# Each entry: name in the hand-off, stage of the flow, built file. The three
+# SPEF names carry one extraction, since the kit has one set of RC rules.
+HANDOFF_ENTRIES := \
+  psrx.odb:final:$(B)/9_final.odb \
+  psrx.def:final:$(B)/9_final.def \
+  psrx.gds:gds:$(B)/9_final.gds \
+  psrx.lef:views:$(B)/views/psrx.lef \
+  psrx_SS.lib:views:$(B)/views/psrx_SS.lib \
+  psrx_TT.lib:views:$(B)/views/psrx_TT.lib \
+  psrx_FF.lib:views:$(B)/views/psrx_FF.lib \
+  psrx.v:final:$(B)/9_final.v \
+  psrx_SS.spef:final:$(B)/9_final.spef \
+  psrx_TT.spef:final:$(B)/9_final.spef \
+  psrx_FF.spef:final:$(B)/9_final.spef \
+  psrx_func.sdc:sdc_export:$(SDC_EXPORT)/psrx_func.sdc \
+  psrx_shift.sdc:sdc_export:$(SDC_EXPORT)/psrx_shift.sdc \
+  psrx_hold_report.txt:hold_report:$(HANDOFF_REPORTS)/hold_report.txt \
+  psrx_clock_report.txt:clock_report:$(HANDOFF_REPORTS)/clock.txt
+
+handoff_name = $(word 1,$(subst :, ,$(1)))
+handoff_stage = $(word 2,$(subst :, ,$(1)))
+handoff_source = $(word 3,$(subst :, ,$(1)))
+
+# The Liberty files are written in the same sessions as the LEF.
+$(B)/views/psrx_SS.lib $(B)/views/psrx_TT.lib $(B)/views/psrx_FF.lib: $(B)/views/psrx.lef
+
+define handoff_copy
+$(HANDOFF_DIR)/$(call handoff_name,$(1)): $(call handoff_source,$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach entry,$(HANDOFF_ENTRIES),$(eval $(call handoff_copy,$(entry))))
+
+HANDOFF_FILES := $(foreach entry,$(HANDOFF_ENTRIES),$(HANDOFF_DIR)/$(call handoff_name,$(entry)))
+
+# MANIFEST
+# Rewritten on every call, since the commit and the work tree can change
+# while the files stay the same. It refuses a build whose stamps no longer
+# match the work tree.
+HANDOFF_STAMPS := $(addprefix $(B)/,1_synth.stamp 2_floorplan.stamp 3_scan_swap.stamp 4_pdn.stamp 5_place.stamp \
+  6_scan_stitch.stamp 7_cts.stamp 8_route.stamp 8_eco.stamp 9_fill.stamp 9_final.stamp views.stamp sdc.stamp \
+  handoff_reports.stamp)
+
+MANIFEST_ENTRIES = $(foreach entry,$(HANDOFF_ENTRIES),--entry $(call handoff_name,$(entry)) \
+  $(call handoff_stage,$(entry)) $(patsubst $(B)/%,%,$(call handoff_source,$(entry))))
+
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) scripts/manifest.py FORCE
+	python3 scripts/manifest.py write --folder $(HANDOFF_DIR) --out $@ --build $(B) \
+	  $(foreach stamp,$(HANDOFF_STAMPS),--stamp $(stamp)) $(MANIFEST_ENTRIES)
+	python3 scripts/manifest.py verify --folder $(HANDOFF_DIR) --manifest $@
+
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+
+# RELEASED VIEWS
+# The committed views are copies of the built ones, which sign-off compares.
+release_views: $(B)/views/psrx.lef
+	mkdir -p views
+	cp $(B)/views/psrx.lef $(B)/views/psrx_SS.lib $(B)/views/psrx_TT.lib $(B)/views/psrx_FF.lib views/
+
+# SELFTEST
+# The readback fails once on the project's own functional constraints, which
+# source a file of the sign-off installation, once on exported ones whose
+# core_clk period is cut to 1000 ps, and once at TT on exported ones whose
+# driving cells name the SS library. The manifest fails once on a views stamp
+# whose hash of flow/views.tcl differs from the work tree, and its check once
+# on a manifest with one hash changed.
+.PHONY: sdc_readback
+sdc_readback:
+	$(call sdc_check,$(SDC_CHECK_MODE),$(SDC_CHECK_CORNER),$(SDC_CHECK_FILE),$(SDC_CHECK_FIGURES),$(SDC_CHECK_OUT))
+
+handoff_selftest: $(SDC_EXPORT)/psrx_func.sdc $(HANDOFF_DIR)/MANIFEST.txt
+	mkdir -p $(HANDOFF_SELFTEST)
+	! $(MAKE) --no-print-directory -s sdc_readback SDC_CHECK_MODE=func SDC_CHECK_CORNER=SS SDC_CHECK_FILE=$(SDC_FUNC) \
+	  SDC_CHECK_FIGURES=$(SDC_EXPORT)/psrx_func.figures SDC_CHECK_OUT=$(HANDOFF_SELFTEST)/sourced > /dev/null
+	grep -q "^FAIL .* sources a file" $(HANDOFF_SELFTEST)/sourced.txt
+	sed -E 's/^(create_clock -name core_clk -period) 1111\.0000 /\1 1000.0000 /' $(SDC_EXPORT)/psrx_func.sdc \
+	  > $(HANDOFF_SELFTEST)/short_period.sdc
+	grep -q "^create_clock -name core_clk -period 1000.0000 " $(HANDOFF_SELFTEST)/short_period.sdc
+	! $(MAKE) --no-print-directory -s sdc_readback SDC_CHECK_MODE=func SDC_CHECK_CORNER=SS SDC_CHECK_FILE=$(HANDOFF_SELFTEST)/short_period.sdc \
+	  SDC_CHECK_FIGURES=$(SDC_EXPORT)/psrx_func.figures SDC_CHECK_OUT=$(HANDOFF_SELFTEST)/short_period > /dev/null
+	grep -q "^FAIL .* where the project's constraints give" $(HANDOFF_SELFTEST)/short_period.txt
+	sed -E 's/^set_driving_cell /set_driving_cell -library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120 /' \
+	  $(SDC_EXPORT)/psrx_func.sdc > $(HANDOFF_SELFTEST)/slow_library.sdc
+	grep -q "^set_driving_cell -library asap7sc7p5t_INVBUF_LVT_SS" $(HANDOFF_SELFTEST)/slow_library.sdc
+	! $(MAKE) --no-print-directory -s sdc_readback SDC_CHECK_MODE=func SDC_CHECK_CORNER=TT SDC_CHECK_FILE=$(HANDOFF_SELFTEST)/slow_library.sdc \
+	  SDC_CHECK_FIGURES=$(SDC_EXPORT)/psrx_func.figures SDC_CHECK_OUT=$(HANDOFF_SELFTEST)/slow_library > /dev/null
+	grep -q "^FAIL .*no library is named asap7sc7p5t_INVBUF_LVT_SS" $(HANDOFF_SELFTEST)/slow_library.txt
+	awk 'BEGIN { OFS = "  " } $$2 == "flow/views.tcl" { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print }' \
+	  $(B)/views.stamp > $(HANDOFF_SELFTEST)/views.stamp
+	! grep -q "$$(sha256sum flow/views.tcl | cut -c1-64)" $(HANDOFF_SELFTEST)/views.stamp
+	! python3 scripts/manifest.py write --folder $(HANDOFF_DIR) --out $(HANDOFF_SELFTEST)/stale_MANIFEST.txt --build $(B) \
+	  --stamp $(HANDOFF_SELFTEST)/views.stamp $(MANIFEST_ENTRIES) > $(HANDOFF_SELFTEST)/stale.log 2>&1
+	grep -q "^FAIL manifest: the build is not that of the work tree, which changed in flow/views.tcl" $(HANDOFF_SELFTEST)/stale.log
+	awk '!done && $$NF ~ /^[0-9a-f]{64}$$/ { $$NF = (substr($$NF, 1, 1) == "0" ? "1" : "0") substr($$NF, 2); done = 1 } { print }' \
+	  $(HANDOFF_DIR)/MANIFEST.txt > $(HANDOFF_SELFTEST)/MANIFEST.txt
+	! python3 scripts/manifest.py verify --folder $(HANDOFF_DIR) --manifest $(HANDOFF_SELFTEST)/MANIFEST.txt \
+	  > $(HANDOFF_SELFTEST)/manifest.log
+	grep -q "^FAIL .* SHA-256 differs" $(HANDOFF_SELFTEST)/manifest.log
+	@echo "the readback, the manifest and its check fail on every bad input, as they must"
