@@ -8,13 +8,18 @@ save_stage 9_final
 write_verilog -remove_cells {FILLER* TAPCELL*} $build/9_final.v
 
 # PARASITICS
-# The constraints come before the parasitics, whose loads they would
-# otherwise override. Shift goes first: its constraints hold no exception,
-# while those of the functional mode stay in the session after its clocks
-# are deleted.
-read_constraints shift
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_final.spef
+
+# CONSTRAINTS
+# As in sign-off and the hand-off constraints, each mode's constraints are
+# read after the parasitics, since the port budgets take their reference
+# registers from the extracted tree; the parasitics are then read again for
+# the loads that the constraints set. Shift goes first: its constraints hold
+# no exception, while those of the functional mode stay in the session
+# after its clocks are deleted.
+read_spef $build/9_final.spef
+read_constraints shift
 read_spef $build/9_final.spef
 
 # TIMING
@@ -38,6 +43,7 @@ set report [open $build/9_final_timing.rpt w]
 puts $report [format "%-6s %-5s %10s %10s" mode corner setup_ps hold_ps]
 foreach mode {shift func} {
   if {$mode eq "func"} {
+    read_spef $build/9_final.spef
     use_mode func
     read_spef $build/9_final.spef
   }
