@@ -46,6 +46,19 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_2048x39"
 
+# RELEASED VIEWS
+# The abstract and the timing views in views/ are the ones that make views
+# writes from the final database, one corner a session and from the
+# functional constraints without set_driving_cell. They must equal the views
+# built from this checkout.
+[[rebuilt]]
+committed = "views/psrx.lef"
+built = "$layout/views/psrx.lef"
+
+[[rebuilt]]
+committed = "views/psrx_*.lib"
+built = "$layout/views/psrx_*.lib"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
