@@ -459,6 +459,14 @@ the same buffers on its scan_clk input brings it to the core registers' mean
 arrival. It is the one port register that sign-off allows to stand apart
 from the mean.
 
+The project's clock report leaves the divider flop out of core_clk's
+insertion and skew in ``func``, because it is the source of cfg_clk and
+cfg_clk_out and not a data register of core_clk. The report names it on a
+line of its own with its arrival and this reason, in every corner (67.3 ps
+at SS against 240.9 to 289.9 ps for the other core_clk sinks, routed
+database of run psrx_signoff_49ec1bd), and fails if the excluded register is
+missing or drives no generated clock. In ``shift`` no register is left out.
+
 The table gives the gaps that the clock tree step found in shift, on
 placement parasitics, and the buffers that it put in, in run
 psrx_signoff_49ec1bd. Each round measures the gap again.

@@ -309,7 +309,7 @@ set_dont_touch $forward_delay
 # SHIFT BALANCE
 # scan_clk reaches every register through the four multiplexers, so in shift
 # the four trees are one. The cfg tree starts behind the divider in
-# functional mode and is about 200 ps shorter than the core tree, and the fe
+# functional mode and is about 120 ps shorter than the core tree, and the fe
 # and fab trees are smaller. Delay buffers on scan_clk ahead of each
 # multiplexer's scan input bring their registers to the core registers' mean
 # arrival in shift, and leave the functional clocks as built. The divider
