@@ -54,7 +54,7 @@ writes the hand-off folder, ``handoff/`` under the build folder
        three files hold the same extraction.
    * - psrx_func.sdc, psrx_shift.sdc
      - The constraints of each mode as the timer applies them, standing alone
-   * - psrx_hold.rpt, psrx_clock.rpt
+   * - psrx_hold_report.txt, psrx_clock_report.txt
      - The project's hold and clock reports on this database
    * - MANIFEST.txt
      - The SHA-256 of every file and the commit they were built from
@@ -346,7 +346,7 @@ an interface get their edge later than the block's clock pin by that mean.
 
 Each cell gives the earliest and latest register of the domain, from the
 project's clock report on the 49ec1bd database (``make clock_report``, in
-psrx_clock.rpt of the hand-off), and then the mean arrival that sign-off
+psrx_clock_report.txt of the hand-off), and then the mean arrival that sign-off
 counts the port budgets from (clocks check of run psrx_signoff_49ec1bd). The
 two come from different timers, so sign-off's mean of fe_clk can lie just
 above the clock report's latest register. Times are in ps from the edge at
@@ -561,7 +561,7 @@ Worst slack of sign-off, run psrx_signoff_49ec1bd, extracted parasitics and
      - +13.8 ps
      - +6.4 ps
 
-The project's hold report on the same database (psrx_hold.rpt) reads func
+The project's hold report on the same database (psrx_hold_report.txt) reads func
 +16.9, +12.6 and +6.6 ps and shift +18.4, +13.8 and +6.6 ps at SS, TT and
 FF, with 6,766 hold buffers (552 um2, 4.06% of the standard-cell area). Hold
 at FF has the least margin, so we advise timing the interface paths flat at
