@@ -10,6 +10,11 @@ SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 EQUIV_RUN = tools/equiv.sh
 
+# Four-state simulation: $(call SIM_RUN,FILE_LIST,TOP,SEED,PLUSARGS). It builds
+# and runs at once and exits 1 on $error or a failed assertion.
+SIM_THREADS ?= 1
+SIM_RUN = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4)
+
 # Log lines that stop the flow. Layout stages stop on errors and on a supply
 # that the grid leaves open; the timing stage, which reads the constraints
 # against the stitched netlist, also on any object that they name in vain.
