@@ -7,7 +7,7 @@ BUILD=${BUILD:-$ROOT/build/backend}
 CASES=${*:-"rmw qam16_2cb qam16_3cb qpsk_3cb qpsk_k40 worst worst_rv13 aborts"}
 mkdir -p "$BUILD"
 
-verilator --binary --timing -j 2 -Wall -Wno-fatal --top-module tb_backend \
+verilator --binary --timing -j "${BUILD_JOBS:-2}" -Wall -Wno-fatal --top-module tb_backend \
   -Mdir "$BUILD/obj" -o tb_backend \
   "$ROOT/rtl/psrx_pkg.sv" "$ROOT/rtl/psrx_gold.sv" "$ROOT/rtl/psrx_demapper.sv" \
   "$ROOT"/rtl/psrx_dematcher*.sv "$ROOT"/rtl/psrx_scheduler*.sv "$ROOT/rtl/psrx_qpp_table.sv" \
@@ -21,7 +21,7 @@ passed=0
 failed=0
 for name in $CASES; do
   if [ "$name" = rmw ]; then
-    if verilator --binary --timing -Wno-fatal --top-module tb_rmw -Mdir "$BUILD/obj_rmw" -o tb_rmw \
+    if verilator --binary --timing -j "${BUILD_JOBS:-2}" -Wno-fatal --top-module tb_rmw -Mdir "$BUILD/obj_rmw" -o tb_rmw \
          "$ROOT/rtl/psrx_dematcher_rmw.sv" "$HERE/tb_rmw.sv" > "$BUILD/build_rmw.log" 2>&1 \
        && "$BUILD/obj_rmw/tb_rmw" > "$BUILD/rmw.log" 2>&1 && grep -q "^PASS" "$BUILD/rmw.log"; then
       passed=$((passed + 1))

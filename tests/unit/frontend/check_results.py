@@ -58,7 +58,9 @@ def main():
         packets = []
         current = None
         for e in beats:
-            symbol, first, last, points, gain, data = int(e[2]), int(e[3]), int(e[4]), int(e[5]), int(e[6]), int(e[7], 16)
+            # The gain register is loaded per symbol and read only with the last beat.
+            symbol, first, last, points, data = int(e[2]), int(e[3]), int(e[4]), int(e[5]), int(e[7], 16)
+            gain = int(e[6]) if last else None
             if first:
                 if current is not None:
                     failures.append(f"{name}: packet {current['symbol']} without last")

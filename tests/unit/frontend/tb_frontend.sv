@@ -170,6 +170,18 @@ module tb_frontend;
   endtask
 
   // DRIVE
+  // Ready draws come from the bench's own generator rather than $urandom, so
+  // that every simulator gives the same pattern and logs compare line by line.
+  logic [31:0] ready_state = 32'h1234_5678;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] next;
+    next = value ^ (value << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
   always @(negedge clk) begin
     if (!rst) begin
       if (cycle >= cycle_count) begin
@@ -188,7 +200,8 @@ module tb_frontend;
       re_data = stimulus[cycle][47:0];
       desc_valid = stimulus[cycle][53] && descriptor_index < descriptor_count;
       desc_data = descriptors[descriptor_index];
-      eq_ready = random_ready ? ($urandom_range(0, 9) < 7) : 1'b1;
+      ready_state = xorshift(ready_state);
+      eq_ready = random_ready ? (ready_state % 10 < 7) : 1'b1;
       cycle++;
     end
   end

@@ -1,14 +1,14 @@
 #!/bin/sh
-# Builds and runs the IDFT unit bench in build/idft; prints PASS or FAIL.
+# Builds and runs the IDFT unit bench in $BUILD (build/idft by default); prints PASS or FAIL.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/idft"
+build=${BUILD:-$root/build/idft}
 rtl="$root/rtl"
 mkdir -p "$build"
 
 python3 "$root/tests/unit/idft/make_vectors.py" "$build/vectors.txt" --seed "${SEED:-1}"
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint --top tb_idft -Mdir "$build/obj" -o tb_idft \
+verilator --binary --timing -j "${BUILD_JOBS:-2}" -Wno-fatal -Wno-lint --top tb_idft -Mdir "$build/obj" -o tb_idft \
   "$rtl/psrx_sram_256x128.sv" "$root/tb/models/fakeram_256x128.sv" \
   "$rtl/psrx_sincos_rom.sv" "$rtl/psrx_sincos.sv" \
   "$rtl/psrx_idft_plan.sv" "$rtl/psrx_idft_digits.sv" "$rtl/psrx_idft_butterfly.sv" \

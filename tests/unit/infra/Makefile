@@ -1,16 +1,19 @@
 include $(abspath ../../../tools/tools.mk)
 
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/infra
-VERILATOR_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY
+BUILD ?= $(ROOT)/build/infra
+BUILD_JOBS ?= 2
+# The bench programs run for well under a second each, so they are compiled
+# without optimization, which saves about a third of the compile time.
+VERILATOR_FLAGS := --binary --timing -j $(BUILD_JOBS) -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY
 FIFO_RTL := $(addprefix $(ROOT)/rtl/, psrx_sync.sv psrx_async_fifo_handshake.sv psrx_async_fifo.sv)
 
 # Clock pairs: core against fab, fe against core, and unrelated periods.
 FIFO_RUNS := 1111:1876 1876:1111 8138:1111 1111:8138 2903:3697 1000:1001
 
-.PHONY: test fifo clock_reset config ports four_state lint clean
+.PHONY: test fifo clock_reset config ports four_state faults lint clean
 
-test: fifo clock_reset config ports four_state
+test: fifo clock_reset config ports four_state faults
 
 # Depths in use: 1 (soft-bit input), 2 (soft-bit and decoded outputs), 4 (front end).
 FIFO_DEPTHS := 1 2 4
@@ -58,9 +61,36 @@ $(BUILD)/%/bench: tb_%.sv $(PORT_RTL) $(ROOT)/rtl/psrx_%.sv
 # Four-state runs from power-up, every register unknown.
 four_state:
 	mkdir -p $(BUILD)
-	cd $(ROOT) && $(SIM_TOOL) sim -f tests/unit/infra/clock_reset.f --top tb_clock_reset | tee $(BUILD)/four_state.log
-	cd $(ROOT) && $(SIM_TOOL) sim -f tests/unit/infra/config.f --top tb_config | tee -a $(BUILD)/four_state.log
+	cd $(ROOT) && $(call SIM_RUN,tests/unit/infra/clock_reset.f,tb_clock_reset,1) > $(BUILD)/four_state.log 2>&1 \
+	  && $(call SIM_RUN,tests/unit/infra/config.f,tb_config,1) >> $(BUILD)/four_state.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/four_state.log; exit $$status
 	@test $$(grep -c '^PASS' $(BUILD)/four_state.log) -eq 2
+	@! grep -q '^FAIL' $(BUILD)/four_state.log
+
+# MEETING-POINT FAULTS
+# Scratch copies of the configuration unit and its queue hold one fault for
+# each meeting point of the interface specification, each switched on by a
+# plusarg, and tb_config must fail on that point's check under each of them.
+FAULTS := push_strobe irq_status read_write
+FAULT_RTL := psrx_desc_queue.sv psrx_config.sv
+
+faults: $(BUILD)/faults/Vtb_config
+	@for fault in $(FAULTS); do \
+	  $< +fault=$$fault > $(BUILD)/faults/$$fault.log 2>&1; \
+	  if grep -q '^FAIL tb_config' $(BUILD)/faults/$$fault.log \
+	     && grep -q "^FAIL meeting $$fault" $(BUILD)/faults/$$fault.log; then \
+	    echo "fault $$fault: tb_config fails, $$(grep -c "^FAIL meeting $$fault" $(BUILD)/faults/$$fault.log) $$fault checks"; \
+	  else \
+	    echo "FAIL fault $$fault: tb_config did not fail on it, see $(BUILD)/faults/$$fault.log"; \
+	  fi; \
+	done | tee $(BUILD)/faults.log
+	@! grep -q '^FAIL' $(BUILD)/faults.log
+
+$(BUILD)/faults/Vtb_config: config.f tb_config.sv make_faults.py $(addprefix $(ROOT)/rtl/,$(FAULT_RTL))
+	mkdir -p $(@D)
+	python3 make_faults.py $(ROOT) $(@D)/rtl
+	sed $(foreach file,$(FAULT_RTL),-e 's#^rtl/$(file)$$#$(@D)/rtl/$(file)#') config.f > $(@D)/config.f
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module tb_config -Mdir $(@D) -f $(@D)/config.f
 
 lint:
 	cd $(ROOT) && for top in psrx_clock_reset psrx_fe_port psrx_softbit_out psrx_softbit_in psrx_decoded_out psrx_config; do \

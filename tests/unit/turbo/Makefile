@@ -1,6 +1,8 @@
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/turbo
-WINDOW ?= 16
+BUILD ?= $(ROOT)/build/turbo
+# The window of the built block unless WINDOW is given.
+WINDOW ?= $(shell sed -n 's/^ *localparam int SISO_WINDOW = \([0-9]*\);.*/\1/p' $(ROOT)/rtl/psrx_pkg.sv)
+BUILD_JOBS ?= 2
 
 RTL := $(addprefix $(ROOT)/rtl/, psrx_pkg.sv psrx_clock_gate.sv psrx_sram_2048x39.sv \
 	psrx_siso_acs.sv psrx_siso_llr.sv psrx_siso.sv psrx_qpp_table.sv psrx_qpp_address.sv \
@@ -19,7 +21,7 @@ $(BUILD)/cases.txt: make_cases.py $(ROOT)/model/psrx_model/turbo.py
 
 $(BUILD)/obj/Vpsrx_turbo_decoder_tb: psrx_turbo_decoder_tb.sv $(RTL) $(MODELS)
 	mkdir -p $(BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps -j $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 		-GWINDOW=$(WINDOW) --top-module psrx_turbo_decoder_tb -Mdir $(BUILD)/obj \
 		$(MODELS) $(RTL) psrx_turbo_decoder_tb.sv
 
