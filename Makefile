@@ -170,10 +170,11 @@ SIGNOFF_BENCH_OUT ?= $(B)/signoff_bench
 signoff_bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BENCH_OUT)
 
-# The bench comes first and alone; the layout checks then share the machine,
-# since the equivalence proof and the early sign-off each take most of the run.
+# The bench comes first and alone; the layout checks and the unit benches then
+# share the machine, since the equivalence proof and the early sign-off each
+# take most of the run.
 ci: signoff_bench
-	$(MAKE) -j3 timing equiv early check_floorplan check_floorplan_selftest
+	$(MAKE) -j4 timing equiv early check_floorplan check_floorplan_selftest unit
 
 clean:
 	rm -rf $(B)
