@@ -117,7 +117,9 @@ set ::clock_tree_built 1
 # ROOT BUFFERS
 # The builder puts a root buffer on each net from a clock port to its
 # multiplexer, which stands beside the port, so the buffer drives one pin
-# and only adds a stage. Those buffers come out.
+# and only adds a stage. Those buffers come out. A port that feeds two
+# multiplexers (core_clk, with the divider's) keeps its buffer, since
+# sign-off wants a buffer between a clock port and more than one cell.
 set root_buffers {}
 set mux_names [lmap {domain mux} $clock_muxes { $mux getName }]
 foreach inst [$block getInsts] {
@@ -126,7 +128,7 @@ foreach inst [$block getInsts] {
   set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
     expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
   }]
-  if {[llength $loads] && [llength [lmap load $loads { expr {$load in $mux_names ? [continue] : $load} }]] == 0} {
+  if {[llength $loads] == 1 && [lindex $loads 0] in $mux_names} {
     lappend root_buffers [$inst getName]
   }
 }
@@ -375,9 +377,12 @@ repair_timing -hold -hold_margin 5
 # SHIFT MODE
 # Shift paths run from flop to flop across the trees; their hold is repaired
 # in a pass of its own under the shift constraints, again with scan_en free.
+# The scan_en tree gets its slew and load repaired here, since both modes
+# hold scan_en constant and leave it no slew, while sign-off judges it.
 use_mode shift
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+repair_design
 repair_timing -hold -hold_margin 5
 
 list_hold_buffers $build/hold_buffers.txt

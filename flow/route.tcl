@@ -20,6 +20,7 @@ repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 use_mode shift
 unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 5
 use_mode func
 list_hold_buffers $build/hold_buffers.txt
