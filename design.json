@@ -131,7 +131,8 @@
       "+test=reset_order",
       "+test=qpp_sizes",
       "+test=input_errors",
-      "+test=stray_packet"
+      "+test=stray_packet",
+      "+test=clears"
     ],
     "timescale": "1ns/1ps"
   },

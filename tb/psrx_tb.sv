@@ -91,6 +91,10 @@ module psrx_tb;
     end
   end
 
+  always @(posedge core_clk) begin
+    core_edges++;
+  end
+
   initial begin
     forever begin
       #(SCAN_PERIOD / 2.0);
@@ -538,6 +542,47 @@ module psrx_tb;
     core_rst_n = 1;
   endtask
 
+  // CODE BLOCK DECODE TIME
+  // Core cycles from the start of one code block to the start of the next while decoding is the
+  // bottleneck, for a K whose quarter M is a whole number of windows. tb/README.rst derives it.
+  localparam int SISO_UNITS = 4;
+  localparam int SISO_WINDOW = 12;
+  localparam int HALF_ITERATIONS = 16;
+  localparam int DECODE_TOLERANCE = 2;
+
+  function automatic int code_block_cycles(int k);
+    int steps;
+    int windows;
+    int natural_half;
+    int interleaved_half;
+    steps = k / SISO_UNITS;
+    windows = steps / SISO_WINDOW;
+    natural_half = steps + 2 * SISO_WINDOW + 15;
+    interleaved_half = natural_half + SISO_WINDOW;
+    return 2 + windows + HALF_ITERATIONS / 2 * interleaved_half + (HALF_ITERATIONS / 2 - 1) * natural_half
+           + steps + 2 + steps + 8;
+  endfunction
+
+  // Each code block after the first must leave exactly one decode time after the one before. The
+  // fab_clk sampling moves a measured interval by at most 1.7 core_clk cycles.
+  task automatic check_code_block_times(int a);
+    int sub;
+    int k;
+    int expected;
+    int cycles;
+    sub = announced_subframe[a];
+    k = int'(desc_words[sub * 8 + 2][12:0]);
+    expected = code_block_cycles(k);
+    for (int c = 1; c < code_blocks_of(sub); c++) begin
+      cycles = int'(decoded_packet_cycle[a][c] - decoded_packet_cycle[a][c - 1]);
+      note($sformatf("code block %0d left %0d core_clk cycles after code block %0d, expected %0d for K of %0d",
+                     c, cycles, c - 1, expected, k));
+      check(cycles >= expected - DECODE_TOLERANCE && cycles <= expected + DECODE_TOLERANCE,
+            $sformatf("code block %0d decoded in %0d core_clk cycles, expected %0d +- %0d", c, cycles, expected,
+                      DECODE_TOLERANCE));
+    end
+  endtask
+
   // RUNS
   // The slow form has the HARQ memory start the values of each code block's first packet 9,600
   // core_clk cycles after the block is ready for it, the latest that the interface allows.
@@ -565,6 +610,9 @@ module psrx_tb;
       $display("FIGURE %s %0d", figure, cycles);
       check(cycles <= 100000, $sformatf("decode_cycles %0d, over the 100,000 allowed for the worst-case subframe",
                                         cycles));
+      if (!slow) begin
+        check_code_block_times(a);
+      end
     end else begin
       fail("decode_cycles not measured: the last transport block was not decoded");
     end
@@ -805,6 +853,7 @@ module psrx_tb;
       configure();
       core_reset_phase(quick);
       fe_reset_phase(quick, victim);
+      core_alone_phase(single);
       cfg_reset_phase(single);
     end
   endtask
@@ -983,6 +1032,29 @@ module psrx_tb;
     expect_tb_status(victim, 1, 4, "reset_fab, transport block in decoding", 8'hC1);
     expect_irq(IRQ_TB_ERROR, 1, "reset_fab");
     clear_irq();
+  endtask
+
+  // Core reset alone while A and B hold a combined reception's packet (0, 0) whose values contradict
+  // every code bit of the subframe that follows at full scale. That subframe decodes only if A and
+  // B are cleared after the release, because its code block 0 is added onto them.
+  task automatic core_alone_phase(int single);
+    int tag;
+    int values;
+    tag = 8'hB5;
+    values = info(single, INFO_VALUES);
+    push_with_tag(single, tag, 1);
+    u_frontend.send_opening(single, OPENING_RES);
+    u_harq.send_stray(8'(tag), 0, 2'd0, values, single);
+    wait_stray(20000.0, "reset_core_alone: packet (0, 0) against the next subframe");
+
+    // Scatter into A and B
+    wait_core_cycles(values);
+    assert_core();
+    wait_core_cycles(64);
+    release_core();
+    wait_cfg_cycles(40);
+    reg_expect(REG_STATUS, 32'h37, 32'h0, "STATUS after a core reset alone");
+    configure();
   endtask
 
   // Configuration reset of four cycles while a single code block is received under fab_db
@@ -1194,16 +1266,16 @@ module psrx_tb;
                     what, limit / 1000.0, u_harq.stray_left));
   endtask
 
-  // Queues the small case's descriptor with a tag of its own, combined or not.
-  task automatic push_small(int quick, int tag, bit combine);
+  // Queues a subframe's descriptor with a tag of its own, combined or not.
+  task automatic push_with_tag(int subframe, int tag, bit combine);
     logic [31:0] word;
-    word = desc_words[quick * 8];
+    word = desc_words[subframe * 8];
     word[7:0] = 8'(tag);
     word[25] = combine;
     word[24:23] = word[22:21];
     reg_write(REG_DESC0, word);
     for (int w = 1; w < 8; w++) begin
-      reg_write(REG_DESC0 + 12'(4 * w), desc_words[quick * 8 + w]);
+      reg_write(REG_DESC0 + 12'(4 * w), desc_words[subframe * 8 + w]);
     end
     reg_write(REG_DESC_PUSH, 32'h1);
     wait_cfg_cycles(16);
@@ -1227,6 +1299,7 @@ module psrx_tb;
   task automatic run_input_errors();
     int quick;
     int single;
+    int scale;
     int a_held;
     int blocks;
     int count;
@@ -1242,7 +1315,7 @@ module psrx_tb;
 
     // Packet begun before the reception is dropped
     tag = 8'h68;
-    push_small(quick, tag, 1);
+    push_with_tag(quick, tag, 1);
     si_valid_percent = 4;
     u_harq.send_stray(8'(tag), 0, 2'd0, values);
     u_frontend.send_opening(quick, OPENING_RES);
@@ -1257,7 +1330,7 @@ module psrx_tb;
 
     // Fabric reset during reception
     tag = 8'h69;
-    push_small(quick, tag, 0);
+    push_with_tag(quick, tag, 0);
     u_frontend.send_opening(quick, OPENING_RES);
     assert_fab();
     release_fab();
@@ -1271,7 +1344,7 @@ module psrx_tb;
 
     // Short symbol
     tag = 8'h6A;
-    push_small(quick, tag, 0);
+    push_with_tag(quick, tag, 0);
     u_frontend.send_subframe(quick, .must_abort(1), .symbols(2), .tag(tag), .short_symbol(0));
     count++;
     wait_tb_count(count, 20000.0, "short symbol");
@@ -1318,6 +1391,13 @@ module psrx_tb;
     wait_ns(3000.0);
     check(u_decoded.blocks_started(a_held) == 0 && decoded_blocks == blocks,
           "fab_db delivered a block that a fabric reset should have lost");
+
+    // Inputs near full scale, which the reference receiver decodes
+    scale = load_case("full_scale");
+    if (scale < 0) begin
+      return;
+    end
+    run_case(scale, 1, 150000.0);
   endtask
 
   // Combined receptions of the small case get fab_si packets in place of (0, 0) that must end
@@ -1351,7 +1431,7 @@ module psrx_tb;
 
     for (int i = 0; i < 5; i++) begin
       tag = 8'h60 + i;
-      push_small(quick, tag, 1);
+      push_with_tag(quick, tag, 1);
       u_harq.send_stray(8'(tag + tag_offsets[i]), transmissions[i], 2'(code_blocks[i]), lengths[i]);
       u_frontend.send_opening(quick, OPENING_RES);
       wait_stray(5000.0, whats[i]);
@@ -1361,11 +1441,67 @@ module psrx_tb;
 
     // The next reception
     tag = 8'h65;
-    push_small(quick, tag, 0);
+    push_with_tag(quick, tag, 0);
     u_frontend.send_opening(quick, OPENING_RES);
     count++;
     cut_and_expect(quick, tag, 4, count, "reception after those with stray packets");
     check(u_harq.packets_seen == 0, "fab_so sent values for receptions cut in their first symbols");
+  endtask
+
+  // A AND B CLEARS
+  // A transport block of three code blocks is ended by a fabric reset of four cycles while code
+  // block 1 decodes, so A and B hold its values. The next subframe's code block 0 is added onto A
+  // and B, and decodes only if they were cleared after the abort. Its code block of 2048 at a code
+  // rate of 0.79 also needs the metrics of every SISO unit to be exact.
+  localparam int CUT_AFTER_CYCLES = 6000;
+
+  task automatic run_clears();
+    int three;
+    int next;
+    int a_cut;
+    int count;
+    int returned;
+    three = load_case("three_cb");
+    next = load_case("k2048");
+    if (three < 0 || next < 0) begin
+      return;
+    end
+    check(code_blocks_of(three) == 3, "three_cb does not have three code blocks");
+    configure();
+    tb_count(count);
+    returned = u_harq.returns_sent;
+    push(three);
+    a_cut = announced;
+    fork
+      u_frontend.send_subframe(three, .abortable(1));
+      begin
+        while (announced <= a_cut) begin
+          @(posedge fab_clk);
+        end
+        while (decoded_packet_cycle[a_cut][0] == 0 && $realtime < announced_strobe_time[a_cut] + 200000.0) begin
+          @(posedge fab_clk);
+        end
+        check(decoded_packet_cycle[a_cut][0] != 0, "clears: code block 0 of three_cb never left fab_db");
+
+        // Code block 1 starts decoding at most one staging copy after code block 0's last reads
+        // and takes about 18,500 cycles, so this is well inside it.
+        wait_core_cycles(CUT_AFTER_CYCLES);
+        check(u_harq.returns_sent > returned && u_decoded.blocks_started(a_cut) == 1,
+              "clears: code block 1 was not decoding at the fabric reset");
+        note($sformatf("clears: fabric reset %0d core_clk cycles after code block 0 left", CUT_AFTER_CYCLES));
+        assert_fab();
+        returns_cancelled[a_cut] = 1;
+        release_fab();
+      end
+    join
+    wait_tb_count(count + 1, 40000.0, "clears");
+    expect_tb_status(three, 1, 4, "clears, transport block ended in code block 1");
+    expect_irq(IRQ_TB_ERROR, 1, "clears");
+    clear_irq();
+    wait_ns(2000.0);
+    check(u_decoded.blocks_started(a_cut) == 1, "clears: fab_db sent a code block after the fabric reset");
+
+    run_case(next, 1, 150000.0);
   endtask
 
   // END OF RUN
@@ -1418,6 +1554,7 @@ module psrx_tb;
       "qpp_sizes": run_qpp_sizes();
       "input_errors": run_input_errors();
       "stray_packet": run_stray_packet();
+      "clears": run_clears();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks();

@@ -191,6 +191,7 @@ module psrx_tb_decoded
       next_code_block = 0;
       return;
     end
+    decoded_packet_cycle[a][packet_code_block] = core_edges;
     check(packet_bytes == expected_bytes,
           $sformatf("tag %0d code block %0d packet holds %0d bytes, expected %0d", announced_tag[a], packet_code_block,
                     packet_bytes, expected_bytes));

@@ -83,6 +83,8 @@ module psrx_tb_harq
 
   // Stray packet that a run sends on fab_si outside the return list
   int stray_left = 0;
+  int stray_total = 0;
+  int stray_contradicted = -1;   // subframe whose code bits the values contradict, else random values
   bit stray_active = 0;
   logic [10:0] stray_user;
 
@@ -467,18 +469,27 @@ module psrx_tb_harq
   endfunction
 
   // Queues a packet of the given tuser fields and value count, to go out when no return is active.
-  function automatic void send_stray(logic [7:0] tag, bit transmission, logic [1:0] code_block, int values);
+  // Its values are random, or the full-scale opposite of each code bit of a single-block subframe.
+  function automatic void send_stray(logic [7:0] tag, bit transmission, logic [1:0] code_block, int values,
+                                     int contradicted = -1);
     stray_user = {transmission, code_block, tag};
     stray_left = values;
+    stray_total = values;
+    stray_contradicted = contradicted;
   endfunction
 
   function automatic void drive_stray_beat();
     int n;
+    int position;
     n = (stray_left < 16) ? stray_left : 16;
+    position = stray_total - stray_left;
     si_tdata = {$urandom, $urandom, $urandom, $urandom};
     si_tkeep = '0;
     for (int j = 0; j < n; j++) begin
       si_tkeep[j] = 1;
+      if (stray_contradicted >= 0) begin
+        si_tdata[8 * j +: 8] = soft_words[stray_contradicted * MAX_SOFT_VALUES + position + j][8] ? 8'h7F : 8'h81;
+      end
     end
     si_tlast = (n == stray_left);
     si_tuser = {5'($urandom), stray_user};

@@ -268,6 +268,7 @@ package psrx_tb_pkg;
   bit decoded_done [MAX_ANNOUNCED];
   bit decoded_aborted [MAX_ANNOUNCED];
   realtime decoded_last_time [MAX_ANNOUNCED];
+  longint decoded_packet_cycle [MAX_ANNOUNCED][3];    // core_clk edge count at each packet's last beat
   int decoded_blocks = 0;
 
   // HARQ MEMORY STORE
@@ -288,6 +289,10 @@ package psrx_tb_pkg;
   bit harq_late_first = 0;          // hold packet (0, 0) until the last data symbol has been sent
   realtime harq_ready_delay_ns = 0.0;  // values of a code block's first packet this long after the block is ready
   int fe_idle_percent = 0;
+
+  // Rising core_clk edges since time 0. Intervals are counted in edges, because the half period is
+  // rounded to the time precision and a period of 1.111 ns runs as 1.112 ns.
+  longint core_edges = 0;
 
   // Raised once the first reset has acted; nothing is judged before.
   bit judging = 0;

@@ -33,6 +33,9 @@ class Case:
     doppler_hz: float = 400.0
     delays_ns: tuple = DEFAULT_DELAYS_NS
     powers_db: tuple = DEFAULT_POWERS_DB
+    static_rays_ns: tuple = ()         # equal static rays in place of the fading channel
+    level_db: float = 0.0              # receive level over a unit RE at 512 LSB
+    first_symbol_db: float = 0.0       # symbol 0 further up, as before the AGC settles
 
 
 CASES = [
@@ -56,6 +59,15 @@ CASES = [
          tbs=744, snr_db=8.0, subframes=[Subframe(0, rv=0)]),
     Case("k120", "3 PRBs, QPSK, one code block of 120 sent in RV 1", seed=107, prb_count=3, first_prb=10,
          qam16=0, tbs=96, snr_db=2.0, subframes=[Subframe(0, rv=1)]),
+    Case("three_cb", "48 PRBs, 16QAM, three code blocks of 4160, decoded on its first transmission",
+         seed=108, prb_count=48, first_prb=1, qam16=1, tbs=12384, snr_db=14.0,
+         subframes=[Subframe(0, rv=0)]),
+    Case("k2048", "12 PRBs, QPSK, one code block of 2048 at a code rate of 0.79", seed=112, prb_count=12,
+         first_prb=6, qam16=0, tbs=2024, snr_db=14.0, subframes=[Subframe(0, rv=0)]),
+    Case("full_scale", "40 PRBs, QPSK, one code block of 3008 through two equal static rays, 9.3 dB "
+         "over the usual level and symbol 0 a further 27 dB up", seed=122, prb_count=40, first_prb=0, qam16=0,
+         tbs=2984, snr_db=45.0, static_rays_ns=(0.0, 1e9 / 990e3), level_db=9.3, first_symbol_db=27.0,
+         subframes=[Subframe(0, rv=0)]),
 ]
 
 
@@ -129,7 +141,10 @@ def run(case, snr_db=None, fixed=True):
     for subframe in case.subframes:
         if subframe.block not in blocks:
             blocks[subframe.block] = transmitter.TransportBlock(rng.integers(0, 2, case.tbs))
-    link = channel.Channel(rng, case.delays_ns, case.powers_db, case.doppler_hz)
+    if case.static_rays_ns:
+        link = channel.StaticRays(rng, case.static_rays_ns)
+    else:
+        link = channel.Channel(rng, case.delays_ns, case.powers_db, case.doppler_hz)
     noise_rng = np.random.default_rng(case.seed + 1000)
 
     words = []
@@ -143,6 +158,8 @@ def run(case, snr_db=None, fixed=True):
         block = blocks[subframe.block]
         grid = transmitter.subframe_grid(desc, block)
         received = channel.add_noise(noise_rng, link.response(number) * grid[None], snr_db)
+        received = received * 10 ** (case.level_db / 20)
+        received[:, 0] *= 10 ** (case.first_symbol_db / 20)
         i, q, count = transmitter.quantize(received)
         clipped += count
         subframe_words = transmitter.pack_res(i, q)

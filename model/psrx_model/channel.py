@@ -40,3 +40,25 @@ def add_noise(rng, signal, snr_db):
     variance = 10 ** (-snr_db / 10)
     noise = rng.standard_normal(signal.shape) + 1j * rng.standard_normal(signal.shape)
     return signal + noise * math.sqrt(variance / 2)
+
+
+class StaticRays:
+    """Fixed rays of equal power, the same at both antennas but for a phase of each.
+
+    Two rays tau apart cancel where f tau is an odd multiple of 1/2, so a delay
+    of 1 / (2 n 15 kHz) puts exact nulls on the subcarriers n, 3 n, 5 n, ...
+    away from the carrier centre.
+    """
+
+    def __init__(self, rng, delays_ns, antennas=2):
+        self.delays = np.array(delays_ns) * 1e-9
+        self.gain = 1 / math.sqrt(len(self.delays))
+        self.antenna_phases = rng.uniform(0, 2 * math.pi, antennas)
+
+    def response(self, subframe):
+        """H as (antenna, symbol, subcarrier), equal in every symbol."""
+        frequencies = (np.arange(phy.CARRIER_RES) - phy.CARRIER_RES // 2) * SUBCARRIER_SPACING
+        rays = self.gain * np.exp(-2j * math.pi * np.outer(self.delays, frequencies)).sum(axis=0)
+        antennas = np.exp(1j * self.antenna_phases)
+        return np.broadcast_to(antennas[:, None, None] * rays[None, None, :],
+                               (len(antennas), phy.SYMBOLS, phy.CARRIER_RES))
