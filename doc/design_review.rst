@@ -80,7 +80,8 @@ First review
        estimates and samples.
      - Staging is handed over only after the last symbol has been read out
        of the IDFT memories, and cleared before the soft-bit input opens.
-       The staging copy clears each row after reading it.
+       After each copy a pass of its own clears staging (256 cycles),
+       since a row cannot be cleared as the copy reads it (RC-02).
      - Bench run back_to_back (HARQ memory answering at once); back-end unit
        bench.
    * - DR-07
@@ -138,12 +139,12 @@ through one macro at one read-modify-write every two cycles, and a worst-case
 code block took about 24,600 cycles to scatter, leaving under 1,000 of the
 9,600 cycles that the interface gives the HARQ memory. Both images are now
 split over the three staging macros by row bit 5, with one scatter engine
-each, and the scatter takes about 15,000 cycles. This change has not had a
-review of its own yet; the back end's unit bench and the bench runs
-workload, two_cb and back_to_back cover it.
+each, and the back end's unit bench scatters a worst-case code block in about
+15,000 cycles. At the top level the one-beat soft-bit input port sets the
+pace instead (about 20,000 cycles for the two packets of a code block), which
+the plan's throughput section derives.
 
-Two changes came from the first routed databases, and neither has had a
-review of its own:
+Two changes came from the first routed databases:
 
 - The cfg_clk divider flop has a scan multiplexer of its own, so that it is
   clocked beside the core_clk port in functional mode and at the other
@@ -151,6 +152,9 @@ review of its own:
 - Each scan_out is the chain's last flop gated with scan_mode, so that it is
   0 in functional operation as the interface note says. The gate is added by
   the scan stitch, not the RTL, and the gate-level bench runs cover it.
+
+These three changes were taken up in a later review, whose cases are in the
+third table.
 
 Second review
 -------------
@@ -214,9 +218,11 @@ Second review
        code block 0 of the next one arrives.
      - Staging is cleared at hand-over (256 cycles) before the soft-bit
        input opens, and A and B are cleared after each transport block
-       before any new code block 0 value is taken.
+       before any new code block 0 value is taken. The clear after a
+       decoded block wrote nothing until RC-04 was fixed.
      - Bench runs back_to_back and workload (two subframes); back-end unit
-       bench.
+       bench, which checks every row of A and B at the next block's first
+       scatter.
    * - DR-17
      - low
      - During reception, code block 0 takes values from the demapper and
@@ -225,3 +231,77 @@ Second review
      - The specification states that the order is free. The bench checks
        decoded bits, CRC flags and packet sizes rather than LLRs.
      - Bench runs workload and back_to_back.
+
+Review of the later changes
+---------------------------
+
+Three cases were shown against the staging split, the divider's own scan
+multiplexer and the scan_out gate, on the plan and the routed database of
+run psrx_signoff_49ec1bd. Each got the test or report line in the last
+column, and the fix went into the specification. The fourth row was found
+while RC-03 was traced, and its test failed on the RTL, so the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RC-01
+     - minor
+     - The cfg_clk divider flop is clocked ahead of the core registers
+       (67.3 ps at SS against 240.9 to 289.9 ps) and is fed by the core_clk
+       register divider_hold over a timed path. The clock report passed
+       because it left out registers that drive a generated clock, without
+       saying so.
+     - The plan (Clocks) names the divider flop as the one sink left out of
+       core_clk's figures in functional mode, with the reason. The clock
+       report prints it on a line of its own with its arrival in every
+       corner, and fails if the excluded register is missing or drives no
+       generated clock.
+     - Clock report and its selftest (renamed divider, too wide a
+       pattern).
+   * - RC-02
+     - minor
+     - The plan (Memories, step 3) said each staging row is cleared as the
+       copy reads it. The CE macro is read in every copy cycle and most
+       32-row block boundaries fall inside a macro row, so an early clear
+       would zero values still to be copied.
+     - The plan now gives the separate 256-cycle clear after each copy,
+       as the RTL and the interface note have it, and keeps the budget
+       (about 10,280 cycles for the HARQ memory in the back end's unit
+       bench).
+     - Back-end unit bench: every staging image is checked after each
+       copy and clear (make unit).
+   * - RC-03
+     - minor
+     - A and B are cleared after a transport block's last code block is
+       decoded. With three code blocks and fab_rst_n pulsed while code
+       block 1 decodes, code block 2 is never decoded, and the next block
+       would add onto its values unless A and B are cleared after the
+       abort too. The specification did not say so.
+     - The interface note and the plan state every clear of A and B
+       (after the core reset, after a reception that ends in error, after
+       an aborted decode, and after the last code block's reads), its
+       2,048 cycles, and that code block 0 values wait for it.
+     - Bench run clears (an abort while code block 1 of three decodes, then
+       k2048, which must decode) and steps 5 and 6 of the bench run resets
+       (the first subframe after a core reset alone). Each failed on a
+       scratch copy of the RTL without that clear.
+   * - RC-04
+     - major
+     - Found while tracing RC-03: the clear after a decoded transport
+       block was started in the cycle after the last code block's start,
+       before the decoder raised its hold on A and B, so the decoder
+       dropped its writes. At K = 6,144 no row was cleared, and the next
+       transport block's code block 0 values were added to the old ones.
+       The top-level bench still decoded, and the back-end unit bench's
+       memory model ignored the decoder's hold.
+     - RTL: the scheduler waits until the decoder has released A and B
+       (commit 60588c4, runs/rtl_changes.rst).
+     - Back-end unit bench: the model drops accesses while the decoder
+       holds A and B, and every row must be zero at the next transport
+       block's first scatter. It failed on the earlier RTL.
