@@ -14,3 +14,5 @@ psrx_route_e12b1c9,e12b1c9,routed and filled,0.044,0.000,0.005,0,0,not measured,
 psrx_signoff_35f39c0,35f39c0,routed and filled,0.045,0.000,0.005,0,M6.W.2 138,13338,full sign-off: 26 checks pass; IR 4.25% VDD and 7.64% VSS; M6.W.2 at the M5-M8 via stacks; clock targets met
 psrx_signoff_e0c7eb4,e0c7eb4,routed and filled,0.098,0.000,0.006,0,0,13366,full sign-off: 27 checks pass; IR 3.14% VDD and 3.47% VSS at the IDFT memories; 85781 placed cells; 6974 hold buffers (4.06%)
 psrx_signoff_49ec1bd,49ec1bd,routed and filled,0.063,0.000,0.006,0,0,13327,full sign-off: SIGNOFF PASS with 28 checks; IR 2.08% VDD and 2.27% VSS; 85435 placed cells; 6766 hold buffers (4.06%)
+psrx_signoff_a91df40,a91df40,routed and filled,0.039,0.000,0.005,0,0,13327,full sign-off with --record: 28 checks pass and electrical fails (scan_en tree slew 339 ps at SS; core_clk meets two multiplexers with no buffer); decode_cycles 99302 at the slowest HARQ memory; IR 2.54% VDD and 2.26% VSS
+psrx_check_bf8c111,bf8c111,routed and filled,0.061,0.000,0.007,0,not run,not measured,electrical and slack only after the scan_en slew repair and the kept core_clk root buffer: both pass
