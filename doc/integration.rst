@@ -3,17 +3,17 @@ Mezdra-PSRX integration notes
 
 ``psrx`` is the PSSCH receiver of the LTE-V2X sidelink modem. It is one flat
 hard block in ASAP7, clocked at 900 MHz (core_clk, 1.111 ns), with nine SRAM
-macros and 85,435 placed standard cells (run psrx_signoff_49ec1bd). The top
-places it whole, connects its pins on the west, east and south edges, and
-feeds its supply from above onto the M9 straps. The ports and registers are
-specified in the interface note (Mezdra-PSRX interface), and the floorplan
-and clocking are derived in the plan (Mezdra-PSRX plan). These notes give
-what chip integration needs beside them.
+macros and 84,991 placed standard cells (the routed database of run
+psrx_release_e49c548). The top places it whole, connects its pins on the
+west, east and south edges, and feeds its supply from above onto the M9
+straps. The ports and registers are specified in the interface note
+(Mezdra-PSRX interface), and the floorplan and clocking are derived in the
+plan (Mezdra-PSRX plan). These notes give what chip integration needs beside
+them.
 
-Every figure below names its source. Most come from run
-psrx_signoff_49ec1bd, the full sign-off run on the GDS of commit 49ec1bd,
-and from the project's scripts and views on the routed database that this
-run judged, which we call the 49ec1bd database. The release run renews them.
+Every figure below names its source. Most are those of run
+psrx_release_e49c548, the full sign-off run on the GDS of commit e49c548,
+and of the project's scripts on the routed database of that run.
 
 Hand-off
 --------
@@ -62,13 +62,15 @@ writes the hand-off folder, ``handoff/`` under the build folder
 The timing views are written one corner at a time, so that no view takes
 another corner's delays. The driving cell is left out because the timing
 model would otherwise count it into every arc. The views hold functional
-mode only, and their cell area (37,750 um2) counts cells and macros, not the
-outline, which the LEF gives.
+mode only, and their cell area (37,728 um2, routed database of run
+psrx_release_e49c548) counts cells and macros, not the outline, which the LEF
+gives.
 
 The repository keeps committed copies of psrx.lef and the three Liberty files
 in ``views/``. The sign-off command compares them with the views of each new
 build, which must be equal except for Liberty figures within 1%. Run
-psrx_signoff_49ec1bd came before these copies and compared nothing.
+psrx_release_e49c548 is the first whose sign-off compares the committed
+views with the built ones.
 
 Outline and pins
 ----------------
@@ -97,8 +99,8 @@ The core sits 2.16 um inside the die on every side. Pins stand on three edges
 (flow/floorplan.tcl), and the north edge has none. Each signal pin is a
 24 x 84 nm shape at the die edge, on M4 on the west and east edges and on M5
 on the south edge. Pins are at least two tracks apart, which is 0.096 um on
-both layers. The positions below are those of the 49ec1bd database (its DEF
-PINS section).
+both layers. The positions below are those of the routed database of run
+psrx_release_e49c548 (its DEF PINS section).
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +112,7 @@ PINS section).
    * - West
      - M4
      - fe_re_valid, fe_re_data[47:0], fe_re_symbol, fe_re_subframe
-     - y 116.700 to 133.212, between the two RE buffers
+     - y 108.924 to 126.300, between the two RE buffers
    * - West
      - M4
      - fe_rst_n
@@ -118,43 +120,43 @@ PINS section).
    * - East
      - M4
      - fab_so_* (163 pins)
-     - y 18.492 to 51.612
+     - y 20.892 to 53.052
    * - East
      - M4
      - fab_si_* (142 of 163 pins)
-     - y 28.956 to 68.700
+     - y 31.164 to 69.852
    * - East
      - M4
      - fab_db_* (91 pins)
-     - y 68.412 to 89.052
+     - y 68.508 to 89.628
    * - East
      - M4
      - fab_rst_n
-     - y 52.956
+     - y 68.124
    * - South
      - M5
      - cfg_axi_* (101 of 106 pins), cfg_irq, cfg_rst_n, cfg_clk_out
-     - x 141.084 to 162.012
+     - x 142.044 to 160.476
    * - South
      - M5
-     - fe_clk, scan_en, core_clk, scan_mode, scan_clk, fab_clk
-     - x 165.276 to 165.948, in this order
+     - fe_clk, core_clk, scan_mode, scan_clk, fab_clk, scan_en
+     - x 165.372 to 169.212, in this order
    * - South
      - M5
      - core_rst_n
-     - x 268.380
+     - x 99.996
    * - South
      - M5
      - scan_in[15:0], scan_out[15:0]
-     - x 3.228 to 287.724, each under its chain's end (see Scan)
+     - x 4.572 to 287.676, each under its chain's end (see Scan)
    * - Top
      - M9
      - VDD, VSS
      - straps over the whole block (see Power grid and supply)
 
-The three fabric streams overlap along the east edge. The clock inputs,
-scan_mode and scan_en stand together beside the clock multiplexers, which the
-clock tree step holds there.
+The three fabric streams overlap along the east edge. The clock inputs and
+scan_mode stand together beside the clock multiplexers, which the clock tree
+step holds there. scan_en stands about 3 um east of them.
 
 Some inputs are read by nothing inside: cfg_axi_awaddr[1:0],
 cfg_axi_araddr[1:0], cfg_axi_wdata[31], fab_si_tdata bits 0, 8 and every
@@ -173,13 +175,14 @@ nothing across the block and reaches it only at its pins and its M9 supply
 straps. Inside, signals are routed on M2 to M7 (M1 only within the cells),
 clocks on M4 to M7, and M8 and M9 carry only the power grid
 (flow/settings.tcl). Sign-off's routing check found no net above M7 (run
-psrx_signoff_49ec1bd).
+psrx_release_e49c548).
 
 The macros stand in columns from west to east along the data flow
 (flow/settings.tcl, flow/floorplan.tcl). Every macro has its pins on one
 vertical edge on M4, so only R0 and MY are used, and MY turns the pins east.
-The table gives the final places in the 49ec1bd database, after the clock
-tree step has moved each macro onto the M4 tracks.
+The table gives the final places in the routed database of run
+psrx_release_e49c548, after the clock tree step has moved each macro onto the
+M4 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +263,7 @@ block, or the drop below does not hold. The analysis takes the points as
 ideal sources, so the bumps, the package and the top's own grid are not in
 it.
 
-Static drop at the workload's power, run psrx_signoff_49ec1bd:
+Static drop at the workload's power, run psrx_release_e49c548:
 
 .. list-table::
    :header-rows: 1
@@ -269,11 +272,11 @@ Static drop at the workload's power, run psrx_signoff_49ec1bd:
      - Worst drop
      - Where
    * - VDD
-     - 14.5 mV (2.08%)
-     - a clock leaf buffer at (137.808, 79.650)
+     - RELEASE-FIGURE(ir_vdd_mv) mV (RELEASE-FIGURE(ir_vdd_percent)%)
+     - RELEASE-FIGURE(ir_vdd_location)
    * - VSS
-     - 15.9 mV (2.27%)
-     - the centre of IDFT memory 1 at (113.120, 44.064)
+     - RELEASE-FIGURE(ir_vss_mv) mV (RELEASE-FIGURE(ir_vss_percent)%)
+     - RELEASE-FIGURE(ir_vss_location)
 
 The limit of 3% per rail (signoff/psrx.limits.toml) is this level's share
 alone. The top's drop adds to the block's, and the chip's budget must hold
@@ -345,12 +348,12 @@ top must balance every clock such that its own registers at the other end of
 an interface get their edge later than the block's clock pin by that mean.
 
 Each cell gives the earliest and latest register of the domain, from the
-project's clock report on the 49ec1bd database (``make clock_report``, in
-psrx_clock_report.txt of the hand-off), and then the mean arrival that sign-off
-counts the port budgets from (clocks check of run psrx_signoff_49ec1bd). The
-two come from different timers, so sign-off's mean of fe_clk can lie just
-above the clock report's latest register. Times are in ps from the edge at
-the clock pin, with extracted parasitics.
+project's clock report on the routed database of run psrx_release_e49c548
+(``make clock_report``, in psrx_clock_report.txt of the hand-off), and then
+the mean arrival that sign-off counts the port budgets from (clocks check of
+run psrx_release_e49c548). The range and the mean come from different
+extractions. Times are in ps from the edge at the clock pin, with extracted
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -360,33 +363,33 @@ the clock pin, with extracted parasitics.
      - TT
      - FF
    * - core_clk
-     - 240.9 to 289.9, mean 257.8
-     - 188.1 to 228.1, mean 200.2
-     - 159.2 to 195.6, mean 170.1
+     - 233.5 to 279.5, mean RELEASE-FIGURE(clocks_mean_core_clk_SS)
+     - 183.1 to 214.7, mean RELEASE-FIGURE(clocks_mean_core_clk_TT)
+     - 155.5 to 179.7, mean RELEASE-FIGURE(clocks_mean_core_clk_FF)
    * - cfg_clk, from the core_clk pin
-     - 278.1 to 286.5, mean 284.1
-     - 204.4 to 210.6, mean 208.6
-     - 163.7 to 169.2, mean 167.2
+     - 281.1 to 292.7, mean RELEASE-FIGURE(clocks_mean_cfg_clk_SS)
+     - 208.4 to 217.4, mean RELEASE-FIGURE(clocks_mean_cfg_clk_TT)
+     - 168.4 to 177.1, mean RELEASE-FIGURE(clocks_mean_cfg_clk_FF)
    * - fe_clk
-     - 162.3 to 167.5, mean 167.6
-     - 127.9 to 133.1, mean 133.1
-     - 109.9 to 115.3, mean 115.2
+     - 156.8 to 163.0, mean RELEASE-FIGURE(clocks_mean_fe_clk_SS)
+     - 124.2 to 129.9, mean RELEASE-FIGURE(clocks_mean_fe_clk_TT)
+     - 107.2 to 112.7, mean RELEASE-FIGURE(clocks_mean_fe_clk_FF)
    * - fab_clk
-     - 137.1 to 140.9, mean 139.8
-     - 107.7 to 111.1, mean 110.1
-     - 92.2 to 95.6, mean 94.6
+     - 140.2 to 144.6, mean RELEASE-FIGURE(clocks_mean_fab_clk_SS)
+     - 109.7 to 113.9, mean RELEASE-FIGURE(clocks_mean_fab_clk_TT)
+     - 93.5 to 97.8, mean RELEASE-FIGURE(clocks_mean_fab_clk_FF)
    * - scan_clk, shift
-     - 223.3 to 280.8, mean 241.5
-     - 173.8 to 213.8, mean 186.3
-     - 146.4 to 182.8, mean 157.1
+     - 216.3 to 278.0, mean RELEASE-FIGURE(clocks_mean_scan_clk_SS)
+     - 169.1 to 202.8, mean RELEASE-FIGURE(clocks_mean_scan_clk_TT)
+     - 142.9 to 167.2, mean RELEASE-FIGURE(clocks_mean_scan_clk_FF)
 
-Skew is at most 57.5 ps (scan_clk at SS) against the target of 80 ps, and
-insertion at most 289.9 ps against 350 ps (420 ps for cfg_clk). In the
-clocks check of the same run the registers at the ports lie within 7.1 ps
-of the mean at SS.
+Skew is at most 61.7 ps (scan_clk at SS) against the target of 80 ps, and
+insertion at most 292.7 ps against 350 ps (420 ps for cfg_clk). In the
+clocks check of the same run the registers at the ports lie within
+RELEASE-FIGURE(clocks_port_registers_from_mean_SS) ps of the mean at SS.
 
 The Liberty views give the insertion as the min and max clock tree path of
-each clock pin. For core_clk the minimum, about 65 ps at SS, is the cfg_clk
+each clock pin. For core_clk the minimum, about 45 ps at SS, is the cfg_clk
 divider register, which is clocked beside the port on purpose (Mezdra-PSRX
 plan, Clocks). The top balances to the registers in the table, not to that
 figure.
@@ -407,9 +410,9 @@ cfg_clk_out is data against scan_clk (Clock trees of psrx).
 The AXI4-Lite budgets count from the mean arrival of the cfg_clk registers,
 and the edge leaves the cfg_clk_out pin later than that, by the three
 buffers and the 10 fF load. We timed the pin and the registers by hand on
-the 49ec1bd database, with the functional constraints and its SPEF, one
-corner at a time. No script of the project repeats this, so the release run
-does not renew it.
+the routed database of run psrx_release_e49c548, with the functional
+constraints and its SPEF, one corner at a time. No script of the project
+measures this, so it is not checked on later builds.
 
 .. list-table::
    :header-rows: 1
@@ -418,14 +421,14 @@ does not renew it.
      - cfg_clk_out pin, early to late
      - Mean of the cfg_clk registers
    * - SS
-     - 338.6 to 395.7 ps
-     - 283.4 ps
+     - 354.7 to 415.3 ps
+     - 283.8 ps
    * - TT
-     - 248.3 to 289.0 ps
-     - 208.2 ps
+     - 263.8 to 307.0 ps
+     - 211.1 ps
    * - FF
-     - 197.9 to 229.5 ps
-     - 166.9 ps
+     - 212.8 to 246.9 ps
+     - 171.3 ps
 
 The master's registers therefore get their edge later than the reference
 of the budgets, by this lag and by the wire and tree from the pin to them.
@@ -517,9 +520,10 @@ scan_mode and scan_en are constants in each mode (0 in func, 1 in shift).
 
 Every input is timed as driven by a BUFx4_ASAP7_75t_L, and every output into
 a 10 fF load. A top with weaker drivers or larger loads must time the ports
-with its own. In psrx_SS.lib of the 49ec1bd database every data input
-presents at most 1.53 fF. The exceptions are core_clk (2.8 fF), scan_in (up to
-3.1 fF), scan_clk and scan_en (5.7 fF each), and scan_mode (20.9 fF).
+with its own. In psrx_SS.lib of the routed database of run
+psrx_release_e49c548 every data input presents at most 1.77 fF. The
+exceptions are core_clk (2.7 fF), scan_in (up to 3.0 fF), scan_clk (5.6 fF),
+and scan_mode (11.1 fF).
 
 Timing the block at the top
 ---------------------------
@@ -533,7 +537,7 @@ The top can time the block in two ways:
   at the domain's mean arrival (``-reference_pin``), so they apply to this
   netlist alone. The top replaces them with its own paths.
 
-Worst slack of sign-off, run psrx_signoff_49ec1bd, extracted parasitics and
+Worst slack of sign-off, run psrx_release_e49c548, extracted parasitics and
 5% OCV:
 
 .. list-table::
@@ -547,23 +551,23 @@ Worst slack of sign-off, run psrx_signoff_49ec1bd, extracted parasitics and
      - Hold TT
      - Hold FF
    * - func
-     - +62.7 ps
-     - +349.1 ps
-     - +453.2 ps
-     - +15.7 ps
-     - +13.8 ps
-     - +6.4 ps
+     - RELEASE-FIGURE(signoff_func_setup_SS) ps
+     - RELEASE-FIGURE(signoff_func_setup_TT) ps
+     - RELEASE-FIGURE(signoff_func_setup_FF) ps
+     - RELEASE-FIGURE(signoff_func_hold_SS) ps
+     - RELEASE-FIGURE(signoff_func_hold_TT) ps
+     - RELEASE-FIGURE(signoff_func_hold_FF) ps
    * - shift
-     - +1,556.0 ps
-     - +1,611.1 ps
-     - +1,645.3 ps
-     - +17.4 ps
-     - +13.8 ps
-     - +6.4 ps
+     - RELEASE-FIGURE(signoff_shift_setup_SS) ps
+     - RELEASE-FIGURE(signoff_shift_setup_TT) ps
+     - RELEASE-FIGURE(signoff_shift_setup_FF) ps
+     - RELEASE-FIGURE(signoff_shift_hold_SS) ps
+     - RELEASE-FIGURE(signoff_shift_hold_TT) ps
+     - RELEASE-FIGURE(signoff_shift_hold_FF) ps
 
 The project's hold report on the same database (psrx_hold_report.txt) reads func
-+16.9, +12.6 and +6.6 ps and shift +18.4, +13.8 and +6.6 ps at SS, TT and
-FF, with 6,766 hold buffers (552 um2, 4.06% of the standard-cell area). Hold
++24.2, +13.0 and +6.8 ps and shift +24.2, +8.6 and +6.8 ps at SS, TT and
+FF, with 6,362 hold buffers (517 um2, 3.81% of the standard-cell area). Hold
 at FF has the least margin, so we advise timing the interface paths flat at
 FF as well as with the views.
 
@@ -615,7 +619,7 @@ interface, Resets) gives the effect of each reset and the latencies of its
 ports. The bench runs resets and reset_order take each reset alone in
 mid-traffic and release core_rst_n and cfg_rst_n in both orders, and the
 project's four-state reset simulation finds no control output unknown after
-the resets (``make checks`` on commit 49ec1bd).
+the resets (``make checks`` on commit e49c548).
 
 Scan
 ----
@@ -642,7 +646,8 @@ hold buffers keep shift hold.
      - 1
      - scan_clk alone, at up to 100 MHz
 
-The chains of the 49ec1bd database, from the stitch's chain list and the DEF:
+The chains of the routed database of run psrx_release_e49c548, from the
+stitch's chain list and the DEF:
 
 .. list-table::
    :header-rows: 1
@@ -654,103 +659,103 @@ The chains of the 49ec1bd database, from the stitch's chain list and the DEF:
      - scan_out at x
      - Returns
    * - 0
+     - 1,074
+     - 1
+     - 4.572
+     - 46.716
+     - true
+   * - 1
      - 1,075
      - 1
-     - 3.228
-     - 46.332
+     - 66.540
+     - 65.628
      - complement
-   * - 1
-     - 1,074
-     - 0
-     - 48.540
-     - 60.732
-     - true
    * - 2
      - 1,074
-     - 0
-     - 68.844
-     - 77.436
+     - 2
+     - 71.484
+     - 76.860
      - true
    * - 3
      - 1,074
      - 1
-     - 96.972
-     - 92.988
+     - 82.860
+     - 87.516
      - true
    * - 4
      - 1,074
-     - 2
-     - 99.756
-     - 124.284
+     - 1
+     - 92.844
+     - 98.988
      - true
    * - 5
      - 1,075
      - 1
-     - 124.380
-     - 129.852
+     - 102.492
+     - 119.676
      - complement
    * - 6
      - 1,074
      - 1
-     - 134.124
-     - 137.388
+     - 130.332
+     - 128.364
      - true
    * - 7
      - 1,074
      - 1
-     - 150.828
-     - 162.444
+     - 130.716
+     - 134.556
      - true
    * - 8
      - 1,074
-     - 2
-     - 164.076
-     - 169.308
+     - 4
+     - 148.332
+     - 153.324
      - true
    * - 9
      - 1,075
-     - 1
-     - 169.836
-     - 175.692
+     - 0
+     - 167.052
+     - 172.188
      - complement
    * - 10
      - 1,074
-     - 0
-     - 179.004
-     - 179.916
+     - 1
+     - 175.884
+     - 174.780
      - true
    * - 11
      - 1,074
-     - 0
-     - 186.348
-     - 206.172
+     - 1
+     - 189.180
+     - 220.764
      - true
    * - 12
      - 1,074
      - 0
-     - 216.972
-     - 223.116
+     - 233.052
+     - 234.492
      - true
    * - 13
      - 1,075
      - 0
-     - 234.492
-     - 236.556
+     - 239.580
+     - 242.988
      - complement
    * - 14
      - 1,074
      - 1
-     - 241.788
-     - 275.964
+     - 245.484
+     - 277.788
      - true
    * - 15
      - 1,074
      - 1
-     - 282.540
-     - 287.724
+     - 284.220
+     - 287.676
      - true
 
-The chains hold 17,188 flops and 12 lockup latches. Every scan port is on the
+The chains hold 17,188 flops and 17 lockup latches. Every scan port is on the
 south edge under its chain's first or last flop. Each SDFH passes QN to the
 next SI, so a chain inverts once per flop. The chains of 1,075 flops return
 the complement of what was shifted in and the others return it unchanged.
@@ -767,22 +772,27 @@ direction, counted from scan_clk's mean arrival inside. A top that joins these
 chains to others must therefore balance scan_clk to that arrival, or put a
 lockup latch at the join.
 
-Shift at 100 MHz has +1,556.0 ps of setup at SS and +6.4 ps of hold at FF (run
-psrx_signoff_49ec1bd). The project's scan shift simulation sends a
+Shift at 100 MHz has RELEASE-FIGURE(signoff_shift_setup_SS) ps of setup at
+SS and RELEASE-FIGURE(signoff_shift_hold_FF) ps of hold at FF (run
+psrx_release_e49c548). The project's scan shift simulation sends a
 pseudo-random pattern through all 16 chains of the final netlist at 100 MHz,
-without timing, and gets every bit back (``make checks`` on the 49ec1bd
-database).
+without timing, and gets every bit back (``make checks`` on the routed
+database of run psrx_release_e49c548).
 
 Power
 -----
 
-At the workload the block takes 81.9 mW in functional mode at TT (run
-psrx_signoff_49ec1bd, runs/signoff.csv). The activity comes from the
-testbench's workload with the HARQ memory answering at once, which packs the
-decoding into the shortest time. Of the total, 37.0 mW are the nine SRAMs at
-the plan's figures (5 mW a 256x256, 3 mW a 256x128 and 4 mW a 2048x39), not
-a measurement. The standard cells take 44.9 mW (37.0 mW internal, 6.5 mW
-switching and 1.3 mW leakage), of which 4.9 mW are in the clock network.
+At the workload the block takes RELEASE-FIGURE(power_total_TT) mW in
+functional mode at TT (run psrx_release_e49c548, runs/signoff.csv). The
+activity comes from the testbench's workload with the HARQ memory answering
+at once, which packs the decoding into the shortest time. Of the total,
+37.0 mW are the nine SRAMs at the plan's figures (5 mW a 256x256, 3 mW a
+256x128 and 4 mW a 2048x39), not a measurement. The standard cells take
+RELEASE-FIGURE(power_standard_cells) mW
+(RELEASE-FIGURE(power_internal) mW internal,
+RELEASE-FIGURE(power_switching) mW switching and
+RELEASE-FIGURE(power_leakage) mW leakage), of which
+RELEASE-FIGURE(power_clock_network) mW are in the clock network.
 Glitch power is left out.
 
 What the figures rest on
@@ -798,22 +808,27 @@ What the figures rest on
   centre, and the feed points as ideal sources. It is static only. Dynamic
   drop and electromigration were not analysed.
 - The kit has no sign-off DRC deck. The sign-off command ran the platform's
-  deck on 144 of the die's 720 windows of 10 um, a fifth of the die, and
-  found 55,044 markers in the 13 rules that stock blocks break too and none in
-  any other rule (run psrx_signoff_49ec1bd). The other four fifths were not
-  checked.
+  deck on RELEASE-FIGURE(drc_windows_checked) of the die's 720
+  windows of 10 um, a fifth of the die, and found RELEASE-FIGURE(drc_markers)
+  markers in the RELEASE-FIGURE(drc_stock_rules) rules that stock blocks
+  break too and none in any other rule (run psrx_release_e49c548). The other
+  four fifths were not checked.
 - The kit's technology LEF has no antenna rules, so antennas were not
   checked, and the abstract carries no antenna figures for the top's checks.
 - LVS holds each cell's layout to the kit's and traces the GDS's metal and
   vias to every pin, supplies included, with no open or short (run
-  psrx_signoff_49ec1bd). No device is extracted, so the comparison is against
+  psrx_release_e49c548). No device is extracted, so the comparison is against
   the kit's cells, not at transistor level.
 - Timing has one RC corner, the only one of the kit's extraction rules. No
   crosstalk analysis was run. The block is one flat level and has not been
   timed inside a top.
-- The timing views were built on the 49ec1bd database, but no check of run
-  psrx_signoff_49ec1bd judged them. They hold functional mode only, and
-  cfg_clk_out has no arc in them.
+- The timing views and the LEF are committed in ``views/``, and the
+  sign-off command's rebuilt check compares them with those of each build.
+  The project's pin check (``check_handoff_pins``) holds the LEF and Liberty
+  pins to the netlist and the floorplan, and ``check_handoff_sdc`` reads each
+  mode's hand-off constraints on the final netlist with the parasitics of
+  each corner. The views hold functional mode only, and cfg_clk_out has no
+  arc in them.
 - The equivalence proof holds scan_en at 0, so shift mode, the chains and the
   lockup latches are outside it, and glitches on clocks and resets are not
   looked for. The chains are shown by the shift simulation, without timing.
@@ -821,5 +836,6 @@ What the figures rest on
   at 0 is untimed. No test patterns were generated, and there is no fault
   coverage figure.
 - The divider's own scan multiplexer and the scan_out gate came after the
-  design reviews and have had no review of their own (Design review, Changes
-  since review).
+  first two design reviews. They were taken up with the staging split in a
+  later review, whose four cases (RC-01 to RC-04) each name the test or
+  report that covers them (Design review, Review of the later changes).

@@ -7,9 +7,10 @@ and equalizes the channel, despreads each SC-FDMA symbol, demaps and
 descrambles the soft bits, dematches them into code blocks and turbo-decodes
 them. The modem's HARQ memory, across the fabric, holds a transport block's
 soft values between reception and decoding. The block is one flat level,
-``psrx``, in ASAP7 at 900 MHz, with nine SRAM macros and 85,435 placed
-standard cells (run psrx_signoff_49ec1bd). The ports and registers are
-specified in the interface note, and the unit boundaries in the unit note.
+``psrx``, in ASAP7 at 900 MHz, with nine SRAM macros and 84,991 placed
+standard cells (the routed database of run psrx_release_e49c548). The ports
+and registers are specified in the interface note, and the unit boundaries in
+the unit note.
 
 Data flow
 ---------
@@ -243,18 +244,18 @@ synthesis, at W = 16, gave 127,477 cells, and W moves only about 1,000 cells
 a step, so no W in the range comes near the estimate. W is 12, its smallest
 allowed value, and each unit's area was reduced after that synthesis (run
 psrx_place_f9a0014). Every W in the range is a
-complete decoder. The signed-off design has 72,811 synthesized and 85,435
-placed standard cells, besides the nine macros and 8,915 tap and end cells
-(run psrx_signoff_49ec1bd). The 50,000 was an estimate, and the count stands
+complete decoder. The signed-off design of run psrx_release_e49c548 has
+73,115 synthesized and 84,991 placed standard cells, besides the nine macros
+and 8,915 tap and end cells. The 50,000 was an estimate, and the count stands
 as measured.
 
 The table counts the cells of each top-level instance in the synthesized
-netlist and in the final layout of run psrx_signoff_49ec1bd. Registers, clock
+netlist and in the final layout of run psrx_release_e49c548. Registers, clock
 gates and macros carry their instance in their names. Synthesis numbers its
 combinational cells, so each of those goes to the instance whose registers its
 output reaches, and where it reaches several, to the one among them that also
-feeds it. 62,859 cells are named or have their inputs and outputs inside one
-instance, 9,133 were assigned by that rule, and 819 reach several instances
+feeds it. 63,422 cells are named or have their inputs and outputs inside one
+instance, 8,857 were assigned by that rule, and 836 reach several instances
 both ways and have a row of their own. In the layout an instance keeps the
 synthesized cells that are still there, scan-swapped and resized, and the
 cells that later steps added are counted by kind. The counts were made by a
@@ -272,10 +273,10 @@ last column says where each unit's cells go.
      - Placed cells
      - Where the cells go
    * - u_turbo_decoder
-     - 24,666
+     - 24,680
      - 6,657
-     - 24,123
-     - Four SISO units (17,255 cells) each run three 8-state recursions of
+     - 24,289
+     - Four SISO units (17,226 cells) each run three 8-state recursions of
        10-bit metrics (alpha, dummy and beta) at one trellis step a cycle,
        and keep their window buffers in registers: two stages of 12 channel
        entries of 13 bits and 12 alpha entries of 35 bits, 732 bits a unit.
@@ -283,98 +284,99 @@ last column says where each unit's cells go.
        registers), two QPP address generators, the window crossbar and the
        readout with both CRCs.
    * - u_backend
-     - 14,656
+     - 14,756
      - 3,207
-     - 14,513
-     - The dematcher (9,268 cells) has three scatter engines with their
+     - 14,681
+     - The dematcher (9,371 cells) has three scatter engines with their
        read-modify-write queues, the circular-buffer map with the QPP row of
        parity 2 as a pipeline (460 register bits) and the tail stores. The
-       demapper (3,539) makes max-log QPSK and 16QAM values with
+       demapper (3,561) makes max-log QPSK and 16QAM values with
        descrambling and a per-symbol scale. The HARQ unpacker and the
        scheduler take the rest.
    * - u_frontend
-     - 13,621
+     - 13,839
      - 3,064
-     - 13,408
-     - The equalizer (6,353 cells) is an 11-stage MMSE pipeline for two
+     - 13,785
+     - The equalizer (6,369 cells) is an 11-stage MMSE pipeline for two
        antennas with interpolation, wide products and a reciprocal table.
-       The channel estimator (4,128) has the Zadoff-Chu generator, a
+       The channel estimator (4,132) has the Zadoff-Chu generator, a
        20-entry smoothing window in registers and a divider. The ingress
        and the CE memory client with its 256-bit row register take the
        rest.
    * - u_idft
-     - 11,625
+     - 11,605
      - 2,057
-     - 11,378
-     - The engine (9,863 cells) is a serial radix 2, 3, 4 and 5 butterfly
+     - 11,530
+     - The engine (9,853 cells) is a serial radix 2, 3, 4 and 5 butterfly
        over four interleaved lanes, with 864 bits of operand slots in
        registers, a complex multiplier and the twiddle generator. Each
        macro has a 128-bit write register in front of it.
    * - u_config
-     - 3,431
+     - 3,444
      - 926
-     - 3,393
+     - 3,429
      - The descriptor queue holds four descriptors in registers (576
        bits), beside the 160 bits of descriptor words, the descriptor check
        and the AXI4-Lite slave.
    * - u_softbit_out
-     - 1,652
+     - 1,621
      - 497
-     - 1,643
+     - 1,604
      - Two 148-bit FIFO entries in registers and the 128-bit output beat.
    * - u_decoded_out
-     - 948
+     - 939
      - 300
-     - 946
+     - 934
      - Two 87-bit FIFO entries in registers and the 64-bit output beat.
    * - u_fe_port
-     - 741
+     - 744
      - 241
      - 734
      - Four 50-bit FIFO entries in registers.
    * - u_softbit_in
      - 487
      - 163
-     - 487
+     - 486
      - One 156-bit entry in registers.
    * - u_clock_reset
-     - 165
+     - 164
      - 76
      - 162
      - Reset synchronizers and sequencer, clock multiplexers, divider.
    * - Between instances
-     - 819
+     - 836
      -
-     - 769
+     - 804
      - Logic that reaches several instances both ways.
    * - Clock trees
      -
      -
-     - 626
-     - 582 tree buffers, 9 SRAM clock buffers, 34 scan_clk delay buffers
+     - 559
+     - 517 tree buffers, 9 SRAM clock buffers, 32 scan_clk delay buffers
        and the cfg_clk_out delay buffer.
    * - Hold buffers
      -
      -
-     - 6,886
-     - 6,766 from the hold passes, which the hold report counts, and 120
-       from the hold step inside setup repair.
+     - 6,362
+     - 6,287 from the hold passes and 75 from the hold step inside setup
+       repair. The hold report counts all 6,362, because the flow lists
+       hold buffers by the name that repair gives them.
    * - Repair
      -
      -
-     - 6,323
-     - 4,430 buffers of placement and later repairs, 1,216 cells of rebuilt
-       logic cones, 566 port buffers, 60 slew buffers, and 51 tie cells
+     - 5,583
+     - 4,454 buffers of placement and later repairs, 443 cells of rebuilt
+       logic cones, 566 port buffers, 70 slew buffers, and 50 tie cells
        that share the loads of synthesized ones.
    * - Scan stitch
      -
      -
-     - 44
-     - 16 scan_out gates, 16 scan_out buffers and 12 lockup latches.
+     - 49
+     - 16 scan_out gates, 16 scan_out buffers and 17 lockup latches.
    * - Total
-     - 72,811
+     - 73,115
      - 17,188
-     - 85,435
+     - 84,991
      -
    * - Tap and end cells
      -
@@ -384,7 +386,7 @@ last column says where each unit's cells go.
    * - Fill
      -
      -
-     - 907,519
+     - 908,343
      - Not counted as placed cells.
 
 Clocks
@@ -452,9 +454,9 @@ as built.
 
 The cfg_clk divider flop has a scan multiplexer of its own. In ``func`` it
 is clocked beside the core_clk port, so that the cfg_clk tree behind it
-stays within its 420 ps insertion target. Its clock arrives about 65 ps
-after the port's edge at SS, against 241 to 290 ps for the core registers
-(routed database of run psrx_signoff_49ec1bd). In ``shift`` a delay line of
+stays within its 420 ps insertion target. Its clock arrives about 47 ps
+after the port's edge at SS, against 234 to 280 ps for the core registers
+(routed database of run psrx_release_e49c548). In ``shift`` a delay line of
 the same buffers on its scan_clk input brings it to the core registers' mean
 arrival. It is the one port register that sign-off allows to stand apart
 from the mean.
@@ -462,14 +464,14 @@ from the mean.
 The project's clock report leaves the divider flop out of core_clk's
 insertion and skew in ``func``, because it is the source of cfg_clk and
 cfg_clk_out and not a data register of core_clk. The report names it on a
-line of its own with its arrival and this reason, in every corner (67.3 ps
-at SS against 240.9 to 289.9 ps for the other core_clk sinks, routed
-database of run psrx_signoff_49ec1bd), and fails if the excluded register is
+line of its own with its arrival and this reason, in every corner (46.8 ps
+at SS against 233.5 to 279.5 ps for the other core_clk sinks, routed
+database of run psrx_release_e49c548), and fails if the excluded register is
 missing or drives no generated clock. In ``shift`` no register is left out.
 
 The table gives the gaps that the clock tree step found in shift, on
 placement parasitics, and the buffers that it put in, in run
-psrx_signoff_49ec1bd. Each round measures the gap again.
+psrx_release_e49c548. Each round measures the gap again.
 
 .. list-table::
    :header-rows: 1
@@ -478,24 +480,24 @@ psrx_signoff_49ec1bd. Each round measures the gap again.
      - Registers ahead of the core registers' mean
      - Delay buffers
    * - cfg
-     - 119.1 ps, then 13.7 ps
-     - 9
+     - 95.7 ps, then 16.3 ps
+     - 7
    * - fe
-     - 55.7 ps
+     - 60.5 ps
      - 4
    * - fab
-     - 83.7 ps
+     - 82.5 ps
      - 6
    * - divider
-     - 193.1 ps, then 22.1 and 9.1 ps
+     - 194.0 ps, then 23.1 ps
      - 15
    * - core
      - reference
      - none
 
-On the routed database scan_clk reaches the registers in shift from 223.3
-to 280.8 ps at SS, with a skew of 57.5 ps (project clock report, run
-psrx_signoff_49ec1bd).
+On the routed database scan_clk reaches the registers in shift from 216.3
+to 278.0 ps at SS, with a skew of 61.7 ps (project clock report, routed
+database of run psrx_release_e49c548).
 
 Test
 ----
@@ -515,13 +517,13 @@ excluded) and macros over the core area. The outline is a rectangle 1.25
 wide to 1 high, sized for 56% at the floorplan with the scan netlist's area,
 which is the synthesized area plus 0.0729 um2 a flop for the scan swap. The
 plan counted on 7,500 um2 of cells and a core of about 268 x 215 um. The
-built netlist has 10,959 um2 of cells with 17,188 flops, 12,212 um2 after the
+built netlist has 10,978 um2 of cells with 17,188 flops, 12,231 um2 after the
 scan swap, and 8,915 tap and end cells take 260 um2. With the nine macros'
-24,736 um2 the core is (24,736 + 12,212 + 260) / 0.56 = 66,443 um2. The core
+24,736 um2 the core is (24,736 + 12,231 + 260) / 0.56 = 66,477 um2. The core
 was frozen with the RTL at 288.846 x 230.040 um (66,446 um2), in a die of
 293.166 x 234.360 um (1.251:1), and the floorplan keeps it whatever the
 netlist's area (frozen_core in the flow settings). The signed-off netlist
-reads 56.00% on it. A 166.6 um tall 2048x39 macro leaves 63.4 um of height,
+reads 56.02% on it. A 166.6 um tall 2048x39 macro leaves 63.4 um of height,
 and a stack of two 84 um macros leaves 62.0 um.
 
 - Data flows west to east. The RE buffer and the CE memory sit near the west
@@ -537,7 +539,7 @@ and a stack of two 84 um macros leaves 62.0 um.
 - The front-end port is on the west edge, the fabric ports on the east edge,
   and AXI4-Lite, clocks, resets and scan on the south edge.
 
-The table gives the standard-cell area of run psrx_signoff_49ec1bd at each
+The table gives the standard-cell area of run psrx_release_e49c548 at each
 stage, without taps, fill and decap cells, counted as for the table under
 Size.
 
@@ -548,25 +550,25 @@ Size.
      - Standard cells
      - Area (um2)
    * - Synthesis, as the floorplan reads it
-     - 72,811
-     - 10,959
+     - 73,115
+     - 10,978
    * - Scan swap
-     - 72,811
-     - 12,212
+     - 73,115
+     - 12,231
    * - Global placement, with its repair
-     - 76,981
-     - 12,514
+     - 77,319
+     - 12,559
    * - Scan stitch
-     - 77,178
-     - 12,529
+     - 77,455
+     - 12,571
    * - Final: clock trees, hold fixing, repair on routes and the ECO stage
-     - 85,435
-     - 13,327
+     - 84,991
+     - 13,305
 
-After the scan stitch, 12,789 um2 of cells and taps fill 34.7% of the
+After the scan stitch, 12,831 um2 of cells and taps fill 34.8% of the
 36,864 um2 that macros and halos leave, and the placed utilization is 56.5%
 (floorplan check on the stitched placement of the same run). The hold
-buffers of the final database take 562 um2.
+buffers of the final database take 517 um2.
 
 Power
 -----
@@ -609,6 +611,6 @@ Targets
        orientation, chains, layers
      - Project floorplan check in CI
    * - Size: about 50,000 placed instances was the estimate; W at 12, its
-       smallest value, gives 85,435 placed standard cells
+       smallest value, gives 84,991 placed standard cells
      - Sign-off size figures (synthesized and placed cells), and the unit
        counts under Size

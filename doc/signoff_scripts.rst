@@ -128,11 +128,11 @@ must fail with its own message.
 Hold on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from the routed database of commit 49ec1bd, the one that
-run psrx_signoff_49ec1bd signed off, with its SPEF and its hold buffer list.
-Hold is met in both modes at every corner, and the 6,766 hold buffers take
-552.290 um2, 4.06% of the 13,587.277 um2 of standard cells. Slack is in ps,
-for SS, TT and FF, and the endpoint counts are those at FF.
+These figures come from the routed database of run psrx_release_e49c548,
+with its SPEF and its hold buffer list. Hold is met in both modes at every
+corner, and the 6,362 hold buffers take 516.628 um2, 3.81% of the
+13,565.436 um2 of standard cells. Slack is in ps, for SS, TT and FF, and the
+endpoint counts are those at FF.
 
 .. list-table::
    :header-rows: 1
@@ -144,71 +144,73 @@ for SS, TT and FF, and the endpoint counts are those at FF.
      - Hold buffers
      - Area (um2)
    * - core_clk to cfg_clk
-     - +28.3, +21.4, +18.1
+     - +28.0, +19.8, +14.6
      - none
-     - 21 / 0
+     - 22 / 0
+     - 33
+     - 2.814
+   * - cfg_clk to core_clk
+     - +89.3, +50.3, +24.1
+     - none
+     - 162 / 0
      - 0
      - 0.000
-   * - cfg_clk to core_clk
-     - +116.3, +66.2, +35.2
-     - none
-     - 164 / 0
-     - 424
-     - 34.263
    * - SRAM macro pins
-     - +78.5, +36.9, +12.3
-     - +78.5, +36.9, +12.3
+     - +78.3, +37.2, +12.2
+     - +78.3, +37.2, +12.2
      - 1,244 / 1,244
-     - 856
-     - 73.658
+     - 1,041
+     - 89.332
    * - Scan steps between trees
-     - +44.5, +26.5, +17.1
-     - +44.5, +26.5, +17.1
-     - 19 / 24
-     - 33
-     - 2.901
+     - +41.4, +23.5, +14.0
+     - +41.4, +23.5, +14.0
+     - 27 / 34
+     - 27
+     - 2.435
    * - Reset synchronizers
-     - +16.9, +15.6, +12.3
-     - +18.4, +14.0, +8.6
-     - 23 / 29
+     - +34.1, +18.9, +10.1
+     - +34.1, +18.9, +10.1
+     - 16 / 21
      - 17
-     - 1.414
+     - 1.531
    * - Ports
-     - +22.6, +12.6, +9.1
-     - +25.2, +16.4, +8.4
-     - 795 / 918
-     - 811
-     - 68.249
+     - +35.0, +16.7, +6.8
+     - +28.7, +8.6, +8.9
+     - 839 / 857
+     - 598
+     - 52.721
    * - Rest
-     - +24.2, +13.8, +6.6
-     - +24.2, +13.8, +6.6
-     - 33,715 / 33,835
-     - 4,625
-     - 371.805
+     - +24.2, +13.0, +6.8
+     - +24.2, +13.0, +6.8
+     - 33,675 / 33,899
+     - 4,646
+     - 367.795
    * - All
-     - +16.9, +12.6, +6.6
-     - +18.4, +13.8, +6.6
-     - 35,981 / 36,050
-     - 6,766
-     - 552.290
+     - +24.2, +13.0, +6.8
+     - +24.2, +8.6, +6.8
+     - 35,985 / 36,055
+     - 6,362
+     - 516.628
 
-- The rest holds two thirds of the buffers (2.74% of cell area). About half
-  of its endpoints are SI pins (17,150 of 33,682 in func at SS), and its
-  worst path in every session is a chain step within one tree. It sets the
-  worst slack at FF in both modes and at TT in shift.
-- The reset synchronizers set the worst slack at SS in both modes, on the
-  path from the cfg_rst_n synchronizer to ``cfg_rst``. Ports set it in func
-  at TT, on scan_in[6].
-- Every one of the 424 cfg_clk to core_clk buffers also reaches rest
-  endpoints. The core_clk to cfg_clk class has no buffer of its own: the
-  four buffers that reach it also reach rest endpoints with less slack, and
-  count there.
+- The rest holds almost three quarters of the buffers (2.71% of cell area).
+  About half of its endpoints are SI pins (17,147 of 33,547 in func at SS),
+  and its worst path in every session is a chain step within one tree. It
+  sets the worst slack in every session but shift at TT, and at FF in func
+  it ties with the ports (+6.8 ps).
+- At SS the rest sets the worst slack in both modes (+24.2 ps). Ports set it
+  in shift at TT (+8.6 ps), on the path from cfg_axi_wdata[13] to
+  ``u_config.desc_stored[101]``.
+- The cfg_clk to core_clk class has no buffer of its own, since the 128
+  buffers that reach it also reach rest endpoints with less slack and count
+  there. All 33 core_clk to cfg_clk buffers also reach rest endpoints. One
+  more buffer reaches that class, the ports and the rest, and counts under
+  ports.
 - The worst SRAM path at FF ends at an address pin of the turbo decoder's
-  llr_b memory (+12.3 ps). At SS the class has 105 more endpoints, whose
-  worst path starts at a macro output. We take this to come from the
+  extrinsic_x memory (+12.2 ps). At SS the class has 132 more endpoints,
+  whose worst path starts at a macro output. We take this to come from the
   macros' one typical view, whose delays do not grow at SS as the cells'
   delays do.
-- 880 buffers reach more than one class. The 12 buffers that reach no timed
+- 679 buffers reach more than one class. The 9 buffers that reach no timed
   endpoint sit on scan_en, which both modes hold constant, and count as
   rest.
 
@@ -252,10 +254,10 @@ domain, clock pin, latency, the range of the domain's other sinks and the
 reason. In shift there is no generated clock, and the line gives the
 divider's latency as a scan_clk sink instead.
 
-On the routed database of commit 49ec1bd (run psrx_signoff_49ec1bd) the
-report passes, with the same skew and insertion figures that the script
-gave before it printed the excluded sinks. The divider's latency, against the range of the other sinks of its
-domain:
+On the routed database of run psrx_release_e49c548 the report passes, with
+the same skew and insertion figures that the script gave before it printed
+the excluded sinks. The divider's latency, against the range of the other
+sinks of its domain:
 
 .. list-table::
    :header-rows: 1
@@ -266,43 +268,44 @@ domain:
      - Other sinks (ps)
    * - func
      - SS
-     - 67.3
-     - core_clk, 240.9 to 289.9
+     - 46.8
+     - core_clk, 233.5 to 279.5
    * - func
      - TT
-     - 51.6
-     - core_clk, 188.1 to 228.1
+     - 35.7
+     - core_clk, 183.1 to 214.7
    * - func
      - FF
-     - 43.2
-     - core_clk, 159.2 to 195.6
+     - 29.7
+     - core_clk, 155.5 to 179.7
    * - shift
      - SS
-     - 280.8
-     - scan_clk, 223.3 to 280.8
+     - 278.0
+     - scan_clk, 216.3 to 278.0
    * - shift
      - TT
-     - 204.7
-     - scan_clk, 173.8 to 213.8
+     - 202.8
+     - scan_clk, 169.1 to 202.8
    * - shift
      - FF
-     - 159.7
-     - scan_clk, 146.4 to 182.8
+     - 158.2
+     - scan_clk, 142.9 to 167.2
 
-In func at SS the divider is clocked 174 ps ahead of the earliest core_clk
-register and 223 ps ahead of the latest. In shift at SS it is the latest
+In func at SS the divider is clocked 187 ps ahead of the earliest core_clk
+register and 233 ps ahead of the latest. In shift at SS it is the latest
 scan_clk sink.
 
 The selftest runs the report on the placed database and on a missing file.
 It then runs the FF sessions on a copy of the database in which the divider
 has another name, which fails because the listed sink is missing and
 because the register that drives cfg_clk is not listed. Counted as a sink
-there, the divider widens core_clk's skew at FF to 174 ps (with the
-placement estimate of parasitics). Last, it sets the list
-to ``u_clock_reset.divider*`` through ``CLOCK_EXCLUDED_SINKS``, a pattern
-that also takes in ``divider_hold``, a data register of core_clk, and
-expects that failure. With four threads the six sessions took about
-1 min 5 s, as before, and the selftest under 1 min.
+there, the divider widens core_clk's skew at FF to 167 ps on the routed
+database of run psrx_release_e49c548, read without its SPEF, so on the
+placement estimate of the wires. Last, it sets the list to ``u_clock_reset.divider*``
+through ``CLOCK_EXCLUDED_SINKS``, a pattern that also takes in
+``divider_hold``, a data register of core_clk, and expects that failure.
+With four threads the six sessions took about 1 min 5 s, as before, and the
+selftest under 1 min.
 
 Vt report
 ---------
@@ -372,8 +375,10 @@ gives chain 5 one flop too many in a copy of the chain list. Both fail.
 Results at placement
 --------------------
 
-On the stitched placement (``6_scan_stitch``), with no clock tree and no
-SPEF:
+The layout scripts ran on the stitched placement of the release database
+(``6_scan_stitch`` of run psrx_release_e49c548), which has no clock tree and
+no SPEF. The reset simulation read the RTL and the synthesized netlist of the
+same run.
 
 .. list-table::
    :header-rows: 1
@@ -381,24 +386,22 @@ SPEF:
    * - Script
      - Result
    * - hold_report
-     - Fails. Worst hold -9.6 ps at SS, -9.7 ps at TT and -11.7 ps at FF
-       in both modes, on port inputs with zero minimum delay and ideal
-       clocks. No hold buffers yet.
+     - Fails. Worst hold -12.5 ps at SS, -13.3 ps at TT and -13.9 ps at FF
+       in both modes, with ideal clocks and no hold buffers yet. At SS and
+       TT the worst path starts at a scan_in port with zero minimum delay,
+       and at FF it ends at an address pin of the LLR A memory.
    * - clock_report
      - Fails: no clock tree in the database.
    * - vt_report
-     - Passes: 5.61% SLVT (7,580 of 135,038 cells).
+     - Passes: 2.60% SLVT (2,012 of 77,455 cells).
    * - reset_sim, RTL
-     - Fails: fab_so_tlast and fab_db_tlast stay unknown to the end, since
-       tlast is a data register without reset and no beat has loaded it.
+     - Passes, with 1,156 rising edges of cfg_clk_out after the restart.
    * - reset_sim, netlist
-     - Fails: besides tlast, fab_so_tvalid, fab_si_tready and fab_db_tvalid
-       turn unknown at the release. The fabric FIFOs' read-side pointers and
-       reset handshake state are still unknown then, and the gates carry the
-       unknown on where the RTL's if statements pick a branch.
+     - Passes on the synthesized netlist, with 1,156 rising edges of
+       cfg_clk_out after the restart.
    * - scan_shift
-     - Passes: 16 chains of 1,985 flops, each inverting, 2,049 bits compared
-       on each.
+     - Passes: 16 chains of 1,074 to 1,075 flops, the four chains of 1,075
+       inverting, and 1,139 to 1,140 bits compared on each.
 
 Hand-off checks
 ---------------
@@ -503,21 +506,21 @@ The selftest moves the LEF's first M5 pin to M4, narrows fe_re_data in the
 FF view to 47 bits, puts a stray line into the TT view's cell and removes the
 DEF. Each run must fail with its own message.
 
-Results on the final database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-The hand-off folder was not built yet when the checks were written. They ran
-on a folder of the final database's files (``9_final.v``, ``9_final.def``,
-one ``9_final.spef`` under each corner's name, and the views stage's LEF and
-Liberty), with four threads. Each timing session took 4 to 6 s and the six
-about half a minute. The pin check took 6 s, and the selftests 20 s
-(constraints) and 15 s (pins).
+Both checks read the folder that ``make handoff`` writes. Their results on
+the hand-off of run psrx_release_e49c548 are in the record of that run.
 
-``check_handoff_pins`` passes: 53 ports of 618 bits, 52 pins on the west edge
-on M4, 418 on the east edge on M4 and 148 on the south edge on M5, the same in
-the LEF and the DEF.
+Stand-in runs, kept as selftest evidence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``check_handoff_sdc`` was run on three sets of constraints:
+Before ``make handoff`` existed, the checks were tried on a stand-in folder
+of an earlier final database's files (``9_final.v``, ``9_final.def``, one
+``9_final.spef`` under each corner's name, and the views stage's LEF and
+Liberty). These runs are kept only because they show ``check_handoff_sdc``
+failing on both properties above, as a selftest would. Their slack figures
+belong to that earlier database and are not repeated here.
 
 .. list-table::
    :header-rows: 1
@@ -526,69 +529,24 @@ the LEF and the DEF.
      - Result
    * - Written by the timer in a session of slow and fast, constraints read
        before the parasitics
-     - Fails at TT and FF in both modes: the sessions stop at the first
-       ``set_driving_cell``, which names the slow library. SS agrees with
-       the report to 0.00 ps.
+     - Fails at TT and FF in both modes. The sessions stop at the first
+       ``set_driving_cell``, which names the slow library.
    * - The same, with ``-library`` removed
      - Passes. Every compared figure agrees to 0.00 ps.
    * - Written in a session of SS, TT and FF with the parasitics read
        first, with ``-library`` removed
-     - Fails: shift setup is 3.00 ps below the report at SS and 1.44 ps
-       below it at FF, because the shift budgets refer to another register
+     - Fails. Shift setup is 3.00 ps below the flow's report at SS and
+       1.44 ps below it at FF, because the shift budgets refer to another
+       register.
 
-The worst shift setup path runs from scan_clk to the output cfg_clk_out, and
-its required time follows the reference register's clock arrival. The flow's
-report refers to ``u_frontend.u_equalizer.denominator_6[0]``, picked before
-extraction, and the last set of constraints to
-``u_backend.u_dematcher.u_map.u_modmul.r9[3]``, which the clock reaches 3.01 ps
-earlier at SS and 1.44 ps earlier at FF.
+In the last set the worst shift setup path runs from scan_clk to the output
+cfg_clk_out, and its required time follows the reference register's clock
+arrival. The flow's report then referred to a register picked before
+extraction, and the written constraints to one that the clock reaches
+3.01 ps earlier at SS and 1.44 ps earlier at FF. The final stage now reads
+each mode's constraints after the parasitics, as sign-off and the hand-off
+constraints do, so both pick the same reference registers.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Corner
-     - Setup (ps)
-     - Flow's setup (ps)
-     - Hold (ps)
-     - Flow's hold (ps)
-   * - func
-     - SS
-     - 55.41
-     - 55.41
-     - 16.87
-     - 16.87
-   * - func
-     - TT
-     - 348.56
-     -
-     - 12.62
-     -
-   * - func
-     - FF
-     - 451.59
-     - 451.59
-     - 6.60
-     - 6.60
-   * - shift
-     - SS
-     - 1519.44
-     - 1519.44
-     - 18.44
-     - 18.44
-   * - shift
-     - TT
-     - 1583.92
-     -
-     - 13.82
-     -
-   * - shift
-     - FF
-     - 1620.19
-     - 1620.19
-     - 6.60
-     - 6.60
-
-The table holds the passing run. The kit has one set of extraction rules,
-so the three SPEF names carry one extraction and the corners differ only in
-their Liberty. Both selftests fail as they must.
+With four threads each timing session took 4 to 6 s and the six about half
+a minute. The pin check took 6 s, and the selftests 20 s (constraints) and
+15 s (pins).
