@@ -18,7 +18,7 @@ and of the project's scripts on the routed database of that run.
 Hand-off
 --------
 
-Release commit: (set by the release run)
+Release commit: e49c548 (release run psrx_release_e49c548).
 
 The hand-off is built from a clean checkout of the release commit::
 
@@ -272,11 +272,11 @@ Static drop at the workload's power, run psrx_release_e49c548:
      - Worst drop
      - Where
    * - VDD
-     - RELEASE-FIGURE(ir_vdd_mv) mV (RELEASE-FIGURE(ir_vdd_percent)%)
-     - RELEASE-FIGURE(ir_vdd_location)
+     - 17.9 mV (2.55%)
+     - ``u_idft.u_engine.u_butterfly.slot[278]$_DFF_P_`` at (137.673, 169.29) um
    * - VSS
-     - RELEASE-FIGURE(ir_vss_mv) mV (RELEASE-FIGURE(ir_vss_percent)%)
-     - RELEASE-FIGURE(ir_vss_location)
+     - 15.8 mV (2.26%)
+     - ``u_idft.g_macro[1].u_sram.u_macro`` at (113.12, 44.064) um
 
 The limit of 3% per rail (signoff/psrx.limits.toml) is this level's share
 alone. The top's drop adds to the block's, and the chip's budget must hold
@@ -363,30 +363,30 @@ parasitics.
      - TT
      - FF
    * - core_clk
-     - 233.5 to 279.5, mean RELEASE-FIGURE(clocks_mean_core_clk_SS)
-     - 183.1 to 214.7, mean RELEASE-FIGURE(clocks_mean_core_clk_TT)
-     - 155.5 to 179.7, mean RELEASE-FIGURE(clocks_mean_core_clk_FF)
+     - 233.5 to 279.5, mean 260.6
+     - 183.1 to 214.7, mean 202.2
+     - 155.5 to 179.7, mean 171.3
    * - cfg_clk, from the core_clk pin
-     - 281.1 to 292.7, mean RELEASE-FIGURE(clocks_mean_cfg_clk_SS)
-     - 208.4 to 217.4, mean RELEASE-FIGURE(clocks_mean_cfg_clk_TT)
-     - 168.4 to 177.1, mean RELEASE-FIGURE(clocks_mean_cfg_clk_FF)
+     - 281.1 to 292.7, mean 284.4
+     - 208.4 to 217.4, mean 211.9
+     - 168.4 to 177.1, mean 172.3
    * - fe_clk
-     - 156.8 to 163.0, mean RELEASE-FIGURE(clocks_mean_fe_clk_SS)
-     - 124.2 to 129.9, mean RELEASE-FIGURE(clocks_mean_fe_clk_TT)
-     - 107.2 to 112.7, mean RELEASE-FIGURE(clocks_mean_fe_clk_FF)
+     - 156.8 to 163.0, mean 162.9
+     - 124.2 to 129.9, mean 129.7
+     - 107.2 to 112.7, mean 112.5
    * - fab_clk
-     - 140.2 to 144.6, mean RELEASE-FIGURE(clocks_mean_fab_clk_SS)
-     - 109.7 to 113.9, mean RELEASE-FIGURE(clocks_mean_fab_clk_TT)
-     - 93.5 to 97.8, mean RELEASE-FIGURE(clocks_mean_fab_clk_FF)
+     - 140.2 to 144.6, mean 142.8
+     - 109.7 to 113.9, mean 112.3
+     - 93.5 to 97.8, mean 96.4
    * - scan_clk, shift
-     - 216.3 to 278.0, mean RELEASE-FIGURE(clocks_mean_scan_clk_SS)
-     - 169.1 to 202.8, mean RELEASE-FIGURE(clocks_mean_scan_clk_TT)
-     - 142.9 to 167.2, mean RELEASE-FIGURE(clocks_mean_scan_clk_FF)
+     - 216.3 to 278.0, mean 244.1
+     - 169.1 to 202.8, mean 188.4
+     - 142.9 to 167.2, mean 158.6
 
 Skew is at most 61.7 ps (scan_clk at SS) against the target of 80 ps, and
 insertion at most 292.7 ps against 350 ps (420 ps for cfg_clk). In the
 clocks check of the same run the registers at the ports lie within
-RELEASE-FIGURE(clocks_port_registers_from_mean_SS) ps of the mean at SS.
+10.7 ps of the mean at SS.
 
 The Liberty views give the insertion as the min and max clock tree path of
 each clock pin. For core_clk the minimum, about 45 ps at SS, is the cfg_clk
@@ -551,19 +551,19 @@ Worst slack of sign-off, run psrx_release_e49c548, extracted parasitics and
      - Hold TT
      - Hold FF
    * - func
-     - RELEASE-FIGURE(signoff_func_setup_SS) ps
-     - RELEASE-FIGURE(signoff_func_setup_TT) ps
-     - RELEASE-FIGURE(signoff_func_setup_FF) ps
-     - RELEASE-FIGURE(signoff_func_hold_SS) ps
-     - RELEASE-FIGURE(signoff_func_hold_TT) ps
-     - RELEASE-FIGURE(signoff_func_hold_FF) ps
+     - +60.7 ps
+     - +280.2 ps
+     - +321.4 ps
+     - +22.5 ps
+     - +14.3 ps
+     - +6.7 ps
    * - shift
-     - RELEASE-FIGURE(signoff_shift_setup_SS) ps
-     - RELEASE-FIGURE(signoff_shift_setup_TT) ps
-     - RELEASE-FIGURE(signoff_shift_setup_FF) ps
-     - RELEASE-FIGURE(signoff_shift_hold_SS) ps
-     - RELEASE-FIGURE(signoff_shift_hold_TT) ps
-     - RELEASE-FIGURE(signoff_shift_hold_FF) ps
+     - +4300.7 ps
+     - +4435.2 ps
+     - +4507.0 ps
+     - +22.5 ps
+     - +14.3 ps
+     - +6.7 ps
 
 The project's hold report on the same database (psrx_hold_report.txt) reads func
 +24.2, +13.0 and +6.8 ps and shift +24.2, +8.6 and +6.8 ps at SS, TT and
@@ -772,8 +772,8 @@ direction, counted from scan_clk's mean arrival inside. A top that joins these
 chains to others must therefore balance scan_clk to that arrival, or put a
 lockup latch at the join.
 
-Shift at 100 MHz has RELEASE-FIGURE(signoff_shift_setup_SS) ps of setup at
-SS and RELEASE-FIGURE(signoff_shift_hold_FF) ps of hold at FF (run
+Shift at 100 MHz has +4300.7 ps of setup at
+SS and +6.7 ps of hold at FF (run
 psrx_release_e49c548). The project's scan shift simulation sends a
 pseudo-random pattern through all 16 chains of the final netlist at 100 MHz,
 without timing, and gets every bit back (``make checks`` on the routed
@@ -782,17 +782,13 @@ database of run psrx_release_e49c548).
 Power
 -----
 
-At the workload the block takes RELEASE-FIGURE(power_total_TT) mW in
-functional mode at TT (run psrx_release_e49c548, runs/signoff.csv). The
+At the workload the block takes 82.0 mW in functional mode at TT (run psrx_release_e49c548, runs/signoff.csv). The
 activity comes from the testbench's workload with the HARQ memory answering
 at once, which packs the decoding into the shortest time. Of the total,
 37.0 mW are the nine SRAMs at the plan's figures (5 mW a 256x256, 3 mW a
 256x128 and 4 mW a 2048x39), not a measurement. The standard cells take
-RELEASE-FIGURE(power_standard_cells) mW
-(RELEASE-FIGURE(power_internal) mW internal,
-RELEASE-FIGURE(power_switching) mW switching and
-RELEASE-FIGURE(power_leakage) mW leakage), of which
-RELEASE-FIGURE(power_clock_network) mW are in the clock network.
+45.0 mW (37.1 mW internal, 6.6 mW switching and 1.3 mW leakage), of
+which 5.0 mW are in the clock network.
 Glitch power is left out.
 
 What the figures rest on
@@ -808,9 +804,9 @@ What the figures rest on
   centre, and the feed points as ideal sources. It is static only. Dynamic
   drop and electromigration were not analysed.
 - The kit has no sign-off DRC deck. The sign-off command ran the platform's
-  deck on RELEASE-FIGURE(drc_windows_checked) of the die's 720
-  windows of 10 um, a fifth of the die, and found RELEASE-FIGURE(drc_markers)
-  markers in the RELEASE-FIGURE(drc_stock_rules) rules that stock blocks
+  deck on 144 of the die's 720
+  windows of 10 um, a fifth of the die, and found 56,288
+  markers in the 13 rules that stock blocks
   break too and none in any other rule (run psrx_release_e49c548). The other
   four fifths were not checked.
 - The kit's technology LEF has no antenna rules, so antennas were not

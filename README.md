@@ -8,122 +8,125 @@ and turbo-decodes up to three code blocks of 6,144 bits with eight
 iterations. It is one flat block, `psrx`, in ASAP7 at 900 MHz with nine SRAM
 macros.
 
-The design is **signed off**: the full sign-off run on the GDS of commit
-49ec1bd (run psrx_signoff_49ec1bd, every check in both modes at SS, TT and
-FF) ends SIGNOFF PASS, with 28 checks passed and none open. The committed
-flow carries the block from the RTL to that GDS (`make backend`), and `make
-signoff` repeats the whole of it from a clean checkout.
+**Release 1.0 is signed off.** The release run psrx_release_e49c548 took a
+fresh clone of the release commit e49c548 with an empty build folder through
+`make signoff` with the sign-off command's release bars, then `make
+handoff`. It ended SIGNOFF PASS with 30 checks passed and nothing pending, and every script of the project passed.
+The record of the run is [runs/psrx_release_e49c548.rst](runs/psrx_release_e49c548.rst).
 
 ![Routed layout of psrx](runs/psrx_route.png)
 
-*Routing metals M2 (blue) to M7 (magenta) of the final GDS of commit
-49ec1bd (run psrx_signoff_49ec1bd, `make picture`). The front end and its RE and CE
+*Routing metals M2 (blue) to M7 (magenta) of the release GDS (run
+psrx_release_e49c548, `make picture`). The front end and its RE and CE
 memories are in the west, the IDFT memories in the middle, the turbo
 decoder's four memories in the east; the black areas are the macros.*
 
-## RTL freeze
-
-The RTL is frozen at commit c659245. The frozen outline:
-
-| | Width | Height | Area |
-|---|---|---|---|
-| Die | 293.166 um | 234.360 um | 68,706 um2 |
-| Core | 288.846 um | 230.040 um | 66,446 um2 |
-
-The floorplan keeps the core at this size (flow/settings.tcl), whatever the
-netlist's area. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, written in [runs/rtl_changes.rst](runs/rtl_changes.rst).
-
 ## Targets and results
 
-Figures from the full sign-off run psrx_signoff_49ec1bd on the GDS of
-commit 49ec1bd (`make backend` with four threads; runs/signoff.csv) and from
-`make checks` on the same database, unless the row says otherwise. Every
-figure through an SRAM rests on its typical-only view and is an estimate.
+Every figure is from the release run psrx_release_e49c548 on commit e49c548:
+the sign-off command's figures (runs/signoff.csv holds the recorded ones),
+and those of the project's scripts run by `make signoff` on the same
+database (doc/signoff_scripts.rst). Every figure through an SRAM rests on its
+typical-only view and is an estimate.
 
-| Target | Limit | Measured | Run, commit | State |
+| Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Decode time of the worst-case subframe | at most 100,000 core cycles | 88,745 | sign-off bench, 49ec1bd | met |
-| Setup, both modes, SS, TT and FF, 5% OCV | not negative | func +62.7 ps at SS (+349.1 TT, +453.2 FF), shift +1,556.0 ps | psrx_signoff_49ec1bd | met |
-| Hold, both modes, SS, TT and FF | not negative | sign-off: +6.4 ps worst (FF, both modes); hold report: func +16.9 / +12.6 / +6.6 ps and shift +18.4 / +13.8 / +6.6 ps at SS / TT / FF | psrx_signoff_49ec1bd, hold report | met |
-| Hold buffers | at most 10% of cell area | 6,766 cells, 552 um2, 4.06% | hold report, 49ec1bd | met |
-| Clock skew per domain | at most 80 ps | SS: core_clk 49.1, cfg_clk 8.4, fe_clk 5.1, fab_clk 3.8; scan_clk in shift 57.5 (TT 40.0, FF 36.5) | clock report, 49ec1bd | met |
-| Clock insertion | at most 350 ps (420 ps cfg_clk), scan_clk included | SS: core_clk 289.9, cfg_clk 286.5, fe_clk 167.5, fab_clk 140.9; scan_clk 280.8 | clock report, 49ec1bd | met |
-| Static IR drop | at most 3% per rail | VDD 2.08% (14.5 mV), VSS 2.27% (15.9 mV) | psrx_signoff_49ec1bd | met |
-| Power at the workload, TT | none | 81.9 mW (macros at the plan's figures) | psrx_signoff_49ec1bd | measured |
-| DRC, LVS, routing, grid | sign-off | DRC: no rule beyond the stock blocks' (55,044 stock markers on 144 of 720 windows); LVS 7 of 7; routing 6 of 6; grid 7 of 7 | psrx_signoff_49ec1bd | met |
-| Coverage | 90% of lines and branches | 94.3% of lines, 96.6% of branches | psrx_signoff_49ec1bd | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | psrx_signoff_49ec1bd | met |
-| Equivalence, final netlist against the synthesized one and the RTL | proved | proved (equiv 6 of 6, rtl 7 of 7) | psrx_signoff_49ec1bd | met |
-| Setup at placement, func, SS, 5% OCV | WNS no worse than -56 ps | -2.3 ps | CI on a fresh clone of 49ec1bd, four threads | met |
-| Utilization at the floorplan | 56% | 56.00%; 34.7% of the area left after macros and halos holds cells | CI on a fresh clone of 49ec1bd | met |
-| Outline | 1.25:1 | die 293.166 x 234.360 um (1.251:1), frozen | psrx_signoff_49ec1bd | met |
-| Placed instances (taps and fill excluded) | about 50,000 | 85,435 standard cells and 9 macros (72,811 synthesized) | vt report and sign-off size, 49ec1bd | over the estimate |
-| SLVT share | at most 25% of cells | 5.86% | vt report, 49ec1bd | met |
-| Four-state reset simulation, RTL and final netlist | no control output unknown | passes | make checks, 49ec1bd | met |
-| Scan shift through every chain, final netlist, 100 MHz | every pattern back | 16 chains of 1,074 to 1,075 flops, all pass | make checks, 49ec1bd | met |
+| Sign-off verdict with the release bars | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks passed, 4 not applicable (frozen, antenna, levels, faults) | sign-off | met |
+| Decode time of the worst-case subframe, at the slowest HARQ memory that the interface allows | at most 100,000 core_clk cycles | 99,302 (88,745 with the HARQ memory answering at once) | bench runs workload and workload_fast | met, 698 cycles to spare |
+| Setup, both modes, SS, TT and FF, 5% OCV | not negative | func +60.7 ps at SS (+280.2 TT, +321.4 FF); shift +4,300.7 ps at SS | sign-off slack | met |
+| Hold, both modes, SS, TT and FF | not negative | sign-off: +6.7 ps worst (FF, both modes); hold report: func +24.2 / +13.0 / +6.8 ps and shift +24.2 / +8.6 / +6.8 ps at SS / TT / FF, with a breakdown by path class (doc/signoff_scripts.rst, psrx_hold_report.txt of the hand-off) | sign-off slack, hold report | met |
+| Hold buffers | at most 10% of cell area | 6,362 cells, 517 um2, 3.81% | hold report | met |
+| Clock skew per domain | at most 80 ps | SS: core_clk 46.0, cfg_clk 11.7, fe_clk 6.2, fab_clk 4.4; scan_clk in shift 61.7 | clock report | met |
+| Clock insertion | at most 350 ps (420 ps cfg_clk), scan_clk included | SS: core_clk 279.5, cfg_clk 292.7, fe_clk 163.0, fab_clk 144.6; scan_clk 278.0 | clock report | met |
+| Static IR drop | at most 3% per rail | VDD 2.55% (17.9 mV), VSS 2.26% (15.8 mV) | sign-off ir | met |
+| Power at the workload, TT | none | 82.0 mW, of which 37.0 mW are the SRAMs at the plan's figures | sign-off power | measured |
+| DRC, LVS, routing, grid, electrical | sign-off | DRC: no rule beyond the stock blocks' (56,288 stock markers on 144 of 720 windows); LVS 7 of 7; routing 6 of 6; grid 7 of 7; electrical 13 of 13 | sign-off | met |
+| Coverage | 90% of lines and branches | 96.2% of lines, 98.2% of branches | sign-off coverage | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off mutants | met |
+| Equivalence | proved | final netlist against the synthesized one proved (equiv 6 of 6); RTL against the netlist 7 of 7, with 466 of 53,144 compare points resting on 20,000 random cycles, not a proof | sign-off equiv and rtl | met, with that gap |
+| Released views equal the rebuilt ones | equal, Liberty within 1% | LEF and Liberty at SS, TT and FF equal | sign-off rebuilt | met |
+| Hand-off constraints against the flow's slack | within 1 ps, both modes, no unmatched object | 0.00 ps apart at SS and FF in both modes | check_handoff_sdc | met |
+| Hand-off LEF and Liberty pins | equal to the netlist and the floorplan | 53 ports, 618 pins, on their edges and layers | check_handoff_pins | met |
+| Outline | die area at most 68,707 um2, 1.25:1 | die 293.166 x 234.360 um, 68,706 um2 (1.251:1) | sign-off goals | met |
+| Utilization at the floorplan | 56% | 56.02%; 34.8% of the area left after macros and halos holds cells | floorplan check on the release database | met |
+| Placed instances (taps and fill excluded) | about 50,000 | 84,991 standard cells and 9 macros (73,115 synthesized) | sign-off placement and size | over the estimate |
+| SLVT share | at most 25% of cells | 5.47% | vt report | met |
+| Four-state reset simulation, RTL and netlist | no control output unknown | passes | make checks | met |
+| Scan shift through every chain, final netlist, 100 MHz | every pattern back | 16 chains of 1,074 to 1,075 flops, all pass | make checks | met |
+| Unit benches | all pass | 5 of 5 (backend, frontend, IDFT with its 24 sizes, infra with the meeting points, turbo), 124 s | make unit | met |
+
+## Hand-off
+
+`make handoff`, after `make signoff`, writes one folder, `build/psrx/handoff/`,
+that chip integration takes as it is: the routed database (ODB and DEF), the
+merged GDS, the LEF, Liberty at SS, TT and FF, the final netlist, the
+parasitics at each corner, the constraints of each mode standing alone, the
+hold and clock reports, and MANIFEST.txt with the commit, the flow stage and
+the SHA-256 of every file. The manifest of the release build is
+[runs/psrx_release_e49c548_manifest.txt](runs/psrx_release_e49c548_manifest.txt).
+The GDS differs from build to build in its time stamps only, and the two
+reports in the build-folder paths that they name; every other file rebuilds
+bit for bit at four threads. The LEF and the Liberty files are also committed
+in [views/](views/), and the sign-off command checks that they equal the
+views built from the checkout. [doc/integration.rst](doc/integration.rst)
+gives the integration notes: outline, pins, power grid and supply, clocks
+and their insertion, port budgets, resets, scan, power and what the figures
+rest on.
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification (doc/plan.rst, doc/interface.rst) and the review table
-  with every finding of both reviews and its covering run
+- The specification (doc/plan.rst, doc/interface.rst), now with the built
+  figures, and the review table with every case of both reviews and of the
+  review of the later changes (RC-01 to RC-04), each with its test
   (doc/design_review.rst).
-- The reference model and the generated test vectors (model/,
-  tests/cases/), the whole RTL at full size with all nine macros, and the
-  self-checking testbench, whose fifteen runs pass on the RTL and on both
-  netlists.
-- The flow from RTL to GDS (`make backend`): synthesis, floorplan, scan swap,
-  power grid, placement, scan stitching by location (16 chains, scan_out
-  gated with scan_mode), clock trees, routing, the ECO stage on the routed
-  database, fill, the final database, the GDS merge and the hand-off views.
-- The full sign-off run in both modes at SS, TT and FF (run
-  psrx_signoff_49ec1bd, runs/psrx_signoff_49ec1bd.rst), and the project's
-  own scripts, each seen to fail on a bad input (doc/signoff_scripts.rst).
-  Flat timing across a hierarchy does not apply: the block is one flat level.
-- Clock trees within 80 ps of skew and 350 ps (420 ps) of insertion in every
-  domain and for scan_clk in shift (runs/psrx_clock_trees.rst).
-- Static IR drop within 3% on both rails (runs/psrx_power_grid.rst).
-- Coverage at 94.3% of lines and 96.6% of branches, with every
-  exclusion reasoned in signoff/psrx.coverage.toml, and coverage in CI.
-- The RTL freeze and its outline (above).
+- The RTL, frozen at commit c659245 with its outline (die 293.166 x 234.360
+  um, core 288.846 x 230.040 um, the locked goal die_area_um2). One change
+  came after the freeze: the clear of A and B after a decoded transport block,
+  which wrote no row at K = 6,144 (runs/rtl_changes.rst).
+- The decode time at the worst case: the workload run takes the slowest HARQ
+  memory that the interface allows, 99,302 core_clk cycles against 100,000
+  (88,745 with the HARQ memory answering at once).
+- The self-checking testbench (eleven runs, all passing on the RTL and on both netlists), the unit benches
+  of every unit (`make unit`, the IDFT bench's 24 transform sizes among them)
+  and the meeting points of the interface, the simulator comparison of the
+  front end and the workload, and the full-scale case.
+- The flow from RTL to GDS with its ECO stage on the routed database, the
+  hand-off and its two checks (the constraints of each mode against the
+  flow's slack, the LEF and Liberty pins against the netlist and floorplan).
+- The full sign-off run with the release bars and the project's scripts, each
+  seen to fail on a bad input (doc/signoff_scripts.rst).
 
 Open:
 
-- Size: 85,435 placed standard cells against the planned 50,000. Every unit
-  was cut after the first synthesis (127,477 cells), and W is at its
-  smallest, so the estimate itself needs revisiting.
-- Mutants: four survivors in all modules and four in control logic (bars
-  met). The dematcher and SISO survivors spoil values that the turbo
-  decoder corrects at the cases' SNR; the channel estimator's read_wanted
-  and the equalizer's pipe_empty survivors change no output in any run
-  (tb/README.rst).
-- Bench gaps listed in tb/README.rst: saturation of the channel estimate and
-  the equalizer, most IDFT sizes, and fab_si errors while a block decodes.
-- The staging layout (split over three macros), the divider's own scan
-  multiplexer and the scan_out gate came after the reviews and have had no
-  review of their own.
-- The IR figures rest on the plan's macro powers, drawn at each macro's
-  centre, and every timing figure through an SRAM on its typical-only view.
-- The hand-off views (`make views`: LEF, Liberty at SS, TT and FF, and the
-  SDC) were built on this database, one session a corner, but no check
-  judges them yet.
+- Size: 85,000 placed standard cells against the planned 50,000, with W at
+  its smallest; the plan's Size section gives the count by unit and why each
+  unit is larger than its estimate.
+- Decode time margin: 698 cycles. The soft-bit input port holds one beat, so
+  the two packets of a code block take about 20,000 cycles and only about
+  5,000 of the HARQ memory's 9,600 cycles are hidden behind decoding.
+- Mutants: 28 of 30 caught over all modules and 16 of 20 in control logic; the survivors and the reason each stays are in
+  tb/README.rst.
+- The figures rest on the SRAMs' typical-only views and the plan's macro
+  powers, DRC is judged on a fifth of the die's windows as the command does
+  at this size, and the kit has no antenna rules (doc/integration.rst).
 
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification of the block, with its
-  floorplan, clocking, memories and throughput budget.
+  floorplan, clocking, memories, throughput and size.
 - [doc/interface.rst](doc/interface.rst): ports, streams, registers,
   descriptor, resets and the order where requests meet.
 - [doc/units.rst](doc/units.rst): the interfaces between the units.
-- [doc/design_review.rst](doc/design_review.rst): the review findings and
-  the runs that cover them.
+- [doc/design_review.rst](doc/design_review.rst): the review cases and the
+  tests that cover them.
+- [doc/integration.rst](doc/integration.rst): the integration notes.
 - [doc/signoff_scripts.rst](doc/signoff_scripts.rst): the project's own
   checks beside the sign-off command.
 - [tb/README.rst](tb/README.rst), [model/README.rst](model/README.rst) and
-  [tests/cases/README.rst](tests/cases/README.rst): testbench, reference model
-  and test vectors.
+  [tests/cases/README.rst](tests/cases/README.rst): testbench, unit benches,
+  reference model and test vectors.
 - [runs/](runs/): the table of runs, runs/signoff.csv with the recorded
   sign-off figures, and a record of each run that decided something.
 
@@ -134,21 +137,22 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command on the design description, the testbench, its
-coverage and the mutants, then synthesis, floorplan, scan swap, power grid,
-global placement and scan stitching, the timing report at placement, the
-equivalence check of the stitched netlist against the RTL, the sign-off
-command's early check on the placed DEF, and the floorplan check with its two
-failing inputs.
+coverage and the mutants, then synthesis through scan stitching, the timing
+report at placement, the equivalence check of the stitched netlist against
+the RTL, the sign-off command's early check on the placed DEF, the floorplan
+check with its two failing inputs, and the unit benches. A fresh clone of
+commit 9b68944 took 16.5 minutes through `.ci/run` with four threads.
 
     make signoff
 
-rebuilds everything from a clean checkout to the GDS (clock trees, routing,
-the ECO stage on the routed database, fill, the final database, netlist and
-parasitics), runs the whole sign-off command on it, and then the project's
-own scripts (`make -k checks`: hold, clock trees, SLVT share, four-state
-reset simulation, scan shift), which doc/signoff_scripts.rst describes.
-`make picture` draws the routed layout. Build output goes to build/, which
-is best made a link to a cache folder; every result is rebuilt from the
+rebuilds everything from a clean checkout to the GDS and the views, runs the
+whole sign-off command on it (`SIGNOFF_FLAGS=--release` for the release
+bars), and then the project's own scripts (`make -k checks`: hold report by
+path class, clock trees, SLVT share, four-state reset simulation, scan
+shift). `make handoff` then writes the hand-off, `make check_handoff_sdc
+check_handoff_pins` checks it, and `make checks_selftest handoff_selftest`
+show each script failing on its bad inputs. Build output goes to build/,
+which is best made a link to a cache folder; every result is rebuilt from the
 committed files, with four threads unless THREADS says otherwise (results
 repeat exactly at a fixed thread count).
 
