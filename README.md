@@ -100,7 +100,7 @@ Closed:
 
 Open:
 
-- Size: 85,000 placed standard cells against the planned 50,000, with W at
+- Size: 84,991 placed standard cells against the planned 50,000, with W at
   its smallest; the plan's Size section gives the count by unit and why each
   unit is larger than its estimate.
 - Decode time margin: 698 cycles. The soft-bit input port holds one beat, so
@@ -111,6 +111,17 @@ Open:
 - The figures rest on the SRAMs' typical-only views and the plan's macro
   powers, DRC is judged on a fifth of the die's windows as the command does
   at this size, and the kit has no antenna rules (doc/integration.rst).
+- The RTL comparison with the final netlist rests on 20,000 random cycles
+  for 466 of its 53,144 compare points instead of a proof; the proof of the
+  final netlist against the synthesized one is complete.
+- The bench counts decode_cycles with a period of 1.111 ns while its clock
+  runs at 1.112 ns (1 ps resolution), so 99,302 reads about 90 cycles high.
+- After a fabric reset cuts a code block's return, the soft-bit unpacker
+  stays ready and was seen to take a packet before any subframe expected
+  one. The interface note does not say whether tready must then be low, and
+  no test holds it either way.
+- k2048 decodes on the RTL from 9 dB, where the reference receiver decodes
+  from 5 dB; no target covers decoding sensitivity.
 
 ## Documents
 
