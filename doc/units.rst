@@ -90,7 +90,7 @@ Equalized samples, from the equalizer to the IDFT
   ``eq_symbol[3:0]`` (data symbol 0 to 8) held from ``eq_first`` to
   ``eq_last``, and ``eq_gain[15:0]`` valid in the ``eq_last`` beat. A
   constellation point of unit power has a magnitude of 4096. ``eq_gain`` is
-  the symbol's mean MMSE gain mu = mean(|h|^2 / (|h|^2 + sigma^2)) with 65535
+  the symbol's mean MMSE gain mu = ``mean(|h|^2 / (|h|^2 + sigma^2))`` with 65535
   for 1.
 
 Despread samples, from the IDFT to the demapper
