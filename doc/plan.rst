@@ -244,7 +244,43 @@ synthesis, at W = 16, gave 127,477 cells, and W moves only about 1,000 cells
 a step, so no W in the range comes near the estimate. W is 12, its smallest
 allowed value, and each unit's area was reduced after that synthesis (run
 psrx_place_f9a0014). Every W in the range is a
-complete decoder. The signed-off design of run psrx_release_e49c548 has
+complete decoder, but the short window costs decoding margin at high code
+rates, because the training recursion over one window of 12 steps starts
+from equal metrics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (K / E of one transmission)
+     - Decodes down to, W = 12
+     - W = 16
+   * - k2048 (0.79)
+     - 8 dB
+     - 5 dB
+   * - back_to_back (0.58, two transmissions)
+     - 11 dB
+     - 10 dB
+   * - three_cb (0.60)
+     - 9 dB
+     - 8 dB
+   * - workload (0.85, two transmissions)
+     - 4 dB
+     - 3 dB
+   * - every other case
+     - equal
+     - equal
+
+The figures are the reference receiver's with the block's soft-value formats
+and the bit-exact model of its turbo decoder, in 1 dB steps
+(``make_cases.py --margin`` and ``--window 16``). The RTL decodes k2048 from
+9 dB, in bench runs of the case regenerated at 8 and 9 dB that are not among
+the committed runs. That is 1 dB above its model, and since the turbo decoder
+matches the model bit for bit in its unit bench, we attribute the difference
+to the fixed-point front end; it was not measured stage by stage.
+The requirements set no decoding sensitivity, and every case decodes at its
+own SNR, so W stays at 12.
+
+The signed-off design of run psrx_release_e49c548 has
 73,115 synthesized and 84,991 placed standard cells, besides the nine macros
 and 8,915 tap and end cells. The 50,000 was an estimate, and the count stands
 as measured.

@@ -162,14 +162,19 @@ def verify(folder):
 
 # DECODING MARGIN
 def margin(case):
-    """Lowest SNR, in steps below the case's own, at which both passes still decode."""
-    lowest = case.snr_db
+    """Lowest SNR, in steps below the case's own, at which each pass still decodes."""
+    lowest = {"float": case.snr_db, "fixed": case.snr_db}
+    failed = set()
     snr = case.snr_db - MARGIN_STEP_DB
-    while snr > case.snr_db - 20:
+    while snr > case.snr_db - 20 and len(failed) < 2:
         result = cases.run(case, snr)
-        if not all(r["float"][0] and r["fixed"][0] for r in result.reference):
-            break
-        lowest = snr
+        for label in ("float", "fixed"):
+            if label in failed:
+                continue
+            if all(r[label][0] for r in result.reference):
+                lowest[label] = snr
+            else:
+                failed.add(label)
         snr -= MARGIN_STEP_DB
     return lowest
 
@@ -180,9 +185,12 @@ def main():
     parser.add_argument("--only", action="append", help="build only this case")
     parser.add_argument("--margin", action="store_true",
                         help="also find the lowest SNR at which each case decodes")
+    parser.add_argument("--window", type=int, default=receiver.SISO_WINDOW,
+                        help="SISO window of the fixed-point decoder (default: the block's)")
     parser.add_argument("--verify", action="store_true",
                         help="decode the cases already written from their files, and build nothing")
     arguments = parser.parse_args()
+    receiver.SISO_WINDOW = arguments.window
 
     if arguments.verify:
         names = arguments.only or [case.name for case in cases.CASES] + ["over_limit"]
@@ -203,7 +211,10 @@ def main():
         print(f"{case.name:14s} SNR {case.snr_db:5.1f} dB  clipped {result.clipped:3d}  {outcome}",
               flush=True)
         if arguments.margin:
-            print(f"{case.name:14s} decodes down to {margin(case):5.1f} dB", flush=True)
+            lowest = margin(case)
+            print(f"{case.name:14s} decodes down to {lowest['float']:5.1f} dB in floating point, "
+                  f"{lowest['fixed']:5.1f} dB with the block's formats at W = {receiver.SISO_WINDOW}",
+                  flush=True)
 
     if not arguments.only or "over_limit" in arguments.only:
         causes = write_over_limit(arguments.out / "over_limit")

@@ -8,7 +8,7 @@ from . import coding, crc, decoder, phy, transmitter, turbo
 SMOOTHING_HALF_WIDTH = 3
 SOFT_LIMIT = 127
 LLR_LIMIT = 31
-SISO_WINDOW = 16
+SISO_WINDOW = 12
 
 
 def unpack_res(words):

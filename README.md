@@ -120,8 +120,12 @@ Open:
   stays ready and was seen to take a packet before any subframe expected
   one. The interface note does not say whether tready must then be low, and
   no test holds it either way.
-- k2048 decodes on the RTL from 9 dB, where the reference receiver decodes
-  from 5 dB; no target covers decoding sensitivity.
+- Decoding margin at high code rates: k2048 (one code block of 2,048 at K / E
+  of 0.79) decodes on the RTL from 9 dB, where the floating-point reference
+  receiver decodes from 5 dB. Most of the loss is the short SISO window: with
+  the block's formats and its bit-exact decoder model the case decodes from
+  8 dB at W = 12 and from 5 dB at W = 16 (doc/plan.rst, Size). No target
+  covers decoding sensitivity, and W stays at 12 for size.
 
 ## Documents
 
