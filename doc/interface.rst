@@ -170,6 +170,14 @@ once code block c has been copied out of staging, which happens when both
 code block c - 1 has been decoded and the last value of code block c has been
 taken, and staging has been cleared again (256 core_clk cycles).
 
+A packet may also be offered while no subframe expects one, for example
+before the strobe of the combined subframe that it belongs to, or after a
+fabric reset has cut a return. Its first beat then fills the port, and tready
+stays low until a subframe expects a packet. Until then nothing is discarded
+and no error is reported. That subframe takes the held packet as if it had
+arrived in time, so a packet (0, 0) offered early is combined, and a packet
+that is not the one it expects ends its transport block with error cause 2.
+
 The HARQ memory's return latency is bounded as follows. The first packet of
 each code block must deliver its first value within 9,600 core_clk cycles of
 tready rising again after that packet's first beat, and the code block's

@@ -853,6 +853,7 @@ module psrx_tb;
       configure();
       core_reset_phase(quick);
       fe_reset_phase(quick, victim);
+      early_packet_phase(single, 8'hB5);
       core_alone_phase(single);
       cfg_reset_phase(single);
     end
@@ -1034,18 +1035,94 @@ module psrx_tb;
     clear_irq();
   endtask
 
+  // Packet (0, 0) of the next combined reception, offered after the fabric reset of
+  // fab_reset_phase has cut a return in mid-packet and before that reception's strobe. The open
+  // port takes the first beat into the one beat that it holds and must then keep tready low, with
+  // nothing ended or counted, until the strobe. The packet is then taken to its end.
+  localparam realtime EARLY_HOLD_NS = 2000.0;
+  localparam int BEAT_VALUES = 16;
+
+  task automatic early_packet_phase(int single, int tag);
+    int values;
+    int count;
+    int now;
+    int left_at_strobe;
+    int reopened_cycles;
+    bit first_taken;
+    bit first_refused;
+    bit reopened;
+    realtime offered;
+    realtime first_time;
+    realtime reopen_time;
+    realtime strobe;
+    values = info(single, INFO_VALUES);
+    tb_count(count);
+    first_taken = 0;
+    first_refused = 0;
+    reopened = 0;
+    u_harq.send_stray(8'(tag), 0, 2'd0, values, single);
+    offered = $realtime;
+    fork
+      // Port, judged at the falling edge
+      begin
+        while (!reopened && $realtime < offered + EARLY_HOLD_NS + 20000.0) begin
+          @(negedge fab_clk);
+          if (!first_taken) begin
+            if (fab_si_tvalid === 1'b1 && fab_si_tready === 1'b1) begin
+              first_taken = 1;
+              first_time = $realtime;
+            end else if (fab_si_tvalid === 1'b1) begin
+              first_refused = 1;
+            end
+          end else if (fab_si_tready === 1'b1) begin
+            reopened = 1;
+            reopen_time = $realtime;
+          end
+        end
+      end
+
+      begin
+        push_with_tag(single, tag, 1);
+        if ($realtime < offered + EARLY_HOLD_NS) begin
+          wait_ns(offered + EARLY_HOLD_NS - $realtime);
+        end
+        tb_count(now);
+        check(now == count, $sformatf("early_packet: %0d transport blocks ended while the packet waited for its subframe",
+                                      now - count));
+        expect_irq(IRQ_TB_ERROR, 0, "early_packet: while the packet waits for its subframe");
+        reg_expect(REG_STATUS, 32'h37, 32'h1, "early_packet: STATUS while the packet waits for its subframe");
+        left_at_strobe = u_harq.stray_left;
+        u_frontend.send_opening(single, OPENING_RES);
+      end
+    join
+    strobe = u_frontend.last_strobe_time;
+
+    check(first_taken && !first_refused,
+          "early_packet: fab_si_tready low while the port was empty after the fabric reset");
+    if (first_taken) begin
+      reopened_cycles = int'((reopen_time - first_time) / FAB_PERIOD + 0.5);
+      check(!reopened || reopen_time > strobe,
+            $sformatf("early_packet: fab_si_tready high again %0d fab_clk cycles after the first beat (%0.3f ns), %0.1f ns before the strobe of the only subframe that expects the packet",
+                      reopened_cycles, reopen_time, strobe - reopen_time));
+    end
+    check(left_at_strobe == values - BEAT_VALUES,
+          $sformatf("early_packet: %0d of %0d values taken before any subframe expected a packet, expected the first beat of %0d",
+                    values - left_at_strobe, values, BEAT_VALUES));
+    check(reopened, "early_packet: fab_si_tready did not rise within 20 us of the strobe");
+    if (reopened && reopen_time > strobe) begin
+      note($sformatf("early_packet: first beat held %0.1f ns, tready high again %0d core_clk cycles after the strobe",
+                     strobe - first_time, int'((reopen_time - strobe) / core_period + 0.5)));
+    end
+    wait_stray(20000.0, "early_packet: packet (0, 0) after its strobe");
+  endtask
+
   // Core reset alone while A and B hold a combined reception's packet (0, 0) whose values contradict
   // every code bit of the subframe that follows at full scale. That subframe decodes only if A and
-  // B are cleared after the release, because its code block 0 is added onto them.
+  // B are cleared after the release, because its code block 0 is added onto them. The reception and
+  // its packet are those of early_packet_phase.
   task automatic core_alone_phase(int single);
-    int tag;
     int values;
-    tag = 8'hB5;
     values = info(single, INFO_VALUES);
-    push_with_tag(single, tag, 1);
-    u_frontend.send_opening(single, OPENING_RES);
-    u_harq.send_stray(8'(tag), 0, 2'd0, values, single);
-    wait_stray(20000.0, "reset_core_alone: packet (0, 0) against the next subframe");
 
     // Scatter into A and B
     wait_core_cycles(values);
