@@ -397,8 +397,10 @@ module psrx_scheduler (
   assign dc_vectors_1 = vector_count(dc.qam16, dc.e[14:1], dc.code_blocks, dc.gamma, 2'd1);
 
   // Registered, so the unpacker sees a new expectation a cycle after the state that makes it.
+  // A fabric reset or a cancel closes it at once: the unpacker returns to its closed state in
+  // that cycle, and an expectation that lagged by a cycle would reopen it for the next packet.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || fab_abort || harq_cancel) begin
       open <= 1'b0;
     end else begin
       open <= ((state == D_SCATTER) && !packet_done) || ((state == D_DISCARD) && discard_left != 3'd0 && !packet_done)

@@ -26,6 +26,21 @@ that showed it mended.
        also counts the start strobe of the current cycle.
      - Back-end unit bench, all eight cases pass; the bench runs
        workload (decode_cycles 99,302, unchanged) and every other run pass.
+   * - (this change)
+     - rtl/psrx_scheduler.sv
+     - After a fabric reset cut a code block's return, the soft-bit unpacker
+       took the next packet before any subframe expected one. The
+       unpacker returns to its closed state in the cycle of the reset, but
+       the scheduler's registered expectation still showed the cut packet
+       one cycle later and reopened it, so the next packet was unpacked
+       against a stale expectation and its values were lost. The bench run
+       resets fails on the earlier RTL (step 5: tready high again 14 fab_clk
+       cycles after the first beat, 1,328 of 2,160 values taken before the
+       strobe). A cancel by a front-end reset had the same one-cycle lag.
+       The expectation is now closed in the cycle of a fabric reset or a
+       cancel.
+     - Bench run resets passes, and every other run (decode_cycles 99,302
+       and 88,745, unchanged); back-end unit bench, all eight cases pass.
 
 Changes just before the freeze
 ------------------------------
