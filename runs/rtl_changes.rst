@@ -26,7 +26,7 @@ that showed it mended.
        also counts the start strobe of the current cycle.
      - Back-end unit bench, all eight cases pass; the bench runs
        workload (decode_cycles 99,302, unchanged) and every other run pass.
-   * - (this change)
+   * - 41a8679
      - rtl/psrx_scheduler.sv
      - After a fabric reset cut a code block's return, the soft-bit unpacker
        took the next packet before any subframe expected one. The
