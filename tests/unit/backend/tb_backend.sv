@@ -203,6 +203,19 @@ module tb_backend;
     end
   end
 
+  // Beats taken while a packet waits at the port with no reception to expect it
+  logic holding = 1'b0;
+  int held_ready_cycles = 0;
+  longint held_first_ready = -1;
+  longint offer_cycle = -1;
+
+  always_ff @(posedge clk) begin
+    if (holding && si_ready) begin
+      held_ready_cycles <= held_ready_cycles + 1;
+      if (held_first_ready < offer_cycle) held_first_ready <= cycle;
+    end
+  end
+
   task automatic report(input string name, input bit ok);
     $fdisplay(bench_file, "%s %s", ok ? "PASS" : "FAIL", name);
     if (!ok) $fdisplay(bench_file, "  at cycle %0d, %0d events, last status %04h, %0d starts", cycle, tb_done_count,
@@ -267,6 +280,44 @@ module tb_backend;
     $fclose(f);
   endtask
 
+  // IMAGES OF THE BLOCKS AFTER A HELD PACKET
+  // Every reception of the aborts case has the same symbols and packets. Only code block 0 takes
+  // them in another order, and it sums at most two values at a position, where the saturation does
+  // not depend on the order. The blocks that took a held packet must therefore leave the same A and
+  // B images as the last block, which the check script compares with the reference.
+  int kept_slot = -1;
+  logic compare_kept = 1'b0;
+  logic [38:0] kept_a [2][3][2048];
+  logic [38:0] kept_b [2][3][2048];
+  logic [71:0] kept_tail [2][3];
+  int kept_compared [2] = '{0, 0};
+  int kept_errors [2] = '{0, 0};
+
+  task automatic keep_image(input int cb);
+    for (int r = 0; r < m; r++) begin
+      kept_a[kept_slot][cb][r] = mem_a[r];
+      kept_b[kept_slot][cb][r] = mem_b[r];
+    end
+    kept_tail[kept_slot][cb] = dec_tail;
+  endtask
+
+  task automatic compare_kept_image(input int cb);
+    for (int slot = 0; slot < 2; slot++) begin
+      kept_compared[slot]++;
+      for (int r = 0; r < m; r++) begin
+        if (kept_a[slot][cb][r] !== mem_a[r] || kept_b[slot][cb][r] !== mem_b[r]) kept_errors[slot]++;
+      end
+      if (kept_tail[slot][cb] !== dec_tail) kept_errors[slot]++;
+    end
+  endtask
+
+  task automatic report_kept(input int slot, input logic [7:0] tag);
+    report($sformatf("reception %02h left the last block's A and B images", tag),
+           kept_compared[slot] == cbs && kept_errors[slot] == 0);
+    if (kept_errors[slot] != 0) $fdisplay(bench_file, "  %0d rows or tails differ in %0d code blocks", kept_errors[slot],
+                                          kept_compared[slot]);
+  endtask
+
   // DECODER STAND-IN
   // A code block holds A and B for decode_cycles, then sends its packet for OUT_CYCLES while the
   // next one may start.
@@ -289,6 +340,8 @@ module tb_backend;
         llr_count <= decode_cycles;
         llr_cb <= dec_cb;
         if (record_images) dump_image(dec_cb);
+        if (kept_slot >= 0) keep_image(int'(dec_cb));
+        if (compare_kept) compare_kept_image(int'(dec_cb));
       end else if (llr_count > 0) begin
         llr_count <= llr_count - 1;
         if (llr_count == 1) begin
@@ -569,6 +622,67 @@ module tb_backend;
     end
   endtask
 
+  // HELD PACKET
+  // Packet (0,0) of the next reception is offered before that reception starts, and goes on
+  // beat by beat once the back end takes its first beat.
+  logic held_sent = 1'b0;
+  int offer_accepted;
+  int offer_ready_cycles;
+
+  task automatic offer_packet(input logic [7:0] tag);
+    offer_cycle = cycle;
+    offer_accepted = si_accepted;
+    offer_ready_cycles = held_ready_cycles;
+    held_sent = 1'b0;
+    holding = 1'b1;
+    fork
+      begin
+        send_packet(0, 0, tag, 0, -1);
+        held_sent = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic report_hold(input string name);
+    bit ok;
+    holding = 1'b0;
+    ok = si_valid && !held_sent && si_accepted == offer_accepted && held_ready_cycles == offer_ready_cycles;
+    report(name, ok);
+    if (si_accepted != offer_accepted) begin
+      $fdisplay(bench_file, "  si_ready high in %0d cycles, the first %0d cycles after the offer, %0d beats taken",
+                held_ready_cycles - offer_ready_cycles, held_first_ready - offer_cycle, si_accepted - offer_accepted);
+    end
+  endtask
+
+  // The next reception takes the held packet once it is configured, ahead of its symbols.
+  task automatic block_after_hold(input logic [7:0] tag, input int slot, input int done_before);
+    int starts_before;
+    longint start_cycle;
+    starts_before = starts;
+    clear_records();
+    kept_slot = slot;
+    start_cycle = cycle;
+    start_subframe(tag);
+    for (int i = 0; i < 2000 && !held_sent; i++) @(posedge clk);
+    report($sformatf("reception %02h takes the held packet (0,0)", tag), held_sent && packet_end[0][0] > start_cycle);
+    if (!held_sent) return;
+
+    // A packet lost during the hold is sent again, so that the later steps still run.
+    if (packet_end[0][0] < 0) send_packet(0, 0, tag, 0, -1);
+    send_symbols(9);
+    release_idft();
+    for (int c = 1; c < cbs; c++) begin
+      send_packet(0, c, tag, 0, -1);
+      send_packet(1, c, tag, 0, -1);
+    end
+    wait_done(done_before + 1, 20 * decode_cycles + 100000);
+    kept_slot = -1;
+    report($sformatf("reception %02h with the held packet decoded", tag),
+           starts == starts_before + cbs && tb_done_count == done_before + 1
+           && statuses[done_before] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, tag});
+    check_ab_clear("A and B cleared after the block");
+  endtask
+
   // THROUGHPUT FIGURES
   // The HARQ memory may start the packets of a code block late by as much as the decoding of the
   // code block before it leaves after their scatter.
@@ -643,15 +757,22 @@ module tb_backend;
     // front-end reset in mid-reception, which the ingress passes on as rx_abort with cause 4
     start_subframe(8'h42);
     send_symbols(3);
+    report("reception 42 waits for its packet (0,0) at the front-end reset",
+           dut.u_scheduler.open && !dut.u_harq.in_packet);
     rx_abort_cause <= 3'd4;
     rx_abort <= 1'b1;
     @(posedge clk);
     rx_abort <= 1'b0;
+    offer_packet(8'h47);
     wait_done(2, 5000);
     report("a front-end reset in reception ends the block with cause 4",
            tb_done_count == 2 && statuses[1] == {3'd4, 1'b1, 3'b000, 1'b0, 8'h42});
     check_ab_clear("A and B cleared after the front-end reset");
     report("no decoding after reception aborts", starts == 0);
+    report_hold("a packet offered after the cancel of (0,0) waits at the port");
+
+    // the packet held after the cancel goes to the next reception
+    block_after_hold(8'h47, 0, 2);
 
     // front-end reset after the last symbol, while the block waits for (0,0)
     start_subframe(8'h46);
@@ -666,9 +787,9 @@ module tb_backend;
       send_packet(0, c, 8'h46, 0, -1);
       send_packet(1, c, 8'h46, 0, -1);
     end
-    wait_done(3, 20 * decode_cycles + 100000);
+    wait_done(4, 20 * decode_cycles + 100000);
     report("fe_abort after the last symbol leaves the block to decode",
-           starts == starts_before + cbs && tb_done_count == 3 && statuses[2] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, 8'h46});
+           starts == starts_before + cbs && tb_done_count == 4 && statuses[3] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, 8'h46});
     check_ab_clear("A and B cleared after the block");
 
     // fabric reset while code block 0 decodes and code block 1 is in staging
@@ -681,12 +802,17 @@ module tb_backend;
     fab_abort <= 1'b1;
     @(posedge clk);
     fab_abort <= 1'b0;
+    offer_packet(8'h48);
     repeat (5) @(posedge clk);
     report("fab_abort stops the decoder", !dec_busy);
-    wait_done(4, 10000);
-    report("fab_abort ends the block with cause 4", tb_done_count == 4 && statuses[3] == {3'd4, 1'b1, 3'b000, 1'b0, 8'h43});
+    wait_done(5, 10000);
+    report("fab_abort ends the block with cause 4", tb_done_count == 5 && statuses[4] == {3'd4, 1'b1, 3'b000, 1'b0, 8'h43});
     report("staging returned after fab_abort", !staging_own);
     check_ab_clear("A and B cleared after fab_abort");
+    report_hold("a packet offered after fab_abort cut (0,1) waits at the port");
+
+    // the packet held after the fabric reset goes to the next reception
+    block_after_hold(8'h48, 1, 5);
 
     // a subframe that starts while the reception before it waits for its packet (0,0)
     clear_records();
@@ -699,33 +825,37 @@ module tb_backend;
     rx_start <= 1'b1;
     @(posedge clk);
     rx_start <= 1'b0;
-    wait_done(5, 100);
+    wait_done(7, 100);
     report("overrun drops the new subframe with cause 3",
-           overrun_seen && tb_done_count == 5 && statuses[4] == {3'd3, 1'b1, 3'b000, 1'b0, 8'h45});
+           overrun_seen && tb_done_count == 7 && statuses[6] == {3'd3, 1'b1, 3'b000, 1'b0, 8'h45});
     starts_before = starts;
     send_packet(0, 0, 8'h44, 0, -1);
     for (int c = 1; c < cbs; c++) begin
       send_packet(0, c, 8'h44, 0, -1);
       send_packet(1, c, 8'h44, 0, -1);
     end
-    wait_done(6, 20 * decode_cycles + 100000);
+    wait_done(8, 20 * decode_cycles + 100000);
     report("the reception before the overrun goes on",
-           starts == starts_before + cbs && tb_done_count == 6 && statuses[5] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, 8'h44});
+           starts == starts_before + cbs && tb_done_count == 8 && statuses[7] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, 8'h44});
     check_ab_clear("A and B cleared after the overrun case");
 
     // a whole block after the aborts
     starts_before = starts;
     record_images = 1'b1;
     sb_file = $fopen({folder, "/sb.txt"}, "w");
+    compare_kept = 1'b1;
     full_block(TAG, 1'b0);
     record_images = 1'b0;
+    compare_kept = 1'b0;
     $fclose(sb_file);
     sb_file = 0;
     report("block after the aborts decoded",
-           starts == starts_before + cbs && tb_done_count == 7 && statuses[6] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, TAG});
+           starts == starts_before + cbs && tb_done_count == 9 && statuses[8] == {3'd0, 1'b0, 3'(2 ** cbs - 1), 1'b1, TAG});
+    report_kept(0, 8'h47);
+    report_kept(1, 8'h48);
     check_ab_clear("A and B cleared after the last block");
     report("no staging access while the IDFT holds the macros", !staging_fault);
-    report("A and B checked at the scatter after both decoded blocks", zero_checks == 2);
+    report("A and B checked at the scatter after the four decoded blocks before the last", zero_checks == 4);
     report_lost_requests();
   endtask
 
