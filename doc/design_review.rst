@@ -199,7 +199,9 @@ Second review
        accesses already taken, resets the cfg domain while cfg_clk still
        runs, and only then stops the divider. After restart the cfg domain
        stays in reset for 8 cfg_clk cycles.
-     - Bench run resets; four-state reset simulation.
+     - Bench runs resets and reset_order (an access in flight at the core
+       reset, cfg_clk_out running until the cfg domain reset); four-state
+       reset simulation.
    * - DR-15
      - high
      - A fabric reset alone loses the tlast beat of code block 0 in the

@@ -226,6 +226,27 @@ module psrx_tb;
     end
   end
 
+  // CFG_CLK_OUT EDGES
+  // Recorded while a run watches the clock through a core reset, with the three ready outputs of
+  // the AXI4-Lite slave at each falling edge.
+  bit cfg_clock_watch = 0;
+  realtime cfg_clock_rises [$];
+  realtime cfg_clock_falls [$];
+  bit cfg_ready_at_fall [$];
+
+  always @(posedge cfg_clk_out) begin
+    if (cfg_clock_watch) begin
+      cfg_clock_rises.push_back($realtime);
+    end
+  end
+
+  always @(negedge cfg_clk_out) begin
+    if (cfg_clock_watch) begin
+      cfg_clock_falls.push_back($realtime);
+      cfg_ready_at_fall.push_back(cfg_axi_awready || cfg_axi_wready || cfg_axi_arready);
+    end
+  end
+
   // WAITS
   task automatic wait_ns(realtime duration);
     #(duration);
@@ -1239,9 +1260,212 @@ module psrx_tb;
     check(value === ID_VALUE, "reset_order: ID read after configuration-first release");
     configure();
 
+    core_reset_in_flight();
+
     // The queue takes a descriptor again
     push(single);
     reg_expect(REG_STATUS, 32'h7, 32'h1, "queue after both release orders");
+  endtask
+
+  // Core reset of the minimum length, asserted in the cfg_clk cycle after a write and a read were
+  // taken. Both must be answered on a running cfg_clk_out, which must then stop low before the
+  // release, restart after it and hold the port closed while the cfg domain stays in reset.
+  localparam int CORE_RESET_CYCLES = 64;
+  localparam int ANSWER_CYCLES = 16;
+  localparam int SYNC_EDGES = 2;            // 3 core_clk cycles of the reset synchronizer
+  localparam int RESTART_RESET_CYCLES = 8;
+  localparam int OPEN_CYCLES = 32;
+  localparam int PERIODS_CHECKED = 8;
+  localparam realtime EDGE_TOLERANCE = 0.01;
+
+  function automatic int rises_between(realtime after, realtime limit);
+    int count;
+    count = 0;
+    foreach (cfg_clock_rises[i]) begin
+      if (cfg_clock_rises[i] > after && cfg_clock_rises[i] <= limit) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit off_period(realtime interval);
+    return interval - 2.0 * core_period > EDGE_TOLERANCE || 2.0 * core_period - interval > EDGE_TOLERANCE;
+  endfunction
+
+  task automatic core_reset_in_flight();
+    realtime cfg_period;
+    realtime issued;
+    realtime released;
+    realtime last_rise;
+    realtime last_fall;
+    realtime restart;
+    realtime write_time;
+    realtime read_time;
+    int writes_target;
+    int reads_target;
+    int running;
+    int first_after;
+    int restart_edges;
+    int irregular;
+    int open_early;
+    int write_edge;
+    int read_edge;
+    bit write_answered;
+    bit read_answered;
+    logic [31:0] value;
+    logic [31:0] reopened;
+    cfg_period = 2.0 * core_period;
+
+    // Write and read taken together
+    writes_target = u_axi.writes_requested + 1;
+    reads_target = u_axi.reads_requested + 1;
+    issued = $realtime;
+    fork
+      reg_write(REG_IRQ_ENABLE, 32'h2A);
+      reg_read(REG_ID, value);
+    join_none
+    while (u_axi.last_address_time < issued || u_axi.last_read_address_time < issued) begin
+      @(negedge core_clk);
+      #(DRIVE_DELAY);
+    end
+
+    // Reset of 64 core_clk cycles, asserted on the next core_clk edge
+    cfg_clock_rises.delete();
+    cfg_clock_falls.delete();
+    cfg_ready_at_fall.delete();
+    cfg_clock_watch = 1;
+    assert_core();
+    while ($realtime < core_asserted + (CORE_RESET_CYCLES - 1) * core_period) begin
+      @(posedge core_clk);
+    end
+    write_answered = u_axi.writes_answered >= writes_target;
+    read_answered = u_axi.reads_answered >= reads_target;
+    write_time = u_axi.last_response_time;
+    read_time = u_axi.last_read_data_time;
+    release_core();
+    released = $realtime;
+    if (!write_answered) begin
+      u_axi.abandon(1, 0);
+    end
+    if (!read_answered) begin
+      u_axi.abandon(0, 1);
+    end
+
+    // Read waiting from the release
+    reads_target = u_axi.reads_requested + 1;
+    fork
+      reg_read(REG_ID, reopened);
+    join_none
+    while (u_axi.reads_answered < reads_target && $realtime < released + 4 * OPEN_CYCLES * cfg_period) begin
+      @(posedge core_clk);
+    end
+    repeat (4) @(posedge core_clk);
+    cfg_clock_watch = 0;
+
+    // Answers on a running clock
+    write_edge = rises_between(core_asserted, write_time);
+    read_edge = rises_between(core_asserted, read_time);
+    check(write_answered && write_time > issued
+          && write_edge <= ANSWER_CYCLES + SYNC_EDGES,
+          $sformatf("reset_order: write taken before the core reset %s, limit %0d cfg_clk cycles after the synchronizer",
+                    write_answered ? $sformatf("answered on cfg_clk_out edge %0d after assertion", write_edge)
+                                   : "not answered before the release",
+                    ANSWER_CYCLES));
+    check(read_answered && read_time > issued
+          && read_edge <= ANSWER_CYCLES + SYNC_EDGES,
+          $sformatf("reset_order: read taken before the core reset %s, limit %0d cfg_clk cycles after the synchronizer",
+                    read_answered ? $sformatf("answered on cfg_clk_out edge %0d after assertion", read_edge)
+                                  : "not answered before the release",
+                    ANSWER_CYCLES));
+    if (read_answered) begin
+      check(value === ID_VALUE, "reset_order: read answered in the core reset returns a wrong ID");
+    end
+
+    // Clock kept running through the answers and the cfg domain reset
+    running = rises_between(core_asserted, released);
+    check(running >= ANSWER_CYCLES + 1,
+          $sformatf("reset_order: cfg_clk_out stopped after %0d rising edges of the core reset, expected at least %0d (%0d cfg_clk cycles of answers, then the cfg domain reset on a running clock)",
+                    running, ANSWER_CYCLES + 1, ANSWER_CYCLES));
+    irregular = 0;
+    last_rise = 0;
+    last_fall = 0;
+    first_after = cfg_clock_rises.size();
+    foreach (cfg_clock_rises[i]) begin
+      if (cfg_clock_rises[i] <= released) begin
+        last_rise = cfg_clock_rises[i];
+        if (i > 0 && off_period(cfg_clock_rises[i] - cfg_clock_rises[i - 1])) begin
+          irregular++;
+        end
+      end else if (first_after == cfg_clock_rises.size()) begin
+        first_after = i;
+      end
+    end
+    foreach (cfg_clock_falls[i]) begin
+      if (cfg_clock_falls[i] <= released) begin
+        last_fall = cfg_clock_falls[i];
+      end
+    end
+    check(irregular == 0,
+          $sformatf("reset_order: %0d cfg_clk_out periods of the core reset differ from 2 core_clk cycles", irregular));
+
+    // Stopped low before the release
+    check(last_fall > last_rise && last_fall - last_rise > core_period - EDGE_TOLERANCE
+          && released - last_fall >= 2 * cfg_period,
+          $sformatf("reset_order: cfg_clk_out not stopped low before the release of a %0d-cycle core reset (last rise %0.3f ns, last fall %0.3f ns before the release)",
+                    CORE_RESET_CYCLES, released - last_rise, released - last_fall));
+
+    // Restart after the release
+    restart_edges = cfg_clock_rises.size() - first_after;
+    if (restart_edges == 0) begin
+      fail("reset_order: cfg_clk_out did not restart after the core release");
+    end else begin
+      restart = cfg_clock_rises[first_after];
+      check(restart - released <= (OPEN_CYCLES - RESTART_RESET_CYCLES) * cfg_period,
+            $sformatf("reset_order: cfg_clk_out restarted %0.2f ns after the core release, limit %0d cfg_clk cycles",
+                      restart - released, OPEN_CYCLES - RESTART_RESET_CYCLES));
+      irregular = 0;
+      for (int i = first_after + 1; i < cfg_clock_rises.size() && i <= first_after + PERIODS_CHECKED; i++) begin
+        if (off_period(cfg_clock_rises[i] - cfg_clock_rises[i - 1])) begin
+          irregular++;
+        end
+      end
+      check(restart_edges > PERIODS_CHECKED && irregular == 0,
+            $sformatf("reset_order: %0d of the first %0d cfg_clk_out periods after the restart differ from 2 core_clk cycles (%0d edges seen)",
+                      irregular, PERIODS_CHECKED, restart_edges));
+
+      // Closed while the cfg domain stays in reset: no access taken on the first 8 edges
+      open_early = 0;
+      foreach (cfg_clock_falls[i]) begin
+        if (cfg_clock_falls[i] > released
+            && rises_between(released, cfg_clock_falls[i]) < RESTART_RESET_CYCLES
+            && cfg_ready_at_fall[i]) begin
+          open_early++;
+        end
+      end
+      check(open_early == 0,
+            $sformatf("reset_order: AXI4-Lite ready high in %0d of the cfg_clk cycles before restart edge %0d, while the cfg domain must still be in reset",
+                      open_early, RESTART_RESET_CYCLES));
+      note($sformatf("reset_order: cfg_clk_out ran %0d edges into the core reset, stopped low %0d core_clk cycles after assertion and restarted %0d after release; write answered on edge %s, read on edge %s; read waiting from the release taken on edge %0d after the restart",
+                     running, int'((last_fall - core_asserted) / core_period + 0.5),
+                     int'((restart - released) / core_period + 0.5),
+                     write_answered ? $sformatf("%0d", write_edge) : "none",
+                     read_answered ? $sformatf("%0d", read_edge) : "none",
+                     rises_between(released, u_axi.last_read_address_time)));
+    end
+
+    // Port open again
+    check(u_axi.reads_answered == u_axi.reads_requested
+          && u_axi.last_read_address_time > released
+          && u_axi.last_read_address_time <= released + (OPEN_CYCLES + 1) * cfg_period,
+          $sformatf("reset_order: read waiting from the core release taken %0.2f ns after it, limit %0d cfg_clk cycles",
+                    u_axi.last_read_address_time - released, OPEN_CYCLES));
+    if (u_axi.reads_answered != u_axi.reads_requested) begin
+      u_axi.abandon(0, 1);
+    end else begin
+      check(reopened === ID_VALUE, "reset_order: ID read after the core reset with accesses in flight");
+    end
+    configure();
   endtask
 
   // QPP SIZE SWEEP

@@ -52,11 +52,13 @@ module psrx_tb_axi
   int read_cycles = 0;
   int cycle = 0;
 
-  // First cfg_clk cycle in which each address and data handshake was seen, for latency checks.
+  // Last handshake of each channel, for latency checks
   int last_address_cycle = -1;
   int last_read_address_cycle = -1;
   realtime last_address_time = 0;
   realtime last_read_address_time = 0;
+  realtime last_response_time = 0;
+  realtime last_read_data_time = 0;
 
   initial begin
     awaddr = '0;
@@ -186,6 +188,7 @@ module psrx_tb_axi
         bready = 0;
         write_active = 0;
         writes_answered++;
+        last_response_time = $realtime;
       end else if (write_cycles > TIMEOUT_CYCLES) begin
         fail($sformatf("write to 0x%03h not answered in %0d cycles", awaddr, TIMEOUT_CYCLES));
         abandon(1, 0);
@@ -223,6 +226,7 @@ module psrx_tb_axi
         rready = 0;
         read_active = 0;
         reads_answered++;
+        last_read_data_time = $realtime;
       end else if (read_cycles > TIMEOUT_CYCLES) begin
         fail($sformatf("read of 0x%03h not answered in %0d cycles", araddr, TIMEOUT_CYCLES));
         abandon(0, 1);
