@@ -148,9 +148,10 @@ from = ["u_fe_port.u_fifo.memory", "u_softbit_in.u_fifo.memory", "u_softbit_out.
 reason = "FIFO words are written a cycle before the write pointer moves, and read only where the synchronized write pointer shows them written; they stay unchanged until the synchronized read pointer frees them"
 
 # PLANTED FAULTS
-# Hazards of this design's own that the tests must catch. Both are seen in
-# the back-end unit bench, which checks the A and B images after every
-# clear; the top-level bench decodes through the old values at its SNRs.
+# Hazards of this design's own that the tests must catch. The two A and B
+# faults are seen in the back-end unit bench, which checks the A and B
+# images after every clear; the top-level bench decodes through the old
+# values at its SNRs.
 [[fault]]
 patch = "tests/cases/faults/ab_kept_after_abort.patch"
 command = "make unit_backend"
@@ -160,3 +161,7 @@ says = "FAIL A and B cleared after rx_abort"
 patch = "tests/cases/faults/clear_before_decoder_release.patch"
 command = "make unit_backend"
 says = "FAIL no A or B request while the decoder holds them"
+
+[[fault]]
+patch = "tests/cases/faults/divider_stops_first.patch"
+fails = "bench:run/test=reset_order"
