@@ -41,6 +41,9 @@ that showed it mended.
        cancel.
      - Bench run resets passes, and every other run (decode_cycles 99,302
        and 88,745, unchanged); back-end unit bench, all eight cases pass.
+       Its aborts case, extended later, offers a packet after a cancel and
+       after a fabric reset, and fails on the earlier RTL at both (27 beats
+       taken and dropped).
 
 Changes just before the freeze
 ------------------------------
