@@ -18,3 +18,4 @@ psrx_signoff_a91df40,a91df40,routed and filled,0.039,0.000,0.005,0,0,13327,full 
 psrx_check_bf8c111,bf8c111,routed and filled,0.061,0.000,0.007,0,not run,not measured,electrical and slack only after the scan_en slew repair and the kept core_clk root buffer: both pass
 psrx_release_e49c548,e49c548,routed and filled,0.061,0.000,0.007,0,0,13305,release run from a fresh clone: make signoff with the release bars gives SIGNOFF PASS with 30 checks; make handoff and both hand-off checks pass; every selftest and make unit pass; IR 2.55% VDD and 2.26% VSS; 84991 placed cells; 6362 hold buffers (3.81%); 89.5 min
 psrx_signoff_ea26060,ea26060,routed and filled,0.068,0.000,0.005,0,0,13321,full sign-off with --record after the soft-bit expectation fix: SIGNOFF PASS with 30 checks (faults 2 of 2); record renewed for the setup slack; IR 2.29% VDD and 2.39% VSS; 85285 placed cells; 6655 hold buffers (3.97%)
+psrx_release_6052ca8,6052ca8,routed and filled,0.068,0.000,0.005,0,0,13321,release run from a fresh clone: make signoff with the release bars gives SIGNOFF PASS with 31 checks (faults 3 of 3); make handoff and both hand-off checks pass; every selftest and make unit pass; IR 2.29% VDD and 2.39% VSS; 85285 placed cells; 6655 hold buffers (3.97%); 81.4 min
