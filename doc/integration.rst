@@ -3,8 +3,8 @@ Mezdra-PSRX integration notes
 
 ``psrx`` is the PSSCH receiver of the LTE-V2X sidelink modem. It is one flat
 hard block in ASAP7, clocked at 900 MHz (core_clk, 1.111 ns), with nine SRAM
-macros and 84,991 placed standard cells (the routed database of run
-psrx_release_e49c548). The top places it whole, connects its pins on the
+macros and 85,285 placed standard cells (the routed database of run
+psrx_release_6052ca8). The top places it whole, connects its pins on the
 west, east and south edges, and feeds its supply from above onto the M9
 straps. The ports and registers are specified in the interface note
 (Mezdra-PSRX interface), and the floorplan and clocking are derived in the
@@ -12,13 +12,13 @@ plan (Mezdra-PSRX plan). These notes give what chip integration needs beside
 them.
 
 Every figure below names its source. Most are those of run
-psrx_release_e49c548, the full sign-off run on the GDS of commit e49c548,
+psrx_release_6052ca8, the full sign-off run on the GDS of commit 6052ca8,
 and of the project's scripts on the routed database of that run.
 
 Hand-off
 --------
 
-Release commit: e49c548 (release run psrx_release_e49c548).
+Release commit: 6052ca8 (release run psrx_release_6052ca8).
 
 The hand-off is built from a clean checkout of the release commit::
 
@@ -62,15 +62,15 @@ writes the hand-off folder, ``handoff/`` under the build folder
 The timing views are written one corner at a time, so that no view takes
 another corner's delays. The driving cell is left out because the timing
 model would otherwise count it into every arc. The views hold functional
-mode only, and their cell area (37,728 um2, routed database of run
-psrx_release_e49c548) counts cells and macros, not the outline, which the LEF
+mode only, and their cell area (37,744 um2, routed database of run
+psrx_release_6052ca8) counts cells and macros, not the outline, which the LEF
 gives.
 
 The repository keeps committed copies of psrx.lef and the three Liberty files
 in ``views/``. The sign-off command compares them with the views of each new
-build, which must be equal except for Liberty figures within 1%. Run
-psrx_release_e49c548 is the first whose sign-off compares the committed
-views with the built ones.
+build, which must be equal except for Liberty figures within 1%. In run
+psrx_release_6052ca8 the four committed files equal the built ones byte for
+byte.
 
 Outline and pins
 ----------------
@@ -100,7 +100,7 @@ The core sits 2.16 um inside the die on every side. Pins stand on three edges
 24 x 84 nm shape at the die edge, on M4 on the west and east edges and on M5
 on the south edge. Pins are at least two tracks apart, which is 0.096 um on
 both layers. The positions below are those of the routed database of run
-psrx_release_e49c548 (its DEF PINS section).
+psrx_release_6052ca8 (its DEF PINS section).
 
 .. list-table::
    :header-rows: 1
@@ -112,51 +112,62 @@ psrx_release_e49c548 (its DEF PINS section).
    * - West
      - M4
      - fe_re_valid, fe_re_data[47:0], fe_re_symbol, fe_re_subframe
-     - y 108.924 to 126.300, between the two RE buffers
+     - y 129.276 to 145.500, between the two RE buffers
    * - West
      - M4
      - fe_rst_n
      - y 88.188
    * - East
      - M4
-     - fab_so_* (163 pins)
-     - y 20.892 to 53.052
+     - fab_db_* (91 pins)
+     - y 47.196 to 84.924
    * - East
      - M4
      - fab_si_* (142 of 163 pins)
-     - y 31.164 to 69.852
-   * - East
-     - M4
-     - fab_db_* (91 pins)
-     - y 68.508 to 89.628
+     - y 85.884 to 147.228
    * - East
      - M4
      - fab_rst_n
-     - y 68.124
+     - y 91.068
+   * - East
+     - M4
+     - fab_so_* (163 pins)
+     - y 95.868 to 130.140
    * - South
      - M5
-     - cfg_axi_* (101 of 106 pins), cfg_irq, cfg_rst_n, cfg_clk_out
-     - x 142.044 to 160.476
+     - cfg_axi_* (97 of 106 pins), cfg_irq, cfg_rst_n
+     - x 186.588 to 200.124
    * - South
      - M5
-     - fe_clk, core_clk, scan_mode, scan_clk, fab_clk, scan_en
-     - x 165.372 to 169.212, in this order
+     - cfg_axi_bresp[1:0], cfg_axi_rresp[1:0]
+     - x 149.820 to 152.796
+   * - South
+     - M5
+     - cfg_clk_out, fe_clk, core_clk, scan_mode, scan_clk, fab_clk
+     - x 168.156 to 169.788, in this order
    * - South
      - M5
      - core_rst_n
-     - x 99.996
+     - x 175.164
+   * - South
+     - M5
+     - scan_en
+     - x 117.372
    * - South
      - M5
      - scan_in[15:0], scan_out[15:0]
-     - x 4.572 to 287.676, each under its chain's end (see Scan)
+     - x 2.172 to 285.516, each under its chain's end (see Scan)
    * - Top
      - M9
      - VDD, VSS
      - straps over the whole block (see Power grid and supply)
 
-The three fabric streams overlap along the east edge. The clock inputs and
-scan_mode stand together beside the clock multiplexers, which the clock tree
-step holds there. scan_en stands about 3 um east of them.
+The soft-bit input and output pins overlap along the east edge, and the
+decoded-block pins lie south of them. The clock inputs, scan_mode and
+cfg_clk_out stand together beside the clock multiplexers, which the clock
+tree step holds there. scan_en stands about 52 um west of them, and the four
+response pins of AXI4-Lite, which are constant, about 34 um west of the other
+AXI4-Lite pins.
 
 Some inputs are read by nothing inside: cfg_axi_awaddr[1:0],
 cfg_axi_araddr[1:0], cfg_axi_wdata[31], fab_si_tdata bits 0, 8 and every
@@ -175,13 +186,13 @@ nothing across the block and reaches it only at its pins and its M9 supply
 straps. Inside, signals are routed on M2 to M7 (M1 only within the cells),
 clocks on M4 to M7, and M8 and M9 carry only the power grid
 (flow/settings.tcl). Sign-off's routing check found no net above M7 (run
-psrx_release_e49c548).
+psrx_release_6052ca8).
 
 The macros stand in columns from west to east along the data flow
 (flow/settings.tcl, flow/floorplan.tcl). Every macro has its pins on one
 vertical edge on M4, so only R0 and MY are used, and MY turns the pins east.
 The table gives the final places in the routed database of run
-psrx_release_e49c548, after the clock tree step has moved each macro onto the
+psrx_release_6052ca8, after the clock tree step has moved each macro onto the
 M4 tracks.
 
 .. list-table::
@@ -263,7 +274,7 @@ block, or the drop below does not hold. The analysis takes the points as
 ideal sources, so the bumps, the package and the top's own grid are not in
 it.
 
-Static drop at the workload's power, run psrx_release_e49c548:
+Static drop at the workload's power, run psrx_release_6052ca8:
 
 .. list-table::
    :header-rows: 1
@@ -272,11 +283,11 @@ Static drop at the workload's power, run psrx_release_e49c548:
      - Worst drop
      - Where
    * - VDD
-     - 17.9 mV (2.55%)
-     - ``u_idft.u_engine.u_butterfly.slot[278]$_DFF_P_`` at (137.673, 169.29) um
+     - 16.0 mV (2.29%)
+     - ``clkbuf_leaf_78__018370_`` at (137.916, 96.39) um
    * - VSS
-     - 15.8 mV (2.26%)
-     - ``u_idft.g_macro[1].u_sram.u_macro`` at (113.12, 44.064) um
+     - 16.7 mV (2.39%)
+     - ``clkbuf_leaf_119__018370_`` at (137.916, 54.54) um
 
 The limit of 3% per rail (signoff/psrx.limits.toml) is this level's share
 alone. The top's drop adds to the block's, and the chip's budget must hold
@@ -348,10 +359,10 @@ top must balance every clock such that its own registers at the other end of
 an interface get their edge later than the block's clock pin by that mean.
 
 Each cell gives the earliest and latest register of the domain, from the
-project's clock report on the routed database of run psrx_release_e49c548
+project's clock report on the routed database of run psrx_release_6052ca8
 (``make clock_report``, in psrx_clock_report.txt of the hand-off), and then
 the mean arrival that sign-off counts the port budgets from (clocks check of
-run psrx_release_e49c548). The range and the mean come from different
+run psrx_release_6052ca8). The range and the mean come from different
 extractions. Times are in ps from the edge at the clock pin, with extracted
 parasitics.
 
@@ -363,33 +374,34 @@ parasitics.
      - TT
      - FF
    * - core_clk
-     - 233.5 to 279.5, mean 260.6
-     - 183.1 to 214.7, mean 202.2
-     - 155.5 to 179.7, mean 171.3
+     - 254.9 to 293.1, mean 268.9
+     - 198.3 to 226.6, mean 209.7
+     - 167.3 to 191.7, mean 178.5
    * - cfg_clk, from the core_clk pin
-     - 281.1 to 292.7, mean 284.4
-     - 208.4 to 217.4, mean 211.9
-     - 168.4 to 177.1, mean 172.3
+     - 287.3 to 296.3, mean 291.2
+     - 212.8 to 221.9, mean 217.1
+     - 172.5 to 182.1, mean 177.3
    * - fe_clk
-     - 156.8 to 163.0, mean 162.9
-     - 124.2 to 129.9, mean 129.7
-     - 107.2 to 112.7, mean 112.5
+     - 168.5 to 173.0, mean 172.2
+     - 133.1 to 136.7, mean 136.6
+     - 114.2 to 117.6, mean 118.0
    * - fab_clk
-     - 140.2 to 144.6, mean 142.8
-     - 109.7 to 113.9, mean 112.3
-     - 93.5 to 97.8, mean 96.4
+     - 147.1 to 152.4, mean 152.4
+     - 115.0 to 120.7, mean 120.5
+     - 98.1 to 104.4, mean 104.0
    * - scan_clk, shift
-     - 216.3 to 278.0, mean 244.1
-     - 169.1 to 202.8, mean 188.4
-     - 142.9 to 167.2, mean 158.6
+     - 237.6 to 278.6, mean 252.5
+     - 184.2 to 212.5, mean 195.8
+     - 154.6 to 179.0, mean 165.5
 
-Skew is at most 61.7 ps (scan_clk at SS) against the target of 80 ps, and
-insertion at most 292.7 ps against 350 ps (420 ps for cfg_clk). In the
-clocks check of the same run the registers at the ports lie within
-10.7 ps of the mean at SS.
+Skew is at most 41.0 ps (scan_clk at SS) against the target of 80 ps.
+Insertion is at most 293.1 ps (core_clk at SS) against 350 ps, and 296.3 ps
+for cfg_clk against 420 ps. In the clocks check of the same run the
+registers at the ports lie within 10.7 ps of the mean in func at SS, and
+within 20.7 ps in shift.
 
 The Liberty views give the insertion as the min and max clock tree path of
-each clock pin. For core_clk the minimum, about 45 ps at SS, is the cfg_clk
+each clock pin. For core_clk the minimum, about 70 ps at SS, is the cfg_clk
 divider register, which is clocked beside the port on purpose (Mezdra-PSRX
 plan, Clocks). The top balances to the registers in the table, not to that
 figure.
@@ -412,7 +424,9 @@ and the edge leaves the cfg_clk_out pin later than that, by the three
 buffers and the 10 fF load. We timed the pin and the registers by hand on
 the routed database of run psrx_release_e49c548, with the functional
 constraints and its SPEF, one corner at a time. No script of the project
-measures this, so it is not checked on later builds.
+measures this, so it is not checked on later builds. The database of run
+psrx_release_6052ca8 was not timed this way, so the table stays that of
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -521,9 +535,9 @@ scan_mode and scan_en are constants in each mode (0 in func, 1 in shift).
 Every input is timed as driven by a BUFx4_ASAP7_75t_L, and every output into
 a 10 fF load. A top with weaker drivers or larger loads must time the ports
 with its own. In psrx_SS.lib of the routed database of run
-psrx_release_e49c548 every data input presents at most 1.77 fF. The
-exceptions are core_clk (2.7 fF), scan_in (up to 3.0 fF), scan_clk (5.6 fF),
-and scan_mode (11.1 fF).
+psrx_release_6052ca8 every data input presents at most 1.52 fF. The
+exceptions are core_clk (2.8 fF), scan_in[0] (3.2 fF), scan_clk (5.8 fF),
+scan_en (6.0 fF) and scan_mode (16.3 fF).
 
 Timing the block at the top
 ---------------------------
@@ -537,7 +551,7 @@ The top can time the block in two ways:
   at the domain's mean arrival (``-reference_pin``), so they apply to this
   netlist alone. The top replaces them with its own paths.
 
-Worst slack of sign-off, run psrx_release_e49c548, extracted parasitics and
+Worst slack of sign-off, run psrx_release_6052ca8, extracted parasitics and
 5% OCV:
 
 .. list-table::
@@ -551,25 +565,30 @@ Worst slack of sign-off, run psrx_release_e49c548, extracted parasitics and
      - Hold TT
      - Hold FF
    * - func
-     - +60.7 ps
-     - +280.2 ps
-     - +321.4 ps
-     - +22.5 ps
-     - +14.3 ps
-     - +6.7 ps
+     - +68.4 ps
+     - +305.9 ps
+     - +344.8 ps
+     - +20.1 ps
+     - +13.6 ps
+     - +5.3 ps
    * - shift
-     - +4300.7 ps
-     - +4435.2 ps
-     - +4507.0 ps
-     - +22.5 ps
-     - +14.3 ps
-     - +6.7 ps
+     - +4344.4 ps
+     - +4468.2 ps
+     - +4537.2 ps
+     - +20.1 ps
+     - +13.6 ps
+     - +5.3 ps
 
-The project's hold report on the same database (psrx_hold_report.txt) reads func
-+24.2, +13.0 and +6.8 ps and shift +24.2, +8.6 and +6.8 ps at SS, TT and
-FF, with 6,362 hold buffers (517 um2, 3.81% of the standard-cell area). Hold
-at FF has the least margin, so we advise timing the interface paths flat at
-FF as well as with the views.
+The shift setup figures are those of the register endpoints. The output
+cfg_clk_out, which is data against scan_clk in shift, has less: +1561.8,
++1611.0 and +1638.6 ps at SS, TT and FF, which are the shift setup figures
+in the sign-off report.
+
+The project's hold report on the same database (psrx_hold_report.txt) reads
++18.8, +13.2 and +5.7 ps at SS, TT and FF in both modes, with 6,655 hold
+buffers (539 um2, 3.97% of the standard-cell area). Hold at FF has the least
+margin, so we advise timing the interface paths flat at FF as well as with
+the views.
 
 Resets
 ------
@@ -619,7 +638,7 @@ interface, Resets) gives the effect of each reset and the latencies of its
 ports. The bench runs resets and reset_order take each reset alone in
 mid-traffic and release core_rst_n and cfg_rst_n in both orders, and the
 project's four-state reset simulation finds no control output unknown after
-the resets (``make checks`` on commit e49c548).
+the resets (``make checks`` on commit 6052ca8).
 
 Scan
 ----
@@ -646,7 +665,7 @@ hold buffers keep shift hold.
      - 1
      - scan_clk alone, at up to 100 MHz
 
-The chains of the routed database of run psrx_release_e49c548, from the
+The chains of the routed database of run psrx_release_6052ca8, from the
 stitch's chain list and the DEF:
 
 .. list-table::
@@ -659,109 +678,109 @@ stitch's chain list and the DEF:
      - scan_out at x
      - Returns
    * - 0
-     - 1,074
-     - 1
-     - 4.572
-     - 46.716
-     - true
-   * - 1
      - 1,075
      - 1
-     - 66.540
-     - 65.628
+     - 2.172
+     - 45.612
+     - complement
+   * - 1
+     - 1,075
+     - 0
+     - 55.212
+     - 67.020
      - complement
    * - 2
-     - 1,074
-     - 2
-     - 71.484
-     - 76.860
-     - true
+     - 1,073
+     - 0
+     - 74.172
+     - 80.364
+     - complement
    * - 3
      - 1,074
-     - 1
-     - 82.860
-     - 87.516
+     - 0
+     - 87.468
+     - 96.012
      - true
    * - 4
      - 1,074
-     - 1
-     - 92.844
-     - 98.988
+     - 0
+     - 102.444
+     - 116.652
      - true
    * - 5
      - 1,075
-     - 1
-     - 102.492
-     - 119.676
+     - 0
+     - 127.452
+     - 130.812
      - complement
    * - 6
      - 1,074
-     - 1
-     - 130.332
-     - 128.364
+     - 2
+     - 136.956
+     - 150.012
      - true
    * - 7
      - 1,074
-     - 1
-     - 130.716
-     - 134.556
+     - 2
+     - 158.940
+     - 163.596
      - true
    * - 8
      - 1,074
-     - 4
-     - 148.332
-     - 153.324
+     - 1
+     - 165.708
+     - 172.092
      - true
    * - 9
      - 1,075
-     - 0
-     - 167.052
-     - 172.188
+     - 1
+     - 172.620
+     - 233.196
      - complement
    * - 10
      - 1,074
      - 1
-     - 175.884
-     - 174.780
+     - 181.980
+     - 202.764
      - true
    * - 11
      - 1,074
      - 1
-     - 189.180
-     - 220.764
+     - 198.444
+     - 212.412
      - true
    * - 12
      - 1,074
-     - 0
-     - 233.052
-     - 234.492
+     - 1
+     - 220.092
+     - 225.948
      - true
    * - 13
      - 1,075
      - 0
-     - 239.580
-     - 242.988
+     - 232.572
+     - 237.228
      - complement
    * - 14
      - 1,074
      - 1
-     - 245.484
-     - 277.788
+     - 242.988
+     - 277.164
      - true
    * - 15
      - 1,074
      - 1
-     - 284.220
-     - 287.676
+     - 278.028
+     - 285.516
      - true
 
-The chains hold 17,188 flops and 17 lockup latches. Every scan port is on the
+The chains hold 17,188 flops and 12 lockup latches. Every scan port is on the
 south edge under its chain's first or last flop. Each SDFH passes QN to the
-next SI, so a chain inverts once per flop. The chains of 1,075 flops return
-the complement of what was shifted in and the others return it unchanged.
-Lockup latches neither invert nor add a cycle. scan_out[i] is the chain's
-last flop ANDed with scan_mode (AND2x2) and then a BUFx4f port buffer, so
-every scan_out is 0 in functional operation.
+next SI, so a chain inverts once per flop. The chains of odd length (1,073 and
+1,075 flops) return the complement of what was shifted in, and those of 1,074
+flops return it unchanged. Lockup latches neither invert nor add a cycle.
+scan_out[i] is the chain's last flop ANDed with scan_mode (AND2x2) and then a
+BUFx4f port buffer, so every scan_out is 0 in functional operation.
 
 At the top, scan_in[i] and scan_out[i] go to the chip's test access, either
 to a pin pair each or into longer chains together with other blocks. scan_mode
@@ -772,23 +791,23 @@ direction, counted from scan_clk's mean arrival inside. A top that joins these
 chains to others must therefore balance scan_clk to that arrival, or put a
 lockup latch at the join.
 
-Shift at 100 MHz has +4300.7 ps of setup at
-SS and +6.7 ps of hold at FF (run
-psrx_release_e49c548). The project's scan shift simulation sends a
-pseudo-random pattern through all 16 chains of the final netlist at 100 MHz,
-without timing, and gets every bit back (``make checks`` on the routed
-database of run psrx_release_e49c548).
+Shift at 100 MHz has +4344.4 ps of setup at SS on the chains and +5.3 ps of
+hold at FF (run psrx_release_6052ca8). The project's scan shift simulation
+sends a pseudo-random pattern through all 16 chains of the final netlist at
+100 MHz, without timing, and gets every bit back (``make checks`` on the
+routed database of run psrx_release_6052ca8).
 
 Power
 -----
 
-At the workload the block takes 82.0 mW in functional mode at TT (run psrx_release_e49c548, runs/signoff.csv). The
-activity comes from the testbench's workload with the HARQ memory answering
-at once, which packs the decoding into the shortest time. Of the total,
-37.0 mW are the nine SRAMs at the plan's figures (5 mW a 256x256, 3 mW a
-256x128 and 4 mW a 2048x39), not a measurement. The standard cells take
-45.0 mW (37.1 mW internal, 6.6 mW switching and 1.3 mW leakage), of
-which 5.0 mW are in the clock network.
+At the workload the block takes 82.0 mW in functional mode at TT (run
+psrx_release_6052ca8). The activity comes from the testbench's workload with
+the HARQ memory answering at once, which packs the decoding into the shortest
+time. Of the total, 60.2 mW are counted in the nine SRAMs. Sign-off adds the
+plan's figures (5 mW a 256x256, 3 mW a 256x128 and 4 mW a 2048x39, 37.0 mW in
+all) to the 23.2 mW that the macros' typical Liberty views give, and neither
+is a measurement. The standard cells take 21.9 mW (15.4 mW internal, 6.4 mW
+switching and 0.1 mW leakage), of which 5.2 mW are in the clock network.
 Glitch power is left out.
 
 What the figures rest on
@@ -804,16 +823,15 @@ What the figures rest on
   centre, and the feed points as ideal sources. It is static only. Dynamic
   drop and electromigration were not analysed.
 - The kit has no sign-off DRC deck. The sign-off command ran the platform's
-  deck on 144 of the die's 720
-  windows of 10 um, a fifth of the die, and found 56,288
-  markers in the 13 rules that stock blocks
-  break too and none in any other rule (run psrx_release_e49c548). The other
-  four fifths were not checked.
+  deck on 144 of the die's 720 windows of 10 um, a fifth of the die, and
+  found 54,260 markers in the 12 rules that stock blocks break too and none
+  in any other rule (run psrx_release_6052ca8). The other four fifths were
+  not checked.
 - The kit's technology LEF has no antenna rules, so antennas were not
   checked, and the abstract carries no antenna figures for the top's checks.
 - LVS holds each cell's layout to the kit's and traces the GDS's metal and
   vias to every pin, supplies included, with no open or short (run
-  psrx_release_e49c548). No device is extracted, so the comparison is against
+  psrx_release_6052ca8). No device is extracted, so the comparison is against
   the kit's cells, not at transistor level.
 - Timing has one RC corner, the only one of the kit's extraction rules. No
   crosstalk analysis was run. The block is one flat level and has not been

@@ -7,8 +7,8 @@ and equalizes the channel, despreads each SC-FDMA symbol, demaps and
 descrambles the soft bits, dematches them into code blocks and turbo-decodes
 them. The modem's HARQ memory, across the fabric, holds a transport block's
 soft values between reception and decoding. The block is one flat level,
-``psrx``, in ASAP7 at 900 MHz, with nine SRAM macros and 84,991 placed
-standard cells (the routed database of run psrx_release_e49c548). The ports
+``psrx``, in ASAP7 at 900 MHz, with nine SRAM macros and 85,285 placed
+standard cells (the routed database of run psrx_release_6052ca8). The ports
 and registers are specified in the interface note, and the unit boundaries in
 the unit note.
 
@@ -280,24 +280,27 @@ to the fixed-point front end; it was not measured stage by stage.
 The requirements set no decoding sensitivity, and every case decodes at its
 own SNR, so W stays at 12.
 
-The signed-off design of run psrx_release_e49c548 has
-73,115 synthesized and 84,991 placed standard cells, besides the nine macros
+The signed-off design of run psrx_release_6052ca8 has
+72,919 synthesized and 85,285 placed standard cells, besides the nine macros
 and 8,915 tap and end cells. The 50,000 was an estimate, and the count stands
 as measured.
 
 The table counts the cells of each top-level instance in the synthesized
-netlist and in the final layout of run psrx_release_e49c548. Registers, clock
-gates and macros carry their instance in their names. Synthesis numbers its
-combinational cells, so each of those goes to the instance whose registers its
-output reaches, and where it reaches several, to the one among them that also
-feeds it. 63,422 cells are named or have their inputs and outputs inside one
-instance, 8,857 were assigned by that rule, and 836 reach several instances
-both ways and have a row of their own. In the layout an instance keeps the
-synthesized cells that are still there, scan-swapped and resized, and the
-cells that later steps added are counted by kind. The counts were made by a
-short Python script over the synthesized netlist, the final DEF and the kit's
-cell LEF, which is not part of the flow. The plan gave only the total, so the
-last column says where each unit's cells go.
+netlist and in the final layout of run psrx_release_e49c548, the database
+of release 1.0. It was not counted again for run psrx_release_6052ca8, whose
+totals are 72,919 synthesized cells and 85,285 placed standard cells, so its
+rows add up to the older totals. Registers, clock gates and macros carry their instance
+in their names. Synthesis numbers its combinational cells, so each of those
+goes to the instance whose registers its output reaches, and where it reaches
+several, to the one among them that also feeds it. 63,422 cells are named or
+have their inputs and outputs inside one instance, 8,857 were assigned by that
+rule, and 836 reach several instances both ways and have a row of their own.
+In the layout an instance keeps the synthesized cells that are still there,
+scan-swapped and resized, and the cells that later steps added are counted by
+kind. The counts were made by a short Python script over the synthesized
+netlist, the final DEF and the kit's cell LEF, which is not part of the flow.
+The plan gave only the total, so the last column says where each unit's cells
+go.
 
 .. list-table::
    :header-rows: 1
@@ -490,9 +493,9 @@ as built.
 
 The cfg_clk divider flop has a scan multiplexer of its own. In ``func`` it
 is clocked beside the core_clk port, so that the cfg_clk tree behind it
-stays within its 420 ps insertion target. Its clock arrives about 47 ps
-after the port's edge at SS, against 234 to 280 ps for the core registers
-(routed database of run psrx_release_e49c548). In ``shift`` a delay line of
+stays within its 420 ps insertion target. Its clock arrives about 78 ps
+after the port's edge at SS, against 255 to 293 ps for the other core_clk
+sinks (routed database of run psrx_release_6052ca8). In ``shift`` a delay line of
 the same buffers on its scan_clk input brings it to the core registers' mean
 arrival. It is the one port register that sign-off allows to stand apart
 from the mean.
@@ -500,14 +503,14 @@ from the mean.
 The project's clock report leaves the divider flop out of core_clk's
 insertion and skew in ``func``, because it is the source of cfg_clk and
 cfg_clk_out and not a data register of core_clk. The report names it on a
-line of its own with its arrival and this reason, in every corner (46.8 ps
-at SS against 233.5 to 279.5 ps for the other core_clk sinks, routed
-database of run psrx_release_e49c548), and fails if the excluded register is
+line of its own with its arrival and this reason, in every corner (78.2 ps
+at SS against 254.9 to 293.1 ps for the other core_clk sinks, routed
+database of run psrx_release_6052ca8), and fails if the excluded register is
 missing or drives no generated clock. In ``shift`` no register is left out.
 
 The table gives the gaps that the clock tree step found in shift, on
 placement parasitics, and the buffers that it put in, in run
-psrx_release_e49c548. Each round measures the gap again.
+psrx_release_6052ca8. Each round measures the gap again.
 
 .. list-table::
    :header-rows: 1
@@ -516,24 +519,24 @@ psrx_release_e49c548. Each round measures the gap again.
      - Registers ahead of the core registers' mean
      - Delay buffers
    * - cfg
-     - 95.7 ps, then 16.3 ps
-     - 7
+     - 125.2 ps, then 19.7 ps
+     - 9
    * - fe
-     - 60.5 ps
+     - 58.7 ps
      - 4
    * - fab
-     - 82.5 ps
+     - 81.0 ps, then 14.3 ps
      - 6
    * - divider
-     - 194.0 ps, then 23.1 ps
+     - 203.8 ps, then 20.0 ps
      - 15
    * - core
      - reference
      - none
 
-On the routed database scan_clk reaches the registers in shift from 216.3
-to 278.0 ps at SS, with a skew of 61.7 ps (project clock report, routed
-database of run psrx_release_e49c548).
+On the routed database scan_clk reaches the registers in shift from 237.6
+to 278.6 ps at SS, with a skew of 41.0 ps (project clock report, routed
+database of run psrx_release_6052ca8).
 
 Test
 ----
@@ -553,13 +556,14 @@ excluded) and macros over the core area. The outline is a rectangle 1.25
 wide to 1 high, sized for 56% at the floorplan with the scan netlist's area,
 which is the synthesized area plus 0.0729 um2 a flop for the scan swap. The
 plan counted on 7,500 um2 of cells and a core of about 268 x 215 um. The
-built netlist has 10,978 um2 of cells with 17,188 flops, 12,231 um2 after the
-scan swap, and 8,915 tap and end cells take 260 um2. With the nine macros'
-24,736 um2 the core is (24,736 + 12,231 + 260) / 0.56 = 66,477 um2. The core
-was frozen with the RTL at 288.846 x 230.040 um (66,446 um2), in a die of
-293.166 x 234.360 um (1.251:1), and the floorplan keeps it whatever the
+netlist of run psrx_release_6052ca8 has 10,960 um2 of cells with 17,188
+flops, 12,213 um2 after the scan swap, and 8,915 tap and end cells take
+260 um2. With the nine macros' 24,736 um2 the core is
+(24,736 + 12,213 + 260) / 0.56 = 66,445 um2. The core was frozen with the
+RTL at 288.846 x 230.040 um (66,446 um2), in a die of 293.166 x 234.360 um
+(1.251:1), and the floorplan keeps it whatever the
 netlist's area (frozen_core in the flow settings). The signed-off netlist
-reads 56.02% on it. A 166.6 um tall 2048x39 macro leaves 63.4 um of height,
+reads 56.00% on it. A 166.6 um tall 2048x39 macro leaves 63.4 um of height,
 and a stack of two 84 um macros leaves 62.0 um.
 
 - Data flows west to east. The RE buffer and the CE memory sit near the west
@@ -575,7 +579,7 @@ and a stack of two 84 um macros leaves 62.0 um.
 - The front-end port is on the west edge, the fabric ports on the east edge,
   and AXI4-Lite, clocks, resets and scan on the south edge.
 
-The table gives the standard-cell area of run psrx_release_e49c548 at each
+The table gives the standard-cell area of run psrx_release_6052ca8 at each
 stage, without taps, fill and decap cells, counted as for the table under
 Size.
 
@@ -586,25 +590,25 @@ Size.
      - Standard cells
      - Area (um2)
    * - Synthesis, as the floorplan reads it
-     - 73,115
-     - 10,978
+     - 72,919
+     - 10,960
    * - Scan swap
-     - 73,115
-     - 12,231
+     - 72,919
+     - 12,213
    * - Global placement, with its repair
-     - 77,319
-     - 12,559
+     - 76,942
+     - 12,507
    * - Scan stitch
-     - 77,455
-     - 12,571
+     - 77,060
+     - 12,516
    * - Final: clock trees, hold fixing, repair on routes and the ECO stage
-     - 84,991
-     - 13,305
+     - 85,285
+     - 13,321
 
-After the scan stitch, 12,831 um2 of cells and taps fill 34.8% of the
+After the scan stitch, 12,776 um2 of cells and taps fill 34.7% of the
 36,864 um2 that macros and halos leave, and the placed utilization is 56.5%
 (floorplan check on the stitched placement of the same run). The hold
-buffers of the final database take 517 um2.
+buffers of the final database take 539 um2.
 
 Power
 -----
@@ -647,6 +651,6 @@ Targets
        orientation, chains, layers
      - Project floorplan check in CI
    * - Size: about 50,000 placed instances was the estimate; W at 12, its
-       smallest value, gives 84,991 placed standard cells
+       smallest value, gives 85,285 placed standard cells
      - Sign-off size figures (synthesized and placed cells), and the unit
        counts under Size

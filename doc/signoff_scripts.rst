@@ -128,10 +128,10 @@ must fail with its own message.
 Hold on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from the routed database of run psrx_release_e49c548,
+These figures come from the routed database of run psrx_release_6052ca8,
 with its SPEF and its hold buffer list. Hold is met in both modes at every
-corner, and the 6,362 hold buffers take 516.628 um2, 3.81% of the
-13,565.436 um2 of standard cells. Slack is in ps, for SS, TT and FF, and the
+corner, and the 6,655 hold buffers take 538.746 um2, 3.97% of the
+13,581.110 um2 of standard cells. Slack is in ps, for SS, TT and FF, and the
 endpoint counts are those at FF.
 
 .. list-table::
@@ -144,73 +144,73 @@ endpoint counts are those at FF.
      - Hold buffers
      - Area (um2)
    * - core_clk to cfg_clk
-     - +28.0, +19.8, +14.6
+     - +31.1, +18.8, +11.7
      - none
-     - 22 / 0
-     - 33
-     - 2.814
+     - 21 / 0
+     - 5
+     - 0.452
    * - cfg_clk to core_clk
-     - +89.3, +50.3, +24.1
+     - +117.1, +66.4, +38.3
      - none
      - 162 / 0
      - 0
      - 0.000
    * - SRAM macro pins
-     - +78.3, +37.2, +12.2
-     - +78.3, +37.2, +12.2
+     - +87.0, +40.0, +12.4
+     - +87.0, +40.0, +12.4
      - 1,244 / 1,244
-     - 1,041
-     - 89.332
+     - 1,210
+     - 105.034
    * - Scan steps between trees
-     - +41.4, +23.5, +14.0
-     - +41.4, +23.5, +14.0
-     - 27 / 34
-     - 27
-     - 2.435
+     - +38.9, +20.8, +11.6
+     - +38.9, +20.8, +11.6
+     - 20 / 24
+     - 40
+     - 3.178
    * - Reset synchronizers
-     - +34.1, +18.9, +10.1
-     - +34.1, +18.9, +10.1
-     - 16 / 21
-     - 17
-     - 1.531
+     - +36.2, +22.2, +13.0
+     - +36.2, +22.2, +13.0
+     - 20 / 27
+     - 18
+     - 1.545
    * - Ports
-     - +35.0, +16.7, +6.8
-     - +28.7, +8.6, +8.9
-     - 839 / 857
-     - 598
-     - 52.721
+     - +35.1, +22.7, +12.0
+     - +29.1, +17.1, +9.2
+     - 876 / 890
+     - 660
+     - 58.320
    * - Rest
-     - +24.2, +13.0, +6.8
-     - +24.2, +13.0, +6.8
-     - 33,675 / 33,899
-     - 4,646
-     - 367.795
+     - +18.8, +13.2, +5.7
+     - +18.8, +13.2, +5.7
+     - 33,640 / 33,865
+     - 4,722
+     - 370.215
    * - All
-     - +24.2, +13.0, +6.8
-     - +24.2, +8.6, +6.8
-     - 35,985 / 36,055
-     - 6,362
-     - 516.628
+     - +18.8, +13.2, +5.7
+     - +18.8, +13.2, +5.7
+     - 35,983 / 36,050
+     - 6,655
+     - 538.746
 
-- The rest holds almost three quarters of the buffers (2.71% of cell area).
-  About half of its endpoints are SI pins (17,147 of 33,547 in func at SS),
-  and its worst path in every session is a chain step within one tree. It
-  sets the worst slack in every session but shift at TT, and at FF in func
-  it ties with the ports (+6.8 ps).
-- At SS the rest sets the worst slack in both modes (+24.2 ps). Ports set it
-  in shift at TT (+8.6 ps), on the path from cfg_axi_wdata[13] to
-  ``u_config.desc_stored[101]``.
-- The cfg_clk to core_clk class has no buffer of its own, since the 128
+- The rest holds about 71% of the buffers (2.73% of cell area). About half
+  of its endpoints were SI pins in run psrx_release_e49c548 (17,147 of
+  33,547 in func at SS), a count that the report does not give. Its worst
+  path in every session is a chain step within one tree, and it sets the
+  worst slack in every session, +18.8 ps at SS, +13.2 ps at TT and +5.7 ps
+  at FF.
+- The least slack of any other class is that of the ports in shift at FF
+  (+9.2 ps), on the path from scan_clk to the output cfg_clk_out.
+- The cfg_clk to core_clk class has no buffer of its own, since the 447
   buffers that reach it also reach rest endpoints with less slack and count
-  there. All 33 core_clk to cfg_clk buffers also reach rest endpoints. One
-  more buffer reaches that class, the ports and the rest, and counts under
-  ports.
-- The worst SRAM path at FF ends at an address pin of the turbo decoder's
-  extrinsic_x memory (+12.2 ps). At SS the class has 132 more endpoints,
-  whose worst path starts at a macro output. We take this to come from the
-  macros' one typical view, whose delays do not grow at SS as the cells'
-  delays do.
-- 679 buffers reach more than one class. The 9 buffers that reach no timed
+  there. The 5 core_clk to cfg_clk buffers also reach rest endpoints. Two
+  more buffers reach that class and the ports, and count under ports.
+- The worst SRAM path at FF ends at a write data pin of RE buffer 1
+  (+12.4 ps). At SS the class has 114 more endpoints than at FF (1,358
+  against 1,244). In run psrx_release_e49c548, where the difference was 132,
+  the worst paths of those endpoints started at a macro output. We take this
+  to come from the macros' one typical view, whose delays do not grow at SS
+  as the cells' delays do.
+- 911 buffers reach more than one class. The 5 buffers that reach no timed
   endpoint sit on scan_en, which both modes hold constant, and count as
   rest.
 
@@ -254,10 +254,8 @@ domain, clock pin, latency, the range of the domain's other sinks and the
 reason. In shift there is no generated clock, and the line gives the
 divider's latency as a scan_clk sink instead.
 
-On the routed database of run psrx_release_e49c548 the report passes, with
-the same skew and insertion figures that the script gave before it printed
-the excluded sinks. The divider's latency, against the range of the other
-sinks of its domain:
+On the routed database of run psrx_release_6052ca8 the report passes. The
+divider's latency, against the range of the other sinks of its domain:
 
 .. list-table::
    :header-rows: 1
@@ -268,42 +266,43 @@ sinks of its domain:
      - Other sinks (ps)
    * - func
      - SS
-     - 46.8
-     - core_clk, 233.5 to 279.5
+     - 78.2
+     - core_clk, 254.9 to 293.1
    * - func
      - TT
-     - 35.7
-     - core_clk, 183.1 to 214.7
+     - 59.9
+     - core_clk, 198.3 to 226.6
    * - func
      - FF
-     - 29.7
-     - core_clk, 155.5 to 179.7
+     - 50.0
+     - core_clk, 167.3 to 191.7
    * - shift
      - SS
-     - 278.0
-     - scan_clk, 216.3 to 278.0
+     - 278.6
+     - scan_clk, 237.6 to 278.6
    * - shift
      - TT
-     - 202.8
-     - scan_clk, 169.1 to 202.8
+     - 203.0
+     - scan_clk, 184.2 to 212.5
    * - shift
      - FF
-     - 158.2
-     - scan_clk, 142.9 to 167.2
+     - 158.1
+     - scan_clk, 154.6 to 179.0
 
-In func at SS the divider is clocked 187 ps ahead of the earliest core_clk
-register and 233 ps ahead of the latest. In shift at SS it is the latest
+In func at SS the divider is clocked 177 ps ahead of the earliest core_clk
+sink and 215 ps ahead of the latest. In shift at SS it is the latest
 scan_clk sink.
 
 The selftest runs the report on the placed database and on a missing file.
 It then runs the FF sessions on a copy of the database in which the divider
 has another name, which fails because the listed sink is missing and
 because the register that drives cfg_clk is not listed. Counted as a sink
-there, the divider widens core_clk's skew at FF to 167 ps on the routed
-database of run psrx_release_e49c548, read without its SPEF, so on the
-placement estimate of the wires. Last, it sets the list to ``u_clock_reset.divider*``
-through ``CLOCK_EXCLUDED_SINKS``, a pattern that also takes in
-``divider_hold``, a data register of core_clk, and expects that failure.
+there, the divider widens core_clk's skew at FF to 160 ps on the routed
+database of run psrx_release_6052ca8, read without its SPEF, so on the
+placement estimate of the wires. Last, it sets the list to
+``u_clock_reset.divider*`` through ``CLOCK_EXCLUDED_SINKS``, a pattern that
+also takes in ``divider_hold``, a data register of core_clk, and expects that
+failure.
 With four threads the six sessions took about 1 min 5 s, as before, and the
 selftest under 1 min.
 
@@ -375,10 +374,15 @@ gives chain 5 one flop too many in a copy of the chain list. Both fail.
 Results at placement
 --------------------
 
-The layout scripts ran on the stitched placement of the release database
+The layout scripts were first run on the stitched placement of release 1.0
 (``6_scan_stitch`` of run psrx_release_e49c548), which has no clock tree and
-no SPEF. The reset simulation read the RTL and the synthesized netlist of the
-same run.
+no SPEF. The hold and clock reports need timing sessions and were not run
+again on the stitched placement of run psrx_release_6052ca8, so their rows
+keep the figures of run psrx_release_e49c548. The Vt report only parses the
+DEF and was run again on the stitched placement of run psrx_release_6052ca8.
+The reset simulation reads the RTL and the synthesized netlist at any stage,
+and the scan shift reads the stitch's chain list, so their rows are those of
+``make checks`` on the routed database of run psrx_release_6052ca8.
 
 .. list-table::
    :header-rows: 1
@@ -386,22 +390,26 @@ same run.
    * - Script
      - Result
    * - hold_report
-     - Fails. Worst hold -12.5 ps at SS, -13.3 ps at TT and -13.9 ps at FF
-       in both modes, with ideal clocks and no hold buffers yet. At SS and
-       TT the worst path starts at a scan_in port with zero minimum delay,
-       and at FF it ends at an address pin of the LLR A memory.
+     - Fails (run psrx_release_e49c548). Worst hold -12.5 ps at SS, -13.3 ps
+       at TT and -13.9 ps at FF in both modes, with ideal clocks and no hold
+       buffers yet. At SS and TT the worst path starts at a scan_in port
+       with zero minimum delay, and at FF it ends at an address pin of the
+       LLR A memory.
    * - clock_report
-     - Fails: no clock tree in the database.
+     - Fails: no clock tree in the database (run psrx_release_e49c548). The
+       selftest of run psrx_release_6052ca8 sees the same failure on its
+       placed database (``5_place``).
    * - vt_report
-     - Passes: 2.60% SLVT (2,012 of 77,455 cells).
+     - Passes: 5.06% SLVT (3,897 of 77,060 cells).
    * - reset_sim, RTL
      - Passes, with 1,156 rising edges of cfg_clk_out after the restart.
    * - reset_sim, netlist
      - Passes on the synthesized netlist, with 1,156 rising edges of
        cfg_clk_out after the restart.
    * - scan_shift
-     - Passes: 16 chains of 1,074 to 1,075 flops, the four chains of 1,075
-       inverting, and 1,139 to 1,140 bits compared on each.
+     - Passes on the final netlist: 16 chains of 1,073 to 1,075 flops, the
+       six chains of odd length inverting, and 1,139 to 1,141 bits compared
+       on each.
 
 Hand-off checks
 ---------------
@@ -510,7 +518,7 @@ Results
 ~~~~~~~
 
 Both checks read the folder that ``make handoff`` writes. Their results on
-the hand-off of run psrx_release_e49c548 are in the record of that run.
+the hand-off of run psrx_release_6052ca8 are in the record of that run.
 
 Stand-in runs, kept as selftest evidence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
