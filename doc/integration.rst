@@ -421,28 +421,40 @@ cfg_clk_out is data against scan_clk (Clock trees of psrx).
 
 The AXI4-Lite budgets count from the mean arrival of the cfg_clk registers,
 and the edge leaves the cfg_clk_out pin later than that, by the three
-buffers and the 10 fF load. We timed the pin and the registers by hand on
-the routed database of run psrx_release_e49c548, with the functional
-constraints and its SPEF, one corner at a time. No script of the project
-measures this, so it is not checked on later builds. The database of run
-psrx_release_6052ca8 was not timed this way, so the table stays that of
-release 1.0.
+buffers and the 10 fF load. ``make cfg_clk_out_report`` times the pin and
+the registers with the functional constraints and the SPEF, one corner at a
+time (Mezdra-PSRX sign-off scripts, cfg_clk_out report). The table holds its
+figures on the routed database of run psrx_release_6052ca8, in ps from the
+rising edge at the core_clk pin. The registers are the 896 rising-edge flops
+of cfg_clk, each at the midpoint of its early and late arrival, as for the
+port budgets, and the lag is the pin's arrival less their mean. The mean lies
+within 0.6 ps of the mean under Insertion delay, which sign-off takes from
+its own extraction.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - cfg_clk_out pin, early to late
-     - Mean of the cfg_clk registers
+     - cfg_clk registers, mean (earliest to latest)
+     - Lag of the pin behind the mean, early to late
    * - SS
-     - 354.7 to 415.3 ps
-     - 283.8 ps
+     - 347.9 to 406.0
+     - 291.8 (287.3 to 296.3)
+     - 56.2 to 114.2
    * - TT
-     - 263.8 to 307.0 ps
-     - 211.1 ps
+     - 259.2 to 301.3
+     - 217.5 (212.8 to 221.9)
+     - 41.8 to 83.9
    * - FF
-     - 212.8 to 246.9 ps
-     - 171.3 ps
+     - 210.2 to 243.9
+     - 177.4 (172.5 to 182.1)
+     - 32.9 to 66.6
+
+Against the figures of release 1.0, timed by hand on run
+psrx_release_e49c548, the pin's edge comes 3 to 9 ps earlier and the
+registers' mean 6 to 8 ps later, so the lag is 9 to 17 ps shorter at every
+corner.
 
 The master's registers therefore get their edge later than the reference
 of the budgets, by this lag and by the wire and tree from the pin to them.

@@ -306,6 +306,36 @@ failure.
 With four threads the six sessions took about 1 min 5 s, as before, and the
 selftest under 1 min.
 
+cfg_clk_out report
+------------------
+
+``scripts/cfg_clk_out_timing.tcl`` gives the figures of the cfg_clk_out
+table in the integration notes (Mezdra-PSRX integration notes,
+cfg_clk_out). It times SS, TT and FF in a session each, with the functional
+constraints and the SPEF, as the clock report does. Each session prints the
+early and late rising edge of cfg_clk_out at its port, the mean, earliest
+and latest arrival of the cfg_clk registers, and the port's lag behind that
+mean, in ps from the edge at the core_clk port. The registers are the
+rising-edge flops of cfg_clk, each at the midpoint of its early and late
+arrival. Latches, macros and registers that drive a clock are left out.
+
+The report has no limit, so ``make cfg_clk_out_report`` runs it outside
+``make checks``. It writes ``build/checks/cfg_clk_out.txt`` and ends with
+``CFG_CLK_OUT PASS`` only when every figure was read. A missing database,
+SPEF or constraints file, a missing cfg_clk_out port or clock, a cfg_clk
+without registers and an arrival that the timer does not give all fail. The
+timer takes a generated clock that its master does not reach as ideal, with
+its edge at 0 ps, so cfg_clk must also reach its source after the core_clk
+port edge, and cfg_clk_out its port after that.
+
+``make cfg_clk_out_report_selftest`` feeds it a database and a SPEF that do
+not exist, and at FF constraints without the cfg_clk_out generated clock and
+constraints that disable the cfg_clk_out port buffer. All four were seen to
+fail with their own messages. The last one passed, with cfg_clk_out at
+0.0 ps, until the script compared each clock with its master. On the routed database of run psrx_release_6052ca8 the
+report passes at every corner. With four threads the three sessions took
+about 40 s and the selftest about 25 s.
+
 Vt report
 ---------
 

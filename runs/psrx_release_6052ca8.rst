@@ -242,7 +242,9 @@ What was not run
 - Dynamic IR drop, electromigration and crosstalk: no check of the command
   covers them.
 - Capture-mode timing of the scan chains: only func and shift are modes.
-- The hand timing of the cfg_clk_out pin in doc/integration.rst was not
-  repeated on this database, and that table still names release 1.0.
+- The timing of the cfg_clk_out pin is not part of ``make signoff``. After
+  the run, ``make cfg_clk_out_report`` (added then) timed it on a copy of
+  this database with the same SHA-256, and doc/integration.rst gives its
+  figures.
 - The plan's cells by unit were counted on the database of release 1.0 and
   were not counted again; only the totals are of this run.

@@ -14,7 +14,7 @@ CHECK_CORNERS := SS TT FF
 
 .PHONY: checks checks_selftest hold_report hold_report_selftest clock_report clock_report_selftest \
 	vt_report vt_report_selftest reset_sim reset_sim_rtl reset_sim_netlist reset_sim_selftest \
-	scan_shift scan_shift_selftest
+	scan_shift scan_shift_selftest cfg_clk_out_report cfg_clk_out_report_selftest
 
 checks: hold_report clock_report vt_report reset_sim scan_shift
 
@@ -105,6 +105,52 @@ clock_report_selftest:
 	grep -q "^FAIL u_clock_reset.divider_hold\$$_DFF_P_ would be left out of its domain but is the source of no generated clock" \
 	  $(CHECKS)/faults/pattern/clock.txt
 	@echo "clock_report fails on all four bad inputs, as it must"
+
+# FORWARDED CLOCK
+# A report without a limit, so it is not one of the checks. One session a
+# corner. A session that ends without a verdict fails.
+define cfg_clk_out_sessions
+	mkdir -p $(2)
+	status=0; for corner in $(CHECK_CORNERS); do \
+	  rm -f $(2)/$$corner.rpt; \
+	  CORNER=$$corner DATABASE="$(1)" SPEF="$(3)" REPORT=$(2)/$$corner.rpt \
+	    $(PNR_RUN) -log $(2)/$$corner.log scripts/cfg_clk_out_timing.tcl > /dev/null || status=1; \
+	  grep -q "^CFG_CLK_OUT PASS" $(2)/$$corner.rpt 2>/dev/null || { status=1; \
+	    grep -q "^FAIL" $(2)/$$corner.rpt 2>/dev/null || \
+	      echo "FAIL $$corner: the session ended without a verdict, see $(2)/$$corner.log" >> $(2)/$$corner.rpt; }; \
+	done; \
+	for corner in $(CHECK_CORNERS); do cat $(2)/$$corner.rpt; done > $(2).txt; \
+	if [ $$status = 0 ]; then echo "CFG_CLK_OUT PASS" >> $(2).txt; else echo "CFG_CLK_OUT FAIL" >> $(2).txt; fi; \
+	grep -E "^(corner  |SS |TT |FF |FAIL)" $(2).txt | awk '!/^corner  / || !header++'; tail -1 $(2).txt; exit $$status
+endef
+
+cfg_clk_out_report:
+	$(call cfg_clk_out_sessions,$(CHECK_DB),$(CHECKS)/cfg_clk_out,$(CHECK_SPEF))
+
+# Fails on a database that does not exist, on a SPEF that does not exist,
+# and at FF on constraints without the cfg_clk_out generated clock, and on
+# constraints that disable the port buffer of cfg_clk_out. The timer then
+# takes cfg_clk_out as ideal and puts its edge at the port at 0 ps.
+cfg_clk_out_report_selftest:
+	mkdir -p $(CHECKS)/faults/cfg_clk_out
+	! $(MAKE) --no-print-directory CHECK_DB=$(CHECKS)/faults/no_such.odb CHECK_SPEF= \
+	  CHECKS=$(CHECKS)/faults cfg_clk_out_report > /dev/null
+	grep -q "^FAIL database file .*no_such.odb is missing" $(CHECKS)/faults/cfg_clk_out.txt
+	! $(MAKE) --no-print-directory CHECK_SPEF=$(CHECKS)/faults/no_such.spef CHECK_CORNERS=FF \
+	  CHECKS=$(CHECKS)/faults cfg_clk_out_report > /dev/null
+	grep -q "^FAIL parasitics file .*no_such.spef is missing" $(CHECKS)/faults/cfg_clk_out.txt
+	sed '/cfg_clk_out/d' $(SDC_FUNC) > $(CHECKS)/faults/cfg_clk_out/no_forwarded_clock.sdc
+	grep -q "create_generated_clock -name cfg_clk " $(CHECKS)/faults/cfg_clk_out/no_forwarded_clock.sdc
+	! $(MAKE) --no-print-directory SDC_FUNC=$(CHECKS)/faults/cfg_clk_out/no_forwarded_clock.sdc CHECK_CORNERS=FF \
+	  CHECKS=$(CHECKS)/faults/cfg_clk_out cfg_clk_out_report > /dev/null
+	grep -q "^FAIL no clock cfg_clk_out in the constraints" $(CHECKS)/faults/cfg_clk_out/cfg_clk_out.txt
+	cp $(SDC_FUNC) $(CHECKS)/faults/cfg_clk_out/port_disabled.sdc
+	echo 'set_disable_timing [get_cells -of_objects [get_nets cfg_clk_out]]' >> $(CHECKS)/faults/cfg_clk_out/port_disabled.sdc
+	! $(MAKE) --no-print-directory SDC_FUNC=$(CHECKS)/faults/cfg_clk_out/port_disabled.sdc CHECK_CORNERS=FF \
+	  CHECKS=$(CHECKS)/faults/cfg_clk_out cfg_clk_out_report > /dev/null
+	grep -q "^FAIL cfg_clk_out at its port is no later than cfg_clk at .*, so it is not timed through the tree" \
+	  $(CHECKS)/faults/cfg_clk_out/cfg_clk_out.txt
+	@echo "cfg_clk_out_report fails on all four bad inputs, as it must"
 
 # THRESHOLD VOLTAGES
 vt_report:
