@@ -121,8 +121,13 @@ Open:
 - Decode time margin: 698 cycles. The soft-bit input port holds one beat, so
   the two packets of a code block take about 20,000 cycles and only about
   5,000 of the HARQ memory's 9,600 cycles are hidden behind decoding.
-- Mutants: 28 of 30 caught over all modules and 16 of 20 in control logic;
-  the survivors and the reason each stays are in tb/README.rst.
+- Mutants: the sign-off check, which runs the top-level testbench only,
+  catches 28 of 30 over all modules and 16 of 20 in control logic. Of its six
+  survivors, the three in the dematcher (4, 23 and 107) fail the back-end
+  unit bench, which compares the LLR memories exactly; the turbo decoder
+  corrects what they spoil before any port. The other three (94, 105, 108)
+  change no value that any port or bench shows, for the reasons in
+  tb/README.rst.
 - The figures rest on the SRAMs' typical-only views and the plan's macro
   powers, DRC is judged on a fifth of the die's windows as the command does
   at this size, and the kit has no antenna rules (doc/integration.rst).
