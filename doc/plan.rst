@@ -285,22 +285,23 @@ The signed-off design of run psrx_release_6052ca8 has
 and 8,915 tap and end cells. The 50,000 was an estimate, and the count stands
 as measured.
 
-The table counts the cells of each top-level instance in the synthesized
-netlist and in the final layout of run psrx_release_e49c548, the database
-of release 1.0. It was not counted again for run psrx_release_6052ca8, whose
-totals are 72,919 synthesized cells and 85,285 placed standard cells, so its
-rows add up to the older totals. Registers, clock gates and macros carry their instance
-in their names. Synthesis numbers its combinational cells, so each of those
-goes to the instance whose registers its output reaches, and where it reaches
-several, to the one among them that also feeds it. 63,422 cells are named or
-have their inputs and outputs inside one instance, 8,857 were assigned by that
-rule, and 836 reach several instances both ways and have a row of their own.
-In the layout an instance keeps the synthesized cells that are still there,
-scan-swapped and resized, and the cells that later steps added are counted by
-kind. The counts were made by a short Python script over the synthesized
-netlist, the final DEF and the kit's cell LEF, which is not part of the flow.
-The plan gave only the total, so the last column says where each unit's cells
-go.
+The table counts the standard cells of each top-level instance in the
+synthesized netlist and in the final layout of run psrx_release_6052ca8, as
+``make cells_by_unit`` gives them. Registers, clock gates and macros carry
+their instance in their names. Synthesis numbers its combinational cells, so
+each of those goes to the instance whose registers its output reaches, and
+where it reaches several, to the one among them that also feeds it. 63,204
+cells are named or have their inputs and outputs inside one instance, and
+9,184 were assigned by that rule. The other 531 have a row of their own: 511
+reach several instances and are fed by none or more than one of them, and 20
+are buffers that hold output ports at a constant. In the layout an instance
+keeps the synthesized cells that are still there, scan-swapped and resized,
+and the cells that later steps added are counted by kind. The count fails
+when its rows do not add up to the cells of the netlist and the layout, or
+to the totals of the sign-off report where there is one, and when the layout
+and the final netlist hold different cells. The plan gave only the total, so
+the last column says where each unit's cells go. A unit's figure there counts
+its synthesized cells by the same rule one level down.
 
 .. list-table::
    :header-rows: 1
@@ -312,10 +313,10 @@ go.
      - Placed cells
      - Where the cells go
    * - u_turbo_decoder
-     - 24,680
+     - 24,617
      - 6,657
-     - 24,289
-     - Four SISO units (17,226 cells) each run three 8-state recursions of
+     - 23,356
+     - Four SISO units (17,145 cells) each run three 8-state recursions of
        10-bit metrics (alpha, dummy and beta) at one trellis step a cycle,
        and keep their window buffers in registers: two stages of 12 channel
        entries of 13 bits and 12 alpha entries of 35 bits, 732 bits a unit.
@@ -323,99 +324,102 @@ go.
        registers), two QPP address generators, the window crossbar and the
        readout with both CRCs.
    * - u_backend
-     - 14,756
+     - 14,775
      - 3,207
-     - 14,681
-     - The dematcher (9,371 cells) has three scatter engines with their
+     - 14,577
+     - The dematcher (9,365 cells) has three scatter engines with their
        read-modify-write queues, the circular-buffer map with the QPP row of
        parity 2 as a pipeline (460 register bits) and the tail stores. The
-       demapper (3,561) makes max-log QPSK and 16QAM values with
+       demapper (3,585) makes max-log QPSK and 16QAM values with
        descrambling and a per-symbol scale. The HARQ unpacker and the
        scheduler take the rest.
    * - u_frontend
-     - 13,839
+     - 13,971
      - 3,064
-     - 13,785
-     - The equalizer (6,369 cells) is an 11-stage MMSE pipeline for two
+     - 13,862
+     - The equalizer (6,284 cells) is an 11-stage MMSE pipeline for two
        antennas with interpolation, wide products and a reciprocal table.
-       The channel estimator (4,132) has the Zadoff-Chu generator, a
+       The channel estimator (4,087) has the Zadoff-Chu generator, a
        20-entry smoothing window in registers and a divider. The ingress
        and the CE memory client with its 256-bit row register take the
        rest.
    * - u_idft
-     - 11,605
+     - 11,635
      - 2,057
-     - 11,530
-     - The engine (9,853 cells) is a serial radix 2, 3, 4 and 5 butterfly
+     - 11,513
+     - The engine (9,806 cells) is a serial radix 2, 3, 4 and 5 butterfly
        over four interleaved lanes, with 864 bits of operand slots in
        registers, a complex multiplier and the twiddle generator. Each
        macro has a 128-bit write register in front of it.
    * - u_config
-     - 3,444
+     - 3,436
      - 926
-     - 3,429
+     - 3,417
      - The descriptor queue holds four descriptors in registers (576
        bits), beside the 160 bits of descriptor words, the descriptor check
        and the AXI4-Lite slave.
    * - u_softbit_out
-     - 1,621
+     - 1,622
      - 497
-     - 1,604
+     - 1,591
      - Two 148-bit FIFO entries in registers and the 128-bit output beat.
    * - u_decoded_out
-     - 939
+     - 936
      - 300
-     - 934
+     - 929
      - Two 87-bit FIFO entries in registers and the 64-bit output beat.
    * - u_fe_port
      - 744
      - 241
-     - 734
+     - 736
      - Four 50-bit FIFO entries in registers.
    * - u_softbit_in
-     - 487
+     - 488
      - 163
-     - 486
-     - One 156-bit entry in registers.
+     - 487
+     - One 156-bit entry in registers, of which synthesis keeps 140,
+       since the rounding to the block's soft-value width never reads bit 0
+       of a returned value.
    * - u_clock_reset
      - 164
      - 76
-     - 162
+     - 163
      - Reset synchronizers and sequencer, clock multiplexers, divider.
    * - Between instances
-     - 836
+     - 531
      -
-     - 804
-     - Logic that reaches several instances both ways.
+     - 483
+     - Logic that reaches several instances without exactly one of them
+       feeding it, and 20 buffers that hold output ports at a constant.
    * - Clock trees
      -
      -
-     - 559
-     - 517 tree buffers, 9 SRAM clock buffers, 32 scan_clk delay buffers
+     - 627
+     - 583 tree buffers, 9 SRAM clock buffers, 34 scan_clk delay buffers
        and the cfg_clk_out delay buffer.
    * - Hold buffers
      -
      -
-     - 6,362
-     - 6,287 from the hold passes and 75 from the hold step inside setup
-       repair. The hold report counts all 6,362, because the flow lists
-       hold buffers by the name that repair gives them.
+     - 6,655
+     - 6,598 from the hold passes and 57 from the hold step inside setup
+       repair, by the stage logs. The hold report counts all 6,655, because
+       the flow lists hold buffers by the name that repair gives them.
    * - Repair
      -
      -
-     - 5,583
-     - 4,454 buffers of placement and later repairs, 443 cells of rebuilt
-       logic cones, 566 port buffers, 70 slew buffers, and 50 tie cells
+     - 6,845
+     - 4,323 buffers and inverters of setup repair, 1,856 cells of rebuilt
+       logic cones, 566 port buffers, 50 slew buffers, and 50 tie cells
        that share the loads of synthesized ones.
    * - Scan stitch
      -
      -
-     - 49
-     - 16 scan_out gates, 16 scan_out buffers and 17 lockup latches.
+     - 44
+     - 16 scan_out gates, 16 scan_out buffers and 12 lockup latches.
    * - Total
-     - 73,115
+     - 72,919
      - 17,188
-     - 84,991
+     - 85,285
      -
    * - Tap and end cells
      -
@@ -425,7 +429,7 @@ go.
    * - Fill
      -
      -
-     - 908,343
+     - 907,614
      - Not counted as placed cells.
 
 Clocks

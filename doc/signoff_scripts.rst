@@ -332,9 +332,26 @@ port edge, and cfg_clk_out its port after that.
 not exist, and at FF constraints without the cfg_clk_out generated clock and
 constraints that disable the cfg_clk_out port buffer. All four were seen to
 fail with their own messages. The last one passed, with cfg_clk_out at
-0.0 ps, until the script compared each clock with its master. On the routed database of run psrx_release_6052ca8 the
-report passes at every corner. With four threads the three sessions took
-about 40 s and the selftest about 25 s.
+0.0 ps, until the script compared each clock with its master. On the routed
+database of run psrx_release_6052ca8 the report passes at every corner. With
+four threads the three sessions took about 40 s and the selftest about 25 s.
+
+Cells by unit
+-------------
+
+``scripts/cells_by_unit.py`` gives the table of cells by unit in the plan
+(Mezdra-PSRX plan, Size). It reads the synthesized netlist, the final DEF
+and netlist, the list of hold buffers and the kit's cell LEF, and counts
+each top-level instance's cells by the rule that the plan gives, then the
+cells that later steps added, by kind. It has no limit, so ``make
+cells_by_unit`` runs it outside ``make checks``. It prints no table and
+fails when the rows do not add up to the cells of the netlist and the
+layout, or to the totals of the sign-off report where there is one, when the
+layout and the final netlist hold different cells, or when an added cell is
+of no known kind. ``make cells_by_unit_selftest`` feeds it a DEF cut off
+inside its components and one that has lost a standard cell, and both were
+seen to fail. On the routed database of run psrx_release_6052ca8 it gives
+72,919 synthesized and 85,285 placed standard cells, as sign-off does.
 
 Vt report
 ---------

@@ -246,5 +246,6 @@ What was not run
   the run, ``make cfg_clk_out_report`` (added then) timed it on a copy of
   this database with the same SHA-256, and doc/integration.rst gives its
   figures.
-- The plan's cells by unit were counted on the database of release 1.0 and
-  were not counted again; only the totals are of this run.
+- The plan's cells by unit are not part of ``make signoff``. After the run,
+  ``make cells_by_unit`` (added then) counted them on a copy of this
+  database, with the totals of this run's sign-off report.

@@ -14,7 +14,7 @@ CHECK_CORNERS := SS TT FF
 
 .PHONY: checks checks_selftest hold_report hold_report_selftest clock_report clock_report_selftest \
 	vt_report vt_report_selftest reset_sim reset_sim_rtl reset_sim_netlist reset_sim_selftest \
-	scan_shift scan_shift_selftest cfg_clk_out_report cfg_clk_out_report_selftest
+	scan_shift scan_shift_selftest cfg_clk_out_report cfg_clk_out_report_selftest cells_by_unit cells_by_unit_selftest
 
 checks: hold_report clock_report vt_report reset_sim scan_shift
 
@@ -170,6 +170,38 @@ vt_report_selftest:
 	  --summary $(CHECKS)/faults/vt/cut.txt > $(CHECKS)/faults/vt/cut.log
 	grep -q "^FAIL vt: cannot read .*no complete COMPONENTS section" $(CHECKS)/faults/vt/cut.log
 	@echo "vt_report fails on both bad inputs, as it must"
+
+# CELLS BY UNIT
+# A count for the plan, without a limit, so it is not one of the checks.
+# The sign-off report, where there is one, must give the same totals.
+CELLS_REPORT ?= $(wildcard $(SIGNOFF_OUT)/report.json)
+CELLS_DEF ?= $(CHECK_DEF)
+
+cells_by_unit:
+	mkdir -p $(CHECKS)
+	python3 scripts/cells_by_unit.py --synth $(B)/1_synth.v --def $(CELLS_DEF) --netlist $(CHECK_NETLIST) \
+	  --hold-list $(HOLD_BUFFER_LIST) --lef-dir $(PLATFORM_DIR)/lef $(if $(CELLS_REPORT),--report $(CELLS_REPORT)) \
+	  > $(CHECKS)/cells_by_unit.txt; status=$$?; cat $(CHECKS)/cells_by_unit.txt; exit $$status
+
+# Fails once on a layout cut off inside its components, and once on one
+# that has lost a standard cell, so that it no longer matches the final
+# netlist.
+cells_by_unit_selftest:
+	mkdir -p $(CHECKS)/faults/cells
+	awk '/^END COMPONENTS/ { exit } { print }' $(CHECK_DEF) > $(CHECKS)/faults/cells/cut.def
+	! $(MAKE) --no-print-directory CELLS_DEF=$(CHECKS)/faults/cells/cut.def CELLS_REPORT= \
+	  CHECKS=$(CHECKS)/faults/cells cells_by_unit > /dev/null
+	grep -q "^FAIL cells_by_unit: cannot read .*cut.def: no complete COMPONENTS section" \
+	  $(CHECKS)/faults/cells/cells_by_unit.txt
+	awk '/^COMPONENTS / { $$2 = $$2 - 1; inside = 1 } /^END COMPONENTS/ { print; exit } \
+	  inside && !dropped && /^ *- / && $$3 !~ /^(FILLER|TAPCELL|fakeram)/ { dropped = 1; next } { print }' \
+	  $(CHECK_DEF) > $(CHECKS)/faults/cells/short.def
+	! $(MAKE) --no-print-directory CELLS_DEF=$(CHECKS)/faults/cells/short.def CELLS_REPORT= \
+	  CHECKS=$(CHECKS)/faults/cells cells_by_unit > /dev/null
+	grep -q "^FAIL cells_by_unit: the DEF and the final netlist do not hold the same standard cells" \
+	  $(CHECKS)/faults/cells/cells_by_unit.txt
+	rm $(CHECKS)/faults/cells/cut.def $(CHECKS)/faults/cells/short.def
+	@echo "cells_by_unit fails on both bad inputs, as it must"
 
 # GATE MODELS
 # The kit models one threshold voltage; the others are the same cells under
