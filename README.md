@@ -183,10 +183,14 @@ bars), and then the project's own scripts (`make -k checks`: hold report by
 path class, clock trees, SLVT share, four-state reset simulation, scan
 shift). `make handoff` then writes the hand-off, `make check_handoff_sdc
 check_handoff_pins` checks it, and `make checks_selftest handoff_selftest`
-show each script failing on its bad inputs. Build output goes to build/,
-which is best made a link to a cache folder; every result is rebuilt from the
-committed files, with four threads unless THREADS says otherwise (results
-repeat exactly at a fixed thread count).
+show each script failing on its bad inputs. Two reports without a limit run
+on the final database outside `make signoff`: `make cfg_clk_out_report`
+(the forwarded clock against the cfg_clk registers, for the integration
+notes) and `make cells_by_unit` (the plan's cells by unit), each with its
+own selftest. Build output goes to build/, which is best made a link to a
+cache folder; every result is rebuilt from the committed files, with four
+threads unless THREADS says otherwise (results repeat exactly at a fixed
+thread count).
 
 The project needs the machine's synthesis, place-and-route, simulation and
 equivalence tools, which tools/ names and describes (tools/README.rst), the
