@@ -125,9 +125,9 @@ Open:
   catches 28 of 30 over all modules and 16 of 20 in control logic. Of its six
   survivors, the three in the dematcher (4, 23 and 107) fail the back-end
   unit bench, which compares the LLR memories exactly; the turbo decoder
-  corrects what they spoil before any port. The other three (94, 105, 108)
-  change no value that any port or bench shows, for the reasons in
-  tb/README.rst.
+  corrects what they spoil before any port. The other three stay: 105 gives the same
+  memory rows by a bit-level model of all 188 QPP sizes, and 94 and 108 need
+  a cycle that probes of the bench's cases never saw (tb/README.rst).
 - The figures rest on the SRAMs' typical-only views and the plan's macro
   powers, DRC is judged on a fifth of the die's windows as the command does
   at this size, and the kit has no antenna rules (doc/integration.rst).
