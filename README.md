@@ -172,8 +172,9 @@ coverage and the mutants, then synthesis through scan stitching, the timing
 report at placement, the equivalence check of the stitched netlist against
 the RTL, the sign-off command's early check on the placed DEF, the floorplan
 check with its two failing inputs, and the unit benches. A fresh clone of
-commit 6052ca8 took 19.1 minutes through `.ci/run` with its eight threads,
-beside the last steps of the release run.
+commit c6f9e44 took 16.2 minutes through `.ci/run` with its eight threads on
+an otherwise idle machine (19.1 minutes for commit 6052ca8 beside the last
+steps of the release run).
 
     make signoff
 
