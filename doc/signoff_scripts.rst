@@ -421,15 +421,14 @@ gives chain 5 one flop too many in a copy of the chain list. Both fail.
 Results at placement
 --------------------
 
-The layout scripts were first run on the stitched placement of release 1.0
-(``6_scan_stitch`` of run psrx_release_e49c548), which has no clock tree and
-no SPEF. The hold and clock reports need timing sessions and were not run
-again on the stitched placement of run psrx_release_6052ca8, so their rows
-keep the figures of run psrx_release_e49c548. The Vt report only parses the
-DEF and was run again on the stitched placement of run psrx_release_6052ca8.
-The reset simulation reads the RTL and the synthesized netlist at any stage,
-and the scan shift reads the stitch's chain list, so their rows are those of
-``make checks`` on the routed database of run psrx_release_6052ca8.
+The layout scripts were also run on the stitched placement of run
+psrx_release_6052ca8 (``6_scan_stitch``), which has no clock tree, no SPEF
+and no hold buffers (``make -k hold_report clock_report
+CHECK_DB=build/psrx/6_scan_stitch.odb HOLD_BUFFER_LIST=`` with a CHECKS
+folder of its own). The reset simulation reads the RTL and the synthesized
+netlist at any stage, and the scan shift reads the stitch's chain list, so
+their rows are those of ``make checks`` on the routed database of the same
+run.
 
 .. list-table::
    :header-rows: 1
@@ -437,15 +436,13 @@ and the scan shift reads the stitch's chain list, so their rows are those of
    * - Script
      - Result
    * - hold_report
-     - Fails (run psrx_release_e49c548). Worst hold -12.5 ps at SS, -13.3 ps
-       at TT and -13.9 ps at FF in both modes, with ideal clocks and no hold
-       buffers yet. At SS and TT the worst path starts at a scan_in port
-       with zero minimum delay, and at FF it ends at an address pin of the
-       LLR A memory.
+     - Fails. Worst hold -12.6 ps at SS, -13.3 ps at TT and -12.0 ps at FF
+       in both modes, with ideal clocks and no hold buffers yet. At every
+       corner the worst path starts at a scan_in port with zero minimum
+       delay. The SRAM macro pins reach -9.4 ps at FF, and the reset
+       synchronizers -11.7 ps in shift at FF.
    * - clock_report
-     - Fails: no clock tree in the database (run psrx_release_e49c548). The
-       selftest of run psrx_release_6052ca8 sees the same failure on its
-       placed database (``5_place``).
+     - Fails: no clock tree in the database.
    * - vt_report
      - Passes: 5.06% SLVT (3,897 of 77,060 cells).
    * - reset_sim, RTL
