@@ -307,3 +307,95 @@ while RC-03 was traced, and its test failed on the RTL, so the RTL changed.
      - Back-end unit bench: the model drops accesses while the decoder
        holds A and B, and every row must be zero at the next transport
        block's first scatter. It failed on the earlier RTL.
+
+Review of ECO 1
+---------------
+
+The section ECO 1 of the plan (second soft-bit input entry) was reviewed on
+the requirements and the plan alone, with the cases of the change worked
+through by hand: both resets and a cancel with both entries full, the early
+packet after a fabric reset, the Gray pointers at two entries, the input
+budget, hold on the crossing and the chain lengths. Eight findings came
+back. Where a finding rested on a part of the design that the plan did not
+describe, the RTL was read, and the plan now says what it does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - EC-01
+     - major
+     - A fabric reset of one cycle with both entries full: the write
+       pointer is cleared while the synchronized read pointer still shows
+       the old count, so the difference reads as room and tready could
+       rise and overwrite unread entries.
+     - No RTL change. The reset handshake closes both ports and freezes the
+       pointers, clears them on both sides, and opens tready only after the
+       read side shows the run phase again, several synchronizer passes after
+       its own pointers are zero. The plan (ECO 1, Crossing and timing) now
+       says so.
+     - Bench run two_entries: fabric reset with both entries full and
+       tvalid high from the first cycle after the release.
+   * - EC-02
+     - major
+     - A core reset with both entries full and the read pointer two
+       behind: if the read side cleared its pointer at once, the write side
+       would see room before it closes and take beats in reset.
+     - No RTL change. The read side's pointers are frozen while it is in
+       reset and clear only when the write side shows its clear phase, after
+       tready has fallen. The plan's table of resets now says so.
+     - Bench run two_entries: core reset alone in mid-packet with both
+       entries full, and no beat taken from the synchronized request until
+       the port opens.
+   * - EC-03
+     - minor
+     - The plan said the entries are chosen by the pointer's low bit. Bit 0
+       of the Gray pointer maps counts 0 to 3 onto entries 0, 1, 1, 0, which
+       would overwrite an unread entry.
+     - The plan names bit 0 of the binary pointers, as the RTL has it.
+     - Bench run two_entries (a full packet at the sustained rate) and the
+       planted fault that holds the read select on entry 0.
+   * - EC-04
+     - major
+     - The cancel row said that a begun packet (0, 0) is discarded with
+       both entries. With the next packet's first beat behind its tlast
+       beat, that beat would be lost too.
+     - Wording: the packet is taken up to its tlast beat, and a beat of the
+       next packet stays in the port. The RTL takes values one at a time and
+       stops at tlast.
+     - Bench run two_entries: a cancel in mid-packet with the next packet
+       offered straight behind it.
+   * - EC-05
+     - minor
+     - 148 new registers, each behind its twin, take one chain from 1,074
+       to 1,213 flops.
+     - Stated in the run record of the ECO with every chain's length. No
+       chain changes tree and shift time grows by 13%.
+     - Scan shift through every chain on the ECO database.
+   * - EC-06
+     - minor
+     - The plan did not say whether entry 0 is behind a clock gate, which
+       would make its twin's clock leaf wrong for entry 1.
+     - The plan says the entries are plain enable registers on fab_clk.
+     - Sign-off equiv and rtl on the ECO database, clock report.
+   * - EC-07
+     - minor
+     - The readiness marker moves from the first to the second beat, so a
+       HARQ memory that probes with one empty beat starts its latency count
+       at once.
+     - The interface note gives the new rule, and the bench's HARQ memory
+       probes with two empty beats.
+     - Bench run workload with the slowest HARQ memory.
+   * - EC-08
+     - minor
+     - The plan said an entry is written in the cycle before the pointer
+       moves; it is written on the same edge. The crossing bound was not
+       derived.
+     - The plan gives the same edge and the bound of 1,000 ps on the data
+       path, against two core_clk periods of synchronizer latency.
+     - Sign-off crossings and timing on the ECO database.

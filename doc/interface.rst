@@ -138,13 +138,13 @@ lanes are the lowest ones, and beats with no kept lane are allowed. tuser
 [10:8] names the transmission and code block, and [7:0] the tag. Bits [15:11]
 are ignored.
 
-The port holds one beat. fab_si_tready is high whenever that beat is empty,
-so tready alone does not show that the block is ready for the next packet.
-The block takes a packet's first beat out of the port only once it is ready
-for that packet, and later beats as it unpacks them, one value a core_clk
-cycle. tready rising again after a packet's first beat therefore marks the
-moment at which the block was ready for the packet. A full beat takes about
-22 core_clk cycles at the fastest.
+The port holds two beats. fab_si_tready is high whenever one of them is
+empty, so tready alone does not show that the block is ready for the next
+packet. The block takes a packet's first beat out of the port only once it is
+ready for that packet, and later beats as it unpacks them, one value a
+core_clk cycle. tready rising again after a packet's second beat therefore
+marks the moment at which the block was ready for the packet. Full beats pass
+at one per 16 core_clk cycles.
 
 For each decoded subframe the block expects the following packets, in order.
 
@@ -172,21 +172,19 @@ taken, and staging has been cleared again (256 core_clk cycles).
 
 A packet may also be offered while no subframe expects one, for example
 before the strobe of the combined subframe that it belongs to, or after a
-fabric reset has cut a return. Its first beat then fills the port, and tready
-stays low until a subframe expects a packet. Until then nothing is discarded
+fabric reset has cut a return. Its first two beats then fill the port, and
+tready stays low until a subframe expects a packet. Until then nothing is discarded
 and no error is reported. That subframe takes the held packet as if it had
 arrived in time, so a packet (0, 0) offered early is combined, and a packet
 that is not the one it expects ends its transport block with error cause 2.
 
 The HARQ memory's return latency is bounded as follows. The first packet of
 each code block must deliver its first value within 9,600 core_clk cycles of
-tready rising again after that packet's first beat, and the code block's
+tready rising again after that packet's second beat, and the code block's
 second packet must follow straight after the first. The HARQ memory may send
-a first beat without kept lanes to find that moment. At this bound the
-worst-case subframe decodes in 99,302 core_clk cycles, against 88,745 with
-the HARQ memory answering at once, because the two packets of a code block
-take about 20,000 core_clk cycles at the port and only part of the 9,600
-cycles is hidden behind decoding (Mezdra-PSRX plan, Throughput).
+two first beats without kept lanes to find that moment. The decode time at
+this bound is given in the Mezdra-PSRX plan (ECO 1: second soft-bit input
+entry).
 
 When the subframe in reception is dropped, a packet (0, 0) of it that has
 begun is taken to its end and its values are discarded, and one that has not

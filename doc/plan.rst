@@ -629,6 +629,146 @@ every 40 um in each direction, and the macros count 5 mW per
 256x256, 3 mW per 256x128 and 4 mW per 2048x39. The static IR limit of 3% per
 rail belongs to this one level.
 
+ECO 1: second soft-bit input entry
+----------------------------------
+
+Release 1.1 decodes the worst-case subframe in 99,302 core_clk cycles at the
+slowest HARQ memory, 698 under the requirement. Most of the loss is the
+one-beat soft-bit input port (Throughput). We add a second entry to that
+port's FIFO, as a functional ECO on the routed database of release 1.1, and
+aim at 95,000 cycles or fewer.
+
+The change is one parameter: the soft-bit input FIFO goes from a depth of
+one to two. Two is the smallest power of two above one, and the FIFO's Gray
+pointers need a power of two. The new logic is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1
+     - ECO 1
+   * - Entries of 156 bits (140 kept by synthesis)
+     - 1
+     - 2
+   * - Write and read pointers, binary and Gray
+     - 1 bit each
+     - 2 bits each
+   * - Pointer synchronizers, two stages
+     - 1 bit each way
+     - 2 bits each way
+   * - Read select
+     - none
+     - entry at bit 0 of the binary read pointer
+   * - Write enable
+     - the entry, while tready is high
+     - the entry at bit 0 of the binary write pointer, while tready is high
+
+The handshake that carries the side resets and the consumer in the back
+end are unchanged. Entries are addressed by the binary pointers, never by the
+Gray copies, whose bit 0 would map the counts 0, 1, 2, 3 onto entries 0, 1,
+1, 0. The entry registers are plain enable registers on the fab_clk tree, as
+in release 1.1, with no clock gate.
+
+Port behaviour
+~~~~~~~~~~~~~~
+
+fab_si_tready is high while at least one entry is empty, so the port takes
+two beats while no subframe expects a packet, and then holds them with
+tready low. The block takes the first beat out of the port only once it is
+ready for the packet, as before, so tready rising again after a packet's
+second beat marks that moment. A HARQ memory that wants to find it sends two
+beats without kept lanes. In steady state the core drains an entry in 16
+core_clk cycles while the fabric refills the other, so a full packet passes
+at one beat per 16 core_clk cycles. This moves the marker at the port: a HARQ memory
+built for release 1.1, which probes with one empty beat, would see tready
+rise at once. The interface note gives the new rule, and the bench's HARQ
+memory model follows it.
+
+What a reset or a cancel does with both entries full:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect on the two entries
+   * - fab_rst_n
+     - Both beats are lost. tready falls in the cycle in which the write side
+       sees its reset, the read side raises the fabric abort, and both sides
+       clear their pointers once each shows the other closed. The transport
+       block ends with error cause 4, as in release 1.1.
+   * - core_rst_n
+     - Both beats are lost. tready falls in the cycle in which the write side
+       sees the synchronized request, and the pointers stay frozen until then,
+       so no beat is taken in between. Both sides clear together, and tready
+       stays low until the port opens again.
+   * - Cancel (subframe dropped)
+     - The FIFO is untouched. A packet (0, 0) that has begun is taken up to
+       its tlast beat and discarded. A beat of the next packet behind it stays
+       in the port, as does a packet that has not begun, until a subframe
+       expects a packet.
+   * - Early packet after a fabric reset
+     - The port fills both entries and tready stays low. Nothing is taken
+       before a subframe expects a packet, so the scheduler's rule from
+       release 1.1 holds with two beats in place of one.
+
+Crossing and timing
+~~~~~~~~~~~~~~~~~~~
+
+The pointers count 0, 1, 3, 2 in Gray code, so one bit changes per write or
+read, and each bit passes its own two-stage synchronizer. The FIFO is full
+when the write pointer is two ahead of the synchronized read pointer, and
+the read side sees an entry only after the synchronized write pointer
+passes it. The pointers of both sides move only while both ports are open:
+the reset handshake closes both ports, freezes the pointers and clears them
+on both sides before either port opens again, so a synchronized pointer
+never holds a value from before the other side's reset when tready rises.
+An entry is written on the fab_clk edge that moves the write pointer, and
+the read side reads it two core_clk edges after the pointer has passed its
+synchronizer at the earliest. The path from the entry to the read side's
+registers is held to the crossing bound of 1,000 ps, data path only, well
+under those two core_clk periods, so the entry words stay a qualified
+crossing with the same reason as before.
+
+The new entry's registers sit behind the same input budget as the old
+(845 ps of 1,876 ps outside the block). The write enable now also decodes the
+write pointer's low bit, and it fans out to 140 registers in each entry, so
+it is buffered as a tree from the pointer register. tready is still a
+function of fab_clk registers only. The read select adds one 2:1 level on
+the core_clk side, ahead of the back end's lane selection, within the
+1,000 ps crossing bound of the functional constraints.
+
+Hold on the new crossing is met as before: a synchronizer's first stage takes
+the other domain's Gray register, and the crossing is constrained by its
+maximum delay only, so hold is timed within each domain. The ECO's repair
+closes hold in both modes with the release's margins, and sign-off times it
+at SS, TT and FF.
+
+Layout
+~~~~~~
+
+The ECO starts from the final database of release 1.1, which make still
+builds from the same checkout. Every start cell stays where it is. The new
+cells go on free sites near the soft-bit input FIFO, after the fillers are
+taken out, and the fill is put back on every site that they leave. Each new
+register is clocked from the leaf net of its twin in entry 0 or in bit 0,
+so it hangs on a nearby leaf of the same tree. Each new register follows its
+twin in that twin's scan chain, so no chain changes clock tree and no new
+lockup latch is needed. A new first stage of a synchronizer follows its
+twin's second stage and is followed by its own, so that a first stage feeds
+nothing but its second stage. The chains that hold the FIFO grow by the new
+registers they take, and the imbalance is stated in the run record.
+
+Expected figure
+~~~~~~~~~~~~~~~
+
+In workload the two packets of code blocks 1 and 2 took 19,988 and 19,996
+cycles, 22.2 cycles a beat for 900 beats. At 16 cycles a beat they take
+14,400, about 5,590 cycles less. Code block 1 waited 6,043 cycles and code
+block 2 waited 4,514, so code block 1 should wait about 450 cycles and code
+block 2 not at all. The prediction is about 89,200 cycles in workload, with
+workload_fast unchanged at 88,745, since the port is not its limit.
+
 Targets
 -------
 
