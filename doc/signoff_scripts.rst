@@ -60,6 +60,16 @@ divided by the standard-cell area as the floorplan counts it: every instance
 but macros, fill and decap, with taps included. A listed name that the
 database lacks fails the run.
 
+The database folder is a parameter. A make call such as the one below
+reports on another folder, the ECO's database for example::
+
+   make BUILD_DIR=build/psrx_eco1 CHECKS=build/checks_eco1 hold_report
+
+The script itself takes ``--build-dir``, from which it picks the newest
+numbered database (``10_*`` after ``9_*``), the SPEF of the same name and
+``hold_buffers.txt``, unless ``--database``, ``--spef`` or ``--hold-list``
+name them.
+
 Path classes
 ~~~~~~~~~~~~
 
@@ -86,6 +96,11 @@ clock and port rules, so the path from the cfg_rst_n synchronizer to
      - Starts at an input port or ends at an output port
    * - core_clk to cfg_clk, cfg_clk to core_clk
      - Launched by one of the two clocks and captured by the other
+   * - Scan steps within one clock tree
+     - Ends at a scan flop's SI pin and is launched from a scan flop
+       (``SDF*``) on the same clock tree
+   * - Functional paths within one domain
+     - In func, launched and captured by the same clock, at any pin but SI
    * - Rest
      - Any other
 
@@ -94,26 +109,40 @@ back through the tree's buffers, inverters and clock gates. That cell is the
 domain's clock multiplexer (``u_clock_reset.u_core_mux`` and the others, and
 ``u_divider_mux`` for the divider). The SI pins keep their hold checks in
 func, where scan_en is 0, so chain steps are classed in both modes. In shift
-scan_clk is the only clock and both crossing classes are empty.
+scan_clk is the only clock, so both crossing classes and the functional paths
+within one domain are empty there. The timer keeps the scan flops' hold
+checks on D in shift, where scan_en is 1, and since every tree hangs on
+scan_clk there it checks them between any two trees. Those endpoints are
+rest.
 
 Only the worst path of an endpoint is classed, so a path that is not the
 worst at its endpoint shows in no class. Each session checks that its
 classes hold every endpoint of the timer: the worst class slack must equal
 the timer's worst hold slack, and the endpoints below zero its failing
-count, or the session stops.
+count, or the session stops. Each report also gives its number of endpoints
+with a hold check (``hold_endpoints``), and the class counts of every report
+must add up to it, or the report fails.
 
 A hold buffer belongs to the class of the endpoints in its fan-out, traced
 forward to the next endpoints with a hold check. A buffer whose fan-out
 reaches several classes is counted once, under the class of its fan-out
 endpoint with the least hold slack over all six sessions, which is the
-endpoint that needs its delay most. The ``shared`` column counts these
-buffers. A buffer that reaches no endpoint with a hold check in any session
-is counted as rest. The class counts must add up to the list's count, and
-their areas to its area within 0.01 um2, or the report fails.
+endpoint that needs its delay most. Where sessions give the same least
+slack, the first of func SS, TT, FF, shift SS, TT, FF decides, so a buffer
+with equal slack in both modes counts under its func class. The ``shared``
+column counts these buffers. A buffer that reaches no endpoint with a hold
+check in any session is counted as rest. The class counts must add up to
+the list's count, and their areas to its area within 0.01 um2, or the report
+fails.
+
+A rest endpoint carries its pin and the trees of both its registers, so the
+report lists the rest buffers by the mode, pin and trees of the endpoint that
+decided their class.
 
 The summary (``build/checks/hold_report.txt``) holds three short tables:
 worst slack and endpoints per class for each mode and corner, and hold
-buffers per class with their area and share of standard-cell area.
+buffers per class with their area and share of standard-cell area. The list
+of rest buffers follows them.
 ``build/checks/hold_classes.txt`` repeats them and adds the worst path of
 each class in each session and the shared buffers by the classes that they
 reach.
@@ -122,8 +151,12 @@ The selftest calls every fifth standard cell of the layout a hold buffer,
 which the report fails at about 20%. On copies of that run's reports it
 then removes the SRAM class from one report, which the report cannot read,
 and one buffer's line from all six, so that the classes add up to one cell
-fewer than the list. Last, it cuts one session's report short. Each input
-must fail with its own message.
+fewer than the list. In a fresh copy it takes one endpoint from the scan
+steps within one clock tree in the func FF report, so that its classes hold
+one endpoint fewer than the session. Last, it cuts one session's report
+short. Each input must fail with its own message. The endpoint case was also
+run on a copy of the routed database's reports, where it was the only
+failure.
 
 Hold on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,12 +212,24 @@ endpoint counts are those at FF.
      - 876 / 890
      - 660
      - 58.320
+   * - Scan steps within one clock tree
+     - +18.8, +13.2, +5.7
+     - +18.8, +13.2, +5.7
+     - 17,151 / 17,151
+     - 3,889
+     - 300.625
+   * - Functional paths within one domain
+     - +30.7, +19.7, +9.3
+     - none
+     - 16,489 / 0
+     - 99
+     - 7.363
    * - Rest
-     - +18.8, +13.2, +5.7
-     - +18.8, +13.2, +5.7
-     - 33,640 / 33,865
-     - 4,722
-     - 370.215
+     - none
+     - +22.3, +19.7, +9.3
+     - 0 / 16,714
+     - 734
+     - 62.227
    * - All
      - +18.8, +13.2, +5.7
      - +18.8, +13.2, +5.7
@@ -192,30 +237,87 @@ endpoint counts are those at FF.
      - 6,655
      - 538.746
 
-- The rest holds about 71% of the buffers (2.73% of cell area). About half
-  of its endpoints were SI pins in run psrx_release_e49c548 (17,147 of
-  33,547 in func at SS), a count that the report does not give. Its worst
-  path in every session is a chain step within one tree, and it sets the
-  worst slack in every session, +18.8 ps at SS, +13.2 ps at TT and +5.7 ps
-  at FF.
-- The least slack of any other class is that of the ports in shift at FF
-  (+9.2 ps), on the path from scan_clk to the output cfg_clk_out.
-- The cfg_clk to core_clk class has no buffer of its own, since the 447
-  buffers that reach it also reach rest endpoints with less slack and count
-  there. The 5 core_clk to cfg_clk buffers also reach rest endpoints. Two
-  more buffers reach that class and the ports, and count under ports.
+- Hold was closed mainly on scan steps within one clock tree, with 3,889
+  buffers (58% of them, 2.21% of cell area). The class holds every SI pin
+  that no earlier rule takes, and its worst path sets the worst slack in
+  every session, +18.8 ps at SS, +13.2 ps at TT and +5.7 ps at FF. At FF it
+  is the step from ``u_frontend.u_equalizer.g_fifo[3].value[13]`` to
+  ``g_fifo[4].value[13]``.
+- Functional paths within one domain have 16,489 endpoints at FF but only
+  99 buffers, each of which also reaches another class. Their worst path at
+  FF is a butterfly slot of the IDFT engine (+9.3 ps). For 97 of the 99
+  buffers shift gives the same least slack as func, and the tie goes to
+  func.
+- The rest keeps 734 buffers (0.46% of cell area). 729 of them have their
+  endpoint of least slack on a D pin in shift, launched on one tree and
+  captured on another, all of them on scan_clk. 447 of these sit on
+  cfg_clk to core_clk paths. Each has less slack in shift than in func,
+  and their least slack at FF is +37.0 ps in shift against +38.3 ps in
+  func. The other 282
+  sit on crossings to or from fe_clk and fab_clk, whose hold is false in
+  func, so they are timed in shift alone, with at least +16.1 ps. The last
+  5 sit on scan_en, which both modes hold constant, and reach no endpoint
+  with a hold check.
+- The least slack of any class but the scan steps within one tree is that
+  of the ports in shift at FF (+9.2 ps), on the path from scan_clk to the
+  output cfg_clk_out.
+- The cfg_clk to core_clk class has no buffer of its own, since its 447
+  buffers count under rest as above. Four of the 5 core_clk to cfg_clk
+  buffers also reach rest endpoints, and one reaches rest and a scan step
+  within one tree. Two more buffers reach that class and the ports, and
+  count under ports.
 - The worst SRAM path at FF ends at a write data pin of RE buffer 1
   (+12.4 ps). At SS the class has 114 more endpoints than at FF (1,358
   against 1,244). In run psrx_release_e49c548, where the difference was 132,
   the worst paths of those endpoints started at a macro output. We take this
   to come from the macros' one typical view, whose delays do not grow at SS
   as the cells' delays do.
-- 911 buffers reach more than one class. The 5 buffers that reach no timed
-  endpoint sit on scan_en, which both modes hold constant, and count as
-  rest.
+- 1,257 buffers reach more than one class, against 911 before rest was
+  split, because 346 buffers that reached rest alone now reach two or three
+  of its parts, mostly a functional path in func and the same D pin in
+  shift.
 
-With four threads the six sessions took about 1 min 15 s, against 1 min 3 s
-without the breakdown, and the selftest about 1 min 30 s.
+Rest by the endpoint that decided each buffer's class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and pin
+     - Launch tree
+     - Capture tree
+     - Hold buffers
+   * - shift, D
+     - ``u_cfg_mux``
+     - ``u_core_mux``
+     - 447
+   * - shift, D
+     - ``u_fe_mux``
+     - ``u_core_mux``
+     - 183
+   * - shift, D
+     - ``u_core_mux``
+     - ``u_fab_mux``
+     - 73
+   * - shift, D
+     - ``u_fab_mux``
+     - ``u_core_mux``
+     - 13
+   * - shift, D
+     - ``u_fe_mux``
+     - ``u_cfg_mux``
+     - 8
+   * - shift, D
+     - ``u_core_mux``
+     - ``u_fe_mux``
+     - 5
+   * - no endpoint with a hold check
+     - none
+     - none
+     - 5
+
+The tree names are those of the clock multiplexers in ``u_clock_reset``.
+With four threads the six sessions took between 1 min 14 s and 1 min 32 s,
+and the selftest about 1 min 42 s.
 
 Clock report
 ------------

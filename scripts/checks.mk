@@ -30,7 +30,9 @@ hold_report:
 # Fails once on a list that calls every standard cell of a fifth of the die
 # a hold buffer, and on copies of that run's reports: one without its class
 # of SRAM macro pins, one set in which a buffer has lost its line, so that
-# the classes no longer add up to the list, and one report cut short.
+# the classes no longer add up to the list, one in which the scan steps
+# within one clock tree have lost an endpoint, so that the classes no longer
+# add up to the session's endpoints, and one report cut short.
 hold_report_selftest:
 	mkdir -p $(CHECKS)/faults/hold
 	awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
@@ -53,11 +55,18 @@ hold_report_selftest:
 	! python3 scripts/hold_report.py --out $(CHECKS)/faults/hold_classes \
 	  --summary $(CHECKS)/faults/hold_classes/short.txt > /dev/null
 	grep -q "^FAIL hold buffers by class add up to [0-9]* cells and .* not [0-9]* and" $(CHECKS)/faults/hold_classes/short.txt
+	cp $(CHECKS)/faults/hold/*.rpt $(CHECKS)/faults/hold_classes/
+	awk '/^class scan_same_tree endpoints [1-9]/ { $$4 = $$4 - 1 } { print }' $(CHECKS)/faults/hold/func_FF.rpt \
+	  > $(CHECKS)/faults/hold_classes/func_FF.rpt
+	! python3 scripts/hold_report.py --out $(CHECKS)/faults/hold_classes \
+	  --summary $(CHECKS)/faults/hold_classes/uncounted.txt > /dev/null
+	grep -q "^FAIL the path classes of .*func_FF.rpt hold [0-9]* endpoints, not [0-9]*$$" \
+	  $(CHECKS)/faults/hold_classes/uncounted.txt
 	head -3 $(CHECKS)/faults/hold/func_SS.rpt > $(CHECKS)/faults/hold/cut.rpt
 	mv $(CHECKS)/faults/hold/cut.rpt $(CHECKS)/faults/hold/func_SS.rpt
 	! python3 scripts/hold_report.py --out $(CHECKS)/faults/hold --summary $(CHECKS)/faults/hold/cut.txt > /dev/null
 	grep -q "^FAIL cannot read .*func_SS.rpt: no end_of_figures" $(CHECKS)/faults/hold/cut.txt
-	@echo "hold_report fails on all four bad inputs, as it must"
+	@echo "hold_report fails on all five bad inputs, as it must"
 
 # CLOCK TREES
 # One session a mode and corner; every report is written before the verdict.

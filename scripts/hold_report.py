@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -8,7 +10,7 @@ import sys
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
 FIGURES = ["corner", "mode", "database", "clocks", "parasitics", "worst_hold_ns", "tns_hold_ns",
-           "hold_failing_endpoints", "hold_buffers", "hold_buffer_area_um2", "std_cell_area_um2"]
+           "hold_failing_endpoints", "hold_endpoints", "hold_buffers", "hold_buffer_area_um2", "std_cell_area_um2"]
 HOLD_SHARE_LIMIT = 0.10
 
 # PATH CLASSES
@@ -21,6 +23,8 @@ CLASSES = {
     "scan_tree": "scan steps between trees",
     "reset_sync": "reset synchronizers",
     "port": "ports",
+    "scan_same_tree": "scan steps within one clock tree",
+    "same_domain": "functional paths within one domain",
     "rest": "rest",
 }
 
@@ -62,19 +66,22 @@ def read_buffers(path, lines):
         if line == "end_of_buffers":
             break
         fields = line.split()
-        if len(fields) != 6 or fields[0] != "buffer" or fields[1] in buffers:
+        if len(fields) != 7 or fields[0] != "buffer" or fields[1] in buffers:
             raise Unreadable(f"{path}, line {number}: not a buffer line, or a repeated one: {line}")
         served = [] if fields[5] == "-" else fields[5].split(",")
         if (fields[3] == "-") != (fields[4] == "-") or (fields[3] == "-") != (not served) \
                 or any(name not in CLASSES for name in served + ([fields[3]] if served else [])):
             raise Unreadable(f"{path}, line {number}: unknown class in {line}")
+        note = None if fields[6] == "-" else fields[6].split(":")
+        if (fields[3] == "rest") != (note is not None) or (note is not None and len(note) != 3):
+            raise Unreadable(f"{path}, line {number}: a rest buffer needs the pin and trees of its endpoint: {line}")
         try:
             area = float(fields[2])
             slack = None if fields[4] == "-" else float(fields[4])
         except ValueError as error:
             raise Unreadable(f"{path}, line {number}: {error}")
         buffers[fields[1]] = {"area": area, "class": None if slack is None else fields[3],
-                              "slack": slack, "served": set(served)}
+                              "slack": slack, "served": set(served), "note": note}
     else:
         raise Unreadable(f"{path}: no end_of_buffers line")
     return buffers
@@ -100,6 +107,7 @@ def read_report(path):
         for key in ["worst_hold_ns", "tns_hold_ns", "hold_buffer_area_um2", "std_cell_area_um2"]:
             figures[key] = float(figures[key])
         figures["hold_failing_endpoints"] = int(figures["hold_failing_endpoints"])
+        figures["hold_endpoints"] = int(figures["hold_endpoints"])
         figures["hold_buffer_count"] = int(figures["hold_buffers"].partition(" ")[0])
     except ValueError as error:
         raise Unreadable(f"{path}: {error}")
@@ -117,10 +125,12 @@ def merge_buffers(rows):
     merged = {}
     for figures in rows:
         for name, buffer in figures["buffers"].items():
-            entry = merged.setdefault(name, {"area": buffer["area"], "class": None, "slack": None, "served": set()})
+            entry = merged.setdefault(name, {"area": buffer["area"], "class": None, "slack": None, "served": set(),
+                                             "note": None, "mode": None})
             entry["served"] |= buffer["served"]
             if buffer["slack"] is not None and (entry["slack"] is None or buffer["slack"] < entry["slack"]):
-                entry["class"], entry["slack"] = buffer["class"], buffer["slack"]
+                entry["class"], entry["slack"], entry["note"] = buffer["class"], buffer["slack"], buffer["note"]
+                entry["mode"] = figures["mode"]
     for entry in merged.values():
         if entry["class"] is None:
             entry["class"] = "rest"
@@ -133,27 +143,49 @@ def format_slack(value):
 
 def class_tables(rows, merged, cell_area):
     sessions = [f"{figures['mode']} {figures['corner']}" for figures in rows]
-    head = f"{'class':26}" + "".join(f"{name:>10}" for name in sessions)
+    head = f"{'class':36}" + "".join(f"{name:>10}" for name in sessions)
     lines = ["worst hold slack by path class, ps", head]
     for key, label in CLASSES.items():
-        lines.append(f"{label:26}" + "".join(f"{format_slack(figures['classes'][key]['worst_hold_ns']):>10}"
+        lines.append(f"{label:36}" + "".join(f"{format_slack(figures['classes'][key]['worst_hold_ns']):>10}"
                                              for figures in rows))
-    lines.append(f"{'all':26}" + "".join(f"{format_slack(figures['worst_hold_ns']):>10}" for figures in rows))
+    lines.append(f"{'all':36}" + "".join(f"{format_slack(figures['worst_hold_ns']):>10}" for figures in rows))
     lines += ["", "endpoints by path class", head]
     for key, label in CLASSES.items():
-        lines.append(f"{label:26}" + "".join(f"{figures['classes'][key]['endpoints']:>10,}" for figures in rows))
-    lines.append(f"{'all':26}" + "".join(f"{sum(c['endpoints'] for c in figures['classes'].values()):>10,}"
+        lines.append(f"{label:36}" + "".join(f"{figures['classes'][key]['endpoints']:>10,}" for figures in rows))
+    lines.append(f"{'all':36}" + "".join(f"{sum(c['endpoints'] for c in figures['classes'].values()):>10,}"
                                          for figures in rows))
     lines += ["", "hold buffers by path class",
-              f"{'class':26}{'buffers':>10}{'area_um2':>10}{'of_cells':>10}{'shared':>10}"]
+              f"{'class':36}{'buffers':>10}{'area_um2':>10}{'of_cells':>10}{'shared':>10}"]
     for key, label in CLASSES.items():
         members = [entry for entry in merged.values() if entry["class"] == key]
         area = sum(entry["area"] for entry in members)
         shared = sum(1 for entry in members if len(entry["served"]) > 1)
-        lines.append(f"{label:26}{len(members):>10,}{area:>10.3f}{100 * area / cell_area:>9.2f}%{shared:>10,}")
+        lines.append(f"{label:36}{len(members):>10,}{area:>10.3f}{100 * area / cell_area:>9.2f}%{shared:>10,}")
     area = sum(entry["area"] for entry in merged.values())
     shared = sum(1 for entry in merged.values() if len(entry["served"]) > 1)
-    lines.append(f"{'all':26}{len(merged):>10,}{area:>10.3f}{100 * area / cell_area:>9.2f}%{shared:>10,}")
+    lines.append(f"{'all':36}{len(merged):>10,}{area:>10.3f}{100 * area / cell_area:>9.2f}%{shared:>10,}")
+    return lines
+
+
+# REST BY ENDPOINT
+# Grouped by the session mode, pin and trees of the endpoint that decided
+# each buffer's class.
+def rest_lines(merged):
+    groups = {}
+    for entry in merged.values():
+        if entry["class"] != "rest":
+            continue
+        if entry["note"] is None:
+            key = "no endpoint with a hold check in any session"
+        else:
+            pin, launch, capture = entry["note"]
+            key = f"{entry['mode']}, {pin} pins, tree {launch or 'none'} to tree {capture or 'none'}"
+        groups[key] = groups.get(key, 0) + 1
+    lines = ["hold buffers under rest, by the endpoint of least slack"]
+    for key, count in sorted(groups.items(), key=lambda item: (-item[1], item[0])):
+        lines.append(f"  {count:>6,}  {key}")
+    if not groups:
+        lines.append("  none")
     return lines
 
 
@@ -186,6 +218,15 @@ def class_details(rows, merged):
     return lines
 
 
+# Checkpoints sort by their stage numbers taken as numbers, as ls -v sorts
+# them in make, so that a 10_* database comes after 9_final.
+def newest_database(folder):
+    def stage_order(path):
+        return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", os.path.basename(path))]
+    databases = sorted(glob.glob(os.path.join(folder, "[0-9]*_*.odb")), key=stage_order)
+    return databases[-1] if databases else os.path.join(folder, "no numbered database")
+
+
 def run_sessions(args):
     for mode in MODES:
         for corner in CORNERS:
@@ -206,13 +247,27 @@ def main():
     parser = argparse.ArgumentParser(description="Hold slack per mode and corner, and the hold buffers' share of standard-cell area.")
     parser.add_argument("--out", required=True, help="folder of the sessions' reports")
     parser.add_argument("--run", help="command that runs a layout tool script; without it, the reports in --out are judged")
-    parser.add_argument("--script", default="scripts/hold_report.tcl")
+    parser.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "hold_report.tcl"))
+    parser.add_argument("--build-dir", help="folder of the flow's checkpoints; gives the newest numbered database, "
+                        "its SPEF and hold_buffers.txt where these are not named")
     parser.add_argument("--database")
     parser.add_argument("--spef", help="parasitics of the database, if extracted")
     parser.add_argument("--hold-list", help="names of the inserted hold buffers, if the flow writes them")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--classes", help="report of the path classes; classes.txt in --out unless given")
     args = parser.parse_args()
+
+    # DATABASE FOLDER
+    # An empty --spef or --hold-list, as make passes, means none.
+    if args.build_dir:
+        if args.database is None:
+            args.database = newest_database(args.build_dir)
+        if args.spef is None:
+            spef = os.path.splitext(args.database)[0] + ".spef"
+            args.spef = spef if os.path.exists(spef) else ""
+        if args.hold_list is None:
+            listed = os.path.join(args.build_dir, "hold_buffers.txt")
+            args.hold_list = listed if os.path.exists(listed) else ""
 
     if args.run:
         if not args.database or not os.path.exists(args.database):
@@ -239,6 +294,9 @@ def main():
                 faults.append(f"{path} is for {figures['mode']} at {figures['corner']}")
                 continue
             rows.append(figures)
+            classed = sum(entry["endpoints"] for entry in figures["classes"].values())
+            if classed != figures["hold_endpoints"]:
+                faults.append(f"the path classes of {path} hold {classed} endpoints, not {figures['hold_endpoints']}")
             shares.add((figures["hold_buffer_area_um2"], figures["std_cell_area_um2"], figures["hold_buffers"],
                         figures["hold_buffer_count"]))
             if figures["worst_hold_ns"] < 0:
@@ -279,7 +337,7 @@ def main():
             if class_count != total or abs(class_area - hold_area) > 0.01:
                 faults.append(f"hold buffers by class add up to {class_count} cells and {class_area:.3f} um2, "
                               f"not {total} and {hold_area:.3f} um2")
-            tables = class_tables(rows, merged, cell_area)
+            tables = class_tables(rows, merged, cell_area) + [""] + rest_lines(merged)
             lines += [""] + tables + [""]
             details = tables + [""] + class_details(rows, merged)
         else:

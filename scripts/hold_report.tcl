@@ -138,7 +138,7 @@ proc tree_of {cell} {
 # PATH CLASSES
 # Each endpoint takes the class of its worst hold path in this session, by
 # the first rule that the path meets.
-set class_names {scan_tree macro reset_sync port core_to_cfg cfg_to_core rest}
+set class_names {scan_tree macro reset_sync port core_to_cfg cfg_to_core scan_same_tree same_domain rest}
 set endpoint_path [dict create]
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100000000 -endpoint_path_count 1] {
   set end [get_full_name [get_property $path_end endpoint]]
@@ -193,11 +193,23 @@ dict for {end entry} $endpoint_path {
     set class core_to_cfg
   } elseif {$start_clock eq "cfg_clk" && $end_clock eq "core_clk"} {
     set class cfg_to_core
+  } elseif {[get_property $end_pin lib_pin_name] eq "SI" && [string match SDF* [get_property $start_cell ref_name]]
+             && [tree_of $start_cell] eq [tree_of $end_cell]} {
+    set class scan_same_tree
+  } elseif {$mode eq "func" && $start_clock ne "" && $start_clock eq $end_clock
+             && [get_property $end_pin lib_pin_name] ne "SI"} {
+    set class same_domain
   } else {
     set class rest
   }
 
-  dict set endpoint_class $end [list $class $slack]
+  # Rest endpoints carry their pin and the trees of both registers, so that
+  # the merged report can say why their buffers are left there.
+  set note -
+  if {$class eq "rest"} {
+    set note [join [list [get_property $end_pin lib_pin_name] [tree_of $start_cell] [tree_of $end_cell]] :]
+  }
+  dict set endpoint_class $end [list $class $slack $note]
   incr class_count($class)
   if {$class_worst($class) eq "" || $slack < [lindex $class_worst($class) 0]} {
     set class_worst($class) [list $slack [get_full_name $start_pin] $end]
@@ -228,20 +240,20 @@ foreach {inst area} $hold_insts {
     foreach pin [get_fanout -from $outputs -endpoints_only] {
       set name [get_full_name $pin]
       if {![dict exists $endpoint_class $name]} continue
-      lassign [dict get $endpoint_class $name] class slack
+      lassign [dict get $endpoint_class $name] class slack note
       if {$class ni $served} {
         lappend served $class
       }
       if {$worst eq "" || $slack < [lindex $worst 1]} {
-        set worst [list $class $slack]
+        set worst [list $class $slack $note]
       }
     }
   }
   if {$worst eq ""} {
-    lappend buffer_lines [format "buffer %s %.6f - - -" [$inst getName] $area]
+    lappend buffer_lines [format "buffer %s %.6f - - - -" [$inst getName] $area]
   } else {
-    lappend buffer_lines [format "buffer %s %.6f %s %.4f %s" [$inst getName] $area \
-      [lindex $worst 0] [expr {[lindex $worst 1] * 1e9}] [join [lsort $served] ,]]
+    lappend buffer_lines [format "buffer %s %.6f %s %.4f %s %s" [$inst getName] $area \
+      [lindex $worst 0] [expr {[lindex $worst 1] * 1e9}] [join [lsort $served] ,] [lindex $worst 2]]
   }
 }
 
@@ -254,6 +266,7 @@ puts $channel "parasitics $parasitics"
 puts $channel [format "worst_hold_ns %.4f" [expr {$worst_hold * 1e9}]]
 puts $channel [format "tns_hold_ns %.4f" [expr {$total_hold * 1e9}]]
 puts $channel "hold_failing_endpoints $failing"
+puts $channel "hold_endpoints [dict size $endpoint_path]"
 puts $channel "hold_buffers $hold_count ($hold_source)"
 puts $channel [format "hold_buffer_area_um2 %.3f" $hold_area]
 puts $channel [format "std_cell_area_um2 %.3f" $cell_area]
