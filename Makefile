@@ -181,6 +181,7 @@ clean:
 
 include scripts/checks.mk
 include flow/backend.mk
+include flow/eco1.mk
 -include flow/handoff.mk
 -include scripts/handoff_checks.mk
 -include tests/unit/unit.mk

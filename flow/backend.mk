@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 VIEW_CORNERS := SS TT FF
 PYTHON_EXE ?= python3
 
-.PHONY: cts route eco fill final gds picture views signoff backend
+.PHONY: cts route route_eco fill final gds picture views signoff backend
 
 # CLOCK TREE
 $(B)/7_cts.stamp: $(B)/6_scan_stitch.odb flow/cts.tcl $(BACKEND_COMMON) $(SDC_FUNC) $(SDC_SHIFT) FORCE
@@ -40,7 +40,7 @@ $(B)/8_eco.odb: $(B)/8_eco.stamp
 	$(PNR_RUN) flow/eco.tcl > $(B)/8_eco.log 2>&1
 	$(call check_log,$(B)/8_eco.log,$(PNR_LOG_FAILURES))
 
-eco: $(B)/8_eco.odb
+route_eco: $(B)/8_eco.odb
 
 # FILL
 $(B)/9_fill.stamp: $(B)/8_eco.odb flow/fill.tcl $(BACKEND_COMMON) FORCE

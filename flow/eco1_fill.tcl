@@ -1,0 +1,10 @@
+source [file dirname [info script]]/corners.tcl
+load_stage eco1_3_route
+
+# FILLER CELLS
+# The release's fill, on the sites that the ECO left free.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+save_stage 9_fill
