@@ -107,3 +107,4 @@ eco_checks: $(ECO)/9_final.odb
 
 eco_check_floorplan: $(ECO)/9_final.odb
 	$(FLOORPLAN_CHECK) --def $(ECO)/9_final.def --settings flow/settings.tcl
+

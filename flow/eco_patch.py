@@ -325,6 +325,16 @@ def main():
         old.cone(data_net, cells, bound)
         candidates |= cells
         cut.add((buffer, "A"))
+    # An input port's own buffer feeds the new cones in place of the port.
+    used_inputs = {net for name in copied for pin, net in new.cells[name][1].items()
+                   if net in new.inputs and not new.is_output(new.cells[name][0], pin)}
+    for name, pin in changed:
+        if new.cells[name][1][pin] in new.inputs:
+            used_inputs.add(new.cells[name][1][pin])
+    for port in used_inputs:
+        loads = old.loads.get(port, [])
+        if len(loads) == 1 and old.cells[loads[0][0]][0].startswith("BUF"):
+            candidates.discard(loads[0][0])
     dead = set()
     while True:
         grew = False
