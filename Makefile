@@ -3,6 +3,7 @@ include tools/tools.mk
 DESIGN ?= psrx
 TOP ?= psrx
 BUILD_DIR ?= build/$(DESIGN)
+ECO := build/$(DESIGN)_eco1
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -174,7 +175,7 @@ signoff_bench:
 # share the machine, since the equivalence proof and the early sign-off each
 # take most of the run.
 ci: signoff_bench
-	$(MAKE) -j4 timing equiv early check_floorplan check_floorplan_selftest unit
+	$(MAKE) -j4 timing equiv early check_floorplan check_floorplan_selftest unit eco_bench
 
 clean:
 	rm -rf $(B)

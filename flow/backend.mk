@@ -4,6 +4,8 @@
 
 BACKEND_COMMON := flow/corners.tcl flow/settings.tcl
 SIGNOFF_OUT ?= build/signoff_full
+ECO_SIGNOFF_CONFIG ?= signoff/psrx_eco1.toml
+ECO_SIGNOFF_OUT ?= build/signoff_full_eco1
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 VIEW_CORNERS := SS TT FF
@@ -96,11 +98,14 @@ views: $(B)/views/psrx.lef
 backend: $(B)/9_final.gds
 
 # FULL SIGN-OFF
-# Every stage to GDS and the views, then every check in both modes and all
-# corners, then the project's own scripts. The last two run even when the
-# first fails. Sign-off compares the committed views with the built ones.
-signoff: $(B)/9_final.gds $(B)/views/psrx.lef
+# Every stage to GDS and the views, of the release and of its ECO, then
+# every check in both modes and all corners and the project's own scripts,
+# first on the release and then on the ECO. Each step runs even when one
+# before it fails. Sign-off compares the committed views with the built ones.
+signoff: $(B)/9_final.gds $(B)/views/psrx.lef $(ECO)/9_final.gds $(ECO)/views/psrx.lef
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k eco_checks || status=1; \
 	exit $$status

@@ -3,13 +3,12 @@
 # go onto a copy of the RTL and bench, the copy is synthesized as the ECO's
 # reference netlist, and the edits that reach it from the routed database
 # are written from the two netlists.
-ECO := build/psrx_eco1
 ECO_SOURCE := $(ECO)/source
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_CHANGED := u_softbit_in\.u_fifo\.(memory|write_binary|write_gray|read_binary|read_gray|u_read_pointer_sync|u_write_pointer_sync)
 ECO_RTL = $(shell python3 scripts/design_files.py $(ECO)/design.json)
 
-.PHONY: eco eco_source eco_synth eco_route eco_views eco_checks eco_check_floorplan
+.PHONY: eco eco_source eco_removed_list eco_bench eco_synth eco_route eco_views eco_checks eco_check_floorplan
 
 # PATCHED COPY
 $(ECO)/source.stamp: $(ECO_PATCHES) design.json flow/eco1_design.py $(shell find rtl tb -type f) FORCE
@@ -23,6 +22,10 @@ $(ECO)/design.json: $(ECO)/source.stamp
 	python3 flow/eco1_design.py --design $(ECO_SOURCE)/design.json --copy $(ECO_SOURCE) --out $@
 
 eco_source: $(ECO)/design.json
+
+# The ECO's lock, design and bench, as CI runs them.
+eco_bench: $(ECO)/design.json
+	signoff run signoff/psrx_eco1.toml --only lock,design,bench --out $(ECO)/signoff_bench
 
 # REFERENCE NETLIST
 $(ECO)/1_synth.stamp: $(ECO)/design.json $(SDC_FUNC) $(SYNTH_SCRIPT) flow/settings.tcl tools/tools.mk FORCE
@@ -45,8 +48,14 @@ $(ECO)/eco1_edits.tcl: $(ECO)/eco1_edits.stamp
 	python3 flow/eco_patch.py --synth $(ECO)/1_synth.v --routed $(B)/9_final.v \
 	  --chains $(B)/scan_chains.txt --changed '$(ECO_CHANGED)' \
 	  --swap "$$(sed -n '/^set scan_swap_pairs {/,/^}/p' flow/settings.tcl | sed '1d;$$d')" \
-	  --edits $@.new --chains-out $(ECO)/scan_chains.txt --summary $(ECO)/eco1_edits.txt
+	  --edits $@.new --chains-out $(ECO)/scan_chains.txt --summary $(ECO)/eco1_edits.txt \
+	  --removed $(ECO)/eco1_removed.toml
 	mv $@.new $@
+
+# The sign-off configuration lists the removed start cells from a committed
+# copy of this list, which the frozen check holds to the database.
+eco_removed_list: $(ECO)/eco1_edits.tcl
+	cp $(ECO)/eco1_removed.toml signoff/psrx_eco1.removed.toml
 
 # EDIT, REPAIR AND ROUTE
 # One session, since the router follows the edits incrementally; it saves a

@@ -2,10 +2,13 @@
 # One folder with the routed block, its views, netlist, parasitics,
 # constraints by mode and its hold and clock reports, and a manifest of them.
 
-HANDOFF_DIR ?= $(B)/handoff
-SDC_EXPORT := $(B)/sdc
-HANDOFF_REPORTS := $(B)/handoff_reports
-HANDOFF_SELFTEST := $(B)/handoff_selftest
+# The ECO's database is handed off (release 1.2); HB=build/psrx hands off
+# release 1.1's.
+HB ?= $(ECO)
+HANDOFF_DIR ?= $(HB)/handoff
+SDC_EXPORT := $(HB)/sdc
+HANDOFF_REPORTS := $(HB)/handoff_reports
+HANDOFF_SELFTEST := $(HB)/handoff_selftest
 HANDOFF_MODES := func shift
 
 .PHONY: handoff handoff_selftest release_views
@@ -25,10 +28,10 @@ define sdc_check
 	! grep -q "^FAIL" $(5).txt && grep -q "^SDC PASS" $(5).txt
 endef
 
-$(B)/sdc.stamp: $(B)/9_final.odb $(B)/9_final.spef $(B)/9_final.v flow/export_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+$(HB)/sdc.stamp: $(HB)/9_final.odb $(HB)/9_final.spef $(HB)/9_final.v flow/export_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call stamp,)
 
-$(foreach mode,$(HANDOFF_MODES),$(SDC_EXPORT)/psrx_$(mode).sdc) &: $(B)/sdc.stamp
+$(foreach mode,$(HANDOFF_MODES),$(SDC_EXPORT)/psrx_$(mode).sdc) &: $(HB)/sdc.stamp
 	mkdir -p $(SDC_EXPORT)
 	for mode in $(HANDOFF_MODES); do \
 	  EXPORT_MODE=$$mode EXPORT_STEP=export EXPORT_DIR=$(SDC_EXPORT) \
@@ -46,32 +49,32 @@ $(foreach mode,$(HANDOFF_MODES),$(SDC_EXPORT)/psrx_$(mode).sdc) &: $(B)/sdc.stam
 # HOLD AND CLOCK REPORTS
 # The project's own reports, run on the final database into a folder of the
 # hand-off's, and again whenever the database or the report scripts change.
-$(B)/handoff_reports.stamp: $(B)/9_final.odb $(B)/9_final.spef $(HOLD_BUFFER_LIST) scripts/checks.mk \
+$(HB)/handoff_reports.stamp: $(HB)/9_final.odb $(HB)/9_final.spef $(HB)/hold_buffers.txt scripts/checks.mk \
   scripts/hold_report.py scripts/hold_report.tcl scripts/clock_report.tcl FORCE
 	$(call stamp,)
 
 # The clock tree, routing and ECO stages write the list of hold buffers.
-$(HOLD_BUFFER_LIST): $(B)/9_final.odb
+$(HB)/hold_buffers.txt: $(HB)/9_final.odb
 
-$(HANDOFF_REPORTS)/hold_report.txt $(HANDOFF_REPORTS)/clock.txt &: $(B)/handoff_reports.stamp
-	$(MAKE) --no-print-directory CHECKS=$(HANDOFF_REPORTS) CHECK_DB=$(B)/9_final.odb CHECK_SPEF=$(B)/9_final.spef \
-	  hold_report clock_report
+$(HANDOFF_REPORTS)/hold_report.txt $(HANDOFF_REPORTS)/clock.txt &: $(HB)/handoff_reports.stamp
+	$(MAKE) --no-print-directory CHECKS=$(HANDOFF_REPORTS) CHECK_DB=$(HB)/9_final.odb CHECK_SPEF=$(HB)/9_final.spef \
+	  HOLD_BUFFER_LIST=$(HB)/hold_buffers.txt hold_report clock_report
 
 # FILES
 # Each entry: name in the hand-off, stage of the flow, built file. The three
 # SPEF names carry one extraction, since the kit has one set of RC rules.
 HANDOFF_ENTRIES := \
-  psrx.odb:final:$(B)/9_final.odb \
-  psrx.def:final:$(B)/9_final.def \
-  psrx.gds:gds:$(B)/9_final.gds \
-  psrx.lef:views:$(B)/views/psrx.lef \
-  psrx_SS.lib:views:$(B)/views/psrx_SS.lib \
-  psrx_TT.lib:views:$(B)/views/psrx_TT.lib \
-  psrx_FF.lib:views:$(B)/views/psrx_FF.lib \
-  psrx.v:final:$(B)/9_final.v \
-  psrx_SS.spef:final:$(B)/9_final.spef \
-  psrx_TT.spef:final:$(B)/9_final.spef \
-  psrx_FF.spef:final:$(B)/9_final.spef \
+  psrx.odb:final:$(HB)/9_final.odb \
+  psrx.def:final:$(HB)/9_final.def \
+  psrx.gds:gds:$(HB)/9_final.gds \
+  psrx.lef:views:$(HB)/views/psrx.lef \
+  psrx_SS.lib:views:$(HB)/views/psrx_SS.lib \
+  psrx_TT.lib:views:$(HB)/views/psrx_TT.lib \
+  psrx_FF.lib:views:$(HB)/views/psrx_FF.lib \
+  psrx.v:final:$(HB)/9_final.v \
+  psrx_SS.spef:final:$(HB)/9_final.spef \
+  psrx_TT.spef:final:$(HB)/9_final.spef \
+  psrx_FF.spef:final:$(HB)/9_final.spef \
   psrx_func.sdc:sdc_export:$(SDC_EXPORT)/psrx_func.sdc \
   psrx_shift.sdc:sdc_export:$(SDC_EXPORT)/psrx_shift.sdc \
   psrx_hold_report.txt:hold_report:$(HANDOFF_REPORTS)/hold_report.txt \
@@ -82,7 +85,7 @@ handoff_stage = $(word 2,$(subst :, ,$(1)))
 handoff_source = $(word 3,$(subst :, ,$(1)))
 
 # The Liberty files are written in the same sessions as the LEF.
-$(B)/views/psrx_SS.lib $(B)/views/psrx_TT.lib $(B)/views/psrx_FF.lib: $(B)/views/psrx.lef
+$(HB)/views/psrx_SS.lib $(HB)/views/psrx_TT.lib $(HB)/views/psrx_FF.lib: $(HB)/views/psrx.lef
 
 define handoff_copy
 $(HANDOFF_DIR)/$(call handoff_name,$(1)): $(call handoff_source,$(1))
@@ -97,15 +100,22 @@ HANDOFF_FILES := $(foreach entry,$(HANDOFF_ENTRIES),$(HANDOFF_DIR)/$(call handof
 # Rewritten on every call, since the commit and the work tree can change
 # while the files stay the same. It refuses a build whose stamps no longer
 # match the work tree.
-HANDOFF_STAMPS := $(addprefix $(B)/,1_synth.stamp 2_floorplan.stamp 3_scan_swap.stamp 4_pdn.stamp 5_place.stamp \
-  6_scan_stitch.stamp 7_cts.stamp 8_route.stamp 8_eco.stamp 9_fill.stamp 9_final.stamp views.stamp sdc.stamp \
-  handoff_reports.stamp)
+RELEASE_STAMPS := $(addprefix $(B)/,1_synth.stamp 2_floorplan.stamp 3_scan_swap.stamp 4_pdn.stamp 5_place.stamp \
+  6_scan_stitch.stamp 7_cts.stamp 8_route.stamp 8_eco.stamp 9_fill.stamp 9_final.stamp)
+ifeq ($(HB),$(ECO))
+HANDOFF_STAMPS := $(RELEASE_STAMPS) $(addprefix $(ECO)/,source.stamp 1_synth.stamp eco1_edits.stamp eco1_3_route.stamp \
+  9_fill.stamp 9_final.stamp views.stamp sdc.stamp handoff_reports.stamp)
+VIEWS_DIR := views/eco1
+else
+HANDOFF_STAMPS := $(RELEASE_STAMPS) $(addprefix $(HB)/,views.stamp sdc.stamp handoff_reports.stamp)
+VIEWS_DIR := views
+endif
 
 MANIFEST_ENTRIES = $(foreach entry,$(HANDOFF_ENTRIES),--entry $(call handoff_name,$(entry)) \
-  $(call handoff_stage,$(entry)) $(patsubst $(B)/%,%,$(call handoff_source,$(entry))))
+  $(call handoff_stage,$(entry)) $(patsubst $(HB)/%,%,$(call handoff_source,$(entry))))
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) scripts/manifest.py FORCE
-	python3 scripts/manifest.py write --folder $(HANDOFF_DIR) --out $@ --build $(B) \
+	python3 scripts/manifest.py write --folder $(HANDOFF_DIR) --out $@ --build $(HB) \
 	  $(foreach stamp,$(HANDOFF_STAMPS),--stamp $(stamp)) $(MANIFEST_ENTRIES)
 	python3 scripts/manifest.py verify --folder $(HANDOFF_DIR) --manifest $@
 
@@ -113,9 +123,9 @@ handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
 # RELEASED VIEWS
 # The committed views are copies of the built ones, which sign-off compares.
-release_views: $(B)/views/psrx.lef
-	mkdir -p views
-	cp $(B)/views/psrx.lef $(B)/views/psrx_SS.lib $(B)/views/psrx_TT.lib $(B)/views/psrx_FF.lib views/
+release_views: $(HB)/views/psrx.lef
+	mkdir -p $(VIEWS_DIR)
+	cp $(HB)/views/psrx.lef $(HB)/views/psrx_SS.lib $(HB)/views/psrx_TT.lib $(HB)/views/psrx_FF.lib $(VIEWS_DIR)/
 
 # SELFTEST
 # The readback fails once on the project's own functional constraints, which
@@ -146,9 +156,9 @@ handoff_selftest: $(SDC_EXPORT)/psrx_func.sdc $(HANDOFF_DIR)/MANIFEST.txt
 	  SDC_CHECK_FIGURES=$(SDC_EXPORT)/psrx_func.figures SDC_CHECK_OUT=$(HANDOFF_SELFTEST)/slow_library > /dev/null
 	grep -q "^FAIL .*no library is named asap7sc7p5t_INVBUF_LVT_SS" $(HANDOFF_SELFTEST)/slow_library.txt
 	awk 'BEGIN { OFS = "  " } $$2 == "flow/views.tcl" { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print }' \
-	  $(B)/views.stamp > $(HANDOFF_SELFTEST)/views.stamp
+	  $(HB)/views.stamp > $(HANDOFF_SELFTEST)/views.stamp
 	! grep -q "$$(sha256sum flow/views.tcl | cut -c1-64)" $(HANDOFF_SELFTEST)/views.stamp
-	! python3 scripts/manifest.py write --folder $(HANDOFF_DIR) --out $(HANDOFF_SELFTEST)/stale_MANIFEST.txt --build $(B) \
+	! python3 scripts/manifest.py write --folder $(HANDOFF_DIR) --out $(HANDOFF_SELFTEST)/stale_MANIFEST.txt --build $(HB) \
 	  --stamp $(HANDOFF_SELFTEST)/views.stamp $(MANIFEST_ENTRIES) > $(HANDOFF_SELFTEST)/stale.log 2>&1
 	grep -q "^FAIL manifest: the build is not that of the work tree, which changed in flow/views.tcl" $(HANDOFF_SELFTEST)/stale.log
 	awk '!done && $$NF ~ /^[0-9a-f]{64}$$/ { $$NF = (substr($$NF, 1, 1) == "0" ? "1" : "0") substr($$NF, 2); done = 1 } { print }' \

@@ -2,10 +2,10 @@
 # Both read the hand-off folder as it is handed over, so that they can run on
 # any copy of it.
 
-HANDOFF_DIR ?= $(B)/handoff
+HANDOFF_DIR ?= $(HB)/handoff
 HANDOFF_CHECKS ?= $(CHECKS)/handoff
 HANDOFF_FAULTS := $(HANDOFF_CHECKS)/faults
-FINAL_TIMING_REPORT ?= $(B)/9_final_timing.rpt
+FINAL_TIMING_REPORT ?= $(HB)/9_final_timing.rpt
 
 .PHONY: check_handoff_sdc check_handoff_sdc_selftest check_handoff_pins check_handoff_pins_selftest
 
