@@ -115,5 +115,5 @@ eco_checks: $(ECO)/9_final.odb
 	$(MAKE) --no-print-directory -k BUILD_DIR=$(ECO) CHECKS=$(ECO_CHECKS) RTL_FILES="$(ECO_RTL)" checks
 
 eco_check_floorplan: $(ECO)/9_final.odb
-	$(FLOORPLAN_CHECK) --def $(ECO)/9_final.def --settings flow/settings.tcl
+	$(FLOORPLAN_CHECK) --def $(ECO)/9_final.def --settings flow/settings.tcl --final --row check_floorplan_eco1
 

@@ -18,6 +18,28 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $fillers fillers taken out"
 
+# HALOS
+# The pin-side blockages of the floorplan went before the release's fill.
+# They come back for the ECO's placement, so that no new cell takes the room
+# kept for the macros' pin wires, and go again before its fill.
+set dbu [$block getDefUnits]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set cap_width [expr {[[$db findMaster $tap_master] getWidth] / double($dbu)}]
+set inner [expr {round(($macro_halo_back + $cap_width + $site_width) * $dbu)}]
+set outer [expr {round($macro_halo_pin * $dbu)}]
+set end [expr {round($macro_halo_end * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    odb::dbBlockage_create $block [expr {[$box xMin] - $outer}] [expr {[$box yMin] - $end}] \
+      [expr {[$box xMin] - $inner}] [expr {[$box yMax] + $end}]
+  } else {
+    odb::dbBlockage_create $block [expr {[$box xMax] + $inner}] [expr {[$box yMin] - $end}] \
+      [expr {[$box xMax] + $outer}] [expr {[$box yMax] + $end}]
+  }
+}
+
 # START CELLS
 # Start cells stay locked through the edits and repairs, so that neither the
 # repairs nor the detailed placer moves one; a stage is saved unlocked.

@@ -14,13 +14,17 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 class Failures:
     """Failed items; those that signoff/pending lists as check_floorplan.ITEM stay open."""
 
-    def __init__(self, pending):
+    def __init__(self, pending, prefix="check_floorplan"):
         self.items = []
         self.open = []
         self.pending = pending
+        self.prefix = prefix
+
+    def skip(self, key, text):
+        print(f"SKIP {key}: {text}")
 
     def check(self, ok, key, text):
-        row = "check_floorplan." + key.replace(":", ".").replace("\\", "")
+        row = self.prefix + "." + key.replace(":", ".").replace("\\", "")
         if ok:
             print(f"PASS {key}: {text}")
         elif row in self.pending:
@@ -109,7 +113,9 @@ def read_def(path):
     nets = {}
     for entry in statements(text, "NETS"):
         name = entry.split()[1]
-        nets[name] = (re.findall(r"\( (\S+) (\S+) \)", entry), set(re.findall(r"(?:ROUTED|NEW) (M\d+)", entry)))
+        # Pins come before the first property; wires follow it as points.
+        connections = entry.split(" + ")[0]
+        nets[name] = (re.findall(r"\( (\S+) (\S+) \)", connections), set(re.findall(r"(?:ROUTED|NEW) (M\d+)", entry)))
     layout["nets"] = nets
 
     special_layers = defaultdict(set)
@@ -189,9 +195,12 @@ def main():
     parser.add_argument("--macros", required=True)
     parser.add_argument("--tolerance", type=float, default=0.5, help="utilization, in percent")
     parser.add_argument("--pending", nargs="+", default=["signoff/pending", "tb/pending"])
+    parser.add_argument("--row", default="check_floorplan", help="name of this layout's rows in the pending list")
+    parser.add_argument("--final", action="store_true",
+                        help="a routed and filled layout, whose halo blockages were taken out before the fill")
     args = parser.parse_args()
 
-    failures = Failures(read_pending(args.pending))
+    failures = Failures(read_pending(args.pending), args.row)
     settings = read_settings(args.settings)
     sizes, kinds = read_lef_sizes(args.lef_dir)
     macro_masters = set(args.macros.split())
@@ -280,7 +289,10 @@ def main():
                       (b[2] <= box[0] + 1e-3 and b[0] >= halo[0] - 1e-3 if orient == "N" else
                        b[0] >= box[2] - 1e-3 and b[2] <= halo[2] + 1e-3)
                       for b in layout["blockages"])
-        failures.check(covered, f"halo:{name}", f"placement blockage along the pin edge, {band:.1f} um or more")
+        if args.final:
+            failures.skip(f"halo:{name}", "the flow takes the halo blockages out before the fill")
+        else:
+            failures.check(covered, f"halo:{name}", f"placement blockage along the pin edge, {band:.1f} um or more")
 
     overlaps = [(a, b) for a in boxes for b in boxes if a < b and
                 boxes[a][0] < boxes[b][2] - 1e-6 and boxes[b][0] < boxes[a][2] - 1e-6 and
@@ -295,6 +307,9 @@ def main():
         width, height = sizes[master]
         cell_area += width * height
         if kinds.get(master, "").startswith("CORE WELLTAP"):
+            continue
+        # Fill goes into the halos once their blockages are out.
+        if args.final and master.startswith("FILLER"):
             continue
         cx, cy = x + width / 2, y + height / 2
         if any(h[0] < cx < h[2] and h[1] < cy < h[3] for h in halo_boxes):
