@@ -164,8 +164,10 @@ figure = "bench_decode_cycles"
 max = 95000
 
 # PLANTED FAULT OF THE CHANGE
-# The read select held on entry 0: every second beat returns the beat
-# before it.
+# The read select held on entry 0, so that the core reads entry 0 in place of
+# entry 1. The patch goes onto the project's RTL, and make eco_source carries
+# it into the ECO's patched copy.
 [[fault]]
 patch = "eco/faults/read_select_stuck.patch"
+build = "make eco_source"
 fails = "bench:run/test=two_entries"
