@@ -143,8 +143,11 @@ empty, so tready alone does not show that the block is ready for the next
 packet. The block takes a packet's first beat out of the port only once it is
 ready for that packet, and later beats as it unpacks them, one value a
 core_clk cycle. tready rising again after a packet's second beat therefore
-marks the moment at which the block was ready for the packet. Full beats pass
-at one per 16 core_clk cycles.
+marks the moment at which the block was ready for the packet. Full beats of
+the packets of code blocks 1 and later, which go to the staging memories,
+pass at one per 16 core_clk cycles. Those of code block 0 are scattered into
+the LLR memories by a read-modify-write at one value every two core_clk
+cycles, so they pass at about one per 32.
 
 For each decoded subframe the block expects the following packets, in order.
 

@@ -679,8 +679,10 @@ tready low. The block takes the first beat out of the port only once it is
 ready for the packet, as before, so tready rising again after a packet's
 second beat marks that moment. A HARQ memory that wants to find it sends two
 beats without kept lanes. In steady state the core drains an entry in 16
-core_clk cycles while the fabric refills the other, so a full packet passes
-at one beat per 16 core_clk cycles. This moves the marker at the port: a HARQ memory
+core_clk cycles while the fabric refills the other, so a full packet of code
+block 1 or later, which goes to staging, passes at one beat per 16 core_clk
+cycles. Packets of code block 0 are scattered into A and B at one value
+every two cycles and pass at about one beat per 32, as in release 1.1. This moves the marker at the port: a HARQ memory
 built for release 1.1, which probes with one empty beat, would see tready
 rise at once. The interface note gives the new rule, and the bench's HARQ
 memory model follows it.
