@@ -35,6 +35,15 @@ fail on.
      - ``scripts/scan_shift/scan_tb.sv``
      - Every scan_out returns its chain's pattern after the chain's length
 
+On the ECO's database the same scripts run through ``make -k eco_checks``,
+which points them at ``build/psrx_eco1``, the ECO's patched RTL and its
+chain list, and writes to ``build/checks_eco1``. ``make eco_check_floorplan``
+runs the floorplan check on the ECO's routed and filled DEF with
+``--final``: the macros' pin-side blockages are gone at that stage, since
+the fill step removes them, so that item is skipped with its reason, and
+fill cells, which may go into the halos, are left out of the keep-out count.
+Its rows in the pending lists are named ``check_floorplan_eco1``.
+
 Flat timing across a hierarchy is not among them, because ``psrx`` is one
 flat level with no hardened partition. Every script fails on a miss, on a
 missing input and on a report that it cannot read. The layout scripts take

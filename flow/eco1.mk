@@ -8,7 +8,7 @@ ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_CHANGED := u_softbit_in\.u_fifo\.(memory|write_binary|write_gray|read_binary|read_gray|u_read_pointer_sync|u_write_pointer_sync)
 ECO_RTL = $(shell python3 scripts/design_files.py $(ECO)/design.json)
 
-.PHONY: eco eco_source eco_removed_list eco_bench eco_synth eco_route eco_views eco_checks eco_check_floorplan
+.PHONY: eco eco_source eco_removed_list eco_bench eco_synth eco_route eco_views eco_checks eco_check_floorplan eco_picture
 
 # PATCHED COPY
 $(ECO)/source.stamp: $(ECO_PATCHES) design.json flow/eco1_design.py $(shell find rtl tb -type f) FORCE
@@ -117,3 +117,10 @@ eco_checks: $(ECO)/9_final.odb
 eco_check_floorplan: $(ECO)/9_final.odb
 	$(FLOORPLAN_CHECK) --def $(ECO)/9_final.def --settings flow/settings.tcl --final --row check_floorplan_eco1
 
+
+# PICTURE OF THE ECO
+$(ECO)/psrx_route.png: $(ECO)/9_final.gds scripts/gds_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/gds_picture.py --gds $< \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@ --width 1600
+
+eco_picture: $(ECO)/psrx_route.png

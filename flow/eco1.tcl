@@ -85,8 +85,17 @@ proc eco_net {name} {
   return $net
 }
 
+# The database keeps brackets in instance names escaped, as a netlist
+# writes them, so that a bracket is never read as a bus index.
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 proc find_inst {name} {
   set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [escaped $name]]
+  }
   if {$inst eq "NULL"} {
     error "ECO: no instance $name"
   }
@@ -126,9 +135,9 @@ proc eco_add_cell {name master args} {
 proc eco_add_register {name master twin predecessor {load ""} {load_pin ""}} {
   set twin_inst [find_inst $twin]
   lappend ::leaves [[$twin_inst findITerm CLK] getNet]
-  set output [eco_net "${name}_QN"]
+  set output [eco_net [escaped "${name}_QN"]]
   set previous [eco_register_net $predecessor QN]
-  set inst [eco_add_cell $name $master \
+  set inst [eco_add_cell [escaped $name] $master \
     CLK [[$twin_inst findITerm CLK] getNet] \
     SE [[$twin_inst findITerm SE] getNet] \
     SI $previous QN $output]
