@@ -232,7 +232,8 @@ handed over about 1,800 cycles after code block 0 starts, when the last symbol
 has left the IDFT memories. The rest adds to the decode time: 99,302 cycles at
 the slowest HARQ memory that the interface allows, against 88,745 with the
 HARQ memory answering at once. That is still within the 100,000 of the
-requirement, by 698 cycles. This is a known limit of the one-beat port.
+requirement, by 698 cycles. This is a known limit of the one-beat port,
+which ECO 1 removes (below).
 
 Size
 ----
@@ -770,6 +771,12 @@ cycles, 22.2 cycles a beat for 900 beats. At 16 cycles a beat they take
 block 2 waited 4,514, so code block 1 should wait about 450 cycles and code
 block 2 not at all. The prediction is about 89,200 cycles in workload, with
 workload_fast unchanged at 88,745, since the port is not its limit.
+
+Measured on the ECO's RTL with its bench (release run psrx_release_e3d418c),
+workload decodes in 89,540 cycles and workload_fast in 88,745. The beats of
+code blocks 1 and 2 take 16.28 to 16.45 cycles, not 16, which accounts for
+the 340 cycles over the prediction. The goal of 95,000 cycles is met with
+5,460 to spare, and the requirement of 100,000 with 10,460.
 
 Targets
 -------
