@@ -134,13 +134,15 @@ proc eco_add_cell {name master args} {
 # new register's output.
 proc eco_add_register {name master twin predecessor {load ""} {load_pin ""}} {
   set twin_inst [find_inst $twin]
-  lappend ::leaves [[$twin_inst findITerm CLK] getNet]
+  set leaf [[$twin_inst findITerm CLK] getNet]
+  lappend ::leaves $leaf
   set output [eco_net [escaped "${name}_QN"]]
   set previous [eco_register_net $predecessor QN]
   set inst [eco_add_cell [escaped $name] $master \
     CLK [[$twin_inst findITerm CLK] getNet] \
     SE [[$twin_inst findITerm SE] getNet] \
     SI $previous QN $output]
+  lappend ::leaf_sinks([$leaf getName]) $inst
   if {$load ne ""} {
     set scan_load [[find_inst $load] findITerm $load_pin]
   } else {
@@ -199,8 +201,36 @@ foreach net [lsort -unique $emptied] {
     incr nets_removed
   }
 }
+# CLOCK LEAVES
+# A leaf that takes new registers on top of its own would miss the clock
+# slew limit, so each such leaf gets a sibling buffer of its own master on
+# the same parent net, placed on it, which drives the new registers.
+set siblings {}
+foreach name [array names leaf_sinks] {
+  set leaf [$block findNet $name]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set sibling_name eco1_clkbuf_[llength $siblings]
+  set output [odb::dbNet_create $block ${sibling_name}_net]
+  $output setSigType CLOCK
+  set sibling [eco_add_cell $sibling_name [[$leaf_buffer getMaster] getName] A $parent Y $output]
+  $sibling setLocation {*}[$leaf_buffer getLocation]
+  $sibling setPlacementStatus PLACED
+  foreach register $leaf_sinks($name) {
+    set clock [$register findITerm CLK]
+    $clock disconnect
+    $clock connect $output
+  }
+  touch $leaf
+  lappend siblings $sibling
+}
+
 global_connect
-puts "ECO: [llength $added] cells added, $nets_removed nets removed"
+puts "ECO: [llength $added] cells added, [llength $siblings] clock leaves split, $nets_removed nets removed"
 
 # PLACEMENT OF THE NEW CELLS
 # Each new cell starts at the mean of the placed cells it connects to, a few
@@ -240,6 +270,7 @@ proc neighbour_centre {inst} {
 proc place_new_cells {cells} {
   for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst $cells {
+      if {[string match eco1_clkbuf_* [$inst getName]]} continue
       set centre [neighbour_centre $inst]
       if {$centre ne ""} {
         $inst setLocation {*}$centre
