@@ -15,10 +15,74 @@ Every figure below names its source. Most are those of run
 psrx_release_6052ca8, the full sign-off run on the GDS of commit 6052ca8,
 and of the project's scripts on the routed database of that run.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, a second entry in the soft-bit input
+FIFO (Mezdra-PSRX plan, ECO 1), made on the routed database of release 1.1.
+Release commit: e3d418c (release run psrx_release_e3d418c). Release 1.2 is
+not signed off: its release run missed the clock slew limit on 15 clock
+pins of new registers (62.7 ps at TT against 60), and the fix is in the flow
+but not yet through a release run. The hand-off
+is written from the ECO's database, in ``build/psrx_eco1/handoff``, with the
+same files as below. The ECO keeps the outline, the ports, the pins and
+their order, the power grid, the macros and every start cell's place, so
+the sections below on the outline, pins, grid, supply and macros hold for
+release 1.2 as written, with release 1.1's figures. What changes for the top:
+
+- fab_si takes two beats. tready is high while one of the two entries is
+  empty, and a HARQ memory that probes for the moment the block is ready
+  for a packet sends two beats without kept lanes and waits for tready to
+  rise after the second (Mezdra-PSRX interface, Soft-bit input port).
+- Timing views and the constraints of each mode are the ECO's. Port budgets
+  are unchanged; the fab_clk registers at the soft-bit input see a later
+  clock, since 144 new registers hang on the leaves of their twins.
+- The scan chains keep their ports and their order of domains; the new
+  registers follow their twins, so chain 15 is 1,213 flops long and chain
+  14 is 1,083, where the others stay at 1,073 to 1,075 (below, Scan).
+
+Figures of the ECO's database (sign-off figures from the recording run on
+a development build of e3d418c with the same final DEF as run
+psrx_release_e3d418c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - Placed standard cells (taps and fill excluded)
+     - 85,880
+     - 85,285
+   * - Setup, func, SS / TT / FF (sign-off)
+     - +67.2 / +305.9 / +344.8 ps
+     - +68.4 / +305.9 / +344.8 ps
+   * - Hold, worst of both modes, SS / TT / FF (sign-off)
+     - +20.1 / +13.6 / +5.3 ps
+     - +20.1 / +13.6 / +5.3 ps
+   * - Hold buffers (hold report)
+     - 6,609, 3.87% of cell area
+     - 6,655, 3.97%
+   * - fab_clk sinks, insertion and skew at SS (clock report)
+     - 584, 149.9 to 172.6 ps, 22.7 ps
+     - 440, 147.1 to 152.4 ps, 5.3 ps
+   * - scan_clk sinks, insertion and skew at SS in shift
+     - 17,345, 238.6 to 281.8 ps, 43.2 ps
+     - 17,197, 237.6 to 278.6 ps, 41.0 ps
+   * - Scan chain lengths
+     - 1,073 to 1,213 (chain 15 the longest)
+     - 1,073 to 1,075
+   * - Static IR drop, VDD / VSS
+     - worst rail 2.38%
+     - 2.29% / 2.39%
+   * - Power at the workload, TT
+     - 82.1 mW
+     - 82.0 mW
+
 Hand-off
 --------
 
-Release commit: 6052ca8 (release run psrx_release_6052ca8).
+Release 1.1's commit: 6052ca8 (release run psrx_release_6052ca8).
 
 The hand-off is built from a clean checkout of the release commit::
 
@@ -27,8 +91,9 @@ The hand-off is built from a clean checkout of the release commit::
 
 ``make signoff`` rebuilds the block from the RTL to the GDS and runs the
 sign-off command and the project's own checks on it. ``make handoff`` then
-writes the hand-off folder, ``handoff/`` under the build folder
-(``build/psrx/handoff`` by default).
+writes the hand-off folder, ``handoff/`` under the build folder: that of
+the ECO (``build/psrx_eco1/handoff``) by default, and release 1.1's
+(``build/psrx/handoff``) with ``HB=build/psrx``.
 
 .. list-table::
    :header-rows: 1

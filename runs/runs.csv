@@ -19,3 +19,5 @@ psrx_check_bf8c111,bf8c111,routed and filled,0.061,0.000,0.007,0,not run,not mea
 psrx_release_e49c548,e49c548,routed and filled,0.061,0.000,0.007,0,0,13305,release run from a fresh clone: make signoff with the release bars gives SIGNOFF PASS with 30 checks; make handoff and both hand-off checks pass; every selftest and make unit pass; IR 2.55% VDD and 2.26% VSS; 84991 placed cells; 6362 hold buffers (3.81%); 89.5 min
 psrx_signoff_ea26060,ea26060,routed and filled,0.068,0.000,0.005,0,0,13321,full sign-off with --record after the soft-bit expectation fix: SIGNOFF PASS with 30 checks (faults 2 of 2); record renewed for the setup slack; IR 2.29% VDD and 2.39% VSS; 85285 placed cells; 6655 hold buffers (3.97%)
 psrx_release_6052ca8,6052ca8,routed and filled,0.068,0.000,0.005,0,0,13321,release run from a fresh clone: make signoff with the release bars gives SIGNOFF PASS with 31 checks (faults 3 of 3); make handoff and both hand-off checks pass; every selftest and make unit pass; IR 2.29% VDD and 2.39% VSS; 85285 placed cells; 6655 hold buffers (3.97%); 81.4 min
+psrx_eco1_record_e3d418c,e3d418c,ECO 1 routed and filled,0.067,0.000,0.005,0,0,13412,development build of the ECO with sign-off --record: SIGNOFF FAIL with 30 passed and clocks failed (clock slew 62.7 ps at TT on 15 new registers' clock pins against 60); first record of psrx_eco1; decode_cycles 89540; 85880 placed cells
+psrx_release_e3d418c,e3d418c,ECO 1 routed and filled,0.067,0.000,0.005,0,0,13412,release run from a fresh clone of 769f37e brought to e3d418c before its ECO stages were rebuilt: release 1.1 SIGNOFF PASS with 31 checks and its DEF unchanged; ECO SIGNOFF FAIL with 30 passed, clocks (slew) and record (no figures yet) failed; hand-off steps not run by the time of writing

@@ -8,134 +8,169 @@ and turbo-decodes up to three code blocks of 6,144 bits with eight
 iterations. It is one flat block, `psrx`, in ASAP7 at 900 MHz with nine SRAM
 macros.
 
-**Release 1.1 is signed off.** The release run psrx_release_6052ca8 took a
-fresh clone of the release commit 6052ca8 with an empty build folder through
-`make signoff` with the sign-off command's release bars, then `make
-handoff`. It ended SIGNOFF PASS with 31 checks passed and nothing pending,
-and every script of the project passed. The record of the run is
-[runs/psrx_release_6052ca8.rst](runs/psrx_release_6052ca8.rst). Release 1.1
-replaces release 1.0 (commit e49c548), whose soft-bit port could take a
-packet before any subframe expected one after a fabric reset had cut a
-return (runs/rtl_changes.rst, commit 41a8679).
+**Release 1.2 is not signed off yet.** Release 1.2 is release 1.1 with ECO 1: a
+second entry in the soft-bit input FIFO, made as a functional ECO on the
+routed database of release 1.1 (doc/plan.rst, ECO 1). The port now takes two
+beats, so the HARQ memory's returns pass at one beat per 16 core_clk cycles,
+and the worst-case subframe decodes in 89,540 core_clk cycles at the slowest
+HARQ memory that the interface allows, against 99,302 in release 1.1. The
+frozen design's RTL, bench and scripts are unchanged, so that make still
+builds release 1.1's database, and the ECO's RTL and bench changes are
+patches in eco/ that make applies to a copy. The release run
+psrx_release_e3d418c took a fresh clone through `make signoff`, which
+signs off release 1.1 and then the ECO with the release bars, and `make
+handoff`. Release 1.1 came out SIGNOFF PASS again, bit for bit. The ECO
+missed one item: the clock slew limit of 60 ps at TT on 15 clock pins of the
+new registers (62.7 ps worst), because each new register was hung on its
+twin's leaf, which then drives about a third more sinks. Its record check
+also failed, with no figures of the ECO yet in runs/signoff.csv; a parallel
+recording run on a development build of the same commit wrote them, and
+they are committed now. The other 30 checks of the ECO passed. The record
+of the run is
+[runs/psrx_release_e3d418c.rst](runs/psrx_release_e3d418c.rst).
 
-![Routed layout of psrx](runs/psrx_route.png)
+![Routed layout of psrx with ECO 1](runs/psrx_eco1_route.png)
 
-*Routing metals M2 (blue) to M7 (magenta) of the release GDS (run
-psrx_release_6052ca8, `make picture`). The front end and its RE and CE
-memories are in the west, the IDFT memories in the middle, the turbo
-decoder's four memories in the east; the black areas are the macros.*
+*Routing metals M2 (blue) to M7 (magenta) of the ECO's GDS (drawn from a development build of commit e3d418c whose final DEF has the same SHA-256, 33fc39c3..., as the one of run psrx_release_e3d418c,
+`make eco_picture`). The front end and its RE and CE memories are in the
+west, the IDFT memories in the middle, the turbo decoder's four memories in
+the east; the black areas are the macros. The ECO's cells sit in the fabric
+strip east of the last macro, beside the soft-bit input pins.*
 
 ## Targets and results
 
-Every figure is from the release run psrx_release_6052ca8 on commit 6052ca8:
-the sign-off command's figures (runs/signoff.csv holds the recorded ones),
-and those of the project's scripts run by `make signoff` on the same
-database (doc/signoff_scripts.rst). Every figure through an SRAM rests on its
-typical-only view and is an estimate.
+The verdicts are those of the release run psrx_release_e3d418c. The
+sign-off command's figures of the ECO come from the recording run on a
+development build of commit e3d418c whose final DEF has the same SHA-256 as
+the release run's, with the same results in every check but record
+(runs/signoff.csv holds the recorded ones under psrx_eco1). Those of the
+project's scripts come from `make eco_checks` on an earlier development
+build, made before the new registers' names were escaped, whose flow timing
+report equals that of e3d418c's build (doc/signoff_scripts.rst); the release
+run's own `make eco_checks` had not finished when this was written. The last column gives release 1.1's figure where
+the ECO moved it (run psrx_release_6052ca8). Every figure through an SRAM
+rests on its typical-only view and is an estimate.
 
-| Target | Limit | Measured | Source | State |
-|---|---|---|---|---|
-| Sign-off verdict with the release bars | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 31 checks passed, 3 not applicable (frozen, antenna, levels) | sign-off | met |
-| Decode time of the worst-case subframe, at the slowest HARQ memory that the interface allows | at most 100,000 core_clk cycles | 99,302 (88,745 with the HARQ memory answering at once) | bench runs workload and workload_fast | met, 698 cycles to spare |
-| Setup, both modes, SS, TT and FF, 5% OCV | not negative | func +68.4 ps at SS (+305.9 TT, +344.8 FF); shift +1,561.8 ps at SS to the cfg_clk_out port, +4,344.4 ps inside the block | sign-off slack | met |
-| Hold, both modes, SS, TT and FF | not negative | sign-off: +5.3 ps worst (FF, both modes); hold report: +18.8 / +13.2 / +5.7 ps at SS / TT / FF in both modes, with a breakdown by path class (doc/signoff_scripts.rst, psrx_hold_report.txt of the hand-off) | sign-off slack, hold report | met |
-| Hold buffers | at most 10% of cell area | 6,655 cells, 539 um2, 3.97% | hold report | met |
-| Clock skew per domain | at most 80 ps | SS: core_clk 38.2, cfg_clk 9.1, fe_clk 4.4, fab_clk 5.3; scan_clk in shift 41.0 | clock report | met |
-| Clock insertion | at most 350 ps (420 ps cfg_clk), scan_clk included | SS: core_clk 293.1, cfg_clk 296.3, fe_clk 173.0, fab_clk 152.4; scan_clk 278.6 | clock report | met |
-| Static IR drop | at most 3% per rail | VDD 2.29% (16.0 mV), VSS 2.39% (16.7 mV) | sign-off ir | met |
-| Power at the workload, TT | none | 82.0 mW, of which 60.2 mW are the SRAMs (37.0 mW of it the plan's figures, the rest their typical views) | sign-off power | measured |
-| DRC, LVS, routing, grid, electrical | sign-off | DRC: no rule beyond the stock blocks' (54,260 stock markers on 144 of 720 windows); LVS 7 of 7; routing 6 of 6; grid 7 of 7; electrical 13 of 13 | sign-off | met |
-| Coverage | 90% of lines and branches | 96.2% of lines, 98.2% of branches | sign-off coverage | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off mutants | met |
-| Planted faults of this design | each caught by its named test | 3 of 3 (A and B kept after an aborted reception, the clear requested before the decoder holds A and B, the cfg_clk divider stopped at once by a core reset) | sign-off faults | met |
-| Equivalence | proved | final netlist against the synthesized one proved (equiv 6 of 6); RTL against the netlist 7 of 7, with 477 of 53,143 compare points resting on 20,000 random cycles, not a proof | sign-off equiv and rtl | met, with that gap |
-| Released views equal the rebuilt ones | equal, Liberty within 1% | LEF and Liberty at SS, TT and FF equal | sign-off rebuilt | met |
-| Hand-off constraints against the flow's slack | within 1 ps, both modes, no unmatched object | at most 0.03 ps apart at SS and FF in both modes | check_handoff_sdc | met |
-| Hand-off LEF and Liberty pins | equal to the netlist and the floorplan | 53 ports, 618 pins, on their edges and layers | check_handoff_pins | met |
-| Outline | die area at most 68,707 um2, 1.25:1 | die 293.166 x 234.360 um, 68,706 um2 (1.251:1) | sign-off goals | met |
-| Utilization at the floorplan | 56% | 56.00%; 34.7% of the area left after macros and halos holds cells | floorplan check on the release database | met |
-| Placed instances (taps and fill excluded) | about 50,000 | 85,285 standard cells and 9 macros (72,919 synthesized) | sign-off placement and size | over the estimate |
-| SLVT share | at most 25% of cells | 6.04% | vt report | met |
-| Four-state reset simulation, RTL and netlist | no control output unknown | passes | make checks | met |
-| Scan shift through every chain, final netlist, 100 MHz | every pattern back | 16 chains of 1,073 to 1,075 flops, all pass | make checks | met |
-| Unit benches | all pass | 5 of 5 (backend, frontend, IDFT with its 24 sizes, infra with the meeting points, turbo), 134 s with four jobs | make unit | met |
+| Target | Limit | Measured, release 1.2 | Release 1.1 | Source | State |
+|---|---|---|---|---|---|
+| Sign-off verdict with the release bars | SIGNOFF PASS, nothing pending | SIGNOFF FAIL: 30 passed; failed clocks (slew, below) and record (no figures recorded yet); antenna and levels N/A | SIGNOFF PASS, 31 passed, frozen N/A | sign-off, signoff/psrx_eco1.toml | missed |
+| Release 1.1 rebuilt from the same checkout | SIGNOFF PASS | SIGNOFF PASS, 31 passed (frozen, antenna, levels N/A); every figure and the final DEF equal release 1.1's | same | sign-off, signoff/psrx.toml | met |
+| Decode time of the worst-case subframe, at the slowest HARQ memory that the interface allows | at most 100,000 core_clk cycles; the ECO's goal at most 95,000 | 89,540 (88,745 with the HARQ memory answering at once) | 99,302 (88,745) | bench runs workload and workload_fast, sign-off goals | met |
+| Soft-bit input rate, code blocks 1 and 2 | the plan's 16 core_clk cycles a beat, bound 16.5 | 16.45 worst packet | 22.33 (ECO bench on release 1.1's RTL) | bench run workload | met |
+| Frozen against release 1.1's final database | ports, placement, pins, pin order, outline unchanged | 1,908 cells added, 1,313 removed (the old cones, listed), 0 resized, 0 moved, 4,062 nets rerouted; frozen 6 of 6 | | sign-off frozen | met |
+| Setup, both modes, SS, TT and FF, 5% OCV | not negative | func +67.2 ps at SS (+305.9 TT, +344.8 FF); shift +1560.9 ps at SS | func +68.4 / +305.9 / +344.8 ps | sign-off slack | met |
+| Hold, both modes, SS, TT and FF | not negative | sign-off: +20.1 / +13.6 / +5.3 ps at SS / TT / FF, both modes; hold report: +18.8 / +13.2 / +5.7 ps (func), +18.8 / +13.2 / +5.6 ps (shift) | sign-off +5.3 ps at FF; report +18.8 / +13.2 / +5.7 ps | sign-off slack, hold report | met |
+| Hold buffers | at most 10% of cell area | 6,609 cells, 529 um2, 3.87% | 6,655, 539 um2, 3.97% | hold report | met |
+| Clock skew per domain | at most 80 ps | SS: core_clk 37.2, cfg_clk 9.1, fe_clk 4.4, fab_clk 22.7; scan_clk in shift 43.2 | fab_clk 5.3, scan_clk 41.0, others as now | clock report | met |
+| Clock insertion | at most 350 ps (420 ps cfg_clk), scan_clk included | SS: core_clk 293.1, cfg_clk 296.3, fe_clk 173.0, fab_clk 172.6; scan_clk 281.8 | fab_clk 152.4, scan_clk 278.6 | clock report | met |
+| Clock slew at the registers | at most 60 ps | 62.7 ps at TT on u_softbit_in.u_fifo.memory[1][14], 15 of 17,348 clock pins over, all new registers | within the limit | sign-off clocks | missed |
+| Static IR drop | at most 3% per rail | 2.38% worst rail (16.7 mV) | VDD 2.29%, VSS 2.39% | sign-off ir | met |
+| Power at the workload, TT | none | 82.1 mW, of which 60.2 mW are the SRAMs | 82.0 mW | sign-off power | measured |
+| DRC, LVS, routing, grid, electrical | sign-off | DRC: no rule beyond the stock blocks' (56,822 stock markers); LVS 7 of 7; routing 6 of 6; grid 7 of 7; electrical 13 of 13; parasitics 3 of 3 | as now | sign-off | met |
+| Coverage | 90% of lines and branches | 96.3% of lines, 98.3% of branches | 96.2%, 98.2% | sign-off coverage | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | sign-off mutants | met |
+| Planted fault of the change | caught by its named test | faults 1 of 1 (read select held on entry 0, caught by two_entries) | | sign-off faults | met |
+| Equivalence | proved | equiv 6 of 6 against the patched RTL's synthesis; rtl 7 of 7, 484 of 53,563 compare points on 20,000 random cycles | 477 of 53,143 on random cycles | sign-off equiv and rtl | met, with that gap |
+| Released views equal the rebuilt ones | equal, Liberty within 1% | LEF and Liberty at SS, TT and FF in views/eco1/ equal | views/ | sign-off rebuilt | met |
+| Hand-off constraints and pins | within 1 ps of the flow, pins equal to the netlist and floorplan | constraints within 1 ps at SS, TT and FF in both modes and pins equal (CHECK PASS both), on the hand-off of a development build of e3d418c whose DEF equals the release run's | met | check_handoff_sdc, check_handoff_pins | met |
+| Outline, pins | die area at most 68,707 um2, 1.25:1 | unchanged: 293.166 x 234.360 um, 68,706 um2 | same | sign-off goals, frozen | met |
+| Placed instances (taps and fill excluded) | about 50,000 | 85,880 standard cells and 9 macros (74,754 synthesized) | 85,285 (72,919) | sign-off placement and size | over the estimate |
+| SLVT share | at most 25% of cells | 6.09% | 6.04% | vt report | met |
+| Four-state reset simulation, RTL and netlist | no control output unknown | passes | passes | make eco_checks | met |
+| Scan shift through every chain, final netlist, 100 MHz | every pattern back | 16 chains of 1,073 to 1,213 flops, all pass | 1,073 to 1,075 | make eco_checks | met; chains unbalanced, see below |
 
 ## Hand-off
 
-`make handoff`, after `make signoff`, writes one folder, `build/psrx/handoff/`,
-that chip integration takes as it is: the routed database (ODB and DEF), the
-merged GDS, the LEF, Liberty at SS, TT and FF, the final netlist, the
-parasitics at each corner, the constraints of each mode standing alone, the
-hold and clock reports, and MANIFEST.txt with the commit, the flow stage and
-the SHA-256 of every file. The manifest of the release build is
-[runs/psrx_release_6052ca8_manifest.txt](runs/psrx_release_6052ca8_manifest.txt).
-The GDS differs from build to build in its time stamps only, and the two
-reports in the build-folder paths that they name; every other file rebuilds
-bit for bit at four threads. The LEF and the Liberty files are also committed
-in [views/](views/), and the sign-off command checks that they equal the
-views built from the checkout. [doc/integration.rst](doc/integration.rst)
-gives the integration notes: outline, pins, power grid and supply, clocks
-and their insertion, port budgets, resets, scan, power and what the figures
-rest on.
+`make handoff`, after `make signoff`, writes one folder from the ECO's
+database, `build/psrx_eco1/handoff/`, that chip integration takes as it is:
+the routed database (ODB and DEF), the merged GDS, the LEF, Liberty at SS,
+TT and FF, the final netlist, the parasitics at each corner, the constraints
+of each mode standing alone, the hold and clock reports, and MANIFEST.txt
+with the commit, the flow stage and the SHA-256 of every file, the same 15
+files as release 1.1. Its manifest names the ECO's stages and the release
+stages that built its start database. The release run had not yet made its hand-off when this was written; the
+hand-off of a development build of e3d418c with the same final DEF passed
+both hand-off checks.
+The LEF and the Liberty files are also committed in
+[views/eco1/](views/eco1/), and the sign-off command checks that they equal
+the views built from the checkout. The ECO keeps the outline, the pins and
+their order, and every start cell's place, so the LEF's outline and pins are
+release 1.1's. [doc/integration.rst](doc/integration.rst) gives the
+integration notes, with what release 1.2 changes at the top.
+
+Release 1.1 stays buildable from the same checkout. `make signoff` builds
+its database in `build/psrx/` on the way to the ECO and signs it off first
+(signoff/psrx.toml), `make handoff HB=build/psrx` writes its hand-off, and
+its views are the ones in [views/](views/). Its run record is
+[runs/psrx_release_6052ca8.rst](runs/psrx_release_6052ca8.rst).
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification (doc/plan.rst, doc/interface.rst), now with the built
-  figures, and the review table with every case of both reviews and of the
-  review of the later changes (RC-01 to RC-04), each with its test
-  (doc/design_review.rst).
-- The RTL, frozen at commit c659245 with its outline (die 293.166 x 234.360
-  um, core 288.846 x 230.040 um, the locked goal die_area_um2). Two changes
-  came after the freeze, each called for by a failing test and listed in
-  runs/rtl_changes.rst: the clear of A and B after a decoded transport block,
-  which wrote no row at K = 6,144, and the soft-bit expectation, which now
-  closes in the cycle of a fabric reset or a cancel, so that the port holds a
-  packet that no subframe expects with tready low.
-- The decode time at the worst case: the workload run takes the slowest HARQ
-  memory that the interface allows, 99,302 core_clk cycles against 100,000
-  (88,745 with the HARQ memory answering at once).
-- The self-checking testbench (eleven runs, all passing on the RTL and on
-  both netlists), with the early soft-bit packet after a fabric reset in the
-  resets run and the accesses in flight at a core reset and the cfg_clk_out
-  stop and restart in the reset_order run; the unit benches of every unit
-  (`make unit`, the IDFT bench's 24 transform sizes among them) and the
-  meeting points of the interface, the simulator comparison of the front end
-  and the workload, and the full-scale case.
-- Three planted faults of this design, each caught by the test that names it
-  in the sign-off command's faults check (tests/cases/README.rst).
-- The reference model decodes with the block's SISO window of 12 steps, and
-  the plan gives the thresholds at W = 12 and at W = 16 (doc/plan.rst, Size).
-- The flow from RTL to GDS with its ECO stage on the routed database, the
-  hand-off and its two checks (the constraints of each mode against the
-  flow's slack, the LEF and Liberty pins against the netlist and floorplan).
-- The full sign-off run with the release bars and the project's scripts, each
-  seen to fail on a bad input (doc/signoff_scripts.rst).
+- ECO 1 (doc/plan.rst, ECO 1): the plan section and the interface note's
+  soft-bit input port, reviewed on the requirements and the plan alone,
+  with eight findings and their fixes (doc/design_review.rst, EC-01 to
+  EC-08). `make eco` applies eco/rtl.patch and eco/tb.patch to a copy,
+  synthesizes it, writes the edits from the two netlists (flow/eco_patch.py),
+  and runs the edits, the repair of the touched nets, the incremental route,
+  fill, GDS and views on release 1.1's final database. The ECO's sign-off
+  configuration (signoff/psrx_eco1.toml) includes the same locked limits,
+  freezes ports, placement, pins, pin order and outline against release
+  1.1's final database, and has its own goal of at most 95,000 decode
+  cycles.
+- The bench patch: the slowest HARQ memory probes with two empty beats, a
+  new run two_entries covers the sustained rate, both resets, a cancel and
+  the early packet with both entries full and each reset alone with an
+  access in the first cycle after it, and a planted fault that holds the
+  read select on entry 0 is caught by two_entries (tb/README.rst, ECO 1
+  bench patch).
+- The hold report splits its former rest class into scan steps within one
+  clock tree and functional paths within one domain, on both databases
+  (doc/signoff_scripts.rst).
+- Everything closed in release 1.1: the specification, the RTL, the
+  testbench and unit benches, three planted faults of release 1.1, the flow
+  from RTL to GDS, the hand-off and its checks, and the project's scripts,
+  each seen to fail on a bad input.
 
 Open:
 
-- Size: 85,285 placed standard cells against the planned 50,000, with W at
-  its smallest; the plan's Size section gives the count by unit and why each
-  unit is larger than its estimate.
-- Decode time margin: 698 cycles. The soft-bit input port holds one beat, so
-  the two packets of a code block take about 20,000 cycles and only about
-  5,000 of the HARQ memory's 9,600 cycles are hidden behind decoding.
+- Release 1.2 is not signed off. In the release run the ECO missed the
+  clock slew limit (60 ps) at TT on 15 clock pins of new registers, 62.7 ps
+  at worst: each new register hangs on its twin's leaf, and the eight leaves
+  that took them drive up to about a third more sinks. flow/eco1.tcl now gives each such leaf a sibling buffer of its own master on the same parent net, which drives the new registers (eight leaves). Its sign-off of clocks on a development build had not finished when this was written. A release run of that commit is the next step.
+- Scan chains: each new register follows its twin in the twin's chain, so
+  the chains are 1,073 to 1,213 flops long, where release 1.1's were 1,073 to
+  1,075. The project's floorplan check on the ECO's database
+  (`make eco_check_floorplan`) passes every item but chain balance, which it
+  fails at this spread. Shift takes 13% longer.
+- Size: 85,880 placed standard cells against the planned 50,000, with W
+  at its smallest; the plan's Size section gives the count by unit for
+  release 1.1.
+- ECO size: the edits copy the whole fan-in cones of the 387 register inputs
+  that read the FIFO (1,423 cells, the back end's soft-bit input register and
+  lane logic among them) and remove the 1,313 old cells of those cones,
+  rather than only the read select and the wider pointers, because synthesis
+  merges the read select into those cones. Hold repair then adds 319
+  buffers, most on the entries' inputs from the port, where release 1.1's
+  own hold buffers went with the old cones.
 - Mutants: the sign-off check, which runs the top-level testbench only,
-  catches 28 of 30 over all modules and 16 of 20 in control logic. Of its six
-  survivors, the three in the dematcher (4, 23 and 107) fail the back-end
-  unit bench, which compares the LLR memories exactly; the turbo decoder
-  corrects what they spoil before any port. The other three stay: 105 gives the same
-  memory rows by a bit-level model of all 188 QPP sizes, and 94 and 108 need
-  a cycle that probes of the bench's cases never saw (tb/README.rst).
+  catches 28 of 30 over all modules and 16 of 20 in control logic, with the
+  same six survivors as release 1.1. The three in the dematcher (4, 23 and
+  107) fail the back-end unit bench; 94, 105 and 108 stay (tb/README.rst).
 - The figures rest on the SRAMs' typical-only views and the plan's macro
   powers, DRC is judged on a fifth of the die's windows as the command does
   at this size, and the kit has no antenna rules (doc/integration.rst).
 - The RTL comparison with the final netlist rests on 20,000 random cycles
-  for 477 of its 53,143 compare points instead of a proof; the proof of the
-  final netlist against the synthesized one is complete.
+  for 484 of its 53,563 compare points instead of a proof; the proof of the final
+  netlist against the synthesized one is complete.
 - The bench counts decode_cycles with a period of 1.111 ns while its clock
-  runs at 1.112 ns (1 ps resolution), so 99,302 reads about 90 cycles high.
+  runs at 1.112 ns (1 ps resolution), so the figure reads about 90 cycles
+  high. The bench runs take about 67 s together, over the 40 s that the
+  sign-off command asks for.
+- The sustained rate leaves 0.05 cycles of its 16.5-cycle bound: the second
+  packet of each code block runs at 16.45 cycles a beat against 16.28 for the
+  first, and the cause was not looked into.
 - Decoding margin at high code rates: k2048 (one code block of 2,048 at K / E
   of 0.79) decodes on the RTL from 9 dB, where the floating-point reference
   receiver decodes from 5 dB. Most of the loss is the short SISO window: with
@@ -171,27 +206,36 @@ It runs the sign-off command on the design description, the testbench, its
 coverage and the mutants, then synthesis through scan stitching, the timing
 report at placement, the equivalence check of the stitched netlist against
 the RTL, the sign-off command's early check on the placed DEF, the floorplan
-check with its two failing inputs, and the unit benches. A fresh clone of
-commit c6f9e44 took 16.2 minutes through `.ci/run` with its eight threads on
-an otherwise idle machine (19.1 minutes for commit 6052ca8 beside the last
-steps of the release run).
+check with its two failing inputs, the unit benches, and the sign-off
+command's lock, design and bench checks on the ECO's patched copy
+(`make eco_bench`). A fresh clone of commit e3d418c took 23.1 minutes
+through `.ci/run` with four threads, beside two sign-off runs that loaded the
+machine (16.2 minutes for commit c6f9e44, before the ECO's checks, with
+eight threads on an idle machine).
 
     make signoff
 
-rebuilds everything from a clean checkout to the GDS and the views, runs the
-whole sign-off command on it (`SIGNOFF_FLAGS=--release` for the release
-bars), and then the project's own scripts (`make -k checks`: hold report by
-path class, clock trees, SLVT share, four-state reset simulation, scan
-shift). `make handoff` then writes the hand-off, `make check_handoff_sdc
-check_handoff_pins` checks it, and `make checks_selftest handoff_selftest`
-show each script failing on its bad inputs. Two reports without a limit run
-on the final database outside `make signoff`: `make cfg_clk_out_report`
-(the forwarded clock against the cfg_clk registers, for the integration
-notes) and `make cells_by_unit` (the plan's cells by unit), each with its
-own selftest. Build output goes to build/, which is best made a link to a
-cache folder; every result is rebuilt from the committed files, with four
-threads unless THREADS says otherwise (results repeat exactly at a fixed
-thread count).
+rebuilds everything from a clean checkout: release 1.1's database to the GDS
+and the views, then the ECO on it (`make eco`). It runs the whole sign-off
+command on release 1.1 (signoff/psrx.toml) and the project's own scripts on
+its database (`make -k checks`: hold report by path class, clock trees,
+SLVT share, four-state reset simulation, scan shift), then the sign-off
+command on the ECO (signoff/psrx_eco1.toml) and the same scripts on the
+ECO's database (`make -k eco_checks`). `SIGNOFF_FLAGS=--release` gives the
+release bars. `make handoff` then writes the hand-off of the ECO's database,
+`make check_handoff_sdc check_handoff_pins` checks it, and `make
+checks_selftest handoff_selftest` show each script failing on its bad inputs.
+`make eco_check_floorplan` holds the ECO's routed database to the floorplan
+and scan targets, and `make eco_removed_list` rewrites
+signoff/psrx_eco1.removed.toml, the list of start cells that the ECO
+removes, which the sign-off command's frozen check holds to the database.
+Two reports without a limit run on release 1.1's final database outside
+`make signoff`: `make cfg_clk_out_report` (the forwarded clock against the
+cfg_clk registers, for the integration notes) and `make cells_by_unit` (the
+plan's cells by unit), each with its own selftest. Build output goes to
+build/, which is best made a link to a cache folder; every result is rebuilt
+from the committed files, with four threads unless THREADS says otherwise
+(results repeat exactly at a fixed thread count).
 
 The project needs the machine's synthesis, place-and-route, simulation and
 equivalence tools, which tools/ names and describes (tools/README.rst), the
