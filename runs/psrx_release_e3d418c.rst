@@ -123,8 +123,8 @@ Release 1.1 came out as in its own release run, with the same figures and
 the same final DEF. The ECO failed one item of the clocks check, the clock
 slew at TT, on 15 of 17,348 clock pins, all of them new registers of entry
 1: 62.7 ps at worst against 60. Each new register hangs on its twin's leaf,
-and the eight leaves that took the 144 new fab_clk registers drive up to a
-third more sinks than the tree builder sized them for. flow/eco1.tcl now gives each such leaf a sibling buffer of
+and the eight leaves that took the 144 new fab_clk registers drive more
+sinks than the tree builder sized them for. flow/eco1.tcl now gives each such leaf a sibling buffer of
 its own master on the same parent net, which drives the new registers; its
 sign-off on a development build had not finished when this record was
 written, and a release run of that commit is the next step.

@@ -18,11 +18,11 @@ frozen design's RTL, bench and scripts are unchanged, so that make still
 builds release 1.1's database, and the ECO's RTL and bench changes are
 patches in eco/ that make applies to a copy. The release run
 psrx_release_e3d418c took a fresh clone through `make signoff`, which
-signs off release 1.1 and then the ECO with the release bars, and `make
-handoff`. Release 1.1 came out SIGNOFF PASS again, bit for bit. The ECO
+signs off release 1.1 and then the ECO with the release bars (the record
+says how the clone was brought from 769f37e to e3d418c during the run). Release 1.1 came out SIGNOFF PASS again, bit for bit. The ECO
 missed one item: the clock slew limit of 60 ps at TT on 15 clock pins of the
 new registers (62.7 ps worst), because each new register was hung on its
-twin's leaf, which then drives about a third more sinks. Its record check
+twin's leaf, which then drives more sinks than the tree builder sized it for. Its record check
 also failed, with no figures of the ECO yet in runs/signoff.csv; a parallel
 recording run on a development build of the same commit wrote them, and
 they are committed now. The other 30 checks of the ECO passed. The record
@@ -138,7 +138,7 @@ Open:
 - Release 1.2 is not signed off. In the release run the ECO missed the
   clock slew limit (60 ps) at TT on 15 clock pins of new registers, 62.7 ps
   at worst: each new register hangs on its twin's leaf, and the eight leaves
-  that took them drive up to about a third more sinks. flow/eco1.tcl now gives each such leaf a sibling buffer of its own master on the same parent net, which drives the new registers (eight leaves). Its sign-off of clocks on a development build had not finished when this was written. A release run of that commit is the next step.
+  that took them drive more sinks than the tree builder sized them for. flow/eco1.tcl now gives each such leaf a sibling buffer of its own master on the same parent net, which drives the new registers (eight leaves). Its sign-off of clocks on a development build had not finished when this was written. A release run of that commit is the next step.
 - Scan chains: each new register follows its twin in the twin's chain, so
   the chains are 1,073 to 1,213 flops long, where release 1.1's were 1,073 to
   1,075. The project's floorplan check on the ECO's database
