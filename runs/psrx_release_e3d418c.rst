@@ -191,7 +191,7 @@ Decode time and port rate
    * - decode_cycles, workload (slowest HARQ memory)
      - 99,302
      - about 89,200
-     - 89,540ODE
+     - 89,540
    * - decode_cycles_fast, workload_fast
      - 88,745
      - 88,745
