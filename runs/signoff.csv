@@ -18,7 +18,7 @@ psrx_eco1,bench_decode_cycles,89540
 psrx_eco1,bench_decode_cycles_fast,88745
 psrx_eco1,bench_si_cycles_per_beat,16.45
 psrx_eco1,bench_si_cycles_per_beat_code_block_0,30.3
-psrx_eco1,cell_area_um2,13411.8
+psrx_eco1,cell_area_um2,13413
 psrx_eco1,core_area_um2,66446.1
 psrx_eco1,die_area_um2,68706.4
 psrx_eco1,excepted_endpoints,888
@@ -26,8 +26,8 @@ psrx_eco1,exceptions,16
 psrx_eco1,hold_slack_ns,0.005349
 psrx_eco1,max_delays_ns,1
 psrx_eco1,period_ns,1.111
-psrx_eco1,power_mw,82.1024
-psrx_eco1,setup_slack_ns,0.067174
+psrx_eco1,power_mw,82.1486
+psrx_eco1,setup_slack_ns,0.067301
 psrx_eco1,synth_cells,74754
 psrx_eco1,timed_endpoints,72675
-psrx_eco1,wire_length_um,656205
+psrx_eco1,wire_length_um,656779
