@@ -20,10 +20,9 @@ Release 1.2
 
 Release 1.2 is release 1.1 with ECO 1, a second entry in the soft-bit input
 FIFO (Mezdra-PSRX plan, ECO 1), made on the routed database of release 1.1.
-Release commit: e3d418c (release run psrx_release_e3d418c). Release 1.2 is
-not signed off: its release run missed the clock slew limit on 15 clock
-pins of new registers (62.7 ps at TT against 60), and the fix is in the flow
-but not yet through a release run. The hand-off
+Release commit: 63b309d (release run psrx_release_63b309d), signed off:
+SIGNOFF PASS with the release bars for the ECO (signoff/psrx_eco1.toml) and
+for release 1.1 rebuilt from the same checkout. The hand-off
 is written from the ECO's database, in ``build/psrx_eco1/handoff``, with the
 same files as below. The ECO keeps the outline, the ports, the pins and
 their order, the power grid, the macros and every start cell's place, so
@@ -35,15 +34,16 @@ release 1.2 as written, with release 1.1's figures. What changes for the top:
   for a packet sends two beats without kept lanes and waits for tready to
   rise after the second (Mezdra-PSRX interface, Soft-bit input port).
 - Timing views and the constraints of each mode are the ECO's. Port budgets
-  are unchanged; the fab_clk registers at the soft-bit input see a later
-  clock, since 144 new registers hang on the leaves of their twins.
+  are unchanged. The 144 new fab_clk registers hang on five sibling leaf
+  buffers beside their twins' leaves (the 4 new core_clk registers on three
+  more), and fab_clk's latest sink arrives
+  14.8 ps later than in release 1.1 (167.2 against 152.4 ps at SS).
 - The scan chains keep their ports and their order of domains; the new
   registers follow their twins, so chain 15 is 1,213 flops long and chain
   14 is 1,083, where the others stay at 1,073 to 1,075 (below, Scan).
 
-Figures of the ECO's database (sign-off figures from the recording run on
-a development build of e3d418c with the same final DEF as run
-psrx_release_e3d418c):
+Figures of the ECO's database (run psrx_release_63b309d: the sign-off
+command's report and the project's scripts on the ECO's database):
 
 .. list-table::
    :header-rows: 1
@@ -52,32 +52,32 @@ psrx_release_e3d418c):
      - Release 1.2
      - Release 1.1
    * - Placed standard cells (taps and fill excluded)
-     - 85,880
+     - 85,872
      - 85,285
    * - Setup, func, SS / TT / FF (sign-off)
-     - +67.2 / +305.9 / +344.8 ps
+     - +67.3 / +305.9 / +344.7 ps
      - +68.4 / +305.9 / +344.8 ps
    * - Hold, worst of both modes, SS / TT / FF (sign-off)
      - +20.1 / +13.6 / +5.3 ps
      - +20.1 / +13.6 / +5.3 ps
    * - Hold buffers (hold report)
-     - 6,609, 3.87% of cell area
+     - 6,593, 3.87% of cell area
      - 6,655, 3.97%
    * - fab_clk sinks, insertion and skew at SS (clock report)
-     - 584, 149.9 to 172.6 ps, 22.7 ps
+     - 584, 145.8 to 167.2 ps, 21.4 ps
      - 440, 147.1 to 152.4 ps, 5.3 ps
    * - scan_clk sinks, insertion and skew at SS in shift
-     - 17,345, 238.6 to 281.8 ps, 43.2 ps
+     - 17,345, 234.5 to 278.6 ps, 44.1 ps
      - 17,197, 237.6 to 278.6 ps, 41.0 ps
    * - Scan chain lengths
      - 1,073 to 1,213 (chain 15 the longest)
      - 1,073 to 1,075
    * - Static IR drop, VDD / VSS
-     - worst rail 2.38%
+     - 2.29% / 2.38%
      - 2.29% / 2.39%
    * - Power at the workload, TT
-     - 82.1 mW
-     - 82.0 mW
+     - 82.15 mW
+     - 82.03 mW
 
 Hand-off
 --------

@@ -366,3 +366,14 @@ Not checked or not met
   rules.
 - The bench runs take about 67 s together, over the 40 s that the sign-off
   command asks for all runs; its bench check does not judge the sum.
+
+After this record was first written
+-----------------------------------
+
+The run's remaining steps ended at 20:15, by its log. ``make -k
+eco_checks`` passed every script on the ECO's database (hold, clock, SLVT
+share, four-state reset on RTL and netlist, scan shift); ``make handoff``
+wrote the ECO's 15 files and both hand-off checks passed; every selftest
+failed on its bad inputs as it must; ``make unit`` passed its five benches;
+``make picture`` drew release 1.1's layout. The next release run,
+psrx_release_63b309d, carries the clock-leaf fix and supersedes this one.

@@ -5,10 +5,10 @@ psrx_scan_ports_moved,aa5d4ac + constraints 4c772d4,stitched placement,-0.106,-0
 psrx_scan_stages,aa5d4ac + constraints 4c772d4,stitched placement,-0.125,-0.300,-0.013,0.099,not routed,22577,synchronizer stages kept together through the inverter; scan_out port buffers drive long wires
 psrx_scan_ports_after,aa5d4ac + constraints 4c772d4,stitched placement,-0.029,-0.079,-0.013,0.099,not routed,22577,scan_out port buffers removed; worst paths still at the scan ports
 psrx_ci_dry_run,124fd26,stitched placement,-0.066,-2.024,-0.012,0.099,not routed,17203,93965 cells after the units' area work; fresh clone; flow 1 min 56 s on 4 threads; worst paths at scan_out of fab-domain chain tails
-psrx_pairs_before,ea1e29e,stitched placement,-0.013,-0.088,-0.013,0.099,not routed,13422,76178 cells; extrinsic X fails the floorplan check, Y open
+psrx_pairs_before,ea1e29e,stitched placement,-0.013,-0.088,-0.013,0.099,not routed,13422,"76178 cells; extrinsic X fails the floorplan check, Y open"
 psrx_pairs_after,ea1e29e,stitched placement,-0.008,-0.028,-0.013,0.099,not routed,13422,LLR and extrinsic facing pairs; floorplan check passes
 psrx_backend_trial,placement of the first flow build,routed and filled,0.048,0.000,-0.053,0,1,23772,151172 cells; scratch run on the 16:49 placement; shift hold misses at the four reset synchronizers; one M4 spacing marker between the back-to-back extrinsic macros
-psrx_backend_signoff,d8d9a79 with uncommitted SISO edits,routed and filled,0.029,0.000,-0.013,0,0,13912,92282 cells; func SS setup +29 ps and FF hold +5.8 ps; the flow reads -13 ps of shift hold at cfg_clk_out, where sign-off passes; 13026 hold buffers (7.7% of cell area)
+psrx_backend_signoff,d8d9a79 with uncommitted SISO edits,routed and filled,0.029,0.000,-0.013,0,0,13912,"92282 cells; func SS setup +29 ps and FF hold +5.8 ps; the flow reads -13 ps of shift hold at cfg_clk_out, where sign-off passes; 13026 hold buffers (7.7% of cell area)"
 psrx_place_f9a0014,f9a0014,stitched placement,-0.038,-0.099,-0.013,0.099,not routed,12806,73140 cells synthesized and 77442 placed at W 12; fresh clone through .ci/run; meets the 5% rule in func; worst path a fabric-to-core FIFO word through the HARQ unpacker
 psrx_route_e12b1c9,e12b1c9,routed and filled,0.044,0.000,0.005,0,0,not measured,first routed database from a commit; flow report func SS +43.6 ps; scan_clk skew 259 ps at the cfg_clk divider; its sign-off run was stopped after the structure and crossings checks
 psrx_signoff_35f39c0,35f39c0,routed and filled,0.045,0.000,0.005,0,M6.W.2 138,13338,full sign-off: 26 checks pass; IR 4.25% VDD and 7.64% VSS; M6.W.2 at the M5-M8 via stacks; clock targets met
@@ -20,4 +20,6 @@ psrx_release_e49c548,e49c548,routed and filled,0.061,0.000,0.007,0,0,13305,relea
 psrx_signoff_ea26060,ea26060,routed and filled,0.068,0.000,0.005,0,0,13321,full sign-off with --record after the soft-bit expectation fix: SIGNOFF PASS with 30 checks (faults 2 of 2); record renewed for the setup slack; IR 2.29% VDD and 2.39% VSS; 85285 placed cells; 6655 hold buffers (3.97%)
 psrx_release_6052ca8,6052ca8,routed and filled,0.068,0.000,0.005,0,0,13321,release run from a fresh clone: make signoff with the release bars gives SIGNOFF PASS with 31 checks (faults 3 of 3); make handoff and both hand-off checks pass; every selftest and make unit pass; IR 2.29% VDD and 2.39% VSS; 85285 placed cells; 6655 hold buffers (3.97%); 81.4 min
 psrx_eco1_record_e3d418c,e3d418c,ECO 1 routed and filled,0.067,0.000,0.005,0,0,13412,development build of the ECO with sign-off --record: SIGNOFF FAIL with 30 passed and clocks failed (clock slew 62.7 ps at TT on 15 new registers' clock pins against 60); first record of psrx_eco1; decode_cycles 89540; 85880 placed cells
-psrx_release_e3d418c,e3d418c,ECO 1 routed and filled,0.067,0.000,0.005,0,0,13412,release run from a fresh clone of 769f37e brought to e3d418c before its ECO stages were rebuilt: release 1.1 SIGNOFF PASS with 31 checks and its DEF unchanged; ECO SIGNOFF FAIL with 30 passed, clocks (slew) and record (no figures yet) failed; hand-off steps not run by the time of writing
+psrx_release_e3d418c,e3d418c,ECO 1 routed and filled,0.067,0.000,0.005,0,0,13412,"release run from a fresh clone of 769f37e brought to e3d418c before its ECO stages were rebuilt: release 1.1 SIGNOFF PASS with 31 checks and its DEF unchanged; ECO SIGNOFF FAIL with 30 passed, clocks (slew) and record (no figures yet) failed; hand-off steps not run by the time of writing"
+psrx_eco1_record_63b309d,63b309d,ECO 1 routed and filled,0.067,0.000,0.005,0,0,13413,"development build of the ECO with the clock-leaf fix, sign-off --record: SIGNOFF PASS with 31 checks (record written, not compared); clock slew 39.6 ps at TT; 1900 cells added; 4072 nets rerouted; final DEF equal to the release run's"
+psrx_release_63b309d,63b309d,ECO 1 routed and filled,0.067,0.000,0.005,0,0,13413,release run from a fresh clone: release 1.1 SIGNOFF PASS with 31 checks and its DEF unchanged; ECO SIGNOFF PASS with 32 checks and nothing pending; make handoff and both hand-off checks pass; project scripts pass on both databases

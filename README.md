@@ -8,74 +8,68 @@ and turbo-decodes up to three code blocks of 6,144 bits with eight
 iterations. It is one flat block, `psrx`, in ASAP7 at 900 MHz with nine SRAM
 macros.
 
-**Release 1.2 is not signed off yet.** Release 1.2 is release 1.1 with ECO 1: a
-second entry in the soft-bit input FIFO, made as a functional ECO on the
-routed database of release 1.1 (doc/plan.rst, ECO 1). The port now takes two
-beats, so the HARQ memory's returns pass at one beat per 16 core_clk cycles,
-and the worst-case subframe decodes in 89,540 core_clk cycles at the slowest
-HARQ memory that the interface allows, against 99,302 in release 1.1. The
-frozen design's RTL, bench and scripts are unchanged, so that make still
-builds release 1.1's database, and the ECO's RTL and bench changes are
-patches in eco/ that make applies to a copy. The release run
-psrx_release_e3d418c took a fresh clone through `make signoff`, which
-signs off release 1.1 and then the ECO with the release bars (the record
-says how the clone was brought from 769f37e to e3d418c during the run). Release 1.1 came out SIGNOFF PASS again, bit for bit. The ECO
-missed one item: the clock slew limit of 60 ps at TT on 15 clock pins of the
-new registers (62.7 ps worst), because each new register was hung on its
-twin's leaf, which then drives more sinks than the tree builder sized it for. Its record check
-also failed, with no figures of the ECO yet in runs/signoff.csv; a parallel
-recording run on a development build of the same commit wrote them, and
-they are committed now. The other 30 checks of the ECO passed. The record
-of the run is
-[runs/psrx_release_e3d418c.rst](runs/psrx_release_e3d418c.rst).
+**Release 1.2 is signed off** (commit 63b309d, release run
+psrx_release_63b309d). Release 1.2 is release 1.1 with ECO 1: a second entry
+in the soft-bit input FIFO, made as a functional ECO on the routed database
+of release 1.1 (doc/plan.rst, ECO 1). The port now takes two beats, so the
+HARQ memory's returns pass at one beat per 16 core_clk cycles, and the
+worst-case subframe decodes in 89,540 core_clk cycles at the slowest HARQ
+memory that the interface allows, against 99,302 in release 1.1. The frozen
+design's RTL, bench and scripts are unchanged, so that make still builds
+release 1.1's database, and the ECO's RTL and bench changes are patches in
+eco/ that make applies to a copy. The release run took a fresh clone of
+63b309d through `make signoff`, which signs off release 1.1 and then the ECO
+with the release bars: both came out SIGNOFF PASS (31 checks for release 1.1
+with the same final DEF as its own release, 32 for the ECO), with nothing
+pending. The record of the run is
+[runs/psrx_release_63b309d.rst](runs/psrx_release_63b309d.rst); the run
+before it, psrx_release_e3d418c, missed the clock slew limit on new
+registers, which the eight sibling clock-leaf buffers of this release fixed.
 
 ![Routed layout of psrx with ECO 1](runs/psrx_eco1_route.png)
 
-*Routing metals M2 (blue) to M7 (magenta) of the ECO's GDS (drawn from a development build of commit e3d418c whose final DEF has the same SHA-256, 33fc39c3..., as the one of run psrx_release_e3d418c,
-`make eco_picture`). The front end and its RE and CE memories are in the
-west, the IDFT memories in the middle, the turbo decoder's four memories in
-the east; the black areas are the macros. The ECO's cells sit in the fabric
-strip east of the last macro, beside the soft-bit input pins.*
+*Routing metals M2 (blue) to M7 (magenta) of the ECO's GDS from run
+psrx_release_63b309d (`make eco_picture`). The front end and its RE and CE
+memories are in the west, the IDFT memories in the middle, the turbo
+decoder's four memories in the east; the black areas are the macros. The
+ECO's cells sit in the fabric strip east of the last macro, beside the
+soft-bit input pins.*
 
 ## Targets and results
 
-The verdicts are those of the release run psrx_release_e3d418c. The
-sign-off command's figures of the ECO come from the recording run on a
-development build of commit e3d418c whose final DEF has the same SHA-256 as
-the release run's, with the same results in every check but record
-(runs/signoff.csv holds the recorded ones under psrx_eco1). Those of the
-project's scripts come from `make eco_checks` on an earlier development
-build, made before the new registers' names were escaped, whose flow timing
-report equals that of e3d418c's build (doc/signoff_scripts.rst); the release
-run's own `make eco_checks` had not finished when this was written. The last column gives release 1.1's figure where
-the ECO moved it (run psrx_release_6052ca8). Every figure through an SRAM
-rests on its typical-only view and is an estimate.
+Every figure below comes from the release run psrx_release_63b309d (commit
+63b309d): the sign-off command's report on each configuration, and the
+project's scripts that `make signoff` runs on each database (`make checks`,
+`make eco_checks`). The last column gives release 1.1's figure where the ECO
+moved it, from release 1.1's sign-off and scripts in the same run, which
+equal those of release 1.1's own release run psrx_release_6052ca8. Every figure through an
+SRAM rests on its typical-only view and is an estimate.
 
 | Target | Limit | Measured, release 1.2 | Release 1.1 | Source | State |
 |---|---|---|---|---|---|
-| Sign-off verdict with the release bars | SIGNOFF PASS, nothing pending | SIGNOFF FAIL: 30 passed; failed clocks (slew, below) and record (no figures recorded yet); antenna and levels N/A | SIGNOFF PASS, 31 passed, frozen N/A | sign-off, signoff/psrx_eco1.toml | missed |
+| Sign-off verdict with the release bars | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 32 passed (antenna and levels N/A) | SIGNOFF PASS, 31 passed, frozen N/A | sign-off, signoff/psrx_eco1.toml | met |
 | Release 1.1 rebuilt from the same checkout | SIGNOFF PASS | SIGNOFF PASS, 31 passed (frozen, antenna, levels N/A); every figure and the final DEF equal release 1.1's | same | sign-off, signoff/psrx.toml | met |
 | Decode time of the worst-case subframe, at the slowest HARQ memory that the interface allows | at most 100,000 core_clk cycles; the ECO's goal at most 95,000 | 89,540 (88,745 with the HARQ memory answering at once) | 99,302 (88,745) | bench runs workload and workload_fast, sign-off goals | met |
 | Soft-bit input rate, code blocks 1 and 2 | the plan's 16 core_clk cycles a beat, bound 16.5 | 16.45 worst packet | 22.33 (ECO bench on release 1.1's RTL) | bench run workload | met |
-| Frozen against release 1.1's final database | ports, placement, pins, pin order, outline unchanged | 1,908 cells added, 1,313 removed (the old cones, listed), 0 resized, 0 moved, 4,062 nets rerouted; frozen 6 of 6 | | sign-off frozen | met |
-| Setup, both modes, SS, TT and FF, 5% OCV | not negative | func +67.2 ps at SS (+305.9 TT, +344.8 FF); shift +1560.9 ps at SS | func +68.4 / +305.9 / +344.8 ps | sign-off slack | met |
-| Hold, both modes, SS, TT and FF | not negative | sign-off: +20.1 / +13.6 / +5.3 ps at SS / TT / FF, both modes; hold report: +18.8 / +13.2 / +5.7 ps (func), +18.8 / +13.2 / +5.6 ps (shift) | sign-off +5.3 ps at FF; report +18.8 / +13.2 / +5.7 ps | sign-off slack, hold report | met |
-| Hold buffers | at most 10% of cell area | 6,609 cells, 529 um2, 3.87% | 6,655, 539 um2, 3.97% | hold report | met |
-| Clock skew per domain | at most 80 ps | SS: core_clk 37.2, cfg_clk 9.1, fe_clk 4.4, fab_clk 22.7; scan_clk in shift 43.2 | fab_clk 5.3, scan_clk 41.0, others as now | clock report | met |
-| Clock insertion | at most 350 ps (420 ps cfg_clk), scan_clk included | SS: core_clk 293.1, cfg_clk 296.3, fe_clk 173.0, fab_clk 172.6; scan_clk 281.8 | fab_clk 152.4, scan_clk 278.6 | clock report | met |
-| Clock slew at the registers | at most 60 ps | 62.7 ps at TT on u_softbit_in.u_fifo.memory[1][14], 15 of 17,348 clock pins over, all new registers | within the limit | sign-off clocks | missed |
-| Static IR drop | at most 3% per rail | 2.38% worst rail (16.7 mV) | VDD 2.29%, VSS 2.39% | sign-off ir | met |
-| Power at the workload, TT | none | 82.1 mW, of which 60.2 mW are the SRAMs | 82.0 mW | sign-off power | measured |
-| DRC, LVS, routing, grid, electrical | sign-off | DRC: no rule beyond the stock blocks' (56,822 stock markers); LVS 7 of 7; routing 6 of 6; grid 7 of 7; electrical 13 of 13; parasitics 3 of 3 | as now | sign-off | met |
+| Frozen against release 1.1's final database | ports, placement, pins, pin order, outline unchanged | 1,900 cells added, 1,313 removed (the old cones, listed), 0 resized, 0 moved, 4,072 nets rerouted; frozen 6 of 6 | | sign-off frozen | met |
+| Setup, both modes, SS, TT and FF, 5% OCV | not negative | func +67.3 ps at SS (+305.9 TT, +344.7 FF); shift +1,561.0 ps at SS | func +68.4 / +305.9 / +344.8 ps | sign-off slack | met |
+| Hold, both modes, SS, TT and FF | not negative | sign-off: +20.1 / +13.6 / +5.3 ps at SS / TT / FF, both modes; hold report: +18.9 / +13.2 / +5.5 ps, both modes | sign-off +5.3 ps at FF; report +18.8 / +13.2 / +5.7 ps | sign-off slack, hold report | met |
+| Hold buffers | at most 10% of cell area | 6,593 cells, 529 um2, 3.87% | 6,655, 539 um2, 3.97% | hold report | met |
+| Clock skew per domain | at most 80 ps | SS: core_clk 41.3, cfg_clk 9.1, fe_clk 4.4, fab_clk 21.4; scan_clk in shift 44.1 | core_clk 38.2, fab_clk 5.3, scan_clk 41.0 | clock report | met |
+| Clock insertion | at most 350 ps (420 ps cfg_clk), scan_clk included | SS: core_clk 293.1, cfg_clk 296.3, fe_clk 173.0, fab_clk 167.2; scan_clk 278.6 | fab_clk 152.4 | clock report | met |
+| Clock slew at the registers | at most 60 ps | 39.6 ps at TT, 0 of 17,348 clock pins over | 39.6 ps, 0 of 17,200 | sign-off clocks | met |
+| Static IR drop | at most 3% per rail | VDD 2.29%, VSS 2.38% (16.7 mV) | VDD 2.29%, VSS 2.39% | sign-off ir | met |
+| Power at the workload, TT | none | 82.15 mW, of which 60.2 mW are the SRAMs | 82.03 mW | sign-off power | measured |
+| DRC, LVS, routing, grid, electrical | sign-off | DRC: no rule beyond the stock blocks' (56,767 stock markers); LVS 7 of 7; routing 6 of 6; grid 7 of 7; electrical 13 of 13; parasitics 3 of 3 | the same, 54,260 stock markers | sign-off | met |
 | Coverage | 90% of lines and branches | 96.3% of lines, 98.3% of branches | 96.2%, 98.2% | sign-off coverage | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | sign-off mutants | met |
 | Planted fault of the change | caught by its named test | faults 1 of 1 (read select held on entry 0, caught by two_entries) | | sign-off faults | met |
 | Equivalence | proved | equiv 6 of 6 against the patched RTL's synthesis; rtl 7 of 7, 484 of 53,563 compare points on 20,000 random cycles | 477 of 53,143 on random cycles | sign-off equiv and rtl | met, with that gap |
 | Released views equal the rebuilt ones | equal, Liberty within 1% | LEF and Liberty at SS, TT and FF in views/eco1/ equal | views/ | sign-off rebuilt | met |
-| Hand-off constraints and pins | within 1 ps of the flow, pins equal to the netlist and floorplan | constraints within 1 ps at SS, TT and FF in both modes and pins equal (CHECK PASS both), on the hand-off of a development build of e3d418c whose DEF equals the release run's | met | check_handoff_sdc, check_handoff_pins | met |
+| Hand-off constraints and pins | within 1 ps of the flow, pins equal to the netlist and floorplan | constraints within 0.6 ps at SS and FF in both modes, pins equal (CHECK PASS both) | met | check_handoff_sdc, check_handoff_pins | met |
 | Outline, pins | die area at most 68,707 um2, 1.25:1 | unchanged: 293.166 x 234.360 um, 68,706 um2 | same | sign-off goals, frozen | met |
-| Placed instances (taps and fill excluded) | about 50,000 | 85,880 standard cells and 9 macros (74,754 synthesized) | 85,285 (72,919) | sign-off placement and size | over the estimate |
-| SLVT share | at most 25% of cells | 6.09% | 6.04% | vt report | met |
+| Placed instances (taps and fill excluded) | about 50,000 | 85,872 standard cells and 9 macros (74,754 synthesized) | 85,285 (72,919) | sign-off placement and size | over the estimate |
+| SLVT share | at most 25% of cells | 6.15% | 6.04% | vt report | met |
 | Four-state reset simulation, RTL and netlist | no control output unknown | passes | passes | make eco_checks | met |
 | Scan shift through every chain, final netlist, 100 MHz | every pattern back | 16 chains of 1,073 to 1,213 flops, all pass | 1,073 to 1,075 | make eco_checks | met; chains unbalanced, see below |
 
@@ -88,9 +82,10 @@ TT and FF, the final netlist, the parasitics at each corner, the constraints
 of each mode standing alone, the hold and clock reports, and MANIFEST.txt
 with the commit, the flow stage and the SHA-256 of every file, the same 15
 files as release 1.1. Its manifest names the ECO's stages and the release
-stages that built its start database. The release run had not yet made its hand-off when this was written; the
-hand-off of a development build of e3d418c with the same final DEF passed
-both hand-off checks.
+stages that built its start database. In run psrx_release_63b309d both
+hand-off checks passed on it: the exported constraints give the flow's
+slack within 0.6 ps, and the 618 signal pins agree in the netlist, DEF, LEF
+and Liberty files.
 The LEF and the Liberty files are also committed in
 [views/eco1/](views/eco1/), and the sign-off command checks that they equal
 the views built from the checkout. The ECO keeps the outline, the pins and
@@ -125,6 +120,17 @@ Closed:
   access in the first cycle after it, and a planted fault that holds the
   read select on entry 0 is caught by two_entries (tb/README.rst, ECO 1
   bench patch).
+- Release 1.2's sign-off: `make signoff` from a fresh clone of 63b309d gives
+  SIGNOFF PASS with the release bars for release 1.1 (31 checks, the same
+  final DEF as its own release) and for the ECO (32 checks, nothing
+  pending), and every project script that `make signoff` runs passes on
+  both databases (the floorplan check's chain balance item stays open,
+  below). The clock
+  slew that the run before missed (62.7 ps at TT on 15 new registers' clock
+  pins, run psrx_release_e3d418c) is fixed in the ECO script: each of the
+  eight clock leaves that takes new registers gets a sibling buffer of its
+  own master on the same parent net, which drives the new registers, and the
+  worst clock slew is now 39.6 ps.
 - The hold report splits its former rest class into scan steps within one
   clock tree and functional paths within one domain, on both databases
   (doc/signoff_scripts.rst).
@@ -135,23 +141,19 @@ Closed:
 
 Open:
 
-- Release 1.2 is not signed off. In the release run the ECO missed the
-  clock slew limit (60 ps) at TT on 15 clock pins of new registers, 62.7 ps
-  at worst: each new register hangs on its twin's leaf, and the eight leaves
-  that took them drive more sinks than the tree builder sized them for. flow/eco1.tcl now gives each such leaf a sibling buffer of its own master on the same parent net, which drives the new registers (eight leaves). Its sign-off of clocks on a development build had not finished when this was written. A release run of that commit is the next step.
 - Scan chains: each new register follows its twin in the twin's chain, so
   the chains are 1,073 to 1,213 flops long, where release 1.1's were 1,073 to
   1,075. The project's floorplan check on the ECO's database
   (`make eco_check_floorplan`) passes every item but chain balance, which it
   fails at this spread. Shift takes 13% longer.
-- Size: 85,880 placed standard cells against the planned 50,000, with W
+- Size: 85,872 placed standard cells against the planned 50,000, with W
   at its smallest; the plan's Size section gives the count by unit for
   release 1.1.
 - ECO size: the edits copy the whole fan-in cones of the 387 register inputs
   that read the FIFO (1,423 cells, the back end's soft-bit input register and
   lane logic among them) and remove the 1,313 old cells of those cones,
   rather than only the read select and the wider pointers, because synthesis
-  merges the read select into those cones. Hold repair then adds 319
+  merges the read select into those cones. Hold repair then adds 303
   buffers, most on the entries' inputs from the port, where release 1.1's
   own hold buffers went with the old cones.
 - Mutants: the sign-off check, which runs the top-level testbench only,
@@ -171,6 +173,10 @@ Open:
 - The sustained rate leaves 0.05 cycles of its 16.5-cycle bound: the second
   packet of each code block runs at 16.45 cycles a beat against 16.28 for the
   first, and the cause was not looked into.
+- The clock report's line "clock tree cells" counts cells named clkbuf_*,
+  so on the ECO's database it reads 583 and leaves out the eight sibling
+  leaf buffers (eco1_clkbuf_*); its sinks, insertion and skew are traced
+  through them and are not affected.
 - Decoding margin at high code rates: k2048 (one code block of 2,048 at K / E
   of 0.79) decodes on the RTL from 9 dB, where the floating-point reference
   receiver decodes from 5 dB. Most of the loss is the short SISO window: with
