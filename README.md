@@ -214,10 +214,10 @@ report at placement, the equivalence check of the stitched netlist against
 the RTL, the sign-off command's early check on the placed DEF, the floorplan
 check with its two failing inputs, the unit benches, and the sign-off
 command's lock, design and bench checks on the ECO's patched copy
-(`make eco_bench`). A fresh clone of commit e3d418c took 23.1 minutes
-through `.ci/run` with four threads, beside two sign-off runs that loaded the
-machine (16.2 minutes for commit c6f9e44, before the ECO's checks, with
-eight threads on an idle machine).
+(`make eco_bench`). A fresh clone of commit 77e4c6d took 17.0 minutes
+through `.ci/run` with its default of eight threads on an otherwise idle
+machine and an empty HOME (23.1 minutes for commit e3d418c with four
+threads, beside two sign-off runs).
 
     make signoff
 
