@@ -775,8 +775,11 @@ workload_fast unchanged at 88,745, since the port is not its limit.
 Measured on the ECO's RTL with its bench (release run psrx_release_e3d418c),
 workload decodes in 89,540 cycles and workload_fast in 88,745. The beats of
 code blocks 1 and 2 take 16.28 to 16.45 cycles, not 16, which accounts for
-the 340 cycles over the prediction. The goal of 95,000 cycles is met with
-5,460 to spare, and the requirement of 100,000 with 10,460.
+the 340 cycles over the prediction. A probe of the core side of the stream
+(Top-level testbench, ECO 1 bench patch) shows that the FIFO is never empty
+while values flow: the back end holds the stream, for 130 to 180 cycles a
+packet. The goal of 95,000 cycles is met with 5,460 to spare, and the
+requirement of 100,000 with 10,460.
 
 Targets
 -------

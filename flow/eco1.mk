@@ -124,3 +124,28 @@ $(ECO)/psrx_route.png: $(ECO)/9_final.gds scripts/gds_picture.py
 	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@ --width 1600
 
 eco_picture: $(ECO)/psrx_route.png
+
+# PROBE OF THE SOFT-BIT INPUT
+# Not a test: the bench run workload on a copy of the ECO's source with
+# eco/probes/si_takes.patch, which prints each core_clk take of the soft-bit
+# stream, and a summary of the cycles in which the FIFO was empty against
+# those in which the back end held the stream (scripts/si_takes.py).
+ECO_PROBE := $(ECO)/probe_si
+.PHONY: eco_probe_si eco_probe_si_selftest
+eco_probe_si: $(ECO)/design.json
+	rm -rf $(ECO_PROBE)
+	mkdir -p $(ECO_PROBE)/source
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_PROBE)/source/
+	patch -s -p1 -d $(ECO_PROBE)/source < eco/probes/si_takes.patch
+	{ python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' $(ECO)/design.json; \
+	  ls $(ECO_SOURCE)/tb/models/*.sv; } | sed 's#^$(ECO_SOURCE)/#$(ECO_PROBE)/source/#' | awk '!seen[$$0]++' > $(ECO_PROBE)/files.f
+	$(call SIM_RUN,$(ECO_PROBE)/files.f,psrx_tb,1,+test=workload +period_ns=1.111) > $(ECO_PROBE)/workload.log 2>&1
+	python3 scripts/si_takes.py --log $(ECO_PROBE)/workload.log --out $(ECO_PROBE)/summary.txt
+
+# The summary fails on a log without probe lines.
+eco_probe_si_selftest:
+	mkdir -p $(ECO_PROBE)_selftest
+	echo "BENCH PASS" > $(ECO_PROBE)_selftest/empty.log
+	! python3 scripts/si_takes.py --log $(ECO_PROBE)_selftest/empty.log --out $(ECO_PROBE)_selftest/summary.txt > $(ECO_PROBE)_selftest/result.txt
+	grep -q "^FAIL si_takes: no SITAKE line" $(ECO_PROBE)_selftest/result.txt
+	@echo "si_takes fails on a log without probe lines, as it must"

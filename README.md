@@ -172,7 +172,11 @@ Open:
   sign-off command asks for.
 - The sustained rate leaves 0.05 cycles of its 16.5-cycle bound: the second
   packet of each code block runs at 16.45 cycles a beat against 16.28 for the
-  first, and the cause was not looked into.
+  first. A probe of the core side (`make eco_probe_si`, tb/README.rst) shows
+  the FIFO never empty while values flow: the back end holds the stream, for
+  130 cycles in the first packet and 180 in the second, about 10 cycles every
+  50 beats in both and one or two cycles on more beats in the second. Which
+  unit of the back end stalls was not traced.
 - The clock report's line "clock tree cells" counts cells named clkbuf_*,
   so on the ECO's database it reads 583 and leaves out the eight sibling
   leaf buffers (eco1_clkbuf_*); its sinks, insertion and skew are traced
@@ -231,7 +235,9 @@ ECO's database (`make -k eco_checks`). `SIGNOFF_FLAGS=--release` gives the
 release bars. `make handoff` then writes the hand-off of the ECO's database,
 `make check_handoff_sdc check_handoff_pins` checks it, and `make
 checks_selftest handoff_selftest` show each script failing on its bad inputs.
-`make eco_check_floorplan` holds the ECO's routed database to the floorplan
+`make eco_probe_si` is a probe of the soft-bit stream on the ECO's bench
+(tb/README.rst), not a test. `make eco_check_floorplan` holds the ECO's
+routed database to the floorplan
 and scan targets, and `make eco_removed_list` rewrites
 signoff/psrx_eco1.removed.toml, the list of start cells that the ECO
 removes, which the sign-off command's frozen check holds to the database.
