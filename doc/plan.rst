@@ -777,8 +777,8 @@ workload decodes in 89,540 cycles and workload_fast in 88,745. The beats of
 code blocks 1 and 2 take 16.28 to 16.45 cycles, not 16, which accounts for
 the 340 cycles over the prediction. A probe of the core side of the stream
 (Top-level testbench, ECO 1 bench patch) shows that the FIFO is never empty
-while values flow: the back end holds the stream, for 130 to 180 cycles a
-packet. The goal of 95,000 cycles is met with 5,460 to spare, and the
+while values flow: the dematcher holds the stream, for 130 to 180 cycles a
+packet, in its input walker's seeks and behind its read-modify-write stage. The goal of 95,000 cycles is met with 5,460 to spare, and the
 requirement of 100,000 with 10,460.
 
 Targets

@@ -173,10 +173,11 @@ Open:
 - The sustained rate leaves 0.05 cycles of its 16.5-cycle bound: the second
   packet of each code block runs at 16.45 cycles a beat against 16.28 for the
   first. A probe of the core side (`make eco_probe_si`, tb/README.rst) shows
-  the FIFO never empty while values flow: the back end holds the stream, for
-  130 cycles in the first packet and 180 in the second, about 10 cycles every
-  50 beats in both and one or two cycles on more beats in the second. Which
-  unit of the back end stalls was not traced.
+  the FIFO never empty while values flow: the dematcher holds the stream,
+  for 130 cycles in the first packet and 180 in the second. Both lose 64
+  cycles to its input walker's seeks (about 10 cycles every 50 beats); the
+  second loses 41 cycles more to the read-modify-write stage and 9 to QPP
+  conflicts, for a reason not traced further.
 - The clock report's line "clock tree cells" counts cells named clkbuf_*,
   so on the ECO's database it reads 583 and leaves out the eight sibling
   leaf buffers (eco1_clkbuf_*); its sinks, insertion and skew are traced
