@@ -175,7 +175,7 @@ signoff_bench:
 # share the machine, since the equivalence proof and the early sign-off each
 # take most of the run.
 ci: signoff_bench
-	$(MAKE) -j4 timing equiv early check_floorplan check_floorplan_selftest unit eco_bench
+	$(MAKE) -j4 timing equiv early check_floorplan check_floorplan_selftest unit eco_bench eco_probe_si eco_probe_si_selftest
 
 clean:
 	rm -rf $(B)

@@ -219,7 +219,8 @@ report at placement, the equivalence check of the stitched netlist against
 the RTL, the sign-off command's early check on the placed DEF, the floorplan
 check with its two failing inputs, the unit benches, and the sign-off
 command's lock, design and bench checks on the ECO's patched copy
-(`make eco_bench`). A fresh clone of commit 77e4c6d took 17.0 minutes
+(`make eco_bench`), and the soft-bit probe with its selftest (`make
+eco_probe_si eco_probe_si_selftest`). A fresh clone of commit 77e4c6d took 17.0 minutes
 through `.ci/run` with its default of eight threads on an otherwise idle
 machine and an empty HOME (23.1 minutes for commit e3d418c with four
 threads, beside two sign-off runs).
