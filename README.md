@@ -25,6 +25,9 @@ pending. The record of the run is
 [runs/psrx_release_63b309d.rst](runs/psrx_release_63b309d.rst); the run
 before it, psrx_release_e3d418c, missed the clock slew limit on new
 registers, which the eight sibling clock-leaf buffers of this release fixed.
+The commits after 63b309d add the recorded figures, documents, run records
+and a probe of the soft-bit stream (`make eco_probe_si`), and change no
+input of either database.
 
 ![Routed layout of psrx with ECO 1](runs/psrx_eco1_route.png)
 
@@ -220,10 +223,10 @@ the RTL, the sign-off command's early check on the placed DEF, the floorplan
 check with its two failing inputs, the unit benches, and the sign-off
 command's lock, design and bench checks on the ECO's patched copy
 (`make eco_bench`), and the soft-bit probe with its selftest (`make
-eco_probe_si eco_probe_si_selftest`). A fresh clone of commit 77e4c6d took 17.0 minutes
-through `.ci/run` with its default of eight threads on an otherwise idle
-machine and an empty HOME (23.1 minutes for commit e3d418c with four
-threads, beside two sign-off runs).
+eco_probe_si eco_probe_si_selftest`). A fresh clone of commit 418efe9 took
+16.2 minutes through `.ci/run` with its default of eight threads on an
+otherwise idle machine and an empty HOME (23.1 minutes for commit e3d418c
+with four threads, beside two sign-off runs).
 
     make signoff
 
