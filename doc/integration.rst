@@ -664,7 +664,7 @@ in the sign-off report.
 The project's hold report on the same database (psrx_hold_report.txt) reads
 +18.8, +13.2 and +5.7 ps at SS, TT and FF in both modes, with 6,655 hold
 buffers (539 um2, 3.97% of the standard-cell area). Hold at FF has the least
-margin, so we advise timing the interface paths flat at FF as well as with
+margin, so the interface paths are best timed flat at FF as well as with
 the views.
 
 Resets

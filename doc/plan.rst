@@ -276,8 +276,8 @@ and the bit-exact model of its turbo decoder, in 1 dB steps
 (``make_cases.py --margin`` and ``--window 16``). The RTL decodes k2048 from
 9 dB, in bench runs of the case regenerated at 8 and 9 dB that are not among
 the committed runs. That is 1 dB above its model, and since the turbo decoder
-matches the model bit for bit in its unit bench, we attribute the difference
-to the fixed-point front end; it was not measured stage by stage.
+matches the model bit for bit in its unit bench, the difference is taken to
+come from the fixed-point front end; it was not measured stage by stage.
 The requirements set no decoding sensitivity, and every case decodes at its
 own SNR, so W stays at 12.
 
@@ -635,9 +635,9 @@ ECO 1: second soft-bit input entry
 
 Release 1.1 decodes the worst-case subframe in 99,302 core_clk cycles at the
 slowest HARQ memory, 698 under the requirement. Most of the loss is the
-one-beat soft-bit input port (Throughput). We add a second entry to that
+one-beat soft-bit input port (Throughput). ECO 1 adds a second entry to that
 port's FIFO, as a functional ECO on the routed database of release 1.1, and
-aim at 95,000 cycles or fewer.
+aims at 95,000 cycles or fewer.
 
 The change is one parameter: the soft-bit input FIFO goes from a depth of
 one to two. Two is the smallest power of two above one, and the FIFO's Gray

@@ -278,7 +278,7 @@ endpoint counts are those at FF.
 - The worst SRAM path at FF ends at a write data pin of RE buffer 1
   (+12.4 ps). At SS the class has 114 more endpoints than at FF (1,358
   against 1,244). In run psrx_release_e49c548, where the difference was 132,
-  the worst paths of those endpoints started at a macro output. We take this
+  the worst paths of those endpoints started at a macro output. This is taken
   to come from the macros' one typical view, whose delays do not grow at SS
   as the cells' delays do.
 - 1,257 buffers reach more than one class, against 911 before rest was

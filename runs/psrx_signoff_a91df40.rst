@@ -3,7 +3,7 @@ Full sign-off of psrx, commit a91df40, and the electrical fix
 
 After the A and B clear fix (commit 60588c4, runs/rtl_changes.rst), the
 workload run with the slowest HARQ memory that the interface allows, and the
-hold-buffer list by name, we ran ``make signoff`` with ``--record`` on a fresh
+hold-buffer list by name, ``make signoff`` with ``--record`` ran on a fresh
 clone of commit a91df40 (four threads for the flow, eight cores for the
 sign-off command, 83 minutes beside other runs). It renewed runs/signoff.csv,
 because two figures had moved by more than 2%: decode_cycles, now taken at the

@@ -6,9 +6,9 @@ return, the soft-bit unpacker took the next packet before any subframe
 expected one. Commit 41a8679 closes the scheduler's expectation in the cycle
 of a fabric reset or a cancel (runs/rtl_changes.rst). The change is one more
 term in the reset of one register, but it moved synthesis and so the whole
-layout, so we rebuilt and signed off again before the release.
+layout, so it was rebuilt and signed off again before the release.
 
-We took a fresh clone of commit ea26060 (the fix, and the views rebuilt from
+A fresh clone of commit ea26060 was taken (the fix, and the views rebuilt from
 its database) with an empty build folder and the locked limits beside it.
 ``make backend views`` took 8.6 minutes, and ``make signoff`` with
 ``SIGNOFF_FLAGS=--record`` then 74.3 minutes for the sign-off command with
