@@ -31,9 +31,17 @@ fail on.
    * - ``reset_sim``
      - ``scripts/reset_sim/reset_tb.sv``
      - No control output unknown once the resets have acted
+   * - ``scan_description``
+     - ``scripts/scan_description.tcl``
+     - Every chain traced from scan_out to scan_in equals the chain list, and
+       a lockup latch clocked from the launching tree stands at every
+       passage between trees
    * - ``scan_shift``
-     - ``scripts/scan_shift/scan_tb.sv``
-     - Every scan_out returns its chain's pattern after the chain's length
+     - ``scripts/scan_shift/scan_tb.sv`` with
+       ``scripts/scan_shift/scan_places.py``
+     - Every scan_out returns its chain's pattern after the chain's length,
+       and every flop holds the bits of its place in the chain list and in
+       the scan description
 
 On the ECO's database the same scripts run through ``make -k eco_checks``,
 which points them at ``build/psrx_eco1``, the ECO's patched RTL and its
@@ -43,6 +51,13 @@ runs the floorplan check on the ECO's routed and filled DEF with
 the fill step removes them, so that item is skipped with its reason, and
 fill cells, which may go into the halos, are left out of the keep-out count.
 Its rows in the pending lists are named ``check_floorplan_eco1``.
+
+ECO 2's database runs them through ``make -k eco2_checks`` (``build/psrx_eco2``,
+ECO 1's patched RTL and synthesized netlist, ECO 2's chain list, output in
+``build/checks_eco2``), where the hold report also holds the class of scan
+steps within one clock tree to at most 974 buffers
+(``HOLD_CLASS_LIMITS``). ``make eco2_check_floorplan`` is the floorplan
+check on its final DEF, with rows named ``check_floorplan_eco2``.
 
 Flat timing across a hierarchy is not among them, because ``psrx`` is one
 flat level with no hardened partition. Every script fails on a miss, on a
@@ -341,8 +356,14 @@ flop, so the 5% derates do not count as skew. Skew is the spread of these
 latencies in a domain, and insertion is the largest. cfg_clk is measured from
 the core_clk port through the divider, which is why its limit is 420 ps.
 
-Ideal clocks have neither skew nor insertion, so a database without a tree
-fails with ``no clock tree in the database``.
+The line ``clock tree cells`` counts the cells whose output carries a clock
+of the session's mode, found from the nets and sorted by their Liberty
+function: buffers and inverters, with clock gates and other clock cells
+(the multiplexers) apart. ECO 1's eight sibling leaf buffers therefore count:
+in func the line reads 596 on release 1.1 and 604 on release 1.2, in shift
+626 and 634. Ideal clocks have neither skew nor insertion, so a database in
+which no buffer or inverter drives a register's clock pin fails with ``no
+clock tree in the database``.
 
 Excluded sinks
 ~~~~~~~~~~~~~~
@@ -526,8 +547,38 @@ not invert. Any unknown bit after the chain's length also fails. The cells
 run without timing, so the run shows the chains' order, length and polarity,
 and shift hold is left to the sign-off's timing in shift mode.
 
-The selftest ties the first stitched SI in a copy of the netlist to 0, and
-gives chain 5 one flop too many in a copy of the chain list. Both fail.
+Each flop's place is checked as well. Each chain loads a 12-bit
+maximal-length sequence, the clock stops at twelve successive cycles and
+every flop's QN is read at each stop by its netlist name, so each place in a
+chain of up to 4,095 flops holds a code of its own. The codes that the
+chain list and the scan description predict must both match, and a flop in
+the wrong place fails with ``FAIL scan: chain C place P flop NAME holds X,
+expected Y``.
+
+The selftest ties the first stitched SI in a copy of the netlist to 0,
+gives chain 5 one flop too many in a copy of the chain list, and swaps two
+neighbouring flops of chain 3 in another copy, which only the place check
+catches. All three fail.
+
+Scan description
+----------------
+
+The hand-off's scan description (``psrx.scandef``) is written from the
+final database by tracing each chain backward from its scan_out port:
+through the port buffer and the scan_out gate to the last flop, from each
+flop's SI and each latch's D to the driving QN or Q, through buffers and
+pairs of inverters, to the scan_in port. It is DEF's SCANCHAINS section, one
+partition a chain, with flops as ``( IN SI ) ( OUT QN )`` and lockup latches
+as ``( IN D ) ( OUT Q )``. A comment block for each chain gives its segments
+between latches with the tree's root, the functional clock that it carries,
+scan_clk in shift and the capturing edge (rising for the flops; the latches
+are open while their clock is low). The script fails on a trace it cannot
+finish, a flop or latch on no chain, a loop, a difference from the chain
+list, a passage between trees without a latch, and a latch that is not
+clocked from the launching flop's clock net as stitched, the net where the
+tree builder started. Its selftest bypasses one latch and moves another
+onto a clock net of another tree in a copy of the database, and swaps two
+flops in a copy of the chain list. All three fail.
 
 Results at placement
 --------------------

@@ -11,28 +11,32 @@ HOLD_BUFFER_LIST ?= $(B)/hold_buffers.txt
 SCAN_CHAINS ?= $(B)/scan_chains.txt
 PLACED_DB := $(B)/5_place.odb
 CHECK_CORNERS := SS TT FF
+HOLD_CLASS_LIMITS ?=
+SYNTH_NETLIST ?= $(B)/1_synth.v
 
 .PHONY: checks checks_selftest hold_report hold_report_selftest clock_report clock_report_selftest \
 	vt_report vt_report_selftest reset_sim reset_sim_rtl reset_sim_netlist reset_sim_selftest \
-	scan_shift scan_shift_selftest cfg_clk_out_report cfg_clk_out_report_selftest cells_by_unit cells_by_unit_selftest
+	scan_description scan_description_selftest scan_shift scan_shift_selftest cfg_clk_out_report cfg_clk_out_report_selftest cells_by_unit cells_by_unit_selftest
 
-checks: hold_report clock_report vt_report reset_sim scan_shift
+checks: hold_report clock_report vt_report reset_sim scan_description scan_shift
 
-checks_selftest: hold_report_selftest clock_report_selftest vt_report_selftest reset_sim_selftest scan_shift_selftest
+checks_selftest: hold_report_selftest clock_report_selftest vt_report_selftest reset_sim_selftest \
+	scan_description_selftest scan_shift_selftest
 
 # HOLD
 hold_report:
 	mkdir -p $(CHECKS)/hold
 	python3 scripts/hold_report.py --run "$(PNR_RUN)" --database "$(CHECK_DB)" --spef "$(CHECK_SPEF)" \
 	  --hold-list "$(wildcard $(HOLD_BUFFER_LIST))" --out $(CHECKS)/hold --summary $(CHECKS)/hold_report.txt \
-	  --classes $(CHECKS)/hold_classes.txt
+	  --classes $(CHECKS)/hold_classes.txt $(foreach limit,$(HOLD_CLASS_LIMITS),--class-limit $(limit))
 
 # Fails once on a list that calls every standard cell of a fifth of the die
 # a hold buffer, and on copies of that run's reports: one without its class
 # of SRAM macro pins, one set in which a buffer has lost its line, so that
 # the classes no longer add up to the list, one in which the scan steps
 # within one clock tree have lost an endpoint, so that the classes no longer
-# add up to the session's endpoints, and one report cut short.
+# add up to the session's endpoints, one with a limit of one buffer on the
+# scan steps within one clock tree, and one report cut short.
 hold_report_selftest:
 	mkdir -p $(CHECKS)/faults/hold
 	awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
@@ -62,11 +66,16 @@ hold_report_selftest:
 	  --summary $(CHECKS)/faults/hold_classes/uncounted.txt > /dev/null
 	grep -q "^FAIL the path classes of .*func_FF.rpt hold [0-9]* endpoints, not [0-9]*$$" \
 	  $(CHECKS)/faults/hold_classes/uncounted.txt
+	cp $(CHECKS)/faults/hold/*.rpt $(CHECKS)/faults/hold_classes/
+	! python3 scripts/hold_report.py --out $(CHECKS)/faults/hold_classes --class-limit scan_same_tree=1 \
+	  --summary $(CHECKS)/faults/hold_classes/limited.txt > /dev/null
+	grep -q "^FAIL the class scan steps within one clock tree holds [0-9]* hold buffers, above its limit of 1$$" \
+	  $(CHECKS)/faults/hold_classes/limited.txt
 	head -3 $(CHECKS)/faults/hold/func_SS.rpt > $(CHECKS)/faults/hold/cut.rpt
 	mv $(CHECKS)/faults/hold/cut.rpt $(CHECKS)/faults/hold/func_SS.rpt
 	! python3 scripts/hold_report.py --out $(CHECKS)/faults/hold --summary $(CHECKS)/faults/hold/cut.txt > /dev/null
 	grep -q "^FAIL cannot read .*func_SS.rpt: no end_of_figures" $(CHECKS)/faults/hold/cut.txt
-	@echo "hold_report fails on all five bad inputs, as it must"
+	@echo "hold_report fails on all six bad inputs, as it must"
 
 # CLOCK TREES
 # One session a mode and corner; every report is written before the verdict.
@@ -245,8 +254,8 @@ reset_sim_rtl:
 
 reset_sim_netlist: $(MODELS)/models.f
 	mkdir -p $(CHECKS)/reset
-	test -f $(B)/1_synth.v || { echo "FAIL reset: no synthesized netlist $(B)/1_synth.v"; exit 1; }
-	$(SIM_TOOL) sim --threads 2 -nospecify -f $(MODELS)/models.f $(MACRO_MODELS) $(B)/1_synth.v $(RESET_BENCH) \
+	test -f $(SYNTH_NETLIST) || { echo "FAIL reset: no synthesized netlist $(SYNTH_NETLIST)"; exit 1; }
+	$(SIM_TOOL) sim --threads 2 -nospecify -f $(MODELS)/models.f $(MACRO_MODELS) $(SYNTH_NETLIST) $(RESET_BENCH) \
 	  --top reset_tb > $(CHECKS)/reset/netlist.log 2>&1; \
 	  status=$$?; grep -E "unknown|edges|PASS|FAIL" $(CHECKS)/reset/netlist.log; \
 	  grep -q "^PASS reset" $(CHECKS)/reset/netlist.log && [ $$status = 0 ]
@@ -263,39 +272,123 @@ reset_sim_selftest:
 	grep -q "^cfg_clk_out unknown in" $(CHECKS)/faults/reset/run.log
 	@echo "reset_sim fails on the bad input, as it must"
 
+# SCAN DESCRIPTION
+# The chains as traced in the database, in DEF scan chain syntax for the
+# hand-off, held to the stitch's chain list. A description that fails is
+# renamed to .failed. LOCKUP_CLOCK=leaf asks that every lockup latch share
+# the leaf net of its launching flop, not only its stitched clock net.
+SCAN_DESCRIPTION ?= $(CHECKS)/psrx.scandef
+LOCKUP_CLOCK ?= stitched
+
+define scan_describe
+	mkdir -p $(dir $(3))
+	rm -f $(3) $(3).failed $(3).txt
+	DATABASE=$(1) CHAINS=$(2) SCANDEF=$(3) REPORT=$(3).txt LOCKUP_CLOCK=$(LOCKUP_CLOCK) \
+	  $(PNR_RUN) -log $(3).log scripts/scan_description.tcl > /dev/null; \
+	  status=$$?; grep -E "^(FAIL|SCAN)" $(3).txt; \
+	  grep -q "^SCAN DESCRIPTION PASS" $(3).txt && [ $$status = 0 ]
+endef
+
+scan_description: $(SCAN_DESCRIPTION)
+
+$(SCAN_DESCRIPTION): FORCE
+	$(call scan_describe,$(CHECK_DB),$(SCAN_CHAINS),$@)
+
+# Fails on a missing database, on a copy of the database in which one
+# chain's step from one clock tree to another bypasses its lockup latch and
+# another chain's latch hangs on the first one's clock, and on a chain list
+# with two neighbouring flops of chain 3 swapped.
+scan_description_selftest:
+	mkdir -p $(CHECKS)/faults/scan_description
+	! $(MAKE) --no-print-directory CHECK_DB=$(CHECKS)/faults/no_such.odb \
+	  SCAN_DESCRIPTION=$(CHECKS)/faults/scan_description/missing.scandef scan_description > /dev/null
+	grep -q "^FAIL .*no_such.odb is missing" $(CHECKS)/faults/scan_description/missing.scandef.txt
+	printf '%s\n' 'read_db $(CHECK_DB)' \
+	  'set block [ord::get_db_block]' \
+	  'set latches [lsort [lmap inst [$$block getInsts] { expr {[string match DLL* [[$$inst getMaster] getName]] ? [$$inst getName] : [continue]} }]]' \
+	  'set bypassed [$$block findInst [lindex $$latches 0]]' \
+	  'set moved [$$block findInst [lindex $$latches end]]' \
+	  'set input [[$$bypassed findITerm D] getNet]' \
+	  'foreach iterm [[[$$bypassed findITerm Q] getNet] getITerms] {' \
+	  '  if {[$$iterm isInputSignal]} { $$iterm disconnect; $$iterm connect $$input }' \
+	  '}' \
+	  '[$$moved findITerm CLK] disconnect' \
+	  '[$$moved findITerm CLK] connect [[$$bypassed findITerm CLK] getNet]' \
+	  'puts "bypassed [$$bypassed getName], moved [$$moved getName]"' \
+	  'write_db $(CHECKS)/faults/scan_description/bypassed.odb' > $(CHECKS)/faults/scan_description/bypass.tcl
+	$(PNR_RUN) -log $(CHECKS)/faults/scan_description/bypass.log $(CHECKS)/faults/scan_description/bypass.tcl > /dev/null
+	grep -q "^bypassed scan_lockup_.*, moved scan_lockup_" $(CHECKS)/faults/scan_description/bypass.log
+	! $(MAKE) --no-print-directory CHECK_DB=$(CHECKS)/faults/scan_description/bypassed.odb \
+	  SCAN_DESCRIPTION=$(CHECKS)/faults/scan_description/bypassed.scandef scan_description > /dev/null
+	grep -q "^FAIL chain [0-9]* passes from .* to .* without a lockup latch" \
+	  $(CHECKS)/faults/scan_description/bypassed.scandef.txt
+	grep -q "^FAIL chain [0-9]*: lockup latch .* not by the [a-z]* clock net .* of the launching flop" \
+	  $(CHECKS)/faults/scan_description/bypassed.scandef.txt
+	rm $(CHECKS)/faults/scan_description/bypassed.odb
+	awk '/^chain / { chain = $$2; place = -1; print; next } { place++ } \
+	  chain == 3 && place == 10 { held = $$0; next } chain == 3 && place == 11 { print; print held; next } { print }' \
+	  $(SCAN_CHAINS) > $(CHECKS)/faults/scan_description/swapped.txt
+	! cmp -s $(SCAN_CHAINS) $(CHECKS)/faults/scan_description/swapped.txt
+	! $(MAKE) --no-print-directory SCAN_CHAINS=$(CHECKS)/faults/scan_description/swapped.txt \
+	  SCAN_DESCRIPTION=$(CHECKS)/faults/scan_description/swapped.scandef scan_description > /dev/null
+	grep -q "^FAIL chain 3 differs from the chain file at 2 places, first at place 10" \
+	  $(CHECKS)/faults/scan_description/swapped.scandef.txt
+	@echo "scan_description fails on all three bad inputs, as it must"
+
 # SCAN SHIFT
+# The bench takes each flop's place from the chain list and from the scan
+# description and checks both on the netlist.
 SCAN_BENCH := scripts/scan_shift/scan_tb.sv
 
 define scan_run
 	test -f $(1) || { echo "FAIL scan: no netlist $(1)"; exit 1; }
 	test -f $(2) || { echo "FAIL scan: no chain list $(2)"; exit 1; }
+	test -f $(4) || { echo "FAIL scan: no scan description $(4)"; exit 1; }
 	awk '/^chain/ { printf "%x\n", $$4 }' $(2) > $(3).lengths
 	test $$(wc -l < $(3).lengths) = 16 || { echo "FAIL scan: $(2) does not list 16 chains"; exit 1; }
-	$(SIM_TOOL) sim --threads 2 -nospecify -f $(MODELS)/models.f $(MACRO_MODELS) $(1) $(SCAN_BENCH) \
-	  --top scan_tb +lengths=$(3).lengths > $(3).log 2>&1; \
-	  status=$$?; grep -E "^(chain|PASS|FAIL|ERROR)" $(3).log; \
-	  grep -q "^PASS scan" $(3).log && [ $$status = 0 ]
+	mkdir -p $(3).places
+	python3 scripts/scan_shift/scan_places.py --chains $(2) --description $(4) \
+	  --include $(3).places/scan_places.svh > $(3).places.txt; \
+	  places=$$?; cat $(3).places.txt; \
+	  test -f $(3).places/scan_places.svh || exit 1; \
+	  $(SIM_TOOL) sim --threads 2 -nospecify -f $(MODELS)/models.f $(MACRO_MODELS) $(1) $(SCAN_BENCH) \
+	  +incdir+$(3).places --top scan_tb +lengths=$(3).lengths > $(3).log 2>&1; \
+	  status=$$?; grep -E "^(chain|places|PASS|FAIL|ERROR)" $(3).log; \
+	  grep -q "FAIL scan" $(3).log || grep -q "^PASS scan" $(3).log || \
+	    echo "FAIL scan: the simulation ended without a verdict, see $(3).log"; \
+	  grep -q "^PASS scan" $(3).log && [ $$status = 0 ] && [ $$places = 0 ]
 endef
 
-scan_shift: $(MODELS)/models.f
+scan_shift: $(MODELS)/models.f $(SCAN_DESCRIPTION)
 	mkdir -p $(CHECKS)/scan
-	$(call scan_run,$(CHECK_NETLIST),$(SCAN_CHAINS),$(CHECKS)/scan/shift)
+	$(call scan_run,$(CHECK_NETLIST),$(SCAN_CHAINS),$(CHECKS)/scan/shift,$(SCAN_DESCRIPTION))
 
-# Fails once on a netlist whose first stitched flop takes a constant, and
-# once on a chain list that makes chain 5 one flop longer than it is.
-scan_shift_selftest: $(MODELS)/models.f
+# Fails once on a netlist whose first stitched flop takes a constant, once
+# on a chain list that makes chain 5 one flop longer than it is, and once on
+# a chain list with two neighbouring flops of chain 3 swapped, which keeps
+# every length and so fails on the flops' places alone.
+scan_shift_selftest: $(MODELS)/models.f $(SCAN_DESCRIPTION)
 	mkdir -p $(CHECKS)/faults/scan
 	awk '!done && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1\047b0)"); done = 1 } { print }' \
 	  $(CHECK_NETLIST) > $(CHECKS)/faults/scan/broken.v
 	! $(MAKE) --no-print-directory -s scan_run_fault NETLIST=$(CHECKS)/faults/scan/broken.v \
-	  CHAINS=$(SCAN_CHAINS) OUT=$(CHECKS)/faults/scan/broken > /dev/null
+	  CHAINS=$(SCAN_CHAINS) DESCRIPTION=$(SCAN_DESCRIPTION) OUT=$(CHECKS)/faults/scan/broken > /dev/null
 	grep -q "FAIL scan: .* bits wrong" $(CHECKS)/faults/scan/broken.log
 	awk '/^chain 5 / { $$4 = $$4 + 1 } { print }' $(SCAN_CHAINS) > $(CHECKS)/faults/scan/longer.txt
 	! $(MAKE) --no-print-directory -s scan_run_fault NETLIST=$(CHECK_NETLIST) \
-	  CHAINS=$(CHECKS)/faults/scan/longer.txt OUT=$(CHECKS)/faults/scan/longer > /dev/null
+	  CHAINS=$(CHECKS)/faults/scan/longer.txt DESCRIPTION=$(SCAN_DESCRIPTION) OUT=$(CHECKS)/faults/scan/longer > /dev/null
 	grep -q "^chain 5, cycle" $(CHECKS)/faults/scan/longer.log
-	@echo "scan_shift fails on both bad inputs, as it must"
+	awk '/^chain / { chain = $$2; place = -1; print; next } { place++ } \
+	  chain == 3 && place == 10 { held = $$0; next } chain == 3 && place == 11 { print; print held; next } { print }' \
+	  $(SCAN_CHAINS) > $(CHECKS)/faults/scan/swapped.txt
+	! cmp -s $(SCAN_CHAINS) $(CHECKS)/faults/scan/swapped.txt
+	! $(MAKE) --no-print-directory -s scan_run_fault NETLIST=$(CHECK_NETLIST) \
+	  CHAINS=$(CHECKS)/faults/scan/swapped.txt DESCRIPTION=$(SCAN_DESCRIPTION) OUT=$(CHECKS)/faults/scan/swapped > /dev/null
+	grep -q "^FAIL scan: chain 3 place 1[01] flop .* holds [01]*, expected [01]* (chain list)$$" \
+	  $(CHECKS)/faults/scan/swapped.log
+	! grep -q "bits wrong" $(CHECKS)/faults/scan/swapped.log
+	@echo "scan_shift fails on all three bad inputs, as it must"
 
 .PHONY: scan_run_fault
 scan_run_fault:
-	$(call scan_run,$(NETLIST),$(CHAINS),$(OUT))
+	$(call scan_run,$(NETLIST),$(CHAINS),$(OUT),$(DESCRIPTION))

@@ -32,26 +32,68 @@ puts $channel "corner $corner"
 puts $channel "mode $mode"
 puts $channel "database $::env(DATABASE)"
 
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(SDC_[string toupper $mode])
+source $platform/setRC.tcl
+
 # TREE
-# The tree builder names its cells clkbuf_*. Ideal clocks have no skew or
-# insertion to measure, so a database without a tree fails.
-set tree_cells 0
+# Every cell whose output the timer finds on a clock of this mode, traced
+# from the clock sources in the constraints. Buffers and inverters, known by
+# their Liberty function rather than their names, make up the tree. Clock
+# gates and the multiplexers are counted apart, and the delay buffers on
+# scan_clk count in shift only. Ideal clocks have no skew or insertion to
+# measure, so a database in which no buffer or inverter drives a register
+# clock pin fails.
+set register_clocks [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clocks $pin 1
+}
+set kinds [dict create]
+set counts [dict create buffer 0 inverter 0 gate 0 other 0]
+set sinks_on_tree 0
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} {
-    incr tree_cells
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {![sta::is_clock [sta::db_to_sta_pin $iterm]]} continue
+    set master_name [$master getName]
+    if {![dict exists $kinds $master_name]} {
+      set cell [lindex [get_lib_cells -quiet */$master_name] 0]
+      set kind other
+      if {$cell ne ""} {
+        foreach {property name} {is_buffer buffer is_inverter inverter is_clock_gate gate} {
+          if {[get_property $cell $property]} {
+            set kind $name
+          }
+        }
+      }
+      dict set kinds $master_name $kind
+    }
+    set kind [dict get $kinds $master_name]
+    dict incr counts $kind
+    if {$kind in {buffer inverter}} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[dict exists $register_clocks [sta::db_to_sta_pin $load]]} {
+          incr sinks_on_tree
+        }
+      }
+    }
+    break
   }
 }
-if {$tree_cells == 0} {
-  puts $channel "FAIL no clock tree in the database: skew and insertion cannot be measured"
+set tree_cells [expr {[dict get $counts buffer] + [dict get $counts inverter]}]
+if {$sinks_on_tree == 0} {
+  puts $channel "FAIL no clock tree in the database: no buffer or inverter drives a register clock pin, so skew and insertion cannot be measured"
   close $channel
   puts "no clock tree in $::env(DATABASE)"
   exit 1
 }
-puts $channel "clock tree cells $tree_cells"
+puts $channel [format "clock tree cells %d (buffers %d, inverters %d), clock gates %d, other clock cells %d" \
+  $tree_cells [dict get $counts buffer] [dict get $counts inverter] [dict get $counts gate] [dict get $counts other]]
+puts $channel "register clock pins [dict size $register_clocks], $sinks_on_tree on a buffer or inverter"
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_[string toupper $mode])
-source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]

@@ -255,7 +255,17 @@ def main():
     parser.add_argument("--hold-list", help="names of the inserted hold buffers, if the flow writes them")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--classes", help="report of the path classes; classes.txt in --out unless given")
+    parser.add_argument("--class-limit", action="append", default=[], metavar="CLASS=N",
+                        help="most hold buffers that a class may hold, e.g. scan_same_tree=974")
     args = parser.parse_args()
+
+    limits = {}
+    for item in args.class_limit:
+        name, _, count = item.partition("=")
+        if name not in CLASSES or not count.isdigit():
+            print(f"FAIL hold: class limit {item} names no class or no count")
+            return 1
+        limits[name] = int(count)
 
     # DATABASE FOLDER
     # An empty --spef or --hold-list, as make passes, means none.
@@ -337,6 +347,11 @@ def main():
             if class_count != total or abs(class_area - hold_area) > 0.01:
                 faults.append(f"hold buffers by class add up to {class_count} cells and {class_area:.3f} um2, "
                               f"not {total} and {hold_area:.3f} um2")
+            for name, limit in limits.items():
+                held = sum(1 for entry in merged.values() if entry["class"] == name)
+                lines.append(f"class {CLASSES[name]}: {held} hold buffers (limit {limit})")
+                if held > limit:
+                    faults.append(f"the class {CLASSES[name]} holds {held} hold buffers, above its limit of {limit}")
             tables = class_tables(rows, merged, cell_area) + [""] + rest_lines(merged)
             lines += [""] + tables + [""]
             details = tables + [""] + class_details(rows, merged)
