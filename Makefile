@@ -4,6 +4,7 @@ DESIGN ?= psrx
 TOP ?= psrx
 BUILD_DIR ?= build/$(DESIGN)
 ECO := build/$(DESIGN)_eco1
+ECO2 := build/$(DESIGN)_eco2
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -175,7 +176,8 @@ signoff_bench:
 # share the machine, since the equivalence proof and the early sign-off each
 # take most of the run.
 ci: signoff_bench
-	$(MAKE) -j4 timing equiv early check_floorplan check_floorplan_selftest unit eco_bench eco_probe_si eco_probe_si_selftest
+	$(MAKE) -j4 timing equiv early check_floorplan check_floorplan_selftest unit eco_bench eco_probe_si eco_probe_si_selftest \
+	  eco2_lock
 
 clean:
 	rm -rf $(B)
@@ -183,6 +185,7 @@ clean:
 include scripts/checks.mk
 include flow/backend.mk
 include flow/eco1.mk
+include flow/eco2.mk
 -include flow/handoff.mk
 -include scripts/handoff_checks.mk
 -include tests/unit/unit.mk

@@ -98,14 +98,37 @@ views: $(B)/views/psrx.lef
 backend: $(B)/9_final.gds
 
 # FULL SIGN-OFF
-# Every stage to GDS and the views, of the release and of its ECO, then
-# every check in both modes and all corners and the project's own scripts,
-# first on the release and then on the ECO. Each step runs even when one
-# before it fails. Sign-off compares the committed views with the built ones.
-signoff: $(B)/9_final.gds $(B)/views/psrx.lef $(ECO)/9_final.gds $(ECO)/views/psrx.lef
+# Every stage to GDS and the views of release 1.1, ECO 1 and ECO 2. The final
+# DEFs of releases 1.1 and 1.2 must equal those of their release runs, whose
+# SHA-256 runs/release_defs.sha256 keeps. ECO 2 is then signed off and the
+# project's scripts run on its database. Each step runs even when one before
+# it fails. The runs go one after another, since two side by side ran out of
+# memory.
+ECO2_SIGNOFF_CONFIG ?= signoff/psrx_eco2.toml
+ECO2_SIGNOFF_OUT ?= build/signoff_full_eco2
+ALL_DATABASES := $(B)/9_final.gds $(B)/views/psrx.lef $(ECO)/9_final.gds $(ECO)/views/psrx.lef \
+  $(ECO2)/9_final.gds $(ECO2)/views/psrx.lef
+
+.PHONY: release_defs signoff_all
+
+release_defs: $(B)/9_final.odb $(ECO)/9_final.odb
+	sha256sum -c runs/release_defs.sha256
+
+signoff: $(ALL_DATABASES)
 	status=0; \
+	$(MAKE) --no-print-directory release_defs || status=1; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO2_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k eco2_checks eco2_check_floorplan || status=1; \
+	exit $$status
+
+# All three configurations, each with its own scripts.
+signoff_all: $(ALL_DATABASES)
+	status=0; \
+	$(MAKE) --no-print-directory release_defs || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k eco_checks || status=1; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO2_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k eco2_checks eco2_check_floorplan || status=1; \
 	exit $$status

@@ -1,10 +1,11 @@
 # HAND-OFF TO CHIP INTEGRATION
 # One folder with the routed block, its views, netlist, parasitics,
-# constraints by mode and its hold and clock reports, and a manifest of them.
+# constraints by mode, its hold and clock reports and its scan description,
+# and a manifest of them.
 
-# The ECO's database is handed off (release 1.2); HB=build/psrx hands off
-# release 1.1's.
-HB ?= $(ECO)
+# ECO 2's database is handed off (release 1.3); HB=build/psrx_eco1 hands off
+# release 1.2's and HB=build/psrx release 1.1's.
+HB ?= $(ECO2)
 HANDOFF_DIR ?= $(HB)/handoff
 SDC_EXPORT := $(HB)/sdc
 HANDOFF_REPORTS := $(HB)/handoff_reports
@@ -49,16 +50,21 @@ $(foreach mode,$(HANDOFF_MODES),$(SDC_EXPORT)/psrx_$(mode).sdc) &: $(HB)/sdc.sta
 # HOLD AND CLOCK REPORTS
 # The project's own reports, run on the final database into a folder of the
 # hand-off's, and again whenever the database or the report scripts change.
-$(HB)/handoff_reports.stamp: $(HB)/9_final.odb $(HB)/9_final.spef $(HB)/hold_buffers.txt scripts/checks.mk \
-  scripts/hold_report.py scripts/hold_report.tcl scripts/clock_report.tcl FORCE
+$(HB)/handoff_reports.stamp: $(HB)/9_final.odb $(HB)/9_final.spef $(HB)/9_final.v $(HB)/hold_buffers.txt \
+  $(HB)/scan_chains.txt scripts/checks.mk scripts/hold_report.py scripts/hold_report.tcl scripts/clock_report.tcl \
+  scripts/scan_description.tcl scripts/scan_shift/scan_places.py scripts/scan_shift/scan_tb.sv FORCE
 	$(call stamp,)
 
 # The clock tree, routing and ECO stages write the list of hold buffers.
 $(HB)/hold_buffers.txt: $(HB)/9_final.odb
 
-$(HANDOFF_REPORTS)/hold_report.txt $(HANDOFF_REPORTS)/clock.txt &: $(HB)/handoff_reports.stamp
+# The scan description is written from the final database and checked
+# against the final netlist by the scan shift simulation.
+$(HANDOFF_REPORTS)/hold_report.txt $(HANDOFF_REPORTS)/clock.txt $(HANDOFF_REPORTS)/psrx.scandef &: \
+  $(HB)/handoff_reports.stamp
 	$(MAKE) --no-print-directory CHECKS=$(HANDOFF_REPORTS) CHECK_DB=$(HB)/9_final.odb CHECK_SPEF=$(HB)/9_final.spef \
-	  HOLD_BUFFER_LIST=$(HB)/hold_buffers.txt hold_report clock_report
+	  CHECK_NETLIST=$(HB)/9_final.v SCAN_CHAINS=$(HB)/scan_chains.txt HOLD_BUFFER_LIST=$(HB)/hold_buffers.txt \
+	  $(if $(filter $(ECO2),$(HB)),HOLD_CLASS_LIMITS="$(ECO2_HOLD_LIMITS)") hold_report clock_report scan_shift
 
 # FILES
 # Each entry: name in the hand-off, stage of the flow, built file. The three
@@ -78,7 +84,8 @@ HANDOFF_ENTRIES := \
   psrx_func.sdc:sdc_export:$(SDC_EXPORT)/psrx_func.sdc \
   psrx_shift.sdc:sdc_export:$(SDC_EXPORT)/psrx_shift.sdc \
   psrx_hold_report.txt:hold_report:$(HANDOFF_REPORTS)/hold_report.txt \
-  psrx_clock_report.txt:clock_report:$(HANDOFF_REPORTS)/clock.txt
+  psrx_clock_report.txt:clock_report:$(HANDOFF_REPORTS)/clock.txt \
+  psrx.scandef:scan_description:$(HANDOFF_REPORTS)/psrx.scandef
 
 handoff_name = $(word 1,$(subst :, ,$(1)))
 handoff_stage = $(word 2,$(subst :, ,$(1)))
@@ -102,9 +109,13 @@ HANDOFF_FILES := $(foreach entry,$(HANDOFF_ENTRIES),$(HANDOFF_DIR)/$(call handof
 # match the work tree.
 RELEASE_STAMPS := $(addprefix $(B)/,1_synth.stamp 2_floorplan.stamp 3_scan_swap.stamp 4_pdn.stamp 5_place.stamp \
   6_scan_stitch.stamp 7_cts.stamp 8_route.stamp 8_eco.stamp 9_fill.stamp 9_final.stamp)
-ifeq ($(HB),$(ECO))
-HANDOFF_STAMPS := $(RELEASE_STAMPS) $(addprefix $(ECO)/,source.stamp 1_synth.stamp eco1_edits.stamp eco1_3_route.stamp \
+ECO1_STAMPS := $(addprefix $(ECO)/,source.stamp 1_synth.stamp eco1_edits.stamp eco1_3_route.stamp 9_fill.stamp 9_final.stamp)
+ifeq ($(HB),$(ECO2))
+HANDOFF_STAMPS := $(RELEASE_STAMPS) $(ECO1_STAMPS) $(addprefix $(ECO2)/,flops.stamp steps.stamp eco2_3_route.stamp \
   9_fill.stamp 9_final.stamp views.stamp sdc.stamp handoff_reports.stamp)
+VIEWS_DIR := views/eco2
+else ifeq ($(HB),$(ECO))
+HANDOFF_STAMPS := $(RELEASE_STAMPS) $(ECO1_STAMPS) $(addprefix $(ECO)/,views.stamp sdc.stamp handoff_reports.stamp)
 VIEWS_DIR := views/eco1
 else
 HANDOFF_STAMPS := $(RELEASE_STAMPS) $(addprefix $(HB)/,views.stamp sdc.stamp handoff_reports.stamp)

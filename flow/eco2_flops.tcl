@@ -1,0 +1,119 @@
+source [file dirname [info script]]/corners.tcl
+read_db $::env(ECO_START_DB)
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# CLOCK TREES
+# A flop's tree is the cell at the root of its clock net, reached back
+# through buffers, inverters and clock gates; its leaf is its clock net.
+proc clock_root {net} {
+  global root_of
+  if {[info exists root_of($net)]} {
+    return $root_of($net)
+  }
+  set root [$net getName]
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set root [clock_root [[$inst findITerm CLK] getNet]]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set root [clock_root [[$inst findITerm A] getNet]]
+    } else {
+      set root [$inst getName]
+    }
+  }
+  set root_of($net) $root
+  return $root
+}
+
+# FUNCTIONAL LOADS
+# The loads of a net other than scan inputs, seen through buffers, which the
+# hold and design repairs put on both kinds of path.
+proc functional_loads {net} {
+  set loads {}
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return [list PORT]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "SI"} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend loads {*}[functional_loads [[output_of $inst] getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A flop whose output reaches only another flop's D, through at most two
+# inverters (a synchronizer, a delay line), keeps that flop right behind it.
+proc next_stage {flop} {
+  set loads [functional_loads [[$flop findITerm QN] getNet]]
+  for {set depth 0} {$depth < 2 && [llength $loads] == 1} {incr depth} {
+    set load [lindex $loads 0]
+    if {$load eq "PORT"} break
+    set inst [$load getInst]
+    if {![string match INV* [[$inst getMaster] getName]]} break
+    set loads [functional_loads [[output_of $inst] getNet]]
+  }
+  if {[llength $loads] != 1 || [lindex $loads 0] eq "PORT"} {
+    return -
+  }
+  set load [lindex $loads 0]
+  set next [$load getInst]
+  if {[[$load getMTerm] getName] ne "D" || $next eq $flop || ![string match SDFH* [[$next getMaster] getName]]} {
+    return -
+  }
+  return [$next getName]
+}
+
+# FLOPS, LATCHES AND SCAN PORTS
+set channel [open $::env(ECO_FLOPS) w]
+puts $channel [join {kind name master x y leaf tree next} "\t"]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    set kind flop
+    set next [next_stage $inst]
+  } elseif {[string match scan_lockup_* [$inst getName]]} {
+    set kind latch
+    set next -
+  } elseif {[string match scan_out_gate_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts $channel [join [list gate [$inst getName] $master $x $y - - -] "\t"]
+    continue
+  } else {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  lassign [$inst getLocation] x y
+  puts $channel [join [list $kind [$inst getName] $master $x $y [$leaf getName] [clock_root $leaf] $next] "\t"]
+}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_* [$bterm getName]] || [$bterm getName] in {scan_en scan_mode scan_clk}} continue
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  puts $channel [join [list port [$bterm getName] - [$box xMin] [$box yMin] - - -] "\t"]
+}
+close $channel
+puts "ECO: flops, latches and scan ports written to $::env(ECO_FLOPS)"
