@@ -399,3 +399,119 @@ describe, the RTL was read, and the plan now says what it does.
      - The plan gives the same edge and the bound of 1,000 ps on the data
        path, against two core_clk periods of synchronizer latency.
      - Sign-off crossings and timing on the ECO database.
+
+Review of ECO 2
+---------------
+
+The section ECO 2 of the plan (scan chains by clock leaf) was reviewed on
+the requirements and the plan alone. The cases worked through were chain
+cuts on small trees, the latch passages, the divider at a chain's end, long
+scan nets at the fixed ports, gates and latches, the functional loads on
+the launching flops' outputs, the prediction's arithmetic, the hold report's
+classes and the frozen check. Ten findings came back, five of them major.
+Where a finding rested on a part of the ECO that the plan did not describe,
+the scripts were read, and the plan now says what they do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E2-01
+     - major
+     - A cut on an fe_clk, cfg_clk or fab_clk leaf puts that tree in two
+       chains and adds a passage, so the twelve latches may not match the
+       passages, and the nearest latch could serve two passages.
+     - The order script takes each latch once and stops when a launching
+       tree has no latch left, since the frozen clock tree takes no new
+       latch. The build has twelve passages and uses each of the twelve
+       latches once.
+     - The scan description, which fails on a passage without a latch or a
+       latch on another tree (its selftest plants both), and the scan shift
+       simulation on the final netlist.
+   * - E2-02
+     - major
+     - With the divider last in its chain, its output, the source of cfg_clk
+       and cfg_clk_out, drives a scan_out gate that may stand far away, and
+       repair could buffer it.
+     - The divider ended chain 7 in release 1.2 as well, and scan_out_gate_7
+       stands 0.4 um from it. A scan input whose net does not change keeps
+       the net's wires and is left out of the repair, so the divider's
+       output is not touched.
+     - The frozen clock_tree check and the clock report's cfg_clk arrivals
+       against release 1.2.
+   * - E2-03
+     - major
+     - Long scan nets at the fixed scan_in port buffers, scan_out gates and
+       latches, with the old slew buffers removed, and no design-rule
+       repair named in the plan.
+     - The repair runs design-rule repair on the changed nets in each mode
+       ahead of its hold repair; the plan now says so.
+     - Sign-off electrical (slew, capacitance, fanout) on the ECO database.
+   * - E2-04
+     - major
+     - Each SI hangs on a flop's output that also carries functional loads.
+       A net that loses a buffered scan branch gets faster, and one that
+       gains wire gets slower, with no repair of functional paths.
+     - No change: the functional endpoints are not repaired by the ECO.
+       Sign-off times setup and hold on every endpoint at SS, TT and FF, and
+       the run record compares the worst slack per mode and corner with
+       release 1.2.
+     - Sign-off slack on the ECO database.
+   * - E2-05
+     - major
+     - The prediction's 1.2 buffers a step is not release 1.2's ratio; at
+       4,002 buffers per 2,544 steps below the margin (1.57) the upper end
+       reaches 1,260 buffers, over the limit of 974 and the area goal, and
+       the ranges did not follow from 1.2 either.
+     - The plan's prediction now uses 1.57 and gives both ends, with the
+       area goal at risk at the upper end; the run record compares.
+     - The hold report's class limit of 974 and the sign-off goals on the
+       ECO database.
+   * - E2-06
+     - minor
+     - Steps into and out of latches, from the scan_in ports and to the
+       scan_out gates are not in the measurement; a latch on a later leaf
+       than the launching flop can miss hold.
+     - These 56 steps are left to the hold repair of the changed nets, in
+       both modes, and stated as not measured.
+     - Sign-off hold in both modes at SS, TT and FF.
+   * - E2-07
+     - minor
+     - The measurement counts 4,043 buffers on steps within one tree; the
+       hold report's class holds 3,895, and 3,964 hold buffers are removed.
+     - The plan says how the two differ: the measurement counts every cell
+       on a step, the report gives each hold buffer the class of its
+       endpoint of least slack, and the removal takes every buffer that
+       served only scan inputs. The limit of 974 is the report's.
+     - The hold report on both databases.
+   * - E2-08
+     - minor
+     - The removal rule as written misses buffers in series, and a port
+       buffer is named in the removed count.
+     - The rule is transitive (a buffer goes when every load is a scan input
+       or a buffer that goes), and buffers fed by a scan_in port stay; the
+       plan says so and gives the removed cells by kind.
+     - The frozen check against the committed list of removed start cells,
+       and the scan shift simulation on the final netlist.
+   * - E2-09
+     - minor
+     - The rule that keeps a sole follower behind its flop would match a
+       Gray register that feeds only the other domain's synchronizer, and
+       cross trees without a latch.
+     - The order script stops when such a group spans two trees; none
+       does, since every Gray register also feeds its own domain.
+     - The order script's check, and the scan description.
+   * - E2-10
+     - minor
+     - The frozen check and the hold report may not match the ECO: removed
+       cells, the changed scan inputs under logic, and new buffers named
+       eco2_.
+     - The removed start cells are listed by name; logic is not kept, with
+       the reason in the configuration; the flow's list of hold buffers
+       names the eco2_ ones, which the hold report reads.
+     - The frozen check and the hold report on the ECO database.

@@ -781,6 +781,182 @@ while values flow: the dematcher holds the stream, for 130 to 180 cycles a
 packet, in its input walker's seeks and behind its read-modify-write stage. The goal of 95,000 cycles is met with 5,460 to spare, and the
 requirement of 100,000 with 10,460.
 
+
+ECO 2: scan chains by clock leaf
+--------------------------------
+
+The chains of release 1.2 were stitched by location after the first global
+placement, before the clock trees existed. Consecutive flops therefore often
+hang on different clock leaves, and hold repair buffered the skew between
+those leaves. ECO 2 restitches the 16 chains on release 1.2's final database,
+by clock tree and then by clock leaf, and takes out the buffers that served
+only the old scan steps. No start cell moves, the clock tree is not touched,
+and the function does not change.
+
+Measurement
+~~~~~~~~~~~
+
+Every scan step of release 1.2 was timed at FF in both modes on the
+extracted database (make eco2_measure). The slack without buffers is the
+hold slack at SI less the delay from the launching QN to SI, the least of
+the two modes. The start holds 8 ps of margin from the release's hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - Count
+     - With buffers
+     - Buffers
+     - Least slack without buffers, ps
+     - Median, ps
+     - Below 0 ps
+     - Below 8 ps
+   * - Within one tree, one leaf
+     - 9,141
+     - 24
+     - 41
+     - +9.3
+     - +17.5
+     - 0
+     - 0
+   * - Within one tree, two leaves
+     - 8,167
+     - 3,525
+     - 4,002
+     - -15.7
+     - +11.0
+     - 505
+     - 2,544
+   * - From a lockup latch to the next tree
+     - 12
+     - 7
+     - 35
+     - -7.0
+     - +1.2
+     - 6
+     - 7
+
+A step within one leaf needs no buffer, as the cells' Liberty data suggests
+(SI hold time about -5 ps, clock-to-output about 35 ps at FF). Nearly every
+buffer of the class sits on a step between two leaves. The medians of the
+leaves' clock arrivals put such a step at the arrival difference plus a
+median 4 ps (func) or 3 ps (shift), with a tenth of the steps 5 ps worse,
+because the pessimism removed on the common clock path differs from pair to
+pair. A step into a leaf that is clocked no later than the launching leaf
+is hold safe in most cases; one into a leaf that is clocked 5 ps or more
+later needs a buffer.
+
+Order
+~~~~~
+
+- Chains are cut west to east from the leaves sorted by their centre, 1,083
+  to 1,085 flops each; a leaf on a cut is shared by two neighbouring chains.
+  The scan ports stay where the release placed them.
+- Within a chain the trees follow the scan clock order (fe_clk, cfg_clk,
+  core_clk, fab_clk), and the cfg_clk divider's own tree comes last.
+- Each passage from one tree to another takes one of the release's twelve
+  lockup latches of the launching tree, the nearest one, which keeps its
+  place and its clock pin. The passages are the same twelve as in release
+  1.2, so no latch is added or removed.
+- Within a tree, the chain visits the leaves in a path from the entry to the
+  next latch or to the chain's scan_out gate. It starts from the nearest
+  leaves and reverses stretches while the cost falls. A step into a leaf
+  whose clock arrives later than the margin allows costs 15 um plus 2 um a
+  picosecond, about the detour that one buffer is worth.
+- Within a leaf, the flops go in nearest order from the entry, and the one
+  closest to the next leaf goes last.
+- A flop whose output feeds only another flop's D (a synchronizer or a delay
+  line) keeps that flop right behind it, as in the release.
+
+Edit and repair
+~~~~~~~~~~~~~~~
+
+Every SI, lockup latch D and scan_out gate input leaves its net. A buffer
+goes when every load of its output is such an input or another buffer that
+goes, so a string of hold buffers goes whole. Buffers fed from a scan_in
+port stay, since they hold the port's step, and the chain's first flop
+takes the end of that string. The new chains are then connected from the
+edit list. A scan input whose net does not change keeps its wires and stays
+out of the repair. This holds the divider's output, the source of cfg_clk,
+which ends chain 7 and feeds scan_out_gate_7 beside it as in release 1.2.
+
+Design-rule repair (slew and capacitance, 20% margin) and then hold repair
+with the release's 8 ps margin run on the changed nets alone, first in
+functional mode and then in shift with scan_en free. Functional endpoints
+are not repaired: the load on each launching flop's output changes, and
+sign-off times every endpoint. New cells take the prefix eco2_, since the
+repair may reuse the name of a removed buffer, and the flow's list of hold
+buffers names them. The router follows the changed nets incrementally, and
+the fill, final database, GDS and views are made as for ECO 1.
+
+The steps into and out of the twelve latches, from the scan_in ports and
+to the scan_out gates (56 in all) are not in the measurement. They are
+left to the repair and to sign-off.
+
+Prediction
+~~~~~~~~~~
+
+The prediction rests on the measurement and on the order script's figures
+alone. A first development build of the ECO ran before this section was
+written; its figures are not used here, and the run record compares the
+signed-off figures with this table.
+
+The order gives 991 steps between two leaves of one tree, against 8,167
+in release 1.2, and 44.6 mm of flop-to-flop wire (Manhattan) against 53.8
+mm. With the median offset, 136 of those steps fall below the 8 ps margin;
+with the tenth percentile, 801. Release 1.2 holds 4,002 buffers on the
+2,544 steps between leaves that its extraction puts below 8 ps, 1.57 a
+step, since its repair worked on placement estimates. That gives 214 to
+1,260 buffers. The upper end is over the limit of 974, and over the area
+goal, so the limit is at risk if most of the tenth-percentile cases come
+true.
+
+The measurement counts every cell on a step, 4,043 on steps within one
+tree. The hold report gives each hold buffer the class of its endpoint of
+least slack, and puts 3,895 in the class of scan steps within one clock
+tree. The limit of 974 is the report's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - ECO 2, predicted
+   * - Scan steps within one clock tree, hold buffers
+     - 3,895 (300.6 um2)
+     - 214 to 1,260 (limit 974)
+   * - Scan steps between trees, hold buffers
+     - 40
+     - up to 40, the same twelve latches
+   * - Other classes, hold buffers
+     - 2,658
+     - unchanged
+   * - Hold buffers, share of cell area
+     - 3.87%
+     - 1.75% to 2.4%
+   * - Removed start cells
+     - none
+     - about 3,900 buffers that served only scan steps, 308 um2 at most
+   * - Cell area, um2
+     - 13,413
+     - 13,121 to 13,205 (goal 13,188)
+   * - Power at the workload, mW
+     - 82.15
+     - lower, by the switching of the removed buffers (goal 82.15)
+   * - Chain lengths, flops
+     - 1,073 to 1,213
+     - 1,083 to 1,085
+   * - Shift cycles a pattern
+     - 1,213
+     - 1,085
+   * - Lockup latches
+     - 12
+     - 12
+
+The hold report holds the ECO 2 database to at most 974 buffers in the class
+of scan steps within one clock tree, a quarter of release 1.2's.
+
 Targets
 -------
 
