@@ -118,7 +118,7 @@ signoff: $(ALL_DATABASES)
 	status=0; \
 	$(MAKE) --no-print-directory release_defs || status=1; \
 	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO2_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k eco2_checks eco2_check_floorplan || status=1; \
+	$(MAKE) --no-print-directory -k eco2_checks eco2_check_floorplan eco2_order_selftest || status=1; \
 	exit $$status
 
 # All three configurations, each with its own scripts.
@@ -130,5 +130,5 @@ signoff_all: $(ALL_DATABASES)
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k eco_checks || status=1; \
 	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO2_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k eco2_checks eco2_check_floorplan || status=1; \
+	$(MAKE) --no-print-directory -k eco2_checks eco2_check_floorplan eco2_order_selftest || status=1; \
 	exit $$status

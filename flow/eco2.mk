@@ -125,3 +125,32 @@ $(ECO2)/psrx_route.png: $(ECO2)/9_final.gds scripts/gds_picture.py
 	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@ --width 1600
 
 eco2_picture: $(ECO2)/psrx_route.png
+
+# The order stops, once on a group of a synchronizer's stages moved onto two
+# trees, and once with a lockup latch of the cfg_clk tree taken out, which
+# leaves a passage without a latch.
+ECO2_ORDER_FAULTS := $(ECO2)/order_faults
+.PHONY: eco2_order_selftest
+eco2_order_selftest: $(ECO2)/flops.tsv $(ECO2)/steps_func.tsv $(ECO2)/steps_shift.tsv
+	mkdir -p $(ECO2_ORDER_FAULTS)
+	awk -F'\t' 'BEGIN { OFS = "\t" } NR == FNR { if (!first && $$1 == "flop" && $$8 != "-" && $$7 ~ /core_mux/) first = $$8; next } \
+	  $$2 == first { $$7 = "u_clock_reset.u_fab_mux.u_mux" } { print }' $(ECO2)/flops.tsv $(ECO2)/flops.tsv \
+	  > $(ECO2_ORDER_FAULTS)/split_group.tsv
+	! $(MAKE) --no-print-directory -s eco2_order_run ORDER_FLOPS=$(ECO2_ORDER_FAULTS)/split_group.tsv \
+	  ORDER_OUT=$(ECO2_ORDER_FAULTS)/split_group > $(ECO2_ORDER_FAULTS)/split_group.log
+	grep -q "^FAIL eco2_order: .* hang on 2 clock trees" $(ECO2_ORDER_FAULTS)/split_group.log
+	awk -F'\t' '!done && $$1 == "latch" && $$7 ~ /cfg_mux/ { done = 1; next } { print }' $(ECO2)/flops.tsv \
+	  > $(ECO2_ORDER_FAULTS)/latch_missing.tsv
+	! $(MAKE) --no-print-directory -s eco2_order_run ORDER_FLOPS=$(ECO2_ORDER_FAULTS)/latch_missing.tsv \
+	  ORDER_OUT=$(ECO2_ORDER_FAULTS)/latch_missing > $(ECO2_ORDER_FAULTS)/latch_missing.log
+	grep -q "^FAIL eco2_order: chain [0-9]* passes from u_clock_reset.u_cfg_mux.u_mux to another tree where no lockup latch" \
+	  $(ECO2_ORDER_FAULTS)/latch_missing.log
+	@echo "eco2_order fails on both bad inputs, as it must"
+
+.PHONY: eco2_order_run
+eco2_order_run:
+	mkdir -p $(ORDER_OUT)
+	python3 flow/eco2_order.py --flops $(ORDER_FLOPS) --steps-func $(ECO2)/steps_func.tsv \
+	  --steps-shift $(ECO2)/steps_shift.tsv --clock-order "$(ECO2_SCAN_ORDER)" --chains $(ECO2_CHAINS) \
+	  --hold-margin 8 --chains-out $(ORDER_OUT)/scan_chains.txt --edits $(ORDER_OUT)/eco2_edits.tcl \
+	  --prediction $(ORDER_OUT)/prediction.tsv --measurement $(ORDER_OUT)/measurement.txt
