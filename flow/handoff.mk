@@ -59,12 +59,16 @@ $(HB)/handoff_reports.stamp: $(HB)/9_final.odb $(HB)/9_final.spef $(HB)/9_final.
 $(HB)/hold_buffers.txt: $(HB)/9_final.odb
 
 # The scan description is written from the final database and checked
-# against the final netlist by the scan shift simulation.
+# against the final netlist by the scan shift simulation. It is written
+# under another name than the hand-off's copy, so that the inner make call
+# does not take this rule for the description's own.
 $(HANDOFF_REPORTS)/hold_report.txt $(HANDOFF_REPORTS)/clock.txt $(HANDOFF_REPORTS)/psrx.scandef &: \
   $(HB)/handoff_reports.stamp
 	$(MAKE) --no-print-directory CHECKS=$(HANDOFF_REPORTS) CHECK_DB=$(HB)/9_final.odb CHECK_SPEF=$(HB)/9_final.spef \
 	  CHECK_NETLIST=$(HB)/9_final.v SCAN_CHAINS=$(HB)/scan_chains.txt HOLD_BUFFER_LIST=$(HB)/hold_buffers.txt \
+	  SCAN_DESCRIPTION=$(HANDOFF_REPORTS)/scan/psrx.scandef \
 	  $(if $(filter $(ECO2),$(HB)),HOLD_CLASS_LIMITS="$(ECO2_HOLD_LIMITS)") hold_report clock_report scan_shift
+	cp $(HANDOFF_REPORTS)/scan/psrx.scandef $(HANDOFF_REPORTS)/psrx.scandef
 
 # FILES
 # Each entry: name in the hand-off, stage of the flow, built file. The three
