@@ -31,3 +31,20 @@ psrx_eco1,setup_slack_ns,0.067301
 psrx_eco1,synth_cells,74754
 psrx_eco1,timed_endpoints,72675
 psrx_eco1,wire_length_um,656779
+psrx_eco2,bench_decode_cycles,89540
+psrx_eco2,bench_decode_cycles_fast,88745
+psrx_eco2,bench_si_cycles_per_beat,16.45
+psrx_eco2,bench_si_cycles_per_beat_code_block_0,30.3
+psrx_eco2,cell_area_um2,13133.4
+psrx_eco2,core_area_um2,66446.1
+psrx_eco2,die_area_um2,68706.4
+psrx_eco2,excepted_endpoints,888
+psrx_eco2,exceptions,16
+psrx_eco2,hold_slack_ns,0.002574
+psrx_eco2,max_delays_ns,1
+psrx_eco2,period_ns,1.111
+psrx_eco2,power_mw,82.0726
+psrx_eco2,setup_slack_ns,0.069408
+psrx_eco2,synth_cells,74754
+psrx_eco2,timed_endpoints,72675
+psrx_eco2,wire_length_um,652378
