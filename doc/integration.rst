@@ -15,6 +15,65 @@ Every figure below names its source. Most are those of run
 psrx_release_6052ca8, the full sign-off run on the GDS of commit 6052ca8,
 and of the project's scripts on the routed database of that run.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with ECO 2, the scan chains restitched by clock
+tree and clock leaf on the routed database of release 1.2 (Mezdra-PSRX
+plan, ECO 2). Release commit: ec15f1e (release run psrx_release_ec15f1e),
+signed off: SIGNOFF PASS with the release bars (signoff/psrx_eco2.toml).
+The hand-off is written from ECO 2's database, in
+``build/psrx_eco2/handoff``, with the files below and the scan description
+``psrx.scandef``. ECO 2 changes no function and keeps the outline, the
+ports, the pins and their order, the power grid, the macros, the clock tree
+and every kept cell's place, so everything below and in the release 1.2
+section holds, with these changes for the top:
+
+- Test pattern generation takes the chains from ``psrx.scandef``: DEF's
+  SCANCHAINS section, one partition a chain, with the flops in shift order
+  (``( IN SI ) ( OUT QN )``, so a chain inverts at every flop), the lockup
+  latches in place (``( IN D ) ( OUT Q )``, open while their clock is low,
+  no bit of their own), and a comment for each segment between latches
+  that names its clock tree, its functional clock, scan_clk in shift and
+  the rising capture edge. The scan shift simulation checks it flop by flop
+  against the final netlist.
+- The chains are 1,083 to 1,085 flops long, so a pattern shifts in 1,085
+  scan_clk cycles, against 1,213 in release 1.2. Each chain keeps its
+  scan_in and scan_out pins, and its domains in the order fe_clk, cfg_clk,
+  core_clk, fab_clk, with the cfg_clk divider last in chain 7.
+- Timing views and constraints are ECO 2's. Port budgets and clock
+  arrivals are release 1.2's within 0.3 ps.
+
+Figures of ECO 2's database (run psrx_release_ec15f1e):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.2
+   * - Placed standard cells (taps and fill excluded)
+     - 82,268
+     - 85,872
+   * - Setup, func, SS / TT / FF (sign-off)
+     - +69.4 / +305.9 / +344.7 ps
+     - +67.3 / +305.9 / +344.7 ps
+   * - Hold, worst of both modes, SS / TT / FF (sign-off)
+     - +19.2 / +9.5 / +2.6 ps
+     - +20.1 / +13.6 / +5.3 ps
+   * - Hold buffers (hold report)
+     - 2,979, 1.86% of cell area
+     - 6,593, 3.87%
+   * - Scan chain lengths
+     - 1,083 to 1,085
+     - 1,073 to 1,213
+   * - Static IR drop, VDD / VSS
+     - 2.28% / 2.38%
+     - 2.29% / 2.38%
+   * - Power at the workload, TT
+     - 82.07 mW
+     - 82.15 mW
+
 Release 1.2
 -----------
 

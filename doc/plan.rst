@@ -957,6 +957,17 @@ tree. The limit of 974 is the report's.
 The hold report holds the ECO 2 database to at most 974 buffers in the class
 of scan steps within one clock tree, a quarter of release 1.2's.
 
+Measured in release run psrx_release_ec15f1e: 255 hold buffers on scan
+steps within one clock tree (19.3 um2), near the low end of the range, since
+the repair found 213 endpoints under its margin in functional mode and 3
+more in shift. The order's median offset had put 136 steps there. All hold
+buffers are 2,979, 1.86% of cell area; cell area is 13,133 um2 against the
+goal of 13,188; power is 82.07 mW, 0.08 mW under release 1.2, because the
+removed buffers sat on scan branches whose flops change seldom in the
+workload. The chains are 1,083 to 1,085 flops long, and all twelve latches
+serve the twelve passages. The worst hold in sign-off is +2.6 ps at FF, on
+a new step between two leaves. The run record gives the comparison in full.
+
 Targets
 -------
 

@@ -23,3 +23,5 @@ psrx_eco1_record_e3d418c,e3d418c,ECO 1 routed and filled,0.067,0.000,0.005,0,0,1
 psrx_release_e3d418c,e3d418c,ECO 1 routed and filled,0.067,0.000,0.005,0,0,13412,"release run from a fresh clone of 769f37e brought to e3d418c before its ECO stages were rebuilt: release 1.1 SIGNOFF PASS with 31 checks and its DEF unchanged; ECO SIGNOFF FAIL with 30 passed, clocks (slew) and record (no figures yet) failed; hand-off steps not run by the time of writing"
 psrx_eco1_record_63b309d,63b309d,ECO 1 routed and filled,0.067,0.000,0.005,0,0,13413,"development build of the ECO with the clock-leaf fix, sign-off --record: SIGNOFF PASS with 31 checks (record written, not compared); clock slew 39.6 ps at TT; 1900 cells added; 4072 nets rerouted; final DEF equal to the release run's"
 psrx_release_63b309d,63b309d,ECO 1 routed and filled,0.067,0.000,0.005,0,0,13413,release run from a fresh clone: release 1.1 SIGNOFF PASS with 31 checks and its DEF unchanged; ECO SIGNOFF PASS with 32 checks and nothing pending; make handoff and both hand-off checks pass; project scripts pass on both databases
+psrx_eco2_record_ec15f1e,ec15f1e,ECO 2 routed and filled,0.069,0.000,0.003,0,0,13133,"development build of ECO 2 on release 1.2's final database, the same DEF at four and eight threads, sign-off --record: SIGNOFF PASS with 31 checks (record written, not compared); 3923 cells removed, 319 added, 20275 nets rerouted; 255 hold buffers on scan steps within one tree against 3895; chains 1083 to 1085; power 82.07 mW"
+psrx_release_ec15f1e,ec15f1e,ECO 2 routed and filled,0.069,0.000,0.003,0,0,13133,"release run from a fresh clone: releases 1.1 and 1.2 rebuilt with their released DEFs (SHA-256 checked); ECO 2 SIGNOFF PASS with 32 checks and nothing pending; make handoff (17 files) and both hand-off checks pass; project scripts pass on ECO 2's database, chain balance included; every selftest fails on its bad inputs"
