@@ -24,7 +24,8 @@ databases, checks that the final DEFs of releases 1.1 and 1.2 equal those of
 their release runs by SHA-256, and signs off ECO 2 with the release bars:
 SIGNOFF PASS, 32 checks, nothing pending. The record of the run is
 [runs/psrx_release_ec15f1e.rst](runs/psrx_release_ec15f1e.rst). The commits
-after ec15f1e add documents, run records and the picture, and change no input
+after ec15f1e add documents, run records and the picture, and let `make
+eco2_lock` run the design check with the lock for CI; they change no input
 of any database.
 
 ![Routed layout of psrx with ECO 2](runs/psrx_eco2_route.png)
