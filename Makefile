@@ -16,11 +16,15 @@ RESET_PORTS ?= $(shell python3 scripts/design_files.py design.json resets)
 EQUIV_BUDGET ?= 2400
 SIGNOFF_CONFIG ?= signoff/psrx.toml
 SIGNOFF_VARS ?=
+# A part other than the 900 MHz one: its settings file, read after
+# flow/settings.tcl, and every file that its stages read beside it.
+PART_SETTINGS ?=
+PART_FILES ?= $(PART_SETTINGS)
 
 B := $(BUILD_DIR)
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(PART_FILES)
 
-export PLATFORM_DIR THREADS TOP MACRO_NAMES SDC_FUNC SDC_SHIFT RESET_PORTS EQUIV_BUDGET
+export PLATFORM_DIR THREADS TOP MACRO_NAMES SDC_FUNC SDC_SHIFT RESET_PORTS EQUIV_BUDGET PART_SETTINGS
 export BUILD_DIR := $(B)
 
 .PHONY: all synth floorplan scan_swap pdn place scan_stitch timing flow equiv early check_floorplan \
@@ -45,7 +49,7 @@ define check_log
 endef
 
 # SYNTHESIS
-$(B)/1_synth.stamp: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/settings.tcl tools/tools.mk FORCE
+$(B)/1_synth.stamp: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/settings.tcl $(PART_FILES) tools/tools.mk FORCE
 	$(call stamp,$(TOP) $(RTL_FILES))
 
 $(B)/1_synth.v: $(B)/1_synth.stamp
@@ -186,6 +190,7 @@ include scripts/checks.mk
 include flow/backend.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/psrx_1g.mk
 -include flow/handoff.mk
 -include scripts/handoff_checks.mk
 -include tests/unit/unit.mk

@@ -2,7 +2,7 @@
 # Clock tree to GDS and the hand-off views. Each stage writes its checkpoint
 # beside the front stages' and reruns only when its stamp changes.
 
-BACKEND_COMMON := flow/corners.tcl flow/settings.tcl
+BACKEND_COMMON := flow/corners.tcl flow/settings.tcl $(PART_FILES)
 SIGNOFF_OUT ?= build/signoff_full
 ECO_SIGNOFF_CONFIG ?= signoff/psrx_eco1.toml
 ECO_SIGNOFF_OUT ?= build/signoff_full_eco1
@@ -24,11 +24,13 @@ $(B)/7_cts.odb: $(B)/7_cts.stamp
 cts: $(B)/7_cts.odb
 
 # ROUTING
-$(B)/8_route.stamp: $(B)/7_cts.odb flow/route.tcl $(BACKEND_COMMON) $(SDC_FUNC) $(SDC_SHIFT) FORCE
+# From the clock tree stage, or from the stage that a part's flow puts after it.
+ROUTE_START ?= 7_cts
+$(B)/8_route.stamp: $(B)/$(ROUTE_START).odb flow/route.tcl $(BACKEND_COMMON) $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call stamp,)
 
 $(B)/8_route.odb: $(B)/8_route.stamp
-	$(PNR_RUN) flow/route.tcl > $(B)/8_route.log 2>&1
+	ROUTE_FROM=$(ROUTE_START) $(PNR_RUN) flow/route.tcl > $(B)/8_route.log 2>&1
 	$(call check_log,$(B)/8_route.log,$(PNR_LOG_FAILURES))
 
 route: $(B)/8_route.odb
@@ -98,31 +100,36 @@ views: $(B)/views/psrx.lef
 backend: $(B)/9_final.gds
 
 # FULL SIGN-OFF
-# Every stage to GDS and the views of release 1.1, ECO 1 and ECO 2. The final
-# DEFs of releases 1.1 and 1.2 must equal those of their release runs, whose
-# SHA-256 runs/release_defs.sha256 keeps. ECO 2 is then signed off and the
-# project's scripts run on its database. Each step runs even when one before
-# it fails. The runs go one after another, since two side by side ran out of
-# memory.
+# Every stage to GDS and the views of release 1.1, ECO 1, ECO 2 and the 1 GHz
+# grade. The final DEFs of releases 1.1, 1.2 and 1.3 must equal those of
+# their release runs, whose SHA-256 runs/release_defs.sha256 keeps. The grade
+# is then signed off and the project's scripts run on its database. Each
+# step runs even when one before it fails. The runs go one after another,
+# since two side by side ran out of memory.
 ECO2_SIGNOFF_CONFIG ?= signoff/psrx_eco2.toml
 ECO2_SIGNOFF_OUT ?= build/signoff_full_eco2
 ALL_DATABASES := $(B)/9_final.gds $(B)/views/psrx.lef $(ECO)/9_final.gds $(ECO)/views/psrx.lef \
   $(ECO2)/9_final.gds $(ECO2)/views/psrx.lef
 
-.PHONY: release_defs signoff_all
+.PHONY: release_defs signoff_all psrx_1g_signoff_checks
 
-release_defs: $(B)/9_final.odb $(ECO)/9_final.odb
+release_defs: $(B)/9_final.odb $(ECO)/9_final.odb $(ECO2)/9_final.odb
 	sha256sum -c runs/release_defs.sha256
 
-signoff: $(ALL_DATABASES)
+# The project's scripts on the grade's database.
+psrx_1g_signoff_checks:
+	$(MAKE) --no-print-directory -k psrx_1g_checks psrx_1g_check_floorplan psrx_1g_pins_check sdc_parts_check \
+	  psrx_1g_paths
+
+signoff: $(ALL_DATABASES) psrx_1g
 	status=0; \
 	$(MAKE) --no-print-directory release_defs || status=1; \
-	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO2_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k eco2_checks eco2_check_floorplan eco2_order_selftest || status=1; \
+	signoff run $(G1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(G1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k psrx_1g_signoff_checks || status=1; \
 	exit $$status
 
-# All three configurations, each with its own scripts.
-signoff_all: $(ALL_DATABASES)
+# All four configurations, each with its own scripts.
+signoff_all: $(ALL_DATABASES) psrx_1g
 	status=0; \
 	$(MAKE) --no-print-directory release_defs || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
@@ -131,4 +138,6 @@ signoff_all: $(ALL_DATABASES)
 	$(MAKE) --no-print-directory -k eco_checks || status=1; \
 	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO2_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k eco2_checks eco2_check_floorplan eco2_order_selftest || status=1; \
+	signoff run $(G1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(G1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k psrx_1g_signoff_checks || status=1; \
 	exit $$status

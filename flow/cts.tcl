@@ -56,8 +56,9 @@ foreach west $macros {
 # same place of the south edge, which stops global routing (GRT-0080). The
 # later port of such a pair moves east along the edge in steps of two M5
 # pitches until its place is free.
+# Ports that a part places from a list stay where the list has them.
 set taken {}
-foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+foreach bterm [expr {[info exists pin_places] ? {} : [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]]}] {
   set box [$bterm getBBox]
   if {[$box yMin] > [[$block getDieArea] yMin]} continue
   set spot [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -359,7 +360,7 @@ use_mode func
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin_cts
 
 # The divider's output is the source of cfg_clk, and repair leaves nets of
 # the clock network alone. A buffer takes the scan chain's link off that net
@@ -372,7 +373,7 @@ foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
   }
 }
 
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin_cts
 
 # SHIFT MODE
 # Shift paths run from flop to flop across the trees; their hold is repaired
@@ -383,7 +384,7 @@ use_mode shift
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin_cts
 
 list_hold_buffers $build/hold_buffers.txt
 

@@ -34,11 +34,11 @@ proc eco_round {round} {
   # Repair sees the extracted wires. Margins are a little wider than on the
   # global routes, since the ECO's own wires come on top.
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -skip_pin_swap
-  repair_timing -hold -hold_margin 8
+  repair_timing -setup -setup_margin $::setup_margin_routed -skip_pin_swap
+  repair_timing -hold -hold_margin $::hold_margin_routed
   use_mode shift
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 8
+  repair_timing -hold -hold_margin $::hold_margin_routed
   use_mode func
   list_hold_buffers $::build/hold_buffers.txt
   detailed_placement

@@ -1,5 +1,13 @@
 source [file dirname [info script]]/corners.tcl
 read_db $::env(ECO_START_DB)
+
+# RESTITCH BEFORE ROUTING
+# The 1 GHz grade runs this script as a stage of its flow, on the database
+# whose clock trees are built and not yet routed (ECO_ROUTED=0): it then
+# saves its steps under the names that ECO_STAGE gives, keeps the repair's
+# own names for new cells, and leaves the wires to the routing stage.
+set routed [expr {![info exists ::env(ECO_ROUTED)] || $::env(ECO_ROUTED)}]
+set stage_prefix [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco2"}]
 set ::clock_tree_built 1
 read_constraints func
 
@@ -19,14 +27,15 @@ puts "ECO: $fillers fillers taken out"
 
 # HALOS
 # The pin-side blockages of the floorplan come back while cells are placed,
-# as in ECO 1, and go again before the fill.
+# as in ECO 1, and go again before the fill. An unrouted database still has
+# them.
 set dbu [$block getDefUnits]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 set cap_width [expr {[[$db findMaster $tap_master] getWidth] / double($dbu)}]
 set inner [expr {round(($macro_halo_back + $cap_width + $site_width) * $dbu)}]
 set outer [expr {round($macro_halo_pin * $dbu)}]
 set end [expr {round($macro_halo_end * $dbu)}]
-foreach inst [$block getInsts] {
+foreach inst [expr {[llength [$block getBlockages]] ? {} : [$block getInsts]}] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
@@ -58,7 +67,9 @@ proc save_unlocked {name} {
 }
 
 lock_start_cells LOCKED
-global_route -start_incremental
+if {$routed} {
+  global_route -start_incremental
+}
 
 set touched [dict create]
 proc touch {net} {
@@ -174,6 +185,7 @@ proc load_name {iterm} {
 }
 
 set emptied {}
+set scan_load_names [lmap iterm $scan_loads { load_name $iterm }]
 foreach iterm $scan_loads {
   set old_net([load_name $iterm]) [[$iterm getNet] getName]
   lappend emptied [$iterm getNet]
@@ -217,8 +229,10 @@ proc connect_load {iterm net} {
 }
 
 set latches_removed 0
+set latches_gone [dict create]
 proc eco_remove_latch {name} {
   set inst [find_inst $name]
+  dict set ::latches_gone $name 1
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
       lappend ::emptied [$iterm getNet]
@@ -228,6 +242,21 @@ proc eco_remove_latch {name} {
   lappend ::removed_names $name
   odb::dbInst_destroy $inst
   incr ::latches_removed
+}
+
+# A flow that orders the chains may need a latch where the start had none:
+# it stands at the flop that ends its segment and takes that flop's clock.
+set latches_added 0
+proc eco_add_latch {name flop} {
+  set after [find_inst $flop]
+  set latch [odb::dbInst_create $::block [$::db findMaster $::lockup_latch] $name]
+  set clock [[$after findITerm CLK] getNet]
+  [$latch findITerm CLK] connect $clock
+  [$latch findITerm Q] connect [odb::dbNet_create $::block "${name}_q"]
+  $latch setLocation {*}[$after getLocation]
+  $latch setPlacementStatus PLACED
+  touch $clock
+  incr ::latches_added
 }
 
 proc eco_chain {index elements} {
@@ -253,8 +282,10 @@ proc eco_chain {index elements} {
 
 source $::env(ECO_EDITS)
 
+# The D pin of a latch that the edit list removed has gone with it.
 set kept_steps 0
-foreach iterm $scan_loads {
+foreach iterm $scan_loads name $scan_load_names {
+  if {[dict exists $latches_gone [lindex [split $name /] 0]]} continue
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     error "ECO: [load_name $iterm] is left on no chain"
@@ -276,8 +307,8 @@ foreach net [lsort -unique $emptied] {
   }
 }
 global_connect
-puts "ECO: [llength $removed] buffers and $latches_removed lockup latches removed, $nets_removed nets removed, [dict size $touched] nets to route again"
-save_unlocked eco2_1_restitch
+puts "ECO: [llength $removed] buffers and $latches_removed lockup latches removed, $latches_added added, $nets_removed nets removed, [dict size $touched] nets to route again"
+save_unlocked ${stage_prefix}_1_restitch
 
 # REPAIR
 # Start cells keep their sizes and every other net its wires: buffers go
@@ -296,8 +327,9 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-# The margin is ECO 1's, which left +5 ps at FF after extraction.
-set eco2_hold_margin 8
+# The margin is ECO 1's, which left +5 ps at FF after extraction; a part
+# may set its own (scan_order_hold_margin).
+set eco2_hold_margin [expr {[info exists scan_order_hold_margin] ? $scan_order_hold_margin : 8}]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $eco2_hold_margin
@@ -317,9 +349,9 @@ foreach net $held {
 }
 
 # PLACEMENT OF THE NEW CELLS
-# New cells take an eco2_ prefix: the repair may give a new buffer the name
-# of a removed start cell, which the frozen check would read as that cell
-# moved. The detailed placer then takes the nearest free sites while start
+# In ECO 2 new cells take an eco2_ prefix: the repair may give a new buffer
+# the name of a removed start cell, which the frozen check would read as that
+# cell moved. The detailed placer then takes the nearest free sites while start
 # cells stay locked.
 set added {}
 foreach inst [$block getInsts] {
@@ -330,7 +362,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach inst $added {
+foreach inst [expr {$routed ? $added : {}}] {
   $inst rename eco2_[$inst getName]
 }
 detailed_placement
@@ -349,7 +381,12 @@ foreach inst [$block getInsts] {
 close $channel
 puts "LIST $build/hold_buffers.txt: $hold_count hold buffers"
 puts "ECO: [llength $added] cells added"
-save_unlocked eco2_2_repair
+save_unlocked ${stage_prefix}_2_repair
+if {!$routed} {
+  lock_start_cells PLACED
+  save_stage ${stage_prefix}
+  exit
+}
 
 # WIRES OF TOUCHED NETS
 set rerouted 0

@@ -245,18 +245,70 @@ set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 puts "FLOORPLAN core [format %.2f [expr {$core_ux - $core_lx}]] x [format %.2f [expr {$core_uy - $core_ly}]] um, taps [format %.1f $taps] um2 (first pass [format %.1f $taps_first])"
 puts "FLOORPLAN utilization [format %.2f [expr {100.0 * ($scan_area + $macro_area + $taps) / $core_area}]] % of the core after the scan swap"
 
+# PLACEABLE DENSITY
+# Cells of the scan netlist and taps over the core left after the macros and
+# their halos, the blockages included.
+set halo_area 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo_area [expr {$halo_area + ([$box getDX] + ($macro_halo_pin + $macro_halo_back) * $dbu) \
+    * ([$box getDY] + 2 * $macro_halo_end * $dbu) / double($dbu * $dbu)}]
+}
+set placeable [expr {$core_area - $halo_area}]
+puts "FLOORPLAN placeable [format %.1f $placeable] um2 after macros and halos, density [format %.2f [expr {100.0 * ($scan_area + $taps) / $placeable}]] % of it"
+
 # PINS
-# Front-end pins go between the two RE buffers, which close the west edge on M4
-# above and below them.
-set west_low [expr {$south_buffer_y + $south_buffer_height + $macro_halo_end + 1.0}]
-set west_high [expr {$north_buffer_y - $macro_halo_end - 1.0}]
-set west_ports [get_ports {fe_re_* fe_rst_n}]
-set east_ports [get_ports {fab_so_* fab_si_* fab_db_* fab_rst_n}]
-set south_ports [get_ports {cfg_axi_* cfg_irq cfg_rst_n core_clk fe_clk fab_clk scan_clk cfg_clk_out core_rst_n scan_*}]
-set_io_pin_constraint -pin_names $west_ports -region left:[format %.2f $west_low]-[format %.2f $west_high]
-set_io_pin_constraint -pin_names $east_ports -region right:*
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks -exclude top:*
+# A part whose settings name pin_places keeps every signal pin, fixed, where
+# that list has it (FIRM, which DEF writes as FIXED): the 1 GHz grade takes
+# release 1.3's pins by name.
+proc place_listed_pins {path} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set channel [open $path]
+  set placed 0
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x1 y1 x2 y2 x y orient
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin list $path names $name, which the netlist lacks"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus FIRM
+    incr placed
+  }
+  close $channel
+  set signal 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] isSpecial]} continue
+    incr signal
+    if {[llength [$bterm getBPins]] == 0} {
+      error "pin [$bterm getName] is not in the pin list $path"
+    }
+  }
+  puts "FLOORPLAN $placed of $signal signal pins fixed from $path"
+}
+
+# Otherwise front-end pins go between the two RE buffers, which close the west
+# edge on M4 above and below them.
+if {[info exists pin_places]} {
+  place_listed_pins $pin_places
+} else {
+  set west_low [expr {$south_buffer_y + $south_buffer_height + $macro_halo_end + 1.0}]
+  set west_high [expr {$north_buffer_y - $macro_halo_end - 1.0}]
+  set west_ports [get_ports {fe_re_* fe_rst_n}]
+  set east_ports [get_ports {fab_so_* fab_si_* fab_db_* fab_rst_n}]
+  set south_ports [get_ports {cfg_axi_* cfg_irq cfg_rst_n core_clk fe_clk fab_clk scan_clk cfg_clk_out core_rst_n scan_*}]
+  set_io_pin_constraint -pin_names $west_ports -region left:[format %.2f $west_low]-[format %.2f $west_high]
+  set_io_pin_constraint -pin_names $east_ports -region right:*
+  set_io_pin_constraint -pin_names $south_ports -region bottom:*
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks -exclude top:*
+}
 
 save_stage 2_floorplan

@@ -4,7 +4,8 @@
 # and a manifest of them.
 
 # ECO 2's database is handed off (release 1.3); HB=build/psrx_eco1 hands off
-# release 1.2's and HB=build/psrx release 1.1's.
+# release 1.2's and HB=build/psrx release 1.1's. make psrx_1g_handoff hands
+# off the 1 GHz grade's with its own constraints.
 HB ?= $(ECO2)
 HANDOFF_DIR ?= $(HB)/handoff
 SDC_EXPORT := $(HB)/sdc
@@ -67,7 +68,8 @@ $(HANDOFF_REPORTS)/hold_report.txt $(HANDOFF_REPORTS)/clock.txt $(HANDOFF_REPORT
 	$(MAKE) --no-print-directory CHECKS=$(HANDOFF_REPORTS) CHECK_DB=$(HB)/9_final.odb CHECK_SPEF=$(HB)/9_final.spef \
 	  CHECK_NETLIST=$(HB)/9_final.v SCAN_CHAINS=$(HB)/scan_chains.txt HOLD_BUFFER_LIST=$(HB)/hold_buffers.txt \
 	  SCAN_DESCRIPTION=$(HANDOFF_REPORTS)/scan/psrx.scandef \
-	  $(if $(filter $(ECO2),$(HB)),HOLD_CLASS_LIMITS="$(ECO2_HOLD_LIMITS)") hold_report clock_report scan_shift
+	  $(if $(filter $(ECO2),$(HB)),HOLD_CLASS_LIMITS="$(ECO2_HOLD_LIMITS)") \
+	  $(if $(filter $(G1),$(HB)),HOLD_CLASS_LIMITS="$(G1_HOLD_LIMITS)") hold_report clock_report scan_shift
 	cp $(HANDOFF_REPORTS)/scan/psrx.scandef $(HANDOFF_REPORTS)/psrx.scandef
 
 # FILES
@@ -118,6 +120,11 @@ ifeq ($(HB),$(ECO2))
 HANDOFF_STAMPS := $(RELEASE_STAMPS) $(ECO1_STAMPS) $(addprefix $(ECO2)/,flops.stamp steps.stamp eco2_3_route.stamp \
   9_fill.stamp 9_final.stamp views.stamp sdc.stamp handoff_reports.stamp)
 VIEWS_DIR := views/eco2
+else ifeq ($(HB),$(G1))
+HANDOFF_STAMPS := $(addprefix $(G1)/,1_synth.stamp 2_floorplan.stamp 3_scan_swap.stamp 4_pdn.stamp 5_place.stamp \
+  6_scan_stitch.stamp 7_cts.stamp scan_order_flops.stamp scan_order_steps.stamp 7_scan_order.stamp 8_route.stamp \
+  8_eco.stamp 9_fill.stamp 9_final.stamp views.stamp sdc.stamp handoff_reports.stamp)
+VIEWS_DIR := views/psrx_1g
 else ifeq ($(HB),$(ECO))
 HANDOFF_STAMPS := $(RELEASE_STAMPS) $(ECO1_STAMPS) $(addprefix $(ECO)/,views.stamp sdc.stamp handoff_reports.stamp)
 VIEWS_DIR := views/eco1
@@ -145,7 +152,7 @@ release_views: $(HB)/views/psrx.lef
 # SELFTEST
 # The readback fails once on the project's own functional constraints, which
 # source a file of the sign-off installation, once on exported ones whose
-# core_clk period is cut to 1000 ps, and once at TT on exported ones whose
+# core_clk period is cut to 900 ps, which neither part has, and once at TT on exported ones whose
 # driving cells name the SS library. The manifest fails once on a views stamp
 # whose hash of flow/views.tcl differs from the work tree, and its check once
 # on a manifest with one hash changed.
@@ -158,9 +165,9 @@ handoff_selftest: $(SDC_EXPORT)/psrx_func.sdc $(HANDOFF_DIR)/MANIFEST.txt
 	! $(MAKE) --no-print-directory -s sdc_readback SDC_CHECK_MODE=func SDC_CHECK_CORNER=SS SDC_CHECK_FILE=$(SDC_FUNC) \
 	  SDC_CHECK_FIGURES=$(SDC_EXPORT)/psrx_func.figures SDC_CHECK_OUT=$(HANDOFF_SELFTEST)/sourced > /dev/null
 	grep -q "^FAIL .* sources a file" $(HANDOFF_SELFTEST)/sourced.txt
-	sed -E 's/^(create_clock -name core_clk -period) 1111\.0000 /\1 1000.0000 /' $(SDC_EXPORT)/psrx_func.sdc \
+	sed -E 's/^(create_clock -name core_clk -period) [0-9.]+ /\1 900.0000 /' $(SDC_EXPORT)/psrx_func.sdc \
 	  > $(HANDOFF_SELFTEST)/short_period.sdc
-	grep -q "^create_clock -name core_clk -period 1000.0000 " $(HANDOFF_SELFTEST)/short_period.sdc
+	grep -q "^create_clock -name core_clk -period 900.0000 " $(HANDOFF_SELFTEST)/short_period.sdc
 	! $(MAKE) --no-print-directory -s sdc_readback SDC_CHECK_MODE=func SDC_CHECK_CORNER=SS SDC_CHECK_FILE=$(HANDOFF_SELFTEST)/short_period.sdc \
 	  SDC_CHECK_FIGURES=$(SDC_EXPORT)/psrx_func.figures SDC_CHECK_OUT=$(HANDOFF_SELFTEST)/short_period > /dev/null
 	grep -q "^FAIL .* where the project's constraints give" $(HANDOFF_SELFTEST)/short_period.txt

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/corners.tcl
-load_stage 7_cts
+# A part whose flow orders the chains after the trees starts from that stage.
+load_stage [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "7_cts"}]
 set ::clock_tree_built 1
 read_constraints func
 
@@ -16,12 +17,12 @@ estimate_parasitics -global_routing
 # since detailed routing took 11 pins over the slew limit without it.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $setup_margin_route
+repair_timing -hold -hold_margin $hold_margin_route
 use_mode shift
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin_route
 use_mode func
 list_hold_buffers $build/hold_buffers.txt
 detailed_placement

@@ -288,8 +288,9 @@ close $report
 # SCAN PORTS
 # Each chain's scan_in and scan_out move along the south edge to below its
 # first and last flop, which the chain keeps near that edge.
+# A part whose pins are placed from a list keeps them where they are.
 set index 0
-foreach chain $chains {
+foreach chain [expr {[info exists pin_places] ? {} : $chains}] {
   set head_x [expr {[lindex [[lindex $chain 0] getLocation] 0] / double([$block getDefUnits])}]
   set tail_x [expr {[lindex [[lindex $chain end] getLocation] 0] / double([$block getDefUnits])}]
   place_pin -pin_name "scan_in\[$index\]" -layer $pin_layer_vertical -location [list $head_x 0] -force_to_die_boundary

@@ -69,6 +69,17 @@ set m8_m9_cut_pitch 0.114
 set place_density 0.62
 set place_seed 1
 
+# REPAIR MARGINS, ps
+# Setup and hold margins of the repairs after the clock trees (placement
+# estimates), on the global routes and on the extracted wires of the routed
+# database.
+set setup_margin_cts 10
+set setup_margin_route 5
+set setup_margin_routed 5
+set hold_margin_cts 5
+set hold_margin_route 5
+set hold_margin_routed 8
+
 # SCAN
 set scan_chains 16
 set scan_swap_pairs {
@@ -86,3 +97,11 @@ set scan_out_buffer BUFx4f_ASAP7_75t_L
 # core to fab) is a crossing that the functional constraints bound, so the
 # shift path through it stays timed in functional mode too.
 set scan_clock_order {fe_clk cfg_clk core_clk fab_clk}
+
+# PART
+# A part other than the 900 MHz one names a file of its own settings in
+# PART_SETTINGS, read after these: the 1 GHz grade's is
+# flow/psrx_1g_settings.tcl.
+if {[info exists ::env(PART_SETTINGS)] && $::env(PART_SETTINGS) ne ""} {
+  source $::env(PART_SETTINGS)
+}

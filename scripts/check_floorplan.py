@@ -55,8 +55,10 @@ def read_settings(path):
     for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
         value = match.group(2).strip("{}").split()
         settings[match.group(1)] = value[0] if len(value) == 1 else value
-    slots = re.search(r"set macro_slots \{(.*?)\n\}", text, re.S).group(1).split()
-    settings["macro_slots"] = [slots[i:i + 4] for i in range(0, len(slots), 4)]
+    slots = re.search(r"set macro_slots \{(.*?)\n\}", text, re.S)
+    if slots:
+        slots = slots.group(1).split()
+        settings["macro_slots"] = [slots[i:i + 4] for i in range(0, len(slots), 4)]
     return settings
 
 
@@ -108,6 +110,8 @@ def read_def(path):
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
         special = "+ SPECIAL" in entry
         pins[name] = (layers, place and (int(place.group(1)) * scale, int(place.group(2)) * scale), special)
+        status = re.search(r"\+ (PLACED|FIXED) \(", entry)
+        layout.setdefault("pin_status", {})[name] = status.group(1) if status else None
     layout["pins"] = pins
 
     nets = {}
@@ -190,18 +194,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="placed and stitched layout")
     parser.add_argument("--scan-def", required=True, help="layout after the scan swap, for utilization at the floorplan")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="the flow's settings, then a part's own, whose values replace them")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--macros", required=True)
     parser.add_argument("--tolerance", type=float, default=0.5, help="utilization, in percent")
     parser.add_argument("--pending", nargs="+", default=["signoff/pending", "tb/pending"])
     parser.add_argument("--row", default="check_floorplan", help="name of this layout's rows in the pending list")
+    parser.add_argument("--pins-from", help="a part's pin list (scripts/pin_places.py): every signal pin must "
+                        "stand exactly there, fixed")
     parser.add_argument("--final", action="store_true",
                         help="a routed and filled layout, whose halo blockages were taken out before the fill")
     args = parser.parse_args()
 
     failures = Failures(read_pending(args.pending), args.row)
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     sizes, kinds = read_lef_sizes(args.lef_dir)
     macro_masters = set(args.macros.split())
     layout = read_def(args.def_path)
@@ -340,6 +349,30 @@ def main():
         if actual != side:
             misplaced.append(f"{bare} on {actual}, not {side}")
     failures.check(not misplaced, "pin_sides", f"{len(misplaced)} pins off their side {misplaced[:5]}")
+
+    # PINS OF ANOTHER PART
+    # A part that drops into another's place keeps every signal pin where
+    # that part's list has it, on its layer and fixed.
+    if args.pins_from:
+        moved = []
+        listed = 0
+        for line in open(args.pins_from):
+            if line.startswith("#") or not line.strip():
+                continue
+            name, layer, _, _, _, _, x, y, _ = line.split()
+            listed += 1
+            entry = layout["pins"].get(name)
+            if entry is None:
+                moved.append(f"{name} missing")
+                continue
+            layers, place, _ = entry
+            expected = (int(x) / 1000.0, int(y) / 1000.0)
+            if place is None or abs(place[0] - expected[0]) > 1e-6 or abs(place[1] - expected[1]) > 1e-6 \
+                    or layers != [layer] or layout["pin_status"].get(name) != "FIXED":
+                moved.append(f"{name} at {place} on {layers} {layout['pin_status'].get(name)}, listed at {expected} on {layer}")
+        signal = sum(1 for _, (_, _, special) in layout["pins"].items() if not special)
+        failures.check(not moved and listed == signal, "pins_fixed",
+                       f"{listed} listed, {signal} signal pins in the layout, {len(moved)} not where listed {moved[:3]}")
 
     # ROUTING LAYERS
     signal_top = settings["signal_layers"][-1]

@@ -31,10 +31,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_[string toupper $mode])
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-if {![file exists $::env(SPEF)]} {
-  error "no parasitics file $::env(SPEF)"
+# An unrouted database (SPEF empty) is timed on placement estimates, with
+# the clock wires on M5 as the flow estimates them.
+if {$::env(SPEF) eq ""} {
+  source [file dirname [info script]]/../flow/settings.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  estimate_parasitics -placement
+} else {
+  if {![file exists $::env(SPEF)]} {
+    error "no parasitics file $::env(SPEF)"
+  }
+  read_spef $::env(SPEF)
 }
-read_spef $::env(SPEF)
 
 # A flop's tree is the cell at the root of its clock net, reached back
 # through buffers, inverters and clock gates; its leaf is its clock net.
