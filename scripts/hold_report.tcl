@@ -24,20 +24,42 @@ read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
 # CLOCKS
-# The tree builder names its cells clkbuf_*; without them the clocks stay
-# ideal, and the report says so.
-set tree_cells 0
+# Whether a tree stands decides, before the constraints are read, how their
+# port budgets count; the tree builder names its cells clkbuf_*, and without
+# them the clocks stay ideal, and the report says so. The tree cells that the
+# header counts are the buffers and inverters whose outputs the timer finds
+# on a clock of this mode, known by their Liberty function, as the clock
+# report counts them.
+set named_tree_cells 0
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]]} {
-    incr tree_cells
+    incr named_tree_cells
   }
 }
-set ::clock_tree_built [expr {$tree_cells > 0}]
+set ::clock_tree_built [expr {$named_tree_cells > 0}]
 read_sdc $::env(SDC_[string toupper $mode])
 source $platform/setRC.tcl
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
-  set clocks "propagated ($tree_cells tree cells)"
+  set tree_cells 0
+  set buffer_like [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [$master getName]
+    if {![dict exists $buffer_like $name]} {
+      set cell [lindex [get_lib_cells -quiet */$name] 0]
+      dict set buffer_like $name [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    }
+    if {![dict get $buffer_like $name]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+        incr tree_cells
+        break
+      }
+    }
+  }
+  set clocks "propagated ($tree_cells buffers and inverters on the clock nets of mode $mode)"
 } else {
   set clocks "ideal (no clock tree in the database)"
 }
