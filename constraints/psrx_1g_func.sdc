@@ -91,14 +91,15 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
 # FRONT END TO CORE
 # Gray pointers and reset handshakes through two-flop synchronizers, and FIFO
-# words read only after their pointer has been synchronized. A bound of 850
-# ps, with up to 40 ps of launch skew between the pointer's bits on core_clk
-# and up to 40 ps between the first stages that capture them, brings the bits
-# of one Gray step within 930 ps of each other, inside one core_clk period of
-# 1,000 ps; the word's delay counts the same way against its pointer.
-set_max_delay 850 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks core_clk]
+# words read only after their pointer has been synchronized. A bound of 840
+# ps, with the launch skew between the pointer's bits on core_clk and the
+# skew between the first stages that capture them each counted at the skew
+# target of 80 ps, brings the bits of one Gray step within 1,000 ps of each
+# other, one core_clk period; the word's delay counts the same way against
+# its pointer.
+set_max_delay 840 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks core_clk]
-set_max_delay 850 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fe_clk]
+set_max_delay 840 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fe_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fe_clk]
 
 # FRONT END TO CFG
@@ -108,7 +109,7 @@ set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks cfg_clk]
 
 # FABRIC AND CORE
 # The three fabric FIFOs, bounded as for the front end.
-set_max_delay 850 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay 840 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
-set_max_delay 850 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay 840 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
