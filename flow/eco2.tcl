@@ -247,6 +247,7 @@ proc eco_remove_latch {name} {
 # A flow that orders the chains may need a latch where the start had none:
 # it stands at the flop that ends its segment and takes that flop's clock.
 set latches_added 0
+set latches_reclocked 0
 proc eco_add_latch {name flop} {
   set after [find_inst $flop]
   set latch [odb::dbInst_create $::block [$::db findMaster $::lockup_latch] $name]
@@ -257,6 +258,20 @@ proc eco_add_latch {name flop} {
   $latch setPlacementStatus PLACED
   touch $clock
   incr ::latches_added
+}
+
+# A kept latch that the order puts behind a flop of another leaf takes that
+# flop's clock net, as a new latch does.
+proc eco_clock_latch {name flop} {
+  set latch [find_inst $name]
+  set clock [[[find_inst $flop] findITerm CLK] getNet]
+  set pin [$latch findITerm CLK]
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect $clock
+  touch $old
+  touch $clock
+  incr ::latches_reclocked
 }
 
 proc eco_chain {index elements} {
@@ -308,6 +323,9 @@ foreach net [lsort -unique $emptied] {
 }
 global_connect
 puts "ECO: [llength $removed] buffers and $latches_removed lockup latches removed, $latches_added added, $nets_removed nets removed, [dict size $touched] nets to route again"
+if {$latches_reclocked} {
+  puts "ECO: $latches_reclocked lockup latches moved onto the clock of the flop that launches into them"
+}
 save_unlocked ${stage_prefix}_1_restitch
 
 # REPAIR
@@ -331,12 +349,19 @@ foreach net [$block getNets] {
 # may set its own (scan_order_hold_margin).
 set eco2_hold_margin [expr {[info exists scan_order_hold_margin] ? $scan_order_hold_margin : 8}]
 estimate_parasitics -placement
+# A part that repairs shift hold on extracted wires only
+# (shift_hold_on_estimates 0) mends only design rules here.
+set eco2_hold_repair [expr {![info exists shift_hold_on_estimates] || $shift_hold_on_estimates}]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin $eco2_hold_margin
+if {$eco2_hold_repair} {
+  repair_timing -hold -hold_margin $eco2_hold_margin
+}
 use_mode shift
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin $eco2_hold_margin
+if {$eco2_hold_repair} {
+  repair_timing -hold -hold_margin $eco2_hold_margin
+}
 use_mode func
 foreach name [array names start] {
   set inst [$block findInst $name]

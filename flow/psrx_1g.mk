@@ -75,7 +75,7 @@ psrx_1g: $(ECO)/design.json $(G1)/design.json
 # passage needs goes. The rules run on the folder that the grade's make call
 # gives.
 SCAN_ORDER_CORNER := FF
-SCAN_ORDER_MARGIN = $(shell sed -n 's/^set scan_order_hold_margin \([0-9.]*\).*/\1/p' $(PART_SETTINGS))
+SCAN_ORDER_MARGIN = $(shell sed -n 's/^set scan_order_bound \([0-9.]*\).*/\1/p' $(PART_SETTINGS))
 SCAN_CLOCK_ORDER = $(shell sed -n 's/^set scan_clock_order {\(.*\)}.*/\1/p' flow/settings.tcl)
 SCAN_CHAIN_COUNT = $(shell sed -n 's/^set scan_chains \([0-9]*\).*/\1/p' flow/settings.tcl)
 
@@ -119,25 +119,34 @@ $(B)/7_scan_order.odb: $(B)/7_scan_order.stamp
 	cp $(B)/scan_chains_ordered.txt $(B)/scan_chains.txt
 
 # PROBE OF THE HARQ MEMORY AT THE 900 MHZ PART'S LATENCY
-# Not a test: the bench run workload at the grade's clock on a copy of ECO
-# 1's source with eco/probes/harq_900mhz_latency.patch, which has the HARQ
-# memory answer a code block's first packet 10.67 us after the block is
-# ready (the 900 MHz part's bound in time) in place of 9,600 grade cycles
-# (9.6 us). It gives the grade's decode figure at that latency; a run that
-# prints no figure fails.
+# Not a test: the bench's workload at the grade's clock on two copies of ECO
+# 1's source, one as it is (the memory answers 9,600 grade cycles, 9.6 us,
+# after a code block is ready) and one with
+# eco/probes/harq_900mhz_latency.patch, which has it answer 10.67 us after
+# (the 900 MHz part's bound in time). It gives the grade's decode figure at
+# both latencies and their difference. A run that prints no figure fails, and
+# so does a figure above the specification's 100,000 core cycles.
 G1_HARQ_PROBE := $(G1)/probe_harq
+G1_DECODE_BOUND := 100000
 .PHONY: psrx_1g_harq_probe
 psrx_1g_harq_probe: $(ECO)/design.json
 	rm -rf $(G1_HARQ_PROBE)
-	mkdir -p $(G1_HARQ_PROBE)/source
-	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(G1_HARQ_PROBE)/source/
-	patch -s -p1 -d $(G1_HARQ_PROBE)/source < eco/probes/harq_900mhz_latency.patch
-	{ python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' $(ECO)/design.json; \
-	  ls $(ECO_SOURCE)/tb/models/*.sv; } | sed 's#^$(ECO_SOURCE)/#$(G1_HARQ_PROBE)/source/#' | awk '!seen[$$0]++' > $(G1_HARQ_PROBE)/files.f
-	$(call SIM_RUN,$(G1_HARQ_PROBE)/files.f,psrx_tb,1,+test=workload +period_ns=1.000) > $(G1_HARQ_PROBE)/workload.log 2>&1; \
-	  echo "simulator exit $$?" >> $(G1_HARQ_PROBE)/workload.log
-	grep "^FIGURE decode_cycles \|BENCH\|simulator exit" $(G1_HARQ_PROBE)/workload.log | tee $(G1_HARQ_PROBE)/summary.txt
-	grep -q "^FIGURE decode_cycles [0-9]" $(G1_HARQ_PROBE)/summary.txt
+	for copy in base probe; do \
+	  mkdir -p $(G1_HARQ_PROBE)/$$copy/source; \
+	  cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(G1_HARQ_PROBE)/$$copy/source/ || exit 1; \
+	done
+	patch -s -p1 -d $(G1_HARQ_PROBE)/probe/source < eco/probes/harq_900mhz_latency.patch
+	for copy in base probe; do \
+	  { python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' $(ECO)/design.json; \
+	    ls $(ECO_SOURCE)/tb/models/*.sv; } | sed "s#^$(ECO_SOURCE)/#$(G1_HARQ_PROBE)/$$copy/source/#" | awk '!seen[$$0]++' > $(G1_HARQ_PROBE)/$$copy/files.f; \
+	done
+	for copy in base probe; do \
+	  $(call SIM_RUN,$(G1_HARQ_PROBE)/$$copy/files.f,psrx_tb,1,+test=workload +period_ns=1.000) > $(G1_HARQ_PROBE)/$$copy/workload.log 2>&1; \
+	  echo "simulator exit $$?" >> $(G1_HARQ_PROBE)/$$copy/workload.log; \
+	done
+	python3 scripts/harq_probe.py --bound $(G1_DECODE_BOUND) \
+	  --run "9.6 us (9,600 grade cycles)=$(G1_HARQ_PROBE)/base/workload.log" \
+	  --run "10.67 us (900 MHz part's bound)=$(G1_HARQ_PROBE)/probe/workload.log" | tee $(G1_HARQ_PROBE)/summary.txt
 
 # SETUP PATHS BY CLASS
 # Release 1.3's final database timed at SS in both modes with the grade's
@@ -251,3 +260,16 @@ psrx_1g_handoff_selftest: psrx_1g_handoff
 
 psrx_1g_release_views: $(G1)/views/psrx.lef
 	$(MAKE) --no-print-directory $(G1_HANDOFF_VARS) release_views
+
+# The probe's reader seen to fail: a log above the bound, and one without
+# BENCH PASS, must each fail it; a good log must pass.
+.PHONY: psrx_1g_harq_probe_selftest
+psrx_1g_harq_probe_selftest:
+	rm -rf $(G1)/probe_selftest && mkdir -p $(G1)/probe_selftest
+	printf 'FIGURE decode_cycles 89500\nBENCH PASS\nsimulator exit 0\n' > $(G1)/probe_selftest/good.log
+	printf 'FIGURE decode_cycles 100001\nBENCH PASS\nsimulator exit 0\n' > $(G1)/probe_selftest/high.log
+	printf 'FIGURE decode_cycles 89500\nBENCH FAIL\nsimulator exit 0\n' > $(G1)/probe_selftest/fail.log
+	python3 scripts/harq_probe.py --bound $(G1_DECODE_BOUND) --run good=$(G1)/probe_selftest/good.log
+	! python3 scripts/harq_probe.py --bound $(G1_DECODE_BOUND) --run good=$(G1)/probe_selftest/good.log --run high=$(G1)/probe_selftest/high.log
+	! python3 scripts/harq_probe.py --bound $(G1_DECODE_BOUND) --run fail=$(G1)/probe_selftest/fail.log
+	@echo "PROBE SELFTEST PASS: a figure above the bound and a failing bench each fail the reader"

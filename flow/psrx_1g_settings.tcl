@@ -6,7 +6,7 @@
 # The outline is release 1.3's (frozen_core), so the core holds what the
 # grade's own netlist gives. The floorplan check holds the grade to the
 # utilization of its first synthesis at 1.000 ns after the scan swap.
-set core_utilization 0.560
+set core_utilization 0.5624
 
 # PINS
 # Every signal pin stays, fixed, where release 1.3's final DEF has it, so
@@ -14,7 +14,14 @@ set core_utilization 0.560
 # port.
 set pin_places flow/psrx_1g_pins.txt
 
-# SCAN ORDER
-# Hold margin of the repair after the chains are ordered by clock leaf, and
-# the order's bound for a step predicted safe without buffers.
-set scan_order_hold_margin 8
+# SCAN ORDER AND SHIFT HOLD
+# Shift-mode hold is repaired on extracted wires only: after the order and on
+# the global routes the repairs leave it alone, and the routed database's
+# repair (hold_margin_routed) mends it. In a full build of the grade that
+# repaired shift hold after the order (margin 0) and on the global
+# routes (margin 5), the 441 hold buffers on scan steps within one tree
+# served endpoints that ended at +11 to +43 ps at FF (median +23 ps), two to
+# five times the margins: the estimates read those steps' misses too large.
+set shift_hold_on_estimates 0
+# The order's bound for a step predicted safe without buffers, ps.
+set scan_order_bound 8

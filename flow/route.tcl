@@ -18,11 +18,23 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin_route
+# A part that repairs the scan steps' hold on extracted wires only
+# (shift_hold_on_estimates 0) takes the scan inputs out of this session's
+# hold checks: the functional mode times them too, since the flop's SI
+# checks do not depend on scan_en. The exception lives in this session only.
+set shift_hold_here [expr {![info exists shift_hold_on_estimates] || $shift_hold_on_estimates}]
+if {!$shift_hold_here} {
+  set_false_path -hold -to [get_pins */SI]
+}
 repair_timing -hold -hold_margin $hold_margin_route
 use_mode shift
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin $hold_margin_route
+# A part that repairs shift hold on extracted wires only
+# (shift_hold_on_estimates 0) leaves it to the routed database's repair.
+if {$shift_hold_here} {
+  repair_timing -hold -hold_margin $hold_margin_route
+}
 use_mode func
 list_hold_buffers $build/hold_buffers.txt
 detailed_placement
