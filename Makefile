@@ -181,7 +181,7 @@ signoff_bench:
 # take most of the run.
 ci: signoff_bench
 	$(MAKE) -j4 timing equiv early check_floorplan check_floorplan_selftest unit eco_bench eco_probe_si eco_probe_si_selftest \
-	  eco2_lock
+	  eco2_lock psrx_1g_lock sdc_parts_check sdc_parts_selftest psrx_1g_harq_probe_selftest
 
 clean:
 	rm -rf $(B)
