@@ -410,6 +410,39 @@ Order where requests meet
   overrun (IRQ_STATUS bit 2, error cause 3); the transport block in decoding
   continues.
 
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade has the ports, registers and behaviour above, with core_clk
+at 1 GHz and everything that is counted in core_clk cycles shorter in time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz part
+     - 1 GHz grade
+   * - core_clk
+     - 900 MHz (1.111 ns)
+     - 1 GHz (1.000 ns)
+   * - cfg_clk_out, AXI4-Lite port
+     - 450 MHz (2.222 ns)
+     - 500 MHz (2.000 ns)
+   * - HARQ memory, first value of a code block's first packet
+     - within 9,600 core_clk cycles, 10.67 us
+     - within 9,600 core_clk cycles, 9.6 us
+   * - Full soft-bit input beats of code blocks 1 and later, taken
+     - one every 16 core_clk cycles, 17.8 ns
+     - one every 16 core_clk cycles, 16 ns
+   * - core_rst_n, shortest assertion
+     - 64 core_clk cycles, 71 ns
+     - 64 core_clk cycles, 64 ns
+
+fe_clk, fab_clk and scan_clk are unchanged. A HARQ memory that meets the
+900 MHz part's bounds in time and no more starts the values of code blocks
+1 and 2 later than the grade expects; the decode then takes longer in core
+cycles, and the transport block is still decoded correctly.
+
 Resets
 ------
 

@@ -968,6 +968,243 @@ workload. The chains are 1,083 to 1,085 flops long, and all twelve latches
 serve the twelve passages. The worst hold in sign-off is +2.6 ps at FF, on
 a new step between two leaves. The run record gives the comparison in full.
 
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade is a second part for modems that need the decode time at a
+shorter latency: release 1.3's function (release 1.1's RTL with ECO 1's
+patch) laid out afresh at core_clk 1.000 ns and cfg_clk 2.000 ns, in release
+1.3's outline, pins and pin order, so that it drops into the 900 MHz part's
+place on the die. fe_clk, fab_clk and scan_clk do not change. Release 1.3
+stays as it is. The grade's locked limits are signoff/psrx_1g.limits.toml;
+its configuration is signoff/psrx_1g.toml and its build folder
+build/psrx_1g.
+
+Measurement
+~~~~~~~~~~~
+
+Release 1.3's final database was timed at SS in both modes with the grade's
+constraints and the released constraints left as they are (make
+psrx_1g_measure: scripts/setup_paths.tcl on the extracted database,
+scripts/setup_classes.py for the classes). Each failing endpoint takes the
+class of its worst path, by the first rule it meets: crossings (launch and
+capture clocks differ), ports, the extrinsic crossbar (a path from or to an
+extrinsic memory), other SRAM pins, the SISO recursion (both ends inside
+one SISO unit), IDFT, equalizer and dematcher (by the endpoint's unit), and
+the rest. The excerpt is in runs/psrx_1g_measure.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Failing endpoints
+     - Worst slack, ps
+     - TNS, ps
+     - Worst path
+   * - IDFT
+     - 64
+     - -45.4
+     - -1,646
+     - butterfly control to y, 31 cells
+   * - Equalizer
+     - 34
+     - -44.3
+     - -630
+     - power_5 to shift_6, 36 cells
+   * - SISO recursion
+     - 13
+     - -32.9
+     - -307
+     - alpha_select to the LLR unit's quarter_best, 18 cells
+   * - Dematcher
+     - 9
+     - -47.6
+     - -180
+     - input walker last_e to staged_seek, 20 cells
+   * - Crossings
+     - 1
+     - -28.6
+     - -29
+     - soft-bit input FIFO word to the HARQ unit's length check, under
+       the 850 ps bound first proposed
+   * - Others
+     - 5
+     - -21.2
+     - -58
+     - channel estimator, two SISO inputs
+   * - Ports, extrinsic crossbar, SRAM pins
+     - 0
+     - 
+     - 0
+     - 
+
+In all 127 endpoints fail, worst -47.6 ps, TNS -2.85 ns; 581 endpoints are
+below +50 ps. Shift is not touched: its worst setup slack is +1,520 ps. The
+SRAM paths, the extrinsic crossbar included, keep positive slack at 1.000
+ns; they are the ones that an implementation cannot shorten, so they are
+watched at every stage.
+
+Closure plan
+~~~~~~~~~~~~
+
+The failing paths are register-to-register logic of the core clock, none
+longer than 36 cells and none through a macro, so the plan closes them in
+the implementation first.
+
+- Synthesis at 1.000 ns. The grade is synthesized from ECO 1's patched copy
+  against its own constraints, so that the mapper sizes and restructures
+  the IDFT, equalizer, dematcher and SISO cones for the shorter period.
+  The first synthesis gives 11,112 um2 of cells (ECO 1's patched copy at
+  1.111 ns: 10,960 um2 in release 1.1's netlist plus ECO 1's cones).
+- SLVT within the cap: the repairs may take SLVT cells; release 1.3 uses
+  6.4% of the 25% allowed.
+- Sizing and buffering: the flow's repairs after placement, after the trees
+  (setup margin 10 ps), on the global routes and on the extracted routed
+  database, as for the 900 MHz part.
+- Placement: the same timing-driven placement at the same density; the
+  grade is judged at placement first. Placed timing at SS, ideal clocks,
+  scan flops, clock gates, 5% derates and uncertainty in, must be within
+  about 5% of the period (-50 ps) before the backend runs.
+- Useful skew: only within the 80 ps skew target, and only if a class is
+  left after the repairs; it is not planned.
+- RTL: only where a report shows that no implementation closes a path; a
+  change goes as a patch onto the patched copy and must pass the locked
+  bench at 1.000 ns and the equivalence checks. None is planned.
+- The crossing path is a FIFO word under the new 840 ps bound, which the
+  placer and the repair see in the grade's constraints.
+
+Constraints
+~~~~~~~~~~~
+
+Both parts' functional constraints are written by scripts/part_sdc.py from
+one template, constraints/psrx_func.sdc.in, and the table of what differs,
+constraints/parts.toml; make sdc_parts_check, in CI, fails where a committed
+file is not what the two give. The shift constraints are one file for both.
+The grade differs in:
+
+- core_clk 1,000 ps, 30 ps setup uncertainty; cfg_clk and cfg_clk_out
+  divided by two, 2,000 ps, 60 ps (3%) setup uncertainty.
+- The bounds on the FIFO pointers and words between core_clk and fe_clk or
+  fab_clk: 840 ps. With the launch skew between a pointer's bits on
+  core_clk and the skew between the first stages that capture them each
+  counted at the skew target of 80 ps, the bits of one Gray step arrive
+  within 1,000 ps, one core_clk period (the 850 ps first proposed here left
+  them 10 ps over when both skews are counted at the target); the 900 MHz part's
+  1,000 ps would have let them spread over 1,080 ps, more than a period.
+- Kept, with their reasons derived again for 1.000 ns: the bound of 1,000
+  ps from fe_clk to cfg_clk (the dropped-RE Gray count; cfg_clk's period is
+  2,000 ps, so bits spread by at most 1,080 ps still land within one
+  capture period); the bound of 1,000 ps on the reset inputs (asynchronous
+  assertion, release through the domain's own two-stage synchronizer, the
+  bound caps only the wire); the port budgets (fe_re 3.3 ns, fabric 0.845
+  ns, AXI4-Lite 1.11 ns, which now leaves 0.83 ns of the 2.000 ns cfg_clk
+  period inside the block after 60 ps of uncertainty; scan ports 100 ps).
+
+Floorplan
+~~~~~~~~~
+
+- Outline: release 1.3's die, 293.166 x 234.360 um, around the frozen core
+  of the settings (288.846 x 230.040 um); macros at the same slots, placed
+  by the same rules, and moved onto the M4 tracks by the same clock tree
+  stage.
+- Pins: every one of the 618 signal pins is placed fixed where release
+  1.3's final DEF has it, found by name (flow/psrx_1g_pins.txt, written by
+  scripts/pin_places.py and checked against that DEF by make
+  psrx_1g_pins_check). The scan stitch and the clock tree stage move no
+  port of such a part.
+- Utilization: the outline is fixed, not the 56%. The grade's first
+  synthesis fills 56.24% of the core after the scan swap (12,376 um2 of
+  scan netlist and 260 um2 of taps with 24,736 um2 of macros in 66,446
+  um2); the floorplan check holds the grade to that figure
+  (flow/psrx_1g_settings.tcl). The placeable area after the macros and
+  their halos is 36,864 um2, of which the scan netlist and taps take
+  34.3%.
+- Scan: the chains are stitched by location after the first placement, as
+  before, and once the trees are built a stage of the flow orders them by
+  clock tree and clock leaf with ECO 2's order (make target
+  build/psrx_1g/7_scan_order.odb): flops and scan steps of the tree
+  database at FF on placement estimates, chains cut west to east within 2
+  flops of each other, each between its fixed scan_in and scan_out pins, a
+  lockup latch only at a passage from one tree to another (a latch of that
+  tree that the stitch left, else a new one at the segment's last flop),
+  then design-rule and hold repair on the changed nets.
+- Routing and hold: the grade's hold margins come from the loss measured
+  between the repair's view and sign-off. Release 1.3's repair on
+  placement estimates aimed at 8 ps and ended at +2.6 ps at FF, a loss of
+  5.4 ps; the routed database's repair on extracted wires (8 ps in release
+  1.1) ended at +5.3 ps in sign-off, a loss of 2.7 ps.
+
+Prediction
+~~~~~~~~~~
+
+A first development build of the grade to placement ran before this
+section was written, and its placed timing was seen (-24 ps at SS, ideal
+clocks); the figures below rest on the measurement, the first synthesis and
+release 1.3's figures, and the run record compares the signed-off figures
+with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3, 900 MHz
+     - 1 GHz grade, predicted
+   * - Setup at SS, func
+     - +69.4 ps at 1.111 ns
+     - 0 to +40 ps at 1.000 ns: the flow gained about 65 ps from placed to
+       signed-off timing in release 1.1
+   * - SLVT share
+     - 6.41%
+     - 7% to 12%
+   * - Utilization at the floorplan
+     - 56.0% (release 1.1's netlist)
+     - 56.24% (measured)
+   * - Cell area
+     - 13,133 um2
+     - 13,300 to 13,800 um2: release 1.1 grew 21.5% from synthesis to
+       sign-off, less the scan-step hold buffers that the leaf order saves
+   * - Hold buffers
+     - 2,979, 1.86%
+     - 2,700 to 3,500, under 2.5%; on scan steps within one tree at most 255
+   * - Power at the workload, TT
+     - 82.07 mW
+     - 88 to 92 mW: the switching power grows with the clock, leakage does
+       not
+   * - Static IR drop
+     - 2.28% / 2.38%
+     - 2.5% to 2.7% with the macro powers scaled to 1 GHz
+   * - Decode at the slowest HARQ memory
+     - 89,540 cycles
+     - 89,400 to 89,700 grade cycles: the decode is counted in core cycles
+       and the memory's 9,600 cycles do not change; at the 900 MHz part's
+       10.67 us the probe reads 89,482 (make psrx_1g_harq_probe)
+
+State of the grade
+~~~~~~~~~~~~~~~~~~
+
+Figures of a development build of commit a5f0565 (make psrx_1g, then make
+psrx_1g_checks and make psrx_1g_harq_probe); the grade is not signed off.
+
+- The project's checks on the final database: clock report, SLVT share
+  (8.45%), reset simulation on RTL and netlist, scan description and scan
+  shift through every chain pass. The hold report fails: the scan steps
+  within one clock tree hold 310 hold buffers, above the limit of 255. All
+  hold buffers: 2,905, 1.77% of cell area. Worst hold at FF: +4.3 ps on
+  those steps, +1.9 ps at the ports in shift.
+- Three builds were run against that limit. Repair of shift hold after the
+  order at 8 ps on placement estimates: 430 buffers. The same at 0 ps: 441,
+  and the buffered steps ended at +11 to +43 ps at FF (median +23 ps), so
+  the estimates read their misses too large. Repair of the scan inputs'
+  hold on extracted wires only (shift_hold_on_estimates 0 in the grade's
+  settings): 310. What is left is the routed repair's own count on the
+  steps that pass from one leaf to another; the order's bound and the
+  routed margin of 8 ps are the next levers, and neither has been tried.
+- Setup in the flow's final report: +25.2 ps in func at SS on extracted
+  wires. Sign-off has not yet completed on this database.
+- The HARQ probe: 88,084 decode cycles with the memory at 9.6 us and 89,482
+  at the 900 MHz part's 10.67 us (+1,398), both within 100,000 and the
+  grade's goal of 95,000.
+
 Targets
 -------
 

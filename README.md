@@ -158,6 +158,18 @@ Closed:
 
 Open:
 
+- The 1 GHz speed grade (psrx_1g, doc/plan.rst, "1 GHz speed grade") is in
+  progress and not signed off: no release 1.4 yet. `make psrx_1g` builds it
+  into build/psrx_1g from ECO 1's patched copy at core_clk 1.000 ns in release
+  1.3's outline with every pin fixed from its final DEF, and orders the chains
+  by clock tree and leaf as a stage of the flow. On a development build of
+  commit a5f0565 the project's hold report fails its class limit (310 hold
+  buffers on scan steps within one clock tree, limit 255); the clock, SLVT,
+  reset, scan description and scan shift checks pass. Sign-off of the grade,
+  its run record, hand-off and the sixth review table are open; the 900 MHz
+  part's constraints and databases are unchanged (`make release_defs` holds
+  the three released DEFs).
+
 - Size: 82,268 placed standard cells against the planned 50,000, with W at
   its smallest; the plan's Size section gives the count by unit for release
   1.1.
