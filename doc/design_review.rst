@@ -515,3 +515,165 @@ the scripts were read, and the plan now says what they do.
        the reason in the configuration; the flow's list of hold buffers
        names the eco2_ ones, which the hold report reads.
      - The frozen check and the hold report on the ECO database.
+
+Review of the 1 GHz speed grade
+-------------------------------
+
+The section "1 GHz speed grade" of the plan was reviewed on the
+requirements and the plan alone: the measurement and its classes, the
+closure plan, the grade's constraints and the reasons of its exceptions at
+1.000 ns, the floorplan in release 1.3's outline and pins, and the
+prediction's arithmetic. Thirteen findings came back, two of them major;
+each major finding has a check or a run. The table ends with the five
+faults of the grade's decisions that were known before the section was
+written (SG-01 to SG-05), each with its test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1-01
+     - major
+     - The FIFO crossing bound first proposed, 850 ps, with the launch skew
+       between a Gray pointer's bits and the skew between the first stages
+       that capture them each counted at the 80 ps skew target, lets the
+       bits of one step spread over 1,010 ps, more than the 1,000 ps core
+       period.
+     - The bound is 840 ps (constraints/parts.toml, with the derivation in
+       its reason), so one step stays within a period with both skews at
+       the target.
+     - make sdc_parts_check in CI, which fails where a committed
+       constraints file is not what the template and the table give, and
+       sign-off's crossings and slack on the grade's database.
+   * - G1-02
+     - major
+     - The decode figure was judged with the HARQ memory answering at the
+       grade's 9.6 us, while a memory that is legal for the 900 MHz part
+       takes 10.67 us; a grade that drops into the 900 MHz part's place may
+       meet such a memory.
+     - make psrx_1g_harq_probe runs the bench at 9.6 us and at 10.67 us and
+       fails above 100,000 cycles; the interface notes state the bounds in
+       time. The figure at 10.67 us is a probe, not a test.
+     - make psrx_1g_harq_probe (88,084 and 89,482 cycles in the development
+       build of commit a5f0565) and its selftest, which fails on a log
+       above the bound.
+   * - G1-03
+     - minor
+     - The floorplan called release 1.3's die the frozen core.
+     - The plan gives the die, 293.166 x 234.360 um, around the core of the
+       settings, 288.846 x 230.040 um.
+     - The floorplan check with --final on the grade's database.
+   * - G1-04
+     - minor
+     - The plan's utilization of 56.24% and the settings' 0.560 disagreed.
+     - The grade's settings hold its measured 0.5624.
+     - The floorplan check on the grade's database.
+   * - G1-05
+     - minor
+     - The measurement's class rows summed to 126 of its 127 failing
+       endpoints.
+     - The measurement is run again with the 840 ps bound and its excerpt
+       committed; the rows and the total come from one report.
+     - make psrx_1g_measure (runs/psrx_1g_measure.rst).
+   * - G1-06
+     - minor
+     - The measurement's slack (the project's script on the extracted
+       database) and sign-off's differ by at least 5.9 ps on release 1.3 at
+       1.111 ns, so the measurement is not a sign-off figure.
+     - The plan and the run record say which figure comes from which, and
+       the grade is judged by sign-off.
+     - Sign-off slack on the grade's database.
+   * - G1-07
+     - minor
+     - The 2.7 ps loss of the routed repair, on which the grade's hold
+       margins rest, is one database's figure and a lower bound.
+     - The plan says so; the margins keep 8 ps on extracted wires.
+     - Sign-off hold at SS, TT and FF in both modes, and the hold report.
+   * - G1-08
+     - minor
+     - The cell area predicted from release 1.1's growth gave 13,225 um2,
+       below the range's own floor of 13,300 um2.
+     - The prediction's text gives the arithmetic that leads to its range.
+     - The run record compares the signed-off area with it.
+   * - G1-09
+     - minor
+     - The setup prediction was made after a development build had been
+       timed at placement, so it is not independent of that build.
+     - The plan says so above the prediction.
+     - The run record.
+   * - G1-10
+     - minor
+     - The limit of 255 hold buffers on scan steps within one tree is
+       release 1.3's count on one layout; a fresh layout at another period
+       need not land under it.
+     - No change: the limit is the grade's locked target. The run record
+       states the count and what drives it.
+     - The hold report's class limit on the grade's database.
+   * - G1-11
+     - minor
+     - No part of the grade ran in CI, and the check of the generated
+       constraints compared text only.
+     - CI runs the grade's lock check, the check and selftest of both
+       parts' generated constraints and the HARQ probe reader's selftest;
+       sign-off times the constraints on the database.
+     - make ci.
+   * - G1-12
+     - minor
+     - The plan did not say which macro powers sign-off uses for the IR
+       drop at 1 GHz.
+     - Sign-off takes the macro powers of the grade's limits, scaled with
+       the clock (41.1 mW in all); the plan says so.
+     - Sign-off ir on the grade's database.
+   * - G1-13
+     - minor
+     - The reason of the reset inputs' bound spoke of asynchronous
+       assertion, while the plan's Test section says that no scan flop has
+       an asynchronous reset.
+     - The reason now says that the reset inputs may change at any time
+       outside the block and are taken in by two-stage synchronizers of
+       each domain; the bound caps only the wire.
+     - make sdc_parts_check, and the reset simulation on the RTL and the
+       grade's netlist.
+   * - SG-01
+     - major
+     - A fresh placement could move a port, so the grade would not drop
+       into the 900 MHz part's place.
+     - Every one of the 618 pins is placed fixed from release 1.3's final
+       DEF, found by name, and no stage moves a port.
+     - Sign-off frozen (ports, pins, pin order and outline against release
+       1.3's final DEF), make psrx_1g_pins_check, and the floorplan check's
+       fixed pins.
+   * - SG-02
+     - major
+     - The floorplan check would hold the grade to the 900 MHz part's
+       utilization, which the grade's netlist in the same outline does not
+       give.
+     - The check takes the grade's bound from its first synthesis, 56.24%.
+     - make psrx_1g_check_floorplan.
+   * - SG-03
+     - major
+     - Sign-off would run the bench and the power workload at the 900 MHz
+       clock, and a hand-off selftest whose bad period equals one part's
+       period cannot fail on that part.
+     - The grade's design description gives core_clk 1.000 ns; the
+       hand-off selftest's bad period is 900 ps, neither part's.
+     - Sign-off bench and power on signoff/psrx_1g.toml, and make
+       psrx_1g_handoff_selftest.
+   * - SG-04
+     - major
+     - The HARQ memory's bounds in cycles shrink in time at 1 GHz (9.6 us
+       and 16 ns a beat against 10.67 us and 17.8 ns).
+     - The interface and integration notes state the bounds in time; the
+       probe gives the decode at 10.67 us.
+     - make psrx_1g_harq_probe (G1-02).
+   * - SG-05
+     - minor
+     - The grade's area goal alone would not hold its width and height to
+       the 900 MHz part's.
+     - The grade's limits carry goals on die area, width and height.
+     - Sign-off goals on the grade's database.

@@ -1094,10 +1094,11 @@ The grade differs in:
 - Kept, with their reasons derived again for 1.000 ns: the bound of 1,000
   ps from fe_clk to cfg_clk (the dropped-RE Gray count; cfg_clk's period is
   2,000 ps, so bits spread by at most 1,080 ps still land within one
-  capture period); the bound of 1,000 ps on the reset inputs (asynchronous
-  assertion, release through the domain's own two-stage synchronizer, the
-  bound caps only the wire); the port budgets (fe_re 3.3 ns, fabric 0.845
-  ns, AXI4-Lite 1.11 ns, which now leaves 0.83 ns of the 2.000 ns cfg_clk
+  capture period); the bound of 1,000 ps on the reset inputs (they may
+  change at any time outside the block and are taken in by each domain's
+  two-stage synchronizer, so the bound caps only the wire to the first
+  stage; no scan flop has an asynchronous reset); the port budgets (fe_re
+  3.3 ns, fabric 0.845 ns, AXI4-Lite 1.11 ns, which now leaves 0.83 ns of the 2.000 ns cfg_clk
   period inside the block after 60 ps of uncertainty; scan ports 100 ps).
 
 Floorplan
