@@ -88,32 +88,66 @@ proc next_stage {flop} {
   return [$next getName]
 }
 
+# SOURCE OF A FLOP'S D
+# What drives a flop's D, seen back through buffers and inverters: "port"
+# for an input port, the clock tree of a flop that drives it, else "logic".
+# A synchronizer's first stage takes a port or another tree's flop.
+proc d_source {flop} {
+  set net [[$flop findITerm D] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {$net eq "NULL"} {
+      return logic
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return port
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return logic
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      return [clock_root [$clock getNet]]
+    }
+    return logic
+  }
+  return logic
+}
+
 # FLOPS, LATCHES AND SCAN PORTS
 set channel [open $::env(ECO_FLOPS) w]
-puts $channel [join {kind name master x y leaf tree next} "\t"]
+puts $channel [join {kind name master x y leaf tree next d_source} "\t"]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     set kind flop
     set next [next_stage $inst]
+    set source [d_source $inst]
   } elseif {[string match scan_lockup_* [$inst getName]]} {
     set kind latch
     set next -
+    set source -
   } elseif {[string match scan_out_gate_* [$inst getName]]} {
     lassign [$inst getLocation] x y
-    puts $channel [join [list gate [$inst getName] $master $x $y - - -] "\t"]
+    puts $channel [join [list gate [$inst getName] $master $x $y - - - -] "\t"]
     continue
   } else {
     continue
   }
   set leaf [[$inst findITerm CLK] getNet]
   lassign [$inst getLocation] x y
-  puts $channel [join [list $kind [$inst getName] $master $x $y [$leaf getName] [clock_root $leaf] $next] "\t"]
+  puts $channel [join [list $kind [$inst getName] $master $x $y [$leaf getName] [clock_root $leaf] $next $source] "\t"]
 }
 foreach bterm [$block getBTerms] {
   if {![string match scan_* [$bterm getName]] || [$bterm getName] in {scan_en scan_mode scan_clk}} continue
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  puts $channel [join [list port [$bterm getName] - [$box xMin] [$box yMin] - - -] "\t"]
+  puts $channel [join [list port [$bterm getName] - [$box xMin] [$box yMin] - - - -] "\t"]
 }
 close $channel
 puts "ECO: flops, latches and scan ports written to $::env(ECO_FLOPS)"

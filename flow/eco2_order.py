@@ -122,6 +122,9 @@ def main():
                         help="wire that a step predicted below the margin costs, um")
     parser.add_argument("--detour-um-per-ps", type=float, default=2.0,
                         help="and for each ps that it is predicted below the margin, um")
+    parser.add_argument("--follow-first-stages", action="store_true",
+                        help="keep a flop behind only a synchronizer's first stage (a flop whose D comes from a "
+                             "port or from another clock tree), not behind every flop that feeds only its D")
     parser.add_argument("--new-latches", action="store_true",
                         help="a passage that finds no free latch of its tree takes a new one (a flow, not ECO 2)")
     args = parser.parse_args()
@@ -135,7 +138,8 @@ def main():
     for row in rows:
         point = (int(row["x"]) / units, int(row["y"]) / units)
         if row["kind"] == "flop":
-            flops[row["name"]] = {"point": point, "leaf": row["leaf"], "tree": row["tree"], "next": row["next"]}
+            flops[row["name"]] = {"point": point, "leaf": row["leaf"], "tree": row["tree"], "next": row["next"],
+                                  "source": row.get("d_source") or "-"}
         elif row["kind"] == "latch":
             latches[row["name"]] = {"point": point, "leaf": row["leaf"], "tree": row["tree"]}
         elif row["kind"] == "gate":
@@ -153,9 +157,21 @@ def main():
     # GROUPS
     # A flop that feeds only another flop's D (a synchronizer, a delay line)
     # keeps that flop right behind it, so no chain ends on a first stage.
+    # With --follow-first-stages only a synchronizer's first stage does, so
+    # that a first stage feeds nothing but its second stage; a delay line's
+    # flops go with their own leaves, since a kept follower on another leaf
+    # is a step between leaves.
+    if args.follow_first_stages and any(flop["source"] == "-" for flop in flops.values()):
+        fail("--follow-first-stages needs the d_source column of the flop table")
+
+    def keeps_follower(flop):
+        if not args.follow_first_stages:
+            return True
+        return flop["source"] == "port" or flop["source"] not in ("logic", flop["tree"])
+
     follows = {}
     for name, flop in flops.items():
-        if flop["next"] != "-" and flop["next"] in flops and flop["next"] not in follows:
+        if flop["next"] != "-" and flop["next"] in flops and flop["next"] not in follows and keeps_follower(flop):
             follows[flop["next"]] = name
     groups = []
     seen = set()
@@ -351,6 +367,15 @@ def main():
                 entry = point
         new_chains.append(elements)
 
+    # A kept follower must stand right behind the flop that it follows.
+    behind = {}
+    for elements in new_chains:
+        for position in range(1, len(elements)):
+            behind[elements[position][1]] = elements[position - 1][1]
+    for follower, head in follows.items():
+        if follower in flops and behind.get(follower) != head:
+            fail(f"{follower} does not stand right behind {head}, which it follows")
+
     # PREDICTION AND OUTPUT
     steps = []
     for index, elements in enumerate(new_chains):
@@ -406,6 +431,8 @@ def main():
     print(f"ECO2 ORDER {len(flops)} flops in {args.chains} chains of {min(lengths)} to {max(lengths)}")
     print(f"ECO2 ORDER lockup latches: {len(latch_of) - len(new_latches)} kept, {len(new_latches)} new, "
           f"{len(removed_latches)} removed ({' '.join(removed_latches) or 'none'})")
+    if args.follow_first_stages:
+        print(f"ECO2 ORDER followers kept behind a synchronizer's first stage: {len(follows)}")
     if args.new_latches:
         print(f"ECO2 ORDER lockup latches moved onto the leaf of the flop that launches into them: "
               f"{len(reclocked)} ({' '.join(reclocked) or 'none'})")

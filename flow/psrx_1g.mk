@@ -78,6 +78,7 @@ SCAN_ORDER_CORNER := FF
 SCAN_ORDER_MARGIN = $(shell sed -n 's/^set scan_order_bound \([0-9.]*\).*/\1/p' $(PART_SETTINGS))
 SCAN_CLOCK_ORDER = $(shell sed -n 's/^set scan_clock_order {\(.*\)}.*/\1/p' flow/settings.tcl)
 SCAN_CHAIN_COUNT = $(shell sed -n 's/^set scan_chains \([0-9]*\).*/\1/p' flow/settings.tcl)
+SCAN_ORDER_FOLLOW = $(if $(shell sed -n 's/^set scan_follow_first_stages 1.*/1/p' $(PART_SETTINGS)),--follow-first-stages)
 
 $(B)/scan_order_flops.stamp: $(B)/7_cts.odb flow/eco2_flops.tcl $(BACKEND_COMMON) FORCE
 	$(call stamp,)
@@ -104,7 +105,7 @@ $(B)/scan_order_edits.tcl $(B)/scan_chains_ordered.txt &: $(B)/scan_order_flops.
   $(B)/scan_order_steps_shift.tsv flow/eco2_order.py flow/settings.tcl $(PART_FILES)
 	python3 flow/eco2_order.py --flops $(B)/scan_order_flops.tsv --steps-func $(B)/scan_order_steps_func.tsv \
 	  --steps-shift $(B)/scan_order_steps_shift.tsv --clock-order "$(SCAN_CLOCK_ORDER)" --chains $(SCAN_CHAIN_COUNT) \
-	  --hold-margin $(SCAN_ORDER_MARGIN) --new-latches --chains-out $(B)/scan_chains_ordered.txt \
+	  --hold-margin $(SCAN_ORDER_MARGIN) --new-latches $(SCAN_ORDER_FOLLOW) --chains-out $(B)/scan_chains_ordered.txt \
 	  --edits $(B)/scan_order_edits.tcl.new --prediction $(B)/scan_order_prediction.tsv \
 	  --measurement $(B)/scan_order_measurement.txt | tee $(B)/scan_order.txt
 	mv $(B)/scan_order_edits.tcl.new $(B)/scan_order_edits.tcl
@@ -260,6 +261,20 @@ psrx_1g_handoff_selftest: psrx_1g_handoff
 
 psrx_1g_release_views: $(G1)/views/psrx.lef
 	$(MAKE) --no-print-directory $(G1_HANDOFF_VARS) release_views
+
+# The grade's order seen to fail: a flop table without the source of each
+# flop's D cannot tell a synchronizer's first stage, so the order must stop.
+.PHONY: psrx_1g_order_selftest
+psrx_1g_order_selftest: $(G1)/scan_order_flops.tsv $(G1)/scan_order_steps_func.tsv $(G1)/scan_order_steps_shift.tsv
+	rm -rf $(G1)/order_selftest && mkdir -p $(G1)/order_selftest
+	cut -f 1-8 $(G1)/scan_order_flops.tsv > $(G1)/order_selftest/no_source.tsv
+	! python3 flow/eco2_order.py --flops $(G1)/order_selftest/no_source.tsv --steps-func $(G1)/scan_order_steps_func.tsv \
+	  --steps-shift $(G1)/scan_order_steps_shift.tsv --clock-order "$(SCAN_CLOCK_ORDER)" --chains $(SCAN_CHAIN_COUNT) \
+	  --hold-margin 8 --new-latches --follow-first-stages --chains-out $(G1)/order_selftest/chains.txt \
+	  --edits $(G1)/order_selftest/edits.tcl --prediction $(G1)/order_selftest/prediction.tsv \
+	  --measurement $(G1)/order_selftest/measurement.txt > $(G1)/order_selftest/no_source.log
+	grep -q "^FAIL eco2_order: --follow-first-stages needs the d_source column" $(G1)/order_selftest/no_source.log
+	@echo "ORDER SELFTEST PASS: a flop table without the D sources stops the grade's order"
 
 # The probe's reader seen to fail: a log above the bound, and one without
 # BENCH PASS, must each fail it; a good log must pass.
