@@ -577,8 +577,10 @@ written (SG-01 to SG-05), each with its test or run.
      - minor
      - The measurement's class rows summed to 126 of its 127 failing
        endpoints.
-     - The measurement is run again with the 840 ps bound and its excerpt
-       committed; the rows and the total come from one report.
+     - The measurement was run again with the 840 ps bound and its excerpt
+       committed. Its rows sum to 126 paths over 125 endpoints: one
+       endpoint fails from two clocks, and each clock group keeps its worst
+       path. The plan and the excerpt say so.
      - make psrx_1g_measure (runs/psrx_1g_measure.rst).
    * - G1-06
      - minor

@@ -1023,10 +1023,10 @@ the rest. The excerpt is in runs/psrx_1g_measure.rst.
      - input walker last_e to staged_seek, 20 cells
    * - Crossings
      - 1
-     - -28.6
-     - -29
+     - -38.6
+     - -39
      - soft-bit input FIFO word to the HARQ unit's length check, under
-       the 850 ps bound first proposed
+       the 840 ps bound (-28.6 ps under the 850 ps first proposed)
    * - Others
      - 5
      - -21.2
@@ -1038,8 +1038,11 @@ the rest. The excerpt is in runs/psrx_1g_measure.rst.
      - 0
      - 
 
-In all 127 endpoints fail, worst -47.6 ps, TNS -2.85 ns; 581 endpoints are
-below +50 ps. Shift is not touched: its worst setup slack is +1,520 ps. The
+The rows sum to 126 paths over 125 failing endpoints, worst -47.6 ps, TNS
+-2.86 ns: the HARQ unit's length check fails from fab_clk (crossings) and
+from core_clk (-3.5 ps, others), and the script keeps the worst path of
+each clock group, so it is counted in both classes. 582 endpoints are below
++50 ps. Shift is not touched: its worst setup slack is +1,520 ps. The
 SRAM paths, the extrinsic crossbar included, keep positive slack at 1.000
 ns; they are the ones that an implementation cannot shorten, so they are
 watched at every stage.
