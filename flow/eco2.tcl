@@ -261,9 +261,16 @@ proc eco_add_latch {name flop} {
 }
 
 # A kept latch that the order puts behind a flop of another leaf takes that
-# flop's clock net, as a new latch does.
+# flop's clock net and, as a new latch does, stands at that flop, so that the
+# leaf's wire does not stretch to the latch's old place (a latch left 208 um
+# from its new leaf took 110 ps of clock slew at TT, over the 60 ps limit).
+# Legalization moves it onto a free site nearby.
 proc eco_clock_latch {name flop} {
   set latch [find_inst $name]
+  $latch setPlacementStatus PLACED
+  $latch setLocation {*}[[find_inst $flop] getLocation]
+  # It is no longer a start cell that stays locked where it stood.
+  unset ::start($name)
   set clock [[[find_inst $flop] findITerm CLK] getNet]
   set pin [$latch findITerm CLK]
   set old [$pin getNet]
