@@ -21,7 +21,7 @@ HANDOFF_MODES := func shift
 # mode, corner, constraints, figures to match, report prefix.
 define sdc_check
 	rm -f $(5).txt
-	EXPORT_MODE=$(1) EXPORT_STEP=check EXPORT_DIR=$(dir $(5)) CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_FIGURES=$(4) \
+	EXPORT_MODE=$(1) EXPORT_STEP=check EXPORT_DIR=$(dir $(5)) BUILD_DIR=$(HB) CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_FIGURES=$(4) \
 	  CHECK_REPORT=$(5).txt $(PNR_RUN) flow/export_sdc.tcl > $(5).log 2>&1 \
 	  || echo "FAIL $(3) at $(2): the session stopped, see $(5).log" >> $(5).txt
 	awk '/^SDC READ BEGIN/ { inside = 1; next } /^SDC READ END/ { inside = 0 } \
@@ -30,13 +30,13 @@ define sdc_check
 	! grep -q "^FAIL" $(5).txt && grep -q "^SDC PASS" $(5).txt
 endef
 
-$(HB)/sdc.stamp: $(HB)/9_final.odb $(HB)/9_final.spef $(HB)/9_final.v flow/export_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+$(HB)/sdc.stamp: $(HB)/9_final.odb $(HB)/9_final.spef $(HB)/9_final.v flow/export_sdc.tcl flow/handoff.mk $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(call stamp,)
 
 $(foreach mode,$(HANDOFF_MODES),$(SDC_EXPORT)/psrx_$(mode).sdc) &: $(HB)/sdc.stamp
 	mkdir -p $(SDC_EXPORT)
 	for mode in $(HANDOFF_MODES); do \
-	  EXPORT_MODE=$$mode EXPORT_STEP=export EXPORT_DIR=$(SDC_EXPORT) \
+	  EXPORT_MODE=$$mode EXPORT_STEP=export EXPORT_DIR=$(SDC_EXPORT) BUILD_DIR=$(HB) \
 	    $(PNR_RUN) flow/export_sdc.tcl > $(SDC_EXPORT)/export_$$mode.log 2>&1 || exit 1; \
 	done
 	$(call check_log,$(SDC_EXPORT)/export_func.log,$(PNR_LOG_FAILURES)|$(SDC_LOG_FAILURES))
