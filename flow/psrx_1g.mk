@@ -152,11 +152,14 @@ psrx_1g_harq_probe: $(ECO)/design.json
 # SETUP PATHS BY CLASS
 # Release 1.3's final database timed at SS in both modes with the grade's
 # constraints, the released ones left as they are; and the grade's own final
-# database the same way. Each endpoint below +50 ps is listed with its worst
-# path, and scripts/setup_classes.py groups those below 0 ps by class.
+# database the same way. Each endpoint below +100 ps is listed with its worst
+# path; scripts/setup_classes.py groups release 1.3's below 0 ps by class,
+# and for the grade's record both databases' below +100 ps, so that the
+# grade's worst paths by class stand beside release 1.3's (the grade's worst
+# is above +50 ps).
 G1_MEASURE := $(G1)/measure
 G1_PATHS := $(G1)/paths
-SETUP_PATHS_LIMIT := 50
+SETUP_PATHS_LIMIT := 100
 .PHONY: psrx_1g_measure psrx_1g_paths setup_classes_selftest
 
 define setup_paths
