@@ -14,6 +14,23 @@ psrx,setup_slack_ns,0.068351
 psrx,synth_cells,72919
 psrx,timed_endpoints,72083
 psrx,wire_length_um,626710
+psrx_1g,bench_decode_cycles,88084
+psrx_1g,bench_decode_cycles_fast,87279
+psrx_1g,bench_si_cycles_per_beat,16.45
+psrx_1g,bench_si_cycles_per_beat_code_block_0,30.3
+psrx_1g,cell_area_um2,13213.4
+psrx_1g,core_area_um2,66446.1
+psrx_1g,die_area_um2,68706.4
+psrx_1g,excepted_endpoints,888
+psrx_1g,exceptions,16
+psrx_1g,hold_slack_ns,0.005878
+psrx_1g,max_delays_ns,1.84
+psrx_1g,period_ns,1
+psrx_1g,power_mw,90.5737
+psrx_1g,setup_slack_ns,0.033167
+psrx_1g,synth_cells,74116
+psrx_1g,timed_endpoints,72671
+psrx_1g,wire_length_um,632799
 psrx_eco1,bench_decode_cycles,89540
 psrx_eco1,bench_decode_cycles_fast,88745
 psrx_eco1,bench_si_cycles_per_beat,16.45
