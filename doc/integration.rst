@@ -15,6 +15,55 @@ Every figure below names its source. Most are those of run
 psrx_release_6052ca8, the full sign-off run on the GDS of commit 6052ca8,
 and of the project's scripts on the routed database of that run.
 
+1 GHz speed grade (psrx_1g)
+---------------------------
+
+The 1 GHz grade is release 1.3's function laid out afresh at core_clk 1.000
+ns in release 1.3's outline, with the same ports, pins and pin order, so it
+takes the 900 MHz part's place on the die and connects the same way
+(Mezdra-PSRX plan, 1 GHz speed grade). Its run record,
+runs/psrx_release_1g.rst, says whether it is signed off and from which
+commit. ``make psrx_1g_handoff`` writes its hand-off in
+``build/psrx_1g/handoff`` with the same 16 files as release 1.3's (the
+scan description among them), and its LEF and Liberty are committed in
+views/psrx_1g/. What differs for the top:
+
+- Clocks: core_clk 1.000 ns (1 GHz) with 30 ps of setup uncertainty;
+  cfg_clk and cfg_clk_out at 2.000 ns (500 MHz), so the AXI4-Lite master
+  runs at 500 MHz from cfg_clk_out. fe_clk, fab_clk and scan_clk and every
+  port budget are the 900 MHz part's. The FIFO crossings between core_clk
+  and fe_clk or fab_clk are bounded to 840 ps instead of 1,000 ps.
+- Timing views: the grade's own Liberty at SS, TT and FF
+  (views/psrx_1g/psrx_SS.lib and the others), written from its final
+  database one corner a session; the 900 MHz part's views do not describe
+  it. The LEF's outline and pins are the 900 MHz part's.
+- Clock trees: new trees on the same structure and targets. At SS on the
+  extracted database (the project's clock report): core_clk 238.4 to 281.7
+  ps, skew 43.3 ps; cfg_clk 272.7 to 285.1 ps; fe_clk 163.4 to 168.3 ps;
+  fab_clk 161.4 to 165.1 ps; scan_clk in shift 221.4 to 269.3 ps. The
+  hand-off's clock report gives every corner.
+- HARQ memory: its bounds are counted in core_clk cycles, so they are
+  shorter in time: the first value of a code block's first packet within
+  9.6 us (9,600 cycles) against 10.67 us, and a full soft-bit input beat of
+  code blocks 1 and later every 16 ns against 17.8 ns (Mezdra-PSRX
+  interface, 1 GHz speed grade). A memory that meets only the 900 MHz
+  part's bounds in time still gives a correct transport block; the probe
+  of the run record gives the decode at 10.67 us.
+- Hand-off constraints: written from the grade's own final database. Until
+  the grade's hand-off, the export of the constraints and their readback
+  took the database of release 1.1 (build/psrx) for every hand-off, so the
+  port budgets of releases 1.2 and 1.3 refer to registers chosen on release
+  1.1's database and their figures came from it. ECO 1 and ECO 2 keep
+  release 1.1's clock tree and every kept cell's place, and their hand-off
+  checks held those constraints within 0.53 ps of their own flow's timing;
+  on the grade, with its new trees, they missed the flow's shift figures by
+  4 ps, which is how it was found. The export and the readback now take the
+  handed-off database; a hand-off of release 1.2 or 1.3 made now refers its
+  budgets to registers chosen on its own database.
+- Scan: the chains are ordered by clock tree and leaf in the flow, 1,083 to
+  1,084 flops each; the scan description in the hand-off gives the order
+  and the lockup latches.
+
 Release 1.3
 -----------
 

@@ -1131,7 +1131,11 @@ Floorplan
   flops of each other, each between its fixed scan_in and scan_out pins, a
   lockup latch only at a passage from one tree to another (a latch of that
   tree that the stitch left, else a new one at the segment's last flop),
-  then design-rule and hold repair on the changed nets.
+  then design-rule and hold repair on the changed nets. Unlike ECO 2, only
+  a synchronizer's first stage (a flop whose D comes from a port or from
+  another clock tree, 46 of them) keeps its second stage right behind it,
+  so that a first stage feeds nothing but its second stage; a delay line's
+  flops go with their own leaves (see State of the grade).
 - Routing and hold: the grade's hold margins come from the loss measured
   between the repair's view and sign-off. Release 1.3's repair on
   placement estimates aimed at 8 ps and ended at +2.6 ps at FF, a loss of
@@ -1186,28 +1190,44 @@ with them.
 State of the grade
 ~~~~~~~~~~~~~~~~~~
 
-Figures of a development build of commit a5f0565 (make psrx_1g, then make
-psrx_1g_checks and make psrx_1g_harq_probe); the grade is not signed off.
+Four development builds were run against the limit of 255 hold buffers on
+scan steps within one clock tree; the figures below are the fourth's, of
+commit 8a4dcc2 (make psrx_1g, then make psrx_1g_checks), and the run
+record of the grade gives its sign-off.
 
-- The project's checks on the final database: clock report, SLVT share
-  (8.45%), reset simulation on RTL and netlist, scan description and scan
-  shift through every chain pass. The hold report fails: the scan steps
-  within one clock tree hold 310 hold buffers, above the limit of 255. All
-  hold buffers: 2,905, 1.77% of cell area. Worst hold at FF: +4.3 ps on
-  those steps, +1.9 ps at the ports in shift.
-- Three builds were run against that limit. Repair of shift hold after the
-  order at 8 ps on placement estimates: 430 buffers. The same at 0 ps: 441,
-  and the buffered steps ended at +11 to +43 ps at FF (median +23 ps), so
-  the estimates read their misses too large. Repair of the scan inputs'
-  hold on extracted wires only (shift_hold_on_estimates 0 in the grade's
-  settings): 310. What is left is the routed repair's own count on the
-  steps that pass from one leaf to another; the order's bound and the
-  routed margin of 8 ps are the next levers, and neither has been tried.
-- Setup in the flow's final report: +25.2 ps in func at SS on extracted
-  wires. Sign-off has not yet completed on this database.
-- The HARQ probe: 88,084 decode cycles with the memory at 9.6 us and 89,482
-  at the 900 MHz part's 10.67 us (+1,398), both within 100,000 and the
-  grade's goal of 95,000.
+- Repair of shift hold after the order at 8 ps on placement estimates: 430
+  buffers on those steps. The same at 0 ps: 441, and the buffered steps
+  ended at +11 to +43 ps at FF (median +23 ps), so the estimates read their
+  misses too large.
+- Repair of the scan inputs' hold on extracted wires only
+  (shift_hold_on_estimates 0 in the grade's settings): 310. The steps of
+  that build were timed on the routed database before its repair, at FF
+  on extracted wires: every step below the repair's 8 ps passed from one
+  leaf to another (290 of 927 such steps; the least step within one leaf
+  kept +9.7 ps). 261 of the 927 were steps inside a kept group, a flop
+  followed by the flop that its output alone feeds, on another leaf, and
+  123 of them were below 8 ps. 243 of the 261 were not synchronizers but
+  delay lines and other flops that feed only the next one's D (the IDFT
+  butterfly's slots, the decoder's control, the channel estimator's
+  window), and 122 of the 123 below 8 ps were among them. The order's predicted slack of a
+  step, from the leaves' arrivals on placement estimates, told nothing of
+  its routed slack: the steps predicted below 0 ps, between 0 and 8 ps,
+  between 8 and 15 ps and above 15 ps ended with medians of +9.0, +9.2,
+  +9.6 and +11.0 ps.
+- The fourth build keeps only a synchronizer's first stage followed by its
+  second (flow/psrx_1g_settings.tcl, scan_follow_first_stages): 508 steps
+  pass from one leaf to another, and the scan steps within one tree hold
+  148 hold buffers, within the limit. All hold buffers: 2,786, 229.6 um2,
+  1.70% of cell area. Worst hold in the hold report at FF: +6.5 ps on
+  those steps, +2.2 ps at the ports in shift.
+- The project's other checks on that database pass: the clock report
+  (core_clk skew 42.3 ps, insertion 281.8 ps at SS), the SLVT share
+  (8.30%), the reset simulation on RTL and netlist, the scan description
+  and the scan shift through every chain. Setup in the flow's final report:
+  +42.4 ps in func at SS on extracted wires.
+- The HARQ probe on a development build of commit a5f0565: 88,084 decode
+  cycles with the memory at 9.6 us and 89,482 at the 900 MHz part's 10.67
+  us (+1,398), both within 100,000 and the grade's goal of 95,000.
 
 Targets
 -------
