@@ -25,3 +25,6 @@ psrx_eco1_record_63b309d,63b309d,ECO 1 routed and filled,0.067,0.000,0.005,0,0,1
 psrx_release_63b309d,63b309d,ECO 1 routed and filled,0.067,0.000,0.005,0,0,13413,release run from a fresh clone: release 1.1 SIGNOFF PASS with 31 checks and its DEF unchanged; ECO SIGNOFF PASS with 32 checks and nothing pending; make handoff and both hand-off checks pass; project scripts pass on both databases
 psrx_eco2_record_ec15f1e,ec15f1e,ECO 2 routed and filled,0.069,0.000,0.003,0,0,13133,"development build of ECO 2 on release 1.2's final database, the same DEF at four and eight threads, sign-off --record: SIGNOFF PASS with 31 checks (record written, not compared); 3923 cells removed, 319 added, 20275 nets rerouted; 255 hold buffers on scan steps within one tree against 3895; chains 1083 to 1085; power 82.07 mW"
 psrx_release_ec15f1e,ec15f1e,ECO 2 routed and filled,0.069,0.000,0.003,0,0,13133,"release run from a fresh clone: releases 1.1 and 1.2 rebuilt with their released DEFs (SHA-256 checked); ECO 2 SIGNOFF PASS with 32 checks and nothing pending; make handoff (17 files) and both hand-off checks pass; project scripts pass on ECO 2's database, chain balance included; every selftest fails on its bad inputs"
+psrx_1g_dev_8a4dcc2,8a4dcc2,1 GHz grade routed and filled,0.042,0.000,0.008,0,0,13474,"development build of the grade with the synchronizer-only follower rule: 148 hold buffers on scan steps within one tree (310 in the build before, limit 255); all project checks pass; not signed off (a development sign-off failed clocks: scan_lockup_8_1 at 110 ps of slew at TT, and the hand-off's shift constraints missed the flow's by 4 ps); flow's final report, not sign-off"
+psrx_1g_record_780cc5f,780cc5f,1 GHz grade routed and filled,0.033,0.000,0.006,0,0,13213,"development build of the flow of 0a55c8a (moved latches at their launching flops; its settings file then also held a hand-off setting that no stage reads, removed before 780cc5f), sign-off --record, figures committed in 780cc5f: SIGNOFF PASS with 31 checks (record written, not compared); 150 hold buffers on scan steps within one tree; power 90.57 mW; final DEF equal to the release run's"
+psrx_release_74e75c3,74e75c3,1 GHz grade routed and filled,0.033,0.000,0.006,0,0,13213,"release run of release 1.4 from a fresh clone: releases 1.1, 1.2 and 1.3 rebuilt with their released DEFs (SHA-256 checked); the grade SIGNOFF PASS with 32 checks and nothing pending, record 19 of 19; project scripts pass on its database; make psrx_1g_handoff (16 files) and both hand-off checks pass; HARQ probe 88,084 and 89,482 cycles; every selftest fails on its bad inputs"
