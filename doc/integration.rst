@@ -22,7 +22,7 @@ The 1 GHz grade is release 1.3's function laid out afresh at core_clk 1.000
 ns in release 1.3's outline, with the same ports, pins and pin order, so it
 takes the 900 MHz part's place on the die and connects the same way
 (Mezdra-PSRX plan, 1 GHz speed grade). Its run record,
-runs/psrx_release_1g.rst, says whether it is signed off and from which
+runs/psrx_release_74e75c3.rst, says whether it is signed off and from which
 commit. ``make psrx_1g_handoff`` writes its hand-off in
 ``build/psrx_1g/handoff`` with the same 16 files as release 1.3's (the
 scan description among them), and its LEF and Liberty are committed in

@@ -1192,8 +1192,12 @@ State of the grade
 
 Four development builds were run against the limit of 255 hold buffers on
 scan steps within one clock tree; the figures below are the fourth's, of
-commit 8a4dcc2 (make psrx_1g, then make psrx_1g_checks), and the run
-record of the grade gives its sign-off.
+commit 8a4dcc2 (make psrx_1g, then make psrx_1g_checks). The release run
+of commit 74e75c3 (runs/psrx_release_74e75c3.rst) adds two fixes found in
+a development sign-off of that build: a lockup latch moved onto another
+leaf now stands at its launching flop, and the hand-off's constraints are
+exported on the grade's own database. It ends at 150 buffers on those
+steps.
 
 - Repair of shift hold after the order at 8 ps on placement estimates: 430
   buffers on those steps. The same at 0 ps: 441, and the buffered steps

@@ -675,6 +675,15 @@ Two properties of the written constraints decide whether they pass:
   register than the flow's report did, port paths move by the difference
   in that register's clock arrival, and the check fails.
 
+The export and the readback of the constraints time the handed-off
+database (the hand-off's build folder). Until the 1 GHz grade they took
+release 1.1's database for every hand-off, so the written constraints of
+releases 1.2 and 1.3 picked their reference registers there; with release
+1.1's clock tree kept by both ECOs this stayed within 0.53 ps of their own
+flow, but on the grade, whose trees are new, the shift figures missed the
+flow's by 4.04 ps at SS and 2.13 ps at FF, and the check failed as it
+should. Timed on the grade's own database they agree within 0.05 ps.
+
 The selftest renames core_clk in the func constraints, renames the shift
 constraints' fe_re_valid to a port that does not exist, raises the flow's func
 setup slack at slow by 2 ps, and removes the TT SPEF. Each run must fail with

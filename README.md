@@ -8,25 +8,43 @@ and turbo-decodes up to three code blocks of 6,144 bits with eight
 iterations. It is one flat block, `psrx`, in ASAP7 at 900 MHz with nine SRAM
 macros.
 
-**Release 1.3 is signed off** (commit ec15f1e, release run
-psrx_release_ec15f1e). Release 1.3 is release 1.2 with ECO 2: the 16 scan
-chains restitched on release 1.2's routed database by clock tree and then by
-clock leaf, and the buffers that served only the old scan steps taken out
-(doc/plan.rst, ECO 2). The function, the clock tree, the placement of every
-kept cell, the pins and the outline are those of release 1.2. The chains are
-now 1,083 to 1,085 flops long (1,073 to 1,213 before), so a pattern shifts
-in 1,085 cycles against 1,213, and the hold buffers on scan steps within one
-clock tree fell from 3,895 to 255. Release 1.2 (ECO 1, a second entry in the
-soft-bit input FIFO, run psrx_release_63b309d) and release 1.1 (run
-psrx_release_6052ca8) stay buildable from the same checkout. The release run
-took a fresh clone of ec15f1e through `make signoff`, which builds all three
-databases, checks that the final DEFs of releases 1.1 and 1.2 equal those of
-their release runs by SHA-256, and signs off ECO 2 with the release bars:
-SIGNOFF PASS, 32 checks, nothing pending. The record of the run is
-[runs/psrx_release_ec15f1e.rst](runs/psrx_release_ec15f1e.rst). The commits
-after ec15f1e add documents, run records and the picture, and let `make
-eco2_lock` run the design check with the lock for CI; they change no input
-of any database.
+Two parts are built from this checkout, with the same function, outline,
+pins and pin order:
+
+- **Release 1.4, the 1 GHz speed grade psrx_1g, is signed off** (commit
+  74e75c3, release run psrx_release_74e75c3): release 1.3's function
+  (release 1.1's RTL with ECO 1's patch) laid out afresh at core_clk 1.000
+  ns and cfg_clk 2.000 ns in release 1.3's outline, with every pin fixed
+  where release 1.3 has it, and the scan chains ordered by clock tree and
+  clock leaf as a stage of the flow (doc/plan.rst, "1 GHz speed grade").
+  The release run took a fresh clone of 74e75c3 through `make signoff`,
+  which builds all four databases, checks that the final DEFs of releases
+  1.1, 1.2 and 1.3 equal those of their release runs by SHA-256, signs off
+  the grade with the release bars and runs the project's scripts on its
+  database. Its record is
+  [runs/psrx_release_74e75c3.rst](runs/psrx_release_74e75c3.rst).
+- **Release 1.3, the 900 MHz part, is signed off** (commit ec15f1e, release
+  run psrx_release_ec15f1e) and stays as it is. Release 1.3 is release 1.2
+  with ECO 2: the 16 scan chains restitched on release 1.2's routed
+  database by clock tree and then by clock leaf, and the buffers that
+  served only the old scan steps taken out (doc/plan.rst, ECO 2). The
+  chains are 1,083 to 1,085 flops long, and the hold buffers on scan steps
+  within one clock tree fell from 3,895 to 255. Release 1.2 (ECO 1, a
+  second entry in the soft-bit input FIFO, run psrx_release_63b309d) and
+  release 1.1 (run psrx_release_6052ca8) stay buildable from the same
+  checkout. The record of its run is
+  [runs/psrx_release_ec15f1e.rst](runs/psrx_release_ec15f1e.rst).
+
+The commits after 74e75c3 add documents, run records and the picture; they
+change no input of any database.
+
+![Routed layout of the 1 GHz grade](runs/psrx_1g_route.png)
+
+*Routing metals M2 (blue) to M7 (magenta) of the 1 GHz grade's GDS from
+run psrx_release_74e75c3 (`make psrx_1g_picture`). The floorplan is
+release 1.3's: the front end and its RE and CE memories in the west, the
+IDFT memories in the middle, the turbo decoder's four memories in the
+east; the black areas are the macros.*
 
 ![Routed layout of psrx with ECO 2](runs/psrx_eco2_route.png)
 
@@ -36,12 +54,57 @@ memories are in the west, the IDFT memories in the middle, the turbo
 decoder's four memories in the east; the black areas are the macros. ECO 2
 moves no cell; its new hold buffers sit beside their scan inputs.*
 
-## Targets and results
+## Targets and results, release 1.4 (1 GHz grade)
+
+Every figure below comes from the release run psrx_release_74e75c3 (commit
+74e75c3): the sign-off command's report on the grade (signoff/psrx_1g.toml,
+with the locked limits of the grade, signoff/psrx_1g.limits.toml) and the
+project's scripts that `make signoff` runs on its database (`make
+psrx_1g_signoff_checks`), and the hand-off steps after it. The last column
+gives release 1.3's figure at 900 MHz, from run psrx_release_ec15f1e.
+Every figure through an SRAM rests on its typical-only view and is an
+estimate.
+
+| Target | Limit | Measured, release 1.4 at 1 GHz | Release 1.3 at 900 MHz | Source | State |
+|---|---|---|---|---|---|
+| Sign-off verdict with the release bars | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 32 passed (antenna and levels N/A) | SIGNOFF PASS, 32 passed | sign-off, signoff/psrx_1g.toml | met |
+| Releases 1.1, 1.2 and 1.3 rebuilt from the same checkout | final DEFs equal to their release runs' | a4f9570a..., 1ccb55a0..., 1937f0e6..., equal (`make release_defs`) | | sha256sum against runs/release_defs.sha256 | met |
+| Outline, pins, pin order | release 1.3's | frozen ports, pins, pin order and outline against release 1.3's final DEF: 4 of 4; 618 pins fixed where release 1.3 has them (`make psrx_1g_pins_check`) | | sign-off frozen, pins check | met |
+| Setup, both modes, SS, TT and FF, 5% OCV | not negative | func +33.2 ps at SS (+174.2 TT, +222.8 FF) at 1.000 ns; shift +1,555.7 ps at SS | func +69.4 ps at SS at 1.111 ns | sign-off slack | met |
+| Hold, both modes, SS, TT and FF | not negative | sign-off: +24.1 / +14.1 / +5.9 ps at SS / TT / FF, both modes; hold report: +25.8 / +15.1 / +6.5 ps in func, +2.5 ps at FF in shift (a port) | sign-off +19.2 / +9.5 / +2.6 ps | sign-off slack, hold report | met |
+| Hold buffers | at most 10% of cell area | 2,795 cells, 230.1 um2, 1.71% | 2,979, 249 um2, 1.86% | hold report | met |
+| Hold buffers on scan steps within one clock tree | at most 255 | 150 | 255 | hold report | met |
+| Clock skew per domain | at most 80 ps | SS: core_clk 43.3, cfg_clk 12.4, fe_clk 4.9, fab_clk 3.6; scan_clk in shift 47.9 | core_clk 41.7, cfg_clk 9.0, fe_clk 4.4, fab_clk 21.4; scan_clk 44.3 | clock report | met |
+| Clock insertion | at most 350 ps (420 ps cfg_clk), scan_clk included | SS: core_clk 281.7, cfg_clk 285.1, fe_clk 168.3, fab_clk 165.1; scan_clk 269.3 | core_clk 293.2, cfg_clk 296.2, fe_clk 173.0, fab_clk 167.2; scan_clk 278.6 | clock report | met |
+| Clock slew at the registers | at most 60 ps | 42.2 ps | 39.9 ps | sign-off clocks | met |
+| SLVT share | at most 25% of cells | 7.74% | 6.41% | vt report | met |
+| Static IR drop, macro powers scaled to 1 GHz | at most 3% per rail | 2.52% (17.6 mV), worst rail | 2.38% (16.7 mV) | sign-off ir | met |
+| Decode time of the worst-case subframe | at most 100,000 core_clk cycles; the grade's goal 95,000 | 88,084 with the HARQ memory at the grade's 9.6 us (87,279 answering at once); probe at the 900 MHz part's 10.67 us: 89,482 | 89,540 at 10.67 us | bench, sign-off goals; `make psrx_1g_harq_probe` | met |
+| Soft-bit input rate, code blocks 1 and 2 | the plan's 16 core_clk cycles a beat, bound 16.5 | 16.45 worst packet | 16.45 | bench run workload | met |
+| Power at the workload, TT | reported beside the 900 MHz part | 90.57 mW, of which 66.8 mW the SRAMs at their scaled powers | 82.07 mW | sign-off power | reported |
+| Cell area | reported | 13,213 um2; 82,927 placed standard cells | 13,133 um2; 82,268 | sign-off size, placement | reported |
+| DRC, LVS, routing, grid, electrical | sign-off | DRC: no rule beyond the stock blocks' (55,704 stock markers); LVS 7 of 7; routing 6 of 6; grid 7 of 7; electrical 13 of 13; parasitics 3 of 3 | the same | sign-off | met |
+| Coverage | 90% of lines and branches | 96.3% of lines, 98.3% of branches | same | sign-off coverage | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | same | sign-off mutants | met |
+| Planted faults | caught by their named tests | ECO 1's read select held on entry 0, caught (faults 1 of 1); the order's and the probe reader's selftests fail on their bad inputs | | sign-off faults, selftests | met |
+| Equivalence | proved | equiv 6 of 6 against the grade's synthesis; rtl 7 of 7 | same | sign-off equiv and rtl | met |
+| Released views equal the rebuilt ones | equal | LEF and Liberty at SS, TT and FF in views/psrx_1g/ | views/eco2/ | sign-off rebuilt | met |
+| Hand-off constraints and pins | within 1 ps of the flow, pins equal | both modes within 0.05 ps of the flow; 618 pins equal | within 0.53 ps | check_handoff_sdc, check_handoff_pins | met |
+| Four-state reset simulation, RTL and netlist | no control output unknown | passes | passes | make psrx_1g_checks | met |
+| Scan shift through every chain, with the scan description | every pattern back, every flop in its place | 16 chains of 1,083 to 1,084 flops, all pass | 1,083 to 1,085 | make psrx_1g_checks | met |
+| Floorplan and scan targets on the final layout | every item, chain balance included | all pass; utilization 56.23% against the grade's 56.24% | all pass | make psrx_1g_check_floorplan | met |
+
+The worst setup paths by class, before (release 1.3's database at 1.000 ns)
+and after (the grade), are in the run record; what limited the grade was
+the hold-buffer limit on scan steps within one tree, not setup.
+
+## Targets and results, release 1.3 (900 MHz)
 
 Every figure below comes from the release run psrx_release_ec15f1e (commit
 ec15f1e): the sign-off command's report on ECO 2 (signoff/psrx_eco2.toml)
-and the project's scripts that `make signoff` runs on its database (`make
-eco2_checks eco2_check_floorplan`). The last column gives release 1.2's
+and the project's scripts that `make signoff` then ran on its database
+(`make eco2_checks eco2_check_floorplan`; `make signoff` now signs off the
+grade, and `make signoff_all` each part). The last column gives release 1.2's
 figure where ECO 2 moved it, from run psrx_release_63b309d. Every figure
 through an SRAM rests on its typical-only view and is an estimate.
 
@@ -78,6 +141,21 @@ through an SRAM rests on its typical-only view and is an estimate.
 | Floorplan and scan targets on the final layout | every item | all pass, chain balance included | chain balance failed | make eco2_check_floorplan | met |
 
 ## Hand-off
+
+`make psrx_1g_handoff` writes the 1 GHz grade's hand-off,
+`build/psrx_1g/handoff/`, with the same files as release 1.3's below, from
+the grade's database and with its own constraints; `make
+psrx_1g_handoff_checks` checks it and `make psrx_1g_handoff_selftest` shows
+both checks and the hand-off's own selftest failing on their bad inputs
+(the bad period is 900 ps, neither part's). In run psrx_release_74e75c3
+both checks passed on it. Its LEF and Liberty are also in
+[views/psrx_1g/](views/psrx_1g/), and
+[doc/integration.rst](doc/integration.rst), "1 GHz speed grade", says what
+differs from the 900 MHz part for the top: clock periods, cfg_clk_out at
+500 MHz, timing views, clock trees and the HARQ bounds in time. Before the
+grade, every hand-off exported and read back its constraints on release
+1.1's database; they now use the handed-off database (the integration notes
+give what that means for releases 1.2 and 1.3).
 
 `make handoff`, after `make signoff`, writes one folder from ECO 2's
 database, `build/psrx_eco2/handoff/`, that chip integration takes as it is:
@@ -116,6 +194,35 @@ and [runs/psrx_release_6052ca8.rst](runs/psrx_release_6052ca8.rst).
 
 Closed:
 
+- The 1 GHz speed grade, release 1.4 (doc/plan.rst, "1 GHz speed grade"):
+  release 1.3 was timed at the grade's periods by class before any work
+  (runs/psrx_1g_measure.rst: 125 endpoints failing, worst -47.6 ps); the
+  plan's section gives the closure plan, constraints, floorplan and
+  prediction, and was reviewed on the requirements and the plan alone, with
+  thirteen findings and SG-01 to SG-05, each with its check or run
+  (doc/design_review.rst, "Review of the 1 GHz speed grade"). Both parts'
+  functional constraints come from one template (`make sdc_parts_check`);
+  the grade's FIFO crossings are bounded to 840 ps. `make psrx_1g` builds
+  the grade from ECO 1's patched copy at 1.000 ns with every pin fixed from
+  release 1.3's final DEF, orders the chains by clock tree and leaf after
+  the trees, and repairs the scan steps' hold on extracted wires. Setup
+  closed in the implementation: no RTL change was needed.
+- The hold buffers on scan steps within one tree: 150 against the limit of
+  255, after four builds (430, 441 and 310 before). Every step that needed
+  one passed between two clock leaves, and the rule that kept every flop
+  that feeds only another flop's D right behind it made 261 such steps,
+  mostly in delay lines; the grade keeps that rule for synchronizers only
+  (doc/plan.rst, State of the grade).
+- A lockup latch that the grade's order moves onto another leaf now stands
+  at its launching flop; left in place it took 110 ps of clock slew in a
+  development sign-off.
+- Hand-off: the constraints by mode are exported and read back on the
+  handed-off database; before, every hand-off used release 1.1's.
+- `make signoff` builds the four databases, holds the final DEFs of
+  releases 1.1, 1.2 and 1.3 to their release runs, signs off the grade and
+  runs its scripts; `make signoff_all` signs off all four configurations.
+- The hold report prints the tree cells counted from the clock nets.
+
 - ECO 2 (doc/plan.rst, ECO 2): every scan step of release 1.2 was measured
   at FF in both modes before the order was set (`make eco2_measure`); the
   plan's section gives the figures and the predictions, and was reviewed on
@@ -148,9 +255,9 @@ Closed:
   one fab_clk trunk, which slows every leaf. The only cheap fix found,
   narrower siblings, changes cells of the frozen tree, so the tree is left
   as it is, well inside the 80 ps limit (run record, Clocks and chains).
-- The hand-off adds the scan description, and `make signoff` builds all
-  three databases, checks releases 1.1 and 1.2 by SHA-256, signs off ECO 2
-  and runs its scripts.
+- Release 1.3's hand-off added the scan description, and its `make
+  signoff` built the three databases, checked releases 1.1 and 1.2 by
+  SHA-256, signed off ECO 2 and ran its scripts.
 - Everything closed in releases 1.1 and 1.2: the specification, the RTL,
   the testbench and unit benches, the planted faults, the flow from RTL to
   GDS, ECO 1 and its bench patch, the hand-off and its checks, and the
@@ -158,17 +265,15 @@ Closed:
 
 Open:
 
-- The 1 GHz speed grade (psrx_1g, doc/plan.rst, "1 GHz speed grade") is in
-  progress and not signed off: no release 1.4 yet. `make psrx_1g` builds it
-  into build/psrx_1g from ECO 1's patched copy at core_clk 1.000 ns in release
-  1.3's outline with every pin fixed from its final DEF, and orders the chains
-  by clock tree and leaf as a stage of the flow. On a development build of
-  commit a5f0565 the project's hold report fails its class limit (310 hold
-  buffers on scan steps within one clock tree, limit 255); the clock, SLVT,
-  reset, scan description and scan shift checks pass. Sign-off of the grade,
-  its run record, hand-off and the sixth review table are open; the 900 MHz
-  part's constraints and databases are unchanged (`make release_defs` holds
-  the three released DEFs).
+- The grade's cell area, 13,213 um2, came in below the plan's predicted
+  13,300 to 13,800 um2, and its power, 90.57 mW, inside the predicted 88 to
+  92 mW; the run record compares every prediction. The order's predicted
+  slack of a scan step, from leaf arrivals on placement estimates, was seen
+  to say nothing of its routed slack; the grade does not rely on it.
+- Release 1.2's and 1.3's released hand-off constraints were exported on
+  release 1.1's database (the export read the wrong build folder); their
+  checks held them within 0.53 ps of their own flow, and they were not
+  re-released.
 
 - Size: 82,268 placed standard cells against the planned 50,000, with W at
   its smallest; the plan's Size section gives the count by unit for release
@@ -238,24 +343,32 @@ the RTL, the sign-off command's early check on the placed DEF, the floorplan
 check with its two failing inputs, the unit benches, the sign-off command's
 lock, design and bench checks on ECO 1's patched copy (`make eco_bench`),
 the soft-bit probe with its selftest (`make eco_probe_si
-eco_probe_si_selftest`), and ECO 2's lock check (`make eco2_lock`).
-A fresh clone of commit 4d864ac took 17.9 minutes through `.ci/run` with
-four threads and an empty HOME, beside the release run's sign-off.
+eco_probe_si_selftest`), ECO 2's and the grade's lock checks (`make
+eco2_lock psrx_1g_lock`), the check of both parts' generated constraints
+with its selftest (`make sdc_parts_check sdc_parts_selftest`) and the HARQ
+probe reader's selftest. A fresh clone of commit 4d864ac took 17.9 minutes
+through `.ci/run` with four threads and an empty HOME; the grade's early
+check on its placed DEF is not in CI, to keep the run near 20 minutes.
 
     make signoff
 
 rebuilds everything from a clean checkout: release 1.1's database to the GDS
-and the views, ECO 1 on it (`make eco`), and ECO 2 on ECO 1's (`make
-eco2`). It checks that releases 1.1 and 1.2 give the final DEFs of their
-release runs (`make release_defs`, runs/release_defs.sha256), runs the
-sign-off command on ECO 2 (signoff/psrx_eco2.toml), and the project's
-scripts on its database (`make -k eco2_checks`: hold report by path class
-with the class limit, clock trees, SLVT share, four-state reset simulation,
-scan description and scan shift; `make eco2_check_floorplan`; `make
-eco2_order_selftest`). `SIGNOFF_FLAGS=--release` gives the release bars.
-`make signoff_all` signs off all three configurations one after another,
-each with its scripts (`make checks`, `make eco_checks`, `make eco2_checks`);
-two sign-off runs side by side have run out of memory on a 47 GB machine.
+and the views, ECO 1 on it (`make eco`), ECO 2 on ECO 1's (`make eco2`) and
+the 1 GHz grade (`make psrx_1g`). It checks that releases 1.1, 1.2 and 1.3
+give the final DEFs of their release runs (`make release_defs`,
+runs/release_defs.sha256), runs the sign-off command on the grade
+(signoff/psrx_1g.toml), and the project's scripts on its database (`make
+psrx_1g_signoff_checks`: hold report by path class with the class limit,
+clock trees, SLVT share, four-state reset simulation, scan description and
+scan shift, the floorplan check with `--final`, the pins against release
+1.3's DEF, the generated constraints, and the setup paths by class).
+`SIGNOFF_FLAGS=--release` gives the release bars. `make signoff_all` signs
+off all four configurations one after another, each with its scripts
+(`make checks`, `make eco_checks`, `make eco2_checks`, `make
+psrx_1g_signoff_checks`); two sign-off runs side by side have run out of
+memory on a 47 GB machine. `make psrx_1g_measure` times release 1.3 at the
+grade's periods, and `make psrx_1g_harq_probe` runs the bench with the HARQ
+memory at 9.6 us and at the 900 MHz part's 10.67 us (a probe, not a test).
 `make handoff` then writes the hand-off of ECO 2's database, `make
 check_handoff_sdc check_handoff_pins` checks it, and `make checks_selftest
 handoff_selftest` show each script failing on its bad inputs. `make
