@@ -5,8 +5,8 @@ frequency-domain resource elements of one 10 MHz carrier from two receive
 antennas, estimates and equalizes the channel, despreads each SC-FDMA symbol,
 demaps and descrambles the soft bits, rate-dematches them with HARQ combining
 and turbo-decodes up to three code blocks of 6,144 bits with eight
-iterations. It is one flat block, `psrx`, in ASAP7 at 900 MHz with nine SRAM
-macros.
+iterations. It is one flat block, `psrx`, in ASAP7 with nine SRAM macros,
+at 900 MHz and in a 1 GHz speed grade.
 
 Two parts are built from this checkout, with the same function, outline,
 pins and pin order:
@@ -36,7 +36,8 @@ pins and pin order:
   [runs/psrx_release_ec15f1e.rst](runs/psrx_release_ec15f1e.rst).
 
 The commits after 74e75c3 add documents, run records and the picture; they
-change no input of any database.
+change no input of any database. Every figure in the README names the run
+that made it.
 
 ![Routed layout of the 1 GHz grade](runs/psrx_1g_route.png)
 
@@ -274,8 +275,14 @@ Open:
   release 1.1's database (the export read the wrong build folder); their
   checks held them within 0.53 ps of their own flow, and they were not
   re-released.
-
-- Size: 82,268 placed standard cells against the planned 50,000, with W at
+- runs/release_defs.sha256 holds the DEFs of releases 1.1 to 1.3 only; the
+  grade's final DEF (fc697d06..., run psrx_release_74e75c3) is in its run
+  record but not yet held by `make release_defs`. The grade's early check
+  on its placed DEF and the order's selftest are not in CI.
+- The grade's worst hold in sign-off is +5.9 ps at FF and its worst setup
+  +33.2 ps at SS; the project's own setup script reads +24.4 ps on the same
+  database (review finding G1-06).
+- Size: 82,268 placed standard cells (82,927 in the grade) against the planned 50,000, with W at
   its smallest; the plan's Size section gives the count by unit for release
   1.1.
 - ECO 1's edits copy whole fan-in cones (1,423 cells), since synthesis
