@@ -113,7 +113,9 @@ ALL_DATABASES := $(B)/9_final.gds $(B)/views/psrx.lef $(ECO)/9_final.gds $(ECO)/
 
 .PHONY: release_defs signoff_all psrx_1g_signoff_checks
 
-release_defs: $(B)/9_final.odb $(ECO)/9_final.odb $(ECO2)/9_final.odb
+# The final DEFs of every release: 1.1, 1.2 and 1.3, and the 1 GHz grade of
+# release 1.4, which make psrx_1g builds.
+release_defs: $(B)/9_final.odb $(ECO)/9_final.odb $(ECO2)/9_final.odb psrx_1g
 	sha256sum -c runs/release_defs.sha256
 
 # The project's scripts on the grade's database.

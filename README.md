@@ -222,6 +222,9 @@ Closed:
 - `make signoff` builds the four databases, holds the final DEFs of
   releases 1.1, 1.2 and 1.3 to their release runs, signs off the grade and
   runs its scripts; `make signoff_all` signs off all four configurations.
+  After the release run, runs/release_defs.sha256 also holds the grade's
+  final DEF (fc697d06...), and `make release_defs` builds the grade too;
+  a rebuild from the committed files gave that DEF again.
 - The hold report prints the tree cells counted from the clock nets.
 
 - ECO 2 (doc/plan.rst, ECO 2): every scan step of release 1.2 was measured
@@ -275,10 +278,8 @@ Open:
   release 1.1's database (the export read the wrong build folder); their
   checks held them within 0.53 ps of their own flow, and they were not
   re-released.
-- runs/release_defs.sha256 holds the DEFs of releases 1.1 to 1.3 only; the
-  grade's final DEF (fc697d06..., run psrx_release_74e75c3) is in its run
-  record but not yet held by `make release_defs`. The grade's early check
-  on its placed DEF and the order's selftest are not in CI.
+- The grade's early check on its placed DEF and the order's selftest are
+  not in CI.
 - The grade's worst hold in sign-off is +5.9 ps at FF and its worst setup
   +33.2 ps at SS; the project's own setup script reads +24.4 ps on the same
   database (review finding G1-06).
