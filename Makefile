@@ -191,6 +191,7 @@ include flow/backend.mk
 include flow/eco1.mk
 include flow/eco2.mk
 include flow/psrx_1g.mk
+include flow/eco3.mk
 -include flow/handoff.mk
 -include scripts/handoff_checks.mk
 -include tests/unit/unit.mk
