@@ -580,6 +580,125 @@ tree builder started. Its selftest bypasses one latch and moves another
 onto a clock net of another tree in a copy of the database, and swaps two
 flops in a copy of the chain list. All three fail.
 
+Spare cells
+-----------
+
+ECO 3 places spare clusters on the 1 GHz grade and writes their list,
+``spares.tsv`` in the layout's folder: comment lines, a header with the
+columns ``instance`` and ``master`` among others, then one row a cell. ECO 4
+writes its own list without the spares that it uses. The scripts take the
+list through ``CHECK_SPARES``, which is empty by default, so a layout without
+spares is checked exactly as before. A list that is named must be readable
+and name each instance once. An empty list, a missing one or a repeated row
+fails every script.
+
+Every script holds each listed cell to what a spare is:
+
+- It is in the layout as its listed master.
+- Every input is on a net that a tie cell drives, and every output is open.
+- A listed tie cell feeds listed spares only.
+
+An SDFH flop that is not listed must take SI from a chain, because one with
+SI tied or open is a spare left off the list. So a listed spare on a chain or
+a clock net fails each script, and so does a spare flop missing from the
+list. On top of this, each leaves the listed cells out of its own count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Listed cells are left out of
+     - Fails in addition on
+   * - ``hold_report``
+     - Hold buffers and the standard-cell area
+     - A listed cell on the hold buffer list, and a session report without
+       the spare figures
+   * - ``clock_report``
+     - Register clock pins and each domain's sinks
+     - Any pin of a listed cell on a clock net
+   * - ``vt_report``
+     - The counts by threshold voltage (the spares' own are printed)
+     - Only the rules above, read from the DEF's nets
+   * - ``scan_description``
+     - The flops that must be on a chain
+     - A listed flop that a chain trace reaches
+   * - ``scan_shift``
+     - The flops that must be on a chain
+     - A listed flop in the chain list or the scan description, and an SDFH
+       flop of the netlist that is in neither the list nor the chain list
+   * - ``check_floorplan``
+     - ``chain_cover`` and ``scan_enable``
+     - ``spares_off_chains``, ``spare_cells``, and ``spare_list`` when the
+       list cannot be read
+
+The scan shift bench itself is unchanged. ``scan_places.py`` reads the final
+netlist as well when a list is given, and a spare fault fails the run as a
+misplaced flop does.
+
+On a final layout the floorplan check also prints the utilization of the
+core without fill and decap, once without the listed spares and once with
+them, beside the floorplan figure after the scan swap. The grade's final
+database is already fuller than its floorplan, because the tree, the hold
+buffers and the repair were added after it.
+
+Targets
+~~~~~~~
+
+``scripts/spares_checks.mk`` runs the scripts on ECO 3's layout:
+
+- ``make -k psrx_1g_spares_checks`` runs ``checks`` on
+  ``build/psrx_1g_spares`` with the grade's RTL, constraints, settings and
+  hold class limit, and writes to ``build/checks_1g_spares``.
+- ``make psrx_1g_spares_check_floorplan`` runs the grade's floorplan check
+  on the final DEF, with rows named ``check_floorplan_1g_spares``.
+- ``make psrx_1g_spares_selftest`` must see five bad lists fail, made from
+  the good one: a spare flop left off (scan description), a flop of chain 0
+  added (scan description, clock report at FF, vt report and floorplan
+  check), the first hold buffer added (hold report), a list of comments only
+  (vt report) and a missing file (floorplan check).
+
+The layout, the list and the output folder are ``SPARES_LAYOUT``,
+``SPARES_LIST`` and ``SPARES_CHECKS``. The chain list and hold buffer list
+are the layout's own where it has them and else the grade's
+(``SPARES_BASE``), and ``SPARES_RTL`` and ``SPARES_SYNTH_NETLIST`` name the
+source and synthesized netlist. ECO 4 runs the same targets with its own
+folder, list and patched source. None of these targets has a database as a
+prerequisite, so they never rebuild a layout, and a missing one fails the
+scripts.
+
+Results on ECO 3's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the list of 155 clusters (1,550 cells, 185.3 um2) every script passes,
+and every figure that the spares could touch matches release 1.4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - ECO 3, spares left out
+   * - Hold buffers
+     - 2,795, 230.145 of 13,473.320 um2 (1.71%)
+     - 2,795, 230.145 of 13,473.451 um2 (1.71%)
+   * - SLVT share
+     - 7.74%
+     - 7.74% (6,419 of 82,930 cells)
+   * - Register clock pins
+     - 17,355
+     - 17,355, and 155 spare flops on no clock net
+   * - Chains
+     - 16 of 1,083 to 1,084 flops, 17,336 flops
+     - The same, and 155 spare flops on none
+   * - Utilization of the core
+     - 56.23% at the floorplan, 57.50% final
+     - 57.50% final without spares, 57.78% with them
+
+The 0.131 um2 of standard cells beyond release 1.4 are the three tie cells
+that ECO 3 gives the constant outputs' buffers, which are not spares. Without
+the list the same layout fails the scan description (155 flops on no chain)
+and the floorplan check (``chain_cover`` and ``scan_enable``).
+
 Results at placement
 --------------------
 

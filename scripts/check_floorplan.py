@@ -184,6 +184,58 @@ def feeds_one_flop(net, loads, components, drivers, flops, scan_out_nets):
     return False
 
 
+# SPARE LIST
+# Comment lines, a header, then one row an instance.
+def read_spares(path):
+    lines = open(path).read().splitlines()
+    spares = {}
+    header = None
+    for number, line in enumerate(lines, start=1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            if "instance" not in header or "master" not in header:
+                raise ValueError(f"{path}: no instance and master columns in the header")
+            continue
+        name = fields[header.index("instance")] if len(fields) == len(header) else ""
+        if not name or name in spares:
+            raise ValueError(f"{path}, line {number}: not a row of its own instance")
+        spares[name] = fields[header.index("master")]
+    if not spares:
+        raise ValueError(f"{path} names no instance")
+    return spares
+
+
+# A listed spare must be of its listed master, with every input on a tie
+# net and every output open. A listed tie may feed listed spares only.
+def spare_faults(spares, components, nets):
+    tie_nets = {net for net, (pins, _) in nets.items()
+                if any(inst in components and components[inst][0].startswith("TIE") and pin in ("H", "L")
+                       for inst, pin in pins)}
+    pins_of = defaultdict(list)
+    for net, (pins, _) in nets.items():
+        for inst, pin in pins:
+            if inst in spares:
+                pins_of[inst].append((pin, net))
+    faults = []
+    for name, master in spares.items():
+        found = components.get(name, (None,))[0]
+        if found != master:
+            faults.append(f"{name} is {'a ' + found if found else 'not in the layout'}, not a {master}")
+            continue
+        for pin, net in pins_of[name]:
+            if pin in ("Y", "Q", "QN", "H", "L"):
+                loads = [inst for inst, _ in nets[net][0]
+                         if inst != name and not (master.startswith("TIE") and inst in spares)]
+                if loads:
+                    faults.append(f"{name} drives {loads[0]} through {net}")
+            elif net not in tie_nets:
+                faults.append(f"{name} has {pin} on {net}, which no tie cell drives")
+    return faults
+
+
 def macro_box(component, sizes):
     master, x, y, orient = component
     width, height = sizes[master]
@@ -205,6 +257,8 @@ def main():
                         "stand exactly there, fixed")
     parser.add_argument("--final", action="store_true",
                         help="a routed and filled layout, whose halo blockages were taken out before the fill")
+    parser.add_argument("--spares", help="spare list of the layout: its flops belong on no chain and take no scan "
+                        "enable")
     args = parser.parse_args()
 
     failures = Failures(read_pending(args.pending), args.row)
@@ -216,6 +270,12 @@ def main():
     layout = read_def(args.def_path)
     scan_layout = read_def(args.scan_def)
     margin = float(settings["core_margin"])
+    spares = {}
+    if args.spares is not None:
+        try:
+            spares = read_spares(args.spares)
+        except (OSError, ValueError) as error:
+            failures.check(False, "spare_list", f"cannot read the spare list: {error}")
 
     def core_of(die):
         return [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
@@ -332,6 +392,18 @@ def main():
     print(f"INFO density: {cell_area:.0f} um2 of cells and taps in {free_area:.0f} um2 left after macros and halos "
           f"({100 * cell_area / free_area:.1f}%); placed utilization {100 * (cell_area + macro_area) / core_area:.1f}%")
 
+    # UTILIZATION WITH AND WITHOUT SPARES
+    # Fill and decap are left out, so that a final layout compares with the
+    # floorplan's figure.
+    if spares:
+        used = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
+                   if not re.match(r"(FILLER|DECAP)", c[0]))
+        spare_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1]
+                         for name in spares if name in components)
+        print(f"INFO utilization: {100 * (used - spare_area) / core_area:.2f}% of the core without the "
+              f"{len(spares)} listed spares, {100 * used / core_area:.2f}% with their {spare_area:.1f} um2; "
+              f"{utilization:.2f}% at the floorplan after the scan swap")
+
     # PIN SIDES
     sides = {"left": [r"fe_re_", r"fe_rst_n$"], "right": [r"fab_so_", r"fab_si_", r"fab_db_", r"fab_rst_n$"]}
     misplaced = []
@@ -402,7 +474,7 @@ def main():
             else:
                 loads[net].append((inst, pin))
     port_net = {pin: net for net, (pins, _) in layout["nets"].items() for inst, pin in pins if inst == "PIN"}
-    flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
+    flops = {n for n, c in components.items() if c[0].startswith("SDFH") and n not in spares}
     scan_out_nets = {net for pin, net in port_net.items() if pin.replace("\\", "").startswith("scan_out")}
     chained = set()
     lengths = []
@@ -438,7 +510,18 @@ def main():
             bad_ends.append(last)
     limit = int(settings["scan_chains"])
     failures.check(0 < chain_count <= limit, "chain_count", f"{chain_count} chains, at most {limit}")
-    failures.check(chained == flops, "chain_cover", f"{len(chained)} of {len(flops)} scan flops on a chain")
+    if spares:
+        spare_flops = {n for n in spares if components.get(n, ("",))[0].startswith("SDFH")}
+        failures.check(chained - spare_flops == flops, "chain_cover", f"{len(chained - spare_flops)} of {len(flops)} scan flops on a "
+                       f"chain, {len(flops - chained)} off the chains and not listed {sorted(flops - chained)[:3]}")
+        failures.check(not chained & spare_flops, "spares_off_chains",
+                       f"{len(spare_flops - chained)} of {len(spare_flops)} listed spare flops on no chain "
+                       f"{sorted(chained & spare_flops)[:3]}")
+        faults = spare_faults(spares, components, layout["nets"])
+        failures.check(not faults, "spare_cells", f"{len(spares)} listed, {len(faults)} with a connection other "
+                       f"than their ties {faults[:3]}")
+    else:
+        failures.check(chained == flops, "chain_cover", f"{len(chained)} of {len(flops)} scan flops on a chain")
     if lengths:
         mean = sum(lengths) / len(lengths)
         spread = max(lengths) - min(lengths)
@@ -446,7 +529,6 @@ def main():
                        f"lengths {min(lengths)} to {max(lengths)}, mean {mean:.1f}")
     failures.check(not bad_ends, "chain_ends", f"{len(bad_ends)} chains end on a flop that only feeds another flop {bad_ends[:3]}")
 
-    verdict = "FAIL" if failures.items else "OPEN" if failures.open else "PASS"
     # SCAN ENABLE
     # The repair builds scan_en's tree from buffers and inverter pairs; every
     # SE pin must see scan_en itself, not its complement.
@@ -467,11 +549,13 @@ def main():
                 frontier.append((driver_net.get(inst), parity))
             elif pin == "A" and master.startswith("INV"):
                 frontier.append((driver_net.get(inst), 1 - parity))
-    wanted = {n for n, c in components.items() if c[0].startswith(("SDFH", "ICG"))}
+    wanted = {n for n, c in components.items() if c[0].startswith(("SDFH", "ICG")) and n not in spares}
+    taken = (enable_pins | inverted_pins) & set(spares)
     failures.check(enable_pins == wanted and not inverted_pins, "scan_enable",
                    f"{len(enable_pins & wanted)} of {len(wanted)} scan flops and clock gates take SE from scan_en, "
-                   f"{len(inverted_pins)} its complement")
+                   f"{len(inverted_pins)} its complement" + (f", {len(taken)} listed spares" if spares else ""))
 
+    verdict = "FAIL" if failures.items else "OPEN" if failures.open else "PASS"
     print(f"CHECK_FLOORPLAN {verdict}: {len(failures.items)} failed {failures.items[:8]}, {len(failures.open)} open")
     return 1 if failures.items else 0
 

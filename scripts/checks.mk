@@ -13,6 +13,9 @@ PLACED_DB := $(B)/5_place.odb
 CHECK_CORNERS := SS TT FF
 HOLD_CLASS_LIMITS ?=
 SYNTH_NETLIST ?= $(B)/1_synth.v
+# Spare cells of a layout with spares, which the checks leave out of every
+# class and hold to their ties; none by default.
+CHECK_SPARES ?=
 
 .PHONY: checks checks_selftest hold_report hold_report_selftest clock_report clock_report_selftest \
 	vt_report vt_report_selftest reset_sim reset_sim_rtl reset_sim_netlist reset_sim_selftest \
@@ -28,7 +31,8 @@ hold_report:
 	mkdir -p $(CHECKS)/hold
 	python3 scripts/hold_report.py --run "$(PNR_RUN)" --database "$(CHECK_DB)" --spef "$(CHECK_SPEF)" \
 	  --hold-list "$(wildcard $(HOLD_BUFFER_LIST))" --out $(CHECKS)/hold --summary $(CHECKS)/hold_report.txt \
-	  --classes $(CHECKS)/hold_classes.txt $(foreach limit,$(HOLD_CLASS_LIMITS),--class-limit $(limit))
+	  --classes $(CHECKS)/hold_classes.txt $(foreach limit,$(HOLD_CLASS_LIMITS),--class-limit $(limit)) \
+	  $(if $(CHECK_SPARES),--spares "$(CHECK_SPARES)")
 
 # Fails once on a list that calls every standard cell of a fifth of the die
 # a hold buffer, and on copies of that run's reports: one without its class
@@ -83,7 +87,7 @@ define clock_sessions
 	mkdir -p $(2)
 	status=0; for mode in func shift; do for corner in $(CHECK_CORNERS); do \
 	  test -f "$(1)" || { echo "FAIL clock: database $(1) is missing" > $(2)/$${mode}_$${corner}.rpt; status=1; continue; }; \
-	  CORNER=$$corner MODE=$$mode DATABASE=$(1) SPEF="$(3)" REPORT=$(2)/$${mode}_$${corner}.rpt \
+	  CORNER=$$corner MODE=$$mode DATABASE=$(1) SPEF="$(3)" REPORT=$(2)/$${mode}_$${corner}.rpt SPARE_LIST="$(CHECK_SPARES)" \
 	    $(PNR_RUN) -log $(2)/$${mode}_$${corner}.log scripts/clock_report.tcl > /dev/null || status=1; \
 	  grep -q "^CLOCK PASS" $(2)/$${mode}_$${corner}.rpt || status=1; \
 	done; done; \
@@ -173,7 +177,8 @@ cfg_clk_out_report_selftest:
 # THRESHOLD VOLTAGES
 vt_report:
 	mkdir -p $(CHECKS)
-	python3 scripts/vt_report.py --def $(CHECK_DEF) --macros "$(MACRO_NAMES)" --summary $(CHECKS)/vt_report.txt
+	python3 scripts/vt_report.py --def $(CHECK_DEF) --macros "$(MACRO_NAMES)" --summary $(CHECKS)/vt_report.txt \
+	  $(if $(CHECK_SPARES),--spares "$(CHECK_SPARES)")
 
 # Fails once on the layout with every RVT cell turned SLVT, and once on a
 # layout cut off inside its components.
@@ -283,7 +288,7 @@ LOCKUP_CLOCK ?= stitched
 define scan_describe
 	mkdir -p $(dir $(3))
 	rm -f $(3) $(3).failed $(3).txt
-	DATABASE=$(1) CHAINS=$(2) SCANDEF=$(3) REPORT=$(3).txt LOCKUP_CLOCK=$(LOCKUP_CLOCK) \
+	DATABASE=$(1) CHAINS=$(2) SCANDEF=$(3) REPORT=$(3).txt LOCKUP_CLOCK=$(LOCKUP_CLOCK) SPARE_LIST="$(CHECK_SPARES)" \
 	  $(PNR_RUN) -log $(3).log scripts/scan_description.tcl > /dev/null; \
 	  status=$$?; grep -E "^(FAIL|SCAN)" $(3).txt; \
 	  grep -q "^SCAN DESCRIPTION PASS" $(3).txt && [ $$status = 0 ]
@@ -348,7 +353,7 @@ define scan_run
 	test $$(wc -l < $(3).lengths) = 16 || { echo "FAIL scan: $(2) does not list 16 chains"; exit 1; }
 	mkdir -p $(3).places
 	python3 scripts/scan_shift/scan_places.py --chains $(2) --description $(4) \
-	  --include $(3).places/scan_places.svh > $(3).places.txt; \
+	  --include $(3).places/scan_places.svh $(if $(CHECK_SPARES),--spares "$(CHECK_SPARES)" --netlist $(1)) > $(3).places.txt; \
 	  places=$$?; cat $(3).places.txt; \
 	  test -f $(3).places/scan_places.svh || exit 1; \
 	  $(SIM_TOOL) sim --threads 2 -nospecify -f $(MODELS)/models.f $(MACRO_MODELS) $(1) $(SCAN_BENCH) \

@@ -37,6 +37,113 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_[string toupper $mode])
 source $platform/setRC.tcl
 
+# SPARE CELLS
+# The spare list has comment lines, a header and one row an instance. A list
+# that is named must be readable and name each instance once.
+proc read_spares {path} {
+  if {[catch {open $path} stream]} {
+    error "spare list $path cannot be read"
+  }
+  set spares [dict create]
+  set header {}
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    set fields [split $line \t]
+    if {$header eq ""} {
+      set header $fields
+      set instance_column [lsearch -exact $header instance]
+      set master_column [lsearch -exact $header master]
+      if {$instance_column < 0 || $master_column < 0} {
+        close $stream
+        error "spare list $path has no instance and master columns"
+      }
+      continue
+    }
+    set name [lindex $fields $instance_column]
+    if {[llength $fields] != [llength $header] || $name eq "" || [dict exists $spares $name]} {
+      close $stream
+      error "spare list $path, line $number: not a row of its own instance"
+    }
+    dict set spares $name [lindex $fields $master_column]
+  }
+  close $stream
+  if {[dict size $spares] == 0} {
+    error "spare list $path names no instance"
+  }
+  return $spares
+}
+
+proc tie_driven {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A listed spare must be of its listed master, with every input on a tie
+# net and every output open. A listed tie may feed listed spares only. An
+# SDFH flop that is not listed must take its scan input from a chain, since
+# one with SI tied or open is a spare left off the list.
+proc spare_faults {block spares} {
+  set faults {}
+  dict for {name master} $spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "listed spare $name is not in the database"
+      continue
+    }
+    set found [[$inst getMaster] getName]
+    if {$found ne $master} {
+      lappend faults "listed spare $name is a $found, not a $master"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+        lappend faults "listed spare $name has $pin on the clock net [$net getName]"
+      } elseif {[$iterm isInputSignal] && ![tie_driven $net]} {
+        set where [expr {$net eq "NULL" ? "no net" : "[$net getName], which no tie cell drives"}]
+        lappend faults "listed spare $name has $pin on $where"
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        foreach load [$net getITerms] {
+          set load_name [[$load getInst] getName]
+          if {$load ne $iterm && (![string match TIE* $found] || ![dict exists $spares $load_name])} {
+            lappend faults "listed spare $name drives $load_name through [$net getName]"
+            break
+          }
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $spares [$inst getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL" || [tie_driven $net]} {
+      lappend faults "SDFH flop [$inst getName] is not listed but has SI tied or open, so it is on no chain"
+    }
+  }
+  return $faults
+}
+
+# A spare list that cannot be read ends the session with a verdict.
+set spares [dict create]
+set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : ""}]
+if {$spare_list ne "" && [catch {read_spares $spare_list} spares]} {
+  puts $channel "FAIL $spares"
+  puts $channel "CLOCK FAIL"
+  close $channel
+  exit 1
+}
+
 # TREE
 # Every cell whose output the timer finds on a clock of this mode, traced
 # from the clock sources in the constraints. Buffers and inverters, known by
@@ -47,6 +154,7 @@ source $platform/setRC.tcl
 # clock pin fails.
 set register_clocks [dict create]
 foreach pin [all_registers -clock_pins] {
+  if {[dict exists $spares [get_full_name [get_cells -of_objects $pin]]]} continue
   dict set register_clocks $pin 1
 }
 set kinds [dict create]
@@ -93,6 +201,15 @@ if {$sinks_on_tree == 0} {
 puts $channel [format "clock tree cells %d (buffers %d, inverters %d), clock gates %d, other clock cells %d" \
   $tree_cells [dict get $counts buffer] [dict get $counts inverter] [dict get $counts gate] [dict get $counts other]]
 puts $channel "register clock pins [dict size $register_clocks], $sinks_on_tree on a buffer or inverter"
+set faults 0
+if {[dict size $spares] > 0} {
+  set spare_flops [llength [lsearch -all [dict values $spares] SDFH*]]
+  puts $channel "spares [dict size $spares] listed in $spare_list, $spare_flops of them flops, left out of the sinks"
+  foreach fault [spare_faults $block $spares] {
+    puts $channel "FAIL $fault"
+    incr faults
+  }
+}
 
 set_propagated_clock [all_clocks]
 
@@ -133,7 +250,6 @@ set registers {}
 foreach cell [all_registers -edge_triggered -cells] {
   lappend registers [get_full_name $cell]
 }
-set faults 0
 set excluded [dict create]
 foreach pattern $excluded_sinks {
   set matches [lsearch -all -inline -glob $registers $pattern]
@@ -180,6 +296,7 @@ foreach name $domains($mode) {
   set sinks 0
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $spares $cell]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$early eq "" || $late eq "" || ![string is double $early] || ![string is double $late]} {

@@ -33,6 +33,33 @@ class Unreadable(Exception):
     pass
 
 
+# SPARE LIST
+# Comment lines, a header, then one row an instance.
+def read_spares(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"spare list {path}: {error.strerror}")
+    spares = {}
+    header = None
+    for number, line in enumerate(lines, start=1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            if "instance" not in header or "master" not in header:
+                raise Unreadable(f"spare list {path}: no instance and master columns in the header")
+            continue
+        name = fields[header.index("instance")] if len(fields) == len(header) else ""
+        if not name or name in spares:
+            raise Unreadable(f"spare list {path}, line {number}: not a row of its own instance")
+        spares[name] = fields[header.index("master")]
+    if not spares:
+        raise Unreadable(f"spare list {path} names no instance")
+    return spares
+
+
 def read_classes(path, lines):
     classes = {}
     for number, line in lines:
@@ -97,7 +124,10 @@ def read_report(path):
         if line == "end_of_figures":
             break
         key, _, value = line.partition(" ")
-        figures[key] = value
+        if key == "spare_fault":
+            figures.setdefault("spare_faults", []).append(value)
+        else:
+            figures[key] = value
     else:
         raise Unreadable(f"{path}: no end_of_figures line")
     missing = [key for key in FIGURES if key not in figures]
@@ -235,7 +265,8 @@ def run_sessions(args):
             if os.path.exists(report):
                 os.remove(report)
             environment = dict(os.environ, CORNER=corner, MODE=mode, DATABASE=args.database,
-                               REPORT=report, SPEF=args.spef or "", HOLD_BUFFER_LIST=args.hold_list or "")
+                               REPORT=report, SPEF=args.spef or "", HOLD_BUFFER_LIST=args.hold_list or "",
+                               SPARE_LIST=args.spares or "")
             command = shlex.split(args.run) + ["-log", os.path.join(args.out, name + ".log"), args.script]
             print(f"hold: {mode} at {corner}", flush=True)
             result = subprocess.run(command, env=environment, stdout=subprocess.DEVNULL)
@@ -257,7 +288,20 @@ def main():
     parser.add_argument("--classes", help="report of the path classes; classes.txt in --out unless given")
     parser.add_argument("--class-limit", action="append", default=[], metavar="CLASS=N",
                         help="most hold buffers that a class may hold, e.g. scan_same_tree=974")
+    parser.add_argument("--spares", help="spare list of the layout; its cells are neither hold buffers nor "
+                        "standard cells here")
     args = parser.parse_args()
+
+    spares = None
+    if args.spares is not None:
+        try:
+            spares = read_spares(args.spares)
+        except Unreadable as error:
+            message = f"FAIL hold: cannot read {error}"
+            with open(args.summary, "w") as summary:
+                summary.write(message + "\nHOLD FAIL\n")
+            print(message)
+            return 1
 
     limits = {}
     for item in args.class_limit:
@@ -292,6 +336,8 @@ def main():
     faults = []
     rows = []
     shares = set()
+    spare_counts = set()
+    spare_faults = set()
     for mode in MODES:
         for corner in CORNERS:
             path = os.path.join(args.out, f"{mode}_{corner}.rpt")
@@ -304,6 +350,13 @@ def main():
                 faults.append(f"{path} is for {figures['mode']} at {figures['corner']}")
                 continue
             rows.append(figures)
+            if spares is not None:
+                spare_figures = figures.get("spares", "").split()
+                if len(spare_figures) < 2 or not spare_figures[0].isdigit():
+                    faults.append(f"{path} has no spare figures, so its session did not take the spare list")
+                else:
+                    spare_counts.add((int(spare_figures[0]), spare_figures[1]))
+                    spare_faults.update(figures.get("spare_faults", []))
             classed = sum(entry["endpoints"] for entry in figures["classes"].values())
             if classed != figures["hold_endpoints"]:
                 faults.append(f"the path classes of {path} hold {classed} endpoints, not {figures['hold_endpoints']}")
@@ -326,6 +379,16 @@ def main():
         lines.append("")
     if len(shares) > 1:
         faults.append("the sessions disagree on the cell areas")
+    if spares is not None and len(spare_counts) == 1:
+        spare_count, spare_area = spare_counts.pop()
+        lines.append(f"spares {spare_count} of {len(spares)} listed: {spare_area} um2, left out of both areas "
+                     f"(list {args.spares})")
+    elif spares is not None and spare_counts:
+        faults.append("the sessions disagree on the spare cells")
+    for fault in sorted(spare_faults)[:10]:
+        faults.append(fault)
+    if len(spare_faults) > 10:
+        faults.append(f"{len(spare_faults) - 10} more faults of the spare list in the session reports")
     details = []
     if len(shares) == 1:
         hold_area, cell_area, count, total = shares.pop()

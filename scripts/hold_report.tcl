@@ -94,6 +94,120 @@ if {$listed} {
   set hold_source "names hold<N>"
 }
 
+# SPARE CELLS
+# The spare list has comment lines, a header and one row an instance. A list
+# that is named must be readable and name each instance once.
+proc read_spares {path} {
+  if {[catch {open $path} stream]} {
+    error "spare list $path cannot be read"
+  }
+  set spares [dict create]
+  set header {}
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    set fields [split $line \t]
+    if {$header eq ""} {
+      set header $fields
+      set instance_column [lsearch -exact $header instance]
+      set master_column [lsearch -exact $header master]
+      if {$instance_column < 0 || $master_column < 0} {
+        close $stream
+        error "spare list $path has no instance and master columns"
+      }
+      continue
+    }
+    set name [lindex $fields $instance_column]
+    if {[llength $fields] != [llength $header] || $name eq "" || [dict exists $spares $name]} {
+      close $stream
+      error "spare list $path, line $number: not a row of its own instance"
+    }
+    dict set spares $name [lindex $fields $master_column]
+  }
+  close $stream
+  if {[dict size $spares] == 0} {
+    error "spare list $path names no instance"
+  }
+  return $spares
+}
+
+proc tie_driven {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A listed spare must be of its listed master, with every input on a tie
+# net and every output open. A listed tie may feed listed spares only. An
+# SDFH flop that is not listed must take its scan input from a chain, since
+# one with SI tied or open is a spare left off the list.
+proc spare_faults {block spares} {
+  set faults {}
+  dict for {name master} $spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "listed spare $name is not in the database"
+      continue
+    }
+    set found [[$inst getMaster] getName]
+    if {$found ne $master} {
+      lappend faults "listed spare $name is a $found, not a $master"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+        lappend faults "listed spare $name has $pin on the clock net [$net getName]"
+      } elseif {[$iterm isInputSignal] && ![tie_driven $net]} {
+        set where [expr {$net eq "NULL" ? "no net" : "[$net getName], which no tie cell drives"}]
+        lappend faults "listed spare $name has $pin on $where"
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        foreach load [$net getITerms] {
+          set load_name [[$load getInst] getName]
+          if {$load ne $iterm && (![string match TIE* $found] || ![dict exists $spares $load_name])} {
+            lappend faults "listed spare $name drives $load_name through [$net getName]"
+            break
+          }
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $spares [$inst getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL" || [tie_driven $net]} {
+      lappend faults "SDFH flop [$inst getName] is not listed but has SI tied or open, so it is on no chain"
+    }
+  }
+  return $faults
+}
+
+set spares [dict create]
+set spare_lines {}
+if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+  set spares [read_spares $::env(SPARE_LIST)]
+  foreach fault [spare_faults $block $spares] {
+    lappend spare_lines "spare_fault $fault"
+  }
+  foreach name [dict keys $spares] {
+    if {[dict exists $hold_names $name]} {
+      lappend spare_lines "spare_fault listed spare $name is on the hold buffer list"
+    }
+  }
+}
+
+# Listed spares count neither as hold buffers nor as standard cells.
+set spare_area 0.0
+set spare_count 0
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -103,16 +217,22 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set area [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
-  set cell_area [expr {$cell_area + $area}]
   set name [$inst getName]
+  if {[dict exists $spares $name]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
   if {$listed ? [dict exists $hold_names $name] : [regexp {^hold[0-9]+$} $name]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     lappend hold_insts $inst $area
   }
 }
-if {$listed && $hold_count != [dict size $hold_names]} {
-  error "[expr {[dict size $hold_names] - $hold_count}] listed hold buffers are not in the database"
+set spares_on_list [llength [lmap name [dict keys $spares] { expr {[dict exists $hold_names $name] ? 1 : [continue]} }]]
+if {$listed && $hold_count + $spares_on_list != [dict size $hold_names]} {
+  error "[expr {[dict size $hold_names] - $hold_count - $spares_on_list}] listed hold buffers are not in the database"
 }
 
 # HOLD SLACK
@@ -292,6 +412,12 @@ puts $channel "hold_endpoints [dict size $endpoint_path]"
 puts $channel "hold_buffers $hold_count ($hold_source)"
 puts $channel [format "hold_buffer_area_um2 %.3f" $hold_area]
 puts $channel [format "std_cell_area_um2 %.3f" $cell_area]
+if {[dict size $spares] > 0} {
+  puts $channel [format "spares %d %.3f %s" $spare_count $spare_area $::env(SPARE_LIST)]
+  foreach line $spare_lines {
+    puts $channel $line
+  }
+}
 puts $channel "end_of_figures"
 foreach class $class_names {
   if {$class_count($class) == 0} {

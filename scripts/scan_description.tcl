@@ -54,6 +54,113 @@ read_db $database
 read_sdc $::env(SDC_FUNC)
 set block [ord::get_db_block]
 
+# SPARE CELLS
+# The spare list has comment lines, a header and one row an instance. A list
+# that is named must be readable and name each instance once.
+proc read_spares {path} {
+  if {[catch {open $path} stream]} {
+    error "spare list $path cannot be read"
+  }
+  set spares [dict create]
+  set header {}
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    set fields [split $line \t]
+    if {$header eq ""} {
+      set header $fields
+      set instance_column [lsearch -exact $header instance]
+      set master_column [lsearch -exact $header master]
+      if {$instance_column < 0 || $master_column < 0} {
+        close $stream
+        error "spare list $path has no instance and master columns"
+      }
+      continue
+    }
+    set name [lindex $fields $instance_column]
+    if {[llength $fields] != [llength $header] || $name eq "" || [dict exists $spares $name]} {
+      close $stream
+      error "spare list $path, line $number: not a row of its own instance"
+    }
+    dict set spares $name [lindex $fields $master_column]
+  }
+  close $stream
+  if {[dict size $spares] == 0} {
+    error "spare list $path names no instance"
+  }
+  return $spares
+}
+
+proc tie_driven {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A listed spare must be of its listed master, with every input on a tie
+# net and every output open. A listed tie may feed listed spares only. An
+# SDFH flop that is not listed must take its scan input from a chain, since
+# one with SI tied or open is a spare left off the list.
+proc spare_faults {block spares} {
+  set faults {}
+  dict for {name master} $spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "listed spare $name is not in the database"
+      continue
+    }
+    set found [[$inst getMaster] getName]
+    if {$found ne $master} {
+      lappend faults "listed spare $name is a $found, not a $master"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+        lappend faults "listed spare $name has $pin on the clock net [$net getName]"
+      } elseif {[$iterm isInputSignal] && ![tie_driven $net]} {
+        set where [expr {$net eq "NULL" ? "no net" : "[$net getName], which no tie cell drives"}]
+        lappend faults "listed spare $name has $pin on $where"
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        foreach load [$net getITerms] {
+          set load_name [[$load getInst] getName]
+          if {$load ne $iterm && (![string match TIE* $found] || ![dict exists $spares $load_name])} {
+            lappend faults "listed spare $name drives $load_name through [$net getName]"
+            break
+          }
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $spares [$inst getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL" || [tie_driven $net]} {
+      lappend faults "SDFH flop [$inst getName] is not listed but has SI tied or open, so it is on no chain"
+    }
+  }
+  return $faults
+}
+
+set spares [dict create]
+set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : ""}]
+if {$spare_list ne ""} {
+  puts $channel "spare list $spare_list"
+  if {[catch {read_spares $spare_list} spares]} {
+    fail $spares
+    finish
+  }
+}
+
 # CELL CLASSES
 proc master_of {inst} {
   [$inst getMaster] getName
@@ -351,10 +458,33 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set elements($index) [lreverse $reversed]
 }
 
+# Listed spares belong on no chain, and every other flop on one.
+if {[dict size $spares] > 0} {
+  set found_faults [spare_faults $block $spares]
+  foreach fault [lrange $found_faults 0 9] {
+    fail $fault
+  }
+  if {[llength $found_faults] > 10} {
+    fail "[expr {[llength $found_faults] - 10}] more faults of the spare list"
+  }
+}
+set spare_flops 0
+foreach name [lsort [array names on_chain]] {
+  if {![dict exists $spares $name]} continue
+  if {$on_chain($name) ne ""} {
+    fail "listed spare $name is on chain $on_chain($name)"
+  } else {
+    incr spare_flops
+  }
+}
+if {[dict size $spares] > 0} {
+  puts $channel "spares [dict size $spares] listed, $spare_flops flops of them on no chain"
+}
+
 set lost_flops {}
 set lost_latches {}
 foreach name [lsort [array names on_chain]] {
-  if {$on_chain($name) ne ""} continue
+  if {$on_chain($name) ne "" || [dict exists $spares $name]} continue
   if {[is_flop [$block findInst $name]]} {
     lappend lost_flops $name
   } else {

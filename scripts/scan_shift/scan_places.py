@@ -3,6 +3,9 @@ import argparse
 import os
 import re
 import sys
+from collections import defaultdict
+
+OUTPUT_PINS = {"Y", "Q", "QN", "H", "L"}
 
 
 class Unreadable(Exception):
@@ -96,6 +99,100 @@ def read_description(path):
     return [chains[index] for index in range(len(chains))]
 
 
+# SPARE LIST
+# Comment lines, a header, then one row an instance.
+def read_spares(path):
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    spares = {}
+    header = None
+    for number, line in enumerate(lines, start=1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            if "instance" not in header or "master" not in header:
+                raise Unreadable(f"spare list {path}: no instance and master columns in the header")
+            continue
+        name = fields[header.index("instance")] if len(fields) == len(header) else ""
+        if not name or name in spares:
+            raise Unreadable(f"spare list {path}, line {number}: not a row of its own instance")
+        spares[name] = fields[header.index("master")]
+    if not spares:
+        raise Unreadable(f"spare list {path} names no instance")
+    return spares
+
+
+# Instances of the netlist under test with their pin connections, under the
+# names that the chain list uses once its escapes are taken out.
+def read_netlist(path):
+    with open(path) as stream:
+        text = stream.read()
+    if not re.search(r"^\s*endmodule", text, re.M):
+        raise Unreadable(f"{path}: no endmodule")
+    instances = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        if match.group(1) == "module":
+            continue
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)", match.group(3))}
+        instances[match.group(2).lstrip("\\")] = (match.group(1), pins)
+    return instances
+
+
+def plain_name(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+# A listed spare must be of its listed master, with every input on a tie
+# net and every output open, and on no chain of either source. A listed tie
+# may feed listed spares only. Every SDFH flop of the netlist that is not
+# listed must be on a chain of the chain list.
+def check_spares(spares, instances, listed, described):
+    loads = defaultdict(list)
+    tie_nets = set()
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                if master.startswith("TIE"):
+                    tie_nets.add(net)
+            elif net:
+                loads[net].append(name)
+    faults = []
+    for name, master in spares.items():
+        found = instances.get(name, (None, {}))
+        if found[0] != master:
+            faults.append(f"listed spare {name} is {'a ' + found[0] if found[0] else 'not in the netlist'}, not a {master}")
+            continue
+        for pin, net in found[1].items():
+            if pin in OUTPUT_PINS:
+                driven = [load for load in loads[net] if not (master.startswith("TIE") and load in spares)] if net else []
+                if driven:
+                    faults.append(f"listed spare {name} drives {driven[0]} through {net}")
+            elif net not in tie_nets:
+                faults.append(f"listed spare {name} has {pin} on {net or 'no net'}, which no tie cell drives")
+    chained = {}
+    for source, chains in (("chain list", listed), ("scan description", described)):
+        for index, chain in enumerate(chains):
+            for flop in chain:
+                chained.setdefault(plain_name(flop), f"chain {index} of the {source}")
+    for name in spares:
+        if name in chained:
+            faults.append(f"listed spare {name} is on {chained[name]}")
+    listed_flops = {plain_name(flop) for chain in listed for flop in chain}
+    lost = sorted(name for name, (master, _) in instances.items()
+                  if master.startswith("SDFH") and name not in spares and name not in listed_flops)
+    if lost:
+        faults.append(f"{len(lost)} SDFH flops of the netlist are neither listed spares nor on a chain, first {lost[0]}")
+    spare_flops = sum(1 for master in spares.values() if master.startswith("SDFH"))
+    for fault in faults[:10]:
+        print(f"FAIL scan: {fault}")
+    if len(faults) > 10:
+        print(f"FAIL scan: {len(faults) - 10} more faults of the spare list")
+    print(f"spares {len(spares)} listed, {spare_flops} of them flops, left out of the chains")
+    return min(len(faults), 1)
+
+
 def verilog_name(name):
     return "\\" + re.sub(r"\\(.)", r"\1", name) + " "
 
@@ -167,7 +264,11 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--description", required=True)
     parser.add_argument("--include", required=True)
+    parser.add_argument("--spares", help="spare list of the layout, whose flops must be on no chain")
+    parser.add_argument("--netlist", help="netlist under test, which the spare list is held to")
     arguments = parser.parse_args()
+    if (arguments.spares is None) != (arguments.netlist is None):
+        parser.error("--spares and --netlist go together")
     if os.path.exists(arguments.include):
         os.remove(arguments.include)
     try:
@@ -176,8 +277,16 @@ def main():
     except (OSError, Unreadable, ValueError) as error:
         print(f"FAIL scan: cannot read the chain places: {error}")
         return 2
+    try:
+        spares = read_spares(arguments.spares) if arguments.spares is not None else None
+        instances = read_netlist(arguments.netlist) if arguments.netlist is not None else None
+    except (OSError, Unreadable) as error:
+        print(f"FAIL scan: cannot read {error}")
+        return 2
     write_include(arguments.include, listed, described, (arguments.chains, arguments.description))
     faults = compare(listed, lengths, described)
+    if spares is not None:
+        faults += check_spares(spares, instances, listed, described)
     flops = sum(len(chain) for chain in listed)
     print(f"places of {flops} flops in {len(listed)} chains written to {arguments.include}")
     return 1 if faults else 0
