@@ -76,7 +76,13 @@ $(G1S)/views/psrx.lef: $(G1S)/views.stamp
 
 psrx_1g_spares_views: $(G1S)/views/psrx.lef
 
-psrx_1g_spares: $(G1S)/9_final.gds $(G1S)/views/psrx.lef
+# The chains and the hold buffers are release 1.4's: ECO 3 adds no flop to a
+# chain and no buffer to a path.
+$(G1S)/scan_chains.txt $(G1S)/hold_buffers.txt &: $(G1)/9_final.odb
+	mkdir -p $(G1S)
+	cp $(G1)/scan_chains.txt $(G1)/hold_buffers.txt $(G1S)/
+
+psrx_1g_spares: $(G1S)/9_final.gds $(G1S)/views/psrx.lef $(G1S)/scan_chains.txt $(G1S)/hold_buffers.txt
 
 # The committed views and spare list, which [[rebuilt]] holds to the build.
 psrx_1g_spares_release_views: $(G1S)/views/psrx.lef

@@ -166,7 +166,8 @@ reason = "FIFO words are written a cycle before the write pointer moves, and rea
 [frozen]
 start = "$grade/9_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-reason = "a spare-cell ECO: the spare clusters and the three port ties are added on free sites, the fillers are placed again around them and only the new and changed nets are routed"
+except = ["spare_c*_sdfh"]
+reason = "a spare-cell ECO: the spare clusters and the three port ties are added on free sites, the fillers are placed again around them and only the new and changed nets are routed. The spare flops are new registers to the logic and clock-tree items, which take them as added flops; their clock, scan enable, scan input and data are tied low, so they are sinks of no tree and hold a constant"
 
 # OWN TARGET
 # ECO 1's goal on the decode time, counted in the grade's core cycles.
