@@ -178,10 +178,15 @@ signoff_bench:
 
 # The bench comes first and alone; the layout checks and the unit benches then
 # share the machine, since the equivalence proof and the early sign-off each
-# take most of the run.
-ci: signoff_bench
+# take most of the run. The grade's clock trees and order tables are built
+# after its early check, which builds the same folder up to placement, so
+# that two builds never share it. ECO 1's source comes first because the
+# grade's make call lists its RTL from there.
+ci: signoff_bench $(ECO)/design.json
 	$(MAKE) -j4 timing equiv early check_floorplan check_floorplan_selftest unit eco_bench eco_probe_si eco_probe_si_selftest \
-	  eco2_lock psrx_1g_lock sdc_parts_check sdc_parts_selftest psrx_1g_harq_probe_selftest
+	  eco2_lock psrx_1g_lock sdc_parts_check sdc_parts_selftest psrx_1g_harq_probe_selftest psrx_1g_early
+	+$(G1_MAKE) $(G1)/scan_order_flops.tsv $(G1)/scan_order_steps_func.tsv $(G1)/scan_order_steps_shift.tsv
+	$(MAKE) --no-print-directory psrx_1g_order_selftest
 
 clean:
 	rm -rf $(B)
@@ -192,6 +197,8 @@ include flow/eco1.mk
 include flow/eco2.mk
 include flow/psrx_1g.mk
 include flow/eco3.mk
+include flow/eco4.mk
+include scripts/spares_checks.mk
 -include flow/handoff.mk
 -include scripts/handoff_checks.mk
 -include tests/unit/unit.mk

@@ -1233,6 +1233,366 @@ steps.
   cycles with the memory at 9.6 us and 89,482 at the 900 MHz part's 10.67
   us (+1,398), both within 100,000 and the grade's goal of 95,000.
 
+Setup of the project's script against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.4's final database (DEF fc697d06...), scripts/setup_paths.tcl
+read a worst setup slack of +24.4 ps in func at SS, where sign-off reads
++33.2 ps. We timed the two worst endpoints of both, each with the same
+start, in the script's session and in OpenROAD's timer with the script's
+settings, on the flow's parasitics (9_final.spef, written by the router's
+extractor) and on sign-off's (parasitics/SS.spef of its run on the same
+DEF).
+
+.. list-table:: Setup slack at SS in func, ps
+   :header-rows: 1
+
+   * - Timer
+     - Parasitics
+     - Worst
+     - butterfly y[13]
+     - butterfly y[18]
+   * - Router (the script)
+     - Flow's
+     - +24.4
+     - +24.4
+     - +26.1
+   * - OpenROAD, the script's settings
+     - Flow's
+     - +25.1
+     - +25.1
+     - +26.3
+   * - Router (the script)
+     - Sign-off's
+     - +32.8
+     - +33.4
+     - +32.9
+   * - OpenROAD, the script's settings
+     - Sign-off's
+     - +33.2
+     - +34.1
+     - +33.2
+   * - Sign-off
+     - Sign-off's
+     - +33.2
+     - +34.1
+     - +33.2
+
+The parasitics make 8 ps of the gap, and the timer the remaining 0.4 ps.
+The other suspects were ruled out on the path from
+u_idft.u_engine.u_butterfly.control[23] to y[13]:
+
+- CRPR is counted in both. The script credits 31.5 ps on the flow's
+  parasitics and 31.8 ps on sign-off's, and sign-off 33.0 ps. The difference
+  follows the clock wires' parasitics and the timer.
+- Derates, constraints and corner are the same. Both read
+  constraints/psrx_1g_func.sdc with its 5% derates at SS. The script set
+  the same two global derates again after the constraints, and those lines
+  are now gone.
+- The libraries are the same files, except that sign-off's copy of the
+  sequential libraries drops the conditions on the clock gate's arcs. No
+  path in the table passes a clock gate.
+- The path is the same, cell by cell. Only its delays and its edges differ.
+
+The flow's SPEF holds 107.1 pF of net capacitance, 8% more than
+sign-off's 99.2 pF, and 13% more per net at the median.
+The database already carries the kit's via resistances. The router's
+extractor gave 104.4 to 107.1 pF with the options that we tried (coupling
+reach, context depth, coupling threshold) and with its older extraction
+versions, so the flow's file cannot be brought to sign-off's.
+
+Fix
+^^^
+
+The script now times a routed database on sign-off's parasitics when it is
+given that file (SPEF=OUT/parasitics/SS.spef), and reads them before and
+after the constraints, as sign-off does. Its report header names the
+extraction that it timed, and a SPEF that is not sign-off's is marked as
+the flow's. It stops without a report on a missing SPEF, on a file without
+a SPEF header, on a SPEF of another layout (drivers left partly without
+parasitics) and on a sign-off run whose report does not list this
+database's DEF with its present SHA-256. We saw each of the four stop it
+once.
+
+On sign-off's parasitics the script reads +32.8 ps. Over the 213 endpoints
+below +100 ps that both list, it reads 0.4 ps under sign-off at the median,
+12.8 ps under at worst and never more than 0.1 ps over. On the flow's file
+the same endpoints read 8.8 ps under at the median (22.8 under to 8.0
+over). The worst outliers are the IDFT engine's step registers behind an
+inverter with a 106 ps edge. There the router's timer gives the next
+OA331x1 75.0 ps, where OpenROAD's gives 63.4 ps on the same parasitics.
+
+Open items:
+
+- make psrx_1g_paths now times the grade on the parasitics of its sign-off
+  run (build/signoff_full_1g, which make signoff writes just before). make
+  psrx_1g_measure still hands the script the flow's 9_final.spef of
+  release 1.3, so its figures stay about 8 ps under sign-off's. The
+  parasitics do not depend on the constraints, so a sign-off run of
+  release 1.3 would serve the measurement too.
+- In shift the worst setup path is the output to cfg_clk_out, at
+  +1,515 ps in the script on sign-off's parasitics and +1,556 ps in
+  sign-off. We have not traced that difference.
+- The script's figures stay a measurement. About 0.4 ps of timer difference
+  remains, and up to 13 ps on paths with slow edges, so the grade is still
+  judged by sign-off.
+
+Spare cells and metal-only ECO
+------------------------------
+
+Release 1.4 has no spare cells, so a change after its masks are made would
+cost every mask. We give the grade spares in its base layers first (ECO 3,
+release 1.5, build/psrx_1g_spares) and then prove them with one real change
+made in metal alone (ECO 4, release 1.6, build/psrx_1g_metal): the
+configuration port answers SLVERR to an address that no register holds.
+Both keep the grade's constraints, clocks, modes, port names and locked
+limits. The 900 MHz part and releases 1.1 to 1.4 stay as they are.
+
+Cluster
+~~~~~~~
+
+A cluster holds what a small fix is made of: a mux or a compare, a few
+gates of glue, a delay for hold and one register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Inputs held by
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - 0.087
+     - (the cluster's ties)
+   * - INVx1
+     - 1
+     - 0.044
+     - tie-low
+   * - NAND2x1
+     - 1
+     - 0.087
+     - tie-high
+   * - NOR2x1
+     - 1
+     - 0.087
+     - tie-low
+   * - AOI22x1
+     - 1
+     - 0.146
+     - tie-high
+   * - OAI22x1
+     - 1
+     - 0.146
+     - tie-low
+   * - XOR2x2 (even clusters) or XNOR2x2 (odd)
+     - 1
+     - 0.160
+     - tie-low
+   * - BUFx2 (a hold delay as well)
+     - 1
+     - 0.073
+     - tie-low
+   * - SDFHx1, the design's scan flop
+     - 1
+     - 0.365
+     - tie-low (CLK, D, SE, SI)
+
+- The gates are in the regular threshold voltage. The flop is the design's
+  own SDFHx1 in the low threshold voltage, since the flow reads only that
+  sequential library. No cell is SLVT.
+- We use the x1 sizes, not the xp sizes that the architecture's estimate of
+  0.99 um2 assumed: the flow bars every xp size from synthesis and repair
+  because they crowd the pins, and a spare must be as easy to reach as any
+  cell that a repair places. A cluster is 1.196 um2.
+- Outputs stay open. The spares are dont_touch, so no repair uses or
+  removes them except by a written ECO. A spare flop is on no clock net
+  and no chain.
+
+Count and place
+~~~~~~~~~~~~~~~
+
+The architecture asks for about 1% of the standard-cell area on a grid
+over the 36,864 um2 of placeable area. 130 clusters on that area give a
+pitch of sqrt(36,864 / 130) = 16.8 um, so we take 17 um.
+
+- The core is cut into 17 um tiles. A tile that is at least half placeable
+  (outside the macros and a 3 um keep-out around them, the pin-side halo)
+  gets one cluster at the centre of its placeable part. Tiles at the
+  channels' edges count whole, so the grid gives 146 clusters where the
+  area alone gives 128.
+- A denser group of nine clusters stands on a 10 um grid around the flops
+  of the configuration port's slave, by the south edge. With the grid's,
+  18 clusters are within 30 um of those flops.
+- Each cell takes the free site span nearest its cluster's point, with the
+  fillers taken out first. No start cell moves, and the stage stops if one
+  does. The widest cluster spreads 6.2 um between two cell centres.
+- 155 clusters, 1,550 cells, 185.3 um2: 1.40% of release 1.4's cell area
+  of 13,213 um2.
+
+.. list-table:: Clusters by the unit of the nearest named flop
+   :header-rows: 1
+
+   * - Unit
+     - Clusters
+   * - u_turbo_decoder
+     - 56
+   * - u_frontend
+     - 36
+   * - u_backend
+     - 29
+   * - u_idft
+     - 17
+   * - u_config
+     - 13
+   * - u_softbit_in
+     - 5
+   * - u_clock_reset, u_softbit_out
+     - 3 each
+   * - u_fe_port
+     - 2
+   * - u_decoded_out
+     - 1
+
+Port buffers
+~~~~~~~~~~~~
+
+The constant outputs (cfg_axi_bresp[1:0], cfg_axi_rresp[1:0]) already have
+a BUFx2 each in release 1.4, placed by synthesis, but the four share one
+tie-low. ECO 3 gives the buffers of bresp[1], rresp[0] and rresp[1] a
+tie-low of their own beside them, and bresp[0]'s keeps the start's. Every
+output port then has a buffer, and ECO 4 reconnects only the inputs of the
+bresp[1] and rresp[1] buffers, leaving their ties placed and unconnected
+without touching the other two outputs.
+
+Spare list
+~~~~~~~~~~
+
+ECO 3 writes one list of its spare instances with each one's type, place,
+cluster and nearest unit (views/psrx_1g_spares/spares.tsv, also in the
+hand-off). Every project script that counts cells by class excludes
+exactly the listed cells and fails on a listed spare on a chain or a clock
+net, or on an SDFH flop that is not listed and is off the chains:
+
+- the hold report (spare buffers are no hold buffers);
+- the clock report (spare flops are no sinks);
+- the SLVT share;
+- the scan description and the scan shift simulation;
+- the floorplan check (chain cover, scan enable, utilization).
+
+ECO 4 writes its own list, without the spares that it uses.
+
+Decode and mapping
+~~~~~~~~~~~~~~~~~~
+
+A word address is mapped when address[11:7] is 0 and either address[5] is
+0 or address[4:2] is 0. The slave holds the write address in registers
+from its handshake to the end of the response, and their QN outputs carry
+the inverted bits. On the read side the address comes from the port, and
+the design already has the OR of araddr[11:7] and the OR of araddr[4:2]
+in its read decode, as well as the read handshake (arvalid and arready)
+and its inverse. The ECO's script finds each of these nets by its logic
+function, not by its name, and stops if one is missing or of the other
+polarity.
+
+.. list-table:: ECO 4's gates (w = write_address, r = araddr, n = inverted)
+   :header-rows: 1
+
+   * - Gate
+     - Cell
+     - Function
+   * - w_hi_a, w_hi_b
+     - NAND2
+     - w[7] or w[8]; w[9] or w[10]
+   * - w_hi_c
+     - NOR2
+     - none of w[10:7]
+   * - w_hi
+     - NAND2
+     - any of w[11:7]
+   * - w_lo_a, w_lo_b
+     - NAND2, INV
+     - neither w[2] nor w[3]
+   * - w_lo
+     - AOI22
+     - w[5] and any of w[4:2]
+   * - w_ok
+     - NOR2
+     - write address mapped
+   * - bresp1
+     - NOR2
+     - bvalid and not mapped, into the bresp[1] buffer
+   * - r_ok
+     - AOI22
+     - read address mapped
+   * - r_next
+     - AOI22
+     - taken ? not mapped : held value
+   * - r_clear, r_d
+     - NAND2, INV
+     - 0 in the cfg reset, into the flop's D
+   * - flop
+     - SDFH
+     - the held read answer
+   * - rresp1
+     - NOR2
+     - rvalid and the held value, into the rresp[1] buffer
+
+- 14 gates and the flop: five NAND2, four NOR2, two INV and three AOI22,
+  taken from the five clusters nearest the slave's flops.
+- The flop's clock joins the cfg_clk leaf net of the read-data flops. Its
+  scan input and enable join that leaf's chain right after the read-data
+  flop nearest to it, never after a synchronizer's first stage, so that
+  chain grows by one flop.
+- The cluster's buffer is kept for the flop's D as a hold delay, if the
+  new read path misses hold at FF.
+
+Masks
+~~~~~
+
+ECO 4 connects spares and routes wires, so it may change M1 to M5 and the
+vias V1 to V4. M6 to M9 and the vias above M5 are held by the sign-off's
+frozen layers, and the base layers (every cell in its place, fill
+included) by its frozen base_layers. The changed nets are routed on M2 to
+M5 in a scratch session from the DEF in which every other net is held as
+special wiring, and their wires are spliced into the patched DEF, since
+the plain incremental router also moves neighbours and the clock trunks
+(which run on M4 to M7).
+
+Prediction
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - ECO 3
+     - ECO 4
+   * - Spare area
+     - 0
+     - 185.3 um2, 1.40% of cell area
+     - about 13 um2 fewer
+   * - Utilization of the placeable area, final database
+     - about 57.5%
+     - +0.50 points (185 / 36,864), about 58.0%
+     - unchanged
+   * - Setup at SS, func
+     - +33.2 ps
+     - within 2 ps
+     - within 5 ps; the new port paths keep over 600 ps
+   * - Hold at FF
+     - +5.9 ps
+     - within 1 ps
+     - the new read path above +5 ps
+   * - Nets routed again
+     - 
+     - 314 changed nets, and the neighbours that the router moves
+     - about 45, all on M2 to M5
+
+The 56.23% of the floorplan figure is the scan netlist's at the floorplan,
+which neither ECO changes.
+
 Targets
 -------
 

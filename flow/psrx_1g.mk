@@ -159,13 +159,16 @@ psrx_1g_harq_probe: $(ECO)/design.json
 # is above +50 ps).
 G1_MEASURE := $(G1)/measure
 G1_PATHS := $(G1)/paths
+G1_PATHS_SIGNOFF ?= $(G1_SIGNOFF_OUT)
 SETUP_PATHS_LIMIT := 100
 .PHONY: psrx_1g_measure psrx_1g_paths setup_classes_selftest
 
+# A third argument names a sign-off run of the same layout, whose
+# parasitics the script then times on; without it, the flow's extraction.
 define setup_paths
 	mkdir -p $(2)
 	for mode in func shift; do \
-	  DATABASE=$(1)/9_final.odb SPEF=$(1)/9_final.spef CORNER=SS MODE=$$mode SDC_FUNC=$(G1_SDC_FUNC) \
+	  DATABASE=$(1)/9_final.odb SPEF=$(if $(3),$(3)/parasitics/SS.spef,$(1)/9_final.spef) CORNER=SS MODE=$$mode SDC_FUNC=$(G1_SDC_FUNC) \
 	    REPORT=$(2)/$${mode}_SS.tsv.new SLACK_LIMIT_PS=$(SETUP_PATHS_LIMIT) \
 	    $(PNR_RUN) scripts/setup_paths.tcl > $(2)/$${mode}_SS.log 2>&1 || exit 1; \
 	  grep -q "^SETUP PATHS $$mode SS" $(2)/$${mode}_SS.log || exit 1; \
@@ -178,7 +181,7 @@ psrx_1g_measure: $(ECO2)/9_final.odb
 	python3 scripts/setup_classes.py $(G1_MEASURE)/func_SS.tsv $(G1_MEASURE)/shift_SS.tsv | tee $(G1_MEASURE)/classes.txt
 
 psrx_1g_paths: $(G1)/9_final.odb $(G1_MEASURE)/func_SS.tsv
-	$(call setup_paths,$(G1),$(G1_PATHS))
+	$(call setup_paths,$(G1),$(G1_PATHS),$(G1_PATHS_SIGNOFF))
 	python3 scripts/setup_classes.py $(G1_PATHS)/func_SS.tsv $(G1_PATHS)/shift_SS.tsv --below $(SETUP_PATHS_LIMIT) \
 	  --before $(G1_MEASURE)/func_SS.tsv $(G1_MEASURE)/shift_SS.tsv | tee $(G1_PATHS)/classes.txt
 

@@ -40,20 +40,72 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set ::clock_tree_built $tree
+set spef $::env(SPEF)
+
+# PARASITICS
+# Sign-off extracts the final layout again with an extractor of its own. The
+# flow's 9_final.spef holds 8% more wire capacitance, and timed on it the
+# grade's worst setup endpoint lay 8 ps under sign-off's, so figures that
+# stand beside sign-off's come from its parasitics file
+# (OUT/parasitics/CORNER.spef). Such a file is read only if that run's report
+# lists the DEF of this database with its present hash.
+if {$spef ne ""} {
+  if {![file isfile $spef]} {
+    error "no parasitics file $spef"
+  }
+  set channel [open $spef]
+  set head [read $channel 2000]
+  close $channel
+  if {![regexp {^\*SPEF } $head] || ![regexp -line {^\*DESIGN "?([^"\s]+)"?} $head -> design]} {
+    error "$spef has no SPEF header"
+  }
+  if {$design ne [[ord::get_db_block] getName]} {
+    error "$spef describes $design, the database holds [[ord::get_db_block] getName]"
+  }
+  set program unknown
+  regexp -line {^\*PROGRAM "?([^"]*)"?} $head -> program
+  set run [file dirname [file dirname [file normalize $spef]]]
+  if {[file isfile $run/report.json]} {
+    set def [file rootname $::env(DATABASE)].def
+    set hash [lindex [exec sha256sum $def] 0]
+    set channel [open $run/report.json]
+    set report [read $channel]
+    close $channel
+    if {[string first "\"$def\": \"$hash\"" $report] < 0} {
+      error "$run did not sign off $def as it is now; its parasitics belong to another layout"
+    }
+    set parasitics "sign-off extraction $spef"
+  } else {
+    set parasitics "flow extraction $spef ($program), not sign-off's"
+  }
+  read_spef $spef
+}
+
+# CONSTRAINTS
+# The parasitics come first, since the port budgets take their reference
+# registers from the extracted tree, and again after the constraints for the
+# loads that they set. The derates are those of the constraints.
 read_sdc $::env(SDC_[string toupper $mode])
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
 if {$tree} {
-  set_propagated_clock [all_clocks]
-}
-if {$::env(SPEF) ne ""} {
-  if {![file exists $::env(SPEF)]} {
-    error "no parasitics file $::env(SPEF)"
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
   }
-  read_spef $::env(SPEF)
-  set parasitics "extracted"
+}
+if {$spef ne ""} {
+  read_spef $spef
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) partially unannotated} $annotation -> partial]} {
+    error "cannot read the parasitic annotation report"
+  }
+  if {$partial > 0} {
+    error "$spef leaves $partial drivers partly without parasitics; it is not this layout's"
+  }
 } else {
   source [file dirname [info script]]/../flow/settings.tcl
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
