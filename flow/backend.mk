@@ -100,38 +100,55 @@ views: $(B)/views/psrx.lef
 backend: $(B)/9_final.gds
 
 # FULL SIGN-OFF
-# Every stage to GDS and the views of release 1.1, ECO 1, ECO 2 and the 1 GHz
-# grade. The final DEFs of releases 1.1, 1.2 and 1.3 must equal those of
-# their release runs, whose SHA-256 runs/release_defs.sha256 keeps. The grade
-# is then signed off and the project's scripts run on its database. Each
-# step runs even when one before it fails. The runs go one after another,
-# since two side by side ran out of memory.
+# Every stage to GDS and the views of release 1.1, ECO 1, ECO 2, the 1 GHz
+# grade, ECO 3 and ECO 4. The final DEFs of releases 1.1 to 1.5 must equal
+# those of their release runs, whose SHA-256 runs/release_defs.sha256 keeps.
+# ECO 4 is then signed off and the project's scripts run on its database.
+# Each step runs even when one before it fails. The runs go one after
+# another, since two side by side ran out of memory.
 ECO2_SIGNOFF_CONFIG ?= signoff/psrx_eco2.toml
 ECO2_SIGNOFF_OUT ?= build/signoff_full_eco2
 ALL_DATABASES := $(B)/9_final.gds $(B)/views/psrx.lef $(ECO)/9_final.gds $(ECO)/views/psrx.lef \
   $(ECO2)/9_final.gds $(ECO2)/views/psrx.lef
 
-.PHONY: release_defs signoff_all psrx_1g_signoff_checks
+.PHONY: release_defs signoff_all psrx_1g_signoff_checks psrx_1g_spares_signoff psrx_1g_spares_signoff_checks \
+	psrx_1g_metal_signoff_checks
 
-# The final DEFs of every release: 1.1, 1.2 and 1.3, and the 1 GHz grade of
-# release 1.4, which make psrx_1g builds.
-release_defs: $(B)/9_final.odb $(ECO)/9_final.odb $(ECO2)/9_final.odb psrx_1g
+# The final DEFs of every release: 1.1, 1.2 and 1.3, the 1 GHz grade of
+# release 1.4 and its spare cells of release 1.5.
+release_defs: $(B)/9_final.odb $(ECO)/9_final.odb $(ECO2)/9_final.odb psrx_1g psrx_1g_spares
 	sha256sum -c runs/release_defs.sha256
 
-# The project's scripts on the grade's database.
+# The project's scripts on the grade's, ECO 3's and ECO 4's databases.
 psrx_1g_signoff_checks:
 	$(MAKE) --no-print-directory -k psrx_1g_checks psrx_1g_check_floorplan psrx_1g_pins_check sdc_parts_check \
 	  psrx_1g_paths
 
-signoff: $(ALL_DATABASES) psrx_1g
+psrx_1g_spares_signoff_checks:
+	$(MAKE) --no-print-directory -k psrx_1g_spares_checks psrx_1g_spares_check_floorplan psrx_1g_spares_selftest \
+	  psrx_1g_pins_check sdc_parts_check
+
+psrx_1g_metal_signoff_checks:
+	$(MAKE) --no-print-directory -k psrx_1g_metal_checks psrx_1g_metal_check_floorplan psrx_1g_metal_spares_selftest \
+	  psrx_1g_metal_map_selftest psrx_1g_pins_check sdc_parts_check psrx_1g_metal_paths
+
+signoff: $(ALL_DATABASES) psrx_1g psrx_1g_spares psrx_1g_metal
 	status=0; \
 	$(MAKE) --no-print-directory release_defs || status=1; \
-	signoff run $(G1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(G1_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k psrx_1g_signoff_checks || status=1; \
+	signoff run $(G1M_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(G1M_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k psrx_1g_metal_signoff_checks || status=1; \
 	exit $$status
 
-# All four configurations, each with its own scripts.
-signoff_all: $(ALL_DATABASES) psrx_1g
+# Release 1.5's sign-off: ECO 3 with its scripts, after the same builds.
+psrx_1g_spares_signoff: $(ALL_DATABASES) psrx_1g psrx_1g_spares
+	status=0; \
+	$(MAKE) --no-print-directory release_defs || status=1; \
+	signoff run $(G1S_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(G1S_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k psrx_1g_spares_signoff_checks || status=1; \
+	exit $$status
+
+# All six configurations, each with its own scripts.
+signoff_all: $(ALL_DATABASES) psrx_1g psrx_1g_spares psrx_1g_metal
 	status=0; \
 	$(MAKE) --no-print-directory release_defs || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
@@ -142,4 +159,8 @@ signoff_all: $(ALL_DATABASES) psrx_1g
 	$(MAKE) --no-print-directory -k eco2_checks eco2_check_floorplan eco2_order_selftest || status=1; \
 	signoff run $(G1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(G1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k psrx_1g_signoff_checks || status=1; \
+	signoff run $(G1S_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(G1S_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k psrx_1g_spares_signoff_checks || status=1; \
+	signoff run $(G1M_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(G1M_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k psrx_1g_metal_signoff_checks || status=1; \
 	exit $$status

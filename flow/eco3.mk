@@ -72,9 +72,11 @@ $(G1S)/views/psrx.lef: $(G1S)/views.stamp
 	$(call check_log,$(G1S)/views/SS.log,$(PNR_LOG_FAILURES))
 	$(call check_log,$(G1S)/views/TT.log,$(PNR_LOG_FAILURES))
 	$(call check_log,$(G1S)/views/FF.log,$(PNR_LOG_FAILURES))
-	cp $(G1S)/spares.tsv $(G1S)/views/spares.tsv
 
-psrx_1g_spares_views: $(G1S)/views/psrx.lef
+$(G1S)/views/spares.tsv: $(G1S)/spares.tsv $(G1S)/views/psrx.lef
+	cp $< $@
+
+psrx_1g_spares_views: $(G1S)/views/psrx.lef $(G1S)/views/spares.tsv
 
 # The chains and the hold buffers are release 1.4's: ECO 3 adds no flop to a
 # chain and no buffer to a path.
@@ -82,10 +84,10 @@ $(G1S)/scan_chains.txt $(G1S)/hold_buffers.txt &: $(G1)/9_final.odb
 	mkdir -p $(G1S)
 	cp $(G1)/scan_chains.txt $(G1)/hold_buffers.txt $(G1S)/
 
-psrx_1g_spares: $(G1S)/9_final.gds $(G1S)/views/psrx.lef $(G1S)/scan_chains.txt $(G1S)/hold_buffers.txt
+psrx_1g_spares: $(G1S)/9_final.gds $(G1S)/views/psrx.lef $(G1S)/views/spares.tsv $(G1S)/scan_chains.txt $(G1S)/hold_buffers.txt
 
 # The committed views and spare list, which [[rebuilt]] holds to the build.
-psrx_1g_spares_release_views: $(G1S)/views/psrx.lef
+psrx_1g_spares_release_views: $(G1S)/views/psrx.lef $(G1S)/views/spares.tsv
 	mkdir -p views/psrx_1g_spares
 	cp $(G1S)/views/psrx.lef $(G1S)/views/psrx_*.lib $(G1S)/views/spares.tsv views/psrx_1g_spares/
 
@@ -95,3 +97,17 @@ $(G1S)/psrx_route.png: $(G1S)/9_final.gds scripts/gds_picture.py
 	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@ --width 1600
 
 psrx_1g_spares_picture: $(G1S)/psrx_route.png
+
+# HAND-OFF OF RELEASE 1.5
+# The grade's hand-off from ECO 3's database, with the spare list.
+G1S_HANDOFF_VARS = HB=$(G1S) SDC_FUNC=$(G1_SDC_FUNC) PART_SETTINGS=$(G1_SETTINGS) RTL_FILES="$(ECO_RTL)"
+.PHONY: psrx_1g_spares_handoff psrx_1g_spares_handoff_checks psrx_1g_spares_handoff_selftest
+psrx_1g_spares_handoff: $(G1S)/9_final.gds $(G1S)/views/psrx.lef $(G1S)/scan_chains.txt $(G1S)/hold_buffers.txt
+	$(MAKE) --no-print-directory $(G1S_HANDOFF_VARS) handoff
+
+psrx_1g_spares_handoff_checks: psrx_1g_spares_handoff
+	$(MAKE) --no-print-directory -k $(G1S_HANDOFF_VARS) CHECKS=build/checks_1g_spares check_handoff_sdc check_handoff_pins
+
+psrx_1g_spares_handoff_selftest: psrx_1g_spares_handoff
+	$(MAKE) --no-print-directory -k $(G1S_HANDOFF_VARS) CHECKS=build/checks_1g_spares handoff_selftest \
+	  check_handoff_sdc_selftest check_handoff_pins_selftest

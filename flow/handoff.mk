@@ -5,7 +5,8 @@
 
 # ECO 2's database is handed off (release 1.3); HB=build/psrx_eco1 hands off
 # release 1.2's and HB=build/psrx release 1.1's. make psrx_1g_handoff hands
-# off the 1 GHz grade's with its own constraints.
+# off the 1 GHz grade's with its own constraints, and psrx_1g_spares_handoff
+# and psrx_1g_metal_handoff those of ECO 3 and ECO 4, with their spare lists.
 HB ?= $(ECO2)
 HANDOFF_DIR ?= $(HB)/handoff
 SDC_EXPORT := $(HB)/sdc
@@ -51,8 +52,10 @@ $(foreach mode,$(HANDOFF_MODES),$(SDC_EXPORT)/psrx_$(mode).sdc) &: $(HB)/sdc.sta
 # HOLD AND CLOCK REPORTS
 # The project's own reports, run on the final database into a folder of the
 # hand-off's, and again whenever the database or the report scripts change.
+HANDOFF_SPARES := $(if $(filter $(G1S) $(G1M),$(HB)),$(HB)/views/spares.tsv)
+
 $(HB)/handoff_reports.stamp: $(HB)/9_final.odb $(HB)/9_final.spef $(HB)/9_final.v $(HB)/hold_buffers.txt \
-  $(HB)/scan_chains.txt scripts/checks.mk scripts/hold_report.py scripts/hold_report.tcl scripts/clock_report.tcl \
+  $(HB)/scan_chains.txt $(HANDOFF_SPARES) scripts/checks.mk scripts/hold_report.py scripts/hold_report.tcl scripts/clock_report.tcl \
   scripts/scan_description.tcl scripts/scan_shift/scan_places.py scripts/scan_shift/scan_tb.sv FORCE
 	$(call stamp,)
 
@@ -69,7 +72,8 @@ $(HANDOFF_REPORTS)/hold_report.txt $(HANDOFF_REPORTS)/clock.txt $(HANDOFF_REPORT
 	  CHECK_NETLIST=$(HB)/9_final.v SCAN_CHAINS=$(HB)/scan_chains.txt HOLD_BUFFER_LIST=$(HB)/hold_buffers.txt \
 	  SCAN_DESCRIPTION=$(HANDOFF_REPORTS)/scan/psrx.scandef \
 	  $(if $(filter $(ECO2),$(HB)),HOLD_CLASS_LIMITS="$(ECO2_HOLD_LIMITS)") \
-	  $(if $(filter $(G1),$(HB)),HOLD_CLASS_LIMITS="$(G1_HOLD_LIMITS)") hold_report clock_report scan_shift
+	  $(if $(filter $(G1) $(G1S) $(G1M),$(HB)),HOLD_CLASS_LIMITS="$(G1_HOLD_LIMITS)") \
+	  $(if $(HANDOFF_SPARES),CHECK_SPARES=$(HANDOFF_SPARES)) hold_report clock_report scan_shift
 	cp $(HANDOFF_REPORTS)/scan/psrx.scandef $(HANDOFF_REPORTS)/psrx.scandef
 
 # FILES
@@ -91,7 +95,9 @@ HANDOFF_ENTRIES := \
   psrx_shift.sdc:sdc_export:$(SDC_EXPORT)/psrx_shift.sdc \
   psrx_hold_report.txt:hold_report:$(HANDOFF_REPORTS)/hold_report.txt \
   psrx_clock_report.txt:clock_report:$(HANDOFF_REPORTS)/clock.txt \
-  psrx.scandef:scan_description:$(HANDOFF_REPORTS)/psrx.scandef
+  psrx.scandef:scan_description:$(HANDOFF_REPORTS)/psrx.scandef \
+  $(if $(HANDOFF_SPARES),psrx_spares.tsv:spares:$(HANDOFF_SPARES)) \
+  $(if $(filter $(G1M),$(HB)),psrx_eco4_mapping.tsv:eco4_map:$(HB)/eco4_mapping.tsv)
 
 handoff_name = $(word 1,$(subst :, ,$(1)))
 handoff_stage = $(word 2,$(subst :, ,$(1)))
@@ -125,6 +131,19 @@ HANDOFF_STAMPS := $(addprefix $(G1)/,1_synth.stamp 2_floorplan.stamp 3_scan_swap
   6_scan_stitch.stamp 7_cts.stamp scan_order_flops.stamp scan_order_steps.stamp 7_scan_order.stamp 8_route.stamp \
   8_eco.stamp 9_fill.stamp 9_final.stamp views.stamp sdc.stamp handoff_reports.stamp)
 VIEWS_DIR := views/psrx_1g
+else ifeq ($(HB),$(G1S))
+HANDOFF_STAMPS := $(addprefix $(G1)/,1_synth.stamp 2_floorplan.stamp 3_scan_swap.stamp 4_pdn.stamp 5_place.stamp \
+  6_scan_stitch.stamp 7_cts.stamp scan_order_flops.stamp scan_order_steps.stamp 7_scan_order.stamp 8_route.stamp \
+  8_eco.stamp 9_fill.stamp 9_final.stamp) $(addprefix $(G1S)/,eco3_edits.stamp eco3_route.stamp 9_fill.stamp \
+  9_final.stamp views.stamp sdc.stamp handoff_reports.stamp)
+VIEWS_DIR := views/psrx_1g_spares
+else ifeq ($(HB),$(G1M))
+HANDOFF_STAMPS := $(addprefix $(G1)/,1_synth.stamp 2_floorplan.stamp 3_scan_swap.stamp 4_pdn.stamp 5_place.stamp \
+  6_scan_stitch.stamp 7_cts.stamp scan_order_flops.stamp scan_order_steps.stamp 7_scan_order.stamp 8_route.stamp \
+  8_eco.stamp 9_fill.stamp 9_final.stamp) $(addprefix $(G1S)/,eco3_edits.stamp eco3_route.stamp 9_fill.stamp \
+  9_final.stamp) $(addprefix $(G1M)/,source.stamp design.stamp reference/1_synth.stamp eco4_edits.stamp \
+  eco4_patched.stamp eco4_scratch.stamp 9_fill.stamp 9_final.stamp views.stamp sdc.stamp handoff_reports.stamp)
+VIEWS_DIR := views/psrx_1g_metal
 else ifeq ($(HB),$(ECO))
 HANDOFF_STAMPS := $(RELEASE_STAMPS) $(ECO1_STAMPS) $(addprefix $(ECO)/,views.stamp sdc.stamp handoff_reports.stamp)
 VIEWS_DIR := views/eco1

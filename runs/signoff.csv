@@ -31,6 +31,23 @@ psrx_1g,setup_slack_ns,0.033167
 psrx_1g,synth_cells,74116
 psrx_1g,timed_endpoints,72671
 psrx_1g,wire_length_um,632799
+psrx_1g_spares,bench_decode_cycles,88084
+psrx_1g_spares,bench_decode_cycles_fast,87279
+psrx_1g_spares,bench_si_cycles_per_beat,16.45
+psrx_1g_spares,bench_si_cycles_per_beat_code_block_0,30.3
+psrx_1g_spares,cell_area_um2,13398.8
+psrx_1g_spares,core_area_um2,66446.1
+psrx_1g_spares,die_area_um2,68706.4
+psrx_1g_spares,excepted_endpoints,888
+psrx_1g_spares,exceptions,16
+psrx_1g_spares,hold_slack_ns,0.005878
+psrx_1g_spares,max_delays_ns,1.84
+psrx_1g_spares,period_ns,1
+psrx_1g_spares,power_mw,90.575
+psrx_1g_spares,setup_slack_ns,0.033166
+psrx_1g_spares,synth_cells,74116
+psrx_1g_spares,timed_endpoints,72671
+psrx_1g_spares,wire_length_um,633703
 psrx_eco1,bench_decode_cycles,89540
 psrx_eco1,bench_decode_cycles_fast,88745
 psrx_eco1,bench_si_cycles_per_beat,16.45
