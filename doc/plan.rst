@@ -1413,8 +1413,10 @@ Count and place
 ~~~~~~~~~~~~~~~
 
 The architecture asks for about 1% of the standard-cell area on a grid
-over the 36,864 um2 of placeable area. 130 clusters on that area give a
-pitch of sqrt(36,864 / 130) = 16.8 um, so we take 17 um.
+over the 36,864 um2 of placeable area: 130 clusters of its 0.99 um2. 130
+clusters on that area give a pitch of sqrt(36,864 / 130) = 16.8 um, so we
+take 17 um, and keep the count that the grid gives with our larger
+clusters rather than thin it to the area.
 
 - The core is cut into 17 um tiles. A tile that is at least half placeable
   (outside the macros and a 3 um keep-out around them, the pin-side halo)
@@ -1428,29 +1430,31 @@ pitch of sqrt(36,864 / 130) = 16.8 um, so we take 17 um.
   fillers taken out first. No start cell moves, and the stage stops if one
   does. The widest cluster spreads 6.2 um between two cell centres.
 - 155 clusters, 1,550 cells, 185.3 um2: 1.40% of release 1.4's cell area
-  of 13,213 um2.
+  of 13,213 um2 (run psrx_release_74e75c3), against the architecture's 1%.
+- The fillers are placed again around the spares, as in the grade's own
+  fill stage, so that every row is filled.
 
-.. list-table:: Clusters by the unit of the nearest named flop
+.. list-table:: Clusters by the unit of the named flop nearest each cluster's flop
    :header-rows: 1
 
    * - Unit
      - Clusters
    * - u_turbo_decoder
-     - 56
+     - 54
    * - u_frontend
-     - 36
+     - 35
    * - u_backend
-     - 29
+     - 26
    * - u_idft
-     - 17
+     - 14
    * - u_config
      - 13
    * - u_softbit_in
      - 5
-   * - u_clock_reset, u_softbit_out
-     - 3 each
-   * - u_fe_port
-     - 2
+   * - u_softbit_out
+     - 3
+   * - u_clock_reset, u_fe_port
+     - 2 each
    * - u_decoded_out
      - 1
 
@@ -1544,20 +1548,47 @@ polarity.
   scan input and enable join that leaf's chain right after the read-data
   flop nearest to it, never after a synchronizer's first stage, so that
   chain grows by one flop.
-- The cluster's buffer is kept for the flop's D as a hold delay, if the
-  new read path misses hold at FF.
+- The nets that the change needs are the slave's write-address and
+  handshake registers' QN, the cfg reset register's QN, the read address
+  from its input buffers, and the read decode and handshake terms. Each
+  is found by its function and polarity, and the mapping stops on any
+  that is missing, so a netlist that synthesis built otherwise is caught
+  before any edit; a selftest shows it stopping on a bvalid of the other
+  polarity and on a list without a NAND2.
+- The new read path starts at the read address's input buffers, which
+  take the port's 0 ns of minimum input delay against a cfg_clk leaf of
+  about 285 ps of insertion. The cluster's buffer is kept for the flop's
+  D as a hold delay, if sign-off finds that path short at FF.
+- The new scan step is from a read-data flop to the spare flop, and on
+  to that flop's old successor, all on one cfg_clk leaf, so the chain
+  gains no step between two leaves. One more SDFH inverts the rest of
+  the chain; the scan description and the shift simulation follow it.
 
 Masks
 ~~~~~
 
-ECO 4 connects spares and routes wires, so it may change M1 to M5 and the
-vias V1 to V4. M6 to M9 and the vias above M5 are held by the sign-off's
-frozen layers, and the base layers (every cell in its place, fill
-included) by its frozen base_layers. The changed nets are routed on M2 to
-M5 in a scratch session from the DEF in which every other net is held as
-special wiring, and their wires are spliced into the patched DEF, since
-the plain incremental router also moves neighbours and the clock trunks
-(which run on M4 to M7).
+ECO 4 connects spares and routes wires, so it may change the routing
+layers M2 to M5 and the vias V1 to V4 (M1 holds only the cells' pins). M6
+to M9 and the vias above M5 are held by the sign-off's frozen layers, and
+the base layers (every cell in its place, fill included) by its frozen
+base_layers. The flow has no metal fill.
+
+- New nets and nets that lose a pin (the used clusters' tie nets, the
+  chain step that the flop splits) are routed again whole.
+- A net that only gains a pin keeps its wire, the clock leaf and the scan
+  enable among them, and gets a branch to the new pin. In the scratch
+  session the branch runs from the new pin to a stretch of the net's own
+  wire, cut out as a pin; once spliced, the branch lands on the unbroken
+  wire.
+- The changed nets are routed on M2 to M5 in a scratch session from the
+  DEF in which every other net is held as special wiring, and their wires
+  are spliced into the patched DEF, since the plain incremental router
+  also moves neighbours and the clock trunks (which run on M4 to M7).
+- The router's own check over the changed area must find no fault that
+  release 1.5 lacks there. A branch whose route keeps a fault gives up its
+  stretch for the next round, three rounds at most.
+- The kit has no antenna rules, so long new wires are not checked for
+  antenna effects.
 
 Prediction
 ~~~~~~~~~~
@@ -1572,15 +1603,15 @@ Prediction
    * - Spare area
      - 0
      - 185.3 um2, 1.40% of cell area
-     - about 13 um2 fewer
-   * - Utilization of the placeable area, final database
+     - 1.7 um2 fewer (14 gates, the flop and two ties)
+   * - Utilization of the core, final database
      - about 57.5%
-     - +0.50 points (185 / 36,864), about 58.0%
+     - +0.28 points (185 / 66,446), about 57.8%
      - unchanged
    * - Setup at SS, func
      - +33.2 ps
      - within 2 ps
-     - within 5 ps; the new port paths keep over 600 ps
+     - within 5 ps; the new port paths keep over 500 ps of their 0.83 ns
    * - Hold at FF
      - +5.9 ps
      - within 1 ps
@@ -1588,10 +1619,11 @@ Prediction
    * - Nets routed again
      - 
      - 314 changed nets, and the neighbours that the router moves
-     - about 45, all on M2 to M5
+     - about 45, all on M2 to M5, 19 of them as branches
 
-The 56.23% of the floorplan figure is the scan netlist's at the floorplan,
-which neither ECO changes.
+Release 1.4's column is from run psrx_release_74e75c3. The 56.23% of the
+floorplan figure is the scan netlist's at the floorplan, which neither ECO
+changes.
 
 Targets
 -------

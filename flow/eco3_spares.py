@@ -310,9 +310,11 @@ def main():
     clusters = defaultdict(set)
     for s in spares:
         clusters[s[5]].add(s[4])
+    # A cluster counts for the unit nearest its flop.
     near = defaultdict(set)
     for s in spares:
-        near[s[6]].add(s[4])
+        if s[1].startswith("SDFH"):
+            near[s[6]].add(s[4])
     within = {s[4] for s in spares if s[7] <= args.config_radius}
     spread = defaultdict(list)
     for s in spares:
