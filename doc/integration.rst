@@ -15,6 +15,37 @@ Every figure below names its source. Most are those of run
 psrx_release_6052ca8, the full sign-off run on the GDS of commit 6052ca8,
 and of the project's scripts on the routed database of that run.
 
+Spare cells and the metal-only ECO (releases 1.5 and 1.6)
+----------------------------------------------------------
+
+Release 1.5 is release 1.4 with spare cells in its base layers (ECO 3), and
+release 1.6 is release 1.5 with one change made in metal alone (ECO 4):
+the configuration port answers SLVERR to an address that no register holds
+(Mezdra-PSRX interface, Configuration port). Both keep release 1.4's ports,
+pins, pin order, outline, clocks and constraints, so they drop into its
+place (Mezdra-PSRX plan, Spare cells and metal-only ECO). What differs for
+the top:
+
+- Spares: 155 clusters of 10 cells (1,550 cells, 185.3 um2), each with its
+  own tie-low and tie-high, on a 17 um grid and nine more around the
+  configuration port's slave. Their list, with each spare's type, place,
+  cluster and nearest unit, is in the hand-off (psrx_spares.tsv) and in
+  views/psrx_1g_spares/ and views/psrx_1g_metal/. Spares are dont_touch,
+  their outputs open; they are no clock sinks and on no chain.
+- Responses: a master that takes bresp or rresp to be always OKAY sees no
+  difference with release 1.6 on mapped addresses. One that relied on
+  OKAY from an unmapped address gets SLVERR there.
+- Timing views: each release has its own Liberty at SS, TT and FF
+  (views/psrx_1g_spares/, views/psrx_1g_metal/). In release 1.6 bresp[1]
+  and rresp[1] are timed outputs of the cfg_clk registers, through the
+  port buffers that release 1.5 already has on every output.
+- Scan: release 1.6 puts one spare flop into the chain of a cfg_clk leaf,
+  so that chain is one flop longer and its later bits are inverted once
+  more; its hand-off's scan description gives the order.
+- Masks: release 1.6 changes the wires on M2 to M5, the vias V1 to V4, and
+  on M1 only the V1 vias' landings on the cells' pins; the base layers, M6
+  to M9 and the vias above M5 are release 1.5's.
+
 1 GHz speed grade (psrx_1g)
 ---------------------------
 

@@ -243,11 +243,34 @@ cfg_axi_bready, cfg_axi_bresp[1:0], cfg_axi_arvalid, cfg_axi_arready,
 cfg_axi_araddr[11:0], cfg_axi_rvalid, cfg_axi_rready, cfg_axi_rdata[31:0],
 cfg_axi_rresp[1:0], and the level interrupt cfg_irq.
 
-The slave takes one write and one read at a time, and answers OKAY. The write
-address and data may come in either order. A read and a write in the same
-cycle are both taken; a read of the register being written returns the old
-value. Byte strobes apply to every writable register. Unmapped addresses read
-as 0 and ignore writes.
+The slave takes one write and one read at a time. The write address and
+data may come in either order. A read and a write in the same cycle are both
+taken; a read of the register being written returns the old value. Byte
+strobes apply to every writable register. Unmapped addresses read as 0 and
+ignore writes.
+
+The response depends on the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - bresp and rresp
+   * - 1.1 to 1.5 (the 900 MHz part, the 1 GHz grade and its spare cells)
+     - OKAY (2'b00) to every access
+   * - 1.6 (the 1 GHz grade's metal-only ECO)
+     - SLVERR (2'b10) to an access whose word address no register holds,
+       OKAY to every other
+
+In release 1.6 a word address is mapped when address[11:7] is 0 and either
+address[5] is 0 or address[4:2] is 0, that is 0x000 to 0x020 and 0x040 to
+0x060; address[1:0] is not decoded. A read of DESC_PUSH and a write to a
+read-only register answer OKAY. A read of an unmapped address still returns
+0 and a write to one still changes nothing. The write response is decoded
+from the address held since its handshake, and the read response is held
+from the cycle that the read address is taken until the response is taken.
+bresp[0] and rresp[0] are always 0, and both responses are 0 while their
+valid is low.
 
 .. list-table::
    :header-rows: 1

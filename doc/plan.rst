@@ -1568,7 +1568,8 @@ Masks
 ~~~~~
 
 ECO 4 connects spares and routes wires, so it may change the routing
-layers M2 to M5 and the vias V1 to V4 (M1 holds only the cells' pins). M6
+layers M2 to M5, the vias V1 to V4, and M1 where a V1 via lands on a
+cell's pin. M6
 to M9 and the vias above M5 are held by the sign-off's frozen layers, and
 the base layers (every cell in its place, fill included) by its frozen
 base_layers. The flow has no metal fill.
