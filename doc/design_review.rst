@@ -679,3 +679,182 @@ written (SG-01 to SG-05), each with its test or run.
        the 900 MHz part's.
      - The grade's limits carry goals on die area, width and height.
      - Sign-off goals on the grade's database.
+
+Review of the spare cells and the metal-only ECO
+------------------------------------------------
+
+The section "Spare cells and metal-only ECO" of the plan was reviewed on
+the requirements and the plan alone: the cluster, the count and pitch,
+the port buffers, the spare list, the decode and its mapping onto spares,
+the masks and the predictions. Thirteen findings came back (SR-01 to
+SR-13), five of them major. The table ends with the six faults that were
+known before the section was written (MO-01 to MO-06). Each row gives the
+fix that the plan and the flow now carry and the check or run that covers
+it; the runs are named in the release records of 1.5 and 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-01
+     - major
+     - The section names no RTL patch, bench change or sign-off
+       configuration for ECO 4, and the spare flop's name will not match
+       the RTL register, so equivalence may fail or be skipped.
+     - The RTL and bench patches are in eco/, with a planted fault; ECO 3
+       and ECO 4 each have a sign-off configuration with a frozen check
+       (release 1.4's database for ECO 3, release 1.5's base layers for
+       ECO 4). The spare flop keeps its name, and equivalence matches it
+       to the RTL register by its function.
+     - Sign-off equiv and rtl on ECO 3 and ECO 4; the bench with the patch
+       and faults 2 of 2 on ECO 4.
+   * - SR-02
+     - major
+     - A reused spare input keeps its tie wire, which shorts to the new
+       net, and rerouting whole the nets that only gain a load (the
+       cfg_clk leaf, scan_en, the write-address registers) rebuilds them.
+     - Nets that lose a pin, the used clusters' tie nets among them, are
+       routed again whole. Nets that only gain a pin keep their wire and
+       get a branch, routed to a stretch of their own wire and spliced.
+     - Sign-off lvs and frozen (base_layers, M6 to M9 and V5 to V9) on ECO
+       4; the router's check around the change, no fault beyond release
+       1.5's.
+   * - SR-03
+     - major
+     - Each cluster's tie-low holds up to 14 inputs; a fanout limit below
+       that fails 155 nets, or a later repair splits the clusters.
+     - The spares are dont_touch, and no repair runs after ECO 3. The
+       electrical check judges the tie nets with every other net.
+     - Sign-off electrical on ECO 3.
+   * - SR-04
+     - major
+     - The inverted bvalid and rvalid and the active-low reset are not in
+       the list of nets found by function, and the read decode's terms may
+       not exist, with no fallback.
+     - Every net that the change takes is found by function and polarity
+       (the write-address registers against their port, bvalid, rvalid and
+       arready through their ports' inverters, the cfg reset against
+       arready's next state), and the mapping stops on any that is
+       missing.
+     - make psrx_1g_metal_map_selftest: a bvalid of the other polarity and
+       a list without a NAND2 each stop it.
+   * - SR-05
+     - major
+     - Hold on the new read path from the port is not derived, and
+       inserting the flop after a leaf's last flop makes a scan step
+       between two leaves.
+     - The flop goes after a read-data flop on its own leaf, ahead of
+       that flop's successor on the same leaf. Hold is judged at every
+       corner in both modes, and the cluster's buffer stays ready as a
+       hold delay.
+     - Sign-off slack on ECO 4; the hold report by class.
+   * - SR-06
+     - minor
+     - A sink added to the leaf of cfg_clk_out would move every AXI4-Lite
+       budget.
+     - The added sink goes on the read-data flops' leaf, which is not the
+       forwarded clock's.
+     - Sign-off clocks and slack on ECO 4; the clock report.
+   * - SR-07
+     - minor
+     - One more SDFH inverts the rest of its chain.
+     - The chain list, the scan description and the shift simulation
+       follow the new flop.
+     - The scan shift simulation through every chain on ECO 4.
+   * - SR-08
+     - minor
+     - 155 spare flops with their clock tied low are unclocked endpoints.
+     - No exception: the sign-off command takes registers with a constant
+       clock as constant.
+     - Sign-off constrained and clocks on ECO 3.
+   * - SR-09
+     - minor
+     - The table of clusters by unit summed to 165, ECO 4's spare area was
+       given as 13 um2, the utilization step was taken on the placeable
+       area, and 130 clusters was not derived.
+     - Clusters are counted by the unit of their flop (155); ECO 4 takes
+       1.7 um2; utilization is 57.5% to 57.8% of the core; the count
+       comes from the architecture's 1% at its 0.99 um2 a cluster.
+     - The spare report and the floorplan check's utilization line on ECO
+       3.
+   * - SR-10
+     - minor
+     - The fill after the spares and the masks that ECO 4 may touch were
+       not stated.
+     - ECO 3 fills again around the spares; ECO 4 may touch M1 to M5 and
+       V1 to V4 (M1 only where a V1 via lands), and the flow has no metal
+       fill.
+     - Sign-off frozen base_layers and layers on ECO 4; the layers of the
+       spliced wires in the release record.
+   * - SR-11
+     - minor
+     - The kit has no antenna rules, so long new wires go unchecked.
+     - Stated as unchecked in the plan and the integration notes.
+     - Sign-off antenna is not applicable.
+   * - SR-12
+     - minor
+     - The three port ties are not in the spare list, two of them float
+       after ECO 4, and the BUFx2 sized for a constant now drives a timed
+       output.
+     - The port ties are not spares; after ECO 4 two stay placed and
+       unconnected, as the architecture asks. The two outputs are timed
+       with every other output.
+     - Sign-off slack and electrical on ECO 4.
+   * - SR-13
+     - minor
+     - The baselines cite no run, the margin of the new port paths is not
+       derived, and aliases above the 12-bit address were not ruled out.
+     - Release 1.4's figures are those of run psrx_release_74e75c3; the
+       new paths' slack is measured; the port has 12 address bits, so no
+       alias exists.
+     - The release record of 1.6.
+   * - MO-01
+     - major
+     - bresp[1] and rresp[1] driven from a spare gate through the pin wire
+       would have no port buffer and a slow edge.
+     - Release 1.4 already has a BUFx2 on each constant output, from
+       synthesis, but the four share one tie; ECO 3 gives three of them a
+       tie of their own, and ECO 4 drives only the buffers' inputs.
+     - Sign-off electrical on ECO 4; ECO 4's mapping finds a buffer alone
+       on a tie at each of the two ports, or stops.
+   * - MO-02
+     - major
+     - The spare SDFH flops would be taken as scan flops on no chain by
+       the scan description, the shift simulation and the floorplan check.
+     - One spare list; every script excludes exactly the listed cells and
+       fails on a listed spare on a chain or clock, or an unlisted SDFH off
+       the chains. ECO 4 takes its used cells off the list.
+     - make psrx_1g_spares_selftest (five bad lists); the scripts on ECO 3
+       and ECO 4.
+   * - MO-03
+     - major
+     - A decode of fewer bits would pass a bench whose unmapped addresses
+       all set address[2] or address[11].
+     - The bench judges every response against the register map and
+       covers each decoded bit alone; the planted fault leaves address[3]
+       out.
+     - Sign-off faults on ECO 4 (over_limit fails on the fault).
+   * - MO-04
+     - minor
+     - The new flop after a synchronizer's first stage would fail the
+       crossings check.
+     - It goes after a read-data flop.
+     - Sign-off crossings on ECO 4; the scan description.
+   * - MO-05
+     - minor
+     - A 20 um pitch gives 92 clusters, and the 56.23% is the scan
+       netlist's figure, not the final database's.
+     - A 17 um pitch and the final database's utilization before and after.
+     - The spare report and the floorplan check on ECO 3.
+   * - MO-06
+     - minor
+     - The incremental router moves neighbours and clock trunks, so
+       changed M6 and M7 shapes would pass a check that held no layers.
+     - The changed nets are routed with every other net held and spliced;
+       the frozen check holds M6 to M9 and V5 to V9.
+     - Sign-off frozen layers and nets_rerouted on ECO 4.
