@@ -200,5 +200,6 @@ include flow/eco3.mk
 include flow/eco4.mk
 include scripts/spares_checks.mk
 -include flow/handoff.mk
+-include flow/handoff_131.mk
 -include scripts/handoff_checks.mk
 -include tests/unit/unit.mk

@@ -889,6 +889,17 @@ extraction, and the written constraints to one that the clock reaches
 each mode's constraints after the parasitics, as sign-off and the hand-off
 constraints do, so both pick the same reference registers.
 
+The export later still loaded SS, TT and FF together, while the flow's
+final report loads SS and FF. The reference register of a budget is the
+one whose distance from the mean arrival is smallest over the corners
+loaded, so the two picked different registers on release 1.3's database,
+and its hand-off again from its own database (hand-off 1.3.1) missed the
+flow's shift figures by 2.19 ps at SS and 1.41 ps at FF. The export now
+loads SS and FF, as the flow does, and every figure of that hand-off and of
+the grade's agrees to 0.00 ps. The readback at TT then only checks that the
+file reads without a fault and that check_setup finds what the project's
+constraints give (runs/psrx_handoff_1.3.1.rst).
+
 With four threads each timing session took 4 to 6 s and the six about half
 a minute. The pin check took 6 s, and the selftests 20 s (constraints) and
 15 s (pins).

@@ -29,13 +29,14 @@ NOTES = [
     "three corners on that one file, but it extracts again from the final layout with via "
     "resistances of its own, so its parasitics are not those of this file.",
     "psrx_func.sdc and psrx_shift.sdc are written by the timer from the project's constraints on "
-    "the final database with its parasitics and the SS, TT and FF libraries loaded together. Each "
-    "port budget refers to the register nearest the mean clock arrival at all three corners. "
-    "Sign-off reads the project's constraints one corner a session, so it may refer a budget to "
-    "another register of about the same arrival. The driving cells name no library, so that a "
-    "session of any one corner reads the files. Read back alone on psrx.v with the parasitics, one "
-    "corner a session, both files give the worst slack of the project's constraints in every path "
-    "group at every corner. Times are in ps and loads in fF.",
+    "the final database with its parasitics and the SS and FF libraries loaded together, as the "
+    "flow's final report loads them. Each port budget refers to the register nearest the mean clock "
+    "arrival at those two corners. Sign-off reads the project's constraints one corner a session, so "
+    "it may refer a budget to another register of about the same arrival. The driving cells name no "
+    "library, so that a session of any one corner reads the files. Read back alone on psrx.v with "
+    "the parasitics, one corner a session, both files give the worst slack of the project's "
+    "constraints in every path group at SS and FF, and read without a fault at TT. Times are in ps "
+    "and loads in fF.",
     "The Liberty views are written one corner a session, from the functional constraints without "
     "set_driving_cell. Every path through an SRAM rests on its typical-only timing view and is an "
     "estimate at every corner.",
