@@ -7,6 +7,20 @@ source [file dirname [info script]]/corners.tcl
 read_db $::env(ECO_START_DB)
 
 set block [ord::get_db_block]
+
+# LAYER VALUES
+# The database carries the resistance and capacitance that the flow gave
+# each layer; a database read from the spliced DEF starts from the LEF's,
+# so they are written out for it.
+set channel [open $build/eco4_layer_rc.tcl w]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ni {ROUTING CUT}} continue
+  puts $channel "[list set layer [list [$layer getName]]]"
+  puts $channel "\[\[ord::get_db_tech\] findLayer \$layer\] setResistance [$layer getResistance]"
+  puts $channel "\[\[ord::get_db_tech\] findLayer \$layer\] setCapacitance [$layer getCapacitance]"
+}
+close $channel
+
 set changed [dict create]
 set gained [dict create]
 set cells_before [llength [$block getInsts]]

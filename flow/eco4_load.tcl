@@ -3,6 +3,7 @@
 # the stage before the final one.
 source [file dirname [info script]]/corners.tcl
 read_def $build/eco4_routed.def
+source $build/eco4_layer_rc.tcl
 
 # The spares that stay keep dont_touch, which the DEF does not carry.
 set block [ord::get_db_block]

@@ -31,6 +31,23 @@ psrx_1g,setup_slack_ns,0.033167
 psrx_1g,synth_cells,74116
 psrx_1g,timed_endpoints,72671
 psrx_1g,wire_length_um,632799
+psrx_1g_metal,bench_decode_cycles,88084
+psrx_1g_metal,bench_decode_cycles_fast,87279
+psrx_1g_metal,bench_si_cycles_per_beat,16.45
+psrx_1g_metal,bench_si_cycles_per_beat_code_block_0,30.3
+psrx_1g_metal,cell_area_um2,13398.8
+psrx_1g_metal,core_area_um2,66446.1
+psrx_1g_metal,die_area_um2,68706.4
+psrx_1g_metal,excepted_endpoints,888
+psrx_1g_metal,exceptions,16
+psrx_1g_metal,hold_slack_ns,0.005878
+psrx_1g_metal,max_delays_ns,1.84
+psrx_1g_metal,period_ns,1
+psrx_1g_metal,power_mw,90.5769
+psrx_1g_metal,setup_slack_ns,0.033166
+psrx_1g_metal,synth_cells,73978
+psrx_1g_metal,timed_endpoints,72679
+psrx_1g_metal,wire_length_um,634041
 psrx_1g_spares,bench_decode_cycles,88084
 psrx_1g_spares,bench_decode_cycles_fast,87279
 psrx_1g_spares,bench_si_cycles_per_beat,16.45
