@@ -28,3 +28,6 @@ psrx_release_ec15f1e,ec15f1e,ECO 2 routed and filled,0.069,0.000,0.003,0,0,13133
 psrx_1g_dev_8a4dcc2,8a4dcc2,1 GHz grade routed and filled,0.042,0.000,0.008,0,0,13474,"development build of the grade with the synchronizer-only follower rule: 148 hold buffers on scan steps within one tree (310 in the build before, limit 255); all project checks pass; not signed off (a development sign-off failed clocks: scan_lockup_8_1 at 110 ps of slew at TT, and the hand-off's shift constraints missed the flow's by 4 ps); flow's final report, not sign-off"
 psrx_1g_record_780cc5f,780cc5f,1 GHz grade routed and filled,0.033,0.000,0.006,0,0,13213,"development build of the flow of 0a55c8a (moved latches at their launching flops; its settings file then also held a hand-off setting that no stage reads, removed before 780cc5f), sign-off --record, figures committed in 780cc5f: SIGNOFF PASS with 31 checks (record written, not compared); 150 hold buffers on scan steps within one tree; power 90.57 mW; final DEF equal to the release run's"
 psrx_release_74e75c3,74e75c3,1 GHz grade routed and filled,0.033,0.000,0.006,0,0,13213,"release run of release 1.4 from a fresh clone: releases 1.1, 1.2 and 1.3 rebuilt with their released DEFs (SHA-256 checked); the grade SIGNOFF PASS with 32 checks and nothing pending, record 19 of 19; project scripts pass on its database; make psrx_1g_handoff (16 files) and both hand-off checks pass; HARQ probe 88,084 and 89,482 cycles; every selftest fails on its bad inputs"
+psrx_1g_spares_record_87b4764,87b4764,ECO 3 routed and filled,0.033,0.000,0.006,0,0,13399,"development build of ECO 3 from the flow of 87b4764 (eight threads; the same DEF e3407b16... at four), sign-off --record, figures committed in 0c71f12: SIGNOFF FAIL on frozen only, its clock_tree and logic items taking the 155 spare flops as added registers, which the configuration then listed under except (a frozen-only run passed); 30 other checks passed"
+psrx_1g_metal_record_0c71f12,0c71f12,ECO 4 routed and spliced,0.033,0.000,0.006,0,0,13399,"development build of ECO 4 from the flow of 0c71f12, sign-off --record, figures committed in 15596e3: SIGNOFF PASS with 31 checks (record written, not compared); the database was then read again with release 1.5's layer values, which changed the flow's extraction and views but not the DEF (e65b6fd2...)"
+psrx_release_a0dde93,a0dde93,ECO 3 routed and filled,0.033,0.000,0.006,0,0,13399,"release run of release 1.5 from a fresh clone: releases 1.1 to 1.4 rebuilt with their released DEFs and ECO 3's equal to the recording run's (SHA-256 checked); ECO 3 SIGNOFF PASS with 32 checks and nothing pending, record 19 of 19; project scripts pass with the spare list and the spare selftest fails on five bad lists; make psrx_1g_spares_handoff (17 files, the spare list among them) and both hand-off checks pass"
