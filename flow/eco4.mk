@@ -240,3 +240,11 @@ psrx_1g_metal_paths: $(G1M)/9_final.odb $(G1S)/9_final.odb
 	$(call setup_paths,$(G1M),$(G1M)/paths)
 	python3 scripts/setup_classes.py $(G1M)/paths/func_SS.tsv $(G1M)/paths/shift_SS.tsv --below $(SETUP_PATHS_LIMIT) \
 	  --before $(G1S)/paths/func_SS.tsv $(G1S)/paths/shift_SS.tsv | tee $(G1M)/paths/classes.txt
+
+# WHAT THE MASKS SEE
+# Every shape that differs between release 1.5's GDS and ECO 4's, by layer,
+# and a picture of them alone. Slow: about nine minutes on one core.
+.PHONY: psrx_1g_metal_change
+psrx_1g_metal_change: $(G1M)/9_final.gds $(G1S)/9_final.gds scripts/gds_change.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/gds_change.py --before $(G1S)/9_final.gds --after $(G1M)/9_final.gds \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(G1M)/eco4_change.png --report $(G1M)/eco4_change.txt
