@@ -786,11 +786,11 @@ it; the runs are named in the release records of 1.5 and 1.6.
      - minor
      - The fill after the spares and the masks that ECO 4 may touch were
        not stated.
-     - ECO 3 fills again around the spares; ECO 4 may touch M1 to M5 and
-       V1 to V4 (M1 only where a V1 via lands), and the flow has no metal
-       fill.
-     - Sign-off frozen base_layers and layers on ECO 4; the layers of the
-       spliced wires in the release record.
+     - ECO 3 fills again around the spares; ECO 4 may touch M2 to M5 and
+       V1 to V4, and the flow has no metal fill.
+     - Sign-off frozen base_layers and layers on ECO 4; make
+       psrx_1g_metal_change, which finds eight masks changed (V1 to V4, M2
+       to M5) and M1 equal.
    * - SR-11
      - minor
      - The kit has no antenna rules, so long new wires go unchecked.

@@ -42,9 +42,9 @@ the top:
 - Scan: release 1.6 puts one spare flop into the chain of a cfg_clk leaf,
   so that chain is one flop longer and its later bits are inverted once
   more; its hand-off's scan description gives the order.
-- Masks: release 1.6 changes the wires on M2 to M5, the vias V1 to V4, and
-  on M1 only the V1 vias' landings on the cells' pins; the base layers, M6
-  to M9 and the vias above M5 are release 1.5's.
+- Masks: release 1.6 changes eight masks, M2 to M5 and the vias V1 to V4
+  (runs/psrx_1g_metal_change.txt); M1, the base layers, M6 to M9 and the
+  vias above M5 are release 1.5's.
 
 1 GHz speed grade (psrx_1g)
 ---------------------------

@@ -1568,8 +1568,9 @@ Masks
 ~~~~~
 
 ECO 4 connects spares and routes wires, so it may change the routing
-layers M2 to M5, the vias V1 to V4, and M1 where a V1 via lands on a
-cell's pin. M6
+layers M2 to M5 and the vias V1 to V4, and M1 only if a V1 via's landing
+does not fall on a cell's pin shape; the comparison of the two GDS
+(make psrx_1g_metal_change) shows which masks changed. M6
 to M9 and the vias above M5 are held by the sign-off's frozen layers, and
 the base layers (every cell in its place, fill included) by its frozen
 base_layers. The flow has no metal fill.
