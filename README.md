@@ -8,52 +8,99 @@ and turbo-decodes up to three code blocks of 6,144 bits with eight
 iterations. It is one flat block, `psrx`, in ASAP7 with nine SRAM macros,
 at 900 MHz and in a 1 GHz speed grade.
 
-Two parts are built from this checkout, with the same function, outline,
-pins and pin order:
+Two parts are built from this checkout, with the same outline, pins and pin
+order. The 1 GHz grade has two ECOs of its own:
 
+- **Release 1.6, ECO 4 on the grade, is signed off** (commit 15596e3,
+  release run psrx_release_15596e3): release 1.5 with one change made in
+  metal alone. The configuration port answers SLVERR on bresp or rresp to
+  an address that no register holds (doc/interface.rst, Configuration
+  port); fourteen spare gates and one spare flop are connected and only the
+  changed nets routed, with every other net held, so eight masks change
+  (V1 to V4 and M2 to M5) and the base layers and M6 to M9 stay release
+  1.5's (doc/plan.rst, "Spare cells and metal-only ECO"). The release run
+  took a fresh clone of 15596e3 through `make signoff`, which builds all
+  six databases, checks that the final DEFs of releases 1.1 to 1.5 equal
+  those of their release runs by SHA-256, signs off ECO 4 with the release
+  bars and runs the project's scripts on its database. Its record is
+  [runs/psrx_release_15596e3.rst](runs/psrx_release_15596e3.rst).
+- **Release 1.5, ECO 3 on the grade, is signed off** (commit a0dde93,
+  release run psrx_release_a0dde93): release 1.4 with 155 spare clusters
+  (1,550 cells, 185.3 um2) on its free sites, in the base layers, with no
+  cell of release 1.4 moved; its record is
+  [runs/psrx_release_a0dde93.rst](runs/psrx_release_a0dde93.rst).
 - **Release 1.4, the 1 GHz speed grade psrx_1g, is signed off** (commit
-  74e75c3, release run psrx_release_74e75c3): release 1.3's function
-  (release 1.1's RTL with ECO 1's patch) laid out afresh at core_clk 1.000
-  ns and cfg_clk 2.000 ns in release 1.3's outline, with every pin fixed
-  where release 1.3 has it, and the scan chains ordered by clock tree and
-  clock leaf as a stage of the flow (doc/plan.rst, "1 GHz speed grade").
-  The release run took a fresh clone of 74e75c3 through `make signoff`,
-  which builds all four databases, checks that the final DEFs of releases
-  1.1, 1.2 and 1.3 equal those of their release runs by SHA-256, signs off
-  the grade with the release bars and runs the project's scripts on its
-  database. Its record is
-  [runs/psrx_release_74e75c3.rst](runs/psrx_release_74e75c3.rst).
+  74e75c3, release run psrx_release_74e75c3): release 1.3's function laid
+  out afresh at core_clk 1.000 ns and cfg_clk 2.000 ns in release 1.3's
+  outline and pins ([runs/psrx_release_74e75c3.rst](runs/psrx_release_74e75c3.rst)).
 - **Release 1.3, the 900 MHz part, is signed off** (commit ec15f1e, release
-  run psrx_release_ec15f1e) and stays as it is. Release 1.3 is release 1.2
-  with ECO 2: the 16 scan chains restitched on release 1.2's routed
-  database by clock tree and then by clock leaf, and the buffers that
-  served only the old scan steps taken out (doc/plan.rst, ECO 2). The
-  chains are 1,083 to 1,085 flops long, and the hold buffers on scan steps
-  within one clock tree fell from 3,895 to 255. Release 1.2 (ECO 1, a
-  second entry in the soft-bit input FIFO, run psrx_release_63b309d) and
-  release 1.1 (run psrx_release_6052ca8) stay buildable from the same
-  checkout. The record of its run is
-  [runs/psrx_release_ec15f1e.rst](runs/psrx_release_ec15f1e.rst).
+  run psrx_release_ec15f1e) and stays as it is: release 1.2 with ECO 2, the
+  scan chains restitched by clock tree and leaf. Release 1.2 (ECO 1, run
+  psrx_release_63b309d) and release 1.1 (run psrx_release_6052ca8) stay
+  buildable from the same checkout
+  ([runs/psrx_release_ec15f1e.rst](runs/psrx_release_ec15f1e.rst)).
 
-The commits after 74e75c3 add documents, run records and the picture; they
-change no input of any database. Every figure in the README names the run
-that made it.
+The commits after 15596e3 add documents, run records, pictures and a GDS
+comparison script; they change no input of any database. Every figure in
+the README names the run that made it.
 
-![Routed layout of the 1 GHz grade](runs/psrx_1g_route.png)
+![Routed layout of ECO 4 on the 1 GHz grade](runs/psrx_1g_metal_route.png)
 
-*Routing metals M2 (blue) to M7 (magenta) of the 1 GHz grade's GDS from
-run psrx_release_74e75c3 (`make psrx_1g_picture`). The floorplan is
+*Routing metals M2 (blue) to M7 (magenta) of ECO 4's GDS from run
+psrx_release_15596e3 (`make psrx_1g_metal_picture`). The floorplan is
 release 1.3's: the front end and its RE and CE memories in the west, the
 IDFT memories in the middle, the turbo decoder's four memories in the
-east; the black areas are the macros.*
+east; the black areas are the macros. At this scale it looks as release
+1.4's; the spares are single cells between the others.*
 
-![Routed layout of psrx with ECO 2](runs/psrx_eco2_route.png)
+![What ECO 4 changes](runs/psrx_1g_metal_change.png)
 
-*Routing metals M2 (blue) to M7 (magenta) of ECO 2's GDS from run
-psrx_release_ec15f1e (`make eco2_picture`). The front end and its RE and CE
-memories are in the west, the IDFT memories in the middle, the turbo
-decoder's four memories in the east; the black areas are the macros. ECO 2
-moves no cell; its new hold buffers sit beside their scan inputs.*
+*Every shape that differs between release 1.5's GDS and ECO 4's, alone,
+over the 51 by 16 um that holds them by the south edge, M2 blue, M3 red,
+M4 green, M5 orange (`make psrx_1g_metal_change`, on the development build
+of the same DEF; runs/psrx_1g_metal_change.txt has the areas by layer).*
+
+## Targets and results, release 1.6 (ECO 4 on the 1 GHz grade)
+
+Every figure in the third column comes from the release run
+psrx_release_15596e3 (commit 15596e3): the sign-off command's report on ECO
+4 (signoff/psrx_1g_metal.toml, with the grade's locked limits,
+signoff/psrx_1g.limits.toml), the project's scripts that `make signoff`
+runs on its database (`make psrx_1g_metal_signoff_checks`), and the
+hand-off steps after it. The fourth column is release 1.4's, from run
+psrx_release_74e75c3. Release 1.5's figures, in its run record, equal
+release 1.4's wherever the spares do not count. Every figure through an
+SRAM rests on its typical-only view and is an estimate.
+
+| Target | Limit | Measured, release 1.6 | Release 1.4 | Source | State |
+|---|---|---|---|---|---|
+| Sign-off verdict with the release bars | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 32 passed (antenna and levels N/A) | SIGNOFF PASS, 32 passed | sign-off | met |
+| Releases 1.1 to 1.5 rebuilt from the same checkout | final DEFs equal to their release runs' | a4f9570a..., 1ccb55a0..., 1937f0e6..., fc697d06..., e3407b16..., equal; ECO 4's e65b6fd2... | 1.1 to 1.3 equal | `make release_defs` | met |
+| Metal only, against release 1.5 | base layers (cells, places, fill), ports, pins, pin order, outline, M6 to M9 and V5 to V9 unchanged; clock tree but one sink | frozen 16 of 16: 0 cells added, moved or resized; the two port ties that went unconnected count as removed from the netlist; 1 sink added (listed); 46 nets rerouted | | sign-off frozen | met |
+| Masks changed | M1 to M5 and V1 to V4 at most | eight: V1, M2, V2, M3, V3, M4, V4, M5; M1 equal | | `make psrx_1g_metal_change` | met |
+| SLVERR on unmapped addresses | the interface specification's map, every access judged | bench 18 of 18 with the bench patch; faults 2 of 2 (address[3] left out, caught by over_limit; ECO 1's fault by two_entries) | | sign-off bench and faults | met |
+| Equivalence | proved | equiv 6 of 6 against the synthesis of the patched copy (17,338 registers, the spare flop among them); rtl 7 of 7, 504 of 53,590 points on random cycles | rtl 7 of 7 | sign-off equiv and rtl | met |
+| Spares used | in metal alone, within about 40 um of the logic | 15 cells of 5 clusters (5 NAND2, 4 NOR2, 3 AOI22, 2 INV, 1 SDFH) and 2 ties, 1.76 um2, all within 30 um of the slave | | views/psrx_1g_metal/eco4_mapping.tsv | met |
+| Setup, both modes, SS, TT and FF, 5% OCV | not negative | func +33.2 / +175.4 / +223.5 ps; shift +1,553.3 ps at SS; bresp[1] +425.0 ps, rresp[1] +587.2 ps | func +33.2 / +174.2 / +222.8 ps; shift +1,555.7 ps | sign-off slack | met |
+| Hold, both modes, SS, TT and FF | not negative | sign-off +24.1 / +14.1 / +5.9 ps; the new flop's D +36.3 ps at FF; hold report +25.8 / +15.1 / +6.5 ps in func, +4.0 ps at FF in shift | the same in sign-off; hold report +2.5 ps at FF in shift | sign-off slack, hold report | met |
+| Hold buffers | at most 10% of cell area | 2,795, 230.1 um2, 1.71%, spares left out | 2,795, 1.71% | hold report | met |
+| Hold buffers on scan steps within one clock tree | at most 255 | 150 | 150 | hold report | met |
+| Clock skew per domain | at most 80 ps | SS: core_clk 43.3, cfg_clk 12.4, fe_clk 4.9, fab_clk 3.6; scan_clk in shift 50.2 | 43.3, 12.4, 4.9, 3.6; 47.9 | clock report | met |
+| Clock insertion | at most 350 ps (420 ps cfg_clk) | SS: core_clk 281.7, cfg_clk 289.0, fe_clk 168.4, fab_clk 165.1; scan_clk 271.6 | 281.7, 285.1, 168.3, 165.1; 269.3 | clock report | met |
+| Clock slew at the registers | at most 60 ps | 42.2 ps | 42.2 ps | sign-off clocks | met |
+| SLVT share | at most 25% of cells | 7.74% | 7.74% | vt report | met |
+| Static IR drop | at most 3% per rail | 2.515% (17.6 mV) | 2.52% (17.6 mV) | sign-off ir | met |
+| Decode time of the worst-case subframe | at most 100,000 core_clk cycles; the grade's goal 95,000 | 88,084 (87,279 with the memory answering at once) | 88,084 | bench, sign-off goals | met |
+| Power at the workload, TT | reported | 90.58 mW | 90.57 mW | sign-off power | reported |
+| Cell area | reported | 13,398.8 um2 with 1,533 spares (183.5 um2); 84,480 placed cells | 13,213 um2; 82,927 | sign-off size, placement | reported |
+| Utilization of the core, final database | reported | 57.51% without the spares, 57.78% with them; 56.23% at the floorplan | 56.23% at the floorplan; 57.50% in release 1.5 without its spares | floorplan check | reported |
+| DRC, LVS, routing, grid, electrical | sign-off | DRC: no rule beyond the stock blocks' (56,203 stock markers); LVS 7 of 7; routing 6 of 6; grid 7 of 7; electrical 13 of 13, every switching port behind a buffer | the same (55,704 markers) | sign-off | met |
+| Coverage; mutants | 90%; 26 of 30, 14 of 20 in control | 96.3% of lines, 98.3% of branches; 28 of 30, 16 of 20 | the same | sign-off | met |
+| Released views equal the rebuilt ones | equal | LEF, Liberty, spare list and mapping in views/psrx_1g_metal/ | views/psrx_1g/ | sign-off rebuilt | met |
+| Hand-off constraints and pins | within 1 ps of the flow, pins equal | 0.00 ps at SS and FF in both modes; pins equal | within 0.05 ps | check_handoff_sdc, check_handoff_pins | met |
+| Four-state reset simulation, RTL and netlist | no control output unknown | passes, on ECO 4's RTL | passes | make psrx_1g_metal_checks | met |
+| Scan shift through every chain, with the scan description | every pattern back, every flop in its place | 16 chains of 1,083 to 1,084 flops (the spare flop in one of them), all pass; 154 spare flops on none | 1,083 to 1,084 | make psrx_1g_metal_checks | met |
+| Spare list in every script | listed spares left out, a spare on a chain or clock, or an unlisted SDFH off the chains, fails | passes; the selftest fails on five bad lists, the mapping's on a bvalid of the other polarity and a list without a NAND2 | | psrx_1g_metal_spares_selftest, psrx_1g_metal_map_selftest | met |
 
 ## Targets and results, release 1.4 (1 GHz grade)
 
@@ -143,6 +190,32 @@ through an SRAM rests on its typical-only view and is an estimate.
 
 ## Hand-off
 
+`make psrx_1g_metal_handoff` writes release 1.6's hand-off,
+`build/psrx_1g_metal/handoff/`: the 16 files of release 1.4's below, from
+ECO 4's database, with the spare list (`psrx_spares.tsv`: each spare's
+instance, type, place, cluster and nearest unit) and ECO 4's mapping, gate
+by gate (`psrx_eco4_mapping.tsv`). `make psrx_1g_spares_handoff` writes
+release 1.5's with its spare list. In runs psrx_release_15596e3 and
+psrx_release_a0dde93 both hand-off checks passed on them and every
+selftest failed on its bad inputs; their manifests are
+runs/psrx_release_15596e3_manifest.txt and
+runs/psrx_release_a0dde93_manifest.txt. Their LEF, Liberty and spare lists
+are committed in [views/psrx_1g_metal/](views/psrx_1g_metal/) and
+[views/psrx_1g_spares/](views/psrx_1g_spares/), and
+[doc/integration.rst](doc/integration.rst), "Spare cells and the
+metal-only ECO", says what they change for the top: the spares, the
+responses, the views, one chain one flop longer, and the masks. The
+constraints by mode are now exported with SS and FF loaded, as the flow's
+final report loads them (release 1.5's hand-off, from an earlier commit,
+still loaded SS, TT and FF, and agreed with the flow within 0.05 ps).
+
+Release 1.3's hand-off was made again from its own database as hand-off
+1.3.1 (`make handoff_131_checks`): the database unchanged, its
+constraints exported and read back on it, both checks passing (shift
+0.00 ps from the flow, against 2.19 ps with the three-corner export). Its
+record, with what differs from the hand-off first released, is
+[runs/psrx_handoff_1.3.1.rst](runs/psrx_handoff_1.3.1.rst).
+
 `make psrx_1g_handoff` writes the 1 GHz grade's hand-off,
 `build/psrx_1g/handoff/`, with the same files as release 1.3's below, from
 the grade's database and with its own constraints; `make
@@ -195,6 +268,44 @@ and [runs/psrx_release_6052ca8.rst](runs/psrx_release_6052ca8.rst).
 
 Closed:
 
+- Spare cells and a metal-only ECO on the grade, releases 1.5 and 1.6
+  (doc/plan.rst, "Spare cells and metal-only ECO"). The plan's section
+  gives the cluster, the count and pitch, the port buffers, the spare list,
+  the decode and its mapping, the masks and the predictions; it was
+  reviewed on the requirements and the plan alone, with thirteen findings
+  and MO-01 to MO-06, each with its check or run (doc/design_review.rst,
+  "Review of the spare cells and the metal-only ECO").
+- ECO 3 (`make psrx_1g_spares`): 155 clusters of x1 gates in the regular
+  Vt, a BUFx2 and the design's SDFHx1, each with its own ties, on a 17 um
+  grid and around the configuration port's slave; no start cell moved; the
+  three constant outputs that shared bresp[0]'s tie got one each. The
+  grade already had a BUFx2 on each constant output, so MO-01's bare ties
+  did not occur; what it needed was a tie per buffer.
+- ECO 4 (`make psrx_1g_metal`): RTL and bench patches in eco/ onto ECO 1's
+  copy, the patched copy synthesized for the reference, the decode mapped
+  onto named spares by flow/eco4_map.py from the nets that it finds by
+  function and polarity, new nets routed whole and nets that only gain a
+  pin given a branch, in a scratch session with every other net held as
+  special wiring, spliced into the patched DEF and checked by the router
+  against release 1.5 over the changed area. No cell is placed, moved,
+  resized, added or removed.
+- Every project script that counts cells by class leaves out exactly the
+  listed spares and fails on a bad list (`make psrx_1g_spares_selftest`).
+- The project's setup script read +24.4 ps where sign-off read +33.2 ps on
+  release 1.4: the flow's extraction holds 8% more capacitance than
+  sign-off's. The script now times on sign-off's parasitics when given them
+  (+32.8 ps), and `make psrx_1g_paths` gives them (doc/plan.rst, "Setup of
+  the project's script against sign-off"). It stops on a missing, headless
+  or foreign SPEF.
+- Hand-off 1.3.1, and the export of the constraints with the flow's
+  corners (see Hand-off).
+- CI runs the grade's early check on its placed DEF and the order's
+  selftest.
+- `make signoff` builds the six databases, holds releases 1.1 to 1.5 to
+  their final DEFs, signs off ECO 4 and runs its scripts; `make
+  psrx_1g_spares_signoff` does so for release 1.5, and `make signoff_all`
+  signs off all six configurations.
+
 - The 1 GHz speed grade, release 1.4 (doc/plan.rst, "1 GHz speed grade"):
   release 1.3 was timed at the grade's periods by class before any work
   (runs/psrx_1g_measure.rst: 125 endpoints failing, worst -47.6 ps); the
@@ -219,12 +330,9 @@ Closed:
   development sign-off.
 - Hand-off: the constraints by mode are exported and read back on the
   handed-off database; before, every hand-off used release 1.1's.
-- `make signoff` builds the four databases, holds the final DEFs of
-  releases 1.1, 1.2 and 1.3 to their release runs, signs off the grade and
-  runs its scripts; `make signoff_all` signs off all four configurations.
-  After the release run, runs/release_defs.sha256 also holds the grade's
-  final DEF (fc697d06...), and `make release_defs` builds the grade too;
-  a rebuild from the committed files gave that DEF again.
+- For release 1.4, `make signoff` built four databases and signed off the
+  grade; after its release run, runs/release_defs.sha256 also held the
+  grade's final DEF (fc697d06...).
 - The hold report prints the tree cells counted from the clock nets.
 
 - ECO 2 (doc/plan.rst, ECO 2): every scan step of release 1.2 was measured
@@ -269,20 +377,33 @@ Closed:
 
 Open:
 
+- Release 1.2's hand-off was not made again with the export's fixes;
+  release 1.3's was, as hand-off 1.3.1. Release 1.4's and 1.5's released
+  hand-offs were exported with SS, TT and FF loaded; a hand-off made now
+  refers two port budgets to other registers of the same arrival (the
+  hand-off 1.3.1 record lists the change on release 1.4).
+- The spare cluster is 1.196 um2, not the architecture's 0.99 um2, because
+  the flow bars the xp sizes that the estimate assumed; with 155 clusters
+  the spares are 1.40% of the cell area against about 1%. The spare flop is
+  the design's SDFHx1 in the low Vt, not the regular one, since the flow
+  reads only that sequential library.
+- ECO 4's new wires moved the flow's extraction of 391 nets that it did not
+  route, by coupling as we read it; cfg_clk arrives 3.9 ps later in the
+  project's clock report. Sign-off's setup and hold are unchanged.
+- The setup script still reads up to 13 ps under sign-off on some
+  slow-edge paths, and `make psrx_1g_measure` still times release 1.3 on
+  the flow's extraction.
+- The grade's worst hold in sign-off is +5.9 ps at FF, in all three of its
+  releases.
+- Antenna effects of the ECO wires are not checked: the kit has no rules.
+- The GDS comparison of ECO 4 ran on the development build's GDS of the
+  same DEF, not on the release run's; it takes nine minutes on one core and
+  is not part of `make signoff`.
 - The grade's cell area, 13,213 um2, came in below the plan's predicted
   13,300 to 13,800 um2, and its power, 90.57 mW, inside the predicted 88 to
   92 mW; the run record compares every prediction. The order's predicted
   slack of a scan step, from leaf arrivals on placement estimates, was seen
   to say nothing of its routed slack; the grade does not rely on it.
-- Release 1.2's and 1.3's released hand-off constraints were exported on
-  release 1.1's database (the export read the wrong build folder); their
-  checks held them within 0.53 ps of their own flow, and they were not
-  re-released.
-- The grade's early check on its placed DEF and the order's selftest are
-  not in CI.
-- The grade's worst hold in sign-off is +5.9 ps at FF and its worst setup
-  +33.2 ps at SS; the project's own setup script reads +24.4 ps on the same
-  database (review finding G1-06).
 - Size: 82,268 placed standard cells (82,927 in the grade) against the planned 50,000, with W at
   its smallest; the plan's Size section gives the count by unit for release
   1.1.
@@ -353,27 +474,31 @@ lock, design and bench checks on ECO 1's patched copy (`make eco_bench`),
 the soft-bit probe with its selftest (`make eco_probe_si
 eco_probe_si_selftest`), ECO 2's and the grade's lock checks (`make
 eco2_lock psrx_1g_lock`), the check of both parts' generated constraints
-with its selftest (`make sdc_parts_check sdc_parts_selftest`) and the HARQ
-probe reader's selftest. A fresh clone of commit 4d864ac took 17.9 minutes
-through `.ci/run` with four threads and an empty HOME; the grade's early
-check on its placed DEF is not in CI, to keep the run near 20 minutes.
+with its selftest (`make sdc_parts_check sdc_parts_selftest`), the HARQ
+probe reader's selftest, and then the grade's early check on its placed DEF
+(`make psrx_1g_early`) and the order's selftest on the grade's clock-tree
+stage (`make psrx_1g_order_selftest`). A fresh clone with these took 13.5
+minutes through `.ci/run` with eight threads and an empty HOME, on a loaded
+machine.
 
     make signoff
 
 rebuilds everything from a clean checkout: release 1.1's database to the GDS
-and the views, ECO 1 on it (`make eco`), ECO 2 on ECO 1's (`make eco2`) and
-the 1 GHz grade (`make psrx_1g`). It checks that releases 1.1, 1.2 and 1.3
-give the final DEFs of their release runs (`make release_defs`,
-runs/release_defs.sha256), runs the sign-off command on the grade
-(signoff/psrx_1g.toml), and the project's scripts on its database (`make
-psrx_1g_signoff_checks`: hold report by path class with the class limit,
-clock trees, SLVT share, four-state reset simulation, scan description and
-scan shift, the floorplan check with `--final`, the pins against release
-1.3's DEF, the generated constraints, and the setup paths by class).
+and the views, ECO 1 on it (`make eco`), ECO 2 on ECO 1's (`make eco2`),
+the 1 GHz grade (`make psrx_1g`), ECO 3 on the grade's final database
+(`make psrx_1g_spares`) and ECO 4 on ECO 3's (`make psrx_1g_metal`). It
+checks that releases 1.1 to 1.5 give the final DEFs of their release runs
+(`make release_defs`, runs/release_defs.sha256), runs the sign-off command
+on ECO 4 (signoff/psrx_1g_metal.toml), and the project's scripts on its
+database (`make psrx_1g_metal_signoff_checks`: hold report by path class
+with the class limit, clock trees, SLVT share, four-state reset simulation
+on ECO 4's RTL, scan description and scan shift, the floorplan check with
+`--final`, each with ECO 4's spare list, the spare and mapping selftests,
+the pins against release 1.3's DEF, the generated constraints, and the
+setup paths by class before and after ECO 4). `make
+psrx_1g_spares_signoff` does the same for release 1.5 on ECO 3's database.
 `SIGNOFF_FLAGS=--release` gives the release bars. `make signoff_all` signs
-off all four configurations one after another, each with its scripts
-(`make checks`, `make eco_checks`, `make eco2_checks`, `make
-psrx_1g_signoff_checks`); two sign-off runs side by side have run out of
+off all six configurations one after another, each with its scripts; two sign-off runs side by side have run out of
 memory on a 47 GB machine. `make psrx_1g_measure` times release 1.3 at the
 grade's periods, and `make psrx_1g_harq_probe` runs the bench with the HARQ
 memory at 9.6 us and at the 900 MHz part's 10.67 us (a probe, not a test).
@@ -384,7 +509,11 @@ eco2_measure` writes the measurement of release 1.2's scan steps that the
 order reads, and `make eco2_removed_list` rewrites
 signoff/psrx_eco2.removed.toml, the list of start cells that ECO 2 removes,
 which the sign-off command's frozen check holds to the database (`make
-eco_removed_list` does the same for ECO 1). `make eco_probe_si` is a probe
+eco_removed_list` does the same for ECO 1; `make psrx_1g_metal_sink`
+rewrites signoff/psrx_1g_metal.sink.toml, the one sink that ECO 4 adds, from
+its mapping). `make psrx_1g_metal_change` compares release 1.5's GDS with
+ECO 4's layer by layer, and `make handoff_131_checks` makes and checks
+hand-off 1.3.1. `make eco_probe_si` is a probe
 of the soft-bit stream on ECO 1's bench (tb/README.rst), not a test. Two
 reports without a limit run on release 1.1's final database outside `make
 signoff`: `make cfg_clk_out_report` (the forwarded clock against the cfg_clk
