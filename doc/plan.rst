@@ -1627,6 +1627,18 @@ Release 1.4's column is from run psrx_release_74e75c3. The 56.23% of the
 floorplan figure is the scan netlist's at the floorplan, which neither ECO
 changes.
 
+State of the ECOs
+~~~~~~~~~~~~~~~~~
+
+Both are signed off: ECO 3 as release 1.5 in run psrx_release_a0dde93 and
+ECO 4 as release 1.6 in run psrx_release_15596e3, each from a fresh clone
+with the release bars. Each run record sets the predictions above against
+the run. The predictions held, but for two details: ECO 4 needed no hold
+delay on the new read path (+36.3 ps at FF), and its new wires moved the
+flow's extraction of 391 nets that it did not route, so that cfg_clk
+arrives 3.9 ps later in the project's clock report while sign-off's
+setup and hold stay release 1.5's.
+
 Targets
 -------
 
