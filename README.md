@@ -477,9 +477,8 @@ eco2_lock psrx_1g_lock`), the check of both parts' generated constraints
 with its selftest (`make sdc_parts_check sdc_parts_selftest`), the HARQ
 probe reader's selftest, and then the grade's early check on its placed DEF
 (`make psrx_1g_early`) and the order's selftest on the grade's clock-tree
-stage (`make psrx_1g_order_selftest`). A fresh clone with these took 13.5
-minutes through `.ci/run` with eight threads and an empty HOME, on a loaded
-machine.
+stage (`make psrx_1g_order_selftest`). A fresh clone of commit 4ecaa8d took 11.3
+minutes through `.ci/run` with eight threads and an empty HOME.
 
     make signoff
 
