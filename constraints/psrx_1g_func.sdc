@@ -91,11 +91,11 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
 # FRONT END TO CORE
 # Gray pointers and reset handshakes through two-flop synchronizers, and FIFO
-# words read only after their pointer has been synchronized. A bound of 840
-# ps, with the launch skew between the pointer's bits on core_clk and the
-# skew between the first stages that capture them each counted at the skew
-# target of 80 ps, brings the bits of one Gray step within 1,000 ps of each
-# other, one core_clk period; the word's delay counts the same way against
+# words read only after their pointer has been synchronized. The bound is one
+# core_clk period less the launch skew between a pointer's bits on core_clk
+# and the skew between the first stages that capture them, each taken at the
+# 80 ps skew target, so that the bits of one Gray step arrive within one
+# core_clk period of each other. A word's delay counts the same way against
 # its pointer.
 set_max_delay 840 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks core_clk]

@@ -11,7 +11,11 @@ import re
 import sys
 import tomllib
 
-KEYS = ("core_clk_period", "cfg_clk_setup_uncertainty", "core_crossing_bound", "core_crossing_reason")
+KEYS = ("core_clk_period", "cfg_clk_setup_uncertainty")
+
+# The clock-tree skew target, counted once at launch and once at capture in
+# the bound of the core_clk crossings.
+SKEW_TARGET_PS = 80
 
 
 def render(template, table, part):
@@ -23,12 +27,9 @@ def render(template, table, part):
               f"# and the part's values in constraints/parts.toml. Edit those, not this file.")
     text = template.replace("@HEADER@", header)
     for key in KEYS:
-        value = values[key]
-        if key.endswith("_reason"):
-            value = value.strip("\n")
-            if not all(line.startswith("#") for line in value.splitlines()):
-                raise SystemExit(f"part_sdc: {part}.{key} must be comment lines")
-        text = text.replace("@" + key.upper() + "@", str(value))
+        text = text.replace("@" + key.upper() + "@", str(values[key]))
+    bound = int(values["core_clk_period"]) - 2 * SKEW_TARGET_PS
+    text = text.replace("@CORE_CROSSING_BOUND@", str(bound))
     left = re.findall(r"@[A-Z_]+@", text)
     if left:
         raise SystemExit(f"part_sdc: no value for {', '.join(sorted(set(left)))}")

@@ -113,12 +113,13 @@ reason = "registers are whole words, so the address's low two bits are unused; n
 
 # CROSSINGS
 # Reset inputs: each reaches only its own synchronizer, in functional mode.
-# In shift, scan_mode holds every synchronized reset inactive.
+# In shift, scan_en makes every flop take its scan input, so no reset input
+# reaches a D pin; scan_mode only selects scan_clk at the clock multiplexers.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "fe_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "each asynchronous reset input is asserted at once and released through the two-stage reset synchronizer of its domain (interface specification, Resets)"
+reason = "each reset input enters its own domain through a two-stage synchronizer, on assertion as on release, since no flop has an asynchronous reset; only the wire to the first stage is bounded (interface specification, Resets)"
 
 # Gray pointers and the handshakes of the FIFO resets, each into a
 # two-stage synchronizer of the other domain.
@@ -156,7 +157,7 @@ reason = "Gray-coded count of dropped front-end REs in fe_clk, read in cfg_clk t
 [[crossing]]
 scheme = "qualified"
 from = ["u_fe_port.u_fifo.memory", "u_softbit_in.u_fifo.memory", "u_softbit_out.u_fifo.memory", "u_decoded_out.u_fifo.memory"]
-reason = "FIFO words are written a cycle before the write pointer moves, and read only where the synchronized write pointer shows them written; they stay unchanged until the synchronized read pointer frees them"
+reason = "a FIFO word is written on the write-clock edge that moves the write pointer, and is read only where the synchronized write pointer shows it written, two read-clock edges after the pointer's Gray step at the earliest, with the word's wire held under the same bound as the pointer's; it stays unchanged until the synchronized read pointer frees it"
 
 # BASE LAYERS OF RELEASE 1.4
 # ECO 3 adds cells on free sites and their wires, and nothing else: every
