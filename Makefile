@@ -176,17 +176,17 @@ SIGNOFF_BENCH_OUT ?= $(B)/signoff_bench
 signoff_bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BENCH_OUT)
 
-# The bench comes first and alone; the layout checks and the unit benches then
-# share the machine, since the equivalence proof and the early sign-off each
-# take most of the run. The grade's clock trees and order tables are built
-# after its early check, which builds the same folder up to placement, so
-# that two builds never share it. ECO 1's source comes first because the
-# grade's make call lists its RTL from there.
-ci: signoff_bench $(ECO)/design.json
-	$(MAKE) -j4 timing equiv early check_floorplan check_floorplan_selftest unit eco_bench eco_probe_si eco_probe_si_selftest \
-	  eco2_lock psrx_1g_lock sdc_parts_check sdc_parts_selftest psrx_1g_harq_probe_selftest psrx_1g_early
-	+$(G1_MAKE) $(G1)/scan_order_flops.tsv $(G1)/scan_order_steps_func.tsv $(G1)/scan_order_steps_shift.tsv
-	$(MAKE) --no-print-directory psrx_1g_order_selftest
+# The bench of release 1.7's 900 MHz part comes first and alone, with its
+# coverage and mutants; the layout checks, the grade's bench and the unit
+# benches then share the machine, since the equivalence proof and the early
+# sign-off each take most of the run. The grade's clock trees and order
+# tables are built after its early check, which builds the same folder up to
+# placement, so that two builds never share it.
+ci: $(R9)/design.json $(R1)/design.json
+	signoff run $(R9_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(R9)/signoff_bench
+	$(MAKE) -j4 psrx_17_timing psrx_17_equiv psrx_17_early psrx_17_check_floorplan_place psrx_17_check_floorplan_selftest \
+	  unit psrx_1g_17_bench repair_runs_before sdc_parts_check sdc_parts_selftest psrx_1g_harq_probe_selftest psrx_1g_17_early
+	$(MAKE) --no-print-directory psrx_1g_17_order_selftest
 
 clean:
 	rm -rf $(B)
@@ -196,6 +196,7 @@ include flow/backend.mk
 include flow/eco1.mk
 include flow/eco2.mk
 include flow/psrx_1g.mk
+include flow/release17.mk
 include flow/eco3.mk
 include flow/eco4.mk
 include scripts/spares_checks.mk

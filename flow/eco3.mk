@@ -4,6 +4,8 @@
 # incrementally, then fill, the final database, GDS and views. The grade's
 # constraints and settings stay.
 G1S := build/psrx_1g_spares
+# The final database that the spares go onto.
+G1S_START ?= $(G1)
 G1S_SIGNOFF_CONFIG ?= signoff/psrx_1g_spares.toml
 G1S_SIGNOFF_OUT ?= build/signoff_full_1g_spares
 G1S_ENV = BUILD_DIR=$(G1S) SDC_FUNC=$(G1_SDC_FUNC) PART_SETTINGS=$(G1_SETTINGS)
@@ -22,14 +24,14 @@ CONSTANT_OUTPUTS := cfg_axi_bresp[0] cfg_axi_bresp[1] cfg_axi_rresp[0] cfg_axi_r
 .PHONY: psrx_1g_spares psrx_1g_spares_list psrx_1g_spares_views psrx_1g_spares_picture
 
 # The buffers of the constant outputs, found from the start DEF's nets.
-$(G1S)/eco3_edits.stamp: $(G1)/9_final.odb flow/eco3_spares.py flow/settings.tcl FORCE
+$(G1S)/eco3_edits.stamp: $(G1S_START)/9_final.odb flow/eco3_spares.py flow/settings.tcl FORCE
 	$(call stamp,$(SPARE_ARGS) $(CONSTANT_OUTPUTS))
 
 $(G1S)/eco3_edits.tcl $(G1S)/spares.tsv &: $(G1S)/eco3_edits.stamp
 	buffers=$$(for port in $(CONSTANT_OUTPUTS); do \
-	  grep -F -- "- $$port ( PIN $$port )" $(G1)/9_final.def | sed -n 's/.*( PIN [^)]* ) ( \([^ ]*\) Y ).*/\1/p'; done); \
+	  grep -F -- "- $$port ( PIN $$port )" $(G1S_START)/9_final.def | sed -n 's/.*( PIN [^)]* ) ( \([^ ]*\) Y ).*/\1/p'; done); \
 	[ $$(echo $$buffers | wc -w) -eq 4 ] || { echo "FLOW FAIL: not one buffer on each constant output"; exit 1; }; \
-	python3 flow/eco3_spares.py --def $(G1)/9_final.def --lef $(SPARE_LEFS) $(SPARE_ARGS) \
+	python3 flow/eco3_spares.py --def $(G1S_START)/9_final.def --lef $(SPARE_LEFS) $(SPARE_ARGS) \
 	  --port-buffers $$buffers --keep-tie $$(echo $$buffers | cut -d' ' -f1) \
 	  --edits $(G1S)/eco3_edits.tcl.new --list $(G1S)/spares.tsv --report $(G1S)/spares_report.txt
 	mv $(G1S)/eco3_edits.tcl.new $(G1S)/eco3_edits.tcl
@@ -38,7 +40,7 @@ $(G1S)/eco3_route.stamp: $(G1S)/eco3_edits.tcl flow/eco3.tcl $(G1S_PARTS) FORCE
 	$(call stamp,)
 
 $(G1S)/eco3_route.odb: $(G1S)/eco3_route.stamp
-	ECO_START_DB=$(G1)/9_final.odb ECO_EDITS=$(G1S)/eco3_edits.tcl $(G1S_ENV) \
+	ECO_START_DB=$(G1S_START)/9_final.odb ECO_EDITS=$(G1S)/eco3_edits.tcl $(G1S_ENV) \
 	  $(PNR_RUN) flow/eco3.tcl > $(G1S)/eco3_route.log 2>&1
 	$(call check_log,$(G1S)/eco3_route.log,$(PNR_LOG_FAILURES))
 	grep -q "^ECO 3: 0 start cells moved" $(G1S)/eco3_route.log
@@ -80,9 +82,9 @@ psrx_1g_spares_views: $(G1S)/views/psrx.lef $(G1S)/views/spares.tsv
 
 # The chains and the hold buffers are release 1.4's: ECO 3 adds no flop to a
 # chain and no buffer to a path.
-$(G1S)/scan_chains.txt $(G1S)/hold_buffers.txt &: $(G1)/9_final.odb
+$(G1S)/scan_chains.txt $(G1S)/hold_buffers.txt &: $(G1S_START)/9_final.odb
 	mkdir -p $(G1S)
-	cp $(G1)/scan_chains.txt $(G1)/hold_buffers.txt $(G1S)/
+	cp $(G1S_START)/scan_chains.txt $(G1S_START)/hold_buffers.txt $(G1S)/
 
 psrx_1g_spares: $(G1S)/9_final.gds $(G1S)/views/psrx.lef $(G1S)/views/spares.tsv $(G1S)/scan_chains.txt $(G1S)/hold_buffers.txt
 

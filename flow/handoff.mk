@@ -52,7 +52,7 @@ $(foreach mode,$(HANDOFF_MODES),$(SDC_EXPORT)/psrx_$(mode).sdc) &: $(HB)/sdc.sta
 # HOLD AND CLOCK REPORTS
 # The project's own reports, run on the final database into a folder of the
 # hand-off's, and again whenever the database or the report scripts change.
-HANDOFF_SPARES := $(if $(filter $(G1S) $(G1M),$(HB)),$(HB)/views/spares.tsv)
+HANDOFF_SPARES := $(if $(filter $(G1S) $(G1M) $(R1S),$(HB)),$(HB)/views/spares.tsv)
 
 $(HB)/handoff_reports.stamp: $(HB)/9_final.odb $(HB)/9_final.spef $(HB)/9_final.v $(HB)/hold_buffers.txt \
   $(HB)/scan_chains.txt $(HANDOFF_SPARES) scripts/checks.mk scripts/hold_report.py scripts/hold_report.tcl scripts/clock_report.tcl \
@@ -72,7 +72,7 @@ $(HANDOFF_REPORTS)/hold_report.txt $(HANDOFF_REPORTS)/clock.txt $(HANDOFF_REPORT
 	  CHECK_NETLIST=$(HB)/9_final.v SCAN_CHAINS=$(HB)/scan_chains.txt HOLD_BUFFER_LIST=$(HB)/hold_buffers.txt \
 	  SCAN_DESCRIPTION=$(HANDOFF_REPORTS)/scan/psrx.scandef \
 	  $(if $(filter $(ECO2),$(HB)),HOLD_CLASS_LIMITS="$(ECO2_HOLD_LIMITS)") \
-	  $(if $(filter $(G1) $(G1S) $(G1M),$(HB)),HOLD_CLASS_LIMITS="$(G1_HOLD_LIMITS)") \
+	  $(if $(filter $(G1) $(G1S) $(G1M) $(R9) $(R1S),$(HB)),HOLD_CLASS_LIMITS="$(G1_HOLD_LIMITS)") \
 	  $(if $(HANDOFF_SPARES),CHECK_SPARES=$(HANDOFF_SPARES)) hold_report clock_report scan_shift
 	cp $(HANDOFF_REPORTS)/scan/psrx.scandef $(HANDOFF_REPORTS)/psrx.scandef
 
@@ -144,6 +144,17 @@ HANDOFF_STAMPS := $(addprefix $(G1)/,1_synth.stamp 2_floorplan.stamp 3_scan_swap
   9_final.stamp) $(addprefix $(G1M)/,source.stamp design.stamp reference/1_synth.stamp eco4_edits.stamp \
   eco4_patched.stamp eco4_scratch.stamp 9_fill.stamp 9_final.stamp views.stamp sdc.stamp handoff_reports.stamp)
 VIEWS_DIR := views/psrx_1g_metal
+else ifeq ($(HB),$(R9))
+HANDOFF_STAMPS := $(addprefix $(R9)/,source.stamp 1_synth.stamp 2_floorplan.stamp 3_scan_swap.stamp 4_pdn.stamp 5_place.stamp \
+  6_scan_stitch.stamp 7_cts.stamp scan_order_flops.stamp scan_order_steps.stamp 7_scan_order.stamp 8_route.stamp \
+  8_eco.stamp 9_fill.stamp 9_final.stamp views.stamp sdc.stamp handoff_reports.stamp)
+VIEWS_DIR := views/psrx_17
+else ifeq ($(HB),$(R1S))
+HANDOFF_STAMPS := $(addprefix $(R1)/,source.stamp 1_synth.stamp 2_floorplan.stamp 3_scan_swap.stamp 4_pdn.stamp 5_place.stamp \
+  6_scan_stitch.stamp 7_cts.stamp scan_order_flops.stamp scan_order_steps.stamp 7_scan_order.stamp 8_route.stamp \
+  8_eco.stamp 9_fill.stamp 9_final.stamp) $(addprefix $(R1S)/,eco3_edits.stamp eco3_route.stamp 9_fill.stamp \
+  9_final.stamp views.stamp sdc.stamp handoff_reports.stamp)
+VIEWS_DIR := views/psrx_1g_17
 else ifeq ($(HB),$(ECO))
 HANDOFF_STAMPS := $(RELEASE_STAMPS) $(ECO1_STAMPS) $(addprefix $(ECO)/,views.stamp sdc.stamp handoff_reports.stamp)
 VIEWS_DIR := views/eco1
