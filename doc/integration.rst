@@ -824,7 +824,9 @@ Resets
    * - cfg_rst_n
      - core_clk, then the cfg domain
      - four cfg_clk cycles
-     - the AXI4-Lite slave, its registers and the descriptor queue
+     - the AXI4-Lite slave, CONTROL, IRQ_ENABLE, IRQ_STATUS, the
+       descriptor words and the queue, keeping DROP_COUNT, SKIP_COUNT,
+       TB_STATUS and REFUSE_CAUSE
    * - fe_rst_n
      - fe_clk
      - four fe_clk cycles

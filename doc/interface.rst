@@ -75,20 +75,31 @@ Front-end port
 The port has no ready. Each symbol carries the 600 subcarriers of the carrier
 in ascending order, and a subframe has 14 symbols. REs may be spaced by idle
 cycles. Symbol strobes must be at least 1,100 fe_clk cycles apart (the air
-interface gives about 8,770). A subframe strobe takes the descriptor at the
-head of the queue. With an empty queue, or with CONTROL.enable at 0, the
-subframe is skipped and SKIP_COUNT counts it.
+interface gives about 8,770). The block is specified for a mean RE power of
+512 LSB RMS (12 dB under full scale), the level of the reference model's
+vectors. A subframe strobe takes the descriptor at the head of the queue.
+With an empty queue, or with CONTROL.enable at 0, the subframe is skipped and
+SKIP_COUNT counts it.
 
-Symbols 2, 5, 8 and 11 carry the DMRS, and symbol 13 is the guard and is
-ignored. The nine data symbols 0, 1, 3, 4, 6, 7, 9, 10 and 12 are processed
-in that order. Data symbols 0 to 4 use the estimates of DMRS symbols 2 and 5,
-symbols 6 and 7 those of 5 and 8, and symbols 9 to 12 those of 8 and 11, by
-linear interpolation and extrapolation in time.
+Symbols 2, 5, 8 and 11 carry the DMRS, and symbol 13 is the guard, whose
+values are not used. The nine data symbols 0, 1, 3, 4, 6, 7, 9, 10 and 12 are
+processed in that order. Data symbols 0 to 4 use the estimates of DMRS symbols
+2 and 5, symbols 6 and 7 those of 5 and 8, and symbols 9 to 12 those of 8 and
+11, by linear interpolation and extrapolation in time.
 
-A symbol with other than 600 REs, or a subframe with other than 14 symbols,
-ends the subframe with an error (TB_STATUS error cause 1). REs that arrive
-after fe_rst_n is released and before the first subframe strobe are dropped
-and counted in DROP_COUNT.
+A subframe ends with the 600th RE of symbol 13. A symbol with other than 600
+REs, or a subframe strobe before symbol 13 has ended, ends it with an error,
+and with decode at 1 its transport block ends with error cause 1. Decoding
+waits neither for the REs of symbol 12 after the allocation nor for symbol 13
+(Soft-bit input port), so a fault found once decoding has begun is ignored and
+the transport block is decoded. Such a fault can be too few or too many REs in
+symbol 12 after its allocation, a guard symbol of other than 600 REs, or a
+missing symbol 13. A guard symbol with fewer than 600 REs, or a missing one,
+keeps STATUS[4] set until the next symbol or subframe strobe.
+
+REs from the end of a front-end or core reset up to the first subframe
+strobe are dropped and counted in DROP_COUNT. REs of a skipped or ended
+subframe, up to the next subframe strobe, are ignored and not counted.
 
 Soft-bit output port (fab_so)
 -----------------------------
@@ -135,8 +146,9 @@ HARQ memory returns the values that the block sent, for one transmission and
 one code block per packet, in the order that they were sent, ending with
 tlast. Beats may keep the partial beats of the output stream: a beat's kept
 lanes are the lowest ones, and beats with no kept lane are allowed. tuser
-[10:8] names the transmission and code block, and [7:0] the tag. Bits [15:11]
-are ignored.
+[10:8] names the transmission and code block, and [7:0] the tag of the
+descriptor that expects the packet, so the HARQ memory gives a first
+transmission's packets the retransmission's tag. Bits [15:11] are ignored.
 
 The port holds two beats. fab_si_tready is high whenever one of them is
 empty, so tready alone does not show that the block is ready for the next
@@ -145,9 +157,9 @@ ready for that packet, and later beats as it unpacks them, one value a
 core_clk cycle. tready rising again after a packet's second beat therefore
 marks the moment at which the block was ready for the packet. Full beats of
 the packets of code blocks 1 and later, which go to the staging memories,
-pass at one per 16 core_clk cycles. Those of code block 0 are scattered into
-the LLR memories by a read-modify-write at one value every two core_clk
-cycles, so they pass at about one per 32.
+pass at one per 16 to 16.5 core_clk cycles over a packet. Those of code
+block 0 are scattered into the LLR memories by a read-modify-write at one
+value every two core_clk cycles, so they pass at about one per 32.
 
 For each decoded subframe the block expects the following packets, in order.
 
@@ -184,9 +196,10 @@ that is not the one it expects ends its transport block with error cause 2.
 The HARQ memory's return latency is bounded as follows. The first packet of
 each code block must deliver its first value within 9,600 core_clk cycles of
 tready rising again after that packet's second beat, and the code block's
-second packet must follow straight after the first. The HARQ memory may send
-two first beats without kept lanes to find that moment. The decode time at
-this bound is given in the Mezdra-PSRX plan (ECO 1: second soft-bit input
+second packet must follow straight after the first. From its first value on, a
+packet's beats follow without bubbles (tvalid held high). The HARQ memory may
+send two first beats without kept lanes to find that moment. The decode time
+at these bounds is given in the Mezdra-PSRX plan (ECO 1: second soft-bit input
 entry).
 
 When the subframe in reception is dropped, a packet (0, 0) of it that has
@@ -290,12 +303,16 @@ valid is low.
    * - 0x008
      - STATUS
      - RO
-     - [2:0] descriptors queued (0 to 4), [4] reception busy, [5] decoding
-       busy
+     - [2:0] descriptors queued (0 to 4), [4] a subframe in the ingress,
+       the channel estimator or the equalizer, [5] decoding, from the start
+       of code block 0 to the transport block's report. Both can read 0
+       while the last symbols are despread and demapped, so a transport
+       block has ended only when TB_STATUS reports it
    * - 0x00C
      - IRQ_STATUS
      - RW1C
-     - [0] transport block done, [1] descriptor refused, [2] overrun,
+     - [0] transport block finished, with or without an error,
+       [1] descriptor refused, [2] overrun,
        [3] transport block error, [4] RE dropped, [5] subframe skipped
    * - 0x010
      - IRQ_ENABLE
@@ -313,7 +330,9 @@ valid is low.
      - TB_STATUS
      - RO
      - Last finished transport block: [7:0] tag, [8] CRC24A passed,
-       [11:9] CRC24B passed for code blocks 0 to 2, [12] error,
+       [11:9] CRC24B passed for code blocks 0 to 2 (with one code block,
+       bit 9 holds the CRC24A result, and bits of absent code blocks read
+       0), [12] error,
        [15:13] error cause, [31:16] transport blocks finished (wrapping)
    * - 0x020
      - REFUSE_CAUSE
@@ -326,7 +345,8 @@ valid is low.
    * - 0x060
      - DESC_PUSH
      - WO
-     - A write queues DESC0 to DESC7, or refuses them
+     - Any write queues DESC0 to DESC7 or refuses them, whatever its data
+       and byte strobes
 
 Descriptor
 ~~~~~~~~~~
@@ -357,7 +377,9 @@ Descriptor
      - Redundancy version of the first transmission (combine = 1)
    * - DESC0 [25]
      - combine
-     - This is a blind retransmission, combined with the first
+     - This is a blind retransmission, combined with the first, which had
+       the same N_PRB, modulation, K, C, E and gamma and the redundancy
+       version rv_first
    * - DESC0 [26]
      - decode
      - Decode this subframe; at 0 only the soft values are sent
@@ -373,7 +395,7 @@ Descriptor
    * - DESC2 [29:15]
      - e
      - Rate-matched length E of the first C - gamma code blocks; the others
-       have E + Qm
+       have E + Qm. E must be a multiple of Qm (TS 36.212)
    * - DESC3 [14:0]
      - tbs
      - Transport block size A in bits
@@ -402,9 +424,14 @@ x_q(m) = exp(-j pi q m (m + 1) / N_ZC).
 
 A push is refused, and REFUSE_CAUSE set, when the queue holds four
 descriptors (cause 1) or when the descriptor breaks a limit (cause 2 for the
-allocation, cause 3 for the code blocks: C above 3, K above 6144 or not a QPP
-size, C K other than A + 24 + 24 C for C above 1 or A + 24 for C = 1, or
-rate-matched lengths that do not add up to 108 N_PRB Qm).
+allocation, cause 3 for the code blocks: C outside 1 to 3, gamma outside 0
+to C - 1, K above 6144 or not a QPP size, C K other than A + 24 + 24 C for C
+above 1 or A + 24 for C = 1, or rate-matched lengths that do not add up to
+108 N_PRB Qm). Where several causes apply, REFUSE_CAUSE gives the lowest.
+
+A transport block size below the smallest that the LTE tables give for the
+allocation is outside the specification. Such heavy repetition can get a
+subframe at the shortest symbol spacing dropped with overrun.
 
 Error causes in TB_STATUS: 1 malformed subframe, 2 unexpected soft-bit input
 packet, 3 overrun, 4 reset of another domain.
@@ -429,8 +456,13 @@ Order where requests meet
 - A register write and an interrupt event on the same IRQ_STATUS bit in the
   same cycle: the event wins and the bit stays set.
 - A subframe whose data symbols would overwrite a symbol still pending in the
-  RE buffer, or whose DMRS would overwrite staging in use, is dropped with
-  overrun (IRQ_STATUS bit 2, error cause 3); the transport block in decoding
+  RE buffer, or whose DMRS would overwrite staging in use or the estimates
+  that its own earlier data symbols still need, is dropped with overrun. An
+  example of the last is a DMRS 8 before four data symbols have been
+  equalized, as while code block 0 values wait for the LLR memories. With
+  decode at 1 the subframe is reported in TB_STATUS as a transport block
+  that ends with error cause 3, so it sets IRQ_STATUS bits 0, 2 and 3. With
+  decode at 0 it sets bit 2 alone. The transport block in decoding
   continues.
 
 1 GHz speed grade
@@ -455,8 +487,8 @@ at 1 GHz and everything that is counted in core_clk cycles shorter in time.
      - within 9,600 core_clk cycles, 10.67 us
      - within 9,600 core_clk cycles, 9.6 us
    * - Full soft-bit input beats of code blocks 1 and later, taken
-     - one every 16 core_clk cycles, 17.8 ns
-     - one every 16 core_clk cycles, 16 ns
+     - one every 16 to 16.5 core_clk cycles, 17.8 to 18.3 ns
+     - one every 16 to 16.5 core_clk cycles, 16 to 16.5 ns
    * - core_rst_n, shortest assertion
      - 64 core_clk cycles, 71 ns
      - 64 core_clk cycles, 64 ns
@@ -492,22 +524,26 @@ enters reset, and opens only after every domain that it joins is out of reset.
        flight are lost, and code blocks not yet decoded are never decoded.
        After a transport block cut this way, the LLR memories are cleared
        (2,048 core_clk cycles) before the next code block 0 value is taken,
-       and one cut in decoding is reported after that clear.
+       and one cut in decoding is reported after that clear. The rest of
+       the subframe in reception still leaves on fab_so, from the first
+       packet that begins after the port opens.
      - tready and tvalid low within 3 fab_clk cycles
      - Within 32 fab_clk cycles of release
    * - cfg_rst_n
      - The AXI4-Lite slave, CONTROL, IRQ_ENABLE, IRQ_STATUS, the descriptor
-       words and the queue. Work already taken continues.
+       words and the queue. DROP_COUNT, SKIP_COUNT, TB_STATUS and
+       REFUSE_CAUSE are kept, and work already taken continues.
      - awready, wready and arready low within 3 cfg_clk cycles
      - Within 8 cfg_clk cycles of release
    * - core_rst_n
      - Everything in core_clk, and the cfg domain. The fabric and front-end
-       sides close their ports. A beat that fab_so or fab_db offers is held
-       until taken, and its packet then ends with tlast and the error bit.
-       The AXI4-Lite slave stops taking accesses, answers those already taken
-       within 16 cfg_clk cycles (later answers are dropped), and its domain
-       is reset; cfg_clk_out then stops low. After the release the LLR
-       memories are cleared for 2,048 core_clk cycles before the first
+       sides close their ports. A packet open on fab_so or fab_db ends with
+       one beat that has no kept lane, tlast and the error bit, after the beat
+       on offer, if there is one, has been taken. The AXI4-Lite slave stops
+       taking accesses, answers those already taken within 16 cfg_clk cycles
+       (later answers are dropped), and its domain is reset. cfg_clk_out stops
+       low within 53 core_clk cycles of core_rst_n falling. After the release
+       the LLR memories are cleared for 2,048 core_clk cycles before the first
        code block 0 value is taken.
      - AXI4-Lite within 3 cfg_clk cycles; streams within 3 fab_clk cycles
        of the synchronized request
