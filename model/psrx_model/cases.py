@@ -68,6 +68,9 @@ CASES = [
          "over the usual level and symbol 0 a further 27 dB up", seed=122, prb_count=40, first_prb=0, qam16=0,
          tbs=2984, snr_db=45.0, static_rays_ns=(0.0, 1e9 / 990e3), level_db=9.3, first_symbol_db=27.0,
          subframes=[Subframe(0, rv=0)]),
+    Case("k6144", "50 PRBs, 16QAM, one code block of 6144, decoded on its first transmission",
+         seed=124, prb_count=50, first_prb=0, qam16=1, tbs=6120, snr_db=20.0,
+         subframes=[Subframe(0, rv=0)]),
 ]
 
 
