@@ -16,10 +16,12 @@ SPARE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef as
 # 16.8 um; a tile of 17 um gets a cluster where half of it is placeable.
 # The configuration port's group: 3 x 3 points 10 um apart around its
 # slave's flops. The constant outputs' buffers: bresp[0] keeps the start's
-# tie, the other three get their own.
+# tie, the others get their own.
 SPARE_ARGS := --pitch 17 --tile-share 0.5 --halo $(shell sed -n 's/^set macro_halo_pin \([0-9.]*\).*/\1/p' flow/settings.tcl) \
   --config-pattern '^u_config\.u_slave\.' --config-offsets 10 --config-radius 30
-CONSTANT_OUTPUTS := cfg_axi_bresp[0] cfg_axi_bresp[1] cfg_axi_rresp[0] cfg_axi_rresp[1]
+# A layout with SLVERR in its RTL drives bit 1 of each response, and gives
+# only bit 0 to ties.
+CONSTANT_OUTPUTS ?= cfg_axi_bresp[0] cfg_axi_bresp[1] cfg_axi_rresp[0] cfg_axi_rresp[1]
 
 .PHONY: psrx_1g_spares psrx_1g_spares_list psrx_1g_spares_views psrx_1g_spares_picture
 
@@ -30,7 +32,7 @@ $(G1S)/eco3_edits.stamp: $(G1S_START)/9_final.odb flow/eco3_spares.py flow/setti
 $(G1S)/eco3_edits.tcl $(G1S)/spares.tsv &: $(G1S)/eco3_edits.stamp
 	buffers=$$(for port in $(CONSTANT_OUTPUTS); do \
 	  grep -F -- "- $$port ( PIN $$port )" $(G1S_START)/9_final.def | sed -n 's/.*( PIN [^)]* ) ( \([^ ]*\) Y ).*/\1/p'; done); \
-	[ $$(echo $$buffers | wc -w) -eq 4 ] || { echo "FLOW FAIL: not one buffer on each constant output"; exit 1; }; \
+	[ $$(echo $$buffers | wc -w) -eq $(words $(CONSTANT_OUTPUTS)) ] || { echo "FLOW FAIL: not one buffer on each constant output"; exit 1; }; \
 	python3 flow/eco3_spares.py --def $(G1S_START)/9_final.def --lef $(SPARE_LEFS) $(SPARE_ARGS) \
 	  --port-buffers $$buffers --keep-tie $$(echo $$buffers | cut -d' ' -f1) \
 	  --edits $(G1S)/eco3_edits.tcl.new --list $(G1S)/spares.tsv --report $(G1S)/spares_report.txt

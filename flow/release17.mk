@@ -23,7 +23,7 @@ R9_MAKE = $(MAKE) --no-print-directory DESIGN=psrx_17 BUILD_DIR=$(R9) SDC_FUNC=$
   PART_FILES="$(R9_SETTINGS) $(G1_PINS)" RTL_FILES="$(R9_RTL)" SIGNOFF_CONFIG=$(R9_SIGNOFF_CONFIG) ROUTE_START=7_scan_order
 R1_MAKE = $(MAKE) --no-print-directory DESIGN=psrx_1g_17 BUILD_DIR=$(R1) SDC_FUNC=$(G1_SDC_FUNC) PART_SETTINGS=$(G1_SETTINGS) \
   PART_FILES="$(G1_SETTINGS) $(G1_PINS)" RTL_FILES="$(R1_RTL)" SIGNOFF_CONFIG=$(R1_SIGNOFF_CONFIG) ROUTE_START=7_scan_order
-R1S_MAKE = $(MAKE) --no-print-directory G1S=$(R1S) G1S_START=$(R1)
+R1S_MAKE = $(MAKE) --no-print-directory G1S=$(R1S) G1S_START=$(R1) CONSTANT_OUTPUTS="cfg_axi_bresp[0] cfg_axi_rresp[0]"
 
 .PHONY: psrx_17 psrx_17_design psrx_1g_17 psrx_1g_17_design psrx_1g_17_layout release17 release17_bench release17_signoff \
 	repair_runs_before

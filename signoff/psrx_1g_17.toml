@@ -170,7 +170,7 @@ reason = "a FIFO word is written on the write-clock edge that moves the write po
 start = "$grade/9_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_c*_sdfh"]
-reason = "a spare-cell ECO: the spare clusters and the three port ties are added on free sites, the fillers are placed again around them and only the new and changed nets are routed. The spare flops are new registers to the logic and clock-tree items, which take them as added flops; their clock, scan enable, scan input and data are tied low, so they are sinks of no tree and hold a constant"
+reason = "a spare-cell ECO: the spare clusters and a tie for rresp[0]'s buffer are added on free sites, the fillers are placed again around them and only the new and changed nets are routed. The spare flops are new registers to the logic and clock-tree items, which take them as added flops; their clock, scan enable, scan input and data are tied low, so they are sinks of no tree and hold a constant"
 
 # OWN TARGET
 # ECO 1's goal on the decode time, counted in the grade's core cycles.
