@@ -144,7 +144,7 @@ reason = "level handshake of the FIFO's side resets: each side holds its level u
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.drop_gray"]
-reason = "Gray-coded count of dropped front-end REs in fe_clk, read in cfg_clk through a two-stage synchronizer; cfg_clk runs more than three times faster and sees every step"
+reason = "Gray-coded count of dropped front-end REs in fe_clk, read in cfg_clk through a two-stage synchronizer. It moves only by single steps, at most one a fe_clk cycle, which cfg_clk, more than three times faster, sees one by one; its only other change, the clear at a core reset, falls while drop_busy, synchronized into cfg_clk, holds the cfg side's count"
 
 # FIFO words: read in the other domain only at the read pointer, once the
 # synchronized write pointer shows them written.

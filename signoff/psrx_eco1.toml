@@ -140,7 +140,7 @@ reason = "level handshake of the FIFO's side resets: each side holds its level u
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.drop_gray"]
-reason = "Gray-coded count of dropped front-end REs in fe_clk, read in cfg_clk through a two-stage synchronizer; cfg_clk runs more than three times faster and sees every step"
+reason = "Gray-coded count of dropped front-end REs in fe_clk, read in cfg_clk through a two-stage synchronizer. Between front-end resets it moves by single steps, at most one a fe_clk cycle, which cfg_clk, more than three times faster, sees one by one; a front-end reset clears it in one jump that is not a Gray step, which the cfg side adds to DROP_COUNT as drops, a fault of this RTL that release 1.7 repairs"
 
 # FIFO words: read in the other domain only at the read pointer, once the
 # synchronized write pointer shows them written.
