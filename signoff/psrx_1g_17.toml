@@ -193,3 +193,16 @@ fails = "bench:run/test=two_entries"
 patch = "eco/faults/slverr_decode_bit.patch"
 build = "make psrx_1g_17_design"
 fails = "bench:run/test=over_limit"
+
+# The repair's: the cfg reset leaves the descriptor words, and no dropped
+# subframe's tag is kept for its stale packet (0, 0). Both patches go onto
+# the repair's RTL patch.
+[[fault]]
+patch = "eco/faults/repair_descriptor_reset.patch"
+build = "make psrx_1g_17_design"
+fails = "bench:run/test=descriptor_reset"
+
+[[fault]]
+patch = "eco/faults/repair_stale_kept.patch"
+build = "make psrx_1g_17_design"
+fails = "bench:run/test=stranded_packet"
