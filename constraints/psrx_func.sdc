@@ -102,10 +102,14 @@ set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks core_clk]
 set_max_delay 951 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fe_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fe_clk]
 
-# FRONT END TO CFG
-# The dropped-RE count crosses as a Gray count through a two-flop synchronizer.
+# FRONT END AND CFG
+# The dropped-RE count crosses as a Gray count through a two-flop synchronizer,
+# and the level that holds the count while a core reset clears it goes each
+# way through one.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks cfg_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks fe_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks fe_clk]
 
 # FABRIC AND CORE
 # The three fabric FIFOs, bounded as for the front end.
