@@ -89,7 +89,9 @@ processed in that order. Data symbols 0 to 4 use the estimates of DMRS symbols
 
 A subframe ends with the 600th RE of symbol 13. A symbol with other than 600
 REs, or a subframe strobe before symbol 13 has ended, ends it with an error,
-and with decode at 1 its transport block ends with error cause 1. Decoding
+and it is reported in TB_STATUS with error cause 1, whatever its decode bit.
+Values of an ended subframe that are still in the equalizer, IDFT or
+demapper are dropped and never count towards the next subframe. Decoding
 waits neither for the REs of symbol 12 after the allocation nor for symbol 13
 (Soft-bit input port), so a fault found once decoding has begun is ignored and
 the transport block is decoded. Such a fault can be too few or too many REs in
@@ -98,7 +100,9 @@ missing symbol 13. A guard symbol with fewer than 600 REs, or a missing one,
 keeps STATUS[4] set until the next symbol or subframe strobe.
 
 REs from the end of a front-end or core reset up to the first subframe
-strobe are dropped and counted in DROP_COUNT. REs of a skipped or ended
+strobe are dropped and counted in DROP_COUNT, except those in the first five
+fe_clk cycles after the cfg domain leaves a core reset. A front-end reset
+leaves DROP_COUNT as it is. REs of a skipped or ended
 subframe, up to the next subframe strobe, are ignored and not counted.
 
 Soft-bit output port (fab_so)
@@ -202,9 +206,16 @@ send two first beats without kept lanes to find that moment. The decode time
 at these bounds is given in the Mezdra-PSRX plan (ECO 1: second soft-bit input
 entry).
 
-When the subframe in reception is dropped, a packet (0, 0) of it that has
-begun is taken to its end and its values are discarded, and one that has not
-begun is no longer expected.
+When a combined subframe is dropped before its packet (0, 0) has been taken,
+that packet is no longer expected. The HARQ memory finishes a packet that it
+has begun and may still begin this one until TB_STATUS reports the drop. The
+block takes such a packet to its end and discards its values, also while
+another transport block decodes, unless a subframe with the same tag has
+started since. A packet (0, 0) begun after the report is held like any
+packet that no subframe expects. After a core reset the HARQ memory finishes
+the packet that fab_si was taking, once the port opens, and sends nothing
+more of the transport block that the reset ended; the block discards the
+rest of that packet.
 
 A packet whose tag or (transmission, code block) is not the expected one ends
 the transport block with an error (TB_STATUS error cause 2); its values and
@@ -269,13 +280,14 @@ The response depends on the release:
 
    * - Release
      - bresp and rresp
-   * - 1.1 to 1.5 (the 900 MHz part, the 1 GHz grade and its spare cells)
+   * - 1.1 to 1.5 (the 900 MHz part, the 1 GHz grade and its spare cells),
+       and the 900 MHz part of release 1.7
      - OKAY (2'b00) to every access
-   * - 1.6 (the 1 GHz grade's metal-only ECO)
+   * - 1.6 (the 1 GHz grade's metal-only ECO) and the grade of release 1.7
      - SLVERR (2'b10) to an access whose word address no register holds,
        OKAY to every other
 
-In release 1.6 a word address is mapped when address[11:7] is 0 and either
+With SLVERR a word address is mapped when address[11:7] is 0 and either
 address[5] is 0 or address[4:2] is 0, that is 0x000 to 0x020 and 0x040 to
 0x060; address[1:0] is not decoded. A read of DESC_PUSH and a write to a
 read-only register answer OKAY. A read of an unmapped address still returns
@@ -291,18 +303,22 @@ valid is low.
    * - Offset
      - Name
      - Access
+     - Reset
      - Description
    * - 0x000
      - ID
      - RO
      - 0x50535258
+     - Block identifier, "PSRX" in ASCII
    * - 0x004
      - CONTROL
      - RW
+     - 0
      - [0] enable: subframe strobes take descriptors
    * - 0x008
      - STATUS
      - RO
+     - 0
      - [2:0] descriptors queued (0 to 4), [4] a subframe in the ingress,
        the channel estimator or the equalizer, [5] decoding, from the start
        of code block 0 to the transport block's report. Both can read 0
@@ -311,42 +327,56 @@ valid is low.
    * - 0x00C
      - IRQ_STATUS
      - RW1C
+     - 0
      - [0] transport block finished, with or without an error,
        [1] descriptor refused, [2] overrun,
        [3] transport block error, [4] RE dropped, [5] subframe skipped
    * - 0x010
      - IRQ_ENABLE
      - RW
+     - 0
      - Same bits; cfg_irq is high while any enabled status bit is set
    * - 0x014
      - DROP_COUNT
      - RO
+     - 0
      - [15:0] REs dropped, saturating
    * - 0x018
      - SKIP_COUNT
      - RO
+     - 0
      - [15:0] subframes skipped, saturating
    * - 0x01C
      - TB_STATUS
      - RO
+     - 0
      - Last finished transport block: [7:0] tag, [8] CRC24A passed,
        [11:9] CRC24B passed for code blocks 0 to 2 (with one code block,
        bit 9 holds the CRC24A result, and bits of absent code blocks read
        0), [12] error,
-       [15:13] error cause, [31:16] transport blocks finished (wrapping)
+       [15:13] error cause, [31:16] transport blocks finished (wrapping).
+       A subframe that ends with an error is reported whatever its decode
+       bit; one with decode at 0 that ends without an error is not
    * - 0x020
      - REFUSE_CAUSE
      - RO
+     - 0
      - [3:0] cause of the last refused descriptor
    * - 0x040 to 0x05C
      - DESC0 to DESC7
      - RW
+     - 0
      - The descriptor being written
    * - 0x060
      - DESC_PUSH
      - WO
+     - none
      - Any write queues DESC0 to DESC7 or refuses them, whatever its data
        and byte strobes
+
+Power-up asserts every reset, so every register then reads its reset value.
+core_rst_n resets every register, and cfg_rst_n resets CONTROL, IRQ_STATUS,
+IRQ_ENABLE and the descriptor words (Resets).
 
 Descriptor
 ~~~~~~~~~~
@@ -460,10 +490,22 @@ Order where requests meet
   that its own earlier data symbols still need, is dropped with overrun. An
   example of the last is a DMRS 8 before four data symbols have been
   equalized, as while code block 0 values wait for the LLR memories. With
-  decode at 1 the subframe is reported in TB_STATUS as a transport block
-  that ends with error cause 3, so it sets IRQ_STATUS bits 0, 2 and 3. With
-  decode at 0 it sets bit 2 alone. The transport block in decoding
-  continues.
+  the subframe is reported in TB_STATUS as a transport block that ends with
+  error cause 3, whatever its decode bit, so it sets IRQ_STATUS bits 0, 2
+  and 3. The transport block in decoding continues.
+- The block holds two reception contexts. A subframe that starts while the
+  previous reception is still open (its last symbols being demapped, or
+  waiting for its packet (0, 0) or for the LLR memories) waits behind it, and
+  its values are taken once that reception has been handed to decoding or
+  has ended. A reception that ends with an error frees its context at once,
+  even while another transport block decodes. A subframe that starts while
+  two receptions are open, neither in error, is dropped with overrun.
+- TB_STATUS reports transport blocks in the order their subframes started,
+  except that a subframe dropped with overrun is reported when it is
+  dropped. A subframe that ends with an error while an earlier transport
+  block decodes is reported after that transport block. Up to two such
+  reports wait, and a third lets the oldest out at once. Every report raises
+  the count in TB_STATUS [31:16] by one, however close they follow.
 
 1 GHz speed grade
 -----------------
