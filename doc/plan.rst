@@ -142,6 +142,32 @@ starts the pass:
 Code block 0 values of the next subframe, from the demapper or the soft-bit
 input, wait until the pass has ended.
 
+The scheduler holds two reception contexts: the current one, which alone
+writes code block 0 into A and B and takes packet (0, 0), and a queued one
+for the subframe that starts while the current one is still open. A
+subframe's symbols carry a two-bit subframe number from the ingress through
+the IDFT and the demapper, and a demapped beat goes to the context of its
+number. The beats of a subframe that a reset or an error has ended are
+dropped wherever they are, so they never count towards the next subframe. A
+reception that ends with an error frees its context at once, also while
+another transport block decodes, and a subframe is dropped with overrun at
+the scheduler only when it starts while two receptions are open and neither
+is in error.
+
+Every subframe that ends with an error is reported, whatever its decode bit.
+Reports leave in the order their subframes started: a report of a subframe
+that started after the transport block in decoding waits behind that
+block's report in a queue of four, except a drop for overrun, which leaves
+at once. The configuration block keeps a queue of four reports of its own,
+so that reports on consecutive core cycles each reach TB_STATUS.
+
+The soft-bit input discards two kinds of stale packets. When a combined
+subframe is dropped before its packet (0, 0) is taken, its tag is kept until
+15 core cycles after its report leaves, and a packet (0, 0) of that tag that
+reaches the head of the port meanwhile is taken to tlast and dropped. On the
+fabric side, a packet cut by a core reset is marked, and its remaining beats
+are taken and dropped once the port opens.
+
 The decoder holds both macros while it reads them, and drops every other
 access. Before commit 60588c4 the pass after a decoded transport
 block was started in the cycle after the last code block's start, before the

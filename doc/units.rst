@@ -95,7 +95,10 @@ Equalized samples, from the equalizer to the IDFT
 
 Despread samples, from the IDFT to the demapper
   ``td_valid``, ``td_ready``, ``td_data[31:0]``, ``td_first``, ``td_last``,
-  ``td_points[9:0]``, ``td_symbol[3:0]``, ``td_gain[15:0]``. The IDFT is
+  ``td_points[9:0]``, ``td_symbol[3:0]``, ``td_gain[15:0]``, and
+  ``td_subframe[1:0]``, the number that the ingress gave the symbol's
+  subframe (``subframe_id``, which steps at each accepted subframe). The
+  demapper passes it on as ``dm_subframe[1:0]`` to the scheduler. The IDFT is
   unitary, so the scale is that of the equalized samples. ``idft_idle`` is
   high when no symbol is held in the IDFT memories.
 
