@@ -1,24 +1,44 @@
 --- a/design.json
 +++ b/design.json
-@@ -133,7 +133,14 @@
-       "+test=input_errors",
-       "+test=stray_packet",
-       "+test=clears",
--      "+test=two_entries"
-+      "+test=two_entries",
-+      "+test=cut_subframe",
-+      "+test=reset_in_flight",
-+      "+test=stranded_packet",
-+      "+test=report_pair",
-+      "+test=descriptor_reset",
-+      "+test=drop_count_reset",
-+      "+test=undecoded_errors"
+@@ -124,15 +124,15 @@
+     "plusargs": [
+       "+test=workload",
+       "+test=workload_fast",
+-      "+test=two_cb",
++      "+test=two_cb.report_pair",
+       "+test=back_to_back",
+       "+test=resets",
+       "+test=over_limit",
+-      "+test=reset_order",
++      "+test=descriptor_reset.reset_order.drop_count_reset",
+       "+test=qpp_sizes",
+-      "+test=input_errors",
+-      "+test=stray_packet",
+-      "+test=clears",
++      "+test=input_errors.cut_subframe.undecoded_errors",
++      "+test=stray_packet.stranded_packet",
++      "+test=clears.reset_in_flight",
+       "+test=two_entries"
      ],
      "timescale": "1ns/1ps"
-   },
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -147,6 +147,60 @@
+@@ -38,7 +38,13 @@
+ 
+ Each run is selected with ``+test=NAME``. The core clock period comes from
+ ``+period_ns``; fe_clk (8.138 ns), fab_clk (1.876 ns) and scan_clk (10 ns) are
+-fixed.
++fixed. ``+test=A.B`` runs A and then B, with every reset asserted again
++between them, since the sign-off command takes twelve runs at most. The
++design description lists twelve runs, and the tests of the repair run
++behind earlier ones: descriptor_reset before reset_order and drop_count_reset
++after it, cut_subframe and undecoded_errors after input_errors,
++stranded_packet after stray_packet, report_pair after two_cb and
++reset_in_flight after clears.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -147,6 +153,60 @@
         and B and so decodes only if they were cleared after the abort. It is
         one code block of 2048 on 12 PRBs at a code rate of 0.79, which also
         needs the metrics of every SISO unit to be exact.
@@ -79,7 +99,7 @@
  
  The resets run goes through these steps, each one's subframe being the next
  one's target:
-@@ -572,6 +626,10 @@
+@@ -572,6 +632,10 @@
    after the one before.
  - The HARQ memory drops a packet in flight when fab_rst_n is asserted, and
    returns nothing more for a transport block that a reset has ended.
@@ -639,10 +659,40 @@
    // END OF RUN
    // Every announced subframe that no reset touched must have sent all its soft values, and
    // the HARQ memory must have returned everything that was asked for.
-@@ -2299,6 +2839,13 @@
+@@ -2282,11 +2822,23 @@
+     $finish;
+   endfunction
+ 
+-  initial begin
+-    void'($value$plusargs("test=%s", test_name));
+-    note($sformatf("test %s, core_clk period %0.3f ns", test_name, core_period));
+-    initial_reset();
+-    case (test_name)
++  // A run may name several tests, separated by dots, which follow one another
++  // with every reset asserted again between them.
++  string test_list [$];
++
++  function automatic void split_tests(string names);
++    int start;
++    start = 0;
++    for (int i = 0; i <= names.len(); i++) begin
++      if (i == names.len() || names[i] == ".") begin
++        test_list.push_back(names.substr(start, i - 1));
++        start = i + 1;
++      end
++    end
++  endfunction
++
++  task automatic run_test(string name);
++    case (name)
+       "workload": run_workload(1);
+       "workload_fast": run_workload(0);
+       "two_cb": run_two_cb();
+@@ -2299,16 +2851,38 @@
        "stray_packet": run_stray_packet();
        "clears": run_clears();
        "two_entries": run_two_entries();
+-      default: fail($sformatf("unknown test %s", test_name));
 +      "cut_subframe": run_cut_subframe();
 +      "reset_in_flight": run_reset_in_flight();
 +      "stranded_packet": run_stranded_packet();
@@ -650,9 +700,36 @@
 +      "descriptor_reset": run_descriptor_reset();
 +      "drop_count_reset": run_drop_count_reset();
 +      "undecoded_errors": run_undecoded_errors();
-       default: fail($sformatf("unknown test %s", test_name));
++      default: fail($sformatf("unknown test %s", name));
      endcase
++  endtask
++
++  initial begin
++    void'($value$plusargs("test=%s", test_name));
++    split_tests(test_name);
++    note($sformatf("test %s, core_clk period %0.3f ns", test_name, core_period));
++    initial_reset();
++    foreach (test_list[i]) begin
++      if (i > 0) begin
++        judging = 0;
++        initial_reset();
++      end
++      run_test(test_list[i]);
++    end
      final_checks();
+     finish_run();
+   end
+ 
+   // WATCHDOG
+   initial begin
+-    #(1500000.0);
+-    fail("watchdog: the run did not end within 1.5 ms of simulated time");
++    wait (test_list.size() > 0);
++    #(1500000.0 * test_list.size());
++    fail($sformatf("watchdog: the run did not end within %0.1f ms of simulated time", 1.5 * test_list.size()));
+     finish_run();
+   end
+ 
 --- a/tb/psrx_tb_frontend.sv
 +++ b/tb/psrx_tb_frontend.sv
 @@ -184,4 +184,23 @@

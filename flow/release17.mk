@@ -62,9 +62,10 @@ release17_bench: $(R9)/design.json $(R1)/design.json
 	signoff run $(R1_SIGNOFF_CONFIG) --only lock,design,bench --out $(R1)/signoff_bench
 
 # THE REPAIR'S RUNS BEFORE THE REPAIR
-# Each run that the bench patch adds for the repair must fail on the copy
-# without the RTL patch, on both parts.
-REPAIR_RUNS = $(shell sed -n 's/^+.*"+test=\([a-z_]*\)".*/\1/p' eco/tb_repair.patch)
+# Each test that the bench patch adds for the repair, run alone, must fail
+# on the copy without the RTL patch, on both parts. The design description
+# runs them behind earlier tests (tb/README.rst in the patched copy, Runs).
+REPAIR_RUNS := cut_subframe reset_in_flight stranded_packet report_pair descriptor_reset drop_count_reset undecoded_errors
 REPAIR_BEFORE := build/repair_before
 
 repair_runs_before:
@@ -78,7 +79,9 @@ repair_runs_before:
 	      $$copy/design.json | sed "s#^#$$copy/#"; ls $$copy/tb/models/*.sv; } | awk '!seen[$$0]++' > $(REPAIR_BEFORE)/$$part/files.f \
 	    || exit 1; \
 	done
-	[ -n "$(REPAIR_RUNS)" ] || { echo "REPAIR RUNS FAIL: the bench patch names no run"; exit 1; }
+	for run in $(REPAIR_RUNS); do \
+	  grep -q "^+.*\"+test=.*$$run" eco/tb_repair.patch || { echo "REPAIR RUNS FAIL: the design description runs no $$run"; exit 1; }; \
+	done
 	status=0; for part in psrx:1.111 psrx_1g:1.000; do \
 	  name=$${part%%:*}; \
 	  for run in $(REPAIR_RUNS); do \

@@ -180,9 +180,9 @@ fails = "bench:run/test=two_entries"
 [[fault]]
 patch = "eco/faults/repair_descriptor_reset.patch"
 build = "make psrx_17_design"
-fails = "bench:run/test=descriptor_reset"
+fails = "bench:run/test=descriptor_reset.reset_order.drop_count_reset"
 
 [[fault]]
 patch = "eco/faults/repair_stale_kept.patch"
 build = "make psrx_17_design"
-fails = "bench:run/test=stranded_packet"
+fails = "bench:run/test=stray_packet.stranded_packet"
