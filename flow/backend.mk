@@ -100,18 +100,18 @@ views: $(B)/views/psrx.lef
 backend: $(B)/9_final.gds
 
 # FULL SIGN-OFF
-# Every stage to GDS and the views of release 1.1, ECO 1, ECO 2, the 1 GHz
-# grade, ECO 3 and ECO 4. The final DEFs of releases 1.1 to 1.5 must equal
-# those of their release runs, whose SHA-256 runs/release_defs.sha256 keeps.
-# ECO 4 is then signed off and the project's scripts run on its database.
-# Each step runs even when one before it fails. The runs go one after
-# another, since two side by side ran out of memory.
+# Release 1.7's two parts (flow/release17.mk). The earlier releases' builds
+# follow: every stage to GDS and the views of release 1.1, ECO 1, ECO 2, the
+# 1 GHz grade, ECO 3 and ECO 4, whose final DEFs runs/release_defs.sha256
+# keeps for releases 1.1 to 1.5. Each step runs even when one before it
+# fails. The runs go one after another, since two side by side ran out of
+# memory.
 ECO2_SIGNOFF_CONFIG ?= signoff/psrx_eco2.toml
 ECO2_SIGNOFF_OUT ?= build/signoff_full_eco2
 ALL_DATABASES := $(B)/9_final.gds $(B)/views/psrx.lef $(ECO)/9_final.gds $(ECO)/views/psrx.lef \
   $(ECO2)/9_final.gds $(ECO2)/views/psrx.lef
 
-.PHONY: release_defs signoff_all psrx_1g_signoff_checks psrx_1g_spares_signoff psrx_1g_spares_signoff_checks \
+.PHONY: release_defs signoff_all signoff_release16 psrx_1g_signoff_checks psrx_1g_spares_signoff psrx_1g_spares_signoff_checks \
 	psrx_1g_metal_signoff_checks
 
 # The final DEFs of every release: 1.1, 1.2 and 1.3, the 1 GHz grade of
@@ -132,7 +132,16 @@ psrx_1g_metal_signoff_checks:
 	$(MAKE) --no-print-directory -k psrx_1g_metal_checks psrx_1g_metal_check_floorplan psrx_1g_metal_spares_selftest \
 	  psrx_1g_metal_map_selftest psrx_1g_pins_check sdc_parts_check psrx_1g_metal_paths
 
-signoff: $(ALL_DATABASES) psrx_1g psrx_1g_spares psrx_1g_metal
+# Release 1.7: both parts built and signed off, each with its scripts
+# (flow/release17.mk).
+signoff: release17_signoff
+
+# RELEASES 1.1 TO 1.6
+# The targets below build and sign off the earlier releases. Their inputs
+# have changed since (the constraints' crossing bound and the sign-off
+# configurations' reasons), so their final DEFs equal their release runs'
+# only at commit d90ded8, where make signoff still built them.
+signoff_release16: $(ALL_DATABASES) psrx_1g psrx_1g_spares psrx_1g_metal
 	status=0; \
 	$(MAKE) --no-print-directory release_defs || status=1; \
 	signoff run $(G1M_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(G1M_SIGNOFF_OUT) || status=1; \
