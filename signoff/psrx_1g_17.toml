@@ -153,6 +153,12 @@ scheme = "synchroniser"
 from = ["u_config.drop_gray"]
 reason = "Gray-coded count of dropped front-end REs in fe_clk, read in cfg_clk through a two-stage synchronizer. It moves only by single steps, at most one a fe_clk cycle, which cfg_clk, more than three times faster, sees one by one; its only other change, the clear at a core reset, falls while drop_busy, synchronized into cfg_clk, holds the cfg side's count"
 
+# The levels that hold the drop count while a core reset clears it.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.cfg_core_rst", "u_config.drop_busy"]
+reason = "levels through two-stage synchronizers: the cfg domain's core reset into fe_clk, where it clears the drop count, and drop_busy back, which holds the cfg side's count while the clear lands. A core reset lasts at least 64 core_clk cycles, over eight fe_clk cycles, and drop_busy stays high a fe_clk cycle beyond the clear, so each level is held for at least two edges of the clock that takes it"
+
 # FIFO words: read in the other domain only at the read pointer, once the
 # synchronized write pointer shows them written.
 [[crossing]]
