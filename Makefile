@@ -177,16 +177,13 @@ signoff_bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BENCH_OUT)
 
 # The bench of release 1.7's 900 MHz part comes first and alone, with its
-# coverage and mutants; the layout checks, the grade's bench and the unit
-# benches then share the machine, since the equivalence proof and the early
-# sign-off each take most of the run. The grade's clock trees and order
-# tables are built after its early check, which builds the same folder up to
-# placement, so that two builds never share it.
-ci: $(R9)/design.json $(R1)/design.json
+# coverage and mutants. Each part's layout steps then run in one make call
+# of their own, since two calls on one folder would race on its stamps, side
+# by side with the unit benches and the checks that build nothing.
+ci: psrx_17_design psrx_1g_17_design
 	signoff run $(R9_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(R9)/signoff_bench
-	$(MAKE) -j4 psrx_17_timing psrx_17_equiv psrx_17_early psrx_17_check_floorplan_place psrx_17_check_floorplan_selftest \
-	  unit psrx_1g_17_bench repair_runs_before sdc_parts_check sdc_parts_selftest psrx_1g_harq_probe_selftest psrx_1g_17_early
-	$(MAKE) --no-print-directory psrx_1g_17_order_selftest
+	$(MAKE) -j4 psrx_17_ci psrx_1g_17_ci unit psrx_1g_17_bench repair_runs_before sdc_parts_check sdc_parts_selftest \
+	  psrx_1g_harq_probe_selftest
 
 clean:
 	rm -rf $(B)

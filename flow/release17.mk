@@ -206,6 +206,16 @@ release17_signoff: release17
 	exit $$status
 
 # CI PIECES
+.PHONY: psrx_17_ci psrx_1g_17_ci
+psrx_17_ci: $(R9)/design.json
+	+$(R9_MAKE) -j3 timing equiv early
+	$(MAKE) --no-print-directory psrx_17_check_floorplan_place psrx_17_check_floorplan_selftest
+
+psrx_1g_17_ci: $(R1)/design.json
+	+$(R1_MAKE) early
+	$(MAKE) --no-print-directory psrx_1g_17_order_selftest
+
+
 # The 900 MHz part's timing at placement and equivalence of its stitched
 # netlist, the floorplan check on its placed layout, which must fail once
 # with one scan pin moved along the edge, and the grade's bench.
