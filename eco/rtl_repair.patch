@@ -799,7 +799,7 @@
    // DECODER COMMAND
    assign dec_k = dc.k;
    assign dec_first_cb = (dec_cb == 2'd0);
-@@ -440,41 +587,79 @@
+@@ -440,41 +587,81 @@
    assign tail_select = dec_active ? dec_cb[0] : 1'b0;
  
    // EVENTS
@@ -816,6 +816,7 @@
 +  logic [15:0] report_queue [REPORT_DEPTH];
 +  logic report_queue_push;
 +  logic report_pop;
++  logic [1:0] report_slot;             // where a report enters; the queue never holds five
    logic overrun_pending;
 -  logic [7:0] overrun_tag;
 +  logic [15:0] overrun_status;
@@ -824,6 +825,7 @@
 +                       || start_replaces;
 +  assign report_queue_push = report_push && (report_status[15:13] != CAUSE_OVERRUN);
 +  assign report_room = (report_count < 3'd2);
++  assign report_slot = report_pop ? 2'(report_count - 3'd1) : 2'(report_count);
 +  assign report_pop = (report_count != 3'd0) && !dec_finish && !overrun_pending
 +                      && (!dec_active || report_count >= 3'd3);
 +
@@ -884,7 +886,7 @@
 +        end
 +      end
 +      if (report_queue_push) begin
-+        report_queue[report_pop ? report_count - 3'd1 : report_count] <= report_status;
++        report_queue[report_slot] <= report_status;
 +      end
 +      report_count <= report_count + {2'd0, report_queue_push} - {2'd0, report_pop};
 +    end
