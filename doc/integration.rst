@@ -15,6 +15,36 @@ Every figure below names its source. Most are those of run
 psrx_release_6052ca8, the full sign-off run on the GDS of commit 6052ca8,
 and of the project's scripts on the routed database of that run.
 
+Release 1.7
+-----------
+
+Release 1.7 replaces releases 1.3 (900 MHz) and 1.6 (1 GHz grade) with
+layouts of the repaired RTL (interface note, Order where requests meet,
+Soft-bit input port and Resets). For the top:
+
+- Outline, pins and pin order are release 1.3's, pin for pin, in both
+  parts. The block is laid out afresh, so its LEF obstructions, timing
+  views, clock insertion and parasitics are new: use views/psrx_17/ for the
+  900 MHz part and views/psrx_1g_17/ for the grade, and the hand-off of
+  each (README, Hand-off).
+- The grade keeps SLVERR on unmapped configuration addresses (now in the
+  RTL, not a metal change) and ECO 3's 155 spare clusters, listed in its
+  hand-off's spare list. The 900 MHz part answers OKAY to every access, as
+  before, and has no spares.
+- Software sees every transport block report, in the order the subframes
+  started, including decode = 0 subframes that end in error. After
+  cfg_rst_n the descriptor words read 0, and a front-end reset leaves
+  DROP_COUNT as it is.
+- The HARQ memory must finish a packet that it has begun, also after a
+  drop or a core reset; the block discards a stale one (interface note,
+  Soft-bit input port).
+- The 900 MHz part's crossings into and out of core_clk are held to 951 ps
+  in its constraints, against 1,000 ps in release 1.3. A top that times the
+  block flat takes the hand-off's constraints.
+
+The figures of the sections below are those of the releases that they
+name.
+
 Spare cells and the metal-only ECO (releases 1.5 and 1.6)
 ----------------------------------------------------------
 

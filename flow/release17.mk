@@ -194,13 +194,21 @@ psrx_1g_17_handoff_selftest: psrx_1g_17_handoff
 	  check_handoff_sdc_selftest check_handoff_pins_selftest
 
 # SIGN-OFF OF RELEASE 1.7
-# Both parts built, each signed off in turn (two runs side by side have run
-# out of memory on a 47 GB machine) and the project's scripts run on each
-# database. Each step runs even when one before it fails.
+# Both parts built, then each signed off and its project's scripts run, the
+# two parts side by side with SIGNOFF_CORES each (two full runs at six cores
+# each peaked below 30 GB). Each step runs even when one before it fails.
+.PHONY: psrx_17_signoff psrx_1g_17_signoff
 release17_signoff: release17
+	$(MAKE) --no-print-directory -k -j2 psrx_17_signoff psrx_1g_17_signoff
+
+psrx_17_signoff:
 	status=0; \
 	signoff run $(R9_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(R9_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k psrx_17_signoff_checks || status=1; \
+	exit $$status
+
+psrx_1g_17_signoff:
+	status=0; \
 	signoff run $(R1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(R1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k psrx_1g_17_signoff_checks || status=1; \
 	exit $$status

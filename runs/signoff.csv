@@ -14,6 +14,23 @@ psrx,setup_slack_ns,0.068351
 psrx,synth_cells,72919
 psrx,timed_endpoints,72083
 psrx,wire_length_um,626710
+psrx_17,bench_decode_cycles,89540
+psrx_17,bench_decode_cycles_fast,88745
+psrx_17,bench_si_cycles_per_beat,16.45
+psrx_17,bench_si_cycles_per_beat_code_block_0,30.3
+psrx_17,cell_area_um2,13430.9
+psrx_17,core_area_um2,66446.1
+psrx_17,die_area_um2,68706.4
+psrx_17,excepted_endpoints,896
+psrx_17,exceptions,18
+psrx_17,hold_slack_ns,0.005598
+psrx_17,max_delays_ns,1.951
+psrx_17,period_ns,1.111
+psrx_17,power_mw,82.5537
+psrx_17,setup_slack_ns,0.057531
+psrx_17,synth_cells,74477
+psrx_17,timed_endpoints,73637
+psrx_17,wire_length_um,637338
 psrx_1g,bench_decode_cycles,88084
 psrx_1g,bench_decode_cycles_fast,87279
 psrx_1g,bench_si_cycles_per_beat,16.45
@@ -31,6 +48,23 @@ psrx_1g,setup_slack_ns,0.033167
 psrx_1g,synth_cells,74116
 psrx_1g,timed_endpoints,72671
 psrx_1g,wire_length_um,632799
+psrx_1g_17,bench_decode_cycles,88084
+psrx_1g_17,bench_decode_cycles_fast,87279
+psrx_1g_17,bench_si_cycles_per_beat,16.45
+psrx_1g_17,bench_si_cycles_per_beat_code_block_0,30.3
+psrx_1g_17,cell_area_um2,13599.9
+psrx_1g_17,core_area_um2,66446.1
+psrx_1g_17,die_area_um2,68706.4
+psrx_1g_17,excepted_endpoints,896
+psrx_1g_17,exceptions,18
+psrx_1g_17,hold_slack_ns,0.005225
+psrx_1g_17,max_delays_ns,1.84
+psrx_1g_17,period_ns,1
+psrx_1g_17,power_mw,91.4603
+psrx_1g_17,setup_slack_ns,0.035071
+psrx_1g_17,synth_cells,75162
+psrx_1g_17,timed_endpoints,73645
+psrx_1g_17,wire_length_um,649965
 psrx_1g_metal,bench_decode_cycles,88084
 psrx_1g_metal,bench_decode_cycles_fast,87279
 psrx_1g_metal,bench_si_cycles_per_beat,16.45
