@@ -9,58 +9,87 @@ iterations. It is one flat block, `psrx`, in ASAP7 with nine SRAM macros,
 at 900 MHz and in a 1 GHz speed grade.
 
 Two parts are built from this checkout, with the same outline, pins and pin
-order. The 1 GHz grade has two ECOs of its own:
+order: the 900 MHz part and the 1 GHz speed grade.
 
-- **Release 1.6, ECO 4 on the grade, is signed off** (commit 15596e3,
-  release run psrx_release_15596e3): release 1.5 with one change made in
-  metal alone. The configuration port answers SLVERR on bresp or rresp to
-  an address that no register holds (doc/interface.rst, Configuration
-  port); fourteen spare gates and one spare flop are connected and only the
-  changed nets routed, with every other net held, so eight masks change
-  (V1 to V4 and M2 to M5) and the base layers and M6 to M9 stay release
-  1.5's (doc/plan.rst, "Spare cells and metal-only ECO"). The release run
-  took a fresh clone of 15596e3 through `make signoff`, which builds all
-  six databases, checks that the final DEFs of releases 1.1 to 1.5 equal
-  those of their release runs by SHA-256, signs off ECO 4 with the release
-  bars and runs the project's scripts on its database. Its record is
-  [runs/psrx_release_15596e3.rst](runs/psrx_release_15596e3.rst).
-- **Release 1.5, ECO 3 on the grade, is signed off** (commit a0dde93,
-  release run psrx_release_a0dde93): release 1.4 with 155 spare clusters
-  (1,550 cells, 185.3 um2) on its free sites, in the base layers, with no
-  cell of release 1.4 moved; its record is
-  [runs/psrx_release_a0dde93.rst](runs/psrx_release_a0dde93.rst).
-- **Release 1.4, the 1 GHz speed grade psrx_1g, is signed off** (commit
-  74e75c3, release run psrx_release_74e75c3): release 1.3's function laid
-  out afresh at core_clk 1.000 ns and cfg_clk 2.000 ns in release 1.3's
-  outline and pins ([runs/psrx_release_74e75c3.rst](runs/psrx_release_74e75c3.rst)).
-- **Release 1.3, the 900 MHz part, is signed off** (commit ec15f1e, release
-  run psrx_release_ec15f1e) and stays as it is: release 1.2 with ECO 2, the
-  scan chains restitched by clock tree and leaf. Release 1.2 (ECO 1, run
-  psrx_release_63b309d) and release 1.1 (run psrx_release_6052ca8) stay
-  buildable from the same checkout
-  ([runs/psrx_release_ec15f1e.rst](runs/psrx_release_ec15f1e.rst)).
+- **Release 1.7 of the 900 MHz part is signed off; the grade's is not**
+  (commit 662c059, release run psrx_release_662c059). The 900 MHz part
+  passed with the release bars (31 checks). The grade passed 31 checks and
+  failed rtl, the RTL comparison with the final netlist, where 1,166
+  registers found no partner by name; the same check run alone on the same
+  database passed 7 of 7, so the grade waits on a full release run. Seven faults of the RTL
+  are repaired in both parts: subframes lost after a cut subframe, a late
+  reset or a dropped subframe, a stale soft-bit packet taken by a later
+  transport block, a report lost when two follow closely, descriptor words
+  and DROP_COUNT that their resets left wrong, and decode = 0 subframes that
+  ended in error without a report (doc/interface.rst and doc/plan.rst say
+  what the block does). The repair goes in as patches onto each part's
+  patched copy (eco/rtl_repair.patch, eco/tb_repair.patch), and each part is
+  laid out afresh from it with the grade's stages in release 1.3's outline
+  and pins; the grade keeps its SLVERR responses, now in the RTL, and ECO
+  3's 155 spare clusters. The 900 MHz part's core_clk crossings are bounded
+  to 951 ps. The release run took a fresh clone of 662c059 through `make
+  signoff`, which builds both parts and signs each off with the release
+  bars, side by side; its record is
+  [runs/psrx_release_662c059.rst](runs/psrx_release_662c059.rst).
+- Releases 1.1 to 1.6 (the 900 MHz part's releases 1.1 to 1.3, the grade's
+  1.4, its spares 1.5 and its metal-only ECO 1.6) are replaced by release
+  1.7. Their flows stay in the tree, outside `make signoff` and CI, and give
+  their released DEFs at commit d90ded8 (see Building and testing). Their
+  figures below come from their own release runs.
 
-The commits after 15596e3 add documents, run records, pictures and a GDS
-comparison script; they change no input of any database. Every figure in
-the README names the run that made it.
+The commits after 662c059 add documents, run records and pictures; they
+change no input of either database.
 
-![Routed layout of ECO 4 on the 1 GHz grade](runs/psrx_1g_metal_route.png)
+![Routed layout of release 1.7, the 1 GHz grade](runs/psrx_1g_17_route.png)
 
-*Routing metals M2 (blue) to M7 (magenta) of ECO 4's GDS from run
-psrx_release_15596e3 (`make psrx_1g_metal_picture`). The floorplan is
-release 1.3's: the front end and its RE and CE memories in the west, the
-IDFT memories in the middle, the turbo decoder's four memories in the
-east; the black areas are the macros. At this scale it looks as release
-1.4's; the spares are single cells between the others.*
+*Routing metals M2 (blue) to M7 (magenta) of the grade's GDS of release 1.7
+from run psrx_release_662c059 (`make psrx_1g_17_picture`). The floorplan
+is release 1.3's: the front end and its RE and CE memories in the west, the
+IDFT memories in the middle, the turbo decoder's four memories in the east;
+the black areas are the macros. runs/psrx_17_route.png shows the 900 MHz
+part's.*
 
-![What ECO 4 changes](runs/psrx_1g_metal_change.png)
+## Targets and results, release 1.7
 
-*Every shape that differs between release 1.5's GDS and ECO 4's, alone,
-over the 51 by 16 um that holds them by the south edge, M2 blue, M3 red,
-M4 green, M5 orange (`make psrx_1g_metal_change`, on the development build
-of the same DEF; runs/psrx_1g_metal_change.txt has the areas by layer).*
+Every figure comes from the release run psrx_release_662c059 (commit
+662c059): the sign-off command's reports on each part
+(signoff/psrx_17.toml with the 900 MHz part's locked limits,
+signoff/psrx.limits.toml, and signoff/psrx_1g_17.toml with the grade's,
+signoff/psrx_1g.limits.toml), the project's scripts that `make signoff`
+runs on each database, and the hand-off steps after it. The last column
+gives release 1.3's figure (900 MHz) and release 1.6's (grade), from runs
+psrx_release_ec15f1e and psrx_release_15596e3. Every figure through an
+SRAM rests on its typical-only view and is an estimate.
 
-## Targets and results, release 1.6 (ECO 4 on the 1 GHz grade)
+| Target | Limit | 900 MHz part, release 1.7 | 1 GHz grade, release 1.7 | Release 1.3 / release 1.6 | Source | State |
+|---|---|---|---|---|---|---|
+| Sign-off verdict with the release bars | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 31 passed (frozen, antenna and levels N/A) | SIGNOFF FAIL: 31 passed, rtl failed (1,166 registers unpaired by name); the rtl check alone on the same database passed 7 of 7 | SIGNOFF PASS, 32 passed / the same | sign-off | met (900 MHz); not met (grade) |
+| The repair's seven tests | each fails without the RTL repair and passes with it, on both parts | 7 of 7 fail without it; the bench 18 of 18 with it | 7 of 7 fail without it; 18 of 18 with it | | `make repair_runs_before`, sign-off bench | met |
+| Planted faults | caught by their named tests | 3 of 3 (ECO 1's and the repair's two) | 4 of 4 (ECO 1's, ECO 4's and the repair's two) | 1 of 1 / 2 of 2 | sign-off faults | met |
+| Decode time of the worst-case subframe, slowest HARQ memory | at most 100,000 core_clk cycles; ECO 1's goal 95,000 | 89,540 (88,745 answering at once) | 88,084 (87,279) | 89,540 / 88,084 | bench, sign-off goals | met |
+| Soft-bit input rate, code blocks 1 and 2 | the plan's 16 core_clk cycles a beat, bound 16.5 | 16.45 | 16.45 | 16.45 / 16.45 | bench | met |
+| Setup, both modes, SS, TT and FF, 5% OCV | not negative | func +57.5 / +282.2 / +325.5 ps; shift +1,548.9 ps at SS | func +35.1 / +234.2 / +272.5 ps; shift +1,553.5 ps | +69.4 ps / +33.2 ps at SS | sign-off slack | met |
+| Hold, both modes, SS, TT and FF | not negative | +22.8 / +13.3 / +5.6 ps | +23.6 / +12.5 / +5.2 ps | +19.2 / +9.5 / +2.6 ps; +24.1 / +14.1 / +5.9 ps | sign-off slack | met |
+| Core_clk crossings into and out of fe_clk and fab_clk | the period less twice the 80 ps skew target | 951 ps | 840 ps | 1,000 ps / 840 ps | constraints, sign-off exceptions | met |
+| Hold buffers | at most 10% of cell area | 3,058, 258.4 um2, 1.89% | 3,697, 309.2 um2, 2.26% | 1.86% / 1.71% | hold report | met |
+| Hold buffers on scan steps within one clock tree | at most 255 | 131 | 145 | 255 / 150 | hold report | met |
+| Clock skew per domain | at most 80 ps | SS: core_clk 46.9, cfg_clk 9.5, fe_clk 4.5, fab_clk 4.4; scan_clk in shift 62.2 | SS: core_clk 44.6, cfg_clk 7.0, fe_clk 3.2, fab_clk 3.4; scan_clk 58.0 | core_clk 41.7, scan_clk 44.3 / 43.3, 50.2 | clock report | met |
+| Clock insertion | at most 350 ps (420 ps cfg_clk) | SS: core_clk 297.0, cfg_clk 298.8, fe_clk 174.9, fab_clk 156.0; scan_clk 295.2 | SS: core_clk 285.1, cfg_clk 299.5, fe_clk 165.8, fab_clk 161.1; scan_clk 281.6 | core_clk 293.2 / 281.7 | clock report | met |
+| SLVT share | at most 25% of cells | 6.79% | 7.61% | 6.41% / 7.74% | vt report | met |
+| Static IR drop | at most 3% per rail | 2.31% (16.2 mV) | 2.53% (17.7 mV) | 2.38% / 2.515% | sign-off ir | met |
+| Power at the workload, TT | reported | 82.55 mW | 91.46 mW | 82.07 / 90.58 mW | sign-off power | reported |
+| Cell area, placed cells | reported | 13,430.9 um2, 83,626 cells | 13,599.9 um2 (with the spares), 86,083 cells | 13,133 um2, 82,268 / 13,398.8 um2, 84,480 | sign-off size, placement | reported |
+| Equivalence | proved | equiv 6 of 6; rtl 7 of 7 | equiv 6 of 6; rtl failed in the release run, 7 of 7 when run alone on the same database | the same | sign-off equiv and rtl | met (900 MHz); open (grade) |
+| Coverage; mutants | 90%; 26 of 30, 14 of 20 in control | 96.1% of lines, 98.0% of branches; 27 of 30, 16 of 20 | 96.1%, 98.0%; 27 of 30, 16 of 20 | 96.3% / 98.3%; 28 of 30, 16 of 20 | sign-off | met |
+| DRC, LVS, routing, grid, electrical | sign-off | DRC: no rule beyond the stock blocks' (53,951 stock markers); LVS 7 of 7; routing 6 of 6; grid 7 of 7; electrical 13 of 13; clock slew 41.8 ps | the same (55,383 stock markers); clock slew 39.2 ps | the same | sign-off | met |
+| Outline, pins, pin order | release 1.3's | 618 pins fixed where release 1.3 has them (floorplan check), outline 293.166 x 234.360 um | the same; ECO 3's frozen check against the grade's own layout 8 of 8 | | floorplan check, sign-off frozen | met |
+| Released views equal the rebuilt ones | equal | views/psrx_17/ | views/psrx_1g_17/, spare list included | | sign-off rebuilt | met |
+| Hand-off constraints and pins | within 1 ps of the flow, pins equal | 0.00 ps at SS and FF in both modes; 618 pins equal | 0.00 ps at SS and FF in both modes; 618 pins equal | | check_handoff_sdc, check_handoff_pins | met |
+| Four-state reset simulation, RTL and netlist; scan shift | no control output unknown; every pattern back | reset passes on RTL and netlist; 16 chains of 1,098 to 1,100 flops, all pass | passes; 16 chains of 1,098 to 1,099 flops, all pass; the 155 spare flops on none | pass / pass | project checks | met |
+
+## Earlier releases
+
+### Targets and results, release 1.6 (ECO 4 on the 1 GHz grade)
 
 Every figure in the third column comes from the release run
 psrx_release_15596e3 (commit 15596e3): the sign-off command's report on ECO
@@ -102,7 +131,7 @@ SRAM rests on its typical-only view and is an estimate.
 | Scan shift through every chain, with the scan description | every pattern back, every flop in its place | 16 chains of 1,083 to 1,084 flops (the spare flop in one of them), all pass; 154 spare flops on none | 1,083 to 1,084 | make psrx_1g_metal_checks | met |
 | Spare list in every script | listed spares left out, a spare on a chain or clock, or an unlisted SDFH off the chains, fails | passes; the selftest fails on five bad lists, the mapping's on a bvalid of the other polarity and a list without a NAND2 | | psrx_1g_metal_spares_selftest, psrx_1g_metal_map_selftest | met |
 
-## Targets and results, release 1.4 (1 GHz grade)
+### Targets and results, release 1.4 (1 GHz grade)
 
 Every figure below comes from the release run psrx_release_74e75c3 (commit
 74e75c3): the sign-off command's report on the grade (signoff/psrx_1g.toml,
@@ -146,7 +175,7 @@ The worst setup paths by class, before (release 1.3's database at 1.000 ns)
 and after (the grade), are in the run record; what limited the grade was
 the hold-buffer limit on scan steps within one tree, not setup.
 
-## Targets and results, release 1.3 (900 MHz)
+### Targets and results, release 1.3 (900 MHz)
 
 Every figure below comes from the release run psrx_release_ec15f1e (commit
 ec15f1e): the sign-off command's report on ECO 2 (signoff/psrx_eco2.toml)
@@ -189,6 +218,17 @@ through an SRAM rests on its typical-only view and is an estimate.
 | Floorplan and scan targets on the final layout | every item | all pass, chain balance included | chain balance failed | make eco2_check_floorplan | met |
 
 ## Hand-off
+
+`make psrx_17_handoff` and `make psrx_1g_17_handoff` write release 1.7's
+hand-offs, `build/psrx_17/handoff/` and `build/psrx_1g_17_spares/handoff/`:
+the routed database (ODB and DEF), the merged GDS, the LEF, Liberty at SS,
+TT and FF, the final netlist, the parasitics, the constraints of each mode
+standing alone, the hold and clock reports, the scan description and
+MANIFEST.txt, and for the grade its spare list. On the development build of the same final DEFs as run psrx_release_662c059, both hand-off checks passed on both parts (constraints within 0.00 ps of the flow at SS and FF, 618 pins equal). Their LEF,
+Liberty and the spare list are committed in [views/psrx_17/](views/psrx_17/)
+and [views/psrx_1g_17/](views/psrx_1g_17/), and
+[doc/integration.rst](doc/integration.rst), "Release 1.7", says what they
+change for the top. The earlier releases' hand-offs follow.
 
 `make psrx_1g_metal_handoff` writes release 1.6's hand-off,
 `build/psrx_1g_metal/handoff/`: the 16 files of release 1.4's below, from
@@ -266,7 +306,89 @@ and [runs/psrx_release_6052ca8.rst](runs/psrx_release_6052ca8.rst).
 
 ## What is closed and what is open
 
-Closed:
+Closed in release 1.7:
+
+- Seven faults of the RTL, repaired in eco/rtl_repair.patch on both parts'
+  copies, each with a test of the bench patch eco/tb_repair.patch that fails
+  on both parts without the RTL repair (`make repair_runs_before`) and
+  passes with it:
+  - a subframe that meets a reception still open in the scheduler, or one
+    whose reception ended in error while another transport block decodes,
+    is no longer dropped with overrun: the scheduler holds two reception
+    contexts (cut_subframe);
+  - the symbols of a reception that a reset or an error ended are dropped
+    by their subframe number and never taken as the next subframe's
+    (reset_in_flight);
+  - the packet (0, 0) of a combined subframe dropped before it was taken,
+    and the rest of a packet that a core reset cut, are discarded, so no
+    packet is left for a later transport block (stranded_packet);
+  - reports a core cycle apart each reach TB_STATUS, in the order their
+    subframes started, through a report queue in the scheduler and one in
+    the configuration block (report_pair);
+  - cfg_rst_n and power-up clear the descriptor words, and the register
+    table gives every register's reset value (descriptor_reset);
+  - a front-end reset leaves DROP_COUNT as it is, and the count crosses
+    only in Gray steps (drop_count_reset);
+  - a decode = 0 subframe that ends with an error is reported with its tag
+    and cause (undecoded_errors).
+- Two planted faults of the repair (the descriptor words left by the cfg
+  reset, no stale tag kept) are caught by the sign-off command's faults
+  check, with ECO 1's and, on the grade, ECO 4's.
+- The 900 MHz part's crossings into and out of core_clk are bounded to
+  951 ps, the core_clk period less twice the 80 ps skew target, derived
+  once in the constraints' template for both parts (the grade's stays
+  840 ps).
+- The crossing waivers of every sign-off configuration give true reasons,
+  and the two new level crossings of the drop count are listed.
+- The interface specification and the plan say what the repaired block
+  does, and the interface note's false sentence on malformed subframes and
+  its gaps are closed (doc/interface.rst).
+- Both parts are laid out afresh with the grade's stages in release 1.3's
+  outline and pins; the grade carries ECO 3's 155 spare clusters, and its
+  SLVERR responses are in the RTL, so ECO 4's metal change is not needed.
+
+Open in release 1.7:
+
+- The grade's release run failed the sign-off command's rtl check alone:
+  1,166 registers of the RTL and 1,177 of the netlist found no partner by
+  name, and 527 next states differed through them. The same check run
+  alone on the same database in the release clone passed 7 of 7 in 706 s,
+  and the development run of the 900 MHz part and the release run of it
+  passed. The release run shared the machine with the other part's
+  sign-off and a CI run; the cause was not traced. The grade is not signed
+  off until a full release run passes.
+- Mutants: 27 of 30 over all modules (28 before), 16 of 20 in control, on
+  both parts, above the bars of 26 and 14; the survivors were not answered
+  with new tests.
+- The queue of error reports in the scheduler holds two reports behind a
+  transport block in decoding; a third lets the oldest out at once, so with
+  three or more subframes ending in error during one decode the order of
+  reports can differ from the order of the subframes. A fourth reception
+  in error keeps its context until a report leaves.
+- The stale packet (0, 0) of a dropped subframe is discarded only until 15
+  core cycles after the drop's report, and only while no subframe of the
+  same tag has started; a HARQ memory that begins it later leaves it held,
+  as the interface specification says.
+- REs dropped in the first five fe_clk cycles after the cfg domain leaves a
+  core reset are not counted in DROP_COUNT.
+- The bench of release 1.7 runs the repair's seven tests behind earlier
+  tests in the same runs, since the sign-off command takes twelve runs at
+  most; the runs take longer together than before (over the command's 40
+  s, as before).
+- On the grade, cut_subframe's second case (a full subframe, then the next
+  1,100 fe_clk cycles later) and reset_in_flight's fabric-reset case pass
+  without the repair too, since at 1 GHz the last symbol is demapped before
+  the next strobe; each run still fails without the repair on its other
+  cases. Several of the issue's descriptors are stood in for by the
+  bench's own cases (tb/README.rst in the patched copy).
+- The scheduler refuses a subframe with overrun when it starts while two
+  receptions are open and neither is in error. No test reaches that case
+  without an overrun of the RE buffer first, and no proof shows it
+  unreachable.
+- Release 1.2's hand-off was not made again; releases 1.4 to 1.6 are
+  replaced by release 1.7 and their hand-offs are not made again.
+
+Closed before:
 
 - Spare cells and a metal-only ECO on the grade, releases 1.5 and 1.6
   (doc/plan.rst, "Spare cells and metal-only ECO"). The plan's section
@@ -375,7 +497,8 @@ Closed:
   GDS, ECO 1 and its bench patch, the hand-off and its checks, and the
   project's scripts, each seen to fail on a bad input.
 
-Open:
+Open from earlier releases (their figures and scripts; the items that
+release 1.7 closes or replaces are marked by the list above):
 
 - Release 1.2's hand-off was not made again with the export's fixes;
   release 1.3's was, as hand-off 1.3.1. Release 1.4's and 1.5's released
@@ -465,62 +588,51 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command on the design description, the testbench, its
-coverage and the mutants, then synthesis through scan stitching, the timing
-report at placement, the equivalence check of the stitched netlist against
-the RTL, the sign-off command's early check on the placed DEF, the floorplan
-check with its two failing inputs, the unit benches, the sign-off command's
-lock, design and bench checks on ECO 1's patched copy (`make eco_bench`),
-the soft-bit probe with its selftest (`make eco_probe_si
-eco_probe_si_selftest`), ECO 2's and the grade's lock checks (`make
-eco2_lock psrx_1g_lock`), the check of both parts' generated constraints
-with its selftest (`make sdc_parts_check sdc_parts_selftest`), the HARQ
-probe reader's selftest, and then the grade's early check on its placed DEF
-(`make psrx_1g_early`) and the order's selftest on the grade's clock-tree
-stage (`make psrx_1g_order_selftest`). A fresh clone of commit 4ecaa8d took 11.3
-minutes through `.ci/run` with eight threads and an empty HOME.
+It works on release 1.7. It runs the sign-off command's lock, design,
+bench, coverage and mutants checks on the 900 MHz part's patched copy
+(signoff/psrx_17.toml), then, side by side, that part's synthesis through
+scan stitching with the timing report at placement, the equivalence check of
+the stitched netlist against the RTL, the sign-off command's early check on
+the placed DEF, the floorplan check on it and its selftest (a moved scan
+pin), the unit benches, the grade's lock, design and bench checks, the
+repair's tests on both parts' copies without the RTL repair, each of which
+must fail (`make repair_runs_before`), the check of both parts' generated
+constraints with its selftest, the HARQ probe reader's selftest and the
+grade's early check, and last the scan order's selftest on the grade's
+clock-tree stage.
 
     make signoff
 
-rebuilds everything from a clean checkout: release 1.1's database to the GDS
-and the views, ECO 1 on it (`make eco`), ECO 2 on ECO 1's (`make eco2`),
-the 1 GHz grade (`make psrx_1g`), ECO 3 on the grade's final database
-(`make psrx_1g_spares`) and ECO 4 on ECO 3's (`make psrx_1g_metal`). It
-checks that releases 1.1 to 1.5 give the final DEFs of their release runs
-(`make release_defs`, runs/release_defs.sha256), runs the sign-off command
-on ECO 4 (signoff/psrx_1g_metal.toml), and the project's scripts on its
-database (`make psrx_1g_metal_signoff_checks`: hold report by path class
-with the class limit, clock trees, SLVT share, four-state reset simulation
-on ECO 4's RTL, scan description and scan shift, the floorplan check with
-`--final`, each with ECO 4's spare list, the spare and mapping selftests,
-the pins against release 1.3's DEF, the generated constraints, and the
-setup paths by class before and after ECO 4). `make
-psrx_1g_spares_signoff` does the same for release 1.5 on ECO 3's database.
-`SIGNOFF_FLAGS=--release` gives the release bars. `make signoff_all` signs
-off all six configurations one after another, each with its scripts; two sign-off runs side by side have run out of
-memory on a 47 GB machine. `make psrx_1g_measure` times release 1.3 at the
-grade's periods, and `make psrx_1g_harq_probe` runs the bench with the HARQ
-memory at 9.6 us and at the 900 MHz part's 10.67 us (a probe, not a test).
-`make handoff` then writes the hand-off of ECO 2's database, `make
-check_handoff_sdc check_handoff_pins` checks it, and `make checks_selftest
-handoff_selftest` show each script failing on its bad inputs. `make
-eco2_measure` writes the measurement of release 1.2's scan steps that the
-order reads, and `make eco2_removed_list` rewrites
-signoff/psrx_eco2.removed.toml, the list of start cells that ECO 2 removes,
-which the sign-off command's frozen check holds to the database (`make
-eco_removed_list` does the same for ECO 1; `make psrx_1g_metal_sink`
-rewrites signoff/psrx_1g_metal.sink.toml, the one sink that ECO 4 adds, from
-its mapping). `make psrx_1g_metal_change` compares release 1.5's GDS with
-ECO 4's layer by layer, and `make handoff_131_checks` makes and checks
-hand-off 1.3.1. `make eco_probe_si` is a probe
-of the soft-bit stream on ECO 1's bench (tb/README.rst), not a test. Two
-reports without a limit run on release 1.1's final database outside `make
-signoff`: `make cfg_clk_out_report` (the forwarded clock against the cfg_clk
-registers, for the integration notes) and `make cells_by_unit` (the plan's
-cells by unit), each with its own selftest. Build output goes to build/,
-which is best made a link to a cache folder; every result is rebuilt from
-the committed files, with four threads unless THREADS says otherwise
-(results repeat exactly at a fixed thread count).
+rebuilds release 1.7 from a clean checkout: each part's patched copy (ECO
+1's patch, ECO 4's for the grade, and the repair patches in eco/), its
+layout to GDS and views (`make psrx_17`, `make psrx_1g_17`, the grade with
+ECO 3's spares on its final database), then the sign-off command on each
+part (signoff/psrx_17.toml, signoff/psrx_1g_17.toml) and the project's
+scripts on each database (`make psrx_17_signoff_checks
+psrx_1g_17_signoff_checks`: hold report by path class, clock trees, SLVT
+share, four-state reset simulation, scan description and scan shift, the
+floorplan check with `--final` and release 1.3's pins, the grade's spare
+list and its selftest, the generated constraints). `SIGNOFF_FLAGS=--release`
+gives the release bars. The two parts are signed off side by side, with
+SIGNOFF_CORES cores each. `make
+psrx_17_handoff` and `make psrx_1g_17_handoff` write the hand-offs, and the
+`_handoff_checks` and `_handoff_selftest` targets check them and show the
+checks failing on bad inputs. `make release17_views` copies the built views
+into views/psrx_17/ and views/psrx_1g_17/, which the sign-off command holds
+to the build.
+
+The flows of releases 1.1 to 1.6 (release 1.1's stages, ECO 1 to ECO 4,
+hand-off 1.3.1) stay in the tree (flow/eco*.mk, flow/handoff_131.mk, the
+earlier sign-off configurations and views) but outside `make signoff` and
+CI. Their inputs have changed since (the crossing bound in the constraints,
+the reasons in the sign-off configurations), so they give their released
+final DEFs at commit d90ded8, where `make signoff` built all six databases
+and `make release_defs` held releases 1.1 to 1.5 to runs/release_defs.sha256.
+`make signoff_release16` and `make signoff_all` still name them.
+
+Build output goes to build/, which is best made a link to a cache folder;
+every result is rebuilt from the committed files, with four threads unless
+THREADS says otherwise (results repeat exactly at a fixed thread count).
 
 The project needs the machine's synthesis, place-and-route, simulation and
 equivalence tools, which tools/ names and describes (tools/README.rst), the
