@@ -599,7 +599,9 @@ repair's tests on both parts' copies without the RTL repair, each of which
 must fail (`make repair_runs_before`), the check of both parts' generated
 constraints with its selftest, the HARQ probe reader's selftest and the
 grade's early check, and last the scan order's selftest on the grade's
-clock-tree stage.
+clock-tree stage. A fresh clone of commit 662c059 took 25.8 minutes through
+`.ci/run` with four threads and an empty HOME, while both parts' release
+sign-off runs shared the machine.
 
     make signoff
 
