@@ -110,6 +110,34 @@
  - fab_si tuser bits [15:11] carry random values, because the block ignores
    them.
  - The fabric ports' opening latency is not measured, because nothing is
+@@ -700,6 +764,27 @@
+   back to back. At worst one RE of a symbol would take the next symbol's
+   interpolation weights and noise.
+ 
++Mutants of the repaired RTL
++~~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++The sign-off mutant check on the repaired copy of each part, with the
++twelve runs of the design description, catches 27 of 30 mutants over all
++modules and 16 of 20 in control logic; both parts draw the same mutants
++(run psrx_release_ef5bf8b). The draw follows the RTL, so it is not the one
++above. Its survivors are 4, 11 and 23 over all modules and 94, 105, 108 and
++109 in control. 4, 23 and 108 are the dematcher survivors that the back-end
++unit bench catches (108 is the one numbered 107 above), in files that the
++repair leaves as they are; 94, 105 and 109 (108 above) are the survivors
++that no port shows. One survivor is new:
++
++- 11, psrx_scheduler.sv:378, crc_a cleared in every idle cycle of the
++  decoding sequence, not only at a handover. crc_a is read only into a
++  decode's report, which is issued in D_WAIT_DONE. The sequence leaves
++  D_IDLE only at a handover, which clears crc_a in both designs, and from
++  there only a code block's result writes it, so its value in D_IDLE is
++  never read and no port shows the mutant. This rests on reading the RTL;
++  no proof was run.
++
+ Not covered
+ -----------
+ 
 --- a/tb/psrx_tb.sv
 +++ b/tb/psrx_tb.sv
 @@ -2247,6 +2247,546 @@
