@@ -183,7 +183,7 @@ signoff_bench:
 ci: psrx_17_design psrx_1g_17_design
 	signoff run $(R9_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(R9)/signoff_bench
 	$(MAKE) -j4 psrx_17_ci psrx_1g_17_ci unit psrx_1g_17_bench repair_runs_before sdc_parts_check sdc_parts_selftest \
-	  psrx_1g_harq_probe_selftest
+	  psrx_1g_harq_probe_selftest mutant_proofs mutant_proofs_selftest
 
 clean:
 	rm -rf $(B)
@@ -201,3 +201,4 @@ include scripts/spares_checks.mk
 -include flow/handoff_131.mk
 -include scripts/handoff_checks.mk
 -include tests/unit/unit.mk
+include tests/proofs/proofs.mk

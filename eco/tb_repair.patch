@@ -110,7 +110,7 @@
  - fab_si tuser bits [15:11] carry random values, because the block ignores
    them.
  - The fabric ports' opening latency is not measured, because nothing is
-@@ -700,6 +764,27 @@
+@@ -700,6 +764,32 @@
    back to back. At worst one RE of a symbol would take the next symbol's
    interpolation weights and noise.
  
@@ -132,8 +132,13 @@
 +  decode's report, which is issued in D_WAIT_DONE. The sequence leaves
 +  D_IDLE only at a handover, which clears crc_a in both designs, and from
 +  there only a code block's result writes it, so its value in D_IDLE is
-+  never read and no port shows the mutant. This rests on reading the RTL;
-+  no proof was run.
++  never read and no port shows the mutant. ``make mutant_proofs`` proves
++  it on each part's copy by induction: a shadow register with the mutant's
++  logic, appended to a copy of the scheduler, equals crc_a in every state
++  but D_IDLE, and so wherever the report reads it; the script first checks
++  that the scheduler writes and reads crc_a only where the proof assumes.
++  Given a shadow that keeps its value at a handover, the proof ends in a
++  counterexample (``make mutant_proofs_selftest``).
 +
  Not covered
  -----------
