@@ -42,6 +42,46 @@ Soft-bit input port and Resets). For the top:
   in its constraints, against 1,000 ps in release 1.3. A top that times the
   block flat takes the hand-off's constraints.
 
+Release commit: ef5bf8b (release run psrx_release_ef5bf8b), signed off:
+SIGNOFF PASS with the release bars for both parts (signoff/psrx_17.toml,
+signoff/psrx_1g_17.toml). The hand-offs are written from the release
+databases, in ``build/psrx_17/handoff`` and
+``build/psrx_1g_17_spares/handoff``. Figures of that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz part
+     - 1 GHz grade
+   * - Placed standard cells (taps and fill excluded)
+     - 83,626
+     - 86,083 (ECO 3's spares included)
+   * - Setup, func, SS / TT / FF (sign-off)
+     - +57.5 / +282.2 / +325.5 ps
+     - +35.1 / +234.2 / +272.5 ps
+   * - Hold, worst of both modes, SS / TT / FF (sign-off)
+     - +22.8 / +13.3 / +5.6 ps
+     - +23.6 / +12.5 / +5.2 ps
+   * - Hold buffers (hold report)
+     - 3,058, 1.89% of cell area
+     - 3,697, 2.26%
+   * - Scan chain lengths
+     - 1,098 to 1,100
+     - 1,098 to 1,099
+   * - Static IR drop
+     - 2.31%
+     - 2.53%
+   * - Power at the workload, TT
+     - 82.55 mW
+     - 91.46 mW
+
+Hold at FF inside the block is the least margin, about 5 ps after the 10
+ps hold uncertainty. The views carry the block's clock insertion, but a
+top that times the block flat sees its own clock arrivals at the block's
+pins, so the paths into and out of the block are best timed flat at FF as
+well as with the views.
+
 The figures of the sections below are those of the releases that they
 name.
 

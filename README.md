@@ -11,12 +11,9 @@ at 900 MHz and in a 1 GHz speed grade.
 Two parts are built from this checkout, with the same outline, pins and pin
 order: the 900 MHz part and the 1 GHz speed grade.
 
-- **Release 1.7 of the 900 MHz part is signed off; the grade's is not**
-  (commit 662c059, release run psrx_release_662c059). The 900 MHz part
-  passed with the release bars (31 checks). The grade passed 31 checks and
-  failed rtl, the RTL comparison with the final netlist, where 1,166
-  registers found no partner by name; the same check run alone on the same
-  database passed 7 of 7, so the grade waits on a full release run. Seven faults of the RTL
+- **Release 1.7 of both parts is signed off** (commit ef5bf8b, release run
+  psrx_release_ef5bf8b): SIGNOFF PASS with the release bars, 31 checks for
+  the 900 MHz part and 32 for the grade, nothing pending. Seven faults of the RTL
   are repaired in both parts: subframes lost after a cut subframe, a late
   reset or a dropped subframe, a stale soft-bit packet taken by a later
   transport block, a report lost when two follow closely, descriptor words
@@ -27,23 +24,29 @@ order: the 900 MHz part and the 1 GHz speed grade.
   laid out afresh from it with the grade's stages in release 1.3's outline
   and pins; the grade keeps its SLVERR responses, now in the RTL, and ECO
   3's 155 spare clusters. The 900 MHz part's core_clk crossings are bounded
-  to 951 ps. The release run took a fresh clone of 662c059 through `make
+  to 951 ps. The release run took a fresh clone of ef5bf8b through `make
   signoff`, which builds both parts and signs each off with the release
-  bars, side by side; its record is
-  [runs/psrx_release_662c059.rst](runs/psrx_release_662c059.rst).
+  bars, side by side, and then made both hand-offs; its record is
+  [runs/psrx_release_ef5bf8b.rst](runs/psrx_release_ef5bf8b.rst). The first
+  release run of the same inputs, at 662c059
+  ([runs/psrx_release_662c059.rst](runs/psrx_release_662c059.rst)), failed
+  the grade's rtl check, which passed alone on the same database and in the
+  second run; the cause was not traced.
 - Releases 1.1 to 1.6 (the 900 MHz part's releases 1.1 to 1.3, the grade's
   1.4, its spares 1.5 and its metal-only ECO 1.6) are replaced by release
   1.7. Their flows stay in the tree, outside `make signoff` and CI, and give
   their released DEFs at commit d90ded8 (see Building and testing). Their
   figures below come from their own release runs.
 
-The commits after 662c059 add documents, run records and pictures; they
-change no input of either database.
+The commits after ef5bf8b add documents, run records, the README of the
+bench patch and the proof of one surviving mutant (`make mutant_proofs`);
+they change no input of either database or of the sign-off command's
+checks.
 
 ![Routed layout of release 1.7, the 1 GHz grade](runs/psrx_1g_17_route.png)
 
 *Routing metals M2 (blue) to M7 (magenta) of the grade's GDS of release 1.7
-from run psrx_release_662c059 (`make psrx_1g_17_picture`). The floorplan
+from run psrx_release_ef5bf8b (`make psrx_1g_17_picture`). The floorplan
 is release 1.3's: the front end and its RE and CE memories in the west, the
 IDFT memories in the middle, the turbo decoder's four memories in the east;
 the black areas are the macros. runs/psrx_17_route.png shows the 900 MHz
@@ -51,8 +54,8 @@ part's.*
 
 ## Targets and results, release 1.7
 
-Every figure comes from the release run psrx_release_662c059 (commit
-662c059): the sign-off command's reports on each part
+Every figure comes from the release run psrx_release_ef5bf8b (commit
+ef5bf8b): the sign-off command's reports on each part
 (signoff/psrx_17.toml with the 900 MHz part's locked limits,
 signoff/psrx.limits.toml, and signoff/psrx_1g_17.toml with the grade's,
 signoff/psrx_1g.limits.toml), the project's scripts that `make signoff`
@@ -63,7 +66,7 @@ SRAM rests on its typical-only view and is an estimate.
 
 | Target | Limit | 900 MHz part, release 1.7 | 1 GHz grade, release 1.7 | Release 1.3 / release 1.6 | Source | State |
 |---|---|---|---|---|---|---|
-| Sign-off verdict with the release bars | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 31 passed (frozen, antenna and levels N/A) | SIGNOFF FAIL: 31 passed, rtl failed (1,166 registers unpaired by name); the rtl check alone on the same database passed 7 of 7 | SIGNOFF PASS, 32 passed / the same | sign-off | met (900 MHz); not met (grade) |
+| Sign-off verdict with the release bars | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 31 passed (frozen, antenna and levels N/A) | SIGNOFF PASS, 32 passed (antenna and levels N/A) | SIGNOFF PASS, 32 passed / the same | sign-off | met |
 | The repair's seven tests | each fails without the RTL repair and passes with it, on both parts | 7 of 7 fail without it; the bench 18 of 18 with it | 7 of 7 fail without it; 18 of 18 with it | | `make repair_runs_before`, sign-off bench | met |
 | Planted faults | caught by their named tests | 3 of 3 (ECO 1's and the repair's two) | 4 of 4 (ECO 1's, ECO 4's and the repair's two) | 1 of 1 / 2 of 2 | sign-off faults | met |
 | Decode time of the worst-case subframe, slowest HARQ memory | at most 100,000 core_clk cycles; ECO 1's goal 95,000 | 89,540 (88,745 answering at once) | 88,084 (87,279) | 89,540 / 88,084 | bench, sign-off goals | met |
@@ -79,8 +82,8 @@ SRAM rests on its typical-only view and is an estimate.
 | Static IR drop | at most 3% per rail | 2.31% (16.2 mV) | 2.53% (17.7 mV) | 2.38% / 2.515% | sign-off ir | met |
 | Power at the workload, TT | reported | 82.55 mW | 91.46 mW | 82.07 / 90.58 mW | sign-off power | reported |
 | Cell area, placed cells | reported | 13,430.9 um2, 83,626 cells | 13,599.9 um2 (with the spares), 86,083 cells | 13,133 um2, 82,268 / 13,398.8 um2, 84,480 | sign-off size, placement | reported |
-| Equivalence | proved | equiv 6 of 6; rtl 7 of 7 | equiv 6 of 6; rtl failed in the release run, 7 of 7 when run alone on the same database | the same | sign-off equiv and rtl | met (900 MHz); open (grade) |
-| Coverage; mutants | 90%; 26 of 30, 14 of 20 in control | 96.1% of lines, 98.0% of branches; 27 of 30, 16 of 20 | 96.1%, 98.0%; 27 of 30, 16 of 20 | 96.3% / 98.3%; 28 of 30, 16 of 20 | sign-off | met |
+| Equivalence | proved | equiv 6 of 6; rtl 7 of 7 | equiv 6 of 6; rtl 7 of 7 (605 of 54,418 compare points on random runs) | the same | sign-off equiv and rtl | met |
+| Coverage; mutants | 90%; 26 of 30, 14 of 20 in control | 96.1% of lines, 98.0% of branches; 27 of 30, 16 of 20 | 96.1%, 98.0%; 27 of 30, 16 of 20 | 96.3% / 98.3%; 28 of 30, 16 of 20 | sign-off; survivor 11 proved to change no output (`make mutant_proofs`) | met |
 | DRC, LVS, routing, grid, electrical | sign-off | DRC: no rule beyond the stock blocks' (53,951 stock markers); LVS 7 of 7; routing 6 of 6; grid 7 of 7; electrical 13 of 13; clock slew 41.8 ps | the same (55,383 stock markers); clock slew 39.2 ps | the same | sign-off | met |
 | Outline, pins, pin order | release 1.3's | 618 pins fixed where release 1.3 has them (floorplan check), outline 293.166 x 234.360 um | the same; ECO 3's frozen check against the grade's own layout 8 of 8 | | floorplan check, sign-off frozen | met |
 | Released views equal the rebuilt ones | equal | views/psrx_17/ | views/psrx_1g_17/, spare list included | | sign-off rebuilt | met |
@@ -224,7 +227,11 @@ hand-offs, `build/psrx_17/handoff/` and `build/psrx_1g_17_spares/handoff/`:
 the routed database (ODB and DEF), the merged GDS, the LEF, Liberty at SS,
 TT and FF, the final netlist, the parasitics, the constraints of each mode
 standing alone, the hold and clock reports, the scan description and
-MANIFEST.txt, and for the grade its spare list. On the development build of the same final DEFs as run psrx_release_662c059, both hand-off checks passed on both parts (constraints within 0.00 ps of the flow at SS and FF, 618 pins equal). Their LEF,
+MANIFEST.txt, and for the grade its spare list. The release run
+psrx_release_ef5bf8b made both in its clone, each with a manifest that names
+commit ef5bf8b and a clean work tree, and both hand-off checks passed on
+both parts (constraints read back alone within 0.00 ps of the flow at SS
+and FF in both modes, 618 pins equal). Their LEF,
 Liberty and the spare list are committed in [views/psrx_17/](views/psrx_17/)
 and [views/psrx_1g_17/](views/psrx_1g_17/), and
 [doc/integration.rst](doc/integration.rst), "Release 1.7", says what they
@@ -346,20 +353,23 @@ Closed in release 1.7:
 - Both parts are laid out afresh with the grade's stages in release 1.3's
   outline and pins; the grade carries ECO 3's 155 spare clusters, and its
   SLVERR responses are in the RTL, so ECO 4's metal change is not needed.
+- Both parts signed off with the release bars in the release run
+  psrx_release_ef5bf8b, and both hand-offs made and checked in its clone.
 
 Open in release 1.7:
 
-- The grade's release run failed the sign-off command's rtl check alone:
-  1,166 registers of the RTL and 1,177 of the netlist found no partner by
-  name, and 527 next states differed through them. The same check run
-  alone on the same database in the release clone passed 7 of 7 in 706 s,
-  and the development run of the 900 MHz part and the release run of it
-  passed. The release run shared the machine with the other part's
-  sign-off and a CI run; the cause was not traced. The grade is not signed
-  off until a full release run passes.
+- The first release run of release 1.7 (psrx_release_662c059) failed the
+  grade's rtl check: 1,166 registers of the RTL and 1,177 of the netlist
+  found no partner by name, and 527 next states differed through them. The
+  same check passed alone on that database, and in the second release run
+  (psrx_release_ef5bf8b), whose patched copies and final DEFs stayed the
+  same through the run. Why the first run failed was not traced.
 - Mutants: 27 of 30 over all modules (28 before), 16 of 20 in control, on
-  both parts, above the bars of 26 and 14; the survivors were not answered
-  with new tests.
+  both parts, above the bars of 26 and 14. No new test catches a survivor:
+  of the seven, the three in the dematcher are caught by the back-end unit
+  bench only, three are argued to show at no port, and the new one
+  (survivor 11, in the scheduler) is proved to change no output (testbench
+  README of the patched copy, Mutants of the repaired RTL).
 - The queue of error reports in the scheduler holds two reports behind a
   transport block in decoding; a third lets the oldest out at once, so with
   three or more subframes ending in error during one decode the order of
@@ -387,6 +397,8 @@ Open in release 1.7:
   unreachable.
 - Release 1.2's hand-off was not made again; releases 1.4 to 1.6 are
   replaced by release 1.7 and their hand-offs are not made again.
+- The two parts are signed off side by side, and their memory peaked at
+  34.9 GB of the machine's 47 GB in the second release run.
 
 Closed before:
 
