@@ -610,10 +610,11 @@ pin), the unit benches, the grade's lock, design and bench checks, the
 repair's tests on both parts' copies without the RTL repair, each of which
 must fail (`make repair_runs_before`), the check of both parts' generated
 constraints with its selftest, the HARQ probe reader's selftest and the
-grade's early check, and last the scan order's selftest on the grade's
-clock-tree stage. A fresh clone of commit 662c059 took 25.8 minutes through
-`.ci/run` with four threads and an empty HOME, while both parts' release
-sign-off runs shared the machine.
+grade's early check, the proof of mutant 11 on both parts' copies with its
+selftest (`make mutant_proofs mutant_proofs_selftest`), and last the scan
+order's selftest on the grade's clock-tree stage. A fresh clone of commit
+856330a took 24.3 minutes through `.ci/run` with four threads and an empty
+HOME, alone on the machine.
 
     make signoff
 
@@ -650,6 +651,6 @@ THREADS says otherwise (results repeat exactly at a fixed thread count).
 
 The project needs the machine's synthesis, place-and-route, simulation and
 equivalence tools, which tools/ names and describes (tools/README.rst), the
-open tools OpenROAD, Verilator and KLayout, Python 3 with NumPy for the
-reference model, and the sign-off command `signoff`, whose verdict alone
+open tools OpenROAD, Verilator and KLayout, SymbiYosys with Yosys and
+Yices for the mutant proof, Python 3 with NumPy for the reference model, and the sign-off command `signoff`, whose verdict alone
 decides sign-off.
