@@ -31,10 +31,12 @@ Soft-bit input port and Resets). For the top:
   RTL, not a metal change) and ECO 3's 155 spare clusters, listed in its
   hand-off's spare list. The 900 MHz part answers OKAY to every access, as
   before, and has no spares.
-- Software sees every transport block report, in the order the subframes
-  started, including decode = 0 subframes that end in error. After
-  cfg_rst_n the descriptor words read 0, and a front-end reset leaves
-  DROP_COUNT as it is.
+- Software sees every transport block report, including decode = 0
+  subframes that end in error, in the order the subframes started. When
+  more than two subframes end in error during one decode, their reports
+  come in any order among themselves and against the decoding transport
+  block, and none is lost. After cfg_rst_n the descriptor words read 0,
+  and a front-end reset leaves DROP_COUNT as it is.
 - The HARQ memory must finish a packet that it has begun, also after a
   drop or a core reset; the block discards a stale one (interface note,
   Soft-bit input port).

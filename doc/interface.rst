@@ -489,8 +489,8 @@ Order where requests meet
   RE buffer, or whose DMRS would overwrite staging in use or the estimates
   that its own earlier data symbols still need, is dropped with overrun. An
   example of the last is a DMRS 8 before four data symbols have been
-  equalized, as while code block 0 values wait for the LLR memories. With
-  the subframe is reported in TB_STATUS as a transport block that ends with
+  equalized, as while code block 0 values wait for the LLR memories. The
+  subframe is reported in TB_STATUS as a transport block that ends with
   error cause 3, whatever its decode bit, so it sets IRQ_STATUS bits 0, 2
   and 3. The transport block in decoding continues.
 - The block holds two reception contexts. A subframe that starts while the
@@ -498,13 +498,17 @@ Order where requests meet
   waiting for its packet (0, 0) or for the LLR memories) waits behind it, and
   its values are taken once that reception has been handed to decoding or
   has ended. A reception that ends with an error frees its context at once,
-  even while another transport block decodes. A subframe that starts while
-  two receptions are open, neither in error, is dropped with overrun.
+  even while another transport block decodes, unless two reports already
+  wait behind that transport block. It then keeps its context until a
+  report leaves. A subframe that starts while two receptions are open,
+  neither in error, is dropped with overrun.
 - TB_STATUS reports transport blocks in the order their subframes started,
   except that a subframe dropped with overrun is reported when it is
   dropped. A subframe that ends with an error while an earlier transport
-  block decodes is reported after that transport block. Up to two such
-  reports wait, and a third lets the oldest out at once. Every report raises
+  block decodes is reported after that transport block, and up to two such
+  reports wait. When more than two subframes end with an error during one
+  decode, the order of their reports among themselves and against the
+  decoding transport block is free, and none is lost. Every report raises
   the count in TB_STATUS [31:16] by one, however close they follow.
 
 1 GHz speed grade

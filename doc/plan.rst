@@ -150,16 +150,21 @@ the IDFT and the demapper, and a demapped beat goes to the context of its
 number. The beats of a subframe that a reset or an error has ended are
 dropped wherever they are, so they never count towards the next subframe. A
 reception that ends with an error frees its context at once, also while
-another transport block decodes, and a subframe is dropped with overrun at
-the scheduler only when it starts while two receptions are open and neither
-is in error.
+another transport block decodes, unless two reports already wait, in which
+case it keeps its context until a report leaves. A subframe is dropped with
+overrun at the scheduler only when it starts while two receptions are open
+and neither is in error.
 
 Every subframe that ends with an error is reported, whatever its decode bit.
-Reports leave in the order their subframes started: a report of a subframe
-that started after the transport block in decoding waits behind that
-block's report in a queue of four, except a drop for overrun, which leaves
-at once. The configuration block keeps a queue of four reports of its own,
-so that reports on consecutive core cycles each reach TB_STATUS.
+Reports leave in the order their subframes started, with two exceptions. A
+drop for overrun leaves at once. A report of a subframe that started after
+the transport block in decoding waits behind that block's report in a queue
+of four, in which at most two wait during a decode and a third lets the
+oldest out at once. With more than two subframes ending in error during one
+decode, the order of their reports among themselves and against the
+decoding transport block is therefore free, and none is lost. The
+configuration block keeps a queue of four reports of its own, so that
+reports on consecutive core cycles each reach TB_STATUS.
 
 The soft-bit input discards two kinds of stale packets. When a combined
 subframe is dropped before its packet (0, 0) is taken, its tag is kept until

@@ -370,11 +370,11 @@ Open in release 1.7:
   bench only, three are argued to show at no port, and the new one
   (survivor 11, in the scheduler) is proved to change no output (testbench
   README of the patched copy, Mutants of the repaired RTL).
-- The queue of error reports in the scheduler holds two reports behind a
-  transport block in decoding; a third lets the oldest out at once, so with
-  three or more subframes ending in error during one decode the order of
-  reports can differ from the order of the subframes. A fourth reception
-  in error keeps its context until a report leaves.
+- With more than two subframes ending in error during one decode, the
+  order of their reports among themselves and against the decoding
+  transport block is free, and none is lost; the interface specification,
+  the plan and the integration notes say so. A reception in error keeps its
+  context while two reports wait.
 - The stale packet (0, 0) of a dropped subframe is discarded only until 15
   core cycles after the drop's report, and only while no subframe of the
   same tag has started; a HARQ memory that begins it later leaves it held,
