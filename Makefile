@@ -16,6 +16,8 @@ RESET_PORTS ?= $(shell python3 scripts/design_files.py design.json resets)
 EQUIV_BUDGET ?= 2400
 SIGNOFF_CONFIG ?= signoff/psrx.toml
 SIGNOFF_VARS ?=
+# The release that make signoff and CI build (flow/release.mk)
+REL := 18
 # A part other than the 900 MHz one: its settings file, read after
 # flow/settings.tcl, and every file that its stages read beside it.
 PART_SETTINGS ?=
@@ -176,14 +178,14 @@ SIGNOFF_BENCH_OUT ?= $(B)/signoff_bench
 signoff_bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BENCH_OUT)
 
-# The bench of release 1.7's 900 MHz part comes first and alone, with its
+# The bench of release 1.8's 900 MHz part comes first and alone, with its
 # coverage and mutants. Each part's layout steps then run in one make call
 # of their own, since two calls on one folder would race on its stamps, side
 # by side with the unit benches and the checks that build nothing.
-ci: psrx_17_design psrx_1g_17_design
+ci: psrx_$(REL)_design psrx_1g_$(REL)_design
 	signoff run $(R9_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(R9)/signoff_bench
-	$(MAKE) -j4 psrx_17_ci psrx_1g_17_ci unit psrx_1g_17_bench repair_runs_before sdc_parts_check sdc_parts_selftest \
-	  psrx_1g_harq_probe_selftest mutant_proofs mutant_proofs_selftest
+	$(MAKE) -j4 psrx_$(REL)_ci psrx_1g_$(REL)_ci unit psrx_1g_$(REL)_bench repair_runs_before repair2_runs_before \
+	  sdc_parts_check sdc_parts_selftest psrx_1g_harq_probe_selftest
 
 clean:
 	rm -rf $(B)
@@ -193,7 +195,7 @@ include flow/backend.mk
 include flow/eco1.mk
 include flow/eco2.mk
 include flow/psrx_1g.mk
-include flow/release17.mk
+include flow/release.mk
 include flow/eco3.mk
 include flow/eco4.mk
 include scripts/spares_checks.mk

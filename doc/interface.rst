@@ -90,14 +90,17 @@ processed in that order. Data symbols 0 to 4 use the estimates of DMRS symbols
 A subframe ends with the 600th RE of symbol 13. A symbol with other than 600
 REs, or a subframe strobe before symbol 13 has ended, ends it with an error,
 and it is reported in TB_STATUS with error cause 1, whatever its decode bit.
-Values of an ended subframe that are still in the equalizer, IDFT or
-demapper are dropped and never count towards the next subframe. Decoding
-waits neither for the REs of symbol 12 after the allocation nor for symbol 13
-(Soft-bit input port), so a fault found once decoding has begun is ignored and
-the transport block is decoded. Such a fault can be too few or too many REs in
-symbol 12 after its allocation, a guard symbol of other than 600 REs, or a
-missing symbol 13. A guard symbol with fewer than 600 REs, or a missing one,
-keeps STATUS[4] set until the next symbol or subframe strobe.
+Values of an ended subframe that are still in the equalizer or the IDFT are
+dropped. A data symbol that the demapper has begun is demapped to its end
+and sent on fab_so under the subframe's tag, so that no packet is cut short.
+None of these values counts towards a later subframe, however long fab_so
+holds them. Decoding waits neither for the REs of symbol 12 after the
+allocation nor for symbol 13 (Soft-bit input port), so a fault found once
+decoding has begun is ignored and the transport block is decoded. Such a
+fault can be too few or too many REs in symbol 12 after its allocation, a
+guard symbol of other than 600 REs, or a missing symbol 13. A guard symbol
+with fewer than 600 REs, or a missing one, keeps STATUS[4] set until the
+next symbol or subframe strobe.
 
 REs from the end of a front-end or core reset up to the first subframe
 strobe are dropped and counted in DROP_COUNT, except those in the first five
@@ -133,14 +136,16 @@ have tkeep below all ones, and its kept lanes are the lowest ones.
    * - [15]
      - Error: the packet was cut short by a reset
 
-Every processed subframe sends all its soft values. A packet holds the values
-of one code block within one data symbol, so each data symbol gives one packet
-for each code block that has values in it, in code block order. Within a
-packet the values come in ascending subcarrier order of the despread symbol,
-and the Qm values of one modulation symbol in bit order. The codeword is
-channel-deinterleaved by position only: the value of modulation symbol k of
-data symbol s is bit b of vector k * 9 + s of the codeword, and code block c
-holds the vectors from (E_0 + ... + E_(c-1)) / Qm onwards.
+Every processed subframe sends all its soft values. A subframe that ends
+with an error sends the values of the data symbols whose demapping began
+before its end (Front-end port). A packet holds the values of one code block
+within one data symbol, so each data symbol gives one packet for each code
+block that has values in it, in code block order. Within a packet the values
+come in ascending subcarrier order of the despread symbol, and the Qm values
+of one modulation symbol in bit order. The codeword is channel-deinterleaved
+by position only: the value of modulation symbol k of data symbol s is bit b
+of vector k * 9 + s of the codeword, and code block c holds the vectors from
+(E_0 + ... + E_(c-1)) / Qm onwards.
 
 Soft-bit input port (fab_si)
 ----------------------------
@@ -211,11 +216,12 @@ that packet is no longer expected. The HARQ memory finishes a packet that it
 has begun and may still begin this one until TB_STATUS reports the drop. The
 block takes such a packet to its end and discards its values, also while
 another transport block decodes, unless a subframe with the same tag has
-started since. A packet (0, 0) begun after the report is held like any
-packet that no subframe expects. After a core reset the HARQ memory finishes
-the packet that fab_si was taking, once the port opens, and sends nothing
-more of the transport block that the reset ended; the block discards the
-rest of that packet.
+started since. This holds for every dropped subframe whose report has not
+yet reached TB_STATUS, however many there are. A packet (0, 0) begun after
+the report is held like any packet that no subframe expects. After a core
+reset the HARQ memory finishes the packet that fab_si was taking, once the
+port opens, and sends nothing more of the transport block that the reset
+ended; the block discards the rest of that packet.
 
 A packet whose tag or (transmission, code block) is not the expected one ends
 the transport block with an error (TB_STATUS error cause 2); its values and

@@ -147,13 +147,21 @@ writes code block 0 into A and B and takes packet (0, 0), and a queued one
 for the subframe that starts while the current one is still open. A
 subframe's symbols carry a two-bit subframe number from the ingress through
 the IDFT and the demapper, and a demapped beat goes to the context of its
-number. The beats of a subframe that a reset or an error has ended are
-dropped wherever they are, so they never count towards the next subframe. A
-reception that ends with an error frees its context at once, also while
-another transport block decodes, unless two reports already wait, in which
-case it keeps its context until a report leaves. A subframe is dropped with
-overrun at the scheduler only when it starts while two receptions are open
-and neither is in error.
+number. When a reset or an error ends a subframe at the ingress, the
+equalizer is flushed, and the IDFT and the demapper mark every symbol and
+beat of that number that they hold as dropped. The IDFT's readout carries
+the mark, the demapper takes a marked symbol that it has not begun and drops
+it whole, and it demaps a begun one to its end for fab_so alone, so no
+soft-bit packet is cut short. The next subframe takes the dropped one's
+number again, so a number stays in use only by subframes received in full,
+and the IDFT and the demapper hold values of at most two of those. A context
+whose subframe was dropped owns no beats, and a marked beat goes to no
+context, so the values of an ended subframe never count towards a later one,
+however long fab_so holds them. A reception that ends with an error frees
+its context at once, also while another transport block decodes, unless two
+reports already wait, in which case it keeps its context until a report
+leaves. A subframe is dropped with overrun at the scheduler only when it
+starts while two receptions are open and neither is in error.
 
 Every subframe that ends with an error is reported, whatever its decode bit.
 Reports leave in the order their subframes started, with two exceptions. A
@@ -169,9 +177,12 @@ reports on consecutive core cycles each reach TB_STATUS.
 The soft-bit input discards two kinds of stale packets. When a combined
 subframe is dropped before its packet (0, 0) is taken, its tag is kept until
 15 core cycles after its report leaves, and a packet (0, 0) of that tag that
-reaches the head of the port meanwhile is taken to tlast and dropped. On the
-fabric side, a packet cut by a core reset is marked, and its remaining beats
-are taken and dropped once the port opens.
+reaches the head of the port meanwhile is taken to tlast and dropped. The
+scheduler keeps nine such tags: seven reports can wait (four in the queue,
+two in the reception contexts and one overrun), and since subframe strobes
+are 1,100 fe_clk cycles apart, at most two more drops fall within the 15
+cycles after a report. On the fabric side, a packet cut by a core reset is
+marked, and its remaining beats are taken and dropped once the port opens.
 
 The decoder holds both macros while it reads them, and drops every other
 access. Before commit 60588c4 the pass after a decoded transport

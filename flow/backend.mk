@@ -100,7 +100,7 @@ views: $(B)/views/psrx.lef
 backend: $(B)/9_final.gds
 
 # FULL SIGN-OFF
-# Release 1.7's two parts (flow/release17.mk). The earlier releases' builds
+# Release 1.8's two parts (flow/release.mk). The earlier releases' builds
 # follow: every stage to GDS and the views of release 1.1, ECO 1, ECO 2, the
 # 1 GHz grade, ECO 3 and ECO 4, whose final DEFs runs/release_defs.sha256
 # keeps for releases 1.1 to 1.5. Each step runs even when one before it
@@ -132,9 +132,9 @@ psrx_1g_metal_signoff_checks:
 	$(MAKE) --no-print-directory -k psrx_1g_metal_checks psrx_1g_metal_check_floorplan psrx_1g_metal_spares_selftest \
 	  psrx_1g_metal_map_selftest psrx_1g_pins_check sdc_parts_check psrx_1g_metal_paths
 
-# Release 1.7: both parts built and signed off, each with its scripts
-# (flow/release17.mk).
-signoff: release17_signoff
+# Release 1.8: both parts built and signed off, each with its scripts
+# (flow/release.mk).
+signoff: release_$(REL)_signoff
 
 # RELEASES 1.1 TO 1.6
 # The targets below build and sign off the earlier releases. Their inputs

@@ -148,13 +148,13 @@ else ifeq ($(HB),$(R9))
 HANDOFF_STAMPS := $(addprefix $(R9)/,source.stamp 1_synth.stamp 2_floorplan.stamp 3_scan_swap.stamp 4_pdn.stamp 5_place.stamp \
   6_scan_stitch.stamp 7_cts.stamp scan_order_flops.stamp scan_order_steps.stamp 7_scan_order.stamp 8_route.stamp \
   8_eco.stamp 9_fill.stamp 9_final.stamp views.stamp sdc.stamp handoff_reports.stamp)
-VIEWS_DIR := views/psrx_17
+VIEWS_DIR := views/psrx_$(REL)
 else ifeq ($(HB),$(R1S))
 HANDOFF_STAMPS := $(addprefix $(R1)/,source.stamp 1_synth.stamp 2_floorplan.stamp 3_scan_swap.stamp 4_pdn.stamp 5_place.stamp \
   6_scan_stitch.stamp 7_cts.stamp scan_order_flops.stamp scan_order_steps.stamp 7_scan_order.stamp 8_route.stamp \
   8_eco.stamp 9_fill.stamp 9_final.stamp) $(addprefix $(R1S)/,eco3_edits.stamp eco3_route.stamp 9_fill.stamp \
   9_final.stamp views.stamp sdc.stamp handoff_reports.stamp)
-VIEWS_DIR := views/psrx_1g_17
+VIEWS_DIR := views/psrx_1g_$(REL)
 else ifeq ($(HB),$(ECO))
 HANDOFF_STAMPS := $(RELEASE_STAMPS) $(ECO1_STAMPS) $(addprefix $(ECO)/,views.stamp sdc.stamp handoff_reports.stamp)
 VIEWS_DIR := views/eco1

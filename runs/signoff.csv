@@ -31,6 +31,23 @@ psrx_17,setup_slack_ns,0.057531
 psrx_17,synth_cells,74477
 psrx_17,timed_endpoints,73637
 psrx_17,wire_length_um,637338
+psrx_18,bench_decode_cycles,89540
+psrx_18,bench_decode_cycles_fast,88745
+psrx_18,bench_si_cycles_per_beat,16.45
+psrx_18,bench_si_cycles_per_beat_code_block_0,30.3
+psrx_18,cell_area_um2,13439.2
+psrx_18,core_area_um2,66446.1
+psrx_18,die_area_um2,68706.4
+psrx_18,excepted_endpoints,900
+psrx_18,exceptions,18
+psrx_18,hold_slack_ns,0.002521
+psrx_18,max_delays_ns,1.951
+psrx_18,period_ns,1.111
+psrx_18,power_mw,82.4207
+psrx_18,setup_slack_ns,0.069598
+psrx_18,synth_cells,75362
+psrx_18,timed_endpoints,74083
+psrx_18,wire_length_um,647065
 psrx_1g,bench_decode_cycles,88084
 psrx_1g,bench_decode_cycles_fast,87279
 psrx_1g,bench_si_cycles_per_beat,16.45
@@ -65,6 +82,23 @@ psrx_1g_17,setup_slack_ns,0.035071
 psrx_1g_17,synth_cells,75162
 psrx_1g_17,timed_endpoints,73645
 psrx_1g_17,wire_length_um,649965
+psrx_1g_18,bench_decode_cycles,88084
+psrx_1g_18,bench_decode_cycles_fast,87279
+psrx_1g_18,bench_si_cycles_per_beat,16.45
+psrx_1g_18,bench_si_cycles_per_beat_code_block_0,30.3
+psrx_1g_18,cell_area_um2,13776.9
+psrx_1g_18,core_area_um2,66446.1
+psrx_1g_18,die_area_um2,68706.4
+psrx_1g_18,excepted_endpoints,900
+psrx_1g_18,exceptions,18
+psrx_1g_18,hold_slack_ns,0.005805
+psrx_1g_18,max_delays_ns,1.84
+psrx_1g_18,period_ns,1
+psrx_1g_18,power_mw,91.5173
+psrx_1g_18,setup_slack_ns,0.071221
+psrx_1g_18,synth_cells,75713
+psrx_1g_18,timed_endpoints,74091
+psrx_1g_18,wire_length_um,656649
 psrx_1g_metal,bench_decode_cycles,88084
 psrx_1g_metal,bench_decode_cycles_fast,87279
 psrx_1g_metal,bench_si_cycles_per_beat,16.45

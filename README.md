@@ -11,6 +11,16 @@ at 900 MHz and in a 1 GHz speed grade.
 Two parts are built from this checkout, with the same outline, pins and pin
 order: the 900 MHz part and the 1 GHz speed grade.
 
+- **Release 1.8** repairs two more faults of the RTL in both parts. Symbols
+  of a subframe that ended at the front end while fab_so held them were
+  taken by the fourth subframe after it, and with two combined subframes
+  dropped during one decode, the first one's packet (0, 0) was left for a
+  later transport block (doc/interface.rst and doc/plan.rst say what the
+  block now does). The repair goes in as a second pair of patches
+  (eco/rtl_repair2.patch, eco/tb_repair2.patch) with a test for each, and
+  both parts are laid out afresh with release 1.7's flow. Its release run
+  has not been made at this commit, so release 1.7 remains the signed-off
+  release.
 - **Release 1.7 of both parts is signed off** (commit ef5bf8b, release run
   psrx_release_ef5bf8b): SIGNOFF PASS with the release bars, 31 checks for
   the 900 MHz part and 32 for the grade, nothing pending. Seven faults of the RTL
@@ -38,10 +48,10 @@ order: the 900 MHz part and the 1 GHz speed grade.
   their released DEFs at commit d90ded8 (see Building and testing). Their
   figures below come from their own release runs.
 
-The commits after ef5bf8b add documents, run records, the README of the
-bench patch and the proof of one surviving mutant (`make mutant_proofs`);
-they change no input of either database or of the sign-off command's
-checks.
+The commits from ef5bf8b to adcca98 add documents, run records, the README
+of the bench patch and the proof of one surviving mutant (`make
+mutant_proofs`); they change no input of either database or of the sign-off
+command's checks. The later commits build release 1.8.
 
 ![Routed layout of release 1.7, the 1 GHz grade](runs/psrx_1g_17_route.png)
 
@@ -600,41 +610,48 @@ The test command, which CI runs, is
 
     make ci
 
-It works on release 1.7. It runs the sign-off command's lock, design,
-bench, coverage and mutants checks on the 900 MHz part's patched copy
-(signoff/psrx_17.toml), then, side by side, that part's synthesis through
+It works on release 1.8. It runs the sign-off command's lock, design, bench,
+coverage and mutants checks on the 900 MHz part's patched copy
+(signoff/psrx_18.toml), then, side by side, that part's synthesis through
 scan stitching with the timing report at placement, the equivalence check of
 the stitched netlist against the RTL, the sign-off command's early check on
 the placed DEF, the floorplan check on it and its selftest (a moved scan
-pin), the unit benches, the grade's lock, design and bench checks, the
-repair's tests on both parts' copies without the RTL repair, each of which
-must fail (`make repair_runs_before`), the check of both parts' generated
-constraints with its selftest, the HARQ probe reader's selftest and the
-grade's early check, the proof of mutant 11 on both parts' copies with its
-selftest (`make mutant_proofs mutant_proofs_selftest`), and last the scan
-order's selftest on the grade's clock-tree stage. A fresh clone of commit
-856330a took 24.3 minutes through `.ci/run` with four threads and an empty
-HOME, alone on the machine.
+pin), the unit benches, the grade's lock, design and bench checks, each
+repair's tests on both parts' copies without that repair's RTL patch, each
+of which must fail (`make repair_runs_before repair2_runs_before`), the
+check of both parts' generated constraints with its selftest, the HARQ probe
+reader's selftest and the grade's early check, and last the scan order's
+selftest on the grade's clock-tree stage. The proof of release 1.7's
+surviving mutant 11 (`make mutant_proofs mutant_proofs_selftest`) is no
+longer in CI, since release 1.8's draw does not hold that mutant. A fresh
+clone of commit 856330a took 24.3 minutes through `.ci/run` with four
+threads and an empty HOME, alone on the machine.
 
     make signoff
 
-rebuilds release 1.7 from a clean checkout: each part's patched copy (ECO
-1's patch, ECO 4's for the grade, and the repair patches in eco/), its
-layout to GDS and views (`make psrx_17`, `make psrx_1g_17`, the grade with
-ECO 3's spares on its final database), then the sign-off command on each
-part (signoff/psrx_17.toml, signoff/psrx_1g_17.toml) and the project's
-scripts on each database (`make psrx_17_signoff_checks
-psrx_1g_17_signoff_checks`: hold report by path class, clock trees, SLVT
-share, four-state reset simulation, scan description and scan shift, the
-floorplan check with `--final` and release 1.3's pins, the grade's spare
-list and its selftest, the generated constraints). `SIGNOFF_FLAGS=--release`
-gives the release bars. The two parts are signed off side by side, with
-SIGNOFF_CORES cores each. `make
-psrx_17_handoff` and `make psrx_1g_17_handoff` write the hand-offs, and the
+rebuilds release 1.8 from a clean checkout (flow/release.mk): each part's
+patched copy (ECO 1's patch, ECO 4's for the grade, and both repairs'
+patches in eco/), its layout to GDS and views (`make psrx_18`, `make
+psrx_1g_18`, the grade with ECO 3's spares on its final database), then the
+sign-off command on each part (signoff/psrx_18.toml,
+signoff/psrx_1g_18.toml) and the project's scripts on each database (`make
+psrx_18_signoff_checks psrx_1g_18_signoff_checks`: hold report by path
+class, clock trees, SLVT share, four-state reset simulation, scan
+description and scan shift, the floorplan check with `--final` and release
+1.3's pins, the grade's spare list and its selftest, the generated
+constraints). `SIGNOFF_FLAGS=--release` gives the release bars. The two
+parts are signed off side by side, with SIGNOFF_CORES cores each. `make
+psrx_18_handoff` and `make psrx_1g_18_handoff` write the hand-offs, and the
 `_handoff_checks` and `_handoff_selftest` targets check them and show the
-checks failing on bad inputs. `make release17_views` copies the built views
-into views/psrx_17/ and views/psrx_1g_17/, which the sign-off command holds
+checks failing on bad inputs. `make release_18_views` copies the built views
+into views/psrx_18/ and views/psrx_1g_18/, which the sign-off command holds
 to the build.
+
+Release 1.7's build is flow/release17.mk with signoff/psrx_17.toml and
+signoff/psrx_1g_17.toml at commit adcca98, where `make signoff` built and
+signed it off; at this commit its patches and configurations stay in the
+tree, and flow/release.mk builds release 1.8 from the same patches and the
+second repair's (eco/rtl_repair2.patch, eco/tb_repair2.patch).
 
 The flows of releases 1.1 to 1.6 (release 1.1's stages, ECO 1 to ECO 4,
 hand-off 1.3.1) stay in the tree (flow/eco*.mk, flow/handoff_131.mk, the
