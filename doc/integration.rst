@@ -15,6 +15,68 @@ Every figure below names its source. Most are those of run
 psrx_release_6052ca8, the full sign-off run on the GDS of commit 6052ca8,
 and of the project's scripts on the routed database of that run.
 
+Release 1.8
+-----------
+
+Release 1.8 replaces release 1.7 in both parts with layouts of RTL that
+carries a second repair (interface note, Front-end port, Soft-bit output
+port and Soft-bit input port). The list of release 1.7 below still holds,
+with release 1.8's views and hand-offs in place of release 1.7's. For the
+top:
+
+- Outline, pins and pin order are release 1.7's, which are release 1.3's.
+  The block is laid out afresh, so its timing views, clock insertion and
+  parasitics are new: use views/psrx_18/ for the 900 MHz part and
+  views/psrx_1g_18/ for the grade, and the hand-off of each (README,
+  Hand-off). The LEF is release 1.7's.
+- When a subframe ends at the front end while fab_so holds its values, the
+  data symbol whose demapping had begun still leaves fab_so to its end
+  under that subframe's tag, and its later symbols are dropped. Software
+  sees that subframe reported with cause 1, so what the HARQ memory kept of
+  it can be discarded; the block itself never takes those values for a
+  later subframe.
+- The block discards the packet (0, 0) of every combined subframe dropped
+  before its report reaches TB_STATUS, however many such drops wait behind
+  one decode.
+
+Release commit: dd215d2 (release run psrx_release_dd215d2), signed off:
+SIGNOFF PASS with the release bars for both parts (signoff/psrx_18.toml,
+signoff/psrx_1g_18.toml). The hand-offs are written from the release
+databases, in ``build/psrx_18/handoff`` and
+``build/psrx_1g_18_spares/handoff``. Figures of that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz part
+     - 1 GHz grade
+   * - Placed standard cells (taps and fill excluded)
+     - 84,266
+     - 87,353 (ECO 3's spares included)
+   * - Setup, func, SS / TT / FF (sign-off)
+     - +69.6 / +244.3 / +293.7 ps
+     - +71.2 / +243.0 / +284.2 ps
+   * - Hold, worst of both modes, SS / TT / FF (sign-off)
+     - +18.2 / +10.0 / +2.5 ps
+     - +17.3 / +11.6 / +5.8 ps
+   * - Hold buffers (hold report)
+     - 3,342, 2.01% of cell area
+     - 4,022, 2.38%
+   * - Scan chain lengths
+     - 1,105 to 1,106
+     - 1,105 to 1,106
+   * - Static IR drop
+     - 2.18%
+     - 2.76%
+   * - Power at the workload, TT
+     - 82.42 mW
+     - 91.52 mW
+
+The 900 MHz part's least hold margin, +2.5 ps at FF, is on a scan step
+inside the block. The advice of release 1.7 below on timing the block's
+edges flat at FF holds for both parts.
+
 Release 1.7
 -----------
 

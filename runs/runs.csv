@@ -34,3 +34,4 @@ psrx_release_a0dde93,a0dde93,ECO 3 routed and filled,0.033,0.000,0.006,0,0,13399
 psrx_release_15596e3,15596e3,ECO 4 routed and spliced,0.033,0.000,0.006,0,0,13399,"release run of release 1.6 from a fresh clone: the six databases built, releases 1.1 to 1.5 with their released DEFs (SHA-256 checked) and ECO 4's equal to the recording run's; ECO 4 SIGNOFF PASS with 32 checks and nothing pending, record 19 of 19, faults 2 of 2; 15 cells of 5 clusters used, 46 nets rerouted, eight masks changed (V1 to V4, M2 to M5); project scripts pass and the spare and mapping selftests fail on their bad inputs; make psrx_1g_metal_handoff (18 files) and both hand-off checks pass"
 psrx_release_662c059,662c059,release 1.7 both parts routed and filled,0.058/0.035,0.000,0.006/0.005,0,0,13431/13600,"release run of release 1.7 from a clone brought to 662c059 before the repair was built: psrx_17 SIGNOFF PASS with 31 checks and nothing pending, record 19 of 19, faults 3 of 3; psrx_1g_17 SIGNOFF FAIL with 31 passed and rtl failed (1,166 registers unpaired by name), the rtl check alone on the same database then 7 of 7; project scripts pass on both databases; hand-offs checked on the development build of the same DEFs"
 psrx_release_ef5bf8b,ef5bf8b,release 1.7 both parts routed and filled,0.058/0.035,0.000,0.006/0.005,0,0,13431/13600,"second release run of release 1.7 from a fresh clone of ef5bf8b with nothing else on the machine: psrx_17 SIGNOFF PASS with 31 checks, psrx_1g_17 SIGNOFF PASS with 32 checks, nothing pending, record 19 of 19 on both, faults 3 of 3 and 4 of 4; final DEFs equal the first run's; project scripts pass on both databases; hand-offs made and checked in the release clone"
+psrx_release_dd215d2,dd215d2,release 1.8 both parts routed and filled,0.070/0.071,0.000,0.003/0.006,0,0,13439/13777,"release run of release 1.8 (second repair of the RTL) from a fresh clone of dd215d2: psrx_18 SIGNOFF PASS with 31 checks, psrx_1g_18 SIGNOFF PASS with 32 checks, nothing pending, record 19 of 19 on both, faults 5 of 5 and 6 of 6; final DEFs equal the recording build's; project scripts pass on both databases; hand-offs made and checked in the release clone"

@@ -11,58 +11,98 @@ at 900 MHz and in a 1 GHz speed grade.
 Two parts are built from this checkout, with the same outline, pins and pin
 order: the 900 MHz part and the 1 GHz speed grade.
 
-- **Release 1.8** repairs two more faults of the RTL in both parts. Symbols
-  of a subframe that ended at the front end while fab_so held them were
-  taken by the fourth subframe after it, and with two combined subframes
-  dropped during one decode, the first one's packet (0, 0) was left for a
-  later transport block (doc/interface.rst and doc/plan.rst say what the
-  block now does). The repair goes in as a second pair of patches
-  (eco/rtl_repair2.patch, eco/tb_repair2.patch) with a test for each, and
-  both parts are laid out afresh with release 1.7's flow. Its release run
-  has not been made at this commit, so release 1.7 remains the signed-off
-  release.
-- **Release 1.7 of both parts is signed off** (commit ef5bf8b, release run
-  psrx_release_ef5bf8b): SIGNOFF PASS with the release bars, 31 checks for
-  the 900 MHz part and 32 for the grade, nothing pending. Seven faults of the RTL
-  are repaired in both parts: subframes lost after a cut subframe, a late
-  reset or a dropped subframe, a stale soft-bit packet taken by a later
-  transport block, a report lost when two follow closely, descriptor words
-  and DROP_COUNT that their resets left wrong, and decode = 0 subframes that
-  ended in error without a report (doc/interface.rst and doc/plan.rst say
-  what the block does). The repair goes in as patches onto each part's
-  patched copy (eco/rtl_repair.patch, eco/tb_repair.patch), and each part is
-  laid out afresh from it with the grade's stages in release 1.3's outline
-  and pins; the grade keeps its SLVERR responses, now in the RTL, and ECO
-  3's 155 spare clusters. The 900 MHz part's core_clk crossings are bounded
-  to 951 ps. The release run took a fresh clone of ef5bf8b through `make
-  signoff`, which builds both parts and signs each off with the release
-  bars, side by side, and then made both hand-offs; its record is
-  [runs/psrx_release_ef5bf8b.rst](runs/psrx_release_ef5bf8b.rst). The first
-  release run of the same inputs, at 662c059
+- **Release 1.8 of both parts is signed off** (commit dd215d2, release run
+  psrx_release_dd215d2): SIGNOFF PASS with the release bars, 31 checks for
+  the 900 MHz part and 32 for the grade, nothing pending. It repairs two
+  more faults of the RTL in both parts. The symbols of a subframe that
+  ended at the front end while fab_so held them were taken by the fourth
+  subframe after it, and with two combined subframes dropped during one
+  decode, the first one's packet (0, 0) was left for a later transport
+  block (doc/interface.rst and doc/plan.rst say what the block now does).
+  The repair goes in as a second pair of patches (eco/rtl_repair2.patch,
+  eco/tb_repair2.patch) with a test for each, and both parts are laid out
+  afresh with release 1.7's flow in release 1.3's outline and pins. The
+  release run took a fresh clone of dd215d2 through `make signoff`, which
+  builds both parts and signs each off with the release bars, side by side,
+  and then made both hand-offs; its record is
+  [runs/psrx_release_dd215d2.rst](runs/psrx_release_dd215d2.rst).
+- Release 1.7 (commit ef5bf8b, release run psrx_release_ef5bf8b, record
+  [runs/psrx_release_ef5bf8b.rst](runs/psrx_release_ef5bf8b.rst)) is
+  replaced by release 1.8, which keeps its seven repairs: subframes lost
+  after a cut subframe, a late reset or a dropped subframe, a stale
+  soft-bit packet taken by a later transport block, a report lost when two
+  follow closely, descriptor words and DROP_COUNT that their resets left
+  wrong, and decode = 0 subframes that ended in error without a report
+  (eco/rtl_repair.patch, eco/tb_repair.patch). The grade keeps its SLVERR
+  responses, in the RTL, and ECO 3's 155 spare clusters, and the 900 MHz
+  part's core_clk crossings stay bounded to 951 ps. The first release run
+  of release 1.7, at 662c059
   ([runs/psrx_release_662c059.rst](runs/psrx_release_662c059.rst)), failed
   the grade's rtl check, which passed alone on the same database and in the
   second run; the cause was not traced.
 - Releases 1.1 to 1.6 (the 900 MHz part's releases 1.1 to 1.3, the grade's
-  1.4, its spares 1.5 and its metal-only ECO 1.6) are replaced by release
+  1.4, its spares 1.5 and its metal-only ECO 1.6) were replaced by release
   1.7. Their flows stay in the tree, outside `make signoff` and CI, and give
-  their released DEFs at commit d90ded8 (see Building and testing). Their
-  figures below come from their own release runs.
+  their released DEFs at commit d90ded8; release 1.7's gives its own at
+  adcca98 (see Building and testing). Their figures below come from their
+  own release runs.
 
-The commits from ef5bf8b to adcca98 add documents, run records, the README
-of the bench patch and the proof of one surviving mutant (`make
-mutant_proofs`); they change no input of either database or of the sign-off
-command's checks. The later commits build release 1.8.
+The commits after dd215d2 add the release run's record, its pictures and
+documents; they change no input of either database or of the sign-off
+command's checks.
 
-![Routed layout of release 1.7, the 1 GHz grade](runs/psrx_1g_17_route.png)
+![Routed layout of release 1.8, the 1 GHz grade](runs/psrx_1g_18_route.png)
 
-*Routing metals M2 (blue) to M7 (magenta) of the grade's GDS of release 1.7
-from run psrx_release_ef5bf8b (`make psrx_1g_17_picture`). The floorplan
+*Routing metals M2 (blue) to M7 (magenta) of the grade's GDS of release 1.8
+from run psrx_release_dd215d2 (`make psrx_1g_18_picture`). The floorplan
 is release 1.3's: the front end and its RE and CE memories in the west, the
 IDFT memories in the middle, the turbo decoder's four memories in the east;
-the black areas are the macros. runs/psrx_17_route.png shows the 900 MHz
+the black areas are the macros. runs/psrx_18_route.png shows the 900 MHz
 part's.*
 
-## Targets and results, release 1.7
+## Targets and results, release 1.8
+
+Every figure comes from the release run psrx_release_dd215d2 (commit
+dd215d2): the sign-off command's reports on each part
+(signoff/psrx_18.toml with the 900 MHz part's locked limits,
+signoff/psrx.limits.toml, and signoff/psrx_1g_18.toml with the grade's,
+signoff/psrx_1g.limits.toml), the project's scripts that `make signoff`
+runs on each database, and the hand-off steps after it; the repairs' runs
+without their RTL patches come from CI (see Building and testing). The last
+column gives release 1.7's figure (900 MHz / grade), from run
+psrx_release_ef5bf8b. Every figure through an SRAM rests on its
+typical-only view and is an estimate.
+
+| Target | Limit | 900 MHz part, release 1.8 | 1 GHz grade, release 1.8 | Release 1.7 | Source | State |
+|---|---|---|---|---|---|---|
+| Sign-off verdict with the release bars | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 31 passed (frozen, antenna and levels N/A) | SIGNOFF PASS, 32 passed (antenna and levels N/A) | SIGNOFF PASS, 31 / 32 passed | sign-off | met |
+| The second repair's two tests | each fails without the RTL patch and passes with it, on both parts | 2 of 2 fail without it; the bench 18 of 18 with it | 2 of 2 fail without it; 18 of 18 with it | | `make repair2_runs_before` in CI, sign-off bench | met |
+| The first repair's seven tests | as above | 7 of 7 fail without the first repair; pass with both | 7 of 7; pass with both | 7 of 7 | `make repair_runs_before` in CI, sign-off bench | met |
+| Planted faults | caught by their named tests | 5 of 5 (ECO 1's and both repairs' two each) | 6 of 6 (with ECO 4's) | 3 of 3 / 4 of 4 | sign-off faults | met |
+| Decode time of the worst-case subframe, slowest HARQ memory | at most 100,000 core_clk cycles; ECO 1's goal 95,000 | 89,540 (88,745 answering at once) | 88,084 (87,279) | the same | bench, sign-off goals | met |
+| Soft-bit input rate, code blocks 1 and 2 | the plan's 16 core_clk cycles a beat, bound 16.5 | 16.45 | 16.45 | 16.45 / 16.45 | bench | met |
+| Setup, both modes, SS, TT and FF, 5% OCV | not negative | func +69.6 / +244.3 / +293.7 ps; shift +1,555.0 ps at SS | func +71.2 / +243.0 / +284.2 ps; shift +1,566.9 ps | +57.5 / +35.1 ps at SS | sign-off slack | met |
+| Hold, both modes, SS, TT and FF | not negative | +18.2 / +10.0 / +2.5 ps | +17.3 / +11.6 / +5.8 ps | +5.6 / +5.2 ps at FF | sign-off slack | met |
+| Core_clk crossings into and out of fe_clk and fab_clk | the period less twice the 80 ps skew target | 951 ps | 840 ps | the same | constraints, sign-off exceptions | met |
+| Hold buffers | at most 10% of cell area | 3,342, 275.2 um2, 2.01% | 4,022, 330.3 um2, 2.38% | 1.89% / 2.26% | hold report | met |
+| Hold buffers on scan steps within one clock tree | at most 255 | 148 | 200 | 131 / 145 | hold report | met |
+| Clock skew per domain | at most 80 ps | SS: core_clk 34.3, cfg_clk 5.2, fe_clk 8.4, fab_clk 4.0; scan_clk in shift 54.9 | SS: core_clk 50.4, cfg_clk 7.3, fe_clk 6.0, fab_clk 3.2; scan_clk 53.4 | core_clk 46.9 / 44.6 | clock report | met |
+| Clock insertion | at most 350 ps (420 ps cfg_clk) | SS: core_clk 275.7, cfg_clk 290.6, fe_clk 164.6, fab_clk 155.6; scan_clk 278.8 | SS: core_clk 291.2, cfg_clk 282.1, fe_clk 163.4, fab_clk 159.6; scan_clk 276.3 | core_clk 297.0 / 285.1 | clock report | met |
+| SLVT share | at most 25% of cells | 6.31% | 8.67% | 6.79% / 7.61% | vt report | met |
+| Static IR drop | at most 3% per rail | 2.18% (15.2 mV) | 2.76% (19.3 mV) | 2.31% / 2.53% | sign-off ir | met |
+| Power at the workload, TT | reported | 82.42 mW | 91.52 mW | 82.55 / 91.46 mW | sign-off power | reported |
+| Cell area, placed cells | reported | 13,439 um2, 84,266 cells | 13,777 um2 (with the spares), 87,353 cells | 13,430.9 um2, 83,626 / 13,599.9 um2, 86,083 | sign-off size, placement | reported |
+| Equivalence | proved | equiv 6 of 6; rtl 7 of 7 (463 of 54,646 compare points on random runs) | equiv 6 of 6; rtl 7 of 7 (506 of 54,649) | the same checks | sign-off equiv and rtl | met |
+| Coverage; mutants | 90%; 26 of 30, 14 of 20 in control | 96.1% of lines, 98.0% of branches; 28 of 30, 16 of 20 | 96.1%, 98.0%; 28 of 30, 16 of 20 | 96.1% / 98.0%; 27 of 30, 16 of 20 | sign-off | met |
+| DRC, LVS, routing, grid, electrical | sign-off | DRC: no rule beyond the stock blocks' (55,217 stock markers); LVS 7 of 7; routing 6 of 6; grid 7 of 7; electrical 13 of 13; clock slew 40.4 ps | the same (56,661 stock markers); clock slew 37.7 ps | the same | sign-off | met |
+| Outline, pins, pin order | release 1.3's | 618 pins fixed where release 1.3 has them (floorplan check), outline 293.166 x 234.360 um | the same; ECO 3's frozen check against the grade's own layout 8 of 8 | the same | floorplan check, sign-off frozen | met |
+| Released views equal the rebuilt ones | equal | views/psrx_18/ | views/psrx_1g_18/, spare list included | | sign-off rebuilt | met |
+| Hand-off constraints and pins | within 1 ps of the flow, pins equal | 0.00 ps at SS and FF in both modes; 618 pins equal | 0.00 ps at SS and FF in both modes; 618 pins equal | the same | check_handoff_sdc, check_handoff_pins | met |
+| Four-state reset simulation, RTL and netlist; scan shift | no control output unknown; every pattern back | reset passes on RTL and netlist; 16 chains of 1,105 to 1,106 flops, all pass | passes; 16 chains of 1,105 to 1,106 flops, all pass; the 155 spare flops on none | pass | project checks | met |
+
+## Earlier releases
+
+### Targets and results, release 1.7
 
 Every figure comes from the release run psrx_release_ef5bf8b (commit
 ef5bf8b): the sign-off command's reports on each part
@@ -99,8 +139,6 @@ SRAM rests on its typical-only view and is an estimate.
 | Released views equal the rebuilt ones | equal | views/psrx_17/ | views/psrx_1g_17/, spare list included | | sign-off rebuilt | met |
 | Hand-off constraints and pins | within 1 ps of the flow, pins equal | 0.00 ps at SS and FF in both modes; 618 pins equal | 0.00 ps at SS and FF in both modes; 618 pins equal | | check_handoff_sdc, check_handoff_pins | met |
 | Four-state reset simulation, RTL and netlist; scan shift | no control output unknown; every pattern back | reset passes on RTL and netlist; 16 chains of 1,098 to 1,100 flops, all pass | passes; 16 chains of 1,098 to 1,099 flops, all pass; the 155 spare flops on none | pass / pass | project checks | met |
-
-## Earlier releases
 
 ### Targets and results, release 1.6 (ECO 4 on the 1 GHz grade)
 
@@ -232,20 +270,22 @@ through an SRAM rests on its typical-only view and is an estimate.
 
 ## Hand-off
 
-`make psrx_17_handoff` and `make psrx_1g_17_handoff` write release 1.7's
-hand-offs, `build/psrx_17/handoff/` and `build/psrx_1g_17_spares/handoff/`:
+`make psrx_18_handoff` and `make psrx_1g_18_handoff` write release 1.8's
+hand-offs, `build/psrx_18/handoff/` and `build/psrx_1g_18_spares/handoff/`:
 the routed database (ODB and DEF), the merged GDS, the LEF, Liberty at SS,
 TT and FF, the final netlist, the parasitics, the constraints of each mode
 standing alone, the hold and clock reports, the scan description and
 MANIFEST.txt, and for the grade its spare list. The release run
-psrx_release_ef5bf8b made both in its clone, each with a manifest that names
-commit ef5bf8b and a clean work tree, and both hand-off checks passed on
+psrx_release_dd215d2 made both in its clone, each with a manifest that names
+commit dd215d2 and a clean work tree, and both hand-off checks passed on
 both parts (constraints read back alone within 0.00 ps of the flow at SS
-and FF in both modes, 618 pins equal). Their LEF,
-Liberty and the spare list are committed in [views/psrx_17/](views/psrx_17/)
-and [views/psrx_1g_17/](views/psrx_1g_17/), and
-[doc/integration.rst](doc/integration.rst), "Release 1.7", says what they
-change for the top. The earlier releases' hand-offs follow.
+and FF in both modes, 618 pins equal). Their LEF, Liberty and the spare
+list are committed in [views/psrx_18/](views/psrx_18/) and
+[views/psrx_1g_18/](views/psrx_1g_18/); the LEF is release 1.7's.
+[doc/integration.rst](doc/integration.rst), "Release 1.8", says what they
+change for the top. Release 1.7's hand-offs were made the same way in run
+psrx_release_ef5bf8b, with their views in views/psrx_17/ and
+views/psrx_1g_17/. The earlier releases' hand-offs follow.
 
 `make psrx_1g_metal_handoff` writes release 1.6's hand-off,
 `build/psrx_1g_metal/handoff/`: the 16 files of release 1.4's below, from
@@ -323,6 +363,96 @@ and [runs/psrx_release_6052ca8.rst](runs/psrx_release_6052ca8.rst).
 
 ## What is closed and what is open
 
+Closed in release 1.8:
+
+- Two faults of the RTL, repaired in eco/rtl_repair2.patch on both parts'
+  copies, each with a test of the bench patch eco/tb_repair2.patch that
+  fails on both parts without that RTL patch (`make repair2_runs_before`)
+  and passes with it:
+  - the symbols of a subframe that ended at the front end while fab_so held
+    them were taken by the fourth subframe after it, whose two-bit number
+    they carried, and ended its reception early (held_symbols). The flush of
+    a dropped subframe now marks its symbols in the IDFT and its beats in
+    the demapper, the demapper drops a marked symbol that it has not begun
+    and demaps a begun one for fab_so alone, the next subframe takes the
+    dropped one's number again, and a reception context whose subframe was
+    dropped owns no beats;
+  - with two combined subframes dropped during one decode, the first one's
+    packet (0, 0) ended a later transport block with cause 2, since the
+    scheduler kept one stale tag (stale_drops). It now keeps nine.
+- The same fault with X a decode = 0 subframe received in full, in place of
+  one that ends with an error, was run as a scratch probe of the bench on
+  the 900 MHz part: it fails before the repair (Z's code block 0 decoded
+  before Z's last data symbol, all bytes zero) and passes after it. The
+  probe is not in the committed bench.
+- Two planted faults of the second repair (the flush wired to neither the
+  IDFT nor the demapper, every drop taking the first stale tag entry) are
+  caught by the faults check on both parts, with the earlier ones.
+- The interface specification and the plan say what the block does with an
+  ended subframe's values and with the packet (0, 0) of every dropped
+  combined subframe, and that with more than two subframes ending in error
+  during one decode the order of their reports is free; the overrun item of
+  the interface's Order where requests meet parses again.
+- Both parts laid out afresh from the repaired RTL with release 1.7's flow,
+  and signed off with the release bars in the release run
+  psrx_release_dd215d2, with both hand-offs made and checked in its clone.
+
+Open in release 1.8:
+
+- Mutants: 28 of 30 over all modules and 16 of 20 in control, on both
+  parts, above the bars of 26 and 14. The draw is release 1.1's again; its
+  survivors 4, 23 and 107 in the dematcher are caught by the back-end unit
+  bench only, and 94, 105 and 108 are argued to show at no port (testbench
+  README of the patched copy, Mutant check).
+- The nine stale tags rest on a count, not a proof: seven reports can wait,
+  and at most two drops fall within the 15 cycles after a report. A
+  simulation assertion reports an overflow; no test drops more than two
+  combined subframes during one decode.
+- A dropped subframe's number is given again on the argument that the IDFT
+  and the demapper hold values of at most two subframes received in full;
+  it is reasoned from the pipeline, not proved.
+- held_symbols' pass with fab_so held from data symbol 6 passes without the
+  repair on both parts; only the pass held from data symbol 7 fails
+  without it. The tests stand in the bench's own cases for several
+  descriptors of the failing sequences and keep the cases' SNR of 10 to
+  17 dB in place of 30 dB; in stale_drops the stand-in for A decodes
+  faster, so B1's packet begins 14.7 us (900 MHz) and 6.4 us (grade)
+  before A's last code block leaves (tb/README.rst in the patched copy).
+- Hold at FF has +2.5 ps on the 900 MHz part, on a scan step inside the
+  demapper (release 1.7: +5.6 ps); it is met, but the least margin of any
+  release of that part since release 1.3.
+- With more than two subframes ending in error during one decode, the
+  order of their reports among themselves and against the decoding
+  transport block is free, and none is lost; the interface specification,
+  the plan and the integration notes say so. A reception in error keeps its
+  context while two reports wait.
+- The stale packet (0, 0) of a dropped subframe is discarded only until 15
+  core cycles after the drop's report, and only while no subframe of the
+  same tag has started; a HARQ memory that begins it later leaves it held,
+  as the interface specification says.
+- REs dropped in the first five fe_clk cycles after the cfg domain leaves a
+  core reset are not counted in DROP_COUNT.
+- The bench runs the repairs' nine tests behind earlier tests in the same
+  runs, since the sign-off command takes twelve runs at most; the runs
+  take 44 s together, over the command's 40 s, as before.
+- On the grade, cut_subframe's second case and reset_in_flight's
+  fabric-reset case pass without the first repair too, since at 1 GHz the
+  last symbol is demapped before the next strobe; each run still fails
+  without that repair on its other cases.
+- The scheduler refuses a subframe with overrun when it starts while two
+  receptions are open and neither is in error. No test reaches that case
+  without an overrun of the RE buffer first, and no proof shows it
+  unreachable.
+- The first release run of release 1.7 (psrx_release_662c059) failed the
+  grade's rtl check, which passed alone on that database and in the second
+  release run (psrx_release_ef5bf8b). Why the first run failed was not
+  traced.
+- Release 1.2's hand-off was not made again; releases 1.4 to 1.7 are
+  replaced by release 1.8 and their hand-offs are not made again.
+- The two parts are signed off side by side, against the machine's advice of
+  one sign-off at a time; their memory, sampled every two minutes, peaked at
+  36 GB of 47 GB in the release run psrx_release_dd215d2.
+
 Closed in release 1.7:
 
 - Seven faults of the RTL, repaired in eco/rtl_repair.patch on both parts'
@@ -365,50 +495,6 @@ Closed in release 1.7:
   SLVERR responses are in the RTL, so ECO 4's metal change is not needed.
 - Both parts signed off with the release bars in the release run
   psrx_release_ef5bf8b, and both hand-offs made and checked in its clone.
-
-Open in release 1.7:
-
-- The first release run of release 1.7 (psrx_release_662c059) failed the
-  grade's rtl check: 1,166 registers of the RTL and 1,177 of the netlist
-  found no partner by name, and 527 next states differed through them. The
-  same check passed alone on that database, and in the second release run
-  (psrx_release_ef5bf8b), whose patched copies and final DEFs stayed the
-  same through the run. Why the first run failed was not traced.
-- Mutants: 27 of 30 over all modules (28 before), 16 of 20 in control, on
-  both parts, above the bars of 26 and 14. No new test catches a survivor:
-  of the seven, the three in the dematcher are caught by the back-end unit
-  bench only, three are argued to show at no port, and the new one
-  (survivor 11, in the scheduler) is proved to change no output (testbench
-  README of the patched copy, Mutants of the repaired RTL).
-- With more than two subframes ending in error during one decode, the
-  order of their reports among themselves and against the decoding
-  transport block is free, and none is lost; the interface specification,
-  the plan and the integration notes say so. A reception in error keeps its
-  context while two reports wait.
-- The stale packet (0, 0) of a dropped subframe is discarded only until 15
-  core cycles after the drop's report, and only while no subframe of the
-  same tag has started; a HARQ memory that begins it later leaves it held,
-  as the interface specification says.
-- REs dropped in the first five fe_clk cycles after the cfg domain leaves a
-  core reset are not counted in DROP_COUNT.
-- The bench of release 1.7 runs the repair's seven tests behind earlier
-  tests in the same runs, since the sign-off command takes twelve runs at
-  most; the runs take longer together than before (over the command's 40
-  s, as before).
-- On the grade, cut_subframe's second case (a full subframe, then the next
-  1,100 fe_clk cycles later) and reset_in_flight's fabric-reset case pass
-  without the repair too, since at 1 GHz the last symbol is demapped before
-  the next strobe; each run still fails without the repair on its other
-  cases. Several of the issue's descriptors are stood in for by the
-  bench's own cases (tb/README.rst in the patched copy).
-- The scheduler refuses a subframe with overrun when it starts while two
-  receptions are open and neither is in error. No test reaches that case
-  without an overrun of the RE buffer first, and no proof shows it
-  unreachable.
-- Release 1.2's hand-off was not made again; releases 1.4 to 1.6 are
-  replaced by release 1.7 and their hand-offs are not made again.
-- The two parts are signed off side by side, and their memory peaked at
-  34.9 GB of the machine's 47 GB in the second release run.
 
 Closed before:
 
@@ -520,7 +606,7 @@ Closed before:
   project's scripts, each seen to fail on a bad input.
 
 Open from earlier releases (their figures and scripts; the items that
-release 1.7 closes or replaces are marked by the list above):
+releases 1.7 and 1.8 close or replace are marked by the lists above):
 
 - Release 1.2's hand-off was not made again with the export's fixes;
   release 1.3's was, as hand-off 1.3.1. Release 1.4's and 1.5's released
