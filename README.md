@@ -419,8 +419,8 @@ Open in release 1.8:
   faster, so B1's packet begins 14.7 us (900 MHz) and 6.4 us (grade)
   before A's last code block leaves (tb/README.rst in the patched copy).
 - Hold at FF has +2.5 ps on the 900 MHz part, on a scan step inside the
-  demapper (release 1.7: +5.6 ps); it is met, but the least margin of any
-  release of that part since release 1.3.
+  demapper (release 1.7: +5.6 ps, release 1.3: +2.6 ps); it is met, and
+  is the least margin of any release of that part.
 - With more than two subframes ending in error during one decode, the
   order of their reports among themselves and against the decoding
   transport block is free, and none is lost; the interface specification,
@@ -710,7 +710,7 @@ reader's selftest and the grade's early check, and last the scan order's
 selftest on the grade's clock-tree stage. The proof of release 1.7's
 surviving mutant 11 (`make mutant_proofs mutant_proofs_selftest`) is no
 longer in CI, since release 1.8's draw does not hold that mutant. A fresh
-clone of commit 856330a took 24.3 minutes through `.ci/run` with four
+clone of commit 4b4317c took 25.8 minutes through `.ci/run` with four
 threads and an empty HOME, alone on the machine.
 
     make signoff
